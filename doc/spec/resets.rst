@@ -56,9 +56,15 @@ captured on that mid-cycle edge. A pool-to-ctl word is launched on the
 mid-cycle edge and held until the next one, so ``clk_ctl`` captures it in the
 middle of its stable time. Both directions get 8 ns of setup and 8 ns of hold.
 
-Note that ``pool_phase`` itself is found by sampling a ``clk_ctl`` toggle on
-the falling edges of ``clk_pool``. That one path must settle within 4 ns, half
-a pool period, or ``pool_phase`` marks the wrong half of every ctl cycle.
+``pool_phase`` itself is found by sampling a ``clk_ctl`` toggle on every
+rising edge of ``clk_pool``. The toggle launched on a shared edge is taken on
+the mid-cycle edge one pool period later, so the path has 8 ns less the PLL
+output skew, like every other 2:1 crossing. The sample taken on the shared
+edge itself must still see the old value. That is a hold condition between
+the two PLL outputs, which nextpnr does not check, so the routed check bounds
+the earliest arrival at ``toggle_at_pool`` instead (see *Routed bound*). If
+the sample took the new value, ``pool_phase`` would mark the wrong half of
+every ctl cycle.
 
 Reset sources
 -------------
@@ -440,9 +446,9 @@ methods are:
      - no
    * - ctl toggle (``clocks.phase_tracker.toggle_at_pool``)
      - clk_ctl
-     - clk_pool, falling edge
-     - half-cycle path, 4 ns
-     - ``pool_phase`` alternation only
+     - clk_pool
+     - 2:1, sampled on every edge, earliest arrival bounded
+     - ``pool_phase`` against both clocks
    * - SRAM clock feedback (``feedback_a_sync``, ``feedback_b_sync``)
      - clk_pool
      - clk_ctl
@@ -524,9 +530,13 @@ seed, checks it against the log, and fails as follows.
    * - Clock pair
      - Limit
      - Reason
-   * - ``clk_ctl`` and ``clk_pool``, both directions
+   * - ``clk_ctl`` and ``clk_pool``, both directions, rising edges
      - 7.7 ns
      - 8 ns of 2:1 capture less 0.3 ns of PLL output skew (assumed)
+   * - ``clk_ctl`` and ``clk_pool``, launch and capture on opposite edges
+     - 3.7 ns
+     - half a pool period less the skew. The image has no such path, and
+       one that appears fails here rather than at 7.7 ns.
    * - every other pair
      - 8.0 ns
      - one ``clk_pool`` or ``rgmii_rxc`` period, and less than one period of
@@ -538,16 +548,20 @@ and handshake word in the pair is held to the same limit. A pair that
 pass on a missing report. Crossings from pins have no launching clock and no
 routed bound.
 
-Note that the check strips the edge from a clock name, so the falling-edge
-capture in ``pool_phase`` is held to 7.7 ns, although it needs 4 ns less
-setup and skew (see *Known gaps*).
+The check also reads the earliest arrival at every endpoint whose name
+contains ``toggle_at_pool`` and fails if it is below the PLL output skew plus
+the largest hold time of the speed grade's timing database (0.62 ns for
+speed grade 8), if that endpoint is not captured on a rising edge of a
+synchronous pair, or if no such endpoint is found.
 
 Assertions
 ~~~~~~~~~~
 
 ``ctl_to_pool`` and ``pool_to_ctl`` each carry a simulation assertion that
 fails if their boundary register changes in a pool cycle outside its phase.
-``pool_phase`` asserts that it alternates. Under Verilator an assertion ends
+``pool_phase`` asserts that it alternates and, where the testbench drives the
+``clk_ctl`` edges onto ``clk_pool`` edges, that it is high exactly in the pool
+cycles that start on a ``clk_ctl`` edge. Under Verilator an assertion ends
 the top-level testbench with an error. The correctness of the 2:1 ports in
 hardware rests on these assertions and on the routed bound together.
 
@@ -577,7 +591,8 @@ given elsewhere, and are not yet fixed:
 * A pool reset is counted as a slot FIFO overflow, and an adc or pool reset
   can set the pool fault bit, so the status packet cannot tell a reset from
   a fault.
-* The falling-edge path in ``pool_phase`` is bounded at 7.7 ns instead of
-  4 ns.
+* ``pool_phase`` has no error bit in hardware. A wrong phase is seen only by
+  the simulation assertion and, for the routed design, by the earliest-arrival
+  bound.
 * ``snapshot_busy_pool`` is decoded from a two-bit state and can glitch low
   between two busy states, which its synchronizer can capture.

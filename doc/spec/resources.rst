@@ -31,8 +31,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Channelizer, gains, requantizer
      - 5,000 / 10 / 20
      - about 15 / about 24
-     - not measured
-     -
+     - 4,316 / 12 / 30, out of context
+     - section *Flip-flops and distributed RAM* below
    * - SRAM ring controllers (2)
      - 3,200 / 8 / 0
      - 8 / 0
@@ -167,3 +167,86 @@ SRAM DQ pins and the 5 of RGMII receive.
 No run record yet covers placement and routing of the whole design, so the
 logic cell count, the routing and the timing of the full image are not
 measured.
+
+Flip-flops and distributed RAM
+------------------------------
+
+An ECP5 slice holds two LUT4 and two flip-flops that share one clock, one
+clock enable and one local set/reset. A distributed RAM cell (DPR16X4) takes
+two slices for its 16 x 4 bits and the write port of a third. Placement
+therefore gets harder with the flip-flop count, with the number of small
+control sets and with the number of distributed RAM cells, not only with the
+LUT count.
+
+The figures below come from synthesizing the whole design with the hierarchy
+kept (``read_slang --keep-hierarchy`` and ``synth_ecp5 -abc9 -noflatten``)
+at commit dc2b155, before the channelizer and FIFO changes below, and count
+every instance on its own. They are higher than the flattened
+synthesis of the flow, which removes outputs that no parent reads (the end
+state of the acquisition engines, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Instances
+     - FF
+     - DPR16X4
+     - Control sets
+   * - Correlator engine
+     - 14
+     - 2,826 each, 39,564 in all
+     - 10 each
+     - 52 each
+   * - Acquisition control and tracking sequencer
+     - 1 each
+     - 3,173
+     - 15
+     - 177
+   * - Context store and scheduler
+     - 1
+     - 5,224
+     - 464
+     - 161
+   * - Everything else
+     -
+     - 20,560
+     - 414
+     - 909
+   * - Whole design
+     -
+     - 68,521
+     - 1,033
+     - 1,975
+
+The engines hold 58% of the flip-flops, and nearly all of them follow from
+the engine's arithmetic and its one-beat-per-cycle readout: 884 in the lane
+accumulators, 448 in the stagger delay line and 136 in the lane enables that
+let each lane be read straight from its accumulator, and 492 in the shadow
+job and the running NCO state. Their control sets are few and large (16 of
+them are the lane accumulators, 52 flip-flops each), so they pack two to a
+slice.
+
+Three rules keep flip-flops and distributed RAM out of the other units:
+
+* A register in front of or behind a multiplier is placed inside the
+  MULT18X18D. Yosys does not do this itself, so the filter bank, the
+  twiddle multipliers and the requantizer instantiate the primitive under
+  ``SYNTHESIS`` with its input and output registers, as the engine does, and
+  keep a behavioural copy of the same latency for simulation. This removes
+  1,128 flip-flops from the channelizer out of context (3,629 to 2,501) at
+  the same latency.
+* A RAM written and read on two clocks is block RAM. ``async_fifo`` and the
+  gain RAM set ``RAM_STYLE`` of ``simple_dual_port_ram`` to ``block``. Between
+  two clocks no collision logic is added, and the read register moves into
+  the EBR, so each such RAM trades its distributed RAM cells and read
+  register for one or two EBR (57 DPR16X4 and 113 flip-flops for four EBR).
+* A same-clock RAM stays in distributed RAM where its read must return the
+  old word on a collision, because Yosys emulates that behaviour around an
+  EBR with about 40 flip-flops and 25 LUT4 for a 16-bit word.
+
+Note that an EBR output without its output register arrives 4.1 ns after the
+clock at speed grade 8, so a RAM whose read feeds arithmetic in the same
+cycle (the FFT delay lines, the engine's lane energies) stays in distributed
+RAM to keep the clock targets.
+

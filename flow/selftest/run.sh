@@ -48,6 +48,19 @@ for net in report["detailed_net_timings"]:
         if net["event"] == endpoint["event"] and net["event"] != "<async>":
             endpoint["delay"][0] = 0.05
 json.dump(report, open(f"{sys.argv[2]}/early_arrival.json", "w"))
+report = json.load(open(sys.argv[1]))
+for net in report["detailed_net_timings"]:
+    for endpoint in net["endpoints"]:
+        if "toggle_at_pool" in endpoint["cell"]:
+            endpoint["delay"][0] = 0.2
+json.dump(report, open(f"{sys.argv[2]}/early_toggle.json", "w"))
+report = json.load(open(sys.argv[1]))
+for path in report["critical_paths"]:
+    if "clk_ctl" in path["from"] and "clk_pool" in path["to"]:
+        path["to"] = path["to"].replace("posedge", "negedge")
+        path["path"][-1]["delay"] += 5.0 - sum(step["delay"] for step in path["path"])
+json.dump(report, open(f"{sys.argv[2]}/falling_capture.json", "w"))
+report = json.load(open(sys.argv[1]))
 del report["detailed_net_timings"]
 json.dump(report, open(f"{sys.argv[2]}/no_detail.json", "w"))
 PYTHON
@@ -64,6 +77,17 @@ expect fail crossings_truncated python3 scripts/check_crossings.py --report $bui
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl
 expect fail crossings_missing_pair python3 scripts/check_crossings.py --report $good/report.json \
     --log $good/pnr.log --sync-pair clk_pool:rgmii_rxc
+sed -E 's/(Max delay posedge \$glbnet\$clk_ctl +-> )posedge( \$glbnet\$clk_pool *: )[0-9.]+ ns/\1negedge\25.00 ns/' \
+    $good/pnr.log > $build/falling_capture.log
+expect fail crossings_falling_capture python3 scripts/check_crossings.py --report $build/falling_capture.json \
+    --log $build/falling_capture.log --sync-pair clk_pool:clk_ctl
+grep -q "clk_ctl -> clk_pool reaches 5.00 ns" $build/crossings_falling_capture.out \
+    && echo "selftest: a 5 ns falling-edge capture failed on the half-period limit" \
+    || { echo "selftest: a 5 ns falling-edge capture did not fail on the half-period limit"; failures=$((failures + 1)); }
+expect fail crossings_early_toggle python3 scripts/check_crossings.py --report $build/early_toggle.json \
+    --log $good/pnr.log --sync-pair clk_pool:clk_ctl
+expect fail crossings_no_sampler python3 scripts/check_crossings.py --report $good/report.json \
+    --log $good/pnr.log --sync-pair clk_pool:clk_ctl --aligned-capture no_such_sampler
 expect fail crossings_async_bound python3 scripts/check_crossings.py --report $good/report.json \
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --async-bound 0.5
 

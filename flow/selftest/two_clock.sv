@@ -44,7 +44,13 @@ module two_clock #(
     always_ff @(posedge clk_ctl) c_ctl <= b_pool ^ 8'h5a;
     always_ff @(posedge clk_ctl) dout <= c_ctl;
     always_ff @(posedge adc_clk) d_adc <= din;
-    always_ff @(posedge clk_pool) dout_adc <= d_adc;
+
+    // Sample a ctl toggle on every rising pool edge, as pool_phase does
+    reg toggle_ctl, toggle_at_pool;
+
+    always_ff @(posedge clk_ctl) toggle_ctl <= !toggle_ctl;
+    always_ff @(posedge clk_pool) toggle_at_pool <= toggle_ctl;
+    always_ff @(posedge clk_pool) dout_adc <= d_adc ^ {7'd0, toggle_at_pool};
 endmodule
 
 module two_clock_long (

@@ -51,9 +51,12 @@ module async_fifo #(
   );
 
   // Storage
+  // Keep the words in block RAM, which needs no collision logic between two
+  // clocks and leaves the distributed RAM write ports to other units
   simple_dual_port_ram #(
       .WIDTH     (WIDTH),
-      .DEPTH_LOG2(DEPTH_LOG2)
+      .DEPTH_LOG2(DEPTH_LOG2),
+      .RAM_STYLE ("block")
   ) storage (
       .wr_clk (wr_clk),
       .wr_en  (push),

@@ -3,7 +3,11 @@
 module simple_dual_port_ram #(
     parameter int    WIDTH      = 36,
     parameter int    DEPTH_LOG2 = 9,
-    parameter        INIT_FILE  = ""
+    parameter        INIT_FILE  = "",
+    // Read by synthesis only, as the memory's ram_style
+    /* verilator lint_off UNUSEDPARAM */
+    parameter string RAM_STYLE  = "auto"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                  wr_clk,
     input  logic                  wr_en,
@@ -16,7 +20,7 @@ module simple_dual_port_ram #(
     output logic [WIDTH-1:0]      rd_data
 );
 
-  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+  (* ram_style = RAM_STYLE *) logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   initial
     if (INIT_FILE != "")

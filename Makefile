@@ -148,7 +148,10 @@ $(BIT_DIR)/$(TOP).bit: $(PNR_DIR)/seed$(SEED)/checks.done
 
 # CI test stages
 
-TEST_STAGES ?= lint docs sim-prims flow-selftest model-tests unit-tests top-short synth pack check-pins faults-run
+# Longest stages first, since up to STAGE_JOBS of them run side by side
+TEST_STAGES ?= top-short synth faults-run unit-tests lint docs sim-prims flow-selftest model-tests check-pins pack:synth
+STAGE_JOBS  ?= 5
+export STAGE_JOBS
 
 test:
 	@bash flow/run_stages.sh $(TEST_STAGES)

@@ -8,7 +8,9 @@ module adc_lvds_model #(
     // data to DCO skew and clock jitter, assumed in the I/O budget
     parameter integer SKEW_PS      = 300,
     parameter integer JITTER_PS    = 100,
-    parameter integer SEED         = 1
+    parameter integer SEED         = 1,
+    // receiver clock tree insertion, added to the DCO edges only
+    parameter integer DCO_INSERTION_PS = 0
 ) (
     output logic [11:0] adc_d_p,
     output logic [11:0] adc_d_n,
@@ -40,6 +42,7 @@ module adc_lvds_model #(
   real    skew [13];
   real    clock_time = 0.0;
   bit     stop_request = 1'b0;
+  real    stop_time = 0.0;
   real    stop_duration = 0.0;
   logic [31:0] pattern_count = '0;
 
@@ -59,10 +62,19 @@ module adc_lvds_model #(
   endfunction
 
   // Pick each pair's fixed skew within the budget
+  // Each pair sits at one edge of the budget, early or late, so that the data
+  // pins change at two times per bit instead of thirteen, which is what the
+  // simulator pays for. +adc_uniform_skew spreads them uniformly instead.
+  bit uniform_skew = 1'b0;
+
   initial begin
+    uniform_skew = $test$plusargs("adc_uniform_skew");
     random_state = SEED;
-    for (int pair = 0; pair < 13; pair++)
+    for (int pair = 0; pair < 13; pair++) begin
       skew[pair] = (2.0 * uniform() - 1.0) * SKEW_PS;
+      if (!uniform_skew)
+        skew[pair] = skew[pair] < 0.0 ? -real'(SKEW_PS) : real'(SKEW_PS);
+    end
   end
 
   // Open the stimulus, or fall back to the count pattern
@@ -122,23 +134,51 @@ module adc_lvds_model #(
       #(target - now);
   endtask
 
-  // Set every data pair, each after its own skew
-  task automatic launch(input logic [11:0] data, input logic over);
-    for (int pair = 0; pair < 12; pair++)
-      adc_d_p[pair] <= #(skew[pair] + SKEW_PS) data[pair];
-    adc_or_p <= #(skew[12] + SKEW_PS) over;
+  // Set every data pair after its own skew, from the start of the data window
+  // The pairs are changed in time order from this one process. Verilator runs
+  // an intra-assignment delay inside a task as a blocking wait, so a loop of
+  // delayed assignments would launch the pairs one after another.
+  task automatic launch(input real start, input logic [11:0] data, input logic over);
+    logic [12:0] bits;
+    logic [12:0] pending;
+    real         earliest;
+    bits = {over, data};
+    pending = bits ^ {adc_or_p, adc_d_p};
+    while (pending != '0) begin
+      earliest = 1.0e30;
+      for (int pair = 0; pair < 13; pair++)
+        if (pending[pair] && skew[pair] < earliest)
+          earliest = skew[pair];
+      wait_until(start + earliest + SKEW_PS);
+      for (int pair = 0; pair < 13; pair++)
+        if (pending[pair] && skew[pair] == earliest) begin
+          if (pair == 12)
+            adc_or_p = bits[12];
+          else
+            adc_d_p[pair] = bits[pair];
+          pending[pair] = 1'b0;
+        end
+    end
   endtask
 
   // Stop the DCO for a while, as an ADC clock gap
   task automatic clock_gap(input real duration_ps);
     stop_duration = duration_ps;
     stop_request = 1'b1;
+    stop_time = $realtime;
   endtask
 
   task automatic start();
     open_stimulus();
     running = 1'b1;
   endtask
+
+  // The delayed DCO edge must still come before the next data window opens
+  initial
+    if (DCO_INSERTION_PS + JITTER_PS / 2 >= PERIOD_PS / 4.0 - SKEW_PS) begin
+      $display("%s: ERROR DCO insertion of %0d ps overlaps the data window", NAME, DCO_INSERTION_PS);
+      errors = errors + 1;
+    end
 
   // Run the DCO and the data
   // The DCO edge lies in the middle of each 5 ns bit, so the data of a
@@ -153,7 +193,9 @@ module adc_lvds_model #(
       word = next_word();
 
       // Stop for a gap record and restart at a random phase
-      if (word[31] || stop_request) begin
+      // A request counts from the DCO edge before insertion, as it would
+      // without the insertion.
+      if (word[31] || (stop_request && stop_time <= $realtime - DCO_INSERTION_PS)) begin
         real duration;
         if (word[31])
           duration = real'(word[30:0]) * PERIOD_PS;
@@ -176,14 +218,13 @@ module adc_lvds_model #(
       // I around the rising edge
       wait_until(clock_time - period / 4.0 - SKEW_PS);
       word_position = position;
-      launch(word[23:12], word[25]);
-      wait_until(clock_time + jitter);
+      launch(clock_time - period / 4.0 - SKEW_PS, word[23:12], word[25]);
+      wait_until(clock_time + jitter + DCO_INSERTION_PS);
       adc_dco_p = 1'b1;
 
       // Q around the falling edge
-      wait_until(clock_time + period / 4.0 - SKEW_PS);
-      launch(word[11:0], word[24]);
-      wait_until(clock_time + period / 2.0 + jitter);
+      launch(clock_time + period / 4.0 - SKEW_PS, word[11:0], word[24]);
+      wait_until(clock_time + period / 2.0 + jitter + DCO_INSERTION_PS);
       adc_dco_p = 1'b0;
 
       sent = sent + 1;

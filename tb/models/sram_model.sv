@@ -46,16 +46,10 @@ module sram_model #(
   logic [3:0]  bw_n_in = '1;
   logic        clock_back = 1'b0;
 
-  always @(clk) clock_in <= #(CLOCK_DELAY) clk;
-  always @(addr) addr_in <= #(INPUT_DELAY) addr;
+  always @(addr or adv_ld_n or we_n or cen_n or ce_n or oe_n or bw_n)
+    {addr_in, adv_ld_n_in, we_n_in, cen_n_in, ce_n_in, oe_n_in, bw_n_in} <= #(INPUT_DELAY)
+        {addr, adv_ld_n, we_n, cen_n, ce_n, oe_n, bw_n};
   always @(dq) dq_in <= #(INPUT_DELAY) dq;
-  always @(adv_ld_n) adv_ld_n_in <= #(INPUT_DELAY) adv_ld_n;
-  always @(we_n) we_n_in <= #(INPUT_DELAY) we_n;
-  always @(cen_n) cen_n_in <= #(INPUT_DELAY) cen_n;
-  always @(ce_n) ce_n_in <= #(INPUT_DELAY) ce_n;
-  always @(oe_n) oe_n_in <= #(INPUT_DELAY) oe_n;
-  always @(bw_n) bw_n_in <= #(INPUT_DELAY) bw_n;
-  always @(clock_in) clock_back <= #(RETURN_DELAY) clock_in;
 
   // Take the pins once at the start, since a pin that never changes raises no event
   initial begin
@@ -93,6 +87,27 @@ module sram_model #(
       $display("%s: further errors are counted only", NAME);
   endtask
 
+  // Delay the clock with one waiting process rather than one delayed
+  // assignment per edge, which is exact while both delays stay below half
+  // the shortest clock period.
+  always begin
+    logic level;
+    @(clk);
+    level = clk;
+    #(CLOCK_DELAY);
+    if (checks_on && clk !== level)
+      report($sformatf("clock pulse shorter than the %0d ps clock delay", CLOCK_DELAY));
+    clock_in = level;
+  end
+
+  always begin
+    logic level;
+    @(clock_in);
+    level = clock_in;
+    #(RETURN_DELAY);
+    clock_back = level;
+  end
+
   // Back door
   function automatic void poke(input logic [19:0] address, input logic [35:0] word);
     memory[address] = word;
@@ -113,6 +128,7 @@ module sram_model #(
   // Output drive at the SRAM pins, seen at the FPGA pins RETURN_DELAY later
   logic [35:0] drive_value = '0;
   logic        drive_on = 1'b0;
+  logic        drive_on_next = 1'b0;
   logic [35:0] pin_value = '0;
   logic        pin_on = 1'b0;
 
@@ -214,14 +230,20 @@ module sram_model #(
       // Drive the read data of the command one edge back
       if (drive_on)
         drive_value <= #(T_DOH) 36'bx;
+      // Schedule the output enable only when it changes, to avoid an idle
+      // time step in every write or deselect cycle
       if (command[0] == READ) begin
         if (!written(command_address[0]))
           unwritten_reads = unwritten_reads + 1;
-        drive_on <= #(T_CLZ) 1'b1;
+        if (drive_on_next !== 1'b1)
+          drive_on <= #(T_CLZ) 1'b1;
+        drive_on_next = 1'b1;
         drive_value <= #(T_CO) peek(command_address[0]);
         reads = reads + 1;
       end else begin
-        drive_on <= #(T_CHZ) 1'b0;
+        if (drive_on_next !== 1'b0)
+          drive_on <= #(T_CHZ) 1'b0;
+        drive_on_next = 1'b0;
       end
 
       command[1] = command[0];

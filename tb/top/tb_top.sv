@@ -6,7 +6,9 @@ module tb_top;
 
   // Clock tree insertion less the input buffer, which the RTL models leave out.
   // It is added to adc_dco and rgmii_rxc so that the DELAYF taps of the data
-  // pins take the values they need on the board.
+  // pins take the values they need on the board. The ADC and PHY models add it
+  // to their clock edges themselves, which spares the simulator a time step
+  // per edge.
   localparam integer CLOCK_INSERTION_PS = 1650;
 
   // Pins
@@ -16,15 +18,12 @@ module tb_top;
   wire        adc_or_n;
   wire        adc_dco_p;
   wire        adc_dco_n;
-  logic       dco_p_at_pin = 1'b0;
-  logic       dco_n_at_pin = 1'b1;
   wire        adc_sclk;
   wire        adc_csn;
   wire        adc_mosi;
   wire        adc_miso;
 
-  wire        rgmii_rxc_phy;
-  logic       rgmii_rxc = 1'b0;
+  wire        rgmii_rxc;
   wire        rgmii_rx_ctl;
   wire [3:0]  rgmii_rxd;
   wire        rgmii_txc;
@@ -91,7 +90,8 @@ module tb_top;
   // Models
 
   adc_lvds_model #(
-      .NAME("adc")
+      .NAME            ("adc"),
+      .DCO_INSERTION_PS(CLOCK_INSERTION_PS)
   ) adc (
       .adc_d_p  (adc_d_p),
       .adc_d_n  (adc_d_n),
@@ -101,15 +101,13 @@ module tb_top;
       .adc_dco_n(adc_dco_n)
   );
 
-  always @(adc_dco_p) dco_p_at_pin <= #(CLOCK_INSERTION_PS) adc_dco_p;
-  always @(adc_dco_n) dco_n_at_pin <= #(CLOCK_INSERTION_PS) adc_dco_n;
-
   assign adc_miso = 1'b1;
 
   rgmii_phy_model #(
-      .NAME("phy")
+      .NAME            ("phy"),
+      .RXC_INSERTION_PS(CLOCK_INSERTION_PS)
   ) phy (
-      .rxc        (rgmii_rxc_phy),
+      .rxc        (rgmii_rxc),
       .rx_ctl     (rgmii_rx_ctl),
       .rxd        (rgmii_rxd),
       .txc        (rgmii_txc),
@@ -119,8 +117,6 @@ module tb_top;
       .mdio       (phy_mdio),
       .phy_reset_n(phy_reset_n)
   );
-
-  always @(rgmii_rxc_phy) rgmii_rxc <= #(CLOCK_INSERTION_PS) rgmii_rxc_phy;
 
   pullup (phy_mdio);
 
@@ -162,8 +158,8 @@ module tb_top;
       .adc_d_n        (adc_d_n),
       .adc_or_p       (adc_or_p),
       .adc_or_n       (adc_or_n),
-      .adc_dco_p      (dco_p_at_pin),
-      .adc_dco_n      (dco_n_at_pin),
+      .adc_dco_p      (adc_dco_p),
+      .adc_dco_n      (adc_dco_n),
       .adc_sclk       (adc_sclk),
       .adc_csn        (adc_csn),
       .adc_mosi       (adc_mosi),

@@ -83,8 +83,13 @@ $(PACK_DIR)/pack.done: $(PACK_DIR)/inputs.sha
 
 SEED       ?= 1
 SEEDS      ?= $(SEED)
-PLACER     ?= static
-PNR_THREADS ?= 1
+PLACER     ?= heap
+ROUTER     ?= router2
+PNR_THREADS ?= 2
+
+# The heap placer's per-cell attempt limit stops it on FFs that feed
+# distributed-RAM write ports at this utilization, so the limit is lifted.
+PLACER_OPTS = $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
 PNR_DIR     = $(BUILD)/pnr
 SYNC_PAIR  ?= clk_pool:clk_ctl
 PNR_CLOCKS ?= adc_clk=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125
@@ -93,12 +98,12 @@ pnr: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)/checks.done)
 
 $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_JSON) FORCE
 	@test -f $(LPF) || { echo "pnr: constraint file $(LPF) does not exist"; exit 1; }
-	$(call update_hash,$(SYNTH_JSON) $(LPF),nextpnr-ecp5 --version 2>&1; echo "seed $* placer $(PLACER)")
+	$(call update_hash,$(SYNTH_JSON) $(LPF),nextpnr-ecp5 --version 2>&1; echo "seed $* placer $(PLACER) $(PLACER_OPTS) router $(ROUTER)")
 
 $(PNR_DIR)/seed%/routed.json: $(PNR_DIR)/seed%/inputs.sha
 	@echo "pnr: seed $* placer $(PLACER) started"
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) \
-	    --seed $* --placer $(PLACER) --threads $(PNR_THREADS) \
+	    --seed $* --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --textcfg $(@D)/$(TOP).config \
 	    --write $@ --log $(@D)/pnr.log -q
@@ -129,7 +134,7 @@ pnr-ooc:
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --json $(OOC_DIR)/synth.json \
-	    --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) \
+	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
 	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q
 	python3 scripts/pnr_report.py --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log \
@@ -176,6 +181,7 @@ docs:
 # Unit tests of the bit-exact model
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
+	python3 scripts/gen_handoff_thresholds.py --check rtl/sched/handoff_threshold.sv
 
 # One unit testbench, as a planted fault's check
 unit-%:

@@ -181,7 +181,8 @@ Offset  Size  Field
 1       1     slot number
 2       1     code number
 3       1     result: 0 detected, 1 not detected, 2 refused by the ring,
-              3 lost to a reset or cancelled
+              3 lost to a reset or cancelled, 4 hand-off confirmed, 5
+              hand-off not confirmed
 4       8     frame index of the block start
 12      8     best cell energy
 20      1     best cell Doppler bin, signed
@@ -191,5 +192,28 @@ Offset  Size  Field
 32      4     cells searched
 36      4     reserved, zero
 40      4     detection threshold used, Q8.8
+44      4     reserved, zero
+======  ====  ==========================================================
+
+Every detected vehicle gets a second record with code 4 or 5 when its
+hand-off search ends. It has the layout above, and its header carries the
+time of the hand-off frame. After code 5 the track searches a new block, as
+after code 1. A search cut short by a refused or lost dwell, a pool reset or
+a block too old reports code 5 with every field after offset 11 zero.
+
+======  ====  ==========================================================
+Offset  Size  Field of a code 4 or 5 record
+======  ====  ==========================================================
+4       8     hand-off frame, the frame index of the first hand-off dwell
+12      8     best cell energy of the fine grid
+20      1     fine bin of the best cell, signed, in 125 Hz steps from
+              the Doppler of the reported bin
+22      2     lag after the hand-off, the half-chip index at block
+              sample 0, ``(best lag + 8 - lane) mod 2046``
+24      8     sum of the energy of every fine cell
+32      4     fine cells searched, 16 per bin
+36      4     frames from the hand-off frame to the start of the first
+              tracking dwell, 0 when not confirmed
+40      4     threshold used, Q8.8
 44      4     reserved, zero
 ======  ====  ==========================================================

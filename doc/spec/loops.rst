@@ -126,5 +126,9 @@ Loss of lock
 
 A track whose ``cn0`` stays below ``cn0_threshold`` for 50 consecutive dwells
 (100 ms) goes to narrow search. The count of low dwells saturates at 50, so
-the track stays in narrow search until its C/N0 recovers. The scheduler then runs the hand-off search
-around the propagated state instead of tracking dwells.
+the track stays in narrow search until its C/N0 recovers. In narrow search
+the scheduler issues 16-lane dwells around the propagated state, and the
+loop processor updates the track from them as from tracking dwells. The fine
+hand-off search of the scheduler section runs only after an acquisition, and
+its dwells never reach the loop processor, so the loop processor handles
+tracking and narrow dwells only.

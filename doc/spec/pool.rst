@@ -151,8 +151,9 @@ The reported lag ``q`` is the half-chip index of the signal at block sample
 0, and the reported bin gives the Doppler ``f``. The code rate is taken as
 the nominal rate scaled by ``1 + f / 2.2 GHz`` (the nominal carrier), and the
 prompt at block sample ``n`` is ``q + n * fc / 2^32``. The hand-off dwells
-start at the first engine epoch after the search ends, with the prompt on
-lane 8, exactly as tracking dwells do.
+start at the first engine epoch at or after the ring head when the search
+result is taken (the hand-off frame), with the prompt on lane 8, exactly as
+tracking dwells do.
 
 At the last hand-off dwell the block is at most 0.73 s old. The frequency is
 then within 125 + 500 x 0.73 = 490 Hz of the reported bin. The hand-off
@@ -160,10 +161,12 @@ search covers this with nine bins of 125 Hz from -500 Hz to +500 Hz, which
 costs at most 0.22 dB of scalloping. The propagated code is within about 1.5
 half-chips of the signal, so the 16 lanes of the tracking engine, 8 early
 and 7 late of the prompt, cover it. Each bin runs over the same four code
-periods, and the loop processor adds the lane energies of the four periods,
-computed as in acquisition mode. That is 36 dwells per hand-off. The best
-cell must pass the detection rule with 144 cells and ``T = 1,223``. The track
-then starts from that bin and lane.
+periods, and the scheduler's hand-off search adds the lane energies of the
+four periods, computed as in acquisition mode, in its own grid, so hand-off
+dwells never reach the loop processor. That is 36 dwells per hand-off. The
+best cell must pass the detection rule with 144 cells and ``T = 1,223``. The
+track then starts from that bin and lane. The scheduler specification gives
+the search's steps, arithmetic and timing.
 
 In 12 trials at 45 dB-Hz with rates of -500, 0 and +500 Hz/s, the hand-off
 found every vehicle within 42 Hz and 0.4 half-chips. A search of the reported

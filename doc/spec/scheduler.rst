@@ -31,7 +31,8 @@ Owners and modes
      - one fetch-and-engine job or one acquisition job in the pool
      - nobody, the engine works on its own copy
    * - ``LOOP``
-     - the result queue and then the loop processor
+     - the result queue and then the loop processor, or the hand-off
+       search from an accepted acquisition result to its write-back
      - the loop processor, on port B of the context table
 
 A track that is not in use is idle and has no owner. Its other fields are
@@ -153,6 +154,18 @@ scheduler sends one only to an engine that it knows is free.
      - tag (8), status (``APPLIED``, ``NO_TRACK``, ``BUSY``)
      - scheduler S3 to register bridge
      - ctl only
+   * - ``HANDOFF_ISSUE``
+     - track (6), generation (4), hand-off dwell job
+     - hand-off search to S0, then ``FETCH_REQ`` and ``CTX_LOAD`` in S3
+     - ctl only
+   * - ``HANDOFF_DONE``
+     - track (6), generation (4)
+     - hand-off search to S0, frees the job-table entry in S3
+     - ctl only
+   * - ``HANDOFF_RECORD``
+     - fields of result codes 4 and 5
+     - hand-off search to the acquisition record formatter
+     - ctl only
 
 A fetch that the ring controller refuses (data not yet written, overwritten
 or before valid-from) is reported inside the pool to the engine, which then
@@ -191,11 +204,171 @@ Acquisition jobs and hand-off
 -----------------------------
 
 A track in mode ``ACQUIRE`` is issued as ``ACQ_START`` to a free acquisition
-group, and the owner is ``JOB`` for the whole search (about 0.70 s). The
-``ACQ_RESULT`` goes through the result queue like a tracking result. On
-``FOUND`` the loop processor sets the mode to ``NARROW``, and the next job
-is the hand-off search on engine 12 or 13. On ``NONE`` or ``REFUSED`` the
-mode stays ``ACQUIRE`` and the search starts again from a new block.
+group, and the owner is ``JOB`` for the whole search (about 0.70 s). An
+accepted ``ACQ_RESULT`` sets the owner to ``LOOP`` and goes to the hand-off
+search (``rtl/sched/handoff.sv``), which keeps the track until its
+write-back. If the search did not detect the vehicle, or was refused, the
+write-back returns the track to ``ACQUIRE`` with a new block at the first even
+frame after the ring head. Otherwise the hand-off search runs, as the model's
+``handoff.search`` does, and ends with an acquisition result record of code 4
+(hand-off confirmed) or 5 (not confirmed). A confirmed track is written back
+in mode ``TRACK``, and any other goes back to ``ACQUIRE`` with a new block.
+
+Hand-off search
+~~~~~~~~~~~~~~~
+
+The search takes the reported bin ``b``, lag ``q`` and block frame ``B`` and
+the track's predicted carrier word ``pc`` (``F[47:16]`` of the predict). Up to
+four searches run at once on ``clk_ctl``, one per accepted result, and S0
+takes no acquisition result while all four are in use, so the group that
+found it stays busy until one is free. One controller does the arithmetic
+of every search. It puts a search aside while the search waits for the ring
+or for the beats of its dwell, and takes up another. Each search runs the
+following steps:
+
+#. It forms the code rate of the reported bin and steps epoch by epoch from
+   block sample 0, with half-chip ``(q + 8) mod 2046`` there, to the first
+   engine epoch at or after the ring head. That epoch is the hand-off frame
+   ``H``. A block more than 1,024 epochs (about 2.05 s) old ends the search
+   at once.
+#. It works out the start, length and code phase of the four periods from
+   ``H`` and the number of fine bins ``2 h + 1`` from the age
+   ``a = H - B`` in frames, with ``h = floor((4 a + 2,343,749) / 1,562,500)``.
+   This equals ``ceil(1/2 + 4 a / 1.5625e6)`` of the model's plan, and no
+   frame count lies on its boundary. Because ``a`` stays below 1,024
+   periods, ``h`` is at most 9 and the search has at most 19 bins, so the
+   model needs no cap.
+#. It runs every bin over the four periods, period by period and bin by bin
+   within a period, as hand-off dwells on engine 12 or 13 with the prompt on
+   lane 8, all 16 lanes and one dump. A dwell is issued only once its period
+   is in the ring (``H`` plus the lengths up to its end, plus the ready
+   margin, at or behind the ring head), and only one dwell of the search is
+   in the pool at a time, because beats carry no dwell number and two
+   dwells of one track on both engines would interleave.
+#. It adds the lane energy of every beat to its grid of 32 bins by 16 lanes
+   in block RAM, the first period writing and the others adding.
+#. It scans the grid in bin-then-lane order, keeps the first largest cell
+   and the sum of all cells, and confirms with
+   ``best * cells * 256 >= T * sum`` where ``T`` comes from the threshold table.
+#. When confirmed, it forms the lag ``(q + 8 - lane) mod 2046`` and the
+   carrier word and code rate of bin ``b`` plus the best fine bin, and steps
+   the new code from block sample 0 to its first epoch at or after the ring
+   head, which is the first tracking frame ``S``.
+#. It borrows the context again and sends the record and the write-back.
+
+The beats of every track under search are taken from the pool result
+crossing ahead of the result assembler, so the loop processor never sees a
+hand-off dwell, and a beat of another generation is dropped. Each hand-off
+dwell passes the pipeline twice. ``HANDOFF_ISSUE`` takes a free job-table
+entry like a tracking issue and applies only while the track is active with
+owner ``LOOP`` and the generation is current. ``HANDOFF_DONE`` frees the
+entry after the dwell's last beat.
+
+A dwell of the search uses the following job.
+
+============================  =================================================
+Field                         Value
+============================  =================================================
+``frame``, ``samples``        start and length of the period
+``half_chip``                 0
+``code_phase``                code phase at the start of the period
+``code_rate``                 code rate of the reported bin
+``carrier_phase``             0
+``carrier_frequency``         carrier word of the fine bin
+``carrier_rate``              0
+``dumps``, ``all_lanes``      1, set
+============================  =================================================
+
+The write-back of a confirmed search starts the track at ``S``. It sets the
+dwell length from ``S`` to the next epoch, the code phase at ``S``, the new
+code rate and carrier word, a zero carrier phase, the carrier word's top 32
+bits and the code rate as the loop processor's predict, dwell number 0 and
+the first-dwell flag. The carrier rate stays that of the host's predict.
+
+Hand-off arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+The model forms the carrier word and the code rate in floating point. The RTL
+gives the same integers with the rules below, where ``m`` is the Doppler in
+125 Hz steps from the predict (``m = 2 b`` for the periods' code rate and
+``m = 2 b + k`` for fine bin ``k``).
+
+The code rate is ``round((N0 + 11,625 m 2^30 + 36,328,125 pc) / 78,125,000,000)``
+rounded half up, with ``N0 = 219,687,577,190,400,000,000``. This is
+``2^32 * 1.023 MHz * (1 + f / 2.2 GHz) / 1.5625 MHz`` for the Doppler ``f``
+exactly. The model's floating point can differ from it only when the exact
+value lies within about 10^-6 of a half, which 200,000 random cases did not
+show.
+
+The carrier word is the model's rounding of ``x = pc 2^16 + m 2^46 / 3,125``.
+Write ``x = I + R / 3,125`` with ``I`` the floor and ``0 <= R < 3,125``. The
+word is ``I + 1`` when ``2 R > 3,125``, and also when ``R > 0`` and
+``3,125 - 2 R`` is at most the limit of the table below, where ``e`` is the
+position of the leading one of ``I`` (of ``-I - 1`` when ``I`` is negative).
+Otherwise it is ``I``. The limit comes from the double rounding of the model,
+which keeps ``52 - e`` fraction bits of ``x`` before it adds one half, and
+it changes about one word in 270 for large predicts.
+
+=====  =====  =====  =====  =====  =====  =====  =====  ========
+``e``  48     47     46     45     44     43     42     41       below 41
+Limit  195    97     48     24     12     6      3      1        0
+=====  =====  =====  =====  =====  =====  =====  =====  ========
+
+The threshold for ``16 (2 h + 1)`` cells is ``threshold_register(1e-3, cells)``
+of the model, held in ``rtl/sched/handoff_threshold.sv``. That file is
+generated by ``scripts/gen_handoff_thresholds.py``, and
+``scripts/gen_handoff_thresholds.py --check rtl/sched/handoff_threshold.sv``
+compares it with the model.
+
+===  =====  ================
+h    Cells  ``T`` (Q8.8)
+===  =====  ================
+1    48     1,139
+2    80     1,178
+3    112    1,204
+4    144    1,223
+5    176    1,238
+9    304    1,278
+===  =====  ================
+
+Lane energies need 37 bits for four periods and the cell sum 46 bits. The
+four grids hold 2,048 cells of 37 bits.
+
+Hand-off timing
+~~~~~~~~~~~~~~~
+
+A search needs the four periods after ``H`` in the ring, so its last dwell
+cannot start before ``H`` plus about 8 ms. A dwell on its own takes at most
+about 61 us (a fetch of 4,399 cycles with both engines on one bus, 3,157
+cycles of stream and the two pipeline passes). An engine that has a dwell
+queued in each bank completes one every 4,399 cycles (35 us), so the two
+engines complete about 57 dwells per millisecond. Tracking issues win over
+hand-off issues in S0, and in the worst case tracking dwells of 64 aligned
+tracks take 1.14 ms of every 2 ms period, which leaves about 49 hand-off
+dwells per period.
+
+=========================================  ========  =====================
+Case                                       Dwells    Last dwell ends by
+=========================================  ========  =====================
+One search, nine bins                      36        ``H`` + 10 ms
+One search, 19 bins (block 2.05 s old)     76        ``H`` + 12 ms
+Four searches, nine bins each              144       ``H`` + 11 ms
+Four searches, 19 bins each                304       ``H`` + 15 ms
+=========================================  ========  =====================
+
+Each row counts the periods up to ``H`` + 8 ms and then the dwells that
+remain at 49 per period, with one dwell per search in flight. The ring
+keeps 41.94 ms of every slot, so every period is still in the ring when its
+last dwell is fetched. Four acquisitions that end together are confirmed
+about 11 ms after their ``H``, which lies within one code period of the end
+of the search, so the result is about 0.72 s after the command, as the
+budget in the pool section assumes.
+
+A search is cut short and reports code 5 with every field after the frame
+index zero when a dwell comes back refused or lost, when the generation
+changes (a pool reset), or when ``H`` cannot be reached within 1,024 epochs.
+The frame index is ``H``, or zero if ``H`` was not chosen. The track then
+goes back to ``ACQUIRE`` as after a search that was not confirmed.
 
 Host commands
 -------------
@@ -226,8 +399,8 @@ free. A full queue makes the register bridge return a busy status.
      - new predict, mode ``NARROW``, ``APPLIED``
      - waits
 
-A command can wait for up to one acquisition (about 0.70 s) if its track is
-being searched. A cancel is applied exactly once, because it leaves the
+A command can wait for up to one acquisition and its hand-off (about
+0.72 s) if its track is being searched. A cancel is applied exactly once, because it leaves the
 queue in the cycle that applies it.
 
 Generations and resets
@@ -252,7 +425,8 @@ A pool reset alone has the following effects:
    becomes ``NARROW``, so the track continues with a narrow search around
    its propagated state. An acquisition simply starts again.
 #. Results already accepted (owner ``LOOP``) are not touched, and the loop
-   processor goes on with them.
+   processor goes on with them. A hand-off search sees the new generation,
+   is cut short and writes its track back to ``ACQUIRE``.
 #. No job is issued until the sweep has finished, and an engine is used only
    when its ``ENGINE_BUSY`` bit is low. A request that reached the pool after
    the reset but before the sweep still runs, and its result is dropped.
@@ -295,7 +469,9 @@ The pipeline takes one operation per ctl cycle through four stages.
      - Work
    * - S0 select
      - Picks one operation in the priority order reclaim, result,
-       write-back, command, issue, and skips any whose track is in S1 or S2.
+       hand-off done, acquisition result, write-back, command, tracking
+       issue, hand-off issue, acquisition issue, and skips any whose track is
+       in S1 or S2.
        Reads the job table, ``ENGINE_BUSY``, ``POOL_IDLE``, the command queue
        and the ready scanner.
    * - S1 read
@@ -345,8 +521,9 @@ of which a model showed to be needed:
 * S0 does not select an operation whose track is in S1 or S2, because the
   track table and the context table are read in S1 and written in S3. An
   operation three stages behind reads the new value.
-* S0 selects no issue while another issue is in S1, S2 or S3, because the
-  job table is read in S0 and written in S3. This limits issues to one in
+* S0 selects no issue (tracking, hand-off or acquisition) while another
+  issue is in S1, S2 or S3, because the job table is read in S0 and written
+  in S3. This limits issues to one in
   four cycles, far more than the 64 per code period needed.
 * The start of a reclaim sweep squashes every issue in S1 to S3.
 * No issue is selected during a sweep or while ``POOL_IDLE`` is low after a
@@ -417,6 +594,9 @@ The models leave the following out, to keep each run under five minutes:
   A single run with two resets passed (2,068,694 states with the earlier
   command budget, 195 s) but is not part of ``make model``.
 * The generation does not wrap in either model.
+* Neither model has the hand-off search. Its two operations and its hold
+  of a track under owner ``LOOP`` were added after the models were run, and
+  they have been checked only by simulation.
 * Progress is checked as "can always reach", without fairness or time.
   The bounds above come from the budget, not from the models.
 

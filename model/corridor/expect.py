@@ -12,13 +12,16 @@ import numpy as np
 
 from corridor import packets, timebase, tracker
 
-# Records whose epoch lies this close to the end of the stimulus may still be
-# in the pipeline when the capture stops, so they are not required.
-TAIL_SAMPLES = 2_000_000
+# A measurement or telemetry record is required once the capture runs this
+# long after its epoch, which covers the loop burst of 64 aligned tracks.
+RECORD_LATENCY_SAMPLES = 200_000
 
-MEASUREMENT_FIELDS = list(packets.Measurement.__dataclass_fields__)
-TELEMETRY_FIELDS = list(packets.Telemetry.__dataclass_fields__)
-ACQUISITION_FIELDS = list(packets.AcquisitionRecord.__dataclass_fields__)
+# A hand-off search must end this long after it can start: one period to its
+# hand-off frame, four periods in the ring and up to 19 bins of fine dwells.
+# Searches may run one at a time, so one starts when the one before it ends.
+SEARCH_DUE_SAMPLES = 1_500_000
+
+KINDS = ("acquisition", "hand-off", "measurement", "telemetry")
 
 
 @dataclass
@@ -42,6 +45,7 @@ class Tally:
     passed: int = 0
     failed: int = 0
     messages: list = field(default_factory=list)
+    summary: object = None
 
     def check(self, ok: bool, message: str) -> bool:
         if ok:
@@ -74,17 +78,35 @@ def write_frames(path: pathlib.Path, frames: list[Frame], note: str) -> None:
     path.write_text("\n".join(lines) + "\n")
 
 
+CUT_SHORT = "the image cut the hand-off search short (every field after the frame index zero), " \
+            "which the model does not reproduce"
+
+
+def cut_short(record: bytes) -> bool:
+    return record[3] == packets.HANDOFF_NOT_CONFIRMED and not any(record[12:])
+
+
+def kind_name(kind: int, record: bytes) -> str:
+    if kind == packets.ACQUISITION:
+        return "hand-off" if record[3] in packets.HANDOFF_RESULTS else "acquisition"
+    return {packets.MEASUREMENT: "measurement", packets.TELEMETRY: "telemetry"}[kind]
+
+
 def differences(kind: int, got: bytes, want: bytes) -> str:
     if kind == packets.MEASUREMENT:
-        names, a, b = MEASUREMENT_FIELDS, packets.Measurement.unpack(got), packets.Measurement.unpack(want)
+        a, b = packets.Measurement.unpack(got), packets.Measurement.unpack(want)
     elif kind == packets.TELEMETRY:
-        names, a, b = TELEMETRY_FIELDS, packets.Telemetry.unpack(got), packets.Telemetry.unpack(want)
+        a, b = packets.Telemetry.unpack(got), packets.Telemetry.unpack(want)
     elif kind == packets.ACQUISITION:
-        names, a, b = ACQUISITION_FIELDS, packets.AcquisitionRecord.unpack(got), packets.AcquisitionRecord.unpack(want)
+        a, b = packets.unpack_acquisition(got), packets.unpack_acquisition(want)
+        if type(a) is not type(b):
+            return f"got {a} expected {b}"
+        if cut_short(got):
+            return CUT_SHORT
     else:
         return f"got {got.hex()} expected {want.hex()}"
     return ", ".join(f"{name} {getattr(a, name)} expected {getattr(b, name)}"
-                     for name in names if getattr(a, name) != getattr(b, name))
+                     for name in a.__dataclass_fields__ if getattr(a, name) != getattr(b, name))
 
 
 # Decode the capture
@@ -144,104 +166,193 @@ def header_time(kind: int, record: bytes, anchors: tracker.Anchors) -> list[tupl
             for anchor in anchors.choices(index)]
 
 
-def record_key(kind: int, record: bytes) -> tuple:
-    """Dwell number of a measurement, first bit and index of a telemetry record."""
-    if kind == packets.MEASUREMENT:
-        return (packets.Measurement.unpack(record).dwell,)
-    value = packets.Telemetry.unpack(record)
-    return value.first_bit, value.index
+def record_keys(kinds: list[int], records: list[bytes]) -> list[tuple]:
+    """Keys of one track's records: search results by their place, measurements by dwell, telemetry by first bit."""
+    keys = []
+    searches = 0
+    for kind, record in zip(kinds, records):
+        if kind == packets.ACQUISITION:
+            keys.append(("search", searches))
+            searches += 1
+        elif kind == packets.MEASUREMENT:
+            keys.append(("measurement", packets.Measurement.unpack(record).dwell))
+        else:
+            value = packets.Telemetry.unpack(record)
+            keys.append(("telemetry", value.first_bit, value.index))
+    return keys
 
 
-def compare_records(kind: int, captured: list[Captured], outcomes: list[tracker.TrackOutcome],
-                    last_index: int, tally: Tally, anchors: tracker.Anchors, enabled: bool) -> None:
-    name = {packets.MEASUREMENT: "measurement", packets.TELEMETRY: "telemetry"}[kind]
-    got = defaultdict(list)
+@dataclass
+class Summary:
+    compared: dict = field(default_factory=lambda: dict.fromkeys(KINDS, 0))
+    different: int = 0
+    missing: int = 0
+    extra: int = 0
+    out_of_order: int = 0
+    tracks: dict = field(default_factory=lambda: {name: set() for name in KINDS})
+
+    def line(self) -> str:
+        counts = ", ".join(f"{self.compared[name]} {name}" for name in KINDS)
+        return (f"expect: records compared with the model: {counts}; {self.different} different, "
+                f"{self.missing} missing, {self.extra} extra, {self.out_of_order} out of order")
+
+
+def compare_track(outcome: tracker.TrackOutcome, items: list[Captured], enabled: set, end_index: int,
+                  anchors: tracker.Anchors, tally: Tally, summary: Summary) -> None:
+    """Every record of one track against the model, record by record and in order."""
+    track = outcome.plan.track
+    slot = outcome.plan.slot
+    want = [record for record in outcome.records if record.kind in enabled]
+    want_keys = record_keys([record.kind for record in want], [record.data for record in want])
+    have_keys = record_keys([item.packet_type for item in items], [item.record for item in items])
+    position_of = {key: position for position, key in enumerate(want_keys)}
+    counts = [sum(1 for record in want if kind_name(record.kind, record.data) == name) for name in KINDS]
+    got = [sum(1 for item in items if kind_name(item.packet_type, item.record) == name) for name in KINDS]
+    print(f"expect: track {track}: captured {', '.join(f'{n} {name}' for n, name in zip(got, KINDS))}; "
+          f"model {', '.join(str(n) for n in counts)}", flush=True)
+
+    # match each captured record with the model's record of the same key
+    placed = {}
+    for ordinal, (item, key) in enumerate(zip(items, have_keys)):
+        name = kind_name(item.packet_type, item.record)
+        position = position_of.get(key)
+        if position is None or position in placed:
+            summary.extra += 1
+            tally.check(False, f"line {item.frame.line}: unexpected {name} record of track {track} "
+                        f"({'repeated' if position is not None else 'not in the model'}, key {key})"
+                        + (f", {CUT_SHORT}" if item.packet_type == packets.ACQUISITION and cut_short(item.record)
+                           else ""))
+            continue
+        placed[position] = ordinal
+        record = want[position]
+        summary.compared[kind_name(record.kind, record.data)] += 1
+        choices = [choice for choice in record.choices if choice is not None] or [record.data]
+        if tally.check(item.record in choices, f"line {item.frame.line}: track {track} {name} record {key}: "
+                       f"{differences(item.packet_type, item.record, record.data)}"):
+            summary.tracks[name].add(track)
+        else:
+            summary.different += 1
+
+        # header of the packet's first record
+        header = item.header
+        if item.position == 0 and item.packet_type != packets.ACQUISITION:
+            allowed = header_time(item.packet_type, item.record, anchors)
+            tally.check(header.slot == slot and (header.seconds, header.ticks, header.flags) in allowed,
+                        f"line {item.frame.line}: {name} header slot {header.slot} time "
+                        f"{header.seconds}.{header.ticks} flags {header.flags:#x}, expected slot {slot} "
+                        f"and one of {allowed}")
+        else:
+            tally.check(header.slot == slot, f"line {item.frame.line}: {name} record of slot {slot} in a packet "
+                        f"of slot {header.slot}")
+
+    # every model record that had time to come out
+    for position, record in enumerate(want):
+        if position not in placed and record.index + RECORD_LATENCY_SAMPLES <= end_index:
+            summary.missing += 1
+            tally.check(False, f"track {track}: {kind_name(record.kind, record.data)} record {want_keys[position]} "
+                        f"of sample index {record.index} is missing")
+
+    # order within each kind, and tracking records after the search result they follow
+    governing = []
+    last_search = None
+    for position, record in enumerate(want):
+        governing.append(last_search)
+        if record.kind == packets.ACQUISITION:
+            last_search = position
+    latest = {}
+    for position in sorted(placed, key=placed.get):
+        record = want[position]
+        before = governing[position]
+        late_search = before is not None and before in placed and placed[before] > placed[position]
+        in_order = position > latest.get(record.kind, -1) and not late_search
+        if not in_order:
+            summary.out_of_order += 1
+        tally.check(in_order, f"line {items[placed[position]].frame.line}: track {track} "
+                    f"{kind_name(record.kind, record.data)} record {want_keys[position]} is out of order")
+        latest[record.kind] = max(position, latest.get(record.kind, -1))
+
+
+def compare_tracks(captured: list[Captured], outcomes: list[tracker.TrackOutcome], enabled: set, end_index: int,
+                   index_offset: int, anchors: tracker.Anchors, tally: Tally) -> Summary:
+    summary = Summary()
+    kinds = (packets.ACQUISITION, packets.MEASUREMENT, packets.TELEMETRY)
+    by_track = defaultdict(list)
     for item in captured:
-        if item.packet_type == kind:
-            got[item.record[0]].append(item)
+        if item.packet_type in kinds:
+            by_track[item.record[0]].append(item)
     for outcome in outcomes:
         track = outcome.plan.track
-        want = [record for record in outcome.records if record.kind == kind] if enabled else []
-        have = got.pop(track, [])
-        print(f"expect: track {track} {name}: {len(have)} captured, {len(want)} from the model", flush=True)
-
-        # match records by dwell or first bit, so one lost packet costs one failure
-        expected = {record_key(kind, record.data): record for record in want}
-        seen = set()
-        for item in have:
-            key = record_key(kind, item.record)
-            record = expected.get(key)
-            if record is None or key in seen:
-                tally.check(False, f"line {item.frame.line}: unexpected {name} record of track {track} "
-                            f"({'repeated' if key in seen else 'not in the model'}, key {key})")
-                continue
-            seen.add(key)
-            choices = [choice for choice in record.choices if choice is not None] or [record.data]
-            tally.check(item.record in choices, f"line {item.frame.line}: track {track} {name} record {key}: "
-                        f"{differences(kind, item.record, record.data)}")
-
-            # header of the packet's first record
-            if item.position == 0:
-                header = item.header
-                allowed = header_time(kind, item.record, anchors)
-                tally.check(header.slot == outcome.plan.slot and
-                            (header.seconds, header.ticks, header.flags) in allowed,
-                            f"line {item.frame.line}: {name} header slot {header.slot} time "
-                            f"{header.seconds}.{header.ticks} flags {header.flags:#x}, expected slot "
-                            f"{outcome.plan.slot} and one of {allowed}")
-            else:
-                tally.check(item.header.slot == outcome.plan.slot,
-                            f"line {item.frame.line}: {name} record of slot {outcome.plan.slot} in a packet "
-                            f"of slot {item.header.slot}")
-
-        # every expected record that had time to come out
-        for key, record in expected.items():
-            if key not in seen and record.index + TAIL_SAMPLES <= last_index:
-                tally.check(False, f"track {track}: {name} record {key} of the epoch at sample {record.index} "
-                            f"is missing")
-    for track, items in got.items():
+        items = by_track.get(track, [])
+        compare_track(outcome, items, enabled, end_index, anchors, tally, summary)
+        if outcome.stopped == "no block frame given":
+            tally.check(False, f"track {track}: the image sent no acquisition result")
+    check_searches_end(captured, end_index, index_offset, tally)
+    for track in [outcome.plan.track for outcome in outcomes]:
+        by_track.pop(track, None)
+    for track, items in sorted(by_track.items()):
         for item in items:
-            tally.check(False, f"line {item.frame.line}: {name} record of track {track}, which the scene "
-                        f"does not run")
+            summary.extra += 1
+            tally.check(False, f"line {item.frame.line}: {kind_name(item.packet_type, item.record)} record of "
+                        f"track {track}, which the scene does not run")
+    return summary
 
 
-def compare_acquisitions(captured: list[Captured], outcomes: list[tracker.TrackOutcome], tally: Tally) -> None:
-    got = defaultdict(list)
+def check_searches_end(captured: list[Captured], end_index: int, index_offset: int, tally: Tally) -> None:
+    """Every detection is followed by its hand-off result, with the searches queued one behind another."""
+    pending = {}
+    searches = []
     for item in captured:
-        if item.packet_type == packets.ACQUISITION:
-            got[item.record[0]].append(item)
-    for outcome in outcomes:
-        track = outcome.plan.track
-        have = got.pop(track, [])
-        want = outcome.acquired
-        print(f"expect: track {track} acquisition: {len(have)} captured", flush=True)
-        if want is None:
+        if item.packet_type != packets.ACQUISITION:
             continue
-        if not have:
-            tally.check(False, f"track {track}: acquisition result is missing")
-            continue
-        item = have[0]
-        tally.check(item.record == want.data, f"line {item.frame.line}: track {track} acquisition result: "
-                    f"{differences(packets.ACQUISITION, item.record, want.data)}")
-        tally.check(item.header.slot == outcome.plan.slot,
-                    f"line {item.frame.line}: acquisition header slot {item.header.slot}")
-        for extra in have[1:]:
-            tally.check(False, f"line {extra.frame.line}: second acquisition result of track {track}")
-    for track, items in got.items():
-        for item in items:
-            tally.check(False, f"line {item.frame.line}: acquisition result of unknown track {track}")
+        track = item.record[0]
+        sent = item.frame.time_ns // 10 + index_offset
+        if item.record[3] == packets.ACQ_DETECTED:
+            pending[track] = len(searches)
+            searches.append([sent, track, None, item.frame.line])
+        elif item.record[3] in packets.HANDOFF_RESULTS and track in pending:
+            searches[pending.pop(track)][2] = sent
+
+    # a search starts when its detection is sent and the search ahead of it has ended
+    free = None
+    for detected, track, ended, line in sorted(searches):
+        due = max(detected, free if free is not None else detected) + SEARCH_DUE_SAMPLES
+        if ended is None:
+            tally.check(due > end_index, f"line {line}: track {track} was detected, and no hand-off result "
+                        f"followed by sample index {due}")
+            free = due
+        else:
+            free = ended
 
 
 def fill_decisions(description: dict, captured: list[Captured]) -> None:
-    """Take each track's block frame from its acquisition result packet when the scene leaves it open."""
-    blocks = {}
+    """Take the timing that only the image decides from its search results where the scene leaves it open.
+
+    That is the block frame of every acquisition, and the hand-off frame and the first tracking
+    frame of every hand-off. Everything else in those records is the model's own.
+    """
+    searches = defaultdict(list)
     for item in captured:
         if item.packet_type == packets.ACQUISITION:
-            record = packets.AcquisitionRecord.unpack(item.record)
-            blocks.setdefault(record.track, record.block_frame)
+            searches[item.record[0]].append(packets.unpack_acquisition(item.record))
     for entry in description.get("tracks", []):
-        if entry.get("block_frame") is None and entry["track"] in blocks:
-            entry["block_frame"] = blocks[entry["track"]]
+        attempts = []
+        for record in searches.get(entry["track"], []):
+            if not isinstance(record, packets.HandoffRecord):
+                attempts.append([record.block_frame, None, None])
+            elif attempts and attempts[-1][1] is None:
+                first = record.handoff_frame + record.first_offset \
+                    if record.result == packets.HANDOFF_CONFIRMED else None
+                attempts[-1][1:] = [record.handoff_frame, first]
+        if not attempts:
+            continue
+        for key, value in zip(("block_frame", "handoff_frame", "first_frame"), attempts[0]):
+            if entry.get(key) is None:
+                entry[key] = value
+        if not entry.get("retries"):
+            entry["retries"] = attempts[1:]
+        print(f"expect: track {entry['track']} timing from the image: "
+              + "; ".join(f"block {block}, hand-off {handoff}, first tracking {first}"
+                          for block, handoff, first in attempts), flush=True)
 
 
 def model(description: dict, stream: tracker.SlotStream) -> list[tracker.TrackOutcome]:
@@ -251,7 +362,7 @@ def model(description: dict, stream: tracker.SlotStream) -> list[tracker.TrackOu
 # Expected capture, for checking the checker
 
 def expected_frames(description: dict, outcomes: list[tracker.TrackOutcome]) -> list[Frame]:
-    """One record per packet, in epoch order, as the image would send them."""
+    """One record per packet, in sample index order, as the image would send them."""
     network = description.get("network", {})
     device_mac = network.get("device_mac", 0x020000000001)
     host_mac = network.get("host_mac", 0x020000000002)
@@ -262,12 +373,10 @@ def expected_frames(description: dict, outcomes: list[tracker.TrackOutcome]) -> 
     anchors = tracker.Anchors(description.get("pps", []), description.get("pps_tap_set", False),
                               description.get("first_second", 0))
     records = [record for outcome in outcomes for record in outcome.records]
-    records.sort(key=lambda record: (record.index, record.kind, record.track))
+    records.sort(key=lambda record: record.index)
     sequence = defaultdict(int)
     frames = []
-    identification = 0
-    acquired = [outcome.acquired for outcome in outcomes if outcome.acquired is not None]
-    for record in acquired + records:
+    for identification, record in enumerate(records):
         if record.kind == packets.ACQUISITION:
             seconds = ticks = flags = 0
         else:
@@ -277,30 +386,73 @@ def expected_frames(description: dict, outcomes: list[tracker.TrackOutcome]) -> 
         sequence[record.kind] += 1
         frame = packets.udp_frame(packets.Datagram(device_mac, host_mac, device_ip, host_ip, packets.REGISTER_PORT,
                                                    host_port, identification, payload))
-        identification += 1
         frames.append(Frame(record.index * 10, frame, 0))
     return frames
 
 
-def corrupt(frames: list[Frame], how: str) -> list[Frame]:
-    """A copy of a capture with one measurement bit flipped or one packet dropped."""
-    out = [Frame(f.time_ns, f.data, f.line) for f in frames]
-    targets = [k for k, f in enumerate(out) if packets.frame_kind(f.data) == "udp"
-               and packets.decode_payload(packets.parse_udp_frame(f.data).payload).header.packet_type
-               == packets.MEASUREMENT]
-    if not targets:
-        raise ValueError("no measurement packet to corrupt")
-    k = targets[len(targets) // 2]
-    if how == "drop":
-        del out[k]
-        return out
+DAMAGE = {
+    "flip": "lowest bit of a measurement's C/N0",
+    "drop": "a measurement packet left out",
+    "swap": "two measurement records of one track exchanged",
+    "telemetry": "lowest bit of a telemetry soft value",
+    "handoff": "lowest bit of a hand-off best energy",
+    "timing": "hand-off first tracking offset one frame late",
+}
 
-    # flip the lowest bit of the C/N0 field and make every checksum good again
-    datagram = packets.parse_udp_frame(out[k].data)
-    body = bytearray(datagram.payload[:-packets.CRC_BYTES])
-    body[packets.HEADER_BYTES + 7] ^= 0x01
-    datagram.payload = bytes(body) + packets.crc64_xz(bytes(body)).to_bytes(packets.CRC_BYTES, "big")
-    out[k] = Frame(out[k].time_ns, packets.udp_frame(datagram), out[k].line)
+
+def corrupt(frames: list[Frame], how: str) -> list[Frame]:
+    """A copy of a capture with one record damaged as DAMAGE names it, every checksum good again."""
+    out = [Frame(f.time_ns, f.data, f.line) for f in frames]
+    payloads = {}
+    for k, frame in enumerate(out):
+        if packets.frame_kind(frame.data) == "udp":
+            payloads[k] = packets.decode_payload(packets.parse_udp_frame(frame.data).payload)
+
+    def of_type(kind: int, result=None) -> list[int]:
+        return [k for k, packet in payloads.items() if packet.header.packet_type == kind
+                and (result is None or packet.records[0][3] in result)]
+
+    def rewrite(k: int, header: packets.Header, body: bytes) -> None:
+        datagram = packets.parse_udp_frame(out[k].data)
+        datagram.payload = packets.encode_payload(header, body)
+        out[k] = Frame(out[k].time_ns, packets.udp_frame(datagram), out[k].line)
+
+    def flip(k: int, offset: int, value: int = 1, add: bool = False) -> None:
+        packet = payloads[k]
+        body = bytearray(b"".join(packet.records))
+        if add:
+            body[offset:offset + 4] = (int.from_bytes(body[offset:offset + 4], "big") + value).to_bytes(4, "big")
+        else:
+            body[offset] ^= value
+        rewrite(k, packet.header, bytes(body))
+
+    measurements = of_type(packets.MEASUREMENT)
+    handoffs = of_type(packets.ACQUISITION, (packets.HANDOFF_CONFIRMED,))
+    telemetry = of_type(packets.TELEMETRY)
+    needed = {"flip": measurements, "drop": measurements, "swap": measurements, "telemetry": telemetry,
+              "handoff": handoffs, "timing": handoffs}[how]
+    if not needed:
+        raise ValueError(f"no packet for damage '{how}'")
+    k = needed[len(needed) // 2]
+    if how == "flip":
+        flip(k, 7)
+    elif how == "drop":
+        del out[k]
+    elif how == "telemetry":
+        flip(k, 16)
+    elif how == "handoff":
+        flip(k, 19)
+    elif how == "timing":
+        flip(k, 36, 1, add=True)
+    else:
+        # exchange the records and header times of two packets of one track, keeping the sequence numbers
+        track = payloads[k].records[0][0]
+        k, j = [m for m in measurements if payloads[m].records[0][0] == track][:2]
+        first, second = payloads[k], payloads[j]
+        header_k = packets.Header(**{**second.header.__dict__, "sequence": first.header.sequence})
+        header_j = packets.Header(**{**first.header.__dict__, "sequence": second.header.sequence})
+        rewrite(k, header_k, b"".join(second.records))
+        rewrite(j, header_j, b"".join(first.records))
     return out
 
 
@@ -308,6 +460,7 @@ def check(description: dict, stream: tracker.SlotStream, frames: list[Frame], la
     tally = Tally()
     host_port = description.get("network", {}).get("host_port", 50001)
     registers = description.get("loop_registers", {})
+    end_index = description.get("end_index", last_index)
     print(f"expect: {len(frames)} frames captured", flush=True)
     captured = decode_capture(frames, tally, host_port)
     print(f"expect: {len(captured)} records decoded", flush=True)
@@ -316,14 +469,18 @@ def check(description: dict, stream: tracker.SlotStream, frames: list[Frame], la
     outcomes = model(description, stream)
     anchors = tracker.Anchors(description.get("pps", []), description.get("pps_tap_set", False),
                               description.get("first_second", 0))
-    compare_acquisitions(captured, outcomes, tally)
-    compare_records(packets.MEASUREMENT, captured, outcomes, last_index, tally, anchors,
-                    registers.get("measurements_enable", True) and registers.get("measurement_rate", 1) != 0)
-    compare_records(packets.TELEMETRY, captured, outcomes, last_index, tally, anchors,
-                    registers.get("telemetry_enable", True))
+    enabled = {packets.ACQUISITION}
+    if registers.get("measurements_enable", True) and registers.get("measurement_rate", 1) != 0:
+        enabled.add(packets.MEASUREMENT)
+    if registers.get("telemetry_enable", True):
+        enabled.add(packets.TELEMETRY)
+    summary = compare_tracks(captured, outcomes, enabled, end_index, description.get("capture_index_offset", 0),
+                             anchors, tally)
     others = sum(1 for item in captured if item.packet_type in (packets.STATUS, packets.REGISTER_RESPONSE,
                                                                 packets.RAW_SNAPSHOT))
     print(f"expect: {others} status, register response and raw records decoded, content not compared", flush=True)
+    print(summary.line(), flush=True)
+    tally.summary = summary
     return tally
 
 
@@ -339,40 +496,45 @@ def load(description_path: pathlib.Path, stimulus: pathlib.Path | None) -> tuple
     return description, stream, last_index
 
 
-def demo(folder: pathlib.Path) -> int:
-    """Build a short scene, then check the model's own capture, a flipped bit and a dropped packet."""
+def demo_scene(folder: pathlib.Path, samples: int = 12_600_000) -> tuple[dict, dict]:
+    """A one-vehicle scene that reaches telemetry, as the checker sees it and with the image's timing."""
     from corridor import channelizer, composite
     folder.mkdir(parents=True, exist_ok=True)
-    scene = composite.Scene(seed=5, samples=30_000_000, vehicles=[
-        composite.Vehicle(slot=5, code=9, code_phase=300.3, doppler=3020.0, doppler_rate=0.0, cn0=50.0)])
+    scene = composite.Scene(seed=5, samples=samples, vehicles=[
+        composite.Vehicle(slot=5, code=9, code_phase=300.3, doppler=3020.0, doppler_rate=0.0, cn0=50.0,
+                          bits=[0, 1], dropouts=[[9_000_000, 9_200_000]])])
     description_path = folder / "scene.json"
-    stimulus = folder / "stimulus.bin"
-    resolved = composite.write_scene(scene, stimulus, description_path)
+    resolved = composite.write_scene(scene, folder / "stimulus.bin", description_path)
 
     # gains from a short power measurement
-    index, words = composite.read_stimulus(stimulus)
+    index, words = composite.read_stimulus(folder / "stimulus.bin")
     sample_i, sample_q, _, _ = channelizer.unpack_adc_words(words)
     _, _, gains = channelizer.Channelizer().calibrate(index, sample_i, sample_q, frames_log2=12)
     resolved.update({
         "gains": [int(g) for g in gains],
         "board_id": 0x0102,
-        "pps": [3_000_000, 103_000_000],
+        "pps": [3_000_000],
         "pps_tap_set": True,
         "first_second": 17,
         "loop_registers": {"measurement_rate": 1},
-        "tracks": [{"track": 3, "slot": 5, "code": 9, "bins": [10, 14], "groups": [76, 81], "threshold": 1537,
-                    "block_frame": None, "handoff_frame": 18_000, "first_frame": 31_000}],
+        "tracks": [{"track": 3, "slot": 5, "code": 9, "bins": [10, 14], "groups": [76, 80], "threshold": 1537,
+                    "block_frame": None, "handoff_frame": None, "first_frame": None}],
     })
     description_path.write_text(json.dumps(resolved, indent=1) + "\n")
 
-    # the model's own capture, with the block frame the image would report
-    model_view = json.loads(json.dumps(resolved))
-    model_view["tracks"][0]["block_frame"] = 1_000
-    description, stream, last_index = load(description_path, None)
-    outcomes = model(model_view, stream)
-    frames = expected_frames(model_view, outcomes)
+    # The model finds the epochs at or after these frames, as an image would pick them.
+    image_view = json.loads(json.dumps(resolved))
+    image_view["tracks"][0].update({"block_frame": 1_000, "handoff_frame": 17_000, "first_frame": 29_600})
+    return resolved, image_view
+
+
+def demo(folder: pathlib.Path) -> int:
+    """Check the model's own capture of the demo scene, then every kind of damage to it."""
+    _, image_view = demo_scene(folder)
+    description, stream, last_index = load(folder / "scene.json", None)
+    frames = expected_frames(image_view, model(image_view, stream))
     failures = 0
-    for how in ("none", "flip", "drop"):
+    for how in ["none"] + list(DAMAGE):
         print(f"expect: demo capture, damage {how}", flush=True)
         damaged = frames if how == "none" else corrupt(frames, how)
         write_frames(folder / f"capture_{how}.txt", damaged, f"frames built by corridor.expect, damage {how}")
@@ -395,7 +557,7 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--frames", type=pathlib.Path,
                         help="captured frames, one a line: time in ns, then the frame in hex with its FCS")
     parser.add_argument("--write-expected", type=pathlib.Path, help="write the model's own capture here")
-    parser.add_argument("--corrupt", choices=["flip", "drop"], help="with --write-expected, damage one packet")
+    parser.add_argument("--corrupt", choices=list(DAMAGE), help="with --write-expected, damage one record")
     parser.add_argument("--demo", type=pathlib.Path, help="build a short scene in this folder and check the checker")
     args = parser.parse_args(argv)
 
@@ -410,7 +572,7 @@ def main(argv: list[str] | None = None) -> int:
         note = "frames built by corridor.expect from the model"
         if args.corrupt:
             frames = corrupt(frames, args.corrupt)
-            note += f", one measurement packet damaged ({args.corrupt})"
+            note += f", damaged: {DAMAGE[args.corrupt]}"
         write_frames(args.write_expected, frames, note)
         print(f"expect: wrote {len(frames)} frames to {args.write_expected}")
         return 0

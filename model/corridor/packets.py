@@ -24,6 +24,15 @@ REGISTER_RESPONSE = 4
 STATUS = 5
 ACQUISITION = 6
 
+# acquisition result codes
+ACQ_DETECTED = 0
+ACQ_NOT_DETECTED = 1
+ACQ_REFUSED = 2
+ACQ_LOST = 3
+HANDOFF_CONFIRMED = 4
+HANDOFF_NOT_CONFIRMED = 5
+HANDOFF_RESULTS = (HANDOFF_CONFIRMED, HANDOFF_NOT_CONFIRMED)
+
 RECORD_BYTES = {MEASUREMENT: 64, TELEMETRY: 24, STATUS: 64, ACQUISITION: 48}
 MAX_RECORDS = {MEASUREMENT: 16, TELEMETRY: 16, STATUS: 1, ACQUISITION: 1, RAW_SNAPSHOT: 1, REGISTER_RESPONSE: 1}
 RAW_WORDS = 256
@@ -243,6 +252,43 @@ class AcquisitionRecord:
 
 
 @dataclass
+class HandoffRecord:
+    """Acquisition result record of a hand-off search, result 4 or 5."""
+    track: int
+    slot: int
+    code: int
+    result: int
+    handoff_frame: int
+    best_energy: int
+    fine_bin: int
+    reserved: int
+    lag: int
+    energy_sum: int
+    cells: int
+    first_offset: int
+    threshold: int
+    reserved_end: int = 0
+
+    FORMAT = AcquisitionRecord.FORMAT
+
+    @classmethod
+    def unpack(cls, data: bytes) -> "HandoffRecord":
+        return cls(*struct.unpack(cls.FORMAT, data))
+
+    def pack(self) -> bytes:
+        return struct.pack(self.FORMAT, *self.__dict__.values())
+
+
+def unpack_acquisition(data: bytes) -> AcquisitionRecord | HandoffRecord:
+    """Record of an acquisition result packet, laid out by its result code."""
+    if len(data) != RECORD_BYTES[ACQUISITION]:
+        raise PacketError(f"acquisition result record of {len(data)} bytes")
+    if data[3] in HANDOFF_RESULTS:
+        return HandoffRecord.unpack(data)
+    return AcquisitionRecord.unpack(data)
+
+
+@dataclass
 class StatusRecord:
     health: int
     anchor_index: int
@@ -446,6 +492,12 @@ def self_check() -> int:
     packet = decode_payload(datagram.payload)
     expect(packet.header.count == 2 and Measurement.unpack(packet.records[1]) == record, "measurement round trip")
     expect(packet.header.sequence == 42 and packet.header.slot == 17, "header fields")
+
+    print("packets: hand-off record round trip")
+    handoff = HandoffRecord(5, 17, 33, HANDOFF_CONFIRMED, 0x12345678, 1 << 40, -3, 0, 2045, 1 << 44, 48, 6211, 1190)
+    data = handoff.pack()
+    expect(len(data) == 48 and unpack_acquisition(data) == handoff, "hand-off record round trip")
+    expect(data[20] == 0xFD and data[22:24] == bytes([0x07, 0xFD]), "hand-off fine bin and lag offsets")
 
     print("packets: register datagrams and ARP")
     operations = [Operation(False, 0x0000), Operation(True, 0x0003, 7)]

@@ -13,9 +13,6 @@ from corridor import acquisition, engine, handoff, loops, packets, params, timeb
 
 MASK32 = (1 << 32) - 1
 DWELL_WINDOW = params.TRACK_BANK_SAMPLES
-ACQUIRE_DETECTED = 0
-ACQUIRE_MISSED = 1
-ACQUIRE_REFUSED = 2
 
 # Anchor changes that land between an epoch and its loop update make the
 # record's time flags depend on send time, so both values are accepted.
@@ -100,6 +97,19 @@ class TrackPlan:
     handoff_frame: int | None = None
     first_frame: int | None = None
     generation: int = 0
+    retries: tuple = ()
+
+    def attempts(self) -> list["Attempt"]:
+        """The first search and every later one, each as block, hand-off and first tracking frame."""
+        return [Attempt(self.block_frame, self.handoff_frame, self.first_frame)] + \
+            [Attempt(*retry) for retry in self.retries]
+
+
+@dataclass(frozen=True)
+class Attempt:
+    block_frame: int | None
+    handoff_frame: int | None = None
+    first_frame: int | None = None
 
 
 @dataclass
@@ -115,7 +125,6 @@ class Record:
 @dataclass
 class TrackOutcome:
     plan: TrackPlan
-    acquired: Record | None = None
     search: acquisition.SearchResult | None = None
     handed: handoff.Outcome | None = None
     records: list[Record] = field(default_factory=list)
@@ -168,46 +177,53 @@ class Anchors:
 
 # Acquisition and hand-off
 
-def acquire(stream: SlotStream, plan: TrackPlan, overhead: int = acquisition.PASS_OVERHEAD) -> TrackOutcome:
-    outcome = TrackOutcome(plan)
+def acquire(stream: SlotStream, plan: TrackPlan, outcome: TrackOutcome, block_frame: int,
+            overhead: int = acquisition.PASS_OVERHEAD) -> bool:
+    """Search the block, add its acquisition result record and tell whether the vehicle was detected."""
     command = acquisition.Command(plan.code, plan.predict_code_rate, loops.wrap(plan.predict_carrier, 32) << 16,
                                   plan.bins[0], plan.bins[1], plan.groups[0], plan.groups[1])
-    block = stream.get(plan.slot, plan.block_frame, params.ACQ_BLOCK_SAMPLES)
+    block = stream.get(plan.slot, block_frame, params.ACQ_BLOCK_SAMPLES)
+    index = timebase.epoch_index(block_frame + params.ACQ_BLOCK_SAMPLES)
+    outcome.search = None
     if block is None:
-        record = packets.AcquisitionRecord(plan.track, plan.slot, plan.code, ACQUIRE_REFUSED, plan.block_frame,
+        record = packets.AcquisitionRecord(plan.track, plan.slot, plan.code, packets.ACQ_REFUSED, block_frame,
                                            0, 0, 0, 0, 0, 0, 0, plan.threshold)
-        outcome.acquired = Record(packets.ACQUISITION, plan.track, plan.slot, record.pack(), 0, ())
+        outcome.records.append(Record(packets.ACQUISITION, plan.track, plan.slot, record.pack(), index, ()))
         outcome.stopped = "acquisition block not in the ring"
-        return outcome
+        return False
     result = acquisition.search(block, command, overhead)
     found = acquisition.detected(result, plan.threshold)
     record = packets.AcquisitionRecord(
-        plan.track, plan.slot, plan.code, ACQUIRE_DETECTED if found else ACQUIRE_MISSED, plan.block_frame,
+        plan.track, plan.slot, plan.code, packets.ACQ_DETECTED if found else packets.ACQ_NOT_DETECTED, block_frame,
         result.best_energy, result.best_bin, 0, result.best_lag, result.energy_sum, result.cells,
         0, plan.threshold)
-    outcome.acquired = Record(packets.ACQUISITION, plan.track, plan.slot, record.pack(), 0, ())
+    outcome.records.append(Record(packets.ACQUISITION, plan.track, plan.slot, record.pack(), index, ()))
     outcome.search = result
-    if not found:
-        outcome.stopped = "not detected"
-    return outcome
+    outcome.stopped = "" if found else "not detected"
+    return found
 
 
 def predicted_hz(plan: TrackPlan) -> float:
     return loops.wrap(plan.predict_carrier, 32) * 2.0 ** 16 * params.SLOT_RATE / 2.0 ** 48
 
 
-def hand_off(stream: SlotStream, outcome: TrackOutcome) -> tuple[int, float] | None:
-    """Hand-off search; returns the signal's half-chip index at block sample 0 and its Doppler."""
+def hand_off(stream: SlotStream, outcome: TrackOutcome, attempt: Attempt) -> tuple[int, float, int] | None:
+    """Fine search from the hand-off frame and its record.
+
+    Returns the half-chip index at block sample 0, the Doppler and the first tracking frame
+    when the hand-off is confirmed.
+    """
     plan = outcome.plan
     result = outcome.search
+    block_frame = attempt.block_frame
     doppler = result.best_bin * params.BIN_HZ + predicted_hz(plan)
-    target = plan.handoff_frame - plan.block_frame
-    search_plan = handoff.plan((plan.handoff_frame - plan.block_frame) / params.SLOT_RATE)
+    target = attempt.handoff_frame - block_frame
+    search_plan = handoff.plan(target / params.SLOT_RATE)
 
     def signal_at(start: int, length: int) -> np.ndarray:
-        samples = stream.get(plan.slot, plan.block_frame + start, length)
+        samples = stream.get(plan.slot, block_frame + start, length)
         if samples is None:
-            raise LookupError(f"hand-off samples at frame {plan.block_frame + start} not in the ring")
+            raise LookupError(f"hand-off samples at frame {block_frame + start} not in the ring")
         return samples
 
     try:
@@ -216,20 +232,45 @@ def hand_off(stream: SlotStream, outcome: TrackOutcome) -> tuple[int, float] | N
         outcome.stopped = str(error)
         return None
     outcome.handed = found
-    if not found.confirmed:
-        outcome.stopped = "hand-off not confirmed"
-        return None
+
+    # Frames in the record are the model's own epochs, so an image that starts
+    # off an epoch differs in the record and not only in later measurements.
+    periods = handoff.dwells(result.best_lag, doppler, plan.code, target)
+    handoff_frame = block_frame + periods[0].start
     lag = (result.best_lag + params.PROMPT_LANE - found.lane) % params.HALF_CHIPS
-    return lag, doppler + found.offset_hz
+    doppler += found.offset_hz
+    first_frame = None
+    if found.confirmed:
+        if attempt.first_frame is None:
+            outcome.stopped = "no first tracking frame given"
+        else:
+            first_frame = block_frame + handoff.dwells(lag, doppler, plan.code, attempt.first_frame - block_frame,
+                                                       periods=1)[0].start
+    else:
+        outcome.stopped = "hand-off not confirmed"
+    record = packets.HandoffRecord(
+        plan.track, plan.slot, plan.code,
+        packets.HANDOFF_CONFIRMED if found.confirmed else packets.HANDOFF_NOT_CONFIRMED, handoff_frame,
+        found.best_energy, round(found.offset_hz / handoff.FINE_BIN_HZ), 0, lag, found.energy_sum, found.cells,
+        first_frame - handoff_frame if first_frame is not None else 0, found.threshold)
+    end = periods[-1].start + periods[-1].length
+    outcome.records.append(Record(packets.ACQUISITION, plan.track, plan.slot, record.pack(),
+                                  timebase.epoch_index(block_frame + end), ()))
+    if first_frame is None:
+        return None
+    return lag, doppler, first_frame
 
 
 # Tracking
 
-def first_job(plan: TrackPlan, lag: int, doppler: float, first_frame: int) -> tuple[engine.EngineJob, int]:
+def first_job(plan: TrackPlan, block_frame: int, lag: int, doppler: float,
+              first_frame: int) -> tuple[engine.EngineJob, int]:
     """Job of the first tracking dwell at the first engine epoch at or after first_frame."""
-    dwell = handoff.dwells(lag, doppler, plan.code, first_frame - plan.block_frame, periods=1)[0]
-    job = replace(dwell.job, carrier_rate=plan.predict_rate)
-    return job, plan.block_frame + dwell.start
+    dwell = handoff.dwells(lag, doppler, plan.code, first_frame - block_frame, periods=1)[0]
+
+    # The rate register is signed, and a scene holds it as the unsigned word that is written.
+    job = replace(dwell.job, carrier_rate=loops.wrap(plan.predict_rate, 32))
+    return job, block_frame + dwell.start
 
 
 def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, frame: int,
@@ -282,19 +323,28 @@ def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, fram
 
 def run_track(stream: SlotStream, plan: TrackPlan, processor: loops.LoopProcessor, anchors: Anchors,
               overhead: int = acquisition.PASS_OVERHEAD) -> TrackOutcome:
-    outcome = acquire(stream, plan, overhead)
-    if outcome.stopped:
+    outcome = TrackOutcome(plan)
+    attempts = plan.attempts()
+    for number, attempt in enumerate(attempts):
+        if attempt.block_frame is None:
+            outcome.stopped = "no block frame given"
+            return outcome
+        if not acquire(stream, plan, outcome, attempt.block_frame, overhead):
+            continue
+        if attempt.handoff_frame is None:
+            outcome.stopped = "no hand-off frame given"
+            return outcome
+        found = hand_off(stream, outcome, attempt)
+        if found is None:
+            if outcome.stopped == "hand-off not confirmed":
+                continue
+            return outcome
+        lag, doppler, first_frame = found
+        job, frame = first_job(plan, attempt.block_frame, lag, doppler, first_frame)
+        track(stream, outcome, job, frame, processor, anchors)
+        if number + 1 < len(attempts):
+            outcome.stopped += f", {len(attempts) - number - 1} later searches not run"
         return outcome
-    if plan.handoff_frame is None:
-        outcome.stopped = "no hand-off frame given"
-        return outcome
-    found = hand_off(stream, outcome)
-    if found is None:
-        return outcome
-    lag, doppler = found
-    first_frame = plan.first_frame if plan.first_frame is not None else plan.handoff_frame
-    job, frame = first_job(plan, lag, doppler, first_frame)
-    track(stream, outcome, job, frame, processor, anchors)
     return outcome
 
 
@@ -307,6 +357,7 @@ def load_plans(description: dict) -> list[TrackPlan]:
         for key in ("bins", "groups"):
             if key in entry:
                 entry[key] = tuple(entry[key])
+        entry["retries"] = tuple(tuple(retry) for retry in entry.get("retries", []))
         plans.append(TrackPlan(**entry))
     return plans
 

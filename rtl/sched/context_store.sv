@@ -38,7 +38,8 @@ module context_store
 
   simple_dual_port_ram #(
       .WIDTH     (WIDTH),
-      .DEPTH_LOG2(6)
+      .DEPTH_LOG2(6),
+      .RAM_STYLE ("block")
   ) table_ram (
       .wr_clk (clk_ctl),
       .wr_en  (a_write),

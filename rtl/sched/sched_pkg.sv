@@ -19,14 +19,16 @@ package sched_pkg;
     MODE_TRACK   = 2'd2
   } mode_e;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     OP_RECLAIM,
     OP_RESULT,
     OP_ACQ_RESULT,
     OP_WRITEBACK,
     OP_COMMAND,
     OP_ISSUE,
-    OP_ACQ_ISSUE
+    OP_ACQ_ISSUE,
+    OP_HANDOFF_ISSUE,
+    OP_HANDOFF_DONE
   } op_kind_e;
 
   typedef enum logic [1:0] {
@@ -81,5 +83,21 @@ package sched_pkg;
     logic           lost;
     track_context_t fields;
   } writeback_entry_t;
+
+  // hand-off outcome for the acquisition result record (codes 4 and 5)
+  typedef struct packed {
+    logic [5:0]            track;
+    logic [5:0]            slot;
+    logic [5:0]            code;
+    logic                  confirmed;
+    logic [FRAME_BITS-1:0] frame;
+    logic [39:0]           best_energy;
+    logic signed [7:0]     fine_bin;
+    logic [10:0]           lag;
+    logic [63:0]           energy_sum;
+    logic [18:0]           cells;
+    logic [31:0]           frames;
+    logic [15:0]           threshold;
+  } handoff_record_t;
 
 endpackage

@@ -61,6 +61,11 @@ module scheduler
     input  loop_config_t          loop_config,
     output logic [3:0]            acquisition_busy,
 
+    // hand-off results for the acquisition record
+    output logic                  handoff_record_valid,
+    input  logic                  handoff_record_ready,
+    output handoff_record_t       handoff_record,
+
     // status
     output logic [3:0]            generation,
     output logic [31:0]           dropped_results,
@@ -309,13 +314,16 @@ module scheduler
   logic [2:0] outcome_slot;
   logic       result_overflow;
 
+  // Beats of the tracks under hand-off search go to its grid
+  logic       handoff_beat;
+
   result_assembler #(
       .SLOTS_LOG2(3)
   ) results (
       .clk_ctl        (clk_ctl),
       .rst_ctl        (rst_ctl),
       .generation     (generation),
-      .beat_valid     (ctl_beat_valid),
+      .beat_valid     (ctl_beat_valid && !handoff_beat),
       .beat           (ctl_beat),
       .beat_room      (beat_room),
       .head_valid     (head_valid),
@@ -346,25 +354,49 @@ module scheduler
   track_context_t   lent_context;
   track_context_t   context_read_data;
   logic             handoff_overflow;
+  logic             handoff_room;
+  logic             handoff_issue_valid;
+  track_job_t       handoff_issue_job;
+  logic [3:0]       handoff_issue_generation;
+  logic             handoff_issue_taken;
+  logic             handoff_issue_dropped;
+  logic             handoff_done_valid;
+  logic             handoff_done_taken;
 
-  handoff search (
+  handoff #(
+      .READY_MARGIN(READY_MARGIN)
+  ) search (
       .clk_ctl              (clk_ctl),
       .rst_ctl              (rst_ctl),
       .result_push          (handoff_push),
       .result_track         (handoff_track),
       .result_dwell         (handoff_dwell),
       .result               (handoff_result),
+      .result_room          (handoff_room),
       .context_request_valid(handoff_context_valid),
       .context_request_ready(handoff_context_ready),
       .context_request_track(handoff_context_track),
       .context_valid        (handoff_context_data_valid),
       .context_data         (context_read_data),
+      .issue_valid          (handoff_issue_valid),
+      .issue_job            (handoff_issue_job),
+      .issue_generation     (handoff_issue_generation),
+      .issue_taken          (handoff_issue_taken),
+      .issue_dropped        (handoff_issue_dropped),
+      .done_valid           (handoff_done_valid),
+      .done_taken           (handoff_done_taken),
+      .beat_valid           (ctl_beat_valid),
+      .beat                 (ctl_beat),
+      .beat_claimed         (handoff_beat),
       .writeback_valid      (handoff_writeback_valid),
       .writeback_ready      (handoff_writeback_ready),
       .writeback            (handoff_writeback),
+      .record_valid         (handoff_record_valid),
+      .record_ready         (handoff_record_ready),
+      .record               (handoff_record),
       .ring_frame           (ctl_ring_frame),
       .detect_threshold     (detect_threshold),
-      .aid                  (loop_config.aid),
+      .generation           (generation),
       .overflow             (handoff_overflow)
   );
 
@@ -395,6 +427,14 @@ module scheduler
       .handoff_track             (handoff_track),
       .handoff_dwell             (handoff_dwell),
       .handoff_result            (handoff_result),
+      .handoff_room              (handoff_room),
+      .handoff_issue_valid       (handoff_issue_valid),
+      .handoff_issue_job         (handoff_issue_job),
+      .handoff_issue_generation  (handoff_issue_generation),
+      .handoff_issue_taken       (handoff_issue_taken),
+      .handoff_issue_dropped     (handoff_issue_dropped),
+      .handoff_done_valid        (handoff_done_valid),
+      .handoff_done_taken        (handoff_done_taken),
       .handoff_writeback_valid   (handoff_writeback_valid),
       .handoff_writeback_ready   (handoff_writeback_ready),
       .handoff_writeback         (handoff_writeback),

@@ -42,6 +42,16 @@ module scheduler_pipeline
     output logic [5:0]            handoff_track,
     output logic [7:0]            handoff_dwell,
     output acq_result_t           handoff_result,
+    input  logic                  handoff_room,
+
+    // hand-off dwells
+    input  logic                  handoff_issue_valid,
+    input  track_job_t            handoff_issue_job,
+    input  logic [3:0]            handoff_issue_generation,
+    output logic                  handoff_issue_taken,
+    output logic                  handoff_issue_dropped,
+    input  logic                  handoff_done_valid,
+    output logic                  handoff_done_taken,
 
     // hand-off write-back and context
     input  logic                  handoff_writeback_valid,
@@ -118,6 +128,7 @@ module scheduler_pipeline
   logic [TRACK_SLOTS-1:0]      track_slot_busy;
   logic [TRACK_SLOTS-1:0][5:0] track_slot_track;
   logic [TRACK_SLOTS-1:0][7:0] track_slot_dwell;
+  logic [TRACK_SLOTS-1:0]      track_slot_handoff;
   logic [GROUP_SLOTS-1:0]      group_busy;
   logic [GROUP_SLOTS-1:0][5:0] group_track;
   logic [GROUP_SLOTS-1:0][7:0] group_dwell;
@@ -127,6 +138,10 @@ module scheduler_pipeline
   op_t decided;
 
   logic s3_write;
+
+  function automatic logic is_issue(input op_kind_e kind);
+    return kind == OP_ISSUE || kind == OP_ACQ_ISSUE || kind == OP_HANDOFF_ISSUE;
+  endfunction
 
   function automatic logic interlocked(input logic [5:0] track);
     return (s1.valid && s1.track == track) || (s2.valid && s2.track == track);
@@ -203,7 +218,8 @@ module scheduler_pipeline
 
   simple_dual_port_ram #(
       .WIDTH     (FRAME_BITS + 1),
-      .DEPTH_LOG2(6)
+      .DEPTH_LOG2(6),
+      .RAM_STYLE ("block")
   ) ready_ram (
       .wr_clk (clk_ctl),
       .wr_en  (ready_write),
@@ -610,10 +626,11 @@ module scheduler_pipeline
   logic [1:0] free_group;
   logic issue_allowed;
   logic acq_result_taken;
+  logic handoff_issue_selected;
+  logic handoff_done_selected;
 
-  assign issue_in_pipe = (s1.valid && (s1.kind == OP_ISSUE || s1.kind == OP_ACQ_ISSUE))
-                      || (s2.valid && (s2.kind == OP_ISSUE || s2.kind == OP_ACQ_ISSUE))
-                      || (s3.valid && (s3.kind == OP_ISSUE || s3.kind == OP_ACQ_ISSUE));
+  assign issue_in_pipe = (s1.valid && is_issue(s1.kind)) || (s2.valid && is_issue(s2.kind))
+                      || (s3.valid && is_issue(s3.kind));
 
   always_comb begin
     track_slot_free = 1'b0;
@@ -653,7 +670,12 @@ module scheduler_pipeline
       selected.slot       = result_head_slot;
       selected.generation = result_head_generation;
       result_head_take    = 1'b1;
-    end else if (acq_result_valid && !acq_result_taken && !interlocked(acq_result.track)) begin
+    end else if (handoff_done_valid && !handoff_done_selected && !interlocked(handoff_issue_job.track)) begin
+      selected.valid      = 1'b1;
+      selected.kind       = OP_HANDOFF_DONE;
+      selected.track      = handoff_issue_job.track;
+      selected.generation = handoff_issue_generation;
+    end else if (acq_result_valid && !acq_result_taken && handoff_room && !interlocked(acq_result.track)) begin
       selected.valid      = 1'b1;
       selected.kind       = OP_ACQ_RESULT;
       selected.track      = acq_result.track;
@@ -673,6 +695,13 @@ module scheduler_pipeline
       selected.track       = track_candidate;
       selected.job_slot    = free_track_slot;
       take_track_candidate = 1'b1;
+    end else if (issue_allowed && handoff_issue_valid && !handoff_issue_selected && track_slot_free
+                 && !interlocked(handoff_issue_job.track)) begin
+      selected.valid      = 1'b1;
+      selected.kind       = OP_HANDOFF_ISSUE;
+      selected.track      = handoff_issue_job.track;
+      selected.generation = handoff_issue_generation;
+      selected.job_slot   = free_track_slot;
     end else if (issue_allowed && acq_candidate_valid && group_free && !interlocked(acq_candidate)) begin
       selected.valid     = 1'b1;
       selected.kind      = OP_ACQ_ISSUE;
@@ -681,6 +710,22 @@ module scheduler_pipeline
       take_acq_candidate = 1'b1;
     end
   end
+
+  // Hold each hand-off request back while it is in the pipeline
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      handoff_issue_selected <= 1'b0;
+      handoff_done_selected  <= 1'b0;
+    end else begin
+      if (selected.valid && selected.kind == OP_HANDOFF_ISSUE)
+        handoff_issue_selected <= 1'b1;
+      else if (sweep_start || (s3.valid && s3.kind == OP_HANDOFF_ISSUE))
+        handoff_issue_selected <= 1'b0;
+      if (selected.valid && selected.kind == OP_HANDOFF_DONE)
+        handoff_done_selected <= 1'b1;
+      else if (s3.valid && s3.kind == OP_HANDOFF_DONE)
+        handoff_done_selected <= 1'b0;
+    end
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl)
@@ -702,9 +747,10 @@ module scheduler_pipeline
     job_slot_match = 1'b0;
     job_slot       = '0;
     job_slot_dwell = '0;
-    if (s2.kind == OP_RESULT) begin
+    if (s2.kind == OP_RESULT || s2.kind == OP_HANDOFF_DONE) begin
       for (int k = TRACK_SLOTS - 1; k >= 0; k--)
-        if (track_slot_busy[k] && track_slot_track[k] == s2.track) begin
+        if (track_slot_busy[k] && track_slot_track[k] == s2.track
+            && track_slot_handoff[k] == (s2.kind == OP_HANDOFF_DONE)) begin
           job_slot_match = 1'b1;
           job_slot       = 2'(k);
           job_slot_dwell = track_slot_dwell[k];
@@ -731,7 +777,7 @@ module scheduler_pipeline
 
   always_comb begin
     decided = s2;
-    if (s2.kind == OP_RESULT || s2.kind == OP_ACQ_RESULT)
+    if (s2.kind == OP_RESULT || s2.kind == OP_ACQ_RESULT || s2.kind == OP_HANDOFF_DONE)
       decided.job_slot = job_slot;
     case (s2.kind)
       OP_RECLAIM:    decided.apply = held_by_job;
@@ -743,6 +789,11 @@ module scheduler_pipeline
                                      && s2.entry.state.mode != MODE_ACQUIRE;
       OP_ACQ_ISSUE:  decided.apply = s2.entry.active && s2.entry.state.owner == OWNER_STORE
                                      && s2.entry.state.mode == MODE_ACQUIRE;
+      OP_HANDOFF_ISSUE:
+                     decided.apply = s2.entry.active && s2.entry.state.owner == OWNER_LOOP
+                                     && s2.generation == generation;
+      OP_HANDOFF_DONE:
+                     decided.apply = s2.generation == generation && job_slot_match;
       default:       decided.apply = 1'b0;
     endcase
 
@@ -851,7 +902,7 @@ module scheduler_pipeline
   function automatic op_t squash_issue(input op_t op);
     op_t out;
     out = op;
-    if (op.kind == OP_ISSUE || op.kind == OP_ACQ_ISSUE)
+    if (is_issue(op.kind))
       out.valid = 1'b0;
     return out;
   endfunction
@@ -882,8 +933,8 @@ module scheduler_pipeline
   logic s3_live;
   logic s3_issue;
 
-  assign s3_live  = s3.valid && !(sweep_start && (s3.kind == OP_ISSUE || s3.kind == OP_ACQ_ISSUE));
-  assign s3_issue = s3.valid && s3.apply && !sweep_start && (s3.kind == OP_ISSUE || s3.kind == OP_ACQ_ISSUE);
+  assign s3_live  = s3.valid && !(sweep_start && is_issue(s3.kind));
+  assign s3_issue = s3.valid && s3.apply && !sweep_start && is_issue(s3.kind);
   assign s3_write = s3_live && s3.apply;
 
   track_command_t   s3_command;
@@ -962,12 +1013,17 @@ module scheduler_pipeline
   assign handoff_dwell  = s3.entry.state.dwell;
   assign handoff_result = acq_result;
 
+  // Hand-off dwells
+  assign handoff_issue_taken   = s3_issue && s3.kind == OP_HANDOFF_ISSUE;
+  assign handoff_issue_dropped = s3.valid && s3.kind == OP_HANDOFF_ISSUE && !handoff_issue_taken;
+  assign handoff_done_taken    = s3.valid && s3.kind == OP_HANDOFF_DONE;
+
   // Jobs
-  assign track_job_valid   = s3_issue && s3.kind == OP_ISSUE;
+  assign track_job_valid   = s3_issue && (s3.kind == OP_ISSUE || s3.kind == OP_HANDOFF_ISSUE);
   assign acq_command_valid = s3_issue && s3.kind == OP_ACQ_ISSUE;
 
   always_comb begin
-    track_job              = s3_track_job;
+    track_job              = s3.kind == OP_HANDOFF_ISSUE ? handoff_issue_job : s3_track_job;
     track_job.generation   = generation;
     acq_command            = s3_acq_command;
     acq_command.generation = generation;
@@ -997,6 +1053,9 @@ module scheduler_pipeline
         state_written.mode  = s3_writeback.mode;
         state_written.dwell = s3.entry.state.dwell + 8'd1;
       end
+      OP_HANDOFF_ISSUE,
+      OP_HANDOFF_DONE:
+        state_write = 1'b0;
       OP_COMMAND: begin
         state_write         = command_start || command_retask;
         state_written.owner = OWNER_STORE;
@@ -1030,6 +1089,9 @@ module scheduler_pipeline
         group_busy      <= '0;
       end
 
+      if (s3_write && s3.kind == OP_HANDOFF_DONE)
+        track_slot_busy[s3.job_slot] <= 1'b0;
+
       if (command_start || command_retask)
         track_active[s3.track] <= 1'b1;
       if (command_cancel)
@@ -1043,10 +1105,12 @@ module scheduler_pipeline
           OP_ACQ_RESULT:
             group_busy[s3.job_slot] <= 1'b0;
 
-          OP_ISSUE: begin
-            track_slot_busy[s3.job_slot]  <= 1'b1;
-            track_slot_track[s3.job_slot] <= s3.track;
-            track_slot_dwell[s3.job_slot] <= s3.entry.state.dwell;
+          OP_ISSUE,
+          OP_HANDOFF_ISSUE: begin
+            track_slot_busy[s3.job_slot]    <= 1'b1;
+            track_slot_track[s3.job_slot]   <= s3.track;
+            track_slot_dwell[s3.job_slot]   <= s3.entry.state.dwell;
+            track_slot_handoff[s3.job_slot] <= s3.kind == OP_HANDOFF_ISSUE;
           end
 
           OP_ACQ_ISSUE: begin
@@ -1166,8 +1230,13 @@ module scheduler_pipeline
         int holders;
         holders = 0;
         for (int k = 0; k < TRACK_SLOTS; k++)
-          if (track_slot_busy[k] && track_slot_track[k] == 6'(t))
-            holders++;
+          if (track_slot_busy[k] && track_slot_track[k] == 6'(t)) begin
+            if (!track_slot_handoff[k])
+              holders++;
+            else if (!(track_active[t] && track_states[t].owner == OWNER_LOOP))
+              $error("scheduler: track %0d has a hand-off dwell but the table says owner %0d at %0t", t,
+                     track_states[t].owner, $time);
+          end
         for (int k = 0; k < GROUP_SLOTS; k++)
           if (group_busy[k] && group_track[k] == 6'(t))
             holders++;

@@ -4,6 +4,7 @@ module acq_record
   import corridor_pkg::*;
   import loop_pkg::*;
   import register_pkg::*;
+  import sched_pkg::*;
 (
     input  logic         clk_pool,
     input  logic         rst_pool,
@@ -16,6 +17,9 @@ module acq_record
     input  logic         command_taken,
     input  track_command_t command,
     input  logic [15:0]  detect_threshold,
+    input  logic         handoff_valid,
+    output logic         handoff_ready,
+    input  handoff_record_t handoff,
     input  time_anchor_t time_anchor,
     input  logic [7:0]   time_flags,
     output logic         record_valid,
@@ -27,21 +31,41 @@ module acq_record
   localparam logic [7:0] TYPE_ACQUISITION = 8'd6;
   localparam int         WORDS            = 4 + 12;
 
-  // Hold one result until it has crossed
-  // Results are a few per second, so a second one arriving before the first
-  // has crossed is counted in the sticky overrun flag and dropped.
+  // Queue results until they have crossed
+  // The scheduler holds finished searches while every hand-off search is in
+  // use and then releases them a few cycles apart, so up to one result per
+  // group can be waiting here.
+  acq_result_t pool_queue [4];
+  logic [1:0]  pool_read;
+  logic [1:0]  pool_write;
+  logic [2:0]  pool_count;
   logic        pending;
   acq_result_t held;
   logic        launch_ready;
+  logic        pool_push;
+  logic        pool_pop;
+
+  assign pending   = pool_count != '0;
+  assign held      = pool_queue[pool_read];
+  assign pool_push = result_taken && pool_count != 3'd4;
+  assign pool_pop  = pending && launch_ready;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool)
-      pending <= 1'b0;
-    else if (result_taken && !pending) begin
-      pending <= 1'b1;
-      held    <= result;
-    end else if (pending && launch_ready)
-      pending <= 1'b0;
+    if (pool_push)
+      pool_queue[pool_write] <= result;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      pool_read  <= '0;
+      pool_write <= '0;
+      pool_count <= '0;
+    end else begin
+      if (pool_push)
+        pool_write <= pool_write + 2'd1;
+      if (pool_pop)
+        pool_read <= pool_read + 2'd1;
+      pool_count <= pool_count + 3'(pool_push) - 3'(pool_pop);
+    end
 
   logic        arrived;
   acq_result_t result_ctl;
@@ -61,6 +85,36 @@ module acq_record
       .out_data  (result_ctl)
   );
 
+  // Queue arrived results while a record is in progress
+  acq_result_t arrivals [4];
+  logic [1:0]  arrival_read;
+  logic [1:0]  arrival_write;
+  logic [2:0]  arrival_count;
+  logic        arrived_held;
+  acq_result_t arrived_result;
+  logic        take_result;
+  logic        take_handoff;
+
+  assign arrived_held   = arrival_count != '0;
+  assign arrived_result = arrivals[arrival_read];
+
+  always_ff @(posedge clk_ctl)
+    if (arrived && arrival_count != 3'd4)
+      arrivals[arrival_write] <= result_ctl;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      arrival_read  <= '0;
+      arrival_write <= '0;
+      arrival_count <= '0;
+    end else begin
+      if (arrived && arrival_count != 3'd4)
+        arrival_write <= arrival_write + 2'd1;
+      if (take_result)
+        arrival_read <= arrival_read + 2'd1;
+      arrival_count <= arrival_count + 3'(arrived && arrival_count != 3'd4) - 3'(take_result);
+    end
+
   // Remember each track's slot and code from its last command
   logic [11:0] track_codes [64];
 
@@ -77,6 +131,7 @@ module acq_record
 
   state_e      state;
   acq_result_t current;
+  logic            from_handoff;
   logic [11:0] current_codes;
   logic [15:0] threshold;
   logic [5:0]  step;
@@ -87,7 +142,22 @@ module acq_record
   logic [3:0]  index;
   logic [47:0] block_index;
 
-  assign block_index = {current.block_frame, 6'd0};
+  // The hand-off holds its outcome until the record has been sent
+  assign take_result   = state == IDLE && arrived_held;
+  assign take_handoff  = state == IDLE && !arrived_held && handoff_valid;
+  assign handoff_ready = from_handoff && state == SEND && record_valid && record_ready && record_last;
+
+  // A hand-off record is stamped with its first hand-off dwell
+  logic [FRAME_BITS-1:0] record_frame;
+  logic [5:0]            record_track;
+  logic [5:0]            record_slot;
+  logic [5:0]            record_code;
+
+  assign record_frame = from_handoff ? handoff.frame : current.block_frame;
+  assign record_track = from_handoff ? handoff.track : current.track;
+  assign record_slot  = from_handoff ? handoff.slot : current_codes[11:6];
+  assign record_code  = from_handoff ? handoff.code : current_codes[5:0];
+  assign block_index  = {record_frame, 6'd0};
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -96,15 +166,20 @@ module acq_record
       index        <= '0;
     end else
       case (state)
+        // Take a search result first, then a hand-off outcome
         IDLE:
-          if (arrived) begin
+          if (take_result) begin
             state         <= MULTIPLY;
-            current       <= result_ctl;
-            current_codes <= track_codes[result_ctl.track];
+            from_handoff  <= 1'b0;
+            current       <= arrived_result;
+            current_codes <= track_codes[arrived_result.track];
             threshold     <= detect_threshold;
             step          <= '0;
             peak_product  <= '0;
             sum_product   <= '0;
+          end else if (take_handoff) begin
+            state        <= SEND;
+            from_handoff <= 1'b1;
           end
 
         MULTIPLY: begin
@@ -121,11 +196,14 @@ module acq_record
           if (!record_valid) begin
             record_valid <= 1'b1;
             index        <= '0;
-            case (current.status)
-              JOB_DONE: outcome <= {13'd0, peak_product} >= sum_product ? 8'd0 : 8'd1;
-              JOB_REFUSED: outcome <= 8'd2;
-              default: outcome <= 8'd3;
-            endcase
+            if (from_handoff)
+              outcome <= handoff.confirmed ? 8'd4 : 8'd5;
+            else
+              case (current.status)
+                JOB_DONE: outcome <= {13'd0, peak_product} >= sum_product ? 8'd0 : 8'd1;
+                JOB_REFUSED: outcome <= 8'd2;
+                default: outcome <= 8'd3;
+              endcase
           end else if (record_ready) begin
             if (index == 4'(WORDS - 1)) begin
               record_valid <= 1'b0;
@@ -137,21 +215,32 @@ module acq_record
 
   // Lay out the record
   always_comb begin
-    words[0]  = {TYPE_ACQUISITION, 2'd0, current_codes[11:6], time_flags, 8'h80};
+    words[0]  = {TYPE_ACQUISITION, 2'd0, record_slot, time_flags, 8'h80};
     words[1]  = {16'd48, 16'd0};
     words[2]  = time_anchor.second;
     words[3]  = 32'(block_index - time_anchor.index);
-    words[4]  = {2'd0, current.track, 2'd0, current_codes[11:6], 2'd0, current_codes[5:0], outcome};
-    words[5]  = {22'd0, current.block_frame[41:32]};
-    words[6]  = current.block_frame[31:0];
-    words[7]  = {24'd0, current.best_energy[39:32]};
-    words[8]  = current.best_energy[31:0];
-    words[9]  = {current.best_bin, 8'd0, 5'd0, current.best_lag};
-    words[10] = current.energy_sum[63:32];
-    words[11] = current.energy_sum[31:0];
-    words[12] = {13'd0, current.cells};
-    words[13] = '0;
-    words[14] = {16'd0, threshold};
+    words[4]  = {2'd0, record_track, 2'd0, record_slot, 2'd0, record_code, outcome};
+    words[5]  = {22'd0, record_frame[41:32]};
+    words[6]  = record_frame[31:0];
+    if (from_handoff) begin
+      words[7]  = {24'd0, handoff.best_energy[39:32]};
+      words[8]  = handoff.best_energy[31:0];
+      words[9]  = {handoff.fine_bin, 8'd0, 5'd0, handoff.lag};
+      words[10] = handoff.energy_sum[63:32];
+      words[11] = handoff.energy_sum[31:0];
+      words[12] = {13'd0, handoff.cells};
+      words[13] = handoff.frames;
+      words[14] = {16'd0, handoff.threshold};
+    end else begin
+      words[7]  = {24'd0, current.best_energy[39:32]};
+      words[8]  = current.best_energy[31:0];
+      words[9]  = {current.best_bin, 8'd0, 5'd0, current.best_lag};
+      words[10] = current.energy_sum[63:32];
+      words[11] = current.energy_sum[31:0];
+      words[12] = {13'd0, current.cells};
+      words[13] = '0;
+      words[14] = {16'd0, threshold};
+    end
     words[15] = '0;
   end
 

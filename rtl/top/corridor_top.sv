@@ -5,6 +5,7 @@ module corridor_top
   import loop_pkg::*;
   import register_pkg::*;
   import net_pkg::*;
+  import sched_pkg::*;
 (
     // ADC data, over-range and clock (bank 6, LVDS)
     input  wire [11:0] adc_d_p,
@@ -589,6 +590,9 @@ module corridor_top
   logic [31:0]     lost_dwells;
   logic            protocol_error;
   logic            queue_overflow;
+  logic            handoff_record_valid;
+  logic            handoff_record_ready;
+  handoff_record_t handoff_record;
 
   scheduler sched (
       .clk_ctl              (clk_ctl),
@@ -635,6 +639,9 @@ module corridor_top
       .detect_threshold     (detect_threshold),
       .loop_config          (loop_config),
       .acquisition_busy     (acquisition_busy),
+      .handoff_record_valid (handoff_record_valid),
+      .handoff_record_ready (handoff_record_ready),
+      .handoff_record       (handoff_record),
       .generation           (generation),
       .dropped_results      (dropped_results),
       .lost_dwells          (lost_dwells),
@@ -1076,6 +1083,9 @@ module corridor_top
       .command_taken   (command_valid && command_ready),
       .command         (command),
       .detect_threshold(detect_threshold),
+      .handoff_valid   (handoff_record_valid),
+      .handoff_ready   (handoff_record_ready),
+      .handoff         (handoff_record),
       .time_anchor     (time_anchor),
       .time_flags      (time_flags),
       .record_valid    (acquisition_valid),

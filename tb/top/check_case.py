@@ -134,10 +134,14 @@ def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally)
 
 # Model comparison
 
-def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, frames, events: list,
-                tally: Tally) -> None:
+def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, frames, events: list, end_us: float,
+                required: dict, tally: Tally) -> None:
     stimulus = folder / description["stimulus"]
     edges = [int(parts[2]) + offset for parts in events if parts[1] == "pps"]
+
+    # Records are required up to the end of the run, which the stimulus may outlast
+    description["end_index"] = min(description["last_index"] + offset, round(end_us * 100) + offset)
+    description["capture_index_offset"] = offset
 
     # Drop stimulus words ahead of the image's index 0
     if offset < 0:
@@ -173,6 +177,12 @@ def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, f
     tally.passed += result.passed
     tally.failed += result.failed
 
+    # A case can ask for records of some kind from a number of tracks, so that it cannot pass empty
+    for name, count in required.items():
+        matched = sorted(result.summary.tracks[name])
+        tally.check(len(matched) >= count, f"{len(matched)} tracks sent a {name} record that matches the model "
+                    f"(tracks {matched}), the case needs {count}")
+
 
 def main(argv: list[str] | None = None) -> int:
     parser = argparse.ArgumentParser(prog="check_case.py")
@@ -207,7 +217,8 @@ def main(argv: list[str] | None = None) -> int:
         elif description.get("gains") is None:
             tally.check(False, "the gains are unknown, so the model is not run")
         else:
-            model_check(folder, description, offset, decoded, frames, events, tally)
+            model_check(folder, description, offset, decoded, frames, events, checks["end_us"],
+                        checks.get("require_tracks", {}), tally)
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed or tally.passed == 0 else 0

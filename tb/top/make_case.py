@@ -2,14 +2,13 @@
 
 import argparse
 import json
-import math
 import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from corridor import channelizer, composite, engine, handoff, packets, params  # noqa: E402
+from corridor import channelizer, composite, engine, expect, handoff, packets, params  # noqa: E402
 
 DEVICE_MAC = 0x020000000001
 HOST_MAC = 0x020000000002
@@ -321,6 +320,9 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         else:
             raise ValueError(f"{case_path}: unknown step '{kind}'")
     host.line(end_us, "end")
+    unknown = set(case.get("require_tracks", {})) - set(expect.KINDS)
+    if unknown:
+        raise ValueError(f"{case_path}: require_tracks names {sorted(unknown)}, not one of {expect.KINDS}")
 
     # Host script and run settings
     (out / "script.txt").write_text(f"# host script of case {name}, written by tb/top/make_case.py\n" + host.text())
@@ -345,8 +347,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         "tracks": tracks,
     })
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
-              "model_check": case.get("model_check", bool(tracks)), "raw_snapshots": sum(
-                  1 for step in case["steps"] if step["do"] == "snapshot"), "end_us": end_us}
+              "model_check": case.get("model_check", bool(tracks)), "require_tracks": case.get("require_tracks", {}),
+              "raw_snapshots": sum(1 for step in case["steps"] if step["do"] == "snapshot"), "end_us": end_us}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")
     (out / "checks.json").write_text(json.dumps(checks, indent=1) + "\n")
     print(f"make_case: {len(host.lines)} script lines, {len(host.requests)} requests, {len(tracks)} tracks, "

@@ -5,23 +5,41 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 cases=(registers snapshot resets pll_loss vehicles8)
+jobs_max=${TB_TOP_CASE_JOBS:-${#cases[@]}}
+logs=build/tb-top/run_all
 passed=0
 failed=0
 missed=()
 
 # Build once so that every case uses the same testbench
 bash tb/top/build.sh || { echo "run_all: the testbench does not build"; echo "0 passed, ${#cases[@]} failed"; exit 1; }
+mkdir -p "$logs"
 
+# Run the cases side by side, each simulation on one core
+declare -A pid_of=() started=()
 for name in "${cases[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+        sleep 2
+    done
+    echo "run_all: case $name started"
+    started[$name]=$(date +%s)
+    bash tb/top/run.sh "$name" > "$logs/$name.log" 2>&1 &
+    pid_of[$name]=$!
+done
+
+# Print each case's log whole, in the order of the list
+for name in "${cases[@]}"; do
+    wait "${pid_of[$name]}"
+    status=$?
     echo "run_all: case $name"
-    started=$(date +%s)
-    if bash tb/top/run.sh "$name"; then
+    cat "$logs/$name.log"
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
         missed+=("$name")
     fi
-    echo "run_all: case $name took $(( $(date +%s) - started )) s"
+    echo "run_all: case $name ended after $(( $(date +%s) - ${started[$name]} )) s"
 done
 
 [ $failed -eq 0 ] || echo "run_all: failed cases: ${missed[*]}"

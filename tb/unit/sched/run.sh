@@ -3,7 +3,7 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work="$root/build/tb-units/sched"
+work="${SCHED_TB_WORK:-$root/build/tb-units/sched}"
 mkdir -p "$work"
 
 sources=(
@@ -39,9 +39,16 @@ if ! verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
+echo "sched test: hand-off vectors from the model"
+if ! python3 "$root/tb/unit/sched/make_handoff.py" "$work/handoff.txt"; then
+  echo "sched test: vector generation FAILED"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 echo "sched test: simulation"
 status=0
-timeout 1200 stdbuf -oL "$work/obj/tb_sched" > "$work/sim.log" 2>&1 || status=$?
+timeout 1200 stdbuf -oL "$work/obj/tb_sched" +vectors="$work/handoff.txt" > "$work/sim.log" 2>&1 || status=$?
 grep -E '^sched tb: |^%Error' "$work/sim.log" | grep -v '^sched tb: [0-9.]* ms,' | head -n 80
 last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log" | tail -n 1)
 if [ -z "$last" ] || [ "$status" -ne 0 ]; then

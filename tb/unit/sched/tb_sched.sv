@@ -75,6 +75,9 @@ module tb_sched;
   logic [31:0]           lost_dwells;
   logic                  protocol_error;
   logic                  queue_overflow;
+  logic                  handoff_record_valid;
+  logic                  handoff_record_ready = 1'b1;
+  handoff_record_t       handoff_record;
 
   assign loop_config = '{k_phase: 6'd11, k_freq: 6'd10, k_fll: 6'd15, k_code: 6'd0, aid: 32'd1997000,
                          lock_threshold: 32'd751619277, cn0_threshold: 16'd7680, measurement_rate: 15'd1,
@@ -125,6 +128,9 @@ module tb_sched;
       .detect_threshold      (16'd1787),
       .loop_config           (loop_config),
       .acquisition_busy      (acquisition_busy),
+      .handoff_record_valid  (handoff_record_valid),
+      .handoff_record_ready  (handoff_record_ready),
+      .handoff_record        (handoff_record),
       .generation            (generation),
       .dropped_results       (dropped_results),
       .lost_dwells           (lost_dwells),
@@ -160,6 +166,355 @@ module tb_sched;
   endfunction
 
   // ------------------------------------------------------------------
+  // Hand-off vectors from the model (make_handoff.py)
+
+  localparam int EPOCHS = 64;
+  localparam int H_MAX  = 3;
+  localparam int ROWS   = 2 * H_MAX + 1;
+  localparam int BOUNDS = 9;
+
+  localparam int KIND_BULK    = 0;
+  localparam int KIND_SIGNAL  = 1;
+  localparam int KIND_NOISE   = 2;
+  localparam int KIND_REFUSED = 3;
+
+  // Every search may end its last dwell 11 ms after its hand-off frame, the
+  // bound for four searches at once
+  localparam longint HANDOFF_END_FRAMES = 17188;
+
+  bit     vector_loaded [0:TRACKS-1];
+  longint vector_kind [0:TRACKS-1];
+  longint vector_slot [0:TRACKS-1];
+  longint vector_code [0:TRACKS-1];
+  longint vector_carrier [0:TRACKS-1];
+  longint vector_rate [0:TRACKS-1];
+  longint vector_bin [0:TRACKS-1];
+  longint vector_lag [0:TRACKS-1];
+  longint vector_present [0:TRACKS-1];
+  longint vector_refuse [0:TRACKS-1];
+  longint vector_code_rate [0:TRACKS-1];
+  longint epoch_start [0:TRACKS-1][0:EPOCHS-1];
+  longint epoch_length [0:TRACKS-1][0:EPOCHS-1];
+  longint epoch_phase [0:TRACKS-1][0:EPOCHS-1];
+  longint age_bound [0:BOUNDS-1];
+  longint fine_word [0:TRACKS-1][0:ROWS-1];
+  longint grid [0:TRACKS-1][0:3][0:ROWS-1][0:15][0:1];
+  bit     outcome_valid [0:TRACKS-1][1:H_MAX];
+  longint outcome [0:TRACKS-1][1:H_MAX][0:9];
+  longint new_start [0:TRACKS-1][1:H_MAX][0:EPOCHS-1];
+  longint new_length [0:TRACKS-1][1:H_MAX][0:EPOCHS-1];
+  longint new_phase [0:TRACKS-1][1:H_MAX][0:EPOCHS-1];
+
+  // outcome fields
+  localparam int O_CONFIRMED = 0, O_BIN = 1, O_LANE = 2, O_BEST = 3, O_SUM = 4, O_CELLS = 5, O_THRESHOLD = 6,
+                 O_LAG = 7, O_RATE = 8, O_WORD = 9;
+
+  initial begin : load_vectors
+    string  path;
+    integer fd;
+    longint value;
+    longint count;
+    longint track;
+    int     scanned;
+    for (int t = 0; t < TRACKS; t++)
+      vector_loaded[t] = 1'b0;
+    if (!$value$plusargs("vectors=%s", path))
+      path = "handoff.txt";
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("sched tb: FAIL cannot open hand-off vectors %s", path);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    scanned = $fscanf(fd, "%d %d %d", count, value, value);
+    for (int v = 0; v < int'(count); v++) begin
+      scanned += $fscanf(fd, "%d", track);
+      vector_loaded[track] = 1'b1;
+      scanned += $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", vector_kind[track], vector_slot[track],
+                         vector_code[track], vector_carrier[track], vector_rate[track], vector_bin[track],
+                         vector_lag[track], vector_present[track], vector_refuse[track], vector_code_rate[track]);
+      for (int n = 0; n < EPOCHS; n++)
+        scanned += $fscanf(fd, "%d %d %d", epoch_start[track][n], epoch_length[track][n], epoch_phase[track][n]);
+      for (int k = 0; k < BOUNDS; k++)
+        scanned += $fscanf(fd, "%d", age_bound[k]);
+      for (int k = 0; k < ROWS; k++)
+        scanned += $fscanf(fd, "%d", fine_word[track][k]);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < ROWS; k++)
+          for (int l = 0; l < 16; l++)
+            scanned += $fscanf(fd, "%d %d", grid[track][p][k][l][0], grid[track][p][k][l][1]);
+      for (int h = 1; h <= H_MAX; h++) begin
+        scanned += $fscanf(fd, "%d", value);
+        outcome_valid[track][h] = value != 0;
+        for (int f = 0; f < 10; f++)
+          scanned += $fscanf(fd, "%d", outcome[track][h][f]);
+        for (int n = 0; n < EPOCHS; n++)
+          scanned += $fscanf(fd, "%d %d %d", new_start[track][h][n], new_length[track][h][n],
+                             new_phase[track][h][n]);
+      end
+    end
+    $fclose(fd);
+    if (scanned != 3 + int'(count) * (11 + 3 * EPOCHS + BOUNDS + ROWS + 4 * ROWS * 32 + H_MAX * (11 + 3 * EPOCHS))) begin
+      $display("sched tb: FAIL hand-off vectors %s are short (%0d numbers)", path, scanned);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    $display("sched tb: %0d tracks of hand-off vectors", count);
+  end
+
+  // Fine bins of a block age in frames, from the model's plan
+  function automatic int fine_half(input longint age);
+    int h;
+    h = 1;
+    for (int k = 0; k < BOUNDS; k++)
+      if (age >= age_bound[k])
+        h = k + 2;
+    return h;
+  endfunction
+
+  // First epoch at or after a frame, from a track's epoch list
+  function automatic int first_epoch_at(input int track, input int h, input longint block, input longint frame);
+    for (int n = 0; n < EPOCHS; n++)
+      if (block + (h == 0 ? epoch_start[track][n] : new_start[track][h][n]) >= frame)
+        return n;
+    return EPOCHS;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Hand-off search monitor
+
+  bit     search_open [0:TRACKS-1];
+  bit     search_cut [0:TRACKS-1];
+  bit     search_held_once [0:TRACKS-1];
+  longint search_block [0:TRACKS-1];
+  longint search_head_taken [0:TRACKS-1];
+  longint search_frame [0:TRACKS-1];
+  int     search_epoch [0:TRACKS-1];
+  int     search_half [0:TRACKS-1];
+  int     search_dwells [0:TRACKS-1];
+  longint search_last_head [0:TRACKS-1];
+  bit     expect_tracking [0:TRACKS-1];
+  bit     expect_context [0:TRACKS-1];
+  longint tracking_frame [0:TRACKS-1];
+  int     tracking_epoch [0:TRACKS-1];
+  bit     expect_block [0:TRACKS-1];
+  longint record_head [0:TRACKS-1];
+  bit     record_seen [0:TRACKS-1];
+  bit     record_confirmed [0:TRACKS-1];
+  int     record_errors_of [0:TRACKS-1];
+  bit     block_seen [0:TRACKS-1];
+  bit     tracking_seen [0:TRACKS-1];
+
+  integer handoff_dwells_checked = 0;
+  integer handoff_dwell_errors = 0;
+  integer handoff_ring_errors = 0;
+  integer handoff_time_errors = 0;
+  longint handoff_slowest = 0;
+  integer records_checked = 0;
+  integer record_errors = 0;
+  integer tracking_checked = 0;
+  integer tracking_errors = 0;
+  integer context_checked = 0;
+  integer context_errors = 0;
+  integer blocks_checked = 0;
+  integer block_errors = 0;
+  integer beats_to_loop = 0;
+
+  initial
+    for (int t = 0; t < TRACKS; t++) begin
+      search_open[t]      = 1'b0;
+      search_cut[t]       = 1'b0;
+      search_held_once[t] = 1'b0;
+      expect_tracking[t]  = 1'b0;
+      expect_context[t]   = 1'b0;
+      expect_block[t]     = 1'b0;
+      record_seen[t]      = 1'b0;
+      record_errors_of[t] = 0;
+      block_seen[t]       = 1'b0;
+      tracking_seen[t]    = 1'b0;
+    end
+
+  task automatic mismatch(input string what, input int track, input longint got, input longint want,
+                          inout integer count);
+    if (got != want) begin
+      count = count + 1;
+      note_error($sformatf("track %0d %s %0d, model %0d", track, what, got, want));
+    end
+  endtask
+
+  // Check a hand-off dwell against the model's dwells and return its period and row
+  task automatic handoff_dwell(input track_job_t job, output int period, output int row);
+    int     t;
+    int     index;
+    int     h;
+    int     n;
+    int     low;
+    int     high;
+    integer errors_before;
+    t = int'(job.track);
+    index = search_dwells[t];
+    errors_before = handoff_dwell_errors;
+    period = 0;
+    row = H_MAX;
+    if (search_cut[t]) begin
+      handoff_dwell_errors++;
+      note_error($sformatf("track %0d hand-off dwell after its search was cut short", t));
+    end
+
+    // choose the hand-off frame on the first dwell
+    if (index == 0) begin
+      search_frame[t] = longint'(job.frame);
+      search_epoch[t] = first_epoch_at(t, 0, search_block[t], search_frame[t]);
+      if (search_epoch[t] >= EPOCHS || search_block[t] + epoch_start[t][search_epoch[t]] != search_frame[t]) begin
+        handoff_dwell_errors++;
+        note_error($sformatf("track %0d hand-off frame %0d is no epoch of the model's code", t, job.frame));
+        search_epoch[t] = 0;
+      end
+      low  = first_epoch_at(t, 0, search_block[t], search_head_taken[t] - 2);
+      high = first_epoch_at(t, 0, search_block[t], longint'(ring_frame) + 2);
+      if (vector_kind[t] != KIND_BULK && !search_held_once[t])
+        low = first_epoch_at(t, 0, 0, vector_present[t]);
+      if (vector_kind[t] != KIND_BULK && !search_held_once[t])
+        high = low;
+      if (search_epoch[t] < low || search_epoch[t] > high) begin
+        handoff_dwell_errors++;
+        note_error($sformatf("track %0d hand-off at epoch %0d, the first at or after the ring head is epoch %0d to %0d",
+                             t, search_epoch[t], low, high));
+      end
+      search_half[t] = fine_half(search_frame[t] - search_block[t]);
+      if (search_half[t] > H_MAX || !outcome_valid[t][search_half[t]]) begin
+        handoff_dwell_errors++;
+        note_error($sformatf("track %0d block age %0d frames is outside the vectors", t,
+                             search_frame[t] - search_block[t]));
+        search_half[t] = 1;
+      end
+    end
+
+    // period by period, bin by bin within a period
+    h = search_half[t];
+    period = index / (2 * h + 1);
+    row = index % (2 * h + 1) - h + H_MAX;
+    if (period > 3) begin
+      handoff_dwell_errors++;
+      note_error($sformatf("track %0d hand-off dwell %0d beyond the %0d of its search", t, index, 4 * (2 * h + 1)));
+      period = 3;
+    end
+    n = search_epoch[t] + period;
+    mismatch("hand-off frame", t, longint'(job.frame), search_block[t] + epoch_start[t][n], handoff_dwell_errors);
+    mismatch("hand-off samples", t, longint'(job.samples), epoch_length[t][n], handoff_dwell_errors);
+    mismatch("hand-off half-chip", t, longint'(job.job.half_chip), 0, handoff_dwell_errors);
+    mismatch("hand-off code phase", t, longint'(job.job.code_phase), epoch_phase[t][n], handoff_dwell_errors);
+    mismatch("hand-off code rate", t, longint'(job.job.code_rate), vector_code_rate[t], handoff_dwell_errors);
+    mismatch("hand-off carrier word", t, longint'(signed'(job.job.carrier_frequency)), fine_word[t][row],
+             handoff_dwell_errors);
+    mismatch("hand-off carrier phase", t, longint'(job.job.carrier_phase), 0, handoff_dwell_errors);
+    mismatch("hand-off carrier rate", t, longint'(job.job.carrier_rate), 0, handoff_dwell_errors);
+    mismatch("hand-off dumps", t, longint'(job.job.dumps), 1, handoff_dwell_errors);
+    mismatch("hand-off lanes", t, longint'(job.all_lanes), 1, handoff_dwell_errors);
+    mismatch("hand-off mode", t, longint'({job.job.acquisition, job.job.wait_epoch}), 0, handoff_dwell_errors);
+    mismatch("hand-off code", t, longint'(job.job.code), vector_code[t], handoff_dwell_errors);
+    mismatch("hand-off slot", t, longint'(job.slot), vector_slot[t], handoff_dwell_errors);
+    if (longint'(job.frame) + longint'(job.samples) > longint'(ring_frame)) begin
+      handoff_ring_errors++;
+      note_error($sformatf("track %0d hand-off dwell at %0d issued before its period is in the ring (head %0d)",
+                           t, job.frame, ring_frame));
+    end
+    if (handoff_dwell_errors == errors_before)
+      handoff_dwells_checked++;
+    search_dwells[t] = index + 1;
+  endtask
+
+  // Check the record of a hand-off against the model's search
+  task automatic check_record(input handoff_record_t record);
+    int     t;
+    int     h;
+    int     n;
+    int     low;
+    int     high;
+    integer errors_before;
+    longint start;
+    t = int'(record.track);
+    errors_before = record_errors;
+    if (!search_open[t]) begin
+      record_errors++;
+      note_error($sformatf("hand-off record for track %0d, which has no search", t));
+    end
+    h = search_half[t];
+    mismatch("record slot", t, longint'(record.slot), vector_slot[t], record_errors);
+    mismatch("record code", t, longint'(record.code), vector_code[t], record_errors);
+    if (search_cut[t]) begin
+
+      // a search cut short keeps only the frame index
+      mismatch("record result", t, longint'(record.confirmed), 0, record_errors);
+      mismatch("record frame", t, longint'(record.frame), search_dwells[t] > 0 ? search_frame[t] : 0, record_errors);
+      mismatch("record fields after the frame", t,
+               longint'(|{record.best_energy, record.fine_bin, record.lag, record.energy_sum, record.cells,
+                          record.frames, record.threshold}), 0, record_errors);
+      record_confirmed[t] = 1'b0;
+    end else begin
+      mismatch("record dwells", t, search_dwells[t], 4 * (2 * h + 1), record_errors);
+      mismatch("record result", t, longint'(record.confirmed), outcome[t][h][O_CONFIRMED], record_errors);
+      mismatch("record frame", t, longint'(record.frame), search_frame[t], record_errors);
+      mismatch("record best energy", t, longint'(record.best_energy), outcome[t][h][O_BEST], record_errors);
+      mismatch("record fine bin", t, longint'(record.fine_bin), outcome[t][h][O_BIN], record_errors);
+      mismatch("record lag", t, longint'(record.lag), outcome[t][h][O_LAG], record_errors);
+      mismatch("record energy sum", t, longint'(record.energy_sum), outcome[t][h][O_SUM], record_errors);
+      mismatch("record cells", t, longint'(record.cells), outcome[t][h][O_CELLS], record_errors);
+      mismatch("record threshold", t, longint'(record.threshold), outcome[t][h][O_THRESHOLD], record_errors);
+      record_confirmed[t] = outcome[t][h][O_CONFIRMED] != 0;
+      if (outcome[t][h][O_CONFIRMED] != 0) begin
+
+        // first tracking frame: an epoch of the new code, the first at or after the ring head
+        start = search_frame[t] + longint'(record.frames);
+        n = first_epoch_at(t, h, search_block[t], start);
+        low  = first_epoch_at(t, h, search_block[t], search_last_head[t] - 2);
+        high = first_epoch_at(t, h, search_block[t], longint'(ring_frame) + 2);
+        if (n >= EPOCHS || search_block[t] + new_start[t][h][n] != start || n < low || n > high) begin
+          record_errors++;
+          note_error($sformatf("track %0d first tracking frame %0d is not the model's epoch %0d to %0d", t, start,
+                               low, high));
+        end
+        expect_tracking[t] = 1'b1;
+        expect_context[t]  = 1'b1;
+        tracking_frame[t]  = start;
+        tracking_epoch[t]  = n < EPOCHS ? n : 0;
+      end else
+        mismatch("record frames to tracking", t, longint'(record.frames), 0, record_errors);
+    end
+    if (!record_confirmed[t]) begin
+      expect_block[t] = 1'b1;
+      record_head[t]  = longint'(ring_frame);
+    end
+    record_errors_of[t] = record_errors - errors_before;
+    record_seen[t]  = 1'b1;
+    search_open[t]  = 1'b0;
+    records_checked = records_checked + 1;
+  endtask
+
+  // Check the first tracking dwell after a confirmed hand-off
+  task automatic check_first_tracking(input track_job_t job);
+    int t;
+    int h;
+    int n;
+    t = int'(job.track);
+    h = search_half[t];
+    n = tracking_epoch[t];
+    mismatch("first tracking frame", t, longint'(job.frame), tracking_frame[t], tracking_errors);
+    mismatch("first tracking samples", t, longint'(job.samples), new_length[t][h][n], tracking_errors);
+    mismatch("first tracking half-chip", t, longint'(job.job.half_chip), 0, tracking_errors);
+    mismatch("first tracking code phase", t, longint'(job.job.code_phase), new_phase[t][h][n], tracking_errors);
+    mismatch("first tracking code rate", t, longint'(job.job.code_rate), outcome[t][h][O_RATE], tracking_errors);
+    mismatch("first tracking carrier word", t, longint'(signed'(job.job.carrier_frequency)), outcome[t][h][O_WORD],
+             tracking_errors);
+    mismatch("first tracking carrier phase", t, longint'(job.job.carrier_phase), 0, tracking_errors);
+    mismatch("first tracking carrier rate", t, longint'(job.job.carrier_rate), vector_rate[t], tracking_errors);
+    mismatch("first tracking lanes", t, longint'(job.all_lanes), 0, tracking_errors);
+    tracking_checked++;
+    tracking_seen[t]   = 1'b1;
+    expect_tracking[t] = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Ring head: one frame every 80 pool cycles
 
   integer frame_count = 0;
@@ -182,6 +537,10 @@ module tb_sched;
   track_job_t  job_word    [0:JOBS-1];
   longint      job_done_at [0:JOBS-1];
   bit          job_acq     [0:JOBS-1];
+  bit          job_handoff [0:JOBS-1];
+  bit          job_refuse  [0:JOBS-1];
+  int          job_period  [0:JOBS-1];
+  int          job_row     [0:JOBS-1];
   acq_command_t acq_word   [0:JOBS-1];
   integer      engine_free_at [0:1];
   integer      acq_cycles = 20000;
@@ -214,6 +573,14 @@ module tb_sched;
     return job.all_lanes ? 4'(index) : lanes[index];
   endfunction
 
+  // Hold a directed track's first result until the ring head passes the epoch that the vectors name
+  function automatic bit held_for_present(input int k);
+    acq_command_t word;
+    word = acq_word[k];
+    return vector_kind[word.track] != KIND_BULK && !search_held_once[word.track]
+           && longint'(ring_frame) < longint'(word.block_frame) + vector_present[word.track];
+  endfunction
+
   assign track_job_ready   = !rst_pool && free_job() >= 0;
   assign acq_command_ready = !rst_pool && free_job() >= 0;
 
@@ -225,7 +592,7 @@ module tb_sched;
     now = pool_cycle();
 
     // Drop every job on a pool reset or on the scheduler's abort, except a
-    // result that a case has launched just before the abort
+    // result that a case has launched just errors_before the abort
     if (rst_pool || pool_job_abort) begin
       for (int k = 0; k < JOBS; k++)
         if (k != late_job)
@@ -248,6 +615,20 @@ module tb_sched;
         job_busy[slot]    = 1'b1;
         job_acq[slot]     = 1'b0;
         job_word[slot]    = track_job;
+        job_handoff[slot] = 1'b0;
+        job_refuse[slot]  = 1'b0;
+
+        // a search dwell gets its lane sums from the model's grid
+        if (search_open[track_job.track] && track_job.all_lanes) begin
+          int period;
+          int row;
+          job_refuse[slot] = search_dwells[track_job.track] == vector_refuse[track_job.track];
+          handoff_dwell(track_job, period, row);
+          job_handoff[slot] = 1'b1;
+          job_period[slot]  = period;
+          job_row[slot]     = row;
+        end else if (expect_tracking[track_job.track])
+          check_first_tracking(track_job);
         job_done_at[slot] = start + 32 + track_job.samples;
         engine_free_at[engine] = int'(job_done_at[slot]);
         jobs_taken = jobs_taken + 1;
@@ -265,6 +646,19 @@ module tb_sched;
         job_busy[slot]    = 1'b1;
         job_acq[slot]     = 1'b1;
         acq_word[slot]    = acq_command;
+
+        // after a search that was not confirmed, a new block at the first even frame after the ring head
+        if (expect_block[acq_command.track]) begin
+          blocks_checked++;
+          if (acq_command.block_frame[0] || longint'(acq_command.block_frame) < record_head[acq_command.track]
+              || longint'(acq_command.block_frame) > record_head[acq_command.track] + 3125) begin
+            block_errors++;
+            note_error($sformatf("track %0d new block at %0d, the record was sent at ring head %0d",
+                                 acq_command.track, acq_command.block_frame, record_head[acq_command.track]));
+          end
+          expect_block[acq_command.track] = 1'b0;
+          block_seen[acq_command.track]   = 1'b1;
+        end
         job_done_at[slot] = now + acq_cycles;
         acq_taken = acq_taken + 1;
         job_issued(acq_command.track, acq_command.generation, 1'b1);
@@ -272,6 +666,18 @@ module tb_sched;
 
       // Finish the beats or result in flight
       if (track_beat_valid && track_beat_ready) begin
+        if (track_beat.last && job_handoff[beat_job]) begin
+          search_last_head[track_beat.track] = longint'(ring_frame);
+          if (job_refuse[beat_job])
+            search_cut[track_beat.track] = 1'b1;
+          if (longint'(ring_frame) - search_frame[track_beat.track] > handoff_slowest)
+            handoff_slowest = longint'(ring_frame) - search_frame[track_beat.track];
+          if (longint'(ring_frame) > search_frame[track_beat.track] + HANDOFF_END_FRAMES) begin
+            handoff_time_errors++;
+            note_error($sformatf("track %0d hand-off dwell ends %0d frames after its hand-off frame",
+                                 track_beat.track, longint'(ring_frame) - search_frame[track_beat.track]));
+          end
+        end
         if (track_beat.last) begin
           job_busy[beat_job] = 1'b0;
           beat_active = 1'b0;
@@ -283,6 +689,15 @@ module tb_sched;
       if (acq_result_valid && acq_result_ready) begin
         job_busy[acq_job] = 1'b0;
         acq_active = 1'b0;
+
+        // a detected vehicle opens its hand-off search
+        if (acq_result.best_energy > 40'd1000) begin
+          search_open[acq_result.track]       = 1'b1;
+          search_cut[acq_result.track]        = 1'b0;
+          search_dwells[acq_result.track]     = 0;
+          search_block[acq_result.track]      = longint'(acq_result.block_frame);
+          search_head_taken[acq_result.track] = longint'(ring_frame);
+        end
       end
 
       // Start the next finished job
@@ -295,7 +710,7 @@ module tb_sched;
           end
       if (!acq_active && hold_results == 0)
         for (int k = 0; k < JOBS; k++)
-          if (!acq_active && job_busy[k] && job_acq[k] && now >= job_done_at[k]) begin
+          if (!acq_active && job_busy[k] && job_acq[k] && now >= job_done_at[k] && !held_for_present(k)) begin
             acq_active = 1'b1;
             acq_job    = k;
           end
@@ -318,14 +733,28 @@ module tb_sched;
                       sum_i: 32'(1000 + beat_index), sum_q: 32'(beat_index), samples: job.samples,
                       end_carrier_phase: job.job.carrier_phase, end_carrier_frequency: job.job.carrier_frequency,
                       end_code_phase: job.job.code_phase};
+      if (job_handoff[beat_job]) begin
+        track_beat.sum_i <= 32'(grid[job.track][job_period[beat_job]][job_row[beat_job]][beat_index][0]);
+        track_beat.sum_q <= 32'(grid[job.track][job_period[beat_job]][job_row[beat_job]][beat_index][1]);
+      end
+      if (job_refuse[beat_job]) begin
+        track_beat.status      <= JOB_REFUSED;
+        track_beat.ring_status <= RING_OVERWRITTEN;
+        track_beat.lane        <= 4'd0;
+        track_beat.last        <= 1'b1;
+      end
     end
     acq_result_valid <= acq_active;
     if (acq_active) begin
       acq_command_t word;
       word = acq_word[acq_job];
       acq_result <= '{track: word.track, generation: word.generation, status: JOB_DONE, ring_status: RING_OK,
-                      block_frame: word.block_frame, best_energy: 40'd100000, best_bin: 8'sd0,
-                      best_lag: 11'd100, energy_sum: 64'(100 * 48), cells: 19'd48};
+                      block_frame: word.block_frame, best_energy: 40'd100000, best_bin: 8'(vector_bin[word.track]),
+                      best_lag: 11'(vector_lag[word.track]), energy_sum: 64'(100 * 48), cells: 19'd48};
+
+      // a directed track is detected once, and not again after its hand-off
+      if (vector_kind[word.track] != KIND_BULK && search_held_once[word.track])
+        acq_result.best_energy <= 40'd100;
     end
   end
 
@@ -373,6 +802,26 @@ module tb_sched;
         in_pool[acq_result.track] = 1'b0;
     end
 
+  // Searches open at a pool reset are cut short, and a ctl reset ends them
+  always @(posedge clk_pool)
+    if (rst_pool)
+      for (int t = 0; t < TRACKS; t++)
+        if (search_open[t])
+          search_cut[t] = 1'b1;
+
+  always @(posedge clk_ctl)
+    if (rst_ctl)
+      for (int t = 0; t < TRACKS; t++) begin
+        search_open[t]     = 1'b0;
+        expect_tracking[t] = 1'b0;
+        expect_context[t]  = 1'b0;
+        expect_block[t]    = 1'b0;
+      end
+    else if (handoff_record_valid && handoff_record_ready) begin
+      check_record(handoff_record);
+      search_held_once[handoff_record.track] = 1'b1;
+    end
+
   // ------------------------------------------------------------------
   // Loop processor stand-in: takes each result, borrows the context and
   // writes it back as tracking, within a few hundred ctl cycles
@@ -417,6 +866,8 @@ module tb_sched;
       if (result_valid && result_ready) begin
         if (result_beat.generation != generation)
           stale_to_loop = stale_to_loop + 1;
+        if (search_open[result_beat.track])
+          beats_to_loop = beats_to_loop + 1;
         if (result_beat.last) begin
           pending_track[pending_tail % QUEUE]      = result_beat.track;
           pending_generation[pending_tail % QUEUE] = result_beat.generation;
@@ -444,6 +895,27 @@ module tb_sched;
         2:
           if (context_valid) begin
             borrowed  = context_data;
+
+            // the first update after a hand-off starts from the search's write-back
+            if (expect_context[pending_track[pending_head % QUEUE]]) begin
+              int t;
+              int h;
+              t = int'(pending_track[pending_head % QUEUE]);
+              h = search_half[t];
+              mismatch("first context start flag", t, longint'(context_data.start), 1, context_errors);
+              mismatch("first context dwell", t, longint'(context_data.dwell), 0, context_errors);
+              mismatch("first context frame", t, longint'(context_data.frame), tracking_frame[t], context_errors);
+              mismatch("first context predict carrier", t, longint'(signed'(context_data.predict_frequency)),
+                       outcome[t][h][O_WORD] >>> 16, context_errors);
+              mismatch("first context predict code rate", t, longint'(context_data.predict_code_rate),
+                       outcome[t][h][O_RATE], context_errors);
+              mismatch("first context carrier rate", t, longint'(context_data.carrier_rate), vector_rate[t],
+                       context_errors);
+              mismatch("first context slot", t, longint'(context_data.slot), vector_slot[t], context_errors);
+              mismatch("first context code", t, longint'(context_data.code), vector_code[t], context_errors);
+              context_checked++;
+              expect_context[t] = 1'b0;
+            end
             loop_wait = loop_latency;
             loop_step = 3;
           end
@@ -493,6 +965,7 @@ module tb_sched;
   integer         done_updates [0:255];
   integer         tag_track [0:255];
   integer         tags_since_reset = 0;
+  longint         command_block = 0;
 
   initial
     for (int k = 0; k < 256; k++)
@@ -505,8 +978,11 @@ module tb_sched;
     word = '0;
     word.track     = 6'(track);
     word.command   = kind;
-    word.slot      = 6'(slot);
-    word.code      = 6'(track);
+    word.slot      = 6'(vector_slot[track]);
+    word.code      = 6'(vector_code[track]);
+    word.carrier   = 32'(vector_carrier[track]);
+    word.carrier_rate = 32'(vector_rate[track]);
+    word.block_frame  = 42'(command_block);
     word.code_rate = 32'd2812000988;
     word.bin_first = -8'sd2;
     word.bin_last  = 8'sd2;
@@ -619,6 +1095,8 @@ module tb_sched;
   bit     held_done;
   bit     first_command_taken;
   int     dropped_before;
+  int     directed_tag [0:4];
+  int     waited;
 
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk_pool);
@@ -650,18 +1128,63 @@ module tb_sched;
     $display("sched tb: 48 predicts");
     for (int t = 0; t < 48; t++)
       host(COMMAND_ACQUIRE, t, t, number);
-    wait_tracked(48, 12 * PERIOD_CYCLES, ok);
+    // Allow twelve rounds of four searches, each one period to its hand-off
+    // frame and 11 ms to its last dwell, then one period to the first tracking
+    // epoch, two dwells and their updates (scheduler specification, Hand-off timing)
+    wait_tracked(48, (12 * 13 + 7) * PERIOD_CYCLES / 2, ok);
     tracked = 0;
     for (int t = 0; t < 48; t++)
       if (update_count[t] >= 2)
         tracked++;
     result("48 tracks reach the loop processor", ok,
-           $sformatf("(%0d tracks updated twice, %0d acquisitions, %0d dwells, %0d commands done)", tracked,
-                     acq_taken, jobs_taken, done_count));
+           $sformatf("(%0d tracks updated twice by %0.1f ms, %0d acquisitions, %0d dwells, %0d commands done)",
+                     tracked, pool_cycle() * 8.0e-6, acq_taken, jobs_taken, done_count));
     for (int k = 0; k < 48; k++)
       if (!done_seen[k] || done_status[k] != DONE_APPLIED)
         ok = 1'b0;
     result("every predict applied", ok, "");
+
+    // Directed hand-offs beside 48 tracks: the model's signal, noise alone and a refused dwell
+    $display("sched tb: directed hand-offs");
+    for (int t = 60; t < 63; t++) begin
+      command_block = (longint'(ring_frame) + 200) & ~64'd1;
+      host(COMMAND_ACQUIRE, t, t, directed_tag[t - 60]);
+    end
+    command_block = 0;
+
+    // Allow the block, the held result, one period to the hand-off frame and 11 ms
+    waited = 0;
+    while (waited < (16384 + 200 + 30000 + 3125 + HANDOFF_END_FRAMES) * FRAME_CYCLES
+           && !(record_seen[60] && record_seen[61] && record_seen[62])) begin
+      wait_cycles(1000);
+      waited += 1000;
+    end
+
+    // Then one period to the first tracking dwell and its update, and a new block for the others
+    waited = 0;
+    while (waited < (3125 + 16384 + 3125) * FRAME_CYCLES && !(update_count[60] > 0 && block_seen[61] && block_seen[62])) begin
+      wait_cycles(1000);
+      waited += 1000;
+    end
+    result("hand-off on the model's signal confirmed and tracked",
+           record_seen[60] && record_confirmed[60] && record_errors_of[60] == 0 && tracking_seen[60]
+           && update_count[60] > 0,
+           $sformatf("(record %b, confirmed %b, %0d field errors, %0d updates)", record_seen[60], record_confirmed[60],
+                     record_errors_of[60], update_count[60]));
+    result("hand-off on noise not confirmed, then a new block",
+           record_seen[61] && !record_confirmed[61] && record_errors_of[61] == 0 && block_seen[61],
+           $sformatf("(record %b, confirmed %b, %0d field errors, new block %b)", record_seen[61],
+                     record_confirmed[61], record_errors_of[61], block_seen[61]));
+    result("refused hand-off dwell cuts the search short, then a new block",
+           record_seen[62] && !record_confirmed[62] && record_errors_of[62] == 0 && block_seen[62]
+           && search_dwells[62] == vector_refuse[62] + 1,
+           $sformatf("(record %b, %0d dwells, %0d field errors, new block %b)", record_seen[62], search_dwells[62],
+                     record_errors_of[62], block_seen[62]));
+    host(COMMAND_CANCEL, 61, 61, directed_tag[3]);
+    host(COMMAND_CANCEL, 62, 62, directed_tag[4]);
+    wait_cycles(PERIOD_CYCLES);
+    result("searching tracks cancelled", done_seen[directed_tag[3]] && done_status[directed_tag[3]] == DONE_APPLIED
+           && done_seen[directed_tag[4]] && done_status[directed_tag[4]] == DONE_APPLIED, "");
 
     // Pool reset alone with tracks in flight and a cancel queued
     $display("sched tb: pool reset with tracks in flight and a cancel queued");
@@ -771,7 +1294,7 @@ module tb_sched;
            $sformatf("(done while held %b, status %0d)", held_done, done_status[predict_tag]));
     wait_cycles(PERIOD_CYCLES);
 
-    // ctl reset alone with a result launched just before it, presented in
+    // ctl reset alone with a result launched just errors_before it, presented in
     // the first cycle after release, and a command in that same cycle
     $display("sched tb: ctl reset with a result pending");
     hold_results = 1;
@@ -820,6 +1343,21 @@ module tb_sched;
            $sformatf("(track %0d, done %b, %0d updates after the cancel)", cancel_track, done_seen[cancel_tag],
                      update_count[cancel_track] - cancel_updates));
 
+    result("hand-off dwells match the model", handoff_dwell_errors == 0 && handoff_dwells_checked >= 48 * 12,
+           $sformatf("(%0d dwells, %0d errors)", handoff_dwells_checked, handoff_dwell_errors));
+    result("hand-off dwells wait for their period in the ring", handoff_ring_errors == 0,
+           $sformatf("(%0d)", handoff_ring_errors));
+    result("hand-off dwells end within 11 ms of the hand-off frame", handoff_time_errors == 0,
+           $sformatf("(slowest %0.2f ms)", handoff_slowest / 1562.5));
+    result("hand-off records match the model", record_errors == 0 && records_checked >= 52,
+           $sformatf("(%0d records, %0d errors)", records_checked, record_errors));
+    result("first tracking dwell after a hand-off matches the model",
+           tracking_errors == 0 && context_errors == 0 && tracking_checked >= 49 && context_checked >= 49,
+           $sformatf("(%0d dwells, %0d contexts, %0d errors)", tracking_checked, context_checked,
+                     tracking_errors + context_errors));
+    result("new block after a search that was not confirmed", block_errors == 0 && blocks_checked >= 2,
+           $sformatf("(%0d blocks, %0d errors)", blocks_checked, block_errors));
+    result("hand-off beats never reach the loop processor", beats_to_loop == 0, $sformatf("(%0d)", beats_to_loop));
     result("one job per track in the pool", double_issues == 0, $sformatf("(%0d)", double_issues));
     result("every dwell starts where the last write-back ended", order_errors == 0, $sformatf("(%0d)", order_errors));
     result("issues at least four ctl cycles apart", close_issues == 0, $sformatf("(%0d)", close_issues));
@@ -832,7 +1370,7 @@ module tb_sched;
   end
 
   initial begin
-    #(64'd8_000_000 * POOL_PERIOD);
+    #(64'd40_000_000 * POOL_PERIOD);
     $display("sched tb: FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

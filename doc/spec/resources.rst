@@ -243,10 +243,103 @@ Three rules keep flip-flops and distributed RAM out of the other units:
   register for one or two EBR (57 DPR16X4 and 113 flip-flops for four EBR).
 * A same-clock RAM stays in distributed RAM where its read must return the
   old word on a collision, because Yosys emulates that behaviour around an
-  EBR with about 40 flip-flops and 25 LUT4 for a 16-bit word.
+  EBR with about 40 flip-flops and 25 LUT4 for a 16-bit word. The exception
+  is a RAM whose distributed form needs a wide read multiplexer, such as the
+  gain and power RAMs of ``readback`` (64 DPR16X4), where the emulation
+  costs far less than the multiplexer.
 
 Note that an EBR output without its output register arrives 4.1 ns after the
 clock at speed grade 8, so a RAM whose read feeds arithmetic in the same
 cycle (the FFT delay lines, the engine's lane energies) stays in distributed
 RAM to keep the clock targets.
 
+
+Logic outside the engines
+-------------------------
+
+Outside the 14 engines, most LUTs went into read multiplexers over
+registers or distributed RAM, into wide compares with constants, and into
+write steering whose select was decoded again in every data bit. The
+changes below remove these without changing any port of the unit in any
+cycle. Each unit was checked against its previous RTL in a lockstep
+testbench on random inputs. The ring units also pass the ring testbench,
+and the top-level units the register, snapshot and PLL-loss cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - LUT4 positions
+     - FF
+     - DPR16X4
+     - EBR
+   * - ``readback``
+     - gain and power RAMs in EBR, answer selected behind the RAM outputs
+     - 1,117 to 224
+     - 35 to 180
+     - 64 to 0
+     - 0 to 3
+   * - ``status_record``
+     - record shifted out of word 0 instead of a 20-way read multiplexer
+     - 801 to 466
+     - 484 to 583
+     - 0
+     - 0
+   * - ``loop_record_framer`` (both)
+     - the first six payload words kept in registers, one read port left
+     - 985 to 621
+     - 416 to 293
+     - 36 to 16
+     - 0
+   * - ``register_file``
+     - read source decoded to a six-bit code when the access is taken
+     - 1,404 to 1,218
+     - 898 to 904
+     - 0
+     - 1
+   * - ``timebase``
+     - PPS-lost count stops past its window, compares with constants on
+       their own bits, one adder for ``valid_from_frame``
+     - 2,011 to 1,719
+     - 1,108 to 1,086
+     - 0
+     - 0
+   * - ``ring_arbiter``
+     - one turn counter and one request multiplexer for both buses
+     - 757 to 548
+     - 244 to 241
+     - 0
+     - 0
+   * - ``ring_pack``
+     - even samples in EBR with a write bypass
+     - 553 to 461
+     - 252 to 253
+     - 16 to 0
+     - 0 to 1
+   * - ``staging``
+     - write destinations decoded into registered selects
+     - 973 to 577
+     - 107 to 123
+     - 0
+     - 80
+   * - Total
+     -
+     - 8,601 to 5,834
+     - 3,544 to 3,663
+     - 116 to 16
+     - +4
+
+LUT4 positions count LUT4, two per CCU2C and six per DPR16X4. Each unit was
+synthesized alone (``synth_ecp5 -abc9``, flattened), so the figures are a
+little above what the unit takes inside the whole design.
+
+Note that the PPS-lost count used to wrap at 48 bits. It now stops at one
+cycle past the 1.001 s window, which is the only value it is compared with,
+so the flag can no longer clear itself after 52 days without an edge.
+``status_record`` shows a different ``record_data`` while ``record_valid``
+is low after a ``clk_ctl`` reset in the middle of a record, and is the same
+in every other cycle. ``ring_pack`` reads its EBR one cycle ahead, and the
+bypass covers the slot written in that cycle, because the EBR leaves a read
+of the word being written undefined. It reaches 180.6 MHz out of context
+against 167 MHz.

@@ -145,48 +145,127 @@ module register_file
   assign staged_read_address  = step == R_GATHER ? {address[9:4], gather_count[2:0]}
                                                  : {address[9:4], address[2:0]};
 
+  typedef enum logic [5:0] {
+    READ_ZERO,
+    READ_IDENTIFIER,
+    READ_VERSION,
+    READ_BOARD_ID,
+    READ_CONTROL,
+    READ_STATUS_FLAGS,
+    READ_MEASUREMENT_RATE,
+    READ_DEVICE_MAC_HIGH,
+    READ_DEVICE_MAC_LOW,
+    READ_DEVICE_IP,
+    READ_HOST_MAC_HIGH,
+    READ_HOST_MAC_LOW,
+    READ_HOST_IP,
+    READ_HOST_PORT,
+    READ_PPS_TAP,
+    READ_PPS_PHASE,
+    READ_ANCHOR_INDEX_LOW,
+    READ_ANCHOR_INDEX_HIGH,
+    READ_ANCHOR_SECOND,
+    READ_SECOND_SET,
+    READ_OSCILLATOR_TRIM,
+    READ_SNAPSHOT_STATUS,
+    READ_CALIBRATE_STATUS,
+    READ_DETECT_THRESHOLD,
+    READ_ACQUISITION_BUSY,
+    READ_K_PHASE,
+    READ_K_FREQ,
+    READ_K_FLL,
+    READ_K_CODE,
+    READ_AID,
+    READ_LOCK_THRESHOLD,
+    READ_CN0_THRESHOLD,
+    READ_ADC_TAP
+  } read_source_e;
+
+  // Decode the register read when the access is taken
+  // The read value is then picked by a six-bit code, which is far smaller
+  // than a multiplexer on the sixteen-bit address.
+  read_source_e read_source;
+  read_source_e request_source;
+
+  always_comb begin
+    request_source = READ_ZERO;
+    case (reg_request.address)
+      16'h0000: request_source = READ_IDENTIFIER;
+      16'h0001: request_source = READ_VERSION;
+      16'h0002: request_source = READ_BOARD_ID;
+      16'h0003: request_source = READ_CONTROL;
+      16'h0005: request_source = READ_STATUS_FLAGS;
+      16'h0007: request_source = READ_MEASUREMENT_RATE;
+      16'h0008: request_source = READ_DEVICE_MAC_HIGH;
+      16'h0009: request_source = READ_DEVICE_MAC_LOW;
+      16'h000A: request_source = READ_DEVICE_IP;
+      16'h000B: request_source = READ_HOST_MAC_HIGH;
+      16'h000C: request_source = READ_HOST_MAC_LOW;
+      16'h000D: request_source = READ_HOST_IP;
+      16'h000E: request_source = READ_HOST_PORT;
+      16'h0100: request_source = READ_PPS_TAP;
+      16'h0101: request_source = READ_PPS_PHASE;
+      16'h0102: request_source = READ_ANCHOR_INDEX_LOW;
+      16'h0103: request_source = READ_ANCHOR_INDEX_HIGH;
+      16'h0104: request_source = READ_ANCHOR_SECOND;
+      16'h0105: request_source = READ_SECOND_SET;
+      16'h0106: request_source = READ_OSCILLATOR_TRIM;
+      16'h0211: request_source = READ_SNAPSHOT_STATUS;
+      16'h0401: request_source = READ_CALIBRATE_STATUS;
+      16'h0800: request_source = READ_DETECT_THRESHOLD;
+      16'h0801: request_source = READ_ACQUISITION_BUSY;
+      16'h0810: request_source = READ_K_PHASE;
+      16'h0811: request_source = READ_K_FREQ;
+      16'h0812: request_source = READ_K_FLL;
+      16'h0813: request_source = READ_K_CODE;
+      16'h0814: request_source = READ_AID;
+      16'h0815: request_source = READ_LOCK_THRESHOLD;
+      16'h0816: request_source = READ_CN0_THRESHOLD;
+      default:
+        if (reg_request.address >= 16'h0200 && reg_request.address <= 16'h020C)
+          request_source = READ_ADC_TAP;
+    endcase
+  end
+
   // Read value of a register held here
   logic [31:0] local_value;
 
-  always_comb begin
-    local_value = '0;
-    case (address)
-      16'h0000: local_value = IDENTIFIER;
-      16'h0001: local_value = VERSION;
-      16'h0002: local_value = {16'd0, board_id};
-      16'h0003: local_value = {29'd0, control};
-      16'h0005: local_value = {21'd0, status_flags};
-      16'h0007: local_value = {17'd0, measurement_rate};
-      16'h0008: local_value = {16'd0, device_mac[47:32]};
-      16'h0009: local_value = device_mac[31:0];
-      16'h000A: local_value = device_ip;
-      16'h000B: local_value = {16'd0, host_mac[47:32]};
-      16'h000C: local_value = host_mac[31:0];
-      16'h000D: local_value = host_ip;
-      16'h000E: local_value = {16'd0, host_port};
-      16'h0100: local_value = {25'd0, pps_tap};
-      16'h0101: local_value = {16'd0, pps_phase};
-      16'h0102: local_value = time_anchor.index[31:0];
-      16'h0103: local_value = {16'd0, time_anchor.index[47:32]};
-      16'h0104: local_value = time_anchor.second;
-      16'h0105: local_value = second_set;
-      16'h0106: local_value = oscillator_trim;
-      16'h0211: local_value = snapshot_status;
-      16'h0401: local_value = calibrate_status;
-      16'h0800: local_value = {16'd0, detect_threshold};
-      16'h0801: local_value = {28'd0, acquisition_busy};
-      16'h0810: local_value = {26'd0, k_phase};
-      16'h0811: local_value = {26'd0, k_freq};
-      16'h0812: local_value = {26'd0, k_fll};
-      16'h0813: local_value = {26'd0, k_code};
-      16'h0814: local_value = aid;
-      16'h0815: local_value = lock_threshold;
-      16'h0816: local_value = {16'd0, cn0_threshold};
-      default:
-        if (address >= 16'h0200 && address <= 16'h020C)
-          local_value = {25'd0, adc_tap[address[3:0]]};
+  always_comb
+    case (read_source)
+      READ_IDENTIFIER:        local_value = IDENTIFIER;
+      READ_VERSION:           local_value = VERSION;
+      READ_BOARD_ID:          local_value = {16'd0, board_id};
+      READ_CONTROL:           local_value = {29'd0, control};
+      READ_STATUS_FLAGS:      local_value = {21'd0, status_flags};
+      READ_MEASUREMENT_RATE:  local_value = {17'd0, measurement_rate};
+      READ_DEVICE_MAC_HIGH:   local_value = {16'd0, device_mac[47:32]};
+      READ_DEVICE_MAC_LOW:    local_value = device_mac[31:0];
+      READ_DEVICE_IP:         local_value = device_ip;
+      READ_HOST_MAC_HIGH:     local_value = {16'd0, host_mac[47:32]};
+      READ_HOST_MAC_LOW:      local_value = host_mac[31:0];
+      READ_HOST_IP:           local_value = host_ip;
+      READ_HOST_PORT:         local_value = {16'd0, host_port};
+      READ_PPS_TAP:           local_value = {25'd0, pps_tap};
+      READ_PPS_PHASE:         local_value = {16'd0, pps_phase};
+      READ_ANCHOR_INDEX_LOW:  local_value = time_anchor.index[31:0];
+      READ_ANCHOR_INDEX_HIGH: local_value = {16'd0, time_anchor.index[47:32]};
+      READ_ANCHOR_SECOND:     local_value = time_anchor.second;
+      READ_SECOND_SET:        local_value = second_set;
+      READ_OSCILLATOR_TRIM:   local_value = oscillator_trim;
+      READ_SNAPSHOT_STATUS:   local_value = snapshot_status;
+      READ_CALIBRATE_STATUS:  local_value = calibrate_status;
+      READ_DETECT_THRESHOLD:  local_value = {16'd0, detect_threshold};
+      READ_ACQUISITION_BUSY:  local_value = {28'd0, acquisition_busy};
+      READ_K_PHASE:           local_value = {26'd0, k_phase};
+      READ_K_FREQ:            local_value = {26'd0, k_freq};
+      READ_K_FLL:             local_value = {26'd0, k_fll};
+      READ_K_CODE:            local_value = {26'd0, k_code};
+      READ_AID:               local_value = aid;
+      READ_LOCK_THRESHOLD:    local_value = lock_threshold;
+      READ_CN0_THRESHOLD:     local_value = {16'd0, cn0_threshold};
+      READ_ADC_TAP:           local_value = {25'd0, adc_tap[address[3:0]]};
+      default:                local_value = '0;
     endcase
-  end
 
   // Access sequencer
   assign reg_ready        = !rst_ctl && step == R_IDLE;
@@ -206,7 +285,8 @@ module register_file
       case (step)
         R_IDLE:
           if (reg_valid) begin
-            access     <= reg_request;
+            access      <= reg_request;
+            read_source <= request_source;
             wait_count <= '0;
             step       <= R_LOCAL;
           end

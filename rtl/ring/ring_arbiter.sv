@@ -36,8 +36,8 @@ module ring_arbiter
   logic          [1:0]                  out_valid;
   logic          [1:0]                  out_ready;
   ring_request_t [1:0]                  out_request;
-  logic          [1:0][SOURCE_BITS-1:0] turn;
-  ring_request_t [1:0]                  offered;
+  logic          [SOURCE_BITS-1:0]      turn;
+  ring_request_t                        offered;
   logic          [1:0]                  offered_valid;
   logic          [1:0]                  take;
 
@@ -47,32 +47,36 @@ module ring_arbiter
   assign ring_b_request = out_request[1];
   assign out_ready      = {ring_b_ready, ring_a_ready};
 
-  // Offer each bus the requester whose turn it is. The turn moves on every
+  // Offer both buses the requester whose turn it is. The turn moves on every
   // cycle, so every requester is served within SOURCES cycles of a free
   // bus, and a requester never meets both buses since slot[0] picks one.
+  // One turn serves both buses, so the request needs one multiplexer.
+  always_comb begin
+    offered = source_request[0];
+    for (int i = 0; i < SOURCES; i++)
+      if (turn == SOURCE_BITS'(i))
+        offered = source_request[i];
+  end
+
   always_comb
     for (int bus = 0; bus < 2; bus++) begin
-      offered[bus]       = source_request[0];
       offered_valid[bus] = 1'b0;
       for (int i = 0; i < SOURCES; i++)
-        if (turn[bus] == SOURCE_BITS'(i)) begin
-          offered[bus]       = source_request[i];
+        if (turn == SOURCE_BITS'(i))
           offered_valid[bus] = source_valid[i] && source_request[i].slot[0] == bus[0];
-        end
       take[bus] = !rst_pool && offered_valid[bus] && (!out_valid[bus] || out_ready[bus]);
     end
 
   always_comb
     for (int i = 0; i < SOURCES; i++)
-      source_ready[i] = (take[0] && turn[0] == SOURCE_BITS'(i))
-                     || (take[1] && turn[1] == SOURCE_BITS'(i));
+      source_ready[i] = (take[0] || take[1]) && turn == SOURCE_BITS'(i);
 
   always_ff @(posedge clk_pool) begin
+    turn <= turn == SOURCE_BITS'(SOURCES - 1) ? '0 : turn + 1'b1;
     for (int bus = 0; bus < 2; bus++) begin
-      turn[bus] <= turn[bus] == SOURCE_BITS'(SOURCES - 1) ? '0 : turn[bus] + 1'b1;
       if (take[bus]) begin
         out_valid[bus]   <= 1'b1;
-        out_request[bus] <= offered[bus];
+        out_request[bus] <= offered;
       end else if (out_ready[bus]) begin
         out_valid[bus] <= 1'b0;
       end

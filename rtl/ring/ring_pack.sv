@@ -29,7 +29,11 @@ module ring_pack
   logic                 entry_odd;
   logic [PAIR_BITS-1:0] entry_pair;
 
-  (* ram_style = "distributed" *) logic [15:0] even_sample [SLOTS];
+  (* ram_style = "block", no_rw_check *) logic [15:0] even_sample [SLOTS];
+  logic [15:0]          even_read;
+  logic [15:0]          even_written;
+  logic                 even_bypass;
+  logic [15:0]          even_word;
   logic [SLOTS-1:0]     even_present;
   logic [PAIR_BITS-1:0] even_pair;
   logic                 partner;
@@ -53,6 +57,17 @@ module ring_pack
     if (entry_valid && !entry_odd)
       even_sample[entry.slot] <= entry.iq;
 
+  // Read the partner in block RAM while the entry is registered
+  // A read of the slot being written takes the written word from a bypass,
+  // because the RAM's own answer is undefined then.
+  always_ff @(posedge clk_pool) begin
+    even_read    <= even_sample[slot_sample.slot];
+    even_bypass  <= entry_valid && !entry_odd && entry.slot == slot_sample.slot;
+    even_written <= entry.iq;
+  end
+
+  assign even_word = even_bypass ? even_written : even_read;
+
   // Forget every even sample when a new pair starts, so that a sample left
   // over from before a gap is never paired with a later odd frame.
   always_ff @(posedge clk_pool) begin
@@ -75,7 +90,7 @@ module ring_pack
     write_b_valid <= entry_valid && entry_odd && partner && entry.slot[0];
     write_slot    <= entry.slot;
     write_pair    <= entry_pair;
-    write_word    <= {entry.frame[19:16], entry.iq, even_sample[entry.slot]};
+    write_word    <= {entry.frame[19:16], entry.iq, even_word};
     half_dropped  <= entry_valid && (entry_odd ? !partner
                                                : entry_pair != even_pair && |even_present);
     if (rst_pool) begin

@@ -29,30 +29,40 @@ module staging
   logic                              b_valid;
   stage_write_t                      a_write;
   stage_write_t                      b_write;
+  logic [DESTINATIONS-1:0]           a_selects;
+  logic [DESTINATIONS-1:0]           b_selects;
   logic [DESTINATIONS-1:0]           write_enable;
   logic [DESTINATIONS-1:0][12:0]     write_address;
   logic [DESTINATIONS-1:0][31:0]     write_data;
 
   // Register the writes near the buffers
+  // The destinations are decoded before the register, so that every write
+  // data and address bit is steered by one LUT with a registered select.
   always_ff @(posedge clk_pool) begin
     a_valid         <= stage_a_valid;
     b_valid         <= stage_b_valid;
     a_write         <= stage_a;
     b_write         <= stage_b;
     write_collision <= a_valid && b_valid && a_write.dest == b_write.dest;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      a_selects[d] <= stage_a_valid && stage_a.dest == 3'(d);
+      b_selects[d] <= stage_b_valid && stage_b.dest == 3'(d);
+    end
     if (rst_pool) begin
       a_valid         <= 1'b0;
       b_valid         <= 1'b0;
       write_collision <= 1'b0;
+      a_selects       <= '0;
+      b_selects       <= '0;
     end
   end
 
   // Steer each write to its destination, bus A first
   always_comb
     for (int d = 0; d < DESTINATIONS; d++) begin
-      write_enable[d]  = (a_valid && a_write.dest == 3'(d)) || (b_valid && b_write.dest == 3'(d));
-      write_address[d] = a_valid && a_write.dest == 3'(d) ? a_write.address : b_write.address;
-      write_data[d]    = a_valid && a_write.dest == 3'(d) ? a_write.data : b_write.data;
+      write_enable[d]  = a_selects[d] || b_selects[d];
+      write_address[d] = a_selects[d] ? a_write.address : b_write.address;
+      write_data[d]    = a_selects[d] ? a_write.data : b_write.data;
     end
 
   // Acquisition buffers, even and odd samples in separate RAMs. A buffer

@@ -79,6 +79,15 @@ module timebase
   localparam logic [47:0] CYCLE_LOW   = 48'(NOMINAL_CYCLES - CYCLE_TOLERANCE) + 48'd1;
   localparam logic [47:0] CYCLE_SPAN  = 48'(2 * CYCLE_TOLERANCE) - 48'd1;
 
+  // Compare against the small constants on their own bits only
+  // A wide compare with a constant maps to a full-width carry chain, so the
+  // bits above the constant are tested for zero in LUTs instead.
+  localparam int SAMPLE_SPAN_BITS = SAMPLE_SPAN >= 48'(2**30) ? 48 : $clog2(int'(SAMPLE_SPAN) + 1);
+  localparam int CYCLE_SPAN_BITS  = CYCLE_SPAN >= 48'(2**30) ? 48 : $clog2(int'(CYCLE_SPAN) + 1);
+  localparam int MARGIN_BITS      = $clog2(PPS_MARGIN_CYCLES + 1);
+  localparam int HEARD_BITS       = $clog2(PPS_WINDOW_CYCLES + 2);
+  localparam logic [HEARD_BITS-1:0] HEARD_LIMIT = HEARD_BITS'(PPS_WINDOW_CYCLES + 1);
+
   logic        trim_valid;
   logic [31:0] anchor_cycles;
 
@@ -160,7 +169,12 @@ module timebase
   logic [47:0] index_step;
   logic [47:0] stamp_step;
   logic [48:0] stamp_excess;
-  logic [47:0] since_heard;
+  logic [HEARD_BITS-1:0] since_heard;
+  logic [47:0] sample_offset;
+  logic [47:0] cycle_offset;
+  logic        sample_in_window;
+  logic        cycle_in_window;
+  logic        excess_over_margin;
   logic [47:0] synthetic_index;
   logic        same_second;
   logic [2:0]  tick_phase;
@@ -172,14 +186,16 @@ module timebase
   assign synthetic_index = latest_index + samples_per_second;
 
   // Count cycles since the last edge heard and since the latest anchor
-  // These counters wrap at 48 bits, so they equal the stamp differences of a
-  // free-running cycle count, which the time base does not keep.
+  // The anchor count wraps at 48 bits, so it equals the stamp difference of a
+  // free-running cycle count, which the time base does not keep. The count
+  // since the last edge stops one past the window, which is all it is
+  // compared with.
   always_ff @(posedge clk_ctl)
     if (rst_ctl)
       since_heard <= '0;
     else if (anchor_valid)
-      since_heard <= 48'd1;
-    else
+      since_heard <= HEARD_BITS'(1);
+    else if (since_heard != HEARD_LIMIT)
       since_heard <= since_heard + 1'b1;
 
   always_ff @(posedge clk_ctl)
@@ -193,12 +209,21 @@ module timebase
       stamp_step <= stamp_step + 1'b1;
 
   // Declare PPS lost one window after the last edge heard
-  assign pps_lost = !heard_any || since_heard > 48'(PPS_WINDOW_CYCLES);
+  assign pps_lost = !heard_any || since_heard == HEARD_LIMIT;
 
   // Synthesize an anchor one margin after a missed second
   assign stamp_excess = {1'b0, stamp_step} - {17'd0, second_cycles};
-  assign synthesize   = have_anchor && pps_lost && !accept
-                     && !stamp_excess[48] && stamp_excess[47:0] >= 48'(PPS_MARGIN_CYCLES);
+  assign excess_over_margin = stamp_excess[47:MARGIN_BITS] != '0
+                           || stamp_excess[MARGIN_BITS-1:0] >= MARGIN_BITS'(PPS_MARGIN_CYCLES);
+  assign synthesize   = have_anchor && pps_lost && !accept && !stamp_excess[48] && excess_over_margin;
+
+  // Test the measured second against its window
+  assign sample_offset    = index_step - SAMPLE_LOW;
+  assign cycle_offset     = stamp_step - CYCLE_LOW;
+  assign sample_in_window = (SAMPLE_SPAN_BITS == 48 || sample_offset >> SAMPLE_SPAN_BITS == '0)
+                         && sample_offset[SAMPLE_SPAN_BITS-1:0] < SAMPLE_SPAN[SAMPLE_SPAN_BITS-1:0];
+  assign cycle_in_window  = (CYCLE_SPAN_BITS == 48 || cycle_offset >> CYCLE_SPAN_BITS == '0)
+                         && cycle_offset[CYCLE_SPAN_BITS-1:0] < CYCLE_SPAN[CYCLE_SPAN_BITS-1:0];
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -247,9 +272,9 @@ module timebase
       if (accept) begin
         // Measure the second from two real anchors in a row
         if (have_anchor && latest_real && !same_second) begin
-          if (SAMPLE_TOLERANCE != 48'd0 && index_step - SAMPLE_LOW < SAMPLE_SPAN)
+          if (SAMPLE_TOLERANCE != 48'd0 && sample_in_window)
             samples_per_second <= index_step;
-          if (CYCLE_TOLERANCE != 32'd0 && stamp_step - CYCLE_LOW < CYCLE_SPAN)
+          if (CYCLE_TOLERANCE != 32'd0 && cycle_in_window)
             anchor_cycles <= stamp_step[31:0];
         end
 
@@ -425,7 +450,8 @@ module timebase
           if (release_wait == 8'd0) begin
             adc_hold         <= 1'b0;
             valid_from_valid <= 1'b1;
-            valid_from_frame <= 42'((index_load + 48'd63) >> 6) + 42'(SETTLING_FRAMES);
+            valid_from_frame <= index_load[47:6] + (index_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
+                                                                            : 42'(SETTLING_FRAMES));
             gap_step         <= G_RUN;
           end
 

@@ -24,6 +24,7 @@ module loop_record_framer
   localparam logic [15:0] RECORD_BYTES = 16'(4 * WORDS);
 
   logic [31:0]           payload [WORDS];
+  logic [31:0]           kept [6];
   logic [31:0]           descriptor [4];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] payload_count;
@@ -40,6 +41,14 @@ module loop_record_framer
   always_ff @(posedge clk_ctl)
     if (in_valid && in_ready)
       payload[count[INDEX_BITS-1:0]] <= in_data;
+
+  // Keep the first six words in registers for the descriptor
+  // The payload RAM then needs only the read port of the word stream.
+  always_ff @(posedge clk_ctl)
+    if (in_valid && in_ready)
+      for (int i = 0; i < 6; i++)
+        if (count == COUNT_BITS'(i))
+          kept[i] <= in_data;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -65,17 +74,17 @@ module loop_record_framer
 
   // Build the descriptor
   // Every record closes its packet, so a record never waits for a later one.
-  assign telemetry_index = {payload[2][15:0], payload[3]};
+  assign telemetry_index = {kept[2][15:0], kept[3]};
   assign after_anchor    = telemetry_index >= anchor.index;
 
   always_comb begin
     descriptor[1] = {RECORD_BYTES, 16'd0};
     if (RECORD_TYPE == 8'd1) begin
-      descriptor[0] = {RECORD_TYPE, payload[0][23:16], 3'd0, payload[1][20:16], 8'h80};
-      descriptor[2] = payload[4];
-      descriptor[3] = payload[5];
+      descriptor[0] = {RECORD_TYPE, kept[0][23:16], 3'd0, kept[1][20:16], 8'h80};
+      descriptor[2] = kept[4];
+      descriptor[3] = kept[5];
     end else begin
-      descriptor[0] = {RECORD_TYPE, payload[0][23:16], 3'd0, anchor.flags, 8'h80};
+      descriptor[0] = {RECORD_TYPE, kept[0][23:16], 3'd0, anchor.flags, 8'h80};
       descriptor[2] = after_anchor ? anchor.second : anchor.previous_second;
       descriptor[3] = after_anchor ? 32'(telemetry_index - anchor.index)
                                    : 32'(telemetry_index - anchor.previous_index);

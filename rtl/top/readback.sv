@@ -23,23 +23,61 @@ module readback (
     input  logic [31:0] track_data
 );
 
-  logic [15:0] gains [64];
-  logic [46:0] powers [64];
-  logic        waiting_track;
+  typedef enum logic [1:0] {
+    FROM_HELD,
+    FROM_GAIN,
+    FROM_POWER_LOW,
+    FROM_POWER_HIGH
+  } source_e;
 
-  // Keep the host's gains and the last power sums
-  always_ff @(posedge clk_ctl) begin
-    if (gain_write)
-      gains[gain_slot] <= gain_value;
-    if (power_valid)
-      powers[power_slot] <= power_value;
-  end
+  logic        waiting_track;
+  logic        read_now;
+  logic [15:0] gain_word;
+  logic [46:0] power_word;
+  source_e     source;
+  logic [31:0] held_data;
+
+  // Keep the host's gains and the last power sums in block RAM
+  // Both RAMs are read on every request and hold their word until the next,
+  // so the answer can come straight from their output registers.
+  assign read_now = !rst_ctl && !waiting_track && external_valid;
+
+  simple_dual_port_ram #(
+      .WIDTH     (16),
+      .DEPTH_LOG2(6),
+      .RAM_STYLE ("block")
+  ) gains (
+      .wr_clk (clk_ctl),
+      .wr_en  (gain_write),
+      .wr_addr(gain_slot),
+      .wr_data(gain_value),
+      .rd_clk (clk_ctl),
+      .rd_en  (read_now),
+      .rd_addr(external_address[5:0]),
+      .rd_data(gain_word)
+  );
+
+  simple_dual_port_ram #(
+      .WIDTH     (47),
+      .DEPTH_LOG2(6),
+      .RAM_STYLE ("block")
+  ) powers (
+      .wr_clk (clk_ctl),
+      .wr_en  (power_valid),
+      .wr_addr(power_slot),
+      .wr_data(power_value),
+      .rd_clk (clk_ctl),
+      .rd_en  (read_now),
+      .rd_addr(external_address[6:1]),
+      .rd_data(power_word)
+  );
 
   // Answer in one cycle, or pass track addresses on
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       external_done <= 1'b0;
-      external_data <= '0;
+      held_data     <= '0;
+      source        <= FROM_HELD;
       track_valid   <= 1'b0;
       waiting_track <= 1'b0;
     end else begin
@@ -49,24 +87,34 @@ module readback (
         if (track_done) begin
           waiting_track <= 1'b0;
           external_done <= 1'b1;
-          external_data <= track_data;
+          held_data     <= track_data;
+          source        <= FROM_HELD;
         end
       end else if (external_valid) begin
         external_done <= 1'b1;
-        external_data <= '0;
+        held_data     <= '0;
+        source        <= FROM_HELD;
         if (external_address[15:12] == 4'h1) begin
           external_done <= 1'b0;
           track_valid   <= 1'b1;
           waiting_track <= 1'b1;
         end else if (external_address[15:6] == 10'h011)
-          external_data <= {16'd0, gains[external_address[5:0]]};
+          source <= FROM_GAIN;
         else if (external_address[15:7] == 9'h009)
-          external_data <= external_address[0] ? {17'd0, powers[external_address[6:1]][46:32]}
-                                               : powers[external_address[6:1]][31:0];
+          source <= external_address[0] ? FROM_POWER_HIGH : FROM_POWER_LOW;
         else if (external_address == 16'h0212)
-          external_data <= spi_status;
+          held_data <= spi_status;
       end
     end
+
+  // Select the answer
+  always_comb
+    case (source)
+      FROM_GAIN:       external_data = {16'd0, gain_word};
+      FROM_POWER_LOW:  external_data = power_word[31:0];
+      FROM_POWER_HIGH: external_data = {17'd0, power_word[46:32]};
+      default:         external_data = held_data;
+    endcase
 
   assign track_address = external_address;
 

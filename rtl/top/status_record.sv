@@ -31,8 +31,43 @@ module status_record (
   logic [31:0] words [WORDS];
   logic [4:0]  index;
   logic        pending;
+  logic        load;
+  logic        advance;
 
-  // Snapshot the fields when a record is asked for
+  assign load    = !rst_ctl && !record_valid && (pending || trigger);
+  assign advance = !rst_ctl && record_valid && record_ready;
+
+  // Snapshot the fields when a record is asked for, then shift them out
+  // The record leaves from the first word, which avoids a 20-way read
+  // multiplexer, and the last word shifts zero in behind it.
+  always_ff @(posedge clk_ctl)
+    if (load) begin
+      words[0]  <= {TYPE_STATUS, 8'hFF, time_flags, 8'h80};
+      words[1]  <= {16'd64, 16'd0};
+      words[2]  <= time_seconds;
+      words[3]  <= time_ticks;
+      words[4]  <= health;
+      words[5]  <= {16'd0, anchor_index[47:32]};
+      words[6]  <= anchor_index[31:0];
+      words[7]  <= anchor_second;
+      words[8]  <= pps_phase;
+      words[9]  <= '0;
+      words[10] <= refusals_a;
+      words[11] <= refusals_b;
+      words[12] <= lost_dwells;
+      words[13] <= fifo_overflows;
+      words[14] <= largest_update;
+      words[15] <= gap_count;
+      words[16] <= dropped;
+      words[17] <= faults;
+      words[18] <= '0;
+      words[19] <= '0;
+    end else if (advance) begin
+      for (int i = 0; i < WORDS - 1; i++)
+        words[i] <= words[i + 1];
+      words[WORDS-1] <= '0;
+    end
+
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       record_valid <= 1'b0;
@@ -42,31 +77,11 @@ module status_record (
       if (trigger)
         pending <= 1'b1;
 
-      if (!record_valid && (pending || trigger)) begin
+      if (load) begin
         pending      <= 1'b0;
         record_valid <= 1'b1;
         index        <= '0;
-        words[0]  <= {TYPE_STATUS, 8'hFF, time_flags, 8'h80};
-        words[1]  <= {16'd64, 16'd0};
-        words[2]  <= time_seconds;
-        words[3]  <= time_ticks;
-        words[4]  <= health;
-        words[5]  <= {16'd0, anchor_index[47:32]};
-        words[6]  <= anchor_index[31:0];
-        words[7]  <= anchor_second;
-        words[8]  <= pps_phase;
-        words[9]  <= '0;
-        words[10] <= refusals_a;
-        words[11] <= refusals_b;
-        words[12] <= lost_dwells;
-        words[13] <= fifo_overflows;
-        words[14] <= largest_update;
-        words[15] <= gap_count;
-        words[16] <= dropped;
-        words[17] <= faults;
-        words[18] <= '0;
-        words[19] <= '0;
-      end else if (record_valid && record_ready) begin
+      end else if (advance) begin
         if (index == 5'(WORDS - 1))
           record_valid <= 1'b0;
         else
@@ -74,7 +89,7 @@ module status_record (
       end
     end
 
-  assign record_data = words[index];
+  assign record_data = words[0];
   assign record_last = index == 5'(WORDS - 1);
 
 endmodule

@@ -153,3 +153,41 @@ Second review
        only, and clears the stored response.
      - Network testbench: a second session starting with 0 and then 1.
      - met
+
+Review of the hand-off search
+-----------------------------
+
+The hand-off search was reviewed after it was added to the scheduler. Its
+rates, its use of the job table, the ring window against the longest search,
+resets and host commands during a search, stale results and held acquisition
+results were worked through. One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H1
+     - 48 tracks and four searches that start together. The one controller
+       waits for S0 to take the dwell of search A while the dwells of B, C
+       and D end. Their three job-table entries are freed only by
+       ``HANDOFF_DONE``, which only the controller sends, so tracking is left
+       one bank. Fetch and stream then run in series, 43 us a dwell, which is
+       2.07 ms of work per 2 ms period for 48 tracks (2.24 ms for 52). A
+       tracking candidate is ready whenever the bank frees and tracking issues
+       win, so A never issues. The four acquisitions miss 1 s, and the
+       tracking backlog grows by 65 us a period until dwells are overwritten
+       in the ring after about 1.2 s.
+     - high
+     - Free a hand-off entry on its dwell's last beat without the controller
+       (the beat claim posts the done to S0), and put a search aside while it
+       waits for an entry, as while it waits for the ring.
+     - Scheduler testbench case with 48 aligned tracks, one-bank engine timing
+       and four results accepted together. The Murphi models cannot show it,
+       because they have one search and check progress without time.
+     - open

@@ -2,10 +2,11 @@
 
 const
   TRACKS: 2;
-  ENGINES: 2;
+  ENGINES: 1;
   RESETS: 1;
-  -- Limit cancels, or a cancel would meet every progress property.
-  CANCELS: 1;
+  -- Limit cancels and retasks together, or a cancel would meet every
+  -- progress property and retasks would triple the states.
+  CHANGES: 1;
   DWELLS: 2;
 
 type
@@ -15,13 +16,18 @@ type
   dwell_t: 0..DWELLS-1;
   value_t: 0..1;
   owner_t: enum { STORE, JOB, LOOP };
+  -- NARROW issues like TRACK, so the model keeps one of them
+  mode_t: enum { ACQUIRE, TRACK };
   kind_t: enum { PREDICT, CANCEL, RETASK };
-  op_kind_t: enum { RECLAIM, RESULT, WRITEBACK, COMMAND, ISSUE };
+  op_kind_t: enum { RECLAIM, RESULT, HANDOFF_DONE, ACQ_RESULT, WRITEBACK, COMMAND,
+                    ISSUE, HANDOFF_ISSUE, ACQ_ISSUE };
   loop_state_t: enum { IDLE, BUSY, DONE, HANDED };
+  search_state_t: enum { FREE, PLAN, ASK, FLIGHT, ENDED, FINISH };
 
   entry_t: record
     active: boolean;
     owner: owner_t;
+    mode: mode_t;
     dwell: dwell_t;
   end;
 
@@ -30,6 +36,7 @@ type
     generation: generation_t;
     dwell: dwell_t;
     value: value_t;
+    handoff: boolean;
   end;
 
   op_t: record
@@ -41,7 +48,15 @@ type
     command: kind_t;
     entry: entry_t;
     value: value_t;
+    mode: mode_t;
+    from_handoff: boolean;
     apply: boolean;
+  end;
+
+  booking_t: record
+    busy: boolean;
+    track: track_t;
+    handoff: boolean;
   end;
 
   slot_t: record
@@ -59,12 +74,29 @@ type
     valid: boolean;
     engine: engine_t;
     job: job_t;
+    ok: boolean;
+  end;
+
+  message_t: record
+    valid: boolean;
+    job: job_t;
   end;
 
   loop_t: record
     state: loop_state_t;
     job: job_t;
     base: value_t;
+  end;
+
+  search_t: record
+    state: search_state_t;
+    track: track_t;
+    generation: generation_t;
+    dwell: dwell_t;
+    base: value_t;
+    engine: engine_t;
+    ok: boolean;
+    confirmed: boolean;
   end;
 
   command_t: record
@@ -78,12 +110,14 @@ var
   -- ctl tables
   track_table: array [track_t] of entry_t;
   context_table: array [track_t] of value_t;
-  job_table: array [engine_t] of boolean;
+  job_table: array [engine_t] of booking_t;
+  group_table: booking_t;
   command: command_t;
   queue: array [0..TRACKS-1] of job_t;
   queue_count: 0..TRACKS;
   generation: generation_t;
   sweep: array [track_t] of boolean;
+  search: search_t;
 
   -- pipeline registers
   s1: op_t;
@@ -94,11 +128,14 @@ var
   request: request_t;
   result: result_t;
   engine: array [engine_t] of slot_t;
+  acq_request: message_t;
+  group: slot_t;
+  acq_result: message_t;
   loop: loop_t;
   pool_reset_seen: boolean;
   abort_pending: boolean;
   resets_left: 0..RESETS;
-  cancels_left: 0..CANCELS;
+  changes_left: 0..CHANGES;
 
 -- Helpers
 
@@ -112,6 +149,8 @@ begin
   undefine op.command;
   undefine op.entry;
   undefine op.value;
+  undefine op.mode;
+  undefine op.from_handoff;
   undefine op.apply;
 end;
 
@@ -119,8 +158,16 @@ procedure retire_entry(t: track_t);
 begin
   track_table[t].active := false;
   undefine track_table[t].owner;
+  undefine track_table[t].mode;
   undefine track_table[t].dwell;
   undefine context_table[t];
+end;
+
+procedure free_booking(var booking: booking_t);
+begin
+  booking.busy := false;
+  undefine booking.track;
+  undefine booking.handoff;
 end;
 
 procedure clear_request();
@@ -135,6 +182,13 @@ begin
   result.valid := false;
   undefine result.engine;
   undefine result.job;
+  undefine result.ok;
+end;
+
+procedure clear_message(var message: message_t);
+begin
+  message.valid := false;
+  undefine message.job;
 end;
 
 procedure clear_command();
@@ -152,16 +206,43 @@ begin
   undefine loop.base;
 end;
 
-procedure free_engine(e: engine_t);
+procedure clear_search();
 begin
-  engine[e].busy := false;
-  undefine engine[e].job;
+  search.state := FREE;
+  undefine search.track;
+  undefine search.generation;
+  undefine search.dwell;
+  undefine search.base;
+  undefine search.engine;
+  undefine search.ok;
+  undefine search.confirmed;
+end;
+
+procedure free_slot(var slot: slot_t);
+begin
+  slot.busy := false;
+  undefine slot.job;
+end;
+
+procedure finish_search(confirmed: boolean);
+begin
+  search.state := FINISH;
+  undefine search.engine;
+  undefine search.ok;
+  search.confirmed := confirmed;
+end;
+
+function is_issue(kind: op_kind_t): boolean;
+begin
+  return kind = ISSUE | kind = HANDOFF_ISSUE | kind = ACQ_ISSUE;
 end;
 
 procedure squash_issue(var op: op_t);
 begin
-  if op.valid & op.kind = ISSUE then
-    clear_op(op);
+  if op.valid then
+    if op.kind = ISSUE | op.kind = HANDOFF_ISSUE | op.kind = ACQ_ISSUE then
+      clear_op(op);
+    end;
   end;
 end;
 
@@ -175,20 +256,41 @@ begin
   return in_pipe(s1, t) | in_pipe(s2, t);
 end;
 
+function kind_in_pipe(op: op_t; kind: op_kind_t): boolean;
+begin
+  return op.valid & op.kind = kind;
+end;
+
 function issue_in_pipe(): boolean;
 begin
-  return (s1.valid & s1.kind = ISSUE) | (s2.valid & s2.kind = ISSUE)
-         | (s3.valid & s3.kind = ISSUE);
+  return (s1.valid & is_issue(s1.kind)) | (s2.valid & is_issue(s2.kind))
+         | (s3.valid & is_issue(s3.kind));
+end;
+
+function done_in_pipe(): boolean;
+begin
+  return kind_in_pipe(s1, HANDOFF_DONE) | kind_in_pipe(s2, HANDOFF_DONE)
+         | kind_in_pipe(s3, HANDOFF_DONE);
 end;
 
 function current_job(job: job_t; t: track_t): boolean;
 begin
-  return job.track = t & job.generation = generation;
+  return job.track = t & job.generation = generation & !job.handoff;
+end;
+
+function current_handoff(job: job_t): boolean;
+begin
+  return job.handoff & job.generation = generation;
 end;
 
 function op_holds_job(op: op_t; t: track_t): boolean;
 begin
-  return op.valid & op.kind = RESULT & current_job(op.job, t);
+  return op.valid & (op.kind = RESULT | op.kind = ACQ_RESULT) & current_job(op.job, t);
+end;
+
+function op_holds_handoff(op: op_t; t: track_t): boolean;
+begin
+  return op.valid & op.kind = WRITEBACK & op.from_handoff & op.track = t;
 end;
 
 function reclaim_pending(t: track_t): boolean;
@@ -199,8 +301,8 @@ begin
          | (s3.valid & s3.kind = RECLAIM & s3.track = t);
 end;
 
-function job_items(t: track_t): 0..6;
-var count: 0..6;
+function job_items(t: track_t): 0..10;
+var count: 0..10;
 begin
   count := 0;
   if request.valid & current_job(request.job, t) then count := count + 1; end;
@@ -208,14 +310,18 @@ begin
     if engine[e].busy & current_job(engine[e].job, t) then count := count + 1; end;
   end;
   if result.valid & current_job(result.job, t) then count := count + 1; end;
+  if acq_request.valid & current_job(acq_request.job, t) then count := count + 1; end;
+  if group.busy & current_job(group.job, t) then count := count + 1; end;
+  if acq_result.valid & current_job(acq_result.job, t) then count := count + 1; end;
   if op_holds_job(s1, t) then count := count + 1; end;
   if op_holds_job(s2, t) then count := count + 1; end;
   if op_holds_job(s3, t) then count := count + 1; end;
   return count;
 end;
 
-function loop_items(t: track_t): 0..3;
-var count: 0..3;
+-- The hand-off search holds its track under owner LOOP until its write-back
+function loop_items(t: track_t): 0..7;
+var count: 0..7;
 begin
   count := 0;
   for i := 0 to TRACKS-1 do
@@ -224,7 +330,16 @@ begin
     end;
   end;
   if loop.state != IDLE & loop.job.track = t then count := count + 1; end;
+  if search.state != FREE & search.track = t then count := count + 1; end;
+  if op_holds_handoff(s1, t) then count := count + 1; end;
+  if op_holds_handoff(s2, t) then count := count + 1; end;
+  if op_holds_handoff(s3, t) then count := count + 1; end;
   return count;
+end;
+
+function dwell_of_search(job: job_t): boolean;
+begin
+  return search.state = FLIGHT & search.track = job.track & search.generation = job.generation;
 end;
 
 -- Reset state
@@ -236,25 +351,30 @@ begin
     sweep[t] := false;
   end;
   for e: engine_t do
-    job_table[e] := false;
-    free_engine(e);
+    free_booking(job_table[e]);
+    free_slot(engine[e]);
   end;
+  free_booking(group_table);
+  free_slot(group);
   clear_command();
   for i := 0 to TRACKS-1 do
     undefine queue[i];
   end;
   queue_count := 0;
   generation := 0;
+  clear_search();
   clear_op(s1);
   clear_op(s2);
   clear_op(s3);
   clear_request();
   clear_result();
+  clear_message(acq_request);
+  clear_message(acq_result);
   clear_loop();
   pool_reset_seen := false;
   abort_pending := false;
   resets_left := RESETS;
-  cancels_left := CANCELS;
+  changes_left := CHANGES;
 end;
 
 -- ctl clock
@@ -265,8 +385,9 @@ var
   read: op_t;
   decided: op_t;
   t: track_t;
+  issue_allowed: boolean;
 begin
-  -- Deliver last cycle's request to the pool
+  -- Deliver last cycle's requests to the pool
   if request.valid then
     if engine[request.engine].busy then
       error "request to a busy engine";
@@ -275,13 +396,22 @@ begin
     engine[request.engine].job := request.job;
     clear_request();
   end;
+  if acq_request.valid then
+    if group.busy then
+      error "acquisition start to a busy group";
+    end;
+    group.busy := true;
+    group.job := acq_request.job;
+    clear_message(acq_request);
+  end;
 
   -- Start the reclaim sweep
   if pool_reset_seen then
     generation := generation + 1;
     for e: engine_t do
-      job_table[e] := false;
+      free_booking(job_table[e]);
     end;
+    free_booking(group_table);
     for u: track_t do
       sweep[u] := track_table[u].active;
     end;
@@ -291,9 +421,28 @@ begin
     pool_reset_seen := false;
   end;
 
+  -- Take the beats of a track under search ahead of S0
+  -- A beat of another generation is dropped.
+  if result.valid & search.state != FREE then
+    if result.job.track = search.track then
+      if result.job.generation = generation then
+        if search.state != FLIGHT then
+          error "beat for a search with no dwell in flight";
+        end;
+        if !result.job.handoff then
+          error "tracking beat taken by the hand-off";
+        end;
+        search.state := ENDED;
+        search.ok := result.ok;
+      end;
+      clear_result();
+    end;
+  end;
+
   -- S0 select
   -- S0 to S2 see the tables as they were before this cycle's S3 write, as in
   -- the RTL, where every read is registered on the edge that also writes.
+  issue_allowed := !issue_in_pipe() & !abort_pending & !exists u: track_t do sweep[u] end;
   clear_op(selected);
   if sweep[ready] & !interlocked(ready) then
     selected.valid := true;
@@ -307,32 +456,80 @@ begin
     selected.engine := result.engine;
     selected.job := result.job;
     clear_result();
+  elsif search.state = ENDED & !done_in_pipe() & !interlocked(search.track) then
+    selected.valid := true;
+    selected.kind := HANDOFF_DONE;
+    selected.track := search.track;
+    selected.engine := search.engine;
+    selected.job.track := search.track;
+    selected.job.generation := search.generation;
+    selected.job.dwell := search.dwell;
+    selected.job.value := search.base;
+    selected.job.handoff := true;
+  elsif acq_result.valid & search.state = FREE & !interlocked(acq_result.job.track) then
+    selected.valid := true;
+    selected.kind := ACQ_RESULT;
+    selected.track := acq_result.job.track;
+    selected.job := acq_result.job;
+    clear_message(acq_result);
   elsif loop.state = DONE & !interlocked(loop.job.track) then
     selected.valid := true;
     selected.kind := WRITEBACK;
     selected.track := loop.job.track;
     selected.job := loop.job;
+    selected.from_handoff := false;
     loop.state := HANDED;
+  elsif search.state = FINISH & !interlocked(search.track) then
+    -- Free the search once its write-back is taken, as the RTL does
+    selected.valid := true;
+    selected.kind := WRITEBACK;
+    selected.track := search.track;
+    selected.job.track := search.track;
+    selected.job.generation := search.generation;
+    selected.job.dwell := search.dwell;
+    selected.job.value := search.base;
+    selected.job.handoff := true;
+    selected.value := 1 - search.base;
+    selected.mode := search.confirmed ? TRACK : ACQUIRE;
+    selected.from_handoff := true;
+    clear_search();
   elsif command.valid & !command.taken & !interlocked(command.track) then
     selected.valid := true;
     selected.kind := COMMAND;
     selected.track := command.track;
     selected.command := command.kind;
     command.taken := true;
-  elsif scan & !interlocked(ready) & !issue_in_pipe()
-        & !job_table[free] & !engine[free].busy & !abort_pending
-        & !exists u: track_t do sweep[u] end then
+  elsif scan & issue_allowed & !interlocked(ready) & track_table[ready].active
+        & track_table[ready].mode = TRACK
+        & !job_table[free].busy & !engine[free].busy then
     selected.valid := true;
     selected.kind := ISSUE;
     selected.track := ready;
     selected.engine := free;
+  elsif search.state = ASK & issue_allowed & !interlocked(search.track)
+        & !job_table[free].busy & !engine[free].busy then
+    selected.valid := true;
+    selected.kind := HANDOFF_ISSUE;
+    selected.track := search.track;
+    selected.engine := free;
+    selected.job.track := search.track;
+    selected.job.generation := search.generation;
+    selected.job.dwell := search.dwell;
+    selected.job.value := search.base;
+    selected.job.handoff := true;
+  elsif scan & issue_allowed & !interlocked(ready) & track_table[ready].active
+        & track_table[ready].mode = ACQUIRE
+        & !group_table.busy & !group.busy then
+    selected.valid := true;
+    selected.kind := ACQ_ISSUE;
+    selected.track := ready;
   end;
 
   -- S1 read
   read := s1;
   if read.valid then
     read.entry := track_table[read.track];
-    if track_table[read.track].active then
+    if track_table[read.track].active & read.kind != WRITEBACK then
       read.value := context_table[read.track];
     end;
   end;
@@ -347,9 +544,12 @@ begin
       if decided.apply then
         decided.apply := decided.entry.owner = JOB;
       end;
-    case RESULT:
+    case RESULT, ACQ_RESULT:
       decided.apply := decided.job.generation = generation;
       if decided.apply then
+        if decided.job.handoff then
+          error "hand-off beat on the result path";
+        end;
         if !decided.entry.active then
           error "result for a retired track";
         end;
@@ -357,6 +557,14 @@ begin
           error "result for a context not held by a job";
         end;
         assert decided.entry.dwell = decided.job.dwell "result for another dwell";
+      end;
+    case HANDOFF_DONE:
+      decided.apply := decided.job.generation = generation;
+      if decided.apply then
+        if !(job_table[decided.engine].busy & job_table[decided.engine].handoff
+             & job_table[decided.engine].track = t) then
+          error "hand-off done for an entry it does not hold";
+        end;
       end;
     case WRITEBACK:
       if !decided.entry.active then
@@ -375,64 +583,143 @@ begin
     case ISSUE:
       decided.apply := decided.entry.active;
       if decided.apply then
-        decided.apply := decided.entry.owner = STORE;
+        decided.apply := decided.entry.owner = STORE & decided.entry.mode = TRACK;
+      end;
+    case ACQ_ISSUE:
+      decided.apply := decided.entry.active;
+      if decided.apply then
+        decided.apply := decided.entry.owner = STORE & decided.entry.mode = ACQUIRE;
+      end;
+    case HANDOFF_ISSUE:
+      decided.apply := decided.entry.active & decided.job.generation = generation;
+      if decided.apply then
+        decided.apply := decided.entry.owner = LOOP;
       end;
     end;
   end;
 
   -- S3 write
-  if s3.valid & s3.apply then
+  if s3.valid then
     t := s3.track;
     switch s3.kind
     case RECLAIM:
-      track_table[t].owner := STORE;
-      track_table[t].dwell := (track_table[t].dwell + 1) % DWELLS;
+      if s3.apply then
+        track_table[t].owner := STORE;
+        track_table[t].dwell := (track_table[t].dwell + 1) % DWELLS;
+      end;
     case RESULT:
-      assert queue_count < TRACKS "result queue overflow";
-      track_table[t].owner := LOOP;
-      queue[queue_count] := s3.job;
-      queue_count := queue_count + 1;
-      job_table[s3.engine] := false;
+      if s3.apply then
+        assert queue_count < TRACKS "result queue overflow";
+        track_table[t].owner := LOOP;
+        queue[queue_count] := s3.job;
+        queue_count := queue_count + 1;
+        free_booking(job_table[s3.engine]);
+      end;
+    case ACQ_RESULT:
+      if s3.apply then
+        if search.state != FREE then
+          error "acquisition result accepted with no free search";
+        end;
+        track_table[t].owner := LOOP;
+        free_booking(group_table);
+        search.state := PLAN;
+        search.track := t;
+        search.generation := generation;
+        search.dwell := s3.entry.dwell;
+        search.base := s3.value;
+      end;
+    case HANDOFF_DONE:
+      if s3.apply then
+        free_booking(job_table[s3.engine]);
+        if search.state = ENDED & search.track = t & search.generation = s3.job.generation then
+          if search.ok then
+            search.state := PLAN;
+            undefine search.engine;
+            undefine search.ok;
+          else
+            finish_search(false);
+          end;
+        end;
+      end;
     case WRITEBACK:
       track_table[t].owner := STORE;
       track_table[t].dwell := (s3.job.dwell + 1) % DWELLS;
+      if s3.from_handoff then
+        assert context_table[t] = s3.job.value "context changed under the hand-off";
+        track_table[t].mode := s3.mode;
+        context_table[t] := s3.value;
+      else
+        clear_loop();
+      end;
     case COMMAND:
-      switch s3.command
-      case PREDICT:
-        if !s3.entry.active then
-          track_table[t].active := true;
-          track_table[t].owner := STORE;
-          track_table[t].dwell := 0;
-          context_table[t] := 0;
+      if s3.apply then
+        switch s3.command
+        case PREDICT:
+          if !s3.entry.active then
+            track_table[t].active := true;
+            track_table[t].owner := STORE;
+            track_table[t].mode := ACQUIRE;
+            track_table[t].dwell := 0;
+            context_table[t] := 0;
+          end;
+        case CANCEL:
+          if s3.entry.active then
+            retire_entry(t);
+          end;
+        case RETASK:
+          if s3.entry.active then
+            track_table[t].mode := TRACK;
+            context_table[t] := 1 - s3.value;
+          end;
         end;
-      case CANCEL:
-        if s3.entry.active then
-          retire_entry(t);
-        end;
-      case RETASK:
-        if s3.entry.active then
-          context_table[t] := 1 - s3.value;
-        end;
+        clear_command();
+      else
+        command.taken := false;
       end;
     case ISSUE:
-      track_table[t].owner := JOB;
-      job_table[s3.engine] := true;
-      request.valid := true;
-      request.engine := s3.engine;
-      request.job.track := t;
-      request.job.generation := generation;
-      request.job.dwell := s3.entry.dwell;
-      request.job.value := s3.value;
-    end;
-  end;
-  if s3.valid & s3.kind = WRITEBACK then
-    clear_loop();
-  end;
-  if s3.valid & s3.kind = COMMAND then
-    if s3.apply then
-      clear_command();
-    else
-      command.taken := false;
+      if s3.apply then
+        track_table[t].owner := JOB;
+        job_table[s3.engine].busy := true;
+        job_table[s3.engine].track := t;
+        job_table[s3.engine].handoff := false;
+        request.valid := true;
+        request.engine := s3.engine;
+        request.job.track := t;
+        request.job.generation := generation;
+        request.job.dwell := s3.entry.dwell;
+        request.job.value := s3.value;
+        request.job.handoff := false;
+      end;
+    case HANDOFF_ISSUE:
+      if s3.apply then
+        if !(search.state = ASK & search.track = t) then
+          error "hand-off dwell issued for no waiting search";
+        end;
+        job_table[s3.engine].busy := true;
+        job_table[s3.engine].track := t;
+        job_table[s3.engine].handoff := true;
+        request.valid := true;
+        request.engine := s3.engine;
+        request.job := s3.job;
+        request.job.generation := generation;
+        search.state := FLIGHT;
+        search.engine := s3.engine;
+      elsif search.state = ASK & search.track = t then
+        finish_search(false);
+      end;
+    case ACQ_ISSUE:
+      if s3.apply then
+        track_table[t].owner := JOB;
+        group_table.busy := true;
+        group_table.track := t;
+        group_table.handoff := false;
+        acq_request.valid := true;
+        acq_request.job.track := t;
+        acq_request.job.generation := generation;
+        acq_request.job.dwell := s3.entry.dwell;
+        acq_request.job.value := s3.value;
+        acq_request.job.handoff := false;
+      end;
     end;
   end;
 
@@ -442,23 +729,13 @@ begin
   s1 := selected;
 end;
 
-ruleset ready: track_t do
+-- The ready scanner offers one track, and free is the entry that S0 books
+ruleset ready: track_t; free: engine_t; scan: boolean do
   rule "ctl clock"
     true
   ==>
-  var free: engine_t;
   begin
-    undefine free;
-    clock(ready, free, false);
-  end;
-end;
-
-ruleset ready: track_t; free: engine_t do
-  rule "ctl clock with a dwell ready"
-    true
-  ==>
-  begin
-    clock(ready, free, true);
+    clock(ready, free, scan);
   end;
 end;
 
@@ -466,31 +743,41 @@ end;
 
 ruleset k: kind_t; t: track_t do
   rule "host queues command"
-    !command.valid & (k != CANCEL | cancels_left > 0)
+    !command.valid & (k = PREDICT | changes_left > 0)
   ==>
   begin
     command.valid := true;
     command.taken := false;
     command.kind := k;
     command.track := t;
-    if k = CANCEL then
-      cancels_left := cancels_left - 1;
+    if k != PREDICT then
+      changes_left := changes_left - 1;
     end;
   end;
 end;
 
 -- Pool
 
-ruleset e: engine_t do
+ruleset e: engine_t; ok: boolean do
   rule "engine sends result"
-    engine[e].busy & !result.valid
+    engine[e].busy & !result.valid & (ok | engine[e].job.handoff)
   ==>
   begin
     result.valid := true;
     result.engine := e;
     result.job := engine[e].job;
-    free_engine(e);
+    result.ok := ok;
+    free_slot(engine[e]);
   end;
+end;
+
+rule "group sends acquisition result"
+  group.busy & !acq_result.valid
+==>
+begin
+  acq_result.valid := true;
+  acq_result.job := group.job;
+  free_slot(group);
 end;
 
 rule "pool reset"
@@ -499,9 +786,11 @@ rule "pool reset"
 begin
   resets_left := resets_left - 1;
   for e: engine_t do
-    free_engine(e);
+    free_slot(engine[e]);
   end;
+  free_slot(group);
   clear_result();
+  clear_message(acq_result);
   pool_reset_seen := true;
   abort_pending := false;
 end;
@@ -511,10 +800,37 @@ rule "pool drops jobs after ctl reset"
 ==>
 begin
   for e: engine_t do
-    free_engine(e);
+    free_slot(engine[e]);
   end;
+  free_slot(group);
   clear_result();
+  clear_message(acq_result);
   abort_pending := false;
+end;
+
+-- Hand-off search
+
+rule "hand-off asks for a dwell"
+  search.state = PLAN & search.generation = generation
+==>
+begin
+  search.state := ASK;
+end;
+
+ruleset confirmed: boolean do
+  rule "hand-off ends its search"
+    search.state = PLAN & search.generation = generation
+  ==>
+  begin
+    finish_search(confirmed);
+  end;
+end;
+
+rule "hand-off sees a new generation"
+  search.state != FREE & search.state != FINISH & search.generation != generation
+==>
+begin
+  finish_search(false);
 end;
 
 -- Loop processor
@@ -564,17 +880,20 @@ begin
     sweep[t] := false;
   end;
   for e: engine_t do
-    job_table[e] := false;
+    free_booking(job_table[e]);
   end;
+  free_booking(group_table);
   clear_command();
   for i := 0 to TRACKS-1 do
     undefine queue[i];
   end;
   queue_count := 0;
+  clear_search();
   clear_op(s1);
   clear_op(s2);
   clear_op(s3);
   clear_request();
+  clear_message(acq_request);
   clear_loop();
   pool_reset_seen := false;
   abort_pending := true;
@@ -594,12 +913,32 @@ invariant "one owner per track"
   end;
 
 invariant "one job per engine"
-  forall e: engine_t do
-    engine[e].busy -> !(request.valid & request.engine = e)
-  end;
+  (forall e: engine_t do
+     engine[e].busy -> !(request.valid & request.engine = e)
+   end)
+  & (group.busy -> !acq_request.valid);
+
+-- A hand-off dwell of the current generation has its search waiting for it,
+-- and every job-table entry it books is freed by that search alone.
+invariant "hand-off dwells belong to their search"
+  (forall e: engine_t do
+     (job_table[e].busy & job_table[e].handoff
+      -> ((search.state = FLIGHT | search.state = ENDED)
+          & search.track = job_table[e].track & search.engine = e))
+     & (engine[e].busy & current_handoff(engine[e].job)
+        -> dwell_of_search(engine[e].job))
+   end)
+  & (request.valid & current_handoff(request.job) -> dwell_of_search(request.job))
+  & (result.valid & current_handoff(result.job) -> dwell_of_search(result.job))
+  & ((search.state = FLIGHT | search.state = ENDED) & search.generation = generation
+     & !pool_reset_seen
+     -> job_table[search.engine].busy & job_table[search.engine].handoff
+        & job_table[search.engine].track = search.track);
 
 liveness "every track reaches the loop processor again"
   forall t: track_t do !track_table[t].active | track_table[t].owner = LOOP end;
 
-liveness "every host command retires"
-  !command.valid;
+-- Every queued command retires and every search ends on the way to this
+liveness "the scheduler can drain"
+  !command.valid & search.state = FREE & loop.state = IDLE & queue_count = 0
+  & forall t: track_t do !track_table[t].active | track_table[t].owner = STORE end;

@@ -554,12 +554,21 @@ Model results
 
 Both models check single ownership (an invariant counts every place that
 holds a track), data (nothing changed the context while the loop processor
-held it, and in the pipeline model the dwell ran on the context that the
-last update wrote), order (every result and write-back carries the dwell number in the track
-table, and no result of an old generation is applied), and progress (from
-every reachable state each active track can reach the loop processor again,
-and every queued command can retire). A message that a state does not
-expect is an error.
+or the hand-off search held it, and in the pipeline model the dwell ran on
+the context that the last update wrote), order (every result and write-back
+carries the dwell number in the track table, and no result of an old
+generation is applied), and progress (from every reachable state each active
+track can reach the loop processor again, and the scheduler can drain, so
+every queued command retires and every hand-off search ends). A message that
+a state does not expect is an error.
+
+The pipeline model also has acquisition jobs and the hand-off search. An
+accepted ``ACQ_RESULT`` opens the search, which sends hand-off dwells one at
+a time through ``HANDOFF_ISSUE``, takes their beats at the result crossing,
+frees the job-table entry with ``HANDOFF_DONE`` and ends with a write-back in
+mode ``TRACK`` or ``ACQUIRE``. An invariant checks that every hand-off dwell
+of the current generation, and every job-table entry that one books, belongs
+to the search that waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -572,33 +581,44 @@ expect is an error.
      - 2 tracks, 2 engines, 1 acquisition group, 1 command slot, 2 resets of
        either domain, 1 cancel
      - 2,769,825
-     - 60 s
+     - 69 s
    * - Scheduler pipeline
-     - 2 tracks, 2 engines, 1 command slot, 1 reset of either domain, 1
-       cancel
-     - 2,151,491
-     - 169 s
+     - 2 tracks, 1 tracking engine bank, 1 acquisition group, 1 hand-off
+       search, 1 command slot, 1 reset of either domain, 1 cancel or retask
+     - 2,276,930
+     - 206 s
 
 Both models pass. Each of them fails when a protocol fault is planted in a
-copy, such as dropping the generation check or the same-track interlock
-(``python3 formal/run_models.py --faults`` plants twelve and must catch every
-one).
+copy, such as dropping the generation check, the same-track interlock or
+the hand-off done (``python3 formal/run_models.py --faults`` plants eighteen
+and must catch every one).
+
+The pipeline model compares a claimed beat with the current generation. The
+RTL compares it with the generation of its search, which is also safe,
+because a search of an old generation is cut before it looks at its dwell.
 
 The models leave the following out, to keep each run under five minutes:
 
 * Dwell numbers are kept modulo 2, and a context is one bit of data.
 * Each engine has one bank, and the message model has one acquisition group.
+* The pipeline model has one tracking job-table entry, so a hand-off dwell
+  and a tracking dwell compete for it, and one search, so a second
+  acquisition result waits in S0 while the search is in use. With two
+  entries the model reached 16.8 million states and did not finish its
+  progress check in 15 minutes.
 * The command queue has one slot, so reordering between tracks is not
-  checked. ``CANCEL`` is limited to one per run.
-* The pipeline model allows one reset and has no modes or acquisition jobs.
-  A single run with two resets passed (2,068,694 states with the earlier
-  command budget, 195 s) but is not part of ``make model``.
+  checked. One ``CANCEL`` is allowed per run in the message model, and one
+  ``CANCEL`` or ``RETASK`` in the pipeline model, because unlimited retasks
+  triple the pipeline model's states.
+* The pipeline model allows one reset, and ``NARROW`` issues as ``TRACK``.
+* The hand-off search has no arithmetic, ring wait or shared controller. A
+  search can ask for any number of dwells, end at any point, and get a
+  refused dwell back.
 * The generation does not wrap in either model.
-* Neither model has the hand-off search. Its two operations and its hold
-  of a track under owner ``LOOP`` were added after the models were run, and
-  they have been checked only by simulation.
 * Progress is checked as "can always reach", without fairness or time.
-  The bounds above come from the budget, not from the models.
+  The bounds above come from the budget, not from the models. For this
+  reason the models cannot show a search starved of job-table entries by
+  tracking issues (H1 in *Design review*).
 
 Cases the models found
 ----------------------

@@ -77,4 +77,68 @@ PASS
 
 ## Not checked
 
-The pipeline model with two resets was run only with the earlier command budget, and it is not repeated by `make model`. The pipeline model leaves out modes and acquisition jobs. Neither model checks reordering in a command queue of more than one entry, generation wrap, or any bound in time, because the liveness properties only say that progress can always be reached. The state counts of a failing run vary from run to run, because the two threads race to the first error.
+The pipeline model with two resets was run only with the earlier command budget, and it is not repeated by `make model`. At that commit the pipeline model left out modes and acquisition jobs, which the next section adds. Neither model checks reordering in a command queue of more than one entry, generation wrap, or any bound in time, because the liveness properties only say that progress can always be reached. The state counts of a failing run vary from run to run, because the two threads race to the first error.
+
+## Pipeline model with the hand-off search
+
+The hand-off search added two pipeline operations (`HANDOFF_ISSUE` and `HANDOFF_DONE`), a hold of a track under owner `LOOP` from an accepted acquisition result to its write-back, beats taken at the result crossing ahead of the result assembler, and acquisition results held in S0 while every search is in use. The pipeline model was extended with these, with modes and acquisition jobs, and with the S0 priority order of the scheduler specification. A search can ask for any number of dwells, one at a time, and each can come back refused. A new invariant checks that every hand-off dwell of the current generation, and every job-table entry that one books, belongs to the search that waits for it. The progress properties were reduced to two: every track can reach the loop processor again, and the scheduler can drain (no command queued, no search open, every active track back in the store).
+
+commit: uncommitted working tree on 8246f6e, with the hand-off search of the scheduler specification
+
+Commands: `make model BUILD=build/review-handoff` and `python3 formal/run_models.py --build build/review-handoff/final --faults`
+
+| Run | Size | States | Time | Result |
+|---|---|---|---|---|
+| first extended run | 2 tracks, 2 entries, 1 group, 1 search, unlimited retasks | 103,026 | 3 s | beat for a search with no dwell in flight |
+| same, claim fixed, three progress properties | as above | 16.8 million | stopped at 900 s (4 threads) | invariants held, progress not finished |
+| 1 entry, two progress properties | 2 tracks, 1 entry, 1 group, 1 search, unlimited retasks | 5,556,607 | stopped at 420 s | progress not finished |
+| 1 entry, no retask | as above | 1,500,175 | 47 s, exploration only | not kept |
+| final, 1 entry, 1 cancel or retask | as above | 2,276,930 | 206 s (`make model`), 213 s (`run_models.py`) | no error |
+
+The first counterexample came from the model, not the design. A hand-off dwell reached the pool after a pool reset and before the sweep, the search saw the new generation and was cut, and the stale beat was then claimed with the search's old generation. The model now drops a claimed beat whose generation differs from the current one, as the specification words it. The RTL compares with the search's generation, which is also safe because a cut search never looks at its dwell end. The sequence is kept as a scheduler testbench case (a stale hand-off beat after a pool reset).
+
+No counterexample was found in the design. The review of the hand-off search found one fault that the models cannot show, because they have one search and check progress without time (H1 in *Design review*): tracking issues can starve a search that waits for a job-table entry while the single controller holds the entries of the other three searches.
+
+```
+model context_protocol: pass, 2769825 states, 12623116 rules fired, 68.7 s
+model scheduler_pipeline: pass, 2276930 states, 12386344 rules fired, 213.3 s
+	2276930 states, 12386344 rules fired in 206s.
+model: scheduler_pipeline passed
+```
+
+## Planted faults in the extended pipeline model
+
+Faults 7 to 11 are the earlier pipeline faults, retargeted to the extended model. Faults 12 to 17 are new.
+
+| Fault | Planted change | Caught by |
+|---|---|---|
+| 12 | hand-off issue without the generation check | hand-off dwells belong to their search |
+| 13 | hand-off issue not squashed when the sweep starts | hand-off dwells belong to their search |
+| 14 | hand-off beats left on the result path | hand-off beat on the result path |
+| 15 | acquisition result taken with every search in use | acquisition result accepted with no free search |
+| 16 | hand-off done leaves the job-table entry booked | hand-off dwells belong to their search |
+| 17 | commands applied while the hand-off holds the track | one owner per track |
+
+```
+fault 7 in scheduler_pipeline: caught after 1199 states, 0.1 s: invariant "one owner per track" failed
+fault 8 in scheduler_pipeline: caught after 789 states, 0.1 s: result for a retired track
+fault 9 in scheduler_pipeline: caught after 811 states, 0.1 s: invariant "one job per engine" failed
+fault 10 in scheduler_pipeline: caught after 1925 states, 0.1 s: invariant "one owner per track" failed
+fault 11 in scheduler_pipeline: caught after 1463 states, 0.1 s: invariant "one owner per track" failed
+fault 12 in scheduler_pipeline: caught after 11398 states, 0.4 s: invariant "hand-off dwells belong to their search" failed
+fault 13 in scheduler_pipeline: caught after 4715 states, 0.2 s: invariant "hand-off dwells belong to their search" failed
+fault 14 in scheduler_pipeline: caught after 3265 states, 0.2 s: hand-off beat on the result path
+fault 15 in scheduler_pipeline: caught after 43650 states, 1.2 s: acquisition result accepted with no free search
+fault 16 in scheduler_pipeline: caught after 16459 states, 0.5 s: invariant "hand-off dwells belong to their search" failed
+fault 17 in scheduler_pipeline: caught after 8186 states, 0.2 s: invariant "one owner per track" failed
+PASS
+```
+
+The new progress property was seen to fail once. With commands never applied to an active track and no reset allowed (the full size ran past 300 s in its progress check), the copy failed in 19 s, and the same copy without the fault passed in 7 s (96,996 states):
+
+```
+	liveness property "the scheduler can drain" violated:
+	75950 states, 386920 rules fired in 19s.
+```
+
+Not checked: two tracking entries with the hand-off search (the run above did not finish its progress check), more than one search and the controller that the searches share, two resets in the extended model, and any bound in time.

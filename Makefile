@@ -40,7 +40,9 @@ lint:
 
 SYNTH_DIR   = $(BUILD)/synth
 SYNTH_JSON  = $(SYNTH_DIR)/$(TOP).json
-SYNTH_FLAGS ?= -abc9
+# Wide-function muxes tie LUT pairs to one slice, which the legalizer cannot
+# afford at this utilization, so they are left out.
+SYNTH_FLAGS ?= -abc9 -nowidelut
 
 # The LVDS complement pins belong to the true pin's differential buffer, so
 # their ports are removed before nextpnr sees the netlist.

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-cases=(registers snapshot resets pll_loss vehicles8)
+cases=(telemetry8 vehicles8 registers snapshot resets pll_loss)
 jobs_max=${TB_TOP_CASE_JOBS:-${#cases[@]}}
 logs=build/tb-top/run_all
 passed=0

@@ -165,6 +165,11 @@ module tb_sched;
     return $time / POOL_PERIOD;
   endfunction
 
+  longint ctl_cycles = 0;
+
+  always @(posedge clk_ctl)
+    ctl_cycles <= ctl_cycles + 1;
+
   // ------------------------------------------------------------------
   // Hand-off vectors from the model (make_handoff.py)
 
@@ -549,6 +554,12 @@ module tb_sched;
   bit          hold_late = 1'b0;
   integer      jobs_taken = 0;
   integer      acq_taken = 0;
+  int          job_engine [0:JOBS-1];
+  bit          hold_track [0:TRACKS-1];
+  integer      drop_hold = 0;
+  integer      drop_timer = 0;
+  bit          drop_pending = 1'b0;
+  bit          drop_now;
 
   // one result in flight on each port, beats of a track result in order
   bit          beat_active = 1'b0;
@@ -557,9 +568,12 @@ module tb_sched;
   bit          acq_active = 1'b0;
   integer      acq_job;
 
-  initial
+  initial begin
     for (int k = 0; k < JOBS; k++)
       job_busy[k] = 1'b0;
+    for (int t = 0; t < TRACKS; t++)
+      hold_track[t] = 1'b0;
+  end
 
   function automatic int free_job();
     for (int k = 0; k < JOBS; k++)
@@ -591,9 +605,22 @@ module tb_sched;
     int     slot;
     now = pool_cycle();
 
+    // Delay the drop after a ctl reset where a case asks for it
+    drop_now = 1'b0;
+    if (drop_hold > 0 && pool_job_abort) begin
+      drop_pending = 1'b1;
+      drop_timer   = drop_hold;
+    end else if (drop_pending) begin
+      drop_timer = drop_timer - 1;
+      if (drop_timer == 0) begin
+        drop_pending = 1'b0;
+        drop_now     = 1'b1;
+      end
+    end
+
     // Drop every job on a pool reset or on the scheduler's abort, except a
     // result that a case has launched just errors_before the abort
-    if (rst_pool || pool_job_abort) begin
+    if (rst_pool || (pool_job_abort && drop_hold == 0) || drop_now) begin
       for (int k = 0; k < JOBS; k++)
         if (k != late_job)
           job_busy[k] = 1'b0;
@@ -614,6 +641,7 @@ module tb_sched;
           start = engine_free_at[engine];
         job_busy[slot]    = 1'b1;
         job_acq[slot]     = 1'b0;
+        job_engine[slot]  = engine;
         job_word[slot]    = track_job;
         job_handoff[slot] = 1'b0;
         job_refuse[slot]  = 1'b0;
@@ -689,6 +717,8 @@ module tb_sched;
       if (acq_result_valid && acq_result_ready) begin
         job_busy[acq_job] = 1'b0;
         acq_active = 1'b0;
+        if (acq_job == late_job)
+          late_job = -1;
 
         // a detected vehicle opens its hand-off search
         if (acq_result.best_energy > 40'd1000) begin
@@ -703,14 +733,16 @@ module tb_sched;
       // Start the next finished job
       if (!beat_active && hold_results == 0)
         for (int k = 0; k < JOBS; k++)
-          if (!beat_active && job_busy[k] && !job_acq[k] && now >= job_done_at[k] && !(hold_late && k == late_job)) begin
+          if (!beat_active && job_busy[k] && !job_acq[k] && now >= job_done_at[k] && !(hold_late && k == late_job)
+              && !hold_track[job_word[k].track]) begin
             beat_active = 1'b1;
             beat_job    = k;
             beat_index  = 0;
           end
       if (!acq_active && hold_results == 0)
         for (int k = 0; k < JOBS; k++)
-          if (!acq_active && job_busy[k] && job_acq[k] && now >= job_done_at[k] && !held_for_present(k)) begin
+          if (!acq_active && job_busy[k] && job_acq[k] && now >= job_done_at[k] && !held_for_present(k)
+              && !(hold_late && k == late_job)) begin
             acq_active = 1'b1;
             acq_job    = k;
           end
@@ -758,7 +790,7 @@ module tb_sched;
     end
   end
 
-  assign pool_idle = busy_jobs == 0 && !rst_pool;
+  assign pool_idle = busy_jobs == 0 && !rst_pool && !drop_pending;
 
   // Where the next dwell of each track must start, from its last write-back
   logic [FRAME_BITS-1:0] next_frame [0:TRACKS-1];
@@ -845,6 +877,10 @@ module tb_sched;
   integer      stale_to_loop = 0;
   integer      loop_latency = 200;
   integer      queue_peak = 0;
+  bit          loop_hold = 1'b0;
+  integer      loop_hold_track = 0;
+  longint      update_started;
+  longint      update_longest = 0;
 
   initial
     for (int t = 0; t < TRACKS; t++) begin
@@ -883,6 +919,7 @@ module tb_sched;
       case (loop_step)
         0:
           if (pending_head != pending_tail) begin
+            update_started = ctl_cycles;
             context_request_valid <= 1'b1;
             context_request_track <= pending_track[pending_head % QUEUE];
             loop_step = 1;
@@ -922,7 +959,7 @@ module tb_sched;
         3:
           if (loop_wait > 0)
             loop_wait = loop_wait - 1;
-          else begin
+          else if (!(loop_hold && pending_track[pending_head % QUEUE] == 6'(loop_hold_track))) begin
             track_beat_t last;
             last = pending_last[pending_head % QUEUE];
             writeback_valid <= 1'b1;
@@ -937,6 +974,8 @@ module tb_sched;
         default:
           if (writeback_valid && writeback_ready) begin
             writeback_valid <= 1'b0;
+            if (ctl_cycles - update_started > update_longest)
+              update_longest = ctl_cycles - update_started;
             last_update[pending_track[pending_head % QUEUE]]  = pool_cycle();
             if (first_after[pending_track[pending_head % QUEUE]] == 0)
               first_after[pending_track[pending_head % QUEUE]] = pool_cycle();
@@ -1117,6 +1156,8 @@ module tb_sched;
   endtask
 
   initial begin : cases
+    if ($test$plusargs("case="))
+      wait (1'b0);
     $display("sched tb: start");
     wait_cycles(8);
     @(negedge clk_ctl);
@@ -1368,6 +1409,8 @@ module tb_sched;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  `include "sched_cases.svh"
 
   initial begin
     #(64'd40_000_000 * POOL_PERIOD);

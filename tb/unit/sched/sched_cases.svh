@@ -1,0 +1,1065 @@
+// Directed scheduler cases
+
+  localparam int     CTL_PERIOD   = 2 * POOL_PERIOD;
+  localparam int     MAX_STEPS    = 16;
+  localparam int     MAX_EXPECTS  = 16;
+  localparam longint CASE_WAIT    = 400_000;
+  localparam longint START_FRAME  = 42'h000_0010_0000;
+  localparam int     HELPER_FIRST = 61;
+
+  string  case_name = "";
+  bit     case_mode = 1'b0;
+  int     case_tracks;
+  int     step_count;
+  int     expect_count;
+  int     offset_count;
+  int     case_offsets [0:15];
+  string  step_kind [0:MAX_STEPS-1];
+  int     step_arg [0:MAX_STEPS-1][0:5];
+  string  expect_kind [0:MAX_EXPECTS-1];
+  int     expect_arg [0:MAX_EXPECTS-1][0:3];
+  bit     step_done [0:MAX_STEPS-1];
+
+  // ------------------------------------------------------------------
+  // Case monitors
+
+  longint release_time;
+  longint select_time [0:TRACKS-1];
+  longint request_time [0:TRACKS-1];
+  longint result_time [0:TRACKS-1];
+  int     requests_after_mark [0:TRACKS-1];
+  longint last_request_time = -1;
+  longint spacing_min = 1000;
+  integer requests_seen = 0;
+  integer busy_bookings = 0;
+  bit     capture_job [0:TRACKS-1];
+  bit     captured [0:TRACKS-1];
+  track_job_t captured_job [0:TRACKS-1];
+  int     captured_mode [0:TRACKS-1];
+
+  bit     pool_reset_mark = 1'b0;
+  logic [3:0] old_generation;
+  bit     sweep_seen = 1'b0;
+  bit     sweep_ended = 1'b0;
+  bit     reclaim_expected [0:TRACKS-1];
+  int     owner_at_sweep_end [0:TRACKS-1];
+  int     mode_at_sweep_end [0:TRACKS-1];
+  integer new_generation_early = 0;
+  integer old_results = 0;
+  logic [3:0] generation_seen;
+  integer generation_steps = 0;
+  integer generation_jumps = 0;
+  bit     flight_watch [0:TRACKS-1];
+  integer flight_samples = 0;
+  integer flight_errors = 0;
+  integer ready_low_cycles = 0;
+  integer loop_full_cycles = 0;
+  integer handoff_pushes = 0;
+  bit     hold_after_update [0:TRACKS-1];
+  longint acq_after_reset [0:TRACKS-1];
+  bit     acq_after_idle [0:TRACKS-1];
+  integer dropped_base = 0;
+  longint command_select_time = -1;
+  longint sweep_start_time = -1;
+
+  function automatic string verdict(input bit ok);
+    if (ok)
+      return "ok";
+    return "FAILED";
+  endfunction
+
+  function automatic string command_name(input int kind);
+    if (kind == 0)
+      return "PREDICT";
+    if (kind == 1)
+      return "CANCEL";
+    return "RETASK";
+  endfunction
+
+  function automatic int owner_of(input int t);
+    if (!dut.pipeline.track_active[t])
+      return 3;
+    return int'(dut.pipeline.track_states[t].owner);
+  endfunction
+
+  function automatic int mode_of(input int t);
+    return int'(dut.pipeline.track_states[t].mode);
+  endfunction
+
+  function automatic int jobs_of(input int t);
+    int count;
+    count = 0;
+    for (int k = 0; k < JOBS; k++)
+      if (job_busy[k] && (job_acq[k] ? int'(acq_word[k].track) : int'(job_word[k].track)) == t)
+        count++;
+    return count;
+  endfunction
+
+  task automatic clear_marks();
+    command_select_time = -1;
+    flight_samples      = 0;
+    flight_errors       = 0;
+    for (int t = 0; t < TRACKS; t++) begin
+      select_time[t]         = -1;
+      request_time[t]        = -1;
+      result_time[t]         = -1;
+      requests_after_mark[t] = 0;
+    end
+  endtask
+
+  initial begin
+    for (int t = 0; t < TRACKS; t++) begin
+      capture_job[t]         = 1'b0;
+      captured[t]            = 1'b0;
+      reclaim_expected[t]    = 1'b0;
+      flight_watch[t]        = 1'b0;
+      hold_after_update[t]   = 1'b0;
+      acq_after_reset[t]     = -1;
+      acq_after_idle[t]      = 1'b0;
+    end
+    clear_marks();
+  end
+
+  // Selections, requests and results of the pipeline
+  always @(posedge clk_ctl)
+    if (case_mode && !rst_ctl) begin
+      if (dut.pipeline.selected.valid && dut.pipeline.selected.kind == OP_ISSUE
+          && select_time[dut.pipeline.selected.track] < 0)
+        select_time[dut.pipeline.selected.track] = $time;
+
+      if (dut.ctl_track_job_valid || dut.ctl_acq_command_valid) begin
+        int t;
+        t = dut.ctl_track_job_valid ? int'(dut.ctl_track_job.track) : int'(dut.ctl_acq_command.track);
+        if (last_request_time >= 0 && ($time - last_request_time) / CTL_PERIOD < spacing_min)
+          spacing_min = ($time - last_request_time) / CTL_PERIOD;
+        last_request_time = $time;
+        requests_seen++;
+        if (dut.ctl_track_job_valid ? dut.pipeline.track_slot_busy[dut.pipeline.s3.job_slot]
+                                    : dut.pipeline.group_busy[dut.pipeline.s3.job_slot]) begin
+          busy_bookings++;
+          note_error($sformatf("track %0d booked on job-table entry %0d, which is busy", t,
+                               dut.pipeline.s3.job_slot));
+        end
+        if (request_time[t] < 0)
+          request_time[t] = $time;
+        requests_after_mark[t]++;
+        if (pool_reset_mark && !sweep_ended
+            && (dut.ctl_track_job_valid ? dut.ctl_track_job.generation : dut.ctl_acq_command.generation)
+               != old_generation) begin
+          new_generation_early++;
+          note_error($sformatf("track %0d request with generation %0d before the sweep ended", t,
+                               dut.ctl_track_job_valid ? dut.ctl_track_job.generation
+                                                       : dut.ctl_acq_command.generation));
+        end
+        if (dut.ctl_track_job_valid && capture_job[t] && !captured[t]) begin
+          captured[t]      = 1'b1;
+          captured_job[t]  = dut.ctl_track_job;
+          captured_mode[t] = mode_of(t);
+        end
+      end
+
+      if (dut.pipeline.result_deliver && result_time[dut.pipeline.s3.track] < 0)
+        result_time[dut.pipeline.s3.track] = $time;
+      if (dut.pipeline.handoff_push)
+        handoff_pushes++;
+
+      // Reclaim sweep after a pool reset
+      if (pool_reset_mark && dut.pipeline.sweep_start && !sweep_seen) begin
+        sweep_seen = 1'b1;
+        sweep_start_time = $time;
+        for (int t = 0; t < TRACKS; t++)
+          reclaim_expected[t] = owner_of(t) == 1;
+      end
+      if (sweep_seen && !sweep_ended && !dut.pipeline.sweep_active && !dut.pipeline.sweep_start) begin
+        sweep_ended = 1'b1;
+        for (int t = 0; t < TRACKS; t++) begin
+          owner_at_sweep_end[t] = owner_of(t);
+          mode_at_sweep_end[t]  = mode_of(t);
+        end
+      end
+
+      if (dut.pipeline.selected.valid && dut.pipeline.selected.kind == OP_COMMAND && command_select_time < 0)
+        command_select_time = $time;
+      if (dut.pipeline.command_retask)
+        next_frame_known[dut.pipeline.s3.track] = 1'b0;
+
+      // Owner while a job of the track is in the pool
+      for (int t = 0; t < TRACKS; t++)
+        if (flight_watch[t])
+          for (int k = 0; k < JOBS; k++)
+            if (job_busy[k] && !job_acq[k] && job_word[k].track == 6'(t)) begin
+              flight_samples++;
+              if (owner_of(t) != 1) begin
+                flight_errors++;
+                note_error($sformatf("track %0d has its job in the pool but owner %0d", t, owner_of(t)));
+              end
+            end
+
+      for (int t = 0; t < TRACKS; t++)
+        if (hold_after_update[t] && update_count[t] > 0)
+          hold_track[t] = 1'b1;
+
+      if (result_valid && !result_ready)
+        loop_full_cycles++;
+      result_ready <= pending_tail - pending_head < 64;
+    end
+
+  // Generation only ever advances by one, in reset too
+  always @(posedge clk_ctl)
+    if (case_mode && generation != generation_seen) begin
+      if (generation == generation_seen + 4'd1)
+        generation_steps++;
+      else
+        generation_jumps++;
+      generation_seen = generation;
+    end
+
+  // Pool side: results held off, old results, acquisitions after a ctl reset
+  always @(posedge clk_pool)
+    if (case_mode) begin
+      if (pool_phase_value && track_beat_valid && !track_beat_ready && !rst_pool && !pool_job_abort && !rst_ctl)
+        ready_low_cycles++;
+      if (pool_reset_mark && track_beat_valid && track_beat_ready && track_beat.last
+          && track_beat.generation == old_generation)
+        old_results++;
+      if (acq_command_valid && acq_command_ready && acq_after_reset[acq_command.track] < 0) begin
+        acq_after_reset[acq_command.track] = $time;
+        acq_after_idle[acq_command.track]  = !waiting_idle;
+      end
+    end
+
+  // ------------------------------------------------------------------
+  // Steps
+
+  int      tag_number [0:255];
+  integer  updates_at_tag [0:255];
+  integer  updates_at_host [0:TRACKS-1];
+  longint  handoff_block;
+  bit      block_chosen;
+  int      watch_first;
+  int      watch_second;
+  bit      release_armed;
+  bit      first_command_armed;
+  bit      first_command_ok;
+  longint  pool_release_cycle;
+  longint  retask_block;
+  bit      step_failed;
+  string   step_failure;
+
+  localparam logic [31:0] CODE_RATE        = 32'd2812000988;
+  localparam logic [31:0] RETASK_CARRIER   = 32'h0abc_1234;
+  localparam logic [31:0] RETASK_RATE      = 32'd777;
+
+  function automatic logic [31:0] carrier_of(input int t);
+    return 32'h0010_0000 + 32'(t) * 32'h0000_1000;
+  endfunction
+
+  task automatic fail_step(input string text);
+    if (!step_failed) begin
+      step_failed  = 1'b1;
+      step_failure = text;
+    end
+    note_error(text);
+  endtask
+
+  // Queue a command, where the tag is the case's own label
+  task automatic case_command(input int kind, input int track, input int tag, input longint block,
+                              input logic [31:0] carrier, input logic [31:0] carrier_rate);
+    track_command_t word;
+    word              = '0;
+    word.track        = 6'(track);
+    word.command      = kind == 0 ? COMMAND_ACQUIRE : kind == 1 ? COMMAND_CANCEL : COMMAND_RETASK;
+    word.slot         = 6'(track);
+    word.code         = 6'(track);
+    word.carrier      = carrier;
+    word.carrier_rate = carrier_rate;
+    word.block_frame  = 42'(block);
+    word.code_rate    = CODE_RATE;
+    word.bin_first    = -8'sd2;
+    word.bin_last     = 8'sd2;
+    word.group_first  = 7'd0;
+    word.group_last   = 7'd2;
+    if (tag >= 0) begin
+      tag_number[tag]     = tags_since_reset;
+      updates_at_tag[tag] = update_count[track];
+    end
+    tag_track[tags_since_reset % 256] = track;
+    done_seen[tags_since_reset % 256] = 1'b0;
+    tags_since_reset = tags_since_reset + 1;
+    commands_sent = commands_sent + 1;
+    updates_at_host[track] = update_count[track];
+    command_queue.push_back(word);
+  endtask
+
+  task automatic wait_until_ctl(input longint target);
+    if (target > $time)
+      #(target - $time);
+  endtask
+
+  task automatic wait_owner(input int t, input int owner, output bit ok);
+    longint waited;
+    waited = 0;
+    while (owner_of(t) != owner && waited < CASE_WAIT) begin
+      @(posedge clk_ctl);
+      #1000;
+      waited += 2;
+    end
+    ok = owner_of(t) == owner;
+  endtask
+
+  // Bring tracks to a mode through PREDICT, RETASK and, for TRACK, one narrow dwell
+  task automatic handoff_tracks(input int first, input int last, input int mode, input int lead);
+    int     tags [0:TRACKS-1];
+    integer earlier [0:TRACKS-1];
+    longint waited;
+    bit     all;
+    if (!block_chosen) begin
+      handoff_block = longint'(ring_frame) - 6400 + lead;
+      block_chosen  = 1'b1;
+    end
+    for (int t = first; t <= last; t++) begin
+      earlier[t] = update_count[t];
+      if (owner_of(t) == 3)
+        case_command(0, t, -1, 0, carrier_of(t), 32'd0);
+      tags[t] = tags_since_reset;
+      case_command(2, t, -1, handoff_block, carrier_of(t), 32'd0);
+    end
+    waited = 0;
+    all = 1'b0;
+    while (!all && waited < CASE_WAIT) begin
+      wait_cycles(100);
+      waited += 100;
+      all = 1'b1;
+      for (int t = first; t <= last; t++) begin
+        if (!done_seen[tags[t] % 256])
+          all = 1'b0;
+        else if (mode == 2 && !(update_count[t] > earlier[t] && owner_of(t) != 3 && mode_of(t) == 2))
+          all = 1'b0;
+      end
+    end
+    if (!all)
+      fail_step($sformatf("tracks %0d to %0d did not reach mode %0d", first, last, mode));
+    clear_marks();
+    $display("sched case: tracks %0d to %0d in mode %0d at %0.3f ms, next dwell from frame %0d", first, last, mode,
+             pool_cycle() * 8.0e-6, next_frame[first]);
+  endtask
+
+  // One job-table entry left free: helper tracks hold the other three
+  task automatic hold_entries(input int free_entries);
+    int     count;
+    longint waited;
+    bit     saved;
+    count = TRACK_SLOTS - free_entries;
+    saved = block_chosen;
+    block_chosen = 1'b0;
+    for (int t = HELPER_FIRST; t < HELPER_FIRST + count; t++)
+      hold_after_update[t] = 1'b1;
+    handoff_tracks(HELPER_FIRST, HELPER_FIRST + count - 1, 1, 150);
+    waited = 0;
+    while (waited < CASE_WAIT && (jobs_of(HELPER_FIRST) + jobs_of(HELPER_FIRST + 1) + jobs_of(HELPER_FIRST + 2)) < count) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    if (waited >= CASE_WAIT)
+      fail_step("helper tracks never held their job-table entries");
+    block_chosen = saved;
+    $display("sched case: %0d job-table entries held by tracks %0d to %0d", count, HELPER_FIRST,
+             HELPER_FIRST + count - 1);
+  endtask
+
+  // Finish a job of a group or an engine and hold its result
+  task automatic finish_and_hold(input int unit, input int index);
+    longint waited;
+    late_job = -1;
+    waited = 0;
+    while (late_job < 0 && waited < CASE_WAIT) begin
+      for (int k = 0; k < JOBS; k++)
+        if (late_job < 0 && job_busy[k] && job_acq[k] == (unit == 0)
+            && (unit == 0 || (job_engine[k] == index && !(beat_active && beat_job == k))))
+          late_job = k;
+      if (late_job < 0) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    if (late_job < 0) begin
+      fail_step($sformatf("no job on unit %0d index %0d to finish", unit, index));
+      return;
+    end
+    hold_late = 1'b1;
+    job_done_at[late_job] = pool_cycle();
+    $display("sched case: job of track %0d on unit %0d finished and held",
+             job_acq[late_job] ? acq_word[late_job].track : job_word[late_job].track, unit);
+  endtask
+
+  task automatic do_pool_reset(input int cycles);
+    @(negedge clk_pool);
+    old_generation = generation;
+    pool_reset_mark = 1'b1;
+    sweep_seen  = 1'b0;
+    sweep_ended = 1'b0;
+    old_results = 0;
+    rst_pool = 1'b1;
+    wait_cycles(cycles);
+    @(negedge clk_pool);
+    rst_pool = 1'b0;
+    pool_release_cycle = pool_cycle();
+    for (int t = 0; t < TRACKS; t++)
+      first_after[t] = 0;
+    $display("sched case: pool reset for %0d cycles, released at %0.3f ms", cycles, pool_cycle() * 8.0e-6);
+  endtask
+
+  // A ctl reset, with the steps that belong to its first cycle after release
+  task automatic do_ctl_reset(input int index);
+    release_armed = 1'b0;
+    for (int j = index + 1; j < step_count; j++)
+      if (step_kind[j] == "pool" && step_arg[j][3] == 1) begin
+        finish_and_hold(step_arg[j][0], step_arg[j][1]);
+        step_done[j] = 1'b1;
+        release_armed = 1'b1;
+      end
+    @(negedge clk_ctl);
+    rst_ctl = 1'b1;
+    repeat (step_arg[index][0]) @(posedge clk_ctl);
+    first_command_armed = 1'b0;
+    for (int j = index + 1; j < step_count; j++) begin
+      if (step_kind[j] == "release" && !step_done[j]) begin
+        release_armed = 1'b1;
+        step_done[j]  = 1'b1;
+      end
+      if (step_kind[j] == "host" && step_arg[j][3] == 1 && !step_done[j]) begin
+        case_command(step_arg[j][0], step_arg[j][1], step_arg[j][2], longint'(ring_frame) - 16384 - 200,
+                     carrier_of(step_arg[j][1]), 32'd0);
+        first_command_armed = 1'b1;
+        step_done[j] = 1'b1;
+      end
+    end
+    @(negedge clk_ctl);
+    rst_ctl = 1'b0;
+    dropped_base = 0;
+    for (int t = 0; t < TRACKS; t++)
+      acq_after_reset[t] = -1;
+    if (release_armed)
+      hold_late = 1'b0;
+    #1000;
+    first_command_ok = !first_command_armed || (command_valid && command_ready);
+    if (!first_command_ok)
+      fail_step("command not taken in the first cycle after the ctl reset");
+    $display("sched case: ctl reset for %0d cycles, released at %0.3f ms, held result released %b, command in the first cycle %b",
+             step_arg[index][0], pool_cycle() * 8.0e-6, release_armed, first_command_armed);
+  endtask
+
+  // Run the steps once, for the reference run (offset index -1) or one offset
+  task automatic run_steps(input int offset_index, inout longint select_offset);
+    int     t;
+    bit     ok;
+    longint target;
+    for (int i = 0; i < step_count; i++)
+      step_done[i] = 1'b0;
+    for (int i = 0; i < step_count && !step_failed; i++) begin
+      if (step_done[i])
+        continue;
+      case (step_kind[i])
+        "host": begin
+          t = step_arg[i][1];
+          case (step_arg[i][3])
+            2: begin
+              wait_owner(t, 1, ok);
+              if (!ok)
+                fail_step($sformatf("track %0d never owned by a job", t));
+            end
+            3: begin
+              wait_owner(t, 2, ok);
+              if (!ok)
+                fail_step($sformatf("track %0d never owned by the loop processor", t));
+            end
+            4: begin
+              if (offset_index < 0) begin
+                wait_for_select(watch_first, select_offset);
+                return;
+              end
+              // Queue the command so that S0 can first take it at the offset
+              target = release_time + select_offset + longint'(case_offsets[offset_index] - 4) * CTL_PERIOD + 1000;
+              if (target < $time)
+                fail_step("offset lies before the step");
+              wait_until_ctl(target);
+            end
+            default: ;
+          endcase
+          if (step_arg[i][0] == 2) begin
+            retask_block = longint'(ring_frame) - 3200 - 100;
+            capture_job[t] = 1'b1;
+            captured[t]    = 1'b0;
+            case_command(2, t, step_arg[i][2], retask_block, RETASK_CARRIER, RETASK_RATE);
+          end else begin
+            longint block;
+            block = step_arg[i][0] == 0 ? longint'(ring_frame) - 16384 - 200 : 0;
+            for (int j = i + 1; j < step_count; j++)
+              if (step_kind[j] == "handoff" && step_arg[j][0] <= t && t <= step_arg[j][1])
+                block = 0;
+            case_command(step_arg[i][0], t, step_arg[i][2], block, carrier_of(t), 32'd0);
+          end
+          $display("sched case: %s for track %0d, tag %0d, at %0.3f ms", command_name(step_arg[i][0]), t,
+                   step_arg[i][2], pool_cycle() * 8.0e-6);
+        end
+
+        "handoff":
+          handoff_tracks(step_arg[i][0], step_arg[i][1], step_arg[i][2],
+                         step_arg[i][1] - step_arg[i][0] >= 8 ? 1900 : 400);
+
+        "ready": begin
+          watch_first  = step_arg[i][0];
+          watch_second = step_arg[i][1];
+          clear_marks();
+          if (step_arg[i][2] == 1 && next_frame[watch_first] != next_frame[watch_second])
+            fail_step($sformatf("tracks %0d and %0d do not share their next dwell", watch_first, watch_second));
+        end
+
+        "pool":
+          finish_and_hold(step_arg[i][0], step_arg[i][1]);
+
+        "release":
+          hold_late = 1'b0;
+
+        "pool_reset":
+          case (step_arg[i][1])
+            4: begin
+              if (offset_index < 0) begin
+                wait_for_select(watch_first, select_offset);
+                return;
+              end
+              target = release_time + select_offset + longint'(case_offsets[offset_index] - 1) * CTL_PERIOD + 1000;
+              if (target < $time)
+                fail_step("offset lies before the step");
+              wait_until_ctl(target);
+              do_pool_reset(step_arg[i][0]);
+            end
+            5: begin
+              longint waited;
+              bit     all;
+              waited = 0;
+              all = 1'b0;
+              while (!all && waited < CASE_WAIT) begin
+                @(posedge clk_ctl);
+                #1000;
+                waited += 2;
+                all = 1'b1;
+                for (int k = 0; k < case_tracks; k++)
+                  if (requests_after_mark[k] == 0 && owner_of(k) != 3)
+                    all = 1'b0;
+              end
+              if (!all)
+                fail_step("the burst never issued every track");
+              do_pool_reset(step_arg[i][0]);
+            end
+            default:
+              do_pool_reset(step_arg[i][0]);
+          endcase
+
+        "ctl_reset":
+          do_ctl_reset(i);
+
+        "loop_hold": begin
+          loop_hold       = 1'b1;
+          loop_hold_track = step_arg[i][0];
+        end
+
+        "periods": begin
+          loop_latency = 960;
+          order_errors = 0;
+          queue_peak = 0;
+          update_longest = 0;
+          for (int k = 0; k < TRACKS; k++)
+            updates_before[k] = update_count[k];
+          wait_cycles(step_arg[i][0] * PERIOD_CYCLES);
+        end
+
+        "hold_drop", "entries_free": ;
+
+        default:
+          fail_step({"unknown step ", step_kind[i]});
+      endcase
+      step_done[i] = 1'b1;
+    end
+
+    // A loop hold ends once the commands behind it had time to wait
+    if (loop_hold) begin
+      wait_cycles(4000);
+      loop_hold = 1'b0;
+    end
+  endtask
+
+  task automatic wait_for_select(input int t, output longint offset);
+    longint waited;
+    waited = 0;
+    while (select_time[t] < 0 && waited < CASE_WAIT) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    offset = select_time[t] - release_time;
+    if (select_time[t] < 0)
+      fail_step($sformatf("reference run: track %0d never selected", t));
+    else
+      $display("sched case: reference run selects the issue of track %0d %0d ctl cycles after release", t,
+               offset / CTL_PERIOD);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Expectations
+
+  int case_passed = 0;
+  int case_failed = 0;
+
+  task automatic check_expect(input int e, output bit ok, output string detail);
+    int     a;
+    int     b;
+    int     c;
+    int     d;
+    int     number;
+    longint waited;
+    a = expect_arg[e][0];
+    b = expect_arg[e][1];
+    c = expect_arg[e][2];
+    d = expect_arg[e][3];
+    ok = 1'b0;
+    detail = "";
+    case (expect_kind[e])
+      "cmd_done": begin
+        number = tag_number[a] % 256;
+        waited = 0;
+        while (!done_seen[number] && waited < CASE_WAIT) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        ok = done_seen[number] && int'(done_status[number]) == b;
+        if (c == 1)
+          ok = ok && done_updates[number] == updates_at_tag[a] + 1;
+        detail = $sformatf("(tag %0d: done %b, status %0d, %0d updates of its track before the done)", a,
+                           done_seen[number], done_status[number], done_updates[number] - updates_at_tag[a]);
+      end
+
+      "no_request_idle_low": begin
+        waited = 0;
+        while (waiting_idle && waited < CASE_WAIT) begin
+          wait_cycles(10);
+          waited += 10;
+        end
+        wait_cycles(400);
+        ok = early_issues == 0 && !waiting_idle;
+        detail = $sformatf("(%0d requests taken while POOL_IDLE was low)", early_issues);
+      end
+
+      "acq_start_after_idle": begin
+        waited = 0;
+        while (acq_after_reset[a] < 0 && waited < CASE_WAIT) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        wait_cycles(2000);
+        ok = acq_after_reset[a] >= 0 && acq_after_idle[a];
+        detail = $sformatf("(ACQ_START sent %b, POOL_IDLE seen high first %b)", acq_after_reset[a] >= 0,
+                           acq_after_idle[a]);
+      end
+
+      "owner": begin
+        case (c)
+          1: begin
+            waited = 0;
+            while (!sweep_ended && waited < CASE_WAIT) begin
+              wait_cycles(10);
+              waited += 10;
+            end
+            ok = sweep_ended && owner_at_sweep_end[a] == b;
+            detail = $sformatf("(sweep ended %b, owner %0d)", sweep_ended, owner_at_sweep_end[a]);
+          end
+          2: begin
+            waited = 0;
+            while ((flight_samples == 0 || jobs_of(a) != 0) && waited < CASE_WAIT) begin
+              wait_cycles(10);
+              waited += 10;
+            end
+            wait_cycles(400);
+            ok = flight_samples > 0 && flight_errors == 0 && jobs_of(a) == 0;
+            detail = $sformatf("(%0d cycles with the job in the pool, %0d with another owner, %0d jobs left)",
+                               flight_samples, flight_errors, jobs_of(a));
+          end
+          default: begin
+            ok = owner_of(a) == b && (d < 0 || jobs_of(a) == d);
+            detail = $sformatf("(owner %0d, %0d jobs in the pool)", owner_of(a), jobs_of(a));
+          end
+        endcase
+      end
+
+      "mode": begin
+        int want;
+        bit issued;
+        issued = request_time[a] >= 0 && request_time[a] < sweep_start_time;
+        want = c == 1 && !issued ? 2 : b;
+        ok = sweep_ended && mode_at_sweep_end[a] == want;
+        detail = $sformatf("(sweep starts %0d cycles after the select, issue left S3 before it %b, mode %0d, expected %0d)",
+                           (sweep_start_time - select_time[a]) / CTL_PERIOD, issued, mode_at_sweep_end[a], want);
+      end
+
+      "request_generation": begin
+        ok = sweep_ended && new_generation_early == 0;
+        detail = $sformatf("(%0d requests with the new generation before the sweep ended)", new_generation_early);
+      end
+
+      "dropped_results": begin
+        if (a < 0) begin
+          waited = 0;
+          while (waited < CASE_WAIT && !(sweep_ended && jobs_with_generation(old_generation) == 0 && !beat_active)) begin
+            wait_cycles(100);
+            waited += 100;
+          end
+          wait_cycles(400);
+          ok = int'(dropped_results) - dropped_base == old_results && stale_to_loop == 0;
+          detail = $sformatf("(%0d old results, %0d dropped, %0d reached the loop processor)", old_results,
+                             int'(dropped_results) - dropped_base, stale_to_loop);
+        end else begin
+          wait_cycles(4000);
+          ok = int'(dropped_results) - dropped_base == a && stale_to_loop == 0;
+          detail = $sformatf("(%0d dropped, %0d reached the loop processor)", int'(dropped_results) - dropped_base,
+                             stale_to_loop);
+        end
+      end
+
+      "no_protocol_error": begin
+        ok = protocol_errors == 0;
+        detail = $sformatf("(%0d cycles)", protocol_errors);
+      end
+
+      "result_queue_entries": begin
+        ok = pending_tail - pending_head == a && int'(dut.pipeline.order_count) == a && handoff_pushes == 0;
+        detail = $sformatf("(loop processor %0d, lent order %0d, hand-off searches opened %0d)",
+                           pending_tail - pending_head, dut.pipeline.order_count, handoff_pushes);
+      end
+
+      "generation": begin
+        ok = generation_steps == a && generation_jumps == 0;
+        detail = $sformatf("(advanced %0d times, %0d other changes, now %0d)", generation_steps, generation_jumps,
+                           generation);
+      end
+
+      "measurement_records": begin
+        ok = update_count[a] - updates_at_host[a] == b;
+        detail = $sformatf("(%0d updates of track %0d after the command)", update_count[a] - updates_at_host[a], a);
+      end
+
+      "issue_spacing": begin
+        ok = requests_seen >= 2 && spacing_min >= a;
+        detail = $sformatf("(%0d requests, closest %0d ctl cycles apart)", requests_seen, spacing_min);
+      end
+
+      "busy_entry": begin
+        ok = busy_bookings == a;
+        detail = $sformatf("(%0d)", busy_bookings);
+      end
+
+      "fetch_after_result": begin
+        waited = 0;
+        while (request_time[a] < 0 && waited < CASE_WAIT) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        ok = request_time[a] >= 0 && result_time[b] >= 0 && request_time[a] > result_time[b];
+        detail = $sformatf("(track %0d request at %0d ns, track %0d result at %0d ns)", a, request_time[a] / 1000, b,
+                           result_time[b] / 1000);
+      end
+
+      "context_retask", "ctx_load_retask": begin
+        waited = 0;
+        while (!captured[a] && waited < CASE_WAIT) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        if (expect_kind[e] == "context_retask") begin
+          ok = captured[a] && captured_mode[a] == b && int'(captured_job[a].all_lanes) == (b == 1 ? 1 : 0)
+               && mode_of(a) != 0;
+          detail = $sformatf("(mode %0d when the job left, lanes %b)", captured_mode[a], captured_job[a].all_lanes);
+        end else begin
+          ok = captured[a] && longint'(captured_job[a].frame) == retask_block
+               && captured_job[a].job.carrier_frequency == {RETASK_CARRIER, 16'd0}
+               && captured_job[a].job.carrier_rate == RETASK_RATE && captured_job[a].job.code_rate == CODE_RATE
+               && captured_job[a].job.code_phase == 0;
+          detail = $sformatf("(frame %0d for %0d, carrier %h, carrier rate %0d)", captured_job[a].frame, retask_block,
+                             captured_job[a].job.carrier_frequency, captured_job[a].job.carrier_rate);
+        end
+      end
+
+      "result_port_ready_low": begin
+        ok = ready_low_cycles == a && loop_full_cycles == 0;
+        detail = $sformatf("(%0d pool cycles held off, %0d cycles toward the loop processor)", ready_low_cycles,
+                           loop_full_cycles);
+      end
+
+      "result_queue_peak": begin
+        ok = queue_peak <= a && overflows == 0;
+        detail = $sformatf("(peak %0d, %0d overflow cycles)", queue_peak, overflows);
+      end
+
+      "loop_cycles": begin
+        ok = update_longest > 0 && update_longest <= a;
+        detail = $sformatf("(longest update %0d ctl cycles)", update_longest);
+      end
+
+      "dwell_order": begin
+        int fewest;
+        fewest = 1000;
+        for (int k = 0; k < case_tracks; k++)
+          if (update_count[k] - updates_before[k] < fewest)
+            fewest = update_count[k] - updates_before[k];
+        ok = order_errors == 0 && fewest >= 3;
+        detail = $sformatf("(%0d out of order, fewest updates of a track %0d)", order_errors, fewest);
+      end
+
+      "updated_within": begin
+        longint worst_update;
+        int     missing;
+        wait_until_ctl(longint'(pool_release_cycle + longint'(a) * 125_000 + 1000) * POOL_PERIOD);
+        worst_update = 0;
+        missing = 0;
+        for (int k = 0; k < case_tracks; k++)
+          if (owner_of(k) != 3) begin
+            if (first_after[k] == 0)
+              missing++;
+            else if (first_after[k] - pool_release_cycle > worst_update)
+              worst_update = first_after[k] - pool_release_cycle;
+          end
+        ok = missing == 0 && worst_update <= longint'(a) * 125_000;
+        detail = $sformatf("(%0d tracks missing, slowest %0.2f ms)", missing, worst_update * 8.0e-6);
+      end
+
+      "mode_after_reclaim": begin
+        int reclaimed;
+        int wrong;
+        waited = 0;
+        while (!sweep_ended && waited < CASE_WAIT) begin
+          wait_cycles(10);
+          waited += 10;
+        end
+        reclaimed = 0;
+        wrong = 0;
+        for (int k = 0; k < case_tracks; k++)
+          if (reclaim_expected[k]) begin
+            reclaimed++;
+            if (mode_at_sweep_end[k] != a)
+              wrong++;
+          end
+        ok = sweep_ended && reclaimed > 0 && wrong == 0;
+        detail = $sformatf("(%0d tracks reclaimed, %0d in another mode)", reclaimed, wrong);
+      end
+
+      default:
+        detail = {"unknown expectation ", expect_kind[e]};
+    endcase
+  endtask
+
+  function automatic int jobs_with_generation(input logic [3:0] value);
+    int count;
+    count = 0;
+    for (int k = 0; k < JOBS; k++)
+      if (job_busy[k] && !job_acq[k] && job_word[k].generation == value)
+        count++;
+    return count;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Case file and run
+
+  task automatic load_case(input string path, output bit found);
+    integer fd;
+    string  word;
+    string  name;
+    int     tracks;
+    int     steps;
+    int     expects;
+    int     offsets;
+    int     scanned;
+    found = 1'b0;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return;
+    while (!found && $fscanf(fd, "%s", word) == 1) begin
+      if (word == "end")
+        break;
+      if (word != "case")
+        continue;
+      scanned = $fscanf(fd, "%s %d %d %d %d", name, tracks, steps, expects, offsets);
+      if (scanned != 5 || steps > MAX_STEPS || expects > MAX_EXPECTS || offsets > 16)
+        break;
+      if (name != case_name)
+        continue;
+      case_tracks  = tracks;
+      step_count   = steps;
+      expect_count = expects;
+      offset_count = offsets;
+      scanned = 0;
+      for (int k = 0; k < offsets; k++)
+        scanned += $fscanf(fd, "%d", case_offsets[k]);
+      for (int k = 0; k < steps; k++) begin
+        scanned += $fscanf(fd, "%s", step_kind[k]);
+        for (int f = 0; f < 6; f++)
+          scanned += $fscanf(fd, "%d", step_arg[k][f]);
+      end
+      for (int k = 0; k < expects; k++) begin
+        scanned += $fscanf(fd, "%s", expect_kind[k]);
+        for (int f = 0; f < 4; f++)
+          scanned += $fscanf(fd, "%d", expect_arg[k][f]);
+      end
+      found = scanned == offsets + 7 * steps + 5 * expects;
+    end
+    $fclose(fd);
+  endtask
+
+  // Start from both resets, with the ring head back at its first frame
+  task automatic restart();
+    @(negedge clk_ctl);
+    rst_ctl  = 1'b1;
+    rst_pool = 1'b1;
+    hold_late = 1'b0;
+    late_job  = -1;
+    loop_hold = 1'b0;
+    loop_latency = 200;
+    command_queue.delete();
+    for (int t = 0; t < TRACKS; t++) begin
+      hold_track[t] = 1'b0;
+      hold_after_update[t] = 1'b0;
+      update_count[t] = 0;
+      next_frame_known[t] = 1'b0;
+      capture_job[t] = 1'b0;
+      captured[t] = 1'b0;
+    end
+    for (int k = 0; k < 256; k++)
+      tag_number[k] = 0;
+    ring_frame  <= START_FRAME;
+    frame_count = 0;
+    block_chosen = 1'b0;
+    pool_reset_mark = 1'b0;
+    wait_cycles(8);
+    @(negedge clk_ctl);
+    rst_ctl  = 1'b0;
+    rst_pool = 1'b0;
+    release_time = $time;
+    drop_pending = 1'b0;
+    step_failed = 1'b0;
+    step_failure = "";
+    wait_cycles(200);
+    clear_marks();
+    last_request_time = -1;
+    spacing_min = 1000;
+    requests_seen = 0;
+    busy_bookings = 0;
+    generation_steps = 0;
+    generation_jumps = 0;
+    protocol_errors = 0;
+    early_issues = 0;
+    stale_to_loop = 0;
+    ready_low_cycles = 0;
+    loop_full_cycles = 0;
+    handoff_pushes = 0;
+    flight_samples = 0;
+    flight_errors = 0;
+    new_generation_early = 0;
+    dropped_base = int'(dropped_results);
+  endtask
+
+  // Steps and expectations of one run, with its verdict
+  task automatic run_once(input int offset_index, inout longint select_offset, output bit passed_run);
+    bit    ok;
+    string detail;
+    int    errors_before;
+    string label;
+    label = offset_index < 0 ? "" : $sformatf(" offset %0d", case_offsets[offset_index]);
+    restart();
+    errors_before = errors;
+    for (int s = 0; s < step_count; s++)
+      if (step_kind[s] == "hold_drop")
+        drop_hold = step_arg[s][0];
+    for (int s = 0; s < expect_count; s++)
+      if (expect_kind[s] == "owner" && expect_arg[s][2] == 2)
+        flight_watch[expect_arg[s][0]] = 1'b1;
+    for (int s = 0; s < step_count; s++)
+      if (step_kind[s] == "entries_free")
+        hold_entries(step_arg[s][0]);
+    run_steps(offset_index, select_offset);
+    if (offset_index < 0 && offset_count > 0) begin
+      passed_run = !step_failed;
+      return;
+    end
+    passed_run = !step_failed;
+    if (step_failed)
+      $display("sched case: %s%s step failed: %s", case_name, label, step_failure);
+    // Let every expectation reach its point first, then judge them all
+    for (int e = 0; e < expect_count; e++)
+      check_expect(e, ok, detail);
+    for (int e = 0; e < expect_count; e++) begin
+      check_expect(e, ok, detail);
+      $display("sched case: %s%s expect %0d %s %s %s", case_name, label, e, expect_kind[e], verdict(ok), detail);
+      passed_run = passed_run && ok;
+    end
+
+    if (errors != errors_before) begin
+      $display("sched case: %s%s %0d testbench errors", case_name, label, errors - errors_before);
+      passed_run = 1'b0;
+    end
+    if (offset_index >= 0 && command_select_time >= 0)
+      $display("sched case: %s%s command selected %0d ctl cycles after the issue", case_name, label,
+               (command_select_time - select_time[watch_first]) / CTL_PERIOD);
+
+    // Every case fails on a protocol error
+    if (protocol_errors != 0) begin
+      $display("sched case: %s%s protocol error in %0d cycles", case_name, label, protocol_errors);
+      passed_run = 1'b0;
+    end
+    if (offset_index >= 0 && case_offsets[offset_index] >= 0 && select_time[watch_first] >= 0
+        && select_time[watch_first] - release_time != select_offset) begin
+      $display("sched case: %s%s issue selected %0d ctl cycles from the reference run", case_name, label,
+               (select_time[watch_first] - release_time - select_offset) / CTL_PERIOD);
+      passed_run = 1'b0;
+    end
+    drop_hold = 0;
+    for (int t = 0; t < TRACKS; t++)
+      flight_watch[t] = 1'b0;
+  endtask
+
+  initial begin : directed_case
+    string  path;
+    bit     found;
+    bit     passed_run;
+    bit     passed_all;
+    longint select_offset;
+    if (!$value$plusargs("case=%s", case_name))
+      disable directed_case;
+    case_mode = 1'b1;
+    if (!$value$plusargs("steps=%s", path))
+      path = "cases.txt";
+    load_case(path, found);
+    if (!found) begin
+      $display("sched case: FAIL %s (not found in %s or short)", case_name, path);
+      $display("0 passed, 1 failed");
+      $finish;
+      disable directed_case;
+    end
+    $display("sched case: %s, %0d tracks, %0d steps, %0d expectations", case_name, case_tracks, step_count,
+             expect_count);
+    select_offset = 0;
+    passed_all = 1'b1;
+    if (offset_count > 0) begin
+      run_once(-1, select_offset, passed_run);
+      passed_all = passed_run;
+      for (int k = 0; k < offset_count && !step_failed; k++) begin
+        run_once(k, select_offset, passed_run);
+        passed_all = passed_all && passed_run;
+      end
+    end else begin
+      run_once(-1, select_offset, passed_run);
+      passed_all = passed_run;
+    end
+    if (passed_all)
+      $display("sched case: PASS %s", case_name);
+    else
+      $display("sched case: FAIL %s", case_name);
+    $display("%0d passed, %0d failed", passed_all ? 1 : 0, passed_all ? 0 : 1);
+    $finish;
+  end

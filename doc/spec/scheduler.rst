@@ -223,8 +223,11 @@ four searches run at once on ``clk_ctl``, one per accepted result, and S0
 takes no acquisition result while all four are in use, so the group that
 found it stays busy until one is free. One controller does the arithmetic
 of every search. It puts a search aside while the search waits for the ring
-or for the beats of its dwell, and takes up another. Each search runs the
-following steps:
+or for the beats of its dwell, and takes up another. The values of a search
+put aside are written to block RAM as six 72-bit words, one a cycle, and are
+read back the same way when the search is taken up again. A search that
+waits for the ring is compared with the ring head once every four cycles.
+Each search runs the following steps:
 
 #. It forms the code rate of the reported bin and steps epoch by epoch from
    block sample 0, with half-chip ``(q + 8) mod 2046`` there, to the first
@@ -332,7 +335,9 @@ h    Cells  ``T`` (Q8.8)
 ===  =====  ================
 
 Lane energies need 37 bits for four periods and the cell sum 46 bits. The
-four grids hold 2,048 cells of 37 bits.
+four grids hold 2,048 cells of 37 bits. Both sides of the detection rule are
+formed exactly, in 96 bits, by one shift-and-add multiplier of 32 steps that
+adds into the upper half of its product.
 
 Hand-off timing
 ~~~~~~~~~~~~~~~
@@ -357,7 +362,9 @@ Four searches, 19 bins each                304       ``H`` + 15 ms
 =========================================  ========  =====================
 
 Each row counts the periods up to ``H`` + 8 ms and then the dwells that
-remain at 49 per period, with one dwell per search in flight. The ring
+remain at 49 per period, with one dwell per search in flight. Putting a
+search aside and taking it up again costs the controller 13 cycles, once or
+twice per dwell, which these figures neglect. The ring
 keeps 41.94 ms of every slot, so every period is still in the ring when its
 last dwell is fetched. Four acquisitions that end together are confirmed
 about 11 ms after their ``H``, which lies within one code period of the end
@@ -548,6 +555,108 @@ ctl cycles (64 results within 0.75 ms), while the loop processor needs up to
 1,000, so the queue does fill. The last update is written back about 1.05 ms
 after the aligned epoch, and dwell n + 1 is ready 2 ms after it, which leaves
 0.95 ms in which the four acquisitions and queued commands also fit.
+
+Storage and size
+----------------
+
+The tables below are kept in block RAM. Most have four or eight wide
+entries, and a TRELLIS_DPR16X4 holds 16 words of 4 bits, so in distributed
+RAM they would leave most of each cell unused. Block RAM is read on a clock
+edge, so each table is read on the edge before its word is used. The last
+column gives the reason why that word is already written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Bits x entries
+     - Read on the edge
+     - Why the word is current
+   * - Result sums and end states (result assembler)
+     - 64 x 64, 125 x 8
+     - that moves the send position
+     - a result being sent is complete and takes no beat
+   * - Acquisition results waiting for S0
+     - 198 x 4
+     - every edge, at the queue head
+     - S0 reads the track and generation from registers, and the rest is used
+       first in S3, at least two cycles after the head moved or was written
+   * - Accepted results of the hand-off
+     - 212 x 4
+     - that picks the search
+     - a search is written only while it is free
+   * - Values of a search put aside
+     - 72 x 6 per search
+     - one word a cycle while the search is taken up
+     - putting aside and taking up never overlap
+   * - Command fields that only S3 reads
+     - 138 x 4
+     - that moves the op into S3
+     - a command is written at least two cycles before its op reaches S2
+   * - Epoch frames, low 32 bits
+     - 32 x 64
+     - of the track register read
+     - a read in the cycle of an S3 write to the same track may return either
+       frame
+   * - Pool job queues (tracking, acquisition)
+     - one job x 4
+     - every edge, at the next head
+     - a job written into an empty queue is offered one pool cycle later
+
+The acquisition record unit keeps its queue of arrived results in block RAM
+in the same way. A result that arrives in an empty queue is taken one cycle
+later, and no hand-off outcome is taken while a result waits, even in that
+cycle. A search result and a hand-off record that become ready within a
+cycle of each other can therefore leave in either order.
+
+The figures below come from synthesizing each unit on its own
+(``read_slang``, ``synth_ecp5 -abc9``, flattened), before and after these
+tables moved to block RAM and the adders of the hand-off, the dwell length
+and the ready frame were merged. Positions count a CCU2C as two LUT4 and a
+TRELLIS_DPR16X4 as six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - EBR
+     - Positions
+   * - ``scheduler`` before
+     - 6,928
+     - 1,263
+     - 516
+     - 7,051
+     - 17
+     - 12,550
+   * - ``scheduler`` after
+     - 6,765
+     - 1,052
+     - 58
+     - 7,270
+     - 55
+     - 9,217
+   * - ``acq_record`` before
+     - 1,704
+     - 136
+     - 110
+     - 792
+     - 0
+     - 2,636
+   * - ``acq_record`` after
+     - 740
+     - 113
+     - 62
+     - 791
+     - 6
+     - 1,338
+
+Together the two units drop from 15,186 to 10,555 positions (4,631 fewer)
+and take 44 more EBR. The scheduler is still more than twice the
+requirements' estimate of 4,000 LUTs and 12 RAMs.
 
 Model results
 -------------

@@ -27,9 +27,12 @@ module dwell_length
   logic [3:0]  step;
   logic        overflow;
   logic [32:0] shifted;
+  logic [33:0] trial;
 
-  assign distance = PERIOD - {half_chip, 32'd0} - 43'(code_phase);
+  // Subtract the half-chip and the phase as one word, since they do not overlap
+  assign distance = PERIOD - {half_chip, code_phase};
   assign shifted  = {remainder[31:0], distance_bits[step]};
+  assign trial    = {1'b0, shifted} - {2'b0, rate};
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -46,8 +49,8 @@ module dwell_length
         step          <= 4'd12;
         overflow      <= {3'd0, distance[42:13]} >= {1'b0, code_rate};
       end else if (busy) begin
-        if (shifted >= {1'b0, rate}) begin
-          remainder      <= shifted - {1'b0, rate};
+        if (!trial[33]) begin
+          remainder      <= trial[32:0];
           quotient[step] <= 1'b1;
         end else begin
           remainder <= shifted;

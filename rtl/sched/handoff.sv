@@ -90,6 +90,7 @@ module handoff
     H_SEND,
     H_RETURN,
     H_WAIT,
+    H_LOAD,
     H_RESUME,
     H_PARK,
     R_PHASE,
@@ -125,7 +126,6 @@ module handoff
 
   localparam int SEARCHES = 4;
 
-  pending_t              accepted [SEARCHES];
   search_state_e         search_state [SEARCHES];
   logic [3:0]            search_generation [SEARCHES];
   logic [5:0]            search_track [SEARCHES];
@@ -135,10 +135,9 @@ module handoff
   logic                  search_ended [SEARCHES];
   logic                  search_ok [SEARCHES];
   logic [1:0]            active;
+  logic [1:0]            next_active;
   pending_t              current;
   logic                  release_search;
-
-  assign current = accepted[active];
 
   handoff_step_e  step;
   handoff_step_e  return_step;
@@ -166,18 +165,40 @@ module handoff
     logic [15:0]           threshold;
   } saved_t;
 
-  saved_t        saved_state [SEARCHES];
   saved_t        saved;
   saved_t        save_data;
-  logic          save_write;
   handoff_step_e save_resume;
   search_state_e parked_state;
 
-  assign saved = saved_state[active];
+  // Keep the saved values in block RAM as 72-bit words, 16 addresses per search
+  // The words are written one a cycle while the search is parked, and read
+  // back into saved_image when it resumes. A search is never parked and
+  // resumed at once, so the port order does not matter.
+  localparam int WORD_BITS  = 72;
+  localparam int SAVE_WORDS = ($bits(saved_t) + WORD_BITS - 1) / WORD_BITS;
 
+  (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] saved_words [SEARCHES * 16];
+
+  logic [SAVE_WORDS*WORD_BITS-1:0]    save_image;
+  logic [SAVE_WORDS*WORD_BITS-1:0]    saved_image;
+  logic [SAVE_WORDS-1:0][WORD_BITS-1:0] save_image_words;
+  logic [3:0]                         save_word;
+  logic [WORD_BITS-1:0]               saved_word_read;
+
+  assign save_image       = (SAVE_WORDS * WORD_BITS)'(save_data);
+  assign save_image_words = save_image;
+  assign saved            = saved_t'(saved_image[$bits(saved_t)-1:0]);
+
+  always_ff @(posedge clk_ctl) begin
+    if (step == H_PARK)
+      saved_words[{active, save_word}] <= save_image_words[save_word];
+    saved_word_read <= saved_words[{active, save_word}];
+  end
+
+  // Shift the words in as they are read, word 0 ending at the bottom
   always_ff @(posedge clk_ctl)
-    if (save_write)
-      saved_state[active] <= save_data;
+    if (step == H_LOAD && save_word != 4'd0)
+      saved_image <= {saved_word_read, saved_image[SAVE_WORDS*WORD_BITS-1:WORD_BITS]};
 
   // Keep each accepted result in its search
   logic       free_found;
@@ -195,9 +216,34 @@ module handoff
 
   assign result_room = free_found;
 
-  always_ff @(posedge clk_ctl)
+  // Keep the accepted results in block RAM, read on the edge that picks the search
+  // A search is written only while free, so its word never changes while it
+  // is the active one.
+  (* ram_style = "block", no_rw_check *) pending_t accepted [SEARCHES];
+
+  always_ff @(posedge clk_ctl) begin
     if (result_push)
       accepted[free_search] <= {result_track, result_dwell, result};
+    current <= accepted[next_active];
+  end
+
+  // Compare one search's wake frame with the ring head each cycle
+  // A search waiting for the ring is woken up to five cycles late, which
+  // only moves its dwell's issue. The flag of the active search is cleared
+  // while it parks, because its wake frame has just changed.
+  logic [1:0]          probe;
+  logic [SEARCHES-1:0] ring_due;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      probe    <= '0;
+      ring_due <= '0;
+    end else begin
+      probe           <= probe + 2'd1;
+      ring_due[probe] <= $signed(ring_frame - search_wake[probe]) >= 0;
+      if (step == H_PARK)
+        ring_due[active] <= 1'b0;
+    end
 
   // Find a search to resume or start
   logic       wake_found;
@@ -212,7 +258,7 @@ module handoff
     new_search  = '0;
     for (int k = SEARCHES - 1; k >= 0; k--) begin
       if ((search_state[k] == SEARCH_RING
-           && ($signed(ring_frame - search_wake[k]) >= 0 || search_generation[k] != generation))
+           && (ring_due[k] || search_generation[k] != generation))
           || (search_state[k] == SEARCH_BEATS && (search_ended[k] || search_generation[k] != generation))) begin
         wake_found  = 1'b1;
         wake_search = 2'(k);
@@ -224,18 +270,33 @@ module handoff
     end
   end
 
+  always_comb begin
+    next_active = active;
+    if (step == H_IDLE)
+      if (wake_found)
+        next_active = wake_search;
+      else if (new_found)
+        next_active = new_search;
+  end
+
   // Serial multiplier, 32 steps
+  // Add into the upper half and shift right, so that the adder is only as
+  // wide as the multiplicand and the multiplier shares the product register.
   logic        multiply_start;
   logic        multiply_busy;
   logic [63:0] operand_a;
   logic [31:0] operand_b;
   logic [63:0] multiplicand;
-  logic [31:0] multiplier;
   logic [95:0] product;
+  logic [64:0] partial_sum;
   logic [5:0]  multiply_count;
   logic        multiply_idle;
+  logic [66:0] energy_product;
+  logic        product_covered;
 
-  assign multiply_idle = !multiply_busy && !multiply_start;
+  assign multiply_idle   = !multiply_busy && !multiply_start;
+  assign partial_sum     = {1'b0, product[95:32]} + (product[0] ? {1'b0, multiplicand} : 65'd0);
+  assign product_covered = 96'({energy_product, 8'd0}) >= product;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -243,14 +304,10 @@ module handoff
     end else if (multiply_start) begin
       multiply_busy  <= 1'b1;
       multiplicand   <= operand_a;
-      multiplier     <= operand_b;
-      product        <= '0;
+      product        <= {64'd0, operand_b};
       multiply_count <= 6'd32;
     end else if (multiply_busy) begin
-      if (multiplier[0])
-        product <= product + 96'(multiplicand);
-      multiplicand   <= multiplicand << 1;
-      multiplier     <= multiplier >> 1;
+      product        <= {partial_sum, product[31:1]};
       multiply_count <= multiply_count - 6'd1;
       if (multiply_count == 6'd1)
         multiply_busy <= 1'b0;
@@ -364,7 +421,6 @@ module handoff
   );
 
   // Working values
-  logic [66:0]           energy_product;
   logic                  found;
   logic                  confirmed;
   logic                  cut;
@@ -394,12 +450,13 @@ module handoff
   logic [67:0]           phase_term;
 
   logic signed [FRAME_BITS-1:0] epoch_lead;
+  logic [FRAME_BITS-1:0]        period_ready;
   logic signed [FRAME_BITS-1:0] period_lead;
   logic [FRAME_BITS-1:0]        block_age;
 
   assign epoch_lead  = $signed(epoch_frame - ring_frame);
-  assign period_lead = $signed(ring_frame - period_frame - FRAME_BITS'(period_samples[period])
-                               - FRAME_BITS'(READY_MARGIN));
+  assign period_ready = period_frame + FRAME_BITS'(14'(period_samples[period]) + 14'(READY_MARGIN));
+  assign period_lead  = $signed(ring_frame - period_ready);
   assign block_age   = handoff_frame - current.result.block_frame;
   assign cells       = {bin_count, 4'd0} + 10'd0;
 
@@ -428,15 +485,14 @@ module handoff
 
   always_comb begin
     // floor division of m 2^46 by 3125
-    if (!bin_word[9] || remainder[11:0] == '0) begin
-      frequency_floor    = {{2{lent.predict_frequency[31]}}, lent.predict_frequency, 16'd0}
-                           + (bin_word[9] ? -50'(bin_quotient) : 50'(bin_quotient));
+    // Form -q as ~q + 1 and -q - 1 as ~q, so that one adder serves both signs
+    frequency_floor = {{2{lent.predict_frequency[31]}}, lent.predict_frequency, 16'd0}
+                      + (bin_word[9] ? ~50'(bin_quotient) : 50'(bin_quotient))
+                      + 50'(bin_word[9] && remainder[11:0] == '0);
+    if (!bin_word[9] || remainder[11:0] == '0)
       frequency_fraction = remainder[11:0];
-    end else begin
-      frequency_floor    = {{2{lent.predict_frequency[31]}}, lent.predict_frequency, 16'd0}
-                           - 50'(bin_quotient) - 50'd1;
+    else
       frequency_fraction = 12'd3125 - remainder[11:0];
-    end
 
     magnitude = frequency_floor[49] ? ~frequency_floor : frequency_floor;
     if (magnitude[48])
@@ -478,7 +534,7 @@ module handoff
     if (rst_ctl) begin
       step                  <= H_IDLE;
       active                <= '0;
-      save_write            <= 1'b0;
+      save_word             <= '0;
       for (int k = 0; k < SEARCHES; k++)
         search_state[k] <= SEARCH_FREE;
       context_request_valid <= 1'b0;
@@ -497,7 +553,6 @@ module handoff
       length_start   <= 1'b0;
       scan_start     <= 1'b0;
 
-      save_write     <= 1'b0;
 
       // Take each accepted result into a free search
       if (result_push) begin
@@ -525,18 +580,28 @@ module handoff
           if (wake_found) begin
             active                    <= wake_search;
             search_state[wake_search] <= SEARCH_HELD;
-            step                      <= H_RESUME;
+            save_word                 <= '0;
+            step                      <= H_LOAD;
           end else if (new_found) begin
             active                   <= new_search;
             search_state[new_search] <= SEARCH_HELD;
             held_generation          <= search_generation[new_search];
             context_request_valid    <= 1'b1;
-            context_request_track    <= accepted[new_search].track;
+            context_request_track    <= search_track[new_search];
             confirmed                <= 1'b0;
             cut                      <= 1'b0;
             frame_chosen             <= 1'b0;
             step                     <= H_CONTEXT;
           end
+
+        // Read the saved words back, one a cycle behind its address
+        H_LOAD: begin
+          save_word <= save_word + 4'd1;
+          if (save_word == 4'(SAVE_WORDS)) begin
+            save_word <= '0;
+            step      <= H_RESUME;
+          end
+        end
 
         H_RESUME: begin
           held_generation        <= saved.generation;
@@ -565,8 +630,12 @@ module handoff
 
         // Put the search aside until its wait is over
         H_PARK: begin
-          search_state[active] <= parked_state;
-          step                 <= H_IDLE;
+          save_word <= save_word + 4'd1;
+          if (save_word == 4'(SAVE_WORDS - 1)) begin
+            save_word            <= '0;
+            search_state[active] <= parked_state;
+            step                 <= H_IDLE;
+          end
         end
 
         // Borrow the context, then form best_energy * cells
@@ -593,7 +662,7 @@ module handoff
         H_NOISE:
           if (multiply_idle) begin
             found <= current.result.status == JOB_DONE && current.result.ring_status == RING_OK
-                     && 96'({energy_product, 8'd0}) >= product;
+                     && product_covered;
             step  <= H_DECIDE;
           end
 
@@ -638,7 +707,7 @@ module handoff
             period_samples[period] <= length_samples;
             if (period == 2'd3) begin
               period   <= 2'd0;
-              dividend <= 68'({block_age, 2'd0}) + AGE_OFFSET;
+              dividend <= 68'(45'({block_age, 2'd0}) + 45'(AGE_OFFSET));
               divisor  <= AGE_DIVISOR;
               divide_start <= 1'b1;
               step     <= A_BINS;
@@ -673,10 +742,9 @@ module handoff
             return_step <= D_FREQUENCY;
             step        <= F_DIVIDE;
           end else begin
-            search_wake[active] <= period_frame + FRAME_BITS'(period_samples[period]) + FRAME_BITS'(READY_MARGIN);
+            search_wake[active] <= period_ready;
             save_resume         <= D_WAIT;
             parked_state        <= SEARCH_RING;
-            save_write          <= 1'b1;
             step                <= H_PARK;
           end
 
@@ -694,7 +762,6 @@ module handoff
             issue_valid  <= 1'b0;
             save_resume  <= D_BEATS;
             parked_state <= SEARCH_BEATS;
-            save_write   <= 1'b1;
             step         <= H_PARK;
           end else if (issue_dropped || generation != held_generation) begin
             issue_valid <= 1'b0;
@@ -755,7 +822,7 @@ module handoff
 
         S_SUM:
           if (multiply_idle) begin
-            confirmed <= 96'({energy_product, 8'd0}) >= product;
+            confirmed <= product_covered;
             fine_bin  <= 8'(best_bin) - 8'(half_count);
             lag       <= wrap_half_chip(13'(current.result.best_lag) + 13'(PROMPT_LANE) - 13'(best_lane));
             step      <= S_DECIDE;
@@ -845,7 +912,8 @@ module handoff
 
         R_SHIFT:
           if (multiply_idle) begin
-            phase_term     <= lent.predict_frequency[31] ? -68'(product) : 68'(product);
+            phase_term     <= RATE_BASE + (lent.predict_frequency[31] ? ~68'(product) : 68'(product))
+                              + 68'(lent.predict_frequency[31]);
             operand_a      <= 64'(bin_magnitude);
             operand_b      <= BIN_SCALE;
             multiply_start <= 1'b1;
@@ -854,7 +922,7 @@ module handoff
 
         R_SUM:
           if (multiply_idle) begin
-            rate_sum <= RATE_BASE + phase_term + (bin_word[9] ? -(68'(product) << 30) : (68'(product) << 30));
+            rate_sum <= phase_term + (bin_word[9] ? ~(68'(product) << 30) : (68'(product) << 30)) + 68'(bin_word[9]);
             step     <= R_DIVIDE;
           end
 

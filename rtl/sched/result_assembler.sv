@@ -51,8 +51,6 @@ module result_assembler
   ring_status_e                slot_ring_status [RESULT_SLOTS];
   logic [4:0]                  slot_lanes [RESULT_SLOTS];
 
-  logic [63:0]                 sums [RESULT_SLOTS * 8];
-  end_state_t                  end_states [RESULT_SLOTS];
 
   // Lane position in a stored result
   logic       lane_kept;
@@ -108,15 +106,6 @@ module result_assembler
       beat_room <= 1'b0;
     else
       beat_room <= free_count >= (SLOTS_LOG2 + 1)'(4);
-
-  // Store the sums and the end state
-  always_ff @(posedge clk_ctl)
-    if (accept && lane_kept)
-      sums[{write_slot, lane_index}] <= {beat.sum_i, beat.sum_q};
-
-  always_ff @(posedge clk_ctl)
-    if (accept && beat.last)
-      end_states[write_slot] <= {beat.samples, beat.end_carrier_phase, beat.end_carrier_frequency, beat.end_code_phase};
 
   // Completion order
   logic [SLOTS_LOG2-1:0] done_queue [RESULT_SLOTS];
@@ -220,13 +209,37 @@ module result_assembler
       end
     end
 
-  // Present the beat
-  logic [63:0] lane_sums;
-  end_state_t  send_end;
-  logic [3:0]  lane_number;
+  // Store the sums and the end state in block RAM
+  // Both are read on the edge that moves the send position, so the word of
+  // the new position is there when it is presented. A result being sent is
+  // complete, so no beat writes it meanwhile.
+  logic [SLOTS_LOG2-1:0] next_send_slot;
+  logic [2:0]            next_send_lane;
+  logic [63:0]           stored_sums;
+  logic [63:0]           lane_sums;
+  end_state_t            send_end;
+  logic [3:0]            lane_number;
 
-  assign lane_sums = slot_lanes[send_slot][send_lane] && !send_single ? sums[{send_slot, send_lane}] : 64'd0;
-  assign send_end  = end_states[send_slot];
+  assign next_send_slot = send_start ? send_queue[send_read] : send_slot;
+  assign next_send_lane = send_start ? 3'd0 : send_step ? send_lane + 3'd1 : send_lane;
+
+  (* ram_style = "block", no_rw_check *) logic [63:0] sums [RESULT_SLOTS * 8];
+  (* ram_style = "block", no_rw_check *) end_state_t  end_states [RESULT_SLOTS];
+
+  always_ff @(posedge clk_ctl) begin
+    if (accept && lane_kept)
+      sums[{write_slot, lane_index}] <= {beat.sum_i, beat.sum_q};
+    stored_sums <= sums[{next_send_slot, next_send_lane}];
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    if (accept && beat.last)
+      end_states[write_slot] <= {beat.samples, beat.end_carrier_phase, beat.end_carrier_frequency, beat.end_code_phase};
+    send_end <= end_states[next_send_slot];
+  end
+
+  // Present the beat
+  assign lane_sums = slot_lanes[send_slot][send_lane] && !send_single ? stored_sums : 64'd0;
 
   always_comb
     case (send_lane)

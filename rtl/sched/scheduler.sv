@@ -277,11 +277,28 @@ module scheduler
   //--------------------------------------------------------------------
 
   // Four entries hold one result of every group
-  acq_result_t acq_held [4];
+  // S0 looks only at the track and generation, so those stay in registers.
+  // The rest is read from block RAM at the head and is needed first at S3,
+  // at least two cycles after the head moved or was written.
+  (* ram_style = "block", no_rw_check *) acq_result_t acq_held [4];
+
+  logic [5:0]  acq_tracks [4];
+  logic [3:0]  acq_generations [4];
+  acq_result_t acq_body;
+  acq_result_t acq_head;
   logic [2:0]  acq_count;
   logic [1:0]  acq_read;
   logic [1:0]  acq_write;
   logic        acq_pop;
+
+  always_ff @(posedge clk_ctl) begin
+    if (ctl_acq_valid) begin
+      acq_held[acq_write]        <= ctl_acq;
+      acq_tracks[acq_write]      <= ctl_acq.track;
+      acq_generations[acq_write] <= ctl_acq.generation;
+    end
+    acq_body <= acq_held[acq_read];
+  end
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -290,15 +307,19 @@ module scheduler
       acq_write <= '0;
       acq_room  <= 1'b0;
     end else begin
-      if (ctl_acq_valid) begin
-        acq_held[acq_write] <= ctl_acq;
-        acq_write           <= acq_write + 2'd1;
-      end
+      if (ctl_acq_valid)
+        acq_write <= acq_write + 2'd1;
       if (acq_pop)
         acq_read <= acq_read + 2'd1;
       acq_count <= acq_count + 3'(ctl_acq_valid) - 3'(acq_pop);
       acq_room  <= acq_count + 3'(ctl_acq_valid) <= 3'd1;
     end
+
+  always_comb begin
+    acq_head            = acq_body;
+    acq_head.track      = acq_tracks[acq_read];
+    acq_head.generation = acq_generations[acq_read];
+  end
 
   //--------------------------------------------------------------------
   // Units
@@ -421,7 +442,7 @@ module scheduler
       .result_drop               (drop),
       .result_outcome_slot       (outcome_slot),
       .acq_result_valid          (acq_count != '0),
-      .acq_result                (acq_held[acq_read]),
+      .acq_result                (acq_head),
       .acq_result_pop            (acq_pop),
       .handoff_push              (handoff_push),
       .handoff_track             (handoff_track),

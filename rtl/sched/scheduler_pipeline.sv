@@ -292,6 +292,23 @@ module scheduler_pipeline
   logic [5:0]     command_tracks [4];
   track_command_t command_bodies [4];
   logic [12:0]    command_samples [4];
+
+  // Keep the fields that only S3 uses in block RAM, read as the op enters S3
+  typedef struct packed {
+    logic [5:0]        slot;
+    logic [5:0]        code;
+    logic [31:0]       carrier;
+    logic [31:0]       carrier_rate;
+    logic [31:0]       code_rate;
+    logic signed [7:0] bin_first;
+    logic signed [7:0] bin_last;
+    logic [6:0]        group_first;
+    logic [6:0]        group_last;
+  } command_detail_t;
+
+  (* ram_style = "block", no_rw_check *) command_detail_t command_details [4];
+
+  command_detail_t s3_detail;
   logic [7:0]     next_tag;
   logic           command_pop;
   logic [1:0]     command_pop_index;
@@ -406,6 +423,9 @@ module scheduler_pipeline
         command_prepared[free_command] <= command.command != COMMAND_RETASK;
         command_tags[free_command]     <= next_tag;
         command_bodies[free_command]   <= command;
+        command_details[free_command]  <= '{command.slot, command.code, command.carrier, command.carrier_rate,
+                                            command.code_rate, command.bin_first, command.bin_last,
+                                            command.group_first, command.group_last};
         command_tracks[free_command]   <= command.track;
         command_samples[free_command]  <= '0;
         next_tag                        <= next_tag + 8'd1;
@@ -834,15 +854,20 @@ module scheduler_pipeline
   assign s2_predict_frame = s2_command.block_frame != '0 ? s2_command.block_frame
                                                               : {ring_frame[FRAME_BITS-1:1] + (FRAME_BITS - 1)'(1), 1'b0};
 
-  always_comb
-    if (s2.kind == OP_WRITEBACK)
-      s2_ready_frame = s2_writeback.mode == MODE_ACQUIRE
-                       ? s2_writeback.fields.frame + BLOCK_FRAMES + FRAME_BITS'(READY_MARGIN)
-                       : s2_writeback.fields.frame + FRAME_BITS'(s2_writeback.fields.samples) + FRAME_BITS'(READY_MARGIN);
-    else if (decided.retask)
-      s2_ready_frame = s2_predict_frame + FRAME_BITS'(s2_samples) + FRAME_BITS'(READY_MARGIN);
-    else
-      s2_ready_frame = s2_predict_frame + BLOCK_FRAMES + FRAME_BITS'(READY_MARGIN);
+  // Pick the start and the span first, so that one adder forms every case
+  logic [FRAME_BITS-1:0] ready_start;
+  logic [15:0]           ready_span;
+
+  always_comb begin
+    if (s2.kind == OP_WRITEBACK) begin
+      ready_start = s2_writeback.fields.frame;
+      ready_span  = s2_writeback.mode == MODE_ACQUIRE ? 16'(BLOCK_FRAMES) : 16'(s2_writeback.fields.samples);
+    end else begin
+      ready_start = s2_predict_frame;
+      ready_span  = decided.retask ? 16'(s2_samples) : 16'(BLOCK_FRAMES);
+    end
+    s2_ready_frame = ready_start + FRAME_BITS'(ready_span + 16'(READY_MARGIN));
+  end
 
   always_ff @(posedge clk_ctl) begin
     s3_predict_frame <= s2_predict_frame;
@@ -942,7 +967,22 @@ module scheduler_pipeline
   logic [12:0]      s3_samples;
   writeback_entry_t s3_writeback;
 
-  assign s3_command   = command_bodies[s3.command_index];
+  // A command is written at least two cycles before its op reaches S2
+  always_ff @(posedge clk_ctl)
+    s3_detail <= command_details[s2.command_index];
+
+  always_comb begin
+    s3_command              = '0;
+    s3_command.slot         = s3_detail.slot;
+    s3_command.code         = s3_detail.code;
+    s3_command.carrier      = s3_detail.carrier;
+    s3_command.carrier_rate = s3_detail.carrier_rate;
+    s3_command.code_rate    = s3_detail.code_rate;
+    s3_command.bin_first    = s3_detail.bin_first;
+    s3_command.bin_last     = s3_detail.bin_last;
+    s3_command.group_first  = s3_detail.group_first;
+    s3_command.group_last   = s3_detail.group_last;
+  end
   assign s3_tag       = command_tags[s3.command_index];
   assign s3_samples   = command_samples[s3.command_index];
   assign s3_writeback = loop_entry;
@@ -1030,7 +1070,8 @@ module scheduler_pipeline
   end
 
   // Track and job tables
-  logic [FRAME_BITS-1:0] epoch_frames [TRACKS];
+  // Only the low 32 bits of an epoch frame are ever read, by the track registers
+  (* ram_style = "block", no_rw_check *) logic [31:0] epoch_frames [TRACKS];
   logic                  state_write;
   track_state_t          state_written;
 
@@ -1076,7 +1117,7 @@ module scheduler_pipeline
 
   always_ff @(posedge clk_ctl)
     if (s3_write && s3.kind == OP_WRITEBACK)
-      epoch_frames[s3.track] <= s3_writeback.fields.frame;
+      epoch_frames[s3.track] <= s3_writeback.fields.frame[31:0];
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -1181,17 +1222,26 @@ module scheduler_pipeline
       endcase
   end
 
+  // Read the epoch frame from block RAM on the same edge as the state word
+  logic        epoch_selected;
+  logic [31:0] epoch_read;
+  logic [31:0] state_read;
+
+  always_ff @(posedge clk_ctl)
+    epoch_read <= epoch_frames[register_track];
+
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
-      external_done <= 1'b0;
-      external_data <= '0;
+      external_done  <= 1'b0;
+      epoch_selected <= 1'b0;
+      state_read     <= '0;
     end else begin
-      external_done <= external_valid && track_register;
-      if (external_address[0])
-        external_data <= epoch_frames[register_track][31:0];
-      else
-        external_data <= {12'd0, register_state.owner, last_status[register_track], 13'd0, reported_state};
+      external_done  <= external_valid && track_register;
+      epoch_selected <= external_address[0];
+      state_read     <= {12'd0, register_state.owner, last_status[register_track], 13'd0, reported_state};
     end
+
+  assign external_data = epoch_selected ? epoch_read : state_read;
 
   //--------------------------------------------------------------------
   // Ownership checks

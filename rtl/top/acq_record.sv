@@ -86,33 +86,45 @@ module acq_record
   );
 
   // Queue arrived results while a record is in progress
-  acq_result_t arrivals [4];
+  // Hold the queue in block RAM, read one cycle ahead of its use
+  // A word written on the last edge at the head address is not yet in the
+  // read register, so it is taken a cycle later. The hand-off still waits
+  // behind it, so the record order holds.
   logic [1:0]  arrival_read;
+  logic [1:0]  arrival_read_next;
   logic [1:0]  arrival_write;
   logic [2:0]  arrival_count;
+  logic        arrival_fresh;
+  logic        arrival_push;
   logic        arrived_held;
   acq_result_t arrived_result;
   logic        take_result;
   logic        take_handoff;
 
-  assign arrived_held   = arrival_count != '0;
-  assign arrived_result = arrivals[arrival_read];
+  assign arrival_push      = arrived && arrival_count != 3'd4;
+  assign arrived_held      = arrival_count != '0;
+  assign arrival_read_next = arrival_read + 2'(take_result);
 
-  always_ff @(posedge clk_ctl)
-    if (arrived && arrival_count != 3'd4)
+  (* ram_style = "block", no_rw_check *) acq_result_t arrivals [4];
+
+  always_ff @(posedge clk_ctl) begin
+    if (arrival_push)
       arrivals[arrival_write] <= result_ctl;
+    arrived_result <= arrivals[arrival_read_next];
+  end
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       arrival_read  <= '0;
       arrival_write <= '0;
       arrival_count <= '0;
+      arrival_fresh <= 1'b0;
     end else begin
-      if (arrived && arrival_count != 3'd4)
+      if (arrival_push)
         arrival_write <= arrival_write + 2'd1;
-      if (take_result)
-        arrival_read <= arrival_read + 2'd1;
-      arrival_count <= arrival_count + 3'(arrived && arrival_count != 3'd4) - 3'(take_result);
+      arrival_read  <= arrival_read_next;
+      arrival_count <= arrival_count + 3'(arrival_push) - 3'(take_result);
+      arrival_fresh <= arrival_push && arrival_write == arrival_read_next;
     end
 
   // Remember each track's slot and code from its last command
@@ -135,15 +147,20 @@ module acq_record
   logic [11:0] current_codes;
   logic [15:0] threshold;
   logic [5:0]  step;
-  logic [66:0] peak_product;
+  logic [58:0] peak_product;
   logic [79:0] sum_product;
+  logic [40:0] peak_partial;
+  logic [64:0] sum_partial;
   logic [7:0]  outcome;
   logic [31:0] words [WORDS];
   logic [3:0]  index;
   logic [47:0] block_index;
 
+  assign peak_partial = {1'b0, peak_product[58:19]} + (peak_product[0] ? {1'b0, current.best_energy} : 41'd0);
+  assign sum_partial  = {1'b0, sum_product[79:16]} + (sum_product[0] ? {1'b0, current.energy_sum} : 65'd0);
+
   // The hand-off holds its outcome until the record has been sent
-  assign take_result   = state == IDLE && arrived_held;
+  assign take_result   = state == IDLE && arrived_held && !arrival_fresh;
   assign take_handoff  = state == IDLE && !arrived_held && handoff_valid;
   assign handoff_ready = from_handoff && state == SEND && record_valid && record_ready && record_last;
 
@@ -169,24 +186,24 @@ module acq_record
         // Take a search result first, then a hand-off outcome
         IDLE:
           if (take_result) begin
-            state         <= MULTIPLY;
-            from_handoff  <= 1'b0;
-            current       <= arrived_result;
-            current_codes <= track_codes[arrived_result.track];
-            threshold     <= detect_threshold;
-            step          <= '0;
-            peak_product  <= '0;
-            sum_product   <= '0;
+            state          <= MULTIPLY;
+            from_handoff   <= 1'b0;
+            current        <= arrived_result;
+            current_codes  <= track_codes[arrived_result.track];
+            threshold      <= detect_threshold;
+            step           <= '0;
+            peak_product   <= {40'd0, arrived_result.cells};
+            sum_product    <= {64'd0, detect_threshold};
           end else if (take_handoff) begin
             state        <= SEND;
             from_handoff <= 1'b1;
           end
 
+        // Add into the upper half and shift right, the multiplier leaving at the bottom
         MULTIPLY: begin
-          if (step < 6'd19 && current.cells[step[4:0]])
-            peak_product <= peak_product + ({27'd0, current.best_energy} << (step + 6'd8));
-          if (step < 6'd16 && threshold[step[3:0]])
-            sum_product <= sum_product + ({16'd0, current.energy_sum} << step);
+          peak_product <= {peak_partial, peak_product[18:1]};
+          if (step < 6'd16)
+            sum_product <= {sum_partial, sum_product[15:1]};
           step <= step + 1'b1;
           if (step == 6'd18)
             state <= SEND;
@@ -200,7 +217,7 @@ module acq_record
               outcome <= handoff.confirmed ? 8'd4 : 8'd5;
             else
               case (current.status)
-                JOB_DONE: outcome <= {13'd0, peak_product} >= sum_product ? 8'd0 : 8'd1;
+                JOB_DONE: outcome <= {13'd0, peak_product, 8'd0} >= sum_product ? 8'd0 : 8'd1;
                 JOB_REFUSED: outcome <= 8'd2;
                 default: outcome <= 8'd3;
               endcase

@@ -132,3 +132,40 @@ loop processor updates the track from them as from tracking dwells. The fine
 hand-off search of the scheduler section runs only after an acquisition, and
 its dwells never reach the loop processor, so the loop processor handles
 tracking and narrow dwells only.
+
+Implementation
+--------------
+
+The loop processor runs on clk_ctl and updates one track at a time from its
+result queue. One 18 x 18 multiplier forms the squares and the cross and dot
+products in turn, and a single 68-bit accumulator collects the power, noise,
+cross, dot and aiding sums one after another. The cross sum negates ``Qp'``
+before its product rather than subtracting the product, which is exact
+because the reduced values never reach -2^17. A restoring divider gives one quotient bit
+a cycle for the four divisions. The leading one of each ``log2q`` argument is
+found by shifting the argument up a bit a cycle, so each logarithm takes up
+to 36 cycles. The measurement and telemetry records are written a word a
+cycle into distributed RAM and drain from there while the next update runs.
+
+An update must finish within 1,000 clk_ctl cycles, the limit that the unit
+testbench applies to every update and to ``largest_update``. In the
+testbench's cases ``largest_update`` reaches 439 cycles.
+
+The unit is synthesized alone with ``synth_ecp5 -abc9``. LUT4 positions count
+each CCU2C as two LUT4.
+
+==================  ======
+Resource            Count
+==================  ======
+LUT4 positions      4,767
+LUT4                3,549
+CCU2C               609
+flip-flops          3,316
+EBR (DP16KD)        6
+MULT18X18D          1
+==================  ======
+
+These counts have the record buffers in two EBR. The whole design needs
+those EBR elsewhere, so the buffers were moved back to distributed RAM, where
+they take 16 TRELLIS_DPR16X4 (96 LUT4 positions) and leave the unit at the
+plan's four EBR.

@@ -331,16 +331,29 @@ a record link, in clk_ctl at the response handshake of the register bridge.
 The slowest rgmii_rxc paths are the receive filter's header checks and ring
 writes.
 
+The seed figures above were measured before the packet queues of the record
+links moved to block RAM, and they have not been repeated since.
+
+The unit is synthesized alone with ``synth_ecp5 -abc9`` and the unit as top.
+LUT4 positions count each CCU2C as two LUT4 and each TRELLIS_DPR16X4 as six,
+which is the ``Total LUT4s`` figure that nextpnr prints before packing.
+
 =================================  ======
 Resource                           Count
 =================================  ======
-LUT4 (Yosys)                       3,912
-flip-flops                         4,588
-logic cells (nextpnr)              5,756
-carry cells (CCU2C)                519
-distributed RAM (TRELLIS_DPR16X4)  65
-EBR (DP16KD)                       5
+LUT4 positions                     4,808
+LUT4 (Yosys)                       3,714
+carry cells (CCU2C)                523
+distributed RAM (TRELLIS_DPR16X4)  8
+flip-flops                         4,548
+EBR (DP16KD)                       9
 =================================  ======
+
+The three packet queues of the record links are EBR. In distributed RAM
+they took 48 TRELLIS_DPR16X4 (288 LUT4 positions), and EBR is the cheaper
+resource in this device. The only distributed RAM left is the packetizer's
+prefetch FIFO. The transmitter updates its FCS with one CRC step for data
+and pad bytes.
 
 Structure for timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +361,8 @@ Structure for timing
 The following choices keep the logic between flops short. None of them
 changes what is seen at the ports, cycle for cycle.
 
-* Every EBR of the unit (the receive ring, the response buffer and the
-  storage of each record link) is a ``net_ram``, which leaves a read and a
+* Every EBR of the unit (the receive ring, the response buffer, and the
+  storage and packet queue of each record link) is a ``net_ram``, which leaves a read and a
   write of the same address in one cycle undefined. No reader ever reads a
   word in the cycle it is written, and a simulation check reports it if one
   does. Synthesis therefore adds no forwarding logic after the EBR output.
@@ -366,7 +379,10 @@ changes what is seen at the ports, cycle for cycle.
 * Header and payload bytes leave the packetizer from one register, so the
   CRC-64 takes its byte straight from a flop.
 * A record link keeps the totals of the packet that the arriving word would
-  close, so the packet is queued in the cycle of its last word.
+  close, so the packet is queued in the cycle of its last word. The queue
+  reads its head a cycle ahead into the EBR output register and offers an
+  entry only once its write is a cycle old. It never reads the slot at its
+  tail, so a queue entry is never read in the cycle it is written.
 * The packetizer decides each read of a record link one cycle ahead, from
   flags of its counts. A read may reach a link in the first cycle of that
   link's reset, which the link ignores.

@@ -52,17 +52,18 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Context store and scheduler
      - 4,000 / 12 / 0
      - 12 / 0
-     - not measured
-     -
+     - 9,217 / 55 / 2, out of context, and 1,338 / 6 / 0 for the
+       acquisition records
+     - *Context store and scheduler*, section *Storage and size*
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8
-     - 5,559 LUT4 positions, out of context, EBR and MULT not given
-     - *Synthesis 01*
+     - 4,767 / 6 / 1, out of context
+     - *Loop processor arithmetic*, section *Implementation*
    * - MAC, packetizer, register bridge
      - 4,000 / 8 / 0
      - 8 / 0
-     - 3,912 LUT4 (Yosys) / 5 / none listed, out of context
+     - 4,760 / 9 / 0 and 8 TRELLIS_DPR16X4, out of context
      - *Network unit*, section *Timing and size*
    * - Time base, holdover, health
      - 800 / 0 / 0
@@ -312,11 +313,11 @@ and the top-level units the register, snapshot and PLL-loss cases.
      - 0
      - 0
    * - ``ring_pack``
-     - even samples in EBR with a write bypass
-     - 553 to 461
+     - even samples read one cycle ahead with a write bypass
+     - 553 to 461 (EBR), then back to distributed RAM
      - 252 to 253
-     - 16 to 0
-     - 0 to 1
+     - 16 to 0, then 16
+     - 0 to 1, then 0
    * - ``staging``
      - write destinations decoded into registered selects
      - 973 to 577
@@ -339,7 +340,9 @@ cycle past the 1.001 s window, which is the only value it is compared with,
 so the flag can no longer clear itself after 52 days without an edge.
 ``status_record`` shows a different ``record_data`` while ``record_valid``
 is low after a ``clk_ctl`` reset in the middle of a record, and is the same
-in every other cycle. ``ring_pack`` reads its EBR one cycle ahead, and the
-bypass covers the slot written in that cycle, because the EBR leaves a read
-of the word being written undefined. It reaches 180.6 MHz out of context
-against 167 MHz.
+in every other cycle. ``ring_pack`` reads its even samples one cycle ahead,
+and the bypass covers the slot written in that cycle, because the RAM leaves
+a read of the word being written undefined. With the samples in EBR it
+reaches 180.6 MHz out of context against 167 MHz. The scheduler then took
+most of the free EBR, so the samples and the loop processor's record buffers
+went back to distributed RAM, which keeps the design at 207 of 208 EBR.

@@ -64,16 +64,19 @@ module loop_processor
     L_FINISH
   } loop_step_e;
 
-  // Reduce a lane sum to 18 bits
-  function automatic logic signed [17:0] reduce(input logic [31:0] sum);
-    logic signed [23:0] shifted;
-    shifted = 24'($signed(sum) >>> 8);
-    if (shifted > 24'sd131071)
+  // Reduce a lane sum, given without its low byte, to 18 bits
+  // Test the limits on the top bits, which keeps the two compares off
+  // carry chains.
+  function automatic logic signed [17:0] reduce(input logic [23:0] scaled);
+    logic above, below;
+    above = !scaled[23] && scaled[22:17] != '0;
+    below = scaled[23] && !(scaled[22:17] == '1 && scaled[16:0] != '0);
+    if (above)
       return 18'sd131071;
-    else if (shifted < -24'sd131071)
+    else if (below)
       return -18'sd131071;
     else
-      return shifted[17:0];
+      return scaled[17:0];
   endfunction
 
   // Result queue
@@ -213,7 +216,8 @@ module loop_processor
   logic [3:0]         multiply_tag, product_tag;
   logic               multiply_issue, product_valid;
   logic [35:0]        ip_square, qp_square;
-  logic [36:0]        noise_sum;
+  logic [35:0]        noise;
+  logic [35:0]        power;
   logic signed [36:0] cross_sum, dot_sum;
   logic signed [67:0] aid_sum;
   logic signed [35:0] cn0_product;
@@ -235,10 +239,12 @@ module loop_processor
   logic [31:0]        next_code_rate;
   logic signed [32:0] frequency_offset;
   logic [35:0]        log_argument;
+  logic [35:0]        log_input;
+  logic               log_start;
+  logic               log_normalized;
+  logic               log_valid;
   logic [5:0]         log_exponent;
   logic [7:0]         log_mantissa;
-  logic [5:0]         held_exponent;
-  logic [7:0]         held_mantissa;
   logic [7:0]         log_value;
   logic [14:0]        log_signal;
   logic signed [15:0] log_difference;
@@ -270,31 +276,32 @@ module loop_processor
 
   assign context_request_track = track;
 
-  assign read_i = reduce(queue_read_data[63:32]);
-  assign read_q = reduce(queue_read_data[31:0]);
+  assign read_i = reduce(queue_read_data[63:40]);
+  assign read_q = reduce(queue_read_data[31:8]);
 
   assign shifts_done = shift_count >= loop_config.k_freq && shift_count >= loop_config.k_fll
                     && shift_count >= loop_config.k_phase && shift_count >= loop_config.k_code;
 
-  // Log argument, leading one and mantissa
-  always_comb begin
-    log_exponent = '0;
-    for (int bit_index = 0; bit_index < 36; bit_index++)
-      if (log_argument[bit_index])
-        log_exponent = 6'(bit_index);
-  end
-
-  assign log_mantissa = 8'(({log_argument, 8'd0} >> log_exponent));
-
-  // Register the split before the table lookup to keep the path short
+  // Find the leading one of the log argument a bit a cycle
+  // The argument shifts up until its top bit is set, counting the exponent
+  // down from 35, so an argument of 0 or 1 ends with exponent 0 and mantissa 0.
   always_ff @(posedge clk_ctl) begin
-    held_exponent <= log_exponent;
-    held_mantissa <= log_mantissa;
+    if (log_start) begin
+      log_argument <= log_input;
+      log_exponent <= 6'd35;
+    end else if (!log_normalized) begin
+      log_argument <= log_argument << 1;
+      log_exponent <= log_exponent - 6'd1;
+    end
+    log_valid <= log_normalized && !log_start;
   end
+
+  assign log_normalized = log_argument[35] || log_exponent == 6'd0;
+  assign log_mantissa   = log_argument[34:27];
 
   log2_table log_table (
       .clk     (clk_ctl),
-      .mantissa(held_mantissa),
+      .mantissa(log_mantissa),
       .value   (log_value)
   );
 
@@ -404,7 +411,7 @@ module loop_processor
       4'd4:  begin multiply_a = i15;               multiply_b = i15; end
       4'd5:  begin multiply_a = q15;               multiply_b = q15; end
       4'd6:  begin multiply_a = state.previous_ip; multiply_b = qp; end
-      4'd7:  begin multiply_a = state.previous_qp; multiply_b = ip; end
+      4'd7:  begin multiply_a = -state.previous_qp; multiply_b = ip; end
       4'd8:  begin multiply_a = state.previous_ip; multiply_b = ip; end
       4'd9:  begin multiply_a = state.previous_qp; multiply_b = qp; end
       4'd10: begin multiply_a = {1'b0, offset_low};  multiply_b = {1'b0, loop_config.aid[16:0]}; end
@@ -417,60 +424,69 @@ module loop_processor
   end
 
   // Place each partial product of the aiding term
-  logic signed [67:0] aid_term;
+  logic signed [67:0] product_term;
+  logic               sum_start;
+  logic signed [67:0] accumulator;
 
   always_comb
     case (product_tag)
-      4'd11:   aid_term = 68'(product) <<< 17;
-      4'd12:   aid_term = 68'(product) <<< 16;
-      default: aid_term = 68'(product) <<< 33;
+      4'd11:   product_term = 68'(product) <<< 17;
+      4'd12:   product_term = 68'(product) <<< 16;
+      4'd13:   product_term = 68'(product) <<< 33;
+      default: product_term = 68'(product);
     endcase
 
+  assign sum_start = product_tag == 4'd0 || product_tag == 4'd2 || product_tag == 4'd6
+                  || product_tag == 4'd8 || product_tag == 4'd10;
+
   // Collect products
+  // One accumulator forms the power, noise, cross, dot and aiding sums in
+  // turn. The cross sum subtracts by negating its multiplier operand, which
+  // reduce keeps within 131071. A sum is copied out as the next one starts,
+  // and the dot and aiding sums are read from the accumulator itself, because
+  // the aiding sum starts only after the divisions.
   always_ff @(posedge clk_ctl)
-    if (product_valid)
-      case (product_tag)
-        4'd0:  ip_square   <= product[35:0];
-        4'd1:  qp_square   <= product[35:0];
-        4'd2:  noise_sum   <= 37'(product);
-        4'd3,
-        4'd4,
-        4'd5:  noise_sum   <= noise_sum + 37'(product);
-        4'd6:  cross_sum       <= 37'(product);
-        4'd7:  cross_sum       <= cross_sum - 37'(product);
-        4'd8:  dot_sum         <= 37'(product);
-        4'd9:  dot_sum         <= dot_sum + 37'(product);
-        4'd10: aid_sum     <= 68'(product);
-        4'd11,
-        4'd12,
-        4'd13: aid_sum     <= aid_sum + aid_term;
-        4'd14: cn0_product <= product;
-        default: ;
-      endcase
+    if (product_valid) begin
+      if (product_tag == 4'd0)
+        ip_square <= product[35:0];
+      if (product_tag == 4'd1)
+        qp_square <= product[35:0];
+
+      if (product_tag == 4'd14)
+        cn0_product <= product;
+      else
+        accumulator <= (sum_start ? 68'sd0 : accumulator) + product_term;
+
+      if (product_tag == 4'd2)
+        power <= accumulator[35:0];
+      if (product_tag == 4'd6)
+        noise <= accumulator[36:1];
+      if (product_tag == 4'd8)
+        cross_sum <= 37'(accumulator);
+    end
+
+  assign dot_sum = 37'(accumulator);
+  assign aid_sum = accumulator;
 
   // Averages, lock and C/N0 after the products
-  logic [35:0]        power;
-  logic [35:0]        noise;
   logic signed [36:0] signal_step, noise_step;
   logic signed [32:0] lock_step;
-  logic signed [25:0] cn0_scaled;
   logic signed [26:0] cn0_sum;
 
-  assign noise = noise_sum[36:1];
 
   // Register the average steps ahead of their use
   // The operands settle at least two cycles before the averages are updated,
   // so the steps run freely and keep the subtractions off the update path.
   always_ff @(posedge clk_ctl) begin
-    power       <= ip_square + qp_square;
     signal_step <= ($signed({1'b0, power}) - $signed({1'b0, state.signal_average})) >>> 4;
     noise_step  <= ($signed({1'b0, noise}) - $signed({1'b0, state.noise_average})) >>> 4;
     lock_step   <= ($signed({lock_term[31], lock_term}) - $signed({state.lock[31], state.lock})) >>> 4;
   end
 
-  // Divide by 256 toward zero
-  assign cn0_scaled = cn0_product[35] ? -26'((-cn0_product) >>> 8) : 26'(cn0_product >>> 8);
-  assign cn0_sum    = 27'(cn0_scaled) + 27'sd6909;
+  // Divide by 256 toward zero and add 6909 in one sum
+  // A negative product takes 255 first, which rounds it up, and 6909 goes in
+  // below the shift as 6909 x 256.
+  assign cn0_sum = 27'((35'(cn0_product) + {27'd6909, {8{cn0_product[35]}}}) >> 8);
 
   logic signed [26:0] cn0_held;
 
@@ -484,6 +500,10 @@ module loop_processor
   assign average_gap  = {1'b0, state.signal_average} - {1'b0, state.noise_average};
   assign signal_above = !average_gap[36] && average_gap[35:0] != 36'd0;
 
+  // Take the signal gap, then the noise average
+  assign log_start = step == L_AID && (count == 4'd1 || (count == 4'd5 && log_valid));
+  assign log_input = count == 4'd1 ? (signal_above ? average_gap[35:0] : 36'd0) : state.noise_average;
+
   // Soft value of a bit pair
   logic signed [18:0] pair_sum;
   logic signed [12:0] pair_shifted;
@@ -491,6 +511,12 @@ module loop_processor
 
   assign pair_sum     = 19'(state.pair_ip) + 19'(ip);
   assign pair_shifted = 13'(pair_sum >>> 6);
+
+  // Clip to 127 on the top bits, as in reduce
+  logic soft_above, soft_below;
+
+  assign soft_above = !pair_shifted[12] && pair_shifted[11:7] != '0;
+  assign soft_below = pair_shifted[12] && !(pair_shifted[11:7] == '1 && pair_shifted[6:0] != '0);
 
   // Bit sync rule on the counts after this dwell
   logic [7:0] even_count, odd_count, larger_count, smaller_count;
@@ -510,8 +536,7 @@ module loop_processor
   // registers run freely and take the counts and compares off the
   // enable paths of the loop state.
   always_ff @(posedge clk_ctl) begin
-    soft_value   <= pair_shifted > 13'sd127 ? 8'sd127
-                  : pair_shifted < -13'sd127 ? -8'sd127 : pair_shifted[7:0];
+    soft_value   <= soft_above ? 8'sd127 : soft_below ? -8'sd127 : pair_shifted[7:0];
     even_count   <= state.transitions_even + 8'(transition && !dwell_odd && state.transitions_even != 8'd255);
     odd_count    <= state.transitions_odd + 8'(transition && dwell_odd && state.transitions_odd != 8'd255);
     odd_larger   <= odd_count > even_count;
@@ -525,14 +550,15 @@ module loop_processor
   assign anchor_offset = {1'b0, epoch_index} - {1'b0, time_anchor.index};
 
   // Record buffers
-  // The records go a word a cycle into distributed RAM and drain from there
-  // while the next update runs.
-  logic [31:0]       measurement_memory [16];
-  logic [31:0]       telemetry_memory [8];
+  // The records go a word a cycle into block RAM and drain from there while
+  // the next update runs. The RAM output is registered, so each buffer is
+  // read at the count it will have in the next cycle.
   logic [15:0][31:0] measurement_bits;
   logic [5:0][31:0]  telemetry_bits;
   logic [3:0]        measurement_count;
   logic [2:0]        telemetry_count;
+  logic [3:0]        measurement_next;
+  logic [2:0]        telemetry_next;
   logic              records_drained;
   logic              record_close;
   measurement_record_t measurement;
@@ -541,16 +567,39 @@ module loop_processor
   assign measurement_bits = measurement;
   assign telemetry_bits   = telemetry;
 
-  always_ff @(posedge clk_ctl)
+  // Leave a read and a write of one address undefined
+  // A buffer is written only once it has drained, and its read is repeated
+  // every cycle, so a read that meets a write is never used. The buffers
+  // stay in distributed RAM because block RAM is nearly all taken.
+  (* ram_style = "distributed", no_rw_check *) logic [31:0] measurement_memory [16];
+  (* ram_style = "distributed", no_rw_check *) logic [31:0] telemetry_memory [8];
+
+  always_ff @(posedge clk_ctl) begin
     if (step == L_WRITE) begin
       measurement_memory[count] <= measurement_bits[4'd15 - count];
       if (count < 4'd6)
         telemetry_memory[count[2:0]] <= telemetry_bits[3'd5 - count[2:0]];
     end
+    measurement_data <= measurement_memory[measurement_next];
+    telemetry_data   <= telemetry_memory[telemetry_next];
+  end
 
-  assign measurement_data = measurement_memory[measurement_count];
+  // Step the drain counts, restarting them when a record is released
+  always_comb begin
+    measurement_next = measurement_count + 4'(measurement_valid && measurement_ready);
+    telemetry_next   = telemetry_count + 3'(telemetry_valid && telemetry_ready);
+    if (record_close && !lost && measurement_due)
+      measurement_next = '0;
+    if (record_close && !lost && telemetry_due)
+      telemetry_next = '0;
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    measurement_count <= measurement_next;
+    telemetry_count   <= telemetry_next;
+  end
+
   assign measurement_last = measurement_count == 4'd15;
-  assign telemetry_data   = telemetry_memory[telemetry_count];
   assign telemetry_last   = telemetry_count == 3'd5;
 
   assign records_drained = !measurement_valid && !telemetry_valid;
@@ -591,16 +640,10 @@ module loop_processor
       end
 
       // Drain records a word at a time
-      if (measurement_valid && measurement_ready) begin
-        measurement_count <= measurement_count + 1'b1;
-        if (measurement_last)
-          measurement_valid <= 1'b0;
-      end
-      if (telemetry_valid && telemetry_ready) begin
-        telemetry_count <= telemetry_count + 1'b1;
-        if (telemetry_last)
-          telemetry_valid <= 1'b0;
-      end
+      if (measurement_valid && measurement_ready && measurement_last)
+        measurement_valid <= 1'b0;
+      if (telemetry_valid && telemetry_ready && telemetry_last)
+        telemetry_valid <= 1'b0;
 
       case (step)
         L_IDLE:
@@ -741,7 +784,8 @@ module loop_processor
         end
 
         L_AID: begin
-          count <= count + 1'b1;
+          if (count < 4'd5)
+            count <= count + 1'b1;
           if (count == 4'd0) begin
             frequency_offset <= $signed({next_frequency[47], next_frequency[47:16]})
                               - $signed({track_context.predict_frequency[31], track_context.predict_frequency});
@@ -759,16 +803,12 @@ module loop_processor
             multiply_tag   <= 4'd9 + 4'(count);
             multiply_issue <= 1'b1;
           end
-          if (count == 4'd1)
-            log_argument <= signal_above ? average_gap[35:0] : 36'd0;
-          if (count == 4'd2)
-            log_argument <= state.noise_average;
-          if (count == 4'd3)
-            log_signal <= 15'({held_exponent, 8'd0});
-          if (count == 4'd4)
-            log_signal <= log_signal + 15'(log_value);
-          if (count == 4'd5) begin
-            log_difference <= $signed({1'b0, log_signal}) - $signed({1'b0, 15'({held_exponent, 8'd0})})
+          if (count == 4'd5 && log_valid) begin
+            log_signal <= 15'({log_exponent, 8'd0}) + 15'(log_value);
+            count      <= 4'd6;
+          end
+          if (count == 4'd6 && log_valid) begin
+            log_difference <= $signed({1'b0, log_signal}) - $signed({1'b0, 15'({log_exponent, 8'd0})})
                             - $signed({8'd0, log_value});
             step  <= L_LOG;
             count <= '0;
@@ -908,13 +948,11 @@ module loop_processor
           state.lost_since_record <= 1'b1;
         end else if (measurement_due) begin
           measurement_valid       <= loop_config.measurements_enable;
-          measurement_count       <= '0;
           state.lost_since_record <= 1'b0;
         end
 
         if (!lost && telemetry_due) begin
           telemetry_valid  <= loop_config.telemetry_enable;
-          telemetry_count  <= '0;
           state.soft_count <= '0;
           state.soft_lost  <= 1'b0;
         end

@@ -2,7 +2,11 @@
 
 module net_ram #(
     parameter int WIDTH      = 32,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    // Read by synthesis only, as the memory's ram_style
+    /* verilator lint_off UNUSEDPARAM */
+    parameter string RAM_STYLE = "auto"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                  clk,
     input  logic                  wr_en,
@@ -17,7 +21,7 @@ module net_ram #(
   // Every user reads only words written in an earlier cycle, so the
   // forwarding logic that synthesis would add after the EBR output is
   // dropped. That logic sits on the slowest path of each buffer.
-  (* no_rw_check *)
+  (* ram_style = RAM_STYLE, no_rw_check *)
   logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   always_ff @(posedge clk)

@@ -208,22 +208,49 @@ module record_link
       end
     end
 
-  sync_fifo #(
+  // Queue packet totals in block RAM
+  // The RAM output is registered, so the head is read a cycle ahead and an
+  // entry is offered only once its write is a cycle old. The slot at the tail
+  // is never read, which keeps reads and writes of one address apart.
+  localparam int QUEUE_LOG2 = 5;
+
+  logic [QUEUE_LOG2:0]   queue_tail;
+  logic [QUEUE_LOG2:0]   queue_head;
+  logic [QUEUE_LOG2:0]   queue_written;
+  logic [QUEUE_LOG2:0]   head_next;
+  logic                  queue_push;
+  logic                  queue_pop;
+
+  assign info_ready   = queue_tail - queue_head != (QUEUE_LOG2+1)'(2**QUEUE_LOG2);
+  assign queue_push   = info_push && info_ready;
+  assign packet_valid = !pool_link_rst && queue_written != queue_head;
+  assign queue_pop    = packet_pop && packet_valid;
+  assign head_next    = queue_head + (QUEUE_LOG2+1)'(queue_pop);
+
+  net_ram #(
       .WIDTH     (INFO_BITS),
-      .DEPTH_LOG2(5)
+      .DEPTH_LOG2(QUEUE_LOG2),
+      .RAM_STYLE ("block")
   ) packet_queue (
-      .clk     (clk_pool),
-      .rst     (pool_link_rst),
-      .wr_valid(info_push),
-      .wr_ready(info_ready),
-      .wr_data (info_in),
-      .rd_valid(packet_valid),
-      .rd_ready(packet_pop),
-      .rd_data (info_out),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .count   ()
-      /* verilator lint_on PINCONNECTEMPTY */
+      .clk    (clk_pool),
+      .wr_en  (queue_push),
+      .wr_addr(queue_tail[QUEUE_LOG2-1:0]),
+      .wr_data(info_in),
+      .rd_en  (head_next != queue_tail),
+      .rd_addr(head_next[QUEUE_LOG2-1:0]),
+      .rd_data(info_out)
   );
+
+  always_ff @(posedge clk_pool)
+    if (pool_link_rst) begin
+      queue_tail    <= '0;
+      queue_head    <= '0;
+      queue_written <= '0;
+    end else begin
+      queue_tail    <= queue_tail + (QUEUE_LOG2+1)'(queue_push);
+      queue_head    <= head_next;
+      queue_written <= queue_tail;
+    end
 
   assign {packet_records, packet_bytes, packet_words} = info_out;
 

@@ -33,11 +33,15 @@ module rgmii_tx
   logic [3:0]  step;
   logic [5:0]  length;
   logic [31:0] crc;
+  logic [31:0] crc_next;
   logic [7:0]  out_data;
   logic        out_enable;
   logic        out_error;
 
   assign in_ready = state == TX_DATA && !rst_pool;
+
+  // Share one CRC step between data and pad bytes
+  assign crc_next = crc32_byte(crc, state == TX_PAD ? 8'h00 : in_data);
 
   // Frame sequencer
   // A source that runs dry inside a frame gets TX_ER on the missing bytes, so
@@ -82,7 +86,7 @@ module rgmii_tx
           if (in_valid) begin
             out_data  <= in_data;
             out_error <= in_error;
-            crc       <= crc32_byte(crc, in_data);
+            crc       <= crc_next;
             if (length != 6'(FRAME_BYTES_MIN))
               length <= length + 6'd1;
             if (in_last) begin
@@ -95,7 +99,7 @@ module rgmii_tx
 
         TX_PAD: begin
           out_enable <= 1'b1;
-          crc        <= crc32_byte(crc, 8'h00);
+          crc        <= crc_next;
           length     <= length + 6'd1;
           if (length + 6'd1 == 6'(FRAME_BYTES_MIN))
             state <= TX_FCS;

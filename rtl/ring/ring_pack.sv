@@ -29,7 +29,7 @@ module ring_pack
   logic                 entry_odd;
   logic [PAIR_BITS-1:0] entry_pair;
 
-  (* ram_style = "block", no_rw_check *) logic [15:0] even_sample [SLOTS];
+  (* ram_style = "distributed", no_rw_check *) logic [15:0] even_sample [SLOTS];
   logic [15:0]          even_read;
   logic [15:0]          even_written;
   logic                 even_bypass;
@@ -57,9 +57,10 @@ module ring_pack
     if (entry_valid && !entry_odd)
       even_sample[entry.slot] <= entry.iq;
 
-  // Read the partner in block RAM while the entry is registered
+  // Read the partner while the entry is registered
   // A read of the slot being written takes the written word from a bypass,
-  // because the RAM's own answer is undefined then.
+  // because the RAM's own answer is left undefined then. The RAM stays in
+  // distributed cells because block RAM is nearly all taken.
   always_ff @(posedge clk_pool) begin
     even_read    <= even_sample[slot_sample.slot];
     even_bypass  <= entry_valid && !entry_odd && entry.slot == slot_sample.slot;

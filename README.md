@@ -26,8 +26,10 @@ with numpy.
 ## Running it
 
 The test command is `make test`, which `.ci/run` calls after installing what it
-needs. Each stage prints its progress and the runner ends with a table and a
-`N passed, N failed` line.
+needs. It runs the stages below side by side, up to `STAGE_JOBS` (5) at a
+time and the longest first, prints each stage's log whole when it ends, and
+closes with a table and a `N passed, N failed` line. The top-level cases also
+run side by side, one core each.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -40,9 +42,9 @@ needs. Each stage prints its progress and the runner ends with a table and a
 | `make synth`, `make pack` | whole-design synthesis and nextpnr packing | yes |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |
-| `make pnr SEEDS="1 2 3 4"` | full place and route per seed, timing, hold and crossing checks, placement picture | no |
+| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (heap placer without its per-cell limit, router2), timing, hold and crossing checks, placement picture | no |
 | `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context | no |
-| `make model` | Murphi models of the context protocol and scheduler pipeline (needs rumur) | no |
+| `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
 | `make release` | every full-size result from a clean checkout: four seeds, checks, bitstream | no |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
@@ -51,24 +53,34 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of the commit that last changed it. Every figure
-below names the run record in `runs/` (or the specification section) that
-holds it, and every run record names the commit it was made on.
+This page describes the tree of commit 52a965d unless a row names another.
+Every figure below names the run record in `runs/` (or the specification
+section) that holds it, and every run record names the commit it was made on.
 
 | Item | State | Figure and record |
 |---|---|---|
 | Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database | `make check-pins`, `doc/pins.rst` |
 | Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple | *Model results of the channelizer* (`runs/model-channelizer.md`) |
 | Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model), R1 losses within 0.1 dB | `runs/model-acquisition.md` |
+| Fine hand-off search | built in the scheduler, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* in the scheduler specification, `make unit-sched` |
 | Tracking | no telemetry bit error in 119,544 bits at 45 dB-Hz (model) | `runs/model-tracking.md` |
-| Context protocol | both Murphi models pass, twelve planted protocol faults caught | `runs/model-checking.md` |
-| Unit testbenches against the model | engine, loop processor, ring, network, scheduler pass; channelizer passes 6 of 7 cases | `make unit-tests` |
-| Top-level testbench through the pins | registers, snapshot and PLL loss pass; resets and 8 vehicles fail | `make top-short` |
-| Whole-design synthesis | 67,350 LUT4 positions (80%), 64,031 FF (77%), 148 EBR, 111 multipliers | `runs/pnr-01-first-placement.md`, tree C |
-| Whole-device place and route | open: placed in 63 minutes with the heap placer unlimited, estimates after placement clk_pool 37.2, clk_ctl 52.8, adc_clk 47.2, rgmii_rxc 134.2 MHz; routing not finished | `runs/pnr-02-heap-unlimited.md` |
+| Context protocol | both Murphi models pass with the hand-off search in the pipeline model, eighteen planted protocol faults caught | `runs/model-checking.md` |
+| Unit testbenches against the model | engine, loop processor, ring, network, scheduler (37 checks and the ten directed cases) pass; channelizer passes 6 of 7 cases | `make unit-tests` |
+| Top-level testbench through the pins | telemetry8 (eight vehicles to their first telemetry record: 8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record in CI; registers, snapshot and PLL loss pass; resets fails | `runs/tb-top-02-telemetry.md`, `make top-short` |
+| Whole-design synthesis | see the table below | `runs/pnr-03-nowidelut.md` |
+| Whole-device place and route | open: the design of commit b30f530 placed on seed 3 in 71 minutes at 98% of the slice logic cells; estimates after placement clk_pool 35.5, clk_ctl 42.9, adc_clk 77.3, rgmii_rxc 121.3 MHz; routing had not converged when this page was written | `runs/pnr-03-nowidelut.md` |
 | Engine out of context | 175.7 and 168.9 MHz against 167 MHz | `doc/spec/engine_rtl.rst` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
+Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`):
+
+| Tree | LUT4 | CCU2C | DPR16X4 | LUT4 positions | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| b30f530 | 40,782 | 14,841 | 1,053 | 76,782 (92%) | 64,481 | 161 | 113 |
+| 52a965d | 39,715 | 14,462 | 518 | 71,747 (86%) | 64,779 | 207 | 113 |
+
+LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
+two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 
 ## Known issues
 
@@ -76,57 +88,63 @@ Each item is open at the commit of this README. Testbenches that fail today
 run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
-1. **Whole-device place and route.** The design does not yet place reliably.
-   At 80% of the LUT4 positions and 77% of the FFs the heap placer gives up on
-   FFs that drive distributed RAM write ports, and the static placer stays in
-   legalization (`runs/pnr-01-first-placement.md`). Without its per-cell
-   attempt limit the heap placer placed seed 1 in 63 minutes, with estimates
-   after placement far below every target but rgmii_rxc (clk_pool 37.2 MHz),
-   and routing had not converged when the session ended
-   (`runs/pnr-02-heap-unlimited.md`). Routed timing of every clock, hold, the
-   routed crossing check, the four-seed release run and the bitstream are
-   therefore not shown. The engine alone meets 167 MHz out of context.
-2. **Sizes above the plan.** Out of context: correlator pool 39,494 LUT4
-   positions (estimate 26,600 for the engines plus 2,400 staging, 2,692 per
-   engine), loop processor 5,559 (3,500), time base 2,150 (800), network
-   3,912 LUT4 (4,000, 5,756 packed cells), scheduler 9,467 packed cells
-   (4,000). The engine's flip-flops were cut by moving its delay line to
-   distributed RAM, but that raised its LUTs and RAM cells and was not adopted
-   (`runs/engine-02-flip-flop-trade.md`). Function was not cut.
-3. **8-vehicle top-level case fails** (`tb/top/run_all.sh`, case
-   `vehicles8`). The 40 ms case runs to its end: all eight acquisitions are
-   detected and their records match the model bit for bit, and the image sends
-   104 measurement records whose packet headers agree with their records. The
-   model's tracker, however, has no hand-off frame for the scene, so those
-   records are not compared and each counts as unexpected. No telemetry record
-   appears within 40 ms (a record needs eight bits after bit sync), so the
-   telemetry path has not been checked at pin level. The case needs about 35
-   minutes of wall time.
-4. **Reset top-level case fails** (`resets`). Each domain reset alone, the
-   ADC clock gap and the snapshot restart now behave as specified, but the
-   17th register response waits behind a restarted 8-part snapshot and leaves
+1. **Whole-device place and route.** The design is too full to place and
+   route well. Synthesized at commit b30f530 it took 92% of the LUT4
+   positions before packing and 98% of the slice logic cells after
+   (`TRELLIS_COMB` 82,025 of 83,640, 5,243 more than the LUT4 count), with
+   76% of the FFs. Of four heap placements side by side, seed 3 finished in
+   71 minutes and seed 2 later, seed 1 stayed in the legalization of its first
+   iteration, and the static and simulated-annealing placers never left
+   legalization or initial placement. The estimates after placement are far
+   below every target (clk_pool 35.5 MHz), and router2 was still removing
+   overuse at this commit (`runs/pnr-03-nowidelut.md`). Routed timing of
+   every clock, hold, the routed crossing check, the four-seed release run
+   and the bitstream are therefore not shown. The cuts of commits b30f530,
+   32dd49d and 52a965d brought the design to 71,747 positions (86%) and 91%
+   of the slice logic cells after packing (`TRELLIS_COMB` 76,898), whose
+   placement had only started when this page was written. The engine alone
+   meets 167 MHz out of context.
+2. **Sizes above the plan.** The 14 engines take about 37,700 LUT4 positions
+   (26,600 in the plan), 2,692 each, and their delay line, accumulators and
+   readout are near their minimum for this architecture
+   (`runs/engine-02-flip-flop-trade.md`). Out of context the scheduler takes
+   9,217 positions and 55 EBR (4,000 and 12 in the plan), the loop processor
+   4,767 (3,500), the network 4,808 (4,000), the acquisition record unit
+   1,338 (not in the plan) and the time base 1,719 (800). The block RAM is
+   nearly all used (207 of 208 EBR at commit 52a965d). Function was not cut.
+   The next cuts are a serial datapath for the hand-off arithmetic, a shared
+   datapath for the loop processor, and header templates in the packetizer.
+3. **Reset top-level case fails** (`resets`). Each domain reset alone, the
+   ADC clock gap and the snapshot restart behave as specified, but the 17th
+   register response waits behind a restarted 8-part snapshot and leaves
    334 us after its request, past the case's own 40 us deadline. The
-   specification gives no response deadline, and the case was left as written.
-5. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
+   specification gives no response deadline, and the case was left as
+   written.
+4. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    Frames in the pipeline take another frame's index when the input index
    jumps by other than a multiple of 512 without a gap. The capture unit holds
    the adc domain in reset across every gap, so the product does not drive
    such a jump.
-6. **Fine hand-off search not built in RTL.** The model's hand-off (nine
-   125 Hz bins over 16 lanes, four periods, propagated from the block to the
-   hand-off dwell) is specified and meets the 1 s budget, but the scheduler
-   runs narrow dwells at the reported bin, and the loop processor treats
-   16-lane dwells as tracking dwells. Design review case S2 is met in the
-   model only.
-7. **Network clk_pool margin.** Out of context the network unit reaches
-   123.7 to 132.8 MHz on clk_pool against 167 MHz (125 MHz plus a third),
-   limited by routing of reset and handshake nets.
+5. **Hand-off starvation (design review H1).** The shared hand-off
+   controller can wait to issue one search's dwell while the finished dwells
+   of the other searches keep their job-table entries, so behind 48 tracks
+   an issue can starve and four acquisitions can miss 1 s. The fix (free an
+   entry on its dwell's last beat, set a waiting search aside) is specified
+   in the design review and not built, and no testbench drives the failing
+   case yet.
+6. **Narrow search after loss of lock.** A track that loses lock, and a
+   retasked track, runs 16-lane dwells through the loop processor. The model
+   stops a track at loss of lock, so this path is not compared with the model.
+7. **Network clk_pool margin.** Out of context the network unit reached
+   123.7 to 132.8 MHz on clk_pool against 167 MHz (125 MHz plus a third)
+   before its packet queues moved to block RAM, limited by routing of reset
+   and handshake nets, and was not rerun.
 8. **Coverage and four-state checks.** Line coverage of the top-level cases
-   was about 72% against 90%, measured before the fixes above. The
+   was about 72% against 90%, measured before this session's changes. The
    four-state Icarus reset run (`tb/top/icarus_reset_check.sh`) still shows
-   SRAM DQ write data unknown after power-up; the address and strobe pins are
-   now known. The gate-level smoke test did not finish (Icarus was still
-   compiling the netlist after 49 minutes). None of these three runs is in CI.
+   SRAM DQ write data unknown after power-up. The gate-level smoke test did
+   not finish (Icarus was still compiling the netlist after 49 minutes).
+   None of these three runs is in CI.
 9. **Full-length runs not built.** No make target yet runs the 1 s
    acquisition set with 48 tracks, gap recovery or long tracking in
    Verilator, so the stated rates are shown by the model and by unit
@@ -136,25 +154,35 @@ closing lines, so any new failure in them still fails CI.
     ADC clock-gap reload are exercised only at pin level by the reset case;
     the time base has no unit testbench in the repository.
 11. **Beacon mode and 52 tracks** (the second release) are not built.
-12. **Crossing details.** The `pool_phase` toggle is sampled on the falling
-    clk_pool edge, so its real budget is 4 ns less PLL skew, but the routed
-    check holds it to 7.7 ns. A gain written by the host can meet a read of
-    the same slot in the dual-clock gain RAM and give one mixed word. A ring
-    fetch queued before a clk_ctl reset can complete after it, and its tag can
-    match a new fetch.
+12. **Crossing details.** A gain written by the host can meet a read of the
+    same slot in the dual-clock gain RAM and give one mixed word. A ring
+    fetch queued before a clk_ctl reset can complete after it, and its tag
+    can match a new fetch. The `pool_phase` sample is now on the rising
+    clk_pool edge, and its hold margin (earliest arrival above 0.62 ns) is
+    checked only in a routed run, which has not finished.
 13. **Registers and status.** MDIO and PHY reset have no register yet. Any
     register response, not only the one that asked for it, releases a
     pending clk_ctl reset. Gain registers read back the host's value, not the
     calibrated one. The status record does not count tracks in tracking.
     The ADC input delay training sweep and the SRAM read training are not
     built; the taps are register values.
-14. **CI time.** `.ci/run` takes about an hour on this machine: the
-    top-level cases about 31 minutes (the 8-vehicle case alone 28), synthesis
-    about 10, unit testbenches about 5 and planted faults about 7. That is
-    three times the twenty-minute aim.
-15. **Model gaps.** The tracker model stops a track at loss of lock instead of
-    running a narrow search, and the hand-off frame of each acquisition must
-    come from the scene description. Detection probability and false-alarm
-    rate of the full search are analytic (chi-square) and were cross-checked
-    on a few cells of the bit-exact engine, not measured by full searches.
-
+14. **CI time.** `.ci/run` took 3,606 s on a clean clone of commit 52a965d,
+    three times the twenty-minute aim, because the telemetry case must
+    simulate 140 ms at about 40 us per wall second (58 minutes); a telemetry
+    record needs bit sync (16 bit transitions) and eight more bits. The other
+    stages run beside it, synthesis the longest of them at 11.5 minutes.
+15. **Model gaps.** Detection probability and false-alarm rate of the full
+    search are analytic (chi-square) and were cross-checked on a few cells of
+    the bit-exact engine, not measured by full searches.
+16. **Sample time computed three ways.** The loop record framer falls back
+    to the previous PPS anchor for an index before the latest one, while the
+    acquisition record unit and the raw snapshot hand-over in the top level
+    always use the latest anchor, so an acquisition block that starts before
+    the latest PPS can get a wrapped tick count. One shared function is the
+    fix. No case drives it.
+17. **Specification details.** The scheduler specification lists an
+    ENGINE_BUSY input that the RTL does not have (the job table plays its
+    part), and says the loop processor writes the context on port B, where
+    the RTL writes it at S3 of the write-back. The scheduler's directed case
+    `issue_behind_issue` cannot reach its own fault window, because the ready
+    scanner spaces two tracks' issues 65 cycles apart.

@@ -27,7 +27,17 @@ sooner than the one-at-a-time estimate that set the first length of 190 ms.
 The case now ends at 140 ms, about 9 ms after the last first record, and runs
 in the CI set. The simulation ran at about 38 us per wall second.
 
-Not checked by this run: the unit changes of commit b30f530 (record framer,
-status record and others), which reached the measurement path in the
-`vehicles8` case but whose telemetry framer was checked only in lockstep with
-its old RTL, and the 140 ms length itself, which is run by the CI set.
+## The 140 ms case in CI
+
+`.ci/run` on a clean clone of commit 52a965d, which has every size cut of
+this session, ran the 140 ms case beside the other stages:
+
+```
+run: telemetry8 simulated in 3476.7 s of wall time
+expect: records compared with the model: 8 acquisition, 8 hand-off, 447 measurement, 8 telemetry; 0 different, 0 missing, 0 extra, 0 out of order
+run: telemetry8 passed in 3509.0 s
+```
+
+Every track sent its first telemetry record before the end, so the telemetry
+framer changed by commit b30f530 is now checked at pin level too. The whole
+CI run took 3,606 s, of which this case was the longest stage.

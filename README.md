@@ -68,7 +68,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Unit testbenches against the model | engine, loop processor, ring, network, scheduler (37 checks and the ten directed cases) pass; channelizer passes 6 of 7 cases | `make unit-tests` |
 | Top-level testbench through the pins | telemetry8 (eight vehicles to their first telemetry record: 8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record in CI; registers, snapshot and PLL loss pass; resets fails | `runs/tb-top-02-telemetry.md`, `make top-short` |
 | Whole-design synthesis | see the table below | `runs/pnr-03-nowidelut.md` |
-| Whole-device place and route | open: the design of commit b30f530 placed on seed 3 in 71 minutes at 98% of the slice logic cells; estimates after placement clk_pool 35.5, clk_ctl 42.9, adc_clk 77.3, rgmii_rxc 121.3 MHz; routing had not converged when this page was written | `runs/pnr-03-nowidelut.md` |
+| Whole-device place and route | open: commit 52a965d placed on seed 1 in 59 minutes at 91% of the slice logic cells, estimates after placement clk_pool 45.4, clk_ctl 53.6, adc_clk 76.0, rgmii_rxc 145.5 MHz, routing not finished; the b30f530 placement at 98% did not route | `runs/pnr-03-nowidelut.md` |
 | Engine out of context | 175.7 and 168.9 MHz against 167 MHz | `doc/spec/engine_rtl.rst` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
@@ -101,9 +101,11 @@ closing lines, so any new failure in them still fails CI.
    every clock, hold, the routed crossing check, the four-seed release run
    and the bitstream are therefore not shown. The cuts of commits b30f530,
    32dd49d and 52a965d brought the design to 71,747 positions (86%) and 91%
-   of the slice logic cells after packing (`TRELLIS_COMB` 76,898), whose
-   placement had only started when this page was written. The engine alone
-   meets 167 MHz out of context.
+   of the slice logic cells after packing (`TRELLIS_COMB` 76,898). Seed 1
+   of that netlist placed in 59 minutes with estimates of clk_pool 45.4,
+   clk_ctl 53.6, adc_clk 76.0 and rgmii_rxc 145.5 MHz, and its routing had
+   just started when this page was written. The engine alone meets 167 MHz
+   out of context.
 2. **Sizes above the plan.** The 14 engines take about 37,700 LUT4 positions
    (26,600 in the plan), 2,692 each, and their delay line, accumulators and
    readout are near their minimum for this architecture

@@ -92,12 +92,13 @@ closing lines, so any new failure in them still fails CI.
    route well. Synthesized at commit b30f530 it took 92% of the LUT4
    positions before packing and 98% of the slice logic cells after
    (`TRELLIS_COMB` 82,025 of 83,640, 5,243 more than the LUT4 count), with
-   76% of the FFs. Of four heap placements side by side, seed 3 finished in
+   76% of the FFs. Of three heap placements side by side, seed 3 finished in
    71 minutes and seed 2 later, seed 1 stayed in the legalization of its first
    iteration, and the static and simulated-annealing placers never left
-   legalization or initial placement. The estimates after placement are far
-   below every target (clk_pool 35.5 MHz), and router2 was still removing
-   overuse at this commit (`runs/pnr-03-nowidelut.md`). Routed timing of
+   legalization or initial placement. The estimates after placement were far
+   below every target (clk_pool 35.5 MHz), and router2's overuse rose again
+   after its third iteration, so that run was stopped
+   (`runs/pnr-03-nowidelut.md`). Routed timing of
    every clock, hold, the routed crossing check, the four-seed release run
    and the bitstream are therefore not shown. The cuts of commits b30f530,
    32dd49d and 52a965d brought the design to 71,747 positions (86%) and 91%

@@ -331,7 +331,10 @@ module loop_processor
       .divisor (divisor),
       .busy    (divider_busy),
       .done    (divider_done),
-      .quotient(quotient)
+      .quotient(quotient),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .remainder()
+      /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Division passes

@@ -322,12 +322,12 @@ module handoff
   logic [67:0] quotient;
   logic [36:0] remainder;
 
-  handoff_divider #(
+  serial_divider #(
       .DIVIDEND_BITS(68),
       .DIVISOR_BITS (37)
   ) divider (
-      .clk_ctl  (clk_ctl),
-      .rst_ctl  (rst_ctl),
+      .clk      (clk_ctl),
+      .rst      (rst_ctl),
       .start    (divide_start),
       .dividend (dividend),
       .divisor  (divisor),

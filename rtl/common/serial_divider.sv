@@ -1,16 +1,14 @@
-// Serial divider with remainder
+// Serial restoring divider
 
-module handoff_divider #(
-    parameter int DIVIDEND_BITS = 68,
-    parameter int DIVISOR_BITS  = 37
+module serial_divider #(
+    parameter int DIVIDEND_BITS = 64,
+    parameter int DIVISOR_BITS  = 38
 ) (
-    input  logic                     clk_ctl,
-    input  logic                     rst_ctl,
-
+    input  logic                     clk,
+    input  logic                     rst,
     input  logic                     start,
     input  logic [DIVIDEND_BITS-1:0] dividend,
     input  logic [DIVISOR_BITS-1:0]  divisor,
-
     output logic                     busy,
     output logic                     done,
     output logic [DIVIDEND_BITS-1:0] quotient,
@@ -25,11 +23,12 @@ module handoff_divider #(
   logic [COUNT_BITS-1:0]   remaining;
 
   // Bring in the next dividend bit and try the subtraction
+  // The remainder stays below the divisor, so one extra bit holds the shift.
   assign shifted = {remainder, quotient[DIVIDEND_BITS-1]};
   assign trial   = shifted - {1'b0, held_divisor};
 
-  always_ff @(posedge clk_ctl)
-    if (rst_ctl) begin
+  always_ff @(posedge clk)
+    if (rst) begin
       busy      <= 1'b0;
       done      <= 1'b0;
       remaining <= '0;
@@ -50,7 +49,7 @@ module handoff_divider #(
           quotient  <= {quotient[DIVIDEND_BITS-2:0], 1'b1};
         end
         remaining <= remaining - 1'b1;
-        if (remaining == COUNT_BITS'(1)) begin
+        if (remaining == 1) begin
           busy <= 1'b0;
           done <= 1'b1;
         end

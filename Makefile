@@ -16,7 +16,7 @@ YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all lint synth pack pnr pnr-ooc bit test model release sim-prims \
+.PHONY: all lint synth netlist pack pnr pnr-ooc bit test model release sim-prims \
         unit-tests top-short check-pins faults-run flow-selftest clean-flow FORCE
 
 all: synth
@@ -64,19 +64,33 @@ $(SYNTH_JSON): $(SYNTH_DIR)/inputs.sha
 	    -p "tee -q -o $(SYNTH_DIR)/stat.txt stat"
 	@echo "synth: wrote $@"
 
+# Carry outputs that nothing reads are unhooked, because nextpnr-ecp5 gives
+# each of them a feed-out slice
+
+NETLIST_DIR  = $(BUILD)/netlist
+NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
+
+netlist: $(NETLIST_JSON)
+
+$(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
+	$(call update_hash,$(SYNTH_JSON) scripts/unhook_carry_out.py,echo "$(TOP)")
+
+$(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
+	python3 scripts/unhook_carry_out.py $(SYNTH_JSON) --top $(TOP) --out $@
+
 # Packing
 
 PACK_DIR = $(BUILD)/pack
 
 pack: $(PACK_DIR)/pack.done
 
-$(PACK_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
+$(PACK_DIR)/inputs.sha: $(NETLIST_JSON) FORCE
 	@test -f $(LPF) || { echo "pack: constraint file $(LPF) does not exist"; exit 1; }
-	$(call update_hash,$(SYNTH_JSON) $(LPF),nextpnr-ecp5 --version 2>&1)
+	$(call update_hash,$(NETLIST_JSON) $(LPF),nextpnr-ecp5 --version 2>&1)
 
 $(PACK_DIR)/pack.done: $(PACK_DIR)/inputs.sha
 	@echo "pack: nextpnr-ecp5 --pack-only"
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) --pack-only \
 	    --log $(PACK_DIR)/pack.log -q
 	touch $@
 	@echo "pack: done"
@@ -98,13 +112,13 @@ PNR_CLOCKS ?= adc_clk=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125
 
 pnr: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)/checks.done)
 
-$(PNR_DIR)/seed%/inputs.sha: $(SYNTH_JSON) FORCE
+$(PNR_DIR)/seed%/inputs.sha: $(NETLIST_JSON) FORCE
 	@test -f $(LPF) || { echo "pnr: constraint file $(LPF) does not exist"; exit 1; }
-	$(call update_hash,$(SYNTH_JSON) $(LPF),nextpnr-ecp5 --version 2>&1; echo "seed $* placer $(PLACER) $(PLACER_OPTS) router $(ROUTER)")
+	$(call update_hash,$(NETLIST_JSON) $(LPF),nextpnr-ecp5 --version 2>&1; echo "seed $* placer $(PLACER) $(PLACER_OPTS) router $(ROUTER)")
 
 $(PNR_DIR)/seed%/routed.json: $(PNR_DIR)/seed%/inputs.sha
 	@echo "pnr: seed $* placer $(PLACER) started"
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) \
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) \
 	    --seed $* --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --textcfg $(@D)/$(TOP).config \
@@ -135,7 +149,8 @@ pnr-ooc:
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --json $(OOC_DIR)/synth.json \
+	python3 scripts/unhook_carry_out.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/netlist.json
+	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --json $(OOC_DIR)/netlist.json \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
 	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q

@@ -91,6 +91,25 @@ expect fail crossings_no_sampler python3 scripts/check_crossings.py --report $go
 expect fail crossings_async_bound python3 scripts/check_crossings.py --report $good/report.json \
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --async-bound 0.5
 
+# Unhook unused carry outputs, and refuse damaged netlists
+grep -qE "unhook: [0-9]+ CCU2C, [1-9][0-9]* unused carry outputs unhooked" $build/flow_short.out \
+    && echo "selftest: the short design's unused carry output was unhooked" \
+    || { echo "selftest: no unused carry output unhooked in the short design"; failures=$((failures + 1)); }
+synth_json=$build/short/synth/two_clock.json
+expect fail unhook_no_top python3 scripts/unhook_carry_out.py $synth_json --top no_such_module \
+    --out $build/unhook_no_top.json
+python3 - $synth_json $build/unhook_no_cout.json <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+for cell in design["modules"]["two_clock"]["cells"].values():
+    if cell["type"] == "CCU2C":
+        del cell["connections"]["COUT"]
+        break
+json.dump(design, open(sys.argv[2], "w"))
+PYTHON
+expect fail unhook_no_cout python3 scripts/unhook_carry_out.py $build/unhook_no_cout.json --top two_clock \
+    --out $build/unhook_no_cout_out.json
+
 # Run the planted-fault runner on its toy tree
 bash flow/selftest/faults_toy.sh || failures=$((failures + 1))
 

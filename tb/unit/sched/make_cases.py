@@ -31,6 +31,12 @@ def only(item, keys):
 def track_range(value, tracks):
     if value == "all":
         return 0, tracks - 1
+    if isinstance(value, list):
+        need(len(value) == 2, f"track range {value} needs a first and a last track")
+        first, _ = track_range(value[0], tracks)
+        last, _ = track_range(value[1], tracks)
+        need(first <= last, f"track range {value} runs backwards")
+        return first, last
     need(isinstance(value, int) and 0 <= value < tracks, f"track {value} outside the case's {tracks} tracks")
     return value, value
 
@@ -102,6 +108,19 @@ def step_line(step, tracks):
     if "periods" in step:
         only(step, ["periods"])
         return ("periods", int(step["periods"]), 0, 0, 0, 0, 0), offsets
+    if "engine_timing" in step:
+        only(step, ["engine_timing"])
+        need(step["engine_timing"] == "fetch_and_stream", f"engine_timing {step['engine_timing']}")
+        return ("engine_timing", 1, 0, 0, 0, 0, 0), offsets
+    if "acquire" in step:
+        only(step, ["acquire", "results"])
+        body = step["acquire"]
+        only(body, ["tracks", "handoff_frame_lead"])
+        need(step.get("results") == "together", f"acquire results {step.get('results')}")
+        first, last = track_range(body["tracks"], tracks)
+        lead = body["handoff_frame_lead"]
+        need(isinstance(lead, int) and 0 <= lead < 1000, f"handoff_frame_lead {lead}")
+        return ("acquire", first, last, lead, 0, 0, 0), offsets
     if "engines_free" in step:
         only(step, ["engines_free"])
         need(step["engines_free"] == [12], f"engines_free {step['engines_free']}")
@@ -220,6 +239,23 @@ def expect_line(item, tracks):
         only(item, ["mode_after_reclaim"])
         need(item["mode_after_reclaim"] in MODES, f"mode_after_reclaim {item['mode_after_reclaim']}")
         return ("mode_after_reclaim", MODES[item["mode_after_reclaim"]], 0, 0, 0)
+    if "handoff_searches" in item:
+        only(item, ["handoff_searches", "last_dwell_within_us_of_handoff_frame", "record_within_us_of_result", "then"])
+        first, last = track_range(item["handoff_searches"]["tracks"], tracks)
+        only(item["handoff_searches"], ["tracks"])
+        need(item.get("then") == "written back in mode TRACK", f"handoff_searches then {item.get('then')}")
+        dwell = item["last_dwell_within_us_of_handoff_frame"]
+        record = item["record_within_us_of_result"]
+        need(isinstance(dwell, int) and isinstance(record, int) and 0 < dwell <= record,
+             f"handoff_searches bounds {dwell} and {record}")
+        return ("handoff_searches", first, last, dwell, record)
+    if "tracking_updates" in item:
+        only(item, ["tracking_updates", "within_us_of_dwell_end"])
+        only(item["tracking_updates"], ["tracks"])
+        first, last = track_range(item["tracking_updates"]["tracks"], tracks)
+        within = item["within_us_of_dwell_end"]
+        need(isinstance(within, int) and within > 0, f"within_us_of_dwell_end {within}")
+        return ("tracking_updates", first, last, within, 0)
     raise CaseError(f"unknown expectation {item}")
 
 

@@ -229,6 +229,92 @@
     end
 
   // ------------------------------------------------------------------
+  // Acquisitions accepted together, and the tracking load beside them
+
+  localparam longint PERIOD_FRAMES = 3125;
+
+  longint accepted_at [0:TRACKS-1];
+  longint record_at [0:TRACKS-1];
+  longint placed_frame [0:TRACKS-1];
+  bit     watch_armed = 1'b0;
+  int     watch_low = 0;
+  int     watch_high = -1;
+  longint watch_frames = 0;
+  longint watch_start;
+  longint watch_end = -1;
+  longint last_end [0:TRACKS-1];
+  bit     overdue [0:TRACKS-1];
+  integer watched_updates [0:TRACKS-1];
+  longint update_lag_worst = 0;
+  integer late_updates = 0;
+
+  // A confirmed search has written its track back for tracking
+  function automatic bit handed_over(input int t);
+    return owner_of(t) != 3 && owner_of(t) != 2 && mode_of(t) == 2;
+  endfunction
+
+  function automatic longint frames_of_us(input longint us);
+    return (us * 25 + 15) / 16;
+  endfunction
+
+  always @(posedge clk_pool)
+    if (case_mode && acq_result_valid && acq_result_ready && accepted_at[acq_result.track] < 0)
+      accepted_at[acq_result.track] = longint'(ring_frame);
+
+  always @(posedge clk_ctl)
+    if (case_mode && !rst_ctl && handoff_record_valid && handoff_record_ready && record_at[handoff_record.track] < 0)
+      record_at[handoff_record.track] = longint'(ring_frame);
+
+  // Count every watched dwell not written back within watch_frames of its end
+  // One code period is the bound, because a later write-back misses the 2 ms
+  // loop update of the next dwell. The write-back carries the end frame of
+  // its dwell. A dwell still out is counted once, when the ring head passes
+  // its end plus the bound, with the dwell taken as one code period long.
+  always @(posedge clk_ctl)
+    if (case_mode && !rst_ctl && watch_armed) begin
+      if (writeback_valid && writeback_ready && int'(writeback.track) >= watch_low
+          && int'(writeback.track) <= watch_high) begin
+        int     t;
+        longint lag;
+        t   = int'(writeback.track);
+        lag = longint'(ring_frame) - longint'(writeback.frame);
+        if (lag > update_lag_worst)
+          update_lag_worst = lag;
+        if (lag > watch_frames && !overdue[t]) begin
+          late_updates++;
+          if (late_updates <= 4)
+            $display("sched case: track %0d dwell ending at frame %0d written back %0.2f ms after its end", t,
+                     writeback.frame, lag / 1562.5);
+        end
+        overdue[t]         = 1'b0;
+        last_end[t]        = longint'(writeback.frame);
+        watched_updates[t] = watched_updates[t] + 1;
+      end
+      for (int t = watch_low; t <= watch_high; t++)
+        if (!overdue[t] && longint'(ring_frame) > last_end[t] + PERIOD_FRAMES + watch_frames) begin
+          overdue[t] = 1'b1;
+          late_updates++;
+          if (late_updates <= 4)
+            $display("sched case: track %0d dwell ending at frame %0d not written back %0.2f ms after its end", t,
+                     last_end[t] + PERIOD_FRAMES, watch_frames / 1562.5);
+        end
+    end
+
+  task automatic arm_watch();
+    watch_armed      = 1'b1;
+    watch_start      = longint'(ring_frame);
+    update_lag_worst = 0;
+    late_updates     = 0;
+    for (int t = watch_low; t <= watch_high; t++) begin
+      last_end[t]        = next_frame[t];
+      overdue[t]         = 1'b0;
+      watched_updates[t] = 0;
+    end
+    $display("sched case: tracks %0d to %0d watched from frame %0d, each dwell written back within %0.2f ms of its end",
+             watch_low, watch_high, watch_start, watch_frames / 1562.5);
+  endtask
+
+  // ------------------------------------------------------------------
   // Steps
 
   int      tag_number [0:255];
@@ -449,6 +535,103 @@
              step_arg[index][0], pool_cycle() * 8.0e-6, release_armed, first_command_armed);
   endtask
 
+  // Acquisitions whose results are accepted together
+  // Each block is placed so that the search's hand-off frame falls lead
+  // frames ahead of an epoch of the aligned tracks. The first dwells of the
+  // four searches then hold every job-table entry when the tracking dwells
+  // of that epoch become ready, which is the worst case for hand-off issues.
+  task automatic acquire_together(input int first, input int last, input int lead);
+    longint epoch;
+    longint release_frame;
+    longint previous;
+    longint earliest;
+    longint block;
+    longint waited;
+    int     n;
+    bit     all;
+    for (int t = first; t <= last; t++)
+      if (!vector_loaded[t] || vector_kind[t] != KIND_BULK || vector_slot[t] != t || vector_code[t] != t) begin
+        fail_step($sformatf("track %0d has no bulk hand-off vector", t));
+        return;
+      end
+    if (!watch_armed) begin
+      fail_step("acquire step without tracks to watch");
+      return;
+    end
+
+    // Pick the first tracking epoch that leaves time for the acquisitions
+    epoch = next_frame[watch_low];
+    while (epoch - lead - 300 < longint'(ring_frame) + 1000)
+      epoch += PERIOD_FRAMES;
+
+    // Place each block, the youngest that is already in the ring
+    previous = 0;
+    earliest = NEVER;
+    for (int t = first; t <= last; t++) begin
+      n = 1;
+      block = 0;
+      while (n < EPOCHS - 4) begin
+        block = (epoch - lead - epoch_start[t][n]) & ~64'd1;
+        if (block + 16384 + 200 <= longint'(ring_frame))
+          break;
+        n++;
+      end
+      if (n >= EPOCHS - 4) begin
+        fail_step($sformatf("no block for track %0d", t));
+        return;
+      end
+      placed_frame[t] = block + epoch_start[t][n];
+      if (block + epoch_start[t][n - 1] > previous)
+        previous = block + epoch_start[t][n - 1];
+      if (placed_frame[t] < earliest)
+        earliest = placed_frame[t];
+      record_seen[t]   = 1'b0;
+      accepted_at[t]   = -1;
+      record_at[t]     = -1;
+      case_command(0, t, -1, block, 32'(vector_carrier[t]), 32'(vector_rate[t]));
+    end
+    hold_acquisitions = 1'b1;
+    release_frame = earliest - 300;
+    if (release_frame <= previous + 100) begin
+      fail_step("no ring frame between the epochs before and at the hand-off frames");
+      return;
+    end
+    $display("sched case: PREDICT for tracks %0d to %0d, hand-off frames %0d frames ahead of the tracking epoch %0d",
+             first, last, lead, epoch);
+
+    // Release the results together 300 frames ahead of the hand-off frames
+    wait_until_ctl($time + (release_frame - longint'(ring_frame)) * FRAME_CYCLES * POOL_PERIOD);
+    while (longint'(ring_frame) < release_frame)
+      wait_cycles(1);
+    for (int t = first; t <= last; t++) begin
+      all = 1'b0;
+      for (int k = 0; k < JOBS; k++)
+        if (job_busy[k] && job_acq[k] && int'(acq_word[k].track) == t && pool_cycle() >= job_done_at[k])
+          all = 1'b1;
+      if (!all) begin
+        fail_step($sformatf("acquisition of track %0d not finished at frame %0d", t, release_frame));
+        return;
+      end
+    end
+    hold_acquisitions = 1'b0;
+    waited = 0;
+    all = 1'b0;
+    while (!all && waited < 4000) begin
+      wait_cycles(10);
+      waited += 10;
+      all = 1'b1;
+      for (int t = first; t <= last; t++)
+        if (accepted_at[t] < 0)
+          all = 1'b0;
+    end
+    if (!all) begin
+      fail_step("acquisition results not accepted together");
+      return;
+    end
+    $display("sched case: results of tracks %0d to %0d accepted within %0d pool cycles from frame %0d", first, last,
+             waited, release_frame);
+  endtask
+
   // Run the steps once, for the reference run (offset index -1) or one offset
   task automatic run_steps(input int offset_index, inout longint select_offset);
     int     t;
@@ -572,6 +755,15 @@
           for (int k = 0; k < TRACKS; k++)
             updates_before[k] = update_count[k];
           wait_cycles(step_arg[i][0] * PERIOD_CYCLES);
+        end
+
+        "engine_timing":
+          bank_timing = 1'b1;
+
+        "acquire": begin
+          if (watch_high >= watch_low)
+            arm_watch();
+          acquire_together(step_arg[i][0], step_arg[i][1], step_arg[i][2]);
         end
 
         "hold_drop", "entries_free": ;
@@ -850,6 +1042,107 @@
         detail = $sformatf("(%0d tracks reclaimed, %0d in another mode)", reclaimed, wrong);
       end
 
+      // Hand-off searches beside 48 aligned tracks
+      // The last dwell must end by H + 11 ms, the bound for four searches at
+      // once (scheduler specification, Hand-off timing). The record must
+      // leave within 15.36 ms of the accepted result, which is the hand-off
+      // share of the 1 s acquisition budget (pool specification, Hand-off):
+      // 2 ms to the next engine epoch, 8 ms until the four periods are written
+      // and 5.36 ms of hand-off dwells. Both figures are for nine to eleven
+      // bins, and these young blocks give three.
+      "handoff_searches": begin
+        longint dwell_frames;
+        longint record_frames;
+        longint latest;
+        longint last_record;
+        bit     all;
+        bit     late;
+        string  part;
+        string  outcome;
+        dwell_frames  = frames_of_us(c);
+        record_frames = frames_of_us(d);
+        latest = -1;
+        for (int t = a; t <= b; t++)
+          if (accepted_at[t] < 0)
+            latest = NEVER;
+          else if (accepted_at[t] > latest && latest != NEVER)
+            latest = accepted_at[t];
+
+        // Wait for every record, or until a search has missed its last-dwell bound
+        all = 1'b0;
+        late = 1'b0;
+        while (latest != NEVER && !all && !late && longint'(ring_frame) <= latest + record_frames) begin
+          all = 1'b1;
+          for (int t = a; t <= b; t++) begin
+            if (!record_seen[t])
+              all = 1'b0;
+            if (!record_seen[t] && search_dwells[t] > 0 && search_dwells[t] < 4 * (2 * search_half[t] + 1)
+                && longint'(ring_frame) > search_frame[t] + dwell_frames)
+              late = 1'b1;
+          end
+          if (!all && !late)
+            wait_cycles(1000);
+        end
+
+        // Then for the write-back that hands each confirmed track to tracking
+        last_record = -1;
+        for (int t = a; t <= b; t++)
+          if (record_seen[t] && record_at[t] > last_record)
+            last_record = record_at[t];
+        all = 1'b0;
+        while (last_record >= 0 && !all && longint'(ring_frame) <= last_record + 100) begin
+          all = 1'b1;
+          for (int t = a; t <= b; t++)
+            if (record_seen[t] && record_confirmed[t] && !handed_over(t))
+              all = 1'b0;
+          if (!all)
+            wait_cycles(10);
+        end
+
+        ok = latest != NEVER && handoff_dwell_errors == 0 && handoff_ring_errors == 0 && tracking_errors == 0
+             && context_errors == 0;
+        detail = latest == NEVER ? "(results not accepted" : "(";
+        for (int t = a; t <= b && latest != NEVER; t++) begin
+          int want;
+          want = 4 * (2 * search_half[t] + 1);
+          if (search_dwells[t] == 0)
+            part = $sformatf("track %0d: no dwell issued", t);
+          else
+            part = $sformatf("track %0d: H at %0d for %0d, %0d of %0d dwells, last ends H + %0.2f ms", t,
+                             search_frame[t], placed_frame[t], search_dwells[t], want,
+                             (search_last_head[t] - search_frame[t]) / 1562.5);
+          if (!record_seen[t])
+            outcome = ", no record";
+          else if (!record_confirmed[t])
+            outcome = ", not confirmed";
+          else if (!handed_over(t))
+            outcome = ", confirmed, not written back in mode TRACK";
+          else
+            outcome = ", confirmed and written back in mode TRACK";
+          if (record_seen[t])
+            part = {part, $sformatf(", record %0.2f ms after its result", (record_at[t] - accepted_at[t]) / 1562.5)};
+          detail = {detail, t == a ? "" : "; ", part, outcome};
+          ok = ok && search_dwells[t] == want && search_last_head[t] - search_frame[t] <= dwell_frames
+               && record_seen[t] && record_confirmed[t] && record_errors_of[t] == 0
+               && record_at[t] - accepted_at[t] <= record_frames && handed_over(t);
+        end
+        detail = {detail, ")"};
+      end
+
+      "tracking_updates": begin
+        int fewest;
+        fewest = 1000;
+        for (int t = watch_low; t <= watch_high && watch_armed; t++)
+          if (watched_updates[t] < fewest)
+            fewest = watched_updates[t];
+        if (watch_end < 0)
+          watch_end = longint'(ring_frame);
+        ok = watch_armed && late_updates == 0 && fewest > 0;
+        detail = $sformatf("(tracks %0d to %0d over %0.1f ms, latest write-back %0.2f ms after its dwell, %0d late, fewest updates %0d)",
+                           watch_low, watch_high, (watch_end - watch_start) / 1562.5, update_lag_worst / 1562.5,
+                           late_updates, fewest);
+      end
+
       default:
         detail = {"unknown expectation ", expect_kind[e]};
     endcase
@@ -962,6 +1255,14 @@
     flight_errors = 0;
     new_generation_early = 0;
     dropped_base = int'(dropped_results);
+    bank_timing = 1'b0;
+    hold_acquisitions = 1'b0;
+    watch_armed = 1'b0;
+    watch_end = -1;
+    for (int t = 0; t < TRACKS; t++) begin
+      accepted_at[t] = -1;
+      record_at[t]   = -1;
+    end
   endtask
 
   // Steps and expectations of one run, with its verdict
@@ -976,6 +1277,12 @@
     for (int s = 0; s < step_count; s++)
       if (step_kind[s] == "hold_drop")
         drop_hold = step_arg[s][0];
+    for (int s = 0; s < expect_count; s++)
+      if (expect_kind[s] == "tracking_updates") begin
+        watch_low    = expect_arg[s][0];
+        watch_high   = expect_arg[s][1];
+        watch_frames = frames_of_us(expect_arg[s][2]);
+      end
     for (int s = 0; s < expect_count; s++)
       if (expect_kind[s] == "owner" && expect_arg[s][2] == 2)
         flight_watch[expect_arg[s][0]] = 1'b1;

@@ -560,6 +560,68 @@ module tb_sched;
   integer      drop_timer = 0;
   bit          drop_pending = 1'b0;
   bit          drop_now;
+  bit          hold_acquisitions = 1'b0;
+
+  // Engine banks, where a case asks for them
+  // A dwell is fetched into a bank and streams once its engine's other bank
+  // has finished. Every fetch shares one ring bus at 0.711 words a cycle,
+  // the worst case of the pool specification, so a fetch takes 2,200 cycles
+  // alone and 4,399 beside another.
+  localparam longint NEVER      = 64'h7fff_ffff_ffff_ffff;
+  localparam longint WORD_UNITS = 2000;
+  localparam longint BUS_UNITS  = 1422;
+
+  bit          bank_timing = 1'b0;
+  int          bank_job [0:1][0:1];
+  int          bank_count [0:1] = '{0, 0};
+  longint      fetch_left [0:JOBS-1];
+  bit          fetch_done [0:JOBS-1];
+  bit          stream_on  [0:JOBS-1];
+
+  // Move the fetches and streams on by one pool cycle
+  task automatic bank_step(input longint now);
+    int fetching;
+    int k;
+    fetching = 0;
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < bank_count[e]; b++)
+        if (!fetch_done[bank_job[e][b]])
+          fetching++;
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < bank_count[e]; b++) begin
+        k = bank_job[e][b];
+        if (!fetch_done[k]) begin
+          fetch_left[k] -= BUS_UNITS / fetching;
+          fetch_done[k] = fetch_left[k] <= 0;
+        end
+      end
+    for (int e = 0; e < 2; e++) begin
+      if (bank_count[e] > 0 && stream_on[bank_job[e][0]] && now >= job_done_at[bank_job[e][0]]) begin
+        stream_on[bank_job[e][0]] = 1'b0;
+        bank_job[e][0] = bank_job[e][1];
+        bank_count[e]--;
+      end
+      if (bank_count[e] > 0 && fetch_done[bank_job[e][0]] && !stream_on[bank_job[e][0]]
+          && job_done_at[bank_job[e][0]] == NEVER) begin
+        k = bank_job[e][0];
+        stream_on[k]   = 1'b1;
+        job_done_at[k] = now + 32 + longint'(job_word[k].samples);
+      end
+    end
+  endtask
+
+  // Put a new dwell in a bank, on the engine with fewer dwells and engine 12 on a tie
+  task automatic bank_take(input int slot);
+    int  engine;
+    engine = bank_count[1] < bank_count[0] ? 1 : 0;
+    bank_job[engine][bank_count[engine]] = slot;
+    bank_count[engine]++;
+    job_engine[slot]  = engine;
+    fetch_left[slot]  = WORD_UNITS * ((longint'(job_word[slot].frame[0]) + longint'(job_word[slot].samples) + 1) / 2);
+    fetch_done[slot]  = 1'b0;
+    stream_on[slot]   = 1'b0;
+    job_done_at[slot] = NEVER;
+  endtask
 
   // one result in flight on each port, beats of a track result in order
   bit          beat_active = 1'b0;
@@ -595,7 +657,7 @@ module tb_sched;
            && longint'(ring_frame) < longint'(word.block_frame) + vector_present[word.track];
   endfunction
 
-  assign track_job_ready   = !rst_pool && free_job() >= 0;
+  assign track_job_ready   = !rst_pool && free_job() >= 0 && (!bank_timing || bank_count[0] < 2 || bank_count[1] < 2);
   assign acq_command_ready = !rst_pool && free_job() >= 0;
 
   integer busy_jobs;
@@ -628,7 +690,11 @@ module tb_sched;
       acq_active  = 1'b0;
       engine_free_at[0] = 0;
       engine_free_at[1] = 0;
+      bank_count[0] = 0;
+      bank_count[1] = 0;
     end else begin
+      if (bank_timing)
+        bank_step(now);
 
       // Take new jobs
       if (track_job_valid && track_job_ready) begin
@@ -659,6 +725,8 @@ module tb_sched;
           check_first_tracking(track_job);
         job_done_at[slot] = start + 32 + track_job.samples;
         engine_free_at[engine] = int'(job_done_at[slot]);
+        if (bank_timing)
+          bank_take(slot);
         jobs_taken = jobs_taken + 1;
         job_issued(track_job.track, track_job.generation, 1'b0);
         last_all_lanes[track_job.track] = track_job.all_lanes;
@@ -742,7 +810,7 @@ module tb_sched;
       if (!acq_active && hold_results == 0)
         for (int k = 0; k < JOBS; k++)
           if (!acq_active && job_busy[k] && job_acq[k] && now >= job_done_at[k] && !held_for_present(k)
-              && !(hold_late && k == late_job)) begin
+              && !(hold_late && k == late_job) && !hold_acquisitions) begin
             acq_active = 1'b1;
             acq_job    = k;
           end

@@ -187,7 +187,9 @@ results were worked through. One fault was found.
      - Free a hand-off entry on its dwell's last beat without the controller
        (the beat claim posts the done to S0), and put a search aside while it
        waits for an entry, as while it waits for the ring.
-     - Scheduler testbench case with 48 aligned tracks, one-bank engine timing
-       and four results accepted together. The Murphi models cannot show it,
-       because they have one search and check progress without time.
-     - open
+     - Scheduler testbench case ``handoff_issue_starvation``: 48 aligned
+       tracks, one-bank engine timing and four results accepted together. It
+       failed before the fix (each search issued one of its 12 dwells) and
+       passes after it. The Murphi pipeline model checks the release and the
+       withdrawn dwell, but not progress in time.
+     - met

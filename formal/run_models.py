@@ -90,6 +90,10 @@ FAULTS = [
      "        decided.apply := decided.entry.owner = STORE;\n      end;\n    case ISSUE:",
      "        decided.apply := decided.entry.owner != JOB;\n      end;\n    case ISSUE:",
      "one owner per track"),
+    ("scheduler_pipeline", "hand-off entry released while its dwell runs",
+     "  elsif search.release & !done_in_pipe() & !interlocked(search.track) then\n",
+     "  elsif (search.release | search.state = FLIGHT) & !done_in_pipe() & !interlocked(search.track) then\n",
+     "hand-off dwells belong to their search"),
 ]
 
 

@@ -97,6 +97,7 @@ type
     engine: engine_t;
     ok: boolean;
     confirmed: boolean;
+    release: boolean;
   end;
 
   command_t: record
@@ -216,6 +217,7 @@ begin
   undefine search.engine;
   undefine search.ok;
   undefine search.confirmed;
+  search.release := false;
 end;
 
 procedure free_slot(var slot: slot_t);
@@ -224,10 +226,13 @@ begin
   undefine slot.job;
 end;
 
+-- A release still pending keeps the entry it names
 procedure finish_search(confirmed: boolean);
 begin
   search.state := FINISH;
-  undefine search.engine;
+  if !search.release then
+    undefine search.engine;
+  end;
   undefine search.ok;
   search.confirmed := confirmed;
 end;
@@ -422,7 +427,8 @@ begin
   end;
 
   -- Take the beats of a track under search ahead of S0
-  -- A beat of another generation is dropped.
+  -- A beat of another generation is dropped. The last beat posts the release
+  -- of the dwell's job-table entry, which S0 takes without the controller.
   if result.valid & search.state != FREE then
     if result.job.track = search.track then
       if result.job.generation = generation then
@@ -434,6 +440,7 @@ begin
         end;
         search.state := ENDED;
         search.ok := result.ok;
+        search.release := true;
       end;
       clear_result();
     end;
@@ -456,7 +463,7 @@ begin
     selected.engine := result.engine;
     selected.job := result.job;
     clear_result();
-  elsif search.state = ENDED & !done_in_pipe() & !interlocked(search.track) then
+  elsif search.release & !done_in_pipe() & !interlocked(search.track) then
     selected.valid := true;
     selected.kind := HANDOFF_DONE;
     selected.track := search.track;
@@ -479,7 +486,7 @@ begin
     selected.job := loop.job;
     selected.from_handoff := false;
     loop.state := HANDED;
-  elsif search.state = FINISH & !interlocked(search.track) then
+  elsif search.state = FINISH & !search.release & !interlocked(search.track) then
     -- Free the search once its write-back is taken, as the RTL does
     selected.valid := true;
     selected.kind := WRITEBACK;
@@ -629,6 +636,11 @@ begin
         search.base := s3.value;
       end;
     case HANDOFF_DONE:
+      -- A release of an old generation is taken and dropped
+      search.release := false;
+      if search.state = FINISH then
+        undefine search.engine;
+      end;
       if s3.apply then
         free_booking(job_table[s3.engine]);
         if search.state = ENDED & search.track = t & search.generation = s3.job.generation then
@@ -815,6 +827,16 @@ rule "hand-off asks for a dwell"
 ==>
 begin
   search.state := ASK;
+end;
+
+-- The controller withdraws a dwell while every entry is booked
+rule "hand-off puts its search aside"
+  search.state = ASK
+  & !kind_in_pipe(s1, HANDOFF_ISSUE) & !kind_in_pipe(s2, HANDOFF_ISSUE) & !kind_in_pipe(s3, HANDOFF_ISSUE)
+  & forall e: engine_t do job_table[e].busy end
+==>
+begin
+  search.state := PLAN;
 end;
 
 ruleset confirmed: boolean do

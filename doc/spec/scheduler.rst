@@ -160,7 +160,8 @@ scheduler sends one only to an engine that it knows is free.
      - ctl only
    * - ``HANDOFF_DONE``
      - track (6), generation (4)
-     - hand-off search to S0, frees the job-table entry in S3
+     - hand-off grid to S0 after the dwell's last beat, frees the job-table
+       entry in S3
      - ctl only
    * - ``HANDOFF_RECORD``
      - fields of result codes 4 and 5
@@ -227,7 +228,15 @@ or for the beats of its dwell, and takes up another. The values of a search
 put aside are written to block RAM as six 72-bit words, one a cycle, and are
 read back the same way when the search is taken up again. A search that
 waits for the ring is compared with the ring head once every four cycles.
-Each search runs the following steps:
+
+A dwell that the controller offers to S0 can also wait for a job-table
+entry, because tracking issues win over hand-off issues. If every entry is
+booked while another search needs the controller, the offer is withdrawn and
+the search is put aside. S0 cannot take the dwell in a cycle in which every
+entry is booked, so the withdrawal never meets a selection. Such a search is
+taken up again when no other search needs the controller, and it then forms
+the carrier word of its dwell again before the offer is renewed. Each search
+runs the following steps:
 
 #. It forms the code rate of the reported bin and steps epoch by epoch from
    block sample 0, with half-chip ``(q + 8) mod 2046`` there, to the first
@@ -265,7 +274,15 @@ hand-off dwell, and a beat of another generation is dropped. Each hand-off
 dwell passes the pipeline twice. ``HANDOFF_ISSUE`` takes a free job-table
 entry like a tracking issue and applies only while the track is active with
 owner ``LOOP`` and the generation is current. ``HANDOFF_DONE`` frees the
-entry after the dwell's last beat.
+entry, and the controller has no part in it. When the grid has added the
+dwell's last beat, it posts the release of that search's entry, and the
+released entries are offered to S0 one at a time with the track and
+generation of their search. The entry of a finished dwell is therefore free
+while the controller waits on another search's dwell, and tracking never
+loses a bank to it. The search goes on with its next dwell only once S3 has
+freed the entry, and a search that is cut short is written back only after
+its pending release has passed S3. A release of an old generation passes the
+pipeline and is dropped in S2 like a stale result.
 
 A dwell of the search uses the following job.
 
@@ -362,9 +379,11 @@ Four searches, 19 bins each                304       ``H`` + 15 ms
 =========================================  ========  =====================
 
 Each row counts the periods up to ``H`` + 8 ms and then the dwells that
-remain at 49 per period, with one dwell per search in flight. Putting a
+remain at 49 per period, with one dwell per search in flight. The rows
+hold only because every entry is freed at its dwell's last beat. Putting a
 search aside and taking it up again costs the controller 13 cycles, once or
-twice per dwell, which these figures neglect. The ring
+twice per dwell, and about 90 cycles more when the search waited for an
+entry and forms its carrier word again. These figures neglect both. The ring
 keeps 41.94 ms of every slot, so every period is still in the ring when its
 last dwell is fetched. Four acquisitions that end together are confirmed
 about 11 ms after their ``H``, which lies within one code period of the end
@@ -673,11 +692,14 @@ a state does not expect is an error.
 
 The pipeline model also has acquisition jobs and the hand-off search. An
 accepted ``ACQ_RESULT`` opens the search, which sends hand-off dwells one at
-a time through ``HANDOFF_ISSUE``, takes their beats at the result crossing,
-frees the job-table entry with ``HANDOFF_DONE`` and ends with a write-back in
-mode ``TRACK`` or ``ACQUIRE``. An invariant checks that every hand-off dwell
-of the current generation, and every job-table entry that one books, belongs
-to the search that waits for it.
+a time through ``HANDOFF_ISSUE`` and takes their beats at the result
+crossing. The last beat posts the release that S0 takes as ``HANDOFF_DONE``,
+and the search goes on only after S3 has freed the entry. It ends with a
+write-back in mode ``TRACK`` or ``ACQUIRE`` once no release is pending. An
+offered dwell can be withdrawn while the entry is booked and no
+``HANDOFF_ISSUE`` is in S1 to S3. An invariant checks that every hand-off
+dwell of the current generation, and every job-table entry that one books,
+belongs to the search that waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +716,14 @@ to the search that waits for it.
    * - Scheduler pipeline
      - 2 tracks, 1 tracking engine bank, 1 acquisition group, 1 hand-off
        search, 1 command slot, 1 reset of either domain, 1 cancel or retask
-     - 2,276,930
-     - 206 s
+     - 2,251,330
+     - 163 s
 
 Both models pass. Each of them fails when a protocol fault is planted in a
 copy, such as dropping the generation check, the same-track interlock or
-the hand-off done (``python3 formal/run_models.py --faults`` plants eighteen
-and must catch every one).
+the hand-off done, or releasing a hand-off entry while its dwell runs
+(``python3 formal/run_models.py --faults`` plants nineteen and must catch
+every one).
 
 The pipeline model compares a claimed beat with the current generation. The
 RTL compares it with the generation of its search, which is also safe,
@@ -721,8 +744,8 @@ The models leave the following out, to keep each run under five minutes:
   triple the pipeline model's states.
 * The pipeline model allows one reset, and ``NARROW`` issues as ``TRACK``.
 * The hand-off search has no arithmetic, ring wait or shared controller. A
-  search can ask for any number of dwells, end at any point, and get a
-  refused dwell back.
+  search can ask for any number of dwells, withdraw an offered dwell, end at
+  any point, and get a refused dwell back.
 * The generation does not wrap in either model.
 * Progress is checked as "can always reach", without fairness or time.
   The bounds above come from the budget, not from the models. For this

@@ -31,7 +31,10 @@ module handoff
     output logic [3:0]            issue_generation,
     input  logic                  issue_taken,
     input  logic                  issue_dropped,
+    input  logic                  entry_wait,
     output logic                  done_valid,
+    output logic [5:0]            done_track,
+    output logic [3:0]            done_generation,
     input  logic                  done_taken,
 
     // beats from the pool, and whether they belong to a search
@@ -77,7 +80,6 @@ module handoff
     D_FREQUENCY,
     D_ISSUE,
     D_BEATS,
-    D_DONE,
     S_SCAN,
     S_BEST,
     S_SUM,
@@ -121,6 +123,7 @@ module handoff
     SEARCH_NEW,
     SEARCH_RING,
     SEARCH_BEATS,
+    SEARCH_ENTRY,
     SEARCH_HELD
   } search_state_e;
 
@@ -133,6 +136,7 @@ module handoff
   logic                  search_first [SEARCHES];
   logic [FRAME_BITS-1:0] search_wake [SEARCHES];
   logic                  search_ended [SEARCHES];
+  logic [SEARCHES-1:0]   release_pending;
   logic                  search_ok [SEARCHES];
   logic [1:0]            active;
   logic [1:0]            next_active;
@@ -144,7 +148,7 @@ module handoff
   track_context_t lent;
   logic [3:0]     held_generation;
 
-  assign release_search = step == H_WAIT && !writeback_valid && !record_valid;
+  assign release_search = step == H_WAIT && !writeback_valid && !record_valid && !release_pending[active];
 
   // Working values of a search put aside
   typedef struct packed {
@@ -246,16 +250,24 @@ module handoff
     end
 
   // Find a search to resume or start
+  // Take up a search put aside for a job-table entry last, so that it never
+  // holds the controller away from a search that can go on.
   logic       wake_found;
   logic [1:0] wake_search;
   logic       new_found;
   logic [1:0] new_search;
+  logic       entry_found;
+  logic [1:0] entry_search;
+  logic       resume_found;
+  logic [1:0] resume_search;
 
   always_comb begin
-    wake_found  = 1'b0;
-    wake_search = '0;
-    new_found   = 1'b0;
-    new_search  = '0;
+    wake_found   = 1'b0;
+    wake_search  = '0;
+    new_found    = 1'b0;
+    new_search   = '0;
+    entry_found  = 1'b0;
+    entry_search = '0;
     for (int k = SEARCHES - 1; k >= 0; k--) begin
       if ((search_state[k] == SEARCH_RING
            && (ring_due[k] || search_generation[k] != generation))
@@ -267,17 +279,56 @@ module handoff
         new_found  = 1'b1;
         new_search = 2'(k);
       end
+      if (search_state[k] == SEARCH_ENTRY) begin
+        entry_found  = 1'b1;
+        entry_search = 2'(k);
+      end
     end
   end
+
+  assign resume_found  = wake_found || (!new_found && entry_found);
+  assign resume_search = wake_found ? wake_search : entry_search;
 
   always_comb begin
     next_active = active;
     if (step == H_IDLE)
-      if (wake_found)
-        next_active = wake_search;
+      if (resume_found)
+        next_active = resume_search;
       else if (new_found)
         next_active = new_search;
   end
+
+  // Offer the job-table release of one ended dwell at a time
+  // The grid posts the release when it has taken the dwell's last beat, so
+  // the entry is freed while the controller serves another search.
+  logic       pending_found;
+  logic [1:0] pending_next;
+  logic [1:0] done_search;
+
+  always_comb begin
+    pending_found = 1'b0;
+    pending_next  = '0;
+    for (int k = SEARCHES - 1; k >= 0; k--)
+      if (release_pending[k]) begin
+        pending_found = 1'b1;
+        pending_next  = 2'(k);
+      end
+  end
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      done_valid  <= 1'b0;
+      done_search <= '0;
+    end else if (done_valid) begin
+      if (done_taken)
+        done_valid <= 1'b0;
+    end else if (pending_found) begin
+      done_valid  <= 1'b1;
+      done_search <= pending_next;
+    end
+
+  assign done_track      = search_track[done_search];
+  assign done_generation = search_generation[done_search];
 
   // Serial multiplier, 32 steps
   // Add into the upper half and shift right, so that the adder is only as
@@ -541,7 +592,7 @@ module handoff
       writeback_valid       <= 1'b0;
       record_valid          <= 1'b0;
       issue_valid           <= 1'b0;
-      done_valid            <= 1'b0;
+      release_pending       <= '0;
       multiply_start        <= 1'b0;
       divide_start          <= 1'b0;
       length_start          <= 1'b0;
@@ -564,11 +615,14 @@ module handoff
         search_ended[free_search]      <= 1'b0;
       end
 
-      // Note each search's dwell end
+      // Note each search's dwell end and post the release of its entry
+      if (done_valid && done_taken)
+        release_pending[done_search] <= 1'b0;
       for (int k = 0; k < SEARCHES; k++)
         if (dwell_end[k]) begin
-          search_ended[k] <= 1'b1;
-          search_ok[k]    <= dwell_ok[k];
+          search_ended[k]    <= 1'b1;
+          search_ok[k]       <= dwell_ok[k];
+          release_pending[k] <= 1'b1;
         end
 
       if (context_request_valid && context_request_ready)
@@ -577,11 +631,11 @@ module handoff
       case (step)
         // Resume a search whose wait is over, else start a new one
         H_IDLE:
-          if (wake_found) begin
-            active                    <= wake_search;
-            search_state[wake_search] <= SEARCH_HELD;
-            save_word                 <= '0;
-            step                      <= H_LOAD;
+          if (resume_found) begin
+            active                      <= resume_search;
+            search_state[resume_search] <= SEARCH_HELD;
+            save_word                   <= '0;
+            step                        <= H_LOAD;
           end else if (new_found) begin
             active                   <= new_search;
             search_state[new_search] <= SEARCH_HELD;
@@ -766,25 +820,19 @@ module handoff
           end else if (issue_dropped || generation != held_generation) begin
             issue_valid <= 1'b0;
             step        <= H_CUT;
+          end else if (entry_wait && (wake_found || new_found)) begin
+            issue_valid  <= 1'b0;
+            save_resume  <= D_WAIT;
+            parked_state <= SEARCH_ENTRY;
+            step         <= H_PARK;
           end
 
-        // A refused or lost dwell still frees its job slot, then ends the hand-off
+        // Go on once the dwell's job-table entry is free
         D_BEATS:
           if (generation != held_generation)
             step <= H_CUT;
-          else if (search_ended[active]) begin
-            cut        <= !search_ok[active];
-            done_valid <= 1'b1;
-            step       <= D_DONE;
-          end
-
-        D_DONE:
-          if (generation != held_generation) begin
-            done_valid <= 1'b0;
-            step       <= H_CUT;
-          end else if (done_taken) begin
-            done_valid <= 1'b0;
-            if (cut)
+          else if (search_ended[active] && !release_pending[active]) begin
+            if (!search_ok[active])
               step <= H_CUT;
             else if (bin == bin_count - 5'd1) begin
               bin <= '0;

@@ -381,7 +381,10 @@ module scheduler
   logic [3:0]       handoff_issue_generation;
   logic             handoff_issue_taken;
   logic             handoff_issue_dropped;
+  logic             handoff_entry_wait;
   logic             handoff_done_valid;
+  logic [5:0]       handoff_done_track;
+  logic [3:0]       handoff_done_generation;
   logic             handoff_done_taken;
 
   handoff #(
@@ -404,7 +407,10 @@ module scheduler
       .issue_generation     (handoff_issue_generation),
       .issue_taken          (handoff_issue_taken),
       .issue_dropped        (handoff_issue_dropped),
+      .entry_wait           (handoff_entry_wait),
       .done_valid           (handoff_done_valid),
+      .done_track           (handoff_done_track),
+      .done_generation      (handoff_done_generation),
       .done_taken           (handoff_done_taken),
       .beat_valid           (ctl_beat_valid),
       .beat                 (ctl_beat),
@@ -454,7 +460,10 @@ module scheduler
       .handoff_issue_generation  (handoff_issue_generation),
       .handoff_issue_taken       (handoff_issue_taken),
       .handoff_issue_dropped     (handoff_issue_dropped),
+      .handoff_entry_wait        (handoff_entry_wait),
       .handoff_done_valid        (handoff_done_valid),
+      .handoff_done_track        (handoff_done_track),
+      .handoff_done_generation   (handoff_done_generation),
       .handoff_done_taken        (handoff_done_taken),
       .handoff_writeback_valid   (handoff_writeback_valid),
       .handoff_writeback_ready   (handoff_writeback_ready),

@@ -50,7 +50,10 @@ module scheduler_pipeline
     input  logic [3:0]            handoff_issue_generation,
     output logic                  handoff_issue_taken,
     output logic                  handoff_issue_dropped,
+    output logic                  handoff_entry_wait,
     input  logic                  handoff_done_valid,
+    input  logic [5:0]            handoff_done_track,
+    input  logic [3:0]            handoff_done_generation,
     output logic                  handoff_done_taken,
 
     // hand-off write-back and context
@@ -690,11 +693,11 @@ module scheduler_pipeline
       selected.slot       = result_head_slot;
       selected.generation = result_head_generation;
       result_head_take    = 1'b1;
-    end else if (handoff_done_valid && !handoff_done_selected && !interlocked(handoff_issue_job.track)) begin
+    end else if (handoff_done_valid && !handoff_done_selected && !interlocked(handoff_done_track)) begin
       selected.valid      = 1'b1;
       selected.kind       = OP_HANDOFF_DONE;
-      selected.track      = handoff_issue_job.track;
-      selected.generation = handoff_issue_generation;
+      selected.track      = handoff_done_track;
+      selected.generation = handoff_done_generation;
     end else if (acq_result_valid && !acq_result_taken && handoff_room && !interlocked(acq_result.track)) begin
       selected.valid      = 1'b1;
       selected.kind       = OP_ACQ_RESULT;
@@ -730,6 +733,11 @@ module scheduler_pipeline
       take_acq_candidate = 1'b1;
     end
   end
+
+  // Let the hand-off withdraw its dwell while every entry is booked
+  // S0 cannot take the dwell in such a cycle, so the withdrawal never meets a
+  // selection.
+  assign handoff_entry_wait = !track_slot_free && !handoff_issue_selected;
 
   // Hold each hand-off request back while it is in the pipeline
   always_ff @(posedge clk_ctl)

@@ -423,12 +423,13 @@ methods are:
      - clk_ctl
      - 2:1 (``pool_to_ctl``)
      - yes
-   * - anchor copy (``anchor_index_pool``, ``anchor_second_pool``,
-       ``time_flags_pool``)
+   * - anchor copy (``anchor_crossing``: ``anchor_index_pool``,
+       ``anchor_second_pool``, ``previous_index_pool``,
+       ``previous_second_pool``, ``time_flags_pool``)
      - clk_ctl
      - clk_pool
-     - 2:1 in place, captured every ctl cycle
-     - no
+     - 2:1 (``ctl_to_pool``), launched every ctl cycle
+     - yes
    * - refusal counters (``refusals_a_launch``, ``refusals_b_launch``)
      - clk_pool
      - clk_ctl
@@ -565,7 +566,7 @@ cycles that start on a ``clk_ctl`` edge. Under Verilator an assertion ends
 the top-level testbench with an error. The correctness of the 2:1 ports in
 hardware rests on these assertions and on the routed bound together.
 
-The four 2:1 transfers written in place (anchor copy, refusal counters,
+The three 2:1 transfers written in place (refusal counters,
 ``ctl_reset_at_pool``, ``pool_request_seen``) have no assertion. Each is
 enabled by ``pool_phase`` directly, so it cannot change outside its phase,
 but no check would see a wrong phase there. No crossing in the design is a

@@ -149,4 +149,31 @@ package corridor_pkg;
     logic [31:0] data;
   } reg_request_t;
 
+  // station time of a sample index
+  typedef struct packed {
+    logic [31:0] second;
+    logic [31:0] ticks;
+  } sample_time_t;
+
+  // Count an index before the latest anchor from the previous anchor. A sample
+  // taken just ahead of a PPS edge that is already anchored then keeps its own
+  // second instead of a wrapped tick count.
+  function automatic sample_time_t sample_time(
+      input logic [INDEX_BITS-1:0] index,
+      input logic [INDEX_BITS-1:0] anchor_index,
+      input logic [31:0]           anchor_second,
+      input logic [INDEX_BITS-1:0] previous_index,
+      input logic [31:0]           previous_second
+  );
+    sample_time_t result;
+    if (index >= anchor_index) begin
+      result.second = anchor_second;
+      result.ticks  = 32'(index - anchor_index);
+    end else begin
+      result.second = previous_second;
+      result.ticks  = 32'(index - previous_index);
+    end
+    return result;
+  endfunction
+
 endpackage

@@ -155,6 +155,7 @@ module acq_record
   logic [31:0] words [WORDS];
   logic [3:0]  index;
   logic [47:0] block_index;
+  sample_time_t record_time;
 
   assign peak_partial = {1'b0, peak_product[58:19]} + (peak_product[0] ? {1'b0, current.best_energy} : 41'd0);
   assign sum_partial  = {1'b0, sum_product[79:16]} + (sum_product[0] ? {1'b0, current.energy_sum} : 65'd0);
@@ -213,6 +214,10 @@ module acq_record
           if (!record_valid) begin
             record_valid <= 1'b1;
             index        <= '0;
+            // Stamp the record once, so that an anchor taken mid-record
+            // cannot pair the seconds of one anchor with the ticks of another.
+            record_time  <= sample_time(block_index, time_anchor.index, time_anchor.second,
+                                        time_anchor.previous_index, time_anchor.previous_second);
             if (from_handoff)
               outcome <= handoff.confirmed ? 8'd4 : 8'd5;
             else
@@ -234,8 +239,8 @@ module acq_record
   always_comb begin
     words[0]  = {TYPE_ACQUISITION, 2'd0, record_slot, time_flags, 8'h80};
     words[1]  = {16'd48, 16'd0};
-    words[2]  = time_anchor.second;
-    words[3]  = 32'(block_index - time_anchor.index);
+    words[2]  = record_time.second;
+    words[3]  = record_time.ticks;
     words[4]  = {2'd0, record_track, 2'd0, record_slot, 2'd0, record_code, outcome};
     words[5]  = {22'd0, record_frame[41:32]};
     words[6]  = record_frame[31:0];

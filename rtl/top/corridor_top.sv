@@ -1109,24 +1109,34 @@ module corridor_top
   logic [7:0]  raw_flags;
   logic [47:0] anchor_index_pool;
   logic [31:0] anchor_second_pool;
+  logic [47:0] previous_index_pool;
+  logic [31:0] previous_second_pool;
   logic [7:0]  time_flags_pool;
+  sample_time_t raw_time;
   logic        snapshot_busy_pool;
 
-  // Copy the anchor into clk_pool on every ctl cycle
+  // Copy both anchors into clk_pool on every ctl cycle
+  // A snapshot that starts just ahead of a PPS edge can end after that edge is
+  // anchored, so its first index is timed from the previous anchor.
   ctl_to_pool #(
-      .WIDTH(88)
+      .WIDTH(168)
   ) anchor_crossing (
       .clk_ctl   (clk_ctl),
       .rst_ctl   (rst_ctl),
       .in_valid  (1'b1),
       .in_ready  (),
-      .in_data   ({time_anchor.index, time_anchor.second, time_flags}),
+      .in_data   ({time_anchor.index, time_anchor.second, time_anchor.previous_index,
+                   time_anchor.previous_second, time_flags}),
       .clk_pool  (clk_pool),
       .rst_pool  (rst_pool),
       .pool_phase(pool_phase),
       .out_valid (),
-      .out_data  ({anchor_index_pool, anchor_second_pool, time_flags_pool})
+      .out_data  ({anchor_index_pool, anchor_second_pool, previous_index_pool,
+                   previous_second_pool, time_flags_pool})
   );
+
+  assign raw_time = sample_time(snap_first_index, anchor_index_pool, anchor_second_pool,
+                                previous_index_pool, previous_second_pool);
 
   // Take each snapshot, send it and release the buffer
   // After a pool reset the capture unit offers a held snapshot again by itself.
@@ -1140,8 +1150,8 @@ module corridor_top
           if (snap_done_valid) begin
             raw_state   <= RAW_HELD;
             raw_index   <= snap_first_index;
-            raw_seconds <= anchor_second_pool;
-            raw_ticks   <= 32'(snap_first_index - anchor_index_pool);
+            raw_seconds <= raw_time.second;
+            raw_ticks   <= raw_time.ticks;
             raw_flags   <= time_flags_pool;
           end
         RAW_HELD:

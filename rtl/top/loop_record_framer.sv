@@ -31,7 +31,7 @@ module loop_record_framer
   logic                  sending;
   time_anchor_t          anchor;
   logic [47:0]           telemetry_index;
-  logic                  after_anchor;
+  corridor_pkg::sample_time_t telemetry_time;
 
   // Collect the payload, then send descriptor and payload
   // The header time of a telemetry record is not in its payload, so it is
@@ -75,7 +75,8 @@ module loop_record_framer
   // Build the descriptor
   // Every record closes its packet, so a record never waits for a later one.
   assign telemetry_index = {kept[2][15:0], kept[3]};
-  assign after_anchor    = telemetry_index >= anchor.index;
+  assign telemetry_time  = corridor_pkg::sample_time(telemetry_index, anchor.index, anchor.second,
+                                                     anchor.previous_index, anchor.previous_second);
 
   always_comb begin
     descriptor[1] = {RECORD_BYTES, 16'd0};
@@ -85,9 +86,8 @@ module loop_record_framer
       descriptor[3] = kept[5];
     end else begin
       descriptor[0] = {RECORD_TYPE, kept[0][23:16], 3'd0, anchor.flags, 8'h80};
-      descriptor[2] = after_anchor ? anchor.second : anchor.previous_second;
-      descriptor[3] = after_anchor ? 32'(telemetry_index - anchor.index)
-                                   : 32'(telemetry_index - anchor.previous_index);
+      descriptor[2] = telemetry_time.second;
+      descriptor[3] = telemetry_time.ticks;
     end
   end
 

@@ -48,7 +48,7 @@ SYNTH_FLAGS ?= -abc9 -nowidelut
 # their ports are removed before nextpnr sees the netlist.
 DELETE_PORTS = delete -port $(TOP)/adc_d_n $(TOP)/adc_or_n $(TOP)/adc_dco_n
 
-synth: $(SYNTH_JSON)
+synth: $(SYNTH_JSON) $(SYNTH_DIR)/usage.md
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call update_hash,$(RTL_LIST) $(RTL_FILES),yosys -V; echo "$(TOP) $(SYNTH_FLAGS)")
@@ -63,6 +63,10 @@ $(SYNTH_JSON): $(SYNTH_DIR)/inputs.sha
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@" \
 	    -p "tee -q -o $(SYNTH_DIR)/stat.txt stat"
 	@echo "synth: wrote $@"
+
+# Resources per unit, charged by instance path
+$(SYNTH_DIR)/usage.md: $(SYNTH_JSON) scripts/unit_usage.py
+	python3 scripts/unit_usage.py $(SYNTH_JSON) --top $(TOP) --out $@
 
 # Carry outputs that nothing reads are unhooked, because nextpnr-ecp5 gives
 # each of them a feed-out slice

@@ -130,7 +130,7 @@ $(PNR_DIR)/seed%/routed.json: $(PNR_DIR)/seed%/inputs.sha
 	@echo "pnr: seed $* routed"
 
 # Write both summaries before failing, so that a failed seed is still reported.
-$(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py scripts/check_crossings.py
+$(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py scripts/check_crossings.py scripts/placement_map.py
 	@echo "pnr: checking seed $*"
 	@status=0; \
 	python3 scripts/pnr_report.py --report $(@D)/report.json --log $(@D)/pnr.log \
@@ -138,6 +138,7 @@ $(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py
 	python3 scripts/check_crossings.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	    --sync-pair $(SYNC_PAIR) --out $(@D)/crossings.md || status=1; \
 	python3 scripts/placement_png.py $(@D)/placed.svg $(@D)/placed.png || status=1; \
+	python3 scripts/placement_map.py $(@D)/routed.json $(@D)/placement_map.png || status=1; \
 	exit $$status
 	touch $@
 

@@ -92,10 +92,11 @@ expect fail crossings_async_bound python3 scripts/check_crossings.py --report $g
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --async-bound 0.5
 
 # Unhook unused carry outputs, and refuse damaged netlists
-grep -qE "unhook: [0-9]+ CCU2C, [1-9][0-9]* unused carry outputs unhooked" $build/flow_short.out \
+synth_json=$build/short/synth/two_clock.json
+python3 scripts/unhook_carry_out.py $synth_json --top two_clock --out $build/unhooked.json > $build/unhook.out 2>&1
+grep -qE "unhook: [0-9]+ CCU2C, [1-9][0-9]* unused carry outputs unhooked" $build/unhook.out \
     && echo "selftest: the short design's unused carry output was unhooked" \
     || { echo "selftest: no unused carry output unhooked in the short design"; failures=$((failures + 1)); }
-synth_json=$build/short/synth/two_clock.json
 expect fail unhook_no_top python3 scripts/unhook_carry_out.py $synth_json --top no_such_module \
     --out $build/unhook_no_top.json
 python3 - $synth_json $build/unhook_no_cout.json <<'PYTHON'
@@ -109,6 +110,10 @@ json.dump(design, open(sys.argv[2], "w"))
 PYTHON
 expect fail unhook_no_cout python3 scripts/unhook_carry_out.py $build/unhook_no_cout.json --top two_clock \
     --out $build/unhook_no_cout_out.json
+
+# Map the short design's placement, and refuse an unplaced netlist
+expect pass map_placed python3 scripts/placement_map.py $good/routed.json $build/map_placed.png
+expect fail map_unplaced python3 scripts/placement_map.py $synth_json $build/map_unplaced.png
 
 # Run the planted-fault runner on its toy tree
 bash flow/selftest/faults_toy.sh || failures=$((failures + 1))

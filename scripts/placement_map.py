@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Placement map by unit for run records"""
+
+# nextpnr's --placed-svg draws every site alike, so at a readable size it
+# shows a uniform grid. This map colours each tile by the unit that owns most
+# of its logic cells and shades it by how full the tile is.
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from placement_png import ensure_rsvg  # noqa: E402
+
+SCALE = 6
+COLOURS = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
+           "#e377c2", "#7f7f7f", "#bcbd22", "#17becf", "#393b79", "#637939"]
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+
+
+def unit_of(name):
+    parts = name.split(".")
+    if parts[0] == "pool" and len(parts) > 2:
+        return "engines" if parts[1].startswith("g_engine") else "pool control"
+    return re.sub(r"\[\d+\]", "", parts[0]) if len(parts) > 1 else "top level"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", help="placed or routed nextpnr JSON")
+    parser.add_argument("png", help="picture to write")
+    parser.add_argument("--units", type=int, default=len(COLOURS), help="units with their own colour")
+    args = parser.parse_args()
+
+    with open(args.placed) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        sys.exit(f"placement_map: expected one module in {args.placed}, found {len(modules)}")
+    cells = next(iter(modules.values()))["cells"]
+
+    tiles = defaultdict(Counter)
+    totals = Counter()
+    placed = 0
+    for name, cell in cells.items():
+        if cell["type"] not in LOGIC:
+            continue
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if bel is None:
+            continue
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if not match:
+            sys.exit(f"placement_map: cannot read the site {bel} of {name}")
+        unit = unit_of(name)
+        tiles[(int(match[1]), int(match[2]))][unit] += 1
+        totals[unit] += 1
+        placed += 1
+    if placed == 0:
+        sys.exit(f"placement_map: no placed logic cells in {args.placed}")
+
+    # Colour the largest units, the rest share grey
+    named = [unit for unit, _ in totals.most_common(args.units)]
+    colour = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(named)}
+    width = max(x for x, _ in tiles) + 2
+    height = max(y for _, y in tiles) + 2
+    fullest = max(sum(counter.values()) for counter in tiles.values())
+
+    legend_x = width * SCALE + 10
+    rows = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{legend_x + 190}" '
+            f'height="{max(height * SCALE, 20 * (len(named) + 2))}">',
+            f'<rect width="100%" height="100%" fill="white"/>']
+    for (x, y), counter in sorted(tiles.items()):
+        unit, _ = counter.most_common(1)[0]
+        fill = colour.get(unit, "#bbbbbb")
+        opacity = 0.25 + 0.75 * sum(counter.values()) / fullest
+        rows.append(f'<rect x="{x * SCALE}" y="{y * SCALE}" width="{SCALE}" height="{SCALE}" '
+                    f'fill="{fill}" fill-opacity="{opacity:.2f}"/>')
+    for index, unit in enumerate(named + ["other"]):
+        fill = colour.get(unit, "#bbbbbb")
+        share = totals[unit] if unit != "other" else placed - sum(totals[u] for u in named)
+        rows.append(f'<rect x="{legend_x}" y="{10 + 20 * index}" width="12" height="12" fill="{fill}"/>')
+        rows.append(f'<text x="{legend_x + 18}" y="{21 + 20 * index}" font-family="sans-serif" '
+                    f'font-size="12">{unit} ({100 * share / placed:.0f}%)</text>')
+    rows.append("</svg>")
+
+    svg_path = Path(args.png).with_suffix(".svg")
+    svg_path.write_text("\n".join(rows) + "\n")
+    ensure_rsvg()
+    subprocess.run(["rsvg-convert", "-o", args.png, str(svg_path)], check=True)
+    print(f"placement_map: {placed} logic cells on {len(tiles)} tiles, {len(named)} units coloured, "
+          f"wrote {args.png}")
+
+
+if __name__ == "__main__":
+    main()

@@ -100,11 +100,15 @@ $(PACK_DIR)/pack.done: $(PACK_DIR)/inputs.sha
 	@echo "pack: done"
 
 # Place and route, one folder per seed
+# nextpnr is told to finish when a clock misses its target, because it would
+# otherwise stop before the reports are checked, and the checks decide.
 
 SEED       ?= 1
 SEEDS      ?= $(SEED)
-PLACER     ?= heap
-ROUTER     ?= router2
+# The static placer leaves a sixth less wire than heap at this utilization,
+# and router2's overuse turns upward after a few iterations on both.
+PLACER     ?= static
+ROUTER     ?= router1
 PNR_THREADS ?= 2
 
 # The heap placer's per-cell attempt limit stops it on FFs that feed
@@ -122,7 +126,7 @@ $(PNR_DIR)/seed%/inputs.sha: $(NETLIST_JSON) FORCE
 
 $(PNR_DIR)/seed%/routed.json: $(PNR_DIR)/seed%/inputs.sha
 	@echo "pnr: seed $* placer $(PLACER) started"
-	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) \
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) --timing-allow-fail \
 	    --seed $* --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --textcfg $(@D)/$(TOP).config \
@@ -155,7 +159,7 @@ pnr-ooc:
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
 	python3 scripts/unhook_carry_out.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/netlist.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --json $(OOC_DIR)/netlist.json \
+	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
 	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q

@@ -223,11 +223,12 @@ the track's predicted carrier word ``pc`` (``F[47:16]`` of the predict). Up to
 four searches run at once on ``clk_ctl``, one per accepted result, and S0
 takes no acquisition result while all four are in use, so the group that
 found it stays busy until one is free. One controller does the arithmetic
-of every search. It puts a search aside while the search waits for the ring
-or for the beats of its dwell, and takes up another. The values of a search
-put aside are written to block RAM as six 72-bit words, one a cycle, and are
-read back the same way when the search is taken up again. A search that
-waits for the ring is compared with the ring head once every four cycles.
+of every search (see Hand-off controller below). It puts a search aside
+while the search waits for the ring or for the beats of its dwell, and
+takes up another. Every search keeps its values in its own bank of the
+controller's registers, so putting it aside saves nothing. While the
+controller is idle or offers a dwell, it compares the wake frame of each
+search that waits for the ring with the ring head in turn.
 
 A dwell that the controller offers to S0 can also wait for a job-table
 entry, because tracking issues win over hand-off issues. If every entry is
@@ -353,8 +354,59 @@ h    Cells  ``T`` (Q8.8)
 
 Lane energies need 37 bits for four periods and the cell sum 46 bits. The
 four grids hold 2,048 cells of 37 bits. Both sides of the detection rule are
-formed exactly, in 96 bits, by one shift-and-add multiplier of 32 steps that
-adds into the upper half of its product.
+formed exactly, in 80 bits.
+
+Hand-off controller
+~~~~~~~~~~~~~~~~~~~
+
+The controller is a small microcoded machine with one 16-bit adder. Its
+registers are 16-bit words in one block RAM: a bank of 64 words for each
+search, a bank of scratch words and a bank of constants. Each word of an
+operation takes two cycles, one in which both operands are read and one in
+which they are added and the sum is written, and a carry runs from word to
+word, so a 42-bit frame takes three words and six cycles. Its program of
+340 words sits in a second block RAM of 512 words of 36 bits. The RTL
+assembles it at elaboration from the routine listed in
+``rtl/sched/handoff.sv``, so the program needs no generated file. A control
+word (a jump, call, return, loop step, action or the choice of the next
+search) takes two cycles, one to execute and one to fetch its successor.
+
+The second operand of an addition can also be a word of the accepted
+result, of the borrowed context, of the ring head, of a threshold or of a
+grid cell. The ring head is held while an operation reads it, so that its
+words agree. A sum can also go to a field of the offered dwell and the
+write-back, to the next word of the record, or to the grid's read address.
+The record words are shifted in, and a search that is cut short shifts in
+zeros after its frame.
+
+The routines use the rules of Hand-off arithmetic in the following forms,
+which give the same integers.
+
+* The code rate is ``floor((N0 + D / 2 + 11,625 Y) / D)`` with
+  ``Y = m 2^30 + 3,125 pc`` and ``D = 78,125,000,000``. Both products come
+  from a shift-and-add multiplier that reads its multiplier from the top bit,
+  and the quotient from a restoring division of 32 steps.
+* ``I`` and ``R`` of bin 0 come from dividing ``3,125 pc 2^16 + m 2^46 +
+  3,125 * 2^64`` by 3,125, where the last term only keeps the dividend
+  positive. Each next bin adds 22,517,998,136 to ``I`` and 2,664 to ``R``,
+  with a carry into ``I`` when ``R`` reaches 3,125. The word rounds up when
+  ``2 R`` plus the limit of the table reaches 3,125.
+* For every predict and bin the code rate lies between 2^31 and 2^32, so a
+  period of ``2,046 * 2^32`` is ``q0`` rates plus ``r0`` with ``q0`` below
+  2^16. A period that starts at code phase ``P`` then has ``q0`` samples and
+  leaves ``P - r0`` when ``P >= r0``, and otherwise ``q0 + 1`` samples and
+  ``P - r0`` plus the rate. Only the first epoch after block sample 0 needs a
+  division. An epoch step takes 26 cycles.
+* ``h`` comes from a division of 32 steps, and values above 15 become 15.
+
+When the last beat of the last dwell has been added, the controller reads
+the search's grid one cell at a time, in bin-then-lane order, through the
+grid's read port, which gives way to beats of other searches. A cell takes
+about 34 cycles.
+
+The hand-off takes about 1,480 LUT4 positions (LUT4 plus two per CCU2C),
+1,230 flip-flops and 13 block RAMs (the grid 5, the accepted results 6, the
+registers 1 and the program 1) out of context.
 
 Hand-off timing
 ~~~~~~~~~~~~~~~
@@ -379,11 +431,17 @@ Four searches, 19 bins each                304       ``H`` + 15 ms
 =========================================  ========  =====================
 
 Each row counts the periods up to ``H`` + 8 ms and then the dwells that
-remain at 49 per period, with one dwell per search in flight. The rows
-hold only because every entry is freed at its dwell's last beat. Putting a
-search aside and taking it up again costs the controller 13 cycles, once or
-twice per dwell, and about 90 cycles more when the search waited for an
-entry and forms its carrier word again. These figures neglect both. The ring
+remain at 49 per period, with one dwell per search in flight. The rows hold
+only because every entry is freed at its dwell's last beat. The controller
+spends about 100 cycles on each dwell, and these figures neglect that. A new
+search chooses ``H`` about 4,100 cycles (66 us) after the controller takes
+it up, plus 26 cycles for every epoch stepped, and puts itself aside.
+Searches whose results arrive together therefore choose their ``H`` up to
+about 0.3 ms apart, and a later one can take the next epoch. The fine bins
+and the carrier word of bin 0 cost about 3,000 cycles when the first period
+is in the ring. The end of a search costs 34 cycles per cell and, when it is
+confirmed, about 5,000 cycles for the code rate, the carrier word and the
+first epoch of the best bin, plus 26 cycles per epoch stepped. The ring
 keeps 41.94 ms of every slot, so every period is still in the ring when its
 last dwell is fetched. Four acquisitions that end together are confirmed
 about 11 ms after their ``H``, which lies within one code period of the end

@@ -20,28 +20,23 @@ module handoff_grid
     output logic [SEARCHES-1:0] dwell_end,
     output logic [SEARCHES-1:0] dwell_ok,
 
-    // scan of one search, bins 0 to bins - 1 in bin-then-lane order
-    input  logic                scan_start,
-    input  logic [1:0]          scan_search,
-    input  logic [4:0]          scan_bins,
-    output logic                scan_done,
-    output logic [36:0]         best_energy,
-    output logic [4:0]          best_bin,
-    output logic [3:0]          best_lane,
-    output logic [45:0]         energy_sum
+    // one cell for the controller, read while the beats leave the read port free
+    input  logic                read_start,
+    input  logic [10:0]         read_cell,
+    output logic                read_valid,
+    output logic [36:0]         read_value
 );
 
   localparam logic signed [17:0] LIMIT = 18'sd131071;
 
   // Reduce a lane sum to 18 bits as the acquisition energy does
-  function automatic logic signed [17:0] reduce(input logic [31:0] sum);
-    logic signed [25:0] shifted;
-    shifted = 26'($signed(sum) >>> 6);
-    if (shifted > 26'(LIMIT))
+  // Saturate from the upper bits of sum >>> 6 rather than by comparing it.
+  function automatic logic signed [17:0] reduce(input logic [25:0] shifted);
+    if (!shifted[25] && shifted[24:17] != '0)
       return LIMIT;
-    else if (shifted < -26'(LIMIT))
+    else if (shifted[25] && (shifted[24:17] != '1 || shifted[16:0] == '0))
       return -LIMIT;
-    return 18'(shifted);
+    return shifted[17:0];
   endfunction
 
   // Stage 1, reduced sums
@@ -73,8 +68,8 @@ module handoff_grid
       reduced_search  <= beat_search;
       reduced_address <= {beat_search, bin[beat_search], beat.lane};
       reduced_first   <= first_period[beat_search];
-      reduced_i       <= reduce(beat.sum_i);
-      reduced_q       <= reduce(beat.sum_q);
+      reduced_i       <= reduce(beat.sum_i[31:6]);
+      reduced_q       <= reduce(beat.sum_q[31:6]);
     end
 
   // Stage 2, squares and the old cell
@@ -141,69 +136,38 @@ module handoff_grid
       end
     end
 
-  // Scan one search while the beats leave the read port free
-  // Beats of the other searches keep arriving, so the scan gives way to them.
-  logic        scanning;
-  logic        scan_read;
-  logic        scan_valid;
-  logic        scan_last;
-  logic        scan_tail;
-  logic [8:0]  scan_address;
-  logic [8:0]  scan_end;
-  logic [8:0]  scan_cell;
-  logic [1:0]  scanned;
+  // Read a cell for the controller while the beats leave the read port free
+  // Beats of the other searches keep arriving, so the read gives way to them.
+  logic read_pending;
+  logic read_port;
+  logic read_issued;
 
-  assign scan_end     = {scan_bins, 4'd0} - 9'd1;
-  assign scan_read    = scanning && !reduced_valid;
-  assign read_enable  = reduced_valid || scan_read;
-  assign read_address = reduced_valid ? reduced_address : {scanned, scan_address};
+  assign read_port    = read_pending && !reduced_valid;
+  assign read_enable  = reduced_valid || read_port;
+  assign read_address = reduced_valid ? reduced_address : read_cell;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
-      scanning   <= 1'b0;
-      scan_valid <= 1'b0;
-      scan_last  <= 1'b0;
-      scan_tail  <= 1'b0;
-      scan_done  <= 1'b0;
+      read_pending <= 1'b0;
+      read_issued  <= 1'b0;
+      read_valid   <= 1'b0;
     end else begin
-      scan_done  <= scan_tail;
-      scan_tail  <= scan_last;
-      scan_valid <= scan_read;
-      scan_last  <= scan_read && scan_address == scan_end;
-      scan_cell  <= scan_address;
-      if (scan_start) begin
-        scanning     <= 1'b1;
-        scanned      <= scan_search;
-        scan_address <= '0;
-      end else if (scan_read) begin
-        scan_address <= scan_address + 9'd1;
-        if (scan_address == scan_end)
-          scanning <= 1'b0;
-      end
+      read_issued <= read_port;
+      if (read_start) begin
+        read_pending <= 1'b1;
+        read_valid   <= 1'b0;
+      end else if (read_port)
+        read_pending <= 1'b0;
+      if (read_issued)
+        read_valid <= 1'b1;
     end
-
-  // Keep the first largest cell and the sum of all
-  logic        best_found;
 
   always_ff @(posedge clk_ctl)
-    if (scan_start) begin
-      best_found  <= 1'b0;
-      best_energy <= '0;
-      best_bin    <= '0;
-      best_lane   <= '0;
-      energy_sum  <= '0;
-    end else if (scan_valid) begin
-      energy_sum <= energy_sum + 46'(stored);
-      if (!best_found || stored > best_energy) begin
-        best_found  <= 1'b1;
-        best_energy <= stored;
-        best_bin    <= scan_cell[8:4];
-        best_lane   <= scan_cell[3:0];
-      end
-    end
+    if (read_issued)
+      read_value <= stored;
 
   logic unused;
   assign unused = ^{beat.track, beat.ring_status, beat.samples, beat.end_carrier_phase, beat.end_carrier_frequency,
-                    beat.end_code_phase};
+                    beat.end_code_phase, beat.sum_i[5:0], beat.sum_q[5:0]};
 
 endmodule

@@ -309,80 +309,144 @@ own latency.
 Timing and size
 ---------------
 
-The unit is timed out of context with every clock at 167 MHz, a third above
-the 125 MHz of clk_pool and rgmii_rxc, because the routes of the full device
-take that margin back. The out-of-context flow replaces the I/O cell
-primitives with fabric flops, so the figures cover the core logic only.
-
-=============  =========  =========  =========  =========
-Clock          Seed 1     Seed 2     Seed 3     Seed 4
-=============  =========  =========  =========  =========
-clk_pool       123.7 MHz  132.8 MHz  124.9 MHz  128.7 MHz
-rgmii_rxc      162.3 MHz  161.8 MHz  172.3 MHz  161.7 MHz
-clk_ctl        159.0 MHz  148.7 MHz  146.0 MHz  130.7 MHz
-=============  =========  =========  =========  =========
-
-None of the three clocks meets 167 MHz on every seed. Routing takes about
-three quarters of each critical path. Most of these paths start at a joint
-reset of ``paired_reset``, whose output is the OR of two flops, and run
-through a ready or valid into a synchronous reset, a clock enable or the
-Gray pointers of ``async_fifo``. In clk_pool they end at the packet queue of
-a record link, in clk_ctl at the response handshake of the register bridge.
-The slowest rgmii_rxc paths are the receive filter's header checks and ring
-writes.
-
-The seed figures above were measured before the packet queues of the record
-links moved to block RAM, and they have not been repeated since.
-
-The unit is synthesized alone with ``synth_ecp5 -abc9`` and the unit as top.
-LUT4 positions count each CCU2C as two LUT4 and each TRELLIS_DPR16X4 as six,
-which is the ``Total LUT4s`` figure that nextpnr prints before packing.
+The unit is synthesized alone with ``synth_ecp5 -abc9 -nowidelut`` and the
+unit as top. LUT4 positions count each CCU2C as two LUT4 and each
+TRELLIS_DPR16X4 as six, which is the ``Total LUT4s`` figure that nextpnr
+prints before packing.
 
 =================================  ======
 Resource                           Count
 =================================  ======
-LUT4 positions                     4,808
-LUT4 (Yosys)                       3,714
-carry cells (CCU2C)                523
-distributed RAM (TRELLIS_DPR16X4)  8
-flip-flops                         4,548
+LUT4 positions                     3,236
+LUT4 (Yosys)                       2,488
+carry cells (CCU2C)                362
+distributed RAM (TRELLIS_DPR16X4)  4
+flip-flops                         3,650
 EBR (DP16KD)                       9
 =================================  ======
 
-The three packet queues of the record links are EBR. In distributed RAM
-they took 48 TRELLIS_DPR16X4 (288 LUT4 positions), and EBR is the cheaper
-resource in this device. The only distributed RAM left is the packetizer's
-prefetch FIFO. The transmitter updates its FCS with one CRC step for data
-and pad bytes.
+The structure described below took the unit from 4,758 LUT4 positions and
+4,548 flip-flops to these figures, with the bytes of every packet unchanged.
+Most of what remains is the packetizer's header multiplexer and CRC-64, the
+receive filter, the register bridge and the three record links. Every field
+that reaches the wire is a parallel register or port, so a multiplexer over
+it costs about 0.7 LUT4 per bit. The structure below therefore keeps fields
+in one place, shares them between packet types and moves whatever arrives as
+a word stream through RAM or a shift window instead of a multiplexer.
+
+The unit is timed out of context with every clock at 167 MHz, a third above
+the 125 MHz of clk_pool and rgmii_rxc, because the routes of the full device
+take that margin back. ``make pnr-ooc UNIT=network`` stops in nextpnr's
+packer, because a DELAYF of ``rgmii_rx`` can only be placed at a top-level
+pin. The figures below come from the same Yosys and nextpnr commands and
+options (static placer, router1) with DELAYF replaced by a wire, IDDRX1F and
+ODDRX1F replaced by fabric flops and the MDIO pin left as logic, so they
+cover the core logic only.
+
+=============  =========  =========  =========  =========
+Clock          Seed 1     Seed 2     Seed 3     Seed 4
+=============  =========  =========  =========  =========
+clk_pool       142.2 MHz  146.1 MHz  146.5 MHz  139.7 MHz
+rgmii_rxc      187.4 MHz  174.3 MHz  184.6 MHz  167.6 MHz
+clk_ctl        176.4 MHz  177.2 MHz  171.1 MHz  173.6 MHz
+=============  =========  =========  =========  =========
+
+rgmii_rxc and clk_ctl meet 167 MHz on every seed, and clk_pool on none.
+Routing takes about three quarters of the slowest clk_pool path, which runs
+from the checksum pass through the counter RAM's asynchronous read and the
+header multiplexer into the byte register.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Packetizer
+  The header is read one 16-bit word at a time from an AND-OR multiplexer.
+  Its selects are one-hot byte positions (one flop per header byte of a UDP
+  frame and of an ARP reply), and only even positions select a word, so no
+  decoder sits in front of it. A field that only some packets use is cleared
+  while unused and shares its header word with the field it replaces: the
+  host address with the return address of a register response, and the
+  descriptor's slot, time flags and timestamp with those of a raw snapshot.
+  The ARP reply takes its device address words from the same inputs as the
+  UDP header. The raw snapshot record (index, part number and word count) is
+  sent as six more header words.
+
+  The IPv4 header checksum is added in the cycles between header words,
+  while the byte of an odd position goes out from a holding register. Words
+  7 to 16 of the header pass through a registered 16-bit one's complement
+  adder, and two empty steps fold the carry. The preamble and the first
+  header bytes leave enough of these cycles, so the checksum is ready long
+  before byte 24.
+
+  The sequence number of each packet type and the IPv4 identification are
+  16-bit words of one distributed RAM (4 TRELLIS_DPR16X4). After each
+  counted packet, read-modify-write steps add one to the low sequence word,
+  the identification and, on a carry, the high sequence word. The RAM is
+  cleared in the 16 cycles after a clk_pool reset, before the first packet is
+  chosen.
+
+  Payload words are read three cycles before their first byte is needed, one
+  every four cycles, so they arrive in order with no FIFO. This relies on the
+  transmitter taking every byte after the first without a stall, which a
+  simulation check confirms. The record links and the snapshot register hold
+  their words at zero while another source is read, so the payload path is
+  an OR of the four sources. The CRC-64 keeps its next trailer byte in a
+  register instead of shifting its state.
+
+Record link
+  A link stores only the first record's descriptor of each packet, followed
+  by the payload of every record, so the packetizer reads the descriptor and
+  then exactly the packet's byte count in words. A record length that is not
+  a whole number of words is rounded up, and the packet header then reports
+  the rounded length. Every source sends whole words.
+
+Receive filter
+  The filter keeps the last three bytes in a window and checks or stores
+  each header field as its last byte arrives, so it holds only the fields
+  that it writes to the ring or the ARP reply. Descriptor words are written
+  to the ring as they complete, in the order 0, 2, 1, 3, and payload words
+  are collected in the window. A last word that is not full is completed
+  with zero bytes while the FCS arrives.
+
+Register bridge
+  Request word w is written at word w - 4 of its half of the response
+  buffer, so the sequence number becomes response word 0 and the return
+  address lands on words 252 to 254, where the response descriptor reads it
+  back. The length word goes to word 0 ahead of the sequence number, so a
+  datagram without payload leaves a zero there. The operation count and
+  status are written to response word 1 just before a response is sent, for
+  a retry as well, where only the status changes.
 
 Structure for timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The following choices keep the logic between flops short. None of them
-changes what is seen at the ports, cycle for cycle.
+The following choices keep the logic between flops short.
 
 * Every EBR of the unit (the receive ring, the response buffer, and the
-  storage and packet queue of each record link) is a ``net_ram``, which leaves a read and a
-  write of the same address in one cycle undefined. No reader ever reads a
-  word in the cycle it is written, and a simulation check reports it if one
-  does. Synthesis therefore adds no forwarding logic after the EBR output.
+  storage and packet queue of each record link) is a ``net_ram``, which
+  leaves a read and a write of the same address in one cycle undefined. No
+  reader ever reads a word in the cycle it is written, and a simulation
+  check reports it if one does. Synthesis therefore adds no forwarding logic
+  after the EBR output.
 * An EBR output feeds registers only. The receive ring and the response
   buffer read ahead into a two-word register buffer, and their reads and
   moves depend on registered counts, never on the ready of the next stage.
-* The receive filter tracks the byte offset with one flop per header byte,
-  and decodes the headers in two register stages, which it can afford
-  because frame_end comes more than 20 cycles after the last header byte.
-* The packetizer sends the header from two word registers that are filled
-  from the field registers one word ahead. The fields hold still from the
-  descriptor until the packet is released, and the device address and board
-  identifier are taken once per packet.
+  The register bridge registers each request word before it checks it, and
+  each record link registers its packet totals once more after the queue.
+* The receive filter tracks the byte offset with one flop per header byte.
+  Each header comparison is registered and applied in the cycle after its
+  byte, which is possible because frame_end comes more than 20 cycles after
+  the last header byte.
 * Header and payload bytes leave the packetizer from one register, so the
-  CRC-64 takes its byte straight from a flop.
+  CRC-64 takes its byte straight from a flop. The checksum adder takes its
+  word from a register rather than from the header multiplexer, and the last
+  byte of a frame is flagged from a register.
 * A record link keeps the totals of the packet that the arriving word would
-  close, so the packet is queued in the cycle of its last word. The queue
+  close and queues them one cycle later, against a room flag that keeps one
+  of the 32 entries spare. A full storage holds at most 28 packets. The queue
   reads its head a cycle ahead into the EBR output register and offers an
   entry only once its write is a cycle old. It never reads the slot at its
   tail, so a queue entry is never read in the cycle it is written.
-* The packetizer decides each read of a record link one cycle ahead, from
-  flags of its counts. A read may reach a link in the first cycle of that
-  link's reset, which the link ignores.
+* The packetizer takes a chosen packet's totals from the registered kind one
+  cycle after it chooses, not from the arbiter. A read may reach a link in
+  the first cycle of that link's reset, which the link ignores.

@@ -24,17 +24,18 @@ module mac_rx
     output arp_request_t arp_request
 );
 
-  localparam int HEAD_BYTES    = 42;
-  localparam int STORE_BYTES   = REQUEST_BYTES_MAX;
-  localparam int RING_LOG2     = 9;
-  localparam int FRAME_WORDS   = 4 + STORE_BYTES / 4;
+  localparam int HEAD_BYTES  = 42;
+  localparam int STORE_BYTES = REQUEST_BYTES_MAX;
+  localparam int RING_LOG2   = 9;
+  localparam int FRAME_WORDS = 4 + STORE_BYTES / 4;
 
   // Second bytes of the IPv4 header words, offsets 15 to 33
   localparam logic [HEAD_BYTES-1:0] SUM_BYTES = 42'h2_AAAA_8000;
 
-  logic [7:0]            head [HEAD_BYTES];
   logic [HEAD_BYTES-1:0] at_offset;
-  logic [7:0]            previous_byte;
+  logic [23:0]           window;
+  logic [7:0]            in_byte;
+  logic [31:0]           current;
   logic [19:0]           ip_sum;
 
   // Track the byte offset as one bit per header byte
@@ -47,66 +48,118 @@ module mac_rx
     else if (byte_valid)
       at_offset <= at_offset << 1;
 
+  // Keep the last three bytes, so every field ending at the current byte can
+  // be checked or stored as it arrives
+  assign current = {window, byte_data};
+
   always_ff @(posedge rgmii_rxc)
-    if (byte_valid) begin
-      previous_byte <= byte_data;
-      for (int index = 0; index < HEAD_BYTES; index++)
-        if (at_offset[index])
-          head[index] <= byte_data;
-    end
+    if (byte_valid)
+      window <= {window[15:0], in_byte};
 
   // Sum the IPv4 header words as they arrive
   always_ff @(posedge rgmii_rxc)
     if (rst || frame_end)
       ip_sum <= '0;
     else if (byte_valid && (at_offset & SUM_BYTES) != '0)
-      ip_sum <= ip_sum + {4'd0, previous_byte, byte_data};
+      ip_sum <= ip_sum + {4'd0, current[15:0]};
 
-  // Decode the headers
-  logic [15:0] ethertype;
+  // Check the headers field by field
+  // A frame starts good and each check that fails clears its flag. Every
+  // comparison is registered first and applied in the cycle after its byte,
+  // which keeps the wide compares off the flag logic. The device address is
+  // compared once for the IPv4 destination and once for the ARP target.
+  logic        mac_device_high;
+  logic        mac_broadcast_high;
+  logic        destination_ok;
+  logic        ip_frame;
+  logic        arp_frame;
+  logic        ip_good;
+  logic        arp_good;
   logic [15:0] ip_total_length;
-  logic [15:0] udp_length;
-  logic [31:0] target_ip;
+  logic        checked;
+  logic        header_done;
+  logic        address_match;
+  logic        version_match;
+  logic        protocol_match;
+  logic        fragment_clear;
+  logic        port_match;
+  logic        length_fits;
+  logic        word_0001;
+  logic        word_0800;
+  logic        word_0604;
   logic [16:0] ip_sum_once;
   logic        ip_sum_ok;
-  logic        destination_ok;
-  logic        udp_ok;
-  logic        arp_ok;
-  logic [15:0] payload_length;
-
-  assign ethertype       = {head[12], head[13]};
-  assign ip_total_length = {head[16], head[17]};
-  assign udp_length      = {head[38], head[39]};
-  assign target_ip       = {head[38], head[39], head[40], head[41]};
-
-  // Decode in two register stages
-  // The last header byte arrives more than 20 cycles before frame_end, so
-  // the extra stage costs nothing.
-  logic device_match;
-  logic broadcast_match;
-  logic udp_fields_ok;
-  logic udp_length_ok;
-  logic arp_fields_ok;
-  logic arp_target_ok;
 
   always_ff @(posedge rgmii_rxc) begin
-    ip_sum_once     <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
-    ip_sum_ok       <= ip_sum_once[15:0] + {15'd0, ip_sum_once[16]} == 16'hFFFF;
-    device_match    <= config_valid && {head[0], head[1], head[2], head[3], head[4], head[5]} == device_mac;
-    broadcast_match <= config_valid && {head[0], head[1], head[2], head[3], head[4], head[5]} == '1;
-    udp_fields_ok   <= ethertype == 16'h0800 && head[14] == 8'h45 && head[23] == 8'd17
-                       && {head[20][5:0], head[21]} == '0
-                       && {head[30], head[31], head[32], head[33]} == device_ip
-                       && {head[36], head[37]} == REGISTER_PORT;
-    udp_length_ok   <= udp_length >= 16'd8 && udp_length + 16'd20 <= ip_total_length;
-    arp_fields_ok   <= ethertype == 16'h0806 && {head[14], head[15]} == 16'd1
-                       && {head[16], head[17]} == 16'h0800 && head[18] == 8'd6 && head[19] == 8'd4
-                       && {head[20], head[21]} == 16'd1;
-    arp_target_ok   <= target_ip == device_ip;
-    destination_ok  <= device_match || broadcast_match;
-    udp_ok          <= udp_fields_ok && udp_length_ok;
-    arp_ok          <= arp_fields_ok && arp_target_ok;
+    checked        <= byte_valid;
+    header_done    <= byte_valid && at_offset[HEAD_BYTES-1];
+    address_match  <= current == device_ip;
+    version_match  <= byte_data == 8'h45;
+    protocol_match <= byte_data == 8'd17;
+    fragment_clear <= current[13:0] == '0;
+    port_match     <= current[15:0] == REGISTER_PORT;
+    length_fits    <= window[15:3] != '0 && window[15:0] + 16'd20 <= ip_total_length;
+    word_0001      <= current[15:0] == 16'h0001;
+    word_0800      <= current[15:0] == 16'h0800;
+    word_0604      <= current[15:0] == 16'h0604;
   end
+
+  always_ff @(posedge rgmii_rxc)
+    if (byte_valid) begin
+      if (at_offset[3]) begin
+        mac_device_high    <= current == device_mac[47:16];
+        mac_broadcast_high <= current == '1;
+      end
+      if (at_offset[5])
+        destination_ok <= config_valid && ((mac_device_high && current[15:0] == device_mac[15:0])
+                                           || (mac_broadcast_high && current[15:0] == '1));
+      if (at_offset[13]) begin
+        ip_frame  <= current[15:0] == 16'h0800;
+        arp_frame <= current[15:0] == 16'h0806;
+      end
+      if (at_offset[17])
+        ip_total_length <= current[15:0];
+    end
+
+  // The offsets below are one past the byte each comparison was made on, and
+  // two past the UDP length, which is compared from the window
+  always_ff @(posedge rgmii_rxc)
+    if (rst || frame_end) begin
+      ip_good  <= 1'b1;
+      arp_good <= 1'b1;
+    end else if (checked) begin
+      // IPv4 with IHL 5, no fragments, UDP to the device and the register port
+      if ((at_offset[15] && !version_match) || (at_offset[22] && !fragment_clear)
+          || (at_offset[24] && !protocol_match) || (at_offset[34] && !address_match)
+          || (at_offset[38] && !port_match) || (at_offset[41] && !length_fits))
+        ip_good <= 1'b0;
+
+      // ARP request for the device address
+      if ((at_offset[16] && !word_0001) || (at_offset[18] && !word_0800) || (at_offset[20] && !word_0604)
+          || (at_offset[22] && !word_0001) || (header_done && !address_match))
+        arp_good <= 1'b0;
+    end
+
+  // Fold the checksum in two register stages
+  // The last header byte arrives more than 20 cycles before frame_end, so
+  // the extra stage costs nothing.
+  always_ff @(posedge rgmii_rxc) begin
+    ip_sum_once <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+    ip_sum_ok   <= ip_sum_once[15:0] + {15'd0, ip_sum_once[16]} == 16'hFFFF;
+  end
+
+  // Hold the sender of an ARP request until the frame is known to be good
+  arp_request_t arp_sender;
+
+  always_ff @(posedge rgmii_rxc)
+    if (byte_valid) begin
+      if (at_offset[25])
+        arp_sender.mac[47:16] <= current;
+      if (at_offset[27])
+        arp_sender.mac[15:0] <= current[15:0];
+      if (at_offset[31])
+        arp_sender.ip <= current;
+    end
 
   // Ring of received datagrams
   // A datagram is written ahead of the commit pointer and committed only
@@ -138,92 +191,98 @@ module mac_rx
   );
 
   // Write descriptor and payload words
+  // The descriptor words are written as their last byte arrives, in the
+  // order 0, 2, 1, 3, and frame_address steps between them. Payload words
+  // are collected in the window, and a last word that is not full is
+  // completed with zero bytes while the FCS arrives.
   logic                 in_payload;
+  logic                 flushing;
   logic                 payload_done;
+  logic [15:0]          payload_length;
   logic [9:0]           store_left;
   logic [1:0]           byte_phase;
-  logic [RING_LOG2-1:0] payload_address;
-  logic [31:0]          payload_word;
-  logic [31:0]          payload_next;
-  logic                 payload_byte;
   logic                 final_byte;
+  logic                 payload_step;
   logic                 word_full;
-  logic [RING_LOG2-1:0] header_address;
   logic                 header_write;
-  logic [31:0]          header_word;
+  logic [15:0]          sender_mac_low;
+  logic [RING_LOG2-1:0] frame_address;
+  logic [RING_LOG2-1:0] address_step;
 
-  assign payload_byte = byte_valid && in_payload && !payload_done;
-  assign word_full    = byte_phase == 2'd3 || final_byte;
-  assign header_write = at_offset[12] || at_offset[36] || at_offset[37] || at_offset[40];
+  assign in_byte      = flushing ? 8'd0 : byte_data;
+  assign payload_step = byte_valid && (flushing || (in_payload && !payload_done));
+  assign word_full    = byte_phase == 2'd3;
+  assign header_write = at_offset[9] || at_offset[29] || at_offset[35] || at_offset[40];
 
-  always_comb begin
-    payload_next = payload_word;
-    payload_next[31 - 8 * byte_phase -: 8] = byte_data;
-  end
+  always_comb
+    if (at_offset[0])
+      address_step = '0;
+    else if (at_offset[9] || at_offset[35])
+      address_step = RING_LOG2'(2);
+    else if (at_offset[29])
+      address_step = '1;
+    else
+      address_step = RING_LOG2'(1);
 
-  // Pick the descriptor word for the header strobes
-  always_comb begin
-    header_word = {head[6], head[7], head[8], head[9]};
-    if (at_offset[36])
-      header_word = {head[10], head[11], head[34], head[35]};
-    if (at_offset[37])
-      header_word = {head[26], head[27], head[28], head[29]};
-    if (at_offset[40])
-      header_word = {udp_length - 16'd8, 16'd0};
-  end
-
-  // Descriptor words go to consecutive addresses from the frame base
   always_ff @(posedge rgmii_rxc)
     if (byte_valid && at_offset[0])
-      header_address <= commit_pointer[RING_LOG2-1:0];
-    else if (byte_valid && header_write)
-      header_address <= header_address + RING_LOG2'(1);
+      frame_address <= commit_pointer[RING_LOG2-1:0];
+    else if ((byte_valid && header_write) || (payload_step && word_full))
+      frame_address <= frame_address + address_step;
+
+  always_ff @(posedge rgmii_rxc)
+    if (byte_valid && at_offset[11])
+      sender_mac_low <= current[15:0];
 
   always_ff @(posedge rgmii_rxc) begin
-    write_enable <= 1'b0;
-    write_data   <= '0;
+    write_enable  <= 1'b0;
+    write_address <= frame_address;
+    write_data    <= '0;
 
     if (byte_valid && room) begin
-      if (payload_byte) begin
+      if (payload_step) begin
         if (word_full) begin
-          write_enable  <= 1'b1;
-          write_address <= payload_address;
-          write_data    <= {final_byte, payload_next};
+          write_enable <= 1'b1;
+          write_data   <= {final_byte || flushing, window, in_byte};
         end
       end else if (header_write) begin
-        write_enable  <= 1'b1;
-        write_address <= header_address;
-        write_data    <= {at_offset[40] && udp_length == 16'd8, header_word};
+        write_enable <= 1'b1;
+        if (at_offset[35])
+          write_data <= {1'b0, sender_mac_low, current[15:0]};
+        else if (at_offset[40])
+          write_data <= {payload_length == '0, payload_length, 16'd0};
+        else
+          write_data <= {1'b0, current};
       end
     end
   end
 
   // Count payload bytes down, at most 520 of them are stored
   always_ff @(posedge rgmii_rxc)
-    if (byte_valid && at_offset[40])
-      payload_length <= {head[38], head[39]} - 16'd8;
+    if (byte_valid && at_offset[39])
+      payload_length <= current[15:0] - 16'd8;
 
   always_ff @(posedge rgmii_rxc)
     if (rst || frame_end) begin
       in_payload   <= 1'b0;
+      flushing     <= 1'b0;
       payload_done <= 1'b0;
-      payload_word <= '0;
     end else if (byte_valid && at_offset[41]) begin
-      in_payload      <= 1'b1;
-      payload_done    <= payload_length == '0;
-      store_left      <= payload_length > 16'(STORE_BYTES) ? 10'(STORE_BYTES) : payload_length[9:0];
-      final_byte      <= payload_length == 16'd1;
-      byte_phase      <= '0;
-      payload_address <= header_address;
-    end else if (payload_byte) begin
-      payload_word <= word_full ? '0 : payload_next;
-      store_left   <= store_left - 10'd1;
-      final_byte   <= store_left == 10'd2;
-      byte_phase   <= byte_phase + 2'd1;
-      if (word_full)
-        payload_address <= payload_address + RING_LOG2'(1);
-      if (final_byte)
+      in_payload   <= 1'b1;
+      payload_done <= payload_length == '0;
+      store_left   <= payload_length > 16'(STORE_BYTES) ? 10'(STORE_BYTES) : payload_length[9:0];
+      final_byte   <= payload_length == 16'd1;
+      byte_phase   <= '0;
+    end else if (payload_step) begin
+      store_left <= store_left - 10'd1;
+      final_byte <= store_left == 10'd2;
+      byte_phase <= byte_phase + 2'd1;
+      if (final_byte && !word_full)
+        flushing <= 1'b1;
+      if ((final_byte || flushing) && word_full) begin
+        flushing     <= 1'b0;
         payload_done <= 1'b1;
+      end
     end
 
   // Commit or drop at the end of the frame
@@ -231,10 +290,9 @@ module mac_rx
 
   // Register the end of the frame's words, settled long before frame_end
   always_ff @(posedge rgmii_rxc)
-    frame_top <= {frame_base[RING_LOG2] ^ (payload_address < frame_base[RING_LOG2-1:0]),
-                  payload_address};
+    frame_top <= {frame_base[RING_LOG2] ^ (frame_address < frame_base[RING_LOG2-1:0]), frame_address};
 
-  assign accept    = frame_good && room && destination_ok && udp_ok && ip_sum_ok && payload_done;
+  assign accept = frame_good && room && destination_ok && ip_frame && ip_good && ip_sum_ok && payload_done;
 
   always_ff @(posedge rgmii_rxc)
     if (rst) begin
@@ -309,10 +367,9 @@ module mac_rx
       arp_valid <= 1'b0;
     else if (arp_valid && arp_ready)
       arp_valid <= 1'b0;
-    else if (frame_end && frame_good && destination_ok && arp_ok && !arp_valid) begin
-      arp_valid       <= 1'b1;
-      arp_request.mac <= {head[22], head[23], head[24], head[25], head[26], head[27]};
-      arp_request.ip  <= {head[28], head[29], head[30], head[31]};
+    else if (frame_end && frame_good && destination_ok && arp_frame && arp_good && !arp_valid) begin
+      arp_valid   <= 1'b1;
+      arp_request <= arp_sender;
     end
 
 endmodule

@@ -26,7 +26,7 @@ module mdio_master
   logic                  reading;
   logic [PHASE_BITS-1:0] phase;
   logic [5:0]            bit_index;
-  logic [63:0]           frame;
+  logic [31:0]           frame;
   logic                  mdio_sampled;
 
   sync_bit input_sync (
@@ -40,7 +40,8 @@ module mdio_master
   // Shift one frame out, MDC low for the first half of every bit
   // Output bits change at the falling MDC edge and read bits are taken just
   // before the rising edge, so the PHY gets a full half period of setup and
-  // its read data has most of a bit period to settle.
+  // its read data has most of a bit period to settle. The 32 preamble bits
+  // are counted, and only the rest of the frame is shifted.
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       busy       <= 1'b0;
@@ -62,8 +63,7 @@ module mdio_master
           reading   <= !command.write;
           phase     <= '0;
           bit_index <= '0;
-          frame     <= {32'hFFFFFFFF, 2'b01, command.write ? 2'b01 : 2'b10,
-                        command.phy, command.address, 2'b10,
+          frame     <= {2'b01, command.write ? 2'b01 : 2'b10, command.phy, command.address, 2'b10,
                         command.write ? command.data : 16'h0000};
         end
       end else begin
@@ -72,7 +72,7 @@ module mdio_master
         // Drive the next bit at the falling edge
         if (phase == '0) begin
           mdc        <= 1'b0;
-          mdio_out   <= frame[63];
+          mdio_out   <= !bit_index[5] || frame[31];
           mdio_drive <= !reading || bit_index < 6'd46;
         end
 
@@ -85,7 +85,8 @@ module mdio_master
 
         // Step to the next bit
         if (phase == PHASE_BITS'(2 * HALF_PERIOD - 1)) begin
-          frame     <= {frame[62:0], 1'b1};
+          if (bit_index[5])
+            frame <= {frame[30:0], 1'b1};
           bit_index <= bit_index + 6'd1;
           if (bit_index == 6'd63) begin
             busy       <= 1'b0;

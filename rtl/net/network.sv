@@ -279,12 +279,10 @@ module network
   logic [2:0]  packet_valid;
   logic [4:0]  packet_records [3];
   logic [15:0] packet_bytes [3];
-  logic [9:0]  packet_words [3];
   logic [2:0]  packet_pop;
+  logic [2:0]  word_select;
   logic [2:0]  word_read;
   logic [31:0] word_data [3];
-  logic [8:0]  telemetry_words;
-  logic [8:0]  single_words;
 
   record_link #(
       .DEPTH_LOG2 (9),
@@ -303,8 +301,8 @@ module network
       .packet_valid  (packet_valid[0]),
       .packet_records(packet_records[0]),
       .packet_bytes  (packet_bytes[0]),
-      .packet_words  (packet_words[0]),
       .packet_pop    (packet_pop[0]),
+      .word_select   (word_select[0]),
       .word_read     (word_read[0]),
       .word_data     (word_data[0])
   );
@@ -326,8 +324,8 @@ module network
       .packet_valid  (packet_valid[1]),
       .packet_records(packet_records[1]),
       .packet_bytes  (packet_bytes[1]),
-      .packet_words  (telemetry_words),
       .packet_pop    (packet_pop[1]),
+      .word_select   (word_select[1]),
       .word_read     (word_read[1]),
       .word_data     (word_data[1])
   );
@@ -349,14 +347,11 @@ module network
       .packet_valid  (packet_valid[2]),
       .packet_records(packet_records[2]),
       .packet_bytes  (packet_bytes[2]),
-      .packet_words  (single_words),
       .packet_pop    (packet_pop[2]),
+      .word_select   (word_select[2]),
       .word_read     (word_read[2]),
       .word_data     (word_data[2])
   );
-
-  assign packet_words[1] = 10'(telemetry_words);
-  assign packet_words[2] = 10'(single_words);
 
   // ARP requests into clk_pool
   logic         arp_valid;
@@ -395,8 +390,8 @@ module network
       .packet_valid  (packet_valid),
       .packet_records(packet_records),
       .packet_bytes  (packet_bytes),
-      .packet_words  (packet_words),
       .packet_pop    (packet_pop),
+      .word_select   (word_select),
       .word_read     (word_read),
       .word_data     (word_data),
       .raw_ready     (raw_ready),

@@ -13,8 +13,8 @@ module packetizer
     input  logic [2:0]   packet_valid,
     input  logic [4:0]   packet_records [3],
     input  logic [15:0]  packet_bytes [3],
-    input  logic [9:0]   packet_words [3],
     output logic [2:0]   packet_pop,
+    output logic [2:0]   word_select,
     output logic [2:0]   word_read,
     input  logic [31:0]  word_data [3],
 
@@ -41,12 +41,13 @@ module packetizer
     output logic         response_sent
 );
 
-  localparam int HEADER_BYTES     = 66;
+  localparam int UDP_HEADER_BYTES = 66;
+  localparam int RAW_HEADER_BYTES = 78;
   localparam int ARP_BYTES        = 42;
   localparam int CRC_START        = 42;
   localparam int RAW_PARTS        = 8;
+  localparam int RAW_WORDS        = 256;
   localparam int RAW_RECORD_BYTES = 1036;
-  localparam int RAW_RECORD_WORDS = RAW_RECORD_BYTES / 4;
 
   localparam logic [2:0] KIND_MEASUREMENT = 3'd0;
   localparam logic [2:0] KIND_TELEMETRY   = 3'd1;
@@ -57,9 +58,7 @@ module packetizer
   typedef enum logic [2:0] {
     P_IDLE,
     P_DESCRIPTOR,
-    P_PREPARE,
-    P_HEADER,
-    P_PAYLOAD,
+    P_FRAME,
     P_TRAILER,
     P_ABORT,
     P_FINISH
@@ -67,15 +66,23 @@ module packetizer
 
   packet_state_e state;
   logic [2:0]    kind;
+  logic          is_link;
+  logic          is_raw;
+  logic          is_arp;
   logic [2:0]    last_served;
   logic [4:0]    records;
   logic [15:0]   payload_bytes;
-  logic [10:0]   count;
-  logic [2:0]    raw_part;
-  arp_request_t  arp_held;
+  logic [3:0]    step;
+  logic          response;
   logic          sending;
   logic          advance;
   logic          abort;
+  logic          clearing;
+  logic [3:0]    clear_address;
+  logic [10:0]   next_position;
+  logic [9:0]    words_left;
+  logic [7:0]    raw_word;
+  logic [2:0]    raw_part;
 
   // Choose the next packet
   // Measurement packets go first, so they wait at most for the frame on the
@@ -96,8 +103,8 @@ module packetizer
     candidate_found = packet_valid[0];
     index           = last_served;
     if (!packet_valid[0])
-      for (int step = 4; step >= 1; step--) begin
-        index = 3'((int'(last_served) - 1 + step) % 4 + 1);
+      for (int step_index = 4; step_index >= 1; step_index--) begin
+        index = 3'((int'(last_served) - 1 + step_index) % 4 + 1);
         if (pending[index]) begin
           candidate       = index;
           candidate_found = 1'b1;
@@ -105,500 +112,495 @@ module packetizer
       end
   end
 
-  // Fetch words of the chosen packet
-  logic        filling;
-  logic [9:0]  words_left;
-  logic        issued;
-  logic        returned;
+  // Words from the sources
+  // A record link or the snapshot register clears its word while it is not
+  // selected, so the sources are combined with an OR.
   logic [31:0] raw_word_data;
-  logic [8:0]  raw_word;
-  logic [8:0]  raw_returned;
-  logic [9:0]  record_index;
-  logic [9:0]  record_total;
-  logic [2:0]  record_descriptor;
-  logic        first_record;
-  logic        descriptor_ready;
-  logic [31:0] descriptor [7];
+  logic        raw_returned;
   logic [31:0] fetched_word;
-  logic        is_descriptor;
-  logic        issue;
-  logic        issue_next;
-  logic        filling_next;
-  logic [9:0]  words_left_next;
-  logic [3:0]  in_flight;
-  logic [3:0]  in_flight_next;
-  logic [9:0]  words_load;
-  logic        words_load_zero;
-  logic        words_zero;
-  logic        words_one;
-  logic        words_more;
-  logic        room;
-  logic        descriptor_word;
-  logic        descriptor_return;
-  logic        prefetch_push;
-  logic        prefetch_valid;
-  logic        prefetch_pop;
-  logic [31:0] prefetch_word;
-  logic [3:0]  prefetch_count;
-
-  // Decide each read a cycle ahead
-  // The reads fan out to three record links across the die, so the decision
-  // uses flags of the counts rather than the counts. A read may still go to a
-  // link in the cycle its reset starts, which the link ignores, and the fetch
-  // state is cleared in P_IDLE anyway.
-  assign descriptor_return = returned && is_descriptor;
-
-  always_comb begin
-    filling_next    = filling;
-    words_left_next = words_left;
-    words_more      = issue ? !words_one : !words_zero;
-    in_flight_next  = in_flight + 4'(issue) - 4'(prefetch_pop) - 4'(descriptor_return);
-    if (rst_pool || state == P_IDLE) begin
-      filling_next    = 1'b0;
-      words_left_next = '0;
-      in_flight_next  = '0;
-    end else if (state == P_DESCRIPTOR) begin
-      filling_next = 1'b1;
-      if (!filling) begin
-        words_left_next = words_load;
-        words_more      = !words_load_zero;
-      end else if (issue)
-        words_left_next = words_left - 10'd1;
-    end else if (issue)
-      words_left_next = words_left - 10'd1;
-
-    // Keep at most six words in flight or waiting
-    case ({issue, prefetch_pop, descriptor_return})
-      3'b100:         room = in_flight < 4'd5;
-      3'b000, 3'b110,
-      3'b101:         room = in_flight < 4'd6;
-      3'b111:         room = in_flight < 4'd7;
-      3'b010, 3'b001: room = in_flight < 4'd7;
-      default:        room = 1'b1;
-    endcase
-
-    issue_next = filling_next && words_more && room;
-  end
-
-  always_ff @(posedge clk_pool) begin
-    filling    <= filling_next;
-    words_left <= words_left_next;
-    words_zero <= words_left_next == '0;
-    words_one  <= words_left_next == 10'd1;
-    in_flight  <= in_flight_next;
-    issue      <= issue_next;
-    for (int link = 0; link < 3; link++)
-      word_read[link] <= issue_next && kind == 3'(link);
-  end
-
-  // Take the word count of a packet when it is chosen
-  always_ff @(posedge clk_pool)
-    if (state == P_IDLE) begin
-      case (candidate)
-        KIND_RAW: words_load <= 10'(RAW_RECORD_WORDS);
-        KIND_ARP: words_load <= '0;
-        default:  words_load <= packet_words[candidate[1:0]];
-      endcase
-      words_load_zero <= candidate == KIND_ARP
-                         || (candidate <= KIND_SINGLE && packet_words[candidate[1:0]] == '0);
-    end
-
-  assign raw_read    = issue && kind == KIND_RAW && raw_word >= 9'd3;
-  assign raw_address = {raw_part, 8'(raw_word - 9'd3)};
-
-  // Words arrive two cycles after their read, the record links and the
-  // snapshot RAM both being registered once more after the EBR
-  always_ff @(posedge clk_pool)
-    raw_word_data <= raw_data;
-
-  always_comb begin
-    fetched_word = kind <= KIND_SINGLE ? word_data[kind[1:0]] : raw_word_data;
-    if (kind == KIND_RAW)
-      case (raw_returned)
-        9'd0:    fetched_word = {16'd0, raw_index[47:32]};
-        9'd1:    fetched_word = raw_index[31:0];
-        9'd2:    fetched_word = {13'd0, raw_part, 16'd256};
-        default: fetched_word = raw_word_data;
-      endcase
-  end
-
-  assign is_descriptor = kind != KIND_RAW && descriptor_word;
-  assign prefetch_push = returned && !is_descriptor;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool || state == P_IDLE) begin
-      issued           <= 1'b0;
-      returned         <= 1'b0;
-      raw_word         <= '0;
-      raw_returned     <= '0;
-      record_index     <= '0;
-      descriptor_word  <= 1'b1;
-      record_total     <= '1;
-      first_record     <= 1'b1;
-      descriptor_ready <= 1'b0;
-    end else begin
-      issued   <= issue;
-      returned <= issued;
-      if (issue)
-        raw_word <= raw_word + 9'd1;
+    raw_returned <= raw_read;
 
-      if (returned) begin
-        raw_returned <= raw_returned + 9'd1;
-        record_index <= record_index + 10'd1;
+  always_ff @(posedge clk_pool)
+    if (!is_raw)
+      raw_word_data <= '0;
+    else if (raw_returned)
+      raw_word_data <= raw_data;
 
-        if (record_index == '0)
-          record_descriptor <= fetched_word[31:24] == TYPE_RESPONSE ? 3'd7 : 3'd4;
-        if (record_index == 10'd1)
-          record_total <= 10'(record_descriptor) + 10'(fetched_word[31:18])
-                          + 10'(fetched_word[17:16] != 2'd0);
+  assign fetched_word = word_data[0] | word_data[1] | word_data[2] | raw_word_data;
 
-        // Keep the first record's descriptor for the headers
-        if (is_descriptor && first_record) begin
-          descriptor[record_index[2:0]] <= fetched_word;
-          if (record_index >= 10'd3 && record_index + 10'd1 == 10'(record_descriptor))
-            descriptor_ready <= 1'b1;
-        end
-
-        // Flag whether the next word returned belongs to a descriptor
-        if (record_index == '0)
-          descriptor_word <= 1'b1;
-        else
-          descriptor_word <= record_index + 10'd1 < 10'(record_descriptor);
-
-        if (kind != KIND_RAW && record_index >= 10'd3 && record_index + 10'd1 == record_total) begin
-          descriptor_word <= 1'b1;
-          record_index <= '0;
-          first_record <= 1'b0;
-        end
-      end
-    end
-
-  sync_fifo #(
-      .WIDTH     (32),
-      .DEPTH_LOG2(3)
-  ) prefetch (
-      .clk     (clk_pool),
-      .rst     (rst_pool || state == P_IDLE),
-      .wr_valid(prefetch_push),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .wr_ready(),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .wr_data (fetched_word),
-      .rd_valid(prefetch_valid),
-      .rd_ready(prefetch_pop),
-      .rd_data (prefetch_word),
-      .count   (prefetch_count)
-  );
-
-  // Header fields
+  // First record's descriptor
+  // Word k of the descriptor is read at step k + 1 and arrives at step k + 3.
+  // The fields read as zero unless a record link supplied them, so each one
+  // shares its header position with the field it replaces.
   logic [7:0]  packet_type;
   logic [7:0]  slot;
   logic [7:0]  flags;
   logic [31:0] seconds;
   logic [31:0] ticks;
-  logic [47:0] destination_mac;
-  logic [31:0] destination_ip;
-  logic [15:0] destination_port;
-  logic [31:0] sequence_counter [6];
-  logic [31:0] sequence_number;
-  logic [15:0] ip_identification;
-  logic [15:0] ip_length;
-  logic [15:0] udp_length;
-  logic [17:0] sum_fixed;
-  logic [17:0] sum_addresses;
-  logic [18:0] sum_all;
-  logic [16:0] sum_folded;
-  logic [15:0] ip_checksum;
-  logic [2:0]  prepare_step;
+  logic [47:0] return_mac;
+  logic [15:0] return_port;
+  logic [31:0] return_ip;
+  logic [7:0]  header_type;
   logic [2:0]  type_index;
-  logic [47:0] device_mac;
-  logic [31:0] device_ip;
-  logic [15:0] board_id;
+  logic        type_counted;
+  logic        descriptor_read;
+  logic        descriptor_done;
 
-  assign type_index = packet_type[2:0] - 3'd1;
-
-  always_ff @(posedge clk_pool) begin
-    sum_fixed     <= 18'h0C511 + 18'(ip_length) + 18'(ip_identification);
-    sum_addresses <= 18'(device_ip[31:16]) + 18'(device_ip[15:0])
-                     + 18'(destination_ip[31:16]) + 18'(destination_ip[15:0]);
-    sum_all       <= 19'(sum_fixed) + 19'(sum_addresses);
-    sum_folded    <= 17'(sum_all[15:0]) + 17'(sum_all[18:16]);
-    ip_checksum   <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
-  end
-
-  // Header words
-  // Every field stays put from the descriptor until the packet is released,
-  // so words are picked straight from the field registers, one word ahead of
-  // the byte being sent.
-  localparam int UDP_WORDS = (HEADER_BYTES + 3) / 4;
-  localparam int ARP_WORDS = (ARP_BYTES + 3) / 4;
-
-  logic [32*UDP_WORDS-1:0] header_udp;
-  logic [32*ARP_WORDS-1:0] header_arp;
-  logic [UDP_WORDS-1:0]    fetch_select;
-  logic [31:0]             fetch_word;
-  logic [31:0]             header_now;
-  logic [31:0]             header_after;
-  logic [6:0]              header_index;
-  logic [7:0]              data_byte;
-  logic                    header_crc;
-  logic                    segment_last;
-
-  assign header_udp = {destination_mac, device_mac, 16'h0800,
-                       8'h45, 8'h00, ip_length, ip_identification, 16'h4000,
-                       8'd64, 8'd17, ip_checksum, device_ip, destination_ip,
-                       REGISTER_PORT, destination_port, udp_length, 16'd0,
-                       16'hC0A5, 8'd1, packet_type, board_id, slot, flags,
-                       sequence_number, seconds, ticks, 11'd0, records, payload_bytes,
-                       16'd0};
-  assign header_arp = {arp_held.mac, device_mac, 16'h0806,
-                       16'd1, 16'h0800, 8'd6, 8'd4, 16'd2,
-                       device_mac, device_ip, arp_held.mac, arp_held.ip,
-                       16'd0};
-
-  // Select the word with a one-hot index to keep the multiplexer shallow
-  always_comb begin
-    fetch_word = '0;
-    for (int word = 0; word < UDP_WORDS; word++)
-      if (fetch_select[word]) begin
-        if (kind != KIND_ARP)
-          fetch_word = fetch_word | header_udp[32*(UDP_WORDS - 1 - word) +: 32];
-        else if (word < ARP_WORDS)
-          fetch_word = fetch_word | header_arp[32*(ARP_WORDS - 1 - word) +: 32];
-      end
-  end
-
-  // Frame bytes
-  logic [31:0]               payload_shift;
-  logic [2:0]                payload_left;
-  // Only the top byte goes to the wire, the trailer shifts the rest up
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]               crc;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                      crc_enable;
-  logic                      crc_shift;
-  logic                      on_wire;
-  logic                      final_byte;
-
-  // Hold back on a payload underrun so the transmitter marks the frame bad
-  assign on_wire = state == P_HEADER || (state == P_PAYLOAD && payload_left != '0)
-                   || state == P_TRAILER;
-  assign advance = on_wire && (sending ? tx_ready : 1'b1);
-
-  // Present header and payload bytes from one register
-  // The CRC then takes its byte straight from a flop.
-  assign tx_data = state == P_HEADER || state == P_PAYLOAD ? data_byte : crc[63:56];
-
-  assign final_byte = (state == P_HEADER && kind == KIND_ARP && segment_last)
-                      || (state == P_TRAILER && segment_last) || state == P_ABORT;
-  assign tx_valid   = (on_wire || state == P_ABORT) && sending && !rst_pool;
-  assign tx_last    = final_byte;
-  assign tx_error   = state == P_ABORT;
-
-  // Give up a packet whose record link is reset under it
-  // Its FIFO has been cleared, so a frame already on the wire is ended at
-  // once with TX_ER and the receiver drops it.
-  assign abort = kind <= KIND_SINGLE && source_reset[kind[1:0]]
-                 && state != P_IDLE && state != P_FINISH && state != P_ABORT;
-
-  assign crc_enable = advance && ((state == P_HEADER && header_crc) || state == P_PAYLOAD);
-  assign crc_shift  = advance && state == P_TRAILER;
-
-  crc64_xz packet_crc (
-      .clk   (clk_pool),
-      .clear (state == P_PREPARE),
-      .enable(crc_enable),
-      .shift (crc_shift),
-      .data  (data_byte),
-      .crc   (crc)
-  );
-
-  // Refill the payload byte shifter from a waiting word
-  // The waiting word is taken from the prefetch FIFO independently of the
-  // transmitter handshake, to keep that handshake off the FIFO counters.
-  logic        next_valid;
-  logic [31:0] next_word;
-  logic        reload;
-  logic [7:0]  payload_top_next;
-
-  assign prefetch_pop = prefetch_valid && !next_valid;
-  assign reload = next_valid
-                  && (payload_left == '0 || (advance && state == P_PAYLOAD && payload_left == 3'd1));
-
-  always_comb
-    if (rst_pool || state == P_IDLE)
-      payload_top_next = payload_shift[31:24];
-    else if (reload)
-      payload_top_next = next_word[31:24];
-    else if (advance && state == P_PAYLOAD)
-      payload_top_next = payload_shift[23:16];
-    else
-      payload_top_next = payload_shift[31:24];
+  assign header_type     = packet_type | (is_raw ? TYPE_RAW : 8'd0);
+  assign type_index      = header_type[2:0] - 3'd1;
+  assign type_counted    = type_index < 3'd6;
+  assign descriptor_read = is_link && (step < 4'd4 || (response && step < 4'd7));
+  assign descriptor_done = !is_link ? step == 4'd4 : response ? step == 4'd10 : step == 4'd7;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool || state == P_IDLE) begin
-      next_valid   <= 1'b0;
-      payload_left <= '0;
-    end else begin
-      if (prefetch_pop) begin
-        next_valid <= 1'b1;
-        next_word  <= prefetch_word;
-      end else if (reload)
-        next_valid <= 1'b0;
+    if (state == P_IDLE) begin
+      packet_type <= '0;
+      slot        <= '0;
+      flags       <= '0;
+      seconds     <= '0;
+      ticks       <= '0;
+      return_mac  <= '0;
+      return_port <= '0;
+      return_ip   <= '0;
+    end else if (state == P_DESCRIPTOR && is_link)
+      case (step)
+        4'd3: begin
+          packet_type <= fetched_word[31:24];
+          slot        <= fetched_word[23:16];
+          flags       <= fetched_word[15:8];
+        end
+        4'd5:    seconds <= fetched_word;
+        4'd6:    ticks <= fetched_word;
+        4'd7:    if (response) return_mac[47:16] <= fetched_word;
+        4'd8:    if (response) {return_mac[15:0], return_port} <= fetched_word;
+        4'd9:    if (response) return_ip <= fetched_word;
+        default: ;
+      endcase
 
-      if (reload) begin
-        payload_shift <= next_word;
-        payload_left  <= 3'd4;
-      end else if (advance && state == P_PAYLOAD) begin
-        payload_shift <= payload_shift << 8;
-        payload_left  <= payload_left - 3'd1;
+  always_ff @(posedge clk_pool)
+    if (state == P_IDLE)
+      response <= 1'b0;
+    else if (state == P_DESCRIPTOR && is_link && step == 4'd3)
+      response <= fetched_word[31:24] == TYPE_RESPONSE;
+
+  // Settings, held while a packet is built
+  // The host address is cleared for a register response, which goes to the
+  // return address of its descriptor instead.
+  logic [47:0] device_mac;
+  logic [31:0] device_ip;
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [15:0] host_port;
+  logic [15:0] board_id;
+
+  always_ff @(posedge clk_pool)
+    if (state == P_IDLE) begin
+      device_mac <= config_pool.device_mac;
+      device_ip  <= config_pool.device_ip;
+      board_id   <= config_pool.board_id;
+    end
+
+  always_ff @(posedge clk_pool)
+    if (state == P_DESCRIPTOR && response) begin
+      host_mac  <= '0;
+      host_ip   <= '0;
+      host_port <= '0;
+    end else if (state == P_IDLE) begin
+      host_mac  <= config_pool.host_mac;
+      host_ip   <= config_pool.host_ip;
+      host_port <= config_pool.host_port;
+    end
+
+  // Lengths from one adder, one per descriptor step
+  logic [15:0] length_offset;
+  logic [15:0] length_sum;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [10:0] frame_last;
+
+  always_comb
+    case (step[1:0])
+      2'd1:    length_offset = 16'd60;
+      2'd2:    length_offset = 16'd40;
+      default: length_offset = is_arp ? 16'(ARP_BYTES - 1) : 16'(UDP_HEADER_BYTES - 1);
+    endcase
+
+  assign length_sum = payload_bytes + length_offset;
+
+  always_ff @(posedge clk_pool)
+    if (state == P_DESCRIPTOR)
+      case (step)
+        4'd1:    ip_length <= length_sum;
+        4'd2:    udp_length <= length_sum;
+        4'd3:    frame_last <= length_sum[10:0];
+        default: ;
+      endcase
+
+  // Header words
+  // Each header word is ORed onto header_word while its select is high. The
+  // selects come from one-hot byte positions, where only even positions pick a
+  // word, so the multiplexer has no decoder. The ARP reply takes its words
+  // from the same fields. In the odd cycles the multiplexer feeds the IPv4
+  // checksum instead.
+  logic [15:0] header_word;
+  logic [15:0] counter_word;
+  logic [77:0] udp_position;
+  logic [41:0] arp_position;
+  logic [11:0] pass_position;
+  logic [15:0] ip_checksum;
+  // Words 20 and 33 are zero, and pass steps 5, 10 and 11 add nothing
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0] u;
+  logic [11:0] p;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0] a;
+
+  for (genvar word = 0; word < 39; word++) begin : gen_udp_select
+    assign u[word] = udp_position[2*word];
+  end
+
+  for (genvar word = 0; word < 21; word++) begin : gen_arp_select
+    assign a[word] = arp_position[2*word];
+  end
+
+  assign p = next_position[0] ? pass_position : '0;
+
+  always_comb begin
+    header_word = '0;
+
+    // Ethernet
+    if (u[0])                 header_word |= host_mac[47:32] | return_mac[47:32];
+    if (u[1])                 header_word |= host_mac[31:16] | return_mac[31:16];
+    if (u[2])                 header_word |= host_mac[15:0] | return_mac[15:0];
+    if (a[0] || a[16])        header_word |= arp_request.mac[47:32];
+    if (a[1] || a[17])        header_word |= arp_request.mac[31:16];
+    if (a[2] || a[18])        header_word |= arp_request.mac[15:0];
+    if (u[3] || a[3] || a[11]) header_word |= device_mac[47:32];
+    if (u[4] || a[4] || a[12]) header_word |= device_mac[31:16];
+    if (u[5] || a[5] || a[13]) header_word |= device_mac[15:0];
+    if (u[6] || a[8])         header_word |= 16'h0800;
+
+    // IPv4
+    if (u[7] || p[0])         header_word |= 16'h4500;
+    if (u[8] || p[1])         header_word |= ip_length;
+    if (u[9] || p[2])         header_word |= counter_word;
+    if (u[10] || p[3])        header_word |= 16'h4000;
+    if (u[11] || p[4])        header_word |= 16'h4011;
+    if (u[12])                header_word |= ~ip_checksum;
+    if (u[13] || a[14] || p[6]) header_word |= device_ip[31:16];
+    if (u[14] || a[15] || p[7]) header_word |= device_ip[15:0];
+    if (u[15] || p[8])        header_word |= host_ip[31:16] | return_ip[31:16];
+    if (u[16] || p[9])        header_word |= host_ip[15:0] | return_ip[15:0];
+
+    // UDP
+    if (u[17])                header_word |= REGISTER_PORT;
+    if (u[18])                header_word |= host_port | return_port;
+    if (u[19])                header_word |= udp_length;
+
+    // Packet header
+    if (u[21])                header_word |= 16'hC0A5;
+    if (u[22])                header_word |= {8'd1, header_type};
+    if (u[23])                header_word |= board_id;
+    if (u[24])                header_word |= {slot, flags} | (is_raw ? {8'hFF, raw_flags} : 16'd0);
+    if (u[25] || u[26])       header_word |= counter_word;
+    if (u[27])                header_word |= seconds[31:16] | (is_raw ? raw_seconds[31:16] : 16'd0);
+    if (u[28])                header_word |= seconds[15:0] | (is_raw ? raw_seconds[15:0] : 16'd0);
+    if (u[29])                header_word |= ticks[31:16] | (is_raw ? raw_ticks[31:16] : 16'd0);
+    if (u[30])                header_word |= ticks[15:0] | (is_raw ? raw_ticks[15:0] : 16'd0);
+    if (u[31])                header_word |= {11'd0, records};
+    if (u[32])                header_word |= payload_bytes;
+
+    // Raw snapshot record ahead of the ADC words, sent only by a snapshot
+    if (u[34])                header_word |= raw_index[47:32];
+    if (u[35])                header_word |= raw_index[31:16];
+    if (u[36])                header_word |= raw_index[15:0];
+    if (u[37])                header_word |= {13'd0, raw_part};
+    if (u[38])                header_word |= 16'd256;
+
+    // ARP
+    if (a[6])                 header_word |= 16'h0806;
+    if (a[7])                 header_word |= 16'h0001;
+    if (a[9])                 header_word |= 16'h0604;
+    if (a[10])                header_word |= 16'h0002;
+    if (a[19])                header_word |= arp_request.ip[31:16];
+    if (a[20])                header_word |= arp_request.ip[15:0];
+  end
+
+  // Packet counters
+  // The sequence number of each packet type and the IPv4 identification are
+  // 16-bit words of a distributed RAM, read by the header as they are sent.
+  // After the packet, one read-modify-write step each adds one to the low
+  // sequence word, the identification and, on a carry, the high sequence
+  // word. The RAM is cleared after a clk_pool reset before the first packet
+  // is chosen. Types without a counter read words 12, 13 or 15, which stay
+  // zero.
+  localparam logic [3:0] IDENTIFICATION = 4'b1110;
+
+  logic [15:0] counter_memory [16];
+  logic [3:0]  counter_read;
+  logic [3:0]  counter_write_address;
+  logic        counter_write;
+  logic [15:0] counter_next;
+  logic [1:0]  count_step;
+  logic [2:0]  count_type;
+  logic        count_carry;
+  logic        count_packet;
+
+  assign count_packet = state == P_FINISH && sending && !is_arp && type_counted;
+
+  always_comb
+    if (count_step == 2'd1 || u[9] || p[2])
+      counter_read = IDENTIFICATION;
+    else if (count_step == 2'd2)
+      counter_read = {count_type, 1'b1};
+    else
+      counter_read = {type_index, u[25] || type_index == 3'd7};
+
+  assign counter_word = counter_memory[counter_read];
+
+  assign counter_write = clearing || count_step != 2'd0;
+  assign counter_write_address = clearing ? clear_address
+                                 : count_step == 2'd2 ? IDENTIFICATION : {count_type, count_step == 2'd3};
+
+  always_ff @(posedge clk_pool)
+    if (counter_write)
+      counter_memory[counter_write_address] <= counter_next;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool || clearing)
+      counter_next <= '0;
+    else
+      counter_next <= counter_word + 16'd1;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      clearing      <= 1'b1;
+      clear_address <= '0;
+      count_step    <= '0;
+    end else begin
+      if (clearing) begin
+        clear_address <= clear_address + 4'd1;
+        if (clear_address == 4'd15)
+          clearing <= 1'b0;
+      end
+      case (count_step)
+        2'd0:
+          if (count_packet) begin
+            count_step  <= 2'd1;
+            count_type  <= type_index;
+            count_carry <= counter_word == '1;
+          end
+        2'd1:    count_step <= 2'd2;
+        2'd2:    count_step <= count_carry ? 2'd3 : 2'd0;
+        default: count_step <= 2'd0;
+      endcase
+    end
+
+  // IPv4 header checksum
+  // Words 7 to 16 are added with an end-around carry, leaving out word 12, and
+  // two more empty steps fold the last carry. Each word is registered before
+  // it is added, which keeps the adder off the multiplexer.
+  logic [16:0] pass_sum;
+  logic [15:0] pass_word;
+  logic [15:0] pass_total;
+  logic        pass_carry;
+  logic        pass_step;
+  logic        pass_add;
+  logic        pass_last;
+
+  assign pass_step = state == P_FRAME && next_position[0] && pass_position != '0;
+  assign pass_sum  = 17'(pass_total) + 17'(pass_word) + 17'(pass_carry);
+
+  always_ff @(posedge clk_pool)
+    if (state == P_IDLE) begin
+      pass_position <= 12'd1;
+      pass_add      <= 1'b0;
+      pass_total    <= '0;
+      pass_carry    <= 1'b0;
+    end else begin
+      pass_add <= pass_step;
+      if (pass_step) begin
+        pass_position <= pass_position << 1;
+        pass_word     <= header_word;
+        pass_last     <= pass_position[11];
+      end
+      if (pass_add) begin
+        pass_total <= pass_sum[15:0];
+        pass_carry <= pass_sum[16];
       end
     end
+
+  always_ff @(posedge clk_pool)
+    if (pass_add && pass_last)
+      ip_checksum <= pass_sum[15:0];
+
+  // Frame bytes
+  // next_position is the byte to be loaded into data_byte. Header words are
+  // loaded at even positions and their low byte waits in header_low.
+  logic [7:0]  data_byte;
+  logic [7:0]  header_low;
+  logic [7:0]  payload_byte;
+  logic [7:0]  crc_byte;
+  logic [2:0]  trailer_index;
+  logic        in_header;
+  logic        header_last;
+  logic        load_byte;
+  logic        at_end;
+  logic        crc_on;
+  logic        crc_enable;
+  logic        reads_on;
+  logic        read_now;
+
+  assign header_last  = is_raw ? udp_position[RAW_HEADER_BYTES-1] : udp_position[UDP_HEADER_BYTES-1];
+  assign load_byte    = (state == P_DESCRIPTOR && descriptor_done) || (state == P_FRAME && advance && !at_end);
+
+  // The payload starts at an even offset within its first word
+  always_comb
+    case (next_position[1:0])
+      2'd2:    payload_byte = fetched_word[31:24];
+      2'd3:    payload_byte = fetched_word[23:16];
+      2'd0:    payload_byte = fetched_word[15:8];
+      default: payload_byte = fetched_word[7:0];
+    endcase
+
+  always_ff @(posedge clk_pool)
+    if (load_byte) begin
+      if (!in_header)
+        data_byte <= payload_byte;
+      else if (next_position[0])
+        data_byte <= header_low;
+      else begin
+        data_byte  <= header_word[15:8];
+        header_low <= header_word[7:0];
+      end
+    end
+
+  // Read each payload word three cycles before its first byte is loaded
+  // The words then arrive in order with no buffer, because every byte after
+  // the first is taken without a stall.
+  assign read_now = state == P_FRAME && advance && reads_on && next_position[1:0] == 2'd3
+                    && words_left != '0;
+
+  always_ff @(posedge clk_pool) begin
+    for (int link = 0; link < 3; link++)
+      word_read[link] <= kind == 3'(link) && !rst_pool
+                         && ((state == P_DESCRIPTOR && descriptor_read) || read_now);
+    raw_read <= is_raw && read_now && !rst_pool;
+  end
+
+  assign raw_address = {raw_part, raw_word};
+
+  always_ff @(posedge clk_pool)
+    if (state == P_IDLE) begin
+      at_end        <= 1'b0;
+      udp_position  <= '0;
+      arp_position  <= '0;
+      next_position <= '0;
+      in_header     <= 1'b1;
+      crc_on        <= 1'b0;
+      reads_on      <= 1'b0;
+      trailer_index <= '0;
+      raw_word      <= '0;
+    end else if (state == P_DESCRIPTOR && step == '0) begin
+      udp_position <= {77'd0, !is_arp};
+      arp_position <= {41'd0, is_arp};
+      words_left   <= is_link ? packet_bytes[kind[1:0]][11:2] : is_raw ? 10'(RAW_WORDS) : '0;
+    end else begin
+      if (load_byte) begin
+        at_end        <= next_position == frame_last;
+        udp_position  <= udp_position << 1;
+        arp_position  <= arp_position << 1;
+        next_position <= next_position + 11'd1;
+        if (header_last)
+          in_header <= 1'b0;
+        if (udp_position[CRC_START])
+          crc_on <= 1'b1;
+        if (is_raw ? udp_position[RAW_HEADER_BYTES-4] : udp_position[UDP_HEADER_BYTES-4])
+          reads_on <= 1'b1;
+      end
+      if (read_now)
+        words_left <= words_left - 10'd1;
+      if (raw_read)
+        raw_word <= raw_word + 8'd1;
+      if (state == P_TRAILER && advance)
+        trailer_index <= trailer_index + 3'd1;
+    end
+
+  assign crc_enable = state == P_FRAME && advance && crc_on;
+
+  crc64_xz packet_crc (
+      .clk     (clk_pool),
+      .clear   (state == P_IDLE),
+      .enable  (crc_enable),
+      .data    (data_byte),
+      .shift   (state == P_TRAILER && advance),
+      .index   (trailer_index),
+      .crc_byte(crc_byte)
+  );
+
+  assign advance  = (state == P_FRAME || state == P_TRAILER) && (sending ? tx_ready : 1'b1);
+  assign tx_data  = state == P_FRAME ? data_byte : crc_byte;
+  assign tx_valid = (state == P_FRAME || state == P_TRAILER || state == P_ABORT) && sending && !rst_pool;
+  assign tx_last  = (state == P_FRAME && is_arp && at_end) || (state == P_TRAILER && trailer_index == 3'd7)
+                    || state == P_ABORT;
+  assign tx_error = state == P_ABORT;
+
+  // Give up a packet whose record link is reset under it
+  // Its storage has been cleared, so a frame already on the wire is ended at
+  // once with TX_ER and the receiver drops it.
+  assign abort = is_link && source_reset[kind[1:0]]
+                 && state != P_IDLE && state != P_FINISH && state != P_ABORT;
 
   // Packet sequencer
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      state             <= P_IDLE;
-      kind              <= KIND_MEASUREMENT;
-      last_served       <= KIND_ARP;
-      count             <= '0;
-      raw_part          <= '0;
-      sending           <= 1'b0;
-      ip_identification <= '0;
-      prepare_step      <= '0;
-      for (int counter = 0; counter < 6; counter++)
-        sequence_counter[counter] <= '0;
+      state       <= P_IDLE;
+      kind        <= KIND_MEASUREMENT;
+      is_link     <= 1'b1;
+      is_raw      <= 1'b0;
+      is_arp      <= 1'b0;
+      word_select <= '0;
+      last_served <= KIND_ARP;
+      raw_part    <= '0;
+      sending     <= 1'b0;
+      step        <= '0;
     end else begin
       case (state)
         P_IDLE:
-          if (candidate_found) begin
-            kind  <= candidate;
-            state <= P_DESCRIPTOR;
+          if (candidate_found && !clearing) begin
+            kind        <= candidate;
+            is_link     <= candidate <= KIND_SINGLE;
+            is_raw      <= candidate == KIND_RAW;
+            is_arp      <= candidate == KIND_ARP;
+            word_select <= candidate <= KIND_SINGLE ? 3'b001 << candidate[1:0] : 3'b000;
+            state       <= P_DESCRIPTOR;
+            step        <= '0;
             if (candidate != KIND_MEASUREMENT)
               last_served <= candidate;
-            if (candidate <= KIND_SINGLE) begin
-              records       <= packet_records[candidate[1:0]];
-              payload_bytes <= packet_bytes[candidate[1:0]];
-            end else begin
-              records       <= 5'd1;
-              payload_bytes <= candidate == KIND_RAW ? 16'(RAW_RECORD_BYTES) : 16'd0;
-            end
-            arp_held <= arp_request;
           end
 
-        // Wait for the first record's descriptor
-        P_DESCRIPTOR:
-          if (kind >= KIND_RAW || descriptor_ready) begin
-            state        <= P_PREPARE;
-            prepare_step <= '0;
-            case (kind)
-              KIND_RAW: begin
-                packet_type <= TYPE_RAW;
-                slot        <= 8'hFF;
-                flags       <= raw_flags;
-                seconds     <= raw_seconds;
-                ticks       <= raw_ticks;
-              end
-              KIND_ARP:
-                packet_type <= '0;
-              default: begin
-                packet_type <= descriptor[0][31:24];
-                slot        <= descriptor[0][23:16];
-                flags       <= descriptor[0][15:8];
-                seconds     <= descriptor[2];
-                ticks       <= descriptor[3];
-              end
-            endcase
-            if (kind <= KIND_SINGLE && descriptor[0][31:24] == TYPE_RESPONSE) begin
-              destination_mac  <= {descriptor[4], descriptor[5][31:16]};
-              destination_port <= descriptor[5][15:0];
-              destination_ip   <= descriptor[6];
-              sending          <= config_valid;
-            end else begin
-              destination_mac  <= config_pool.host_mac;
-              destination_port <= config_pool.host_port;
-              destination_ip   <= config_pool.host_ip;
-              sending          <= config_valid && (kind == KIND_ARP || config_pool.net_enable);
-            end
-            ip_length  <= payload_bytes + 16'd60;
-            udp_length <= payload_bytes + 16'd40;
-            device_mac <= config_pool.device_mac;
-            device_ip  <= config_pool.device_ip;
-            board_id   <= config_pool.board_id;
+        // Read the first record's descriptor, then present the first byte
+        P_DESCRIPTOR: begin
+          step <= step + 4'd1;
+          if (step == '0) begin
+            records       <= is_link ? packet_records[kind[1:0]] : 5'd1;
+            payload_bytes <= is_link ? packet_bytes[kind[1:0]] : is_raw ? 16'(RAW_RECORD_BYTES) : '0;
           end
-
-        // Let the checksum pipeline settle, then present the first byte
-        P_PREPARE: begin
-          prepare_step    <= prepare_step + 3'd1;
-          sequence_number <= type_index < 3'd6 ? sequence_counter[type_index] : '0;
-          count           <= '0;
-          header_index    <= '0;
-          header_crc      <= 1'b0;
-          segment_last    <= 1'b0;
-          if (prepare_step < 3'd3)
-            fetch_select <= UDP_WORDS'(1);
-          if (prepare_step == 3'd3 || prepare_step == 3'd4) begin
-            header_now   <= header_after;
-            header_after <= fetch_word;
-            fetch_select <= fetch_select << 1;
-          end
-          if (prepare_step == 3'd5) begin
-            state        <= P_HEADER;
-            data_byte  <= header_now[31:24];
-            header_index <= 7'd1;
+          if (descriptor_done) begin
+            state   <= P_FRAME;
+            sending <= config_valid && (is_arp || response || config_pool.net_enable);
           end
         end
 
-        // Flag the last byte of each part one byte ahead
-        P_HEADER:
-          if (advance) begin
-            case (header_index[1:0])
-              2'd0:    data_byte <= header_now[31:24];
-              2'd1:    data_byte <= header_now[23:16];
-              2'd2:    data_byte <= header_now[15:8];
-              default: data_byte <= header_now[7:0];
-            endcase
-            header_index <= header_index + 7'd1;
-            header_crc   <= header_index >= 7'(CRC_START);
-            segment_last <= header_index == (kind == KIND_ARP ? 7'(ARP_BYTES - 1) : 7'(HEADER_BYTES - 1));
-            if (header_index[1:0] == 2'd3) begin
-              header_now   <= header_after;
-              header_after <= fetch_word;
-              fetch_select <= fetch_select << 1;
-            end
-            if (segment_last) begin
-              segment_last <= payload_bytes[10:0] == 11'd1;
-              data_byte    <= payload_top_next;
-              if (kind == KIND_ARP)
-                state <= P_FINISH;
-              else if (payload_bytes == '0) begin
-                state        <= P_TRAILER;
-                segment_last <= 1'b0;
-              end else
-                state <= P_PAYLOAD;
-            end
-          end
-
-        P_PAYLOAD: begin
-          data_byte <= payload_top_next;
-          if (advance) begin
-            count        <= count + 11'd1;
-            segment_last <= count + 11'd2 == payload_bytes[10:0];
-            if (segment_last) begin
-              count        <= '0;
-              segment_last <= 1'b0;
-              state        <= P_TRAILER;
-            end
-          end
-        end
+        P_FRAME:
+          if (advance && at_end)
+            state <= is_arp ? P_FINISH : P_TRAILER;
 
         P_TRAILER:
-          if (advance) begin
-            count        <= count + 11'd1;
-            segment_last <= count == 11'd6;
-            if (segment_last)
-              state <= P_FINISH;
-          end
+          if (advance && trailer_index == 3'd7)
+            state <= P_FINISH;
 
         P_ABORT:
           if (tx_ready)
@@ -607,41 +609,34 @@ module packetizer
         // Release the source and count the packet
         default: begin
           state <= P_IDLE;
-          if (kind == KIND_RAW)
+          if (is_raw)
             raw_part <= raw_part + 3'd1;
-          if (sending && kind != KIND_ARP && type_index < 3'd6) begin
-            ip_identification <= ip_identification + 16'd1;
-            sequence_counter[type_index] <= sequence_number + 32'd1;
-          end
         end
       endcase
 
       // Give up the packet, leaving the other registers to be loaded again
-      // Only the state is held back, which keeps the link reset off the
-      // header and counter enables.
       if (abort)
-        state <= sending && (state == P_HEADER || state == P_PAYLOAD || state == P_TRAILER)
-                 ? P_ABORT : P_IDLE;
+        state <= sending && (state == P_FRAME || state == P_TRAILER) ? P_ABORT : P_IDLE;
     end
 
   // Handshakes back to the sources
   always_comb begin
     packet_pop = '0;
-    if (state == P_FINISH && kind <= KIND_SINGLE)
+    if (state == P_FINISH && is_link)
       packet_pop[kind[1:0]] = 1'b1;
   end
 
-  assign arp_ready     = state == P_FINISH && kind == KIND_ARP;
-  assign raw_done      = state == P_FINISH && kind == KIND_RAW && raw_part == 3'(RAW_PARTS - 1);
+  assign arp_ready     = state == P_FINISH && is_arp;
+  assign raw_done      = state == P_FINISH && is_raw && raw_part == 3'(RAW_PARTS - 1);
   assign response_sent = state == P_FINISH && kind == KIND_SINGLE && packet_type == TYPE_RESPONSE;
 
   // synthesis translate_off
   always @(posedge clk_pool)
     if (!rst_pool) begin
-      if (state == P_PAYLOAD && payload_left == '0)
-        $error("packetizer: payload underrun at %0t", $time);
-      if (in_flight != prefetch_count + 4'(issued) + 4'(returned))
-        $error("packetizer: read count %0d disagrees with the prefetch at %0t", in_flight, $time);
+      if (state == P_FINISH && words_left != '0)
+        $error("packetizer: %0d payload words left unread at %0t", words_left, $time);
+      if (state == P_FRAME && sending && next_position > 11'd1 && !tx_ready)
+        $error("packetizer: transmitter stalled inside a frame at %0t", $time);
     end
   // synthesis translate_on
 

@@ -43,8 +43,7 @@ module reg_bridge
     B_ISSUE,
     B_WAIT,
     B_NEXT,
-    B_HEAD_SEQUENCE,
-    B_HEAD_STATUS,
+    B_STORE,
     B_SEND_DESCRIPTOR,
     B_SEND_BODY
   } bridge_state_e;
@@ -54,6 +53,12 @@ module reg_bridge
   // Response buffer, two halves of 256 words
   // One half holds the stored response while the other takes the next
   // request, so a request that is refused leaves the stored one intact.
+  // Request word w is written at w - 4 of its half, so the sequence number
+  // lands on response word 0 and the return address on words 252 to 254,
+  // where the response descriptor reads it. The length word goes to word 0
+  // and is overwritten by the sequence number, which leaves a zero there
+  // for a datagram without payload. Word 1 takes the operation count and
+  // status just before the response is sent, a retry's too.
   logic       ram_write;
   logic [8:0] ram_write_address;
   logic [31:0] ram_write_data;
@@ -82,9 +87,6 @@ module reg_bridge
 
   // Request being handled
   logic [8:0]  word_index;
-  logic [47:0] return_mac;
-  logic [15:0] return_port;
-  logic [31:0] return_ip;
   logic [15:0] request_length;
   logic [31:0] sequence_number;
   logic [6:0]  operation_count;
@@ -95,6 +97,7 @@ module reg_bridge
   logic [15:0] status;
   logic [6:0]  response_count;
   logic        send_half;
+  logic        request_half;
   logic        store;
   logic        operation_read;
   logic [31:0] send_seconds;
@@ -102,18 +105,16 @@ module reg_bridge
   logic [2:0]  descriptor_index;
   logic [23:0] operation_word;
   logic [7:0]  body_index;
-  logic [7:0]  body_words;
+  logic        body_fetched;
   logic        body_active;
   logic        body_fetch;
   logic        body_move;
   logic        body_take;
   logic        ram_holding;
   logic        ram_last;
-  logic        ram_status;
   logic        body_started;
   logic [1:0][31:0] body_word;
   logic [1:0]  body_last;
-  logic [1:0]  body_status;
   logic        body_write;
   logic        body_read;
   logic [1:0]  body_count;
@@ -127,9 +128,11 @@ module reg_bridge
   logic        link_rst_seen;
   logic [31:0] word;
   logic        word_last;
+  logic        held_valid;
+  logic [32:0] held_data;
 
   assign work_half = !stored_half;
-  assign {word_last, word} = request_data;
+  assign {word_last, word} = held_data;
   assign receiving = in_receive && !link_rst && !rst_ctl;
 
   // Clear a partial datagram one cycle into a link reset
@@ -140,6 +143,19 @@ module reg_bridge
     link_rst_seen <= link_rst;
   assign request_ready = receiving;
 
+  // Register each request word before it is used
+  // The request FIFO reads straight out of its EBR, which leaves too little
+  // of the cycle for the checks below. A word taken as the bridge stops
+  // receiving waits here for the next datagram.
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl || link_rst_seen)
+      held_valid <= 1'b0;
+    else if (request_valid && receiving) begin
+      held_valid <= 1'b1;
+      held_data  <= request_data;
+    end else if (receiving)
+      held_valid <= 1'b0;
+
   assign malformed = length_bad || word_index < 9'd6 || bad_operation;
   assign retry     = !sequence_zero && stored_valid && sequence_match;
 
@@ -148,22 +164,19 @@ module reg_bridge
     ram_write         = 1'b0;
     ram_write_address = {work_half, word_index[7:0] - 8'd4};
     ram_write_data    = word;
-    if (request_valid && receiving && word_index >= 9'd6 && word_index < 9'd134)
+    if (word_index == 9'd3)
+      ram_write_address = {work_half, 8'd0};
+    if (state == B_STORE) begin
+      ram_write         = 1'b1;
+      ram_write_address = {send_half, 8'd1};
+      ram_write_data    = {9'd0, response_count, status};
+    end
+    if (held_valid && receiving && word_index < 9'd134)
       ram_write = 1'b1;
     if (state == B_WAIT && reg_done && operation_read) begin
       ram_write         = 1'b1;
       ram_write_address = {work_half, operation_slot, 1'b1};
       ram_write_data    = reg_read_data;
-    end
-    if (state == B_HEAD_SEQUENCE) begin
-      ram_write         = 1'b1;
-      ram_write_address = {work_half, 8'd0};
-      ram_write_data    = sequence_number;
-    end
-    if (state == B_HEAD_STATUS) begin
-      ram_write         = 1'b1;
-      ram_write_address = {work_half, 8'd1};
-      ram_write_data    = {9'd0, response_count, status};
     end
   end
 
@@ -174,7 +187,7 @@ module reg_bridge
   assign body_active = state == B_SEND_BODY || (state == B_SEND_DESCRIPTOR && descriptor_index != '0);
   assign body_take   = state == B_SEND_BODY && response_valid && response_ready;
   assign body_move   = ram_holding && body_count != 2'd2;
-  assign body_fetch  = body_active && body_index != body_words
+  assign body_fetch  = body_active && !body_fetched
                        && 2'(ram_holding) + body_count != 2'd3;
 
   assign ram_read = state == B_FETCH_OPERATION || state == B_FETCH_DATA || body_fetch;
@@ -182,7 +195,8 @@ module reg_bridge
   always_comb
     case (state)
       B_FETCH_DATA:                   ram_read_address = {work_half, operation_slot, 1'b1};
-      B_SEND_DESCRIPTOR, B_SEND_BODY: ram_read_address = {send_half, body_index};
+      B_SEND_DESCRIPTOR, B_SEND_BODY:
+        ram_read_address = {body_index[7:2] == '1 ? request_half : send_half, body_index};
       default:                        ram_read_address = {work_half, operation_slot, 1'b0};
     endcase
 
@@ -206,14 +220,12 @@ module reg_bridge
             word_index    <= '0;
             has_write     <= 1'b0;
             bad_operation <= 1'b0;
-          end else if (request_valid) begin
+          end else if (held_valid && receiving) begin
             if (word_index != '1)
               word_index <= word_index + 9'd1;
             // Check the sequence number and length as their words arrive
             case (word_index)
-              9'd0: return_mac[47:16] <= word;
-              9'd1: {return_mac[15:0], return_port} <= word;
-              9'd2: return_ip <= word;
+              9'd0, 9'd1, 9'd2: ;
               9'd3: request_length <= word[31:16];
               9'd4: begin
                 sequence_number <= word;
@@ -249,20 +261,21 @@ module reg_bridge
           store          <= 1'b0;
           response_count <= operation_count;
           send_half      <= work_half;
+          request_half   <= work_half;
           if (retry) begin
             status         <= STATUS_RETRY;
             response_count <= stored_count;
             send_half      <= stored_half;
-            state          <= B_SEND_DESCRIPTOR;
+            state          <= B_STORE;
           end else if (malformed) begin
             status         <= STATUS_MALFORMED;
             response_count <= '0;
-            state          <= B_HEAD_SEQUENCE;
+            state          <= B_STORE;
           end else if (sequence_number == '0) begin
             stored_valid <= 1'b0;
             if (has_write) begin
               status <= STATUS_SESSION_WRITE;
-              state  <= B_HEAD_SEQUENCE;
+              state  <= B_STORE;
             end else begin
               status <= STATUS_EXECUTED;
               state  <= B_FETCH_OPERATION;
@@ -301,17 +314,14 @@ module reg_bridge
 
         B_NEXT:
           if (operation_slot == response_count)
-            state <= B_HEAD_SEQUENCE;
+            state <= B_STORE;
           else begin
             operation_slot <= operation_slot + 7'd1;
             state          <= B_FETCH_OPERATION;
           end
 
-        // Write the response header and keep the response if executed
-        B_HEAD_SEQUENCE:
-          state <= B_HEAD_STATUS;
-
-        B_HEAD_STATUS: begin
+        // Keep the response if executed
+        B_STORE: begin
           state <= B_SEND_DESCRIPTOR;
           if (store) begin
             stored_valid    <= 1'b1;
@@ -328,12 +338,12 @@ module reg_bridge
           has_write     <= 1'b0;
           bad_operation <= 1'b0;
           if (descriptor_index == '0) begin
-            body_index <= '0;
-            body_words <= {response_count, 1'b0} + 8'd2;
+            body_index   <= 8'd252;
+            body_fetched <= 1'b0;
           end
           if (response_valid && response_ready) begin
             descriptor_index <= descriptor_index + 3'd1;
-            if (descriptor_index == 3'd6)
+            if (descriptor_index == 3'd3)
               state <= B_SEND_BODY;
           end
         end
@@ -346,8 +356,11 @@ module reg_bridge
         end
       endcase
 
-      if (body_fetch)
-        body_index <= body_index + 8'd1;
+      if (body_fetch) begin
+        body_index <= body_index == 8'd254 ? 8'd0 : body_index + 8'd1;
+        if (body_index == {response_count, 1'b1})
+          body_fetched <= 1'b1;
+      end
 
       if (state != B_SEND_DESCRIPTOR) begin
         descriptor_index <= '0;
@@ -369,15 +382,13 @@ module reg_bridge
 
       if (body_fetch) begin
         ram_holding <= 1'b1;
-        ram_last    <= body_index + 8'd1 == body_words;
-        ram_status  <= body_index == 8'd1;
+        ram_last    <= body_index == {response_count, 1'b1};
       end else if (body_move)
         ram_holding <= 1'b0;
 
       if (body_move) begin
         body_word[body_write]   <= ram_read_data;
         body_last[body_write]   <= ram_last;
-        body_status[body_write] <= ram_status;
         body_write              <= !body_write;
       end
       if (body_take)
@@ -400,18 +411,13 @@ module reg_bridge
       case (descriptor_index)
         3'd0:    descriptor_out <= {response_length, 16'd0};
         3'd1:    descriptor_out <= send_seconds;
-        3'd2:    descriptor_out <= send_ticks;
-        3'd3:    descriptor_out <= return_mac[47:16];
-        3'd4:    descriptor_out <= {return_mac[15:0], return_port};
-        default: descriptor_out <= return_ip;
+        default: descriptor_out <= send_ticks;
       endcase
 
   always_comb begin
     response_valid = 1'b0;
     response_data  = body_word[body_read];
     response_last  = 1'b0;
-    if (body_status[body_read])
-      response_data[15:0] = status;
     if (state == B_SEND_DESCRIPTOR) begin
       response_valid = 1'b1;
       response_data  = descriptor_out;

@@ -281,6 +281,12 @@ long only in routing. The engine before that, with fabric registers around
 the multipliers and a copy of every accumulator, reached 160.4 and 171.1 MHz
 through its unregistered multipliers.
 
+These figures were made with ``synth_ecp5`` without options. With the
+synthesis of the whole-design flow (``-abc9 -nowidelut``), ``make pnr-ooc
+UNIT=engine FREQ=167`` with the static placer and router1 gives 150.5 and
+151.2 MHz on seeds 1 and 2 (seed 1 limited by the carrier oscillator into the
+carrier table), so the engine does not meet 167 MHz in that flow.
+
 Resources
 ---------
 

@@ -31,8 +31,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Channelizer, gains, requantizer
      - 5,000 / 10 / 20
      - about 15 / about 24
-     - 4,316 / 12 / 30, out of context
-     - section *Flip-flops and distributed RAM* below
+     - 4,002 / 12 / 30 in the whole design
+     - *Place and route 04*
    * - SRAM ring controllers (2)
      - 3,200 / 8 / 0
      - 8 / 0
@@ -41,9 +41,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Correlator engines (14)
      - 26,600 / 42 / 56
      - 42 / 56
-     - 57,605 / 14 / 80 with the acquisition groups and the tracking
-       sequencer, 3,549 / 1 / 6 for one engine
-     - *Correlator pool RTL*, section *Resources*
+     - 35,037 / 14 / 80 for the engines and 3,775 / 18 / 0 for the
+       acquisition groups and the tracking sequencer, in the whole design
+     - *Place and route 04*
    * - Dwell staging buffers
      - 2,400 / 48 / 0
      - about 80 / 0
@@ -52,37 +52,38 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Context store and scheduler
      - 4,000 / 12 / 0
      - 12 / 0
-     - 9,217 / 55 / 2, out of context, and 1,338 / 6 / 0 for the
-       acquisition records
-     - *Context store and scheduler*, section *Storage and size*
+     - 5,839 / 55 / 2 and 1,381 / 6 / 0 for the acquisition records, in
+       the whole design
+     - *Place and route 04*
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8
-     - 4,767 / 6 / 1, out of context
-     - *Loop processor arithmetic*, section *Implementation*
+     - 4,539 / 4 / 1 in the whole design
+     - *Place and route 04*
    * - MAC, packetizer, register bridge
      - 4,000 / 8 / 0
      - 8 / 0
-     - 4,760 / 9 / 0 and 8 TRELLIS_DPR16X4, out of context
-     - *Network unit*, section *Timing and size*
+     - 3,936 / 9 / 0 in the whole design
+     - *Place and route 04*
    * - Time base, holdover, health
      - 800 / 0 / 0
      - 0 / 0
-     - 2,150 LUT4 positions, EBR and MULT not given
-     - *Synthesis 01*
+     - 1,686 / 0 / 0 in the whole design
+     - *Place and route 04*
    * - Total
      - 50,700 / 136 / 84
      - 173 / 88
-     - 82,613 / 130 / 111
-     - *Synthesis 01*
+     - 67,399 / 207 / 113
+     - *Place and route 04*
 
 Against the device, the estimate takes 61% of the LUTs, 65% of the EBR and 54%
 of the multipliers. The plan takes 83% of the EBR and 56% of the
 multipliers.
 
-The pool figures were taken with 32-bit lane accumulators. *Datapath
-arithmetic* now bounds them at 26 bits, and the pool is being reworked for size,
-so these figures will be replaced by the next pool and whole-design runs.
+The whole-design figures are from the synthesis of commit bef37d7, charged
+to units by instance path (``make synth`` writes them to
+``build/synth/usage.md``), so a unit's figure includes what synthesis moved
+into it across its ports.
 
 Staging buffers
 ~~~~~~~~~~~~~~~

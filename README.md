@@ -39,10 +39,10 @@ run side by side, one core each.
 | `make model-tests` | pytest unit tests of the model | yes |
 | `make unit-tests` | every `tb/unit/*/run.sh` against the model | yes |
 | `make top-short` | the short top-level cases through the pins | yes |
-| `make synth`, `make pack` | whole-design synthesis and nextpnr packing | yes |
+| `make synth`, `make pack` | whole-design synthesis with resources per unit, and nextpnr packing | yes |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |
-| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (heap placer without its per-cell limit, router2), timing, hold and crossing checks, placement picture | no |
+| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (static placer, router1, unread carry outputs unhooked first), timing, hold and crossing checks, placement pictures | no |
 | `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context | no |
 | `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
 | `make release` | every full-size result from a clean checkout: four seeds, checks, bitstream | no |
@@ -53,7 +53,7 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit 52a965d unless a row names another.
+This page describes the tree of commit bef37d7 unless a row names another.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -62,25 +62,29 @@ section) that holds it, and every run record names the commit it was made on.
 | Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database | `make check-pins`, `doc/pins.rst` |
 | Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple | *Model results of the channelizer* (`runs/model-channelizer.md`) |
 | Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model), R1 losses within 0.1 dB | `runs/model-acquisition.md` |
-| Fine hand-off search | built in the scheduler, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* in the scheduler specification, `make unit-sched` |
+| Fine hand-off search | built in the scheduler on a microcoded 16-bit datapath, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* and *Hand-off controller* in the scheduler specification, `make unit-sched` |
+| Hand-off starvation (design review H1) | met: entries freed on the last beat, a waiting search set aside; the scheduler case `handoff_issue_starvation` failed before the fix and passes | `doc/design_review.rst`, `make unit-sched` |
 | Tracking | no telemetry bit error in 119,544 bits at 45 dB-Hz (model) | `runs/model-tracking.md` |
-| Context protocol | both Murphi models pass with the hand-off search in the pipeline model, eighteen planted protocol faults caught | `runs/model-checking.md` |
-| Unit testbenches against the model | engine, loop processor, ring, network, scheduler (37 checks and the ten directed cases) pass; channelizer passes 6 of 7 cases | `make unit-tests` |
+| Context protocol | both Murphi models pass with the hand-off search and its entry release in the pipeline model, nineteen planted protocol faults caught | `runs/model-checking.md`, *Scheduler* specification |
+| Unit testbenches against the model | engine, loop processor, ring, network, sample time, scheduler (37 checks and eleven directed cases) pass; channelizer passes 6 of 7 cases | `make unit-tests` |
 | Top-level testbench through the pins | telemetry8 (eight vehicles to their first telemetry record: 8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record in CI; registers, snapshot and PLL loss pass; resets fails | `runs/tb-top-02-telemetry.md`, `make top-short` |
-| Whole-design synthesis | see the table below | `runs/pnr-03-nowidelut.md` |
-| Whole-device place and route | open: commit 52a965d placed on seed 1 in 59 minutes at 91% of the slice logic cells, estimates after placement clk_pool 45.4, clk_ctl 53.6, adc_clk 76.0, rgmii_rxc 145.5 MHz, routing not finished; the b30f530 placement at 98% did not route | `runs/pnr-03-nowidelut.md` |
-| Engine out of context | 175.7 and 168.9 MHz against 167 MHz | `doc/spec/engine_rtl.rst` |
+| Whole-design synthesis | see the table below | `runs/pnr-04-static.md` |
+| Whole-device place and route | open: no placement has routed. The static placer places the design at 89% of the slice logic cells in about 27 minutes with a sixth less wire than heap (commit 7576a0a, seed 1: clk_pool 56.4, clk_ctl 52.6, adc_clk 76.0, rgmii_rxc 108.9 MHz estimated after placement), and router1 still had 177,000 of 347,000 arcs to route after two hours | `runs/pnr-04-static.md` |
+| Engine out of context | 150.5 and 151.2 MHz against 167 MHz with the present synthesis (`-abc9 -nowidelut`), limited by the oscillators | `runs/engine-03-read-registers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
-Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`):
+Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
+packing of the netlist with unread carry outputs unhooked (`make pack`):
 
-| Tree | LUT4 | CCU2C | DPR16X4 | LUT4 positions | FF | EBR | MULT18X18D |
-|---|---|---|---|---|---|---|---|
-| b30f530 | 40,782 | 14,841 | 1,053 | 76,782 (92%) | 64,481 | 161 | 113 |
-| 52a965d | 39,715 | 14,462 | 518 | 71,747 (86%) | 64,779 | 207 | 113 |
+| Tree | LUT4 | CCU2C | DPR16X4 | LUT4 positions | FF | EBR | MULT18X18D | Slice logic cells after packing |
+|---|---|---|---|---|---|---|---|---|
+| 52a965d | 39,715 | 14,462 | 518 | 71,747 (86%) | 64,779 | 207 | 113 | 76,898 (91%), before unhooking |
+| 7576a0a | 39,768 | 14,467 | 518 | 71,810 (86%) | 64,789 | 207 | 113 | 74,619 (89%) |
+| bef37d7 | 37,089 | 13,646 | 503 | 67,399 (81%) | 62,692 | 207 | 113 | 70,050 (83%) |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
+`make synth` also writes the resources of each unit to `build/synth/usage.md`.
 
 ## Known issues
 
@@ -88,35 +92,37 @@ Each item is open at the commit of this README. Testbenches that fail today
 run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
-1. **Whole-device place and route.** The design is too full to place and
-   route well. Synthesized at commit b30f530 it took 92% of the LUT4
-   positions before packing and 98% of the slice logic cells after
-   (`TRELLIS_COMB` 82,025 of 83,640, 5,243 more than the LUT4 count), with
-   76% of the FFs. Of three heap placements side by side, seed 3 finished in
-   71 minutes and seed 2 later, seed 1 stayed in the legalization of its first
-   iteration, and the static and simulated-annealing placers never left
-   legalization or initial placement. The estimates after placement were far
-   below every target (clk_pool 35.5 MHz), and router2's overuse rose again
-   after its third iteration, so that run was stopped
-   (`runs/pnr-03-nowidelut.md`). Routed timing of
-   every clock, hold, the routed crossing check, the four-seed release run
-   and the bitstream are therefore not shown. The cuts of commits b30f530,
-   32dd49d and 52a965d brought the design to 71,747 positions (86%) and 91%
-   of the slice logic cells after packing (`TRELLIS_COMB` 76,898). Seed 1
-   of that netlist placed in 59 minutes with estimates of clk_pool 45.4,
-   clk_ctl 53.6, adc_clk 76.0 and rgmii_rxc 145.5 MHz, and its routing had
-   just started when this page was written. The engine alone meets 167 MHz
-   out of context.
-2. **Sizes above the plan.** The 14 engines take about 37,700 LUT4 positions
-   (26,600 in the plan), 2,692 each, and their delay line, accumulators and
-   readout are near their minimum for this architecture
-   (`runs/engine-02-flip-flop-trade.md`). Out of context the scheduler takes
-   9,217 positions and 55 EBR (4,000 and 12 in the plan), the loop processor
-   4,767 (3,500), the network 4,808 (4,000), the acquisition record unit
-   1,338 (not in the plan) and the time base 1,719 (800). The block RAM is
-   nearly all used (207 of 208 EBR at commit 52a965d). Function was not cut.
-   The next cuts are a serial datapath for the hand-off arithmetic, a shared
-   datapath for the loop processor, and header templates in the packetizer.
+1. **Whole-device place and route.** No placement of the whole design has
+   routed, so routed timing of every clock, hold, the routed crossing check,
+   the four-seed release run and the bitstream are not shown. At commit
+   7576a0a the packed design fills 89% of the slice logic cells (74,619 of
+   83,640). The heap placer needs 40 to 70 minutes and leaves about 1.03
+   million units of wire, the static placer 27 minutes and 0.87 million.
+   On the static placement router2's overuse fell from 126,027 wires to
+   66,585 by its fifth iteration and then rose, as on every heap placement,
+   and router1 still had 176,819 of 347,000 arcs to route after 7,400 s, each
+   thousand arcs taking longer (`runs/pnr-04-static.md`). Place and route
+   03 and 04 are the three attempts on this point: heap at 98% and 91%
+   (`runs/pnr-03-nowidelut.md`), and heap and static at 89%. The estimates
+   after placement are far below the targets (clk_pool 56 to 61 MHz, clk_ctl
+   about 55 MHz, adc_clk 58 to 76 MHz, rgmii_rxc 58 to 109 MHz on the static
+   placements, and the clk_ctl and clk_pool crossings at 6.4 to 10.7 ns
+   against the 7.7 ns bound), and nextpnr prints no critical path before
+   routing, so the limiting paths are not known yet. Commits 7b86f5f and bef37d7 cut the
+   hand-off search and the network (70,050 slice logic cells, 83%, after packing), and that netlist
+   was not placed in time for this page.
+2. **Sizes above the plan.** At commit bef37d7 the 14 engines take
+   35,037 LUT4 positions (26,600 in the plan), about 2,500 each, and
+   their delay line, accumulators and readout are near their minimum for
+   this architecture. Trading the readout multiplexer for per-lane read
+   registers saves about 4,150 slice logic cells but needs 10,500 more
+   flip-flops, and because nextpnr takes one LSR net per tile the design
+   would run short of flip-flop tiles instead (`runs/engine-02-flip-flop-trade.md`,
+   `runs/engine-03-read-registers.md`). The scheduler takes 5,839
+   positions (4,000 in the plan), the loop processor 4,539 (3,500), the
+   network 3,936 (4,000), the acquisition record unit 1,381 (not in
+   the plan) and the time base 1,686 (800), from `build/synth/usage.md`.
+   The block RAM is nearly all used (207 of 208 EBR). Function was not cut.
 3. **Reset top-level case fails** (`resets`). Each domain reset alone, the
    ADC clock gap and the snapshot restart behave as specified, but the 17th
    register response waits behind a restarted 8-part snapshot and leaves
@@ -128,20 +134,22 @@ closing lines, so any new failure in them still fails CI.
    jumps by other than a multiple of 512 without a gap. The capture unit holds
    the adc domain in reset across every gap, so the product does not drive
    such a jump.
-5. **Hand-off starvation (design review H1).** The shared hand-off
-   controller can wait to issue one search's dwell while the finished dwells
-   of the other searches keep their job-table entries, so behind 48 tracks
-   an issue can starve and four acquisitions can miss 1 s. The fix (free an
-   entry on its dwell's last beat, set a waiting search aside) is specified
-   in the design review and not built, and no testbench drives the failing
-   case yet.
-6. **Narrow search after loss of lock.** A track that loses lock, and a
+5. **Narrow search after loss of lock.** A track that loses lock, and a
    retasked track, runs 16-lane dwells through the loop processor. The model
    stops a track at loss of lock, so this path is not compared with the model.
-7. **Network clk_pool margin.** Out of context the network unit reached
-   123.7 to 132.8 MHz on clk_pool against 167 MHz (125 MHz plus a third)
-   before its packet queues moved to block RAM, limited by routing of reset
-   and handshake nets, and was not rerun.
+6. **Network clk_pool margin.** With its I/O cells replaced by fabric
+   registers, the network unit reached 139.7 to 146.5 MHz on clk_pool out of
+   context on four seeds against 167 MHz (125 MHz plus a third), and met
+   167 MHz on clk_ctl and rgmii_rxc, at commit bef37d7. `make pnr-ooc` cannot
+   time this unit as it stands, because nextpnr requires its DELAYF cells to
+   sit on top-level pins.
+7. **Engine out of context below 167 MHz.** With the present synthesis
+   (`-abc9 -nowidelut`), static placer and router1 the engine alone reaches
+   150.5 and 151.2 MHz against 167 MHz (125 MHz plus a third), limited by the
+   carrier and code oscillators (`frequency` and `theta` to the carrier
+   table, the code phase carry to the dump). The 175.7 and 168.9 MHz in the
+   engine specification came from synthesis without those options
+   (`runs/engine-03-read-registers.md`).
 8. **Coverage and four-state checks.** Line coverage of the top-level cases
    was about 72% against 90%, measured before this session's changes. The
    four-state Icarus reset run (`tb/top/icarus_reset_check.sh`) still shows
@@ -177,12 +185,12 @@ closing lines, so any new failure in them still fails CI.
 15. **Model gaps.** Detection probability and false-alarm rate of the full
     search are analytic (chi-square) and were cross-checked on a few cells of
     the bit-exact engine, not measured by full searches.
-16. **Sample time computed three ways.** The loop record framer falls back
-    to the previous PPS anchor for an index before the latest one, while the
-    acquisition record unit and the raw snapshot hand-over in the top level
-    always use the latest anchor, so an acquisition block that starts before
-    the latest PPS can get a wrapped tick count. One shared function is the
-    fix. No case drives it.
+16. **Header time checks.** The acquisition record, the raw snapshot and the
+    telemetry framer now share one `sample_time` function with the model's
+    previous-anchor fallback, tested against the model in
+    `tb/unit/sample_time`, but the top-level checker compares the header time
+    of measurement and telemetry packets only. The loop processor still
+    computes the measurement time with its own copy of the fallback.
 17. **Specification details.** The scheduler specification lists an
     ENGINE_BUSY input that the RTL does not have (the job table plays its
     part), and says the loop processor writes the context on port B, where

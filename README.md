@@ -109,8 +109,12 @@ closing lines, so any new failure in them still fails CI.
    placements, and the clk_ctl and clk_pool crossings at 6.4 to 10.7 ns
    against the 7.7 ns bound), and nextpnr prints no critical path before
    routing, so the limiting paths are not known yet. Commits 7b86f5f and bef37d7 cut the
-   hand-off search and the network (70,050 slice logic cells, 83%, after packing), and that netlist
-   was not placed in time for this page.
+   hand-off search and the network (70,050 slice logic cells, 83%, after
+   packing). Its static placement took 27 minutes with a tenth less wire
+   (clk_pool 48.8, clk_ctl 60.1, adc_clk 86.8, rgmii_rxc 88.5 MHz
+   estimated). On it router2's overuse fell to 49,519 wires by its fifth
+   iteration and rose again at its seventh, and router1 was still routing
+   when this page was written.
 2. **Sizes above the plan.** At commit bef37d7 the 14 engines take
    35,037 LUT4 positions (26,600 in the plan), about 2,500 each, and
    their delay line, accumulators and readout are near their minimum for
@@ -177,11 +181,13 @@ closing lines, so any new failure in them still fails CI.
     calibrated one. The status record does not count tracks in tracking.
     The ADC input delay training sweep and the SRAM read training are not
     built; the taps are register values.
-14. **CI time.** `.ci/run` took 3,606 s on a clean clone of commit 52a965d,
-    three times the twenty-minute aim, because the telemetry case must
-    simulate 140 ms at about 40 us per wall second (58 minutes); a telemetry
-    record needs bit sync (16 bit transitions) and eight more bits. The other
-    stages run beside it, synthesis the longest of them at 11.5 minutes.
+14. **CI time.** `.ci/run` took 3,932 s on a clean clone of commit bef37d7
+    (11 stages passed, resets the listed known miss), over three times the
+    twenty-minute aim, because the telemetry case must simulate 140 ms at
+    about 37 us per wall second (3,813 s, on a machine busy with place and
+    route); a telemetry record needs bit sync (16 bit transitions) and eight
+    more bits. The other stages run beside it, synthesis the longest of them
+    at 11.6 minutes.
 15. **Model gaps.** Detection probability and false-alarm rate of the full
     search are analytic (chi-square) and were cross-checked on a few cells of
     the bit-exact engine, not measured by full searches.

@@ -135,8 +135,30 @@ Resources per unit, from `build/synth/usage.md` (charged by instance path):
 | tracking sequencer | 787 | 1.2% | 676 | 18 | 0 |
 | total | 67,399 | | 62,692 | 207 | 113 |
 
-Its static placement (seed 1) was started at the end of this session and had
-not finished when this record was written.
+Its static placement, seed 1, took 27 minutes (SA refinement 918 s) and
+ended at a wirelength of 794,087, a tenth less than the 89% netlist:
+
+```
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 88.53 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$adc_dco_p$TRELLIS_IO_IN': 86.80 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_pool': 48.76 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                 '$glbnet$clk_ctl': 60.14 MHz (FAIL at 62.50 MHz)
+Info: Max delay posedge $glbnet$clk_ctl                 -> posedge $glbnet$clk_pool               : 6.32 ns
+Info: Max delay posedge $glbnet$clk_pool                -> posedge $glbnet$clk_ctl                : 7.79 ns
+```
+
+Router2 on this placement went lower than on the 89% netlist and then turned
+upward again at its seventh iteration, and router1 was still routing when
+this record was written:
+
+```
+router2  iter=1 overused=115072   iter=3 overused=58715   iter=5 overused=49519   iter=7 overused=51465
+router1  200000 | 41726 158147 | 328 672 | 233853 | 11.71  901.39
+         267000 | 62520 204104 | 272 721 | 217196 | 12.21 1457.49
+```
+
+The report of a run that stops before routing holds no timing, so the paths
+behind these estimates are not known either.
 
 `pnr-04-placement.png` is the st1 placement drawn by `scripts/placement_map.py`:
 each tile takes the colour of the unit with most logic cells in it, darker

@@ -155,7 +155,7 @@ closing lines, so any new failure in them still fails CI.
    engine specification came from synthesis without those options
    (`runs/engine-03-read-registers.md`).
 8. **Coverage and four-state checks.** Line coverage of the top-level cases
-   was about 72% against 90%, measured before this session's changes. The
+   was about 72% against 90%, last measured before the hand-off search was built. The
    four-state Icarus reset run (`tb/top/icarus_reset_check.sh`) still shows
    SRAM DQ write data unknown after power-up. The gate-level smoke test did
    not finish (Icarus was still compiling the netlist after 49 minutes).

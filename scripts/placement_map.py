@@ -15,18 +15,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from placement_png import ensure_rsvg  # noqa: E402
+from unit_usage import unit_of  # noqa: E402
 
 SCALE = 6
 COLOURS = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
            "#e377c2", "#7f7f7f", "#bcbd22", "#17becf", "#393b79", "#637939"]
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
-
-
-def unit_of(name):
-    parts = name.split(".")
-    if parts[0] == "pool" and len(parts) > 2:
-        return "engines" if parts[1].startswith("g_engine") else "pool control"
-    return re.sub(r"\[\d+\]", "", parts[0]) if len(parts) > 1 else "top level"
 
 
 def main():
@@ -55,7 +49,7 @@ def main():
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             sys.exit(f"placement_map: cannot read the site {bel} of {name}")
-        unit = unit_of(name)
+        unit = unit_of(name, coarse=True)
         tiles[(int(match[1]), int(match[2]))][unit] += 1
         totals[unit] += 1
         placed += 1

@@ -16,10 +16,17 @@ COUNTED = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4")
 SPLIT = {"pool"}
 
 
-def unit_of(name):
+def unit_of(name, coarse=False):
     parts = name.split(".")
     if len(parts) == 1:
         return "top level"
+
+    # Merge the pool into engines and their control for maps
+    if coarse:
+        if parts[0] in SPLIT and len(parts) > 2:
+            return "engines" if parts[1].startswith("g_engine") else "pool control"
+        return re.sub(r"\[\d+\]", "", parts[0])
+
     depth = 2 if parts[0] in SPLIT and len(parts) > 2 else 1
     return re.sub(r"\[\d+\]", "[]", ".".join(parts[:depth]))
 
@@ -51,7 +58,7 @@ def main():
 
     lines = ["| Unit | LUT4 positions | Share | FF | EBR | MULT18X18D | DPR16X4 |",
              "|---|---|---|---|---|---|---|"]
-    units = sorted(set(positions) | set(counts), key=lambda unit: -positions[unit])
+    units = sorted(set(positions) | set(counts), key=lambda unit: (-positions[unit], -counts[unit]["TRELLIS_FF"], unit))
     for unit in units + ["total"]:
         if unit == "total":
             row = Counter()

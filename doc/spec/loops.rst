@@ -137,35 +137,56 @@ Implementation
 --------------
 
 The loop processor runs on clk_ctl and updates one track at a time from its
-result queue. One 18 x 18 multiplier forms the squares and the cross and dot
-products in turn, and a single 68-bit accumulator collects the power, noise,
-cross, dot and aiding sums one after another. The cross sum negates ``Qp'``
-before its product rather than subtracting the product, which is exact
-because the reduced values never reach -2^17. A restoring divider gives one quotient bit
-a cycle for the four divisions. The leading one of each ``log2q`` argument is
-found by shifting the argument up a bit a cycle, so each logarithm takes up
-to 36 cycles. The measurement and telemetry records are written a word a
-cycle into distributed RAM and drain from there while the next update runs.
+result queue. It reads the prompt lane first and the early lane between the
+two noise lanes, so one 18 x 18 multiplier squares I as each lane word leaves
+the queue RAM and Q on the next cycle. The same multiplier then forms the
+cross and dot products, the aiding term and the C/N0 product. A single
+38-bit accumulator collects the power, noise, cross, dot and aiding sums one
+after another. The cross sum negates ``Qp'`` before its product rather than
+subtracting the product, which is exact because the reduced values never
+reach -2^17.
+
+The aiding term ``((F_next[47:16] - F_pred) * aid) >>> 32`` is formed from
+four partial products of 16- and 17-bit pieces, as in long multiplication. The accumulator
+drops its low 16 bits before each of the two upper partial products. The
+dropped bits all lie below the final shift by 32, and an arithmetic shift
+rounds toward minus infinity at every step as it does on the full 65-bit
+product, so the result is the same integer.
+
+Every division has a numerator below its divisor (for example ``|Qp|``
+against ``|Ip| + |Qp| + 1``). The quotient bits above the scale factor are
+therefore zero, and the restoring divider starts with the numerator as its
+remainder and takes one quotient bit a cycle for 14 cycles, or 30 for the
+lock term. The sign is applied once, after the last step. The leading one of
+each ``log2q`` argument is found by shifting the argument up a bit a cycle,
+so each logarithm takes up to 36 cycles. The measurement and telemetry
+records are written a word a cycle into distributed RAM and drain from there
+while the next update runs. The write-back fields are driven straight from
+the registers of the update, which hold still until the write-back is taken,
+and only the C/N0 and bit sync fields are copied.
 
 An update must finish within 1,000 clk_ctl cycles, the limit that the unit
 testbench applies to every update and to ``largest_update``. In the
-testbench's cases ``largest_update`` reaches 439 cycles.
+testbench's cases ``largest_update`` reaches 247 cycles.
 
-The unit is synthesized alone with ``synth_ecp5 -abc9``. LUT4 positions count
-each CCU2C as two LUT4.
+Synthesized alone (``synth_ecp5 -abc9 -nowidelut``), the unit takes the
+resources below. LUT4 positions count each CCU2C as two LUT4 and each
+TRELLIS_DPR16X4 as six. The record buffers take the 16 TRELLIS_DPR16X4, and
+the four EBR hold the result queue and the loop state.
 
 ==================  ======
 Resource            Count
 ==================  ======
-LUT4 positions      4,767
-LUT4                3,549
-CCU2C               609
-flip-flops          3,316
-EBR (DP16KD)        6
+LUT4 positions      4,624
+LUT4                3,336
+CCU2C               596
+TRELLIS_DPR16X4     16
+flip-flops          2,993
+EBR (DP16KD)        4
 MULT18X18D          1
 ==================  ======
 
-These counts have the record buffers in two EBR. The whole design needs
-those EBR elsewhere, so the buffers were moved back to distributed RAM, where
-they take 16 TRELLIS_DPR16X4 (96 LUT4 positions) and leave the unit at the
-plan's four EBR.
+In the whole-design synthesis (``make synth``, ``build/synth/usage.md``) the
+unit takes 4,239 LUT4 positions and 2,970 flip-flops. Out of context, at
+84 MHz with the static placer and router1, it reaches 100.9 MHz on clk_ctl
+with seed 1.

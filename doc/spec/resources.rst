@@ -58,8 +58,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8
-     - 4,539 / 4 / 1 in the whole design
-     - *Place and route 04*
+     - 4,239 / 4 / 1 in the whole design, with the narrowed datapath
+     - *Loop processor arithmetic*, section *Implementation*
    * - MAC, packetizer, register bridge
      - 4,000 / 8 / 0
      - 8 / 0

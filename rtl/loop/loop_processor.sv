@@ -197,7 +197,9 @@ module loop_processor
   logic [5:0]                  track;
   logic [3:0]                  generation;
   logic                        lost;
-  logic signed [17:0]          i0, q0, ie, qe, ip, qp, il, ql, i15, q15;
+  logic signed [17:0]          ie, qe, ip, qp, il, ql;
+  logic signed [17:0]          held_q, square_operand;
+  logic [2:0]                  load_word;
   logic [31:0]                 prompt_i, prompt_q;
   logic [31:0]                 end_phase;
   logic [31:0]                 end_code_phase;
@@ -219,17 +221,18 @@ module loop_processor
   logic [35:0]        noise;
   logic [35:0]        power;
   logic signed [36:0] cross_sum, dot_sum;
-  logic signed [67:0] aid_sum;
+  logic signed [31:0] aid_sum;
   logic signed [35:0] cn0_product;
 
   // quotients
   logic [2:0]         division;
   logic               divide_start;
-  logic [63:0]        dividend;
+  logic [37:0]        numerator;
   logic [37:0]        divisor;
   logic               divide_negative;
   logic               divider_busy, divider_done;
-  logic [63:0]        quotient;
+  logic [29:0]        quotient;
+  logic [31:0]        signed_quotient;
   logic signed [15:0] phase_error, frequency_error, code_error;
   logic signed [31:0] lock_term;
 
@@ -250,6 +253,8 @@ module loop_processor
   logic signed [15:0] log_difference;
   logic               carrier_lock, code_lock;
   logic [2:0]         next_state;
+  logic               writeback_bit_sync;
+  logic [15:0]        writeback_cn0;
   logic               measurement_due;
   logic               telemetry_due;
   logic [41:0]        next_frame;
@@ -264,12 +269,22 @@ module loop_processor
 
   // Read addresses
   // The head word holds the track, so it is read first and the state words
-  // of that track follow.
+  // of that track follow. The prompt lane is read first and the early lane
+  // between the two noise lanes, so that the six squares can be issued on
+  // consecutive cycles straight from the queue output.
+  always_comb
+    case (count[2:0])
+      3'd0:    load_word = 3'd2;
+      3'd1:    load_word = 3'd1;
+      3'd2:    load_word = 3'd0;
+      default: load_word = count[2:0];
+    endcase
+
   always_comb begin
     queue_read_address = {read_entry, 3'd7};
     state_read_address = {track, 3'd0};
     if (step == L_LOAD) begin
-      queue_read_address = {read_entry, count[2:0]};
+      queue_read_address = {read_entry, load_word};
       state_read_address = {track, count[2:0]};
     end
   end
@@ -278,6 +293,12 @@ module loop_processor
 
   assign read_i = reduce(queue_read_data[63:40]);
   assign read_q = reduce(queue_read_data[31:8]);
+
+  // Square I as it is read and Q one cycle later
+  always_ff @(posedge clk_ctl)
+    held_q <= read_q;
+
+  assign square_operand = multiply_tag[0] ? held_q : read_i;
 
   assign shifts_done = shift_count >= loop_config.k_freq && shift_count >= loop_config.k_fll
                     && shift_count >= loop_config.k_phase && shift_count >= loop_config.k_code;
@@ -320,23 +341,6 @@ module loop_processor
     product_valid <= factor_valid && !rst_ctl;
   end
 
-  serial_divider #(
-      .DIVIDEND_BITS(64),
-      .DIVISOR_BITS (38)
-  ) divider (
-      .clk     (clk_ctl),
-      .rst     (rst_ctl),
-      .start   (divide_start),
-      .dividend(dividend),
-      .divisor (divisor),
-      .busy    (divider_busy),
-      .done    (divider_done),
-      .quotient(quotient),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .remainder()
-      /* verilator lint_on PINCONNECTEMPTY */
-  );
-
   // Division passes
   // Each division takes its two operands through registered magnitudes, a
   // sum and a difference, so that one adder chain serves all of them. The
@@ -362,7 +366,7 @@ module loop_processor
   always_ff @(posedge clk_ctl) begin
     case (division)
       PASS_PHASE:     begin operand_x <= 38'(ip);        operand_y <= 38'(qp); end
-      PASS_FREQUENCY: begin operand_x <= 38'(cross_sum); operand_y <= 38'(dot_sum); end
+      PASS_FREQUENCY: begin operand_x <= 38'(dot_sum);   operand_y <= 38'(cross_sum); end
       PASS_EARLY:     begin operand_x <= 38'(ie);        operand_y <= 38'(qe); end
       PASS_LATE:      begin operand_x <= 38'(il);        operand_y <= 38'(ql); end
       PASS_CODE:      begin operand_x <= {18'd0, early_envelope}; operand_y <= {18'd0, late_envelope}; end
@@ -378,23 +382,56 @@ module loop_processor
 
   always_comb
     case (division)
-      PASS_PHASE: begin
-        dividend        = 64'(magnitude_y) << 14;
+      PASS_PHASE, PASS_FREQUENCY: begin
+        numerator       = 38'(magnitude_y);
         divide_negative = operand_x[37] ^ operand_y[37];
-      end
-      PASS_FREQUENCY: begin
-        dividend        = 64'(magnitude_x) << 14;
-        divide_negative = operand_x[37] ^ operand_y[37];
-      end
-      PASS_CODE: begin
-        dividend        = 64'(difference_magnitude) << 14;
-        divide_negative = operand_difference[37];
       end
       default: begin
-        dividend        = 64'(difference_magnitude) << 30;
+        numerator       = difference_magnitude;
         divide_negative = operand_difference[37];
       end
     endcase
+
+  // Divide a bit a cycle from the numerator itself
+  // Every numerator is below its divisor, so the quotient bits above the
+  // scale shift are zero and the division starts with the numerator as its
+  // remainder. It then takes 14 steps, or 30 for the lock term, instead of
+  // shifting a 64-bit dividend through. The operands hold still until done.
+  logic [37:0] remainder;
+  logic [38:0] doubled;
+  logic [38:0] trial;
+  logic [4:0]  remaining;
+
+  assign doubled = {remainder, 1'b0};
+  assign trial   = doubled - {1'b0, divisor};
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      divider_busy <= 1'b0;
+      divider_done <= 1'b0;
+    end else begin
+      divider_done <= 1'b0;
+      if (divide_start)
+        divider_busy <= 1'b1;
+      else if (divider_busy && remaining == 5'd1) begin
+        divider_busy <= 1'b0;
+        divider_done <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk_ctl)
+    if (divide_start) begin
+      remainder <= numerator;
+      quotient  <= '0;
+      remaining <= division == PASS_LOCK ? 5'd30 : 5'd14;
+    end else if (divider_busy) begin
+      remainder <= trial[38] ? doubled[37:0] : trial[37:0];
+      quotient  <= {quotient[28:0], !trial[38]};
+      remaining <= remaining - 1'b1;
+    end
+
+  // Apply the sign once for every pass
+  assign signed_quotient = divide_negative ? -{2'd0, quotient} : {2'd0, quotient};
 
   // Operands of the multiplier by tag
   logic signed [16:0] offset_high;
@@ -407,12 +444,8 @@ module loop_processor
     multiply_a = '0;
     multiply_b = '0;
     case (multiply_tag)
-      4'd0:  begin multiply_a = ip;                multiply_b = ip; end
-      4'd1:  begin multiply_a = qp;                multiply_b = qp; end
-      4'd2:  begin multiply_a = i0;                multiply_b = i0; end
-      4'd3:  begin multiply_a = q0;                multiply_b = q0; end
-      4'd4:  begin multiply_a = i15;               multiply_b = i15; end
-      4'd5:  begin multiply_a = q15;               multiply_b = q15; end
+      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5:
+             begin multiply_a = square_operand;    multiply_b = square_operand; end
       4'd6:  begin multiply_a = state.previous_ip; multiply_b = qp; end
       4'd7:  begin multiply_a = -state.previous_qp; multiply_b = ip; end
       4'd8:  begin multiply_a = state.previous_ip; multiply_b = ip; end
@@ -427,17 +460,19 @@ module loop_processor
   end
 
   // Place each partial product of the aiding term
-  logic signed [67:0] product_term;
+  // The aiding sum drops 16 bits below each of its two upper partial products,
+  // as in long multiplication, so the accumulator needs only the width of the
+  // noise sum. Every dropped bit lies below the final shift by 32, and the
+  // floor of each step gives the same integer as the floor of the full sum.
+  logic signed [37:0] product_term;
+  logic signed [37:0] accumulator_base;
   logic               sum_start;
-  logic signed [67:0] accumulator;
+  logic               sum_shift;
+  logic signed [37:0] accumulator;
 
-  always_comb
-    case (product_tag)
-      4'd11:   product_term = 68'(product) <<< 17;
-      4'd12:   product_term = 68'(product) <<< 16;
-      4'd13:   product_term = 68'(product) <<< 33;
-      default: product_term = 68'(product);
-    endcase
+  assign sum_shift        = product_tag == 4'd11 || product_tag == 4'd13;
+  assign product_term     = sum_shift ? 38'(product) <<< 1 : 38'(product);
+  assign accumulator_base = sum_shift ? accumulator >>> 16 : accumulator;
 
   assign sum_start = product_tag == 4'd0 || product_tag == 4'd2 || product_tag == 4'd6
                   || product_tag == 4'd8 || product_tag == 4'd10;
@@ -458,7 +493,7 @@ module loop_processor
       if (product_tag == 4'd14)
         cn0_product <= product;
       else
-        accumulator <= (sum_start ? 68'sd0 : accumulator) + product_term;
+        accumulator <= (sum_start ? 38'sd0 : accumulator_base) + product_term;
 
       if (product_tag == 4'd2)
         power <= accumulator[35:0];
@@ -469,7 +504,7 @@ module loop_processor
     end
 
   assign dot_sum = 37'(accumulator);
-  assign aid_sum = accumulator;
+  assign aid_sum = 32'(accumulator);
 
   // Averages, lock and C/N0 after the products
   logic signed [36:0] signal_step, noise_step;
@@ -672,17 +707,19 @@ module loop_processor
         // Lane words, end state and loop state
         L_LOAD: begin
           count <= count + 1'b1;
+          if (count <= 4'd5) begin
+            multiply_tag   <= count;
+            multiply_issue <= 1'b1;
+          end
           case (count)
-            4'd1: begin i0  <= read_i; q0  <= read_q; end
-            4'd2: begin ie  <= read_i; qe  <= read_q; end
-            4'd3: begin
+            4'd1: begin
               prompt_i <= queue_read_data[63:32];
               prompt_q <= queue_read_data[31:0];
               ip       <= read_i;
               qp       <= read_q;
             end
+            4'd2: begin ie  <= read_i; qe  <= read_q; end
             4'd4: begin il  <= read_i; ql  <= read_q; end
-            4'd5: begin i15 <= read_i; q15 <= read_q; end
             4'd6: begin end_phase <= queue_read_data[71:40]; end_code_phase <= queue_read_data[39:8]; end
             4'd7: begin
               end_frequency <= queue_read_data[71:24];
@@ -709,12 +746,12 @@ module loop_processor
               step <= L_RECORD;
             end else begin
               step           <= L_MULTIPLY;
-              multiply_tag   <= 4'd0;
+              multiply_tag   <= 4'd6;
               multiply_issue <= 1'b1;
             end
           end
 
-        // Squares and the cross and dot products
+        // Cross and dot products
         L_MULTIPLY: begin
           if (multiply_tag < 4'd9) begin
             multiply_tag   <= multiply_tag + 1'b1;
@@ -745,10 +782,10 @@ module loop_processor
 
           if (divider_done) begin
             case (division)
-              PASS_PHASE:     phase_error     <= divide_negative ? -16'(quotient) : 16'(quotient);
-              PASS_FREQUENCY: frequency_error <= divide_negative ? -16'(quotient) : 16'(quotient);
-              PASS_CODE:      code_error      <= divide_negative ? -16'(quotient) : 16'(quotient);
-              default:        lock_term       <= divide_negative ? -32'(quotient) : 32'(quotient);
+              PASS_PHASE:     phase_error     <= signed_quotient[15:0];
+              PASS_FREQUENCY: frequency_error <= signed_quotient[15:0];
+              PASS_CODE:      code_error      <= signed_quotient[15:0];
+              default:        lock_term       <= signed_quotient;
             endcase
             division <= division + 1'b1;
             count    <= '0;
@@ -826,7 +863,7 @@ module loop_processor
             multiply_issue <= 1'b1;
           end
           if (count == 4'd5) begin
-            next_code_rate <= track_context.predict_code_rate + 32'(aid_sum >>> 32) + code_correction;
+            next_code_rate <= track_context.predict_code_rate + aid_sum + code_correction;
             if (!signal_above || cn0_held < 0)
               state.cn0 <= '0;
             else
@@ -929,21 +966,9 @@ module loop_processor
 
       // Write-back and record release
       if (record_close) begin
-        writeback_valid                <= 1'b1;
-        writeback.track                <= track;
-        writeback.generation           <= generation;
-        writeback.updated              <= !lost;
-        writeback.state                <= lost ? STATE_NARROW : next_state;
-        writeback.dwell                <= track_context.dwell + 1'b1;
-        writeback.frame                <= next_frame;
-        writeback.carrier_phase        <= next_phase;
-        writeback.carrier_frequency    <= next_frequency;
-        writeback.code_phase           <= end_code_phase;
-        writeback.code_rate            <= next_code_rate;
-        writeback.carrier_lock         <= !lost && carrier_lock;
-        writeback.code_lock            <= !lost && code_lock;
-        writeback.bit_sync             <= !lost && state.bit_sync;
-        writeback.cn0                  <= state.cn0;
+        writeback_valid    <= 1'b1;
+        writeback_bit_sync <= !lost && state.bit_sync;
+        writeback_cn0      <= state.cn0;
 
         if (lost) begin
           state.pair_open         <= 1'b0;
@@ -970,6 +995,28 @@ module loop_processor
       if (writeback_valid && writeback_ready)
         writeback_valid <= 1'b0;
     end
+
+  // Write-back from the update registers
+  // Every source below holds still from the record step until the write-back
+  // is taken, because the next update starts only after it. The state is
+  // shifted out during that time, so its two fields are copied.
+  always_comb begin
+    writeback                   = '0;
+    writeback.track             = track;
+    writeback.generation        = generation;
+    writeback.updated           = !lost;
+    writeback.state             = lost ? STATE_NARROW : next_state;
+    writeback.dwell             = track_context.dwell + 1'b1;
+    writeback.frame             = next_frame;
+    writeback.carrier_phase     = next_phase;
+    writeback.carrier_frequency = next_frequency;
+    writeback.code_phase        = end_code_phase;
+    writeback.code_rate         = next_code_rate;
+    writeback.carrier_lock      = !lost && carrier_lock;
+    writeback.code_lock         = !lost && code_lock;
+    writeback.bit_sync          = writeback_bit_sync;
+    writeback.cn0               = writeback_cn0;
+  end
 
   // Move the state through its top word
   // Loading and storing shift the same way, first word first, so the state
@@ -1028,6 +1075,6 @@ module loop_processor
   // synthesis translate_on
 
   logic unused;
-  assign unused = ^{divider_busy, aid_sum[67:64], aid_sum[31:0], quotient[63:32], held_beat, anchor_offset[47:32]};
+  assign unused = ^{held_beat, anchor_offset[47:32]};
 
 endmodule

@@ -16,7 +16,6 @@ sources=(
   "$root/rtl/common/ctl_to_pool.sv"
   "$root/rtl/common/pool_to_ctl.sv"
   "$root/rtl/common/simple_dual_port_ram.sv"
-  "$root/rtl/common/serial_divider.sv"
 )
 for file in "${sources[@]}" "$root/rtl/sched/scheduler.sv"; do
   if [ ! -f "$file" ]; then

@@ -69,7 +69,12 @@ $(SYNTH_DIR)/usage.md: $(SYNTH_JSON) scripts/unit_usage.py
 	python3 scripts/unit_usage.py $(SYNTH_JSON) --top $(TOP) --out $@
 
 # Carry outputs that nothing reads are unhooked, because nextpnr-ecp5 gives
-# each of them a feed-out slice
+# each of them a feed-out slice, and constant carry inputs are absorbed into
+# the chain's head, because nextpnr-ecp5 gives each of them a feed-in slice
+# and a route from the chip's one constant driver. Global buffer outputs keep
+# only flip-flop control pins, because nextpnr-ecp5 locks general wires for
+# every other sink of a global. The rewrite is proved equal to the
+# synthesized netlist.
 
 NETLIST_DIR  = $(BUILD)/netlist
 NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
@@ -77,10 +82,15 @@ NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
 netlist: $(NETLIST_JSON)
 
 $(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
-	$(call update_hash,$(SYNTH_JSON) scripts/unhook_carry_out.py,echo "$(TOP)")
+	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py scripts/netlist_equiv.py,echo "$(TOP)")
 
 $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
-	python3 scripts/unhook_carry_out.py $(SYNTH_JSON) --top $(TOP) --out $@
+	python3 scripts/carry_chain_ends.py $(SYNTH_JSON) --top $(TOP) --out $(NETLIST_DIR)/trimmed.json
+	python3 scripts/global_fabric_sinks.py $(NETLIST_DIR)/trimmed.json --top $(TOP) --out $(NETLIST_DIR)/rewritten.json
+	rm $(NETLIST_DIR)/trimmed.json
+	python3 scripts/netlist_equiv.py $(SYNTH_JSON) $(NETLIST_DIR)/rewritten.json --top $(TOP) \
+	    --log $(NETLIST_DIR)/equiv.log
+	mv $(NETLIST_DIR)/rewritten.json $@
 
 # Packing
 
@@ -158,7 +168,7 @@ pnr-ooc:
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
-	python3 scripts/unhook_carry_out.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/netlist.json
+	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/netlist.json
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \

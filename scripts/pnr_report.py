@@ -21,6 +21,7 @@ UTILIZATION_ROWS = [
 FMAX_LINE = re.compile(r"Max frequency for clock +'(.+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 NO_PATHS_LINE = re.compile(r"Clock '(.+)' has no interior paths")
 MAX_DELAY_LINE = re.compile(r"Max delay (.+?)\s+->\s+(.+?)\s*: ([0-9.]+) ns")
+GLOBAL_LINE = re.compile(r"routing clock net (\S+) using global (\d+)")
 
 
 class ReportError(Exception):
@@ -80,6 +81,14 @@ def parse_log(path):
         elif "Max delay" in line or "Max frequency" in line:
             raise ReportError(f"unparsed log line: {line.strip()}")
     return fmax, no_paths, max_delays
+
+
+def global_nets(path):
+    """Nets that nextpnr routed onto a global network."""
+    lines = Path(path).read_text().splitlines()
+    if not any("Routing globals..." in line for line in lines):
+        raise ReportError(f"log {path} has no 'Routing globals' section")
+    return {found[1] for line in lines if (found := GLOBAL_LINE.search(line))}
 
 
 def largest_hold_time(path):
@@ -158,6 +167,14 @@ def summarize(args):
                 failures.append(f"clock {name} is constrained to {target:.2f} MHz instead of {frequency} MHz")
         elif not any(matches(net, name) for net in no_paths):
             failures.append(f"clock {name} does not appear in the report")
+
+    # Every expected clock on a global network, which nextpnr gives up
+    # silently when more nets need fabric-reaching globals than there are
+    on_globals = global_nets(args.log)
+    for wanted in args.clock:
+        name = wanted.partition("=")[0]
+        if not any(matches(net, name) for net in on_globals):
+            failures.append(f"clock {name} is not on a global network")
 
     # Hold, which nextpnr 0.11 computes but never reports or checks
     requirement = largest_hold_time(args.timing_db)

@@ -73,6 +73,9 @@ expect fail report_wrong_target python3 scripts/pnr_report.py --report $good/rep
     --clock clk_pool=125 --clock clk_ctl=70
 expect fail report_missing_clock python3 scripts/pnr_report.py --report $good/report.json --log $good/pnr.log \
     --clock rgmii_rxc=125
+grep -v "routing clock net .*clk_ctl" $good/pnr.log > $build/ctl_off_global.log
+expect fail report_clock_off_global python3 scripts/pnr_report.py --report $good/report.json \
+    --log $build/ctl_off_global.log --clock clk_pool=125 --clock clk_ctl=62.5
 expect fail crossings_truncated python3 scripts/check_crossings.py --report $build/truncated.json \
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl
 expect fail crossings_missing_pair python3 scripts/check_crossings.py --report $good/report.json \
@@ -91,15 +94,15 @@ expect fail crossings_no_sampler python3 scripts/check_crossings.py --report $go
 expect fail crossings_async_bound python3 scripts/check_crossings.py --report $good/report.json \
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --async-bound 0.5
 
-# Unhook unused carry outputs, and refuse damaged netlists
+# Trim carry chain ends, prove the rewrite, and refuse damaged netlists
 synth_json=$build/short/synth/two_clock.json
-python3 scripts/unhook_carry_out.py $synth_json --top two_clock --out $build/unhooked.json > $build/unhook.out 2>&1
-grep -qE "unhook: [0-9]+ CCU2C, [1-9][0-9]* unused carry outputs unhooked" $build/unhook.out \
+python3 scripts/carry_chain_ends.py $synth_json --top two_clock --out $build/trimmed.json > $build/carry.out 2>&1
+grep -qE "carry: [0-9]+ CCU2C, [1-9][0-9]* unused carry outputs unhooked" $build/carry.out \
     && echo "selftest: the short design's unused carry output was unhooked" \
     || { echo "selftest: no unused carry output unhooked in the short design"; failures=$((failures + 1)); }
-expect fail unhook_no_top python3 scripts/unhook_carry_out.py $synth_json --top no_such_module \
-    --out $build/unhook_no_top.json
-python3 - $synth_json $build/unhook_no_cout.json <<'PYTHON'
+expect fail carry_no_top python3 scripts/carry_chain_ends.py $synth_json --top no_such_module \
+    --out $build/carry_no_top.json
+python3 - $synth_json $build/carry_no_cout.json <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for cell in design["modules"]["two_clock"]["cells"].values():
@@ -108,12 +111,120 @@ for cell in design["modules"]["two_clock"]["cells"].values():
         break
 json.dump(design, open(sys.argv[2], "w"))
 PYTHON
-expect fail unhook_no_cout python3 scripts/unhook_carry_out.py $build/unhook_no_cout.json --top two_clock \
-    --out $build/unhook_no_cout_out.json
+expect fail carry_no_cout python3 scripts/carry_chain_ends.py $build/carry_no_cout.json --top two_clock \
+    --out $build/carry_no_cout_out.json
+
+# Absorb constant carry inputs of adders, subtractors and counters
+echo "selftest: carry chain cases"
+yosys -q -l $build/carry_cases.log -p "read_slang tests/cases/flow/carry_ends.sv --top carry_ends" \
+    -p "synth_ecp5 -abc9 -nowidelut -top carry_ends -json $build/carry_cases.json"
+python3 scripts/carry_chain_ends.py $build/carry_cases.json --top carry_ends --out $build/carry_trimmed.json \
+    > $build/carry_cases.out 2>&1
+grep -qE "[1-9][0-9]* constant carry inputs absorbed with [1-9][0-9]* sum LUT4" $build/carry_cases.out \
+    && echo "selftest: constant carry inputs were absorbed in the carry cases" \
+    || { echo "selftest: no constant carry input absorbed in the carry cases"; failures=$((failures + 1)); }
+expect pass carry_equiv python3 scripts/netlist_equiv.py $build/carry_cases.json $build/carry_trimmed.json \
+    --top carry_ends --log $build/carry_equiv.log
+expect pass carry_equiv_short python3 scripts/netlist_equiv.py $synth_json $build/trimmed.json \
+    --top two_clock --log $build/carry_equiv_short.log
+
+# Break one carry generator and one sum, which the proof must catch
+python3 - $build/carry_trimmed.json $build/carry_bad_generator.json $build/carry_bad_sum.json <<'PYTHON'
+import json, sys
+for target, path in (("CCU2C", sys.argv[2]), ("LUT4", sys.argv[3])):
+    design = json.load(open(sys.argv[1]))
+    for name, cell in design["modules"]["carry_ends"]["cells"].items():
+        if target == "CCU2C" and cell["type"] == "CCU2C" and cell["connections"]["CIN"] == ["x"]:
+            cell["parameters"]["INIT0"] = "0" * 16
+            break
+        if target == "LUT4" and name.endswith("$carry_in_sum"):
+            init = cell["parameters"]["INIT"]
+            cell["parameters"]["INIT"] = "".join("1" if bit == "0" else "0" for bit in init)
+            break
+    json.dump(design, open(path, "w"))
+PYTHON
+expect fail carry_bad_generator python3 scripts/netlist_equiv.py $build/carry_cases.json \
+    $build/carry_bad_generator.json --top carry_ends --log $build/carry_bad_generator.log
+expect fail carry_bad_sum python3 scripts/netlist_equiv.py $build/carry_cases.json $build/carry_bad_sum.json \
+    --top carry_ends --log $build/carry_bad_sum.log
+
+# Cut out cells without a model, so that logic in front of them is compared
+echo "selftest: black box input cases"
+yosys -q -l $build/black_box.log -p "read_verilog -lib +/ecp5/cells_bb.v" \
+    -p "read_slang tests/cases/flow/black_box_inputs.sv --top black_box_inputs" \
+    -p "synth_ecp5 -abc9 -nowidelut -top black_box_inputs -json $build/black_box.json"
+python3 scripts/carry_chain_ends.py $build/black_box.json --top black_box_inputs --out $build/black_box_trimmed.json \
+    > $build/black_box_trimmed.out 2>&1
+expect pass black_box_equiv python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_trimmed.json \
+    --top black_box_inputs --log $build/black_box_equiv.log
+grep -qE "equiv: gate .* [1-9][0-9]* cells without a model cut out" $build/black_box_equiv.out \
+    && echo "selftest: the multiplier and the global buffer were cut out" \
+    || { echo "selftest: no cell was cut out of the black box case"; failures=$((failures + 1)); }
+
+# Change the LUT in front of one multiplier input and one global buffer input
+python3 - $build/black_box_trimmed.json $build/black_box_bad_mult.json $build/black_box_bad_dcca.json <<'PYTHON'
+import json, sys
+for target, path in (("MULT18X18D", sys.argv[2]), ("DCCA", sys.argv[3])):
+    design = json.load(open(sys.argv[1]))
+    module = design["modules"]["black_box_inputs"]
+    inputs = {bit for cell in module["cells"].values() if cell["type"] == target
+              for port, bits in cell["connections"].items() if cell["port_directions"][port] == "input"
+              for bit in bits if isinstance(bit, int)}
+    lut = next(cell for cell in module["cells"].values()
+               if cell["type"] == "LUT4" and cell["connections"]["Z"][0] in inputs)
+    lut["parameters"]["INIT"] = "".join("1" if bit == "0" else "0" for bit in lut["parameters"]["INIT"])
+    json.dump(design, open(path, "w"))
+PYTHON
+expect fail black_box_bad_mult python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_bad_mult.json \
+    --top black_box_inputs --log $build/black_box_bad_mult.log
+expect fail black_box_bad_dcca python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_bad_dcca.json \
+    --top black_box_inputs --log $build/black_box_bad_dcca.log
+
+# Move a global buffer's logic sinks to its input, and refuse a gated buffer
+echo "selftest: global buffer sink cases"
+yosys -q -l $build/global_sinks.log -p "read_verilog -lib +/ecp5/cells_bb.v" \
+    -p "read_slang tests/cases/flow/global_sinks.sv --top global_sinks" \
+    -p "synth_ecp5 -abc9 -nowidelut -top global_sinks -json $build/global_sinks.json"
+expect pass global_sinks python3 scripts/global_fabric_sinks.py $build/global_sinks.json --top global_sinks \
+    --out $build/global_sinks_moved.json
+grep -qE "global sinks: 1 DCCA, [1-9][0-9]* control pins kept on the global, [1-9][0-9]* other sinks moved" \
+    $build/global_sinks.out \
+    && echo "selftest: the logic sinks of the global buffer were moved" \
+    || { echo "selftest: no logic sink of the global buffer was moved"; failures=$((failures + 1)); }
+expect pass global_sinks_equiv python3 scripts/netlist_equiv.py $build/global_sinks.json \
+    $build/global_sinks_moved.json --top global_sinks --log $build/global_sinks_equiv.log
+expect fail global_sinks_gated python3 scripts/global_fabric_sinks.py $build/black_box.json \
+    --top black_box_inputs --out $build/global_sinks_gated.json
+
+# Feed one moved sink from the unregistered clear, which the proof must catch
+python3 - $build/global_sinks_moved.json $build/global_sinks_bad.json <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+module = design["modules"]["global_sinks"]
+buffer = next(cell for cell in module["cells"].values() if cell["type"] == "DCCA")
+source = buffer["connections"]["CLKI"][0]
+clear = module["ports"]["clear"]["bits"][0]
+sink = next(cell for cell in module["cells"].values() if cell["type"] == "LUT4"
+            and source in [bit for bits in cell["connections"].values() for bit in bits])
+for port, bits in sink["connections"].items():
+    sink["connections"][port] = [clear if bit == source else bit for bit in bits]
+json.dump(design, open(sys.argv[2], "w"))
+PYTHON
+expect fail global_sinks_bad python3 scripts/netlist_equiv.py $build/global_sinks.json \
+    $build/global_sinks_bad.json --top global_sinks --log $build/global_sinks_bad.log
 
 # Map the short design's placement, and refuse an unplaced netlist
 expect pass map_placed python3 scripts/placement_map.py $good/routed.json $build/map_placed.png
 expect fail map_unplaced python3 scripts/placement_map.py $synth_json $build/map_unplaced.png
+
+# Draw a congestion map, and refuse a table of nets
+expect pass congestion_map python3 scripts/congestion_map.py tests/cases/flow/congestion_small.csv \
+    $build/congestion_small.png
+grep -q "11 overused wire-tiles, peak 5" $build/congestion_map.out \
+    && echo "selftest: the congestion map counted the small table" \
+    || { echo "selftest: the congestion map miscounted the small table"; failures=$((failures + 1)); }
+expect fail congestion_by_net python3 scripts/congestion_map.py tests/cases/flow/congestion_by_net.csv \
+    $build/congestion_by_net.png
 
 # Run the planted-fault runner on its toy tree
 bash flow/selftest/faults_toy.sh || failures=$((failures + 1))

@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Prove two Yosys JSON netlists of one module equivalent"""
+
+# The post-synthesis netlist rewrites (carry_chain_ends.py) must keep the
+# logic. Both netlists are flattened onto the Yosys simulation models of the
+# ECP5 cells and compared with equiv_make, equiv_simple and equiv_induct.
+# Outputs that a rewrite left unconnected ("x") get dangling wires first,
+# because Yosys refuses a cell output that drives a constant. Cells without a
+# simulation model (I/O cells, the PLL, multipliers, gated global buffers)
+# are cut out, their inputs becoming module outputs and their outputs module inputs,
+# because equiv_make compares only nets of the same name and would not see a
+# difference at a black box's input.
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+RENAMED = {"CCU2C", "LUT4"}
+SIMULATED = {"CCU2C", "LUT4", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PFUMX", "L6MUX21", "$scopeinfo"}
+
+
+def extract(path, top, new_name):
+    with open(path) as handle:
+        design = json.load(handle)
+    module = design.get("modules", {}).get(top)
+    if module is None:
+        sys.exit(f"equiv: module {top} not found in {path}")
+    next_bit = 1 + max((bit for cell in module["cells"].values() for bits in cell["connections"].values()
+                        for bit in bits if isinstance(bit, int)), default=1)
+    dangling = 0
+    for cell in module["cells"].values():
+        directions = cell.get("port_directions")
+        if directions is None:
+            sys.exit(f"equiv: a cell of type {cell['type']} in {path} has no port directions")
+        for port, bits in cell["connections"].items():
+            if directions.get(port) != "output":
+                continue
+            for index, bit in enumerate(bits):
+                if isinstance(bit, str):
+                    bits[index] = next_bit
+                    module["netnames"][f"$dangling{next_bit}"] = {"hide_name": 1, "bits": [next_bit]}
+                    next_bit += 1
+                    dangling += 1
+
+    # Model a global buffer that is always enabled as the buffer it is
+    for cell in module["cells"].values():
+        if cell["type"] == "DCCA" and cell["connections"].get("CE") == ["1"]:
+            cell["type"] = "LUT4"
+            cell["parameters"] = {"INIT": "1010101010101010"}
+            cell["connections"] = {"A": cell["connections"]["CLKI"], "B": ["0"], "C": ["0"], "D": ["0"],
+                                   "Z": cell["connections"]["CLKO"]}
+            cell["port_directions"] = {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"}
+
+    # Turn each cell without a model into ports of the module
+    ports = module.setdefault("ports", {})
+    cut = 0
+    for name in [name for name, cell in module["cells"].items() if cell["type"] not in SIMULATED]:
+        cell = module["cells"].pop(name)
+        for port, bits in cell["connections"].items():
+            direction = cell["port_directions"][port]
+            if direction == "inout":
+                continue
+            ports[f"cut.{name}.{port}"] = {"direction": "output" if direction == "input" else "input",
+                                           "bits": bits}
+        cut += 1
+
+    # Give the logic cells names of their own in each netlist, so that only
+    # the netlist's nets are matched and not the insides of rewritten cells
+    module["cells"] = {(f"{new_name}_cell{index}" if cell["type"] in RENAMED else name): cell
+                       for index, (name, cell) in enumerate(module["cells"].items())}
+    return {"creator": design.get("creator", ""), "modules": {new_name: module}}, dangling, cut
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gold", help="netlist before the rewrite")
+    parser.add_argument("gate", help="netlist after the rewrite")
+    parser.add_argument("--top", required=True, help="module to compare")
+    parser.add_argument("--log", required=True, help="Yosys log to write")
+    args = parser.parse_args()
+
+    with tempfile.TemporaryDirectory() as work:
+        files = []
+        for path, name in ((args.gold, "gold"), (args.gate, "gate")):
+            design, dangling, cut = extract(path, args.top, name)
+            outputs = sum(len(port["bits"]) for port in design["modules"][name].get("ports", {}).values()
+                          if port["direction"] != "input")
+            file = Path(work) / f"{name}.json"
+            file.write_text(json.dumps(design))
+            files.append(file)
+            print(f"equiv: {name} {path}, {dangling} unconnected outputs given wires, {cut} cells without a model cut out")
+        # Elaborate each netlist on its own, because flatten uses the cell
+        # parameters only after hierarchy has derived each cell
+        steps = []
+        for file, name in zip(files, ("gold", "gate")):
+            steps += ["design -reset",
+                      "read_verilog -D NO_INCLUDES +/lattice/cells_sim_ecp5.v",
+                      "read_verilog -lib +/ecp5/cells_bb.v",
+                      f"read_json {file}",
+                      f"hierarchy -check -top {name}",
+                      "proc",
+                      "flatten",
+                      "memory_map",
+                      "async2sync",
+                      "tribuf -logic",
+                      "opt_clean",
+                      f"design -stash {name}_design"]
+        steps += ["design -reset",
+                  "read_verilog -lib +/ecp5/cells_bb.v",
+                  "design -copy-from gold_design -as gold gold",
+                  "design -copy-from gate_design -as gate gate",
+                  "design -delete gold_design",
+                  "design -delete gate_design",
+                  "equiv_make gold gate equiv",
+                  "delete gold gate",
+                  "equiv_simple -seq 2",
+                  "equiv_induct equiv/t:$*",
+                  "equiv_status -assert"]
+        script = "; ".join(steps)
+        result = subprocess.run(["yosys", "-q", "-l", args.log, "-p", script], capture_output=True, text=True)
+
+    log = Path(args.log).read_text() if Path(args.log).exists() else ""
+    if result.returncode != 0:
+        tail = (result.stderr or result.stdout).strip().splitlines()[-2:]
+        sys.exit(f"equiv: not proven ({'; '.join(tail)}), see {args.log}")
+
+    # Refuse a vacuous proof that matched fewer nets than the module drives
+    found = re.findall(r"Found (\d+) \$equiv cells in equiv:", log)
+    if not found or "Equivalence successfully proven!" not in log:
+        sys.exit(f"equiv: no equiv_status result in {args.log}")
+    if int(found[-1]) < outputs:
+        sys.exit(f"equiv: only {found[-1]} nets matched for {outputs} output bits, see {args.log}")
+    print(f"equiv: {found[-1]} matched nets proven equal, {outputs} output bits")
+
+
+if __name__ == "__main__":
+    main()

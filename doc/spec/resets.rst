@@ -66,6 +66,17 @@ the earliest arrival at ``toggle_at_pool`` instead (see *Routed bound*). If
 the sample took the new value, ``pool_phase`` would mark the wrong half of
 every ctl cycle.
 
+The ctl domain reset ``rst_ctl``, the engine reset ``rst_engines`` and
+``pool_phase`` each reach between 1,000 and 2,200 cell pins spread over most
+of the array. Each is driven through a DCCA onto one of the eight global
+networks that can feed fabric pins, so that it uses no general routing. The
+five clocks take the other five of those eight networks, because each of them
+also reaches a block RAM or multiplier clock pin, which nextpnr counts as a
+fabric pin. A ninth global buffer would leave one clock on general routing
+without a warning, so ``rst_pool`` (about 700 pins) stays on general routing.
+The global network adds its insertion delay to each of these paths, which
+nextpnr times like any other path in the domain.
+
 Reset sources
 -------------
 

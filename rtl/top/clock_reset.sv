@@ -29,6 +29,8 @@ module clock_reset (
   logic [4:0] ctl_stretch;
   logic ctl_hold;
   logic pool_request_seen;
+  logic ctl_reset_local;
+  logic phase_local;
 
   // Derive the internal clocks from the oscillator
   /* verilator lint_off PINCONNECTEMPTY */
@@ -107,7 +109,7 @@ module clock_reset (
   reset_sync ctl_reset (
       .clk    (clk_ctl),
       .rst_in (unlocked | ctl_hold),
-      .rst_out(rst_ctl)
+      .rst_out(ctl_reset_local)
   );
 
   reset_sync adc_reset (
@@ -125,7 +127,24 @@ module clock_reset (
   pool_phase phase_tracker (
       .clk_pool(clk_pool),
       .clk_ctl (clk_ctl),
-      .phase   (pool_phase)
+      .phase   (phase_local)
+  );
+
+  // Drive the widest control nets from global buffers
+  // Each reaches one to two thousand flip-flops across the array, and on the
+  // general routing these nets were among the most congested of the design.
+  // Only eight global networks reach fabric pins and the five clocks take
+  // five of them, so rst_pool, the smallest, stays on general routing.
+  DCCA ctl_reset_buffer (
+      .CLKI(ctl_reset_local),
+      .CE  (1'b1),
+      .CLKO(rst_ctl)
+  );
+
+  DCCA phase_buffer (
+      .CLKI(phase_local),
+      .CE  (1'b1),
+      .CLKO(pool_phase)
   );
 
 endmodule

@@ -520,12 +520,19 @@ module corridor_top
   logic [ENGINES-1:0] engine_overrun;
   logic              beat_overflow;
   logic              pool_job_abort;
+  logic              engine_reset_local;
   logic              rst_engines;
   logic              pool_idle;
 
   // Drop every pool job after a ctl reset alone
   always_ff @(posedge clk_pool)
-    rst_engines <= rst_pool || pool_job_abort;
+    engine_reset_local <= rst_pool || pool_job_abort;
+
+  DCCA engine_reset_buffer (
+      .CLKI(engine_reset_local),
+      .CE  (1'b1),
+      .CLKO(rst_engines)
+  );
 
   // Report the pool idle until it takes a job after a reset
   always_ff @(posedge clk_pool)

@@ -75,8 +75,9 @@ Cycle    Step
 =======  ==============================================================
 0        Load the shadow job on a start sample
 1        NCO state of the sample, carry out of ``psi``, epoch and dump
-2        Multiplier input registers hold the sample and the carrier
-         table values, ``job_final`` for a final dump sample
+2        Multiplier A input registers hold the sample and fabric
+         registers the carrier table values, ``job_final`` for a final
+         dump sample
 3        Multiplier pipeline registers
 4        Multiplier output registers
 5        ``yI`` and ``yQ`` (14 bits), lane code
@@ -84,12 +85,25 @@ Cycle    Step
 6 + j    Input of lane ``j``
 =======  ==============================================================
 
-The mixer uses four ``MULT18X18D`` blocks with their input, pipeline and
+The mixer uses four ``MULT18X18D`` blocks with their A input, pipeline and
 output registers, which take the place of three fabric stages. Yosys does not
 pack registers into the multiplier, so ``engine.sv`` instantiates the
 primitive when ``SYNTHESIS`` is defined and uses a behavioural copy with the
 same latency in simulation. The energy squares use two more blocks with input
 and output registers.
+
+The carrier table is read straight from ``theta`` into 12 fabric registers,
+which feed the B inputs with the B input register bypassed. Read into the
+multiplier's own B register, the table was inferred as a memory whose read
+port took in the ``theta`` register, which put the phase adder, its load
+multiplexer and the table in one cycle. nextpnr 0.11 has no timing model for
+one registered and one direct input, and it times both inputs as direct.
+This is pessimistic for the A input only.
+
+The code NCO holds ``psi`` one step ahead together with its carry, so the
+epoch and the dump decode, and the end-state enables behind them, start from
+a register. A start sample loads the sum of the job's code phase and code
+rate, which a separate adder forms from the shadow.
 
 The mixer output is kept at 14 bits because inputs of at most 127 and table
 values of at most 31 give ``|y| <= 7,874``. The lane code register runs four
@@ -108,9 +122,25 @@ flip-flop reset clear the accumulators.
 Lane ``j`` sees the mixer output and its enable ``j`` cycles after lane 0,
 through a 15-stage delay line. The lanes therefore finish one per cycle after
 a dump and restart one per cycle, and the readout takes each lane from its
-accumulator in its restart cycle with a one-hot select. No copy of the 32
-accumulators is needed. The readout then forms ``S - 2 B[j]`` and adds the
-held first sample with the lane's chip.
+accumulator in its restart cycle. No copy of the 32 accumulators is needed.
+The readout then forms ``S - 2 B[j]`` and adds or subtracts the held first
+sample with the lane's chip, in one carry chain with the sign on its carry
+input.
+
+The 16-to-1 readout multiplexer is ``lane_mux.sv``, one per channel, selected
+by the binary lane counter. Each of its 25 bits takes one group of four
+slices: 8 LUT4 each pick one of a lane pair and force zero between readouts,
+4 ``PFUMX`` and 3 ``L6MUX21`` pick among the pairs. That is 400 LUT4 per
+engine, against about 11 LUT4 per bit for the one-hot AND-OR it replaces.
+The flow synthesizes with ``-nowidelut``, so Yosys infers no wide-function
+multiplexers, and ``lane_mux.sv`` instantiates them when ``SYNTHESIS`` is
+defined and selects behaviourally otherwise. The picked value is zero
+between readouts, as the AND-OR gave, so the beat outputs are unchanged in
+every cycle, not only in valid ones.
+
+The ``overrun`` window is the 18 cycles after a dump, in which the readout
+busy flag or the valid flag of one of the first two readout stages is set, so
+no counter is kept for it.
 
 ==============================================  ===================
 Event, counted from the dump sample at cycle 0  Cycle
@@ -254,55 +284,51 @@ valid/ready ports in the pool domain, and ready is low during reset.
 Out-of-context results
 ----------------------
 
-The engine was synthesized alone and placed and routed out of context at
-167 MHz, a third above the pool clock, with the commands below.
+The engine is synthesized alone as the whole-design flow synthesizes it
+(``-abc9 -nowidelut``) and placed and routed out of context at 167 MHz, a
+third above the pool clock, with the static placer and router1. The figures
+below come from *Engine 04*.
 
 .. code-block:: sh
 
-   yosys -p "read_verilog -lib +/ecp5/cells_sim.v; \
-             read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top engine \
-                 rtl/common/corridor_pkg.sv rtl/pool/engine.sv; \
-             synth_ecp5 -top engine -json engine.json"
-   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 \
-             --placer static --seed 1 --json engine.json
+   make pnr-ooc UNIT=engine FREQ=167 PLACER=static SEED=1
 
 =====  ==========  ==========================================================
 Seed   Fmax (MHz)  Critical path
 =====  ==========  ==========================================================
-1      175.7       ``F`` through the phase adder to ``theta``, 3.4 ns of routing
-2      168.9       ``F`` through the phase adder to ``theta``, 3.7 ns of routing
+1      170.0       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
+                   of routing
+2      177.4       The same path, 3.6 ns of routing
 =====  ==========  ==========================================================
 
-The phase adder now also feeds the end carrier phase register, and its
-32-bit carry chain is the slowest path on both seeds. Without the end state
-the engine reached 175.6 and 167.9 MHz, limited by the write address of the
-16-word lane energy RAM in distributed memory, which is short in logic and
-long only in routing. The engine before that, with fabric registers around
-the multipliers and a copy of every accumulator, reached 160.4 and 171.1 MHz
-through its unregistered multipliers.
-
-These figures were made with ``synth_ecp5`` without options. With the
-synthesis of the whole-design flow (``-abc9 -nowidelut``), ``make pnr-ooc
-UNIT=engine FREQ=167`` with the static placer and router1 gives 150.5 and
-151.2 MHz on seeds 1 and 2 (seed 1 limited by the carrier oscillator into the
-carrier table), so the engine does not meet 167 MHz in that flow.
+The lane energy accumulation is short in logic and long in routing. Before
+*Engine 04* the engine reached 136.1 and 141.7 MHz in this flow, limited by
+the phase adder, its load multiplexer and the carrier table in one cycle.
+With that path split, the code phase carry into the dump decode and then the
+saturation in front of the energy squares came next. The zero test of the
+saturation now runs on a carry chain. The 175.7 and 168.9 MHz of earlier
+runs came from ``synth_ecp5`` without options.
 
 Resources
 ---------
 
-The engine figures come from the out-of-context runs above. The pool
-figures come from synthesizing ``correlator_pool`` alone and packing it for
-the device. LUT4 positions are the packer's total, which counts each
-``CCU2C`` as two and includes the distributed RAM.
+The engine figures come from the out-of-context synthesis above (*Engine
+04*). The pool figures come from synthesizing ``correlator_pool`` alone and
+packing it for the device, before *Engine 04*. LUT4 positions count each
+``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six. The ``PFUMX`` and
+``L6MUX21`` of the readout take no LUT4 position.
 
 ==============================  ============  ======  ===  ==========
 Block                           LUT4 pos.     FFs     EBR  MULT18X18D
 ==============================  ============  ======  ===  ==========
-Engine                          2,692         2,826   1    6
-Engine, without end state       2,677         2,688   1    6
+Engine                          2,512         2,807   1    6
+Engine, before *Engine 04*      2,683         2,826   1    6
 Pool, 14 engines, controllers   39,494        38,411  32   80
 Pool, before                    44,799        39,975  14   80
 ==============================  ============  ======  ===  ==========
+
+In the whole design the 14 engines take 32,630 LUT4 positions and 34,870
+FFs, against 34,948 and 35,136 before *Engine 04*.
 
 In the pool, the acquisition engines lose their sum beats and carrier rate,
 because their jobs fix ``acquisition`` and a zero rate, and the tracking
@@ -310,8 +336,9 @@ engines lose their energy squares. The pool has 80 multipliers for that
 reason.
 
 In one engine, the 34 accumulators take 884 LUT4 positions and as many FFs,
-the delay line 448 FFs and the lane enables 136. The one-hot readout select
-takes about 600 LUT4 positions. The end state adds 125 FFs and a 13-bit
+the delay line 448 FFs and the lane enables 136. The readout multiplexer
+takes 400 LUT4, 200 ``PFUMX`` and 150 ``L6MUX21``, where the one-hot select
+took about 530 LUT4 and 16 FFs. The end state adds 125 FFs and a 13-bit
 counter, which the acquisition engines of the pool lose because nothing reads
 them.
 

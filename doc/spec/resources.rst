@@ -41,9 +41,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Correlator engines (14)
      - 26,600 / 42 / 56
      - 42 / 56
-     - 35,037 / 14 / 80 for the engines and 3,775 / 18 / 0 for the
+     - 32,630 / 14 / 80 for the engines and 3,860 / 18 / 0 for the
        acquisition groups and the tracking sequencer, in the whole design
-     - *Place and route 04*
+     - *Engine 04*
    * - Dwell staging buffers
      - 2,400 / 48 / 0
      - about 80 / 0
@@ -83,7 +83,8 @@ multipliers.
 The whole-design figures are from the synthesis of commit bef37d7, charged
 to units by instance path (``make synth`` writes them to
 ``build/synth/usage.md``), so a unit's figure includes what synthesis moved
-into it across its ports.
+into it across its ports. The correlator engine row comes from the later
+synthesis of *Engine 04*, and the total row still from bef37d7.
 
 Staging buffers
 ~~~~~~~~~~~~~~~

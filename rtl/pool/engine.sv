@@ -47,9 +47,6 @@ module engine
   // Inputs of at most 127 and table values of at most 31 keep |y| below 2^13
   localparam int Y_BITS = 14;
 
-  // Cycles after a readout starts in which another dump would collide with it
-  localparam int READ_WINDOW = 18;
-
   // Code and carrier tables
   (* ram_style = "block" *) logic code_table [2048];
   logic [15:0] carrier_table [64];
@@ -196,7 +193,6 @@ module engine
   logic [31:0]         theta;
   logic [47:0]         frequency;
   logic [31:0]         rate;
-  logic [31:0]         psi;
   logic [31:0]         code_rate;
   logic [10:0]         half_chip;
   logic                half_chip_last;
@@ -206,8 +202,11 @@ module engine
   // Count from 1 so that the final dump sample is included without an adder
   logic [12:0]         processed;
 
+  // psi is held one step ahead with its carry, so that the epoch decode
+  // starts from a register instead of the end of a 32-bit carry chain
   logic                carry;
   logic [31:0]         psi_next;
+  logic [32:0]         psi_first;
   logic [31:0]         theta_next;
   logic [47:0]         frequency_next;
   logic                accept;
@@ -229,7 +228,7 @@ module engine
   always_ff @(posedge clk_pool)
     s0_iq <= sample_iq;
 
-  assign {carry, psi_next} = {1'b0, psi} + {1'b0, code_rate};
+  assign psi_first      = {1'b0, shadow.code_phase} + {1'b0, shadow.code_rate};
   assign theta_next     = theta + frequency[47:16];
   assign frequency_next = frequency + {{16{rate[31]}}, rate};
   assign accept     = s0_valid && active;
@@ -259,7 +258,7 @@ module engine
       theta          <= shadow.carrier_phase;
       frequency      <= shadow.carrier_frequency;
       rate           <= shadow.carrier_rate;
-      psi            <= shadow.code_phase;
+      {carry, psi_next} <= psi_first;
       code_rate      <= shadow.code_rate;
       half_chip      <= shadow.half_chip;
       half_chip_last <= shadow.half_chip == LAST_HALF_CHIP;
@@ -269,7 +268,7 @@ module engine
       processed <= processed + 13'd1;
       theta     <= theta_next;
       frequency <= frequency_next;
-      psi       <= psi_next;
+      {carry, psi_next} <= {1'b0, psi_next} + {1'b0, code_rate};
       if (epoch)
         waiting <= 1'b0;
       if (dump) begin
@@ -315,8 +314,18 @@ module engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]         carrier_word;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [5:0]   carrier_cos;
+  logic signed [5:0]   carrier_sin;
 
   assign carrier_word = carrier_table[theta[31:26]];
+
+  // Register the table output in the fabric in place of the multiplier's B
+  // input register. Yosys would otherwise move the theta register into the
+  // table's read port and put the table behind the phase adder.
+  always_ff @(posedge clk_pool) begin
+    carrier_cos <= carrier_word[13:8];
+    carrier_sin <= carrier_word[5:0];
+  end
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -425,7 +434,8 @@ module engine
   end
 
   // Products with the multiplier's own registers: four for the mixer, whose
-  // input registers stand in for stage 1, and two for the energy squares
+  // A input registers and the carrier registers stand in for stage 1, and two
+  // for the energy squares
   localparam int PRODUCTS = 6;
 
   logic signed [17:0] product_a [PRODUCTS];
@@ -437,7 +447,7 @@ module engine
 `ifdef SYNTHESIS
     MULT18X18D #(
         .REG_INPUTA_CLK   ("CLK0"),
-        .REG_INPUTB_CLK   ("CLK0"),
+        .REG_INPUTB_CLK   (PIPELINED ? "NONE" : "CLK0"),
         .REG_PIPELINE_CLK (PIPELINED ? "CLK0" : "NONE"),
         .REG_OUTPUT_CLK   ("CLK0"),
         .GSR              ("DISABLED")
@@ -470,7 +480,7 @@ module engine
     always_ff @(posedge clk_pool) begin
       input_a      <= product_a[k];
       input_b      <= product_b[k];
-      pipeline     <= input_a * input_b;
+      pipeline     <= input_a * product_b[k];
       product_p[k] <= PIPELINED ? pipeline : input_a * input_b;
     end
 `endif
@@ -480,8 +490,6 @@ module engine
     if (MIXER_IN_LUTS) begin : g_mixer_luts
       logic signed [7:0] s1_i;
       logic signed [7:0] s1_q;
-      logic signed [5:0] s1_cos;
-      logic signed [5:0] s1_sin;
       logic [2:0][13:0]  pairs_ic;
       logic [2:0][13:0]  pairs_qs;
       logic [2:0][13:0]  pairs_qc;
@@ -490,12 +498,10 @@ module engine
       always_ff @(posedge clk_pool) begin
         s1_i       <= s0_iq[15:8];
         s1_q       <= s0_iq[7:0];
-        s1_cos     <= carrier_word[13:8];
-        s1_sin     <= carrier_word[5:0];
-        pairs_ic   <= pair_sums(s1_i, s1_cos);
-        pairs_qs   <= pair_sums(s1_q, s1_sin);
-        pairs_qc   <= pair_sums(s1_q, s1_cos);
-        pairs_is   <= pair_sums(s1_i, s1_sin);
+        pairs_ic   <= pair_sums(s1_i, carrier_cos);
+        pairs_qs   <= pair_sums(s1_q, carrier_sin);
+        pairs_qc   <= pair_sums(s1_q, carrier_cos);
+        pairs_is   <= pair_sums(s1_i, carrier_sin);
         product_ic <= pairs_ic[0] + pairs_ic[1] + pairs_ic[2];
         product_qs <= pairs_qs[0] + pairs_qs[1] + pairs_qs[2];
         product_qc <= pairs_qc[0] + pairs_qc[1] + pairs_qc[2];
@@ -508,13 +514,13 @@ module engine
       end
     end else begin : g_mixer_dsp
       assign product_a[0] = 18'($signed(s0_iq[15:8]));
-      assign product_b[0] = 18'($signed(carrier_word[13:8]));
+      assign product_b[0] = 18'(carrier_cos);
       assign product_a[1] = 18'($signed(s0_iq[7:0]));
-      assign product_b[1] = 18'($signed(carrier_word[5:0]));
+      assign product_b[1] = 18'(carrier_sin);
       assign product_a[2] = 18'($signed(s0_iq[7:0]));
-      assign product_b[2] = 18'($signed(carrier_word[13:8]));
+      assign product_b[2] = 18'(carrier_cos);
       assign product_a[3] = 18'($signed(s0_iq[15:8]));
-      assign product_b[3] = 18'($signed(carrier_word[5:0]));
+      assign product_b[3] = 18'(carrier_sin);
 
       assign product_ic = 14'(product_p[0]);
       assign product_qs = 14'(product_p[1]);
@@ -719,22 +725,17 @@ module engine
 
   logic                read_busy;
   logic [3:0]          read_lane;
-  logic [LANES-1:0]    read_select;
   logic [SUM_BITS-2:0] picked_i;
   logic [SUM_BITS-2:0] picked_q;
-  logic [4:0]          window;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      read_busy   <= 1'b0;
-      read_lane   <= '0;
-      read_select <= '0;
+      read_busy <= 1'b0;
+      read_lane <= '0;
     end else if (s4_dump) begin
-      read_busy   <= 1'b1;
-      read_lane   <= '0;
-      read_select <= LANES'(1);
+      read_busy <= 1'b1;
+      read_lane <= '0;
     end else begin
-      read_select <= {read_select[LANES-2:0], 1'b0};
       if (read_busy) begin
         read_lane <= read_lane + 4'd1;
         if (read_lane == 4'd15)
@@ -742,15 +743,32 @@ module engine
       end
     end
 
-  // Select with a one-hot AND-OR, which maps smaller than a binary multiplexer
-  always_comb begin
-    picked_i = '0;
-    picked_q = '0;
-    for (int j = 0; j < LANES; j++) begin
-      picked_i |= chip_sum_i[j][SUM_BITS-2:0] & {(SUM_BITS-1){read_select[j]}};
-      picked_q |= chip_sum_q[j][SUM_BITS-2:0] & {(SUM_BITS-1){read_select[j]}};
-    end
+  // Pick the lane in a wide-function multiplexer per bit, zero while idle
+  logic [LANES-1:0][SUM_BITS-2:0] lanes_i;
+  logic [LANES-1:0][SUM_BITS-2:0] lanes_q;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_read
+    assign lanes_i[j] = chip_sum_i[j][SUM_BITS-2:0];
+    assign lanes_q[j] = chip_sum_q[j][SUM_BITS-2:0];
   end
+
+  lane_mux #(
+      .WIDTH (SUM_BITS - 1)
+  ) read_i (
+      .lanes  (lanes_i),
+      .select (read_lane),
+      .enable (read_busy),
+      .picked (picked_i)
+  );
+
+  lane_mux #(
+      .WIDTH (SUM_BITS - 1)
+  ) read_q (
+      .lanes  (lanes_q),
+      .select (read_lane),
+      .enable (read_busy),
+      .picked (picked_q)
+  );
 
   // R1: take the lane in its restart cycle
   logic                r1_valid;
@@ -803,6 +821,15 @@ module engine
   end
 
   // R3: add the first sample with the lane's chip
+  // Subtract as the inverted operand plus a carry into an extra low bit, so
+  // that one carry chain serves both signs
+  function automatic logic [SUM_BITS-1:0] add_first(logic [SUM_BITS-1:0] part, logic signed [Y_BITS-1:0] first,
+                                                    logic minus);
+    logic [SUM_BITS:0] total;
+    total = {part, 1'b1} + {SUM_BITS'(first) ^ {SUM_BITS{minus}}, minus};
+    return SUM_BITS'(total >> 1);
+  endfunction
+
   logic                r3_valid;
   logic [3:0]          r3_lane;
   logic                r3_acquisition;
@@ -822,17 +849,23 @@ module engine
     r3_acquisition <= r2_acquisition;
     r3_final       <= r2_final;
     r3_first       <= r2_first;
-    r3_sum_i       <= r2_minus ? r2_part_i - SUM_BITS'(hold_first_i) : r2_part_i + SUM_BITS'(hold_first_i);
-    r3_sum_q       <= r2_minus ? r2_part_q - SUM_BITS'(hold_first_q) : r2_part_q + SUM_BITS'(hold_first_q);
+    r3_sum_i       <= add_first(r2_part_i, hold_first_i, r2_minus);
+    r3_sum_q       <= add_first(r2_part_q, hold_first_q, r2_minus);
   end
 
   // R4: saturate for the energy
-  // Clamp to +-131071 from the top bits instead of with two comparators
+  // Clamp to +-131071 from the top bits instead of with two comparators. The
+  // zero test of the low 17 bits runs on a carry chain, which is shorter than
+  // a LUT tree on this path into the multiplier.
   function automatic logic signed [17:0] saturate_18(logic [SUM_BITS-7:0] shifted);
-    logic high;
-    logic low;
+    logic        high;
+    logic        low;
+    logic [17:0] carry_out;
+    logic        nonzero;
+    carry_out = {1'b0, shifted[16:0]} + 18'h1FFFF;
+    nonzero   = 1'(carry_out >> 17);
     high    = !shifted[SUM_BITS-7] && shifted[SUM_BITS-8:17] != '0;
-    low     = shifted[SUM_BITS-7] && (shifted[SUM_BITS-8:17] != '1 || shifted[16:0] == '0);
+    low     = shifted[SUM_BITS-7] && (shifted[SUM_BITS-8:17] != '1 || !nonzero);
     if (high)
       return 18'sd131071;
     if (low)
@@ -959,14 +992,11 @@ module engine
   // ---------------------------------------------------------------------------
   // Status
 
-  // Count the readout window so that a dump inside it is flagged
-  always_ff @(posedge clk_pool)
-    if (rst_pool)
-      window <= '0;
-    else if (s4_dump)
-      window <= 5'(READ_WINDOW);
-    else if (window != '0)
-      window <= window - 5'd1;
+  // The readout window is the 18 cycles after a dump, which the busy flag
+  // and the first two readout stages cover between them
+  logic                window;
+
+  assign window = read_busy || r1_valid || r2_valid;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -974,7 +1004,7 @@ module engine
       overrun   <= 1'b0;
     end else begin
       job_final <= final_dump;
-      if (s4_dump && window != '0)
+      if (s4_dump && window)
         overrun <= 1'b1;
     end
 
@@ -995,7 +1025,7 @@ module engine
     end
 
   always @(posedge clk_pool)
-    if (!rst_pool && s4_dump && window != '0)
+    if (!rst_pool && s4_dump && window)
       $error("engine: dump at %0t while the previous dump is still read out", $time);
   // synthesis translate_on
 

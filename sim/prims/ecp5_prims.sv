@@ -44,6 +44,30 @@ module DCCA (
     assign CLKO = CLKI & CE;
 endmodule
 
+// Slice wide-function multiplexers. The Yosys cell library defines them as
+// well, so the gate-level run, which reads that library, sets
+// YOSYS_CELL_MODELS to leave these out.
+`ifndef YOSYS_CELL_MODELS
+// PFUMX passes ALUT when C0 is high
+module PFUMX (
+    input  wire ALUT,
+    input  wire BLUT,
+    input  wire C0,
+    output wire Z
+);
+    assign Z = C0 ? ALUT : BLUT;
+endmodule
+
+module L6MUX21 (
+    input  wire D0,
+    input  wire D1,
+    input  wire SD,
+    output wire Z
+);
+    assign Z = SD ? D1 : D0;
+endmodule
+`endif
+
 // Input DDR register: Q0 is the rising-edge sample and Q1 the falling-edge
 // sample that follows it, both presented on the next rising SCLK edge.
 module IDDRX1F (

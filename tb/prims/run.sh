@@ -45,5 +45,15 @@ for bench in tb/prims/tb_*.sv; do
     record "$name" $work/$name.verilator.log verilator
 done
 
+# Check that netlist parameter pruning keeps every declared parameter
+if python3 tb/top/test_prune_parameters.py > $work/prune_parameters.log 2>&1; then
+    echo "prims: prune_parameters case passed"
+    passed=$((passed + 1))
+else
+    echo "prims: prune_parameters case FAILED"
+    cat $work/prune_parameters.log
+    failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

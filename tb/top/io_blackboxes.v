@@ -1,4 +1,4 @@
-// Pad buffers missing from the ECP5 blackbox library
+// Cells missing from the ECP5 blackbox library
 
 (* blackbox *)
 module BB (
@@ -6,5 +6,24 @@ module BB (
     input  T,
     output O,
     inout  B
+);
+endmodule
+
+// Slice wide-function multiplexers of the engine's lane readout
+(* blackbox *)
+module PFUMX (
+    input  ALUT,
+    input  BLUT,
+    input  C0,
+    output Z
+);
+endmodule
+
+(* blackbox *)
+module L6MUX21 (
+    input  D0,
+    input  D1,
+    input  SD,
+    output Z
 );
 endmodule

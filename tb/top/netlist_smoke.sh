@@ -45,7 +45,7 @@ rm -rf "$case_dir"
 mkdir -p "$case_dir"
 python3 tb/top/make_case.py "tests/cases/top/$name.json" --out "$case_dir" || { echo "netlist: FAILED, no case"; exit 1; }
 echo "netlist: compiling with Icarus"
-if ! iverilog -g2012 -DNO_INCLUDES -o "$work/tb_top.vvp" "${models[@]}" "$work/netlist.v" \
+if ! iverilog -g2012 -DNO_INCLUDES -DYOSYS_CELL_MODELS -o "$work/tb_top.vvp" "${models[@]}" "$work/netlist.v" \
         tb/models/adc_lvds_model.sv tb/models/sram_model.sv tb/models/rgmii_phy_model.sv tb/top/tb_top.sv \
         > "$work/iverilog.log" 2>&1; then
     head -n 20 "$work/iverilog.log"

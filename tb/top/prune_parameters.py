@@ -8,10 +8,15 @@ import sys
 # behavioural models declare only those that they use.
 
 
+# A declaration may give a type and packed ranges before the name, as the
+# library's TRELLIS_FF does for CEMUX and LSRMODE ([127:0]).
+PARAMETER = re.compile(r"\bparameter\s+(?:(?:\w+|\[[^\]]*\])\s*)*?(\w+)\s*=")
+
+
 def declared(models: str) -> dict[str, set[str]]:
     names = {}
     for match in re.finditer(r"module\s+(\w+)\b(.*?)endmodule", models, re.S):
-        names[match.group(1)] = set(re.findall(r"parameter\s+(?:\w+\s+)*?(\w+)\s*=", match.group(2)))
+        names[match.group(1)] = set(PARAMETER.findall(match.group(2)))
     return names
 
 

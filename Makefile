@@ -73,21 +73,28 @@ $(SYNTH_DIR)/usage.md: $(SYNTH_JSON) scripts/unit_usage.py
 # the chain's head, because nextpnr-ecp5 gives each of them a feed-in slice
 # and a route from the chip's one constant driver. Global buffer outputs keep
 # only flip-flop control pins, because nextpnr-ecp5 locks general wires for
-# every other sink of a global. The rewrite is proved equal to the
-# synthesized netlist.
+# every other sink of a global. The other constant pins that nextpnr-ecp5
+# routes from its one driver then get LUT4 drivers of their own, one per
+# value for every CONSTANT_GROUP cells that are placed together (distributed
+# RAMs of one memory, multipliers sharing an operand). The rewritten netlist
+# is proved equal to the synthesized one.
 
 NETLIST_DIR  = $(BUILD)/netlist
 NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
+CONSTANT_GROUP ?= 4
 
 netlist: $(NETLIST_JSON)
 
 $(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
-	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py scripts/netlist_equiv.py,echo "$(TOP)")
+	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py \
+	    scripts/local_constants.py scripts/netlist_equiv.py,echo "$(TOP) $(CONSTANT_GROUP)")
 
 $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/carry_chain_ends.py $(SYNTH_JSON) --top $(TOP) --out $(NETLIST_DIR)/trimmed.json
-	python3 scripts/global_fabric_sinks.py $(NETLIST_DIR)/trimmed.json --top $(TOP) --out $(NETLIST_DIR)/rewritten.json
-	rm $(NETLIST_DIR)/trimmed.json
+	python3 scripts/global_fabric_sinks.py $(NETLIST_DIR)/trimmed.json --top $(TOP) --out $(NETLIST_DIR)/sinks.json
+	python3 scripts/local_constants.py $(NETLIST_DIR)/sinks.json --top $(TOP) --group-size $(CONSTANT_GROUP) \
+	    --out $(NETLIST_DIR)/rewritten.json
+	rm $(NETLIST_DIR)/trimmed.json $(NETLIST_DIR)/sinks.json
 	python3 scripts/netlist_equiv.py $(SYNTH_JSON) $(NETLIST_DIR)/rewritten.json --top $(TOP) \
 	    --log $(NETLIST_DIR)/equiv.log
 	mv $(NETLIST_DIR)/rewritten.json $@
@@ -168,7 +175,9 @@ pnr-ooc:
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
-	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/netlist.json
+	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/carry.json
+	python3 scripts/local_constants.py $(OOC_DIR)/carry.json --top $(UNIT) --group-size $(CONSTANT_GROUP) \
+	    --out $(OOC_DIR)/netlist.json
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Prove two Yosys JSON netlists of one module equivalent"""
 
-# The post-synthesis netlist rewrites (carry_chain_ends.py) must keep the
-# logic. Both netlists are flattened onto the Yosys simulation models of the
-# ECP5 cells and compared with equiv_make, equiv_simple and equiv_induct.
-# Outputs that a rewrite left unconnected ("x") get dangling wires first,
-# because Yosys refuses a cell output that drives a constant. Cells without a
-# simulation model (I/O cells, the PLL, multipliers, gated global buffers)
-# are cut out, their inputs becoming module outputs and their outputs module inputs,
-# because equiv_make compares only nets of the same name and would not see a
-# difference at a black box's input.
+# The post-synthesis netlist rewrites (carry_chain_ends.py,
+# global_fabric_sinks.py and local_constants.py) must keep the logic. Both
+# netlists are flattened onto the Yosys simulation models of the ECP5 logic
+# cells and compared with equiv_make, equiv_struct, equiv_simple and
+# equiv_induct. Outputs that a rewrite left unconnected ("x") get dangling
+# wires first, because Yosys refuses a cell output that drives a constant.
+# Every other cell (RAMs, I/O cells, the PLL, multipliers, gated global
+# buffers) is cut out, its inputs becoming module outputs and its outputs
+# module inputs. equiv_make compares only nets of the same name, so it would
+# not see a difference at a black box's input, and the RAM models would make
+# the proof take hours. No rewrite changes a RAM's contents or its ports'
+# function, so comparing its pins is enough.
 
 import argparse
 import json
@@ -20,10 +23,10 @@ import tempfile
 from pathlib import Path
 
 RENAMED = {"CCU2C", "LUT4"}
-SIMULATED = {"CCU2C", "LUT4", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PFUMX", "L6MUX21", "$scopeinfo"}
+SIMULATED = {"CCU2C", "LUT4", "TRELLIS_FF", "PFUMX", "L6MUX21", "$scopeinfo"}
 
 
-def extract(path, top, new_name):
+def extract(path, top, new_name, ports_only=False):
     with open(path) as handle:
         design = json.load(handle)
     module = design.get("modules", {}).get(top)
@@ -55,6 +58,12 @@ def extract(path, top, new_name):
                                    "Z": cell["connections"]["CLKO"]}
             cell["port_directions"] = {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"}
 
+    # Hide every net but the ports when the two netlists come from different
+    # sources, whose derived net names can match without meaning the same
+    if ports_only:
+        module["netnames"] = {(name if name in module.get("ports", {}) else f"$hidden${name}"): net
+                              for name, net in module["netnames"].items()}
+
     # Turn each cell without a model into ports of the module
     ports = module.setdefault("ports", {})
     cut = 0
@@ -81,14 +90,17 @@ def main():
     parser.add_argument("gate", help="netlist after the rewrite")
     parser.add_argument("--top", required=True, help="module to compare")
     parser.add_argument("--log", required=True, help="Yosys log to write")
+    parser.add_argument("--ports-only", action="store_true",
+                        help="match the module ports only, for netlists synthesized from different sources")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as work:
         files = []
         for path, name in ((args.gold, "gold"), (args.gate, "gate")):
-            design, dangling, cut = extract(path, args.top, name)
-            outputs = sum(len(port["bits"]) for port in design["modules"][name].get("ports", {}).values()
-                          if port["direction"] != "input")
+            design, dangling, cut = extract(path, args.top, name, args.ports_only)
+            if name == "gold":
+                outputs = sum(isinstance(bit, int) for port in design["modules"][name].get("ports", {}).values()
+                              if port["direction"] != "input" for bit in port["bits"])
             file = Path(work) / f"{name}.json"
             file.write_text(json.dumps(design))
             files.append(file)
@@ -116,8 +128,11 @@ def main():
                   "design -delete gold_design",
                   "design -delete gate_design",
                   "equiv_make gold gate equiv",
+                  "equiv_status",
                   "delete gold gate",
-                  "equiv_simple -seq 2",
+                  "equiv_struct",
+                  "equiv_simple -short",
+                  "equiv_simple",
                   "equiv_induct equiv/t:$*",
                   "equiv_status -assert"]
         script = "; ".join(steps)
@@ -128,13 +143,14 @@ def main():
         tail = (result.stderr or result.stdout).strip().splitlines()[-2:]
         sys.exit(f"equiv: not proven ({'; '.join(tail)}), see {args.log}")
 
-    # Refuse a vacuous proof that matched fewer nets than the module drives
+    # Refuse a vacuous proof that matched fewer nets than the module drives,
+    # counted before equiv_struct merges the identical parts
     found = re.findall(r"Found (\d+) \$equiv cells in equiv:", log)
-    if not found or "Equivalence successfully proven!" not in log:
+    if len(found) < 2 or "Equivalence successfully proven!" not in log:
         sys.exit(f"equiv: no equiv_status result in {args.log}")
-    if int(found[-1]) < outputs:
-        sys.exit(f"equiv: only {found[-1]} nets matched for {outputs} output bits, see {args.log}")
-    print(f"equiv: {found[-1]} matched nets proven equal, {outputs} output bits")
+    if int(found[0]) < outputs:
+        sys.exit(f"equiv: only {found[0]} nets matched for {outputs} driven output bits, see {args.log}")
+    print(f"equiv: {found[0]} matched nets proven equal, {outputs} driven output bits")
 
 
 if __name__ == "__main__":

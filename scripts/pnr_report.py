@@ -170,7 +170,7 @@ def summarize(args):
 
     # Every expected clock on a global network, which nextpnr gives up
     # silently when more nets need fabric-reaching globals than there are
-    on_globals = global_nets(args.log)
+    on_globals = global_nets(args.log) if args.clock else set()
     for wanted in args.clock:
         name = wanted.partition("=")[0]
         if not any(matches(net, name) for net in on_globals):

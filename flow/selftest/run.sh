@@ -148,6 +148,69 @@ expect fail carry_bad_generator python3 scripts/netlist_equiv.py $build/carry_ca
 expect fail carry_bad_sum python3 scripts/netlist_equiv.py $build/carry_cases.json $build/carry_bad_sum.json \
     --top carry_ends --log $build/carry_bad_sum.log
 
+# Give routed constant pins local drivers, prove the rewrite and pack it
+echo "selftest: local constant cases"
+yosys -q -l $build/constants_cases.log -p "read_verilog -lib +/ecp5/cells_sim.v" \
+    -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v tests/cases/flow/local_constants.sv \
+        rtl/common/registered_multiplier.sv --top local_constants" \
+    -p "synth_ecp5 -abc9 -nowidelut -top local_constants -json $build/constants_cases.json"
+expect pass constants_rewrite python3 scripts/local_constants.py $build/constants_cases.json \
+    --top local_constants --out $build/constants_local.json
+grep -qE "MULT18X18D [1-9][0-9]* pins .* TRELLIS_DPR16X4 [1-9][0-9]* pins .* TRELLIS_FF [1-9][0-9]* pins" \
+        $build/constants_rewrite.out \
+    && echo "selftest: multiplier, distributed RAM and FF constants were given local drivers" \
+    || { echo "selftest: a constant case was not given a local driver"; failures=$((failures + 1)); }
+expect pass constants_equiv python3 scripts/netlist_equiv.py $build/constants_cases.json \
+    $build/constants_local.json --top local_constants --log $build/constants_equiv.log
+for netlist in cases local; do
+    expect pass constants_pack_$netlist nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+        --json $build/constants_$netlist.json --pack-only --write $build/constants_packed_$netlist.json \
+        --log $build/constants_pack_$netlist.log -q
+done
+expect fail constants_sinks_cases python3 scripts/constant_sinks.py $build/constants_packed_cases.json --limit 0
+expect pass constants_sinks_local python3 scripts/constant_sinks.py $build/constants_packed_local.json --limit 0
+
+# Drive the delay line's write enable and the multipliers' high pins low, which the proof must catch
+python3 - $build/constants_local.json $build/constants_bad_enable.json $build/constants_bad_multiplier.json <<'PYTHON'
+import json, sys
+for target, path in (("TRELLIS_DPR16X4", sys.argv[2]), ("MULT18X18D", sys.argv[3])):
+    design = json.load(open(sys.argv[1]))
+    cells = design["modules"]["local_constants"]["cells"]
+    readers = {bit: cell["type"] for cell in cells.values() for bits in cell["connections"].values()
+               for bit in bits if isinstance(bit, int) and cell["type"] != "LUT4"}
+    for name, cell in cells.items():
+        if name.endswith("$local_one") and readers.get(cell["connections"]["Z"][0]) == target:
+            cell["parameters"]["INIT"] = "0" * 16
+            break
+    json.dump(design, open(path, "w"))
+PYTHON
+expect fail constants_bad_enable python3 scripts/netlist_equiv.py $build/constants_cases.json \
+    $build/constants_bad_enable.json --top local_constants --log $build/constants_bad_enable.log
+expect fail constants_bad_multiplier python3 scripts/netlist_equiv.py $build/constants_cases.json \
+    $build/constants_bad_multiplier.json --top local_constants --log $build/constants_bad_multiplier.log
+
+# Prove a rewrite behind two tristate pads, and catch a wrong enable on each
+yosys -q -l $build/tristate.log -p "read_verilog -lib +/ecp5/cells_sim.v" \
+    -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v tests/cases/flow/tristate_pad.sv --top tristate_pad" \
+    -p "synth_ecp5 -abc9 -nowidelut -top tristate_pad -json $build/tristate.json"
+expect pass tristate_rewrite python3 scripts/local_constants.py $build/tristate.json --top tristate_pad \
+    --out $build/tristate_local.json
+expect pass tristate_equiv python3 scripts/netlist_equiv.py $build/tristate.json $build/tristate_local.json \
+    --top tristate_pad --log $build/tristate_equiv.log
+python3 - $build/tristate_local.json $build/tristate_bad <<'PYTHON'
+import json, sys
+for value, kind in (("1", "buffer"), ("0", "cell")):
+    design = json.load(open(sys.argv[1]))
+    for name, cell in design["modules"]["tristate_pad"]["cells"].items():
+        if name.endswith("$local_one" if value == "1" else "$local_zero"):
+            cell["parameters"]["INIT"] = ("0" if value == "1" else "1") * 16
+    json.dump(design, open(f"{sys.argv[2]}_{kind}.json", "w"))
+PYTHON
+for kind in buffer cell; do
+    expect fail tristate_bad_$kind python3 scripts/netlist_equiv.py $build/tristate.json \
+        $build/tristate_bad_$kind.json --top tristate_pad --log $build/tristate_bad_$kind.log
+done
+
 # Cut out cells without a model, so that logic in front of them is compared
 echo "selftest: black box input cases"
 yosys -q -l $build/black_box.log -p "read_verilog -lib +/ecp5/cells_bb.v" \

@@ -16,7 +16,7 @@ YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all lint synth netlist pack pnr pnr-ooc bit test model release sim-prims \
+.PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
         unit-tests top-short check-pins faults-run flow-selftest clean-flow FORCE
 
 all: synth
@@ -76,8 +76,11 @@ $(SYNTH_DIR)/usage.md: $(SYNTH_JSON) scripts/unit_usage.py
 # every other sink of a global. The other constant pins that nextpnr-ecp5
 # routes from its one driver then get LUT4 drivers of their own, one per
 # value for every CONSTANT_GROUP cells that are placed together (distributed
-# RAMs of one memory, multipliers sharing an operand). The rewritten netlist
-# is proved equal to the synthesized one.
+# RAMs of one memory, multipliers sharing an operand).
+#
+# make netlist-proof proves the rewritten netlist equal to the synthesized
+# one. On the whole design it runs for hours, so only the release waits for
+# it, and CI proves the rewrites on the self-test cases.
 
 NETLIST_DIR  = $(BUILD)/netlist
 NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
@@ -85,9 +88,11 @@ CONSTANT_GROUP ?= 4
 
 netlist: $(NETLIST_JSON)
 
+netlist-proof: $(NETLIST_DIR)/equiv.done
+
 $(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
 	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py \
-	    scripts/local_constants.py scripts/netlist_equiv.py,echo "$(TOP) $(CONSTANT_GROUP)")
+	    scripts/local_constants.py,echo "$(TOP) $(CONSTANT_GROUP)")
 
 $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/carry_chain_ends.py $(SYNTH_JSON) --top $(TOP) --out $(NETLIST_DIR)/trimmed.json
@@ -95,9 +100,11 @@ $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/local_constants.py $(NETLIST_DIR)/sinks.json --top $(TOP) --group-size $(CONSTANT_GROUP) \
 	    --out $(NETLIST_DIR)/rewritten.json
 	rm $(NETLIST_DIR)/trimmed.json $(NETLIST_DIR)/sinks.json
-	python3 scripts/netlist_equiv.py $(SYNTH_JSON) $(NETLIST_DIR)/rewritten.json --top $(TOP) \
-	    --log $(NETLIST_DIR)/equiv.log
 	mv $(NETLIST_DIR)/rewritten.json $@
+
+$(NETLIST_DIR)/equiv.done: $(NETLIST_JSON) scripts/netlist_equiv.py
+	python3 scripts/netlist_equiv.py $(SYNTH_JSON) $(NETLIST_JSON) --top $(TOP) --log $(NETLIST_DIR)/equiv.log
+	touch $@
 
 # Packing
 
@@ -280,6 +287,7 @@ release:
 	    { echo "release: the checkout has uncommitted changes"; git status --short --untracked-files=no; exit 1; }
 	@echo "release: commit $$(git rev-parse --short HEAD)"
 	$(MAKE) check-pins synth
+	$(MAKE) netlist-proof
 	-$(MAKE) -k -j4 pnr SEEDS="$(SEED) $(OTHER_SEEDS)"
 	@bash flow/release_check.sh $(PNR_DIR) $(RELEASE_DIR) $(SEED) $(OTHER_SEEDS)
 	$(MAKE) bit

@@ -127,16 +127,14 @@ The readout then forms ``S - 2 B[j]`` and adds or subtracts the held first
 sample with the lane's chip, in one carry chain with the sign on its carry
 input.
 
-The 16-to-1 readout multiplexer is ``lane_mux.sv``, one per channel, selected
-by the binary lane counter. Each of its 25 bits takes one group of four
-slices: 8 LUT4 each pick one of a lane pair and force zero between readouts,
-4 ``PFUMX`` and 3 ``L6MUX21`` pick among the pairs. That is 400 LUT4 per
-engine, against about 11 LUT4 per bit for the one-hot AND-OR it replaces.
-The flow synthesizes with ``-nowidelut``, so Yosys infers no wide-function
-multiplexers, and ``lane_mux.sv`` instantiates them when ``SYNTHESIS`` is
-defined and selects behaviourally otherwise. The picked value is zero
-between readouts, as the AND-OR gave, so the beat outputs are unchanged in
-every cycle, not only in valid ones.
+The 16-to-1 readout multiplexer is ``lane_mux.sv``, one per channel. It
+decodes the binary lane counter to a one-hot select, which is all zero
+between readouts, and picks with an AND-OR, about 11 LUT4 per bit. The picked
+value is therefore zero between readouts, so the beat outputs are the same in
+every cycle, not only in valid ones. A form built from the slice's
+wide-function multiplexers (``PFUMX``, ``L6MUX21``) takes fewer LUT4, but
+neither placer found a legal placement of the whole design with it (*Engine
+04*).
 
 The ``overrun`` window is the 18 cycles after a dump, in which the readout
 busy flag or the valid flag of one of the first two readout stages is set, so
@@ -296,12 +294,13 @@ below come from *Engine 04*.
 =====  ==========  ==========================================================
 Seed   Fmax (MHz)  Critical path
 =====  ==========  ==========================================================
-1      170.0       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
+1      175.5       Lane counter, select decode, AND-OR readout into the R1
+                   register, 4.4 ns of routing
+2      175.7       Lane energy RAM read, energy adder, RAM write data, 3.6 ns
                    of routing
-2      177.4       The same path, 3.6 ns of routing
 =====  ==========  ==========================================================
 
-The lane energy accumulation is short in logic and long in routing. Before
+Both paths are short in logic and long in routing. Before
 *Engine 04* the engine reached 136.1 and 141.7 MHz in this flow, limited by
 the phase adder, its load multiplexer and the carrier table in one cycle.
 With that path split, the code phase carry into the dump decode and then the
@@ -313,21 +312,20 @@ Resources
 ---------
 
 The engine figures come from the out-of-context synthesis above (*Engine
-04*). The pool figures come from synthesizing ``correlator_pool`` alone and
-packing it for the device, before *Engine 04*. LUT4 positions count each
-``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six. The ``PFUMX`` and
-``L6MUX21`` of the readout take no LUT4 position.
+04*). The pool figures come from synthesizing ``correlator_pool`` alone,
+with the engine of *Engine 04* and before it. LUT4 positions count each
+``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six.
 
 ==============================  ============  ======  ===  ==========
 Block                           LUT4 pos.     FFs     EBR  MULT18X18D
 ==============================  ============  ======  ===  ==========
-Engine                          2,512         2,807   1    6
+Engine                          2,683         2,807   1    6
 Engine, before *Engine 04*      2,683         2,826   1    6
-Pool, 14 engines, controllers   39,494        38,411  32   80
+Pool, 14 engines, controllers   39,483        38,145  32   80
 Pool, before                    44,799        39,975  14   80
 ==============================  ============  ======  ===  ==========
 
-In the whole design the 14 engines take 32,630 LUT4 positions and 34,870
+In the whole design the 14 engines take 35,041 LUT4 positions and 34,870
 FFs, against 34,948 and 35,136 before *Engine 04*.
 
 In the pool, the acquisition engines lose their sum beats and carrier rate,
@@ -337,8 +335,7 @@ reason.
 
 In one engine, the 34 accumulators take 884 LUT4 positions and as many FFs,
 the delay line 448 FFs and the lane enables 136. The readout multiplexer
-takes 400 LUT4, 200 ``PFUMX`` and 150 ``L6MUX21``, where the one-hot select
-took about 530 LUT4 and 16 FFs. The end state adds 125 FFs and a 13-bit
+takes about 530 LUT4. The end state adds 125 FFs and a 13-bit
 counter, which the acquisition engines of the pool lose because nothing reads
 them.
 

@@ -31,8 +31,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Channelizer, gains, requantizer
      - 5,000 / 10 / 20
      - about 15 / about 24
-     - 4,002 / 12 / 30 in the whole design
-     - *Place and route 04*
+     - 4,003 / 12 / 30 in the whole design
+     - *Place and route 05*
    * - SRAM ring controllers (2)
      - 3,200 / 8 / 0
      - 8 / 0
@@ -41,9 +41,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Correlator engines (14)
      - 26,600 / 42 / 56
      - 42 / 56
-     - 32,630 / 14 / 80 for the engines and 3,860 / 18 / 0 for the
+     - 35,041 / 14 / 80 for the engines and 3,859 / 18 / 0 for the
        acquisition groups and the tracking sequencer, in the whole design
-     - *Engine 04*
+     - *Place and route 05*
    * - Dwell staging buffers
      - 2,400 / 48 / 0
      - about 80 / 0
@@ -52,39 +52,39 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Context store and scheduler
      - 4,000 / 12 / 0
      - 12 / 0
-     - 5,839 / 55 / 2 and 1,381 / 6 / 0 for the acquisition records, in
+     - 5,816 / 55 / 2 and 1,377 / 6 / 0 for the acquisition records, in
        the whole design
-     - *Place and route 04*
+     - *Place and route 05*
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8
-     - 4,239 / 4 / 1 in the whole design, with the narrowed datapath
-     - *Loop processor arithmetic*, section *Implementation*
+     - 4,241 / 4 / 1 in the whole design, with the narrowed datapath
+     - *Place and route 05*
    * - MAC, packetizer, register bridge
      - 4,000 / 8 / 0
      - 8 / 0
-     - 3,936 / 9 / 0 in the whole design
-     - *Place and route 04*
+     - 3,992 / 9 / 0 in the whole design
+     - *Place and route 05*
    * - Time base, holdover, health
      - 800 / 0 / 0
      - 0 / 0
-     - 1,686 / 0 / 0 in the whole design
-     - *Place and route 04*
+     - 1,825 / 0 / 0 in the whole design
+     - *Place and route 05*
    * - Total
      - 50,700 / 136 / 84
      - 173 / 88
-     - 67,399 / 207 / 113
-     - *Place and route 04*
+     - 67,181 / 207 / 113
+     - *Place and route 05*
 
 Against the device, the estimate takes 61% of the LUTs, 65% of the EBR and 54%
 of the multipliers. The plan takes 83% of the EBR and 56% of the
 multipliers.
 
-The whole-design figures are from the synthesis of commit bef37d7, charged
-to units by instance path (``make synth`` writes them to
-``build/synth/usage.md``), so a unit's figure includes what synthesis moved
-into it across its ports. The correlator engine row comes from the later
-synthesis of *Engine 04*, and the total row still from bef37d7.
+The whole-design figures are from the synthesis of the design recorded in
+*Place and route 05*, charged to units by instance path (``make synth``
+writes them to ``build/synth/usage.md``), so a unit's figure includes what
+synthesis moved into it across its ports. They are before the netlist step,
+which adds 360 local constant drivers and removes the carry feed-ins.
 
 Staging buffers
 ~~~~~~~~~~~~~~~

@@ -9,48 +9,18 @@ module lane_mux #(
     output logic [WIDTH-1:0]       picked
 );
 
-`ifdef SYNTHESIS
-  // Build each bit as one four-slice LUT7 shape, 8 LUT4, 4 PFUMX and 3
-  // L6MUX21. The flow synthesizes with -nowidelut, so these muxes are
-  // instantiated here and nowhere else.
-  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-    logic [7:0] pair;
-    logic [3:0] quad;
-    logic [1:0] half;
+  logic [15:0] chosen;
 
-    // Pick within a lane pair. Yosys maps each pick to one LUT4, which is
-    // left to it because read_slang knows no INIT parameter of LUT4.
-    for (genvar k = 0; k < 8; k++) begin : g_pair
-      assign pair[k] = enable && (select[0] ? lanes[2*k+1][b] : lanes[2*k][b]);
-    end
-
-    for (genvar k = 0; k < 4; k++) begin : g_quad
-      PFUMX pick (
-          .ALUT (pair[2*k+1]),
-          .BLUT (pair[2*k]),
-          .C0   (select[1]),
-          .Z    (quad[k])
-      );
-    end
-
-    for (genvar k = 0; k < 2; k++) begin : g_half
-      L6MUX21 pick (
-          .D0 (quad[2*k]),
-          .D1 (quad[2*k+1]),
-          .SD (select[2]),
-          .Z  (half[k])
-      );
-    end
-
-    L6MUX21 pick (
-        .D0 (half[0]),
-        .D1 (half[1]),
-        .SD (select[3]),
-        .Z  (picked[b])
-    );
+  // Select with a one-hot AND-OR, which maps smaller than a binary multiplexer
+  // The wide-function muxes (PFUMX, L6MUX21) would map smaller still, but with
+  // one such shape per bit neither nextpnr placer found a legal placement of
+  // the whole design.
+  always_comb begin
+    chosen         = '0;
+    chosen[select] = enable;
+    picked         = '0;
+    for (int k = 0; k < 16; k++)
+      picked |= lanes[k] & {WIDTH{chosen[k]}};
   end
-`else
-  assign picked = enable ? lanes[select] : '0;
-`endif
 
 endmodule

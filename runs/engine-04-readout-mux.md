@@ -1,8 +1,8 @@
-# Engine 04: wide-function lane readout and oscillator timing
+# Engine 04: lane readout and oscillator timing
 
-The lane readout of each engine picked one of 16 lane accumulators (25 bits
-of I and of Q) with a one-hot AND-OR, about 11 LUT4 per bit. It is now a
-16-to-1 multiplexer per bit in `rtl/pool/lane_mux.sv`, selected by the binary
+The lane readout of each engine picks one of 16 lane accumulators (25 bits
+of I and of Q) with a one-hot AND-OR, about 11 LUT4 per bit. It was first
+made a 16-to-1 multiplexer per bit in `rtl/pool/lane_mux.sv`, selected by the binary
 lane counter: 8 LUT4 pick within lane pairs and force zero between readouts,
 then 4 PFUMX and 3 L6MUX21 pick among the pairs, one group of four slices per
 bit. The whole design is synthesized with `-nowidelut`, so the wide-function
@@ -27,6 +27,30 @@ for the start sample. The saturation in front of the energy squares was next
 test now runs on a carry chain. The limit is now the lane energy
 accumulation through the distributed RAM.
 
+## Whole-design placement
+
+The wide-function readout did not survive placement of the whole design.
+On the netlist of commit 162482f (65,737 slice logic cells, 78.6%), the
+static placer stayed in its final strict legalization for more than 30
+minutes on two seeds and was stopped, where the netlist of commit 76df52e
+without the wide multiplexers placed completely in 12 minutes. The heap placer
+stopped at once:
+
+```
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+Each bit of the readout is a macro of four slices, 672 whole tiles for the 14
+engines. A second form built each bit from five LUT5 shapes (10 LUT4 and 5
+PFUMX, one slice each), proven equal to the indexed multiplexer by
+`scripts/netlist_equiv.py`. The static placer stayed in strict legalization
+for 27 minutes on two seeds with it too. `lane_mux.sv` now decodes the lane
+counter to a one-hot select and picks with the AND-OR again, so the engine
+keeps its timing changes and the readout its old size. `tb/unit/lane_mux`
+proves it equal to `enable ? lanes[select] : 0` and refuses a copy that
+leaves lane 15 out. The L6MUX21 and PFUMX models and their bench stay in the
+primitive models.
+
 ## Result
 
 Out of context, `make pnr-ooc UNIT=engine FREQ=167 PLACER=static SEED=n`
@@ -35,10 +59,15 @@ Out of context, `make pnr-ooc UNIT=engine FREQ=167 PLACER=static SEED=n`
 | Engine | LUT4 | CCU2C | PFUMX | L6MUX21 | LUT4 positions | FF | Slice logic cells | Seed 1 | Seed 2 |
 |---|---|---|---|---|---|---|---|---|---|
 | b11b3a2 | 1,183 | 720 | 0 | 0 | 2,683 | 2,826 | 2,738 | 136.1 MHz | 141.7 MHz |
-| Engine 04 | 996 | 728 | 200 | 150 | 2,512 | 2,807 | 2,566 | 170.0 MHz | 177.4 MHz |
+| Wide-function readout | 996 | 728 | 200 | 150 | 2,512 | 2,807 | 2,566 | 170.0 MHz | 177.4 MHz |
+| Engine 04, AND-OR readout | 1,167 | 728 | 0 | 0 | 2,683 | 2,807 | 2,745 | 175.5 MHz | 175.7 MHz |
 
-Seeds 3 and 4 with one thread gave 176.1 and 177.0 MHz. Both engines have 10
-DPR16X4, one EBR and six multipliers.
+Seeds 3 and 4 of the wide-function form with one thread gave 176.1 and 177.0
+MHz. Every engine has 10 DPR16X4, one EBR and six multipliers. The slice
+logic cells of the last row include the local constant drivers of run record
+*Netlist 01*, which `make pnr-ooc` now adds. Its seed 1 is limited by the
+readout (lane counter, select decode and AND-OR into the R1 register, 4.4 ns
+of routing), seed 2 by the lane energy accumulation.
 
 Whole design, `make synth`, then `scripts/carry_chain_ends.py` and
 `nextpnr-ecp5 --pack-only` as the pack step runs them:
@@ -46,11 +75,14 @@ Whole design, `make synth`, then `scripts/carry_chain_ends.py` and
 | Whole design | LUT4 positions | Engines | FF | Slice logic cells | TRELLIS_FF |
 |---|---|---|---|---|---|
 | b11b3a2 | 67,124 | 34,948 | 62,353 | 68,110 (81.4%) | 62,083 |
-| Engine 04 | 64,734 | 32,630 | 62,087 | 65,737 (78.6%) | 61,817 |
+| Wide-function readout | 64,734 | 32,630 | 62,087 | 65,737 (78.6%) | 61,817 |
+| Engine 04, AND-OR readout | 67,181 | 35,041 | 62,087 | 68,547 (82.0%) | 61,817 |
 
-The packed design loses 2,373 slice logic cells and 266 flip-flops. The
-carry-chain zero test costs about 300 LUT4 positions of that gain across the
-12 acquisition engines.
+The wide-function readout would have saved 2,373 slice logic cells. With the
+AND-OR readout the engines keep their size, and the design gains 266 fewer
+flip-flops and the timing below. The last row also holds the 360 local
+constant drivers of *Netlist 01*. The carry-chain zero test costs about 300
+LUT4 positions across the 12 acquisition engines.
 
 ```
 Info: Max frequency for clock 'clk_pool': 169.95 MHz (PASS at 167.00 MHz)
@@ -116,10 +148,11 @@ nothing after synthesis.
 
 ## Not checked
 
-The full-design netlist equivalence proof of the netlist step was not run,
-since the packed figures were made with `carry_chain_ends.py` and
-`nextpnr-ecp5 --pack-only` directly. The whole design was not placed or
-routed. Of the gate-level smoke test only the synthesis and the parameter
-pruning were run, and the Icarus compile of the Yosys cell library with the
-project's models was checked for clashing modules; the netlist simulation
-was not run. No multiplier with mixed input registers has run in hardware.
+The lockstep runs and the planted differences above were made with the
+wide-function readout and its behavioural branch, not with the final AND-OR
+form, which is covered by its proof against the indexed form, the engine
+unit testbench and `vehicles8`. Of the gate-level smoke test only the
+synthesis and the parameter pruning were run, and the Icarus compile of the
+Yosys cell library with the project's models was checked for clashing
+modules; the netlist simulation was not run. No multiplier with mixed input
+registers has run in hardware.

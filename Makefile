@@ -140,7 +140,8 @@ PNR_THREADS ?= 2
 PLACER_OPTS = $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
 PNR_DIR     = $(BUILD)/pnr
 SYNC_PAIR  ?= clk_pool:clk_ctl
-PNR_CLOCKS ?= adc_clk=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125
+# The ADC clock keeps the name of its pin, adc_dco_p, in nextpnr.
+PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125
 
 pnr: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)/checks.done)
 

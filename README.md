@@ -39,13 +39,14 @@ run side by side, one core each.
 | `make model-tests` | pytest unit tests of the model | yes |
 | `make unit-tests` | every `tb/unit/*/run.sh` against the model | yes |
 | `make top-short` | the short top-level cases through the pins | yes |
-| `make synth`, `make pack` | whole-design synthesis with resources per unit, and nextpnr packing | yes |
+| `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers), and nextpnr packing | yes |
+| `make netlist-proof` | equivalence proof of the netlist step on the whole design (hours) | no |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |
-| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (static placer, router1, unread carry outputs unhooked first), timing, hold and crossing checks, placement pictures | no |
+| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (static placer, router1), timing, hold, global clock and crossing checks, placement pictures | no |
 | `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context | no |
 | `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
-| `make release` | every full-size result from a clean checkout: four seeds, checks, bitstream | no |
+| `make release` | every full-size result from a clean checkout: netlist proof, four seeds, checks, bitstream | no |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
 and an ordinary folder elsewhere. Every stage is redone when the content of
@@ -53,7 +54,7 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit bef37d7 unless a row names another.
+This page describes the tree of commit a7a1f3b unless a row names another.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -66,21 +67,24 @@ section) that holds it, and every run record names the commit it was made on.
 | Hand-off starvation (design review H1) | met: entries freed on the last beat, a waiting search set aside; the scheduler case `handoff_issue_starvation` failed before the fix and passes | `doc/design_review.rst`, `make unit-sched` |
 | Tracking | no telemetry bit error in 119,544 bits at 45 dB-Hz (model) | `runs/model-tracking.md` |
 | Context protocol | both Murphi models pass with the hand-off search and its entry release in the pipeline model, nineteen planted protocol faults caught | `runs/model-checking.md`, *Scheduler* specification |
-| Unit testbenches against the model | engine, loop processor, ring, network, sample time, scheduler (37 checks and eleven directed cases) pass; channelizer passes 6 of 7 cases | `make unit-tests` |
+| Unit testbenches against the model | engine, loop processor, ring, network, sample time, scheduler (37 checks and eleven directed cases) pass; the lane readout multiplexer is proven equal to its indexed form; channelizer passes 6 of 7 cases | `make unit-tests` |
 | Top-level testbench through the pins | telemetry8 (eight vehicles to their first telemetry record: 8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record in CI; registers, snapshot and PLL loss pass; resets fails | `runs/tb-top-02-telemetry.md`, `make top-short` |
-| Whole-design synthesis | see the table below | `runs/pnr-04-static.md` |
-| Whole-device place and route | open: no placement has routed. The static placer places the design at 89% of the slice logic cells in about 27 minutes with a sixth less wire than heap (commit 7576a0a, seed 1: clk_pool 56.4, clk_ctl 52.6, adc_clk 76.0, rgmii_rxc 108.9 MHz estimated after placement), and router1 still had 177,000 of 347,000 arcs to route after two hours | `runs/pnr-04-static.md` |
-| Engine out of context | 150.5 and 151.2 MHz against 167 MHz with the present synthesis (`-abc9 -nowidelut`), limited by the oscillators | `runs/engine-03-read-registers.md` |
+| Whole-design synthesis | see the table below | `runs/pnr-05-global-buffers.md` |
+| Netlist step | the carry chain ends, global buffer sinks and local constant drivers are proven on the self-test cases, each with planted faults that the proof catches; the proof of the whole design is not finished (known issue 2) | `make flow-selftest`, `runs/netlist-01-local-constants.md` |
+| Whole-device place and route | routed once at commit 76df52e (81% of the slice logic cells, router1 in 5,993 s): clk_pool 70.91 MHz against 125 (missed), clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met, clk_pool and clk_ctl crossings 6.07 and 5.61 ns within 7.7 ns, ADC to pool crossing 8.91 ns against 8 ns (missed). This tree has placed but not routed (known issue 1) | `runs/pnr-05-global-buffers.md` |
+| Engine out of context | met: 175.5 and 175.7 MHz against 167 MHz with the whole-design synthesis (`-abc9 -nowidelut`) | `runs/engine-04-readout-mux.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
-packing of the netlist with unread carry outputs unhooked (`make pack`):
+packing after the netlist step (`make pack`):
 
 | Tree | LUT4 | CCU2C | DPR16X4 | LUT4 positions | FF | EBR | MULT18X18D | Slice logic cells after packing |
 |---|---|---|---|---|---|---|---|---|
 | 52a965d | 39,715 | 14,462 | 518 | 71,747 (86%) | 64,779 | 207 | 113 | 76,898 (91%), before unhooking |
 | 7576a0a | 39,768 | 14,467 | 518 | 71,810 (86%) | 64,789 | 207 | 113 | 74,619 (89%) |
 | bef37d7 | 37,089 | 13,646 | 503 | 67,399 (81%) | 62,692 | 207 | 113 | 70,050 (83%) |
+| 76df52e | 36,841 | 13,627 | 503 | 67,113 (80%) | 62,353 | 207 | 113 | 68,101 (81%), carry inputs absorbed, three global buffers |
+| a7a1f3b | 36,743 | 13,710 | 503 | 67,181 (80%) | 62,087 | 207 | 113 | 68,547 (82%), with 360 local constant drivers |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
@@ -92,112 +96,121 @@ Each item is open at the commit of this README. Testbenches that fail today
 run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
-1. **Whole-device place and route.** No placement of the whole design has
-   routed, so routed timing of every clock, hold, the routed crossing check,
-   the four-seed release run and the bitstream are not shown. At commit
-   7576a0a the packed design fills 89% of the slice logic cells (74,619 of
-   83,640). The heap placer needs 40 to 70 minutes and leaves about 1.03
-   million units of wire, the static placer 27 minutes and 0.87 million.
-   On the static placement router2's overuse fell from 126,027 wires to
-   66,585 by its fifth iteration and then rose, as on every heap placement,
-   and router1 still had 176,819 of 347,000 arcs to route after 7,400 s, each
-   thousand arcs taking longer (`runs/pnr-04-static.md`). Place and route
-   03 and 04 are the three attempts on this point: heap at 98% and 91%
-   (`runs/pnr-03-nowidelut.md`), and heap and static at 89%. The estimates
-   after placement are far below the targets (clk_pool 56 to 61 MHz, clk_ctl
-   about 55 MHz, adc_clk 58 to 76 MHz, rgmii_rxc 58 to 109 MHz on the static
-   placements, and the clk_ctl and clk_pool crossings at 6.4 to 10.7 ns
-   against the 7.7 ns bound), and nextpnr prints no critical path before
-   routing, so the limiting paths are not known yet. Commits 7b86f5f and bef37d7 cut the
-   hand-off search and the network (70,050 slice logic cells, 83%, after
-   packing). Its static placement took 27 minutes with a tenth less wire
-   (clk_pool 48.8, clk_ctl 60.1, adc_clk 86.8, rgmii_rxc 88.5 MHz
-   estimated). On it router2's overuse fell to 49,519 wires by its fifth
-   iteration and rose again at its seventh, and router1 was still routing
-   when this page was written.
-2. **Sizes above the plan.** At commit bef37d7 the 14 engines take
-   35,037 LUT4 positions (26,600 in the plan), about 2,500 each, and
+1. **Whole-device timing.** One placement of the whole design has routed:
+   commit 76df52e, seed 1, static placer and router1 in 5,993 s, at 81% of
+   the slice logic cells. clk_pool reaches 70.91 MHz against 125 MHz, limited
+   by block RAM read ports without their output register (4.26 ns
+   clock-to-output from the scheduler's job queue, then 7.19 ns of routing
+   to the tracking sequencer). clk_ctl (72.98 against 62.5 MHz), the ADC
+   clock (103.17 against 100) and rgmii_rxc (131.44 against 125) are met,
+   hold is met (worst slack 0.090 ns), and both clk_pool and clk_ctl
+   crossings are within 7.7 ns (5.61 and 6.07 ns), but the ADC to pool
+   crossing reaches 8.91 ns against 8 ns at a channelizer multiplier. That
+   route was resumed from a written placement, and the LPF clock targets did
+   not reach the global clock nets, so it was not timing-driven against the
+   real targets (`runs/pnr-05-global-buffers.md`). The tree of this page
+   (commit a7a1f3b, 82%) has placed but not routed; router2's overuse on it
+   turns upward after its fifth iteration, and router1 was still routing when
+   this page was written. The four-seed release run and a bitstream from a
+   design that meets timing are not shown. Four attempts stand behind the
+   routing: heap at 98% and 91% (place and route 03), heap and static at 89%
+   (04), and static at 81 to 82% with global buffers for the widest control
+   nets, local constant drivers and absorbed carry inputs (05), of which
+   only the last routed. Router2's congestion map puts the overuse over the
+   scheduler, the loop processor, the acquisition records, the network and
+   the time base, which are dense in control nets with many distinct inputs
+   per LUT, and not over the engines.
+2. **Proof of the netlist step.** The rewrites of the netlist step are proven
+   equal to the synthesized netlist on the self-test cases, but the proof of
+   the whole design (`make netlist-proof`) proves about 400 of 142,283
+   matched nets a minute and has never been run to its end. Only the release
+   runs it (`runs/pnr-05-global-buffers.md`).
+3. **Sizes above the plan.** At commit a7a1f3b the 14 engines take
+   35,041 LUT4 positions (26,600 in the plan), about 2,500 each, and
    their delay line, accumulators and readout are near their minimum for
    this architecture. Trading the readout multiplexer for per-lane read
    registers saves about 4,150 slice logic cells but needs 10,500 more
    flip-flops, and because nextpnr takes one LSR net per tile the design
    would run short of flip-flop tiles instead (`runs/engine-02-flip-flop-trade.md`,
-   `runs/engine-03-read-registers.md`). The scheduler takes 5,839
-   positions (4,000 in the plan), the loop processor 4,539 (3,500), the
-   network 3,936 (4,000), the acquisition record unit 1,381 (not in
-   the plan) and the time base 1,686 (800), from `build/synth/usage.md`.
-   The block RAM is nearly all used (207 of 208 EBR). Function was not cut.
-3. **Reset top-level case fails** (`resets`). Each domain reset alone, the
+   `runs/engine-03-read-registers.md`). A readout built from wide-function
+   multiplexers saves 2,373 slice logic cells but left neither placer a
+   legal placement (`runs/engine-04-readout-mux.md`). The scheduler takes
+   5,816 positions (4,000 in the plan), the loop processor 4,241 (3,500),
+   the network 3,992 (4,000), the acquisition record unit 1,377 (not in the
+   plan) and the time base 1,825 (800), from `build/synth/usage.md`. The
+   block RAM is nearly all used (207 of 208 EBR). Function was not cut.
+4. **Reset top-level case fails** (`resets`). Each domain reset alone, the
    ADC clock gap and the snapshot restart behave as specified, but the 17th
    register response waits behind a restarted 8-part snapshot and leaves
    334 us after its request, past the case's own 40 us deadline. The
    specification gives no response deadline, and the case was left as
    written.
-4. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
+5. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    Frames in the pipeline take another frame's index when the input index
    jumps by other than a multiple of 512 without a gap. The capture unit holds
    the adc domain in reset across every gap, so the product does not drive
    such a jump.
-5. **Narrow search after loss of lock.** A track that loses lock, and a
+6. **Narrow search after loss of lock.** A track that loses lock, and a
    retasked track, runs 16-lane dwells through the loop processor. The model
    stops a track at loss of lock, so this path is not compared with the model.
-6. **Network clk_pool margin.** With its I/O cells replaced by fabric
+7. **Network clk_pool margin.** With its I/O cells replaced by fabric
    registers, the network unit reached 139.7 to 146.5 MHz on clk_pool out of
    context on four seeds against 167 MHz (125 MHz plus a third), and met
    167 MHz on clk_ctl and rgmii_rxc, at commit bef37d7. `make pnr-ooc` cannot
    time this unit as it stands, because nextpnr requires its DELAYF cells to
    sit on top-level pins.
-7. **Engine out of context below 167 MHz.** With the present synthesis
-   (`-abc9 -nowidelut`), static placer and router1 the engine alone reaches
-   150.5 and 151.2 MHz against 167 MHz (125 MHz plus a third), limited by the
-   carrier and code oscillators (`frequency` and `theta` to the carrier
-   table, the code phase carry to the dump). The 175.7 and 168.9 MHz in the
-   engine specification came from synthesis without those options
-   (`runs/engine-03-read-registers.md`).
-8. **Coverage and four-state checks.** Line coverage of the top-level cases
+8. **Mixer multipliers with one input register.** The engine's mixer
+   multipliers register their A input and take the carrier table on B
+   without a register. nextpnr 0.11 warns that it does not support the mixed
+   mode and times both inputs as unregistered, which is pessimistic for A.
+   Its bitstream writer sets the two input registers separately. The mode
+   has not been checked in hardware (`runs/engine-04-readout-mux.md`).
+9. **Coverage and four-state checks.** Line coverage of the top-level cases
    was about 72% against 90%, last measured before the hand-off search was built. The
    four-state Icarus reset run (`tb/top/icarus_reset_check.sh`) still shows
    SRAM DQ write data unknown after power-up. The gate-level smoke test did
-   not finish (Icarus was still compiling the netlist after 49 minutes).
+   not finish (Icarus was still compiling the netlist after 49 minutes). Its
+   parameter pruning had dropped every TRELLIS_FF CEMUX and LSRMODE, which is
+   fixed and tested in `make sim-prims`, but the smoke test was not run again.
    None of these three runs is in CI.
-9. **Full-length runs not built.** No make target yet runs the 1 s
+10. **Full-length runs not built.** No make target yet runs the 1 s
    acquisition set with 48 tracks, gap recovery or long tracking in
    Verilator, so the stated rates are shown by the model and by unit
    testbenches, not at pin level. The PPS phase sweep of design review case R7
    and the 52- and 64-track aligned runs of R9 are not built.
-10. **Time base tests.** The PPS tap rule (review case S3), holdover and the
+11. **Time base tests.** The PPS tap rule (review case S3), holdover and the
     ADC clock-gap reload are exercised only at pin level by the reset case;
     the time base has no unit testbench in the repository.
-11. **Beacon mode and 52 tracks** (the second release) are not built.
-12. **Crossing details.** A gain written by the host can meet a read of the
+12. **Beacon mode and 52 tracks** (the second release) are not built.
+13. **Crossing details.** A gain written by the host can meet a read of the
     same slot in the dual-clock gain RAM and give one mixed word. A ring
     fetch queued before a clk_ctl reset can complete after it, and its tag
     can match a new fetch. The `pool_phase` sample is now on the rising
     clk_pool edge, and its hold margin (earliest arrival above 0.62 ns) is
     checked only in a routed run, which has not finished.
-13. **Registers and status.** MDIO and PHY reset have no register yet. Any
+14. **Registers and status.** MDIO and PHY reset have no register yet. Any
     register response, not only the one that asked for it, releases a
     pending clk_ctl reset. Gain registers read back the host's value, not the
     calibrated one. The status record does not count tracks in tracking.
     The ADC input delay training sweep and the SRAM read training are not
     built; the taps are register values.
-14. **CI time.** `.ci/run` took 3,932 s on a clean clone of commit bef37d7
+15. **CI time.** `.ci/run` took 3,932 s on a clean clone of commit bef37d7
     (11 stages passed, resets the listed known miss), over three times the
     twenty-minute aim, because the telemetry case must simulate 140 ms at
     about 37 us per wall second (3,813 s, on a machine busy with place and
     route); a telemetry record needs bit sync (16 bit transitions) and eight
     more bits. The other stages run beside it, synthesis the longest of them
     at 11.6 minutes.
-15. **Model gaps.** Detection probability and false-alarm rate of the full
+16. **Model gaps.** Detection probability and false-alarm rate of the full
     search are analytic (chi-square) and were cross-checked on a few cells of
     the bit-exact engine, not measured by full searches.
-16. **Header time checks.** The acquisition record, the raw snapshot and the
+17. **Header time checks.** The acquisition record, the raw snapshot and the
     telemetry framer now share one `sample_time` function with the model's
     previous-anchor fallback, tested against the model in
     `tb/unit/sample_time`, but the top-level checker compares the header time
     of measurement and telemetry packets only. The loop processor still
     computes the measurement time with its own copy of the fallback.
-17. **Specification details.** The scheduler specification lists an
+18. **Specification details.** The scheduler specification lists an
     ENGINE_BUSY input that the RTL does not have (the job table plays its
     part), and says the loop processor writes the context on port B, where
     the RTL writes it at S3 of the write-back. The scheduler's directed case

@@ -146,6 +146,10 @@ nothing after synthesis.
   Yosys imports the two muxes through the blackbox file of the top-level
   flows, as the synthesis flow does through the cell library.
 
+With the final AND-OR readout (commit a7a1f3b): engine unit testbench
+`70 passed, 0 failed`; `vehicles8` `469 passed, 0 failed` in 502 s; `tb/unit/lane_mux`
+`2 passed, 0 failed`.
+
 ## Not checked
 
 The lockstep runs and the planted differences above were made with the

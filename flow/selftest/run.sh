@@ -276,6 +276,20 @@ PYTHON
 expect fail global_sinks_bad python3 scripts/netlist_equiv.py $build/global_sinks.json \
     $build/global_sinks_bad.json --top global_sinks --log $build/global_sinks_bad.log
 
+# Rename the outputs, which leaves the proof nothing to compare them with
+python3 - $build/global_sinks_moved.json $build/global_sinks_renamed.json <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+module = design["modules"]["global_sinks"]
+module["ports"] = {(f"{name}_renamed" if port["direction"] == "output" else name): port
+                   for name, port in module["ports"].items()}
+module["netnames"] = {(f"{name}_renamed" if name in ("total", "masked") else name): net
+                      for name, net in module["netnames"].items()}
+json.dump(design, open(sys.argv[2], "w"))
+PYTHON
+expect fail global_sinks_renamed python3 scripts/netlist_equiv.py $build/global_sinks.json \
+    $build/global_sinks_renamed.json --top global_sinks --log $build/global_sinks_renamed.log
+
 # Map the short design's placement, and refuse an unplaced netlist
 expect pass map_placed python3 scripts/placement_map.py $good/routed.json $build/map_placed.png
 expect fail map_unplaced python3 scripts/placement_map.py $synth_json $build/map_unplaced.png

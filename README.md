@@ -194,13 +194,12 @@ closing lines, so any new failure in them still fails CI.
     calibrated one. The status record does not count tracks in tracking.
     The ADC input delay training sweep and the SRAM read training are not
     built; the taps are register values.
-15. **CI time.** `.ci/run` took 3,932 s on a clean clone of commit bef37d7
-    (11 stages passed, resets the listed known miss), over three times the
-    twenty-minute aim, because the telemetry case must simulate 140 ms at
-    about 37 us per wall second (3,813 s, on a machine busy with place and
-    route); a telemetry record needs bit sync (16 bit transitions) and eight
-    more bits. The other stages run beside it, synthesis the longest of them
-    at 11.6 minutes.
+15. **CI time.** `.ci/run` took 1,792 s on a clean clone of commit a7a1f3b
+    (11 stages passed, resets the listed known miss), about one and a half
+    times the twenty-minute aim, because the telemetry case must simulate
+    140 ms (1,743 s); a telemetry record needs bit sync (16 bit transitions)
+    and eight more bits. The other stages run beside it, synthesis the
+    longest of them at 297 s.
 16. **Model gaps.** Detection probability and false-alarm rate of the full
     search are analytic (chi-square) and were cross-checked on a few cells of
     the bit-exact engine, not measured by full searches.

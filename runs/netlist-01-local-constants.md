@@ -127,19 +127,21 @@ primitive), and expects:
 
 | Case | Expected | Seen |
 |---|---|---|
-| Rewrite of the constant cases, proof | pass | pass, 158 matched nets for 81 output bits |
+| Rewrite of the constant cases, proof | pass | pass, 649 matched nets, 183 driven output bits |
 | Packed constant cases, no constant sink left (`--limit 0`), before the rewrite | fail | fail, 44 sinks |
 | The same after the rewrite | pass | pass, 0 sinks |
 | Delay line write enable driven low | proof fails | fails, 1 unproven |
 | Multiplier CE0 and SIGNED pins driven low | proof fails | fails, 1 unproven |
-| Rewrite behind both tristate pads, proof | pass | pass, 11 matched nets for 6 output bits |
+| Rewrite behind both tristate pads, proof | pass | pass, 45 matched nets, 7 driven output bits |
 | Enable of the inferred pad or of the BB pad broken | proof fails | both fail, 2 unproven |
 
 The whole self-test (`bash flow/selftest/run.sh`) ended with
 `selftest: 0 unexpected results`, and the carry cases still pass and fail as
 before. With the script as it was, the tristate case stops on the missing SAT
 model, as the whole design did. A RAM address driver tied high instead of
-low, tried by hand and not part of the self-test, fails the final script.
+low, tried by hand with an earlier version of the proof script and not part
+of the self-test, failed the proof; it was not tried again with the present
+script.
 
 Yosys has no simulation model of MULT18X18D, EHXPLLL, DELAYF, IDDRX1F or
 ODDRX1F. These cells are cut out and their inputs compared, which is how a
@@ -147,8 +149,9 @@ wrong constant on a multiplier pin is caught.
 
 ## Not done
 
-- No placement or routing was run on the new netlist, so its effect on
-  router2's overuse is not known yet.
+- Netlist g of *Place and route 05* carries these drivers together with
+  the engine changes of *Engine 04*, so their effect on router2's overuse
+  was not measured apart.
 - The upper address bits of a distributed RAM could instead be tied to a
   lower address bit that is already routed to the RAM, with INITVAL permuted
   to match. That saves the 67 RAM drivers, but the proof cannot see through

@@ -172,6 +172,20 @@ ADC to pool crossing that misses ends on the A inputs of a channelizer
 multiplier. `pnr-05-placement.png` is this routed design drawn by
 `scripts/placement_map.py`.
 
+Counted from the report's endpoint arrivals (clock-to-output and routing,
+without the setup time), 3,438 clk_pool endpoints are reached later than
+7.7 ns. Most lie in the pool's control:
+
+| Unit | Endpoints over 7.7 ns | Latest arrival ns |
+|---|---|---|
+| tracking sequencer | 1,002 | 14.10 |
+| acquisition groups | 507 | 12.26 |
+| acquisition records | 301 | 10.39 |
+| scheduler (pool side) | 168 | 10.76 |
+| ring packing | 164 | 10.44 |
+| network | 133 | 10.01 |
+| engines 13, 12, 2, 11, 7 | 76 to 159 each | 9.02 to 9.67 |
+
 Resources of this netlist by unit, from `build/synth/usage.md` of its
 synthesis (LUT4 positions count each CCU2C as two and each DPR16X4 as six):
 

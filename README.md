@@ -105,7 +105,10 @@ closing lines, so any new failure in them still fails CI.
    clock (103.17 against 100) and rgmii_rxc (131.44 against 125) are met,
    hold is met (worst slack 0.090 ns), and both clk_pool and clk_ctl
    crossings are within 7.7 ns (5.61 and 6.07 ns), but the ADC to pool
-   crossing reaches 8.91 ns against 8 ns at a channelizer multiplier. That
+   crossing reaches 8.91 ns against 8 ns. That path runs from the filter
+   bank's history RAM to a channelizer multiplier whose registers are on the
+   ADC clock in the netlist, and nextpnr times its capture against clk_pool
+   for a reason not yet found. That
    route was resumed from a written placement, and the LPF clock targets did
    not reach the global clock nets, so it was not timing-driven against the
    real targets (`runs/pnr-05-global-buffers.md`). The tree of this page

@@ -167,9 +167,13 @@ Info:      setup  0.00  14.10 Source pool.tracking.bank_state_TRELLIS_FF_Q.DI
 
 It has 2.66 ns of logic and 7.19 ns of routing, from the scheduler's job
 queue to the tracking sequencer's bank state. The clk_ctl critical path also
-starts at a block RAM read (`sched.pipeline.ready_ram`, 13.70 ns), and the
-ADC to pool crossing that misses ends on the A inputs of a channelizer
-multiplier. `pnr-05-placement.png` is this routed design drawn by
+starts at a block RAM read (`sched.pipeline.ready_ram`, 13.70 ns), The ADC to
+pool crossing that misses is a path inside the ADC domain, from the filter
+bank's history RAM (4.26 ns clock-to-output) through 4.4 ns of routing to
+the A inputs of channelizer multiplier 11. That multiplier's registers run on
+`adc_clk` (CLK0) in the netlist, yet nextpnr times the capture against
+clk_pool. Why was not found; one multiplier of the pool sharing its DSP
+block's clock selection is a possible cause. `pnr-05-placement.png` is this routed design drawn by
 `scripts/placement_map.py`.
 
 Counted from the report's endpoint arrivals (clock-to-output and routing,

@@ -111,10 +111,12 @@ closing lines, so any new failure in them still fails CI.
    for a reason not yet found. That
    route was resumed from a written placement, and the LPF clock targets did
    not reach the global clock nets, so it was not timing-driven against the
-   real targets (`runs/pnr-05-global-buffers.md`). The tree of this page
-   (commit a7a1f3b, 82%) has placed but not routed; router2's overuse on it
-   turns upward after its fifth iteration, and router1 was still routing when
-   this page was written. The four-seed release run and a bitstream from a
+   real targets (`runs/pnr-05-global-buffers.md`); the same netlist placed and
+   routed in one run with the targets was still routing when this page was
+   written. The tree of this page (commit a7a1f3b, 82%) has placed but not
+   routed; router2's overuse on it turns upward after its fifth iteration,
+   and router1 on two seeds still had about 160,000 arcs to route after
+   6,140 s. The four-seed release run and a bitstream from a
    design that meets timing are not shown. Four attempts stand behind the
    routing: heap at 98% and 91% (place and route 03), heap and static at 89%
    (04), and static at 81 to 82% with global buffers for the widest control

@@ -216,9 +216,13 @@ LPF did not reach the global clock nets of the resumed netlist, so the router
 and the timing report worked against nextpnr's default 12 MHz target (the
 summary's "constrained to 12.00 MHz" lines). The Fmax figures above are the
 timing analysis of the routed design and do not depend on the target, but a
-timing-driven route against the real targets has not been run. Router1 on
-netlist g (commit a7a1f3b), seeds 1 and 2, was still routing when this
-record was written, with about 197,000 arcs left after 1,550 s.
+timing-driven route against the real targets has not been run. A run that placed
+and routed netlist d in one nextpnr call, with the targets applied
+(`--seed 1 --placer static --router router1`, the arguments of `make pnr`),
+was still routing when this record was written, with 42,119 arcs left after
+4,929 s against 31,687 at the same point of the resumed run. Router1 on
+netlist g (commit a7a1f3b), seeds 1 and 2, had 162,893 and 154,976 arcs left
+after 6,140 s, far behind netlist d.
 
 ## Proof of the netlist step
 

@@ -78,9 +78,9 @@ $(SYNTH_DIR)/usage.md: $(SYNTH_JSON) scripts/unit_usage.py
 # value for every CONSTANT_GROUP cells that are placed together (distributed
 # RAMs of one memory, multipliers sharing an operand).
 #
-# make netlist-proof proves the rewritten netlist equal to the synthesized
-# one. On the whole design it runs for hours, so only the release waits for
-# it, and CI proves the rewrites on the self-test cases.
+# Every rewritten netlist is proven equal to the synthesized one, cone by cone
+# at each pin whose source changed, before it is used. make netlist-proof
+# runs the slower whole-netlist proof with Yosys (hours on the whole design).
 
 NETLIST_DIR  = $(BUILD)/netlist
 NETLIST_JSON = $(NETLIST_DIR)/$(TOP).json
@@ -92,7 +92,7 @@ netlist-proof: $(NETLIST_DIR)/equiv.done
 
 $(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
 	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py \
-	    scripts/local_constants.py,echo "$(TOP) $(CONSTANT_GROUP)")
+	    scripts/local_constants.py scripts/netlist_local_proof.py,echo "$(TOP) $(CONSTANT_GROUP)")
 
 $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/carry_chain_ends.py $(SYNTH_JSON) --top $(TOP) --out $(NETLIST_DIR)/trimmed.json
@@ -100,6 +100,9 @@ $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/local_constants.py $(NETLIST_DIR)/sinks.json --top $(TOP) --group-size $(CONSTANT_GROUP) \
 	    --out $(NETLIST_DIR)/rewritten.json
 	rm $(NETLIST_DIR)/trimmed.json $(NETLIST_DIR)/sinks.json
+	python3 scripts/netlist_local_proof.py $(SYNTH_JSON) $(NETLIST_DIR)/rewritten.json --top $(TOP) \
+	    > $(NETLIST_DIR)/local_proof.log || { cat $(NETLIST_DIR)/local_proof.log; rm $(NETLIST_DIR)/rewritten.json; exit 1; }
+	cat $(NETLIST_DIR)/local_proof.log
 	mv $(NETLIST_DIR)/rewritten.json $@
 
 $(NETLIST_DIR)/equiv.done: $(NETLIST_JSON) scripts/netlist_equiv.py

@@ -125,8 +125,10 @@ grep -qE "[1-9][0-9]* constant carry inputs absorbed with [1-9][0-9]* sum LUT4" 
     || { echo "selftest: no constant carry input absorbed in the carry cases"; failures=$((failures + 1)); }
 expect pass carry_equiv python3 scripts/netlist_equiv.py $build/carry_cases.json $build/carry_trimmed.json \
     --top carry_ends --log $build/carry_equiv.log
+expect pass carry_equiv_local python3 scripts/netlist_local_proof.py $build/carry_cases.json $build/carry_trimmed.json --top carry_ends
 expect pass carry_equiv_short python3 scripts/netlist_equiv.py $synth_json $build/trimmed.json \
     --top two_clock --log $build/carry_equiv_short.log
+expect pass carry_equiv_short_local python3 scripts/netlist_local_proof.py $synth_json $build/trimmed.json --top two_clock
 
 # Break one carry generator and one sum, which the proof must catch
 python3 - $build/carry_trimmed.json $build/carry_bad_generator.json $build/carry_bad_sum.json <<'PYTHON'
@@ -145,8 +147,10 @@ for target, path in (("CCU2C", sys.argv[2]), ("LUT4", sys.argv[3])):
 PYTHON
 expect fail carry_bad_generator python3 scripts/netlist_equiv.py $build/carry_cases.json \
     $build/carry_bad_generator.json --top carry_ends --log $build/carry_bad_generator.log
+expect fail carry_bad_generator_local python3 scripts/netlist_local_proof.py $build/carry_cases.json $build/carry_bad_generator.json --top carry_ends
 expect fail carry_bad_sum python3 scripts/netlist_equiv.py $build/carry_cases.json $build/carry_bad_sum.json \
     --top carry_ends --log $build/carry_bad_sum.log
+expect fail carry_bad_sum_local python3 scripts/netlist_local_proof.py $build/carry_cases.json $build/carry_bad_sum.json --top carry_ends
 
 # Give routed constant pins local drivers, prove the rewrite and pack it
 echo "selftest: local constant cases"
@@ -162,6 +166,7 @@ grep -qE "MULT18X18D [1-9][0-9]* pins .* TRELLIS_DPR16X4 [1-9][0-9]* pins .* TRE
     || { echo "selftest: a constant case was not given a local driver"; failures=$((failures + 1)); }
 expect pass constants_equiv python3 scripts/netlist_equiv.py $build/constants_cases.json \
     $build/constants_local.json --top local_constants --log $build/constants_equiv.log
+expect pass constants_equiv_local python3 scripts/netlist_local_proof.py $build/constants_cases.json $build/constants_local.json --top local_constants
 for netlist in cases local; do
     expect pass constants_pack_$netlist nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json $build/constants_$netlist.json --pack-only --write $build/constants_packed_$netlist.json \
@@ -186,8 +191,10 @@ for target, path in (("TRELLIS_DPR16X4", sys.argv[2]), ("MULT18X18D", sys.argv[3
 PYTHON
 expect fail constants_bad_enable python3 scripts/netlist_equiv.py $build/constants_cases.json \
     $build/constants_bad_enable.json --top local_constants --log $build/constants_bad_enable.log
+expect fail constants_bad_enable_local python3 scripts/netlist_local_proof.py $build/constants_cases.json $build/constants_bad_enable.json --top local_constants
 expect fail constants_bad_multiplier python3 scripts/netlist_equiv.py $build/constants_cases.json \
     $build/constants_bad_multiplier.json --top local_constants --log $build/constants_bad_multiplier.log
+expect fail constants_bad_multiplier_local python3 scripts/netlist_local_proof.py $build/constants_cases.json $build/constants_bad_multiplier.json --top local_constants
 
 # Prove a rewrite behind two tristate pads, and catch a wrong enable on each
 yosys -q -l $build/tristate.log -p "read_verilog -lib +/ecp5/cells_sim.v" \
@@ -197,6 +204,7 @@ expect pass tristate_rewrite python3 scripts/local_constants.py $build/tristate.
     --out $build/tristate_local.json
 expect pass tristate_equiv python3 scripts/netlist_equiv.py $build/tristate.json $build/tristate_local.json \
     --top tristate_pad --log $build/tristate_equiv.log
+expect pass tristate_equiv_local python3 scripts/netlist_local_proof.py $build/tristate.json $build/tristate_local.json --top tristate_pad
 python3 - $build/tristate_local.json $build/tristate_bad <<'PYTHON'
 import json, sys
 for value, kind in (("1", "buffer"), ("0", "cell")):
@@ -209,6 +217,7 @@ PYTHON
 for kind in buffer cell; do
     expect fail tristate_bad_$kind python3 scripts/netlist_equiv.py $build/tristate.json \
         $build/tristate_bad_$kind.json --top tristate_pad --log $build/tristate_bad_$kind.log
+    expect fail tristate_bad_${kind}_local python3 scripts/netlist_local_proof.py $build/tristate.json $build/tristate_bad_$kind.json --top tristate_pad
 done
 
 # Cut out cells without a model, so that logic in front of them is compared
@@ -220,6 +229,7 @@ python3 scripts/carry_chain_ends.py $build/black_box.json --top black_box_inputs
     > $build/black_box_trimmed.out 2>&1
 expect pass black_box_equiv python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_trimmed.json \
     --top black_box_inputs --log $build/black_box_equiv.log
+expect pass black_box_equiv_local python3 scripts/netlist_local_proof.py $build/black_box.json $build/black_box_trimmed.json --top black_box_inputs
 grep -qE "equiv: gate .* [1-9][0-9]* cells without a model cut out" $build/black_box_equiv.out \
     && echo "selftest: the multiplier and the global buffer were cut out" \
     || { echo "selftest: no cell was cut out of the black box case"; failures=$((failures + 1)); }
@@ -240,8 +250,10 @@ for target, path in (("MULT18X18D", sys.argv[2]), ("DCCA", sys.argv[3])):
 PYTHON
 expect fail black_box_bad_mult python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_bad_mult.json \
     --top black_box_inputs --log $build/black_box_bad_mult.log
+expect fail black_box_bad_mult_local python3 scripts/netlist_local_proof.py $build/black_box.json $build/black_box_bad_mult.json --top black_box_inputs
 expect fail black_box_bad_dcca python3 scripts/netlist_equiv.py $build/black_box.json $build/black_box_bad_dcca.json \
     --top black_box_inputs --log $build/black_box_bad_dcca.log
+expect fail black_box_bad_dcca_local python3 scripts/netlist_local_proof.py $build/black_box.json $build/black_box_bad_dcca.json --top black_box_inputs
 
 # Move a global buffer's logic sinks to its input, and refuse a gated buffer
 echo "selftest: global buffer sink cases"
@@ -256,6 +268,7 @@ grep -qE "global sinks: 1 DCCA, [1-9][0-9]* control pins kept on the global, [1-
     || { echo "selftest: no logic sink of the global buffer was moved"; failures=$((failures + 1)); }
 expect pass global_sinks_equiv python3 scripts/netlist_equiv.py $build/global_sinks.json \
     $build/global_sinks_moved.json --top global_sinks --log $build/global_sinks_equiv.log
+expect pass global_sinks_equiv_local python3 scripts/netlist_local_proof.py $build/global_sinks.json $build/global_sinks_moved.json --top global_sinks
 expect fail global_sinks_gated python3 scripts/global_fabric_sinks.py $build/black_box.json \
     --top black_box_inputs --out $build/global_sinks_gated.json
 
@@ -275,6 +288,7 @@ json.dump(design, open(sys.argv[2], "w"))
 PYTHON
 expect fail global_sinks_bad python3 scripts/netlist_equiv.py $build/global_sinks.json \
     $build/global_sinks_bad.json --top global_sinks --log $build/global_sinks_bad.log
+expect fail global_sinks_bad_local python3 scripts/netlist_local_proof.py $build/global_sinks.json $build/global_sinks_bad.json --top global_sinks
 
 # Rename the outputs, which leaves the proof nothing to compare them with
 python3 - $build/global_sinks_moved.json $build/global_sinks_renamed.json <<'PYTHON'
@@ -289,6 +303,7 @@ json.dump(design, open(sys.argv[2], "w"))
 PYTHON
 expect fail global_sinks_renamed python3 scripts/netlist_equiv.py $build/global_sinks.json \
     $build/global_sinks_renamed.json --top global_sinks --log $build/global_sinks_renamed.log
+expect fail global_sinks_renamed_local python3 scripts/netlist_local_proof.py $build/global_sinks.json $build/global_sinks_renamed.json --top global_sinks
 
 # Map the short design's placement, and refuse an unplaced netlist
 expect pass map_placed python3 scripts/placement_map.py $good/routed.json $build/map_placed.png

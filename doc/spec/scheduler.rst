@@ -33,7 +33,8 @@ Owners and modes
    * - ``LOOP``
      - the result queue and then the loop processor, or the hand-off
        search from an accepted acquisition result to its write-back
-     - the loop processor, on port B of the context table
+     - the loop processor or the hand-off search, through its write-back,
+       which S3 writes on port A of the context table
 
 A track that is not in use is idle and has no owner. Its other fields are
 undefined. An active track is in one of three modes, which the loop processor
@@ -95,7 +96,37 @@ in the middle of the ctl cycle, and a pool-to-ctl word is launched on that
 edge and held for the whole ctl cycle, so every message crosses in one ctl
 cycle. The result port has a ready signal from the scheduler and the pool
 holds a result until it is taken. A request is never refused, because the
-scheduler sends one only to an engine that it knows is free.
+scheduler sends one only when it holds a free job-table entry for it. The
+pool chooses the engine and bank of a tracking job and the group of an
+acquisition job.
+
+Every port toward the pool leaves from a flip-flop, so that nothing but
+routing lies between the scheduler and the pool. The ports work as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behaviour
+   * - ``track_job``, ``acq_command``
+     - A four-entry queue in block RAM reads the head into the output
+       register only while the register is empty. Valid and data are
+       flip-flops, and the pool's ready only clears valid. A job is offered
+       three pool cycles after the crossing presents it, and the next job
+       at the earliest three pool cycles after the last was taken.
+   * - ``track_beat_ready``, ``acq_result_ready``
+     - Flip-flops, high only in the pool cycle before the mid-cycle edge and
+       only while the room level is high and the ctl domain is out of reset.
+       A word is taken into a register and launched on that edge, so it
+       reaches ctl in the same ctl cycle as before.
+   * - ``pool_job_abort``
+     - The ctl reset as seen on the mid-cycle edge, a flip-flop.
+
+A pool reset is asserted asynchronously, so it clears the two ready
+flip-flops and the valid flip-flops of the job queues at once. The valid
+flip-flops also fall on the edge on which ``pool_job_abort`` rises, so no
+port offers or takes a word while the logic behind it is in reset. A word
+that the pool offers as a reset starts is dropped, as the pool drops its own.
 
 .. list-table::
    :header-rows: 1
@@ -129,10 +160,6 @@ scheduler sends one only to an engine that it knows is free.
        ``REFUSED``), best cells, noise floor
      - acquisition group to scheduler S0
      - pool to ctl, held until taken
-   * - ``ENGINE_BUSY``
-     - one bit per engine bank and per group
-     - pool to scheduler S0
-     - pool to ctl, level
    * - ``POOL_IDLE``
      - 1
      - pool job sequencer to scheduler S0
@@ -183,19 +210,19 @@ A tracking dwell runs from one code epoch to the next, about 3,125 samples
 #. The ready scanner finds that the track's next dwell has been written
    into the ring, and the track table shows owner ``STORE`` in mode
    ``NARROW`` or ``TRACK``.
-#. The scheduler picks engine 12 or 13 and a bank whose job-table entry is
-   free and whose ``ENGINE_BUSY`` bit is low. In S3 it sends ``FETCH_REQ``
-   and ``CTX_LOAD`` together, sets the job-table entry and sets the owner to
-   ``JOB``.
+#. The scheduler books a free job-table entry, one of four for engines 12
+   and 13. In S3 it sends ``FETCH_REQ`` and ``CTX_LOAD`` together, sets the
+   job-table entry and sets the owner to ``JOB``. The pool picks the engine
+   and bank.
 #. The ring controller fills the bank while the other bank streams. The
    engine loads the context into its shadow registers and starts the dwell
    when the bank is full.
 #. The engine sends ``TRACK_RESULT``. The scheduler drops it if its
    generation is not the current one. Otherwise it sets the owner to
    ``LOOP``, frees the job-table entry and pushes a ``RESULT_ENTRY``.
-#. The loop processor reads the context on port B, computes the update,
-   writes the new context on port B and then sends ``WRITEBACK``. The
-   scheduler sets the owner to ``STORE`` and advances the dwell number.
+#. The loop processor reads the context on port B, computes the update and
+   sends it with ``WRITEBACK``. S3 of the write-back writes the new context
+   on port A, sets the owner to ``STORE`` and advances the dwell number.
 
 The dwell number travels with the job, and the result and the write-back
 must both carry the dwell number held in the track table. Dwell n + 1 is
@@ -365,7 +392,7 @@ search, a bank of scratch words and a bank of constants. Each word of an
 operation takes two cycles, one in which both operands are read and one in
 which they are added and the sum is written, and a carry runs from word to
 word, so a 42-bit frame takes three words and six cycles. Its program of
-340 words sits in a second block RAM of 512 words of 36 bits. The RTL
+336 words sits in a second block RAM of 512 words of 36 bits. The RTL
 assembles it at elaboration from the routine listed in
 ``rtl/sched/handoff.sv``, so the program needs no generated file. A control
 word (a jump, call, return, loop step, action or the choice of the next
@@ -511,9 +538,9 @@ A pool reset alone has the following effects:
 #. Results already accepted (owner ``LOOP``) are not touched, and the loop
    processor goes on with them. A hand-off search sees the new generation,
    is cut short and writes its track back to ``ACQUIRE``.
-#. No job is issued until the sweep has finished, and an engine is used only
-   when its ``ENGINE_BUSY`` bit is low. A request that reached the pool after
-   the reset but before the sweep still runs, and its result is dropped.
+#. No job is issued until the sweep has finished, and the sweep start frees
+   every job-table entry. A request that reached the pool after the reset
+   but before the sweep still runs, and its result is dropped.
 #. Queued commands wait as usual and complete once their track is back in
    the store, at the latest when the sweep reaches it.
 
@@ -556,10 +583,12 @@ The pipeline takes one operation per ctl cycle through four stages.
        hand-off done, acquisition result, write-back, command, tracking
        issue, hand-off issue, acquisition issue, and skips any whose track is
        in S1 or S2.
-       Reads the job table, ``ENGINE_BUSY``, ``POOL_IDLE``, the command queue
-       and the ready scanner.
+       Reads the job table, ``POOL_IDLE``, the command queue and the ready
+       scanner.
    * - S1 read
-     - Reads the track-table entry and the context-table word (port A).
+     - Reads the track-table entry, and starts the block RAM reads of the
+       context-table word (port A) and of the command fields. Both words
+       reach their output registers in time for S3.
    * - S2 decide
      - Compares the generation and checks the owner. Writes nothing.
    * - S3 write
@@ -580,8 +609,8 @@ The pipeline takes one operation per ctl cycle through four stages.
      - S3
    * - Context table
      - 64 contexts, dual-port EBR
-     - S1 (port A), loop processor (port B)
-     - S3 (port A), loop processor (port B)
+     - S1 (port A), loop processor and hand-off search (port B)
+     - S3 (port A)
    * - Job table (busy, track)
      - 4 engine banks, 4 groups
      - S0
@@ -613,10 +642,32 @@ of which a model showed to be needed:
 * No issue is selected during a sweep or while ``POOL_IDLE`` is low after a
   ctl reset.
 
-The loop processor writes the context on port B before it sends
-``WRITEBACK``, and the next issue for that track can only read it after the
-write-back has passed S3. The two ports never touch one context in the same
-cycle, so the EBR read-during-write behaviour does not matter.
+Port B only reads. The loop processor and the hand-off search send the new
+context with ``WRITEBACK``, S3 of the write-back writes it on port A, and the
+next issue for that track reads it in S1 at least three cycles later. Port B
+reads a context only while its owner is ``LOOP``, when no S3 writes it, so
+the EBR read-during-write behaviour does not matter. A port B word reaches
+its reader two cycles after the request is taken, one for the read and one
+for the output register.
+
+Ready scanner
+~~~~~~~~~~~~~
+
+The ready scanner reads the ready frame of one track per ctl cycle from
+block RAM into a register, and compares it with the ring head in the cycle
+after. A track is a candidate when its frame is at or behind the ring head
+and the track table shows it active with owner ``STORE``. S3 writes the
+ready frame and the track table of the track that it handles, so a read of
+that track which is in flight when S3 writes it is dropped, and the scanner
+finds the track again on its next round.
+
+The scanner holds two tracking candidates and one acquisition candidate, and
+S0 takes the older tracking candidate first. Two tracks that become ready
+together are therefore issued four cycles apart, as fast as the issue rule
+allows. With one candidate the second track was found only on the next
+round, 65 cycles later. A round takes 64 ctl cycles, so a track waits at
+most 67 cycles from the cycle in which its frame is reached to the cycle in
+which it is a candidate.
 
 Loop budget and queue depth
 ---------------------------
@@ -639,8 +690,10 @@ Storage and size
 The tables below are kept in block RAM. Most have four or eight wide
 entries, and a TRELLIS_DPR16X4 holds 16 words of 4 bits, so in distributed
 RAM they would leave most of each cell unused. Block RAM is read on a clock
-edge, so each table is read on the edge before its word is used. The last
-column gives the reason why that word is already written.
+edge. Where the table says so, its word then goes into a fabric register on
+the next edge before any logic or route uses it, because the clock-to-output
+time of an EBR without its output register is about 4.3 ns. The last column
+gives the reason why that word is already written.
 
 .. list-table::
    :header-rows: 1
@@ -655,9 +708,10 @@ column gives the reason why that word is already written.
      - a result being sent is complete and takes no beat
    * - Acquisition results waiting for S0
      - 198 x 4
-     - every edge, at the queue head
+     - every edge, at the queue head, then registered
      - S0 reads the track and generation from registers, and the rest is used
-       first in S3, at least two cycles after the head moved or was written
+       first in S3, at least four cycles after the head moved or was written,
+       while the register holds the word from the third
    * - Accepted results of the hand-off
      - 212 x 4
      - that picks the search
@@ -668,17 +722,31 @@ column gives the reason why that word is already written.
      - putting aside and taking up never overlap
    * - Command fields that only S3 reads
      - 138 x 4
-     - that moves the op into S3
-     - a command is written at least two cycles before its op reaches S2
+     - that moves the op into S2, then registered
+     - a command is written at least two cycles before its op reaches S1
    * - Epoch frames, low 32 bits
      - 32 x 64
-     - of the track register read
+     - of the track register read, then registered
      - a read in the cycle of an S3 write to the same track may return either
        frame
+   * - Ready frames
+     - 43 x 64
+     - every edge, for the ready scanner, then registered
+     - a read of a track that S3 writes while the read is in flight is
+       dropped
+   * - Context table
+     - 307 x 64
+     - of S1 or of a port B request, then registered
+     - the word is used two cycles after its read, and S3 writes a context
+       only while port B does not read it
    * - Pool job queues (tracking, acquisition)
      - one job x 4
-     - every edge, at the next head
-     - a job written into an empty queue is offered one pool cycle later
+     - only into an empty output register, which is the port
+     - a job is read at the earliest one pool cycle after it was written
+
+A read of track register 8 or 9 is answered from registers three ctl cycles
+after its request, one cycle for the block RAM, one for its register and one
+for the answer.
 
 The acquisition record unit keeps its queue of arrived results in block RAM
 in the same way. A result that arrives in an empty queue is taken one cycle
@@ -732,8 +800,45 @@ TRELLIS_DPR16X4 as six.
      - 1,338
 
 Together the two units drop from 15,186 to 10,555 positions (4,631 fewer)
-and take 44 more EBR. The scheduler is still more than twice the
-requirements' estimate of 4,000 LUTs and 12 RAMs.
+and take 44 more EBR.
+
+The present scheduler, synthesized alone with ``-abc9 -nowidelut``, takes
+the positions below. The run record *Scheduler 01: registered block RAM
+reads and flip-flop pool ports* gives the figures before the block RAM
+reads were registered and the command order, the second divider and the S3
+job registers were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-unit
+     - LUT4 positions
+     - FF
+     - EBR
+   * - Pipeline
+     - 3,592
+     - 2,844
+     - 17
+   * - Hand-off search
+     - 1,420
+     - 1,227
+     - 13
+   * - Result assembler
+     - 342
+     - 151
+     - 6
+   * - Crossings, job queues, pool-side registers and the rest
+     - 469
+     - 2,889
+     - 19
+   * - Total
+     - 5,823
+     - 7,111
+     - 55
+
+The scheduler is still well above the requirements' estimate of 4,000 LUTs
+and 12 RAMs. About 1,020 positions of the pipeline stage a whole context for
+the write-back and select it against a new predict for the context write.
 
 Model results
 -------------
@@ -845,8 +950,8 @@ Each case is a directed test in ``tests/cases/scheduler/cases.json``.
        is out.
      - Interlock against S1 and S2.
    * - ``issue_behind_issue``
-     - (Issue allowed while an issue is in S3.) Two issues book the same
-       engine.
+     - (Issue allowed while an issue is in S3.) Two tracks become ready
+       together, and their issues book the same job-table entry.
      - One issue in S1 to S3 at a time.
    * - ``command_in_flight``
      - (Commands applied in any state.) A ``RETASK`` or ``CANCEL`` changes a

@@ -7,7 +7,7 @@ module context_store
     input  logic           clk_ctl,
     input  logic           rst_ctl,
 
-    // port A, pipeline S1 read and S3 write
+    // port A, pipeline S1 read for S3, and S3 write
     input  logic           a_read,
     input  logic [5:0]     a_read_track,
     input  logic           a_write,
@@ -28,6 +28,7 @@ module context_store
   logic             read_enable;
   logic [5:0]       read_track;
   logic [WIDTH-1:0] read_word;
+  logic             b_read;
 
   // Share the read port, S1 first
   // Port B waits at most one cycle, because S0 selects no issue while
@@ -51,13 +52,17 @@ module context_store
       .rd_data(read_word)
   );
 
-  assign read_data = track_context_t'(read_word);
+  // Register the block RAM output, so a word is ready two cycles after its read
+  always_ff @(posedge clk_ctl)
+    read_data <= track_context_t'(read_word);
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
+      b_read       <= 1'b0;
       b_data_valid <= 1'b0;
     end else begin
-      b_data_valid <= b_request_valid && b_request_ready;
+      b_read       <= b_request_valid && b_request_ready;
+      b_data_valid <= b_read;
     end
 
   // synthesis translate_off

@@ -556,6 +556,7 @@ module handoff
     L_DIVIDE_22,
     L_DIVIDE_23,
     L_DIVIDE_51,
+    L_PREDICT_PRODUCT,
     L_RATE,
     L_RATE_SHIFT,
     L_CARRIER,
@@ -915,14 +916,20 @@ module handoff
     `HANDOFF_DIVIDE(L_DIVIDE_23, 2, 3)
     `HANDOFF_DIVIDE(L_DIVIDE_51, 5, 1)
 
-    // Subroutine: code rate round((N0 + D / 2 + 11625 Y) / D) with Y = m 2^30 + 3125 pc
-    `HANDOFF_MARK(L_RATE)
+    // Subroutine: product of the sign-extended predict and 3125
+    // It ends by jumping into the multiplier, whose return goes straight
+    // back to the caller, so the calls stay two deep.
+    `HANDOFF_MARK(L_PREDICT_PRODUCT)
     `HANDOFF_PUT(move(scratch(MULTIPLICAND), own(PREDICT), 2))
     `HANDOFF_PUT(test_sign(own(PREDICT + 1)))
     `HANDOFF_PUT(fill_sign(scratch(MULTIPLICAND + 2), 3))
     `HANDOFF_PUT(move(scratch(MULTIPLIER), constant(C_PHASE_SCALE), 3))
     `HANDOFF_PUT(loop(12))
-    `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_MULTIPLY)))
+    `HANDOFF_PUT(control(KIND_JUMP, IF_ALWAYS, `HANDOFF_AT(L_MULTIPLY)))
+
+    // Subroutine: code rate round((N0 + D / 2 + 11625 Y) / D) with Y = m 2^30 + 3125 pc
+    `HANDOFF_MARK(L_RATE)
+    `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_PREDICT_PRODUCT)))
     `HANDOFF_PUT(move(scratch(SHIFTED), constant(C_ZERO), 1))
     `HANDOFF_PUT(move(scratch(SHIFTED + 1), scratch(BIN_WORD), 1))
     `HANDOFF_PUT(test_sign(scratch(BIN_WORD)))
@@ -948,12 +955,7 @@ module handoff
     // An offset of 3125 * 2^64 keeps the dividend positive and leaves the
     // lower four words of the quotient as they are.
     `HANDOFF_MARK(L_CARRIER)
-    `HANDOFF_PUT(move(scratch(MULTIPLICAND), own(PREDICT), 2))
-    `HANDOFF_PUT(test_sign(own(PREDICT + 1)))
-    `HANDOFF_PUT(fill_sign(scratch(MULTIPLICAND + 2), 3))
-    `HANDOFF_PUT(move(scratch(MULTIPLIER), constant(C_PHASE_SCALE), 3))
-    `HANDOFF_PUT(loop(12))
-    `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_MULTIPLY)))
+    `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_PREDICT_PRODUCT)))
     `HANDOFF_PUT(move(scratch(TERM), constant(C_ZERO), 1))
     `HANDOFF_PUT(move(scratch(TERM + 1), scratch(PRODUCT), 4))
     `HANDOFF_PUT(move(scratch(SHIFTED), constant(C_ZERO), 2))

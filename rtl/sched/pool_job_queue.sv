@@ -6,6 +6,8 @@ module pool_job_queue #(
 ) (
     input  logic             clk_pool,
     input  logic             rst_pool,
+    input  logic             rst_queue,
+    input  logic             rst_next,
 
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
@@ -21,42 +23,65 @@ module pool_job_queue #(
 
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;
-  logic [DEPTH_LOG2:0] read_next;
   logic                full;
-  logic                fresh;
+  logic                fetch;
+  logic                fetched;
+  logic [WIDTH-1:0]    read_word;
 
-  // Offer a word written on the last edge at the head one cycle later
-  // The memory is read on every edge at the next head, so its output lags a
-  // word written there on the same edge.
-  assign out_valid = write_pointer != read_pointer && !fresh && !rst_pool;
-  assign full      = write_pointer == {!read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
-  assign read_next = read_pointer + (DEPTH_LOG2 + 1)'(out_valid && out_ready);
+  assign full = write_pointer == {!read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+
+  // Read the next word only into an empty output register
+  // The fetch decision uses registers alone, so the pool's ready reaches
+  // nothing but out_valid, and the memory address never waits on it.
+  assign fetch = write_pointer != read_pointer && !out_valid && !fetched;
 
   // Write without looking at full, which only an overflow would set
   always_ff @(posedge clk_pool) begin
     if (in_valid)
       memory[write_pointer[DEPTH_LOG2-1:0]] <= in_data;
-    out_data <= memory[read_next[DEPTH_LOG2-1:0]];
+    if (fetch)
+      read_word <= memory[read_pointer[DEPTH_LOG2-1:0]];
   end
 
+  // Register the memory output as the port
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
+    if (fetched)
+      out_data <= read_word;
+
+  always_ff @(posedge clk_pool)
+    if (rst_queue) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       overflow      <= 1'b0;
-      fresh         <= 1'b0;
+      fetched       <= 1'b0;
     end else begin
       if (in_valid && !full)
         write_pointer <= write_pointer + 1'b1;
-      read_pointer <= read_next;
+      if (fetch)
+        read_pointer <= read_pointer + 1'b1;
+      fetched <= fetch;
       if (in_valid && full)
         overflow <= 1'b1;
-      fresh <= in_valid && write_pointer[DEPTH_LOG2-1:0] == read_next[DEPTH_LOG2-1:0];
     end
+
+  // Clear the offer on the edge that starts a queue reset
+  // rst_next is the ctl reset as the pool will see it in the next cycle. The
+  // pool reset is asserted asynchronously, so it clears the offer at once.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_pool or posedge rst_pool)
+    if (rst_pool)
+      out_valid <= 1'b0;
+    else if (rst_next)
+      out_valid <= 1'b0;
+    else if (fetched)
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
 
   // synthesis translate_off
   always @(posedge clk_pool)
-    if (!rst_pool && in_valid && full)
+    if (!rst_queue && in_valid && full)
       $error("pool_job_queue: job lost on a full queue at %0t", $time);
   // synthesis translate_on
 

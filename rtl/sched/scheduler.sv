@@ -98,12 +98,15 @@ module scheduler
   // power-up rst_pool can end before that edge, and the job queues and
   // engines would otherwise leave reset on an unknown value.
   logic                  ctl_reset_at_pool;
+  logic                  ctl_reset_next;
+
+  assign ctl_reset_next = pool_phase ? rst_ctl : ctl_reset_at_pool;
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
       ctl_reset_at_pool <= 1'b1;
-    else if (pool_phase)
-      ctl_reset_at_pool <= rst_ctl;
+    else
+      ctl_reset_at_pool <= ctl_reset_next;
 
   assign pool_job_abort  = ctl_reset_at_pool;
   assign job_queue_reset = rst_pool || ctl_reset_at_pool;
@@ -129,7 +132,9 @@ module scheduler
       .DEPTH_LOG2(2)
   ) track_job_queue (
       .clk_pool (clk_pool),
-      .rst_pool (job_queue_reset),
+      .rst_pool (rst_pool),
+      .rst_queue(job_queue_reset),
+      .rst_next (ctl_reset_next),
       .in_valid (pool_track_job_valid),
       .in_data  (pool_track_job),
       .out_valid(track_job_valid),
@@ -160,7 +165,9 @@ module scheduler
       .DEPTH_LOG2(2)
   ) acq_command_queue (
       .clk_pool (clk_pool),
-      .rst_pool (job_queue_reset),
+      .rst_pool (rst_pool),
+      .rst_queue(job_queue_reset),
+      .rst_next (ctl_reset_next),
       .in_valid (pool_acq_command_valid),
       .in_data  (pool_acq_command),
       .out_valid(acq_command_valid),
@@ -193,47 +200,78 @@ module scheduler
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Results
-  logic        beat_in_ready;
+  // Take a result word in the pool cycle before the mid-cycle edge, into a
+  // register that the crossing launches on that edge. A word taken as a
+  // reset starts is dropped, as the pool drops its own.
+  logic        beat_taken;
+  track_beat_t beat_held;
+  logic        acq_taken;
+  acq_result_t acq_result_held;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_pool or posedge rst_pool)
+    if (rst_pool) begin
+      track_beat_ready <= 1'b0;
+      acq_result_ready <= 1'b0;
+    end else begin
+      track_beat_ready <= pool_phase && !ctl_reset_at_pool && room_at_pool[1];
+      acq_result_ready <= pool_phase && !ctl_reset_at_pool && room_at_pool[0];
+    end
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      beat_taken <= 1'b0;
+      acq_taken  <= 1'b0;
+    end else begin
+      beat_taken <= track_beat_valid && track_beat_ready;
+      acq_taken  <= acq_result_valid && acq_result_ready;
+    end
+
+  always_ff @(posedge clk_pool) begin
+    beat_held       <= track_beat;
+    acq_result_held <= acq_result;
+  end
+
   logic        ctl_beat_valid;
   track_beat_t ctl_beat;
 
-  assign track_beat_ready = beat_in_ready && room_at_pool[1];
-
+  /* verilator lint_off PINCONNECTEMPTY */
   pool_to_ctl #(
       .WIDTH($bits(track_beat_t))
   ) beat_crossing (
       .clk_pool (clk_pool),
       .rst_pool (rst_pool),
       .pool_phase(pool_phase),
-      .in_valid (track_beat_valid && room_at_pool[1]),
-      .in_ready (beat_in_ready),
-      .in_data  (track_beat),
+      .in_valid (beat_taken),
+      .in_ready (),
+      .in_data  (beat_held),
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
       .out_valid(ctl_beat_valid),
       .out_data (ctl_beat)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  logic        acq_in_ready;
   logic        ctl_acq_valid;
   acq_result_t ctl_acq;
 
-  assign acq_result_ready = acq_in_ready && room_at_pool[0];
-
+  /* verilator lint_off PINCONNECTEMPTY */
   pool_to_ctl #(
       .WIDTH($bits(acq_result_t))
   ) acq_result_crossing (
       .clk_pool (clk_pool),
       .rst_pool (rst_pool),
       .pool_phase(pool_phase),
-      .in_valid (acq_result_valid && room_at_pool[0]),
-      .in_ready (acq_in_ready),
-      .in_data  (acq_result),
+      .in_valid (acq_taken),
+      .in_ready (),
+      .in_data  (acq_result_held),
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
       .out_valid(ctl_acq_valid),
       .out_data (ctl_acq)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Pool state and ring head, sent every ctl cycle
   logic                  status_valid;
@@ -259,15 +297,16 @@ module scheduler
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Keep the last ring head through a ctl reset
   always_ff @(posedge clk_ctl)
-    if (rst_ctl) begin
-      ctl_pool_idle  <= 1'b0;
-      ctl_ring_frame <= '0;
-    end else begin
+    if (status_valid)
+      ctl_ring_frame <= status_word[FRAME_BITS-1:0];
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl)
+      ctl_pool_idle <= 1'b0;
+    else
       ctl_pool_idle <= status_valid && status_word[FRAME_BITS];
-      if (status_valid)
-        ctl_ring_frame <= status_word[FRAME_BITS-1:0];
-    end
 
   // The job crossing refuses words exactly while it sees the pool in reset
   assign pool_in_reset = !rst_ctl && !track_job_in_ready;
@@ -278,12 +317,14 @@ module scheduler
 
   // Four entries hold one result of every group
   // S0 looks only at the track and generation, so those stay in registers.
-  // The rest is read from block RAM at the head and is needed first at S3,
-  // at least two cycles after the head moved or was written.
+  // The rest is read from block RAM at the head into a register and is
+  // needed first at S3, at least three cycles after the head moved or was
+  // written.
   (* ram_style = "block", no_rw_check *) acq_result_t acq_held [4];
 
   logic [5:0]  acq_tracks [4];
   logic [3:0]  acq_generations [4];
+  acq_result_t acq_read_word;
   acq_result_t acq_body;
   acq_result_t acq_head;
   logic [2:0]  acq_count;
@@ -297,7 +338,8 @@ module scheduler
       acq_tracks[acq_write]      <= ctl_acq.track;
       acq_generations[acq_write] <= ctl_acq.generation;
     end
-    acq_body <= acq_held[acq_read];
+    acq_read_word <= acq_held[acq_read];
+    acq_body      <= acq_read_word;
   end
 
   always_ff @(posedge clk_ctl)

@@ -215,9 +215,7 @@ module scheduler_pipeline
   logic [5:0]            ready_write_track;
   logic [FRAME_BITS:0]   ready_write_data;
   logic [5:0]            scan_track;
-  logic [5:0]            scan_read_track;
-  logic                  scan_read_valid;
-  logic [FRAME_BITS:0]   scan_data;
+  logic [FRAME_BITS:0]   scan_word;
 
   simple_dual_port_ram #(
       .WIDTH     (FRAME_BITS + 1),
@@ -231,58 +229,101 @@ module scheduler_pipeline
       .rd_clk (clk_ctl),
       .rd_en  (1'b1),
       .rd_addr(scan_track),
-      .rd_data(scan_data)
+      .rd_data(scan_word)
   );
 
-  // A scan result is stale if S3 wrote its track while it was read
+  // Follow each read through the block RAM and its output register
+  // A word is stale if S3 wrote its track on the edge that read it or on any
+  // edge since, so every stage drops a track that S3 writes.
+  logic [5:0]                  scan_read_track;
+  logic                        scan_read_valid;
+  logic [5:0]                  scan_held_track;
+  logic                        scan_held_valid;
+  logic [FRAME_BITS:0]         scan_data;
   logic                        scan_ready;
   logic signed [FRAME_BITS-1:0] scan_lead;
   track_entry_t                scan_entry;
+  logic                        scan_usable;
   logic                        scan_track_hit;
   logic                        scan_acq_hit;
 
+  always_ff @(posedge clk_ctl)
+    scan_data <= scan_word;
+
   assign scan_lead      = $signed(ring_frame - scan_data[FRAME_BITS-1:0]);
   assign scan_ready     = scan_data[FRAME_BITS] || scan_lead >= 0;
-  assign scan_entry     = {track_active[scan_read_track], track_states[scan_read_track]};
-  assign scan_track_hit = scan_read_valid && scan_entry.active && scan_entry.state.owner == OWNER_STORE
-                          && scan_entry.state.mode != MODE_ACQUIRE && scan_ready
-                          && !(s3_write && s3.track == scan_read_track);
-  assign scan_acq_hit   = scan_read_valid && scan_entry.active && scan_entry.state.owner == OWNER_STORE
-                          && scan_entry.state.mode == MODE_ACQUIRE && scan_ready
-                          && !(s3_write && s3.track == scan_read_track);
+  assign scan_entry     = {track_active[scan_held_track], track_states[scan_held_track]};
+  assign scan_usable    = scan_held_valid && !(s3_write && s3.track == scan_held_track) && scan_ready
+                          && scan_entry.active && scan_entry.state.owner == OWNER_STORE;
+  assign scan_track_hit = scan_usable && scan_entry.state.mode != MODE_ACQUIRE;
+  assign scan_acq_hit   = scan_usable && scan_entry.state.mode == MODE_ACQUIRE;
 
+  // Hold two tracking candidates and one acquisition candidate
+  // The second tracking candidate keeps a track that becomes ready beside
+  // another, so that its issue follows as soon as the first has left S3
+  // instead of a whole scan later.
   logic       track_candidate_valid;
   logic [5:0] track_candidate;
+  logic       track_spare_valid;
+  logic [5:0] track_spare;
   logic       acq_candidate_valid;
   logic [5:0] acq_candidate;
   logic       take_track_candidate;
   logic       take_acq_candidate;
+  logic       head_kept;
+  logic       spare_kept;
+  logic       track_found;
+
+  assign head_kept   = track_candidate_valid && !take_track_candidate && !(s3_write && s3.track == track_candidate);
+  assign spare_kept  = track_spare_valid && !(s3_write && s3.track == track_spare);
+  assign track_found = scan_track_hit && !(track_candidate_valid && track_candidate == scan_held_track)
+                       && !(track_spare_valid && track_spare == scan_held_track);
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl || sweep_start) begin
+      track_candidate_valid <= 1'b0;
+      track_spare_valid     <= 1'b0;
+    end else if (head_kept) begin
+      if (!spare_kept && track_found) begin
+        track_spare_valid <= 1'b1;
+        track_spare       <= scan_held_track;
+      end else begin
+        track_spare_valid <= spare_kept;
+      end
+    end else if (spare_kept) begin
+      track_candidate_valid <= 1'b1;
+      track_candidate       <= track_spare;
+      track_spare_valid     <= track_found;
+      track_spare           <= scan_held_track;
+    end else begin
+      track_candidate_valid <= track_found;
+      track_candidate       <= scan_held_track;
+      track_spare_valid     <= 1'b0;
+    end
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       scan_track            <= '0;
       scan_read_valid       <= 1'b0;
-      track_candidate_valid <= 1'b0;
+      scan_held_valid       <= 1'b0;
       acq_candidate_valid   <= 1'b0;
     end else begin
       scan_track      <= scan_track + 6'd1;
-      scan_read_track <= scan_track;
       scan_read_valid <= !(s3_write && s3.track == scan_track);
-
-      if (take_track_candidate || sweep_start || (s3_write && s3.track == track_candidate))
-        track_candidate_valid <= 1'b0;
-      else if (!track_candidate_valid && scan_track_hit) begin
-        track_candidate_valid <= 1'b1;
-        track_candidate       <= scan_read_track;
-      end
+      scan_held_valid <= scan_read_valid && !(s3_write && s3.track == scan_read_track);
 
       if (take_acq_candidate || sweep_start || (s3_write && s3.track == acq_candidate))
         acq_candidate_valid <= 1'b0;
       else if (!acq_candidate_valid && scan_acq_hit) begin
         acq_candidate_valid <= 1'b1;
-        acq_candidate       <= scan_read_track;
+        acq_candidate       <= scan_held_track;
       end
     end
+
+  always_ff @(posedge clk_ctl) begin
+    scan_read_track <= scan_track;
+    scan_held_track <= scan_read_track;
+  end
 
   //--------------------------------------------------------------------
   // Host command queue
@@ -296,7 +337,7 @@ module scheduler_pipeline
   track_command_t command_bodies [4];
   logic [12:0]    command_samples [4];
 
-  // Keep the fields that only S3 uses in block RAM, read as the op enters S3
+  // Keep the fields that only S3 uses in block RAM
   typedef struct packed {
     logic [5:0]        slot;
     logic [5:0]        code;
@@ -319,28 +360,14 @@ module scheduler_pipeline
   logic           command_push;
   logic [2:0]     command_count;
 
-  // Retask dwell length, worked out while the command waits
+  // Retask dwell length, worked out on the write-back divider while the command waits
   logic        prepare_busy;
+  logic        prepare_waiting;
   logic [1:0]  prepare_index;
   logic        prepare_start;
   logic        prepare_done;
   logic [12:0] prepare_samples;
-  logic        prepare_running;
   logic [31:0] prepare_rate;
-  logic [31:0] prepare_phase_after;
-
-  dwell_length command_length (
-      .clk_ctl    (clk_ctl),
-      .rst_ctl    (rst_ctl),
-      .start      (prepare_start),
-      .half_chip  (11'd0),
-      .code_phase (32'd0),
-      .code_rate  (prepare_rate),
-      .busy       (prepare_running),
-      .done       (prepare_done),
-      .samples    (prepare_samples),
-      .phase_after(prepare_phase_after)
-  );
 
   always_comb begin
     command_count = '0;
@@ -365,21 +392,29 @@ module scheduler_pipeline
       end
   end
 
-  function automatic logic older(input logic [7:0] tag, input logic [7:0] than);
-    return 8'(tag - than) >= 8'd128;
-  endfunction
+  // Keep the arrival order of the entries as a matrix
+  // earlier[j][k] is set when entry j arrived before entry k. A push writes
+  // the row and column of its entry, so bits of entries that have left are
+  // never read.
+  logic [3:0] earlier [4];
+
+  always_ff @(posedge clk_ctl)
+    if (command_push && free_command_found)
+      for (int j = 0; j < 4; j++) begin
+        earlier[j][free_command] <= command_held[j];
+        earlier[free_command][j] <= 1'b0;
+      end
 
   // Mark the oldest command of each track a cycle ahead
-  // This keeps the tag comparisons out of S0. A pushed entry starts unmarked,
-  // so it never overtakes an older command of its track.
+  // This keeps the order comparisons out of S0. A pushed entry starts
+  // unmarked, so it never overtakes an older command of its track.
   logic [3:0] command_first;
 
   always_ff @(posedge clk_ctl)
     for (int k = 0; k < 4; k++) begin
       command_first[k] <= command_held[k] && !(command_push && free_command == 2'(k));
       for (int j = 0; j < 4; j++)
-        if (j != k && command_held[j] && command_tracks[j] == command_tracks[k]
-            && older(command_tags[j], command_tags[k]))
+        if (j != k && command_held[j] && command_tracks[j] == command_tracks[k] && earlier[j][k])
           command_first[k] <= 1'b0;
     end
 
@@ -403,10 +438,11 @@ module scheduler_pipeline
       command_held  <= '0;
       command_taken <= '0;
       next_tag      <= '0;
-      prepare_busy  <= 1'b0;
-      prepare_start <= 1'b0;
+      prepare_busy    <= 1'b0;
+      prepare_waiting <= 1'b0;
     end else begin
-      prepare_start <= 1'b0;
+      if (prepare_start)
+        prepare_waiting <= 1'b0;
 
       if (selected.valid && selected.kind == OP_COMMAND)
         command_taken[selected.command_index] <= 1'b1;
@@ -433,10 +469,10 @@ module scheduler_pipeline
         command_samples[free_command]  <= '0;
         next_tag                        <= next_tag + 8'd1;
         if (command.command == COMMAND_RETASK) begin
-          prepare_busy  <= 1'b1;
-          prepare_index <= free_command;
-          prepare_rate  <= command.code_rate;
-          prepare_start <= 1'b1;
+          prepare_busy    <= 1'b1;
+          prepare_waiting <= 1'b1;
+          prepare_index   <= free_command;
+          prepare_rate    <= command.code_rate;
         end
       end
     end
@@ -471,22 +507,42 @@ module scheduler_pipeline
   logic             length_busy;
   logic [12:0]      length_samples;
   logic [31:0]      length_phase_after;
+  logic             divider_done;
+  logic             divider_for_command;
 
-  dwell_length writeback_length (
+  // Share one divider between write-backs and retasks
+  // A retask takes it only while no write-back is in hand, and a write-back
+  // then waits for the retask's length, about 14 cycles.
+  assign prepare_start = prepare_waiting && !divider_for_command && !length_busy && writeback_step == P_IDLE
+                         && !loop_writeback_valid;
+
+  dwell_length divider (
       .clk_ctl    (clk_ctl),
       .rst_ctl    (rst_ctl),
-      .start      (length_start),
+      .start      (length_start || prepare_start),
       .half_chip  (11'd0),
-      .code_phase (length_phase),
-      .code_rate  (length_rate),
+      .code_phase (prepare_start ? 32'd0 : length_phase),
+      .code_rate  (prepare_start ? prepare_rate : length_rate),
       .busy       (length_busy),
-      .done       (length_done),
+      .done       (divider_done),
       .samples    (length_samples),
       .phase_after(length_phase_after)
   );
 
+  assign length_done     = divider_done && !divider_for_command;
+  assign prepare_done    = divider_done && divider_for_command;
+  assign prepare_samples = length_samples;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl)
+      divider_for_command <= 1'b0;
+    else if (prepare_start)
+      divider_for_command <= 1'b1;
+    else if (divider_done)
+      divider_for_command <= 1'b0;
+
   // Take the loop processor's write-back first, then the hand-off's
-  assign loop_writeback_ready    = !rst_ctl && writeback_step == P_IDLE;
+  assign loop_writeback_ready    = !rst_ctl && writeback_step == P_IDLE && !divider_for_command;
   assign handoff_writeback_ready = !rst_ctl && writeback_step == P_IDLE && !loop_writeback_valid;
 
   // Every dwell starts where the store's copy of the last one ended
@@ -498,7 +554,7 @@ module scheduler_pipeline
       length_start <= 1'b0;
       case (writeback_step)
         P_IDLE:
-          if (loop_writeback_valid) begin
+          if (loop_writeback_valid && loop_writeback_ready) begin
             loop_entry.track         <= loop_writeback.track;
             loop_entry.dwell         <= lent_dwell;
             loop_entry.lost          <= !loop_writeback.updated;
@@ -524,7 +580,7 @@ module scheduler_pipeline
               writeback_step <= P_LOST;
             end
             length_start <= 1'b1;
-          end else if (handoff_writeback_valid) begin
+          end else if (handoff_writeback_valid && handoff_writeback_ready) begin
             loop_entry     <= handoff_writeback;
             writeback_step <= P_READY;
           end
@@ -594,11 +650,18 @@ module scheduler_pipeline
       .read_data      (read_context)
   );
 
+  // Follow each port B read to its word, two cycles later
+  logic b_read_for_loop;
+
   always_ff @(posedge clk_ctl)
-    if (rst_ctl)
-      b_for_loop <= 1'b0;
-    else if (b_request_valid && b_request_ready)
-      b_for_loop <= loop_context_valid;
+    if (rst_ctl) begin
+      b_read_for_loop <= 1'b0;
+      b_for_loop      <= 1'b0;
+    end else begin
+      if (b_request_valid && b_request_ready)
+        b_read_for_loop <= loop_context_valid;
+      b_for_loop <= b_read_for_loop;
+    end
 
   assign context_read_data          = read_context;
   assign loop_context_data_valid    = b_data_valid && b_for_loop;
@@ -882,50 +945,42 @@ module scheduler_pipeline
     s3_ready_frame   <= s2_ready_frame;
   end
 
-  // Form the job from the context read in S1
-  track_job_t   next_track_job;
-  acq_command_t next_acq_command;
+  // Form the job in S3 from the context read in S1
+  track_job_t   s3_track_job;
+  acq_command_t s3_acq_command;
   search_window_t window;
 
   assign window = search_window_t'(read_context.carrier_phase);
 
   always_comb begin
-    next_track_job                       = '0;
-    next_track_job.track                 = s2.track;
-    next_track_job.slot                  = read_context.slot;
-    next_track_job.frame                 = read_context.frame;
-    next_track_job.samples               = read_context.samples;
-    next_track_job.all_lanes             = s2.entry.state.mode == MODE_NARROW;
-    next_track_job.job.acquisition       = 1'b0;
-    next_track_job.job.code              = read_context.code;
-    next_track_job.job.half_chip         = '0;
-    next_track_job.job.code_phase        = read_context.code_phase;
-    next_track_job.job.code_rate         = read_context.code_rate;
-    next_track_job.job.carrier_phase     = read_context.carrier_phase;
-    next_track_job.job.carrier_frequency = read_context.carrier_frequency;
-    next_track_job.job.carrier_rate      = read_context.carrier_rate;
-    next_track_job.job.dumps             = 3'd1;
-    next_track_job.job.wait_epoch        = 1'b0;
+    s3_track_job                       = '0;
+    s3_track_job.track                 = s3.track;
+    s3_track_job.slot                  = read_context.slot;
+    s3_track_job.frame                 = read_context.frame;
+    s3_track_job.samples               = read_context.samples;
+    s3_track_job.all_lanes             = s3.entry.state.mode == MODE_NARROW;
+    s3_track_job.job.acquisition       = 1'b0;
+    s3_track_job.job.code              = read_context.code;
+    s3_track_job.job.half_chip         = '0;
+    s3_track_job.job.code_phase        = read_context.code_phase;
+    s3_track_job.job.code_rate         = read_context.code_rate;
+    s3_track_job.job.carrier_phase     = read_context.carrier_phase;
+    s3_track_job.job.carrier_frequency = read_context.carrier_frequency;
+    s3_track_job.job.carrier_rate      = read_context.carrier_rate;
+    s3_track_job.job.dumps             = 3'd1;
+    s3_track_job.job.wait_epoch        = 1'b0;
 
-    next_acq_command                = '0;
-    next_acq_command.track          = s2.track;
-    next_acq_command.slot           = read_context.slot;
-    next_acq_command.code           = read_context.code;
-    next_acq_command.block_frame    = read_context.frame;
-    next_acq_command.code_rate      = read_context.code_rate;
-    next_acq_command.carrier_offset = read_context.carrier_frequency;
-    next_acq_command.bin_first      = window.bin_first;
-    next_acq_command.bin_last       = window.bin_last;
-    next_acq_command.group_first    = window.group_first;
-    next_acq_command.group_last     = window.group_last;
-  end
-
-  track_job_t   s3_track_job;
-  acq_command_t s3_acq_command;
-
-  always_ff @(posedge clk_ctl) begin
-    s3_track_job   <= next_track_job;
-    s3_acq_command <= next_acq_command;
+    s3_acq_command                = '0;
+    s3_acq_command.track          = s3.track;
+    s3_acq_command.slot           = read_context.slot;
+    s3_acq_command.code           = read_context.code;
+    s3_acq_command.block_frame    = read_context.frame;
+    s3_acq_command.code_rate      = read_context.code_rate;
+    s3_acq_command.carrier_offset = read_context.carrier_frequency;
+    s3_acq_command.bin_first      = window.bin_first;
+    s3_acq_command.bin_last       = window.bin_last;
+    s3_acq_command.group_first    = window.group_first;
+    s3_acq_command.group_last     = window.group_last;
   end
 
   //--------------------------------------------------------------------
@@ -947,16 +1002,17 @@ module scheduler_pipeline
     read_stage.entry = {track_active[s1.track], track_states[s1.track]};
   end
 
-  always_ff @(posedge clk_ctl)
+  // Reset the valid bits alone
+  always_ff @(posedge clk_ctl) begin
+    s1 <= selected;
+    s2 <= sweep_start ? squash_issue(read_stage) : read_stage;
+    s3 <= sweep_start ? squash_issue(decided) : decided;
     if (rst_ctl) begin
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
-    end else begin
-      s1 <= selected;
-      s2 <= sweep_start ? squash_issue(read_stage) : read_stage;
-      s3 <= sweep_start ? squash_issue(decided) : decided;
+      s1.valid <= 1'b0;
+      s2.valid <= 1'b0;
+      s3.valid <= 1'b0;
     end
+  end
 
   //--------------------------------------------------------------------
   // S3 write
@@ -975,9 +1031,14 @@ module scheduler_pipeline
   logic [12:0]      s3_samples;
   writeback_entry_t s3_writeback;
 
-  // A command is written at least two cycles before its op reaches S2
-  always_ff @(posedge clk_ctl)
-    s3_detail <= command_details[s2.command_index];
+  // Read the command fields as the op enters S2, and register them for S3
+  // A command is written at least two cycles before its op reaches S1.
+  command_detail_t detail_read;
+
+  always_ff @(posedge clk_ctl) begin
+    detail_read <= command_details[s1.command_index];
+    s3_detail   <= detail_read;
+  end
 
   always_comb begin
     s3_command              = '0;
@@ -1231,25 +1292,42 @@ module scheduler_pipeline
   end
 
   // Read the epoch frame from block RAM on the same edge as the state word
+  // The answer leaves from registers three cycles later.
   logic        epoch_selected;
   logic [31:0] epoch_read;
+  logic [31:0] epoch_held;
   logic [31:0] state_read;
+  logic        external_read;
+  logic        external_second;
+  logic        external_third;
 
-  always_ff @(posedge clk_ctl)
+  always_ff @(posedge clk_ctl) begin
     epoch_read <= epoch_frames[register_track];
+    epoch_held <= epoch_read;
+  end
 
   always_ff @(posedge clk_ctl)
-    if (rst_ctl) begin
-      external_done  <= 1'b0;
-      epoch_selected <= 1'b0;
-      state_read     <= '0;
-    end else begin
-      external_done  <= external_valid && track_register;
+    if (external_read) begin
       epoch_selected <= external_address[0];
       state_read     <= {12'd0, register_state.owner, last_status[register_track], 13'd0, reported_state};
     end
 
-  assign external_data = epoch_selected ? epoch_read : state_read;
+  always_ff @(posedge clk_ctl)
+    if (external_third)
+      external_data <= epoch_selected ? epoch_held : state_read;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      external_second <= 1'b0;
+      external_third  <= 1'b0;
+      external_done   <= 1'b0;
+    end else begin
+      external_second <= external_read;
+      external_third  <= external_second;
+      external_done   <= external_third;
+    end
+
+  assign external_read = external_valid && track_register;
 
   //--------------------------------------------------------------------
   // Ownership checks
@@ -1309,7 +1387,7 @@ module scheduler_pipeline
   // synthesis translate_on
 
   logic unused;
-  assign unused = ^{length_busy, prepare_running, prepare_phase_after, order_count, loop_writeback.generation,
+  assign unused = ^{order_count, loop_writeback.generation,
                     loop_writeback.carrier_lock, loop_writeback.code_lock, loop_writeback.bit_sync,
                     loop_writeback.cn0, s3.generation, scan_entry.state.dwell, window.spare, s2_command, s2_writeback,
                     s3_command, s3_writeback, register_state.dwell};

@@ -215,9 +215,10 @@
     end
 
   // Pool side: results held off, old results, acquisitions after a ctl reset
+  // The scheduler takes a beat only in the pool cycle before the mid-cycle edge.
   always @(posedge clk_pool)
     if (case_mode) begin
-      if (pool_phase_value && track_beat_valid && !track_beat_ready && !rst_pool && !pool_job_abort && !rst_ctl)
+      if (!pool_phase_value && track_beat_valid && !track_beat_ready && !rst_pool && !pool_job_abort && !rst_ctl)
         ready_low_cycles++;
       if (pool_reset_mark && track_beat_valid && track_beat_ready && track_beat.last
           && track_beat.generation == old_generation)
@@ -440,7 +441,12 @@
     block_chosen = 1'b0;
     for (int t = HELPER_FIRST; t < HELPER_FIRST + count; t++)
       hold_after_update[t] = 1'b1;
-    handoff_tracks(HELPER_FIRST, HELPER_FIRST + count - 1, 1, 150);
+
+    // Give every helper its own block, so that no two helper issues meet in the pipeline
+    for (int t = HELPER_FIRST; t < HELPER_FIRST + count; t++) begin
+      block_chosen = 1'b0;
+      handoff_tracks(t, t, 1, 150);
+    end
     waited = 0;
     while (waited < CASE_WAIT && (jobs_of(HELPER_FIRST) + jobs_of(HELPER_FIRST + 1) + jobs_of(HELPER_FIRST + 2)) < count) begin
       wait_cycles(100);

@@ -175,6 +175,7 @@ $(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py
 	touch $@
 
 # Place and route of one unit out of context
+# A unit with several clocks gives each its own target in flow/ooc/<unit>_clocks.py.
 
 OOC_DIR = $(BUILD)/pnr-ooc/$(UNIT)
 
@@ -190,6 +191,7 @@ pnr-ooc:
 	python3 scripts/local_constants.py $(OOC_DIR)/carry.json --top $(UNIT) --group-size $(CONSTANT_GROUP) \
 	    --out $(OOC_DIR)/netlist.json
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
+	    $(if $(wildcard flow/ooc/$(UNIT)_clocks.py),--pre-pack flow/ooc/$(UNIT)_clocks.py) \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
 	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q

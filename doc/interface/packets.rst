@@ -151,7 +151,10 @@ Offset  Size  Field
 4       8     ADC sample index of the last PPS anchor
 12      4     PPS count of the last anchor
 16      4     PPS phase report (register ``pps_phase``)
-20      4     reserved, zero (track states are in the track registers)
+20      4     tracks in tracking (state 3 in ``track_state``), counted
+              in the last whole pass over the 64 track states, which takes
+              192 ``clk_ctl`` cycles (3.1 µs) and restarts after a clk_ctl
+              reset
 24      4     ring refusals since reset, bus A
 28      4     ring refusals since reset, bus B
 32      4     lost dwells since reset

@@ -41,7 +41,18 @@ The register bridge keeps the response to the last executed request.
 The first request of a new session therefore always executes, even when it
 reuses a number that an earlier session ended with. A reset of clk_ctl clears
 the stored response. A datagram that is still being received when the receive
-side or clk_ctl is reset is dropped whole.
+side or clk_ctl is reset is dropped whole, and so is a frame that starts
+before the receive side has left its reset.
+
+Response time
+-------------
+
+Register responses go out in turn with measurement packets, ahead of
+telemetry, raw snapshot parts and ARP replies. *Network unit*, section
+*Register response time*, bounds the time from the last byte of a request to
+its response when you wait for each response before you send the next
+request. Requests sent back to back are answered in order, each behind the
+ones before it.
 
 Response payload
 ----------------
@@ -85,7 +96,8 @@ Address  Name                 Type  Content
 0x0004   reset_request        wo    bit 0 resets clk_pool logic, bit 1
                                     resets adc_clk logic, bit 2 resets
                                     clk_ctl logic once the response to
-                                    this request has been sent
+                                    this request has been sent, bit 3
+                                    resets the RGMII receive side
 0x0005   status               ro    health flags (below)
 0x0006   status_request       wo    any write sends a status packet
 0x0007   measurement_rate     rw    bits 14:0, a measurement record every
@@ -98,7 +110,27 @@ Address  Name                 Type  Content
 0x000C   host_mac_low         rw    host MAC address bits 31:0
 0x000D   host_ip              rw    host IPv4 address
 0x000E   host_port            rw    host UDP port for data packets
+0x0010   mdio_command         wo    starts one MDIO frame: bit 26 write (1)
+                                    or read (0), bits 25:21 PHY address,
+                                    bits 20:16 PHY register, bits 15:0
+                                    write data
+0x0011   mdio_status          ro    bit 31 busy, bit 30 PHY held in reset,
+                                    bit 29 last command refused, bits 15:0
+                                    value of the last read frame
+0x0012   phy_reset            wo    any write holds the PHY in reset for
+                                    16.8 ms
 =======  ===================  ====  ========================================
+
+A ``mdio_command`` written while ``mdio_status`` shows busy is refused and
+sets bit 29, which the next accepted command clears. A frame takes 64 MDC
+periods (32.8 µs), so you poll ``mdio_status`` until bit 31 is clear before
+you read bits 15:0. The PHY is also held in reset for 16.8 ms after
+configuration, and a clk_ctl reset leaves it alone.
+
+A request that writes bit 2 of ``reset_request`` is answered before the
+clk_ctl reset takes effect, and so is every request executed after it until
+one of their responses has left. A response to an earlier request that is
+still queued does not release the reset.
 
 The status flags are: bit 0 PLL locked, bit 1 ADC clock present, bit 2
 10 MHz present, bit 3 PPS present, bit 4 holdover, bit 5 unanchored, bit 6
@@ -165,8 +197,10 @@ Address  Name                 Type  Content
 0x0481   power_0 .. 63 high   ro    at 0x0481 + 2s, bits 46:32
 =======  ===================  ====  ========================================
 
-A gain written while a calibration runs is applied at once and then
-replaced by the calibrated value when the calibration ends. A second write
+A gain register reads the gain that the requantizer uses, which is the last
+value written by you or by a calibration. After a calibration it reads the
+calibrated gain. A gain written while a calibration runs is applied at once
+and then replaced by the calibrated value when the calibration ends. A second write
 to ``calibrate`` while one is running is ignored.
 
 Acquisition

@@ -24,7 +24,10 @@ Module             Clock           Function
                                    ARP replies
 ``rgmii_tx``       clk_pool        preamble, padding, FCS, gap, ODDRX1F pins
 ``mdio_master``    clk_ctl         clause 22 reads and writes of PHY registers
-``network``        all             unit top level, crossings, PHY reset
+``network_core``   all             everything behind the I/O cells, crossings,
+                                   PHY reset
+``network``        all             unit top level, DELAYF, IDDRX1F and ODDRX1F
+                                   cells, MDIO buffer
 =================  ==============  ==============================================
 
 Receive path
@@ -48,7 +51,11 @@ MAC address or the broadcast address and which is one of the following:
   checksum and the device address, carrying UDP to port 50000 with a UDP
   length that fits inside the IPv4 total length.
 
-The UDP checksum is not checked. Every other frame is dropped. An ARP request
+The UDP checksum is not checked. Every other frame is dropped. The receiver
+and the filter leave reset together, on the joint reset of the request path
+(see *Resets*). A frame that is already under way when they leave reset is
+dropped whole, and a frame whose preamble starts in the first ``rgmii_rxc``
+cycle after the release is received. An ARP request
 that arrives while a reply is still waiting is dropped, and the host will
 repeat it.
 
@@ -115,9 +122,14 @@ once for every access (writes too), and a write must have taken effect by
 then, because the next operation can read the same address. The register file
 must keep ``reg_ready`` low and send no ``reg_done`` during its own reset.
 
-``response_sent`` pulses in clk_ctl once the frame of a register response has
-left the packetizer. The register file uses it to delay the clk_ctl reset of
-``reset_request`` until the response is out.
+A write of bit 2 of ``reset_request`` sets ``ctl_reset_pending`` in the
+register file. Every response that the bridge builds while this input is high
+carries bit 6 in its descriptor, and ``response_sent`` pulses in clk_ctl only
+once the frame of such a response has left the packetizer. The register file
+then asks for the clk_ctl reset. The response to the request that wrote the
+bit is therefore the first that can release the reset, and a response of an
+earlier request that is still queued releases nothing. If the marked response
+is lost to a clk_pool reset, the next response sent releases the reset.
 
 Record streams
 --------------
@@ -131,7 +143,8 @@ byte first in each word.
 Word  Content
 ====  =====================================================================
 0     bits 31:24 packet type, 23:16 slot number (0xFF when none), 15:8 time
-      flags, bit 7 close the packet after this record, bits 6:0 zero
+      flags, bit 7 close the packet after this record, bit 6 release a
+      pending clk_ctl reset (register responses only), bits 5:0 zero
 1     bits 31:16 record length in bytes (a multiple of 4), bits 15:0 zero
 2     timestamp seconds of the record
 3     timestamp ticks of the record
@@ -197,12 +210,63 @@ Signal             Direction  Meaning
 Transmit path
 -------------
 
-The packetizer serves one packet at a time. Measurement packets go first,
-and telemetry, the merged single records, raw snapshot parts and ARP replies
-take turns after them. A measurement packet therefore waits at most for the
-frame on the wire, and the longest frame (a raw part) takes 1,134 byte times
-(9.07 µs) including preamble and gap. Each raw part is a separate turn, so a
-snapshot never holds off a measurement packet for more than one part.
+The packetizer serves one packet at a time in two classes. Measurement
+packets and the packets of the single-record link (register responses,
+status and acquisition records) form the first class, and they take turns
+whenever both are waiting. Telemetry packets, raw snapshot parts and ARP
+replies form the second class, take turns among themselves, and are chosen
+only while no packet of the first class waits. Each raw part is a separate
+choice, so a snapshot holds off the first class for at most one part. The
+choice is registered, so a packet starts two cycles after the packetizer
+became idle.
+
+A measurement packet waits at most for the frame on the wire and one packet
+of the single-record link. A single-record packet waits at most for the frame
+on the wire and one measurement packet. The second class is delayed as long as
+the first keeps the line busy. Measurements fill 3.4% of the line, so only a
+host that keeps register requests coming back to back can hold telemetry and
+snapshots off for long, and a stalled telemetry link then holds its records
+in clk_ctl.
+
+Register response time
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register response starts on the RGMII pins within the time below after the
+last byte of its request. The bound holds for a request of ``n`` operations
+that the register file answers itself or reads from the gain, power, ADC
+serial port or track state registers, when no other request waits ahead of it
+in the bridge and the single-record link holds no other record ahead of it.
+
+=========================================  ==================  ============
+Step                                       Bound               Time
+=========================================  ==================  ============
+FCS check, commit and crossing into        10 ``clk_ctl``      0.16 µs
+clk_ctl                                    cycles
+datagram words into the bridge             6 + 2n cycles       0.10 µs
+                                                               + 0.032n µs
+operations, at most 14 cycles each for a   2 + 14n cycles      0.03 µs
+track state read behind one read of the                        + 0.224n µs
+track count, 6 for a register of the
+register file
+response record into the link, behind at   34 + 2n cycles      0.54 µs
+most one status record in the merge                            + 0.032n µs
+packet choice and descriptor               20 ``clk_pool``     0.16 µs
+                                           cycles
+frame on the wire (a raw part)             1,134 byte times    9.07 µs
+one measurement packet of 16 records       1,122 byte times    8.98 µs
+total                                                          19.04 µs
+                                                               + 0.29n µs
+=========================================  ==================  ============
+
+A one-operation request is therefore answered within 19.4 µs, and one of 64
+operations within 37.6 µs. Each status or acquisition record ahead of the
+response in the single-record link adds at most 10.3 µs (its own frame of at
+most 162 byte times and one measurement packet), and each request waiting
+ahead of it in the bridge adds its own bound. A track command (offset 15)
+waits for the scheduler's command queue and a read of a unit that does not
+answer waits ``EXTERNAL_CYCLES`` (1,023 ``clk_ctl`` cycles, 16.4 µs), so
+neither is covered. The top-level testbench requires every response within
+40 µs of the time its request is queued at the PHY model.
 
 Every data packet is addressed to ``host_mac``, ``host_ip`` and ``host_port``
 and is dropped without sending while ``net_enable`` is clear. Register
@@ -224,13 +288,16 @@ PHY management
 --------------
 
 ``mdio_master`` runs one clause 22 frame at a time, with a 32-bit preamble,
-from a command of write flag, PHY address, register address and data. MDC is
+from a command of write flag, PHY address, register address and data. The
+register file offers the command from ``mdio_command`` and keeps the last
+read value for ``mdio_status`` (see *Registers*). MDC is
 clk_ctl divided by 32 (1.95 MHz). MDIO changes at the falling MDC edge and is
 sampled just before the rising edge. ``mdio_read_valid`` pulses with the read
 value at the end of a read.
 
 ``phy_reset_n`` is held low for ``PHY_RESET_CYCLES`` ctl cycles (2^20 cycles,
-16.8 ms) after configuration and after every ``phy_reset_request`` pulse. A
+16.8 ms) after configuration and after every ``phy_reset_request`` pulse,
+which a write to ``phy_reset`` sends. A
 clk_ctl reset does not reset the PHY, so the link stays up across it.
 
 Clock crossings
@@ -256,8 +323,11 @@ filter and the packet headers within a few cycles.
 Resets
 ------
 
-The request path (``mac_rx`` ring, request FIFO and the datagram reader of the
-bridge) is reset as one unit from ``rst_rx`` or ``rst_ctl``. A datagram that
+The receive side has its own reset, ``rst_receive``, asserted by ``rst_rx``
+or by bit 3 of ``reset_request``, which the register file sends as a
+one-cycle ``rx_reset_request``. The request path (receiver, ``mac_rx`` ring,
+request FIFO and the datagram reader of the bridge) is reset as one unit from
+``rst_receive`` or ``rst_ctl``. A datagram that
 is being received or read when either resets is dropped whole. Each record
 link is reset as one unit from ``rst_ctl`` or ``rst_pool``.
 
@@ -265,10 +335,13 @@ link is reset as one unit from ``rst_ctl`` or ``rst_pool``.
 Reset          Effect
 =============  ===============================================================
 ``rst_rx``     the frame being received and every datagram not yet executed
-               are dropped, the stored response is kept
-``rst_ctl``    as ``rst_rx``, and the stored response, the record links with
-               every packet not yet sent, and an MDIO frame in progress are
-               cleared
+               are dropped, the stored response is kept, and the request
+               being executed still completes and is answered (the same for
+               ``rst_receive``)
+``rst_ctl``    the frame being received, every datagram not yet executed, the
+               request being executed, the stored response, the record
+               links with every packet not yet sent, and an MDIO frame in
+               progress are dropped
 ``rst_pool``   the frame on the wire is cut short (the receiver sees a bad
                FCS), every packet not yet sent is lost, sequence counters
                restart, a raw snapshot restarts from part 0
@@ -276,6 +349,12 @@ Reset          Effect
 
 A record that a source was offering when its link was reset from the pool
 side is dropped up to its last word, and the next record goes through.
+
+Every port of the unit refuses transfers while the logic behind it is in
+reset. The record streams, the register bus, the MDIO command port and the
+``response_sent`` pulse are held low during ``rst_ctl``, and the snapshot
+reads, ``raw_done`` and the transmit pins' frame enable during ``rst_pool``.
+A simulation check in ``network_core`` reports any of them that is not.
 
 Rates and latency
 -----------------
@@ -302,59 +381,60 @@ records. Each record stream moves one word per ctl cycle (250 MB/s), twice the
 line rate, and a 64-byte measurement record with its descriptor takes 20 ctl
 cycles. A closed packet reaches the pins about 25 clk_pool cycles (0.2 µs)
 after its last word crosses into clk_pool when the transmitter is idle, and at
-most one longest frame (9.07 µs) later otherwise. A register request of n
-operations takes about 6 ctl cycles per operation plus the register file's
-own latency.
+most one longest frame (9.07 µs) later otherwise. Register responses are
+bounded in *Register response time*.
 
 Timing and size
 ---------------
 
-The unit is synthesized alone with ``synth_ecp5 -abc9 -nowidelut`` and the
-unit as top. LUT4 positions count each CCU2C as two LUT4 and each
-TRELLIS_DPR16X4 as six, which is the ``Total LUT4s`` figure that nextpnr
-prints before packing.
+The unit's logic behind the I/O cells, ``network_core``, is synthesized alone
+with ``synth_ecp5 -abc9 -nowidelut`` and the module as top. LUT4 positions
+count each CCU2C as two LUT4 and each TRELLIS_DPR16X4 as six, which is the
+``Total LUT4s`` figure that nextpnr prints before packing. The I/O cells of
+``network`` add 5 DELAYF, 5 IDDRX1F and 6 ODDRX1F.
 
 =================================  ======
 Resource                           Count
 =================================  ======
-LUT4 positions                     3,236
-LUT4 (Yosys)                       2,488
-carry cells (CCU2C)                362
+LUT4 positions                     3,211
+LUT4 (Yosys)                       2,461
+carry cells (CCU2C)                363
 distributed RAM (TRELLIS_DPR16X4)  4
-flip-flops                         3,650
+flip-flops                         3,670
 EBR (DP16KD)                       9
 =================================  ======
 
 The structure described below took the unit from 4,758 LUT4 positions and
-4,548 flip-flops to these figures, with the bytes of every packet unchanged.
-Most of what remains is the packetizer's header multiplexer and CRC-64, the
-receive filter, the register bridge and the three record links. Every field
-that reaches the wire is a parallel register or port, so a multiplexer over
-it costs about 0.7 LUT4 per bit. The structure below therefore keeps fields
-in one place, shares them between packet types and moves whatever arrives as
-a word stream through RAM or a shift window instead of a multiplexer.
+4,548 flip-flops to about these figures, with the bytes of every packet
+unchanged. Most of what remains is the packetizer's header multiplexer and
+CRC-64, the receive filter, the register bridge and the three record links.
+Every field that reaches the wire is a parallel register or port, so a
+multiplexer over it costs about 0.7 LUT4 per bit. The structure below
+therefore keeps fields in one place, shares them between packet types and
+moves whatever arrives as a word stream through RAM or a shift window
+instead of a multiplexer.
 
-The unit is timed out of context with every clock at 167 MHz, a third above
-the 125 MHz of clk_pool and rgmii_rxc, because the routes of the full device
-take that margin back. ``make pnr-ooc UNIT=network`` stops in nextpnr's
-packer, because a DELAYF of ``rgmii_rx`` can only be placed at a top-level
-pin. The figures below come from the same Yosys and nextpnr commands and
-options (static placer, router1) with DELAYF replaced by a wire, IDDRX1F and
-ODDRX1F replaced by fabric flops and the MDIO pin left as logic, so they
-cover the core logic only.
+The unit is timed out of context as ``network_core``, because nextpnr places
+a DELAYF only at a top-level pin, and ``network`` is left with nothing but
+the I/O cells and the MDIO buffer. ``make pnr-ooc UNIT=network_core
+FREQ=167`` reads the clock targets from ``flow/ooc/network_core_clocks.py``:
+167 MHz for clk_pool and rgmii_rxc and 83 MHz for clk_ctl, a third above
+each clock, because the routes of the full device take that margin back. The
+static placer and router1 give the figures below.
 
 =============  =========  =========  =========  =========
 Clock          Seed 1     Seed 2     Seed 3     Seed 4
 =============  =========  =========  =========  =========
-clk_pool       142.2 MHz  146.1 MHz  146.5 MHz  139.7 MHz
-rgmii_rxc      187.4 MHz  174.3 MHz  184.6 MHz  167.6 MHz
-clk_ctl        176.4 MHz  177.2 MHz  171.1 MHz  173.6 MHz
+clk_pool       162.4 MHz  168.2 MHz  155.4 MHz  168.6 MHz
+rgmii_rxc      189.8 MHz  181.5 MHz  191.6 MHz  172.9 MHz
+clk_ctl        167.5 MHz  174.3 MHz  173.8 MHz  182.4 MHz
 =============  =========  =========  =========  =========
 
-rgmii_rxc and clk_ctl meet 167 MHz on every seed, and clk_pool on none.
-Routing takes about three quarters of the slowest clk_pool path, which runs
-from the checksum pass through the counter RAM's asynchronous read and the
-header multiplexer into the byte register.
+rgmii_rxc and clk_ctl meet their targets on every seed, and clk_pool on
+seeds 2 and 4 only. The slowest clk_pool paths now run from a byte position
+flop through five LUT levels of the header multiplexer into the byte
+register, with about three quarters of the delay in routing. Hold is met
+with 0.09 ns on every seed.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -447,6 +527,13 @@ The following choices keep the logic between flops short.
   reads its head a cycle ahead into the EBR output register and offers an
   entry only once its write is a cycle old. It never reads the slot at its
   tail, so a queue entry is never read in the cycle it is written.
+* The packetizer registers its choice of source and acts on it one cycle
+  later, and only when it was made in a whole idle cycle, so a source's
+  queue compare never reaches the state register. The counter RAM address is
+  a flop, set one cycle ahead from the byte position, and the counter index
+  of the packet type is registered.
+* The receive filter keeps the IPv4 total length less 20 once it has
+  arrived, so the UDP length check is a single compare.
 * The packetizer takes a chosen packet's totals from the registered kind one
   cycle after it chooses, not from the arbiter. A read may reach a link in
   the first cycle of that link's reset, which the link ignores.

@@ -102,13 +102,16 @@ Reset sources
      - the request is stretched to 16 ``clk_pool`` cycles, so about ten
        ``clk_ctl`` cycles
    * - ``rst_rx``
-     - loss of PLL lock only
-     - while the PLL is unlocked, plus two ``rgmii_rxc`` edges
+     - loss of PLL lock, and for the network's receive side alone
+       (``rst_receive``) bit 3 of ``reset_request``
+     - while the PLL is unlocked, plus two ``rgmii_rxc`` edges, or one
+       ``clk_ctl`` cycle of request plus two ``rgmii_rxc`` edges
 
 A ctl reset is held back until ``response_sent`` pulses, so the host receives
-the response to the write that asked for it. ``response_sent`` pulses for
-every register response, so if that response is lost, the reset follows the
-next response that leaves.
+the response to the write that asked for it. ``response_sent`` pulses only
+for a response built while the reset waits (see *Network unit*, section
+*Register bus*), so if that response is lost, the reset follows the next
+such response that leaves.
 
 A loss of PLL lock resets ``clk_pool``, ``clk_ctl`` and ``rgmii_rxc``
 together. The adc domain is not reset by it, and the sample index runs on.
@@ -248,9 +251,9 @@ what each reset alone does everywhere else.
 ``rgmii_rxc``
 ~~~~~~~~~~~~~
 
-``rst_rx`` has no source of its own and is asserted only with the PLL
-domains. *Network unit*, section *Resets*, gives its effect on the receive
-side. A stop of ``rgmii_rxc`` resets nothing. Receiving stops, and a ctl
+``rst_rx`` is asserted with the PLL domains, and the network's receive side
+alone can be reset by bit 3 of ``reset_request``. *Network unit*, section
+*Resets*, gives the effect on the receive side. A stop of ``rgmii_rxc`` resets nothing. Receiving stops, and a ctl
 reset during the stop holds the register request path in reset until the
 clock runs again.
 

@@ -24,7 +24,10 @@ module channelizer #(
     output logic               power_valid,
     input  logic               power_ready,
     output logic [5:0]         power_slot,
-    output logic [46:0]        power_value
+    output logic [46:0]        power_value,
+    output logic               applied_gain_we,
+    output logic [5:0]         applied_gain_slot,
+    output logic [15:0]        applied_gain_value
 );
 
   // Register the input, predicting the index across missing samples
@@ -243,6 +246,11 @@ module channelizer #(
   logic [5:0]  requantized_label;
   logic [2:0]  requantized_sequence;
 
+  // Report every gain write, so that the gain registers read the gain in use
+  assign applied_gain_we    = (gain_we || computed_we) && !rst_ctl;
+  assign applied_gain_slot  = gain_we ? gain_slot : computed_slot;
+  assign applied_gain_value = gain_we ? gain_value : computed_value;
+
   requantizer scale (
       .adc_clk     (adc_clk),
       .in_re       (spectrum_re),
@@ -250,9 +258,9 @@ module channelizer #(
       .in_label    (spectrum_label),
       .in_sequence (spectrum_sequence),
       .clk_ctl     (clk_ctl),
-      .gain_we     ((gain_we || computed_we) && !rst_ctl),
-      .gain_slot   (gain_we ? gain_slot : computed_slot),
-      .gain_value  (gain_we ? gain_value : computed_value),
+      .gain_we     (applied_gain_we),
+      .gain_slot   (applied_gain_slot),
+      .gain_value  (applied_gain_value),
       .out_iq      (requantized),
       .out_label   (requantized_label),
       .out_sequence(requantized_sequence)

@@ -75,7 +75,7 @@ module mac_rx
   logic        arp_frame;
   logic        ip_good;
   logic        arp_good;
-  logic [15:0] ip_total_length;
+  logic [16:0] udp_room;
   logic        checked;
   logic        header_done;
   logic        address_match;
@@ -98,7 +98,7 @@ module mac_rx
     protocol_match <= byte_data == 8'd17;
     fragment_clear <= current[13:0] == '0;
     port_match     <= current[15:0] == REGISTER_PORT;
-    length_fits    <= window[15:3] != '0 && window[15:0] + 16'd20 <= ip_total_length;
+    length_fits    <= window[15:3] != '0 && !udp_room[16] && window[15:0] <= udp_room[15:0];
     word_0001      <= current[15:0] == 16'h0001;
     word_0800      <= current[15:0] == 16'h0800;
     word_0604      <= current[15:0] == 16'h0604;
@@ -118,7 +118,7 @@ module mac_rx
         arp_frame <= current[15:0] == 16'h0806;
       end
       if (at_offset[17])
-        ip_total_length <= current[15:0];
+        udp_room <= {1'b0, current[15:0]} - 17'd20;
     end
 
   // The offsets below are one past the byte each comparison was made on, and

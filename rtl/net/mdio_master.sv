@@ -52,7 +52,6 @@ module mdio_master
       mdio_out   <= 1'b1;
       mdio_drive <= 1'b0;
       read_valid <= 1'b0;
-      read_data  <= '0;
     end else begin
       read_valid <= 1'b0;
 

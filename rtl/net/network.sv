@@ -31,6 +31,7 @@ module network
     input  logic [31:0]   time_ticks,
     input  logic [7:0]    time_flags,
     input  logic          phy_reset_request,
+    input  logic          rx_reset_request,
 
     // MDIO access (clk_ctl)
     input  logic          mdio_command_valid,
@@ -45,6 +46,7 @@ module network
     output reg_request_t  reg_request,
     input  logic          reg_done,
     input  logic [31:0]   reg_read_data,
+    input  logic          ctl_reset_pending,
     output logic          response_sent,
 
     // Record streams (clk_ctl)
@@ -77,424 +79,141 @@ module network
     output logic          raw_done
 );
 
-  // Settings into clk_pool
-  // Both crossings below hold their last word in the receiving register, so
-  // the settings are used straight from there.
-  net_config_t config_pool;
-  logic        config_pool_valid;
-  logic        config_arrived_valid;
+  // Receive pins
+  // The PHY centres RXC in the data eye, but RXC then reaches the I/O cells
+  // through the clock tree, so each data and control pin is delayed by about
+  // the same amount to keep hold.
+  logic [4:0] rx_pin;
+  logic [4:0] rx_delayed;
+  logic [4:0] rx_rise;
+  logic [4:0] rx_fall;
 
-  ctl_to_pool #(
-      .WIDTH($bits(net_config_t))
-  ) config_to_pool (
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .in_valid  (1'b1),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .in_ready  (),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .in_data   (config_ctl),
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .out_valid (config_arrived_valid),
-      .out_data  (config_pool)
-  );
+  assign rx_pin = {rgmii_rx_ctl, rgmii_rxd};
 
-  always_ff @(posedge clk_pool)
-    if (rst_pool)
-      config_pool_valid <= 1'b0;
-    else if (config_arrived_valid)
-      config_pool_valid <= 1'b1;
+  for (genvar lane = 0; lane < 5; lane++) begin : gen_rx_pin
+    DELAYF #(
+        .DEL_MODE ("USER_DEFINED"),
+        .DEL_VALUE(RX_DELAY_TAPS)
+    ) delay (
+        .A        (rx_pin[lane]),
+        .LOADN    (1'b1),
+        .MOVE     (1'b0),
+        .DIRECTION(1'b0),
+        .Z        (rx_delayed[lane]),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .CFLAG    ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
 
-  // Settings into rgmii_rxc
-  // The addresses are offered again as soon as each transfer completes, so a
-  // change reaches the receive filter within a few handshakes.
-  logic        address_arrived;
-  logic [47:0] device_mac_rx;
-  logic [31:0] device_ip_rx;
-  logic        config_rx_valid;
+    IDDRX1F capture (
+        .D   (rx_delayed[lane]),
+        .SCLK(rgmii_rxc),
+        .RST (1'b0),
+        .Q0  (rx_rise[lane]),
+        .Q1  (rx_fall[lane])
+    );
+  end
 
-  handshake_cdc #(
-      .WIDTH(80)
-  ) config_to_rx (
-      .src_clk  (clk_ctl),
-      .src_rst  (rst_ctl),
-      .src_valid(1'b1),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .src_ready(),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .src_data ({config_ctl.device_mac, config_ctl.device_ip}),
-      .dst_clk  (rgmii_rxc),
-      .dst_rst  (rst_rx),
-      .dst_valid(address_arrived),
-      .dst_ready(1'b1),
-      .dst_data ({device_mac_rx, device_ip_rx})
-  );
-
-  always_ff @(posedge rgmii_rxc)
-    if (rst_rx)
-      config_rx_valid <= 1'b0;
-    else if (address_arrived)
-      config_rx_valid <= 1'b1;
-
-  // Receive path
-  logic       rx_byte_valid;
-  logic [7:0] rx_byte;
-  logic       rx_frame_end;
-  logic       rx_frame_good;
-
-  rgmii_rx #(
-      .RX_DELAY_TAPS(RX_DELAY_TAPS)
-  ) receiver (
-      .rgmii_rxc   (rgmii_rxc),
-      .rst_rx      (rst_rx),
-      .rgmii_rxd   (rgmii_rxd),
-      .rgmii_rx_ctl(rgmii_rx_ctl),
-      .byte_valid  (rx_byte_valid),
-      .byte_data   (rx_byte),
-      .frame_end   (rx_frame_end),
-      .frame_good  (rx_frame_good)
-  );
-
-  // Reset the request path as one unit from either end
-  logic rx_link_rst;
-  logic ctl_link_rst;
-
-  paired_reset request_reset (
-      .clk_a      (rgmii_rxc),
-      .rst_a      (rst_rx),
-      .joint_rst_a(rx_link_rst),
-      .clk_b      (clk_ctl),
-      .rst_b      (rst_ctl),
-      .joint_rst_b(ctl_link_rst)
-  );
-
-  logic         datagram_valid;
-  logic         datagram_ready;
-  logic [32:0]  datagram_word;
-  logic         arp_rx_valid;
-  logic         arp_rx_ready;
-  arp_request_t arp_rx;
-
-  mac_rx filter (
-      .rgmii_rxc       (rgmii_rxc),
-      .rst             (rx_link_rst),
-      .device_mac      (device_mac_rx),
-      .device_ip       (device_ip_rx),
-      .config_valid    (config_rx_valid),
-      .byte_valid      (rx_byte_valid),
-      .byte_data       (rx_byte),
-      .frame_end       (rx_frame_end),
-      .frame_good      (rx_frame_good),
-      .request_valid   (datagram_valid),
-      .request_ready   (datagram_ready),
-      .request_data    (datagram_word),
-      .arp_valid       (arp_rx_valid),
-      .arp_ready       (arp_rx_ready),
-      .arp_request     (arp_rx)
-  );
-
-  logic        request_valid;
-  logic        request_ready;
-  logic [32:0] request_word;
-
-  async_fifo #(
-      .WIDTH     (33),
-      .DEPTH_LOG2(4)
-  ) request_fifo (
-      .wr_clk  (rgmii_rxc),
-      .wr_rst  (rst_rx),
-      .wr_valid(datagram_valid),
-      .wr_ready(datagram_ready),
-      .wr_data (datagram_word),
-      .rd_clk  (clk_ctl),
-      .rd_rst  (rst_ctl),
-      .rd_valid(request_valid),
-      .rd_ready(request_ready),
-      .rd_data (request_word)
-  );
-
-  // Register bridge
-  logic        response_valid;
-  logic        response_ready;
-  logic [31:0] response_data;
-  logic        response_last;
-
-  reg_bridge bridge (
-      .clk_ctl       (clk_ctl),
-      .rst_ctl       (rst_ctl),
-      .link_rst      (ctl_link_rst),
-      .request_valid (request_valid),
-      .request_ready (request_ready),
-      .request_data  (request_word),
-      .reg_valid     (reg_valid),
-      .reg_ready     (reg_ready),
-      .reg_request   (reg_request),
-      .reg_done      (reg_done),
-      .reg_read_data (reg_read_data),
-      .time_seconds  (time_seconds),
-      .time_ticks    (time_ticks),
-      .time_flags    (time_flags),
-      .response_valid(response_valid),
-      .response_ready(response_ready),
-      .response_data (response_data),
-      .response_last (response_last)
-  );
-
-  // Merge the single-record sources
-  logic [2:0]  single_valid;
-  logic [2:0]  single_ready;
-  logic [31:0] single_data [3];
-  logic [2:0]  single_last;
-  logic        merged_valid;
-  logic        merged_ready;
-  logic [31:0] merged_data;
-  logic        merged_last;
-
-  assign single_valid   = {response_valid, acquisition_valid, status_valid};
-  assign single_data[0] = status_data;
-  assign single_data[1] = acquisition_data;
-  assign single_data[2] = response_data;
-  assign single_last    = {response_last, acquisition_last, status_last};
-  assign {response_ready, acquisition_ready, status_ready} = single_ready;
-
-  record_merge #(
-      .SOURCES(3)
-  ) single_merge (
-      .clk      (clk_ctl),
-      .rst      (rst_ctl),
-      .in_valid (single_valid),
-      .in_ready (single_ready),
-      .in_data  (single_data),
-      .in_last  (single_last),
-      .out_valid(merged_valid),
-      .out_ready(merged_ready),
-      .out_data (merged_data),
-      .out_last (merged_last)
-  );
-
-  // Record links into clk_pool
-  logic [2:0]  link_reset;
-  logic [2:0]  packet_valid;
-  logic [4:0]  packet_records [3];
-  logic [15:0] packet_bytes [3];
-  logic [2:0]  packet_pop;
-  logic [2:0]  word_select;
-  logic [2:0]  word_read;
-  logic [31:0] word_data [3];
-
-  record_link #(
-      .DEPTH_LOG2 (9),
-      .MAX_RECORDS(16)
-  ) measurement_link (
-      .clk_ctl       (clk_ctl),
-      .rst_ctl       (rst_ctl),
-      .in_valid      (measurement_valid),
-      .in_ready      (measurement_ready),
-      .in_data       (measurement_data),
-      .in_last       (measurement_last),
-      .clk_pool      (clk_pool),
-      .rst_pool      (rst_pool),
-      .pool_phase    (pool_phase),
-      .pool_link_rst (link_reset[0]),
-      .packet_valid  (packet_valid[0]),
-      .packet_records(packet_records[0]),
-      .packet_bytes  (packet_bytes[0]),
-      .packet_pop    (packet_pop[0]),
-      .word_select   (word_select[0]),
-      .word_read     (word_read[0]),
-      .word_data     (word_data[0])
-  );
-
-  record_link #(
-      .DEPTH_LOG2 (8),
-      .MAX_RECORDS(16)
-  ) telemetry_link (
-      .clk_ctl       (clk_ctl),
-      .rst_ctl       (rst_ctl),
-      .in_valid      (telemetry_valid),
-      .in_ready      (telemetry_ready),
-      .in_data       (telemetry_data),
-      .in_last       (telemetry_last),
-      .clk_pool      (clk_pool),
-      .rst_pool      (rst_pool),
-      .pool_phase    (pool_phase),
-      .pool_link_rst (link_reset[1]),
-      .packet_valid  (packet_valid[1]),
-      .packet_records(packet_records[1]),
-      .packet_bytes  (packet_bytes[1]),
-      .packet_pop    (packet_pop[1]),
-      .word_select   (word_select[1]),
-      .word_read     (word_read[1]),
-      .word_data     (word_data[1])
-  );
-
-  record_link #(
-      .DEPTH_LOG2 (8),
-      .MAX_RECORDS(1)
-  ) single_link (
-      .clk_ctl       (clk_ctl),
-      .rst_ctl       (rst_ctl),
-      .in_valid      (merged_valid),
-      .in_ready      (merged_ready),
-      .in_data       (merged_data),
-      .in_last       (merged_last),
-      .clk_pool      (clk_pool),
-      .rst_pool      (rst_pool),
-      .pool_phase    (pool_phase),
-      .pool_link_rst (link_reset[2]),
-      .packet_valid  (packet_valid[2]),
-      .packet_records(packet_records[2]),
-      .packet_bytes  (packet_bytes[2]),
-      .packet_pop    (packet_pop[2]),
-      .word_select   (word_select[2]),
-      .word_read     (word_read[2]),
-      .word_data     (word_data[2])
-  );
-
-  // ARP requests into clk_pool
-  logic         arp_valid;
-  logic         arp_ready;
-  arp_request_t arp_request;
-
-  handshake_cdc #(
-      .WIDTH($bits(arp_request_t))
-  ) arp_to_pool (
-      .src_clk  (rgmii_rxc),
-      .src_rst  (rst_rx),
-      .src_valid(arp_rx_valid),
-      .src_ready(arp_rx_ready),
-      .src_data (arp_rx),
-      .dst_clk  (clk_pool),
-      .dst_rst  (rst_pool),
-      .dst_valid(arp_valid),
-      .dst_ready(arp_ready),
-      .dst_data (arp_request)
-  );
-
-  // Transmit path
-  logic       tx_valid;
-  logic       tx_ready;
+  // Logic behind the I/O cells
   logic [7:0] tx_data;
-  logic       tx_last;
+  logic       tx_enable;
   logic       tx_error;
-  logic       response_sent_pool;
+  logic       mdio_out;
+  logic       mdio_drive;
 
-  packetizer builder (
-      .clk_pool      (clk_pool),
-      .rst_pool      (rst_pool),
-      .config_pool   (config_pool),
-      .config_valid  (config_pool_valid),
-      .source_reset  (link_reset),
-      .packet_valid  (packet_valid),
-      .packet_records(packet_records),
-      .packet_bytes  (packet_bytes),
-      .packet_pop    (packet_pop),
-      .word_select   (word_select),
-      .word_read     (word_read),
-      .word_data     (word_data),
-      .raw_ready     (raw_ready),
-      .raw_index     (raw_index),
-      .raw_seconds   (raw_seconds),
-      .raw_ticks     (raw_ticks),
-      .raw_flags     (raw_flags),
-      .raw_read      (raw_read),
-      .raw_address   (raw_address),
-      .raw_data      (raw_data),
-      .raw_done      (raw_done),
-      .arp_valid     (arp_valid),
-      .arp_ready     (arp_ready),
-      .arp_request   (arp_request),
-      .tx_valid      (tx_valid),
-      .tx_ready      (tx_ready),
-      .tx_data       (tx_data),
-      .tx_last       (tx_last),
-      .tx_error      (tx_error),
-      .response_sent (response_sent_pool)
+  network_core #(
+      .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+  ) core (
+      .clk_pool          (clk_pool),
+      .rst_pool          (rst_pool),
+      .pool_phase        (pool_phase),
+      .clk_ctl           (clk_ctl),
+      .rst_ctl           (rst_ctl),
+      .rgmii_rxc         (rgmii_rxc),
+      .rst_rx            (rst_rx),
+      .rx_rise           (rx_rise),
+      .rx_fall           (rx_fall),
+      .tx_data           (tx_data),
+      .tx_enable         (tx_enable),
+      .tx_error          (tx_error),
+      .phy_mdc           (phy_mdc),
+      .mdio_out          (mdio_out),
+      .mdio_drive        (mdio_drive),
+      .mdio_in           (phy_mdio),
+      .phy_reset_n       (phy_reset_n),
+      .config_ctl        (config_ctl),
+      .time_seconds      (time_seconds),
+      .time_ticks        (time_ticks),
+      .time_flags        (time_flags),
+      .phy_reset_request (phy_reset_request),
+      .rx_reset_request  (rx_reset_request),
+      .mdio_command_valid(mdio_command_valid),
+      .mdio_command_ready(mdio_command_ready),
+      .mdio_command      (mdio_command),
+      .mdio_read_valid   (mdio_read_valid),
+      .mdio_read_data    (mdio_read_data),
+      .reg_valid         (reg_valid),
+      .reg_ready         (reg_ready),
+      .reg_request       (reg_request),
+      .reg_done          (reg_done),
+      .reg_read_data     (reg_read_data),
+      .ctl_reset_pending (ctl_reset_pending),
+      .response_sent     (response_sent),
+      .measurement_valid (measurement_valid),
+      .measurement_ready (measurement_ready),
+      .measurement_data  (measurement_data),
+      .measurement_last  (measurement_last),
+      .telemetry_valid   (telemetry_valid),
+      .telemetry_ready   (telemetry_ready),
+      .telemetry_data    (telemetry_data),
+      .telemetry_last    (telemetry_last),
+      .status_valid      (status_valid),
+      .status_ready      (status_ready),
+      .status_data       (status_data),
+      .status_last       (status_last),
+      .acquisition_valid (acquisition_valid),
+      .acquisition_ready (acquisition_ready),
+      .acquisition_data  (acquisition_data),
+      .acquisition_last  (acquisition_last),
+      .raw_ready         (raw_ready),
+      .raw_index         (raw_index),
+      .raw_seconds       (raw_seconds),
+      .raw_ticks         (raw_ticks),
+      .raw_flags         (raw_flags),
+      .raw_read          (raw_read),
+      .raw_address       (raw_address),
+      .raw_data          (raw_data),
+      .raw_done          (raw_done)
   );
 
-  rgmii_tx transmitter (
-      .clk_pool    (clk_pool),
-      .rst_pool    (rst_pool),
-      .in_valid    (tx_valid),
-      .in_ready    (tx_ready),
-      .in_data     (tx_data),
-      .in_last     (tx_last),
-      .in_error    (tx_error),
-      .rgmii_txc   (rgmii_txc),
-      .rgmii_tx_ctl(rgmii_tx_ctl),
-      .rgmii_txd   (rgmii_txd)
+  // Transmit pins, low nibble in the high half of TXC
+  // TXC leaves edge aligned with the data, because the PHY delays it.
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_tx_pin
+    ODDRX1F data_pin (
+        .SCLK(clk_pool),
+        .RST (1'b0),
+        .D0  (tx_data[lane]),
+        .D1  (tx_data[lane+4]),
+        .Q   (rgmii_txd[lane])
+    );
+  end
+
+  ODDRX1F control_pin (
+      .SCLK(clk_pool),
+      .RST (1'b0),
+      .D0  (tx_enable),
+      .D1  (tx_enable ^ tx_error),
+      .Q   (rgmii_tx_ctl)
   );
 
-  // Report sent register responses to clk_ctl
-  // The pulse is held until the next launch edge of the 2:1 crossing.
-  logic response_sent_held;
-  logic response_sent_launch;
-
-  always_ff @(posedge clk_pool)
-    if (rst_pool)
-      response_sent_held <= 1'b0;
-    else if (response_sent_pool)
-      response_sent_held <= 1'b1;
-    else if (response_sent_launch)
-      response_sent_held <= 1'b0;
-
-  pool_to_ctl #(
-      .WIDTH(1)
-  ) response_sent_crossing (
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .in_valid  (response_sent_held),
-      .in_ready  (response_sent_launch),
-      .in_data   (1'b1),
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .out_valid (response_sent),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .out_data  ()
-      /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  // PHY management
-  logic mdio_out;
-  logic mdio_drive;
-
-  mdio_master management (
-      .clk_ctl      (clk_ctl),
-      .rst_ctl      (rst_ctl),
-      .command_valid(mdio_command_valid),
-      .command_ready(mdio_command_ready),
-      .command      (mdio_command),
-      .read_valid   (mdio_read_valid),
-      .read_data    (mdio_read_data),
-      .mdc          (phy_mdc),
-      .mdio_out     (mdio_out),
-      .mdio_drive   (mdio_drive),
-      .mdio_in      (phy_mdio)
+  ODDRX1F clock_pin (
+      .SCLK(clk_pool),
+      .RST (1'b0),
+      .D0  (1'b1),
+      .D1  (1'b0),
+      .Q   (rgmii_txc)
   );
 
   assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
-
-  // Hold the PHY in reset after configuration and on request
-  // A ctl reset leaves the PHY alone, so the link stays up across it.
-  localparam int PHY_RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
-
-  logic [PHY_RESET_BITS-1:0] phy_reset_count;
-
-  initial begin
-    phy_reset_count = '0;
-    phy_reset_n     = 1'b0;
-  end
-
-  always_ff @(posedge clk_ctl)
-    if (phy_reset_request) begin
-      phy_reset_count <= '0;
-      phy_reset_n     <= 1'b0;
-    end else if (phy_reset_count != PHY_RESET_BITS'(PHY_RESET_CYCLES))
-      phy_reset_count <= phy_reset_count + 1'd1;
-    else
-      phy_reset_n <= 1'b1;
 
 endmodule

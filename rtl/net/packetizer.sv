@@ -76,6 +76,7 @@ module packetizer
   logic          response;
   logic          sending;
   logic          advance;
+  logic          load_byte;
   logic          abort;
   logic          clearing;
   logic [3:0]    clear_address;
@@ -85,24 +86,33 @@ module packetizer
   logic [2:0]    raw_part;
 
   // Choose the next packet
-  // Measurement packets go first, so they wait at most for the frame on the
-  // wire. The other sources take turns.
+  // Measurement packets and the single-record link (register responses,
+  // status and acquisition records) take turns ahead of everything else, so
+  // each waits at most for the frame on the wire and one packet of the other.
+  // Telemetry, snapshot parts and ARP replies take turns after them.
   logic       pending [5];
   logic [2:0] candidate;
   logic       candidate_found;
   logic [2:0] index;
+  logic       single_turn;
 
   always_comb begin
-    pending[KIND_MEASUREMENT] = packet_valid[0];
+    pending[KIND_MEASUREMENT] = 1'b0;
     pending[KIND_TELEMETRY]   = packet_valid[1];
-    pending[KIND_SINGLE]      = packet_valid[2];
+    pending[KIND_SINGLE]      = 1'b0;
     pending[KIND_RAW]         = raw_ready;
     pending[KIND_ARP]         = arp_valid;
 
     candidate       = KIND_MEASUREMENT;
-    candidate_found = packet_valid[0];
+    candidate_found = 1'b0;
     index           = last_served;
-    if (!packet_valid[0])
+    if (packet_valid[0] && !(packet_valid[2] && single_turn)) begin
+      candidate       = KIND_MEASUREMENT;
+      candidate_found = 1'b1;
+    end else if (packet_valid[2]) begin
+      candidate       = KIND_SINGLE;
+      candidate_found = 1'b1;
+    end else
       for (int step_index = 4; step_index >= 1; step_index--) begin
         index = 3'((int'(last_served) - 1 + step_index) % 4 + 1);
         if (pending[index]) begin
@@ -111,6 +121,21 @@ module packetizer
         end
       end
   end
+
+  // Register the choice, made only from a whole idle cycle
+  // The sources' valid flags come from their queue compares, so the choice
+  // waits a cycle in a register. A choice made in the cycle of a release
+  // could still see the released packet, so it is never used.
+  logic [2:0] chosen;
+  logic       chosen_found;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      chosen_found <= 1'b0;
+    end else begin
+      chosen       <= candidate;
+      chosen_found <= candidate_found && state == P_IDLE && !clearing;
+    end
 
   // Words from the sources
   // A record link or the snapshot register clears its word while it is not
@@ -149,7 +174,6 @@ module packetizer
   logic        descriptor_done;
 
   assign header_type     = packet_type | (is_raw ? TYPE_RAW : 8'd0);
-  assign type_index      = header_type[2:0] - 3'd1;
   assign type_counted    = type_index < 3'd6;
   assign descriptor_read = is_link && (step < 4'd4 || (response && step < 4'd7));
   assign descriptor_done = !is_link ? step == 4'd4 : response ? step == 4'd10 : step == 4'd7;
@@ -179,11 +203,23 @@ module packetizer
         default: ;
       endcase
 
+  // Register the counter index of the type, which settles at descriptor
+  // step 3, long before the header or the count steps use it
   always_ff @(posedge clk_pool)
-    if (state == P_IDLE)
-      response <= 1'b0;
-    else if (state == P_DESCRIPTOR && is_link && step == 4'd3)
-      response <= fetched_word[31:24] == TYPE_RESPONSE;
+    type_index <= header_type[2:0] - 3'd1;
+
+  // A register response sent with bit 6 of its descriptor set releases a
+  // pending clk_ctl reset
+  logic releases_reset;
+
+  always_ff @(posedge clk_pool)
+    if (state == P_IDLE) begin
+      response       <= 1'b0;
+      releases_reset <= 1'b0;
+    end else if (state == P_DESCRIPTOR && is_link && step == 4'd3) begin
+      response       <= fetched_word[31:24] == TYPE_RESPONSE;
+      releases_reset <= fetched_word[31:24] == TYPE_RESPONSE && fetched_word[6];
+    end
 
   // Settings, held while a packet is built
   // The host address is cleared for a register response, which goes to the
@@ -350,13 +386,20 @@ module packetizer
 
   assign count_packet = state == P_FINISH && sending && !is_arp && type_counted;
 
-  always_comb
-    if (count_step == 2'd1 || u[9] || p[2])
-      counter_read = IDENTIFICATION;
-    else if (count_step == 2'd2)
-      counter_read = {count_type, 1'b1};
-    else
-      counter_read = {type_index, u[25] || type_index == 3'd7};
+  // Select the word to read one cycle ahead, so the RAM address comes from a
+  // flop. The identification is read until the sequence number of the
+  // header, and the low sequence word from then on until the count steps.
+  always_ff @(posedge clk_pool)
+    if (count_packet)
+      counter_read <= IDENTIFICATION;
+    else if (count_step == 2'd1)
+      counter_read <= {count_type, 1'b1};
+    else if (count_step != 2'd0 || state == P_IDLE)
+      counter_read <= IDENTIFICATION;
+    else if (load_byte && udp_position[49])
+      counter_read <= {type_index, 1'b1};
+    else if (load_byte && udp_position[51])
+      counter_read <= {type_index, type_index == 3'd7};
 
   assign counter_word = counter_memory[counter_read];
 
@@ -446,7 +489,6 @@ module packetizer
   logic [2:0]  trailer_index;
   logic        in_header;
   logic        header_last;
-  logic        load_byte;
   logic        at_end;
   logic        crc_on;
   logic        crc_enable;
@@ -563,22 +605,27 @@ module packetizer
       is_arp      <= 1'b0;
       word_select <= '0;
       last_served <= KIND_ARP;
+      single_turn <= 1'b0;
       raw_part    <= '0;
       sending     <= 1'b0;
       step        <= '0;
     end else begin
       case (state)
         P_IDLE:
-          if (candidate_found && !clearing) begin
-            kind        <= candidate;
-            is_link     <= candidate <= KIND_SINGLE;
-            is_raw      <= candidate == KIND_RAW;
-            is_arp      <= candidate == KIND_ARP;
-            word_select <= candidate <= KIND_SINGLE ? 3'b001 << candidate[1:0] : 3'b000;
+          if (chosen_found) begin
+            kind        <= chosen;
+            is_link     <= chosen <= KIND_SINGLE;
+            is_raw      <= chosen == KIND_RAW;
+            is_arp      <= chosen == KIND_ARP;
+            word_select <= chosen <= KIND_SINGLE ? 3'b001 << chosen[1:0] : 3'b000;
             state       <= P_DESCRIPTOR;
             step        <= '0;
-            if (candidate != KIND_MEASUREMENT)
-              last_served <= candidate;
+            if (chosen == KIND_MEASUREMENT)
+              single_turn <= 1'b1;
+            else if (chosen == KIND_SINGLE)
+              single_turn <= 1'b0;
+            else
+              last_served <= chosen;
           end
 
         // Read the first record's descriptor, then present the first byte
@@ -628,7 +675,7 @@ module packetizer
 
   assign arp_ready     = state == P_FINISH && is_arp;
   assign raw_done      = state == P_FINISH && is_raw && raw_part == 3'(RAW_PARTS - 1);
-  assign response_sent = state == P_FINISH && kind == KIND_SINGLE && packet_type == TYPE_RESPONSE;
+  assign response_sent = state == P_FINISH && kind == KIND_SINGLE && releases_reset;
 
   // synthesis translate_off
   always @(posedge clk_pool)

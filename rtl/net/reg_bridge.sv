@@ -21,6 +21,7 @@ module reg_bridge
     input  logic [31:0]  time_seconds,
     input  logic [31:0]  time_ticks,
     input  logic [7:0]   time_flags,
+    input  logic         reset_pending,
 
     output logic         response_valid,
     input  logic         response_ready,
@@ -206,8 +207,6 @@ module reg_bridge
       in_receive      <= 1'b1;
       stored_valid    <= 1'b0;
       stored_half     <= 1'b0;
-      stored_sequence <= '0;
-      stored_count    <= '0;
       word_index      <= '0;
       has_write       <= 1'b0;
       bad_operation   <= 1'b0;
@@ -398,7 +397,8 @@ module reg_bridge
 
   // Response record
   // Each descriptor word is loaded into a register as the word before it is
-  // taken, so the record stream starts from flops.
+  // taken, so the record stream starts from flops. Bit 6 of the first word
+  // marks a response sent while a clk_ctl reset waits, which releases it.
   logic [15:0] response_length;
   logic [31:0] descriptor_out;
 
@@ -406,7 +406,7 @@ module reg_bridge
 
   always_ff @(posedge clk_ctl)
     if (state != B_SEND_DESCRIPTOR)
-      descriptor_out <= {TYPE_RESPONSE, 8'hFF, time_flags, 1'b1, 7'd0};
+      descriptor_out <= {TYPE_RESPONSE, 8'hFF, time_flags, 1'b1, reset_pending, 6'd0};
     else if (response_ready)
       case (descriptor_index)
         3'd0:    descriptor_out <= {response_length, 16'd0};

@@ -2,13 +2,11 @@
 
 module rgmii_rx
   import net_pkg::*;
-#(
-    parameter int RX_DELAY_TAPS = 66
-) (
+(
     input  logic       rgmii_rxc,
     input  logic       rst_rx,
-    input  logic [3:0] rgmii_rxd,
-    input  logic       rgmii_rx_ctl,
+    input  logic [4:0] rise_sample,
+    input  logic [4:0] fall_sample,
 
     output logic       byte_valid,
     output logic [7:0] byte_data,
@@ -19,41 +17,6 @@ module rgmii_rx
   localparam logic [31:0] FCS_RESIDUE = 32'hDEBB20E3;
   localparam int          BYTES_MIN   = 64;
   localparam int          BYTES_MAX   = 1522;
-
-  logic [4:0] pin;
-  logic [4:0] delayed;
-  logic [4:0] rise_sample;
-  logic [4:0] fall_sample;
-
-  // Delay every pin ahead of its IDDRX1F
-  // The PHY centres RXC in the data eye, but RXC then reaches the I/O cells
-  // through the clock tree, so each data and control pin is delayed by about
-  // the same amount to keep hold.
-  assign pin = {rgmii_rx_ctl, rgmii_rxd};
-
-  for (genvar lane = 0; lane < 5; lane++) begin : gen_pin
-    DELAYF #(
-        .DEL_MODE ("USER_DEFINED"),
-        .DEL_VALUE(RX_DELAY_TAPS)
-    ) delay (
-        .A        (pin[lane]),
-        .LOADN    (1'b1),
-        .MOVE     (1'b0),
-        .DIRECTION(1'b0),
-        .Z        (delayed[lane]),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .CFLAG    ()
-        /* verilator lint_on PINCONNECTEMPTY */
-    );
-
-    IDDRX1F capture (
-        .D   (delayed[lane]),
-        .SCLK(rgmii_rxc),
-        .RST (1'b0),
-        .Q0  (rise_sample[lane]),
-        .Q1  (fall_sample[lane])
-    );
-  end
 
   // Assemble the byte, low nibble on the rising edge
   logic       data_valid;
@@ -85,8 +48,6 @@ module rgmii_rx
       byte_valid <= 1'b0;
       frame_end  <= 1'b0;
       frame_good <= 1'b0;
-      crc        <= '1;
-      length     <= '0;
       error_seen <= 1'b0;
     end else begin
       byte_valid <= 1'b0;

@@ -12,9 +12,9 @@ module rgmii_tx
     input  logic       in_last,
     input  logic       in_error,
 
-    output logic       rgmii_txc,
-    output logic       rgmii_tx_ctl,
-    output logic [3:0] rgmii_txd
+    output logic [7:0] out_data,
+    output logic       out_enable,
+    output logic       out_error
 );
 
   localparam int FRAME_BYTES_MIN = 60;
@@ -34,9 +34,6 @@ module rgmii_tx
   logic [5:0]  length;
   logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [7:0]  out_data;
-  logic        out_enable;
-  logic        out_error;
 
   assign in_ready = state == TX_DATA && !rst_pool;
 
@@ -50,8 +47,6 @@ module rgmii_tx
     if (rst_pool) begin
       state      <= TX_GAP;
       step       <= '0;
-      length     <= '0;
-      crc        <= '1;
       out_data   <= '0;
       out_enable <= 1'b0;
       out_error  <= 1'b0;
@@ -123,32 +118,5 @@ module rgmii_tx
         end
       endcase
     end
-
-  // Drive the pins from ODDRX1F, low nibble in the high half of TXC
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_data
-    ODDRX1F data_pin (
-        .SCLK(clk_pool),
-        .RST (1'b0),
-        .D0  (out_data[lane]),
-        .D1  (out_data[lane+4]),
-        .Q   (rgmii_txd[lane])
-    );
-  end
-
-  ODDRX1F control_pin (
-      .SCLK(clk_pool),
-      .RST (1'b0),
-      .D0  (out_enable),
-      .D1  (out_enable ^ out_error),
-      .Q   (rgmii_tx_ctl)
-  );
-
-  ODDRX1F clock_pin (
-      .SCLK(clk_pool),
-      .RST (1'b0),
-      .D0  (1'b1),
-      .D1  (1'b0),
-      .Q   (rgmii_txc)
-  );
 
 endmodule

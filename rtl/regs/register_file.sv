@@ -35,9 +35,20 @@ module register_file
     output logic            pool_reset_request,
     output logic            adc_reset_request,
     output logic            ctl_reset_request,
+    output logic            ctl_reset_pending,
+    output logic            rx_reset_request,
     input  logic            response_sent,
     input  logic [10:0]     status_flags,
     output logic            status_request,
+
+    // PHY management
+    output logic            mdio_command_valid,
+    input  logic            mdio_command_ready,
+    output mdio_command_t   mdio_command,
+    input  logic            mdio_read_valid,
+    input  logic [15:0]     mdio_read_data,
+    output logic            phy_reset_request,
+    input  logic            phy_reset_n,
 
     // time base
     output logic [6:0]      pps_tap,
@@ -90,7 +101,6 @@ module register_file
   reg_request_t   access;
   logic [9:0]     wait_count;
   logic [3:0]     gather_count;
-  logic           ctl_reset_pending;
 
   logic [15:0] board_id;
   logic [2:0]  control;
@@ -104,6 +114,8 @@ module register_file
   logic [31:0] aid;
   logic [31:0] lock_threshold;
   logic [15:0] cn0_threshold;
+  logic [15:0] mdio_value;
+  logic        mdio_refused;
 
   // Address decode
   logic [15:0] address;
@@ -178,7 +190,8 @@ module register_file
     READ_AID,
     READ_LOCK_THRESHOLD,
     READ_CN0_THRESHOLD,
-    READ_ADC_TAP
+    READ_ADC_TAP,
+    READ_MDIO_STATUS
   } read_source_e;
 
   // Decode the register read when the access is taken
@@ -203,6 +216,7 @@ module register_file
       16'h000C: request_source = READ_HOST_MAC_LOW;
       16'h000D: request_source = READ_HOST_IP;
       16'h000E: request_source = READ_HOST_PORT;
+      16'h0011: request_source = READ_MDIO_STATUS;
       16'h0100: request_source = READ_PPS_TAP;
       16'h0101: request_source = READ_PPS_PHASE;
       16'h0102: request_source = READ_ANCHOR_INDEX_LOW;
@@ -229,6 +243,9 @@ module register_file
 
   // Read value of a register held here
   logic [31:0] local_value;
+  logic        mdio_busy;
+
+  assign mdio_busy = mdio_command_valid || !mdio_command_ready;
 
   always_comb
     case (read_source)
@@ -264,6 +281,7 @@ module register_file
       READ_LOCK_THRESHOLD:    local_value = lock_threshold;
       READ_CN0_THRESHOLD:     local_value = {16'd0, cn0_threshold};
       READ_ADC_TAP:           local_value = {25'd0, adc_tap[address[3:0]]};
+      READ_MDIO_STATUS:       local_value = {mdio_busy, !phy_reset_n, mdio_refused, 13'd0, mdio_value};
       default:                local_value = '0;
     endcase
 
@@ -275,7 +293,6 @@ module register_file
     if (rst_ctl) begin
       step           <= R_IDLE;
       reg_done       <= 1'b0;
-      reg_read_data  <= '0;
       external_valid <= 1'b0;
       command_valid  <= 1'b0;
       wait_count     <= '0;
@@ -386,7 +403,6 @@ module register_file
       second_set         <= '0;
       for (int pair = 0; pair < 13; pair++)
         adc_tap[pair] <= '0;
-      adc_spi_data       <= '0;
       detect_threshold   <= 16'd1787;
       k_phase            <= 6'd11;
       k_freq             <= 6'd10;
@@ -399,20 +415,24 @@ module register_file
       adc_reset_request  <= 1'b0;
       ctl_reset_request  <= 1'b0;
       ctl_reset_pending  <= 1'b0;
+      rx_reset_request   <= 1'b0;
+      phy_reset_request  <= 1'b0;
+      mdio_command_valid <= 1'b0;
+      mdio_refused       <= 1'b0;
+      mdio_value         <= '0;
       status_request     <= 1'b0;
       pps_tap_write      <= 1'b0;
       second_set_write   <= 1'b0;
       adc_tap_write      <= 1'b0;
-      adc_tap_index      <= '0;
       snapshot_trigger   <= '0;
       adc_spi_write      <= 1'b0;
       calibrate          <= 1'b0;
       gain_write         <= 1'b0;
-      gain_slot          <= '0;
-      gain_value         <= '0;
     end else begin
       pool_reset_request <= 1'b0;
       adc_reset_request  <= 1'b0;
+      rx_reset_request   <= 1'b0;
+      phy_reset_request  <= 1'b0;
       status_request     <= 1'b0;
       pps_tap_write      <= 1'b0;
       second_set_write   <= 1'b0;
@@ -422,9 +442,17 @@ module register_file
       calibrate          <= 1'b0;
       gain_write         <= 1'b0;
 
-      // A ctl reset waits for the response that asked for it
+      // A ctl reset waits for a response sent while it was pending
+      // The bridge marks every response built while the reset waits, so an
+      // earlier response still in the packet queue does not release it.
       if (ctl_reset_pending && response_sent)
         ctl_reset_request <= 1'b1;
+
+      // Hold an MDIO command until the master takes it
+      if (mdio_command_valid && mdio_command_ready)
+        mdio_command_valid <= 1'b0;
+      if (mdio_read_valid)
+        mdio_value <= mdio_read_data;
 
       if (local_write)
         case (address)
@@ -433,6 +461,7 @@ module register_file
           16'h0004: begin
             pool_reset_request <= access.data[0];
             adc_reset_request  <= access.data[1];
+            rx_reset_request   <= access.data[3];
             if (access.data[2])
               ctl_reset_pending <= 1'b1;
           end
@@ -445,6 +474,16 @@ module register_file
           16'h000C: host_mac[31:0]          <= access.data;
           16'h000D: host_ip                 <= access.data;
           16'h000E: host_port               <= access.data[15:0];
+          16'h0010:
+            if (mdio_busy)
+              mdio_refused <= 1'b1;
+            else begin
+              mdio_refused       <= 1'b0;
+              mdio_command_valid <= 1'b1;
+              mdio_command       <= '{write: access.data[26], phy: access.data[25:21],
+                                      address: access.data[20:16], data: access.data[15:0]};
+            end
+          16'h0012: phy_reset_request       <= 1'b1;
           16'h0100: begin
             pps_tap       <= access.data[6:0];
             pps_tap_write <= 1'b1;

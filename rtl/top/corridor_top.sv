@@ -196,6 +196,9 @@ module corridor_top
   logic [46:0]  power_value;
   logic [15:0]  calibrations_done;
   logic         cal_running;
+  logic         applied_gain_write;
+  logic [5:0]   applied_gain_slot;
+  logic [15:0]  applied_gain_value;
 
   channelizer chan (
       .adc_clk    (adc_clk),
@@ -216,7 +219,10 @@ module corridor_top
       .power_valid(power_valid),
       .power_ready(1'b1),
       .power_slot (power_slot),
-      .power_value(power_value)
+      .power_value(power_value),
+      .applied_gain_we   (applied_gain_write),
+      .applied_gain_slot (applied_gain_slot),
+      .applied_gain_value(applied_gain_value)
   );
 
   // Track one calibration at a time
@@ -835,6 +841,7 @@ module corridor_top
   logic [15:0] external_address;
   logic        external_done;
   logic [31:0] external_data;
+  logic [6:0]  tracks_tracking;
 
   adc_control capture_control (
       .clk_ctl        (clk_ctl),
@@ -877,9 +884,9 @@ module corridor_top
       .external_address(external_address),
       .external_done   (external_done),
       .external_data   (external_data),
-      .gain_write      (gain_write),
-      .gain_slot       (gain_slot),
-      .gain_value      (gain_value),
+      .gain_write      (applied_gain_write),
+      .gain_slot       (applied_gain_slot),
+      .gain_value      (applied_gain_value),
       .power_valid     (power_valid),
       .power_slot      (power_slot),
       .power_value     (power_value),
@@ -887,7 +894,8 @@ module corridor_top
       .track_valid     (track_read_valid),
       .track_address   (track_read_address),
       .track_done      (track_read_done),
-      .track_data      (track_read_data)
+      .track_data      (track_read_data),
+      .tracks_tracking (tracks_tracking)
   );
 
   // Snapshot arming
@@ -914,6 +922,14 @@ module corridor_top
 
   // Registers
   logic        response_sent;
+  logic        ctl_reset_pending;
+  logic        rx_reset_request;
+  logic        mdio_command_valid;
+  logic        mdio_command_ready;
+  mdio_command_t mdio_command;
+  logic        mdio_read_valid;
+  logic [15:0] mdio_read_data;
+  logic        phy_reset_request;
   logic        status_request;
   logic [10:0] status_flags;
   net_config_t net_config;
@@ -943,7 +959,16 @@ module corridor_top
       .pool_reset_request (pool_reset_request),
       .adc_reset_request  (adc_reset_register),
       .ctl_reset_request  (ctl_reset_request),
+      .ctl_reset_pending  (ctl_reset_pending),
+      .rx_reset_request   (rx_reset_request),
       .response_sent      (response_sent),
+      .mdio_command_valid (mdio_command_valid),
+      .mdio_command_ready (mdio_command_ready),
+      .mdio_command       (mdio_command),
+      .mdio_read_valid    (mdio_read_valid),
+      .mdio_read_data     (mdio_read_data),
+      .phy_reset_request  (phy_reset_request),
+      .phy_reset_n        (phy_reset_n),
       .status_flags       (status_flags),
       .status_request     (status_request),
       .pps_tap            (pps_tap),
@@ -1059,6 +1084,7 @@ module corridor_top
       .anchor_index  (time_anchor.index),
       .anchor_second (time_anchor.second),
       .pps_phase     ({16'd0, pps_phase}),
+      .tracks_tracking(tracks_tracking),
       .refusals_a    (refusals_a_launch),
       .refusals_b    (refusals_b_launch),
       .lost_dwells   (lost_dwells),
@@ -1202,17 +1228,19 @@ module corridor_top
       .time_seconds      (time_seconds),
       .time_ticks        (time_ticks),
       .time_flags        (time_flags),
-      .phy_reset_request (1'b0),
-      .mdio_command_valid(1'b0),
-      .mdio_command_ready(),
-      .mdio_command      ('0),
-      .mdio_read_valid   (),
-      .mdio_read_data    (),
+      .phy_reset_request (phy_reset_request),
+      .rx_reset_request  (rx_reset_request),
+      .mdio_command_valid(mdio_command_valid),
+      .mdio_command_ready(mdio_command_ready),
+      .mdio_command      (mdio_command),
+      .mdio_read_valid   (mdio_read_valid),
+      .mdio_read_data    (mdio_read_data),
       .reg_valid         (reg_valid),
       .reg_ready         (reg_ready),
       .reg_request       (reg_request),
       .reg_done          (reg_done),
       .reg_read_data     (reg_read_data),
+      .ctl_reset_pending (ctl_reset_pending),
       .response_sent     (response_sent),
       .measurement_valid (measurement_record_valid),
       .measurement_ready (measurement_record_ready),

@@ -11,6 +11,7 @@ module status_record (
     input  logic [47:0] anchor_index,
     input  logic [31:0] anchor_second,
     input  logic [31:0] pps_phase,
+    input  logic [6:0]  tracks_tracking,
     input  logic [31:0] refusals_a,
     input  logic [31:0] refusals_b,
     input  logic [31:0] lost_dwells,
@@ -51,7 +52,7 @@ module status_record (
       words[6]  <= anchor_index[31:0];
       words[7]  <= anchor_second;
       words[8]  <= pps_phase;
-      words[9]  <= '0;
+      words[9]  <= {25'd0, tracks_tracking};
       words[10] <= refusals_a;
       words[11] <= refusals_b;
       words[12] <= lost_dwells;

@@ -57,6 +57,7 @@ def check_responses(decoded, checks: dict, tally: Tally) -> dict:
 
     # Match each request with the first response after it and before the next request with its number
     values = {}
+    by_request = {}
     for number, request in enumerate(checks["requests"]):
         sequence = request["sequence"]
         start = request["at_us"] * 1000
@@ -79,12 +80,14 @@ def check_responses(decoded, checks: dict, tally: Tally) -> dict:
                 for op, (write, address, data) in zip(operations, sent))
             tally.check(same, f"request {sequence}: response operations do not echo the request")
             values[sequence] = {op.address: op.data for op in operations if not op.write}
-    return values
+            by_request[number] = values[sequence]
+    return values, by_request
 
 
-def check_reads(values: dict, checks: dict, tally: Tally) -> None:
+def check_reads(values: dict, by_request: dict, checks: dict, tally: Tally) -> None:
+    # A sequence number can recur after a session start, so a read is found by its request
     for entry in checks["expected_reads"]:
-        got = values.get(entry["sequence"])
+        got = by_request.get(entry["request"]) if "request" in entry else values.get(entry["sequence"])
         if got is None:
             tally.check(False, f"read-back request {entry['sequence']} has no executed response")
             continue
@@ -199,8 +202,8 @@ def main(argv: list[str] | None = None) -> int:
     print(f"check_case: {checks['case']}: {len(frames)} frames captured", flush=True)
     decoded = decode(frames, tally)
 
-    values = check_responses(decoded, checks, tally)
-    check_reads(values, checks, tally)
+    values, by_request = check_responses(decoded, checks, tally)
+    check_reads(values, by_request, checks, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
 
     # Gains read back after a calibration stand in for the written ones

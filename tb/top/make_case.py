@@ -28,11 +28,12 @@ REGISTERS = {
     "host_mac_high": 0x000B, "host_mac_low": 0x000C, "host_ip": 0x000D, "host_port": 0x000E,
     "pps_tap": 0x0100, "pps_phase": 0x0101, "anchor_index_low": 0x0102, "anchor_index_high": 0x0103,
     "anchor_second": 0x0104, "second_set": 0x0105, "oscillator_trim": 0x0106,
+    "mdio_command": 0x0010, "mdio_status": 0x0011, "phy_reset": 0x0012,
     "snapshot_control": 0x0210, "snapshot_status": 0x0211,
     "calibrate": 0x0400, "calibrate_status": 0x0401,
     "detect_threshold": 0x0800, "acq_status": 0x0801,
 }
-RESET_BITS = {"pool": 1, "adc": 2, "ctl": 4}
+RESET_BITS = {"pool": 1, "adc": 2, "ctl": 4, "receive": 8}
 
 
 def gain_address(slot: int) -> int:
@@ -207,11 +208,12 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                          REGISTERS["detect_threshold"], REGISTERS["host_port"], REGISTERS["device_ip"]]
             values = [0x43525831, board, control, rate, threshold, host.host_port, host.device_ip]
             sequence = host.reads(at, addresses, note="readback")
-            expected_reads.append({"sequence": sequence, "values": dict(zip(addresses, values))})
+            expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1,
+                                   "values": dict(zip(addresses, values))})
             if step.get("gains", True):
                 sequence = host.reads(at + FRAME_GAP_US, [gain_address(slot) for slot in range(params.SLOTS)],
                                       note="gain readback")
-                expected_reads.append({"sequence": sequence,
+                expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1,
                                        "values": {gain_address(s): gains[s] for s in range(params.SLOTS)}})
         elif kind == "write":
             host.writes(at, [(REGISTERS[key] if key in REGISTERS else int(key, 0), value)
@@ -220,7 +222,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
             addresses = [REGISTERS[key] if key in REGISTERS else int(key, 0) for key in step["names"]]
             sequence = host.reads(at, addresses, note="read")
             if "expect" in step:
-                expected_reads.append({"sequence": sequence, "values": {
+                expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1, "values": {
                     REGISTERS[key] if key in REGISTERS else int(key, 0): value for key, value in step["expect"].items()}})
         elif kind == "acquire":
             vehicle = scene.vehicles[step["vehicle"]]
@@ -271,6 +273,26 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                 last = k == step["count"] - 1
                 host.reads(at + k * step.get("spacing_us", 0.3), [REGISTERS["id"]], expect=last,
                            note="burst end" if last else "burst")
+        elif kind == "at_release":
+            # A request whose frame starts in the first rgmii_rxc cycle after the named reset ends
+            if step.get("broadcast"):
+                host.addressed = False
+            if step.get("action") == "snapshot":
+                operations = [packets.Operation(True, REGISTERS["snapshot_control"], 1)]
+            else:
+                operations = [packets.Operation(False, REGISTERS[key]) for key in step["names"]]
+            dropped = step.get("dropped", False)
+            host.sequence += 1
+            sequence = host.sequence
+            frame = host.frame(packets.encode_request(sequence, operations))
+            deadline = at + step.get("delay_us", 10.0) + RESPONSE_DEADLINE_US
+            host.line(at, f"forget {sequence}")
+            host.line(at, f"frame_at_release {step['reset']} {frame.hex()}")
+            host.line(deadline, f"expect {sequence} {'none' if dropped else 0}")
+            if not dropped:
+                host.requests.append({"at_us": at, "sequence": sequence, "status": 0,
+                                      "note": f"at release of {step['reset']}",
+                                      "operations": [[int(op.write), op.address, op.data] for op in operations]})
         elif kind == "retry":
             sequence, payload = host.last
             host.line(at, f"forget {sequence}")
@@ -348,7 +370,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     })
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
               "model_check": case.get("model_check", bool(tracks)), "require_tracks": case.get("require_tracks", {}),
-              "raw_snapshots": sum(1 for step in case["steps"] if step["do"] == "snapshot"), "end_us": end_us}
+              "raw_snapshots": sum(1 for step in case["steps"] if step.get("complete", True) and (
+                  step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot")), "end_us": end_us}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")
     (out / "checks.json").write_text(json.dumps(checks, indent=1) + "\n")
     print(f"make_case: {len(host.lines)} script lines, {len(host.requests)} requests, {len(tracks)} tracks, "

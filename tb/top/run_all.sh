@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-cases=(telemetry8 vehicles8 registers snapshot resets pll_loss)
+cases=(telemetry8 vehicles8 registers snapshot resets pll_loss reset_release phy_management)
 jobs_max=${TB_TOP_CASE_JOBS:-${#cases[@]}}
 logs=build/tb-top/run_all
 passed=0

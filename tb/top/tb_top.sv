@@ -389,8 +389,38 @@ module tb_top;
     phy.send_frame(error_at);
   endtask
 
+  // Send a frame whose first preamble nibble meets the first rgmii_rxc edge
+  // after the named reset next ends. The receive side (receive) is released
+  // by the joint reset of the request path, after its own or a ctl reset.
+  task automatic frame_at_release(input string name, input string text);
+    case (name)
+      "receive": begin
+        @(posedge dut.net.core.rx_link_rst);
+        @(negedge dut.net.core.rx_link_rst);
+      end
+      "ctl": begin
+        @(posedge dut.rst_ctl);
+        @(negedge dut.rst_ctl);
+      end
+      "pool": begin
+        @(posedge dut.rst_pool);
+        @(negedge dut.rst_pool);
+      end
+      "adc": begin
+        @(posedge dut.rst_adc);
+        @(negedge dut.rst_adc);
+      end
+      default: begin
+        fail($sformatf("unknown reset '%s' for frame_at_release", name));
+        return;
+      end
+    endcase
+    $display("tb_top: %0.3f us: %s reset ended, frame queued", $realtime / 1.0e6, name);
+    queue_frame(text, -1);
+  endtask
+
   // Split a script line into at most four words at spaces
-  string words [4];
+  string line_words [4];
 
   function automatic int split_line(input string line);
     int count;
@@ -400,7 +430,7 @@ module tb_top;
     for (int k = 0; k <= line.len(); k++) begin
       if (k == line.len() || line[k] == " " || line[k] == "\n" || line[k] == "\t") begin
         if (start >= 0 && count < 4) begin
-          words[count] = line.substr(start, k - 1);
+          line_words[count] = line.substr(start, k - 1);
           count++;
         end
         start = -1;
@@ -451,7 +481,7 @@ module tb_top;
         continue;
       script_lines++;
       fields = split_line(line);
-      time_word = words[0];
+      time_word = line_words[0];
       if (fields < 2 || !is_number(time_word)) begin
         fail($sformatf("cannot read script line %0d: %s", script_lines, line));
         continue;
@@ -464,18 +494,24 @@ module tb_top;
         $display("tb_top: run cut short at %0d us", stop_us);
         break;
       end
-      verb = words[1];
+      verb = line_words[1];
       text = "";
       argument = "";
       if (fields > 2)
-        text = words[2];
+        text = line_words[2];
       if (fields > 3)
-        argument = words[3];
+        argument = line_words[3];
       wait_until(real'(at_ns) * 1000.0);
 
       // Apply one event
       if (verb == "frame") begin
         queue_frame(text, -1);
+      end else if (verb == "frame_at_release") begin
+        fork
+          automatic string reset_name = text;
+          automatic string frame_text = argument;
+          frame_at_release(reset_name, frame_text);
+        join_none
       end else if (verb == "frame_rx_error") begin
         queue_frame(argument, text.atoi());
       end else if (verb == "expect") begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Network unit test: RGMII, ARP, register bridge and resets
+# Network unit test: RGMII, ARP, register bridge and resets, then register readback
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -65,6 +65,43 @@ if python3 "$root/tb/unit/net/check_frames.py" "$work/frames.hex" --expect-bad 1
 else
   echo "net test: FAIL TX frames rejected by model/corridor/packets.py"
   failed=$((failed + 1))
+fi
+
+# Register readback and the status record, with the channelizer's gain port
+echo "net test: readback build"
+readback_sources=(
+  "$root/sim/prims/ecp5_prims.sv"
+  "$root/rtl/common/corridor_pkg.sv"
+  "$root/rtl/common/sync_bit.sv"
+  "$root/rtl/common/reset_sync.sv"
+  "$root/rtl/common/paired_reset.sv"
+  "$root/rtl/common/simple_dual_port_ram.sv"
+  "$root/rtl/common/handshake_cdc.sv"
+  "$root/rtl/common/registered_multiplier.sv"
+)
+for file in pfb fft_butterfly fft_twiddle fft64 requantizer power_meter gain_calculator slot_reorder channelizer; do
+  readback_sources+=("$root/rtl/channelizer/$file.sv")
+done
+readback_sources+=("$root/rtl/top/readback.sv" "$root/rtl/top/status_record.sv" "$root/tb/unit/net/tb_readback.sv")
+if ! verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_readback --Mdir "$work/readback" -o tb_readback \
+    "$root/flow/lint.vlt" "${readback_sources[@]}" > "$work/readback_build.log" 2>&1; then
+  grep -E '%Error' "$work/readback_build.log" | head -n 20
+  echo "net test: readback build FAILED"
+  failed=$((failed + 1))
+else
+  echo "net test: readback simulation"
+  (cd "$root" && timeout 600 "$work/readback/tb_readback") > "$work/readback.log" 2>&1
+  grep -E '^readback tb: (PASS|FAIL)' "$work/readback.log"
+  last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/readback.log" | tail -n 1)
+  if [ -z "$last" ]; then
+    tail -n 5 "$work/readback.log"
+    echo "net test: readback gave no result line, FAILED"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + $(echo "$last" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$last" | cut -d' ' -f3)))
+  fi
 fi
 
 echo "$passed passed, $failed failed"

@@ -70,6 +70,10 @@ module tb_net;
   logic         raw_done;
 
   logic net_enable = 1'b1;
+  logic reset_pending = 1'b0;
+  logic phy_reset_pulse = 1'b0;
+  logic raw_ready = 1'b0;
+  logic [31:0] raw_data = '0;
 
   assign config_ctl = '{device_mac: DEVICE_MAC, device_ip: DEVICE_IP, host_mac: HOST_MAC, host_ip: HOST_IP,
                         host_port: HOST_PORT, board_id: BOARD_ID, net_enable: net_enable};
@@ -104,7 +108,8 @@ module tb_net;
       .time_seconds       (32'd1234),
       .time_ticks         (32'd5678),
       .time_flags         (8'h00),
-      .phy_reset_request  (1'b0),
+      .phy_reset_request  (phy_reset_pulse),
+      .rx_reset_request   (1'b0),
       .mdio_command_valid (1'b0),
       .mdio_command_ready (mdio_command_ready),
       .mdio_command       ('0),
@@ -115,6 +120,7 @@ module tb_net;
       .reg_request        (reg_request),
       .reg_done           (reg_done),
       .reg_read_data      (reg_read_data),
+      .ctl_reset_pending  (reset_pending),
       .response_sent      (response_sent),
       .measurement_valid  (measurement_valid),
       .measurement_ready  (measurement_ready),
@@ -132,16 +138,37 @@ module tb_net;
       .acquisition_ready  (acquisition_ready),
       .acquisition_data   ('0),
       .acquisition_last   (1'b0),
-      .raw_ready          (1'b0),
+      .raw_ready          (raw_ready),
       .raw_index          ('0),
       .raw_seconds        ('0),
       .raw_ticks          ('0),
       .raw_flags          ('0),
       .raw_read           (raw_read),
       .raw_address        (raw_address),
-      .raw_data           ('0),
+      .raw_data           (raw_data),
       .raw_done           (raw_done)
   );
+
+  // ------------------------------------------------------------------
+  // Snapshot buffer: word w of the snapshot reads as 0x5A000000 + w
+
+  always @(posedge clk_pool) begin
+    if (raw_read)
+      raw_data <= 32'h5A00_0000 | 32'(raw_address);
+    if (raw_done)
+      raw_ready <= 1'b0;
+  end
+
+  // Count the responses that release a clk_ctl reset, with the frame count
+  // at each
+  integer releases = 0;
+  integer release_frames[$];
+
+  always @(posedge clk_ctl)
+    if (response_sent) begin
+      releases = releases + 1;
+      release_frames.push_back(tx_frame_count);
+    end
 
   // ------------------------------------------------------------------
   // Results
@@ -711,7 +738,15 @@ module tb_net;
   int cut_frames;
   bit got;
   int writes_mark;
+  int reads_mark;
+  bit held_at_start;
+  bit phy_was_high;
+  int low_cycles;
   logic [31:0] value;
+  string order;
+  int responses_seen;
+  int parts_seen;
+  int last_response_frame;
 
   initial begin : cases
     $display("net tb: start");
@@ -880,14 +915,32 @@ module tb_net;
     result("datagram cut by a receive reset dropped whole", !got && executed_writes == writes_mark,
            $sformatf("(answered %b, %0d writes)", got, executed_writes - writes_mark));
 
-    // A frame whose preamble starts in the first cycle after the reset
+    // A frame that starts while the receive side is still held by the joint
+    // reset of the request path is dropped whole
     operations.delete();
     operation(1'b1, 16'h0030, 32'h3030);
+    build_request(21, 1, 0);
+    writes_mark = executed_writes;
     @(negedge rgmii_rxc);
     rst_rx = 1'b1;
     repeat (3) @(posedge rgmii_rxc);
     @(negedge rgmii_rxc);
     rst_rx = 1'b0;
+    held_at_start = dut.core.rx_link_rst;
+    send_frame(1'b0);
+    next_frame(6000, got);
+    result("frame started before the receive side leaves reset dropped whole",
+           held_at_start && !got && executed_writes == writes_mark,
+           $sformatf("(held %b, answered %b, %0d writes)", held_at_start, got, executed_writes - writes_mark));
+
+    // A frame whose preamble starts in the first cycle after the receive side
+    // leaves reset
+    @(negedge rgmii_rxc);
+    rst_rx = 1'b1;
+    repeat (3) @(posedge rgmii_rxc);
+    @(negedge rgmii_rxc);
+    rst_rx = 1'b0;
+    @(negedge dut.core.rx_link_rst);
     request("frame in the first cycle after a receive reset", 21, 0, 1, 0, ok);
     result("frame in the first cycle after a receive reset", ok, "");
 
@@ -981,6 +1034,65 @@ module tb_net;
     result("response sent while net_enable is clear", ok, "");
     net_enable = 1'b1;
     repeat (20) @(posedge clk_ctl);
+
+    // Register responses queued behind a snapshot part go out together,
+    // ahead of the next part, and only the response built while a reset
+    // waits releases it
+    releases = 0;
+    release_frames.delete();
+    raw_ready = 1'b1;
+    wait (tx_current.size() > 200);
+    reads_mark = executed_reads;
+    for (int r = 0; r < 4; r++) begin
+      operations.delete();
+      operation(1'b0, 16'h0060 + 16'(r), 0);
+      build_request(60 + r, 1, 0);
+      if (r == 3) begin
+        wait (executed_reads == reads_mark + 3);
+        repeat (20) @(posedge clk_ctl);
+        reset_pending = 1'b1;
+      end
+      send_frame(1'b0);
+    end
+    order = "";
+    responses_seen = 0;
+    parts_seen = 0;
+    for (int f = 0; f < 12 && (responses_seen < 4 || parts_seen < 8); f++) begin
+      next_frame(40000, got);
+      if (!got)
+        break;
+      if (reply[42 + 3] == 8'd3) begin
+        parts_seen++;
+        order = {order, "p"};
+      end else if (reply[42 + 3] == 8'd4) begin
+        responses_seen++;
+        order = {order, "r"};
+        if (responses_seen == 4)
+          last_response_frame = tx_frame_count - tx_lengths.size();
+      end else
+        order = {order, "?"};
+    end
+    reset_pending = 1'b0;
+    result("responses go out ahead of queued snapshot parts", order == "prrrrppppppp",
+           $sformatf("(order %s, p part, r response)", order));
+    result("only the response built while a reset waits releases it",
+           releases == 1 && release_frames[0] >= last_response_frame - 1,
+           $sformatf("(%0d releases, first after frame %0d, last response frame %0d)", releases,
+                     releases != 0 ? release_frames[0] : -1, last_response_frame));
+
+    // PHY reset on request: low for PHY_RESET_CYCLES ctl cycles, then high
+    phy_was_high = phy_reset_n;
+    @(negedge clk_ctl);
+    phy_reset_pulse = 1'b1;
+    @(negedge clk_ctl);
+    phy_reset_pulse = 1'b0;
+    low_cycles = 0;
+    while (!phy_reset_n && low_cycles < 100) begin
+      @(negedge clk_ctl);
+      low_cycles++;
+    end
+    result("PHY reset held after a request", phy_was_high && low_cycles >= 16 && low_cycles <= 18,
+           $sformatf("(high before %b, low for %0d ctl cycles)", phy_was_high, low_cycles));
 
     // clk_pool reset alone while a response is on the wire
     operations.delete();

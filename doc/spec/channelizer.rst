@@ -149,6 +149,45 @@ index is a multiple of 64. If a frame is missing before the 2^16 frames are
 complete, it starts again at the next valid frame whose index is a multiple
 of 64.
 
+Gain writes
+-----------
+
+A gain written by the host or by the gain calculator goes into a table of
+64 words on ``clk_ctl`` at once. The requantizer reads its gains on
+``adc_clk`` from a block RAM of two banks of 64 words, and it reads one bank
+while the other is filled. A copier on ``clk_ctl`` sends the whole table,
+slot 0 to 63, through a word handshake into the idle bank, and the adc side
+swaps the banks after the read of label 63, which is the last sample of a
+frame at the requantizer. Every frame therefore takes all 64 gains from one
+copy, and the RAM is never read and written at one address.
+
+A copy starts after every write. A write during a copy starts it again from
+slot 0, so the copy that reaches slot 63 holds the table as it stood after
+the last write. The adc side swaps only a copy whose slots arrived in order
+from slot 0, and it takes no word from the next copy until it has swapped.
+
+One word takes at most four ``adc_clk`` and four ``clk_ctl`` cycles
+through the handshake (about 104 ns), so a copy takes at most 6.7 us. The
+swap waits for the end of a frame (at most 0.64 us), and a copy may first
+wait for the swap of the one before it (0.64 us). A written gain is
+therefore in use from the first frame that reaches the requantizer more than
+8 us after the write, provided that no other write follows within that
+time. Frames before it use the old gains. Writes that follow each other
+more closely than a copy take effect together, one copy after the last of
+them. The unit testbench measured 4.5 to 4.6 us from the last write to the
+swap.
+
+=======================  ====================================================
+Reset                    Effect on the gains
+=======================  ====================================================
+``rst_ctl`` alone        The table keeps its words. A copy in progress is
+                         dropped and a new one starts after the release.
+``rst_adc`` alone        The bank in use keeps its words and stays in use. A
+                         copy not yet swapped in is dropped and a new one
+                         follows.
+Power-up                 The table holds zeros and is copied once.
+=======================  ====================================================
+
 Frame validity
 --------------
 
@@ -161,6 +200,15 @@ frame ``t0 + 7``, where ``t0`` is the first frame whose samples all arrived.
 A reset of the adc domain can cut the frame that is leaving short, and it
 drops the frames still in the pipeline. The ring discards the incomplete pair
 that results.
+
+The sample index may jump by a multiple of 512 at any time. Any other jump
+must come after at least 160 cycles with ``in_valid`` low, or after a reset
+of the adc domain, because the frame tags are indexed by bits 8:6 of the
+index and a frame still in the pipeline would otherwise leave with the index
+of a frame after the jump. The last frame leaves 156 cycles after its last
+sample. A simulation assertion in ``channelizer.sv`` stops the run on a jump
+that breaks this rule. The capture unit loads a new index only after a reset
+of the adc domain, so it never drives such a jump.
 
 Stimulus files
 --------------
@@ -229,15 +277,20 @@ The channelizer unit testbench drives ADC samples into the RTL and compares
 every slot sample, its frame index and its slot number with the model. It
 also compares the 64 power sums of a calibration and the gains that the
 channelizer sets from them. Frames that leave while those gains are being
-written may carry the old or the new gain of their slot, and the testbench
-accepts either for them. You can run it with::
+written may carry the old or the new gains, and the testbench accepts
+either, but only whole frames: a frame that takes some slots from each table
+fails. The testbench also fails on any read and write of one gain RAM
+address within one ``adc_clk`` period, the condition in which the two clocks
+can give a mixed word. After the gains of a case are written it waits 800
+cycles, the 8 us bound above, before it drives samples again. You can run it
+with::
 
     tb/unit/channelizer/run.sh
 
 The script runs the model self-check, builds the testbench with Verilator in
 ``build/model-front/channelizer``, writes the vectors of every case in
 ``tests/cases/channelizer`` and runs each case. It ends with a line such as
-``7 passed, 0 failed`` and returns non-zero if any case fails. The testbench
+``8 passed, 0 failed`` and returns non-zero if any case fails. The testbench
 is built with ``POWER_FRAMES_LOG2 = 8``, so a calibration takes 256 frames.
 
 =========================  ====================================================
@@ -253,8 +306,12 @@ Case                       What it covers
 ``gaps_and_resets``        an index jump of eight frames, a bubble, adc resets
                            in mid-traffic with a sample in the first cycle
                            after each, and a ctl reset alone during traffic
+``gain_crossing``          two whole tables written back to back while
+                           random samples stream, then a third, each frame
+                           checked for one table
 ``index_jump``             index jumps that change the frame count in the
-                           middle of a frame
+                           middle of a frame, which the port refuses, so the
+                           assertion stops the run (a listed miss)
 ``index_wrap``             the 48-bit sample index running through its wrap
 ``calibration``            power sums of noise, armed ahead of an aligned
                            frame, with a break and a restart, then the gains

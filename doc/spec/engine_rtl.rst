@@ -75,9 +75,8 @@ Cycle    Step
 =======  ==============================================================
 0        Load the shadow job on a start sample
 1        NCO state of the sample, carry out of ``psi``, epoch and dump
-2        Multiplier A input registers hold the sample and fabric
-         registers the carrier table values, ``job_final`` for a final
-         dump sample
+2        Multiplier A and B input registers hold the sample and the
+         carrier table values, ``job_final`` for a final dump sample
 3        Multiplier pipeline registers
 4        Multiplier output registers
 5        ``yI`` and ``yQ`` (14 bits), lane code
@@ -85,20 +84,41 @@ Cycle    Step
 6 + j    Input of lane ``j``
 =======  ==============================================================
 
-The mixer uses four ``MULT18X18D`` blocks with their A input, pipeline and
-output registers, which take the place of three fabric stages. Yosys does not
+The mixer uses four ``MULT18X18D`` blocks with their A and B input, pipeline
+and output registers, which take the place of three fabric stages. Yosys does not
 pack registers into the multiplier, so ``engine.sv`` instantiates the
 primitive when ``SYNTHESIS`` is defined and uses a behavioural copy with the
 same latency in simulation. The energy squares use two more blocks with input
 and output registers.
 
-The carrier table is read straight from ``theta`` into 12 fabric registers,
-which feed the B inputs with the B input register bypassed. Read into the
-multiplier's own B register, the table was inferred as a memory whose read
-port took in the ``theta`` register, which put the phase adder, its load
-multiplexer and the table in one cycle. nextpnr 0.11 has no timing model for
-one registered and one direct input, and it times both inputs as direct.
-This is pessimistic for the A input only.
+The carrier table is read from ``carrier_index``, a six-bit copy of the top
+of ``theta`` that loads and advances with it, straight into the B input
+registers. Yosys merges an address register into the read port of a table
+(``memory_dff``) and then registers the table's output instead, which would
+put the phase adder, its load multiplexer and the table in one cycle. It
+leaves an address register alone when the register has a power-up value, so
+``carrier_index`` has one (zero) and a ``keep`` attribute. Nothing reads it
+before the first start sample loads it. The synthesis log must show
+"address FF has fully-defined init value" for ``carrier_table``.
+
+nextpnr 0.11 supports input registers on both inputs or on neither, and
+times a block with only one of them as if neither were registered. The
+mixer therefore registers both. The energy squares register both inputs and
+the output but not the product, and nextpnr times that mode exactly like
+the fully registered one, so the path from the input registers through the
+multiplier array to the output register is not checked. From nextpnr's own
+delays for the unregistered mode it is about 3.1 ns, against 8 ns at
+125 MHz.
+
+Only the state machines, the dump chain from ``dump`` to ``capture``, the
+readout's valid flags and counter, and the status outputs are reset. The
+other stage flags (valid, start, gate, epoch, load and shift in stages 0 to
+4) and the lane restart shift register reach only the datapath. ``active``
+is reset and stays low until a job has primed (31 cycles at least), so
+these flags are zero within five cycles of a reset, before any job can
+start. A reset in mid-stream therefore needs no flush, and the accumulators
+and the first-sample registers are reloaded at the next start sample before
+anything reads them.
 
 The code NCO holds ``psi`` one step ahead together with its carry, so the
 epoch and the dump decode, and the end-state enables behind them, start from
@@ -285,7 +305,7 @@ Out-of-context results
 The engine is synthesized alone as the whole-design flow synthesizes it
 (``-abc9 -nowidelut``) and placed and routed out of context at 167 MHz, a
 third above the pool clock, with the static placer and router1. The figures
-below come from *Engine 04*.
+below come from *Engine 05*.
 
 .. code-block:: sh
 
@@ -294,11 +314,19 @@ below come from *Engine 04*.
 =====  ==========  ==========================================================
 Seed   Fmax (MHz)  Critical path
 =====  ==========  ==========================================================
-1      175.5       Lane counter, select decode, AND-OR readout into the R1
-                   register, 4.4 ns of routing
-2      175.7       Lane energy RAM read, energy adder, RAM write data, 3.6 ns
+1      172.6       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
+                   of routing
+2      176.1       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
                    of routing
 =====  ==========  ==========================================================
+
+The path from ``carrier_index`` through the carrier table into the B input
+registers arrives after at most 4.3 and 5.2 ns on the two seeds, most of it
+routing into the multiplier tiles, against the 5.99 ns period. With the
+mixer change alone and the stage flags still reset, the two seeds gave 171.4
+and 165.8 MHz, both limited by the lane readout (lane counter, select decode
+and AND-OR into the R1 register, 4.5 and 4.7 ns of routing), so that
+placement missed 167 MHz by 0.17 ns. *Engine 04* gave 175.5 and 175.7 MHz.
 
 Both paths are short in logic and long in routing. Before
 *Engine 04* the engine reached 136.1 and 141.7 MHz in this flow, limited by
@@ -312,21 +340,24 @@ Resources
 ---------
 
 The engine figures come from the out-of-context synthesis above (*Engine
-04*). The pool figures come from synthesizing ``correlator_pool`` alone,
-with the engine of *Engine 04* and before it. LUT4 positions count each
+05*). The pool figures come from synthesizing ``correlator_pool`` alone,
+with the engine of *Engine 04* and before it, and were not taken again for
+*Engine 05*. LUT4 positions count each
 ``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six.
 
 ==============================  ============  ======  ===  ==========
 Block                           LUT4 pos.     FFs     EBR  MULT18X18D
 ==============================  ============  ======  ===  ==========
-Engine                          2,683         2,807   1    6
+Engine                          2,679         2,801   1    6
+Engine, before *Engine 05*      2,683         2,807   1    6
 Engine, before *Engine 04*      2,683         2,826   1    6
 Pool, 14 engines, controllers   39,483        38,145  32   80
 Pool, before                    44,799        39,975  14   80
 ==============================  ============  ======  ===  ==========
 
-In the whole design the 14 engines take 35,041 LUT4 positions and 34,870
-FFs, against 34,948 and 35,136 before *Engine 04*.
+In the whole design the 14 engines take 34,969 LUT4 positions and 34,786
+FFs, against 35,041 and 34,870 before *Engine 05* and 34,948 and 35,136
+before *Engine 04*.
 
 In the pool, the acquisition engines lose their sum beats and carrier rate,
 because their jobs fix ``acquisition`` and a zero rate, and the tracking

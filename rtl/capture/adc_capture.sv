@@ -131,9 +131,6 @@ module adc_capture (
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
       tap_state     <= TAP_IDLE;
-      tap_target    <= '0;
-      tap_steps     <= '0;
-      tap_load_wait <= 1'b0;
       tap_move_high <= 1'b0;
     end else begin
       case (tap_state)
@@ -219,25 +216,27 @@ module adc_capture (
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
       running      <= 1'b0;
-      next_index   <= '0;
       sample_valid <= 1'b0;
-      sample_index <= '0;
-      sample_i     <= '0;
-      sample_q     <= '0;
       over_range   <= '0;
     end else begin
-      if (index_pending) begin
-        running    <= 1'b1;
-        next_index <= index_load;
-      end else if (running) begin
-        next_index <= next_index + 1'b1;
-      end
+      if (index_pending)
+        running <= 1'b1;
       sample_valid <= running && !index_pending;
-      sample_index <= next_index;
-      sample_i     <= raw_i;
-      sample_q     <= raw_q;
       over_range   <= raw_or;
     end
+
+  // Load the index and the samples without a reset, because sample_valid
+  // qualifies them and running stays low until an index has been loaded.
+  // The over-range flags feed the fault register directly, so they keep it.
+  always_ff @(posedge adc_clk) begin
+    if (index_pending)
+      next_index <= index_load;
+    else if (running)
+      next_index <= next_index + 1'b1;
+    sample_index <= next_index;
+    sample_i     <= raw_i;
+    sample_q     <= raw_q;
+  end
 
   // Find PPS rising edges
   // The edge is placed at this cycle when the falling-edge sample before it
@@ -264,7 +263,6 @@ module adc_capture (
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
       edge_seen     <= 1'b0;
-      edge_falling  <= 1'b0;
       anchor_send   <= 1'b0;
       anchor_missed <= 1'b0;
     end else begin

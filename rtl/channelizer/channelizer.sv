@@ -42,15 +42,16 @@ module channelizer #(
       index        <= '0;
       sample_valid <= 1'b0;
       regular      <= 1'b0;
-      sample_i     <= '0;
-      sample_q     <= '0;
     end else begin
       index        <= in_valid ? in_index : index + 1'b1;
       sample_valid <= in_valid;
       regular      <= in_valid && sample_valid && in_index == index + 1'b1;
-      sample_i     <= in_valid ? in_i : '0;
-      sample_q     <= in_valid ? in_q : '0;
     end
+
+  always_ff @(posedge adc_clk) begin
+    sample_i <= in_valid ? in_i : '0;
+    sample_q <= in_valid ? in_q : '0;
+  end
 
   // Track whole frames
   // A frame is good when its 64 samples arrived in order, and its output is
@@ -253,11 +254,13 @@ module channelizer #(
 
   requantizer scale (
       .adc_clk     (adc_clk),
+      .rst_adc     (rst_adc),
       .in_re       (spectrum_re),
       .in_im       (spectrum_im),
       .in_label    (spectrum_label),
       .in_sequence (spectrum_sequence),
       .clk_ctl     (clk_ctl),
+      .rst_ctl     (rst_ctl),
       .gain_we     (applied_gain_we),
       .gain_slot   (applied_gain_slot),
       .gain_value  (applied_gain_value),
@@ -290,5 +293,27 @@ module channelizer #(
     out.slot  <= ordered_slot;
     out.iq    <= ordered;
   end
+
+  // synthesis translate_off
+  // Refuse an index jump of other than a multiple of 512 samples while frames
+  // are still in the pipeline, because those frames would leave with the
+  // index of a frame after the jump. The last of them leaves 156 cycles after
+  // its last sample.
+  localparam int FLUSH_CYCLES = 160;
+
+  int idle_cycles;
+
+  always @(posedge adc_clk)
+    if (rst_adc) begin
+      idle_cycles <= FLUSH_CYCLES;
+    end else if (in_valid) begin
+      if (in_index[8:0] != 9'(index + 1'b1) && idle_cycles < FLUSH_CYCLES)
+        $error("channelizer: index jump from %h to %h after %0d idle cycles at %0t", index, in_index,
+               idle_cycles, $time);
+      idle_cycles <= 0;
+    end else if (idle_cycles < FLUSH_CYCLES) begin
+      idle_cycles <= idle_cycles + 1;
+    end
+  // synthesis translate_on
 
 endmodule

@@ -113,8 +113,6 @@ module power_meter #(
     if (rst_adc) begin
       state        <= IDLE;
       first_frame  <= 1'b0;
-      frames_left  <= '0;
-      readout_slot <= '0;
       readout_wait <= 1'b0;
       result_valid <= 1'b0;
     end else begin

@@ -216,17 +216,14 @@ module engine
   logic                final_dump;
   logic                code_shift;
 
-  always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      s0_valid <= 1'b0;
-      s0_start <= 1'b0;
-    end else begin
-      s0_valid <= sample_valid;
-      s0_start <= sample_valid && sample_start;
-    end
-
-  always_ff @(posedge clk_pool)
-    s0_iq <= sample_iq;
+  // Reset only the dump chain, the readout and the state machines. The other
+  // stage flags reach only the datapath, and they settle within five cycles
+  // of a reset because active stays low until a job has primed.
+  always_ff @(posedge clk_pool) begin
+    s0_valid <= sample_valid;
+    s0_start <= sample_valid && sample_start;
+    s0_iq    <= sample_iq;
+  end
 
   assign psi_first      = {1'b0, shadow.code_phase} + {1'b0, shadow.code_rate};
   assign theta_next     = theta + frequency[47:16];
@@ -316,35 +313,37 @@ module engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [5:0]   carrier_cos;
   logic signed [5:0]   carrier_sin;
+  (* keep *)
+  logic [5:0]          carrier_index;
 
-  assign carrier_word = carrier_table[theta[31:26]];
+  initial carrier_index = '0;
 
-  // Register the table output in the fabric in place of the multiplier's B
-  // input register. Yosys would otherwise move the theta register into the
-  // table's read port and put the table behind the phase adder.
-  always_ff @(posedge clk_pool) begin
-    carrier_cos <= carrier_word[13:8];
-    carrier_sin <= carrier_word[5:0];
-  end
+  // Read the table from a copy of the top of theta into the multiplier's B
+  // input registers. Yosys takes an address register without a power-up
+  // value into the table's read port, which puts the table behind the phase
+  // adder, so the copy has one. Nothing reads it before the first start.
+  always_ff @(posedge clk_pool)
+    if (take)
+      carrier_index <= shadow.carrier_phase[31:26];
+    else if (accept)
+      carrier_index <= theta_next[31:26];
+
+  assign carrier_word = carrier_table[carrier_index];
+  assign carrier_cos  = carrier_word[13:8];
+  assign carrier_sin  = carrier_word[5:0];
 
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      s1_valid <= 1'b0;
-      s1_gate  <= 1'b0;
-      s1_epoch <= 1'b0;
-      s1_dump  <= 1'b0;
-      s1_load  <= 1'b0;
-      s1_shift <= 1'b0;
-    end else begin
-      s1_valid <= s0_valid;
-      s1_gate  <= gate;
-      s1_epoch <= epoch;
-      s1_dump  <= dump;
-      s1_load  <= take;
-      s1_shift <= code_shift;
-    end
+    if (rst_pool)
+      s1_dump <= 1'b0;
+    else
+      s1_dump <= dump;
 
   always_ff @(posedge clk_pool) begin
+    s1_valid       <= s0_valid;
+    s1_gate        <= gate;
+    s1_epoch       <= epoch;
+    s1_load        <= take;
+    s1_shift       <= code_shift;
     s1_start       <= s0_start;
     s1_final       <= final_dump;
     s1_first       <= first_dump;
@@ -393,34 +392,24 @@ module engine
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      m_valid  <= 1'b0;
-      m_gate   <= 1'b0;
-      m_epoch  <= 1'b0;
-      m_dump   <= 1'b0;
-      m_load   <= 1'b0;
-      m_shift  <= 1'b0;
-      s2_valid <= 1'b0;
-      s2_gate  <= 1'b0;
-      s2_epoch <= 1'b0;
-      s2_dump  <= 1'b0;
-      s2_load  <= 1'b0;
-      s2_shift <= 1'b0;
+      m_dump  <= 1'b0;
+      s2_dump <= 1'b0;
     end else begin
-      m_valid  <= s1_valid;
-      m_gate   <= s1_gate;
-      m_epoch  <= s1_epoch;
-      m_dump   <= s1_dump;
-      m_load   <= s1_load;
-      m_shift  <= s1_shift;
-      s2_valid <= m_valid;
-      s2_gate  <= m_gate;
-      s2_epoch <= m_epoch;
-      s2_dump  <= m_dump;
-      s2_load  <= m_load;
-      s2_shift <= m_shift;
+      m_dump  <= s1_dump;
+      s2_dump <= m_dump;
     end
 
   always_ff @(posedge clk_pool) begin
+    m_valid        <= s1_valid;
+    m_gate         <= s1_gate;
+    m_epoch        <= s1_epoch;
+    m_load         <= s1_load;
+    m_shift        <= s1_shift;
+    s2_valid       <= m_valid;
+    s2_gate        <= m_gate;
+    s2_epoch       <= m_epoch;
+    s2_load        <= m_load;
+    s2_shift       <= m_shift;
     m_start        <= s1_start;
     m_final        <= s1_final;
     m_first        <= s1_first;
@@ -434,8 +423,7 @@ module engine
   end
 
   // Products with the multiplier's own registers: four for the mixer, whose
-  // A input registers and the carrier registers stand in for stage 1, and two
-  // for the energy squares
+  // input registers stand in for stage 1, and two for the energy squares
   localparam int PRODUCTS = 6;
 
   logic signed [17:0] product_a [PRODUCTS];
@@ -447,7 +435,7 @@ module engine
 `ifdef SYNTHESIS
     MULT18X18D #(
         .REG_INPUTA_CLK   ("CLK0"),
-        .REG_INPUTB_CLK   (PIPELINED ? "NONE" : "CLK0"),
+        .REG_INPUTB_CLK   ("CLK0"),
         .REG_PIPELINE_CLK (PIPELINED ? "CLK0" : "NONE"),
         .REG_OUTPUT_CLK   ("CLK0"),
         .GSR              ("DISABLED")
@@ -480,7 +468,7 @@ module engine
     always_ff @(posedge clk_pool) begin
       input_a      <= product_a[k];
       input_b      <= product_b[k];
-      pipeline     <= input_a * product_b[k];
+      pipeline     <= input_a * input_b;
       product_p[k] <= PIPELINED ? pipeline : input_a * input_b;
     end
 `endif
@@ -490,6 +478,8 @@ module engine
     if (MIXER_IN_LUTS) begin : g_mixer_luts
       logic signed [7:0] s1_i;
       logic signed [7:0] s1_q;
+      logic signed [5:0] s1_cos;
+      logic signed [5:0] s1_sin;
       logic [2:0][13:0]  pairs_ic;
       logic [2:0][13:0]  pairs_qs;
       logic [2:0][13:0]  pairs_qc;
@@ -498,10 +488,12 @@ module engine
       always_ff @(posedge clk_pool) begin
         s1_i       <= s0_iq[15:8];
         s1_q       <= s0_iq[7:0];
-        pairs_ic   <= pair_sums(s1_i, carrier_cos);
-        pairs_qs   <= pair_sums(s1_q, carrier_sin);
-        pairs_qc   <= pair_sums(s1_q, carrier_cos);
-        pairs_is   <= pair_sums(s1_i, carrier_sin);
+        s1_cos     <= carrier_cos;
+        s1_sin     <= carrier_sin;
+        pairs_ic   <= pair_sums(s1_i, s1_cos);
+        pairs_qs   <= pair_sums(s1_q, s1_sin);
+        pairs_qc   <= pair_sums(s1_q, s1_cos);
+        pairs_is   <= pair_sums(s1_i, s1_sin);
         product_ic <= pairs_ic[0] + pairs_ic[1] + pairs_ic[2];
         product_qs <= pairs_qs[0] + pairs_qs[1] + pairs_qs[2];
         product_qc <= pairs_qc[0] + pairs_qc[1] + pairs_qc[2];
@@ -544,23 +536,17 @@ module engine
   logic signed [Y_BITS-1:0] s3_mixed_q;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      s3_valid <= 1'b0;
-      s3_gate  <= 1'b0;
-      s3_epoch <= 1'b0;
-      s3_dump  <= 1'b0;
-      s3_load  <= 1'b0;
-      s3_shift <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-      s3_gate  <= s2_gate;
-      s3_epoch <= s2_epoch;
-      s3_dump  <= s2_dump;
-      s3_load  <= s2_load;
-      s3_shift <= s2_shift;
-    end
+    if (rst_pool)
+      s3_dump <= 1'b0;
+    else
+      s3_dump <= s2_dump;
 
   always_ff @(posedge clk_pool) begin
+    s3_valid       <= s2_valid;
+    s3_gate        <= s2_gate;
+    s3_epoch       <= s2_epoch;
+    s3_load        <= s2_load;
+    s3_shift       <= s2_shift;
     s3_start       <= s2_start;
     s3_final       <= s2_final;
     s3_first       <= s2_first;
@@ -605,18 +591,16 @@ module engine
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      s4_gate  <= 1'b0;
-      s4_epoch <= 1'b0;
-      s4_dump  <= 1'b0;
-      capture  <= 1'b0;
+      s4_dump <= 1'b0;
+      capture <= 1'b0;
     end else begin
-      s4_gate  <= s3_gate;
-      s4_epoch <= s3_epoch;
-      s4_dump  <= s3_dump;
-      capture  <= s4_dump;
+      s4_dump <= s3_dump;
+      capture <= s4_dump;
     end
 
   always_ff @(posedge clk_pool) begin
+    s4_gate        <= s3_gate;
+    s4_epoch       <= s3_epoch;
     s4_final       <= s3_final;
     s4_first       <= s3_first;
     s4_acquisition <= s3_acquisition;
@@ -656,10 +640,7 @@ module engine
   end
 
   always_ff @(posedge clk_pool)
-    if (rst_pool)
-      restart <= '0;
-    else
-      restart <= {restart[LANES-2:0], lane_start};
+    restart <= {restart[LANES-2:0], lane_start};
 
   always_ff @(posedge clk_pool)
     if (restart[0]) begin

@@ -27,6 +27,14 @@ FRAMES_IN_FLIGHT = 8
 # input samples between the calibration command and its armed frame
 CALIBRATE_LEAD = 1500
 
+# adc_clk cycles from the last gain write until the new table is in use at
+# the latest, the bound that the channelizer specification gives
+GAIN_SETTLE_CYCLES = 800
+
+# adc_clk cycles that the testbench takes to write one table of 64 gains
+# back to back at 62.5 MHz, rounded up
+TABLE_WRITE_CYCLES = 110
+
 
 def make_gains(kind, rng: np.random.Generator) -> np.ndarray:
     if isinstance(kind, list):
@@ -100,6 +108,12 @@ class Vectors:
     def gains(self, gains: np.ndarray) -> None:
         for slot, gain in enumerate(gains.tolist()):
             self.stimulus.append(f"G {slot} {gain:04x}")
+        self.stimulus.append(f"I {GAIN_SETTLE_CYCLES}")
+
+    def live_gains(self, tables: list[np.ndarray]) -> None:
+        for gains in tables:
+            for slot, gain in enumerate(gains.tolist()):
+                self.stimulus.append(f"H {slot} {gain:04x}")
 
     def samples(self, first_index: int, sample_i: np.ndarray, sample_q: np.ndarray,
                 calibrate_at: int | None = None) -> None:
@@ -109,10 +123,10 @@ class Vectors:
             self.stimulus.append(f"S {(first_index + offset) & INDEX_MASK:012x} {value_i} {value_q}")
 
     def slot_samples(self, frames: np.ndarray, words: np.ndarray, optional_from: int | None,
-                     alternative: np.ndarray | None = None, alternative_from: int | None = None) -> None:
+                     alternative: np.ndarray | None = None, either_rows: np.ndarray | None = None) -> None:
         for row, frame in enumerate(frames.tolist()):
             marker = "o" if optional_from is not None and frame >= optional_from else "O"
-            either = alternative is not None and frame >= alternative_from
+            either = alternative is not None and bool(either_rows[row])
             for slot in range(params.SLOTS):
                 line = f"{marker} {frame & FRAME_MASK:011x} {slot} {int(words[row, slot]):04x}"
                 if either:
@@ -139,7 +153,7 @@ def build_case(case: dict, power_frames_log2: int) -> tuple[Vectors, dict]:
         join = segment["join"]
         if join == "start":
             first_index = segment["start_index"]
-        elif join in ("none", "ctl_reset"):
+        elif join in ("none", "ctl_reset", "live_gains"):
             first_index = position
         elif join == "jump":
             first_index = position + segment["jump"]
@@ -151,7 +165,7 @@ def build_case(case: dict, power_frames_log2: int) -> tuple[Vectors, dict]:
             raise ValueError(f"unknown join {join!r}")
         sample_i, sample_q = segment_samples(segment, first_index, rng, seed * 1000 + number)
         position = first_index + len(sample_i)
-        if join in ("none", "ctl_reset") and runs:
+        if join in ("none", "ctl_reset", "live_gains") and runs:
             run = runs[-1]
             run["i"].append(sample_i)
             run["q"].append(sample_q)
@@ -214,9 +228,14 @@ def build_case(case: dict, power_frames_log2: int) -> tuple[Vectors, dict]:
         elif join == "reset":
             vectors.stimulus.append(f"R {segment['reset']}")
 
+        switches = []
         for number, piece, first_index, sample_i, sample_q in run["pieces"]:
             if piece["join"] == "ctl_reset":
                 vectors.stimulus.append(f"Q {piece['reset']}")
+            if piece["join"] == "live_gains":
+                tables = [make_gains(kind, rng) for kind in piece["gains"]]
+                vectors.live_gains(tables)
+                switches.append((first_index, len(tables), tables[-1]))
             calibrate_at = None
             if calibrate and calibrate["segment"] == number:
                 calibrate_at = calibrate["armed_frame"] * params.SLOTS - CALIBRATE_LEAD - first_index
@@ -228,18 +247,38 @@ def build_case(case: dict, power_frames_log2: int) -> tuple[Vectors, dict]:
         y_i, y_q = channelizer.requantize(run["x_re"], run["x_im"], gains)
         words = channelizer.pack_slot_samples(y_i, y_q)
         alternative = None
-        alternative_from = None
-        if calibrated is not None and not switched:
+        either_rows = None
+        if switches:
+            # Gains written while the samples stream: frames that reach the
+            # requantizer from just before the first write until the settle
+            # bound after the last one may take either table, whole frames only
+            alternative = words.copy()
+            either_rows = np.zeros(len(frames), dtype=bool)
+            windows = summary.setdefault("gain_windows", [])
+            for write_index, tables, new_gains in switches:
+                new_i, new_q = channelizer.requantize(run["x_re"], run["x_im"], new_gains)
+                new_words = channelizer.pack_slot_samples(new_i, new_q)
+                first = (write_index - 4 * params.SLOTS) // params.SLOTS
+                last = (write_index + tables * TABLE_WRITE_CYCLES + GAIN_SETTLE_CYCLES) // params.SLOTS + 1
+                if windows and first <= windows[-1][1]:
+                    raise ValueError("live gain changes closer than their settle windows")
+                window = (frames >= first) & (frames <= last)
+                alternative = np.where(window[:, None], new_words, alternative)
+                either_rows |= window
+                words = np.where((frames > last)[:, None], new_words, words)
+                gains = new_gains
+                windows.append([int(first), int(last)])
+        elif calibrated is not None and not switched:
             alt_i, alt_q = channelizer.requantize(run["x_re"], run["x_im"], calibrated)
             alternative = channelizer.pack_slot_samples(alt_i, alt_q)
-            alternative_from = window_end + 1
+            either_rows = frames >= window_end + 1
 
         # the last frames before a reset of the adc domain may be lost
         optional_from = None
         if run_number + 1 < len(runs) and runs[run_number + 1]["join"]["join"] == "reset":
             last_frame = (run["first_index"] + sum(len(piece) for piece in run["i"])) // params.SLOTS - 1
             optional_from = last_frame - FRAMES_IN_FLIGHT + 1
-        vectors.slot_samples(frames, words, optional_from, alternative, alternative_from)
+        vectors.slot_samples(frames, words, optional_from, alternative, either_rows)
 
     # power meter results
     if power is not None:

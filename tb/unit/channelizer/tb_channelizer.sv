@@ -170,6 +170,8 @@ module tb_channelizer;
   logic [5:0]  last_slot;
   logic        in_frame = 1'b0;
   logic        reset_seen = 1'b0;
+  int          frame_old_gains = 0;
+  int          frame_new_gains = 0;
 
   always @(posedge adc_clk) begin
     if (out_valid) begin
@@ -204,8 +206,22 @@ module tb_channelizer;
             void'(expected.pop_front());
         end else begin
           passed++;
+          // count which gain table a sample with two possible words took
+          if (expected[0].either && expected[0].iq !== expected[0].other_iq) begin
+            if (out.iq === expected[0].iq)
+              frame_old_gains++;
+            else
+              frame_new_gains++;
+          end
           void'(expected.pop_front());
         end
+      end
+      if (out.slot == 6'd63) begin
+        if (frame_old_gains > 0 && frame_new_gains > 0)
+          fail($sformatf("frame %h mixes two gain tables, %0d slots old and %0d new", out.frame,
+                         frame_old_gains, frame_new_gains));
+        frame_old_gains = 0;
+        frame_new_gains = 0;
       end
       checked_outputs++;
       if (checked_outputs % 16384 == 0)
@@ -214,10 +230,44 @@ module tb_channelizer;
       // a reset of the adc domain may cut a frame short
       if (in_frame && !(rst_adc || reset_seen))
         fail($sformatf("frame %h stops after slot %0d", last_frame, last_slot));
-      in_frame = 1'b0;
+      in_frame        = 1'b0;
+      frame_old_gains = 0;
+      frame_new_gains = 0;
     end
     reset_seen = rst_adc;
   end
+
+  // Flag a read and a write of one gain RAM address within one adc_clk
+  // period, where the two clocks' edges can give a read of a mixed word
+  localparam realtime COLLISION_WINDOW = 10.0;
+
+  realtime gain_written [int];
+  realtime gain_read [int];
+  int      collisions = 0;
+
+  always @(posedge dut.scale.gains.wr_clk)
+    if (dut.scale.gains.wr_en) begin
+      int address;
+      address = int'(dut.scale.gains.wr_addr);
+      if (gain_read.exists(address) && $realtime - gain_read[address] < COLLISION_WINDOW) begin
+        collisions++;
+        fail($sformatf("gain RAM address %0d written %0.1f ns after a read", address,
+                       $realtime - gain_read[address]));
+      end
+      gain_written[address] = $realtime;
+    end
+
+  always @(posedge dut.scale.gains.rd_clk)
+    if (dut.scale.gains.rd_en) begin
+      int address;
+      address = int'(dut.scale.gains.rd_addr);
+      if (gain_written.exists(address) && $realtime - gain_written[address] < COLLISION_WINDOW) begin
+        collisions++;
+        fail($sformatf("gain RAM address %0d read %0.1f ns after a write", address,
+                       $realtime - gain_written[address]));
+      end
+      gain_read[address] = $realtime;
+    end
 
   // check the power meter results
   always @(posedge clk_ctl) begin
@@ -355,6 +405,11 @@ module tb_channelizer;
           $display("channelizer tb: power sums in after %0d cycles of waiting", wait_cycles);
           repeat (200) @(posedge adc_clk);
         end
+        "H": begin
+          void'($fscanf(file, "%d %h", slot, gain));
+          gain_slot_queue.push_back(6'(slot));
+          gain_queue.push_back(gain[15:0]);
+        end
         "G": begin
           void'($fscanf(file, "%d %h", slot, gain));
           gain_slot_queue.push_back(6'(slot));
@@ -396,6 +451,7 @@ module tb_channelizer;
     end
     $display("channelizer tb: %0d samples driven, %0d slot samples seen, %0d optional not seen",
              samples, checked_outputs, skipped_optional);
+    $display("channelizer tb: %0d gain RAM collisions", collisions);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -75,9 +75,11 @@ First review
      - medium
      - Records are flagged unanchored from any adc-domain reset until the
        first PPS anchor, and carry their epoch's sample index.
-     - Top-level gap case.
-     - index carries on across a gap in the top-level reset case, record flags
-       not yet checked at pin level
+     - Top-level gap case, time base testbench.
+     - index carries on across a gap in the top-level reset case, and the time
+       base testbench sees the unanchored flag set from every gap and reload
+       until the next anchor; record flags after a gap not yet checked at pin
+       level
    * - R7
      - A fabric PPS synchronizer's routed delay differs between builds, so the
        latched index can step by one sample after a reload.
@@ -143,8 +145,9 @@ Second review
      - medium
      - After any reload or reset that clears the tap, anchors are ignored and
        records flagged until the host writes the tap again.
-     - Time base test of a reset without a tap write.
-     - implemented, no committed test covers it yet
+     - Time base testbench, scenario ``resets``: anchors after a ctl reset
+       without a tap write.
+     - met
    * - S4
      - A new host session that reuses the last sequence number gets the
        stored response and its request is never executed.

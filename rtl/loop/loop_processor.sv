@@ -582,10 +582,7 @@ module loop_processor
     cn0_pass     <= state.cn0 >= loop_config.cn0_threshold;
   end
 
-  logic [63:0] epoch_time;
-  logic [48:0] anchor_offset;
-
-  assign anchor_offset = {1'b0, epoch_index} - {1'b0, time_anchor.index};
+  sample_time_t epoch_time;
 
   // Record buffers
   // The records go a word a cycle into block RAM and drain from there while
@@ -875,10 +872,8 @@ module loop_processor
 
         // Locks, bit sync and soft bits
         L_DECIDE: begin
-          if (!anchor_offset[48])
-            epoch_time <= {time_anchor.second, anchor_offset[31:0]};
-          else
-            epoch_time <= {time_anchor.previous_second, 32'(epoch_index - time_anchor.previous_index)};
+          epoch_time <= sample_time(epoch_index, time_anchor.index, time_anchor.second,
+                                    time_anchor.previous_index, time_anchor.previous_second);
 
           carrier_lock <= $signed(state.lock) > $signed(loop_config.lock_threshold);
           code_lock    <= cn0_pass;
@@ -1045,8 +1040,8 @@ module loop_processor
                                      3'd0, time_anchor.flags};
     measurement.cn0               = state.cn0;
     measurement.index             = {16'd0, epoch_index};
-    measurement.seconds           = epoch_time[63:32];
-    measurement.ticks             = epoch_time[31:0];
+    measurement.seconds           = epoch_time.second;
+    measurement.ticks             = epoch_time.ticks;
     measurement.dwell             = track_context.dwell;
     measurement.half_chip         = 16'(HALF_CHIPS - 8);
     measurement.code_phase        = end_code_phase;
@@ -1075,6 +1070,6 @@ module loop_processor
   // synthesis translate_on
 
   logic unused;
-  assign unused = ^{held_beat, anchor_offset[47:32]};
+  assign unused = ^held_beat;
 
 endmodule

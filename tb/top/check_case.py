@@ -11,10 +11,29 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from corridor import composite, expect, packets  # noqa: E402
+from corridor import composite, expect, packets, timebase, tracker  # noqa: E402
 
 ANCHOR_TOLERANCE = 2
 INDEX_TOLERANCE = 64
+
+# Header times
+# A register response or status packet carries the current time of the
+# moment it was built, which lies between its trigger and its first bit on
+# the wire. The anchor path from the PPS pin to clk_ctl takes about 108 ns,
+# so up to ANCHOR_PATH_NS is allowed on top of the tick rounding.
+ANCHOR_PATH_NS = 300
+TICK_SLACK = 2
+CTL_RESET_NS = 2_000
+PLL_LOCK_NS = 100_000
+RESPONSE_AHEAD_NS = 5_000
+GATE_NS = 1_000_000
+GATE_SPREAD_NS = 2_000
+STATUS_REQUEST = 0x0006
+PPS_TAP = 0x0100
+SEND_MARGIN_SAMPLES = 2_000
+FLAG_BITS = {"holdover": timebase.FLAG_HOLDOVER, "reference_lost": timebase.FLAG_REFERENCE_LOST,
+             "pps_lost": timebase.FLAG_PPS_LOST, "unanchored": timebase.FLAG_UNANCHORED,
+             "tap_not_set": timebase.FLAG_TAP_NOT_SET}
 
 
 class Tally:
@@ -187,6 +206,224 @@ def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, f
                     f"(tracks {matched}), the case needs {count}")
 
 
+# Header time of every packet
+
+class HeaderTimes:
+    """Header seconds, ticks and flags that the time base allows, from the model's anchors.
+
+    Data packets are timed by the sample index of their first record with the
+    anchors in effect between that sample and the packet's departure. Register
+    responses and status packets carry the current time, which the ticks since
+    the anchor's PPS edge bound from both sides.
+    """
+
+    def __init__(self, checks: dict, description: dict, script: list, events: list, offset: int | None,
+                 anchor_indices: list[int], responses: dict, osc_ppm: float, adc_ppm: float):
+        self.offset = offset
+        self.tick_rate = 0.1 * (1 + osc_ppm * 1e-6)
+        self.sample_rate = 0.1 * (1 + adc_ppm * 1e-6)
+        self.anchors = tracker.Anchors(anchor_indices, True, description.get("first_second", 0))
+        self.edges = [int(parts[0]) for parts in events if parts[1] == "pps"]
+        self.reference_switched = any(parts[1] == "ref" for parts in script)
+
+        # ctl resets as the earliest start and latest end: power-up, every loss of the oscillator
+        # until the PLL locks again, and every register reset of the ctl domain, which waits for
+        # its own response to leave the packetizer
+        self.resets = [(0, CTL_RESET_NS)]
+        for number, parts in enumerate(script):
+            if parts[1:] == ["osc", "off"]:
+                back = [int(later[0]) for later in script[number:] if later[1:] == ["osc", "on"]]
+                self.resets.append((int(parts[0]), back[0] + PLL_LOCK_NS if back else float("inf")))
+        self.tap_writes = []
+        self.status_requests = []
+        for request in checks["requests"]:
+            start = request["at_us"] * 1000
+            answered = responses.get(id(request))
+            end = (answered if answered is not None else float("inf")) + CTL_RESET_NS
+            writes = {address for write, address, _ in request.get("operations", []) if write}
+            if request["note"] == "reset ctl":
+                self.resets.append((start if answered is None else answered - RESPONSE_AHEAD_NS, end))
+            if PPS_TAP in writes:
+                self.tap_writes.append((start, end))
+            if STATUS_REQUEST in writes:
+                self.status_requests.append(start)
+
+    def index_at(self, time_ns: float) -> int:
+        return round(time_ns * self.sample_rate) + (self.offset or 0)
+
+    def time_of(self, index: int) -> float:
+        return (index - (self.offset or 0)) / self.sample_rate
+
+    def candidates(self, first_index: int, last_index: int) -> list[timebase.Anchor]:
+        """Anchors in effect at some point between two sample indices."""
+        points = [first_index] + [p for p in self.anchors.pps if first_index < p <= last_index] + [last_index]
+        found = []
+        for point in points:
+            anchor = self.anchors.at(point)
+            if anchor not in found:
+                found.append(anchor)
+        return found
+
+    def flag_values(self, anchor: timebase.Anchor, low_ns: float, high_ns: float) -> set[int]:
+        """Flags that a packet built between two instants may carry with this anchor."""
+        def settled(name: str, at: float, reset: tuple[float, float]) -> set[int]:
+            # the flag at an instant if this ctl reset was the last one before it
+            start, end = reset
+            if name == "tap_not_set":
+                written = [w for w in self.tap_writes if w[0] >= start]
+                if any(done <= at for _, done in written):
+                    return {0}
+                return {0, 1} if any(begun <= at for begun, _ in written) else {1}
+            if name == "reference_lost":
+                if self.reference_switched:
+                    return {0, 1}
+                if at < start + GATE_NS * (1 - 300e-6):
+                    return {1}
+                return {0} if at > end + GATE_NS + GATE_SPREAD_NS else {0, 1}
+            return {int(bool(anchor.flags & FLAG_BITS[name]))}
+
+        def states(name: str, at: float) -> set[int]:
+            # A reset that may or may not have begun leaves either state possible
+            begun = sorted(reset for reset in self.resets if reset[0] <= at)
+            values = settled(name, at, begun[-1])
+            if at < begun[-1][1] and len(begun) > 1:
+                values |= settled(name, at, begun[-2])
+            return values
+
+        values = {}
+        for name in ("tap_not_set", "reference_lost", "pps_lost", "unanchored"):
+            values[name] = states(name, low_ns) | states(name, high_ns)
+        anchored = not anchor.flags & timebase.FLAG_UNANCHORED
+        allowed = set()
+        for tap in values["tap_not_set"]:
+            for reference in values["reference_lost"]:
+                for lost in values["pps_lost"]:
+                    for unanchored in values["unanchored"] | ({1} if tap else set()):
+                        holdover = anchored and not tap and (lost or reference)
+                        allowed.add(int(holdover) * timebase.FLAG_HOLDOVER + reference * timebase.FLAG_REFERENCE_LOST
+                                    + lost * timebase.FLAG_PPS_LOST + unanchored * timebase.FLAG_UNANCHORED
+                                    + tap * timebase.FLAG_TAP_NOT_SET)
+        return allowed
+
+    def for_index(self, index: int, sent_ns: int) -> list[tuple[int, int, set[int]]]:
+        """Times and flags of a packet timed by a sample index and sent at an instant."""
+        last = self.index_at(sent_ns) + SEND_MARGIN_SAMPLES
+        allowed = []
+        for anchor in self.candidates(index, max(index, last)):
+            seconds, ticks = timebase.epoch_time(index, anchor)
+            allowed.append((seconds, ticks, self.flag_values(anchor, self.time_of(index), sent_ns)))
+        return allowed
+
+    def current(self, low_ns: float, sent_ns: int) -> list[tuple[int, tuple[int, int] | None, set[int]]]:
+        """Seconds, tick range and flags of the current time between a trigger and the departure."""
+        allowed = []
+        for anchor in self.candidates(self.index_at(low_ns), self.index_at(sent_ns)):
+            if anchor.flags & timebase.FLAG_UNANCHORED:
+                # the ticks before the first anchor are not specified
+                allowed.append((anchor.second, None, self.flag_values(anchor, low_ns, sent_ns)))
+                continue
+            edge = self.time_of(anchor.index)
+            near = [time for time in self.edges if abs(time - edge) < 1_000]
+            edge = near[0] if near else edge
+            first = max(low_ns, edge)
+            ticks = (int((first - edge - ANCHOR_PATH_NS) * self.tick_rate) - TICK_SLACK,
+                     int((sent_ns - edge) * self.tick_rate) + TICK_SLACK)
+            allowed.append((anchor.second, ticks, self.flag_values(anchor, first, sent_ns)))
+        return allowed
+
+
+def header_index(packet: packets.Packet) -> int | None:
+    """Sample index that times a data packet: the epoch of its first record."""
+    kind, record = packet.header.packet_type, packet.records[0]
+    if kind == packets.MEASUREMENT:
+        return packets.Measurement.unpack(record).index
+    if kind == packets.TELEMETRY:
+        return packets.Telemetry.unpack(record).index
+    if kind == packets.ACQUISITION:
+        value = packets.unpack_acquisition(record)
+        frame = value.handoff_frame if isinstance(value, packets.HandoffRecord) else value.block_frame
+        return frame << 6
+    if kind == packets.RAW_SNAPSHOT:
+        return packets.unpack_raw(record)[0]
+    return None
+
+
+def check_header_times(folder: pathlib.Path, decoded, checks: dict, description: dict, events: list,
+                       offset: int | None, anchor_indices: list[int], tally: Tally) -> None:
+    """Header time and flags of every packet against the model's time base."""
+    clocks = {}
+    for line in (folder / "plusargs.txt").read_text().split():
+        name, _, value = line.lstrip("+").partition("=")
+        if name in ("osc_ppm", "adc_ppm"):
+            clocks[name] = float(value)
+    script = [line.split() for line in (folder / "script.txt").read_text().splitlines()
+              if line and not line.startswith("#")]
+    edges = [parts for parts in events if parts[1] == "pps"]
+    if edges and offset is None:
+        tally.check(False, "PPS edges without a raw snapshot that gives the image index, so header times are unchecked")
+        return
+
+    # the response that answers each request, matched as check_responses does
+    responses = {}
+    answered = defaultdict(list)
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.REGISTER_RESPONSE:
+            answered[packets.decode_response(packet.records[0])[0]].append(frame.time_ns)
+    requests = checks["requests"]
+    for number, request in enumerate(requests):
+        start = request["at_us"] * 1000
+        times = [time for time in answered.get(request["sequence"], []) if time >= start]
+        later = [other["at_us"] * 1000 for other in requests[number + 1:] if other["sequence"] == request["sequence"]]
+        times = [time for time in times if not later or time < min(later)]
+        responses[id(request)] = times[0] if times else None
+
+    # every anchor lies on a PPS edge of the testbench
+    for anchor in anchor_indices:
+        tally.check(offset is not None and any(abs(anchor - int(parts[2]) - offset) <= ANCHOR_TOLERANCE
+                                               for parts in edges),
+                    f"status anchor at index {anchor} is not within {ANCHOR_TOLERANCE} of a PPS edge")
+    model = HeaderTimes(checks, description, script, events, offset, anchor_indices, responses,
+                        clocks.get("osc_ppm", 0.0), clocks.get("adc_ppm", 0.0))
+    triggers = sorted([int(parts[0]) for parts in edges] + model.status_requests)
+    counts = defaultdict(int)
+    for frame, packet in decoded:
+        header = packet.header
+        kind = header.packet_type
+        name = {packets.MEASUREMENT: "measurement", packets.TELEMETRY: "telemetry",
+                packets.RAW_SNAPSHOT: "snapshot", packets.REGISTER_RESPONSE: "register response",
+                packets.STATUS: "status", packets.ACQUISITION: "acquisition"}[kind]
+        if kind == packets.ACQUISITION and packet.records[0][3] in packets.HANDOFF_RESULTS:
+            name = "hand-off"
+        got = f"{header.seconds}.{header.ticks} flags {header.flags:#x}"
+        counts[name] += 1
+
+        index = header_index(packet)
+        if index is not None:
+            allowed = model.for_index(index, frame.time_ns)
+            ok = any(header.seconds == seconds and header.ticks == ticks and header.flags in flags
+                     for seconds, ticks, flags in allowed)
+            tally.check(ok, f"capture line {frame.line}: {name} header time {got} for sample index {index}, "
+                        f"the model allows {[(s, t, sorted(f)) for s, t, f in allowed]}")
+            continue
+
+        # register responses from their request, status packets from their PPS edge or request
+        if kind == packets.REGISTER_RESPONSE:
+            sequence = packets.decode_response(packet.records[0])[0]
+            starts = [request["at_us"] * 1000 for request in requests
+                      if request["sequence"] == sequence and request["at_us"] * 1000 <= frame.time_ns]
+            low = max(starts) if starts else 0
+        else:
+            earlier = [time for time in triggers if time <= frame.time_ns]
+            low = earlier[-1] if earlier else 0
+        allowed = model.current(low, frame.time_ns)
+        ok = any(header.seconds == seconds and header.flags in flags
+                 and (ticks is None or ticks[0] <= header.ticks <= ticks[1]) for seconds, ticks, flags in allowed)
+        tally.check(ok, f"capture line {frame.line}: {name} header time {got}, built between {low} ns and "
+                    f"{frame.time_ns} ns, the model allows {[(s, t, sorted(f)) for s, t, f in allowed]}")
+    print(f"check_case: header times checked: {', '.join(f'{n} {name}' for name, n in sorted(counts.items()))}",
+          flush=True)
+
+
 def main(argv: list[str] | None = None) -> int:
     parser = argparse.ArgumentParser(prog="check_case.py")
     parser.add_argument("folder", type=pathlib.Path, help="run folder with scene.json, checks.json and capture.txt")
@@ -213,6 +450,14 @@ def main(argv: list[str] | None = None) -> int:
             gains.update({address - 0x0440: value for address, value in read.items() if 0x0440 <= address < 0x0480})
         if len(gains) == 64:
             description["gains"] = [gains[slot] for slot in range(64)]
+
+    anchors = []
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.STATUS:
+            record = packets.StatusRecord.unpack(packet.records[0])
+            if record.anchor_index and record.anchor_index not in anchors:
+                anchors.append(record.anchor_index)
+    check_header_times(folder, decoded, checks, description, events, offset, anchors, tally)
 
     if checks["model_check"]:
         if offset is None:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sample time vectors from the time base model"""
+"""Sample time vectors from the time base model and the specification's rule across the wrap"""
 
 import argparse
 import pathlib
@@ -23,6 +23,25 @@ def anchor(index: int, second: int, previous_index: int, previous_second: int) -
 
 def around(value: int) -> list[int]:
     return [(value + step) & MASK48 for step in (-2, -1, 0, 1, 2)]
+
+
+def straddles(index: int, held: timebase.Anchor) -> bool:
+    """An index within a few seconds of the latest anchor that the wrap puts on the other side of it."""
+    ahead = (index - held.index) & MASK48
+    close = min(ahead, (held.index - index) & MASK48) < 4 * SECOND
+    return close and specified_time(index, held) != timebase.epoch_time(index, held)
+
+
+def specified_time(index: int, held: timebase.Anchor) -> tuple[int, int]:
+    """Seconds and ticks by the rule of the time base specification, read on the wrapping index.
+
+    An index is at or after the latest anchor when it lies less than half the
+    index range ahead of it, as every other comparison of sample indices and
+    frames is made.
+    """
+    if (index - held.index) & MASK48 < 1 << 47:
+        return held.second, (index - held.index) & MASK32
+    return held.previous_second, (index - held.previous_index) & MASK32
 
 
 def timebase_anchors() -> list[timebase.Anchor]:
@@ -75,9 +94,15 @@ def cases(rng: np.random.Generator) -> dict[str, list[tuple[int, timebase.Anchor
 
     # the 48-bit index and the 32-bit second at their ends
     top = anchor(MASK48 - 10, MASK32, MASK48 - 10 - SECOND, MASK32 - 1)
-    groups["index_end"] = [(index, top) for index in (MASK48, MASK48 - 10, MASK48 - 11, 0, 5)]
+    groups["index_end"] = [(index, top) for index in (MASK48, MASK48 - 10, MASK48 - 11)]
     carry = anchor(1 << 32, 0, (1 << 32) - SECOND, MASK32)
     groups["index_end"] += [(index, carry) for index in around(1 << 32)]
+
+    # indices and anchors on both sides of the 48-bit wrap
+    after_wrap = anchor(SECOND - 10, 7, MASK48 - 9, 6)
+    before_wrap = anchor(MASK48 - 10, 6, MASK48 - 10 - SECOND, 5)
+    groups["wrap"] = [(index & MASK48, after_wrap) for index in (-6, -1, 0, 1, SECOND - 11, SECOND - 10, SECOND + 50)]
+    groups["wrap"] += [(index & MASK48, before_wrap) for index in (0, 5, 64, SECOND // 2, MASK48 - 11, MASK48)]
 
     # anchors the time base model holds
     groups["timebase"] = []
@@ -100,6 +125,12 @@ def cases(rng: np.random.Generator) -> dict[str, list[tuple[int, timebase.Anchor
         else:
             index = int(rng.integers(0, 1 << 48))
         groups["random"].append((index & MASK48, held))
+
+    # Vectors across the wrap take the specification's rule, where the model differs
+    for name in groups:
+        if name != "wrap":
+            groups["wrap"] += [vector for vector in groups[name] if straddles(*vector)]
+            groups[name] = [vector for vector in groups[name] if not straddles(*vector)]
     return groups
 
 
@@ -113,7 +144,11 @@ def main() -> int:
     lines = []
     for name, vectors in groups.items():
         for index, held in vectors:
-            second, ticks = timebase.epoch_time(index, held)
+            # the model's own rule away from the wrap, the specification's across it
+            if name == "wrap":
+                second, ticks = specified_time(index, held)
+            else:
+                second, ticks = timebase.epoch_time(index, held)
             lines.append(f"{name} {index:x} {held.index:x} {held.second:x} {held.previous_index:x} "
                          f"{held.previous_second:x} {second:x} {ticks:x}")
         before = sum(index < held.index for index, held in vectors)

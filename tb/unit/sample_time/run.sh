@@ -32,7 +32,7 @@ for file in "${sources[@]}" "$root/tb/unit/sample_time/make_vectors.py"; do
 done
 
 # Generate the vectors from the model
-echo "sample time test: vectors from model/corridor/timebase.py"
+echo "sample time test: vectors from model/corridor/timebase.py and the wrap rule"
 if ! python3 "$root/tb/unit/sample_time/make_vectors.py" --out "$work/vectors.txt"; then
   echo "sample time test: vector generation FAILED"
   echo "0 passed, 1 failed"

@@ -60,7 +60,7 @@ module tb_sample_time;
       else begin
         failed++;
         if (failed <= 10)
-          $display("sample time tb: FAIL line %0d (%s) index %h, anchors %h/%0d and %h/%0d: got %0d.%0d, model %0d.%0d",
+          $display("sample time tb: FAIL line %0d (%s) index %h, anchors %h/%0d and %h/%0d: got %0d.%0d, expected %0d.%0d",
                    line, group, index, anchor_index, anchor_second, previous_index, previous_second,
                    got.second, got.ticks, second, ticks);
       end
@@ -89,7 +89,7 @@ module tb_sample_time;
       compare_all(path, passed, failed);
 
     if (failed == 0)
-      $display("sample time tb: PASS all %0d vectors match the model", passed);
+      $display("sample time tb: PASS all %0d vectors match", passed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

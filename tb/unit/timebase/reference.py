@@ -1,0 +1,617 @@
+"""Time base reference from the specification's rules"""
+
+import math
+from dataclasses import dataclass, field
+
+MASK32 = (1 << 32) - 1
+MASK42 = (1 << 42) - 1
+MASK48 = (1 << 48) - 1
+
+# Figures of the time base specification
+NOMINAL_SAMPLES = 100_000_000
+NOMINAL_CYCLES = 62_500_000
+SAMPLE_WINDOW = 12_207
+PPS_WINDOW = 62_562_500
+PPS_MARGIN = 62_500
+GATE_CYCLES = 62_500
+GATE_EDGES = 10_000
+SECOND_EDGES = 10_000_000
+SILENCE_CYCLES = 256
+RETURN_CYCLES = 4_096
+RELEASE_AHEAD = 200
+SETTLING_FRAMES = 8
+PULSE_CYCLES = 6_250_000
+
+# Testbench figures
+RESET_END = 16
+ANCHOR_PATH = 5
+CTL_PS = 16_000
+FIRST_EDGE_PS = 8_000
+
+# Tolerances in clk_ctl cycles
+EXACT = 2
+SYNCHRONIZED = 8
+GATE_END = 8
+RETURN_TOLERANCE = 16
+RELEASE_LATE = 40
+PULSE_LAG = 8
+TICK_TOLERANCE = 3
+LOAD_TOLERANCE = 4
+LOAD_STABLE = 74
+
+FLAG_NAMES = ("holdover", "reference_lost", "pps_lost", "unanchored", "tap_not_set")
+
+
+def cycle_time(cycle: int) -> int:
+    """Picoseconds of the rising clk_ctl edge that the testbench counts as this cycle."""
+    return FIRST_EDGE_PS + CTL_PS * cycle
+
+
+def seen_cycle(time_ps: int) -> int:
+    """First counted clk_ctl edge at or after an instant."""
+    return max(0, -(-(time_ps - FIRST_EDGE_PS) // CTL_PS))
+
+
+@dataclass
+class Run:
+    """One stretch of a free-running clock, as the clock driver places its edges."""
+    start_ps: int
+    half_fs: int
+    level: int
+    stop_ps: int | None = None
+
+    def toggle_ps(self, k: int) -> int:
+        return self.start_ps + (k * self.half_fs + 500) // 1000
+
+    def last_toggle(self, until_ps: int) -> int:
+        """Number of toggles at or before an instant."""
+        k = max(0, (until_ps - self.start_ps) * 1000 // self.half_fs - 1)
+        while self.toggle_ps(k + 1) <= until_ps:
+            k += 1
+        while k > 0 and self.toggle_ps(k) > until_ps:
+            k -= 1
+        return k
+
+    def level_after(self, k: int) -> int:
+        return self.level ^ (k & 1)
+
+
+class Clock:
+    def __init__(self):
+        self.runs: list[Run] = []
+        self.level = 0
+
+    def start(self, time_ps: int, half_fs: int) -> None:
+        self.stop(time_ps)
+        self.runs.append(Run(time_ps, half_fs, self.level))
+
+    def stop(self, time_ps: int) -> None:
+        if self.runs and self.runs[-1].stop_ps is None:
+            run = self.runs[-1]
+            run.stop_ps = time_ps
+            self.level = run.level_after(run.last_toggle(time_ps))
+
+    @property
+    def running(self) -> bool:
+        return bool(self.runs) and self.runs[-1].stop_ps is None
+
+    def rising(self, after_ps: int, until_ps: int) -> int:
+        """Rising edges in (after, until]."""
+        count = 0
+        for run in self.runs:
+            end = until_ps if run.stop_ps is None else min(until_ps, run.stop_ps)
+            if end <= after_ps or end <= run.start_ps:
+                continue
+            first = run.last_toggle(after_ps) + 1 if after_ps >= run.start_ps else 1
+            count += self._rising_between(run, first, run.last_toggle(end))
+        return count
+
+    @staticmethod
+    def _rising_between(run: Run, first: int, last: int) -> int:
+        # Toggle k rises when the level after it is 1
+        parity = 1 if run.level == 0 else 0
+        if last < first:
+            return 0
+        start = first if first % 2 == parity else first + 1
+        return 0 if start > last else (last - start) // 2 + 1
+
+    def nth_rising(self, after_ps: int, n: int) -> int | None:
+        """Instant of the n-th rising edge after an instant, None if the clock stops first."""
+        for run in self.runs:
+            if run.stop_ps is not None and run.stop_ps <= after_ps:
+                continue
+            first = run.last_toggle(after_ps) + 1 if after_ps >= run.start_ps else 1
+            limit = None if run.stop_ps is None else run.last_toggle(run.stop_ps)
+            available = math.inf if limit is None else self._rising_between(run, first, limit)
+            if n <= available:
+                parity = 1 if run.level == 0 else 0
+                start = first if first % 2 == parity else first + 1
+                return run.toggle_ps(start + 2 * (n - 1))
+            n -= int(available)
+        return None
+
+
+@dataclass
+class Anchor:
+    index: int = 0
+    second: int = 0
+    start: int = 0
+    real: bool = False
+
+
+@dataclass
+class Expected:
+    levels: dict = field(default_factory=dict)
+    probes: list = field(default_factory=list)
+    converts: list = field(default_factory=list)
+    releases: list = field(default_factory=list)
+    edges: list = field(default_factory=list)
+    ctl_resets: list = field(default_factory=list)
+
+
+class Reference:
+    """The time base as its specification describes it, stepped from event to event in clk_ctl cycles."""
+
+    def __init__(self, scenario: dict):
+        self.scenario = scenario
+        self.osc = 1 + scenario.get("osc_ppm", 0.0) * 1e-6
+        self.adc = 1 + scenario.get("adc_ppm", 0.0) * 1e-6
+        self.ref = 1 + scenario.get("ref_ppm", 0.0) * 1e-6
+        self.cycles_per_second = NOMINAL_CYCLES * self.osc
+        self.samples_per_cycle = NOMINAL_SAMPLES * self.adc / self.cycles_per_second
+        self.events: list[tuple[int, str, tuple]] = []
+        self.expected = Expected()
+        self.transitions: dict[str, list] = {}
+        self.reference_clock = Clock()
+        self.pool: list[tuple] = []
+        self.now = 0
+        self.log: list[str] = []
+
+        # power-up state, reset until RESET_END
+        self.pps_tap = 0
+        self.index_truth = (RESET_END, scenario.get("first_index", 0) & MASK48)
+        self.adc_clock_on = True
+        self.adc_changed = RESET_END
+        self.adc_present = False
+        self.gap = "run"
+        self.release_due = None
+        self.release_reason = None
+        self.gap_count = 0
+        self.index_load = 0
+        self.reference_point = (RESET_END, 0)
+        self.pool_in_reset = False
+        self.reset_ctl_state(0)
+
+    # Output bookkeeping
+
+    def level(self, name: str, cycle: int, tolerance: int, value) -> None:
+        history = self.transitions.setdefault(name, [])
+        if history and history[-1][2] == value:
+            return
+        history.append((cycle, tolerance, value))
+
+    def event(self, cycle: int, command: str, *arguments: int) -> None:
+        values = list(arguments) + [0] * (4 - len(arguments))
+        self.events.append((cycle, command, tuple(values)))
+
+    def flags(self, cycle: int, tolerance: int) -> None:
+        pps_lost = not self.pps_present
+        reference_lost = not self.reference_present
+        values = {
+            "holdover": int(self.have_anchor and (pps_lost or reference_lost)),
+            "reference_lost": int(reference_lost),
+            "pps_lost": int(pps_lost),
+            "unanchored": int(self.unanchored),
+            "tap_not_set": int(self.tap_not_set),
+        }
+        values["reference_present"] = 1 - values["reference_lost"]
+        values["pps_present"] = 1 - values["pps_lost"]
+        for name, value in values.items():
+            self.level(name, cycle, tolerance, value)
+
+    def anchors_out(self, cycle: int, tolerance: int) -> None:
+        self.level("index", cycle, tolerance, self.latest.index)
+        self.level("second", cycle, tolerance, self.latest.second)
+        self.level("previous_index", cycle, tolerance, self.previous.index)
+        self.level("previous_second", cycle, tolerance, self.previous.second)
+        self.level("seconds", cycle, tolerance, self.latest.second)
+
+    # Derived quantities
+
+    @property
+    def second_cycles(self) -> int:
+        return self.trim if self.trim_valid else self.anchor_cycles
+
+    def truth(self, cycle: int) -> int | None:
+        """ADC sample index at a clk_ctl cycle, None while the capture is stopped or held."""
+        if self.index_truth is None:
+            return None
+        base_cycle, base_index = self.index_truth
+        return (base_index + math.floor((cycle - base_cycle) * self.samples_per_cycle)) & MASK48
+
+    def to_cycle(self, seconds: float) -> int:
+        return RESET_END + round(seconds * self.cycles_per_second)
+
+    def half_fs(self, nominal_ns: float, ratio: float) -> int:
+        return round(nominal_ns * 1e6 * self.osc / ratio)
+
+    # Resets
+
+    def reset_ctl_state(self, cycle: int) -> None:
+        self.tap_not_set = True
+        self.have_anchor = False
+        self.heard_any = False
+        self.last_heard = None
+        self.unanchored = True
+        self.latest = Anchor()
+        self.previous = Anchor()
+        self.pending_second = None
+        self.samples_per_second = NOMINAL_SAMPLES
+        self.anchor_cycles = NOMINAL_CYCLES
+        self.trim = NOMINAL_CYCLES
+        self.trim_valid = False
+        self.reference_present = False
+        self.second_clean = False
+        self.pps_present = False
+        self.tick_origin = None
+        self.gate_origin = None
+        self.second_origin = None
+        self.boundaries = 0
+        self.last_boundary = None
+        self.adc_present = False
+        self.gap = "run"
+        self.release_due = None
+        self.gap_count = 0
+        self.pps_tap = 0
+        self.in_ctl_reset = True
+        self.anchors_out(cycle, EXACT)
+        self.flags(cycle, EXACT)
+        self.level("trim", cycle, EXACT, NOMINAL_CYCLES)
+        self.level("pps_phase", cycle, EXACT, 0)
+        self.level("gaps", cycle, EXACT, 0)
+        self.level("adc_hold", cycle, EXACT, 0)
+        self.level("adc_clock_present", cycle, EXACT, 0)
+        self.level("anchor_ready", cycle, EXACT, 0)
+
+    def end_ctl_reset(self, cycle: int) -> None:
+        self.in_ctl_reset = False
+        self.gate_origin = cycle
+        self.second_origin = cycle
+        self.level("anchor_ready", cycle, EXACT, 1)
+
+    # Timers
+
+    def timers(self) -> list[tuple[int, str]]:
+        due = []
+        if self.in_ctl_reset:
+            return due
+        k = (self.now - self.gate_origin) // GATE_CYCLES + 1
+        due.append((self.gate_origin + k * GATE_CYCLES, "gate"))
+        boundary = self.next_boundary()
+        if boundary is not None:
+            due.append((boundary, "boundary"))
+        if self.heard_any and self.pps_present:
+            due.append((self.last_heard + PPS_WINDOW + 1, "pps_lost"))
+        if self.have_anchor and self.heard_any:
+            due.append((max(self.latest.start + self.second_cycles + PPS_MARGIN, self.last_heard + PPS_WINDOW + 1),
+                        "synthesize"))
+        if not self.adc_clock_on and (self.adc_present or self.gap == "run"):
+            due.append((self.adc_changed + SILENCE_CYCLES + 3, "adc_absent"))
+        if self.adc_clock_on and not self.adc_present:
+            due.append((max(self.adc_changed, self.gate_origin) + RETURN_CYCLES + 8, "adc_present"))
+        if self.release_due is not None:
+            due.append((self.release_due, "release"))
+        return due
+
+    def next_boundary(self) -> int | None:
+        start = self.second_origin if self.last_boundary is None else self.last_boundary
+        instant = self.reference_clock.nth_rising(cycle_time(start), SECOND_EDGES)
+        return None if instant is None else seen_cycle(instant)
+
+    def run_timer(self, cycle: int, kind: str) -> None:
+        if kind == "gate":
+            edges = self.reference_clock.rising(cycle_time(cycle - GATE_CYCLES), cycle_time(cycle))
+            low, high = GATE_EDGES * 99 // 100, GATE_EDGES * 101 // 100
+            if min(abs(edges - low), abs(edges - high)) <= 2:
+                raise ValueError(f"gate ending at cycle {cycle} counts {edges} edges, too close to the band")
+            self.reference_present = low <= edges <= high
+            if not self.reference_present:
+                self.second_clean = False
+            self.flags(cycle, GATE_END)
+        elif kind == "boundary":
+            if self.second_clean and self.reference_present and self.last_boundary is not None:
+                self.trim = cycle - self.last_boundary
+                self.trim_valid = True
+                self.level("trim", cycle, GATE_END, (self.trim - 1, self.trim + 1))
+                self.log.append(f"trim {self.trim} at cycle {cycle}")
+            self.second_clean = self.reference_present
+            self.last_boundary = cycle
+        elif kind == "pps_lost":
+            self.pps_present = False
+            self.flags(cycle, EXACT)
+        elif kind == "synthesize":
+            start = self.latest.start + self.second_cycles
+            self.previous = self.latest
+            self.latest = Anchor((self.latest.index + self.samples_per_second) & MASK48,
+                                 (self.latest.second + 1) & MASK32, start, False)
+            self.reference_point = (start, self.latest.index)
+            self.tick_origin = start
+            self.anchors_out(cycle, EXACT)
+            self.restart_pulse(cycle, start)
+            self.log.append(f"synthetic anchor {self.latest.index} second {self.latest.second} at cycle {cycle}")
+        elif kind == "adc_absent":
+            self.adc_present = False
+            self.level("adc_clock_present", cycle, SYNCHRONIZED, 0)
+            if self.gap == "run":
+                self.gap = "hold"
+                self.gap_count += 1
+                self.unanchored = True
+                self.level("adc_hold", cycle, SYNCHRONIZED, 1)
+                self.level("gaps", cycle, SYNCHRONIZED, self.gap_count)
+                self.flags(cycle, SYNCHRONIZED)
+        elif kind == "adc_present":
+            self.adc_present = True
+            self.level("adc_clock_present", cycle, RETURN_TOLERANCE, 1)
+            if self.gap == "hold":
+                self.begin_reload(cycle, "gap")
+        elif kind == "release":
+            self.release(cycle)
+
+    # Gap reload
+
+    def begin_reload(self, cycle: int, reason: str) -> None:
+        self.gap = "return"
+        self.release_due = cycle + 17 + RELEASE_AHEAD
+        self.release_reason = (reason, cycle)
+
+    def release(self, cycle: int) -> None:
+        reference_cycle, reference_index = self.reference_point
+        scale = (self.samples_per_second, self.second_cycles)
+        load = (reference_index + (cycle - reference_cycle) * scale[0] // scale[1]) & MASK48
+        reason, since = self.release_reason
+        spread = RETURN_TOLERANCE if reason == "gap" else 0
+        self.expected.releases.append({
+            "reason": reason, "after": since, "low": since + RELEASE_AHEAD - spread,
+            "high": since + RELEASE_AHEAD + RELEASE_LATE + spread, "reference_cycle": reference_cycle,
+            "reference_index": reference_index, "samples": scale[0], "cycles": scale[1]})
+        self.log.append(f"release after {reason} at about cycle {cycle}: reference {reference_index} at cycle "
+                        f"{reference_cycle}, {scale[0]} samples in {scale[1]} cycles, index {load}")
+        self.index_load = load
+        self.index_truth = (cycle, load)
+        self.reference_point = (cycle, load)
+        self.gap = "run"
+        self.release_due = None
+        self.level("adc_hold", cycle, RELEASE_LATE, 0)
+
+    # PPS output
+
+    def restart_pulse(self, cycle: int, phase: int) -> None:
+        if not self.pool_in_reset:
+            self.pool.append(("restart", cycle, phase, self.second_cycles))
+
+    def pulse_edges(self, end: int) -> list[tuple[int, int, int]]:
+        """Edges of pps_out as (earliest, latest, level) in clk_ctl cycles."""
+        edges = []
+        level = 0
+        entries = self.pool + [("end", end, 0, 0)]
+        for number, entry in enumerate(entries[:-1]):
+            kind, effective = entry[0], entry[1]
+            until = entries[number + 1][1]
+            if kind == "off":
+                if level:
+                    edges.append([effective, effective + PULSE_LAG, 0])
+                level = 0
+                continue
+            _, _, phase, period = entry
+
+            def at(cycle: int) -> int:
+                return int((cycle - phase) % period < PULSE_CYCLES)
+
+            new = at(effective)
+            if new != level:
+                edges.append([effective, effective + PULSE_LAG, new])
+            # natural edges inside the segment
+            k = (effective - phase) // period
+            while True:
+                rise = phase + k * period
+                fall = rise + PULSE_CYCLES
+                for cycle, value in ((rise, 1), (fall, 0)):
+                    if effective < cycle < until:
+                        edges.append([cycle, cycle + PULSE_LAG, value])
+                if rise >= until:
+                    break
+                k += 1
+            level = at(until - 1)
+            # a realign just after a natural rise may take the rise's place
+            for edge in edges:
+                if edge[2] == 1 and until - 16 <= edge[0] <= until:
+                    edge[1] = max(edge[1], until + PULSE_LAG)
+        return [tuple(edge) for edge in sorted(edges)]
+
+    # Inputs
+
+    def accept(self, cycle: int, index: int, rising: int, falling: int, tap: int) -> None:
+        self.heard_any = True
+        self.last_heard = cycle
+        self.pps_present = True
+        self.reference_point = (cycle, index)
+        self.level("pps_phase", cycle, EXACT, (tap << 8) | (falling << 1) | rising)
+        if self.tap_not_set or tap != self.pps_tap:
+            self.log.append(f"anchor {index} at cycle {cycle} ignored (tap {tap}, register {self.pps_tap}, "
+                            f"{'not set' if self.tap_not_set else 'set'})")
+            self.flags(cycle, EXACT)
+            return
+
+        step = (index - self.latest.index) & MASK48
+        same_second = self.have_anchor and step < self.samples_per_second // 2
+        if self.have_anchor and self.latest.real and not same_second:
+            if abs(step - NOMINAL_SAMPLES) < SAMPLE_WINDOW:
+                self.samples_per_second = step
+            self.anchor_cycles = cycle - self.latest.start
+        if not same_second:
+            self.previous = self.latest
+            if self.pending_second is not None:
+                second = self.pending_second
+            elif self.have_anchor:
+                second = (self.latest.second + 1) & MASK32
+            else:
+                second = 0
+        else:
+            second = self.pending_second if self.pending_second is not None else self.latest.second
+        self.latest = Anchor(index, second, cycle, True)
+        self.have_anchor = True
+        self.pending_second = None
+        if self.gap == "run":
+            self.unanchored = False
+        self.tick_origin = cycle
+        self.anchors_out(cycle, EXACT)
+        self.flags(cycle, EXACT)
+        self.restart_pulse(cycle, cycle)
+        self.log.append(f"anchor {index} accepted at cycle {cycle} as second {second}"
+                        f"{' (replaces the synthetic one)' if same_second else ''}, "
+                        f"{self.samples_per_second} samples in {self.second_cycles} cycles")
+
+    def step(self, step: dict) -> None:
+        action = step["do"]
+        cycle = self.to_cycle(step["at_s"]) if "at_s" in step else self.now
+        self.advance(cycle)
+        if action == "pps":
+            arrival = cycle + ANCHOR_PATH
+            index = self.truth(cycle)
+            if index is None:
+                self.log.append(f"PPS at cycle {cycle} falls in a hold, no anchor")
+                return
+            if "index_step" in step:
+                index = (self.last_pps_index + step["index_step"]) & MASK48
+            index = (index + step.get("index_offset", 0)) & MASK48
+            self.last_pps_index = index
+            tap = step.get("tap", self.pps_tap)
+            rising, falling = step.get("rising", 1), step.get("falling", 0)
+            self.advance(arrival)
+            self.event(arrival, "pps", index, rising, falling, tap)
+            self.accept(arrival, index, rising, falling, tap)
+        elif action == "tap":
+            self.event(cycle, "tap", step["value"])
+            self.pps_tap = step["value"]
+            self.tap_not_set = False
+            self.flags(cycle + 1, EXACT)
+        elif action == "second":
+            self.event(cycle, "second", step["value"])
+            self.pending_second = step["value"] & MASK32
+        elif action == "ref":
+            if step.get("on", True):
+                half = self.half_fs(50, 1 + step.get("ppm", self.scenario.get("ref_ppm", 0.0)) * 1e-6)
+                self.event(cycle, "ref", half)
+                self.reference_clock.start(cycle_time(cycle), half)
+            else:
+                self.event(cycle, "ref", 0)
+                self.reference_clock.stop(cycle_time(cycle))
+        elif action == "adc":
+            on = step.get("on", True)
+            self.event(cycle, "adc", self.half_fs(80, self.adc) if on else 0)
+            self.adc_clock_on = on
+            self.adc_changed = cycle
+            if not on:
+                self.index_truth = None
+        elif action == "request":
+            self.event(cycle, "request")
+            if self.gap == "run":
+                self.gap = "return"
+                self.unanchored = True
+                self.index_truth = None
+                self.level("adc_hold", cycle + 1, EXACT, 1)
+                self.flags(cycle + 1, SYNCHRONIZED)
+                self.begin_reload(cycle, "request")
+                self.release_due = cycle + 18 + RELEASE_AHEAD
+        elif action == "reset":
+            self.reset(cycle, step["domain"], step.get("cycles", 10))
+        elif action == "probe":
+            self.event(cycle, "probe")
+            ticks = math.floor((cycle - self.tick_origin) * 1.6)
+            self.expected.probes.append({"cycle": cycle, "seconds": self.latest.second, "ticks": ticks})
+        elif action == "convert":
+            anchor = self.latest if step.get("around", "latest") == "latest" else self.previous
+            for offset in step["offsets"]:
+                index = (anchor.index + offset) & MASK48
+                self.convert(cycle, index)
+                cycle += 1
+                self.advance(cycle)
+        elif action == "end":
+            self.event(cycle, "end")
+        else:
+            raise ValueError(f"unknown step {action}")
+
+    def convert(self, cycle: int, index: int) -> None:
+        latest, previous = self.latest, self.previous
+        if abs(latest.index - previous.index) > 1 << 47 or abs(index - latest.index) > 1 << 47:
+            raise ValueError(f"conversion of {index} straddles the 48-bit wrap, which this bench leaves out")
+        if index >= latest.index:
+            expected = (latest.second, (index - latest.index) & MASK32)
+        else:
+            expected = (previous.second, (index - previous.index) & MASK32)
+        self.event(cycle, "convert", index)
+        self.expected.converts.append({"cycle": cycle, "index": index, "second": expected[0], "ticks": expected[1]})
+
+    def reset(self, cycle: int, domain: str, length: int) -> None:
+        if domain in ("ctl", "unlocked"):
+            if domain == "unlocked":
+                self.event(cycle, "rst_unlocked", 1)
+                self.event(cycle + length, "rst_unlocked", 0)
+                self.reference_point = (cycle + length, 0)
+            self.event(cycle, "rst_ctl", 1)
+            self.event(cycle + length, "rst_ctl", 0)
+            self.reset_ctl_state(cycle)
+            self.expected.ctl_resets.append(cycle)
+            self.advance(cycle + length)
+            self.end_ctl_reset(cycle + length)
+        elif domain == "pool":
+            self.event(cycle, "rst_pool", 1)
+            self.event(cycle + length, "rst_pool", 0)
+            self.pool.append(("off", cycle))
+            self.pool_in_reset = True
+            self.advance(cycle + length + 4)
+            self.pool_in_reset = False
+        else:
+            raise ValueError(f"unknown reset domain {domain}")
+
+    def advance(self, cycle: int) -> None:
+        """Run every timer that falls before a cycle."""
+        while True:
+            due = [item for item in self.timers() if item[0] < cycle]
+            if not due:
+                break
+            when, kind = min(due)
+            self.now = when
+            self.run_timer(when, kind)
+        self.now = max(self.now, cycle)
+
+    # Whole run
+
+    def run(self) -> Expected:
+        scenario = self.scenario
+        for domain in ("rst_ctl", "rst_pool", "rst_unlocked", "rst_adc"):
+            self.event(0, domain, 1)
+        self.event(0, "ref", self.half_fs(50, self.ref))
+        self.reference_clock.start(cycle_time(0), self.half_fs(50, self.ref))
+        self.event(0, "adc", self.half_fs(80, self.adc))
+        for domain in ("rst_ctl", "rst_pool", "rst_unlocked", "rst_adc"):
+            self.event(RESET_END, domain, 0)
+        self.advance(RESET_END)
+        self.end_ctl_reset(RESET_END)
+        self.last_pps_index = 0
+        for step in scenario["steps"]:
+            self.step(step)
+        end = self.to_cycle(scenario["end_s"])
+        self.advance(end)
+        self.event(end, "end")
+        self.reference_clock.stop(cycle_time(end))
+
+        # turn the transitions into intervals that must hold one value
+        for name, history in self.transitions.items():
+            for number, (cycle, tolerance, value) in enumerate(history):
+                start = cycle + tolerance
+                stop = history[number + 1][0] - history[number + 1][1] - 1 if number + 1 < len(history) else end - 1
+                if value is not None and stop >= start:
+                    self.expected.levels.setdefault(name, []).append((start, stop, value))
+        self.expected.edges = self.pulse_edges(end)
+        return self.expected

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Time base testbench events and trace check"""
+
+import argparse
+import bisect
+import json
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import reference  # noqa: E402
+from reference import FLAG_NAMES, LOAD_STABLE, LOAD_TOLERANCE, MASK42, SETTLING_FRAMES, TICK_TOLERANCE  # noqa: E402
+
+
+class Tally:
+    def __init__(self, name: str):
+        self.name = name
+        self.passed = 0
+        self.failed = 0
+        self.groups: dict[str, list[int]] = {}
+
+    def check(self, group: str, ok: bool, message: str) -> bool:
+        counts = self.groups.setdefault(group, [0, 0])
+        if ok:
+            self.passed += 1
+            counts[0] += 1
+        else:
+            self.failed += 1
+            counts[1] += 1
+            if counts[1] <= 8:
+                print(f"timebase check: {self.name}: FAIL {group}: {message}", flush=True)
+        return ok
+
+
+def write_events(case: pathlib.Path, out: pathlib.Path) -> int:
+    scenario = json.loads(case.read_text())
+    model = reference.Reference(scenario)
+    expected = model.run()
+    events = sorted(model.events, key=lambda item: item[0])
+    lines = [f"# {case.stem}: {scenario['description']}"]
+    lines += [f"{cycle} {command} {' '.join(str(value) for value in values)}" for cycle, command, values in events]
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "events.txt").write_text("\n".join(lines) + "\n")
+    (out / "expected.json").write_text(json.dumps({
+        "events": len(events), "levels": expected.levels, "edges": expected.edges, "probes": expected.probes,
+        "converts": expected.converts, "releases": expected.releases, "ctl_resets": expected.ctl_resets,
+        "end": events[-1][0]}, indent=0) + "\n")
+    (out / "reference.log").write_text("\n".join(model.log) + "\n")
+    intervals = sum(len(items) for items in expected.levels.values())
+    print(f"timebase bench: {case.stem}: {len(events)} events, {intervals} level intervals, "
+          f"{len(expected.edges)} PPS output edges, {len(expected.releases)} reloads, "
+          f"{len(expected.probes)} time probes, {len(expected.converts)} conversions")
+    return 0
+
+
+def read_trace(path: pathlib.Path) -> tuple[dict, list, list, list, list, int | None]:
+    series: dict[str, list[tuple[int, int]]] = {}
+    valid_from, pulses, probes, converts = [], [], [], []
+    ended = None
+
+    def add(name: str, cycle: int, value: int) -> None:
+        series.setdefault(name, []).append((cycle, value))
+
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if len(parts) < 2 or not parts[0].isdigit():
+            continue
+        cycle, kind, values = int(parts[0]), parts[1], [int(value) for value in parts[2:] if value.lstrip("-").isdigit()]
+        if kind == "anchor":
+            for name, value in zip(("index", "second", "previous_index", "previous_second"), values):
+                add(name, cycle, value)
+            for bit, name in enumerate(FLAG_NAMES):
+                add(name, cycle, values[4] >> bit & 1)
+        elif kind == "present":
+            for name, value in zip(("adc_hold", "adc_clock_present", "reference_present", "pps_present",
+                                    "anchor_ready"), values):
+                add(name, cycle, value)
+        elif kind in ("seconds", "index_load", "gaps", "trim", "pps_phase"):
+            add(kind, cycle, values[0])
+        elif kind == "valid_from":
+            valid_from.append((cycle, values[0]))
+        elif kind == "pps_out":
+            pulses.append((cycle, values[0]))
+        elif kind == "probe":
+            probes.append((cycle, values[0], values[1]))
+        elif kind == "convert":
+            converts.append((cycle, values[0], values[1], values[2]))
+        elif kind == "end":
+            ended = values[0]
+    return series, valid_from, pulses, probes, converts, ended
+
+
+def value_at(changes: list[tuple[int, int]], cycle: int) -> int | None:
+    position = bisect.bisect_right(changes, (cycle, float("inf"))) - 1
+    return changes[position][1] if position >= 0 else None
+
+
+def matches(value: int | None, want) -> bool:
+    if isinstance(want, list):
+        return value is not None and want[0] <= value <= want[1]
+    return value == want
+
+
+def check_levels(expected: dict, series: dict, tally: Tally) -> None:
+    for name, intervals in expected["levels"].items():
+        changes = series.get(name)
+        if changes is None:
+            tally.check(name, False, f"the trace has no {name}")
+            continue
+        cycles = [cycle for cycle, _ in changes]
+        for start, stop, want in intervals:
+            first = value_at(changes, start)
+            inside = changes[bisect.bisect_right(cycles, start):bisect.bisect_right(cycles, stop)]
+            wrong = [(cycle, value) for cycle, value in inside if not matches(value, want)]
+            ok = matches(first, want) and not wrong
+            detail = f"{first} at cycle {start}" if not matches(first, want) else \
+                f"{wrong[0][1]} at cycle {wrong[0][0]}" if wrong else ""
+            tally.check(name, ok, f"{name} must be {want} over cycles {start} to {stop}, the trace has {detail}")
+
+
+def check_reloads(expected: dict, series: dict, valid_from: list, tally: Tally) -> None:
+    hold = series.get("adc_hold", [])
+    releases = [cycle for (cycle, value), (_, before) in zip(hold[1:], hold) if value == 0 and before == 1]
+    holds = [cycle for (cycle, value), (_, before) in zip(hold[1:], hold) if value == 1 and before == 0]
+    loads = series.get("index_load", [])
+    used = set()
+    for item in expected["releases"]:
+        found = [cycle for cycle in releases if item["low"] <= cycle <= item["high"] and cycle not in used]
+        if not tally.check("release", bool(found), f"no release of the adc hold within cycles {item['low']} to "
+                           f"{item['high']} after the {item['reason']} at cycle {item['after']} "
+                           f"(releases at {releases})"):
+            continue
+        release = found[0]
+        used.add(release)
+        # the index of the first sample after the hold, from the reference point and the measured second
+        want = (item["reference_index"] + (release - item["reference_cycle"]) * item["samples"] // item["cycles"]) \
+            & reference.MASK48
+        got = value_at(loads, release)
+        tally.check("index_load", got is not None and abs(got - want) <= LOAD_TOLERANCE,
+                    f"index_load {got} at the release in cycle {release}, expected {want} +-{LOAD_TOLERANCE} "
+                    f"({item['reference_index']} at cycle {item['reference_cycle']}, {item['samples']} samples "
+                    f"in {item['cycles']} cycles)")
+        changed = [cycle for cycle, _ in loads if release - LOAD_STABLE < cycle <= release]
+        tally.check("index_load", not changed, f"index_load changed at cycle {changed} within {LOAD_STABLE} "
+                    f"cycles before the release in cycle {release}")
+        ends = [cycle for cycle in holds if cycle > release] + [cycle for cycle in expected["ctl_resets"]
+                                                                 if cycle > release] + [expected["end"]]
+        later = [cycle for cycle, _ in loads if release < cycle < min(ends)]
+        tally.check("index_load", not later, f"index_load changed at cycle {later} before the next hold")
+        frame = None if got is None else (-(-got // 64) + SETTLING_FRAMES) & MASK42
+        sent = [(cycle, value) for cycle, value in valid_from if release - 1 <= cycle <= release + 2]
+        tally.check("valid_from", len(sent) == 1 and sent[0][1] == frame,
+                    f"valid_from around the release in cycle {release} is {sent}, expected one of frame {frame}")
+    extra = [cycle for cycle in releases if cycle not in used]
+    tally.check("release", not extra, f"releases at cycles {extra} that no gap or request explains")
+    stray = [item for item in valid_from if not any(abs(item[0] - cycle) <= 2 for cycle in used)]
+    tally.check("valid_from", not stray, f"valid_from sent at {stray} without a release")
+
+
+def check_pulses(expected: dict, pulses: list, tally: Tally) -> None:
+    taken = [False] * len(pulses)
+    for low, high, level in expected["edges"]:
+        found = None
+        for number, (cycle, value) in enumerate(pulses):
+            if not taken[number] and value == level and low <= cycle <= high:
+                found = number
+                break
+        if tally.check("pps_out", found is not None, f"no {'rising' if level else 'falling'} edge of pps_out in "
+                       f"cycles {low} to {high}"):
+            taken[found] = True
+    stray = [pulses[number] for number, used in enumerate(taken) if not used]
+    tally.check("pps_out", not stray, f"pps_out edges that the reference does not make: {stray[:6]}")
+
+
+def check_trace(case: pathlib.Path, folder: pathlib.Path) -> int:
+    expected = json.loads((folder / "expected.json").read_text())
+    tally = Tally(case.stem)
+    series, valid_from, pulses, probes, converts, ended = read_trace(folder / "trace.txt")
+    tally.check("run", ended == expected["events"], f"the run played {ended} of {expected['events']} events")
+
+    check_levels(expected, series, tally)
+    check_reloads(expected, series, valid_from, tally)
+    check_pulses(expected, pulses, tally)
+
+    seen = {cycle: (seconds, ticks) for cycle, seconds, ticks in probes}
+    for probe in expected["probes"]:
+        got = seen.get(probe["cycle"])
+        tally.check("time", got is not None and got[0] == probe["seconds"]
+                    and abs(got[1] - probe["ticks"]) <= TICK_TOLERANCE,
+                    f"current time at cycle {probe['cycle']} is {got}, expected second {probe['seconds']} and "
+                    f"{probe['ticks']} +-{TICK_TOLERANCE} ticks")
+    seen = {(cycle, index): (second, ticks) for cycle, index, second, ticks in converts}
+    for item in expected["converts"]:
+        got = seen.get((item["cycle"], item["index"]))
+        tally.check("conversion", got == (item["second"], item["ticks"]),
+                    f"index {item['index']} at cycle {item['cycle']} converts to {got}, expected "
+                    f"{(item['second'], item['ticks'])}")
+
+    for group, (passed, failed) in sorted(tally.groups.items()):
+        print(f"timebase check: {case.stem}: {group}: {passed} passed, {failed} failed")
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 1 if tally.failed or not tally.passed else 0
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("action", choices=("events", "check"))
+    parser.add_argument("case", type=pathlib.Path, help="scenario file from tests/cases/timebase")
+    parser.add_argument("folder", type=pathlib.Path, help="run folder")
+    arguments = parser.parse_args()
+    if arguments.action == "events":
+        return write_events(arguments.case, arguments.folder)
+    return check_trace(arguments.case, arguments.folder)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -33,7 +33,10 @@ anchor
 ``i`` before the latest anchor     second of the previous      ``i`` minus its index
 =================================  ==========================  ==============================
 
-Ticks are 100 MHz sample periods. Because the previous anchor is kept, a
+Ticks are 100 MHz sample periods. The sample index wraps at 48 bits, so "at
+or after" is read on the wrapping index: ``i`` is at or after the latest
+anchor when ``i`` minus its index, modulo 2\ :sup:`48`, is below 2\ :sup:`47`.
+Because the previous anchor is kept, a
 record whose epoch lies before a PPS edge that has already been anchored still
 gets the right second.
 The sample index of an epoch is 64 times its frame index plus the fixed

@@ -44,8 +44,9 @@ def epoch_index(frame: int, offset: int = EPOCH_INDEX_OFFSET) -> int:
 
 def epoch_time(index: int, anchor: Anchor) -> tuple[int, int]:
     """Seconds and ticks of a sample index from the latest two anchors."""
-    if index >= anchor.index:
-        return anchor.second, (index - anchor.index) & MASK32
+    ahead = (index - anchor.index) & MASK48
+    if ahead < 1 << 47:
+        return anchor.second, ahead & MASK32
     return anchor.previous_second, (index - anchor.previous_index) & MASK32
 
 

@@ -165,10 +165,14 @@ package corridor_pkg;
       input logic [INDEX_BITS-1:0] previous_index,
       input logic [31:0]           previous_second
   );
-    sample_time_t result;
-    if (index >= anchor_index) begin
+    sample_time_t          result;
+    logic [INDEX_BITS-1:0] ahead;
+
+    // Compare on the wrapping index, as every other index comparison is made
+    ahead = index - anchor_index;
+    if (!ahead[INDEX_BITS-1]) begin
       result.second = anchor_second;
-      result.ticks  = 32'(index - anchor_index);
+      result.ticks  = 32'(ahead);
     end else begin
       result.second = previous_second;
       result.ticks  = 32'(index - previous_index);

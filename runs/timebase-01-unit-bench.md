@@ -76,8 +76,10 @@ The model's `epoch_time` makes the same comparison, so the top-level
 comparison cannot see it. `tb/unit/sample_time` now takes the specification's
 rule, read on the wrapping index as every other index comparison is, for the
 15 vectors that lie within 4 s of their anchor on the other side of the wrap,
-and 8 of them fail. The function sits in `corridor_pkg` and the model, which
-are unchanged.
+and 8 of them failed. The fix followed in the next commit: the function in
+`corridor_pkg` and the model's `epoch_time` now take the latest anchor when
+the index minus its index, modulo 2^48, is below 2^47, the time base
+specification says so, and the bench closes with 2139 passed, 0 failed.
 
 ## Planted faults
 
@@ -166,10 +168,10 @@ FAIL capture line 26: register response header time 0.20641 flags 0x3, built bet
 | `wrap` | 85 | 0 |
 | total | 596 | 1 |
 
-`tb/unit/sample_time/run.sh` closes with 2131 passed, 8 failed (the wrap
-vectors), `tb/unit/loop/run.sh` with 9468 passed, 0 failed after the loop
-processor took the shared `sample_time`. Both time base misses are listed in
-`tests/known_failures.txt` with their closing lines.
+`tb/unit/sample_time/run.sh` closed with 2131 passed, 8 failed (the wrap
+vectors) before the fix and 2139 passed, 0 failed after it, `tb/unit/loop/run.sh` with 9468 passed, 0 failed after the loop
+processor took the shared `sample_time`. The holdover miss is listed in `tests/known_failures.txt` with its closing
+line.
 
 The top-level checks with the header times added:
 

@@ -17,7 +17,7 @@ YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
-        unit-tests top-short check-pins faults-run flow-selftest clean-flow FORCE
+        unit-tests top-short full-runs check-pins faults-run flow-selftest clean-flow FORCE
 
 all: synth
 
@@ -248,7 +248,15 @@ unit-%:
 
 top-short:
 	@test -f tb/top/run_all.sh || { echo "top-short: tb/top/run_all.sh does not exist"; exit 1; }
+	python3 tb/top/make_full_cases.py --check
 	@bash flow/run_tests.sh tb/top/run_all.sh
+
+# Full-length top-level cases, outside CI, side by side
+FULL_CASES ?= full_acq48
+
+full-runs:
+	python3 tb/top/make_full_cases.py --check
+	TB_TOP_CASE_JOBS=$(words $(FULL_CASES)) bash tb/top/run_all.sh $(FULL_CASES)
 
 check-pins:
 	$(call run_script,scripts/check_pins.py,python3,$(LPF))

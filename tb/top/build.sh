@@ -25,8 +25,19 @@ if [ "${TB_TOP_THREADS:-1}" -gt 1 ]; then
     flags+=(--threads "$TB_TOP_THREADS")
 fi
 
+# The simulation spends most of its time in Verilator's scheduler, which a
+# profile-guided, link-time optimized build runs about 1.8 times as fast. The
+# profile comes from one run of a short case on an instrumented build.
+training_inputs=()
+profile=${TB_TOP_PROFILE:-$([ "$variant" = sim ] && echo 1 || echo 0)}
+training=${TB_TOP_TRAINING:-registers}
+if [ "$profile" = 1 ]; then
+    flags+=(-CFLAGS "-flto=${TB_TOP_JOBS:-2}" -LDFLAGS "-flto=${TB_TOP_JOBS:-2}" -LDFLAGS -O2)
+    training_inputs=(tests/cases/top/$training.json tb/top/make_case.py)
+fi
+
 # Rebuild only when a source or the options change
-stamp=$(cat "${sources[@]}" flow/lint.vlt tb/top/tb.vlt "$rtl_list" | sha256sum | cut -c1-16)-$(echo "${flags[*]}" | sha256sum | cut -c1-8)
+stamp=$(cat "${sources[@]}" flow/lint.vlt tb/top/tb.vlt "$rtl_list" "${training_inputs[@]}" | sha256sum | cut -c1-16)-$(echo "${flags[*]}" | sha256sum | cut -c1-8)
 if [ -x "$work/tb_top" ] && [ "$(cat "$work/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "build: $variant testbench is up to date"
     exit 0
@@ -35,13 +46,44 @@ for file in "${sources[@]}"; do
     [ -f "$file" ] || { echo "build: $file is missing"; exit 1; }
 done
 
+# Verilate and compile with extra options
+compile() {
+    if ! verilator "${flags[@]}" "$@" -Mdir "$work/obj" -o ../tb_top flow/lint.vlt tb/top/tb.vlt "${sources[@]}" \
+            >> "$work/build.log" 2>&1; then
+        grep -E "%Error|error:" "$work/build.log" | head -n 30
+        echo "build: FAILED (see $work/build.log)"
+        exit 1
+    fi
+}
+
 echo "build: verilator on ${#sources[@]} files, variant $variant"
 started=$(date +%s)
-if ! verilator "${flags[@]}" -Mdir "$work/obj" -o ../tb_top flow/lint.vlt tb/top/tb.vlt "${sources[@]}" \
-        > "$work/build.log" 2>&1; then
-    grep -E "%Error" "$work/build.log" | head -n 30
-    echo "build: FAILED (see $work/build.log)"
-    exit 1
+rm -f "$work/stamp" "$work/build.log"
+if [ "$profile" = 1 ]; then
+    # Build with profile counters and run the training case
+    rm -rf "$work/obj" "$work/training"
+    compile -CFLAGS -fprofile-generate -CFLAGS -fprofile-update=single -LDFLAGS -fprofile-generate
+    echo "build: instrumented build done after $(( $(date +%s) - started )) s, training on case $training"
+    python3 tb/top/make_case.py "tests/cases/top/$training.json" --out "$work/training" > "$work/training.log" 2>&1 ||
+        { cat "$work/training.log"; echo "build: FAILED, the training case could not be built"; exit 1; }
+    mapfile -t plusargs < "$work/training/plusargs.txt"
+    timeout 600 "$work/tb_top" +script="$work/training/script.txt" +capture="$work/training/capture.txt" \
+        +events="$work/training/events.txt" +stimulus="$work/training/stimulus.bin" "${plusargs[@]}" \
+        >> "$work/training.log" 2>&1
+    echo "build: training run ended with exit $? ($(grep -E '^tb_top: (PASS|FAIL)' "$work/training.log" | head -n 1));" \
+        "the case itself is checked when it runs"
+
+    # Rebuild every object from the profile
+    profiles=$(find "$work/obj" -name '*.gcda' | wc -l)
+    if [ "$profiles" -eq 0 ]; then
+        echo "build: FAILED, the training run wrote no profile (see $work/training.log)"
+        exit 1
+    fi
+    rm -f "$work/obj"/*.o "$work/obj"/*.a "$work/obj"/*.gch "$work/tb_top"
+    compile -CFLAGS -fprofile-use -CFLAGS -fprofile-partial-training -CFLAGS -Wno-missing-profile
+    echo "build: optimized with $profiles profiles"
+else
+    compile
 fi
 grep -c "%Warning" "$work/build.log" | xargs -I{} echo "build: {} warnings (see $work/build.log)"
 echo "$stamp" > "$work/stamp"

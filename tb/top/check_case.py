@@ -154,6 +154,73 @@ def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally)
     return offset
 
 
+# Loop updates and hand-off times
+
+DWELL_SAMPLES = 200_000
+DWELL_TOLERANCE = 400
+END_MARGIN_SAMPLES = 3 * DWELL_SAMPLES
+
+
+def check_handoff_times(decoded, checks: dict, tally: Tally) -> None:
+    """A confirmed hand-off record for each listed track within its limit of the acquire command."""
+    confirmed = {}
+    for frame, packet in decoded:
+        if packet.header.packet_type != packets.ACQUISITION:
+            continue
+        for record in packet.records:
+            value = packets.HandoffRecord.unpack(record)
+            if value.result == packets.HANDOFF_CONFIRMED and value.track not in confirmed:
+                confirmed[value.track] = frame.time_ns
+    for track, limit_us in checks.get("handoff_within_us", {}).items():
+        start_us = checks["acquire_at_us"].get(str(track))
+        if start_us is None:
+            tally.check(False, f"track {track} has a hand-off limit but no acquire command")
+            continue
+        if not tally.check(int(track) in confirmed, f"track {track} sent no confirmed hand-off record"):
+            continue
+        took_us = confirmed[int(track)] / 1000.0 - start_us
+        print(f"check_case: track {track} handed off {took_us / 1000.0:.1f} ms after its acquire command", flush=True)
+        tally.check(took_us <= limit_us, f"track {track} handed off {took_us:.0f} us after its acquire command, "
+                    f"limit {limit_us} us")
+
+
+def check_updates(decoded, checks: dict, offset: int | None, rate: int, tally: Tally) -> None:
+    """Every track's measurement records follow each other one dwell apart up to the end of the run."""
+    if offset is None:
+        tally.check(False, "no raw snapshot gives the image index, so loop updates are not checked")
+        return
+    if not tally.check(rate == 1, f"the update check needs a measurement record every dwell, the rate is {rate}"):
+        return
+    updates = defaultdict(list)
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.MEASUREMENT:
+            for record in packet.records:
+                value = packets.Measurement.unpack(record)
+                updates[value.track].append((value.dwell, value.index))
+    end_index = round(checks["end_us"] * 100) + offset
+    tracked = sorted(checks.get("acquire_at_us", {}), key=int)
+    for track in tracked:
+        track = int(track)
+        series = updates.get(track, [])
+        if not tally.check(bool(series), f"track {track} sent no measurement record"):
+            continue
+        missed = 0
+        for (dwell, index), (next_dwell, next_index) in zip(series, series[1:]):
+            step = next_index - index
+            if next_dwell != dwell + 1 or abs(step - DWELL_SAMPLES) > DWELL_TOLERANCE:
+                missed += 1
+                tally.check(False, f"track {track}: dwell {dwell} at index {index} is followed by dwell {next_dwell} "
+                            f"{step} samples later")
+        if missed == 0:
+            tally.check(True, "")
+        last_dwell, last_index = series[-1]
+        tally.check(last_index >= end_index - END_MARGIN_SAMPLES,
+                    f"track {track}: last update (dwell {last_dwell}) at index {last_index}, "
+                    f"{(end_index - last_index) / 1e5:.1f} ms before the end of the run")
+    print(f"check_case: loop updates of {len(tracked)} tracks checked, "
+          f"{sum(len(updates.get(int(t), [])) for t in tracked)} measurement records", flush=True)
+
+
 # Model comparison
 
 def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, frames, events: list, end_us: float,
@@ -442,6 +509,11 @@ def main(argv: list[str] | None = None) -> int:
     values, by_request = check_responses(decoded, checks, tally)
     check_reads(values, by_request, checks, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
+
+    if checks.get("handoff_within_us"):
+        check_handoff_times(decoded, checks, tally)
+    if checks.get("update_check"):
+        check_updates(decoded, checks, offset, description["loop_registers"]["measurement_rate"], tally)
 
     # Gains read back after a calibration stand in for the written ones
     if description.get("gains") is None:

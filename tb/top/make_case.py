@@ -116,11 +116,11 @@ def code_phase_at(vehicle: composite.Vehicle, scene: composite.Scene, index: int
 
 
 def predict(vehicle: composite.Vehicle, scene: composite.Scene, block_frame: int, offset: int,
-            bins: int, groups: int) -> dict:
+            bins: int, groups: int, carrier_error_hz: float = 0.0) -> dict:
     """Predict registers of one track with a window of bins and lag groups around the truth."""
     index = block_frame * params.SLOTS - offset
     elapsed = (index - scene.first_index) / params.ADC_RATE
-    doppler = vehicle.doppler + vehicle.doppler_rate * elapsed
+    doppler = vehicle.doppler + vehicle.doppler_rate * elapsed + carrier_error_hz
     half_chip = (2.0 * code_phase_at(vehicle, scene, index)) % params.HALF_CHIPS
     group = int(half_chip // params.LANES)
     first = max(0, group - groups)
@@ -171,6 +171,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     control = case.get("control", 7)
     rate = case.get("measurement_rate", 1)
     tracks = []
+    acquire_at = {}
     expected_reads = []
     allowed_bad = 0
     end_us = case["end_us"]
@@ -228,8 +229,14 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
             vehicle = scene.vehicles[step["vehicle"]]
             track = step["track"]
             block = step["block_frame"]
-            window = predict(vehicle, scene, block, offset, step.get("bins", 1), step.get("groups", 1))
-            if window["edge"] < 4:
+            if step.get("cold"):
+                # Search the whole window around a predict that is off by carrier_error_hz
+                window = predict(vehicle, scene, block, offset, params.BIN_MAX, params.LAG_GROUPS,
+                                 step.get("carrier_error_hz", 0.0))
+            else:
+                window = predict(vehicle, scene, block, offset, step.get("bins", 1), step.get("groups", 1))
+            acquire_at[track] = at
+            if window["edge"] < 4 and not step.get("cold"):
                 print(f"make_case: track {track} lies {window['edge']:.1f} half-chips from its window edge",
                       flush=True)
             bins = window["bins"]
@@ -371,7 +378,9 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
               "model_check": case.get("model_check", bool(tracks)), "require_tracks": case.get("require_tracks", {}),
               "raw_snapshots": sum(1 for step in case["steps"] if step.get("complete", True) and (
-                  step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot")), "end_us": end_us}
+                  step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot")),
+              "end_us": end_us, "acquire_at_us": acquire_at, "handoff_within_us": case.get("handoff_within_us", {}),
+              "update_check": case.get("update_check", False)}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")
     (out / "checks.json").write_text(json.dumps(checks, indent=1) + "\n")
     print(f"make_case: {len(host.lines)} script lines, {len(host.requests)} requests, {len(tracks)} tracks, "

@@ -1,21 +1,23 @@
 #!/usr/bin/env bash
-# Run the CI set of top-level cases
+# Run a set of top-level cases
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# The CI set, longest first, unless cases are named
 cases=(telemetry8 vehicles8 registers snapshot resets pll_loss reset_release phy_management)
+[ $# -eq 0 ] || cases=("$@")
 jobs_max=${TB_TOP_CASE_JOBS:-${#cases[@]}}
 logs=build/tb-top/run_all
 passed=0
 failed=0
 missed=()
 
-# Build once so that every case uses the same testbench
-bash tb/top/build.sh || { echo "run_all: the testbench does not build"; echo "0 passed, ${#cases[@]} failed"; exit 1; }
 mkdir -p "$logs"
 
-# Run the cases side by side, each simulation on one core
+# Run the cases side by side, each simulation on one core. Each case builds
+# its stimulus while the first one to finish that builds the testbench, and
+# the others wait for that build.
 declare -A pid_of=() started=()
 for name in "${cases[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do

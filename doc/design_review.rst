@@ -196,3 +196,120 @@ results were worked through. One fault was found.
        passes after it. The Murphi pipeline model checks the release and the
        withdrawn dwell, but not progress in time.
      - met
+
+Review of the pool ports, the gain crossing and the output priority
+-------------------------------------------------------------------
+
+Three later changes were reviewed against the requirements, the
+specification and the RTL: the registered ports between the scheduler and
+the pool, the gain tables that cross whole into a two-bank gain RAM, and the
+two output classes of the packetizer with the marked release of a clk_ctl
+reset.
+
+For the pool ports, the job queue was traced from the crossing to the offer
+(three pool cycles) and from a take to the next offer, through a ctl reset
+seen on a mid-cycle edge, a pool reset asserted between edges, and the first
+cycles after each release, in which the pool stays in reset one cycle longer
+than the queue. No job is offered or taken while the logic behind the port is
+in reset. The result readies were traced with the room level one ctl cycle
+older. Six beats can then be in flight behind a room level, but new results
+can open at most four of the eight result slots in that time, because only
+four tracking jobs are ever outstanding and a reissued job cannot return a
+beat within six ctl cycles. Neither queue of depth 4 can overflow, because
+the job table holds four entries of each kind.
+
+For the gain crossing, a write during a copy, a write on the edge that sends
+slot 63, a ctl reset and an adc reset in mid-copy, a copy waiting for the swap
+of the one before it, and a gain write in the first ctl cycle after a reset
+were traced. Every copy restarts from slot 0, the adc side accepts only slots
+in order from 0, and the RAM is never read and written at one address. The
+bound on the delay of a gain was recomputed with the word that is still in
+the handshake at the write. The worst case, every synchronizer taking its
+later edge, is about 7.99 us, so the 8 us bound holds with almost no margin.
+
+For the output priority, the response deadline of the network specification
+was recomputed from the frame lengths (1,134 byte times for a raw part and
+1,122 for a measurement packet of 16 records) and the alternation of the two
+sources of the first class, and it holds as stated. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - The scheduler specification says that ``track_beat_ready`` and
+       ``acq_result_ready`` are high only in the pool cycle before the
+       mid-cycle edge, and that a taken word reaches ctl in the same ctl
+       cycle as before. Both flip-flops are loaded from ``pool_phase`` on the
+       mid-cycle edge, so they are high in the pool cycle after it, which ends
+       on the shared edge. In the case ``reset_then_request``,
+       ``track_beat_ready`` is high in 24,938 pool cycles that end on a shared
+       edge and in none that end on a mid-cycle edge. A word taken on the
+       shared edge is launched on the next mid-cycle edge and reaches ctl one
+       ctl cycle after it was taken, so a beat that the pool offers in the
+       first half of a ctl cycle arrives one ctl cycle later than before. A
+       testbench written from the specification fails on every transfer. The
+       rate of one word per ctl cycle is kept.
+     - low
+     - State the pool cycle of the readies and the latency as built in
+       *Context store and scheduler*, section *Messages*, and add a
+       simulation assertion on the phase of both readies in
+       ``scheduler.sv``.
+     - A probe in the top-level testbench, which was not kept. The
+       assertion comes with the fix.
+     - open
+   * - L2
+     - The crossing table in *Clocks, resets and crossings* still lists the
+       slot gains (``chan.scale.gains``) as a RAM written on clk_ctl without
+       a handshake. Both ports of that RAM are now on adc_clk, and the new
+       word handshake ``chan.scale.gain_crossing`` is missing, so the list
+       of crossings that a release checks is wrong. The adc_clk reset table
+       gives the old reason for keeping the gains. *Registers* says that a
+       gain register reads the gain that the requantizer uses and that a gain
+       written during a calibration is applied at once. In the case
+       ``gain_crossing`` a written gain reaches the requantizer 4.5 us after
+       the write, and for that time the register reads a gain that no frame
+       uses.
+     - low
+     - List ``chan.scale.gain_crossing`` (clk_ctl to adc_clk, handshake) in
+       place of the RAM, give the bank without reset as the reason why an
+       adc reset keeps the gains, and say in *Registers* that a gain register
+       reads the last gain written, which is in use within 8 us.
+     - None. The crossing table is written by hand and no check compares it
+       with the RTL.
+     - open
+   * - L3
+     - A request A writes bit 2 of ``reset_request`` while its response
+       waits behind a snapshot part, and the host sends a read B 0.8 us
+       later. B is executed at 226.71 us with the reset pending, so both
+       responses are marked (descriptor word ``0x04FF0EC0``). A's frame
+       leaves at 231.44 us and B's packet starts at 231.46 us.
+       ``response_sent`` reaches clk_ctl at 231.48 us, ``rst_ctl`` rises at
+       231.50 us, and the packetizer gives up B's packet before its
+       preamble. B was executed but is never answered, although *Registers*
+       says that every request executed after A is answered until one of
+       their responses has left. The host retries B after the reset, when
+       the stored response is gone, so B executes twice. That matters for a
+       write that the ctl reset does not undo (``phy_reset``,
+       ``mdio_command``, ``snapshot_control``, bits 0, 1 and 3 of
+       ``reset_request``).
+     - medium
+     - The bridge takes no datagram while ``ctl_reset_pending`` is high, so
+       the requests behind A stay in the request FIFO and are dropped whole by
+       the reset without being executed, and *Registers* says that they draw
+       no response. The case then requires that B is neither answered nor
+       executed. Releasing the reset only after the last marked response
+       would keep the present text, but a host that keeps sending could put
+       the reset off for as long as it sends.
+     - Top-level case ``reset_then_request``, run alone with
+       ``tb/top/run.sh reset_then_request``. It ends with ``29 passed, 2
+       failed`` (request 6 has no response). It is not in the list of
+       ``tb/top/run_all.sh``.
+     - fails, open

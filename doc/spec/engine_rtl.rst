@@ -218,24 +218,24 @@ in ``acq_ctrl.sv``, which one group at a time:
 
 The top 29 bits of the dividend enter the divider as one step, whose
 quotient bit marks ``n`` above 2^14. Such a pass, and one whose first
-address lies past sample 16,381, is skipped. A plan takes at most 242
+address lies past sample 16,381, is skipped. A plan takes at most 243
 cycles and overlaps the stream of the group's previous pass, so only the
-first pass of a search waits for it, for up to four plans (968 cycles) when
+first pass of a search waits for it, for up to four plans (972 cycles) when
 four searches start together. The table below leaves that wait out.
 
 A pass streams from buffer sample ``n`` until every engine of the pass has
 raised ``job_final``, or until sample 16,381. Engines that finish send their
 pass results during the next pass, and the group compares them in lag group
 order with the strict rule of the datapath section. A pass takes its stream
-length plus 7 cycles.
+length plus 9 cycles.
 
 ====================================  =====================
 Quantity                              Value
 ====================================  =====================
-Pass overhead                         7 cycles
-Pass of groups 3p to 3p + 2           12,549 + 7 cycles
-Last pass of a bin (groups 126, 127)  15,601 + 7 cycles
-Full search                           87,415,916 cycles
+Pass overhead                         9 cycles
+Pass of groups 3p to 3p + 2           12,549 + 9 cycles
+Last pass of a bin (groups 126, 127)  15,601 + 9 cycles
+Full search                           87,429,762 cycles
 Full search at 125 MHz                0.699 s
 ====================================  =====================
 
@@ -256,7 +256,7 @@ engine is armed and the previous dwell of the engine has sent its last
 sample. The next dwell's fetch and priming overlap the current dwell.
 
 The stream carries exactly ``samples`` samples. A dwell whose final dump has
-not reached the engine output 4 cycles after the address of its last sample
+not reached the sequencer 7 cycles after the address of its last sample
 has not ended on an epoch, and it returns one beat with ``JOB_LOST``. A refused fetch returns
 one beat with ``JOB_REFUSED`` and the ring status. A completed dwell returns
 lanes 0, 7, 8, 9 and 15, or all 16 lanes when ``all_lanes`` is set, with
@@ -270,34 +270,38 @@ Beats of one dwell leave in lane order. The two engines run side by side, so
 beats of different dwells can interleave. Each engine has a queue of 32
 beats in block RAM, read one beat ahead into the RAM output register, and
 ``beat_overflow`` is set if the control side takes beats too slowly to keep
-up. A beat leaves three cycles after it is queued. A pool reset drops every
+up. The queue write and the RAM output are each registered once more in the
+fabric, and a beat leaves six cycles after the engine sends it. A pool reset drops every
 dwell in flight and returns nothing for it.
 
 The four banks keep their ``engine_job_t`` in block RAM and the rest of the
-job in registers. The RAM output drives the shadow inputs of both
-tracking engines, and one job is read per cycle, engine 12 first, and written
-to its engine in the next cycle.
+job in registers. The RAM output is registered in the fabric and drives the
+shadow inputs of both tracking engines. One job is read at a time, engine 12
+first, at least three cycles after the one before, and it reaches the
+engine's shadow four cycles after its read. The pool specification, section
+*Control pipeline*, gives every register level between the sequencer and
+the engines.
 
 Pool
 ----
 
-Each acquisition buffer feeds its three engines through one shared register
-and then one register per engine, placed near that engine. Each tracking
-buffer feeds its engine through one register.
+Each staging buffer registers its read twice, once behind the RAM and once
+after the even, odd and bank select, and each engine registers its sample
+once more in ``g_engine``, placed near the engine.
 
 =======================================================  ======
 Latency                                                  Cycles
 =======================================================  ======
-Acquisition buffer address to engine input               3
-Acquisition buffer address to ``job_final``              5
-Tracking buffer address to engine input                  2
-Tracking buffer address to ``job_final``                 4
+Buffer address to engine input                           4
+Buffer address to ``job_final`` at the engine            6
+Buffer address to ``job_final`` at the control           7
 =======================================================  ======
 
 The ring request ports follow the arbiter's source order, the four
 acquisition groups and then the tracking sequencer. The done ports follow
 its destinations 0 to 7. The command, result, job and beat ports are
-valid/ready ports in the pool domain, and ready is low during reset.
+valid/ready ports in the pool domain. Ready is low during reset, and the job
+and command ports also hold it low in the first cycle after reset.
 
 Out-of-context results
 ----------------------

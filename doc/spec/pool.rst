@@ -51,7 +51,8 @@ ordinary pass streams 12,548 or 12,549 samples at the nominal code rate. The
 last pass of a bin has groups 126 and 127 only. Group 127 starts with
 ``h = 2047 mod 2046 = 1``, and its first epoch therefore comes almost one
 period after that of group 126, which makes this pass 15,601 samples long.
-The RTL adds a fixed overhead to every pass, taken as 32 cycles.
+The budget below takes the fixed overhead of every pass as 32 cycles. The
+RTL needs 9 (see *Control pipeline*).
 
 =====================================  ==================
 Quantity                               Value
@@ -196,7 +197,8 @@ Tracking load
 -------------
 
 A tracking dwell runs from one engine epoch to the next, 3,125 samples, plus
-32 cycles of overhead. While one bank streams, the next dwell of the same
+32 cycles of overhead in the budget. In the RTL a dwell whose bank is loaded
+in time follows the one before it with no idle cycle. While one bank streams, the next dwell of the same
 engine is fetched into the other bank. A fetch is 1,564 words. Slot writes
 take one bus cycle in five, and each 16-word read burst is assumed to lose
 two cycles, so reads get 0.711 words per cycle. When both engines fetch from
@@ -216,6 +218,70 @@ Tracks  Average per engine      Aligned, one bus       Share of 2 ms
 
 The remainder of each 2 ms period is left to the loop processor and to
 hand-off and narrow searches.
+
+Control pipeline
+----------------
+
+Every signal between the pool control and the engines, between the staging
+buffers and the engines, and at the pool's own ports leaves a flip-flop and
+arrives at one, with only routing between them. The engine end of each
+signal is a register in the ``g_engine`` block of ``correlator_pool.sv``, so
+it carries the engine's instance path and is placed with the engine. The
+other end is in ``acq_group.sv``, ``track_seq.sv`` or ``staging.sv``. Job
+words are the one exception on the engine side, because they go straight
+into the engine's shadow register, which loads them on the registered
+``job_valid`` while the sending register still holds them. Every block RAM
+read in these units is registered in the fabric before it feeds logic or
+leaves the unit.
+
+========================================================  ======  ======
+Path                                                      Before  Now
+========================================================  ======  ======
+Staging address to staging output                         1       3
+Staging address to engine ``sample_valid``                3, 2    4
+Staging address to ``job_final`` at the control           5, 4    7
+Engine ``job_ready``, ``job_armed`` to the control        0       2
+Control ``job_valid`` to engine                           0       1
+Tracking job read chosen to engine shadow loaded          2       5
+Engine beat to ``track_beat``                             3       6
+Acquisition group result to ``acq_result``                0       2
+Ring done to tracking bank state                          1       3
+Ring done to acquisition group state                      1       3
+========================================================  ======  ======
+
+Where the table gives two values, the first is for acquisition and the
+second for tracking. The two streams now take the same path.
+
+The job, command and result ports are valid/ready ports. The job and command
+ports hold one word in a register whose ready output is a flip-flop of its
+own. It is low during reset and in the first cycle after it, and one word
+can pass every two cycles. The tracking sequencer takes at most one job every
+three cycles, because it registers the word count and the size check before
+it decides. The scheduler keeps at most four jobs outstanding, so the pool
+job queue never fills.
+
+The tracking sequencer works out its intake bank, the bank to fetch next and
+each engine's head bank one cycle ahead, from registered state. To keep these
+choices valid it follows three rules:
+
+* Intake pauses for one cycle after every job it takes.
+* After a job read or a stream start for an engine, that engine is not
+  considered again for 11 cycles, which covers the 7 cycles in which its
+  registered ``job_ready`` and ``job_armed`` still show the state before.
+* Two job reads lie at least three cycles apart, because both tracking
+  engines share the job register and each loads it a cycle after it arrives.
+
+The pool testbench (``tb/unit/pool``) measures the switching cost on the
+same stimulus before and after this pipeline. A change of pass costs 9 cycles
+from the sample of the group's last final dump to the next pass's first
+sample, against 7 before and 32 in the budget. Back-to-back tracking dwells
+follow each other with no idle cycle, as before. With 9 cycles a full search
+takes 87,429,762 cycles, or 0.699 s at 125 MHz.
+
+Only control state is reset: state machines, valid bits, counters, pointers
+and the registered ``job_ready``, ``job_armed`` and ``job_final``. Data,
+addresses, job words, results and end states take no reset, and every one
+of them is written before a valid bit makes it visible.
 
 Dump spacing
 ------------

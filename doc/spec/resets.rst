@@ -121,7 +121,9 @@ Port rule
 
 A port whose logic is in reset holds ``ready`` and ``valid`` low. A word that
 is offered to it waits and is not lost. Ports inside one domain accept a
-transfer in the first cycle after that domain's release. A crossing releases
+transfer in the first cycle after that domain's release, except the pool's
+job and command ports, whose ready is a flip-flop of its own and rises in the
+second cycle. A crossing releases
 its two sides later than the domain reset, by two to four cycles of the slower
 clock, so a transfer offered to a crossing in the first cycle after release
 waits those cycles. The 2:1 ports are not built with ``paired_reset``. A
@@ -192,8 +194,8 @@ what each reset alone does everywhere else.
        release.
    * - Staging buffers and correlator pool
      - Cleared. Every dwell and acquisition in flight is dropped and returns
-       nothing. The job and command ports accept in the first cycle after
-       release. The scheduler reclaims every context held by a job (see
+       nothing. The job and command ports accept from the second cycle
+       after release. The scheduler reclaims every context held by a job (see
        *Context store and scheduler*, section *Generations and resets*).
    * - PPS output
      - Low until the next accepted or synthetic anchor (see *Time base*,

@@ -3,7 +3,8 @@
 module acq_ctrl
   import corridor_pkg::*;
 #(
-    localparam int ACQ_ENGINES = ACQ_GROUPS * ENGINES_PER_GROUP
+    parameter  int STAGING_LATENCY = 3,
+    localparam int ACQ_ENGINES     = ACQ_GROUPS * ENGINES_PER_GROUP
 ) (
     input  logic                                      clk_pool,
     input  logic                                      rst_pool,
@@ -68,43 +69,78 @@ module acq_ctrl
   logic              [13:0]                 planner_address;
   logic                                     planner_skip;
 
+  // Register the command at the pool input
+  logic         command_held_valid;
+  acq_command_t command_held;
+
+  pool_slice #(
+      .WIDTH ($bits(acq_command_t))
+  ) command_slice (
+      .clk_pool  (clk_pool),
+      .rst_pool  (rst_pool),
+      .in_valid  (command_valid),
+      .in_ready  (command_ready),
+      .in_data   (command),
+      .out_valid (command_held_valid),
+      .out_ready (|group_command_ready),
+      .out_data  (command_held)
+  );
+
   // Give a command to the lowest idle group
   always_comb begin
     group_command_valid = '0;
     for (int g = ACQ_GROUPS - 1; g >= 0; g--)
       if (group_command_ready[g]) begin
         group_command_valid    = '0;
-        group_command_valid[g] = command_valid;
+        group_command_valid[g] = command_held_valid;
       end
   end
 
-  assign command_ready = |group_command_ready;
+  // Return results lowest group first through an output register. The group
+  // is picked a cycle ahead, and the pick pauses for a cycle after each
+  // result it takes, while the group that gave it leaves its result state.
+  logic                          pick_valid;
+  logic [$clog2(ACQ_GROUPS)-1:0] pick_group;
+  logic                          take_result;
 
-  // Return results lowest group first
-  always_comb begin
-    result_valid       = 1'b0;
-    result             = group_result[0];
-    group_result_ready = '0;
+  assign take_result = pick_valid && (!result_valid || result_ready);
+
+  always_comb
+    for (int g = 0; g < ACQ_GROUPS; g++)
+      group_result_ready[g] = take_result && pick_group == g[$clog2(ACQ_GROUPS)-1:0];
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      pick_valid   <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      pick_valid <= |group_result_valid && !take_result;
+      if (take_result)
+        result_valid <= 1'b1;
+      else if (result_ready)
+        result_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk_pool) begin
     for (int g = ACQ_GROUPS - 1; g >= 0; g--)
-      if (group_result_valid[g]) begin
-        result_valid          = 1'b1;
-        result                = group_result[g];
-        group_result_ready    = '0;
-        group_result_ready[g] = result_ready;
-      end
+      if (group_result_valid[g])
+        pick_group <= $clog2(ACQ_GROUPS)'(g);
+    if (take_result)
+      result <= group_result[pick_group];
   end
 
   for (genvar g = 0; g < ACQ_GROUPS; g++) begin : g_group
     engine_job_t group_job [EPG];
 
     acq_group #(
-        .GROUP (2'(g))
+        .GROUP           (2'(g)),
+        .STAGING_LATENCY (STAGING_LATENCY)
     ) group (
         .clk_pool             (clk_pool),
         .rst_pool             (rst_pool),
         .command_valid        (group_command_valid[g]),
         .command_ready        (group_command_ready[g]),
-        .command              (command),
+        .command              (command_held),
         .result_valid         (group_result_valid[g]),
         .result_ready         (group_result_ready[g]),
         .result               (group_result[g]),
@@ -149,8 +185,9 @@ module acq_ctrl
 
   // A group asks for the entry state of its next pass while the one before
   // streams, so one planner of about 240 cycles per pass serves all four.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PLANNER_IDLE,
+    PLANNER_START,
     PLANNER_BIN,
     PLANNER_DIVIDE,
     PLANNER_MULTIPLY
@@ -158,11 +195,11 @@ module acq_ctrl
 
   planner_state_e    planner_state;
   logic [1:0]        granted;
-  logic signed [7:0] target_bin;
+  logic [7:0]        bin_steps;
+  logic              bin_more;
   logic [31:0]       code_rate;
   logic [31:0]       offset;
   logic              odd;
-  logic signed [7:0] word_bin;
   logic [31:0]       bin_word;
   logic [12:0]       bin_rest;
   logic [13:0]       rest_less;
@@ -198,69 +235,86 @@ module acq_ctrl
       case (planner_state)
         // Skip the cycle of a done pulse, whose group still shows its request
         PLANNER_IDLE:
-          if (|planner_request && planner_done == '0) begin
-            granted       <= request_first;
-            target_bin    <= planner_bin[request_first];
-            code_rate     <= planner_code_rate[request_first];
-            offset        <= planner_offset[request_first];
-            odd           <= planner_odd[request_first];
-            remainder     <= {4'd0, planner_distance[request_first], 17'h1ffff};
-            quotient      <= '0;
-            word_bin      <= -8'sd128;
-            bin_word      <= WORD_FIRST;
-            bin_rest      <= REST_FIRST;
-            count         <= '0;
-            planner_state <= PLANNER_BIN;
-          end
+          if (|planner_request && planner_done == '0)
+            planner_state <= PLANNER_START;
 
-        // Step the bin word up to the bin, then divide
+        PLANNER_START:
+          planner_state <= PLANNER_BIN;
+
         PLANNER_BIN:
-          if (word_bin < target_bin) begin
-            word_bin <= word_bin + 8'sd1;
-            bin_word <= bin_word + WORD_STEP + 32'(!rest_less[13]);
-            bin_rest <= rest_less[13] ? bin_rest + REST_STEP : rest_less[12:0];
-          end else begin
-            planner_step  <= bin_word + offset;
+          if (!bin_more)
             planner_state <= PLANNER_DIVIDE;
-          end
 
-        PLANNER_DIVIDE: begin
-          if (!remainder_less[32]) begin
-            remainder <= remainder_less[31:0];
-            quotient  <= {quotient[13:0], 1'b1};
-          end else begin
-            remainder <= {remainder[30:0], 1'b1};
-            quotient  <= {quotient[13:0], 1'b0};
-          end
-          count <= count + 4'd1;
-          if (count == 4'd14) begin
-            count         <= '0;
+        PLANNER_DIVIDE:
+          if (count == 4'd14)
             planner_state <= PLANNER_MULTIPLY;
-          end
-        end
 
-        // Advance theta by (q + 1) F[47:16], one bit of q per cycle
-        default: begin
-          if (count == 4'd0) begin
-            planner_code_phase    <= code_rate + ~remainder;
-            planner_carrier_phase <= planner_step;
-            multiplier            <= quotient[13:0];
-            multiplicand          <= planner_step;
-            planner_address       <= first_address[13:0];
-            planner_skip          <= quotient[14] || first_address > {1'b0, LAST_ADDRESS};
-          end else begin
-            if (multiplier[0])
-              planner_carrier_phase <= planner_carrier_phase + multiplicand;
-            multiplier   <= multiplier >> 1;
-            multiplicand <= multiplicand << 1;
-          end
-          count <= count + 4'd1;
+        default:
           if (count == 4'd14) begin
             planner_done[granted] <= 1'b1;
             planner_state         <= PLANNER_IDLE;
           end
-        end
       endcase
     end
+
+  // Planner datapath, without reset
+  always_ff @(posedge clk_pool)
+    case (planner_state)
+      PLANNER_IDLE: begin
+        granted    <= request_first;
+        bin_steps  <= {!planner_bin[request_first][7], planner_bin[request_first][6:0]};
+        code_rate  <= planner_code_rate[request_first];
+        offset     <= planner_offset[request_first];
+        odd        <= planner_odd[request_first];
+        remainder  <= {4'd0, planner_distance[request_first], 17'h1ffff};
+        quotient   <= '0;
+        bin_word   <= WORD_FIRST;
+        bin_rest   <= REST_FIRST;
+        count      <= '0;
+      end
+
+      PLANNER_START:
+        bin_more <= bin_steps != '0;
+
+      // Step the bin word up from bin -128 to the bin, then divide
+      PLANNER_BIN:
+        if (bin_more) begin
+          bin_steps <= bin_steps - 8'd1;
+          bin_more  <= bin_steps != 8'd1;
+          bin_word <= bin_word + WORD_STEP + 32'(!rest_less[13]);
+          bin_rest <= rest_less[13] ? bin_rest + REST_STEP : rest_less[12:0];
+        end else begin
+          planner_step <= bin_word + offset;
+        end
+
+      PLANNER_DIVIDE: begin
+        if (!remainder_less[32]) begin
+          remainder <= remainder_less[31:0];
+          quotient  <= {quotient[13:0], 1'b1};
+        end else begin
+          remainder <= {remainder[30:0], 1'b1};
+          quotient  <= {quotient[13:0], 1'b0};
+        end
+        count <= count == 4'd14 ? 4'd0 : count + 4'd1;
+      end
+
+      // Advance theta by (q + 1) F[47:16], one bit of q per cycle
+      default: begin
+        if (count == 4'd0) begin
+          planner_code_phase    <= code_rate + ~remainder;
+          planner_carrier_phase <= planner_step;
+          multiplier            <= quotient[13:0];
+          multiplicand          <= planner_step;
+          planner_address       <= first_address[13:0];
+          planner_skip          <= quotient[14] || first_address > {1'b0, LAST_ADDRESS};
+        end else begin
+          if (multiplier[0])
+            planner_carrier_phase <= planner_carrier_phase + multiplicand;
+          multiplier   <= multiplier >> 1;
+          multiplicand <= multiplicand << 1;
+        end
+        count <= count + 4'd1;
+      end
+    endcase
 
 endmodule

@@ -3,7 +3,8 @@
 module acq_group
   import corridor_pkg::*;
 #(
-    parameter logic [1:0] GROUP = 2'd0
+    parameter logic [1:0] GROUP           = 2'd0,
+    parameter int         STAGING_LATENCY = 3
 ) (
     input  logic                                  clk_pool,
     input  logic                                  rst_pool,
@@ -58,6 +59,42 @@ module acq_group
   localparam int          ACQ_DUMPS    = 4;
 
   // ---------------------------------------------------------------------------
+  // Engine and ring inputs
+
+  // Register every engine output and ring answer where it arrives
+  logic [EPG-1:0]         ready_seen;
+  logic [EPG-1:0]         armed_seen;
+  logic [EPG-1:0]         final_seen;
+  logic [EPG-1:0]         result_seen;
+  logic [EPG-1:0][39:0]   result_energy;
+  logic [EPG-1:0][3:0]    result_lane;
+  logic [EPG-1:0][43:0]   result_sum;
+  logic                   done_valid;
+  ring_done_t             done;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      ready_seen  <= '0;
+      armed_seen  <= '0;
+      final_seen  <= '0;
+      result_seen <= '0;
+      done_valid  <= 1'b0;
+    end else begin
+      ready_seen  <= job_ready;
+      armed_seen  <= job_armed;
+      final_seen  <= job_final;
+      result_seen <= engine_result_valid;
+      done_valid  <= ring_done_valid;
+    end
+
+  always_ff @(posedge clk_pool) begin
+    result_energy <= engine_result_energy;
+    result_lane   <= engine_result_lane;
+    result_sum    <= engine_result_sum;
+    done          <= ring_done;
+  end
+
+  // ---------------------------------------------------------------------------
   // Command and block load
 
   typedef enum logic [2:0] {
@@ -70,15 +107,30 @@ module acq_group
 
   group_state_e state;
   acq_command_t held;
+  logic         window_valid;
   job_status_e  status;
   ring_status_e load_status;
   logic [5:0]   tag;
+  logic         done_match;
+  ring_status_e done_status;
+  logic         load_done;
   logic         search_start;
   logic         search_done;
 
-  assign command_ready = state == GROUP_IDLE && !rst_pool;
-  assign ring_valid    = state == GROUP_REQUEST;
+  assign command_ready = state == GROUP_IDLE;
   assign result_valid  = state == GROUP_RESULT;
+  assign load_done     = state == GROUP_LOAD && done_match;
+  assign search_start  = load_done && done_status == RING_OK;
+
+  // Match the answer with the group's tag a cycle before the group moves on
+  always_ff @(posedge clk_pool)
+    if (rst_pool)
+      done_match <= 1'b0;
+    else
+      done_match <= done_valid && done.dest == {1'b0, GROUP} && done.tag == tag;
+
+  always_ff @(posedge clk_pool)
+    done_status <= done.status;
 
   always_comb begin
     ring_request       = '0;
@@ -91,32 +143,28 @@ module acq_group
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      state <= GROUP_IDLE;
-      tag   <= '0;
+      state      <= GROUP_IDLE;
+      ring_valid <= 1'b0;
+      tag        <= '0;
     end else begin
       case (state)
         GROUP_IDLE:
           if (command_valid) begin
-            held  <= command;
-            state <= GROUP_REQUEST;
+            ring_valid <= 1'b1;
+            state      <= GROUP_REQUEST;
           end
 
         GROUP_REQUEST:
-          if (ring_ready)
-            state <= GROUP_LOAD;
+          if (ring_ready) begin
+            ring_valid <= 1'b0;
+            state      <= GROUP_LOAD;
+          end
 
         // A refused load ends the acquisition with the ring status
         GROUP_LOAD:
-          if (ring_done_valid && ring_done.dest == {1'b0, GROUP} && ring_done.tag == tag) begin
-            tag <= tag + 6'd1;
-            load_status <= ring_done.status;
-            if (ring_done.status == RING_OK) begin
-              status <= JOB_DONE;
-              state  <= GROUP_SEARCH;
-            end else begin
-              status <= JOB_REFUSED;
-              state  <= GROUP_RESULT;
-            end
+          if (load_done) begin
+            tag   <= tag + 6'd1;
+            state <= done_status == RING_OK ? GROUP_SEARCH : GROUP_RESULT;
           end
 
         GROUP_SEARCH:
@@ -129,8 +177,15 @@ module acq_group
       endcase
     end
 
-  assign search_start = state == GROUP_LOAD && ring_done_valid && ring_done.dest == {1'b0, GROUP} && ring_done.tag == tag
-                        && ring_done.status == RING_OK;
+  always_ff @(posedge clk_pool) begin
+    if (state == GROUP_IDLE && command_valid)
+      held <= command;
+    if (load_done) begin
+      load_status <= done_status;
+      status      <= done_status == RING_OK ? JOB_DONE : JOB_REFUSED;
+    end
+    window_valid <= held.bin_first <= held.bin_last && held.group_first <= held.group_last;
+  end
 
   // ---------------------------------------------------------------------------
   // Pass planning
@@ -138,6 +193,7 @@ module acq_group
   typedef enum logic [2:0] {
     PLAN_IDLE,
     PLAN_SETUP,
+    PLAN_SHAPE,
     PLAN_WAIT,
     PLAN_LOAD,
     PLAN_READY
@@ -155,28 +211,37 @@ module acq_group
   logic                   plan_skip;
   logic                   pass_taken;
 
+  // Lag groups of the pass, worked out over two cycles
   logic [6:0]             span;
-  logic [EPG-1:0]         group_valid;
+  logic [2:0]             span_reach;
+  logic [2:0]             top_group;
+  logic [2:0][6:0]        groups_left;
   logic [1:0]             last_engine;
-  logic [6:0]             last_group;
-  logic                   top_group;
-  logic [1:0]             owner;
 
   // The engine that owns the earliest first epoch is the last valid one, or
   // the one before it when the last has group 127, whose first lag wraps to 1.
   // The planner takes K - 1 for the distance K to that epoch.
-  always_comb begin
-    span        = held.group_last - plan_group[6:0];
-    group_valid = {span >= 7'd2, span != '0, 1'b1};
-    last_engine = span >= 7'd2 ? 2'd2 : 2'(span);
-    last_group  = plan_group[6:0] + 7'(last_engine);
-    top_group   = last_group == 7'(LAG_GROUPS - 1);
-    owner       = top_group && last_engine != '0 ? last_engine - 2'd1 : last_engine;
-    if (top_group)
-      planner_distance = last_engine == '0 ? 11'(HALF_CHIPS - 2) : 11'd14;
-    else
-      planner_distance = {7'd126 - last_group, 4'he};
-  end
+  always_ff @(posedge clk_pool)
+    if (plan_state == PLAN_SETUP) begin
+      span       <= held.group_last - plan_group[6:0];
+      span_reach <= {held.group_last - plan_group[6:0] >= 7'd2, held.group_last != plan_group[6:0], 1'b1};
+      for (int k = 0; k < EPG; k++) begin
+        top_group[k]   <= plan_group[6:0] + 7'(k) == 7'(LAG_GROUPS - 1);
+        groups_left[k] <= 7'd126 - plan_group[6:0] - 7'(k);
+      end
+    end
+
+  assign last_engine = span_reach[2] ? 2'd2 : {1'b0, span_reach[1]};
+
+  always_ff @(posedge clk_pool)
+    if (plan_state == PLAN_SHAPE) begin
+      plan_mask  <= span_reach;
+      plan_owner <= top_group[last_engine] && last_engine != '0 ? last_engine - 2'd1 : last_engine;
+      if (top_group[last_engine])
+        planner_distance <= last_engine == '0 ? 11'(HALF_CHIPS - 2) : 11'd14;
+      else
+        planner_distance <= {groups_left[last_engine], 4'he};
+    end
 
   assign planner_request   = plan_state == PLAN_WAIT;
   assign planner_bin       = plan_bin;
@@ -192,78 +257,96 @@ module acq_group
       job_valid <= '0;
       case (plan_state)
         PLAN_IDLE:
-          if (search_start) begin
-            plan_bin   <= held.bin_first;
-            plan_group <= {1'b0, held.group_first};
-            if (held.bin_first <= held.bin_last && held.group_first <= held.group_last)
-              plan_state <= PLAN_SETUP;
-          end
+          if (search_start && window_valid)
+            plan_state <= PLAN_SETUP;
 
-        PLAN_SETUP: begin
-          plan_mask  <= group_valid;
-          plan_owner <= owner;
+        PLAN_SETUP:
+          plan_state <= PLAN_SHAPE;
+
+        PLAN_SHAPE:
           plan_state <= PLAN_WAIT;
-        end
 
         // Take the entry state from the shared planner
         PLAN_WAIT:
-          if (planner_done) begin
-            plan_step    <= planner_step;
-            psi          <= planner_code_phase;
-            theta        <= planner_carrier_phase;
-            plan_address <= planner_address;
-            plan_skip    <= planner_skip;
-            plan_state   <= PLAN_LOAD;
-          end
+          if (planner_done)
+            plan_state <= PLAN_LOAD;
 
         PLAN_LOAD:
           if (plan_skip) begin
             plan_state <= PLAN_READY;
-          end else if ((job_ready & plan_mask) == plan_mask) begin
+          end else if ((ready_seen & plan_mask) == plan_mask) begin
             job_valid  <= plan_mask;
             plan_state <= PLAN_READY;
           end
 
         // Hold the pass until the stream takes it, then step to the next
         default:
-          if (pass_taken || plan_skip) begin
-            if (span >= 7'd3) begin
-              plan_group <= plan_group + 8'd3;
-              plan_state <= PLAN_SETUP;
-            end else if (plan_bin < held.bin_last) begin
-              plan_group <= {1'b0, held.group_first};
-              plan_bin   <= plan_bin + 8'sd1;
-              plan_state <= PLAN_SETUP;
-            end else begin
-              plan_state <= PLAN_IDLE;
-            end
-          end
+          if (pass_taken || plan_skip)
+            plan_state <= span >= 7'd3 || plan_bin < held.bin_last ? PLAN_SETUP : PLAN_IDLE;
       endcase
     end
 
+  always_ff @(posedge clk_pool)
+    case (plan_state)
+      PLAN_IDLE:
+        if (search_start) begin
+          plan_bin   <= held.bin_first;
+          plan_group <= {1'b0, held.group_first};
+        end
+
+      PLAN_WAIT:
+        if (planner_done) begin
+          plan_step    <= planner_step;
+          psi          <= planner_code_phase;
+          theta        <= planner_carrier_phase;
+          plan_address <= planner_address;
+          plan_skip    <= planner_skip;
+        end
+
+      PLAN_READY:
+        if (pass_taken || plan_skip) begin
+          if (span >= 7'd3) begin
+            plan_group <= plan_group + 8'd3;
+          end else begin
+            plan_group <= {1'b0, held.group_first};
+            plan_bin   <= plan_bin + 8'sd1;
+          end
+        end
+
+      default: ;
+    endcase
+
   // Entry half-chips relative to the owner, which starts at 0. Engines before
   // it sit 16 or 32 half-chips behind, and group 127 after it sits 16 ahead.
+  // Only these two fields are decoded per engine, and they are registered so
+  // that every job bit leaves the group from a flip-flop.
+  logic [EPG-1:0][10:0]   job_entry;
+  logic [EPG-1:0]         job_wait;
+
+  always_ff @(posedge clk_pool)
+    for (int e = 0; e < EPG; e++) begin
+      if (2'(e) == plan_owner)
+        job_entry[e] <= 11'd0;
+      else if (2'(e) > plan_owner)
+        job_entry[e] <= 11'd16;
+      else
+        job_entry[e] <= 2'(e) + 2'd1 == plan_owner ? 11'(HALF_CHIPS - 16) : 11'(HALF_CHIPS - 32);
+      job_wait[e] <= 2'(e) != plan_owner;
+    end
+
   always_comb
     for (int e = 0; e < EPG; e++) begin
-      logic [10:0] entry;
-      if (2'(e) == plan_owner)
-        entry = 11'd0;
-      else if (2'(e) > plan_owner)
-        entry = 11'd16;
-      else
-        entry = 2'(e) + 2'd1 == plan_owner ? 11'(HALF_CHIPS - 16) : 11'(HALF_CHIPS - 32);
-
       job[e]                   = '0;
       job[e].acquisition       = 1'b1;
       job[e].code              = held.code;
-      job[e].half_chip         = entry;
+      job[e].half_chip         = job_entry[e];
       job[e].code_phase        = psi;
       job[e].code_rate         = held.code_rate;
       job[e].carrier_phase     = theta;
       job[e].carrier_frequency = {plan_step, held.carrier_offset[15:0]};
       job[e].carrier_rate      = '0;
       job[e].dumps             = 3'(ACQ_DUMPS);
-      job[e].wait_epoch        = 2'(e) != plan_owner;
+      job[e].wait_epoch        = job_wait[e];
     end
 
   // ---------------------------------------------------------------------------
@@ -276,13 +359,17 @@ module acq_group
     STREAM_HAND
   } stream_state_e;
 
-  // Cycles from an address to job_final of its sample, with margin
-  localparam int DRAIN_CYCLES = 8;
+  // Cycles from an address to the registered job_final of its sample, with
+  // margin: the staging buffers, the engine port register, two engine stages
+  // and the input register here
+  localparam int DRAIN_CYCLES = STAGING_LATENCY + 7;
 
   stream_state_e          stream_state;
   logic [13:0]            address;
   logic                   address_valid;
   logic                   address_start;
+  logic [STAGING_LATENCY-1:0] valid_pipe;
+  logic [STAGING_LATENCY-1:0] start_pipe;
   logic [EPG-1:0]         stream_mask;
   logic [EPG-1:0]         finished;
   logic signed [7:0]      stream_bin;
@@ -292,7 +379,7 @@ module acq_group
   logic                   hand_over;
 
   assign pass_taken = plan_state == PLAN_READY && !plan_skip && stream_state == STREAM_IDLE
-                      && (job_armed & plan_mask) == plan_mask;
+                      && (armed_seen & plan_mask) == plan_mask;
   assign hand_over  = stream_state == STREAM_HAND && !collect_busy;
 
   always_ff @(posedge clk_pool)
@@ -305,36 +392,24 @@ module acq_group
       case (stream_state)
         STREAM_IDLE:
           if (pass_taken) begin
-            address       <= plan_address;
             address_valid <= 1'b1;
             address_start <= 1'b1;
-            stream_mask   <= plan_mask;
-            stream_bin    <= plan_bin;
-            stream_group  <= plan_group[6:0];
-            finished      <= '0;
             stream_state  <= STREAM_RUN;
           end
 
         // Stop when every engine has dumped four times or the buffer ends
-        STREAM_RUN: begin
-          finished <= finished | job_final;
-          address  <= address + 14'd1;
-          if (((finished | job_final) & stream_mask) == stream_mask) begin
+        STREAM_RUN:
+          if (((finished | final_seen) & stream_mask) == stream_mask) begin
             address_valid <= 1'b0;
             stream_state  <= STREAM_HAND;
           end else if (address == LAST_ADDRESS) begin
             address_valid <= 1'b0;
-            drain_count   <= '0;
             stream_state  <= STREAM_DRAIN;
           end
-        end
 
-        STREAM_DRAIN: begin
-          finished    <= finished | job_final;
-          drain_count <= drain_count + 4'd1;
+        STREAM_DRAIN:
           if (drain_count == 4'(DRAIN_CYCLES - 1))
             stream_state <= STREAM_HAND;
-        end
 
         default:
           if (!collect_busy)
@@ -342,16 +417,44 @@ module acq_group
       endcase
     end
 
+  always_ff @(posedge clk_pool)
+    case (stream_state)
+      STREAM_IDLE: begin
+        address      <= plan_address;
+        stream_mask  <= plan_mask;
+        stream_bin   <= plan_bin;
+        stream_group <= plan_group[6:0];
+        finished     <= '0;
+        drain_count  <= '0;
+      end
+
+      STREAM_RUN: begin
+        finished <= finished | final_seen;
+        address  <= address + 14'd1;
+      end
+
+      STREAM_DRAIN: begin
+        finished    <= finished | final_seen;
+        drain_count <= drain_count + 4'd1;
+      end
+
+      default: ;
+    endcase
+
   assign buffer_address = address;
 
+  // Delay the stream flags by the staging read so that they meet the sample
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      stream_valid <= 1'b0;
-      stream_start <= 1'b0;
+      valid_pipe <= '0;
+      start_pipe <= '0;
     end else begin
-      stream_valid <= address_valid;
-      stream_start <= address_start;
+      valid_pipe <= {valid_pipe[STAGING_LATENCY-2:0], address_valid};
+      start_pipe <= {start_pipe[STAGING_LATENCY-2:0], address_start};
     end
+
+  assign stream_valid = valid_pipe[STAGING_LATENCY-1];
+  assign stream_start = start_pipe[STAGING_LATENCY-1];
 
   // ---------------------------------------------------------------------------
   // Pass results, compared in lag group order
@@ -362,68 +465,66 @@ module acq_group
   logic [6:0]             collect_group;
   logic [1:0]             compare_index;
   logic                   comparing;
+  logic                   compare_valid;
+  logic signed [7:0]      compare_bin;
+  logic [39:0]            compare_energy;
+  logic [3:0]             compare_lane;
+  logic [43:0]            compare_sum;
+  logic [6:0]             compare_group;
   logic                   best_valid;
   logic [39:0]            best_energy;
   logic signed [7:0]      best_bin;
   logic [10:0]            best_lag;
   logic [63:0]            energy_sum;
   logic [14:0]            passes_compared;
-  logic [39:0]            compare_energy;
-  logic [3:0]             compare_lane;
-  logic [43:0]            compare_sum;
-  logic [6:0]             compare_group;
-
-  // Read the pass results straight from the engines, which hold them until
-  // their next final dump, four code periods into the next pass
-  always_comb begin
-    compare_energy = engine_result_energy[0];
-    compare_lane   = engine_result_lane[0];
-    compare_sum    = engine_result_sum[0];
-    for (int e = 1; e < EPG; e++)
-      if (compare_index == 2'(e)) begin
-        compare_energy = engine_result_energy[e];
-        compare_lane   = engine_result_lane[e];
-        compare_sum    = engine_result_sum[e];
-      end
-    compare_group = collect_group + 7'(compare_index);
-  end
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      collect_busy <= 1'b0;
-      collect_got  <= '0;
-      comparing    <= 1'b0;
-      search_done  <= 1'b0;
+      collect_busy  <= 1'b0;
+      collect_got   <= '0;
+      comparing     <= 1'b0;
+      compare_valid <= 1'b0;
+      search_done   <= 1'b0;
     end else begin
-      search_done <= 1'b0;
+      search_done   <= 1'b0;
+      compare_valid <= comparing && collect_mask[compare_index];
 
       if (hand_over) begin
-        collect_busy  <= 1'b1;
-        collect_mask  <= finished & stream_mask;
-        collect_bin   <= stream_bin;
-        collect_group <= stream_group;
+        collect_busy <= 1'b1;
       end else if (collect_busy && !comparing && (collect_got & collect_mask) == collect_mask) begin
-        comparing     <= 1'b1;
-        compare_index <= '0;
-      end else if (comparing) begin
-        compare_index <= compare_index + 2'd1;
-        if (compare_index == 2'(EPG - 1)) begin
-          comparing    <= 1'b0;
-          collect_busy <= 1'b0;
-          collect_got  <= collect_got & ~collect_mask;
-        end
+        comparing <= 1'b1;
+      end else if (comparing && compare_index == 2'(EPG - 1)) begin
+        comparing    <= 1'b0;
+        collect_busy <= 1'b0;
+        collect_got  <= collect_got & ~collect_mask;
       end
 
       // Note results that arrive before the stream of their pass has ended
       for (int e = 0; e < EPG; e++)
-        if (engine_result_valid[e])
+        if (result_seen[e])
           collect_got[e] <= 1'b1;
 
       // End the search after the last pass has been compared
       if (state == GROUP_SEARCH && plan_state == PLAN_IDLE && stream_state == STREAM_IDLE
-          && !collect_busy && !search_done && !search_start)
+          && !collect_busy && !compare_valid && !search_done && !search_start)
         search_done <= 1'b1;
     end
+
+  // Select one engine's result per cycle into a register, then compare it
+  always_ff @(posedge clk_pool) begin
+    if (hand_over) begin
+      collect_mask  <= finished & stream_mask;
+      collect_bin   <= stream_bin;
+      collect_group <= stream_group;
+    end
+    compare_index <= comparing && compare_index != 2'(EPG - 1) ? compare_index + 2'd1 : 2'd0;
+
+    compare_bin    <= collect_bin;
+    compare_group  <= collect_group + 7'(compare_index);
+    compare_energy <= result_energy[compare_index];
+    compare_lane   <= result_lane[compare_index];
+    compare_sum    <= result_sum[compare_index];
+  end
 
   // Clear at the search start, which never meets a comparison. The clear has
   // priority so that it maps onto the flip-flop reset.
@@ -435,11 +536,11 @@ module acq_group
       best_lag        <= '0;
       energy_sum      <= '0;
       passes_compared <= '0;
-    end else if (comparing && collect_mask[compare_index]) begin
+    end else if (compare_valid) begin
       if (!best_valid || compare_energy > best_energy) begin
         best_valid  <= 1'b1;
         best_energy <= compare_energy;
-        best_bin    <= collect_bin;
+        best_bin    <= compare_bin;
         best_lag    <= {compare_group, ~compare_lane};
       end
       energy_sum      <= energy_sum + 64'(compare_sum);

@@ -51,14 +51,20 @@ module correlator_pool
   localparam int EPG         = ENGINES_PER_GROUP;
   localparam int ACQ_ENGINES = ACQ_GROUPS * EPG;
 
+  // Register levels from a staging address to the engine port, three in the
+  // staging buffers and one beside the engine
+  localparam int STAGING_LATENCY = 3;
+  localparam int FEED_LATENCY    = STAGING_LATENCY + 1;
+
+  // A final dump reaches the control two cycles after its sample enters the
+  // engine and is registered once there
+  localparam int FINAL_LATENCY   = FEED_LATENCY + 3;
+
   logic         [ENGINES-1:0]       job_valid;
   logic         [ENGINES-1:0]       job_ready;
   engine_job_t                      job [ENGINES];
   logic         [ENGINES-1:0]       job_armed;
   logic         [ENGINES-1:0]       job_final;
-  logic         [ENGINES-1:0]       sample_valid;
-  logic         [ENGINES-1:0]       sample_start;
-  logic         [ENGINES-1:0][15:0] sample_iq;
 
   // Acquisition engines use only the pass result and tracking engines only
   // the beats, and synthesis removes the other outputs.
@@ -79,11 +85,13 @@ module correlator_pool
   // ---------------------------------------------------------------------------
   // Acquisition
 
-  logic [ACQ_GROUPS-1:0] acq_stream_valid;
-  logic [ACQ_GROUPS-1:0] acq_stream_start;
-  engine_job_t           acq_job [ACQ_ENGINES];
+  logic        [ACQ_GROUPS-1:0] acq_stream_valid;
+  logic        [ACQ_GROUPS-1:0] acq_stream_start;
+  engine_job_t                  acq_job [ACQ_ENGINES];
 
-  acq_ctrl acquisition (
+  acq_ctrl #(
+      .STAGING_LATENCY (STAGING_LATENCY)
+  ) acquisition (
       .clk_pool             (clk_pool),
       .rst_pool             (rst_pool),
       .command_valid        (acq_command_valid),
@@ -111,58 +119,16 @@ module correlator_pool
       .engine_result_sum    (result_sum[ACQ_ENGINES-1:0])
   );
 
-  // Broadcast each acquisition buffer to its three engines through two
-  // register levels, the second one copied per engine.
-  for (genvar g = 0; g < ACQ_GROUPS; g++) begin : g_broadcast
-    logic        trunk_valid;
-    logic        trunk_start;
-    logic [15:0] trunk_sample;
-
-    always_ff @(posedge clk_pool)
-      if (rst_pool) begin
-        trunk_valid <= 1'b0;
-        trunk_start <= 1'b0;
-      end else begin
-        trunk_valid <= acq_stream_valid[g];
-        trunk_start <= acq_stream_start[g];
-      end
-
-    always_ff @(posedge clk_pool)
-      trunk_sample <= acq_sample[g];
-
-    for (genvar e = 0; e < EPG; e++) begin : g_branch
-      (* keep *) logic        branch_valid;
-      (* keep *) logic        branch_start;
-      (* keep *) logic [15:0] branch_sample;
-
-      always_ff @(posedge clk_pool)
-        if (rst_pool) begin
-          branch_valid <= 1'b0;
-          branch_start <= 1'b0;
-        end else begin
-          branch_valid <= trunk_valid;
-          branch_start <= trunk_start;
-        end
-
-      always_ff @(posedge clk_pool)
-        branch_sample <= trunk_sample;
-
-      assign sample_valid[EPG*g + e] = branch_valid;
-      assign sample_start[EPG*g + e] = branch_start;
-      assign sample_iq[EPG*g + e]    = branch_sample;
-      assign job[EPG*g + e]          = acq_job[EPG*g + e];
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Tracking
 
-  logic        [TRACK_ENGINES-1:0] track_stream_valid;
-  logic        [TRACK_ENGINES-1:0] track_stream_start;
-  engine_job_t                     track_engine_job;
+  logic        [TRACK_ENGINES-1:0]       track_stream_valid;
+  logic        [TRACK_ENGINES-1:0]       track_stream_start;
+  engine_job_t                           track_engine_job;
 
   track_seq #(
-      .FINAL_LATENCY (4)
+      .STAGING_LATENCY (STAGING_LATENCY),
+      .FINAL_LATENCY   (FINAL_LATENCY)
   ) tracking (
       .clk_pool          (clk_pool),
       .rst_pool          (rst_pool),
@@ -195,37 +161,60 @@ module correlator_pool
       .beat_overflow     (beat_overflow)
   );
 
-  // Register each tracking buffer once on its way to the engine. Changing
-  // this depth changes FINAL_LATENCY above.
-  for (genvar t = 0; t < TRACK_ENGINES; t++) begin : g_track_feed
-    localparam int E = ACQ_ENGINES + t;
-
-    logic        feed_valid;
-    logic        feed_start;
-    logic [15:0] feed_sample;
-
-    always_ff @(posedge clk_pool)
-      if (rst_pool) begin
-        feed_valid <= 1'b0;
-        feed_start <= 1'b0;
-      end else begin
-        feed_valid <= track_stream_valid[t];
-        feed_start <= track_stream_start[t];
-      end
-
-    always_ff @(posedge clk_pool)
-      feed_sample <= track_sample[t];
-
-    assign sample_valid[E] = feed_valid;
-    assign sample_start[E] = feed_start;
-    assign sample_iq[E]    = feed_sample;
-    assign job[E]          = track_engine_job;
-  end
-
   // ---------------------------------------------------------------------------
   // Engines
 
+  // Every control signal and sample crosses the die between two flip-flops.
+  // The registers below are the engine end, and their partners sit in the
+  // staging buffers, acq_ctrl and track_seq. Job words go straight to the
+  // engine's shadow register, which loads them on the registered job_valid
+  // while the sending register still holds them.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic        source_valid;
+    logic        source_start;
+    logic [15:0] source_sample;
+    logic        feed_job_valid;
+    logic        feed_valid;
+    logic        feed_start;
+    logic [15:0] feed_sample;
+    logic        engine_job_ready;
+    logic        engine_job_armed;
+    logic        ready_held;
+    logic        armed_held;
+
+    if (e < ACQ_ENGINES) begin : g_source
+      assign source_valid  = acq_stream_valid[e / EPG];
+      assign source_start  = acq_stream_start[e / EPG];
+      assign source_sample = acq_sample[e / EPG];
+      assign job[e]        = acq_job[e];
+    end else begin : g_source
+      assign source_valid  = track_stream_valid[e - ACQ_ENGINES];
+      assign source_start  = track_stream_start[e - ACQ_ENGINES];
+      assign source_sample = track_sample[e - ACQ_ENGINES];
+      assign job[e]        = track_engine_job;
+    end
+
+    always_ff @(posedge clk_pool)
+      if (rst_pool) begin
+        feed_job_valid <= 1'b0;
+        feed_valid     <= 1'b0;
+        feed_start     <= 1'b0;
+        ready_held     <= 1'b0;
+        armed_held     <= 1'b0;
+      end else begin
+        feed_job_valid <= job_valid[e];
+        feed_valid     <= source_valid;
+        feed_start     <= source_start;
+        ready_held     <= engine_job_ready;
+        armed_held     <= engine_job_armed;
+      end
+
+    always_ff @(posedge clk_pool)
+      feed_sample <= source_sample;
+
+    assign job_ready[e] = ready_held;
+    assign job_armed[e] = armed_held;
+
     engine #(
         .G1_FILE       (G1_FILE),
         .G2_FILE       (G2_FILE),
@@ -234,13 +223,13 @@ module correlator_pool
     ) unit (
         .clk_pool      (clk_pool),
         .rst_pool      (rst_pool),
-        .job_valid     (job_valid[e]),
-        .job_ready     (job_ready[e]),
+        .job_valid     (feed_job_valid),
+        .job_ready     (engine_job_ready),
         .job           (job[e]),
-        .job_armed     (job_armed[e]),
-        .sample_valid  (sample_valid[e]),
-        .sample_start  (sample_start[e]),
-        .sample_iq     (sample_iq[e]),
+        .job_armed     (engine_job_armed),
+        .sample_valid  (feed_valid),
+        .sample_start  (feed_start),
+        .sample_iq     (feed_sample),
         .job_final     (job_final[e]),
         .beat_valid    (beat_valid[e]),
         .beat          (beat[e]),
@@ -255,6 +244,13 @@ module correlator_pool
         .end_code_phase        (end_code_phase[e]),
         .overrun       (engine_overrun[e])
     );
+
+    // synthesis translate_off
+    // The engine ignores a job that arrives outside its idle state
+    always @(posedge clk_pool)
+      if (!rst_pool && feed_job_valid && !engine_job_ready)
+        $error("correlator_pool: job for engine %0d dropped, the engine was busy at %0t", e, $time);
+    // synthesis translate_on
   end
 
 endmodule

@@ -3,7 +3,8 @@
 module track_seq
   import corridor_pkg::*;
 #(
-    parameter int FINAL_LATENCY = 4,
+    parameter int STAGING_LATENCY = 3,
+    parameter int FINAL_LATENCY   = 7,
     parameter int BEAT_DEPTH_LOG2 = 5
 ) (
     input  logic                                      clk_pool,
@@ -46,6 +47,11 @@ module track_seq
   localparam int BANKS       = 2 * TRACK_ENGINES;
   localparam int BANK_WORDS  = TRACK_BANK_SAMPLES / 2;
   localparam int QUEUE_DEPTH = 4;
+
+  // An engine's job_ready and job_armed reach this unit some cycles after a
+  // job or a stream start reaches the engine. Each engine waits this long
+  // after either before it is looked at again.
+  localparam int HOLD_CYCLES = STAGING_LATENCY + 8;
 
   typedef enum logic [2:0] {
     BANK_FREE,
@@ -104,6 +110,13 @@ module track_seq
     end_state_t   end_state;
   } queued_beat_t;
 
+  typedef struct packed {
+    logic [3:0]  lane;
+    logic        last;
+    logic [25:0] sum_i;
+    logic [25:0] sum_q;
+  } short_beat_t;
+
   bank_state_e  [BANKS-1:0]         bank_state;
   ring_status_e [BANKS-1:0]         bank_status;
   bank_info_t   [BANKS-1:0]         bank_info;
@@ -112,26 +125,80 @@ module track_seq
   logic [5:0]                       next_tag;
 
   // ---------------------------------------------------------------------------
+  // Engine and ring inputs
+
+  // Register every engine output and ring answer where it arrives
+  logic         [TRACK_ENGINES-1:0] ready_seen;
+  logic         [TRACK_ENGINES-1:0] armed_seen;
+  logic         [TRACK_ENGINES-1:0] final_in;
+  logic         [TRACK_ENGINES-1:0] beat_in_valid;
+  short_beat_t  [TRACK_ENGINES-1:0] beat_in;
+  end_state_t   [TRACK_ENGINES-1:0] end_in;
+  logic         [BANKS-1:0]         done_valid;
+  ring_done_t   [BANKS-1:0]         done;
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      ready_seen    <= '0;
+      armed_seen    <= '0;
+      final_in      <= '0;
+      beat_in_valid <= '0;
+      done_valid    <= '0;
+    end else begin
+      ready_seen    <= engine_job_ready;
+      armed_seen    <= engine_job_armed;
+      final_in      <= engine_job_final;
+      beat_in_valid <= engine_beat_valid;
+      done_valid    <= ring_done_valid;
+    end
+
+  always_ff @(posedge clk_pool) begin
+    for (int e = 0; e < TRACK_ENGINES; e++) begin
+      beat_in[e].lane                <= engine_beat[e].lane;
+      beat_in[e].last                <= engine_beat[e].last;
+      beat_in[e].sum_i               <= engine_beat[e].sum_i[25:0];
+      beat_in[e].sum_q               <= engine_beat[e].sum_q[25:0];
+      end_in[e].samples              <= engine_end_samples[e];
+      end_in[e].carrier_phase        <= engine_end_carrier_phase[e];
+      end_in[e].carrier_frequency    <= engine_end_carrier_frequency[e];
+      end_in[e].code_phase           <= engine_end_code_phase[e];
+    end
+    done <= ring_done;
+  end
+
+  // ---------------------------------------------------------------------------
   // Job intake
 
+  // Register the job at the pool input, then its word count and size check
+  logic                           held_valid;
+  track_job_t                     held;
+  logic                           decoded;
   logic [12:0]                    words_needed;
   logic                           fits;
-  logic [1:0]                     engine_load [TRACK_ENGINES];
-  logic                           intake_engine;
-  logic                           intake_bank;
-  logic                           intake_free;
-  logic                           intake;
+  logic                           intake_take;
 
-  assign words_needed = 13'((14'(job.frame[0]) + 14'(job.samples) + 14'd1) >> 1);
-  assign fits         = job.samples != '0 && words_needed <= 13'(BANK_WORDS);
+  pool_slice #(
+      .WIDTH ($bits(track_job_t))
+  ) job_slice (
+      .clk_pool  (clk_pool),
+      .rst_pool  (rst_pool),
+      .in_valid  (job_valid),
+      .in_ready  (job_ready),
+      .in_data   (job),
+      .out_valid (held_valid),
+      .out_ready (intake_take),
+      .out_data  (held)
+  );
 
-  // Prefer the engine with fewer dwells, engine 12 on a tie
-  always_comb begin
-    for (int e = 0; e < TRACK_ENGINES; e++)
-      engine_load[e] = 2'(bank_state[2*e] != BANK_FREE) + 2'(bank_state[2*e+1] != BANK_FREE);
-    intake_engine = engine_load[1] < engine_load[0];
-    intake_free   = engine_load[intake_engine] != 2'd2;
-    intake_bank   = bank_state[2*intake_engine] != BANK_FREE;
+  always_ff @(posedge clk_pool)
+    if (rst_pool)
+      decoded <= 1'b0;
+    else
+      decoded <= held_valid && !intake_take;
+
+  always_ff @(posedge clk_pool) begin
+    words_needed <= 13'((14'(held.frame[0]) + 14'(held.samples) + 14'd1) >> 1);
+    fits         <= held.samples != '0 && 14'(held.frame[0]) + 14'(held.samples) <= 14'(2 * BANK_WORDS);
   end
 
   // Refused and lost dwells report through one status register per engine
@@ -139,14 +206,46 @@ module track_seq
   logic [TRACK_ENGINES-1:0][5:0]  status_track;
   logic [TRACK_ENGINES-1:0][3:0]  status_generation;
   ring_status_e [TRACK_ENGINES-1:0] status_ring;
-  logic                           refuse_now;
 
   logic [TRACK_ENGINES-1:0]       freed;
   logic [TRACK_ENGINES-1:0]       freed_bank;
 
-  assign refuse_now = job_valid && !fits;
-  assign job_ready  = !rst_pool && intake_free && !status_pending[intake_engine] && !freed[intake_engine];
-  assign intake     = job_valid && job_ready && fits;
+  // Choose the engine with fewer dwells, engine 12 on a tie, one cycle ahead.
+  // The choice is one cycle old when it is used, so intake pauses for a
+  // cycle after every job it takes.
+  logic [1:0]                     engine_load [TRACK_ENGINES];
+  logic                           choice_engine;
+  logic                           choice_bank;
+  logic                           choice_open;
+  logic                           intake_hold;
+  logic                           intake;
+  logic                           refuse;
+
+  always_comb
+    for (int e = 0; e < TRACK_ENGINES; e++)
+      engine_load[e] = 2'(bank_state[2*e] != BANK_FREE) + 2'(bank_state[2*e+1] != BANK_FREE);
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      choice_open <= 1'b0;
+      intake_hold <= 1'b0;
+    end else begin
+      choice_open <= engine_load[engine_load[1] < engine_load[0]] != 2'd2
+                     && !status_pending[engine_load[1] < engine_load[0]]
+                     && !freed[engine_load[1] < engine_load[0]];
+      intake_hold <= intake_take;
+    end
+
+  always_ff @(posedge clk_pool) begin
+    choice_engine <= engine_load[1] < engine_load[0];
+    choice_bank   <= bank_state[2 * int'(engine_load[1] < engine_load[0])] != BANK_FREE;
+  end
+
+  // A refused job writes the status register, so it waits while a refused
+  // fetch of the same engine claims it
+  assign intake      = decoded && choice_open && !intake_hold && fits;
+  assign refuse      = decoded && choice_open && !intake_hold && !fits && !freed[choice_engine];
+  assign intake_take = intake || refuse;
 
   // ---------------------------------------------------------------------------
   // Engine jobs, one block RAM row per bank
@@ -155,19 +254,41 @@ module track_seq
   (* ram_style = "distributed" *) fetch_t fetch_memory [BANKS];
 
   logic [TRACK_ENGINES-1:0]       load_want;
+  logic                           load_choose;
   logic                           load_read;
   logic                           load_engine;
   logic [$clog2(BANKS)-1:0]       load_row;
+  logic [1:0]                     load_gap;
+  engine_job_t                    job_read;
+  logic [TRACK_ENGINES-1:0]       job_read_valid;
 
   always_ff @(posedge clk_pool)
     if (intake) begin
-      job_memory[{intake_engine, intake_bank}]   <= job.job;
-      fetch_memory[{intake_engine, intake_bank}] <= {job.slot, job.frame[FRAME_BITS-1:1], words_needed};
+      job_memory[{choice_engine, choice_bank}]   <= held.job;
+      fetch_memory[{choice_engine, choice_bank}] <= {held.slot, held.frame[FRAME_BITS-1:1], words_needed};
     end
 
-  always_ff @(posedge clk_pool)
+  // Register the job behind the RAM before it crosses to the engines. The
+  // engines load it straight into their shadow registers on the registered
+  // job_valid, so a row must stay on engine_job for two cycles, and reads
+  // are kept three cycles apart.
+  always_ff @(posedge clk_pool) begin
     if (load_read)
-      engine_job <= job_memory[load_row];
+      job_read <= job_memory[load_row];
+    engine_job <= job_read;
+  end
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      job_read_valid   <= '0;
+      engine_job_valid <= '0;
+      load_gap         <= '0;
+    end else begin
+      for (int e = 0; e < TRACK_ENGINES; e++)
+        job_read_valid[e] <= load_read && load_engine == e[0];
+      engine_job_valid <= job_read_valid;
+      load_gap         <= load_choose ? 2'd2 : load_gap - 2'(load_gap != '0);
+    end
 
   // ---------------------------------------------------------------------------
   // Ring fetches
@@ -175,49 +296,89 @@ module track_seq
   logic                           request_busy;
   logic [$clog2(BANKS)-1:0]       pick_bank;
   logic                           pick_valid;
+  logic [BANKS-1:0]               done_match;
+  ring_status_e [BANKS-1:0]       done_status;
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_bank  = '0;
+  // Find the lowest requesting bank a cycle ahead. The request that took a
+  // bank lasts at least one cycle, so its pick has moved on by the next one.
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= 1'b0;
+      for (int b = BANKS - 1; b >= 0; b--)
+        if (bank_state[b] == BANK_REQUEST)
+          pick_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk_pool)
     for (int b = BANKS - 1; b >= 0; b--)
-      if (bank_state[b] == BANK_REQUEST) begin
-        pick_valid = 1'b1;
-        pick_bank  = $clog2(BANKS)'(b);
-      end
-  end
+      if (bank_state[b] == BANK_REQUEST)
+        pick_bank <= $clog2(BANKS)'(b);
 
   assign ring_valid = request_busy;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
+    if (rst_pool)
       request_busy <= 1'b0;
-    end else if (!request_busy && pick_valid) begin
-      request_busy       <= 1'b1;
+    else if (!request_busy && pick_valid)
+      request_busy <= 1'b1;
+    else if (request_busy && ring_ready)
+      request_busy <= 1'b0;
+
+  always_ff @(posedge clk_pool)
+    if (!request_busy) begin
       ring_request.slot  <= fetch_memory[pick_bank].slot;
       ring_request.frame <= {fetch_memory[pick_bank].pair, 1'b0};
       ring_request.words <= fetch_memory[pick_bank].words;
       ring_request.dest  <= 3'(ACQ_GROUPS) + 3'(pick_bank);
       ring_request.tag   <= bank_tag[pick_bank];
-    end else if (request_busy && ring_ready) begin
-      request_busy <= 1'b0;
     end
+
+  // Match each answer with its bank's tag a cycle before the bank moves on
+  always_ff @(posedge clk_pool)
+    if (rst_pool)
+      done_match <= '0;
+    else
+      for (int b = 0; b < BANKS; b++)
+        done_match[b] <= done_valid[b] && done[b].tag == bank_tag[b];
+
+  always_ff @(posedge clk_pool)
+    for (int b = 0; b < BANKS; b++)
+      done_status[b] <= done[b].status;
 
   // ---------------------------------------------------------------------------
   // Banks
 
   logic [TRACK_ENGINES-1:0]       head_bank;
+  bank_state_e [TRACK_ENGINES-1:0] head_state;
   bank_info_t [TRACK_ENGINES-1:0] head_info;
+  logic [TRACK_ENGINES-1:0][3:0]  hold_count;
+  logic [TRACK_ENGINES-1:0]       hold_done;
   logic [TRACK_ENGINES-1:0]       stream_go;
   logic [TRACK_ENGINES-1:0]       streaming;
   logic [TRACK_ENGINES-1:0][12:0] stream_left;
+  logic [TRACK_ENGINES-1:0]       stream_final;
   logic [TRACK_ENGINES-1:0]       stream_bank;
   logic [TRACK_ENGINES-1:0]       queue_full;
 
-  // The older busy bank of an engine is streamed first
-  always_comb
+  // Find the head of each engine a cycle ahead, the older busy bank. The
+  // hold after a load or a stream start covers the cycle in which it is old.
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      head_state <= '{default: BANK_FREE};
+    end else begin
+      for (int e = 0; e < TRACK_ENGINES; e++)
+        head_state[e] <= bank_state[2*e + int'(older[e])] != BANK_FREE ? bank_state[2*e + int'(older[e])]
+                                                                      : bank_state[2*e + int'(!older[e])];
+    end
+
+  always_ff @(posedge clk_pool)
     for (int e = 0; e < TRACK_ENGINES; e++) begin
-      head_bank[e] = bank_state[2*e + int'(older[e])] != BANK_FREE ? older[e] : !older[e];
-      head_info[e] = bank_info[2*e + int'(head_bank[e])];
+      logic busy_head;
+      busy_head    = bank_state[2*e + int'(older[e])] != BANK_FREE ? older[e] : !older[e];
+      head_bank[e] <= busy_head;
+      head_info[e] <= bank_info[2*e + int'(busy_head)];
     end
 
   // Report one refused fetch of an engine at a time
@@ -232,35 +393,56 @@ module track_seq
         end
     end
 
-  // Read one engine job per cycle, engine 12 first, and hand it over a cycle later
+  // Choose one engine job to read, engine 12 first, and read it a cycle later
   always_comb begin
     for (int e = 0; e < TRACK_ENGINES; e++) begin
-      load_want[e] = bank_state[2*e + int'(head_bank[e])] == BANK_READY && engine_job_ready[e]
-                     && !engine_job_valid[e];
-      stream_go[e] = bank_state[2*e + int'(head_bank[e])] == BANK_LOADED && engine_job_armed[e]
-                     && (!streaming[e] || stream_left[e] == 13'd1) && !queue_full[e];
+      load_want[e] = head_state[e] == BANK_READY && ready_seen[e] && hold_done[e];
+      stream_go[e] = head_state[e] == BANK_LOADED && armed_seen[e] && hold_done[e]
+                     && (!streaming[e] || stream_final[e]) && !queue_full[e];
     end
-    load_read   = |load_want;
-    load_engine = !load_want[0];
-    load_row    = {load_engine, head_bank[load_engine]};
+    load_choose = |load_want && load_gap == '0;
   end
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
-      engine_job_valid <= '0;
+      load_read <= 1'b0;
     else
+      load_read <= load_choose;
+
+  always_ff @(posedge clk_pool) begin
+    load_engine <= !load_want[0];
+    load_row    <= {!load_want[0], head_bank[!load_want[0]]};
+  end
+
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      hold_count <= '0;
+      hold_done  <= '0;
+    end else begin
       for (int e = 0; e < TRACK_ENGINES; e++)
-        engine_job_valid[e] <= load_read && load_engine == e[0];
+        if (stream_go[e] || (load_choose && !load_want[0] == e[0])) begin
+          hold_count[e] <= 4'(HOLD_CYCLES - 1);
+          hold_done[e]  <= 1'b0;
+        end else begin
+          hold_count[e] <= hold_count[e] - 4'(hold_count[e] != '0);
+          hold_done[e]  <= hold_count[e] <= 4'd1;
+        end
+    end
 
   always_ff @(posedge clk_pool)
     if (intake) begin
-      bank_info[{intake_engine, intake_bank}].track      <= job.track;
-      bank_info[{intake_engine, intake_bank}].generation <= job.generation;
-      bank_info[{intake_engine, intake_bank}].odd        <= job.frame[0];
-      bank_info[{intake_engine, intake_bank}].samples    <= job.samples;
-      bank_info[{intake_engine, intake_bank}].all_lanes  <= job.all_lanes;
-      bank_tag[{intake_engine, intake_bank}]             <= next_tag;
+      bank_info[{choice_engine, choice_bank}].track      <= held.track;
+      bank_info[{choice_engine, choice_bank}].generation <= held.generation;
+      bank_info[{choice_engine, choice_bank}].odd        <= held.frame[0];
+      bank_info[{choice_engine, choice_bank}].samples    <= held.samples;
+      bank_info[{choice_engine, choice_bank}].all_lanes  <= held.all_lanes;
+      bank_tag[{choice_engine, choice_bank}]             <= next_tag;
     end
+
+  always_ff @(posedge clk_pool)
+    for (int b = 0; b < BANKS; b++)
+      if (bank_state[b] == BANK_FETCH && done_match[b])
+        bank_status[b] <= done_status[b];
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -271,35 +453,35 @@ module track_seq
 
       // Take a job into the free bank of the chosen engine
       if (intake) begin
-        bank_state[{intake_engine, intake_bank}] <= BANK_REQUEST;
+        bank_state[{choice_engine, choice_bank}] <= BANK_REQUEST;
         next_tag <= next_tag + 6'd1;
-        if (engine_load[intake_engine] == 2'd0)
-          older[intake_engine] <= intake_bank;
+        if (engine_load[choice_engine] == 2'd0)
+          older[choice_engine] <= choice_bank;
       end
 
       if (!request_busy && pick_valid)
         bank_state[pick_bank] <= BANK_FETCH;
 
       for (int b = 0; b < BANKS; b++)
-        if (bank_state[b] == BANK_FETCH && ring_done_valid[b] && ring_done[b].tag == bank_tag[b]) begin
-          bank_state[b]  <= ring_done[b].status == RING_OK ? BANK_READY : BANK_REFUSED;
-          bank_status[b] <= ring_done[b].status;
-        end
+        if (bank_state[b] == BANK_FETCH && done_match[b])
+          bank_state[b] <= done_status[b] == RING_OK ? BANK_READY : BANK_REFUSED;
 
       if (load_read)
         bank_state[load_row] <= BANK_LOADED;
 
       for (int e = 0; e < TRACK_ENGINES; e++) begin
         // Free a bank after its last sample has been read
-        if (streaming[e] && stream_left[e] == 13'd1)
+        if (streaming[e] && stream_final[e])
           bank_state[2*e + int'(stream_bank[e])] <= BANK_FREE;
         if (stream_go[e]) begin
           bank_state[2*e + int'(head_bank[e])] <= BANK_STREAM;
           older[e] <= !head_bank[e];
         end
+        // Keep a refused bank as the older one while the other streams, so
+        // that the next job taken into it is loaded during that stream
         if (freed[e]) begin
           bank_state[2*e + int'(freed_bank[e])] <= BANK_FREE;
-          if (freed_bank[e] == older[e])
+          if (freed_bank[e] == older[e] && bank_state[2*e + int'(!freed_bank[e])] != BANK_STREAM)
             older[e] <= !older[e];
         end
       end
@@ -312,10 +494,13 @@ module track_seq
   logic [TRACK_ENGINES-1:0]        address_valid;
   logic [TRACK_ENGINES-1:0]        address_start;
   logic [TRACK_ENGINES-1:0]        address_last;
+  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-1:0] valid_pipe;
+  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-1:0] start_pipe;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       streaming     <= '0;
+      stream_final  <= '0;
       address_valid <= '0;
       address_start <= '0;
       address_last  <= '0;
@@ -325,17 +510,14 @@ module track_seq
         address_last[e]  <= 1'b0;
         if (stream_go[e]) begin
           streaming[e]     <= 1'b1;
-          stream_bank[e]   <= head_bank[e];
-          address[e]       <= 12'(head_info[e].odd);
-          stream_left[e]   <= head_info[e].samples;
+          stream_final[e]  <= head_info[e].samples == 13'd1;
           address_valid[e] <= 1'b1;
           address_start[e] <= 1'b1;
           address_last[e]  <= head_info[e].samples == 13'd1;
         end else if (streaming[e]) begin
-          address[e]      <= address[e] + 12'd1;
-          stream_left[e]  <= stream_left[e] - 13'd1;
+          stream_final[e] <= stream_left[e] == 13'd2;
           address_last[e] <= stream_left[e] == 13'd2;
-          if (stream_left[e] == 13'd1) begin
+          if (stream_final[e]) begin
             streaming[e]     <= 1'b0;
             address_valid[e] <= 1'b0;
           end
@@ -343,23 +525,43 @@ module track_seq
       end
     end
 
+  always_ff @(posedge clk_pool)
+    for (int e = 0; e < TRACK_ENGINES; e++)
+      if (stream_go[e]) begin
+        stream_bank[e] <= head_bank[e];
+        address[e]     <= 12'(head_info[e].odd);
+        stream_left[e] <= head_info[e].samples;
+      end else if (streaming[e]) begin
+        address[e]     <= address[e] + 12'd1;
+        stream_left[e] <= stream_left[e] - 13'd1;
+      end
+
   assign buffer_bank    = stream_bank;
   assign buffer_address = address;
 
+  // Delay the stream flags by the staging read so that they meet the sample
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      stream_valid <= '0;
-      stream_start <= '0;
+      valid_pipe <= '0;
+      start_pipe <= '0;
     end else begin
-      stream_valid <= address_valid;
-      stream_start <= address_start;
+      for (int e = 0; e < TRACK_ENGINES; e++) begin
+        valid_pipe[e] <= {valid_pipe[e][STAGING_LATENCY-2:0], address_valid[e]};
+        start_pipe[e] <= {start_pipe[e][STAGING_LATENCY-2:0], address_start[e]};
+      end
+    end
+
+  always_comb
+    for (int e = 0; e < TRACK_ENGINES; e++) begin
+      stream_valid[e] = valid_pipe[e][STAGING_LATENCY-1];
+      stream_start[e] = start_pipe[e][STAGING_LATENCY-1];
     end
 
   // ---------------------------------------------------------------------------
   // Dwell outcome
 
-  // A dwell whose final dump has not reached the engine output FINAL_LATENCY
-  // cycles after its last address never ends on an epoch and is reported lost.
+  // A dwell whose final dump has not arrived here FINAL_LATENCY cycles after
+  // its last address never ends on an epoch and is reported lost.
   logic [TRACK_ENGINES-1:0][FINAL_LATENCY-1:0] last_pipe;
   logic [TRACK_ENGINES-1:0]       final_seen;
   logic [TRACK_ENGINES-1:0]       decide;
@@ -374,7 +576,7 @@ module track_seq
         last_pipe[e] <= {last_pipe[e][FINAL_LATENCY-2:0], address_valid[e] && address_last[e]};
         if (decide[e])
           final_seen[e] <= 1'b0;
-        else if (engine_job_final[e])
+        else if (final_in[e])
           final_seen[e] <= 1'b1;
       end
     end
@@ -382,7 +584,7 @@ module track_seq
   always_comb
     for (int e = 0; e < TRACK_ENGINES; e++) begin
       decide[e]      = last_pipe[e][FINAL_LATENCY-1];
-      decide_lost[e] = decide[e] && !final_seen[e] && !engine_job_final[e];
+      decide_lost[e] = decide[e] && !final_seen[e] && !final_in[e];
     end
 
   // ---------------------------------------------------------------------------
@@ -411,30 +613,27 @@ module track_seq
       started_t head;
       logic     tracked_lane;
       head           = queue[e][queue_head[e]];
-      tracked_lane   = engine_beat[e].lane == 4'd0 || engine_beat[e].lane == 4'd7 || engine_beat[e].lane == 4'd8
-                       || engine_beat[e].lane == 4'd9 || engine_beat[e].lane == 4'd15;
+      tracked_lane   = beat_in[e].lane == 4'd0 || beat_in[e].lane == 4'd7 || beat_in[e].lane == 4'd8
+                       || beat_in[e].lane == 4'd9 || beat_in[e].lane == 4'd15;
       queue_full[e]  = queue_count[e] == 3'(QUEUE_DEPTH);
       head_lost[e]   = queue_count[e] != '0 && head.lost;
-      forward[e]     = engine_beat_valid[e] && (head.all_lanes || tracked_lane);
-      send_status[e] = !engine_beat_valid[e] && status_pending[e];
-      send_lost[e]   = !engine_beat_valid[e] && !status_pending[e] && head_lost[e];
-      pop[e]         = (engine_beat_valid[e] && engine_beat[e].last) || send_lost[e];
+      forward[e]     = beat_in_valid[e] && (head.all_lanes || tracked_lane);
+      send_status[e] = !beat_in_valid[e] && status_pending[e];
+      send_lost[e]   = !beat_in_valid[e] && !status_pending[e] && head_lost[e];
+      pop[e]         = (beat_in_valid[e] && beat_in[e].last) || send_lost[e];
 
-      fifo_write[e]                           = forward[e] || send_status[e] || send_lost[e];
-      fifo_data[e].track                      = send_status[e] ? status_track[e] : head.track;
-      fifo_data[e].generation                 = send_status[e] ? status_generation[e] : head.generation;
-      fifo_data[e].status                     = send_status[e] ? JOB_REFUSED : send_lost[e] ? JOB_LOST : JOB_DONE;
-      fifo_data[e].ring_status                = send_status[e] ? status_ring[e] : RING_OK;
-      fifo_data[e].lane                       = engine_beat_valid[e] ? engine_beat[e].lane : 4'd0;
-      fifo_data[e].last                       = !engine_beat_valid[e] || engine_beat[e].last;
-      fifo_data[e].has_sums                   = engine_beat_valid[e];
-      fifo_data[e].has_end                    = engine_beat_valid[e] && engine_beat[e].last;
-      fifo_data[e].sum_i                      = engine_beat[e].sum_i[25:0];
-      fifo_data[e].sum_q                      = engine_beat[e].sum_q[25:0];
-      fifo_data[e].end_state.samples          = engine_end_samples[e];
-      fifo_data[e].end_state.carrier_phase    = engine_end_carrier_phase[e];
-      fifo_data[e].end_state.carrier_frequency = engine_end_carrier_frequency[e];
-      fifo_data[e].end_state.code_phase       = engine_end_code_phase[e];
+      fifo_write[e]                 = forward[e] || send_status[e] || send_lost[e];
+      fifo_data[e].track            = send_status[e] ? status_track[e] : head.track;
+      fifo_data[e].generation       = send_status[e] ? status_generation[e] : head.generation;
+      fifo_data[e].status           = send_status[e] ? JOB_REFUSED : send_lost[e] ? JOB_LOST : JOB_DONE;
+      fifo_data[e].ring_status      = send_status[e] ? status_ring[e] : RING_OK;
+      fifo_data[e].lane             = beat_in_valid[e] ? beat_in[e].lane : 4'd0;
+      fifo_data[e].last             = !beat_in_valid[e] || beat_in[e].last;
+      fifo_data[e].has_sums         = beat_in_valid[e];
+      fifo_data[e].has_end          = beat_in_valid[e] && beat_in[e].last;
+      fifo_data[e].sum_i            = beat_in[e].sum_i;
+      fifo_data[e].sum_q            = beat_in[e].sum_q;
+      fifo_data[e].end_state        = '0;
     end
 
   always_ff @(posedge clk_pool)
@@ -443,21 +642,10 @@ module track_seq
       queue_tail     <= '0;
       queue_count    <= '0;
       status_pending <= '0;
-      entry_pipe     <= '0;
     end else begin
       for (int e = 0; e < TRACK_ENGINES; e++) begin
-        entry_pipe[e] <= {entry_pipe[e][FINAL_LATENCY-2:0], pending_entry[e]};
-
-        if (stream_go[e]) begin
-          queue[e][queue_tail[e]].track      <= head_info[e].track;
-          queue[e][queue_tail[e]].generation <= head_info[e].generation;
-          queue[e][queue_tail[e]].all_lanes  <= head_info[e].all_lanes;
-          queue[e][queue_tail[e]].lost       <= 1'b0;
-          pending_entry[e]                   <= queue_tail[e];
-          queue_tail[e]                      <= queue_tail[e] + 2'd1;
-        end
-        if (decide_lost[e])
-          queue[e][entry_pipe[e][FINAL_LATENCY-1]].lost <= 1'b1;
+        if (stream_go[e])
+          queue_tail[e] <= queue_tail[e] + 2'd1;
         if (pop[e])
           queue_head[e] <= queue_head[e] + 2'd1;
         queue_count[e] <= queue_count[e] + 3'(stream_go[e]) - 3'(pop[e]);
@@ -465,17 +653,33 @@ module track_seq
         // Report a refused fetch or an oversized dwell
         if (send_status[e])
           status_pending[e] <= 1'b0;
-        if (freed[e]) begin
-          status_pending[e]    <= 1'b1;
-          status_track[e]      <= bank_info[2*e + int'(freed_bank[e])].track;
-          status_generation[e] <= bank_info[2*e + int'(freed_bank[e])].generation;
-          status_ring[e]       <= bank_status[2*e + int'(freed_bank[e])];
-        end else if (refuse_now && job_ready && intake_engine == e[0]) begin
-          status_pending[e]    <= 1'b1;
-          status_track[e]      <= job.track;
-          status_generation[e] <= job.generation;
-          status_ring[e]       <= RING_INVALID;
-        end
+        if (freed[e] || (refuse && choice_engine == e[0]))
+          status_pending[e] <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk_pool)
+    for (int e = 0; e < TRACK_ENGINES; e++) begin
+      entry_pipe[e] <= {entry_pipe[e][FINAL_LATENCY-2:0], pending_entry[e]};
+
+      if (stream_go[e]) begin
+        queue[e][queue_tail[e]].track      <= head_info[e].track;
+        queue[e][queue_tail[e]].generation <= head_info[e].generation;
+        queue[e][queue_tail[e]].all_lanes  <= head_info[e].all_lanes;
+        queue[e][queue_tail[e]].lost       <= 1'b0;
+        pending_entry[e]                   <= queue_tail[e];
+      end
+      if (decide_lost[e])
+        queue[e][entry_pipe[e][FINAL_LATENCY-1]].lost <= 1'b1;
+
+      if (freed[e]) begin
+        status_track[e]      <= bank_info[2*e + int'(freed_bank[e])].track;
+        status_generation[e] <= bank_info[2*e + int'(freed_bank[e])].generation;
+        status_ring[e]       <= bank_status[2*e + int'(freed_bank[e])];
+      end else if (refuse && choice_engine == e[0]) begin
+        status_track[e]      <= held.track;
+        status_generation[e] <= held.generation;
+        status_ring[e]       <= RING_INVALID;
       end
     end
 
@@ -484,6 +688,27 @@ module track_seq
 
   logic [TRACK_ENGINES-1:0]       head_valid;
   logic [TRACK_ENGINES-1:0]       head_take;
+  logic [TRACK_ENGINES-1:0]       queue_write;
+  queued_beat_t [TRACK_ENGINES-1:0] queue_data;
+  queued_beat_t [TRACK_ENGINES-1:0] write_data;
+
+  // Register each queue write once before the RAM. The end state is taken
+  // from the engine's registered outputs a cycle later, which is safe
+  // because the engine holds it until its next final dump.
+  always_ff @(posedge clk_pool)
+    if (rst_pool)
+      queue_write <= '0;
+    else
+      queue_write <= fifo_write;
+
+  always_ff @(posedge clk_pool)
+    queue_data <= fifo_data;
+
+  always_comb
+    for (int e = 0; e < TRACK_ENGINES; e++) begin
+      write_data[e]           = queue_data[e];
+      write_data[e].end_state = end_in[e];
+    end
   queued_beat_t [TRACK_ENGINES-1:0] head_beat;
   logic                           turn;
 
@@ -492,38 +717,51 @@ module track_seq
     logic [BEAT_DEPTH_LOG2:0]     write_pointer;
     logic [BEAT_DEPTH_LOG2:0]     read_pointer;
     logic                         fill;
+    logic                         advance;
     logic                         ram_valid;
     queued_beat_t                 ram_out;
+    logic                         out_valid;
+    queued_beat_t                 out_beat;
 
-    assign head_valid[e] = ram_valid;
-    assign head_beat[e]  = ram_out;
+    assign head_valid[e] = out_valid;
+    assign head_beat[e]  = out_beat;
 
-    // Read ahead into the RAM output register whenever it is empty or leaving
+    // Read ahead into the RAM register, and from there into a fabric
+    // register, whenever the stage ahead is empty or leaving
     assign fifo_full[e] = write_pointer == {!read_pointer[BEAT_DEPTH_LOG2], read_pointer[BEAT_DEPTH_LOG2-1:0]};
-    assign fill         = write_pointer != read_pointer && (!ram_valid || head_take[e]);
+    assign advance      = ram_valid && (!out_valid || head_take[e]);
+    assign fill         = write_pointer != read_pointer && (!ram_valid || advance);
 
     always_ff @(posedge clk_pool)
-      if (fifo_write[e] && !fifo_full[e])
-        memory[write_pointer[BEAT_DEPTH_LOG2-1:0]] <= fifo_data[e];
+      if (queue_write[e] && !fifo_full[e])
+        memory[write_pointer[BEAT_DEPTH_LOG2-1:0]] <= write_data[e];
 
-    always_ff @(posedge clk_pool)
+    always_ff @(posedge clk_pool) begin
       if (fill)
         ram_out <= memory[read_pointer[BEAT_DEPTH_LOG2-1:0]];
+      if (advance)
+        out_beat <= ram_out;
+    end
 
     always_ff @(posedge clk_pool)
       if (rst_pool) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         ram_valid     <= 1'b0;
+        out_valid     <= 1'b0;
       end else begin
-        if (fifo_write[e] && !fifo_full[e])
+        if (queue_write[e] && !fifo_full[e])
           write_pointer <= write_pointer + 1'b1;
         if (fill)
           read_pointer <= read_pointer + 1'b1;
         if (fill)
           ram_valid <= 1'b1;
-        else if (head_take[e])
+        else if (advance)
           ram_valid <= 1'b0;
+        if (advance)
+          out_valid <= 1'b1;
+        else if (head_take[e])
+          out_valid <= 1'b0;
       end
   end
 
@@ -566,7 +804,7 @@ module track_seq
       end else if (beat_ready) begin
         beat_valid <= 1'b0;
       end
-      if (|(fifo_write & fifo_full))
+      if (|(queue_write & fifo_full))
         beat_overflow <= 1'b1;
     end
 
@@ -591,7 +829,7 @@ module track_seq
 
   // synthesis translate_off
   always @(posedge clk_pool)
-    if (!rst_pool && |(fifo_write & fifo_full))
+    if (!rst_pool && |(queue_write & fifo_full))
       $error("track_seq: beat queue overflow at %0t", $time);
 
   // The end state must still belong to the dwell whose last beat carries it
@@ -602,11 +840,11 @@ module track_seq
       if (rst_pool) begin
         end_open <= 1'b0;
       end else begin
-        if (engine_job_final[e] && end_open)
+        if (final_in[e] && end_open)
           $error("track_seq: engine %0d ended a dwell before the last beat of the one before at %0t", e, $time);
-        if (engine_job_final[e])
+        if (final_in[e])
           end_open <= 1'b1;
-        else if (engine_beat_valid[e] && engine_beat[e].last)
+        else if (queue_write[e] && queue_data[e].has_end)
           end_open <= 1'b0;
       end
   end

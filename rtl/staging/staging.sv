@@ -67,10 +67,16 @@ module staging
 
   // Acquisition buffers, even and odd samples in separate RAMs. A buffer
   // is never read while it is loaded, so the RAMs skip the collision logic.
+  // Each read is registered behind the RAM and again after the even/odd
+  // select, so the sample leaves this unit from a flip-flop three cycles
+  // after its address.
   for (genvar g = 0; g < ACQ_GROUPS; g++) begin : g_acquisition
     logic [15:0] even;
     logic [15:0] odd;
-    logic        odd_selected;
+    logic [15:0] even_held;
+    logic [15:0] odd_held;
+    logic [1:0]  odd_selected;
+    logic [15:0] sample;
 
     // Slice each RAM into 8192 x 2 pieces so that every piece is one
     // DP16KD and the read needs no depth multiplexer
@@ -90,18 +96,24 @@ module staging
       end
     end
 
-    always_ff @(posedge clk_pool)
-      odd_selected <= acq_address[g][0];
+    always_ff @(posedge clk_pool) begin
+      even_held    <= even;
+      odd_held     <= odd;
+      odd_selected <= {odd_selected[0], acq_address[g][0]};
+      sample       <= odd_selected[1] ? odd_held : even_held;
+    end
 
-    assign acq_sample[g] = odd_selected ? odd : even;
+    assign acq_sample[g] = sample;
   end
 
-  // Tracking buffers, two banks of 2,048 words each
+  // Tracking buffers, two banks of 2,048 words each, read with the same
+  // three register levels as the acquisition buffers
   for (genvar e = 0; e < TRACK_ENGINES; e++) begin : g_tracking
     logic [1:0][15:0] even;
     logic [1:0][15:0] odd;
-    logic             bank_selected;
-    logic             odd_selected;
+    logic [1:0]       bank_selected;
+    logic [1:0]       odd_selected;
+    logic [15:0]      sample;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       localparam int D = ACQ_GROUPS + 2 * e + bank;
@@ -120,18 +132,18 @@ module staging
       always_ff @(posedge clk_pool) begin
         bank_even <= even_memory[track_address[e][11:1]];
         bank_odd  <= odd_memory[track_address[e][11:1]];
+        even[bank] <= bank_even;
+        odd[bank]  <= bank_odd;
       end
-
-      assign even[bank] = bank_even;
-      assign odd[bank]  = bank_odd;
     end
 
     always_ff @(posedge clk_pool) begin
-      bank_selected <= track_bank[e];
-      odd_selected  <= track_address[e][0];
+      bank_selected <= {bank_selected[0], track_bank[e]};
+      odd_selected  <= {odd_selected[0], track_address[e][0]};
+      sample        <= odd_selected[1] ? odd[bank_selected[1]] : even[bank_selected[1]];
     end
 
-    assign track_sample[e] = odd_selected ? odd[bank_selected] : even[bank_selected];
+    assign track_sample[e] = sample;
   end
 
 endmodule

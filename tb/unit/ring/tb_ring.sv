@@ -649,16 +649,16 @@ module tb_ring;
         @(posedge clk_pool);
       engine_lock[engine] = 1'b1;
     end
-    // Drive the address on the falling edge and read its sample one cycle later
-    for (int k = 0; k <= count; k++) begin
+    // Drive the address on the falling edge and read its sample three cycles later
+    for (int k = 0; k < count + 3; k++) begin
       @(negedge clk_pool);
-      if (k >= 1) begin
+      if (k >= 3) begin
         value    = dest < 4 ? acq_sample[dest] : track_sample[engine];
-        expected = sample_of(req_slot[dest], first + 42'(k - 1));
+        expected = sample_of(req_slot[dest], first + 42'(k - 3));
         if (value !== expected) begin
           if (bad < 3)
             note_request($sformatf("%s: staged sample %0d reads %04h, expected %04h", req_name[dest],
-                                 k - 1, value, expected));
+                                 k - 3, value, expected));
           bad++;
         end
       end

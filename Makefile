@@ -175,14 +175,21 @@ $(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py
 	touch $@
 
 # Place and route of one unit out of context
-# A unit with several clocks gives each its own target in flow/ooc/<unit>_clocks.py.
 
 OOC_DIR = $(BUILD)/pnr-ooc/$(UNIT)
+# A unit with several clocks names each with its target, for example
+# OOC_CLOCKS="clk_pool=167 clk_ctl=83", in place of FREQ, or keeps them in
+# flow/ooc/<unit>_clocks.py.
+OOC_CLOCKS ?=
+OOC_TIMING = $(if $(OOC_CLOCKS),--pre-pack $(OOC_DIR)/clocks.py,--freq $(FREQ) \
+    $(if $(wildcard flow/ooc/$(UNIT)_clocks.py),--pre-pack flow/ooc/$(UNIT)_clocks.py))
 
 pnr-ooc:
-	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "pnr-ooc: give UNIT=<module> FREQ=<MHz>"; exit 1; }
+	@test -n "$(UNIT)" -a -n "$(FREQ)$(OOC_CLOCKS)" || { echo "pnr-ooc: give UNIT=<module> and FREQ=<MHz> or OOC_CLOCKS"; exit 1; }
 	@mkdir -p $(OOC_DIR)
-	@echo "pnr-ooc: $(UNIT) at $(FREQ) MHz"
+	@echo "pnr-ooc: $(UNIT) at $(or $(OOC_CLOCKS),$(FREQ) MHz)"
+	@printf '' > $(OOC_DIR)/clocks.py
+	@for clock in $(OOC_CLOCKS); do echo "ctx.addClock(\"$${clock%%=*}\", $${clock#*=})" >> $(OOC_DIR)/clocks.py; done
 	yosys -q -l $(OOC_DIR)/synth.log \
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
@@ -190,8 +197,7 @@ pnr-ooc:
 	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/carry.json
 	python3 scripts/local_constants.py $(OOC_DIR)/carry.json --top $(UNIT) --group-size $(CONSTANT_GROUP) \
 	    --out $(OOC_DIR)/netlist.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(FREQ) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
-	    $(if $(wildcard flow/ooc/$(UNIT)_clocks.py),--pre-pack flow/ooc/$(UNIT)_clocks.py) \
+	nextpnr-ecp5 $(DEVICE) --out-of-context $(OOC_TIMING) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
 	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q

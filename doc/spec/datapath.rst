@@ -131,6 +131,35 @@ Bits         Content
 at address ``{s[5:1], t[15:1]}``. A read that returns a tag other than
 ``t[19:16]`` of the frame it asked for is a stale word.
 
+Ring write and fetch timing
+---------------------------
+
+``ring_pack`` registers every slot word where it arrives from the slot FIFO,
+pairs each odd frame with the even frame of its slot and writes the pair to
+its bus. Each step between units starts and ends at a flip-flop. The cycle
+counts below are ``clk_pool`` cycles from a transfer at the first port to
+the first cycle in which the result is valid at the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - Slot word taken to ring write (``write_a_valid``, ``write_b_valid``)
+     - 3
+   * - Request taken from a requester to the ring controller's port, at the
+       requester's turn with the bus free
+     - 2
+   * - Request taken to the requester's ``ready`` high again, at the earliest
+     - 2
+
+The arbiter holds one request per requester, so ``source_ready`` comes from
+a flip-flop. The arbiter offers the held request of one requester per
+cycle in turn, so a held request reaches a free bus within five cycles.
+The ring controller's ``request_ready`` is a registered room flag. The model
+works in frames and does not see these cycles. The scheduler's ready margin
+of four frames (2,560 ns) covers them.
+
 Correlator engine
 -----------------
 

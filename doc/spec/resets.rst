@@ -190,8 +190,9 @@ what each reset alone does everywhere else.
      - Queues, write head and valid-from are cleared. A write already on the
        SRAM bus still drives its data cycle. Words written before the reset
        are never served, because valid-from restarts at the pair after the
-       first write. The request port accepts in the first cycle after
-       release.
+       first write. The request ports accept in the first cycle after
+       ``fetch_abort`` falls, which is one cycle after ``rst_pool`` and the
+       first cycle after the requesters' own release.
    * - Staging buffers and correlator pool
      - Cleared. Every dwell and acquisition in flight is dropped and returns
        nothing. The job and command ports accept from the second cycle
@@ -237,7 +238,8 @@ what each reset alone does everywhere else.
    * - Correlator pool
      - Reset through ``pool_job_abort`` one ``clk_pool`` cycle after the
        reset is seen on a mid-cycle edge. The rings and the staging buffers
-       run on.
+       run on, but every ring fetch taken before that cycle is dropped (see
+       *Ring fetches across an abort*).
    * - Time base and PPS output
      - See *Time base*, section *Resets*.
    * - Capture unit and channelizer
@@ -284,9 +286,10 @@ Requests across a reset
    * - Acquisition result already taken by ``acq_record``, ctl reset
      - It crosses after release and is sent as an acquisition record, while
        the scheduler has dropped its track.
-   * - Ring fetch queued in a ring controller, ctl reset
-     - The fetch still runs and writes its staging bank. Its done reaches a
-       sequencer whose tags restart at 0 (see *Known gaps*).
+   * - Ring fetch held by the arbiter or queued in a ring controller, ctl
+       reset
+     - Dropped. A fetch already on the SRAM bus runs to its end without
+       staging writes or done.
    * - Word launched into a 2:1 port when the receiving side resets
      - Dropped. The sending side sees ``ready`` low until the reset has been
        seen clear.
@@ -315,6 +318,31 @@ Requests across a reset
        a second time.
    * - Record being offered to a record link, pool or ctl reset
      - See *Network unit*, section *Resets*.
+
+Ring fetches across an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracking sequencer and the acquisition groups restart their fetch tags
+at 0 whenever ``rst_engines`` resets them, and the ring controllers are not
+reset with them. The ring arbiter and both ring controllers therefore take
+``rst_engines`` as ``fetch_abort``, which is high in exactly the cycles in
+which the requesters are in reset. While it is high:
+
+* the arbiter and the controllers hold ``ready`` low on every request port,
+* the arbiter drops every request that it holds and every done that it has
+  not yet passed on,
+* each controller empties its request queue and its read return pipeline,
+  and the fetch in service runs to its end on the SRAM bus with its staging
+  writes and its done suppressed.
+
+The rule that verification needs is that no staging write and no done of a
+fetch taken before the last cycle of ``fetch_abort`` appears after that
+cycle, so every done that a requester sees belongs to a fetch that it made
+since its own reset. A fetch that was suppressed still holds its bus for up
+to 8,191 read cycles, which delays the first fetches after the abort. The
+ring testbench's ``abort`` group checks the rule with aborts of 20 cycles and
+of one cycle, new fetches that reuse the old tags on the same and the other
+bus, and a fetch that was queued behind the one in service.
 
 Clock crossings
 ---------------
@@ -600,9 +628,6 @@ given elsewhere, and are not yet fixed:
 * An adc reset during a tap write can leave a DELAYF partway to its tap while
   ``pps_tap_applied`` reports the full value, and the time base then accepts
   anchors taken at the wrong tap.
-* After a ctl reset the ring controllers can still return a fetch to the
-  tracking sequencer or an acquisition group, whose tags restart at 0, so a
-  new fetch with tag 0 can match the old done.
 * ``slot_overflow_adc`` is a one-cycle pulse in ``adc_clk``, and its two-flop
   synchronizer in ``clk_ctl`` can miss a single lost slot word.
 * A pool reset is counted as a slot FIFO overflow, and an adc or pool reset

@@ -36,8 +36,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - SRAM ring controllers (2)
      - 3,200 / 8 / 0
      - 8 / 0
-     - not measured
-     -
+     - 3,640 / 0 / 0 for both controllers, the packing and the arbiter, in
+       the whole design
+     - *Ring 01*
    * - Correlator engines (14)
      - 26,600 / 42 / 56
      - 42 / 56
@@ -52,9 +53,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Context store and scheduler
      - 4,000 / 12 / 0
      - 12 / 0
-     - 5,816 / 55 / 2 and 1,377 / 6 / 0 for the acquisition records, in
+     - 5,816 / 55 / 2 and 1,067 / 6 / 0 for the acquisition records, in
        the whole design
-     - *Place and route 05*
+     - *Place and route 05*, *Ring 01* for the acquisition records
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8

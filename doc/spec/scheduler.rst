@@ -754,6 +754,12 @@ later, and no hand-off outcome is taken while a result waits, even in that
 cycle. A search result and a hand-off record that become ready within a
 cycle of each other can therefore leave in either order.
 
+On the pool side the unit holds one result in registers. It copies every
+result that the scheduler's result crossing takes, and that crossing takes a
+result only in a ``pool_phase`` cycle outside both resets, which is exactly
+when the unit's own crossing can launch the held one. A simulation assertion
+in ``acq_record`` fails if a result is taken while the held one still waits.
+
 The figures below come from synthesizing each unit on its own
 (``read_slang``, ``synth_ecp5 -abc9``, flattened), before and after these
 tables moved to block RAM and the adders of the hand-off, the dwell length
@@ -798,6 +804,21 @@ TRELLIS_DPR16X4 as six.
      - 791
      - 6
      - 1,338
+   * - ``acq_record`` with a four-deep pool-side queue, as it stood before
+       the held result
+     - 772
+     - 137
+     - 62
+     - 855
+     - 6
+     - 1,418
+   * - ``acq_record`` with one held result
+     - 767
+     - 137
+     - 12
+     - 1,047
+     - 6
+     - 1,113
 
 Together the two units drop from 15,186 to 10,555 positions (4,631 fewer)
 and take 44 more EBR.
@@ -839,6 +860,13 @@ job registers were removed.
 The scheduler is still well above the requirements' estimate of 4,000 LUTs
 and 12 RAMs. About 1,020 positions of the pipeline stage a whole context for
 the write-back and select it against a new predict for the context write.
+
+The pool-side queue of ``acq_record`` had been mapped to 50 TRELLIS_DPR16X4
+for four words of 198 bits, 300 positions, while it never held more than one
+result. The rest of the unit's logic is the record word multiplexer (16
+words of 32 bits, with the hand-off and search fields on separate inputs),
+the two shift-and-add products and their compare, and ``sample_time``. The
+requirements' estimate has no row for this unit.
 
 Model results
 -------------

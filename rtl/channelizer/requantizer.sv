@@ -143,6 +143,7 @@ module requantizer (
   simple_dual_port_ram #(
       .WIDTH     (16),
       .DEPTH_LOG2(7),
+      .INIT_ZERO (1'b1),
       .RAM_STYLE ("block")
   ) gains (
       .wr_clk (adc_clk),

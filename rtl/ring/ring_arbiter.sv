@@ -9,6 +9,7 @@ module ring_arbiter
     input  logic                        rst_pool,
 
     // requesters, acquisition groups first, then the tracking sequencer
+    input  logic                        fetch_abort,
     input  logic          [SOURCES-1:0] source_valid,
     output logic          [SOURCES-1:0] source_ready,
     input  ring_request_t [SOURCES-1:0] source_request,
@@ -33,6 +34,8 @@ module ring_arbiter
 
   localparam int SOURCE_BITS = $clog2(SOURCES);
 
+  logic          [SOURCES-1:0]          held_valid;
+  ring_request_t [SOURCES-1:0]          held_request;
   logic          [1:0]                  out_valid;
   logic          [1:0]                  out_ready;
   ring_request_t [1:0]                  out_request;
@@ -47,15 +50,24 @@ module ring_arbiter
   assign ring_b_request = out_request[1];
   assign out_ready      = {ring_b_ready, ring_a_ready};
 
-  // Offer both buses the requester whose turn it is. The turn moves on every
-  // cycle, so every requester is served within SOURCES cycles of a free
-  // bus, and a requester never meets both buses since slot[0] picks one.
-  // One turn serves both buses, so the request needs one multiplexer.
+  // Land every request in a register of its own
+  // The requesters sit across the die, so source_ready comes from a flip-flop
+  // and a requester can offer again one cycle after its request was taken.
+  assign source_ready = ~held_valid & {SOURCES{!rst_pool && !fetch_abort}};
+
+  always_ff @(posedge clk_pool)
+    for (int i = 0; i < SOURCES; i++)
+      if (source_valid[i] && source_ready[i])
+        held_request[i] <= source_request[i];
+
+  // Offer both buses the held request whose turn it is. The turn moves on
+  // every cycle, so every held request is served within SOURCES cycles of a
+  // free bus, and a request never meets both buses since slot[0] picks one.
   always_comb begin
-    offered = source_request[0];
+    offered = held_request[0];
     for (int i = 0; i < SOURCES; i++)
       if (turn == SOURCE_BITS'(i))
-        offered = source_request[i];
+        offered = held_request[i];
   end
 
   always_comb
@@ -63,16 +75,17 @@ module ring_arbiter
       offered_valid[bus] = 1'b0;
       for (int i = 0; i < SOURCES; i++)
         if (turn == SOURCE_BITS'(i))
-          offered_valid[bus] = source_valid[i] && source_request[i].slot[0] == bus[0];
-      take[bus] = !rst_pool && offered_valid[bus] && (!out_valid[bus] || out_ready[bus]);
+          offered_valid[bus] = held_valid[i] && held_request[i].slot[0] == bus[0];
+      take[bus] = offered_valid[bus] && (!out_valid[bus] || out_ready[bus]);
     end
-
-  always_comb
-    for (int i = 0; i < SOURCES; i++)
-      source_ready[i] = (take[0] || take[1]) && turn == SOURCE_BITS'(i);
 
   always_ff @(posedge clk_pool) begin
     turn <= turn == SOURCE_BITS'(SOURCES - 1) ? '0 : turn + 1'b1;
+    for (int i = 0; i < SOURCES; i++)
+      if (source_valid[i] && source_ready[i])
+        held_valid[i] <= 1'b1;
+      else if ((take[0] || take[1]) && turn == SOURCE_BITS'(i))
+        held_valid[i] <= 1'b0;
     for (int bus = 0; bus < 2; bus++) begin
       if (take[bus]) begin
         out_valid[bus]   <= 1'b1;
@@ -81,10 +94,12 @@ module ring_arbiter
         out_valid[bus] <= 1'b0;
       end
     end
-    if (rst_pool) begin
-      out_valid <= '0;
-      turn      <= '0;
+    if (rst_pool || fetch_abort) begin
+      held_valid <= '0;
+      out_valid  <= '0;
     end
+    if (rst_pool)
+      turn <= '0;
   end
 
   // Return each result to its destination. A destination has at most one
@@ -96,7 +111,7 @@ module ring_arbiter
                     || (ring_b_done_valid && ring_b_done.dest == 3'(d));
       done[d]       <= ring_a_done_valid && ring_a_done.dest == 3'(d) ? ring_a_done : ring_b_done;
     end
-    if (rst_pool)
+    if (rst_pool || fetch_abort)
       done_valid <= '0;
   end
 

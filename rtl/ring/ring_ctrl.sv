@@ -26,7 +26,8 @@ module ring_ctrl
     input  logic                  invalidate_valid,
     input  logic [FRAME_BITS-1:0] invalidate_frame,
 
-    // read requests
+    // read requests, dropped while fetch_abort is high
+    input  logic                  fetch_abort,
     input  logic                  request_valid,
     output logic                  request_ready,
     input  ring_request_t         request,
@@ -101,6 +102,7 @@ module ring_ctrl
   logic [1:0]           queue_read;
   logic [2:0]           queue_count;
   ring_request_t        head;
+  logic                 queue_room;
 
   // request in service
   state_e               state;
@@ -114,6 +116,8 @@ module ring_ctrl
   logic [12:0]          remaining;
   logic [12:0]          stage_address;
   logic [4:0]           burst_left;
+  logic                 stale;
+  logic                 dropped;
 
   logic                 load;
   logic                 issue;
@@ -207,7 +211,9 @@ module ring_ctrl
   ring_done_t           done_next;
 
   // Queue the requests
-  assign request_ready = !rst_pool && queue_count != 3'(QUEUE_DEPTH);
+  // An abort empties the queue, because its requesters have been reset and
+  // their tags restart, and an old done could otherwise match a new request.
+  assign request_ready = queue_room && !rst_pool && !fetch_abort;
   assign head          = queue[queue_read];
 
   always_ff @(posedge clk_pool) begin
@@ -218,11 +224,14 @@ module ring_ctrl
     if (load)
       queue_read <= queue_read + 2'd1;
     queue_count <= queue_count + 3'(request_valid && request_ready) - 3'(load);
-    if (rst_pool) begin
-      queue_write <= '0;
-      queue_read  <= '0;
+    queue_room  <= queue_count + 3'(request_valid && request_ready) - 3'(load) != 3'(QUEUE_DEPTH);
+    if (rst_pool || fetch_abort) begin
+      queue_read  <= queue_write;
       queue_count <= '0;
+      queue_room  <= 1'b1;
     end
+    if (rst_pool)
+      queue_write <= '0;
   end
 
   // Sequence checks and read bursts
@@ -241,7 +250,7 @@ module ring_ctrl
 
     case (state)
       IDLE:
-        if (queue_count != '0) begin
+        if (queue_count != '0 && !fetch_abort) begin
           load       = 1'b1;
           check_go   = 1'b1;
           state_next = CHECK;
@@ -334,6 +343,12 @@ module ring_ctrl
     if (burst_go)
       burst_left <= more_than_burst ? 5'(BURST_WORDS) : 5'(remaining);
 
+    // Finish a request taken before an abort without staging writes or done
+    if (fetch_abort)
+      stale <= 1'b1;
+    else if (load)
+      stale <= 1'b0;
+
     if (burst_go || finish)
       checked <= 1'b0;
     else if (check_done && (state == ISSUE || state == HOLD)) begin
@@ -349,6 +364,7 @@ module ring_ctrl
       check_next_pending <= 1'b0;
       checked     <= 1'b0;
       burst_left  <= '0;
+      stale       <= 1'b0;
     end
   end
 
@@ -584,9 +600,11 @@ module ring_ctrl
   end
 
   // Follow each read to its data
+  assign dropped = stale || fetch_abort;
+
   always_comb begin
-    entry.read     = issue;
-    entry.last     = finish;
+    entry.read     = issue && !dropped;
+    entry.last     = finish && !dropped;
     entry.status   = finish_status;
     entry.dest     = dest;
     entry.tag      = tag;
@@ -599,7 +617,7 @@ module ring_ctrl
     for (int k = 1; k < RETURN_DEPTH; k++)
       returning[k] <= returning[k-1];
     read_word <= dq_in;
-    if (rst_pool)
+    if (rst_pool || fetch_abort)
       for (int k = 0; k < RETURN_DEPTH; k++) begin
         returning[k].read <= 1'b0;
         returning[k].last <= 1'b0;
@@ -635,7 +653,7 @@ module ring_ctrl
     done_valid <= done_pending;
     done       <= done_next;
 
-    if (rst_pool) begin
+    if (rst_pool || fetch_abort) begin
       stage_valid  <= 1'b0;
       done_pending <= 1'b0;
       done_valid   <= 1'b0;

@@ -24,6 +24,10 @@ module ring_pack
 
   localparam int PAIR_BITS = FRAME_BITS - 1;
 
+  logic                 incoming_valid;
+  slot_sample_t         incoming;
+  logic [PAIR_BITS-1:0] incoming_pair;
+
   logic                 entry_valid;
   slot_sample_t         entry;
   logic                 entry_odd;
@@ -36,21 +40,66 @@ module ring_pack
   logic [15:0]          even_word;
   logic [SLOTS-1:0]     even_present;
   logic [PAIR_BITS-1:0] even_pair;
+
+  // entry compared with the state one cycle ahead, and the last update
+  logic                 last_even;
+  logic                 last_new_pair;
+  logic                 last_taken;
+  logic                 last_slot;
+  logic                 held_pair;
+  logic                 last_pair;
+  logic                 held_present;
+  logic                 same_pair;
+  logic                 present;
   logic                 partner;
+  logic                 any_present;
 
   assign slot_ready = !rst_pool;
 
-  // Register the incoming entry
+  // Register the slot stream where it arrives
   always_ff @(posedge clk_pool) begin
-    entry_valid <= slot_valid && slot_ready;
-    entry       <= slot_sample;
+    incoming_valid <= slot_valid && slot_ready;
+    incoming       <= slot_sample;
+    if (rst_pool)
+      incoming_valid <= 1'b0;
+  end
+
+  assign incoming_pair = incoming.frame[FRAME_BITS-1:1];
+
+  // Register the entry with its comparisons made a cycle ahead
+  // The pair and present bit are compared against the state before the
+  // previous entry's update, and that update is applied afterwards from
+  // last_even, last_new_pair and last_taken, to keep the wide compares and
+  // the 64-way select off the update path.
+  always_ff @(posedge clk_pool) begin
+    entry_valid   <= incoming_valid;
+    entry         <= incoming;
+    held_pair     <= incoming_pair == even_pair;
+    last_pair     <= incoming_pair == entry_pair;
+    held_present  <= even_present[incoming.slot];
+    last_slot     <= incoming.slot == entry.slot;
+    last_even     <= entry_valid && !entry_odd;
+    last_new_pair <= !same_pair;
+    last_taken    <= entry_valid && entry_odd && partner;
     if (rst_pool)
       entry_valid <= 1'b0;
   end
 
   assign entry_odd  = entry.frame[0];
   assign entry_pair = entry.frame[FRAME_BITS-1:1];
-  assign partner    = even_present[entry.slot] && even_pair == entry_pair;
+  assign same_pair  = last_even ? last_pair : held_pair;
+  assign partner    = present && same_pair;
+  assign any_present = |even_present;
+
+  always_comb
+    if (last_even && last_new_pair)
+      present = last_slot;
+    else if (last_even)
+      present = held_present || last_slot;
+    else if (last_taken && last_slot)
+      present = 1'b0;
+    else
+      present = held_present;
 
   // Keep the even frame
   always_ff @(posedge clk_pool)
@@ -62,8 +111,8 @@ module ring_pack
   // because the RAM's own answer is left undefined then. The RAM stays in
   // distributed cells because block RAM is nearly all taken.
   always_ff @(posedge clk_pool) begin
-    even_read    <= even_sample[slot_sample.slot];
-    even_bypass  <= entry_valid && !entry_odd && entry.slot == slot_sample.slot;
+    even_read    <= even_sample[incoming.slot];
+    even_bypass  <= entry_valid && !entry_odd && entry.slot == incoming.slot;
     even_written <= entry.iq;
   end
 
@@ -74,7 +123,7 @@ module ring_pack
   always_ff @(posedge clk_pool) begin
     if (entry_valid && !entry_odd) begin
       even_pair <= entry_pair;
-      if (entry_pair != even_pair)
+      if (!same_pair)
         even_present <= SLOTS'(1) << entry.slot;
       else
         even_present[entry.slot] <= 1'b1;
@@ -92,8 +141,7 @@ module ring_pack
     write_slot    <= entry.slot;
     write_pair    <= entry_pair;
     write_word    <= {entry.frame[19:16], entry.iq, even_word};
-    half_dropped  <= entry_valid && (entry_odd ? !partner
-                                               : entry_pair != even_pair && |even_present);
+    half_dropped  <= entry_valid && (entry_odd ? !partner : !same_pair && any_present);
     if (rst_pool) begin
       write_a_valid <= 1'b0;
       write_b_valid <= 1'b0;

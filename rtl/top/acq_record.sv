@@ -31,41 +31,32 @@ module acq_record
   localparam logic [7:0] TYPE_ACQUISITION = 8'd6;
   localparam int         WORDS            = 4 + 12;
 
-  // Queue results until they have crossed
-  // The scheduler holds finished searches while every hand-off search is in
-  // use and then releases them a few cycles apart, so up to one result per
-  // group can be waiting here.
-  acq_result_t pool_queue [4];
-  logic [1:0]  pool_read;
-  logic [1:0]  pool_write;
-  logic [2:0]  pool_count;
-  logic        pending;
+  // Hold each result until it is launched
+  // The scheduler's result crossing takes a result only in a pool_phase cycle
+  // outside both resets, exactly when the crossing below can launch, so one
+  // held result is enough. The assertion below checks that no result is
+  // taken while the held one still waits.
+  logic        held_valid;
   acq_result_t held;
   logic        launch_ready;
-  logic        pool_push;
-  logic        pool_pop;
-
-  assign pending   = pool_count != '0;
-  assign held      = pool_queue[pool_read];
-  assign pool_push = result_taken && pool_count != 3'd4;
-  assign pool_pop  = pending && launch_ready;
 
   always_ff @(posedge clk_pool)
-    if (pool_push)
-      pool_queue[pool_write] <= result;
+    if (result_taken)
+      held <= result;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      pool_read  <= '0;
-      pool_write <= '0;
-      pool_count <= '0;
-    end else begin
-      if (pool_push)
-        pool_write <= pool_write + 2'd1;
-      if (pool_pop)
-        pool_read <= pool_read + 2'd1;
-      pool_count <= pool_count + 3'(pool_push) - 3'(pool_pop);
-    end
+    if (rst_pool)
+      held_valid <= 1'b0;
+    else if (result_taken)
+      held_valid <= 1'b1;
+    else if (launch_ready)
+      held_valid <= 1'b0;
+
+  // synthesis translate_off
+  always @(posedge clk_pool)
+    if (!rst_pool && result_taken && held_valid && !launch_ready)
+      $error("acq_record: result taken at %0t while the held result waits", $realtime);
+  // synthesis translate_on
 
   logic        arrived;
   acq_result_t result_ctl;
@@ -76,7 +67,7 @@ module acq_record
       .clk_pool  (clk_pool),
       .rst_pool  (rst_pool),
       .pool_phase(pool_phase),
-      .in_valid  (pending),
+      .in_valid  (held_valid),
       .in_ready  (launch_ready),
       .in_data   (held),
       .clk_ctl   (clk_ctl),

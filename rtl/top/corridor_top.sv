@@ -357,11 +357,13 @@ module corridor_top
   logic                              feedback_b;
   logic [3:0][6:0]                   dq_tap_a;
   logic [3:0][6:0]                   dq_tap_b;
+  logic                              rst_engines;
 
   ring_ctrl ring_a (
       .clk_pool              (clk_pool),
       .rst_pool              (rst_pool),
       .clk_sram              (clk_sram),
+      .fetch_abort           (rst_engines),
       .write_valid           (write_a_valid),
       .write_slot            (write_slot),
       .write_pair            (write_pair),
@@ -396,6 +398,7 @@ module corridor_top
       .clk_pool              (clk_pool),
       .rst_pool              (rst_pool),
       .clk_sram              (clk_sram),
+      .fetch_abort           (rst_engines),
       .write_valid           (write_b_valid),
       .write_slot            (write_slot),
       .write_pair            (write_pair),
@@ -437,6 +440,7 @@ module corridor_top
   ) arbiter (
       .clk_pool         (clk_pool),
       .rst_pool         (rst_pool),
+      .fetch_abort      (rst_engines),
       .source_valid     (source_valid),
       .source_ready     (source_ready),
       .source_request   (source_request),
@@ -527,7 +531,6 @@ module corridor_top
   logic              beat_overflow;
   logic              pool_job_abort;
   logic              engine_reset_local;
-  logic              rst_engines;
   logic              pool_idle;
 
   // Drop every pool job after a ctl reset alone

@@ -37,8 +37,8 @@ if ! verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
-# Run the four groups, three at a time
-groups="normal lap reset wrap"
+# Run the five groups, three at a time
+groups=${RING_GROUPS:-"normal lap reset wrap abort"}
 echo "ring test: running groups $groups"
 printf '%s\n' $groups | xargs -P 3 -I{} sh -c \
   "rm -f '$work/{}.words'; timeout 900 stdbuf -oL '$work/obj/tb_ring' +group={} +wordlog='$work/{}.words' > '$work/{}.log' 2>&1; echo \$? > '$work/{}.rc'"

@@ -18,6 +18,7 @@ module tb_ring;
   logic clk_pool = 1'b0;
   logic clk_sram = 1'b0;
   logic rst_pool = 1'b1;
+  logic fetch_abort = 1'b0;
 
   always #(POOL_PERIOD / 2) clk_pool = !clk_pool;
   initial begin
@@ -118,6 +119,7 @@ module tb_ring;
       .clk_pool               (clk_pool),
       .rst_pool               (rst_pool),
       .clk_sram               (clk_sram),
+      .fetch_abort            (fetch_abort),
       .write_valid            (write_a_valid),
       .write_slot             (write_slot),
       .write_pair             (write_pair),
@@ -152,6 +154,7 @@ module tb_ring;
       .clk_pool               (clk_pool),
       .rst_pool               (rst_pool),
       .clk_sram               (clk_sram),
+      .fetch_abort            (fetch_abort),
       .write_valid            (write_b_valid),
       .write_slot             (write_slot),
       .write_pair             (write_pair),
@@ -187,6 +190,7 @@ module tb_ring;
   ) arbiter (
       .clk_pool          (clk_pool),
       .rst_pool          (rst_pool),
+      .fetch_abort       (fetch_abort),
       .source_valid      (source_valid),
       .source_ready      (source_ready),
       .source_request    (source_request),
@@ -747,10 +751,11 @@ module tb_ring;
   // Sample the ready signals in mid-cycle, where they are settled
   always @(negedge clk_pool) begin
     #1000;
-    if (rst_pool && (slot_ready || ring_a_ready || ring_b_ready || |source_ready)) begin
+    if ((rst_pool || fetch_abort) && (ring_a_ready || ring_b_ready || |source_ready)
+        || rst_pool && slot_ready) begin
       reset_accepts = reset_accepts + 1;
       if (reset_accepts < 4)
-        note_error($sformatf("a port is ready in reset (slot %b, bus A %b, bus B %b, sources %b)",
+        note_error($sformatf("a port is ready in reset or abort (slot %b, bus A %b, bus B %b, sources %b)",
                              slot_ready, ring_a_ready, ring_b_ready, source_ready));
     end
     if (!rst_pool && write_collision === 1'b1)
@@ -948,6 +953,67 @@ module tb_ring;
            $sformatf("(%0d new)", sram_a.errors + sram_b.errors - sram_errors_before));
   endtask
 
+  // Abort in mid-traffic, as a ctl reset alone drives it through rst_engines.
+  // The requesters restart their tags, so each new fetch reuses the tag of
+  // the fetch that its destination had in flight.
+  logic [5:0] old_tag [0:7];
+  integer     errors_before;
+
+  task automatic fetch_with_tag(input string name, input int dest, input int slot,
+                                input logic [FRAME_BITS-1:0] frame, input int words, input logic [5:0] tag);
+    fetch(name, dest, slot, frame, words, ST_OK);
+    req_tag[dest] = tag;
+  endtask
+
+  task automatic group_abort();
+    base = 42'h1A0_0000_0000;
+    stream_restart(base, '1);
+    $display("ring tb: fetch abort in mid-traffic, from frame %011h", base);
+    stream_frames(3200);
+    fetch("", 4, 10, base + 42'd40, TRACK_WORDS, ST_OK);
+    fetch("", 0, 12, base + 42'd60, 1000, ST_OK);
+    fetch("", 5, 21, base + 42'd80, TRACK_WORDS, ST_OK);
+    fetch("", 1, 23, base + 42'd90, 800, ST_OK);
+    for (int d = 0; d < 8; d++)
+      old_tag[d] = req_tag[d];
+    settle(300);
+    errors_before = errors;
+
+    // Abort for 20 cycles with one fetch in service and one queued on each bus
+    @(negedge clk_pool);
+    fetch_abort = 1'b1;
+    @(posedge clk_pool);
+    drop_requests();
+    repeat (19) @(posedge clk_pool);
+    @(negedge clk_pool);
+    fetch_abort = 1'b0;
+
+    fetch_with_tag("old tag on the other bus after an abort", 4, 11, base + 42'd20, TRACK_WORDS, old_tag[4]);
+    fetch_with_tag("old tag on the same bus after an abort", 0, 14, base + 42'd120, 600, old_tag[0]);
+    fetch_with_tag("old tag on the same bus after an abort, bus B", 5, 23, base + 42'd140, 400, old_tag[5]);
+    fetch_with_tag("old tag of a queued fetch after an abort", 1, 25, base + 42'd160, 300, old_tag[1]);
+    wait_all_idle();
+    result("no staging write or done from an aborted fetch", errors == errors_before,
+           $sformatf("(%0d errors)", errors - errors_before));
+
+    // A one-cycle abort drops as much
+    fetch("", 6, 30, base + 42'd200, TRACK_WORDS, ST_OK);
+    for (int d = 0; d < 8; d++)
+      old_tag[d] = req_tag[d];
+    settle(200);
+    errors_before = errors;
+    @(negedge clk_pool);
+    fetch_abort = 1'b1;
+    @(posedge clk_pool);
+    drop_requests();
+    @(negedge clk_pool);
+    fetch_abort = 1'b0;
+    fetch_with_tag("old tag after a one-cycle abort", 6, 31, base + 42'd220, 500, old_tag[6]);
+    wait_all_idle();
+    result("no staging write or done from a fetch before a one-cycle abort", errors == errors_before,
+           $sformatf("(%0d errors)", errors - errors_before));
+  endtask
+
   // Frame index through the 48-bit sample-index wrap
   task automatic group_wrap();
     base = 42'h3FF_FFFF_F900;
@@ -979,6 +1045,7 @@ module tb_ring;
       "lap":    group_lap();
       "reset":  group_reset();
       "wrap":   group_wrap();
+      "abort":  group_abort();
       default: begin
         $display("ring tb: FAIL unknown group %s", group);
         failed = failed + 1;
@@ -996,7 +1063,7 @@ module tb_ring;
              $sformatf("(%0d words written with other data)", reset_corrupted));
     result("no write queue overflow", overflow_a !== 1'b1 && overflow_b !== 1'b1, "");
     result("no staging collision", collisions == 0, $sformatf("(%0d)", collisions));
-    result("no port ready in reset", reset_accepts == 0, $sformatf("(%0d cycles)", reset_accepts));
+    result("no port ready in reset or abort", reset_accepts == 0, $sformatf("(%0d cycles)", reset_accepts));
     result("SRAM A protocol and contention", sram_a.errors == 0,
            $sformatf("(%0d reads, %0d writes, %0d errors)", sram_a.reads, sram_a.writes, sram_a.errors));
     result("SRAM B protocol and contention", sram_b.errors == 0,

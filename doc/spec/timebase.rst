@@ -127,7 +127,9 @@ reloaded as follows once the clock is present again:
 1. The release is set 200 ``clk_ctl`` cycles ahead.
 2. ``index_load`` is the index of the latest reference point plus the cycles
    from it to the release, scaled by samples per second over cycles per
-   second (a 48-step shift-and-add and a 76-step restoring division).
+   second. The product is formed by a 48-step shift-and-add, in which the
+   200-cycle lead is added serially to the multiplier bits, and divided by a
+   75-step restoring division. Both run through one 34-bit adder.
 3. ``adc_hold`` is dropped in the release cycle, and ``index_load`` is held
    until the next gap. The capture unit starts from it.
 4. ``valid_from_frame`` = ceil(``index_load`` / 64) + 8 is sent to the ring
@@ -184,6 +186,18 @@ Reset          Effect
                reset as one unit.
 ``rgmii_rxc``  None.
 =============  ==================================================================
+
+A ``clk_ctl`` reset clears only the state that the tables above define after
+it: the state machines, flags, valid bits, counters, the anchors and current
+time (records show them before the first anchor), ``index_load`` (the capture
+unit reads it before the first gap), the samples per second and cycles per
+second (nominal until measured), ``pps_phase``, ``gap_count`` and
+``oscillator_trim``. The counts since the latest anchor and since the last
+edge heard, the pending second number, the reload arithmetic and the
+reference monitor's cycle count take no reset, because each is loaded before
+it is read. ``second_offset`` and ``valid_from_frame`` are undefined until
+their first ``second_valid`` and ``valid_from_valid``, and are read only with
+them.
 
 Ports
 -----

@@ -53,24 +53,29 @@ module reference_monitor #(
 
   // Measure clk_ctl cycles per reference second
   // A second in which any gate failed is thrown away, so a trim is never taken
-  // across a dropout of the reference.
+  // across a dropout of the reference. The cycle count is not reset, because
+  // the first second after a reset is never clean and the count restarts at
+  // its end.
+  always_ff @(posedge clk_ctl)
+    if (edge_seen && second_edges == 24'(SECOND_EDGES - 1))
+      second_cycles <= 32'd1;
+    else
+      second_cycles <= second_cycles + 1'b1;
+
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       second_edges    <= '0;
-      second_cycles   <= '0;
       second_clean    <= 1'b0;
       trim_valid      <= 1'b0;
       oscillator_trim <= 32'd62_500_000;
     end else begin
-      second_cycles <= second_cycles + 1'b1;
       if (!present)
         second_clean <= 1'b0;
       if (edge_seen) begin
         second_edges <= second_edges + 1'b1;
         if (second_edges == 24'(SECOND_EDGES - 1)) begin
-          second_edges  <= '0;
-          second_cycles <= 32'd1;
-          second_clean  <= present;
+          second_edges <= '0;
+          second_clean <= present;
           if (second_clean && present) begin
             oscillator_trim <= second_cycles;
             trim_valid      <= 1'b1;

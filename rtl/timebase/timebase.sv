@@ -66,6 +66,7 @@ module timebase
     G_RETURN,
     G_MULTIPLY,
     G_DIVIDE,
+    G_FINISH,
     G_RELEASE
   } gap_step_e;
 
@@ -79,17 +80,22 @@ module timebase
   localparam logic [47:0] CYCLE_LOW   = 48'(NOMINAL_CYCLES - CYCLE_TOLERANCE) + 48'd1;
   localparam logic [47:0] CYCLE_SPAN  = 48'(2 * CYCLE_TOLERANCE) - 48'd1;
 
+  // Hold each measured second in the bits of its window
+  localparam int SAMPLE_BITS = $clog2(NOMINAL_SAMPLES + SAMPLE_TOLERANCE + 48'd1);
+  localparam int CYCLE_BITS  = $clog2(48'(NOMINAL_CYCLES) + 48'(CYCLE_TOLERANCE) + 48'd1);
+
   // Compare against the small constants on their own bits only
   // A wide compare with a constant maps to a full-width carry chain, so the
   // bits above the constant are tested for zero in LUTs instead.
   localparam int SAMPLE_SPAN_BITS = SAMPLE_SPAN >= 48'(2**30) ? 48 : $clog2(int'(SAMPLE_SPAN) + 1);
   localparam int CYCLE_SPAN_BITS  = CYCLE_SPAN >= 48'(2**30) ? 48 : $clog2(int'(CYCLE_SPAN) + 1);
-  localparam int MARGIN_BITS      = $clog2(PPS_MARGIN_CYCLES + 1);
+  localparam int EXCESS_BITS      = $clog2(PPS_MARGIN_CYCLES + 2);
+  localparam int SILENCE_BITS     = $clog2(SILENCE_CYCLES + 1);
   localparam int HEARD_BITS       = $clog2(PPS_WINDOW_CYCLES + 2);
   localparam logic [HEARD_BITS-1:0] HEARD_LIMIT = HEARD_BITS'(PPS_WINDOW_CYCLES + 1);
 
   logic        trim_valid;
-  logic [31:0] anchor_cycles;
+  logic [CYCLE_BITS-1:0] anchor_cycles;
 
   // Reference and adc clock monitors
 
@@ -107,11 +113,12 @@ module timebase
       .oscillator_trim(oscillator_trim)
   );
 
-  logic        divided;
-  logic        divided_before;
-  logic        adc_in_reset;
-  logic [12:0] silence;
-  logic [12:0] steady;
+  logic                    divided;
+  logic                    divided_before;
+  logic                    adc_in_reset;
+  logic [SILENCE_BITS-1:0] silence;
+  logic                    silent;
+  logic [12:0]             steady;
 
   sync_bit divided_sync (
       .clk(clk_ctl),
@@ -126,6 +133,9 @@ module timebase
   );
 
   // Time the gaps between toggles of the divided clock
+  // The silence count stops at its limit, which is all it is compared with.
+  assign silent = silence == SILENCE_BITS'(SILENCE_CYCLES);
+
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       divided_before    <= 1'b0;
@@ -136,10 +146,10 @@ module timebase
       divided_before <= divided;
       if (divided != divided_before)
         silence <= '0;
-      else if (silence != 13'h1FFF)
+      else if (!silent)
         silence <= silence + 1'b1;
 
-      if (silence >= 13'(SILENCE_CYCLES)) begin
+      if (silent) begin
         adc_clock_present <= 1'b0;
         steady            <= '0;
       end else if (steady != 13'(RETURN_CYCLES)) begin
@@ -161,14 +171,15 @@ module timebase
   logic        latest_real;
   logic [31:0] pending_second;
   logic        pending_set;
-  logic [47:0] samples_per_second;
+  logic [SAMPLE_BITS-1:0] samples_per_second;
   logic        heard_any;
   logic        pps_lost;
   logic        accept;
   logic        synthesize;
   logic [47:0] index_step;
   logic [47:0] stamp_step;
-  logic [48:0] stamp_excess;
+  logic [48:0] stamp_next;
+  logic [49:0] excess_next;
   logic [HEARD_BITS-1:0] since_heard;
   logic [47:0] sample_offset;
   logic [47:0] cycle_offset;
@@ -182,40 +193,41 @@ module timebase
   assign anchor_ready    = !rst_ctl;
   assign accept          = anchor_valid && !tap_not_set && anchor_tap == pps_tap;
   assign index_step      = anchor_index - latest_index;
-  assign same_second     = have_anchor && index_step < (samples_per_second >> 1);
-  assign synthetic_index = latest_index + samples_per_second;
+  assign same_second     = have_anchor && index_step[47:SAMPLE_BITS-1] == '0
+                        && index_step[SAMPLE_BITS-2:0] < samples_per_second[SAMPLE_BITS-1:1];
+  assign synthetic_index = latest_index + 48'(samples_per_second);
 
   // Count cycles since the last edge heard and since the latest anchor
   // The anchor count wraps at 48 bits, so it equals the stamp difference of a
   // free-running cycle count, which the time base does not keep. The count
   // since the last edge stops one past the window, which is all it is
-  // compared with.
+  // compared with. Neither count is reset, because each is read only after
+  // the anchor that loads it.
   always_ff @(posedge clk_ctl)
-    if (rst_ctl)
-      since_heard <= '0;
-    else if (anchor_valid)
+    if (anchor_valid)
       since_heard <= HEARD_BITS'(1);
     else if (since_heard != HEARD_LIMIT)
       since_heard <= since_heard + 1'b1;
 
   always_ff @(posedge clk_ctl)
-    if (rst_ctl)
-      stamp_step <= '0;
-    else if (accept)
+    if (accept)
       stamp_step <= 48'd1;
     else if (synthesize)
-      stamp_step <= stamp_excess[47:0] + 1'b1;
+      stamp_step <= excess_next[47:0];
     else
-      stamp_step <= stamp_step + 1'b1;
+      stamp_step <= stamp_next[47:0];
 
   // Declare PPS lost one window after the last edge heard
   assign pps_lost = !heard_any || since_heard == HEARD_LIMIT;
 
   // Synthesize an anchor one margin after a missed second
-  assign stamp_excess = {1'b0, stamp_step} - {17'd0, second_cycles};
-  assign excess_over_margin = stamp_excess[47:MARGIN_BITS] != '0
-                           || stamp_excess[MARGIN_BITS-1:0] >= MARGIN_BITS'(PPS_MARGIN_CYCLES);
-  assign synthesize   = have_anchor && pps_lost && !accept && !stamp_excess[48] && excess_over_margin;
+  // The excess is taken one cycle ahead from the incremented count, so the
+  // same difference is the reload value of both counts.
+  assign stamp_next         = {1'b0, stamp_step} + 49'd1;
+  assign excess_next        = {1'b0, stamp_next} - 50'(second_cycles);
+  assign excess_over_margin = excess_next[48:EXCESS_BITS] != '0
+                           || excess_next[EXCESS_BITS-1:0] >= EXCESS_BITS'(PPS_MARGIN_CYCLES + 1);
+  assign synthesize = have_anchor && pps_lost && !accept && !excess_next[49] && excess_over_margin;
 
   // Test the measured second against its window
   assign sample_offset    = index_step - SAMPLE_LOW;
@@ -225,6 +237,9 @@ module timebase
   assign cycle_in_window  = (CYCLE_SPAN_BITS == 48 || cycle_offset >> CYCLE_SPAN_BITS == '0)
                          && cycle_offset[CYCLE_SPAN_BITS-1:0] < CYCLE_SPAN[CYCLE_SPAN_BITS-1:0];
 
+  // Keep the anchors, flags and current time
+  // The anchors keep their reset, because records show them before the first
+  // anchor is taken.
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       tap_not_set        <= 1'b1;
@@ -236,12 +251,10 @@ module timebase
       previous_index     <= '0;
       previous_second    <= '0;
       latest_real        <= 1'b0;
-      pending_second     <= '0;
       pending_set        <= 1'b0;
-      samples_per_second <= NOMINAL_SAMPLES;
-      anchor_cycles      <= NOMINAL_CYCLES;
+      samples_per_second <= SAMPLE_BITS'(NOMINAL_SAMPLES);
+      anchor_cycles      <= CYCLE_BITS'(NOMINAL_CYCLES);
       second_valid       <= 1'b0;
-      second_offset      <= '0;
       pps_phase          <= '0;
       time_ticks         <= '0;
       tick_phase         <= '0;
@@ -251,10 +264,8 @@ module timebase
       if (pps_tap_write)
         tap_not_set <= 1'b0;
 
-      if (second_set_write) begin
-        pending_second <= second_set;
-        pending_set    <= 1'b1;
-      end
+      if (second_set_write)
+        pending_set <= 1'b1;
 
       // Any adc reset or gap leaves the index unanchored
       if (adc_in_reset || adc_hold)
@@ -273,9 +284,9 @@ module timebase
         // Measure the second from two real anchors in a row
         if (have_anchor && latest_real && !same_second) begin
           if (SAMPLE_TOLERANCE != 48'd0 && sample_in_window)
-            samples_per_second <= index_step;
+            samples_per_second <= index_step[SAMPLE_BITS-1:0];
           if (CYCLE_TOLERANCE != 32'd0 && cycle_in_window)
-            anchor_cycles <= stamp_step[31:0];
+            anchor_cycles <= stamp_step[CYCLE_BITS-1:0];
         end
 
         // A late edge after holdover replaces the synthetic anchor of its own second
@@ -293,10 +304,9 @@ module timebase
         pending_set  <= 1'b0;
         if (!adc_in_reset && !adc_hold)
           unanchored <= 1'b0;
-        second_valid  <= 1'b1;
-        second_offset <= '0;
-        time_ticks    <= '0;
-        tick_phase    <= '0;
+        second_valid <= 1'b1;
+        time_ticks   <= '0;
+        tick_phase   <= '0;
       end else if (synthesize) begin
         // Extrapolate one second from the last anchors
         previous_index  <= latest_index;
@@ -305,14 +315,25 @@ module timebase
         latest_second   <= latest_second + 1'b1;
         latest_real     <= 1'b0;
         second_valid    <= 1'b1;
-        second_offset   <= stamp_excess[16:0];
         time_ticks      <= 32'(PPS_MARGIN_CYCLES * 8 / 5);
         tick_phase      <= '0;
       end
     end
 
+  // Load the second number and the announcement offset
+  // Each is read only behind its own flag or valid, so neither is reset.
+  always_ff @(posedge clk_ctl) begin
+    if (second_set_write)
+      pending_second <= second_set;
+
+    if (accept)
+      second_offset <= '0;
+    else if (synthesize)
+      second_offset <= stamp_step[16:0] - second_cycles[16:0];
+  end
+
   // Take the second from the 10 MHz once it has been measured
-  assign second_cycles = trim_valid ? oscillator_trim : anchor_cycles;
+  assign second_cycles = trim_valid ? oscillator_trim : 32'(anchor_cycles);
 
   assign time_seconds = latest_second;
   assign pps_present  = !pps_lost;
@@ -330,21 +351,44 @@ module timebase
 
   // ADC clock gaps and the index reload
 
+  // Reload schedule in cycles from the start of the reload
+  // The phases are those of the reload as first built, so that index_load and
+  // the release keep their cycles.
+  localparam int LATCH_PHASE    = 15;
+  localparam int MULTIPLY_FIRST = 16;
+  localparam int MULTIPLY_LAST  = 63;
+  localparam int DIVISOR_PHASE  = 64;
+  localparam int PRODUCT_BITS   = 48 + SAMPLE_BITS;
+  localparam int DIVIDE_LAST    = DIVISOR_PHASE + PRODUCT_BITS;
+  localparam int INDEX_PHASE    = 141;
+  localparam int RELEASE_PHASE  = 215;
+  localparam logic [47:0] RELEASE_LEAD = 48'(RELEASE_PHASE - LATCH_PHASE);
+
+  // Keep a remainder one bit wider than the divisor, as the first reload did
+  localparam int REMAINDER_BITS = 33;
+  localparam int WORK_BITS      = REMAINDER_BITS + PRODUCT_BITS;
+  localparam int ADDER_BITS     = REMAINDER_BITS + 1;
+
   gap_step_e   gap_step;
+  logic [7:0]  phase;
+  logic        multiplying;
+  logic        dividing;
+  logic        releasing;
   logic [47:0] reference_index;
   logic [47:0] since_reference;
-  logic [7:0]  release_wait;
-  logic [6:0]  step_count;
-  logic [47:0] addend;
-  logic [95:0] product;
-  logic [48:0] partial_sum;
-  logic [31:0] divisor;
-  logic [32:0] remainder;
-  logic [33:0] shifted;
-  logic [33:0] trial;
-  logic [47:0] quotient;
-  logic [6:0]  dividend_bit;
-  logic [7:0]  hold_count;
+  logic [31:0] operand;
+  logic [WORK_BITS-1:0] work;
+  logic        lead_bit;
+  logic        lead_carry;
+  logic        multiplier_bit;
+  logic [ADDER_BITS-1:0] adder_a;
+  logic [ADDER_BITS-1:0] adder_b;
+  logic [ADDER_BITS-1:0] adder_sum;
+  logic        negative;
+
+  assign multiplying = gap_step == G_MULTIPLY;
+  assign dividing    = gap_step == G_DIVIDE && phase != 8'(DIVISOR_PHASE);
+  assign releasing   = gap_step == G_RELEASE;
 
   // Keep the latest point where the index is known
   // Every anchor heard counts, with or without a set tap, because its index is
@@ -355,7 +399,7 @@ module timebase
     if (rst_unlocked) begin
       reference_index <= '0;
       since_reference <= '0;
-    end else if (gap_step == G_RELEASE && !rst_ctl) begin
+    end else if (releasing && !rst_ctl) begin
       reference_index <= index_load;
       since_reference <= 48'd1;
     end else if (anchor_valid && !rst_ctl) begin
@@ -363,17 +407,46 @@ module timebase
       since_reference <= 48'd1;
     end else if (synthesize && !rst_ctl) begin
       reference_index <= synthetic_index;
-      since_reference <= stamp_excess[47:0] + 1'b1;
+      since_reference <= excess_next[47:0];
     end else begin
       since_reference <= since_reference + 1'b1;
     end
 
-  // Multiply with the multiplier below the product, then divide
-  // The division reads the dividend a bit at a time from the product and
-  // keeps only the 48 quotient bits that the index needs.
-  assign partial_sum = product[0] ? {1'b0, product[95:48]} + {1'b0, addend} : {1'b0, product[95:48]};
-  assign shifted     = {remainder, product[dividend_bit]};
-  assign trial       = shifted - {2'b0, divisor};
+  // Share one adder between the multiply and the divide
+  // The multiply adds the samples per second under the elapsed cycles plus
+  // the release lead, whose bits are summed serially as they are shifted
+  // out. The divide then shifts the product into the remainder above it and
+  // keeps the low 48 quotient bits at the bottom.
+  assign lead_bit       = RELEASE_LEAD[6'(phase - 8'(MULTIPLY_FIRST))];
+  assign multiplier_bit = work[0] ^ lead_bit ^ lead_carry;
+  assign adder_a        = dividing ? work[WORK_BITS-1:PRODUCT_BITS-1] : ADDER_BITS'(work[PRODUCT_BITS-1:48]);
+  assign adder_b        = dividing ? ~ADDER_BITS'(operand) : multiplier_bit ? ADDER_BITS'(operand) : '0;
+  assign adder_sum      = adder_a + adder_b + ADDER_BITS'(dividing);
+  assign negative       = adder_sum[ADDER_BITS-1];
+
+  // Run the multiply and divide
+  // Nothing here is reset, because the reload loads every register at its
+  // latch phase before reading it.
+  always_ff @(posedge clk_ctl) begin
+    phase <= gap_step == G_RUN || gap_step == G_HOLD ? 8'd0 : phase + 1'b1;
+
+    if (gap_step == G_RETURN && phase == 8'(LATCH_PHASE)) begin
+      operand    <= 32'(samples_per_second);
+      work       <= WORK_BITS'(since_reference);
+      lead_carry <= 1'b0;
+    end else if (gap_step == G_DIVIDE && phase == 8'(DIVISOR_PHASE)) begin
+      operand <= second_cycles;
+    end
+
+    if (multiplying) begin
+      lead_carry                  <= (work[0] & lead_bit) | (work[0] & lead_carry) | (lead_bit & lead_carry);
+      work[PRODUCT_BITS-1:47]     <= adder_sum[SAMPLE_BITS:0];
+      work[46:0]                  <= work[47:1];
+    end else if (dividing) begin
+      work <= {negative ? work[WORK_BITS-2:PRODUCT_BITS-1] : adder_sum[REMAINDER_BITS-1:0],
+               work[PRODUCT_BITS-2:0], !negative};
+    end
+  end
 
   // Hold the adc domain, wait for a steady clock, then load the index
   // The release time is fixed before the arithmetic starts, so the loaded
@@ -384,79 +457,57 @@ module timebase
       adc_hold         <= 1'b0;
       index_load       <= '0;
       valid_from_valid <= 1'b0;
-      valid_from_frame <= '0;
       gap_count        <= '0;
-      hold_count       <= '0;
     end else begin
       valid_from_valid <= 1'b0;
-      release_wait     <= release_wait - 1'b1;
       case (gap_step)
         G_RUN:
-          if (!adc_clock_present && silence >= 13'(SILENCE_CYCLES)) begin
+          if (!adc_clock_present && silent) begin
             adc_hold  <= 1'b1;
             gap_count <= gap_count + 1'b1;
             gap_step  <= G_HOLD;
           end else if (adc_reset_request) begin
-            adc_hold   <= 1'b1;
-            hold_count <= '0;
-            gap_step   <= G_RETURN;
+            adc_hold <= 1'b1;
+            gap_step <= G_RETURN;
           end
 
-        G_HOLD: begin
-          hold_count <= '0;
+        G_HOLD:
           if (adc_clock_present)
             gap_step <= G_RETURN;
-        end
 
-        // Fix the release time and scale the elapsed cycles by the samples per second
-        G_RETURN: begin
-          hold_count <= hold_count + 1'b1;
-          if (hold_count == 8'd15) begin
-            release_wait <= 8'd199;
-            addend       <= since_reference + 48'd200;
-            product      <= {48'd0, samples_per_second};
-            step_count   <= '0;
-            gap_step     <= G_MULTIPLY;
-          end
-        end
+        G_RETURN:
+          if (phase == 8'(LATCH_PHASE))
+            gap_step <= G_MULTIPLY;
 
-        G_MULTIPLY: begin
-          step_count <= step_count + 1'b1;
-          product    <= {partial_sum, product[47:1]};
-          if (step_count == 7'd47) begin
-            step_count <= '0;
-            gap_step   <= G_DIVIDE;
-          end
-        end
+        G_MULTIPLY:
+          if (phase == 8'(MULTIPLY_LAST))
+            gap_step <= G_DIVIDE;
 
-        // Divide by the cycles per second taken in the first cycle
-        G_DIVIDE: begin
-          step_count <= step_count + 1'b1;
-          if (step_count == 7'd0) begin
-            remainder    <= '0;
-            divisor      <= second_cycles;
-            dividend_bit <= 7'd75;
-          end else if (step_count <= 7'd76) begin
-            quotient     <= {quotient[46:0], !trial[33]};
-            remainder    <= trial[33] ? shifted[32:0] : trial[32:0];
-            dividend_bit <= dividend_bit - 1'b1;
-          end else begin
-            index_load <= reference_index + quotient;
+        G_DIVIDE:
+          if (phase == 8'(DIVIDE_LAST))
+            gap_step <= G_FINISH;
+
+        G_FINISH:
+          if (phase == 8'(INDEX_PHASE)) begin
+            index_load <= reference_index + work[47:0];
             gap_step   <= G_RELEASE;
           end
-        end
 
         G_RELEASE:
-          if (release_wait == 8'd0) begin
+          if (phase == 8'(RELEASE_PHASE)) begin
             adc_hold         <= 1'b0;
             valid_from_valid <= 1'b1;
-            valid_from_frame <= index_load[47:6] + (index_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
-                                                                            : 42'(SETTLING_FRAMES));
             gap_step         <= G_RUN;
           end
 
         default: gap_step <= G_RUN;
       endcase
     end
+
+  // Give the ring its first valid frame at the release
+  always_ff @(posedge clk_ctl)
+    if (gap_step == G_RELEASE && phase == 8'(RELEASE_PHASE))
+      valid_from_frame <= index_load[47:6] + (index_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
+                                                                     : 42'(SETTLING_FRAMES));
 
 endmodule

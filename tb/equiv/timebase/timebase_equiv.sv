@@ -1,0 +1,185 @@
+// Time base equivalence wrapper
+
+module timebase_equiv
+  import loop_pkg::*;
+#(
+    parameter int          PPS_WINDOW_CYCLES = 62_562_500,
+    parameter int          PPS_MARGIN_CYCLES = 62_500,
+    parameter int          SILENCE_CYCLES    = 256,
+    parameter int          RETURN_CYCLES     = 4096,
+    parameter int          SETTLING_FRAMES   = 8,
+    parameter int          GATE_CYCLES       = 62_500,
+    parameter int          SECOND_EDGES      = 10_000_000,
+    parameter longint      NOMINAL_SAMPLES   = 64'd100_000_000,
+    parameter longint      NOMINAL_CYCLES    = 64'd62_500_000
+) (
+    input  logic        clk_ctl,
+    input  logic        rst_ctl,
+    input  logic        rst_unlocked,
+    input  logic        ref_10m,
+    input  logic        adc_divided,
+    input  logic        rst_adc,
+    input  logic        anchor_valid,
+    input  logic [47:0] anchor_index,
+    input  logic        anchor_rising,
+    input  logic        anchor_falling,
+    input  logic [6:0]  anchor_tap,
+    input  logic [6:0]  pps_tap,
+    input  logic        pps_tap_write,
+    input  logic [31:0] second_set,
+    input  logic        second_set_write,
+    input  logic        adc_reset_request,
+
+    output logic [7:0]  mismatch,
+    output logic        reference_hold,
+    output logic        reference_release,
+    output logic        reference_second,
+    output logic [16:0] reference_offset,
+    output logic        reference_trim
+);
+
+  // Ports of one design, in a fixed order
+  typedef struct packed {
+    logic         anchor_ready;
+    logic         adc_hold;
+    logic [47:0]  index_load;
+    logic         valid_from_valid;
+    logic [41:0]  valid_from_frame;
+    logic         second_valid;
+    logic [16:0]  second_offset;
+    logic [31:0]  second_cycles;
+    time_anchor_t time_anchor;
+    logic [31:0]  time_seconds;
+    logic [31:0]  time_ticks;
+    logic         adc_clock_present;
+    logic         reference_present;
+    logic         pps_present;
+    logic [15:0]  pps_phase;
+    logic [31:0]  oscillator_trim;
+    logic [31:0]  gap_count;
+  } ports_t;
+
+  ports_t fresh;
+  ports_t reference;
+
+  timebase #(
+      .PPS_WINDOW_CYCLES(PPS_WINDOW_CYCLES),
+      .PPS_MARGIN_CYCLES(PPS_MARGIN_CYCLES),
+      .SILENCE_CYCLES   (SILENCE_CYCLES),
+      .RETURN_CYCLES    (RETURN_CYCLES),
+      .SETTLING_FRAMES  (SETTLING_FRAMES),
+      .GATE_CYCLES      (GATE_CYCLES),
+      .SECOND_EDGES     (SECOND_EDGES),
+      .NOMINAL_SAMPLES  (48'(NOMINAL_SAMPLES)),
+      .NOMINAL_CYCLES   (32'(NOMINAL_CYCLES))
+  ) fresh_design (
+      .clk_ctl          (clk_ctl),
+      .rst_ctl          (rst_ctl),
+      .rst_unlocked     (rst_unlocked),
+      .ref_10m          (ref_10m),
+      .adc_divided      (adc_divided),
+      .rst_adc          (rst_adc),
+      .anchor_valid     (anchor_valid),
+      .anchor_ready     (fresh.anchor_ready),
+      .anchor_index     (anchor_index),
+      .anchor_rising    (anchor_rising),
+      .anchor_falling   (anchor_falling),
+      .anchor_tap       (anchor_tap),
+      .pps_tap          (pps_tap),
+      .pps_tap_write    (pps_tap_write),
+      .second_set       (second_set),
+      .second_set_write (second_set_write),
+      .adc_reset_request(adc_reset_request),
+      .adc_hold         (fresh.adc_hold),
+      .index_load       (fresh.index_load),
+      .valid_from_valid (fresh.valid_from_valid),
+      .valid_from_frame (fresh.valid_from_frame),
+      .second_valid     (fresh.second_valid),
+      .second_offset    (fresh.second_offset),
+      .second_cycles    (fresh.second_cycles),
+      .time_anchor      (fresh.time_anchor),
+      .time_seconds     (fresh.time_seconds),
+      .time_ticks       (fresh.time_ticks),
+      .adc_clock_present(fresh.adc_clock_present),
+      .reference_present(fresh.reference_present),
+      .pps_present      (fresh.pps_present),
+      .pps_phase        (fresh.pps_phase),
+      .oscillator_trim  (fresh.oscillator_trim),
+      .gap_count        (fresh.gap_count)
+  );
+
+  timebase_reference #(
+      .PPS_WINDOW_CYCLES(PPS_WINDOW_CYCLES),
+      .PPS_MARGIN_CYCLES(PPS_MARGIN_CYCLES),
+      .SILENCE_CYCLES   (SILENCE_CYCLES),
+      .RETURN_CYCLES    (RETURN_CYCLES),
+      .SETTLING_FRAMES  (SETTLING_FRAMES),
+      .GATE_CYCLES      (GATE_CYCLES),
+      .SECOND_EDGES     (SECOND_EDGES),
+      .NOMINAL_SAMPLES  (48'(NOMINAL_SAMPLES)),
+      .NOMINAL_CYCLES   (32'(NOMINAL_CYCLES))
+  ) reference_design (
+      .clk_ctl          (clk_ctl),
+      .rst_ctl          (rst_ctl),
+      .rst_unlocked     (rst_unlocked),
+      .ref_10m          (ref_10m),
+      .adc_divided      (adc_divided),
+      .rst_adc          (rst_adc),
+      .anchor_valid     (anchor_valid),
+      .anchor_ready     (reference.anchor_ready),
+      .anchor_index     (anchor_index),
+      .anchor_rising    (anchor_rising),
+      .anchor_falling   (anchor_falling),
+      .anchor_tap       (anchor_tap),
+      .pps_tap          (pps_tap),
+      .pps_tap_write    (pps_tap_write),
+      .second_set       (second_set),
+      .second_set_write (second_set_write),
+      .adc_reset_request(adc_reset_request),
+      .adc_hold         (reference.adc_hold),
+      .index_load       (reference.index_load),
+      .valid_from_valid (reference.valid_from_valid),
+      .valid_from_frame (reference.valid_from_frame),
+      .second_valid     (reference.second_valid),
+      .second_offset    (reference.second_offset),
+      .second_cycles    (reference.second_cycles),
+      .time_anchor      (reference.time_anchor),
+      .time_seconds     (reference.time_seconds),
+      .time_ticks       (reference.time_ticks),
+      .adc_clock_present(reference.adc_clock_present),
+      .reference_present(reference.reference_present),
+      .pps_present      (reference.pps_present),
+      .pps_phase        (reference.pps_phase),
+      .oscillator_trim  (reference.oscillator_trim),
+      .gap_count        (reference.gap_count)
+  );
+
+  // Compare every port in every cycle
+  // The frame and the offset are compared only with their valid, because
+  // they are not reset and are undefined until first written.
+  assign mismatch[0] = fresh.anchor_ready != reference.anchor_ready
+                    || fresh.adc_hold != reference.adc_hold
+                    || fresh.valid_from_valid != reference.valid_from_valid
+                    || fresh.second_valid != reference.second_valid;
+  assign mismatch[1] = fresh.index_load != reference.index_load;
+  assign mismatch[2] = reference.valid_from_valid && fresh.valid_from_frame != reference.valid_from_frame;
+  assign mismatch[3] = reference.second_valid && fresh.second_offset != reference.second_offset;
+  assign mismatch[4] = fresh.second_cycles != reference.second_cycles
+                    || fresh.oscillator_trim != reference.oscillator_trim;
+  assign mismatch[5] = fresh.time_anchor != reference.time_anchor
+                    || fresh.time_seconds != reference.time_seconds
+                    || fresh.time_ticks != reference.time_ticks;
+  assign mismatch[6] = fresh.adc_clock_present != reference.adc_clock_present
+                    || fresh.reference_present != reference.reference_present
+                    || fresh.pps_present != reference.pps_present
+                    || fresh.pps_phase != reference.pps_phase;
+  assign mismatch[7] = fresh.gap_count != reference.gap_count;
+
+  // Events that the driver counts for coverage
+  assign reference_hold    = reference.adc_hold;
+  assign reference_release = reference.valid_from_valid;
+  assign reference_second  = reference.second_valid;
+  assign reference_offset  = reference.second_offset;
+  assign reference_trim    = reference.reference_present;
+
+endmodule

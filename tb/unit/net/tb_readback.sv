@@ -227,11 +227,13 @@ module tb_readback;
       if (power_valid)
         calibrated++;
     end
-    repeat (4) @(posedge clk_ctl);
+    // Wait out the 8 us in which a written gain reaches the bank in use
+    repeat (625) @(posedge clk_ctl);
     mismatches = 0;
     for (int slot = 0; slot < 64; slot++) begin
       read_register(16'h0440 + 16'(slot), value, answered);
-      if (!answered || value != {16'd0, chan.scale.gains.memory[slot]} || value == 32'(1000 + slot))
+      if (!answered || value != {16'd0, chan.scale.gains.memory[{chan.scale.read_bank, 6'(slot)}]}
+          || value == 32'(1000 + slot))
         mismatches++;
     end
     result("gains read the calibrated value in use", mismatches == 0, $sformatf("(%0d differ)", mismatches));

@@ -127,8 +127,6 @@ $(PACK_DIR)/pack.done: $(PACK_DIR)/inputs.sha
 	@echo "pack: done"
 
 # Place and route, one folder per seed
-# nextpnr is told to finish when a clock misses its target, because it would
-# otherwise stop before the reports are checked, and the checks decide.
 
 SEED       ?= 1
 SEEDS      ?= $(SEED)
@@ -144,52 +142,79 @@ PLACER_OPTS = $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout
 PNR_DIR     = $(BUILD)/pnr
 SYNC_PAIR  ?= clk_pool:clk_ctl
 # The ADC clock keeps the name of its pin, adc_dco_p, in nextpnr.
-PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125
+PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125 clk_sram=125
+
+# Floorplan of scripts/floorplan.py, applied before placement. In sites mode
+# every EBR and multiplier is bound to a site of its unit's region and the
+# logic is left to the placer, because the static placer of nextpnr-ecp5
+# 0.11 does not converge with the logic constrained to regions. Regions mode
+# constrains every cell (for the heap placer). FLOORPLAN= places without it.
+FLOORPLAN  ?= scripts/floorplan.py
+FLOORPLAN_MODE ?= sites
+FLOORPLAN_MAX_FILL ?= 0.9
+FLOORPLAN_TABLE ?=
+# PRE_PLACE names further scripts to run before placement.
+PRE_PLACE  ?=
+FLOORPLAN_OPTS = $(addprefix --pre-place ,$(FLOORPLAN) $(PRE_PLACE))
 
 pnr: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)/checks.done)
 
 $(PNR_DIR)/seed%/inputs.sha: $(NETLIST_JSON) FORCE
 	@test -f $(LPF) || { echo "pnr: constraint file $(LPF) does not exist"; exit 1; }
-	$(call update_hash,$(NETLIST_JSON) $(LPF),nextpnr-ecp5 --version 2>&1; echo "seed $* placer $(PLACER) $(PLACER_OPTS) router $(ROUTER)")
+	$(call update_hash,$(NETLIST_JSON) $(LPF) $(FLOORPLAN) $(FLOORPLAN_TABLE) $(PRE_PLACE),nextpnr-ecp5 --version 2>&1; \
+	    echo "seed $* placer $(PLACER) $(PLACER_OPTS) router $(ROUTER) floorplan $(FLOORPLAN) $(FLOORPLAN_MODE) $(FLOORPLAN_MAX_FILL)")
 
+# Place and route in one run, because a run resumed from a written placement
+# packs the PLL again and loses the clock targets of the global networks.
+# nextpnr stops with an error on a missed clock only after it has written the
+# routed design and the report, so its exit status is kept for the checks,
+# and only a run that ended before writing them fails here.
 $(PNR_DIR)/seed%/routed.json: $(PNR_DIR)/seed%/inputs.sha
 	@echo "pnr: seed $* placer $(PLACER) started"
-	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) --timing-allow-fail \
+	@rm -f $(@D)/nextpnr.status $(@D)/report.json
+	status=0; FLOORPLAN_REPORT=$(@D)/floorplan.md FLOORPLAN_ASSIGNMENT=$(@D)/floorplan.json \
+	FLOORPLAN_MODE=$(FLOORPLAN_MODE) FLOORPLAN_MAX_FILL=$(FLOORPLAN_MAX_FILL) FLOORPLAN_TABLE=$(FLOORPLAN_TABLE) \
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) $(FLOORPLAN_OPTS) \
 	    --seed $* --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --textcfg $(@D)/$(TOP).config \
-	    --write $@ --log $(@D)/pnr.log -q
-	@echo "pnr: seed $* routed"
+	    --write $(@D)/routed.tmp.json --log $(@D)/pnr.log -q || status=$$?; \
+	echo $$status > $(@D)/nextpnr.status; \
+	if [ -f $(@D)/report.json ] && grep -q "Program finished normally" $(@D)/pnr.log; then \
+	    mv $(@D)/routed.tmp.json $@; echo "pnr: seed $* routed, nextpnr status $$status"; \
+	else echo "pnr: seed $* stopped before routing ended (status $$status, see $(@D)/pnr.log)"; exit 1; fi
 
-# Write both summaries before failing, so that a failed seed is still reported.
-$(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py scripts/check_crossings.py scripts/placement_map.py
+# Write every summary before failing, so that a failed seed is still reported.
+$(PNR_DIR)/seed%/checks.done: $(PNR_DIR)/seed%/routed.json scripts/pnr_report.py scripts/check_crossings.py \
+        scripts/placement_map.py
 	@echo "pnr: checking seed $*"
 	@status=0; \
-	python3 scripts/pnr_report.py --report $(@D)/report.json --log $(@D)/pnr.log \
+	python3 scripts/pnr_report.py --report $(@D)/report.json --log $(@D)/pnr.log --status $(@D)/nextpnr.status \
 	    $(addprefix --clock ,$(PNR_CLOCKS)) --out $(@D)/summary.md || status=1; \
 	python3 scripts/check_crossings.py --report $(@D)/report.json --log $(@D)/pnr.log \
-	    --sync-pair $(SYNC_PAIR) --out $(@D)/crossings.md || status=1; \
+	    --netlist $(NETLIST_JSON) --routed $(@D)/routed.json --top $(TOP) \
+	    $(addprefix --sync-pair ,$(SYNC_PAIR)) --out $(@D)/crossings.md || status=1; \
 	python3 scripts/placement_png.py $(@D)/placed.svg $(@D)/placed.png || status=1; \
-	python3 scripts/placement_map.py $(@D)/routed.json $(@D)/placement_map.png || status=1; \
+	$(if $(FLOORPLAN),python3 scripts/floorplan.py --verify $(@D)/routed.json --top $(TOP) \
+	    --assignment $(@D)/floorplan.json || status=1;) \
+	python3 scripts/placement_map.py $(@D)/routed.json $(@D)/placement_map.png \
+	    $(if $(FLOORPLAN),--floorplan $(@D)/floorplan.json) || status=1; \
 	exit $$status
 	touch $@
 
 # Place and route of one unit out of context
+# FREQ gives every clock one target, CLOCKS gives targets by net name
+# (CLOCKS="clk_pool=167 clk_ctl=83"), and a clock left without either stops
+# the run.
 
 OOC_DIR = $(BUILD)/pnr-ooc/$(UNIT)
-# A unit with several clocks names each with its target, for example
-# OOC_CLOCKS="clk_pool=167 clk_ctl=83", in place of FREQ, or keeps them in
-# flow/ooc/<unit>_clocks.py.
-OOC_CLOCKS ?=
-OOC_TIMING = $(if $(OOC_CLOCKS),--pre-pack $(OOC_DIR)/clocks.py,--freq $(FREQ) \
-    $(if $(wildcard flow/ooc/$(UNIT)_clocks.py),--pre-pack flow/ooc/$(UNIT)_clocks.py))
+CLOCKS ?=
 
 pnr-ooc:
-	@test -n "$(UNIT)" -a -n "$(FREQ)$(OOC_CLOCKS)" || { echo "pnr-ooc: give UNIT=<module> and FREQ=<MHz> or OOC_CLOCKS"; exit 1; }
+	@test -n "$(UNIT)" || { echo "pnr-ooc: give UNIT=<module> and FREQ=<MHz> or CLOCKS=\"<net>=<MHz> ...\""; exit 1; }
+	@test -n "$(FREQ)$(CLOCKS)" || { echo "pnr-ooc: give FREQ=<MHz> or CLOCKS=\"<net>=<MHz> ...\""; exit 1; }
 	@mkdir -p $(OOC_DIR)
-	@echo "pnr-ooc: $(UNIT) at $(or $(OOC_CLOCKS),$(FREQ) MHz)"
-	@printf '' > $(OOC_DIR)/clocks.py
-	@for clock in $(OOC_CLOCKS); do echo "ctx.addClock(\"$${clock%%=*}\", $${clock#*=})" >> $(OOC_DIR)/clocks.py; done
+	@echo "pnr-ooc: $(UNIT) at $(if $(CLOCKS),$(CLOCKS))$(if $(FREQ), $(FREQ) MHz for other clocks)"
 	yosys -q -l $(OOC_DIR)/synth.log \
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
 	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
@@ -197,12 +222,16 @@ pnr-ooc:
 	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/carry.json
 	python3 scripts/local_constants.py $(OOC_DIR)/carry.json --top $(UNIT) --group-size $(CONSTANT_GROUP) \
 	    --out $(OOC_DIR)/netlist.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context $(OOC_TIMING) --timing-allow-fail --json $(OOC_DIR)/netlist.json \
+	@rm -f $(OOC_DIR)/report.json
+	status=0; OOC_CLOCKS="$(CLOCKS)" OOC_FREQ="$(FREQ)" \
+	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(OOC_DIR)/netlist.json --pre-pack scripts/ooc_clocks.py \
 	    --seed $(SEED) --placer $(PLACER) $(PLACER_OPTS) --router $(ROUTER) --threads $(PNR_THREADS) \
 	    --report $(OOC_DIR)/report.json --detailed-timing-report \
-	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q
+	    --write $(OOC_DIR)/routed.json --log $(OOC_DIR)/pnr.log -q || status=$$?; \
+	echo $$status > $(OOC_DIR)/nextpnr.status; \
+	test -f $(OOC_DIR)/report.json || { echo "pnr-ooc: nextpnr stopped before routing ended (status $$status)"; exit 1; }
 	python3 scripts/pnr_report.py --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log \
-	    --out $(OOC_DIR)/summary.md
+	    --status $(OOC_DIR)/nextpnr.status --out-of-context $(foreach clock,$(CLOCKS),--clock $(clock)) --out $(OOC_DIR)/summary.md
 
 # Bitstream
 

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("placed", help="placed or routed nextpnr JSON")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--units", type=int, default=len(COLOURS), help="units with their own colour")
+    parser.add_argument("--floorplan", help="region assignment written by scripts/floorplan.py, drawn as outlines")
     args = parser.parse_args()
 
     with open(args.placed) as handle:
@@ -73,6 +74,22 @@ def main():
         opacity = 0.25 + 0.75 * sum(counter.values()) / fullest
         rows.append(f'<rect x="{x * SCALE}" y="{y * SCALE}" width="{SCALE}" height="{SCALE}" '
                     f'fill="{fill}" fill-opacity="{opacity:.2f}"/>')
+    # Outline every region of the floorplan with its name
+    if args.floorplan:
+        with open(args.floorplan) as handle:
+            regions = json.load(handle)["regions"]
+        if not regions:
+            sys.exit(f"placement_map: no regions in {args.floorplan}")
+        for name, region in sorted(regions.items()):
+            for x0, y0, x1, y1 in region["logic"]:
+                rows.append(f'<rect x="{x0 * SCALE}" y="{y0 * SCALE}" width="{(x1 - x0 + 1) * SCALE}" '
+                            f'height="{(y1 - y0 + 1) * SCALE}" fill="none" stroke="black" stroke-width="1.5"/>')
+            x0, y0, x1, y1 = region["logic"][0]
+            rows.append(f'<text x="{x0 * SCALE + 3}" y="{y0 * SCALE + 11}" font-family="sans-serif" '
+                        f'font-size="10">{name}</text>')
+            for x, y in region["sites"].get("DP16KD", []) + region["sites"].get("MULT18X18D", []):
+                rows.append(f'<rect x="{x * SCALE + 1}" y="{y * SCALE + 1}" width="{SCALE - 2}" '
+                            f'height="{SCALE - 2}" fill="none" stroke="black" stroke-width="1"/>')
     for index, unit in enumerate(named + ["other"]):
         fill = colour.get(unit, "#bbbbbb")
         share = totals[unit] if unit != "other" else placed - sum(totals[u] for u in named)

@@ -22,6 +22,8 @@ FMAX_LINE = re.compile(r"Max frequency for clock +'(.+)': ([0-9.]+) MHz \((PASS|
 NO_PATHS_LINE = re.compile(r"Clock '(.+)' has no interior paths")
 MAX_DELAY_LINE = re.compile(r"Max delay (.+?)\s+->\s+(.+?)\s*: ([0-9.]+) ns")
 GLOBAL_LINE = re.compile(r"routing clock net (\S+) using global (\d+)")
+CONSTRAINT_LINE = re.compile(r"constraining clock net '(.+)' to ([0-9.]+) MHz")
+DERIVED_LINE = re.compile(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S+)")
 
 
 class ReportError(Exception):
@@ -91,6 +93,21 @@ def global_nets(path):
     return {found[1] for line in lines if (found := GLOBAL_LINE.search(line))}
 
 
+def clock_targets(path):
+    """Targets that the LPF, a script or a PLL gave to clock nets, by net name."""
+    targets = {}
+    for line in Path(path).read_text().splitlines():
+        if found := CONSTRAINT_LINE.search(line):
+            targets[found[1]] = float(found[2])
+        elif found := DERIVED_LINE.search(line):
+            targets[found[2]] = float(found[1])
+    return targets
+
+
+def nextpnr_errors(path):
+    return [line.strip() for line in Path(path).read_text().splitlines() if line.startswith("ERROR:")]
+
+
 def largest_hold_time(path):
     """Largest hold time of any cell pin in the speed-grade database, in ns."""
     try:
@@ -157,6 +174,16 @@ def summarize(args):
         lines.append(f"| {clock_name(net)} | | | no paths within the clock |")
     lines.append("")
 
+    # Every timed clock carries a target that was given to it, because a
+    # clock that lost its target is timed against nextpnr's default
+    targets = clock_targets(args.log)
+    for net, figures in sorted(report["fmax"].items()):
+        given = targets.get(clock_name(net))
+        if given is None or abs(given - figures["constraint"]) > 0.01:
+            failures.append(f"clock {clock_name(net)} is timed against a default target of "
+                            f"{figures['constraint']:.2f} MHz, not one given to it"
+                            + (f" ({given:.2f} MHz)" if given is not None else ""))
+
     # Expected clocks and their targets
     for wanted in args.clock:
         name, _, frequency = wanted.partition("=")
@@ -165,13 +192,27 @@ def summarize(args):
             target = report["fmax"][found[0]]["constraint"]
             if abs(target - float(frequency)) > 0.01:
                 failures.append(f"clock {name} is constrained to {target:.2f} MHz instead of {frequency} MHz")
-        elif not any(matches(net, name) for net in no_paths):
+        elif any(matches(net, name) for net in no_paths):
+            if name not in targets or abs(targets[name] - float(frequency)) > 0.01:
+                failures.append(f"clock {name} has no paths and no target of {frequency} MHz in the log")
+        else:
             failures.append(f"clock {name} does not appear in the report")
+
+    # A clock that misses its target stops nextpnr with an error after it
+    # has written its report, so the exit status is checked here
+    if args.status is not None:
+        status = int(Path(args.status).read_text().strip() or "1") if Path(args.status).exists() else None
+        if status is None:
+            failures.append(f"nextpnr exit status file {args.status} is missing")
+        elif status != 0:
+            errors = nextpnr_errors(args.log)
+            failures.append(f"nextpnr exited with status {status}" + (":" if errors else ""))
+            failures += [f"  {error}" for error in errors[:10]]
 
     # Every expected clock on a global network, which nextpnr gives up
     # silently when more nets need fabric-reaching globals than there are
-    on_globals = global_nets(args.log) if args.clock else set()
-    for wanted in args.clock:
+    on_globals = global_nets(args.log) if args.clock and not args.out_of_context else set()
+    for wanted in ([] if args.out_of_context else args.clock):
         name = wanted.partition("=")[0]
         if not any(matches(net, name) for net in on_globals):
             failures.append(f"clock {name} is not on a global network")
@@ -209,6 +250,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="NAME=MHZ",
                         help="clock that must be present with this target")
     parser.add_argument("--timing-db", default=TIMING_DB, help="Trellis cells.json of the speed grade")
+    parser.add_argument("--status", help="file holding nextpnr's exit status")
+    parser.add_argument("--out-of-context", action="store_true", help="a run without global networks")
     parser.add_argument("--out", help="markdown summary to write")
     args = parser.parse_args()
 

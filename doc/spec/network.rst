@@ -417,7 +417,7 @@ instead of a multiplexer.
 The unit is timed out of context as ``network_core``, because nextpnr places
 a DELAYF only at a top-level pin, and ``network`` is left with nothing but
 the I/O cells and the MDIO buffer. ``make pnr-ooc UNIT=network_core
-FREQ=167`` reads the clock targets from ``flow/ooc/network_core_clocks.py``:
+CLOCKS="clk_pool=167 rgmii_rxc=167 clk_ctl=83"`` gives the clock targets
 167 MHz for clk_pool and rgmii_rxc and 83 MHz for clk_ctl, a third above
 each clock, because the routes of the full device take that margin back. The
 static placer and router1 give the figures below.

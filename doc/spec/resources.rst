@@ -349,3 +349,227 @@ a read of the word being written undefined. With the samples in EBR it
 reaches 180.6 MHz out of context against 167 MHz. The scheduler then took
 most of the free EBR, so the samples and the loop processor's record buffers
 went back to distributed RAM, which keeps the design at 207 of 208 EBR.
+
+
+Floorplan
+---------
+
+The floorplan gives every unit a region of the LFE5U-85F grid, on which
+slices occupy columns 2 to 124 and rows 2 to 93, EBR rows 22, 46, 70 and 82
+and multipliers rows 10, 34 and 58. ``scripts/floorplan.py`` holds the
+regions and applies them in ``make pnr`` before placement. Each unit is found
+by the instance path prefix of its cells (``pool.g_engine[3].``, ``chan.``),
+so the floorplan follows the RTL as long as the instance names stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Reason
+   * - ``net``
+     - columns 2 to 23, rows 2 to 30
+     - next to the RGMII pins of bank 7 on the left edge
+   * - ``chan``
+     - columns 2 to 23, rows 31 to 63
+     - next to the ADC pins of bank 6 on the left edge, with the nine DSP
+       blocks of columns 4 to 23
+   * - ``capture``
+     - columns 2 to 9, rows 64 to 81
+     - below the channelizer, beside the ADC pins
+   * - 14 engines
+     - seven columns of 13 or 14 tiles between columns 24 and 121, rows 5
+       to 33 and 35 to 63
+     - each engine in its own block with two DSP blocks of its own
+   * - ``ring_a``
+     - columns 24 to 121, rows 2 to 4
+     - under the SRAM A pins on the top edge
+   * - ``ring_b``
+     - columns 122 to 124
+     - beside the SRAM B pins on the right edge
+   * - ``loops``, ``time_base``, ``acquisition_records``, ``sched``,
+       ``buffers``, ``acquisition``, ``tracking``
+     - side by side in rows 64 to 93, from column 10 to 112
+     - under the engines, where EBR rows 70 and 82 hold the scheduler's and
+       tracking sequencer's memories
+
+Region sizes
+~~~~~~~~~~~~
+
+A region is sized from its unit's cells after packing and a target fill. A
+slice holds two logic cells (LUT4 or carry halves) and two flip-flops, and a
+distributed RAM write port takes the place of two logic cells. The fill of a
+region is the larger of its logic-cell and flip-flop shares, and
+``scripts/floorplan.py`` stops the run when a region passes 90%. The targets
+are about 87% for the engines, whose arithmetic packs densely, and 75 to 83%
+for the control units, whose nets have many distinct inputs per LUT (see
+*Place and route 05*). The whole device is 81% full, so the regions cover
+nearly all of it, and the logic of units without a region (the register
+file, the arbiter, the record framers, about 3,700 logic cells) fills the
+space left inside the regions.
+
+The figures below are those of the netlist of commit 4cb2aa7, which
+``make pnr`` writes to ``build/pnr/seed1/floorplan.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic cells
+     - FF
+     - Slices
+     - Fill
+     - EBR
+     - MULT
+     - DSP blocks
+   * - ``chan``
+     - 4,338
+     - 2,503
+     - 2,640
+     - 82%
+     - 12
+     - 30
+     - 9
+   * - ``net``
+     - 4,072
+     - 3,688
+     - 2,376
+     - 86%
+     - 9
+     - 0
+     - 0
+   * - engines 0 to 11, each
+     - 2,607 to 2,628
+     - 2,459 to 2,485
+     - 1,512
+     - 86 to 87%
+     - 1
+     - 6
+     - 2
+   * - engines 12 and 13, each
+     - 2,315 to 2,319
+     - 2,629
+     - 1,512
+     - 87%
+     - 1
+     - 4
+     - 1
+   * - ``ring_a``
+     - 1,586
+     - 1,289
+     - 1,176
+     - 67%
+     - 0
+     - 0
+     - 0
+   * - ``ring_b``
+     - 1,544
+     - 1,208
+     - 1,020
+     - 76%
+     - 0
+     - 0
+     - 0
+   * - ``capture``
+     - 293
+     - 728
+     - 544
+     - 67%
+     - 3
+     - 0
+     - 0
+   * - ``loops``
+     - 4,292
+     - 2,902
+     - 2,688
+     - 80%
+     - 4
+     - 1
+     - 1
+   * - ``time_base``
+     - 1,837
+     - 1,075
+     - 1,232
+     - 75%
+     - 0
+     - 0
+     - 0
+   * - ``acquisition_records``
+     - 1,517
+     - 792
+     - 1,008
+     - 75%
+     - 6
+     - 0
+     - 0
+   * - ``sched``
+     - 5,945
+     - 5,800
+     - 3,584
+     - 83%
+     - 55
+     - 2
+     - 1
+   * - ``tracking``
+     - 873
+     - 676
+     - 560
+     - 78%
+     - 18
+     - 0
+     - 0
+   * - ``buffers``
+     - 379
+     - 123
+     - 560
+     - 34%
+     - 80
+     - 0
+     - 0
+   * - ``acquisition``
+     - 3,059
+     - 2,423
+     - 1,904
+     - 80%
+     - 0
+     - 0
+     - 0
+
+For example, an engine of 2,616 logic cells at 87% needs 2,616 / 2 / 0.87 =
+1,503 slices, and a column of 14 tiles by 27 slice rows holds 1,512.
+
+Block RAM and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+EBR and multiplier sites sit in rows of their own, so a region names, apart
+from its logic, the rows from which it takes them. Regions take their sites
+in the order of the table, nearest to the centre of their logic first. The
+design uses 207 of the 208 EBR, so the staging buffers (80 EBR) and the
+scheduler (55 EBR) take their memories across whole EBR rows, and their logic
+sits where its EBR rows are densest.
+
+Multipliers are taken in whole DSP blocks (two DSP slices, four
+MULT18X18D). nextpnr-ecp5 lets the multipliers of one block share four clock
+nets and moves a second clock to another CLK pin, but it times every
+multiplier register against CLK0. A block that held an ADC and a pool
+multiplier was therefore timed on the wrong clock (*Place and route 06*), so
+no block may hold multipliers of two clocks. A block also takes at most four
+distinct enable and reset nets, and each group of multipliers that shares
+local constant drivers brings two of them, so a block holds at most two such
+groups. ``scripts/floorplan.py`` counts the blocks each region needs from its
+groups and fails a region that gets fewer, and so does a clocked multiplier
+outside every region.
+
+Placement modes
+~~~~~~~~~~~~~~~
+
+The static placer of nextpnr-ecp5 0.11 does not converge with the logic
+constrained to regions (*Place and route 06*). ``make pnr`` therefore binds
+every EBR and multiplier to a site of its unit's region
+(``FLOORPLAN_MODE=sites``, the default) and leaves the logic to the placer,
+which the bound sites pull towards the regions. ``FLOORPLAN_MODE=regions``
+constrains every cell of a unit to its region and is meant for the heap
+placer. In both modes, ``scripts/floorplan.py --verify`` checks after routing
+that every constrained cell stayed in its region, and
+``scripts/check_crossings.py`` checks that every register was timed on its
+own clock and that no DSP block holds two clocks.

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=build/flow/selftest
-settings=(RTL_LIST=flow/selftest/rtl_files.txt LPF=flow/selftest/two_clock.lpf
+settings=(RTL_LIST=flow/selftest/rtl_files.txt LPF=flow/selftest/two_clock.lpf FLOORPLAN=
           PNR_CLOCKS="clk_pool=125 clk_ctl=62.5 adc_clk=100" PNR_THREADS=2)
 failures=0
 
@@ -93,6 +93,86 @@ expect fail crossings_no_sampler python3 scripts/check_crossings.py --report $go
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --aligned-capture no_such_sampler
 expect fail crossings_async_bound python3 scripts/check_crossings.py --report $good/report.json \
     --log $good/pnr.log --sync-pair clk_pool:clk_ctl --async-bound 0.5
+
+# Route a placement in a second run, which loses the targets of the global
+# clock nets, and have the summary refuse the default target
+echo "selftest: resumed route"
+resumed=$build/resumed
+mkdir -p $resumed
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $build/short/netlist/two_clock.json \
+    --lpf flow/selftest/two_clock.lpf --no-route --write $resumed/placed.json --log $resumed/place.log -q \
+    > $build/resumed_place.out 2>&1 || echo "selftest: placement for the resumed route failed"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $resumed/placed.json --lpf flow/selftest/two_clock.lpf \
+    --no-pack --no-place --report $resumed/report.json --detailed-timing-report --log $resumed/route.log -q \
+    > $build/resumed_route.out 2>&1 || true
+expect fail report_resumed_default_target python3 scripts/pnr_report.py --report $resumed/report.json \
+    --log $resumed/route.log
+grep -q "is timed against a default target" $build/report_resumed_default_target.out \
+    && echo "selftest: the resumed route failed on its default target" \
+    || { echo "selftest: the resumed route did not fail on its default target"; failures=$((failures + 1)); }
+
+# Keep nextpnr's exit status when it stops on a missed clock
+echo "selftest: out-of-context clocks"
+expect pass ooc_two_clocks make --no-print-directory pnr-ooc UNIT=async_fifo CLOCKS="wr_clk=167 rd_clk=83" \
+    BUILD=$build/ooc_good
+expect fail ooc_missed_clock make --no-print-directory pnr-ooc UNIT=async_fifo CLOCKS="wr_clk=400 rd_clk=400" \
+    BUILD=$build/ooc_missed
+grep -q "nextpnr exited with status 1" $build/ooc_missed_clock.out \
+    && echo "selftest: the missed clock failed on nextpnr's exit status" \
+    || { echo "selftest: the missed clock did not fail on nextpnr's exit status"; failures=$((failures + 1)); }
+expect fail ooc_clock_without_target make --no-print-directory pnr-ooc UNIT=async_fifo CLOCKS="wr_clk=167" \
+    BUILD=$build/ooc_untargeted
+expect fail ooc_unknown_clock make --no-print-directory pnr-ooc UNIT=async_fifo CLOCKS="no_such_clock=100" FREQ=100 \
+    BUILD=$build/ooc_unknown
+
+# Put a pool and an ADC multiplier into one DSP block, which nextpnr then
+# times on one clock, and into two blocks, which it times correctly
+echo "selftest: multipliers of two clocks"
+dsp_settings=(TOP=dsp_clocks RTL_LIST=flow/selftest/dsp_rtl_files.txt LPF=flow/selftest/two_clock.lpf FLOORPLAN=
+              PRE_PLACE=flow/selftest/dsp_sites.py PNR_CLOCKS="clk_pool=125 adc_clk=100" SYNC_PAIR= PNR_THREADS=2)
+DSP_SITES="pool_multiplier.block=X13/Y10/MULT18_0 adc_multiplier.block=X18/Y10/MULT18_5" \
+    expect fail dsp_shared_block make --no-print-directory pnr "${dsp_settings[@]}" BUILD=$build/dsp_shared
+grep -q "adc_multiplier.block.A[0-9]* captures on clk_pool in the report and on adc_clk in the netlist" \
+        $build/dsp_shared/pnr/seed1/crossings.md \
+    && grep -q "DSP block X13/Y10 holds adc_multiplier.block on adc_clk, pool_multiplier.block on clk_pool" \
+        $build/dsp_shared/pnr/seed1/crossings.md \
+    && echo "selftest: the shared DSP block failed on the netlist clock check" \
+    || { echo "selftest: the shared DSP block did not fail on the netlist clock check"; failures=$((failures + 1)); }
+DSP_SITES="pool_multiplier.block=X49/Y10/MULT18_0 adc_multiplier.block=X18/Y10/MULT18_5" \
+    expect pass dsp_split_blocks make --no-print-directory pnr "${dsp_settings[@]}" BUILD=$build/dsp_split
+grep -q "were compared with the netlist: 0 differ. 0 DSP blocks" $build/dsp_split/pnr/seed1/crossings.md \
+    && echo "selftest: multipliers in two DSP blocks kept their own clocks" \
+    || { echo "selftest: multipliers in two DSP blocks were timed on another clock"; failures=$((failures + 1)); }
+
+# Check floorplans of the multiplier design, apply the good one and refuse
+# unmatched prefixes, overfilled regions, shared DSP blocks and loose multipliers
+echo "selftest: floorplan cases"
+dsp_netlist=$build/dsp_split/netlist/dsp_clocks.json
+for case in good unmatched overfilled shared_block two_clocks unconstrained; do
+    want=fail
+    [ "$case" = good ] && want=pass
+    FLOORPLAN_CASE=$case FLOORPLAN_TABLE=flow/selftest/floorplan_small.py FLOORPLAN_CHECK_ONLY=1 \
+        expect $want floorplan_$case nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $dsp_netlist \
+        --lpf flow/selftest/two_clock.lpf --run scripts/floorplan.py --log $build/floorplan_$case.log -q
+done
+FLOORPLAN_CASE=good expect pass floorplan_applied make --no-print-directory pnr "${dsp_settings[@]}" FLOORPLAN_MODE=regions \
+    FLOORPLAN=scripts/floorplan.py FLOORPLAN_TABLE=flow/selftest/floorplan_small.py PRE_PLACE= \
+    BUILD=$build/dsp_floorplan
+placed=$build/dsp_floorplan/pnr/seed1
+grep -q "floorplan: [1-9][0-9]* cells in 2 regions, 0 outside their region" $build/floorplan_applied.out \
+    && echo "selftest: the placed design kept every cell in its region" \
+    || { echo "selftest: the placed design left its regions"; failures=$((failures + 1)); }
+python3 - $placed/routed.json $placed/floorplan.json $build/floorplan_moved.json <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+plan = json.load(open(sys.argv[2]))
+cells = next(iter(design["modules"].values()))["cells"]
+name = next(name for name, region in plan["cells"].items() if cells[name]["type"] == "TRELLIS_FF")
+cells[name]["attributes"]["NEXTPNR_BEL"] = "X100/Y80/" + cells[name]["attributes"]["NEXTPNR_BEL"].split("/")[2]
+json.dump(design, open(sys.argv[3], "w"))
+PYTHON
+expect fail floorplan_moved_cell python3 scripts/floorplan.py --verify $build/floorplan_moved.json --top dsp_clocks \
+    --assignment $placed/floorplan.json
 
 # Trim carry chain ends, prove the rewrite, and refuse damaged netlists
 synth_json=$build/short/synth/two_clock.json

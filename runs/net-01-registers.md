@@ -63,8 +63,9 @@ transmitter kept its frame enable through the reset.
 `make pnr-ooc UNIT=network` cannot pass nextpnr's packer, because a DELAYF
 must sit at a top-level pin. The unit is now split into `network`, which
 holds only the DELAYF, IDDRX1F and ODDRX1F cells and the MDIO buffer, and
-`network_core`, which is timed as a module of its own. The clock targets come
-from `flow/ooc/network_core_clocks.py` (167, 167 and 83 MHz). On the first
+`network_core`, which is timed as a module of its own. The clock targets were
+given in a pre-pack file (167, 167 and 83 MHz), now
+`CLOCKS="clk_pool=167 rgmii_rxc=167 clk_ctl=83"`. On the first
 split tree the slowest path ran from `is_raw` through the counter index of
 the packet type, the counter RAM's asynchronous read and the header
 multiplexer (6.84 ns). The type index and the counter address are now

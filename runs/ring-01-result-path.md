@@ -98,7 +98,7 @@ not shown to fail on a planted unknown.
 
 ## Out of context
 
-`make pnr-ooc` now takes `OOC_CLOCKS` for a unit with several clocks and
+`make pnr-ooc` took `OOC_CLOCKS` for a unit with several clocks (now `CLOCKS`) and
 writes each clock into a `--pre-pack` file (`ctx.addClock("clk_pool",
 167)`). On one clock, `FREQ=167` had set clk_ctl of `acq_record` to 167 MHz
 too. The target stops in its carry step on a unit without CCU2C, so
@@ -107,7 +107,7 @@ the carry step left out. Every run used nextpnr-ecp5 0.11, seed 1, the
 static placer and router1.
 
 ```
-make pnr-ooc UNIT=acq_record OOC_CLOCKS="clk_pool=167 clk_ctl=83"
+make pnr-ooc UNIT=acq_record CLOCKS="clk_pool=167 clk_ctl=83"
 ```
 
 gives "all checks met", and with `clk_ctl=200` it fails with "clock

@@ -105,14 +105,18 @@ Residual mismatch ±0.5 ns          1.30 ns      1.30 ns
 No DELAYF, insertion 2.0 to 3.0 ns 3.31 ns      \-0.71 ns
 ================================== ============ ============
 
-The taps are registers. At start-up the ADC is put into a test pattern over
-SPI (a different fixed word on the two channels), and each pair is swept over
-all 128 taps. The tap is set to the middle of the run of taps that read the
-pattern correctly. The eye is about 156 taps wide, wider than the range, so a
-run that reaches the end of the range only shows one edge. The tap is then
-set 78 taps (1.95 ns) from that edge, clipped to the range. A tap that moves
-the sample by a whole bit swaps the two channels, which the two patterns
-show. The sweep runs again after every ADC clock gap.
+A fixed tap in the middle of that range (84 taps, 2.1 ns) would leave the
+1.30 ns of the second row. The taps are trained instead, so the residual
+mismatch is one tap and the margin follows the first row. At configuration
+and on request the ADC is put into a test pattern over SPI (a different fixed
+word on the two channels), every pair is swept over all 128 taps, and each is
+set to the middle of the run of taps that read the pattern correctly. The
+eye is about 156 taps wide, wider than the range, so a run that reaches the
+end of the range only shows one edge, and the tap is then set 78 taps
+(1.95 ns) from that edge, clipped to the range. A tap that moves the sample
+by half a bit swaps the two channels, which the two patterns show. The taps
+survive an ADC clock gap, so the sweep is not repeated after one. *ADC
+capture and deskew* gives the sequence and its failure rule.
 
 SRAM buses
 ----------
@@ -231,9 +235,25 @@ A capture one clk_pool edge early (A + 16 ns) would have -6.05 ns of setup,
 and one edge late (A + 32 ns) -6.05 ns of hold. The DELAYF range is only
 3.2 ns, so a wrong READ_LATENCY cannot be trimmed out.
 
-The DQ taps are set from a read training pattern written to the SRAM after
-reset. Each byte lane is swept and set to the middle of its passing run, in
-the same way as the ADC pairs.
+The figures above use the model's 25 ps tap. The DELAYF delay also moves
+with process, voltage and temperature, which nextpnr does not model. With a
+tap of 17.5 to 32.5 ps (±30%, assumed) the 39 taps give 0.68 to 1.27 ns.
+
+========================================= ============ ============
+Read data in, φ = 4.0 ns, 39 taps         Setup margin Hold margin
+========================================= ============ ============
+Tap 25 ps (model)                         1.95 ns      1.95 ns
+Tap 32.5 ps (d = 1.27 ns)                 1.66 ns      2.24 ns
+Tap 17.5 ps (d = 0.68 ns)                 2.25 ns      1.65 ns
+========================================= ============ ============
+
+Every skew that the budget states (tCO and tDOH limits, buffer spread,
+clock skew, PLL phase, jitter and trace mismatch) is already in the two
+limits, so a fixed setting of 39 taps on every DQ pin keeps at least
+1.65 ns of setup and of hold. Read training is therefore not needed and is
+not built. The DQ taps are the constant 39 in ``corridor_top``, and the
+remaining 1.65 ns is what is left for a part or board figure that turns out
+worse than assumed.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

@@ -17,6 +17,7 @@ The device is an LFE5U-85F-8BG554. The design is written in SystemVerilog,
 synthesized with Yosys and placed and routed with nextpnr-ecp5.
 
 .. include:: spec/datapath.rst
+.. include:: spec/capture.rst
 .. include:: spec/channelizer.rst
 .. include:: spec/pool.rst
 .. include:: spec/engine_rtl.rst

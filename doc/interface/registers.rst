@@ -74,7 +74,8 @@ with only this field changed and the CRC recomputed.
 Register map
 ------------
 
-Every register returns to its default after a clk_ctl reset, and the device
+Every register except the deskew results returns to its default after a
+clk_ctl reset, and the device
 MAC and IPv4 addresses default to zero. While the device IPv4 address is zero
 the image answers only register requests sent to the broadcast MAC address
 and IPv4 address 0.0.0.0, so a host always begins by writing the addresses.
@@ -175,10 +176,48 @@ Address  Name                 Type  Content
 0x0211   snapshot_status      ro    bit 0 busy, bits 31:16 triggers refused
                                     while busy
 0x0212   adc_spi              rw    serial access to the ADC's registers
+0x0213   deskew_start         wo    any write starts a deskew training
+0x0214   deskew_status        ro    deskew outcome (below)
+0x0220   deskew_pair_0 .. 12  ro    eye and tap of data pair 0 to 11 and
+                                    of the over-range pair (0x022C)
 =======  ===================  ====  ========================================
 
 A trigger that arrives while a snapshot is being captured or sent is
 refused and counted. The running snapshot is not disturbed.
+
+The image trains the taps of the 13 data pairs once after configuration,
+and again on every write of ``deskew_start``. *ADC capture and deskew*
+gives the sequence, the choice of tap and the failure rule. The samples are
+held for about 75 us while it runs, and a write to ``adc_spi`` in that time
+is dropped. An ``adc_tap`` write sets the tap of its pair until the next
+training, and the register reads back what you wrote, while
+``deskew_pair`` shows the tap in use.
+
+=====  ======================================================================
+Bits   ``deskew_status``
+=====  ======================================================================
+0      training requested or running
+1      the last training found an eye on every pair
+2      the last training left at least one pair without an eye
+15:8   trainings completed, modulo 256
+28:16  pairs without an eye in the last training, one bit per pair
+=====  ======================================================================
+
+=====  ======================================================================
+Bits   ``deskew_pair_N``
+=====  ======================================================================
+6:0    first tap of the longest clean run in the last training
+14:8   last tap of that run
+22:16  tap in use
+24     the run starts above tap 0 (low edge seen)
+25     the run ends below tap 127 (high edge seen)
+26     no eye in the last training, or no training yet
+=====  ======================================================================
+
+The deskew registers and the taps in use keep their values across a clk_ctl
+reset, because the delay lines keep their taps. A training cut short by a
+reset starts again, and bit 0 of ``deskew_status`` stays set until one ends.
+After configuration and before the first training every pair shows bit 26.
 
 Channelizer
 ~~~~~~~~~~~

@@ -380,6 +380,16 @@ methods are:
      - adc_clk
      - Handshake
      - not needed
+   * - deskew command (``capture.deskew_crossing``)
+     - clk_ctl
+     - adc_clk
+     - Handshake
+     - not needed
+   * - deskew pair result (``capture.result_crossing``)
+     - adc_clk
+     - clk_ctl
+     - Handshake
+     - not needed
    * - index load (``capture.index_crossing``)
      - clk_ctl
      - adc_clk
@@ -432,6 +442,11 @@ methods are:
      - not needed
    * - adc reset state (``time_base.adc_reset_sync``,
        ``capture_control.adc_reset_sync``)
+     - adc_clk
+     - clk_ctl
+     - Two flops
+     - not needed
+   * - deskew hold (``capture_control.holding_sync``)
      - adc_clk
      - clk_ctl
      - Two flops

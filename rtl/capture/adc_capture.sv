@@ -1,6 +1,15 @@
 // ADC capture, sample index, PPS anchors and raw snapshots
 
-module adc_capture (
+module adc_capture #(
+    // test pattern words, over-range bit on top, which the ADC must match
+    parameter logic [12:0] PATTERN_I       = 13'h0A5A,
+    parameter logic [12:0] PATTERN_Q       = 13'h15A5,
+    parameter int          PATTERN_WAIT    = 256,
+    parameter int          SETTLE_CYCLES   = 6,
+    parameter int          SAMPLES_PER_TAP = 32,
+    parameter int          HALF_EYE        = 78,
+    parameter int          MIN_EYE         = 40
+) (
     // ADC pins after the LVDS input buffers
     input  logic        adc_clk,
     input  logic        rst_adc,
@@ -23,6 +32,17 @@ module adc_capture (
     output logic        tap_ready,
     input  logic [3:0]  tap_pair,
     input  logic [6:0]  tap_value,
+    input  logic        deskew_valid,
+    output logic        deskew_ready,
+    input  logic [1:0]  deskew_command,
+    output logic        result_valid,
+    input  logic        result_ready,
+    output logic [3:0]  result_pair,
+    output logic [6:0]  result_low,
+    output logic [6:0]  result_high,
+    output logic [6:0]  result_tap,
+    output logic        result_found,
+    output logic        holding,
     input  logic        index_valid,
     output logic        index_ready,
     input  logic [47:0] index_value,
@@ -113,7 +133,7 @@ module adc_capture (
   // Step the selected delay line to its tap
   // LOADN is held low for two cycles, then each MOVE pulse is one cycle high
   // and one cycle low. The taps are left alone in reset, so they survive an
-  // ADC clock gap.
+  // ADC clock gap. A tap write waits while the deskew sweep owns the lines.
   typedef enum logic [1:0] {
     TAP_IDLE,
     TAP_LOAD,
@@ -126,8 +146,6 @@ module adc_capture (
   logic       tap_load_wait;
   logic       tap_move_high;
 
-  assign tap_accept = tap_state == TAP_IDLE;
-
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
       tap_state     <= TAP_IDLE;
@@ -135,7 +153,7 @@ module adc_capture (
     end else begin
       case (tap_state)
         TAP_IDLE:
-          if (tap_pending) begin
+          if (tap_pending && tap_accept) begin
             tap_state     <= TAP_LOAD;
             tap_target    <= tap_pair_adc;
             tap_steps     <= {1'b0, tap_value_adc};
@@ -161,12 +179,6 @@ module adc_capture (
         default:
           tap_state <= TAP_IDLE;
       endcase
-    end
-
-  always_ff @(posedge adc_clk)
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      delay_loadn[pair] <= !(tap_state == TAP_LOAD && tap_target == 4'(pair));
-      delay_move[pair]  <= tap_move_high && tap_target == 4'(pair);
     end
 
   // Receive the index of the next sample from ctl
@@ -203,6 +215,9 @@ module adc_capture (
     pps_before <= pps_now;
   end
 
+  // Deskew hold, set by the trainer below
+  logic hold;
+
   // Number the samples
   // A word on the pins at rising edge n of adc_clk leaves this register after
   // edge n + 3: one edge in the IDDRX1F, one to its outputs and two in the
@@ -221,7 +236,7 @@ module adc_capture (
     end else begin
       if (index_pending)
         running <= 1'b1;
-      sample_valid <= running && !index_pending;
+      sample_valid <= running && !index_pending && !hold;
       over_range   <= raw_or;
     end
 
@@ -237,6 +252,299 @@ module adc_capture (
     sample_i     <= raw_i;
     sample_q     <= raw_q;
   end
+
+  // Deskew commands from ctl
+  localparam logic [1:0] COMMAND_HOLD   = 2'd1;
+  localparam logic [1:0] COMMAND_SWEEP  = 2'd2;
+  localparam logic [1:0] COMMAND_RESUME = 2'd3;
+  localparam int DATA_PAIRS = 13;
+  localparam int LAST_TAP = 127;
+
+  logic       deskew_pending;
+  logic [1:0] deskew_command_adc;
+
+  handshake_cdc #(
+      .WIDTH(2)
+  ) deskew_crossing (
+      .src_clk  (clk_ctl),
+      .src_rst  (rst_ctl),
+      .src_valid(deskew_valid),
+      .src_ready(deskew_ready),
+      .src_data (deskew_command),
+      .dst_clk  (adc_clk),
+      .dst_rst  (rst_adc),
+      .dst_valid(deskew_pending),
+      .dst_ready(1'b1),
+      .dst_data (deskew_command_adc)
+  );
+
+  // Deskew sweep
+  // Every data pair is stepped through all 128 taps together. At each tap
+  // the rising and falling samples of SAMPLES_PER_TAP cycles are compared
+  // with the test pattern, and the longest run of clean taps of each pair is
+  // kept. The pairs are then reported one by one and every pair with an eye
+  // is reloaded and stepped to its centre.
+  typedef enum logic [3:0] {
+    TRAIN_IDLE,
+    TRAIN_HOLD,
+    TRAIN_LOAD,
+    TRAIN_SETTLE,
+    TRAIN_CHECK,
+    TRAIN_RECORD,
+    TRAIN_MOVE,
+    TRAIN_REPORT,
+    TRAIN_SET_LOAD,
+    TRAIN_SET_STEP,
+    TRAIN_RELEASE
+  } train_state_e;
+
+  train_state_e             train_state;
+  logic                     hold_wanted;
+  logic [8:0]               train_wait;
+  logic [5:0]               sample_count;
+  logic [7:0]               sweep_tap;
+  logic                     train_move_high;
+  logic                     train_load_wait;
+  logic [3:0]               report_pair;
+  logic                     result_send;
+  logic                     result_accept;
+  logic [25:0]              report_word;
+  logic [DATA_PAIRS-1:0]    pattern_error;
+  logic [DATA_PAIRS-1:0]    in_run;
+  logic [6:0]               run_start [DATA_PAIRS];
+  logic [6:0]               best_low [DATA_PAIRS];
+  logic [7:0]               best_length [DATA_PAIRS];
+  logic [6:0]               centre [DATA_PAIRS];
+  logic [DATA_PAIRS-1:0]    eye_found;
+  logic [DATA_PAIRS-1:0]    mismatch;
+
+  assign tap_accept = tap_state == TAP_IDLE
+                   && (train_state == TRAIN_IDLE || train_state == TRAIN_HOLD || train_state == TRAIN_RELEASE);
+
+  assign mismatch = ({raw_or[1], raw_i} ^ PATTERN_I) | ({raw_or[0], raw_q} ^ PATTERN_Q);
+
+  // Pick the centre of the reported pair's run
+  // A run that reaches an end of the range shows only one edge, so the
+  // centre is put HALF_EYE taps from the edge that it does show.
+  logic [6:0] report_low;
+  logic [7:0] report_length;
+  logic [6:0] report_high;
+  logic [7:0] report_sum;
+  logic [6:0] report_centre;
+  logic       report_found;
+
+  assign report_low    = best_low[report_pair];
+  assign report_length = best_length[report_pair];
+  assign report_high   = 7'(report_low + report_length - 8'd1);
+  assign report_sum    = {1'b0, report_low} + {1'b0, report_high};
+  assign report_found  = report_length >= 8'(MIN_EYE);
+
+  always_comb
+    if (report_low == 7'd0 && report_high != 7'(LAST_TAP))
+      report_centre = report_high > 7'(HALF_EYE) ? 7'(report_high - 7'(HALF_EYE)) : 7'd0;
+    else if (report_low != 7'd0 && report_high == 7'(LAST_TAP))
+      report_centre = report_low < 7'(LAST_TAP - HALF_EYE) ? 7'(report_low + 7'(HALF_EYE)) : 7'(LAST_TAP);
+    else
+      report_centre = 7'(report_sum >> 1);
+
+  // Keep the hold across an adc reset
+  // The ADC may still send its pattern after a reset that cuts a training
+  // short, so the samples stay held until a new training resumes them.
+  initial begin
+    hold_wanted = 1'b0;
+    hold        = 1'b0;
+  end
+
+  assign holding = hold;
+
+  always_ff @(posedge adc_clk)
+    if (rst_adc) begin
+      train_state     <= hold_wanted ? TRAIN_HOLD : TRAIN_IDLE;
+      train_move_high <= 1'b0;
+      result_send     <= 1'b0;
+    end else begin
+      case (train_state)
+        TRAIN_IDLE, TRAIN_HOLD: ;
+
+        // Return every data pair to tap 0
+        TRAIN_LOAD: begin
+          train_load_wait <= 1'b0;
+          if (!train_load_wait) begin
+            sweep_tap   <= '0;
+            in_run      <= '0;
+            train_state <= TRAIN_SETTLE;
+            for (int pair = 0; pair < DATA_PAIRS; pair++) begin
+              best_low[pair]    <= '0;
+              best_length[pair] <= '0;
+            end
+          end
+        end
+
+        // Let the new delay reach the fabric registers
+        TRAIN_SETTLE: begin
+          train_wait    <= train_wait - 1'b1;
+          sample_count  <= '0;
+          pattern_error <= '0;
+          if (train_wait == '0)
+            train_state <= TRAIN_CHECK;
+        end
+
+        // Compare the samples of this tap with the pattern
+        TRAIN_CHECK: begin
+          sample_count  <= sample_count + 1'b1;
+          pattern_error <= pattern_error | mismatch;
+          if (sample_count == 6'(SAMPLES_PER_TAP - 1))
+            train_state <= TRAIN_RECORD;
+        end
+
+        // Open or close each pair's run of clean taps
+        // Tap 128 stands for the end of the range, where every run closes.
+        TRAIN_RECORD: begin
+          for (int pair = 0; pair < DATA_PAIRS; pair++) begin
+            if (!pattern_error[pair] && !sweep_tap[7] && !in_run[pair]) begin
+              in_run[pair]    <= 1'b1;
+              run_start[pair] <= sweep_tap[6:0];
+            end else if ((pattern_error[pair] || sweep_tap[7]) && in_run[pair]) begin
+              in_run[pair] <= 1'b0;
+              if (sweep_tap - {1'b0, run_start[pair]} > best_length[pair]) begin
+                best_low[pair]    <= run_start[pair];
+                best_length[pair] <= sweep_tap - {1'b0, run_start[pair]};
+              end
+            end
+          end
+          if (sweep_tap[7]) begin
+            report_pair <= '0;
+            train_state <= TRAIN_REPORT;
+          end else if (sweep_tap == 8'(LAST_TAP)) begin
+            sweep_tap <= sweep_tap + 1'b1;
+          end else begin
+            train_state <= TRAIN_MOVE;
+          end
+        end
+
+        // Step every data pair up by one tap
+        TRAIN_MOVE:
+          if (!train_move_high) begin
+            train_move_high <= 1'b1;
+          end else begin
+            train_move_high <= 1'b0;
+            sweep_tap       <= sweep_tap + 1'b1;
+            train_wait      <= 9'(SETTLE_CYCLES - 1);
+            train_state     <= TRAIN_SETTLE;
+          end
+
+        // Send each pair's run and centre to ctl
+        TRAIN_REPORT:
+          if (!result_send) begin
+            result_send <= 1'b1;
+            report_word <= {report_found, report_centre, report_found ? report_high : 7'd0,
+                            report_found ? report_low : 7'd0, report_pair};
+            centre[report_pair]    <= report_centre;
+            eye_found[report_pair] <= report_found;
+          end else if (result_accept) begin
+            result_send <= 1'b0;
+            report_pair <= report_pair + 1'b1;
+            if (report_pair == 4'(DATA_PAIRS - 1)) begin
+              train_load_wait <= 1'b1;
+              train_state     <= TRAIN_SET_LOAD;
+            end
+          end
+
+        // Reload the pairs with an eye and step them to their centres
+        TRAIN_SET_LOAD: begin
+          train_load_wait <= 1'b0;
+          sweep_tap       <= '0;
+          if (!train_load_wait)
+            train_state <= TRAIN_SET_STEP;
+        end
+
+        TRAIN_SET_STEP:
+          if (!train_move_high) begin
+            train_move_high <= 1'b1;
+          end else begin
+            train_move_high <= 1'b0;
+            sweep_tap       <= sweep_tap + 1'b1;
+            if (sweep_tap == 8'(LAST_TAP - 1))
+              train_state <= TRAIN_HOLD;
+          end
+
+        // Wait for the ADC to leave its test pattern and for any tap write
+        TRAIN_RELEASE: begin
+          if (train_wait != '0)
+            train_wait <= train_wait - 1'b1;
+          else if (tap_state == TAP_IDLE && !tap_pending) begin
+            hold_wanted <= 1'b0;
+            train_state <= TRAIN_IDLE;
+          end
+        end
+
+        default:
+          train_state <= TRAIN_IDLE;
+      endcase
+
+      // Take a command in any state, so that a new hold restarts a training
+      // cut short by a ctl reset.
+      if (deskew_pending) begin
+        result_send     <= 1'b0;
+        train_move_high <= 1'b0;
+        case (deskew_command_adc)
+          COMMAND_HOLD: begin
+            hold_wanted <= 1'b1;
+            train_state <= TRAIN_HOLD;
+          end
+          COMMAND_SWEEP: begin
+            hold_wanted     <= 1'b1;
+            train_load_wait <= 1'b1;
+            train_wait      <= 9'(PATTERN_WAIT - 1);
+            train_state     <= TRAIN_LOAD;
+          end
+          COMMAND_RESUME: begin
+            train_wait  <= 9'(PATTERN_WAIT - 1);
+            train_state <= TRAIN_RELEASE;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+  // Hold the sample stream on frame pair boundaries
+  // The last sample before a hold ends an odd frame and the first after it
+  // starts one, so that ring_pack is never left with an unpaired frame.
+  always_ff @(posedge adc_clk)
+    if (!hold && hold_wanted && (rst_adc || !running || next_index[6:0] == 7'h7F))
+      hold <= 1'b1;
+    else if (hold && !hold_wanted && !rst_adc && (!running || next_index[6:0] == 7'h3F))
+      hold <= 1'b0;
+
+  handshake_cdc #(
+      .WIDTH(26)
+  ) result_crossing (
+      .src_clk  (adc_clk),
+      .src_rst  (rst_adc),
+      .src_valid(result_send),
+      .src_ready(result_accept),
+      .src_data (report_word),
+      .dst_clk  (clk_ctl),
+      .dst_rst  (rst_ctl),
+      .dst_valid(result_valid),
+      .dst_ready(result_ready),
+      .dst_data ({result_found, result_tap, result_high, result_low, result_pair})
+  );
+
+  // Drive the delay lines from the tap writes and the sweep
+  always_ff @(posedge adc_clk)
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      delay_loadn[pair] <= !(tap_state == TAP_LOAD && tap_target == 4'(pair));
+      delay_move[pair]  <= tap_move_high && tap_target == 4'(pair);
+      if (pair < DATA_PAIRS) begin
+        if (train_state == TRAIN_LOAD || (train_state == TRAIN_SET_LOAD && eye_found[pair]))
+          delay_loadn[pair] <= 1'b0;
+        if ((train_state == TRAIN_MOVE && train_move_high)
+            || (train_state == TRAIN_SET_STEP && train_move_high && eye_found[pair]
+                && sweep_tap < {1'b0, centre[pair]}))
+          delay_move[pair] <= 1'b1;
+      end
+    end
 
   // Find PPS rising edges
   // The edge is placed at this cycle when the falling-edge sample before it

@@ -67,6 +67,9 @@ module register_file
     input  logic [31:0]     snapshot_status,
     output logic            adc_spi_write,
     output logic [31:0]     adc_spi_data,
+    output logic            deskew_request,
+    input  logic [31:0]     deskew_status,
+    input  logic [31:0]     deskew_pair [13],
 
     // channelizer
     output logic            calibrate,
@@ -191,6 +194,8 @@ module register_file
     READ_LOCK_THRESHOLD,
     READ_CN0_THRESHOLD,
     READ_ADC_TAP,
+    READ_DESKEW_STATUS,
+    READ_DESKEW_PAIR,
     READ_MDIO_STATUS
   } read_source_e;
 
@@ -225,6 +230,7 @@ module register_file
       16'h0105: request_source = READ_SECOND_SET;
       16'h0106: request_source = READ_OSCILLATOR_TRIM;
       16'h0211: request_source = READ_SNAPSHOT_STATUS;
+      16'h0214: request_source = READ_DESKEW_STATUS;
       16'h0401: request_source = READ_CALIBRATE_STATUS;
       16'h0800: request_source = READ_DETECT_THRESHOLD;
       16'h0801: request_source = READ_ACQUISITION_BUSY;
@@ -238,6 +244,8 @@ module register_file
       default:
         if (reg_request.address >= 16'h0200 && reg_request.address <= 16'h020C)
           request_source = READ_ADC_TAP;
+        else if (reg_request.address >= 16'h0220 && reg_request.address <= 16'h022C)
+          request_source = READ_DESKEW_PAIR;
     endcase
   end
 
@@ -281,6 +289,8 @@ module register_file
       READ_LOCK_THRESHOLD:    local_value = lock_threshold;
       READ_CN0_THRESHOLD:     local_value = {16'd0, cn0_threshold};
       READ_ADC_TAP:           local_value = {25'd0, adc_tap[address[3:0]]};
+      READ_DESKEW_STATUS:     local_value = deskew_status;
+      READ_DESKEW_PAIR:       local_value = deskew_pair[address[3:0]];
       READ_MDIO_STATUS:       local_value = {mdio_busy, !phy_reset_n, mdio_refused, 13'd0, mdio_value};
       default:                local_value = '0;
     endcase
@@ -426,6 +436,7 @@ module register_file
       adc_tap_write      <= 1'b0;
       snapshot_trigger   <= '0;
       adc_spi_write      <= 1'b0;
+      deskew_request     <= 1'b0;
       calibrate          <= 1'b0;
       gain_write         <= 1'b0;
     end else begin
@@ -439,6 +450,7 @@ module register_file
       adc_tap_write      <= 1'b0;
       snapshot_trigger   <= '0;
       adc_spi_write      <= 1'b0;
+      deskew_request     <= 1'b0;
       calibrate          <= 1'b0;
       gain_write         <= 1'b0;
 
@@ -497,6 +509,7 @@ module register_file
             adc_spi_data  <= access.data;
             adc_spi_write <= 1'b1;
           end
+          16'h0213: deskew_request   <= 1'b1;
           16'h0400: calibrate        <= 1'b1;
           16'h0800: detect_threshold <= access.data[15:0];
           16'h0810: k_phase          <= access.data[5:0];

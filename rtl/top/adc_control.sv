@@ -1,6 +1,10 @@
 // Capture unit control from clk_ctl
 
-module adc_control (
+module adc_control #(
+    // serial frames that switch the ADC's test pattern on and off
+    parameter logic [23:0] PATTERN_ON_COMMAND  = 24'h000D08,
+    parameter logic [23:0] PATTERN_OFF_COMMAND = 24'h000D00
+) (
     input  logic        clk_ctl,
     input  logic        rst_ctl,
     // tap writes from the registers
@@ -15,6 +19,28 @@ module adc_control (
     input  logic        tap_ready,
     output logic [3:0]  tap_pair,
     output logic [6:0]  tap_value,
+    // deskew request and results for the registers
+    input  logic        deskew_request,
+    output logic [31:0] deskew_status,
+    output logic [31:0] deskew_pair [13],
+    // capture unit deskew ports
+    output logic        deskew_valid,
+    input  logic        deskew_ready,
+    output logic [1:0]  deskew_command,
+    input  logic        result_valid,
+    output logic        result_ready,
+    input  logic [3:0]  result_pair,
+    input  logic [6:0]  result_low,
+    input  logic [6:0]  result_high,
+    input  logic [6:0]  result_tap,
+    input  logic        result_found,
+    input  logic        capture_holding,
+    // ADC serial port, shared between the host and the deskew sequence
+    input  logic        host_spi_write,
+    input  logic [23:0] host_spi_data,
+    output logic        spi_write,
+    output logic [23:0] spi_data,
+    input  logic        spi_busy,
     // index load after every adc-domain reset
     input  logic        rst_adc,
     output logic        adc_in_reset,
@@ -26,6 +52,10 @@ module adc_control (
 );
 
   localparam logic [3:0] PPS_PAIR = 4'd13;
+  localparam int DATA_PAIRS = 13;
+  localparam logic [1:0] COMMAND_HOLD   = 2'd1;
+  localparam logic [1:0] COMMAND_SWEEP  = 2'd2;
+  localparam logic [1:0] COMMAND_RESUME = 2'd3;
 
   logic       adc_pending;
   logic [3:0] adc_pending_pair;
@@ -35,11 +65,47 @@ module adc_control (
   logic [6:0] pps_pending_value;
   logic       running_seen;
   logic       load_sent;
+  logic [DATA_PAIRS-1:0] restore;
+  logic [3:0] restore_pair;
+
+  // Taps in use and the last deskew result
+  // These describe the delay lines, which keep their taps across every
+  // reset, so they are loaded at configuration and never reset.
+  logic [6:0]            tap_in_use [DATA_PAIRS];
+  logic [6:0]            eye_low [DATA_PAIRS];
+  logic [6:0]            eye_high [DATA_PAIRS];
+  logic [DATA_PAIRS-1:0] eye_missing;
+  logic [7:0]            trainings;
+  logic                  passed;
+  logic                  failed;
+  logic                  deskew_wanted;
+
+  initial begin
+    for (int pair = 0; pair < DATA_PAIRS; pair++) begin
+      tap_in_use[pair] = '0;
+      eye_low[pair]    = '0;
+      eye_high[pair]   = '0;
+    end
+    eye_missing   = '1;
+    trainings     = '0;
+    passed        = 1'b0;
+    failed        = 1'b0;
+    deskew_wanted = 1'b1;
+  end
+
+  // Pick the lowest pair still to be restored
+  always_comb begin
+    restore_pair = '0;
+    for (int pair = DATA_PAIRS - 1; pair >= 0; pair--)
+      if (restore[pair])
+        restore_pair = 4'(pair);
+  end
 
   // Queue one tap write of each kind, PPS first
   // Every adc-domain reset returns the delay lines to their defaults, so all
-  // 14 taps are written again from the registers once the reset ends, and a
-  // write cut by the reset is made again then.
+  // 14 taps are written again once the reset ends, and a write cut by the
+  // reset is made again then. Pairs without an eye after a deskew sweep are
+  // returned to their earlier taps before the samples flow again.
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       adc_pending     <= 1'b0;
@@ -47,11 +113,13 @@ module adc_control (
       tap_valid       <= 1'b0;
       replay          <= 1'b0;
       replay_pair     <= '0;
+      restore         <= '0;
       pps_tap_applied <= '0;
     end else if (adc_in_reset) begin
       tap_valid       <= 1'b0;
       replay          <= 1'b1;
       replay_pair     <= '0;
+      restore         <= '0;
       pps_tap_applied <= '0;
     end else begin
       if (adc_tap_write) begin
@@ -67,14 +135,21 @@ module adc_control (
         tap_valid <= 1'b0;
         if (tap_pair == PPS_PAIR)
           pps_tap_applied <= tap_value;
+        else
+          tap_in_use[tap_pair] <= tap_value;
       end else if (!tap_valid) begin
         if (replay) begin
           tap_valid   <= 1'b1;
           tap_pair    <= replay_pair;
-          tap_value   <= replay_pair == PPS_PAIR ? pps_tap_value : adc_tap[replay_pair];
+          tap_value   <= replay_pair == PPS_PAIR ? pps_tap_value : tap_in_use[replay_pair];
           replay_pair <= replay_pair + 1'b1;
           if (replay_pair == PPS_PAIR)
             replay <= 1'b0;
+        end else if (restore != '0) begin
+          tap_valid              <= 1'b1;
+          tap_pair               <= restore_pair;
+          tap_value              <= tap_in_use[restore_pair];
+          restore[restore_pair]  <= 1'b0;
         end else if (pps_pending && !pps_tap_write) begin
           tap_valid   <= 1'b1;
           tap_pair    <= PPS_PAIR;
@@ -87,12 +162,166 @@ module adc_control (
           adc_pending <= 1'b0;
         end
       end
+
+      if (result_valid && !result_found)
+        restore[result_pair] <= 1'b1;
+      if (result_valid && result_found)
+        tap_in_use[result_pair] <= result_tap;
     end
+
+  // Deskew sequence
+  // The capture unit holds its samples, the ADC is put into its test
+  // pattern, the capture unit sweeps the data pairs and sets their taps, and
+  // the ADC is returned to normal output before the samples flow again. A
+  // request waits until the capture unit runs, and a training cut short by
+  // any reset starts again from the beginning.
+  typedef enum logic [2:0] {
+    DESKEW_IDLE,
+    DESKEW_HOLD,
+    DESKEW_PATTERN_ON,
+    DESKEW_SWEEP,
+    DESKEW_PATTERN_OFF,
+    DESKEW_RESUME
+  } deskew_step_e;
+
+  deskew_step_e deskew_step;
+  logic         deskew_spi_write;
+  logic [23:0]  deskew_spi_data;
+  logic         host_frame;
+  logic [23:0]  host_frame_data;
+  logic         spi_started;
+  logic [3:0]   results_seen;
+  logic [DATA_PAIRS-1:0] missing_now;
+
+  assign result_ready = 1'b1;
+
+  logic training_end;
+  logic holding_seen;
+
+  assign training_end = deskew_step == DESKEW_RESUME && !deskew_valid && !holding_seen && !rst_ctl
+                     && !adc_in_reset;
+
+  always_ff @(posedge clk_ctl)
+    if (deskew_request)
+      deskew_wanted <= 1'b1;
+    else if (training_end)
+      deskew_wanted <= 1'b0;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl || adc_in_reset) begin
+      deskew_step  <= DESKEW_IDLE;
+      deskew_valid     <= 1'b0;
+      deskew_spi_write <= 1'b0;
+      spi_started      <= 1'b0;
+    end else begin
+      deskew_spi_write <= 1'b0;
+      if (deskew_valid && deskew_ready)
+        deskew_valid <= 1'b0;
+      if (spi_busy)
+        spi_started <= 1'b1;
+
+      case (deskew_step)
+        DESKEW_IDLE:
+          if (deskew_wanted && running_seen && !replay && !tap_valid) begin
+            deskew_valid   <= 1'b1;
+            deskew_command <= COMMAND_HOLD;
+            deskew_step    <= DESKEW_HOLD;
+          end
+
+        // Send the pattern command once the hold has left and the port is free
+        DESKEW_HOLD:
+          if (!deskew_valid && !spi_busy && !host_frame && !spi_write) begin
+            deskew_spi_write <= 1'b1;
+            deskew_spi_data  <= PATTERN_ON_COMMAND;
+            spi_started      <= 1'b0;
+            deskew_step      <= DESKEW_PATTERN_ON;
+          end
+
+        DESKEW_PATTERN_ON:
+          if (spi_started && !spi_busy) begin
+            deskew_valid   <= 1'b1;
+            deskew_command <= COMMAND_SWEEP;
+            results_seen   <= '0;
+            missing_now    <= '0;
+            deskew_step    <= DESKEW_SWEEP;
+          end
+
+        // Collect one result per data pair
+        DESKEW_SWEEP: begin
+          if (result_valid) begin
+            results_seen <= results_seen + 1'b1;
+            missing_now[result_pair] <= !result_found;
+          end
+          if (results_seen == 4'(DATA_PAIRS)) begin
+            deskew_spi_write <= 1'b1;
+            deskew_spi_data  <= PATTERN_OFF_COMMAND;
+            spi_started      <= 1'b0;
+            deskew_step      <= DESKEW_PATTERN_OFF;
+          end
+        end
+
+        // Resume once the ADC is back and every restored tap has left
+        DESKEW_PATTERN_OFF:
+          if (spi_started && !spi_busy && restore == '0 && !tap_valid) begin
+            deskew_valid   <= 1'b1;
+            deskew_command <= COMMAND_RESUME;
+            deskew_step    <= DESKEW_RESUME;
+          end
+
+        // End once the samples flow again
+        DESKEW_RESUME:
+          if (training_end)
+            deskew_step <= DESKEW_IDLE;
+
+        default:
+          deskew_step <= DESKEW_IDLE;
+      endcase
+    end
+
+  // Keep each pair's eye and the outcome of the last whole training
+  always_ff @(posedge clk_ctl)
+    if (!rst_ctl && !adc_in_reset) begin
+      if (deskew_step == DESKEW_SWEEP && result_valid) begin
+        eye_low[result_pair]  <= result_low;
+        eye_high[result_pair] <= result_high;
+      end
+      if (training_end) begin
+        eye_missing <= missing_now;
+        passed      <= missing_now == '0;
+        failed      <= missing_now != '0;
+        trainings   <= trainings + 1'b1;
+      end
+    end
+
+  assign deskew_status = {3'd0, eye_missing & {DATA_PAIRS{failed}}, trainings, 5'd0, failed, passed,
+                          deskew_wanted};
+
+  for (genvar pair = 0; pair < DATA_PAIRS; pair++) begin : pair_word
+    assign deskew_pair[pair] = {5'd0, eye_missing[pair], eye_high[pair] != 7'd127, eye_low[pair] != 7'd0,
+                                1'b0, tap_in_use[pair], 1'b0, eye_high[pair], 1'b0, eye_low[pair]};
+  end
+
+  // Share the serial port
+  // Host frames are dropped while the deskew sequence owns the port, as
+  // adc_spi drops them while a frame is being sent.
+  always_ff @(posedge clk_ctl) begin
+    host_frame      <= host_spi_write && deskew_step == DESKEW_IDLE && !rst_ctl;
+    host_frame_data <= host_spi_data;
+  end
+
+  assign spi_write = deskew_spi_write || host_frame;
+  assign spi_data  = deskew_spi_write ? deskew_spi_data : host_frame_data;
 
   sync_bit adc_reset_sync (
       .clk(clk_ctl),
       .d  (rst_adc),
       .q  (adc_in_reset)
+  );
+
+  sync_bit holding_sync (
+      .clk(clk_ctl),
+      .d  (capture_holding),
+      .q  (holding_seen)
   );
 
   sync_bit running_sync (

@@ -119,6 +119,17 @@ module corridor_top
   logic        tap_ready;
   logic [3:0]  tap_pair;
   logic [6:0]  tap_value;
+  logic        deskew_valid;
+  logic        deskew_ready;
+  logic [1:0]  deskew_command;
+  logic        deskew_result_valid;
+  logic        deskew_result_ready;
+  logic [3:0]  deskew_result_pair;
+  logic [6:0]  deskew_result_low;
+  logic [6:0]  deskew_result_high;
+  logic [6:0]  deskew_result_tap;
+  logic        deskew_result_found;
+  logic        capture_holding;
   logic        index_valid;
   logic        index_ready;
   logic [47:0] index_value;
@@ -158,6 +169,17 @@ module corridor_top
       .tap_ready         (tap_ready),
       .tap_pair          (tap_pair),
       .tap_value         (tap_value),
+      .deskew_valid      (deskew_valid),
+      .deskew_ready      (deskew_ready),
+      .deskew_command    (deskew_command),
+      .result_valid      (deskew_result_valid),
+      .result_ready      (deskew_result_ready),
+      .result_pair       (deskew_result_pair),
+      .result_low        (deskew_result_low),
+      .result_high       (deskew_result_high),
+      .result_tap        (deskew_result_tap),
+      .result_found      (deskew_result_found),
+      .holding           (capture_holding),
       .index_valid       (index_valid),
       .index_ready       (index_ready),
       .index_value       (index_value),
@@ -840,6 +862,11 @@ module corridor_top
   logic        adc_spi_write;
   logic [31:0] adc_spi_data;
   logic [31:0] spi_status;
+  logic        spi_write;
+  logic [23:0] spi_data;
+  logic        deskew_request;
+  logic [31:0] deskew_status;
+  logic [31:0] deskew_pair [13];
   logic        external_valid;
   logic [15:0] external_address;
   logic        external_done;
@@ -859,6 +886,25 @@ module corridor_top
       .tap_ready      (tap_ready),
       .tap_pair       (tap_pair),
       .tap_value      (tap_value),
+      .deskew_request (deskew_request),
+      .deskew_status  (deskew_status),
+      .deskew_pair    (deskew_pair),
+      .deskew_valid   (deskew_valid),
+      .deskew_ready   (deskew_ready),
+      .deskew_command (deskew_command),
+      .result_valid   (deskew_result_valid),
+      .result_ready   (deskew_result_ready),
+      .result_pair    (deskew_result_pair),
+      .result_low     (deskew_result_low),
+      .result_high    (deskew_result_high),
+      .result_tap     (deskew_result_tap),
+      .result_found   (deskew_result_found),
+      .capture_holding(capture_holding),
+      .host_spi_write (adc_spi_write),
+      .host_spi_data  (adc_spi_data[23:0]),
+      .spi_write      (spi_write),
+      .spi_data       (spi_data),
+      .spi_busy       (spi_status[31]),
       .rst_adc        (rst_adc),
       .adc_in_reset   (adc_reset_at_ctl),
       .capture_running(capture_running),
@@ -871,8 +917,8 @@ module corridor_top
   adc_spi spi (
       .clk_ctl(clk_ctl),
       .rst_ctl(rst_ctl),
-      .write  (adc_spi_write),
-      .data   (adc_spi_data[23:0]),
+      .write  (spi_write),
+      .data   (spi_data),
       .status (spi_status),
       .sclk   (adc_sclk),
       .csn    (adc_csn),
@@ -988,6 +1034,9 @@ module corridor_top
       .snapshot_status    (snapshot_status),
       .adc_spi_write      (adc_spi_write),
       .adc_spi_data       (adc_spi_data),
+      .deskew_request     (deskew_request),
+      .deskew_status      (deskew_status),
+      .deskew_pair        (deskew_pair),
       .calibrate          (calibrate),
       .calibrate_status   ({calibrations_done, 15'd0, cal_running}),
       .gain_write         (gain_write),

@@ -8,19 +8,32 @@ module adc_lvds_model #(
     // data to DCO skew and clock jitter, assumed in the I/O budget
     parameter integer SKEW_PS      = 300,
     parameter integer JITTER_PS    = 100,
+    // spread of each data edge, early or late, which closes the eye
+    parameter integer SETTLE_PS    = 1100,
     parameter integer SEED         = 1,
     // receiver clock tree insertion, added to the DCO edges only
-    parameter integer DCO_INSERTION_PS = 0
+    parameter integer DCO_INSERTION_PS = 0,
+    // test mode register and the fixed words of the test pattern, over-range
+    // bit on top
+    parameter logic [12:0] TEST_MODE_ADDRESS = 13'h00D,
+    parameter logic [12:0] PATTERN_I         = 13'h0A5A,
+    parameter logic [12:0] PATTERN_Q         = 13'h15A5
 ) (
     output logic [11:0] adc_d_p,
     output logic [11:0] adc_d_n,
     output logic        adc_or_p,
     output logic        adc_or_n,
     output logic        adc_dco_p,
-    output logic        adc_dco_n
+    output logic        adc_dco_n,
+    input  logic        spi_sclk,
+    input  logic        spi_csn,
+    input  logic        spi_mosi
 );
 
   // Settings, changed by the testbench before start()
+  real    settle_ps = real'(SETTLE_PS);
+  real    insertion_ps = real'(DCO_INSERTION_PS);
+  bit     spi_ignored = 1'b0;
   real    offset_ppm = 0.0;
   real    wander_ppm = 0.0;
   real    wander_period_us = 1000.0;
@@ -33,13 +46,18 @@ module adc_lvds_model #(
   longint stimulus_words = 0;
   longint position = 0;
   longint word_position = -1;
+  longint pattern_words = 0;
   bit     running = 1'b0;
   bit     exhausted = 1'b0;
+  bit     test_mode = 1'b0;
+  integer spi_frames = 0;
   integer errors = 0;
 
   integer file = 0;
   integer random_state = SEED;
+  integer settle_state = SEED + 1;
   real    skew [13];
+  logic [12:0] stuck = '0;
   real    clock_time = 0.0;
   bit     stop_request = 1'b0;
   real    stop_time = 0.0;
@@ -63,8 +81,9 @@ module adc_lvds_model #(
 
   // Pick each pair's fixed skew within the budget
   // Each pair sits at one edge of the budget, early or late, so that the data
-  // pins change at two times per bit instead of thirteen, which is what the
-  // simulator pays for. +adc_uniform_skew spreads them uniformly instead.
+  // pins change at few times per bit, which is what the simulator pays for.
+  // +adc_uniform_skew spreads them uniformly instead, and a testbench can set
+  // each pair with set_skew() before start().
   bit uniform_skew = 1'b0;
 
   initial begin
@@ -77,7 +96,51 @@ module adc_lvds_model #(
     end
   end
 
-  // Open the stimulus, or fall back to the count pattern
+  task automatic set_skew(input int pair, input real skew_ps);
+    if (skew_ps < -real'(SKEW_PS) || skew_ps > real'(SKEW_PS)) begin
+      $display("%s: ERROR skew %0.1f ps of pair %0d is outside +-%0d ps", NAME, skew_ps, pair, SKEW_PS);
+      errors = errors + 1;
+    end
+    skew[pair] = skew_ps;
+  endtask
+
+  // Hold a pair low, as a broken trace would
+  task automatic stick_pair(input int pair);
+    stuck[pair] = 1'b1;
+  endtask
+
+  // Receive serial frames
+  // A frame is 24 bits, taken on the rising clock edge while csn is low:
+  // read flag, two length bits, a 13-bit address and one data byte. Only a
+  // write of the test mode register acts, and it takes effect with the next
+  // word once csn rises.
+  logic [23:0] spi_shift = '0;
+  integer      spi_bits = 0;
+
+  always @(negedge spi_csn)
+    spi_bits = 0;
+
+  always @(posedge spi_sclk)
+    if (!spi_csn) begin
+      spi_shift = {spi_shift[22:0], spi_mosi};
+      spi_bits = spi_bits + 1;
+    end
+
+  always @(posedge spi_csn)
+    if (spi_ignored) begin
+      spi_bits = 0;
+    end else if (spi_bits == 24) begin
+      spi_frames = spi_frames + 1;
+      if (!spi_shift[23] && spi_shift[20:8] == TEST_MODE_ADDRESS) begin
+        test_mode = spi_shift[7:0] != 8'd0;
+        $display("%s: test pattern %s at %0t ps", NAME, test_mode ? "on" : "off", $time);
+      end
+    end else if (spi_bits != 0) begin
+      $display("%s: ERROR serial frame of %0d bits at %0t ps", NAME, spi_bits, $time);
+      errors = errors + 1;
+    end
+
+  // Open the stimulus, or fall back to a count pattern
   task automatic open_stimulus();
     if (stimulus == "")
       return;
@@ -94,8 +157,9 @@ module adc_lvds_model #(
   function automatic logic [31:0] next_word();
     logic [7:0] bytes [4];
     integer     got;
+    // Step I by 0x9E5 (0.618 of full scale) so that every bit toggles often
     if (file == 0) begin
-      pattern_count = pattern_count + 1;
+      pattern_count = pattern_count + 32'h9E5;
       return {6'b0, 2'b00, pattern_count[11:0], ~pattern_count[11:0]};
     end
     for (int k = 0; k < 4; k++) begin
@@ -135,21 +199,27 @@ module adc_lvds_model #(
   endtask
 
   // Set every data pair after its own skew, from the start of the data window
-  // The pairs are changed in time order from this one process. Verilator runs
-  // an intra-assignment delay inside a task as a blocking wait, so a loop of
-  // delayed assignments would launch the pairs one after another.
+  // Every edge of a word comes either at its skew or settle_ps later, picked
+  // at random for the whole word, so a sample taken in between is wrong
+  // whenever the bit changes and the edge is late. One shift for all pairs
+  // keeps the number of simulator time steps, and one edge per bit keeps
+  // every pulse longer than the DELAYF model can delay it (its delayed
+  // assignment runs as a blocking wait in Verilator and drops shorter ones).
+  // The pairs are changed in time order from this one process.
   task automatic launch(input real start, input logic [11:0] data, input logic over);
     logic [12:0] bits;
     logic [12:0] pending;
     real         earliest;
-    bits = {over, data};
+    real         late;
+    bits = {over, data} & ~stuck;
     pending = bits ^ {adc_or_p, adc_d_p};
+    late = settle_ps > 0.0 && $random(settle_state) % 2 != 0 ? settle_ps : 0.0;
     while (pending != '0) begin
       earliest = 1.0e30;
       for (int pair = 0; pair < 13; pair++)
         if (pending[pair] && skew[pair] < earliest)
           earliest = skew[pair];
-      wait_until(start + earliest + SKEW_PS);
+      wait_until(start + earliest + late + SKEW_PS);
       for (int pair = 0; pair < 13; pair++)
         if (pending[pair] && skew[pair] == earliest) begin
           if (pair == 12)
@@ -169,33 +239,52 @@ module adc_lvds_model #(
   endtask
 
   task automatic start();
+    if (2.0 * SKEW_PS + settle_ps >= PERIOD_PS / 2.0) begin
+      $display("%s: ERROR skew and settling time fill the whole bit", NAME);
+      errors = errors + 1;
+    end
     open_stimulus();
     running = 1'b1;
   endtask
 
-  // The delayed DCO edge must still come before the next data window opens
+  // Run the DCO from the edge times that the data process queues
+  // The DCO edge lies in the middle of each 5 ns bit before insertion, and
+  // its own process lets the insertion reach past the next data edge.
+  real    rise_times [4];
+  real    fall_times [4];
+  longint edges_queued = 0;
+  longint edges_sent = 0;
+
   initial
-    if (DCO_INSERTION_PS + JITTER_PS / 2 >= PERIOD_PS / 4.0 - SKEW_PS) begin
-      $display("%s: ERROR DCO insertion of %0d ps overlaps the data window", NAME, DCO_INSERTION_PS);
-      errors = errors + 1;
+    forever begin
+      wait (edges_queued > edges_sent);
+      wait_until(rise_times[2'(edges_sent % 4)]);
+      adc_dco_p = 1'b1;
+      wait_until(fall_times[2'(edges_sent % 4)]);
+      adc_dco_p = 1'b0;
+      edges_sent = edges_sent + 1;
     end
 
-  // Run the DCO and the data
-  // The DCO edge lies in the middle of each 5 ns bit, so the data of a
-  // rising edge changes a quarter period before it.
+  // Run the data
+  // The data of a rising edge changes a quarter period before it.
   initial begin
     logic [31:0] word;
     real         period;
     real         jitter;
+    real         last_fall;
     wait (running);
     clock_time = $realtime + PERIOD_PS;
+    last_fall = $realtime;
     forever begin
       word = next_word();
 
       // Stop for a gap record and restart at a random phase
       // A request counts from the DCO edge before insertion, as it would
       // without the insertion.
-      if (word[31] || (stop_request && stop_time <= $realtime - DCO_INSERTION_PS)) begin
+      period = period_now();
+      wait_until(last_fall + insertion_ps < clock_time - period / 4.0 - SKEW_PS
+                 ? last_fall + insertion_ps : clock_time - period / 4.0 - SKEW_PS);
+      if (word[31] || (stop_request && stop_time <= last_fall)) begin
         real duration;
         if (word[31])
           duration = real'(word[30:0]) * PERIOD_PS;
@@ -212,23 +301,31 @@ module adc_lvds_model #(
         end
       end
 
+      // Replace the word by the pattern in test mode, and use up the stimulus
+      // word all the same, so that stimulus positions stay on the sample index
+      if (test_mode) begin
+        word = {6'b0, PATTERN_I[12], PATTERN_Q[12], PATTERN_I[11:0], PATTERN_Q[11:0]};
+        pattern_words = pattern_words + 1;
+      end
+
       period = period_now();
       jitter = (uniform() - 0.5) * JITTER_PS;
 
-      // I around the rising edge
+      // Queue the DCO edges of this word
+      wait (edges_queued - edges_sent < 3);
+      rise_times[2'(edges_queued % 4)] = clock_time + jitter + insertion_ps;
+      fall_times[2'(edges_queued % 4)] = clock_time + period / 2.0 + jitter + insertion_ps;
+      edges_queued = edges_queued + 1;
+
+      // I around the rising edge, Q around the falling edge
       wait_until(clock_time - period / 4.0 - SKEW_PS);
       word_position = position;
       launch(clock_time - period / 4.0 - SKEW_PS, word[23:12], word[25]);
-      wait_until(clock_time + jitter + DCO_INSERTION_PS);
-      adc_dco_p = 1'b1;
-
-      // Q around the falling edge
       launch(clock_time + period / 4.0 - SKEW_PS, word[11:0], word[24]);
-      wait_until(clock_time + period / 2.0 + jitter + DCO_INSERTION_PS);
-      adc_dco_p = 1'b0;
 
       sent = sent + 1;
       position = position + 1;
+      last_fall = clock_time + period / 2.0;
       clock_time = clock_time + period;
     end
   end

@@ -18,7 +18,6 @@ HOST_PORT = 50001
 BROADCAST = (1 << 48) - 1
 RESPONSE_DEADLINE_US = 40.0
 FRAME_GAP_US = 2.0
-ADC_TAP = 64
 THRESHOLD_WINDOW = 1223
 
 REGISTERS = {
@@ -29,7 +28,7 @@ REGISTERS = {
     "pps_tap": 0x0100, "pps_phase": 0x0101, "anchor_index_low": 0x0102, "anchor_index_high": 0x0103,
     "anchor_second": 0x0104, "second_set": 0x0105, "oscillator_trim": 0x0106,
     "mdio_command": 0x0010, "mdio_status": 0x0011, "phy_reset": 0x0012,
-    "snapshot_control": 0x0210, "snapshot_status": 0x0211,
+    "snapshot_control": 0x0210, "snapshot_status": 0x0211, "deskew_start": 0x0213, "deskew_status": 0x0214,
     "calibrate": 0x0400, "calibrate_status": 0x0401,
     "detect_threshold": 0x0800, "acq_status": 0x0801,
 }
@@ -197,7 +196,6 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         elif kind == "setup":
             values = [(REGISTERS["board_id"], board), (REGISTERS["measurement_rate"], rate),
                       (REGISTERS["detect_threshold"], threshold), (REGISTERS["pps_tap"], step.get("pps_tap", 20))]
-            values += [(0x0200 + pair, ADC_TAP) for pair in range(13)]
             host.writes(at, values, note="setup")
             if step.get("gains", True):
                 host.writes(at + FRAME_GAP_US, [(gain_address(slot), gains[slot]) for slot in range(params.SLOTS)],

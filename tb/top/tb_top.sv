@@ -98,7 +98,10 @@ module tb_top;
       .adc_or_p (adc_or_p),
       .adc_or_n (adc_or_n),
       .adc_dco_p(adc_dco_p),
-      .adc_dco_n(adc_dco_n)
+      .adc_dco_n(adc_dco_n),
+      .spi_sclk (adc_sclk),
+      .spi_csn  (adc_csn),
+      .spi_mosi (adc_mosi)
   );
 
   assign adc_miso = 1'b1;

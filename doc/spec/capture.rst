@@ -1,0 +1,179 @@
+ADC capture and deskew
+======================
+
+The capture unit (``adc_capture``) takes the 13 data pairs of the ADC (12
+data bits and the over-range bit) and the PPS input through a DELAYF and an
+IDDRX1F each, on ``adc_clk``. It numbers the samples, finds PPS edges and
+fills the raw snapshot buffer. ``adc_control`` in ``clk_ctl`` writes the
+taps, loads the sample index after every adc-domain reset and runs the
+deskew sequence, which sets the tap of every data pair from the ADC's test
+pattern. The PPS tap is never trained, because the station sets it once (see
+*I/O timing budgets*, section *PPS and 10 MHz*).
+
+Deskew sequence
+---------------
+
+A training starts once after configuration and on every write of
+``deskew_start``. It waits until the capture unit runs (the index is loaded)
+and no tap write is queued, and then takes these steps:
+
+1. ``adc_control`` sends *hold*. The capture unit stops ``sample_valid``
+   after the next sample whose index is 127 mod 128. The index runs on.
+2. ``adc_control`` sends ``PATTERN_ON_COMMAND`` over the ADC serial port.
+3. ``adc_control`` sends *sweep*. The capture unit loads every data pair to
+   tap 0, waits ``PATTERN_WAIT`` cycles for the ADC to reach its pattern, and
+   then for each tap from 0 to 127 waits ``SETTLE_CYCLES``, compares
+   ``SAMPLES_PER_TAP`` rising and falling samples of every pair with the
+   pattern bits, and steps all pairs up by one tap.
+4. For each pair the capture unit keeps the longest run of taps with no
+   error, reports the run and the chosen tap to ``adc_control`` pair by pair,
+   and then reloads every pair that has an eye and steps it to its tap.
+5. ``adc_control`` sends ``PATTERN_OFF_COMMAND``. Pairs without an eye are
+   written back to their earlier taps through the tap port.
+6. ``adc_control`` sends *resume*. The capture unit waits ``PATTERN_WAIT``
+   cycles and for the tap port to be idle, and restarts ``sample_valid`` at
+   the next sample whose index is 64 mod 128.
+7. The training ends, and is counted, when ``adc_control`` sees the hold
+   released through a two-flop synchronizer.
+
+The hold starts after an odd frame and ends at the start of one, so the
+channelizer's first output frame after it (``t0 + 7``) is even and
+``ring_pack`` is never left with half a pair. The gap in ``in_valid`` is far
+longer than the 160 cycles that the channelizer needs before an index jump.
+The tap port takes no write while the sweep owns the delay lines, so a tap
+write made during a training is applied after the sweep and replaces the
+trained tap of its pair.
+
+Test pattern
+~~~~~~~~~~~~
+
+The ADC sends the fixed word ``PATTERN_I`` on the rising edge and
+``PATTERN_Q`` on the falling edge, with the over-range bit on top. The two
+words are complements (0x0A5A and 0x15A5), so every pair changes at every
+half bit and shows its eye, and a tap that moves the sample by half a bit
+reads the other word and fails. The serial frames (0x000D08 on, 0x000D00
+off) and the words are assumed until the ADC is chosen. They are parameters
+of ``adc_control`` and ``adc_capture``, and the testbench ADC model takes
+the same ones.
+
+Choice of tap
+~~~~~~~~~~~~~
+
+The eye is about 156 taps wide, wider than the 128 taps of the range, so the
+run often reaches an end of the range. The tap is chosen from the run
+``low`` to ``high`` as follows.
+
+===========================================  ===============================
+Run                                          Tap
+===========================================  ===============================
+both ends inside the range                   (low + high) / 2, rounded down
+starts at 0 and ends below 127               high - 78, at least 0
+starts above 0 and ends at 127               low + 78, at most 127
+covers the whole range                       63
+===========================================  ===============================
+
+``HALF_EYE`` (78 taps, 1.95 ns) is half the eye of the budget. When the run
+covers the whole range, the tap can lie up to 14 taps from the eye's centre
+on the budget's figures, which still leaves at least 63 taps (1.6 ns) on
+either side.
+
+Failure rule
+~~~~~~~~~~~~
+
+A pair has no eye when its longest run is shorter than ``MIN_EYE`` (40
+taps, 1.0 ns). It keeps the tap that it had before the training, and its
+bit is set in ``deskew_status`` (bits 28:16) and in its ``deskew_pair``
+register. The samples flow again in every case. A training that an adc or
+ctl reset cuts short starts again from step 1 once the capture unit runs
+again, so the ADC is never left in its test pattern. The hold is not
+cleared by an adc reset, because the ADC can still be sending its pattern,
+so after such a reset the capture unit numbers samples but keeps them
+invalid until the new training resumes them.
+
+Note that a pair whose normal data matched its pattern bits in every sample
+of the sweep would pass without the pattern. That needs the ADC to ignore
+the pattern command and hold that pair's bits at the pattern's values for the
+whole sweep, which ADC noise does not do.
+
+Duration
+~~~~~~~~
+
+==============================================  ===========  =============
+Step                                            Cycles       Time
+==============================================  ===========  =============
+Serial frames, on and off (24 bits at 3.9 MHz)  2 x 384 ctl  12.3 us
+Pattern wait before the sweep                   256 adc      2.6 us
+Sweep, 128 taps of 6 + 32 + 1 + 2 cycles        5,240 adc    52.4 us
+Reports and tap setting                         about 400    4 us
+Pattern wait and alignment at the end           256 to 384   2.6 to 3.8 us
+==============================================  ===========  =============
+
+The samples are held for about 75 us, or 7,500 samples (117 frames). In the
+top-level testbench the ADC was in its pattern from 7.0 us to 69.1 us after
+start. Dwells that need frames of the hold read stale ring words, which the
+ring controller drops, as after an adc reset.
+
+Registers
+---------
+
+The registers are listed in *Registers*, section *Capture and raw mode*.
+``deskew_status``, the ``deskew_pair`` registers and the taps in use keep
+their values across a ctl reset, because the delay lines keep their taps.
+After every adc reset ``adc_control`` writes every tap again from the taps
+in use, so a trained tap survives an ADC clock gap without a new training.
+
+Crossings
+---------
+
+=====================================  ========  ========  =========
+Signal (instance)                      From      To        Method
+=====================================  ========  ========  =========
+deskew command (``deskew_crossing``)   clk_ctl   adc_clk   Handshake
+pair result (``result_crossing``)      adc_clk   clk_ctl   Handshake
+hold state (``holding_sync``)          adc_clk   clk_ctl   Two flops
+delay tap (``tap_crossing``)           clk_ctl   adc_clk   Handshake
+=====================================  ========  ========  =========
+
+Both new crossings are reset as one unit like every ``handshake_cdc``. The
+hold in step 1 reaches the capture unit before the pattern, because the
+serial frame that follows it takes 6.1 us and the handshake at most a few
+cycles of each clock. That is an ordering argument and not a timed path,
+and the unit testbench checks it (no valid sample carries the pattern).
+
+Unit testbench
+--------------
+
+``tb/unit/capture/run.sh`` builds the capture unit, ``adc_control`` and
+``adc_spi`` with the ADC model of ``tb/models`` and runs eight scenarios.
+The model delays each pair by its own skew, moves every data edge of a
+word either early or 1.1 ns late at random (which closes the eye to
+3.9 ns), and adds 20 ps of DCO jitter. The bench computes each pair's eye
+from the model's figures and requires the reported run within one tap of
+it at each end and the tap within one tap of the rule above. It also
+requires that the delay lines sit at the reported taps, that the count
+data of the model arrives whole after the training, that no valid sample
+carries the pattern, and that every hold starts and ends on the boundaries
+above.
+
+================  ==========================================================
+Scenario          Content
+================  ==========================================================
+``spread``        skews from -1.4 to 1.4 ns, insertion 2.0 ns, so that the
+                  runs reach either end of the range or cover it
+``narrow``        a 2.9 ns eye (2.1 ns late edges) with both ends in range
+``random``        three seeds of random skews within +-1.4 ns, insertion
+                  1.65 ns as in the top-level testbench
+``stuck``         pair 5 held low, which must report no eye and keep its
+                  tap, then a tap write and a second training on request
+``no_pattern``    an ADC that ignores its serial port, so every pair fails
+``request``       tap writes, then a second training on request
+``interrupted``   an adc reset at tap 40 of the start-up training and a ctl
+                  reset at tap 60 of the next one
+================  ==========================================================
+
+The bench uses its own DELAYF model, which queues every edge. The shared
+model in ``sim/prims`` delays with an intra-assignment delay, which
+Verilator runs as a blocking wait, so it drops an edge that follows the
+one before by less than the delay. The ``narrow`` eye needs delays longer
+than its shortest bit. In the top-level testbench the edges of one pair
+stay at least 3.9 ns apart, longer than the largest delay (3.175 ns).

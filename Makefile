@@ -151,7 +151,9 @@ PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125 clk_sram=125
 # constrains every cell (for the heap placer). FLOORPLAN= places without it.
 FLOORPLAN  ?= scripts/floorplan.py
 FLOORPLAN_MODE ?= sites
-FLOORPLAN_MAX_FILL ?= 0.9
+# The lower band of rows holds the pool control, scheduler and records, and
+# the registers at their unit boundaries fill it to 91%.
+FLOORPLAN_MAX_FILL ?= 0.92
 FLOORPLAN_TABLE ?=
 # PRE_PLACE names further scripts to run before placement.
 PRE_PLACE  ?=

@@ -258,13 +258,20 @@ listed below.
        testbench written from the specification fails on every transfer. The
        rate of one word per ctl cycle is kept.
      - low
-     - State the pool cycle of the readies and the latency as built in
-       *Context store and scheduler*, section *Messages*, and add a
-       simulation assertion on the phase of both readies in
-       ``scheduler.sv``.
-     - A probe in the top-level testbench, which was not kept. The
-       assertion comes with the fix.
-     - open
+     - *Context store and scheduler*, section *Messages*, now gives the
+       pool cycle of the readies and the latency as built. The RTL was kept,
+       because registering the taken word before its launch keeps the
+       pool-side handshake on flip-flops, and the added ctl cycle keeps the
+       rate of one word per ctl cycle and is within the room level traced
+       above. A simulation assertion in ``scheduler.sv`` stops the run when
+       either ready is high in the pool cycle before the mid-cycle edge,
+       where a taken word would be lost.
+     - Scheduler testbench (``tb/unit/sched/run.sh``), 48 passed, 0 failed,
+       and the top-level cases ``registers``, ``resets``,
+       ``reset_release``, ``reset_then_request`` and ``phy_management``, all
+       with the assertion. A copy whose beat ready is loaded from the
+       inverted phase stops at the assertion after 124 ns.
+     - met
    * - L2
      - The crossing table in *Clocks, resets and crossings* still lists the
        slot gains (``chan.scale.gains``) as a RAM written on clk_ctl without
@@ -278,13 +285,22 @@ listed below.
        the write, and for that time the register reads a gain that no frame
        uses.
      - low
-     - List ``chan.scale.gain_crossing`` (clk_ctl to adc_clk, handshake) in
-       place of the RAM, give the bank without reset as the reason why an
-       adc reset keeps the gains, and say in *Registers* that a gain register
-       reads the last gain written, which is in use within 8 us.
-     - None. The crossing table is written by hand and no check compares it
-       with the RTL.
-     - open
+     - The crossing table lists ``chan.scale.gain_crossing`` (clk_ctl to
+       adc_clk, handshake into the idle bank) in place of the RAM. The
+       adc_clk and clk_ctl reset tables give the bank without reset and the
+       table on clk_ctl as the reasons why the gains survive, and a gain
+       copy cut by a reset has its own row. *Registers* says that a gain
+       register reads the last gain written from the next cycle, that the
+       requantizer uses it from the first frame more than 8 us after the
+       write, and that gain and power registers survive a ctl reset.
+     - The readback testbench in ``tb/unit/net/run.sh`` now reads every gain
+       register after a calibration against the requantizer's clk_ctl table
+       at once and against the bank in use 500 ctl cycles (8 us) later. Its
+       earlier check compared bank 0 of the two-bank RAM and failed on the
+       tree before this fix (50 differ). A copy whose banks never swap fails
+       the new check (64 differ). The crossing table is still written by hand and no
+       check compares it with the RTL.
+     - met, table unchecked
    * - L3
      - A request A writes bit 2 of ``reset_request`` while its response
        waits behind a snapshot part, and the host sends a read B 0.8 us
@@ -307,9 +323,31 @@ listed below.
        no response. The case then requires that B is neither answered nor
        executed. Releasing the reset only after the last marked response
        would keep the present text, but a host that keeps sending could put
-       the reset off for as long as it sends.
-     - Top-level case ``reset_then_request``, run alone with
-       ``tb/top/run.sh reset_then_request``. It ends with ``29 passed, 2
-       failed`` (request 6 has no response). It is not in the list of
-       ``tb/top/run_all.sh``.
-     - fails, open
+       the reset off for as long as it sends. Because no later response can
+       release the reset, the bridge also releases it when a clk_pool reset
+       meets the marked response.
+     - Top-level case ``reset_then_request``, now in the list of
+       ``tb/top/run_all.sh``. B writes bit 0 of ``reset_request``, so that
+       an executed B is seen at the pins as a cut frame, and B must draw no
+       response. Before the fix the case ended with ``27 passed, 1 failed``
+       (A had no response, B was answered and a frame was cut short). After
+       it, ``29 passed, 0 failed``. The network testbench checks a read sent
+       behind the reset request and the release when a pool reset drops the
+       marked response, and both checks failed before the fix.
+     - met
+   * - L4
+     - A host sends one-operation register requests back to back. The
+       bridge answers each in at most 52 ctl cycles (0.83 us) while its
+       response takes 0.91 us on the wire, so a response waits at every
+       packet choice and telemetry, raw parts and ARP replies never go. The
+       telemetry link fills after about 25 records (15 ms at 52 tracks),
+       the loop processor then waits in its record step and loop updates
+       are missed. The registers interface allowed such requests.
+     - medium
+     - *Registers* now allows one request outstanding, and *Network unit*,
+       section *Transmit path*, derives that the second class then waits
+       at most about 390 us and keeps far more line time than telemetry
+       needs. The packetizer was not changed.
+     - None. The figures are derived and were not run, and no case sends
+       requests back to back for longer than a short burst.
+     - specified

@@ -51,8 +51,14 @@ Register responses go out in turn with measurement packets, ahead of
 telemetry, raw snapshot parts and ARP replies. *Network unit*, section
 *Register response time*, bounds the time from the last byte of a request to
 its response when you wait for each response before you send the next
-request. Requests sent back to back are answered in order, each behind the
-ones before it.
+request.
+
+You must keep at most one request outstanding. Send a request only after the
+response to the one before it has arrived, or after 40 µs without one.
+Requests sent back to back are still answered in order, each behind the ones
+before it, but a long run of them keeps telemetry off the line until the
+loop processor stalls and loop updates are missed. *Network unit*, section
+*Transmit path*, derives the limit.
 
 Response payload
 ----------------
@@ -74,12 +80,13 @@ with only this field changed and the CRC recomputed.
 Register map
 ------------
 
-Every register except the deskew results returns to its default after a
-clk_ctl reset, and the device
-MAC and IPv4 addresses default to zero. While the device IPv4 address is zero
-the image answers only register requests sent to the broadcast MAC address
-and IPv4 address 0.0.0.0, so a host always begins by writing the addresses.
-Unlisted addresses read as zero and ignore writes. ``rw`` registers read back
+Every register except the gain, power and deskew result registers returns to
+its default after a clk_ctl reset, and the device MAC and IPv4 addresses
+default to zero. The gains, power sums and deskew results are kept through a
+clk_ctl reset. While the device IPv4 address is zero the image answers only
+register requests sent to the broadcast MAC address and IPv4 address 0.0.0.0,
+so a host always begins by writing the addresses. Unlisted addresses read as
+zero and ignore writes. ``rw`` registers read back
 what was written, ``ro`` are read-only and ``wo`` trigger an action and read
 as zero.
 
@@ -129,9 +136,12 @@ you read bits 15:0. The PHY is also held in reset for 16.8 ms after
 configuration, and a clk_ctl reset leaves it alone.
 
 A request that writes bit 2 of ``reset_request`` is answered before the
-clk_ctl reset takes effect, and so is every request executed after it until
-one of their responses has left. A response to an earlier request that is
-still queued does not release the reset.
+clk_ctl reset takes effect. Every request that arrives after it, up to the
+reset, is neither executed nor answered. You must send such a request again
+after the reset, in a new session, and because it was never executed, it
+cannot take effect twice. A clk_pool reset that meets the response to the
+reset request can lose that response, and the clk_ctl reset then still
+follows.
 
 The status flags are: bit 0 PLL locked, bit 1 ADC clock present, bit 2
 10 MHz present, bit 3 PPS present, bit 4 holdover, bit 5 unanchored, bit 6
@@ -236,11 +246,16 @@ Address  Name                 Type  Content
 0x0481   power_0 .. 63 high   ro    at 0x0481 + 2s, bits 46:32
 =======  ===================  ====  ========================================
 
-A gain register reads the gain that the requantizer uses, which is the last
-value written by you or by a calibration. After a calibration it reads the
-calibrated gain. A gain written while a calibration runs is applied at once
-and then replaced by the calibrated value when the calibration ends. A second write
-to ``calibrate`` while one is running is ignored.
+A gain register reads the last gain written to its slot, by you or by a
+calibration, from the cycle after the write. The requantizer takes the new
+gain at a frame boundary, about 4.5 µs after the write and at the latest from
+the first frame that reaches it more than 8 µs after the write. Until then
+frames use the gain that the slot had before, so for up to 8 µs the register
+reads a gain that no frame has used yet. Writes less than 8 µs apart take effect together, within
+8 µs of the last of them. After a calibration the registers read the
+calibrated gains. A gain written while a calibration runs takes effect in the
+same way and is then replaced by the calibrated value when the calibration
+ends. A second write to ``calibrate`` while one is running is ignored.
 
 Acquisition
 ~~~~~~~~~~~

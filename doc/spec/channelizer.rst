@@ -280,8 +280,8 @@ channelizer sets from them. Frames that leave while those gains are being
 written may carry the old or the new gains, and the testbench accepts
 either, but only whole frames: a frame that takes some slots from each table
 fails. The testbench also fails on any read and write of one gain RAM
-address within one ``adc_clk`` period, the condition in which the two clocks
-can give a mixed word. After the gains of a case are written it waits 800
+address within one ``adc_clk`` period, which the bank swap must never allow.
+After the gains of a case are written it waits 800
 cycles, the 8 us bound above, before it drives samples again. You can run it
 with::
 

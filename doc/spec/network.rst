@@ -123,13 +123,23 @@ then, because the next operation can read the same address. The register file
 must keep ``reg_ready`` low and send no ``reg_done`` during its own reset.
 
 A write of bit 2 of ``reset_request`` sets ``ctl_reset_pending`` in the
-register file. Every response that the bridge builds while this input is high
-carries bit 6 in its descriptor, and ``response_sent`` pulses in clk_ctl only
-once the frame of such a response has left the packetizer. The register file
-then asks for the clk_ctl reset. The response to the request that wrote the
-bit is therefore the first that can release the reset, and a response of an
-earlier request that is still queued releases nothing. If the marked response
-is lost to a clk_pool reset, the next response sent releases the reset.
+register file. The rest of that request executes, and its response carries
+bit 6 in its descriptor. While ``ctl_reset_pending`` is high the bridge takes
+no word from the request FIFO, so every later request waits there or in the
+receive ring and is dropped whole by the reset, neither executed nor
+answered. ``response_sent`` pulses in clk_ctl once the frame of the marked
+response has left the packetizer, and the register file then asks for the
+clk_ctl reset. A response of an earlier request that is still queued carries
+no mark and releases nothing.
+
+A clk_pool reset resets the single-record link, which drops the marked
+response if it is in the link or being offered to it, and can drop the
+``response_sent`` pulse in its crossing. No later response could release the
+reset, because the bridge takes no request while it waits. The bridge
+therefore also drives ``response_sent`` while the clk_ctl side of that link
+is in reset after the bridge has begun to offer a marked response, and the
+clk_ctl reset follows at once. The marked response is then lost unless it had
+already left.
 
 Record streams
 --------------
@@ -223,10 +233,31 @@ became idle.
 A measurement packet waits at most for the frame on the wire and one packet
 of the single-record link. A single-record packet waits at most for the frame
 on the wire and one measurement packet. The second class is delayed as long as
-the first keeps the line busy. Measurements fill 3.4% of the line, so only a
-host that keeps register requests coming back to back can hold telemetry and
-snapshots off for long, and a stalled telemetry link then holds its records
-in clk_ctl.
+the first keeps the line busy.
+
+Register requests sent back to back can hold the second class off without
+end. The bridge turns a one-operation request of the register file around in
+at most 52 ``clk_ctl`` cycles (0.83 µs, see *Register response time*), and
+such requests can arrive every 84 byte times (0.67 µs), while the response
+takes 114 byte times (0.91 µs) on the wire. A response then waits at every packet choice, and the second
+class never goes. The telemetry link holds about 25 records (10 words each in
+256), which is 15 ms at the 1,625 records/s of 52 tracks and less when the
+records of many tracks fall together. Once it is full, the loop processor
+waits in its record step, its result queue fills and loop updates are missed.
+The register interface therefore allows one request outstanding at a time
+(see *Registers*, section *Response time*).
+
+With one request outstanding, the single-record link is empty at the first
+packet choice after the last packet that a request causes, because the next
+request has not yet been sent. That choice goes to a waiting measurement
+packet or to the second class. Measurement packets come at most once per
+track in each 2 ms period, so in any 2 ms they take at most 52 of those
+choices. The second class therefore waits at most for 52 rounds of a
+measurement packet (1.30 µs), a response of 64 operations (4.94 µs) and a
+status or acquisition packet (1.30 µs), about 390 µs, and then gets every
+choice that follows a request, in turn with raw snapshot parts. That leaves
+far more than the 52 telemetry packets (0.98 µs each) that the tracks can
+send in one 2 ms period. The figures are derived here and were not run.
 
 Register response time
 ~~~~~~~~~~~~~~~~~~~~~~

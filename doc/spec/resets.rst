@@ -108,10 +108,12 @@ Reset sources
        ``clk_ctl`` cycle of request plus two ``rgmii_rxc`` edges
 
 A ctl reset is held back until ``response_sent`` pulses, so the host receives
-the response to the write that asked for it. ``response_sent`` pulses only
-for a response built while the reset waits (see *Network unit*, section
-*Register bus*), so if that response is lost, the reset follows the next
-such response that leaves.
+the response to the write that asked for it. The register bridge takes no
+request while the reset waits, so that response is the only one marked to
+release it, and every request behind it is dropped by the reset without being
+executed (see *Network unit*, section *Register bus*). If a clk_pool reset
+meets the marked response after the bridge has begun to offer it, the reset
+follows at once and the response can be lost.
 
 A loss of PLL lock resets ``clk_pool``, ``clk_ctl`` and ``rgmii_rxc``
 together. The adc domain is not reset by it, and the sample index runs on.
@@ -155,7 +157,10 @@ what each reset alone does everywhere else.
    * - Channelizer
      - The pipeline and the frame tags are cleared. The first frame that
        leaves is ``t0 + 7`` (see *Channelizer*, section *Frame validity*).
-       The gains are kept, because their RAM is written from ``clk_ctl``.
+       The gains are kept, because the bank of the gain RAM in use has no
+       reset and the gain table on ``clk_ctl`` runs on. A copy not yet
+       swapped in is dropped, and a new one starts from slot 0 once the gain
+       handshake has left its reset.
    * - Slot FIFO
      - Both pointers restart and the words in it are lost. The pool side
        shows no word until both sides are released. ``ring_pack`` drops the
@@ -227,8 +232,9 @@ what each reset alone does everywhere else.
        ``device_ip``, ``control`` and ``pps_tap``. Until you write them
        again the image answers only broadcast frames to 0.0.0.0 and sends no
        data packets. The ``adc_tap`` registers read 0, while the DELAYF taps
-       keep their settings. ``reg_ready`` is high in the first cycle after
-       release.
+       keep their settings. The gain and power registers keep their words,
+       which are held in block RAM without reset. ``reg_ready`` is high in
+       the first cycle after release.
    * - Register request path
      - Reset as one unit with its ``rgmii_rxc`` side (see *Network unit*,
        section *Resets*). While ``rgmii_rxc`` is stopped the path stays in
@@ -244,7 +250,9 @@ what each reset alone does everywhere else.
      - See *Time base*, section *Resets*.
    * - Capture unit and channelizer
      - They run on, and the index is not reloaded. Their ctl-side crossings
-       are reset as one unit.
+       are reset as one unit. The gain table keeps its words and the
+       requantizer keeps the bank in use. A gain copy in progress is dropped
+       and sent again from slot 0 after the release.
    * - Status counters
      - ``fifo_overflows``, the fault bits, the gap count, the lost dwells and
        the dropped results restart at 0. The generation advances.
@@ -298,6 +306,12 @@ Requests across a reset
    * - Tap write in the handshake, adc reset
      - Lost, or stopped partway if the delay line was being stepped, while
        ``adc_control`` already counts it as applied (see *Known gaps*).
+   * - Gain copy in the handshake (``chan.scale.gain_crossing``), adc or
+       ctl reset
+     - The word in flight and the rest of the copy are lost. The adc side
+       swaps in only a copy that arrived whole from slot 0, so every frame
+       keeps the old gains until the copy sent after the release is
+       swapped in.
    * - Power sum in the handshake, ctl reset
      - Lost, so that slot keeps its old gain. The calibration goes on in the
        adc domain and sets the gains of the later slots, but it is not
@@ -415,10 +429,11 @@ methods are:
      - clk_ctl
      - Handshake
      - not needed
-   * - slot gains (``chan.scale.gains``)
+   * - slot gains (``chan.scale.gain_crossing``)
      - clk_ctl
      - adc_clk
-     - Dual-clock RAM, no handshake
+     - Handshake, one slot and gain a word, into the idle bank of a gain
+       RAM whose ports are both on adc_clk
      - not needed
    * - raw snapshot (``capture.snapshot``)
      - adc_clk
@@ -567,14 +582,14 @@ methods are:
 
 Every two-flop synchronizer is fed by a register of its source domain,
 except ``snapshot_busy_sync``, whose input is decoded from the hand-over
-state. The handshakes and the gain RAM carry words without a synchronizer on
-the data, so their data routes must stay within the bound below.
+state. The handshakes carry words without a synchronizer on the data, so
+their data routes must stay within the bound below.
 
-The gain RAM has no handshake. *Channelizer*, section *Unit testbench*,
-accepts the old or the new gain for a sample whose slot gain is written in the
-same cycle. Note that the device does not promise either word for a read that
-meets a write from the other clock, so in hardware such a sample can take a
-mixed gain.
+The slot gain row was written by hand after the gain crossing was changed to
+a handshake, and no scan or script has compared it with the RTL since. The
+gain table itself stays on ``clk_ctl``, and the gain RAM is written and read
+on ``adc_clk`` only, so no read can meet a write from another clock. See
+*Channelizer*, section *Gain writes*, for the copy and the bank swap.
 
 Routed bound
 ~~~~~~~~~~~~

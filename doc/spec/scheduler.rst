@@ -115,10 +115,14 @@ routing lies between the scheduler and the pool. The ports work as follows.
        three pool cycles after the crossing presents it, and the next job
        at the earliest three pool cycles after the last was taken.
    * - ``track_beat_ready``, ``acq_result_ready``
-     - Flip-flops, high only in the pool cycle before the mid-cycle edge and
-       only while the room level is high and the ctl domain is out of reset.
-       A word is taken into a register and launched on that edge, so it
-       reaches ctl in the same ctl cycle as before.
+     - Flip-flops loaded on the mid-cycle edge, so they are high only in the
+       pool cycle after it, which ends on the shared edge, and only while the
+       room level is high and the ctl domain is out of reset. A word is taken
+       into a register on the shared edge and launched on the next mid-cycle
+       edge, so it reaches ctl one ctl cycle after it was taken, and the
+       ports still move one word per ctl cycle. A simulation assertion in
+       ``scheduler.sv`` stops the run if either ready is high in the pool
+       cycle before the mid-cycle edge.
    * - ``pool_job_abort``
      - The ctl reset as seen on the mid-cycle edge, a flip-flop.
 

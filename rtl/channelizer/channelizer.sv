@@ -247,7 +247,7 @@ module channelizer #(
   logic [5:0]  requantized_label;
   logic [2:0]  requantized_sequence;
 
-  // Report every gain write, so that the gain registers read the gain in use
+  // Report every gain write to the gain registers
   assign applied_gain_we    = (gain_we || computed_we) && !rst_ctl;
   assign applied_gain_slot  = gain_we ? gain_slot : computed_slot;
   assign applied_gain_value = gain_we ? gain_value : computed_value;

@@ -230,6 +230,8 @@ module network_core
   );
 
   // Register bridge
+  logic        single_link_rst;
+  logic        response_lost;
   logic        response_valid;
   logic        response_ready;
   logic [31:0] response_data;
@@ -251,6 +253,8 @@ module network_core
       .time_ticks    (time_ticks),
       .time_flags    (time_flags),
       .reset_pending (ctl_reset_pending),
+      .response_link_rst(single_link_rst),
+      .response_lost (response_lost),
       .response_valid(response_valid),
       .response_ready(response_ready),
       .response_data (response_data),
@@ -312,6 +316,9 @@ module network_core
       .clk_pool      (clk_pool),
       .rst_pool      (rst_pool),
       .pool_phase    (pool_phase),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .ctl_link_rst  (),
+      /* verilator lint_on PINCONNECTEMPTY */
       .pool_link_rst (link_reset[0]),
       .packet_valid  (packet_valid[0]),
       .packet_records(packet_records[0]),
@@ -335,6 +342,9 @@ module network_core
       .clk_pool      (clk_pool),
       .rst_pool      (rst_pool),
       .pool_phase    (pool_phase),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .ctl_link_rst  (),
+      /* verilator lint_on PINCONNECTEMPTY */
       .pool_link_rst (link_reset[1]),
       .packet_valid  (packet_valid[1]),
       .packet_records(packet_records[1]),
@@ -358,6 +368,7 @@ module network_core
       .clk_pool      (clk_pool),
       .rst_pool      (rst_pool),
       .pool_phase    (pool_phase),
+      .ctl_link_rst  (single_link_rst),
       .pool_link_rst (link_reset[2]),
       .packet_valid  (packet_valid[2]),
       .packet_records(packet_records[2]),
@@ -446,6 +457,7 @@ module network_core
   // The pulse is held until the next launch edge of the 2:1 crossing.
   logic response_sent_held;
   logic response_sent_launch;
+  logic response_crossed;
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
@@ -466,11 +478,14 @@ module network_core
       .in_data   (1'b1),
       .clk_ctl   (clk_ctl),
       .rst_ctl   (rst_ctl),
-      .out_valid (response_sent),
+      .out_valid (response_crossed),
       /* verilator lint_off PINCONNECTEMPTY */
       .out_data  ()
       /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  // Release a waiting ctl reset when its response leaves or is lost
+  assign response_sent = response_crossed || response_lost;
 
   // synthesis translate_off
   // Check that no port takes a transfer during its reset

@@ -16,6 +16,7 @@ module record_link
     input  logic                clk_pool,
     input  logic                rst_pool,
     input  logic                pool_phase,
+    output logic                ctl_link_rst,
     output logic                pool_link_rst,
     output logic                packet_valid,
     output logic [4:0]          packet_records,
@@ -28,8 +29,6 @@ module record_link
 
   localparam int COUNT_BITS = DEPTH_LOG2 + 1;
   localparam int INFO_BITS  = 5 + 16;
-
-  logic ctl_link_rst;
 
   // Reset both ends of the link together
   paired_reset reset_pair (

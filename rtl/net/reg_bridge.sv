@@ -22,6 +22,8 @@ module reg_bridge
     input  logic [31:0]  time_ticks,
     input  logic [7:0]   time_flags,
     input  logic         reset_pending,
+    input  logic         response_link_rst,
+    output logic         response_lost,
 
     output logic         response_valid,
     input  logic         response_ready,
@@ -134,7 +136,12 @@ module reg_bridge
 
   assign work_half = !stored_half;
   assign {word_last, word} = held_data;
-  assign receiving = in_receive && !link_rst && !rst_ctl;
+
+  // Hold requests back while a ctl reset waits
+  // A request behind the one that asked for the reset stays in the request
+  // FIFO and is dropped whole by the reset, so no request is executed
+  // without its response.
+  assign receiving = in_receive && !link_rst && !rst_ctl && !reset_pending;
 
   // Clear a partial datagram one cycle into a link reset
   // The request FIFO is reset with the same inputs and holds no word in the
@@ -426,6 +433,19 @@ module reg_bridge
       response_last  = response_valid && body_last[body_read];
     end
   end
+
+  // Release a waiting ctl reset whose marked response is lost
+  // A clk_pool reset drops the response with every packet in the link, and
+  // no later request is taken that could send another marked response.
+  logic marked_offered;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl)
+      marked_offered <= 1'b0;
+    else if (state == B_SEND_DESCRIPTOR && descriptor_index == '0 && descriptor_out[6])
+      marked_offered <= 1'b1;
+
+  assign response_lost = marked_offered && response_link_rst && !rst_ctl;
 
   // synthesis translate_off
   always @(posedge clk_ctl)

@@ -200,9 +200,9 @@ module scheduler
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Results
-  // Take a result word in the pool cycle before the mid-cycle edge, into a
-  // register that the crossing launches on that edge. A word taken as a
-  // reset starts is dropped, as the pool drops its own.
+  // Take a result word on the shared edge, into a register that the
+  // crossing launches on the next mid-cycle edge. A word taken as a reset
+  // starts is dropped, as the pool drops its own.
   logic        beat_taken;
   track_beat_t beat_held;
   logic        acq_taken;
@@ -218,6 +218,16 @@ module scheduler
       acq_result_ready <= pool_phase && !ctl_reset_at_pool && room_at_pool[0];
     end
   /* verilator lint_on SYNCASYNCNET */
+
+  // synthesis translate_off
+  // Check the phase of the readies
+  // They must rise on the mid-cycle edge and fall on the shared edge. A word
+  // taken on the mid-cycle edge would be lost, because the taken flag lasts
+  // one pool cycle and the crossing samples it only before that edge.
+  always @(posedge clk_pool)
+    if (!rst_pool && pool_phase && (track_beat_ready || acq_result_ready))
+      $error("scheduler: a result ready is high in the pool cycle before the mid-cycle edge at %0t", $time);
+  // synthesis translate_on
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin

@@ -45,7 +45,7 @@ module readback (
   source_e     source;
   logic [31:0] held_data;
 
-  // Keep the gains in use and the last power sums in block RAM
+  // Keep the gains written and the last power sums in block RAM
   // The gain port carries every gain that the requantizer takes, from the
   // host or from a calibration.
   // Both RAMs are read on every request and hold their word until the next,

@@ -73,7 +73,7 @@ class Host:
         self.lines.append((at_us, len(self.lines), text))
 
     def request(self, at_us: float, operations: list, *, sequence: int | None = None, status: int = 0,
-                expect: bool = True, note: str = "") -> int:
+                expect: bool = True, note: str = "", dropped: bool = False) -> int:
         if sequence is None:
             self.sequence += 1
             sequence = self.sequence
@@ -82,6 +82,11 @@ class Host:
         self.last = (sequence, payload)
         self.line(at_us, f"forget {sequence}")
         self.line(at_us, f"frame {frame.hex()}")
+
+        # A dropped request must draw no response by its deadline
+        if dropped:
+            self.line(at_us + RESPONSE_DEADLINE_US, f"expect {sequence} none")
+            return sequence
         self.requests.append({"at_us": at_us, "sequence": sequence, "status": status, "note": note,
                               "operations": [[int(op.write), op.address, op.data] for op in operations]})
         if expect:
@@ -92,13 +97,13 @@ class Host:
         self.sequence = 0
         self.request(at_us, [packets.Operation(False, REGISTERS["id"])], sequence=0, note="session start")
 
-    def writes(self, at_us: float, values: list, note: str = "", expect: bool = True) -> int:
+    def writes(self, at_us: float, values: list, note: str = "", expect: bool = True, dropped: bool = False) -> int:
         return self.request(at_us, [packets.Operation(True, address, wrap32(value)) for address, value in values],
-                            note=note, expect=expect)
+                            note=note, expect=expect, dropped=dropped)
 
-    def reads(self, at_us: float, addresses: list, note: str = "", expect: bool = True) -> int:
+    def reads(self, at_us: float, addresses: list, note: str = "", expect: bool = True, dropped: bool = False) -> int:
         return self.request(at_us, [packets.Operation(False, address) for address in addresses], note=note,
-                            expect=expect)
+                            expect=expect, dropped=dropped)
 
     def text(self) -> str:
         ordered = sorted(self.lines, key=lambda entry: (entry[0], entry[1]))
@@ -216,11 +221,11 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                                        "values": {gain_address(s): gains[s] for s in range(params.SLOTS)}})
         elif kind == "write":
             host.writes(at, [(REGISTERS[key] if key in REGISTERS else int(key, 0), value)
-                             for key, value in step["values"]], note="write")
+                             for key, value in step["values"]], note="write", dropped=step.get("dropped", False))
         elif kind == "read":
             addresses = [REGISTERS[key] if key in REGISTERS else int(key, 0) for key in step["names"]]
-            sequence = host.reads(at, addresses, note="read")
-            if "expect" in step:
+            sequence = host.reads(at, addresses, note="read", dropped=step.get("dropped", False))
+            if "expect" in step and not step.get("dropped"):
                 expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1, "values": {
                     REGISTERS[key] if key in REGISTERS else int(key, 0): value for key, value in step["expect"].items()}})
         elif kind == "acquire":

@@ -476,6 +476,8 @@ module tb_net;
         if (held.write) begin
           registers[held.address] = held.data;
           executed_writes = executed_writes + 1;
+          if (held.address == 16'h0004 && held.data[2])
+            reset_pending = 1'b1;
         end else begin
           executed_reads = executed_reads + 1;
         end
@@ -1037,27 +1039,30 @@ module tb_net;
 
     // Register responses queued behind a snapshot part go out together,
     // ahead of the next part, and only the response built while a reset
-    // waits releases it
+    // waits releases it. The fourth request asks for the reset, and the fifth,
+    // sent right behind it, must be neither executed nor answered.
     releases = 0;
     release_frames.delete();
     raw_ready = 1'b1;
     wait (tx_current.size() > 200);
     reads_mark = executed_reads;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 5; r++) begin
       operations.delete();
-      operation(1'b0, 16'h0060 + 16'(r), 0);
+      if (r == 3)
+        operation(1'b1, 16'h0004, 32'h4);
+      else
+        operation(1'b0, 16'h0060 + 16'(r), 0);
       build_request(60 + r, 1, 0);
       if (r == 3) begin
         wait (executed_reads == reads_mark + 3);
-        repeat (20) @(posedge clk_ctl);
-        reset_pending = 1'b1;
+        writes_mark = executed_writes;
       end
       send_frame(1'b0);
     end
     order = "";
     responses_seen = 0;
     parts_seen = 0;
-    for (int f = 0; f < 12 && (responses_seen < 4 || parts_seen < 8); f++) begin
+    for (int f = 0; f < 13 && (responses_seen < 5 || parts_seen < 8); f++) begin
       next_frame(40000, got);
       if (!got)
         break;
@@ -1072,13 +1077,58 @@ module tb_net;
       end else
         order = {order, "?"};
     end
-    reset_pending = 1'b0;
     result("responses go out ahead of queued snapshot parts", order == "prrrrppppppp",
            $sformatf("(order %s, p part, r response)", order));
     result("only the response built while a reset waits releases it",
            releases == 1 && release_frames[0] >= last_response_frame - 1,
            $sformatf("(%0d releases, first after frame %0d, last response frame %0d)", releases,
                      releases != 0 ? release_frames[0] : -1, last_response_frame));
+
+    // Take the clk_ctl reset that the release asks for
+    @(negedge clk_ctl);
+    rst_ctl = 1'b1;
+    reset_pending = 1'b0;
+    repeat (6) @(posedge clk_ctl);
+    @(negedge clk_ctl);
+    rst_ctl = 1'b0;
+    repeat (400) @(posedge clk_ctl);
+    next_frame(6000, got);
+    result("request behind a reset request neither executed nor answered",
+           !got && executed_reads == reads_mark + 3 && executed_writes == writes_mark + 1,
+           $sformatf("(answered %b, %0d reads, %0d writes)", got, executed_reads - reads_mark - 3,
+                     executed_writes - writes_mark - 1));
+    packet_sequence_known = 1'b0;
+
+    // A marked response cut by a clk_pool reset on its way into the link
+    // still releases the waiting reset, because no later request is taken
+    releases = 0;
+    operations.delete();
+    operation(1'b1, 16'h0004, 32'h4);
+    for (int k = 0; k < 40; k++)
+      operation(1'b0, 16'h0100 + 16'(k), 0);
+    build_request(70, 41, 0);
+    send_frame(1'b0);
+    wait (dut.core.bridge.body_started);
+    repeat (10) @(posedge clk_ctl);
+    @(negedge clk_pool);
+    rst_pool = 1'b1;
+    repeat (8) @(posedge clk_pool);
+    @(negedge clk_pool);
+    rst_pool = 1'b0;
+    repeat (100) @(posedge clk_ctl);
+    result("marked response lost to a pool reset releases the reset", releases != 0 && reset_pending,
+           $sformatf("(%0d releases, pending %b)", releases, reset_pending));
+    @(negedge clk_ctl);
+    rst_ctl = 1'b1;
+    reset_pending = 1'b0;
+    repeat (6) @(posedge clk_ctl);
+    @(negedge clk_ctl);
+    rst_ctl = 1'b0;
+    repeat (400) @(posedge clk_ctl);
+    next_frame(6000, got);
+    result("response cut on its way into the link is not sent", !got, $sformatf("(sent %b)", got));
+    identification_known  = 1'b0;
+    packet_sequence_known = 1'b0;
 
     // PHY reset on request: low for PHY_RESET_CYCLES ctl cycles, then high
     phy_was_high = phy_reset_n;

@@ -213,8 +213,8 @@ module tb_readback;
     end
     result("host gains read back", mismatches == 0, $sformatf("(%0d differ)", mismatches));
 
-    // Calibrate, then every gain reads the calibrated value that the
-    // requantizer holds, not the host's
+    // Calibrate, then every gain reads the calibrated value at once, and
+    // the requantizer uses it within 8 us
     @(negedge clk_ctl);
     cal_valid = 1'b1;
     while (!cal_ready)
@@ -227,16 +227,23 @@ module tb_readback;
       if (power_valid)
         calibrated++;
     end
-    // Wait out the 8 us in which a written gain reaches the bank in use
-    repeat (625) @(posedge clk_ctl);
+    repeat (4) @(posedge clk_ctl);
     mismatches = 0;
     for (int slot = 0; slot < 64; slot++) begin
       read_register(16'h0440 + 16'(slot), value, answered);
-      if (!answered || value != {16'd0, chan.scale.gains.memory[{chan.scale.read_bank, 6'(slot)}]}
-          || value == 32'(1000 + slot))
+      if (!answered || value != {16'd0, chan.scale.gain_table[slot]} || value == 32'(1000 + slot))
         mismatches++;
     end
-    result("gains read the calibrated value in use", mismatches == 0, $sformatf("(%0d differ)", mismatches));
+    result("gains read the last calibrated value", mismatches == 0, $sformatf("(%0d differ)", mismatches));
+    repeat (500) @(posedge clk_ctl);
+    mismatches = 0;
+    for (int slot = 0; slot < 64; slot++) begin
+      read_register(16'h0440 + 16'(slot), value, answered);
+      if (!answered || value != {16'd0, chan.scale.gains.memory[{chan.scale.read_bank, 6'(slot)}]})
+        mismatches++;
+    end
+    result("calibrated gains in use 8 us after the last write", mismatches == 0,
+           $sformatf("(%0d differ)", mismatches));
 
     // Track states are counted while register reads of the track space go on
     expected_count = 13;

@@ -427,11 +427,11 @@ count each CCU2C as two LUT4 and each TRELLIS_DPR16X4 as six, which is the
 =================================  ======
 Resource                           Count
 =================================  ======
-LUT4 positions                     3,211
-LUT4 (Yosys)                       2,461
+LUT4 positions                     3,310
+LUT4 (Yosys)                       2,560
 carry cells (CCU2C)                363
 distributed RAM (TRELLIS_DPR16X4)  4
-flip-flops                         3,670
+flip-flops                         3,635
 EBR (DP16KD)                       9
 =================================  ======
 
@@ -456,53 +456,63 @@ static placer and router1 give the figures below.
 =============  =========  =========  =========  =========
 Clock          Seed 1     Seed 2     Seed 3     Seed 4
 =============  =========  =========  =========  =========
-clk_pool       162.4 MHz  168.2 MHz  155.4 MHz  168.6 MHz
-rgmii_rxc      189.8 MHz  181.5 MHz  191.6 MHz  172.9 MHz
-clk_ctl        167.5 MHz  174.3 MHz  173.8 MHz  182.4 MHz
+clk_pool       175.2 MHz  182.3 MHz  170.7 MHz  174.5 MHz
+rgmii_rxc      190.5 MHz  194.5 MHz  182.8 MHz  180.4 MHz
+clk_ctl        174.2 MHz  180.8 MHz  175.4 MHz  178.6 MHz
 =============  =========  =========  =========  =========
 
-rgmii_rxc and clk_ctl meet their targets on every seed, and clk_pool on
-seeds 2 and 4 only. The slowest clk_pool paths now run from a byte position
-flop through five LUT levels of the header multiplexer into the byte
-register, with about three quarters of the delay in routing. Hold is met
-with 0.09 ns on every seed.
+Every clock meets its target on every seed, clk_pool with at least 2.2%
+to spare. The slowest clk_pool paths are now in the record links: from the
+arriving word through the slot compare of ``first`` into the ``freed`` and
+``write_pointer`` adders (seeds 3 and 4), and from a storage EBR read
+without output register into ``word_data`` (seed 1, 4.26 ns of it the
+EBR's clock to output). Hold is met with 0.09 ns on every seed.
 
 Implementation
 ~~~~~~~~~~~~~~
 
 Packetizer
-  The header is read one 16-bit word at a time from an AND-OR multiplexer.
-  Its selects are one-hot byte positions (one flop per header byte of a UDP
-  frame and of an ARP reply), and only even positions select a word, so no
-  decoder sits in front of it. A field that only some packets use is cleared
-  while unused and shares its header word with the field it replaces: the
-  host address with the return address of a register response, and the
-  descriptor's slot, time flags and timestamp with those of a raw snapshot.
-  The ARP reply takes its device address words from the same inputs as the
-  UDP header. The raw snapshot record (index, part number and word count) is
-  sent as six more header words.
+  The header is read one 16-bit word at a time from an AND-OR multiplexer
+  in three registered parts: the Ethernet addresses with the ARP words, the
+  IPv4 and UDP words, and the packet header with the snapshot record. Its
+  selects are one-hot byte positions (one flop per header byte of a UDP
+  frame and of an ARP reply), so no decoder sits in front of it. Word k is
+  selected at byte position 2k - 1, one byte before its high byte is loaded,
+  and only the OR of the three parts reaches the byte register. Word 0 is
+  selected by position 0 for the whole descriptor, and the low byte of each
+  word waits in a holding register. A field that only some packets use is
+  cleared while unused and shares its header word with the field it
+  replaces, as the descriptor's slot, time flags and timestamp do with those
+  of a raw snapshot. The destination address is taken from the host address
+  at the start of every packet, and a register response overwrites it with
+  the return address of descriptor words 4 to 6. The ARP reply takes its
+  device address words from the same inputs as the UDP header. The raw
+  snapshot record (index, part number and word count) is sent as six more
+  header words.
 
-  The IPv4 header checksum is added in the cycles between header words,
-  while the byte of an odd position goes out from a holding register. Words
-  7 to 16 of the header pass through a registered 16-bit one's complement
-  adder, and two empty steps fold the carry. The preamble and the first
-  header bytes leave enough of these cycles, so the checksum is ready long
-  before byte 24.
+  The IPv4 header checksum has a multiplexer and adder of its own. The
+  constant words 0x4500, 0x4000 and 0x4011 start the sum at 0xC511. The
+  total length, the identification and the four address words are
+  registered and added with an end-around carry in the first six cycles of
+  the frame, and two empty steps fold the carry, so the checksum is ready
+  nine cycles after the descriptor, long before byte 23 selects it.
 
   The sequence number of each packet type and the IPv4 identification are
   16-bit words of one distributed RAM (4 TRELLIS_DPR16X4). After each
   counted packet, read-modify-write steps add one to the low sequence word,
   the identification and, on a carry, the high sequence word. The RAM is
   cleared in the 16 cycles after a clk_pool reset, before the first packet is
-  chosen.
+  chosen. The header and the checksum read the RAM through a register, so
+  each sequence word is addressed two bytes before the header selects it.
 
   Payload words are read three cycles before their first byte is needed, one
   every four cycles, so they arrive in order with no FIFO. This relies on the
   transmitter taking every byte after the first without a stall, which a
-  simulation check confirms. The record links and the snapshot register hold
-  their words at zero while another source is read, so the payload path is
-  an OR of the four sources. The CRC-64 keeps its next trailer byte in a
-  register instead of shifting its state.
+  simulation check confirms. The header parts and the counter register are
+  loaded in every cycle and rely on the same. The record links and the
+  snapshot register hold their words at zero while another source is read,
+  so the payload path is an OR of the four sources. The CRC-64 keeps its
+  next trailer byte in a register instead of shifting its state.
 
 Record link
   A link stores only the first record's descriptor of each packet, followed
@@ -549,9 +559,15 @@ The following choices keep the logic between flops short.
   byte, which is possible because frame_end comes more than 20 cycles after
   the last header byte.
 * Header and payload bytes leave the packetizer from one register, so the
-  CRC-64 takes its byte straight from a flop. The checksum adder takes its
-  word from a register rather than from the header multiplexer, and the last
-  byte of a frame is flagged from a register.
+  CRC-64 takes its byte straight from a flop. The header multiplexer is
+  registered a byte ahead in three parts, the checksum has its own
+  multiplexer, and the counter RAM's read is registered before either uses
+  it. The last byte of a frame and the last descriptor step are flagged
+  from registers.
+* The transmit byte is chosen between the byte register and the CRC-64
+  trailer register by a flop that repeats ``state == P_FRAME``, so no state
+  decode sits in front of the FCS logic of ``rgmii_tx``. A simulation check
+  reports any cycle where the flop and the state disagree.
 * A record link keeps the totals of the packet that the arriving word would
   close and queues them one cycle later, against a room flag that keeps one
   of the 32 entries spare. A full storage holds at most 28 packets. The queue

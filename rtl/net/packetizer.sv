@@ -76,6 +76,7 @@ module packetizer
   logic          response;
   logic          sending;
   logic          advance;
+  logic          framing;
   logic          load_byte;
   logic          abort;
   logic          clearing;
@@ -164,9 +165,6 @@ module packetizer
   logic [7:0]  flags;
   logic [31:0] seconds;
   logic [31:0] ticks;
-  logic [47:0] return_mac;
-  logic [15:0] return_port;
-  logic [31:0] return_ip;
   logic [7:0]  header_type;
   logic [2:0]  type_index;
   logic        type_counted;
@@ -176,7 +174,13 @@ module packetizer
   assign header_type     = packet_type | (is_raw ? TYPE_RAW : 8'd0);
   assign type_counted    = type_index < 3'd6;
   assign descriptor_read = is_link && (step < 4'd4 || (response && step < 4'd7));
-  assign descriptor_done = !is_link ? step == 4'd4 : response ? step == 4'd10 : step == 4'd7;
+
+  // Flag the last descriptor step one cycle ahead, because it enables every
+  // byte position register through load_byte. The response flag is settled
+  // by the steps that it decides.
+  always_ff @(posedge clk_pool)
+    descriptor_done <= state == P_DESCRIPTOR
+                       && (!is_link ? step == 4'd3 : response ? step == 4'd9 : step == 4'd6);
 
   always_ff @(posedge clk_pool)
     if (state == P_IDLE) begin
@@ -185,9 +189,6 @@ module packetizer
       flags       <= '0;
       seconds     <= '0;
       ticks       <= '0;
-      return_mac  <= '0;
-      return_port <= '0;
-      return_ip   <= '0;
     end else if (state == P_DESCRIPTOR && is_link)
       case (step)
         4'd3: begin
@@ -197,9 +198,6 @@ module packetizer
         end
         4'd5:    seconds <= fetched_word;
         4'd6:    ticks <= fetched_word;
-        4'd7:    if (response) return_mac[47:16] <= fetched_word;
-        4'd8:    if (response) {return_mac[15:0], return_port} <= fetched_word;
-        4'd9:    if (response) return_ip <= fetched_word;
         default: ;
       endcase
 
@@ -222,13 +220,13 @@ module packetizer
     end
 
   // Settings, held while a packet is built
-  // The host address is cleared for a register response, which goes to the
-  // return address of its descriptor instead.
+  // A register response overwrites the host address with the return address
+  // of its descriptor, words 4 to 6, which arrive at steps 7 to 9.
   logic [47:0] device_mac;
   logic [31:0] device_ip;
-  logic [47:0] host_mac;
-  logic [31:0] host_ip;
-  logic [15:0] host_port;
+  logic [47:0] destination_mac;
+  logic [31:0] destination_ip;
+  logic [15:0] destination_port;
   logic [15:0] board_id;
 
   always_ff @(posedge clk_pool)
@@ -239,15 +237,17 @@ module packetizer
     end
 
   always_ff @(posedge clk_pool)
-    if (state == P_DESCRIPTOR && response) begin
-      host_mac  <= '0;
-      host_ip   <= '0;
-      host_port <= '0;
-    end else if (state == P_IDLE) begin
-      host_mac  <= config_pool.host_mac;
-      host_ip   <= config_pool.host_ip;
-      host_port <= config_pool.host_port;
-    end
+    if (state == P_IDLE) begin
+      destination_mac  <= config_pool.host_mac;
+      destination_ip   <= config_pool.host_ip;
+      destination_port <= config_pool.host_port;
+    end else if (state == P_DESCRIPTOR && response)
+      case (step)
+        4'd7:    destination_mac[47:16] <= fetched_word;
+        4'd8:    {destination_mac[15:0], destination_port} <= fetched_word;
+        4'd9:    destination_ip <= fetched_word;
+        default: ;
+      endcase
 
   // Lengths from one adder, one per descriptor step
   logic [15:0] length_offset;
@@ -274,95 +274,115 @@ module packetizer
         default: ;
       endcase
 
-  // Header words
-  // Each header word is ORed onto header_word while its select is high. The
-  // selects come from one-hot byte positions, where only even positions pick a
-  // word, so the multiplexer has no decoder. The ARP reply takes its words
-  // from the same fields. In the odd cycles the multiplexer feeds the IPv4
-  // checksum instead.
+  // Header words, one load ahead
+  // The multiplexer is split in three parts, each registered one byte before
+  // its word is loaded, so only their OR sits in front of data_byte. Word k
+  // is selected at position 2k - 1 and loaded at 2k. Word 0 is selected by
+  // position 0 throughout the descriptor, and the load of byte 0 leaves a
+  // cycle for word 1. The parts are loaded every cycle, which relies on the
+  // transmitter taking every byte after the first without a stall.
   logic [15:0] header_word;
+  logic [15:0] address_next;
+  logic [15:0] network_next;
+  logic [15:0] record_next;
+  logic [15:0] address_word;
+  logic [15:0] network_word;
+  logic [15:0] record_word;
   logic [15:0] counter_word;
+  logic [15:0] counter_held;
   logic [77:0] udp_position;
   logic [41:0] arp_position;
-  logic [11:0] pass_position;
   logic [15:0] ip_checksum;
-  // Words 20 and 33 are zero, and pass steps 5, 10 and 11 add nothing
+  // Words 20 and 33 are zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [38:0] u;
-  logic [11:0] p;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [20:0] a;
 
-  for (genvar word = 0; word < 39; word++) begin : gen_udp_select
-    assign u[word] = udp_position[2*word];
+  assign u[0] = udp_position[0];
+  assign a[0] = arp_position[0];
+
+  for (genvar word = 1; word < 39; word++) begin : gen_udp_select
+    assign u[word] = udp_position[2*word-1];
   end
 
-  for (genvar word = 0; word < 21; word++) begin : gen_arp_select
-    assign a[word] = arp_position[2*word];
+  for (genvar word = 1; word < 21; word++) begin : gen_arp_select
+    assign a[word] = arp_position[2*word-1];
   end
 
-  assign p = next_position[0] ? pass_position : '0;
-
+  // Select the Ethernet addresses and the ARP words
   always_comb begin
-    header_word = '0;
+    address_next = '0;
 
-    // Ethernet
-    if (u[0])                 header_word |= host_mac[47:32] | return_mac[47:32];
-    if (u[1])                 header_word |= host_mac[31:16] | return_mac[31:16];
-    if (u[2])                 header_word |= host_mac[15:0] | return_mac[15:0];
-    if (a[0] || a[16])        header_word |= arp_request.mac[47:32];
-    if (a[1] || a[17])        header_word |= arp_request.mac[31:16];
-    if (a[2] || a[18])        header_word |= arp_request.mac[15:0];
-    if (u[3] || a[3] || a[11]) header_word |= device_mac[47:32];
-    if (u[4] || a[4] || a[12]) header_word |= device_mac[31:16];
-    if (u[5] || a[5] || a[13]) header_word |= device_mac[15:0];
-    if (u[6] || a[8])         header_word |= 16'h0800;
+    if (u[0])                  address_next |= destination_mac[47:32];
+    if (u[1])                  address_next |= destination_mac[31:16];
+    if (u[2])                  address_next |= destination_mac[15:0];
+    if (a[0] || a[16])         address_next |= arp_request.mac[47:32];
+    if (a[1] || a[17])         address_next |= arp_request.mac[31:16];
+    if (a[2] || a[18])         address_next |= arp_request.mac[15:0];
+    if (u[3] || a[3] || a[11]) address_next |= device_mac[47:32];
+    if (u[4] || a[4] || a[12]) address_next |= device_mac[31:16];
+    if (u[5] || a[5] || a[13]) address_next |= device_mac[15:0];
+    if (u[6] || a[8])          address_next |= 16'h0800;
 
-    // IPv4
-    if (u[7] || p[0])         header_word |= 16'h4500;
-    if (u[8] || p[1])         header_word |= ip_length;
-    if (u[9] || p[2])         header_word |= counter_word;
-    if (u[10] || p[3])        header_word |= 16'h4000;
-    if (u[11] || p[4])        header_word |= 16'h4011;
-    if (u[12])                header_word |= ~ip_checksum;
-    if (u[13] || a[14] || p[6]) header_word |= device_ip[31:16];
-    if (u[14] || a[15] || p[7]) header_word |= device_ip[15:0];
-    if (u[15] || p[8])        header_word |= host_ip[31:16] | return_ip[31:16];
-    if (u[16] || p[9])        header_word |= host_ip[15:0] | return_ip[15:0];
-
-    // UDP
-    if (u[17])                header_word |= REGISTER_PORT;
-    if (u[18])                header_word |= host_port | return_port;
-    if (u[19])                header_word |= udp_length;
-
-    // Packet header
-    if (u[21])                header_word |= 16'hC0A5;
-    if (u[22])                header_word |= {8'd1, header_type};
-    if (u[23])                header_word |= board_id;
-    if (u[24])                header_word |= {slot, flags} | (is_raw ? {8'hFF, raw_flags} : 16'd0);
-    if (u[25] || u[26])       header_word |= counter_word;
-    if (u[27])                header_word |= seconds[31:16] | (is_raw ? raw_seconds[31:16] : 16'd0);
-    if (u[28])                header_word |= seconds[15:0] | (is_raw ? raw_seconds[15:0] : 16'd0);
-    if (u[29])                header_word |= ticks[31:16] | (is_raw ? raw_ticks[31:16] : 16'd0);
-    if (u[30])                header_word |= ticks[15:0] | (is_raw ? raw_ticks[15:0] : 16'd0);
-    if (u[31])                header_word |= {11'd0, records};
-    if (u[32])                header_word |= payload_bytes;
-
-    // Raw snapshot record ahead of the ADC words, sent only by a snapshot
-    if (u[34])                header_word |= raw_index[47:32];
-    if (u[35])                header_word |= raw_index[31:16];
-    if (u[36])                header_word |= raw_index[15:0];
-    if (u[37])                header_word |= {13'd0, raw_part};
-    if (u[38])                header_word |= 16'd256;
-
-    // ARP
-    if (a[6])                 header_word |= 16'h0806;
-    if (a[7])                 header_word |= 16'h0001;
-    if (a[9])                 header_word |= 16'h0604;
-    if (a[10])                header_word |= 16'h0002;
-    if (a[19])                header_word |= arp_request.ip[31:16];
-    if (a[20])                header_word |= arp_request.ip[15:0];
+    if (a[6])                  address_next |= 16'h0806;
+    if (a[7])                  address_next |= 16'h0001;
+    if (a[9])                  address_next |= 16'h0604;
+    if (a[10])                 address_next |= 16'h0002;
   end
+
+  // Select the IPv4 and UDP words
+  always_comb begin
+    network_next = '0;
+
+    if (u[7])                  network_next |= 16'h4500;
+    if (u[8])                  network_next |= ip_length;
+    if (u[9])                  network_next |= counter_held;
+    if (u[10])                 network_next |= 16'h4000;
+    if (u[11])                 network_next |= 16'h4011;
+    if (u[12])                 network_next |= ~ip_checksum;
+    if (u[13] || a[14])        network_next |= device_ip[31:16];
+    if (u[14] || a[15])        network_next |= device_ip[15:0];
+    if (u[15])                 network_next |= destination_ip[31:16];
+    if (u[16])                 network_next |= destination_ip[15:0];
+    if (a[19])                 network_next |= arp_request.ip[31:16];
+    if (a[20])                 network_next |= arp_request.ip[15:0];
+
+    if (u[17])                 network_next |= REGISTER_PORT;
+    if (u[18])                 network_next |= destination_port;
+    if (u[19])                 network_next |= udp_length;
+  end
+
+  // Select the packet header and the raw snapshot record
+  always_comb begin
+    record_next = '0;
+
+    if (u[21])                 record_next |= 16'hC0A5;
+    if (u[22])                 record_next |= {8'd1, header_type};
+    if (u[23])                 record_next |= board_id;
+    if (u[24])                 record_next |= {slot, flags} | (is_raw ? {8'hFF, raw_flags} : 16'd0);
+    if (u[25] || u[26])        record_next |= counter_held;
+    if (u[27])                 record_next |= seconds[31:16] | (is_raw ? raw_seconds[31:16] : 16'd0);
+    if (u[28])                 record_next |= seconds[15:0] | (is_raw ? raw_seconds[15:0] : 16'd0);
+    if (u[29])                 record_next |= ticks[31:16] | (is_raw ? raw_ticks[31:16] : 16'd0);
+    if (u[30])                 record_next |= ticks[15:0] | (is_raw ? raw_ticks[15:0] : 16'd0);
+    if (u[31])                 record_next |= {11'd0, records};
+    if (u[32])                 record_next |= payload_bytes;
+
+    if (u[34])                 record_next |= raw_index[47:32];
+    if (u[35])                 record_next |= raw_index[31:16];
+    if (u[36])                 record_next |= raw_index[15:0];
+    if (u[37])                 record_next |= {13'd0, raw_part};
+    if (u[38])                 record_next |= 16'd256;
+  end
+
+  always_ff @(posedge clk_pool) begin
+    address_word <= address_next;
+    network_word <= network_next;
+    record_word  <= record_next;
+  end
+
+  assign header_word = address_word | network_word | record_word;
 
   // Packet counters
   // The sequence number of each packet type and the IPv4 identification are
@@ -389,6 +409,9 @@ module packetizer
   // Select the word to read one cycle ahead, so the RAM address comes from a
   // flop. The identification is read until the sequence number of the
   // header, and the low sequence word from then on until the count steps.
+  // The header and the checksum take the word from counter_held, one cycle
+  // later, so each sequence word is selected two bytes ahead of its header
+  // word.
   always_ff @(posedge clk_pool)
     if (count_packet)
       counter_read <= IDENTIFICATION;
@@ -396,12 +419,15 @@ module packetizer
       counter_read <= {count_type, 1'b1};
     else if (count_step != 2'd0 || state == P_IDLE)
       counter_read <= IDENTIFICATION;
-    else if (load_byte && udp_position[49])
+    else if (load_byte && udp_position[47])
       counter_read <= {type_index, 1'b1};
-    else if (load_byte && udp_position[51])
+    else if (load_byte && udp_position[49])
       counter_read <= {type_index, type_index == 3'd7};
 
   assign counter_word = counter_memory[counter_read];
+
+  always_ff @(posedge clk_pool)
+    counter_held <= counter_word;
 
   assign counter_write = clearing || count_step != 2'd0;
   assign counter_write_address = clearing ? clear_address
@@ -442,33 +468,43 @@ module packetizer
     end
 
   // IPv4 header checksum
-  // Words 7 to 16 are added with an end-around carry, leaving out word 12, and
-  // two more empty steps fold the last carry. Each word is registered before
-  // it is added, which keeps the adder off the multiplexer.
+  // The constant words 0x4500, 0x4000 and 0x4011 start the sum at 0xC511.
+  // The other six words are added with an end-around carry in the first
+  // cycles of the frame, and two empty steps fold the last carry. The words
+  // come from a multiplexer of their own and are registered before they are
+  // added.
   logic [16:0] pass_sum;
+  logic [15:0] pass_next;
   logic [15:0] pass_word;
   logic [15:0] pass_total;
+  logic [7:0]  pass_position;
   logic        pass_carry;
-  logic        pass_step;
   logic        pass_add;
   logic        pass_last;
 
-  assign pass_step = state == P_FRAME && next_position[0] && pass_position != '0;
-  assign pass_sum  = 17'(pass_total) + 17'(pass_word) + 17'(pass_carry);
+  always_comb begin
+    pass_next = '0;
+    if (pass_position[0]) pass_next |= ip_length;
+    if (pass_position[1]) pass_next |= counter_held;
+    if (pass_position[2]) pass_next |= device_ip[31:16];
+    if (pass_position[3]) pass_next |= device_ip[15:0];
+    if (pass_position[4]) pass_next |= destination_ip[31:16];
+    if (pass_position[5]) pass_next |= destination_ip[15:0];
+  end
+
+  assign pass_sum = 17'(pass_total) + 17'(pass_word) + 17'(pass_carry);
 
   always_ff @(posedge clk_pool)
     if (state == P_IDLE) begin
-      pass_position <= 12'd1;
+      pass_position <= 8'd1;
       pass_add      <= 1'b0;
-      pass_total    <= '0;
+      pass_total    <= 16'hC511;
       pass_carry    <= 1'b0;
-    end else begin
-      pass_add <= pass_step;
-      if (pass_step) begin
-        pass_position <= pass_position << 1;
-        pass_word     <= header_word;
-        pass_last     <= pass_position[11];
-      end
+    end else if (state == P_FRAME) begin
+      pass_position <= pass_position << 1;
+      pass_word     <= pass_next;
+      pass_add      <= pass_position != '0;
+      pass_last     <= pass_position[7];
       if (pass_add) begin
         pass_total <= pass_sum[15:0];
         pass_carry <= pass_sum[16];
@@ -496,7 +532,7 @@ module packetizer
   logic        read_now;
 
   assign header_last  = is_raw ? udp_position[RAW_HEADER_BYTES-1] : udp_position[UDP_HEADER_BYTES-1];
-  assign load_byte    = (state == P_DESCRIPTOR && descriptor_done) || (state == P_FRAME && advance && !at_end);
+  assign load_byte    = (state == P_DESCRIPTOR && descriptor_done) || (framing && advance && !at_end);
 
   // The payload starts at an even offset within its first word
   always_comb
@@ -522,7 +558,7 @@ module packetizer
   // Read each payload word three cycles before its first byte is loaded
   // The words then arrive in order with no buffer, because every byte after
   // the first is taken without a stall.
-  assign read_now = state == P_FRAME && advance && reads_on && next_position[1:0] == 2'd3
+  assign read_now = framing && advance && reads_on && next_position[1:0] == 2'd3
                     && words_left != '0;
 
   always_ff @(posedge clk_pool) begin
@@ -570,7 +606,7 @@ module packetizer
         trailer_index <= trailer_index + 3'd1;
     end
 
-  assign crc_enable = state == P_FRAME && advance && crc_on;
+  assign crc_enable = framing && advance && crc_on;
 
   crc64_xz packet_crc (
       .clk     (clk_pool),
@@ -582,8 +618,8 @@ module packetizer
       .crc_byte(crc_byte)
   );
 
-  assign advance  = (state == P_FRAME || state == P_TRAILER) && (sending ? tx_ready : 1'b1);
-  assign tx_data  = state == P_FRAME ? data_byte : crc_byte;
+  assign advance  = (framing || state == P_TRAILER) && (sending ? tx_ready : 1'b1);
+  assign tx_data  = framing ? data_byte : crc_byte;
   assign tx_valid = (state == P_FRAME || state == P_TRAILER || state == P_ABORT) && sending && !rst_pool;
   assign tx_last  = (state == P_FRAME && is_arp && at_end) || (state == P_TRAILER && trailer_index == 3'd7)
                     || state == P_ABORT;
@@ -596,9 +632,12 @@ module packetizer
                  && state != P_IDLE && state != P_FINISH && state != P_ABORT;
 
   // Packet sequencer
+  // framing repeats state == P_FRAME in a flop of its own, because it selects
+  // the transmit byte ahead of the transmitter's FCS logic.
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       state       <= P_IDLE;
+      framing     <= 1'b0;
       kind        <= KIND_MEASUREMENT;
       is_link     <= 1'b1;
       is_raw      <= 1'b0;
@@ -637,13 +676,16 @@ module packetizer
           end
           if (descriptor_done) begin
             state   <= P_FRAME;
+            framing <= 1'b1;
             sending <= config_valid && (is_arp || response || config_pool.net_enable);
           end
         end
 
         P_FRAME:
-          if (advance && at_end)
-            state <= is_arp ? P_FINISH : P_TRAILER;
+          if (advance && at_end) begin
+            state   <= is_arp ? P_FINISH : P_TRAILER;
+            framing <= 1'b0;
+          end
 
         P_TRAILER:
           if (advance && trailer_index == 3'd7)
@@ -662,8 +704,10 @@ module packetizer
       endcase
 
       // Give up the packet, leaving the other registers to be loaded again
-      if (abort)
-        state <= sending && (state == P_FRAME || state == P_TRAILER) ? P_ABORT : P_IDLE;
+      if (abort) begin
+        state   <= sending && (state == P_FRAME || state == P_TRAILER) ? P_ABORT : P_IDLE;
+        framing <= 1'b0;
+      end
     end
 
   // Handshakes back to the sources
@@ -684,6 +728,8 @@ module packetizer
         $error("packetizer: %0d payload words left unread at %0t", words_left, $time);
       if (state == P_FRAME && sending && next_position > 11'd1 && !tx_ready)
         $error("packetizer: transmitter stalled inside a frame at %0t", $time);
+      if (framing != (state == P_FRAME))
+        $error("packetizer: framing flag %b in state %s at %0t", framing, state.name(), $time);
     end
   // synthesis translate_on
 

@@ -59,7 +59,7 @@ REGIONS = [
     *engine_regions(),
     ("ring_a", ["ring_a."], [(24, 2, 121, 4)], [], []),
     ("ring_b", ["ring_b."], [(122, 2, 124, 93)], [], []),
-    ("capture", ["capture."], [(2, 64, 9, 81)], [(2, 70, 12, 70)], []),
+    ("capture", ["capture."], [(2, 64, 9, 93)], [(2, 70, 12, 70)], []),
     ("loops", ["loops."], [(10, 64, 33, 93)], [(10, 70, 33, 70), (10, 82, 33, 82)], ANY_DSP_ROW),
     ("time_base", ["time_base."], [(34, 64, 42, 93)], [], []),
     ("acquisition_records", ["acquisition_records."], [(43, 64, 47, 93)],

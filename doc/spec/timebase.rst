@@ -45,8 +45,14 @@ processor).
 
 Status packets and register responses carry the current time instead. Its
 seconds are those of the latest anchor, and its ticks count 8 for every
-5 ``clk_ctl`` cycles from the arrival of that anchor, so it lags the true time
-by the anchor path, about 100 ns.
+5 ``clk_ctl`` cycles from the start of that anchor's second. The second of an
+accepted anchor starts at its arrival, so the current time lags the true time
+by the anchor path, about 100 ns. The second of a synthetic anchor starts one
+``clk_ctl`` second (see `Holdover`_) after the start of the second before it,
+not when the anchor is made, so the current time keeps the same lag in
+holdover however late the anchor is made. In the ``n``-th cycle after the
+cycle that starts the second, the ticks are floor((8 (``n`` - 1) + 2) / 5),
+whether the anchor was made at the start or later.
 
 Reference monitors
 ------------------
@@ -97,10 +103,16 @@ Holdover
 --------
 
 When the PPS is lost, the time base continues the anchors itself. One second
-after the latest anchor, plus a margin of 62,500 cycles, it creates a
-synthetic anchor whose index is the latest index plus the samples per second,
-and whose second is the latest second plus one. It repeats this every second
-until the PPS returns.
+after the start of the latest anchor's second, plus a margin of 62,500
+cycles, it creates a synthetic anchor whose index is the latest index plus the
+samples per second, and whose second is the latest second plus one. It
+repeats this every second until the PPS returns. If the PPS is declared lost
+only after that point, which happens when the local oscillator is slow and
+the ``clk_ctl`` second is shorter than 62,500,000 cycles, the first synthetic
+anchor is made when the PPS is declared lost. Its second still starts one
+``clk_ctl`` second after the latest anchor, and the current time and
+``pps_out`` are placed from that start. With the oscillator 120 ppm slow the
+anchor is made about 70,000 cycles (1.1 ms) after its second started.
 
 ===========================  ================================================
 Quantity                     Source
@@ -138,6 +150,11 @@ reloaded as follows once the clock is present again:
 
 The reference point is the latest anchor heard (with or without a set tap),
 the latest synthetic anchor, or the latest release, whichever came last.
+The elapsed count is latched 15 cycles after the clock returns or the
+request, 200 cycles before the release. From that cycle until ``index_load``
+is written, anchors heard or made do not move the reference point, because
+the arithmetic adds the point to a count that runs from it. The release then
+becomes the reference point, so such an anchor is needed by no later reload.
 Note that the anchor's arrival in ``clk_ctl`` lags its PPS edge by the anchor
 path, so the reloaded index is low by about that delay, 7 samples in the
 testbench, plus the oscillator error over the gap (100 samples for 1 ppm over

@@ -83,6 +83,7 @@ module timebase
   // Hold each measured second in the bits of its window
   localparam int SAMPLE_BITS = $clog2(NOMINAL_SAMPLES + SAMPLE_TOLERANCE + 48'd1);
   localparam int CYCLE_BITS  = $clog2(48'(NOMINAL_CYCLES) + 48'(CYCLE_TOLERANCE) + 48'd1);
+  localparam int GROUP_BITS  = CYCLE_BITS - 2;
 
   // Compare against the small constants on their own bits only
   // A wide compare with a constant maps to a full-width carry chain, so the
@@ -95,7 +96,11 @@ module timebase
   localparam logic [HEARD_BITS-1:0] HEARD_LIMIT = HEARD_BITS'(PPS_WINDOW_CYCLES + 1);
 
   logic        trim_valid;
+  logic [23:0] trim_groups;
+  logic [2:0]  trim_phase;
   logic [CYCLE_BITS-1:0] anchor_cycles;
+  logic [GROUP_BITS-1:0] anchor_groups;
+  logic [2:0]  anchor_phase;
 
   // Reference and adc clock monitors
 
@@ -110,7 +115,9 @@ module timebase
       .ref_10m        (ref_10m),
       .present        (reference_present),
       .trim_valid     (trim_valid),
-      .oscillator_trim(oscillator_trim)
+      .oscillator_trim(oscillator_trim),
+      .trim_groups    (trim_groups),
+      .trim_phase     (trim_phase)
   );
 
   logic                    divided;
@@ -188,7 +195,12 @@ module timebase
   logic        excess_over_margin;
   logic [47:0] synthetic_index;
   logic        same_second;
+  logic [28:0] tick_groups;
   logic [2:0]  tick_phase;
+  logic [23:0] second_groups;
+  logic [2:0]  second_phase;
+  logic [28:0] groups_addend;
+  logic        groups_carry;
 
   assign anchor_ready    = !rst_ctl;
   assign accept          = anchor_valid && !tap_not_set && anchor_tap == pps_tap;
@@ -237,6 +249,23 @@ module timebase
   assign cycle_in_window  = (CYCLE_SPAN_BITS == 48 || cycle_offset >> CYCLE_SPAN_BITS == '0)
                          && cycle_offset[CYCLE_SPAN_BITS-1:0] < CYCLE_SPAN[CYCLE_SPAN_BITS-1:0];
 
+  // Advance the current time, or move it to the start of a synthetic second
+  // The ticks are counted as groups of five cycles (eight ticks) and the
+  // cycle within the group, so a synthetic anchor takes the ticks of one
+  // second off with a single subtraction and keeps the count exact however
+  // late the anchor is made.
+  assign groups_addend = synthesize ? ~29'(second_groups) : '0;
+  assign groups_carry  = synthesize ? tick_phase >= second_phase : tick_phase == 3'd4;
+
+  always_comb
+    case (tick_phase)
+      3'd1:    time_ticks = {tick_groups, 3'd2};
+      3'd2:    time_ticks = {tick_groups, 3'd3};
+      3'd3:    time_ticks = {tick_groups, 3'd5};
+      3'd4:    time_ticks = {tick_groups, 3'd6};
+      default: time_ticks = {tick_groups, 3'd0};
+    endcase
+
   // Keep the anchors, flags and current time
   // The anchors keep their reset, because records show them before the first
   // anchor is taken.
@@ -254,9 +283,11 @@ module timebase
       pending_set        <= 1'b0;
       samples_per_second <= SAMPLE_BITS'(NOMINAL_SAMPLES);
       anchor_cycles      <= CYCLE_BITS'(NOMINAL_CYCLES);
+      anchor_groups      <= GROUP_BITS'((NOMINAL_CYCLES - 1) / 5);
+      anchor_phase       <= 3'((NOMINAL_CYCLES - 1) % 5);
       second_valid       <= 1'b0;
       pps_phase          <= '0;
-      time_ticks         <= '0;
+      tick_groups        <= '0;
       tick_phase         <= '0;
     end else begin
       second_valid <= 1'b0;
@@ -271,9 +302,8 @@ module timebase
       if (adc_in_reset || adc_hold)
         unanchored <= 1'b1;
 
-      // Advance the tick count of the current second, 1.6 ticks a cycle
-      tick_phase <= tick_phase == 3'd4 ? 3'd0 : tick_phase + 1'b1;
-      time_ticks <= time_ticks + (tick_phase[0] ? 32'd1 : 32'd2);
+      tick_groups <= tick_groups + groups_addend + 29'(groups_carry);
+      tick_phase  <= tick_phase == 3'd4 ? 3'd0 : tick_phase + 1'b1;
 
       if (anchor_valid) begin
         heard_any <= 1'b1;
@@ -285,8 +315,11 @@ module timebase
         if (have_anchor && latest_real && !same_second) begin
           if (SAMPLE_TOLERANCE != 48'd0 && sample_in_window)
             samples_per_second <= index_step[SAMPLE_BITS-1:0];
-          if (CYCLE_TOLERANCE != 32'd0 && cycle_in_window)
+          if (CYCLE_TOLERANCE != 32'd0 && cycle_in_window) begin
             anchor_cycles <= stamp_step[CYCLE_BITS-1:0];
+            anchor_groups <= tick_groups[GROUP_BITS-1:0];
+            anchor_phase  <= tick_phase;
+          end
         end
 
         // A late edge after holdover replaces the synthetic anchor of its own second
@@ -305,7 +338,7 @@ module timebase
         if (!adc_in_reset && !adc_hold)
           unanchored <= 1'b0;
         second_valid <= 1'b1;
-        time_ticks   <= '0;
+        tick_groups  <= '0;
         tick_phase   <= '0;
       end else if (synthesize) begin
         // Extrapolate one second from the last anchors
@@ -315,8 +348,8 @@ module timebase
         latest_second   <= latest_second + 1'b1;
         latest_real     <= 1'b0;
         second_valid    <= 1'b1;
-        time_ticks      <= 32'(PPS_MARGIN_CYCLES * 8 / 5);
-        tick_phase      <= '0;
+        tick_phase      <= tick_phase >= second_phase ? tick_phase - second_phase
+                                                      : tick_phase + 3'd5 - second_phase;
       end
     end
 
@@ -334,6 +367,8 @@ module timebase
 
   // Take the second from the 10 MHz once it has been measured
   assign second_cycles = trim_valid ? oscillator_trim : 32'(anchor_cycles);
+  assign second_groups = trim_valid ? trim_groups : 24'(anchor_groups);
+  assign second_phase  = trim_valid ? trim_phase : anchor_phase;
 
   assign time_seconds = latest_second;
   assign pps_present  = !pps_lost;
@@ -371,6 +406,8 @@ module timebase
 
   gap_step_e   gap_step;
   logic [7:0]  phase;
+  logic        latching;
+  logic        computing;
   logic        multiplying;
   logic        dividing;
   logic        releasing;
@@ -386,6 +423,8 @@ module timebase
   logic [ADDER_BITS-1:0] adder_sum;
   logic        negative;
 
+  assign latching    = gap_step == G_RETURN && phase == 8'(LATCH_PHASE);
+  assign computing   = latching || gap_step == G_MULTIPLY || gap_step == G_DIVIDE || gap_step == G_FINISH;
   assign multiplying = gap_step == G_MULTIPLY;
   assign dividing    = gap_step == G_DIVIDE && phase != 8'(DIVISOR_PHASE);
   assign releasing   = gap_step == G_RELEASE;
@@ -395,6 +434,9 @@ module timebase
   // real even if its sampling phase may be one sample off. The point survives
   // a requested ctl reset, during which clk_ctl runs and the index runs on,
   // and restarts only when the PLL loses lock and the cycle count is lost.
+  // From the latch of the elapsed count to index_load the point is held,
+  // because the arithmetic adds it to a count taken from the old point. The
+  // release replaces it right after, so an anchor in between is not needed.
   always_ff @(posedge clk_ctl)
     if (rst_unlocked) begin
       reference_index <= '0;
@@ -402,6 +444,8 @@ module timebase
     end else if (releasing && !rst_ctl) begin
       reference_index <= index_load;
       since_reference <= 48'd1;
+    end else if (computing) begin
+      since_reference <= since_reference + 1'b1;
     end else if (anchor_valid && !rst_ctl) begin
       reference_index <= anchor_index;
       since_reference <= 48'd1;
@@ -430,7 +474,7 @@ module timebase
   always_ff @(posedge clk_ctl) begin
     phase <= gap_step == G_RUN || gap_step == G_HOLD ? 8'd0 : phase + 1'b1;
 
-    if (gap_step == G_RETURN && phase == 8'(LATCH_PHASE)) begin
+    if (latching) begin
       operand    <= 32'(samples_per_second);
       work       <= WORK_BITS'(since_reference);
       lead_carry <= 1'b0;

@@ -55,6 +55,7 @@ int main(int argc, char **argv) {
     uint64_t mismatches = 0, compared = 0;
     uint64_t group_count[8] = {0};
     uint64_t holds = 0, releases = 0, seconds = 0, late_seconds = 0, deposits = 0, trims_present = 0;
+    uint64_t late_starts = 0, shifted_loads = 0;
     bool hold_before = false;
 
     printf("timebase equiv: config %s, seed %u, %llu cycles\n", config, seed, (unsigned long long)cycles);
@@ -172,6 +173,8 @@ int main(int argc, char **argv) {
         if (top->reference_hold && !hold_before) holds++;
         hold_before = top->reference_hold;
         releases += top->reference_release;
+        late_starts += top->late_start;
+        shifted_loads += top->reference_release && top->load_shifted;
         if (top->reference_second) {
             seconds++;
             late_seconds += top->reference_offset != 0;
@@ -187,6 +190,8 @@ int main(int argc, char **argv) {
            "%llu deposits, trim valid in %.1f%% of cycles\n",
            (unsigned long long)holds, (unsigned long long)releases, (unsigned long long)seconds,
            (unsigned long long)late_seconds, (unsigned long long)deposits, 100.0 * trims_present / cycles);
+    printf("timebase equiv: %llu synthetic seconds made later than one margin, %llu index reloads moved by an "
+           "anchor during the arithmetic\n", (unsigned long long)late_starts, (unsigned long long)shifted_loads);
     bool covered = releases > 0 && late_seconds > 0 && seconds > late_seconds;
     if (!covered) printf("timebase equiv: the run did not reach a reload, a synthetic and a real second\n");
     printf("%llu passed, %llu failed\n", (unsigned long long)(compared - mismatches),

@@ -35,7 +35,9 @@ module timebase_equiv
     output logic        reference_release,
     output logic        reference_second,
     output logic [16:0] reference_offset,
-    output logic        reference_trim
+    output logic        reference_trim,
+  output logic        late_start,
+  output logic        load_shifted
 );
 
   // Ports of one design, in a fixed order
@@ -154,6 +156,58 @@ module timebase_equiv
       .gap_count        (reference.gap_count)
   );
 
+  // Follow the intended differences from the reference copy
+  // After a synthetic anchor the new design counts its ticks from the start
+  // of the second it marks, where the copy starts at one margin. And an
+  // anchor during the reload arithmetic moves the copy's reference point but
+  // not the new design's, so their index_load differs by the two points.
+  logic        late_second;
+  logic [63:0] late_cycles;
+  logic [31:0] expected_ticks;
+  logic [47:0] index_shift;
+  logic [47:0] expected_load;
+  logic [41:0] expected_frame;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl || reference_design.accept) begin
+      late_second <= 1'b0;
+    end else if (reference_design.synthesize) begin
+      late_second <= 1'b1;
+      late_cycles <= 64'(reference_design.stamp_step) - 64'(reference_design.second_cycles);
+    end else begin
+      late_cycles <= late_cycles + 1'b1;
+    end
+
+  assign expected_ticks = late_second ? 32'((late_cycles * 8 + 2) / 5) : reference.time_ticks;
+
+  // Hold the point from the copy's latch of the elapsed count to its index
+  // write, and follow how far the new design's point is from the copy's.
+  logic        holding;
+  logic [47:0] point_shift;
+
+  assign holding = (reference_design.gap_step == 3'd2 && reference_design.hold_count == 8'd15)
+                || reference_design.gap_step == 3'd3 || reference_design.gap_step == 3'd4;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_unlocked)
+      point_shift <= '0;
+    else if (reference_design.gap_step == 3'd5 && !rst_ctl)
+      point_shift <= index_shift;
+    else if ((anchor_valid || reference_design.synthesize) && !rst_ctl)
+      point_shift <= !holding ? '0
+                   : point_shift + reference_design.reference_index
+                     - (anchor_valid ? anchor_index : reference_design.synthetic_index);
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl)
+      index_shift <= '0;
+    else if (reference_design.gap_step == 3'd4 && reference_design.step_count > 7'd76)
+      index_shift <= point_shift;
+
+  assign expected_load  = reference.index_load + index_shift;
+  assign expected_frame = expected_load[47:6] + (expected_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
+                                                                          : 42'(SETTLING_FRAMES));
+
   // Compare every port in every cycle
   // The frame and the offset are compared only with their valid, because
   // they are not reset and are undefined until first written.
@@ -161,14 +215,15 @@ module timebase_equiv
                     || fresh.adc_hold != reference.adc_hold
                     || fresh.valid_from_valid != reference.valid_from_valid
                     || fresh.second_valid != reference.second_valid;
-  assign mismatch[1] = fresh.index_load != reference.index_load;
-  assign mismatch[2] = reference.valid_from_valid && fresh.valid_from_frame != reference.valid_from_frame;
+  assign mismatch[1] = fresh.index_load != expected_load;
+  assign mismatch[2] = reference.valid_from_valid
+                    && fresh.valid_from_frame != (index_shift == '0 ? reference.valid_from_frame : expected_frame);
   assign mismatch[3] = reference.second_valid && fresh.second_offset != reference.second_offset;
   assign mismatch[4] = fresh.second_cycles != reference.second_cycles
                     || fresh.oscillator_trim != reference.oscillator_trim;
   assign mismatch[5] = fresh.time_anchor != reference.time_anchor
                     || fresh.time_seconds != reference.time_seconds
-                    || fresh.time_ticks != reference.time_ticks;
+                    || fresh.time_ticks != expected_ticks;
   assign mismatch[6] = fresh.adc_clock_present != reference.adc_clock_present
                     || fresh.reference_present != reference.reference_present
                     || fresh.pps_present != reference.pps_present
@@ -181,5 +236,8 @@ module timebase_equiv
   assign reference_second  = reference.second_valid;
   assign reference_offset  = reference.second_offset;
   assign reference_trim    = reference.reference_present;
+  assign late_start        = reference_design.synthesize && 64'(reference_design.stamp_step) - 64'(reference_design.second_cycles)
+                                                         != 64'(PPS_MARGIN_CYCLES);
+  assign load_shifted      = index_shift != '0;
 
 endmodule

@@ -19,6 +19,7 @@ SECOND_EDGES = 10_000_000
 SILENCE_CYCLES = 256
 RETURN_CYCLES = 4_096
 RELEASE_AHEAD = 200
+LATCH_AHEAD = 202
 SETTLING_FRAMES = 8
 PULSE_CYCLES = 6_250_000
 
@@ -334,7 +335,7 @@ class Reference:
             self.previous = self.latest
             self.latest = Anchor((self.latest.index + self.samples_per_second) & MASK48,
                                  (self.latest.second + 1) & MASK32, start, False)
-            self.reference_point = (start, self.latest.index)
+            self.move_reference_point(cycle, start, self.latest.index)
             self.tick_origin = start
             self.anchors_out(cycle, EXACT)
             self.restart_pulse(cycle, start)
@@ -358,6 +359,18 @@ class Reference:
             self.release(cycle)
 
     # Gap reload
+
+    def move_reference_point(self, cycle: int, point_cycle: int, index: int) -> None:
+        """Take a new reference point, unless the reload arithmetic has already latched the old one."""
+        if self.release_due is not None:
+            latch = self.release_due - LATCH_AHEAD
+            spread = RETURN_TOLERANCE if self.release_reason[0] == "gap" else EXACT
+            if abs(cycle - latch) <= spread:
+                raise ValueError(f"reference point at cycle {cycle} too close to the reload latch at cycle {latch}")
+            if cycle > latch:
+                self.log.append(f"reference point {index} at cycle {cycle} comes after the reload latch, kept out")
+                return
+        self.reference_point = (point_cycle, index)
 
     def begin_reload(self, cycle: int, reason: str) -> None:
         self.gap = "return"
@@ -434,7 +447,7 @@ class Reference:
         self.heard_any = True
         self.last_heard = cycle
         self.pps_present = True
-        self.reference_point = (cycle, index)
+        self.move_reference_point(cycle, cycle, index)
         self.level("pps_phase", cycle, EXACT, (tap << 8) | (falling << 1) | rising)
         if self.tap_not_set or tap != self.pps_tap:
             self.log.append(f"anchor {index} at cycle {cycle} ignored (tap {tap}, register {self.pps_tap}, "

@@ -77,9 +77,9 @@ First review
        first PPS anchor, and carry their epoch's sample index.
      - Top-level gap case, time base testbench.
      - index carries on across a gap in the top-level reset case, and the time
-       base testbench sees the unanchored flag set from every gap and reload
-       until the next anchor; record flags after a gap not yet checked at pin
-       level
+       base testbench (scenario ``gap``, *Time base testbench 01*) sees the
+       unanchored flag set from every gap and reload until the next anchor;
+       record flags after a gap with tracks are not yet checked at pin level
    * - R7
      - A fabric PPS synchronizer's routed delay differs between builds, so the
        latched index can step by one sample after a reload.
@@ -87,7 +87,8 @@ First review
      - PPS captured in its pin's I/O register behind a register-set DELAYF,
        with both edge samples reported.
      - PPS phase sweep, routed reports of two seeds.
-     - open
+     - open: the PPS phase sweep is not built, and the PPS register's delay
+       has not been compared between routed seeds
    * - R8
      - A full search at pin level takes about 12 minutes of simulation per CI
        case.
@@ -95,7 +96,9 @@ First review
      - A search window limits CI acquisitions to a few bins and lag groups.
      - CI logs simulated cycles and wall time per case, full search in a full-
        length target.
-     - open for the full-length target
+     - ``make full-runs`` holds the full-window case ``full_acq48``; its
+       first 175 ms (``track48``) and the cold searches of ``short_acq12``
+       pass, the whole 1.2 s run is open (*Top-level testbench 04*)
    * - R9
      - The loop processor budget of 2,604 ctl cycles per update is exceeded at
        52 tracks.
@@ -104,7 +107,9 @@ First review
        queue holds the aligned-epoch burst.
      - Loop processor cycle-count assertion (largest update 312 cycles), full-
        length run with 52 and 64 aligned tracks.
-     - assertion met, full-length run open
+     - assertion met; the 52- and 64-track aligned runs are not built,
+       because the update time is not visible at the pins (*Top-level
+       testbench 04*)
 
 Second review
 -------------
@@ -138,7 +143,9 @@ Second review
        dwell, and the hand-off search is sized in both dimensions for the
        maximum Doppler rate, within the 1 s budget.
      - Model hand-off run at 500 Hz/s (12 of 12 found).
-     - met in the model, RTL fine search open
+     - met in the model; the RTL fine search is bit-exact with the model in
+       the scheduler bench, and ``track48`` hands off 48 vehicles with rates
+       up to 500 Hz/s through the pins (*Top-level testbench 04*)
    * - S3
      - A reload returns the PPS delay tap to its default, so the first anchor
        after it can be one sample off without a flag.

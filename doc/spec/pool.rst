@@ -118,9 +118,8 @@ follows a chi-square distribution with 8 degrees of freedom, and its mean is
 8 in units of the per-component variance. A full search has 161 x 2,048 =
 329,728 cells. Treating them as independent, a false-alarm probability of
 10^-3 per search needs 3.03 x 10^-9 per cell, which gives ``T = 6.98``, or
-1,787 in Q8.8. Neighbouring lags and bins are correlated, so the real
-false-alarm rate is lower. A windowed search has fewer cells and can use a
-lower ``T`` derived in the same way.
+1,787 in Q8.8. A windowed search has fewer cells and can use a lower ``T``
+derived in the same way.
 
 =====================================  ========  =============
 Search                                 Cells     ``T`` (Q8.8)
@@ -130,14 +129,26 @@ One bin                                2,048     1,420
 Hand-off search                        144       1,223
 =====================================  ========  =============
 
+In 30,000 bit-exact full searches of noise, 26 passed the rule, which is
+8.7 x 10^-4 per search (95% interval 5.7 x 10^-4 to 1.27 x 10^-3). Against
+the known noise level the cells follow the chi-square tail down to ``T``
+itself. The rule's own mean makes the tail 3% to 6% lighter, because a large
+noise cell raises the mean it is compared with. The 26 alarms came from 27
+cells over ``T``, so neighbouring cells rarely pass together, and the
+measured rate agrees with the figure for independent cells.
+
 At 45 dB-Hz the coherent SNR of one period is 18.0 dB. A signal at a bin edge
 and a lag edge loses 0.91 dB and 2.50 dB, and its cell is noncentral
 chi-square with noncentrality 231. The bit-exact engine gives 223 for those
 cells, and a noise-cell variance-to-mean-squared ratio of 0.252 against 0.25
 for the chi-square model. The detection probability at 45 dB-Hz is above
 0.999999 in every case, and it falls to 0.93 at 40 dB-Hz for the worst-case
-cell. These figures are analytic, with the model's cell statistics checked
-against the bit-exact engine.
+cell. In 10,000 bit-exact full searches at 45 dB-Hz, half of them at random
+code phase and Doppler and half midway between two bins and two lags, all
+with Doppler rates up to 500 Hz/s, every vehicle was found within one bin and
+1.5 half-chips. That bounds the miss rate below 3 x 10^-4 at 95% confidence. At 40 dB-Hz the
+search found 993 of 1,000 vehicles at the bin and lag edges, more than the
+worst-case cell alone, because the best of its neighbours also counts.
 
 Hand-off
 --------

@@ -15,6 +15,7 @@ R1_BOUND_DB = {"noise-free, amplitude 20": 0.1, "45 dB-Hz": 0.5}
 PASS_OVERHEAD = 32
 THRESHOLD_FRACTION_BITS = 8
 FALSE_ALARM_PER_SEARCH = 1.0e-3
+ROUNDING_LIMIT = 0.01
 
 
 @dataclass(frozen=True)
@@ -146,6 +147,119 @@ def search(block: np.ndarray, command: Command, overhead: int = PASS_OVERHEAD) -
                 energy_sum += result.energy_sum
                 cells += params.LANES
     return SearchResult(best[0], best[1], best[2], energy_sum, cells, cycles)
+
+
+# Cell map, vectorized
+
+def group_start(group: int) -> int:
+    """Half-chip of lane 0 at block sample 0, as block_job sets it."""
+    return lag_of(group, 0) % params.HALF_CHIPS
+
+
+def half_chip_counts(command: Command, count: int) -> np.ndarray:
+    """Code NCO carries before each block sample, from a zero code phase at sample 0."""
+    total = np.arange(count, dtype=np.uint64) * np.uint64(command.code_rate)
+    return (total >> np.uint64(32)).astype(np.int64)
+
+
+def transform_length(count: int) -> int:
+    """Smallest 2^a 3^b 5^c at or above count."""
+    best = 1 << max(0, (count - 1).bit_length())
+    power5 = 1
+    while power5 < best:
+        power3 = power5
+        while power3 < best:
+            length = power3
+            while length < count:
+                length *= 2
+            best = min(best, length)
+            power3 *= 3
+        power5 *= 5
+    return best
+
+
+def wrap_correction(code: int) -> np.ndarray:
+    """code(j + 2046 - lane) for j < lane, else 0, as a (15, 16) matrix."""
+    j = np.arange(params.LANES - 1)[:, None]
+    lane = np.arange(params.LANES)[None, :]
+    chips = engine.code_table(code)[(j + params.HALF_CHIPS - lane) % params.HALF_CHIPS]
+    return np.where(j < lane, chips, 0).astype(np.float64)
+
+
+def cell_energies(block: np.ndarray, command: Command) -> np.ndarray:
+    """Lane energies of every cell of a search, as (bins, groups, lanes) int64.
+
+    Gives the energies of run_pass without the engine's per-sample loop. Samples that
+    share a code half-chip are summed first, one linear correlation with the code per
+    bin gives every lane of every period, and a short correction turns it into the
+    engine's circular sum over one period.
+    """
+    block = np.asarray(block, dtype=np.int64).reshape(-1, 2)
+    bins = np.arange(command.bin_first, command.bin_last + 1)
+    groups = np.arange(command.group_first, command.group_last + 1)
+    periods = params.ACQ_PERIODS
+    span = params.HALF_CHIPS
+    lanes = params.LANES
+
+    # windows of each group, from its first epoch to its last dump
+    starts = np.array([span - group_start(int(g)) for g in groups], dtype=np.int64)
+    needed = int(starts.max()) + periods * span
+    counts = half_chip_counts(command, len(block) + 1)
+    if counts[-1] < needed:
+        raise ValueError(f"search needs {needed} half-chips of samples, block has {len(block)} samples")
+    first = np.searchsorted(counts, np.arange(needed + 1))
+    block = block[:first[-1]]
+
+    # carrier phase of each bin at every block sample
+    words = np.array([engine.bin_word(int(b)) for b in bins], dtype=np.int64)
+    step = ((((words << 16) + command.carrier_offset) & engine.MASK48) >> 16).astype(np.uint64)
+    n = np.arange(len(block), dtype=np.uint64)
+    phi = (((n[None, :] * step[:, None]) & np.uint64(engine.MASK32)) >> np.uint64(26)).astype(np.int64)
+
+    # mix and sum the samples of each half-chip
+    c = engine._COS[phi]
+    s = engine._SIN[phi]
+    z_i = np.add.reduceat(block[None, :, 0] * c + block[None, :, 1] * s, first[:-1], axis=1)
+    z_q = np.add.reduceat(block[None, :, 1] * c - block[None, :, 0] * s, first[:-1], axis=1)
+
+    # correlate with the code at every half-chip offset
+    length = transform_length(needed + lanes)
+    code = engine.code_table(command.code).astype(np.float64)
+    spectrum = np.fft.fft(z_i + 1j * z_q, length, axis=1) * np.conj(np.fft.fft(code, length))
+    linear = np.fft.ifft(spectrum, axis=1)
+    rounded = np.rint(linear)
+    error = float(np.abs(linear - rounded).max())
+    if error > ROUNDING_LIMIT:
+        raise RuntimeError(f"code correlation {error:.3g} from an integer")
+
+    # move the lanes that run past the period end back to its start
+    period_start = starts[:, None] + span * np.arange(periods)[None, :]
+    head = period_start[:, :, None] + np.arange(lanes - 1)[None, None, :]
+    fold_i = (z_i[:, head] - np.pad(z_i, ((0, 0), (0, lanes)))[:, head + span]).astype(np.float64)
+    fold_q = (z_q[:, head] - np.pad(z_q, ((0, 0), (0, lanes)))[:, head + span]).astype(np.float64)
+    correction = wrap_correction(command.code)
+    position = period_start[:, :, None] + np.arange(lanes)[None, None, :]
+    sums_i = rounded.real[:, position].astype(np.int64) + np.rint(fold_i @ correction).astype(np.int64)
+    sums_q = rounded.imag[:, position].astype(np.int64) + np.rint(fold_q @ correction).astype(np.int64)
+
+    # energy of each period, added over the four
+    limit = (1 << (params.ENERGY_SAT_BITS - 1)) - 1
+    energies = np.zeros((len(bins), len(groups), lanes), dtype=np.int64)
+    for sums in (sums_i, sums_q):
+        sums = ((sums + (1 << 31)) & engine.MASK32) - (1 << 31)
+        scaled = np.clip(sums >> params.ENERGY_SHIFT, -limit, limit)
+        energies += (scaled * scaled).sum(axis=2)
+    return energies & engine.MASK40
+
+
+def search_vector(block: np.ndarray, command: Command, overhead: int = PASS_OVERHEAD) -> SearchResult:
+    """Same result as search, from cell_energies."""
+    energies = cell_energies(block, command)
+    flat = int(np.argmax(energies))
+    bin_index, group_index, lane = np.unravel_index(flat, energies.shape)
+    return SearchResult(int(energies.flat[flat]), command.bin_first + int(bin_index),
+                        lag_of(command.group_first + int(group_index), int(lane)),
+                        int(energies.sum(dtype=np.int64)), energies.size, search_cycles(command, overhead))
 
 
 # Detection rule

@@ -76,7 +76,7 @@ False alarm per full search at T = 1787/256: 9.971e-04
 
 The run fails if the variance ratio is more than 0.03 from 0.25, the measured noncentrality more than 10% from the prediction, or the false-alarm rate at the rounded register value more than 5% from 10^-3. With three periods instead of four in a copy of the run, one of the three checks failed.
 
-The bit-exact noncentrality is 3% below the prediction, which is within its sampling error over 160 cells and the small losses that the prediction leaves out (carrier table, requantization, lane offset). Correlated neighbouring cells make the real false-alarm rate lower than 10^-3. That rate was not measured, because a bit-exact full search takes about 5 minutes in the model and a measurement needs thousands of them.
+The bit-exact noncentrality is 3% below the prediction, which is within its sampling error over 160 cells and the small losses that the prediction leaves out (carrier table, requantization, lane offset). Correlated neighbouring cells make the real false-alarm rate lower than 10^-3. That rate was not measured in this run, because a bit-exact full search took about 5 minutes in the model then. It was measured later over 30,000 full searches with a faster search that gives the same cells (`runs/model-detection.md`): 8.7e-4 per search.
 
 ## Acquisition time
 

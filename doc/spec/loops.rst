@@ -124,14 +124,37 @@ host sees the gap in the sample index of the next telemetry record.
 Loss of lock
 ------------
 
-A track whose ``cn0`` stays below ``cn0_threshold`` for 50 consecutive dwells
-(100 ms) goes to narrow search. The count of low dwells saturates at 50, so
-the track stays in narrow search until its C/N0 recovers. In narrow search
-the scheduler issues 16-lane dwells around the propagated state, and the
-loop processor updates the track from them as from tracking dwells. The fine
-hand-off search of the scheduler section runs only after an acquisition, and
-its dwells never reach the loop processor, so the loop processor handles
+A track whose ``cn0`` stays below ``cn0_threshold`` for 50 consecutive
+updated dwells (100 ms) goes to narrow search. The write-back of the 50th
+such dwell has state ``NARROW`` (4), and so has every later one while ``cn0``
+stays low, because the count of low dwells saturates at 50. The first dwell
+with code lock clears the count, and its write-back and record have state
+``TRACKING`` (3) again. In narrow search the scheduler issues the track's
+dwells with all 16 lanes around the propagated state, and the loop processor
+updates the track from lanes 0, 7, 8, 9 and 15 exactly as from a tracking
+dwell, so narrow dwells send the same measurement and telemetry records. The
+fine hand-off search of the scheduler section runs only after an acquisition,
+and its dwells never reach the loop processor, so the loop processor handles
 tracking and narrow dwells only.
+
+Lost dwells and the first dwell
+-------------------------------
+
+A dwell that comes back refused or lost is not updated. Its write-back has
+``updated`` clear and state ``NARROW``, and it sends no record. The update
+closes the open bit pair, marks the soft values not yet sent as lost
+(``soft_lost``), and sets ``lost_since_record``, which the next measurement
+record carries in bit 11 of its flags. The measurement count and the count of
+low dwells keep their values. The next updated dwell sets the state from the
+count of low dwells as usual, so after a lost dwell a track that has not lost
+lock runs exactly one narrow dwell. The scheduler section gives the context
+that the next dwell starts from.
+
+The first dwell after a hand-off or a retask carries the start flag. Its
+update begins from a cleared loop state, even when that dwell is lost, so the
+frequency discriminator is zero, the three averages start from the dwell's
+own values, and the count of low dwells starts at 0. A retasked track
+therefore returns to ``TRACKING`` after its first updated dwell.
 
 Implementation
 --------------

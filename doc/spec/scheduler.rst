@@ -232,6 +232,63 @@ The dwell number travels with the job, and the result and the write-back
 must both carry the dwell number held in the track table. Dwell n + 1 is
 therefore always loaded from the write-back of dwell n.
 
+Write-back of a tracking or narrow dwell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back builds the next context from the lent one. Every dwell starts
+at half-chip 0, and its length is the number of samples to the next epoch,
+``ceil((2,046 * 2^32 - code_phase) / code_rate)``. The code phase after that
+epoch is the length times the code rate less ``2,046 * 2^32 - code_phase``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Updated dwell
+     - Lost or refused dwell
+   * - Frame
+     - frame plus the lent length
+     - frame plus the lent length
+   * - Code phase
+     - from the loop processor (the engine's end state)
+     - the code phase after the epoch that ends the lost dwell
+   * - Code rate, carrier phase and frequency
+     - from the loop processor
+     - unchanged
+   * - Length
+     - from the new code phase and code rate
+     - from the carried code phase
+   * - Dwell number (context)
+     - plus one
+     - plus one
+   * - Start flag
+     - clear
+     - clear
+   * - Mode
+     - ``TRACK`` for state ``TRACKING``, otherwise ``NARROW``
+     - ``NARROW``
+
+Note that the carrier of a lost dwell is neither advanced over the dwell nor
+moved by the carrier rate, so the next dwell starts with the carrier phase
+and frequency that the lost dwell started with. A track in mode ``NARROW`` is
+issued like a tracking dwell, with ``all_lanes`` set, and its result reaches
+the loop processor.
+
+A ``RETASK`` writes the context from the command, and the track's next dwell
+starts from it. The frame is the command's block frame, or the first even
+frame after the ring head when that is zero. The dwell starts there at
+half-chip 0 with code phase 0, so you must give a frame at which the
+vehicle's code reaches an epoch of lane 0, with the signal at half-chip
+2,038 on the prompt. Frame ``f`` of a slot carries the signal of ADC sample
+``64 f`` less the channelizer's delay, about 196 samples (2.0 half-chips). The
+code rate and the carrier rate come from the command, the carrier word is the
+command's carrier in bits 47:16, the carrier phase is 0, the command's carrier
+and code rate become the loop processor's predict, and the context's dwell
+number is 0 with the start flag set. The track table's 8-bit dwell number
+runs on. A retask is applied only while the owner is ``STORE``, so it takes
+the place of the first dwell that would be issued after it arrives, and a
+dwell in flight when it arrives is still updated and reported.
+
 Acquisition jobs and hand-off
 -----------------------------
 
@@ -538,7 +595,9 @@ A pool reset alone has the following effects:
 #. The sweep visits every active track once. A track with owner ``JOB`` goes
    back to ``STORE``, its dwell is counted as lost, and mode ``TRACK``
    becomes ``NARROW``, so the track continues with a narrow search around
-   its propagated state. An acquisition simply starts again.
+   its propagated state. The sweep writes only the track table, so the
+   context and the ready frame stay as they were, and the next dwell is
+   issued at once from the same frame. An acquisition simply starts again.
 #. Results already accepted (owner ``LOOP``) are not touched, and the loop
    processor goes on with them. A hand-off search sees the new generation,
    is cut short and writes its track back to ``ACQUIRE``.

@@ -167,15 +167,22 @@ def header_time(kind: int, record: bytes, anchors: tracker.Anchors) -> list[tupl
 
 
 def record_keys(kinds: list[int], records: list[bytes]) -> list[tuple]:
-    """Keys of one track's records: search results by their place, measurements by dwell, telemetry by first bit."""
+    """Keys of one track's records: search results by their place, telemetry by first bit and index.
+
+    A measurement is keyed by its dwell number and by how many records of that dwell
+    number came before it, because a retask or a new hand-off starts again from dwell 0.
+    """
     keys = []
     searches = 0
+    dwells = defaultdict(int)
     for kind, record in zip(kinds, records):
         if kind == packets.ACQUISITION:
             keys.append(("search", searches))
             searches += 1
         elif kind == packets.MEASUREMENT:
-            keys.append(("measurement", packets.Measurement.unpack(record).dwell))
+            dwell = packets.Measurement.unpack(record).dwell
+            keys.append(("measurement", dwell, dwells[dwell]))
+            dwells[dwell] += 1
         else:
             value = packets.Telemetry.unpack(record)
             keys.append(("telemetry", value.first_bit, value.index))
@@ -286,6 +293,8 @@ def compare_tracks(captured: list[Captured], outcomes: list[tracker.TrackOutcome
         compare_track(outcome, items, enabled, end_index, anchors, tally, summary)
         if outcome.stopped == "no block frame given":
             tally.check(False, f"track {track}: the image sent no acquisition result")
+        for reason in outcome.undecided:
+            tally.check(False, f"track {track}: the model cannot decide the records, {reason}")
     check_searches_end(captured, end_index, index_offset, tally)
     for track in [outcome.plan.track for outcome in outcomes]:
         by_track.pop(track, None)
@@ -328,13 +337,18 @@ def fill_decisions(description: dict, captured: list[Captured]) -> None:
     """Take the timing that only the image decides from its search results where the scene leaves it open.
 
     That is the block frame of every acquisition, and the hand-off frame and the first tracking
-    frame of every hand-off. Everything else in those records is the model's own.
+    frame of every hand-off. Everything else in those records is the model's own. A retask is
+    placed at the sample index of the time at which the host sent it.
     """
     searches = defaultdict(list)
     for item in captured:
         if item.packet_type == packets.ACQUISITION:
             searches[item.record[0]].append(packets.unpack_acquisition(item.record))
     for entry in description.get("tracks", []):
+        for retask in entry.get("retasks", []):
+            if retask.get("index") is None:
+                retask["index"] = round(retask.pop("at_us") * 100) + description.get("capture_index_offset", 0)
+            retask.pop("at_us", None)
         attempts = []
         for record in searches.get(entry["track"], []):
             if not isinstance(record, packets.HandoffRecord):
@@ -468,7 +482,7 @@ def check(description: dict, stream: tracker.SlotStream, frames: list[Frame], la
     fill_decisions(description, captured)
     outcomes = model(description, stream)
     anchors = tracker.Anchors(description.get("pps", []), description.get("pps_tap_set", False),
-                              description.get("first_second", 0))
+                              description.get("first_second", 0), stream.releases)
     enabled = {packets.ACQUISITION}
     if registers.get("measurements_enable", True) and registers.get("measurement_rate", 1) != 0:
         enabled.add(packets.MEASUREMENT)

@@ -18,6 +18,17 @@ DWELL_WINDOW = params.TRACK_BANK_SAMPLES
 # record's time flags depend on send time, so both values are accepted.
 UPDATE_LATENCY_FRAMES = 2 * 3125
 
+# A dwell is issued once the ring head is this many frames past its end.
+READY_MARGIN_FRAMES = 4
+
+# After an ADC clock gap the ring serves frames from ceil(index / 64) plus
+# this many, where index is the sample index that the capture restarts from.
+VALID_FROM_FRAMES = 8
+
+# A retask that reaches the image this close to a dwell's issue may be applied
+# before or after that dwell, so the model refuses to decide it.
+RETASK_MARGIN_SAMPLES = 20_000
+
 
 # Five-lane engine for tracking dwells
 
@@ -46,12 +57,20 @@ def end_state(job: engine.EngineJob, count: int) -> tuple[int, int, int, int]:
     return after.carrier_phase, after.carrier_frequency, after.code_phase, after.half_chip
 
 
+def dwell_length(code_phase: int, code_rate: int) -> tuple[int, int]:
+    """Samples from half-chip 0 at code_phase to the next epoch, and the code phase after it."""
+    distance = (params.HALF_CHIPS << 32) - code_phase
+    samples = -(-distance // code_rate)
+    return samples, samples * code_rate - distance
+
+
 # Slot samples
 
 class SlotStream:
     """Requantized slot samples by frame index, with the frames that never arrived."""
 
     def __init__(self, frames: np.ndarray, y_i: np.ndarray, y_q: np.ndarray):
+        self.releases = []
         self.first = int(frames[0]) if len(frames) else 0
         self.count = int(frames[-1]) - self.first + 1 if len(frames) else 0
         self.present = np.zeros(self.count, dtype=bool)
@@ -71,13 +90,25 @@ class SlotStream:
             return None
         return self.data[start:start + count, slot, :].astype(np.int64)
 
+    def restart(self, last: int, index: int) -> None:
+        """Refuse the frames up to the ring's valid-from when the samples after index last restart at index."""
+        self.releases.append(index)
+        valid_from = -(-index // params.SLOTS) + VALID_FROM_FRAMES
+        start = max(0, last // params.SLOTS + 1 - self.first)
+        self.present[start:max(start, min(self.count, valid_from - self.first))] = False
+
 
 def stream_from_stimulus(stimulus: pathlib.Path, first_index: int, gains: np.ndarray) -> SlotStream:
     from corridor import channelizer, composite
     index, words = composite.read_stimulus(stimulus, first_index)
     sample_i, sample_q, _, _ = channelizer.unpack_adc_words(words)
     out = channelizer.Channelizer().run(index, sample_i, sample_q, gains)
-    return SlotStream(out.frames, out.y_i, out.y_q)
+    stream = SlotStream(out.frames, out.y_i, out.y_q)
+
+    # a dwell that starts before valid-from after an ADC clock gap is refused
+    for position in np.flatnonzero(np.diff(index) != 1):
+        stream.restart(int(index[position]), int(index[position + 1]))
+    return stream
 
 
 # Track plan and records
@@ -98,6 +129,7 @@ class TrackPlan:
     first_frame: int | None = None
     generation: int = 0
     retries: tuple = ()
+    retasks: tuple = ()
 
     def attempts(self) -> list["Attempt"]:
         """The first search and every later one, each as block, hand-off and first tracking frame."""
@@ -110,6 +142,18 @@ class Attempt:
     block_frame: int | None
     handoff_frame: int | None = None
     first_frame: int | None = None
+
+
+@dataclass(frozen=True)
+class Retask:
+    """A retask command, by the image sample index at which it arrives, and its predict."""
+    index: int
+    frame: int
+    slot: int
+    code: int
+    carrier: int
+    rate: int
+    code_rate: int
 
 
 @dataclass
@@ -129,7 +173,10 @@ class TrackOutcome:
     handed: handoff.Outcome | None = None
     records: list[Record] = field(default_factory=list)
     dwells: int = 0
+    lost: int = 0
+    retasked: int = 0
     stopped: str = ""
+    undecided: list = field(default_factory=list)
 
 
 class Anchors:
@@ -140,8 +187,9 @@ class Anchors:
     margin late, as the RTL does in clk_ctl cycles.
     """
 
-    def __init__(self, pps: list[int], tap_set: bool = True, first_second: int = 0):
+    def __init__(self, pps: list[int], tap_set: bool = True, first_second: int = 0, releases=()):
         self.pps = sorted(pps)
+        self.releases = sorted(releases)
         self.tap_set = tap_set
         self.first_second = first_second
         step = self.pps[-1] - self.pps[-2] if len(self.pps) >= 2 else timebase.NOMINAL_SAMPLES
@@ -165,6 +213,10 @@ class Anchors:
         latest = anchors[-1]
         previous = anchors[-2] if len(anchors) >= 2 else (0, 0)
         flags = lost_flag | (timebase.FLAG_HOLDOVER if lost else 0)
+
+        # an ADC clock gap leaves the time unanchored until the next PPS is heard
+        if any(heard[-1] < release <= index for release in self.releases):
+            flags |= timebase.FLAG_UNANCHORED
         return timebase.Anchor(latest[0] & timebase.MASK48, latest[1] & MASK32, previous[0] & timebase.MASK48,
                                previous[1] & MASK32, flags)
 
@@ -273,27 +325,70 @@ def first_job(plan: TrackPlan, block_frame: int, lag: int, doppler: float,
     return job, block_frame + dwell.start
 
 
+def retask_job(retask: Retask) -> engine.EngineJob:
+    """Job of a retasked track's first dwell, which starts at half-chip 0 and code phase 0 on the given frame."""
+    return engine.EngineJob(False, retask.code, 0, 0, retask.code_rate, 0,
+                            loops.wrap((retask.carrier & MASK32) << 16, 48), loops.wrap(retask.rate, 32), 1, False)
+
+
 def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, frame: int,
           processor: loops.LoopProcessor, anchors: Anchors, end_frame: int | None = None) -> None:
+    """Run the track's dwells to the end of the data, through loss of lock, lost dwells and retasks.
+
+    Every dwell, tracking or narrow, reaches the loop processor. A dwell over frames that
+    never arrived is refused and comes back lost, and the context store then carries the
+    code over it and leaves the carrier where it was, as the write-back of a lost dwell does.
+    """
     plan = outcome.plan
+    slot, code = plan.slot, plan.code
     predict_frequency = loops.wrap(job.carrier_frequency >> 16, 32)
     predict_code_rate = job.code_rate
     dwell = 0
+    start = True
+    pending = sorted(plan.retasks, key=lambda retask: retask.index)
     end_frame = stream.end if end_frame is None else end_frame
-    while frame + DWELL_WINDOW <= end_frame:
-        samples = stream.get(plan.slot, frame, DWELL_WINDOW)
-        context = loops.Context(dwell, plan.slot, plan.code, frame, dwell == 0, job.carrier_rate,
+    while True:
+        count, phase_after = dwell_length(job.code_phase, job.code_rate)
+
+        # apply a retask that arrived before this dwell was issued
+        issue = (frame + count + READY_MARGIN_FRAMES) * params.SLOTS
+        if pending and abs(pending[0].index - issue) < RETASK_MARGIN_SAMPLES:
+            outcome.undecided.append(f"retask at sample index {pending[0].index} lies within "
+                                     f"{RETASK_MARGIN_SAMPLES} samples of the issue of dwell {dwell} "
+                                     f"at {issue}")
+            outcome.stopped = "retask too close to a dwell issue"
+            return
+        if pending and pending[0].index < issue:
+            retask = pending.pop(0)
+            slot, code = retask.slot, retask.code
+            job = retask_job(retask)
+            frame = retask.frame
+            predict_frequency = retask.carrier & MASK32
+            predict_code_rate = retask.code_rate
+            dwell = 0
+            start = True
+            outcome.retasked += 1
+            continue
+
+        if frame + count > end_frame:
+            break
+        samples = stream.get(slot, frame, count)
+        context = loops.Context(dwell, slot, code, frame, start, job.carrier_rate,
                                 predict_frequency, predict_code_rate)
+        start = False
         if samples is None:
             # a dwell over missing frames is refused by the ring
             result = loops.Result(plan.track, plan.generation, {}, 0, 0, 0, 0, ring_status=1)
             processor.run(context, result, anchors.at(frame << 6))
-            outcome.stopped = f"dwell {dwell} at frame {frame} refused, narrow search not modelled"
-            return
-        lanes, count = track_lanes(job, samples)
-        phase, frequency, code_phase, half_chip = end_state(job, count)
-        if half_chip != 0:
-            raise RuntimeError(f"dwell {dwell} ended at half-chip {half_chip}")
+            job = replace(job, code_phase=phase_after)
+            frame += count
+            dwell += 1
+            outcome.lost += 1
+            continue
+        lanes, taken = track_lanes(job, samples)
+        phase, frequency, code_phase, half_chip = end_state(job, taken)
+        if half_chip != 0 or taken != count or code_phase != phase_after:
+            raise RuntimeError(f"dwell {dwell} ended at half-chip {half_chip} after {taken} of {count} samples")
         result = loops.Result(plan.track, plan.generation, lanes, count, phase, frequency, code_phase)
 
         # run the update with every anchor it may see
@@ -304,20 +399,19 @@ def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, fram
         first = updates[0]
         processor.states[plan.track] = first.state
         if first.measurement is not None:
-            outcome.records.append(Record(packets.MEASUREMENT, plan.track, plan.slot, first.measurement, index,
+            outcome.records.append(Record(packets.MEASUREMENT, plan.track, slot, first.measurement, index,
                                           tuple(u.measurement for u in updates)))
         if first.telemetry is not None:
-            outcome.records.append(Record(packets.TELEMETRY, plan.track, plan.slot, first.telemetry,
+            outcome.records.append(Record(packets.TELEMETRY, plan.track, slot, first.telemetry,
                                           index, tuple(u.telemetry for u in updates)))
         w = first.writeback
         outcome.dwells += 1
-        if w.state == loops.STATE_NARROW:
-            outcome.stopped = f"loss of lock at dwell {dwell}, narrow search not modelled"
-            return
         job = replace(job, half_chip=0, code_phase=w.code_phase, code_rate=w.code_rate,
                       carrier_phase=w.carrier_phase, carrier_frequency=w.carrier_frequency)
         frame = w.frame
         dwell += 1
+    if pending:
+        outcome.undecided.append(f"{len(pending)} retasks after the end of the data")
     outcome.stopped = "end of data"
 
 
@@ -358,6 +452,7 @@ def load_plans(description: dict) -> list[TrackPlan]:
             if key in entry:
                 entry[key] = tuple(entry[key])
         entry["retries"] = tuple(tuple(retry) for retry in entry.get("retries", []))
+        entry["retasks"] = tuple(Retask(**retask) for retask in entry.get("retasks", []))
         plans.append(TrackPlan(**entry))
     return plans
 
@@ -371,14 +466,14 @@ def run_scene(description: dict, stream: SlotStream, *, log=print) -> list[Track
     config = load_config(description)
     processor = loops.LoopProcessor(config)
     anchors = Anchors(description.get("pps", []), description.get("pps_tap_set", False),
-                      description.get("first_second", 0))
+                      description.get("first_second", 0), stream.releases)
     outcomes = []
     for plan in load_plans(description):
         log(f"tracker: track {plan.track} slot {plan.slot} code {plan.code}, block at frame {plan.block_frame}")
         outcome = run_track(stream, plan, processor, anchors, description.get("pass_overhead",
                                                                               acquisition.PASS_OVERHEAD))
-        log(f"tracker: track {plan.track}: {outcome.dwells} dwells, {len(outcome.records)} records, "
-            f"stopped: {outcome.stopped}")
+        log(f"tracker: track {plan.track}: {outcome.dwells} dwells, {outcome.lost} lost, {outcome.retasked} "
+            f"retasks, {len(outcome.records)} records, stopped: {outcome.stopped}")
         outcomes.append(outcome)
     return outcomes
 

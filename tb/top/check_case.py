@@ -143,6 +143,7 @@ def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally)
         tally.check(contiguous, f"raw snapshot at index {index} spans a clock gap")
         here = index - int(positions[start])
         print(f"check_case: raw snapshot at index {index} matches stimulus word {start}, offset {here}", flush=True)
+        checks.setdefault("snapshot_offsets", []).append([int(positions[start]), here])
 
         # The index must carry on across resets and gaps, within the extrapolation error
         if offset is not None:
@@ -152,6 +153,72 @@ def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally)
         if offset is None:
             offset = here
     return offset
+
+
+def image_gaps(stimulus: pathlib.Path, checks: dict, tally: Tally) -> list[tuple[int, int, int]] | None:
+    """Stimulus word, missing samples as the image counts them, and image index after each ADC clock gap.
+
+    The image reloads its index after a gap from its own clocks, so the gap's length in the
+    image comes from the raw snapshots on either side of it.
+    """
+    words = np.fromfile(stimulus, dtype="<u4")
+    gap_words = np.flatnonzero(words & composite.GAP_FLAG)
+    if not len(gap_words):
+        return []
+    positions, _ = composite.read_stimulus(stimulus, 0)
+    snapshots = sorted(checks.get("snapshot_offsets", []))
+    gaps = []
+    for number, word in enumerate(gap_words):
+        after = int(positions[word - number])
+        before_offsets = [offset for position, offset in snapshots if position < after]
+        after_offsets = [offset for position, offset in snapshots if position >= after]
+        if not tally.check(bool(before_offsets and after_offsets),
+                           f"no raw snapshot on each side of the clock gap at stimulus word {word}, so the "
+                           f"image's index after it is unknown"):
+            return None
+        missing = int(words[word] & composite.GAP_LIMIT) + after_offsets[0] - before_offsets[-1]
+        if not tally.check(missing > 0, f"the image's index steps by {missing} samples over the clock gap at "
+                           f"stimulus word {word}"):
+            return None
+        gaps.append((int(word), missing, after + after_offsets[0]))
+        print(f"check_case: clock gap at stimulus word {word} is {missing} samples in the image, which restarts "
+              f"at index {after + after_offsets[0]}", flush=True)
+    return gaps
+
+
+def check_gap_recovery(decoded, checks: dict, gaps: list, tally: Tally) -> None:
+    """After every ADC clock gap, each track's prompt power returns within the case's limit.
+
+    A track is back at its first tracking record after the gap whose prompt power reaches a
+    quarter of the median over its last three records before the gap. Code lock alone would
+    not do, because the C/N0 average holds it for many dwells after the signal is lost.
+    """
+    limit_us = checks.get("gap_recovery_us")
+    if not limit_us:
+        return
+    if not tally.check(bool(gaps), "the case asks for gap recovery, and the image shows no clock gap"):
+        return
+    series = defaultdict(list)
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.MEASUREMENT:
+            for record in packet.records:
+                value = packets.Measurement.unpack(record)
+                series[value.track].append((value.index, value.state, value.prompt_i ** 2 + value.prompt_q ** 2))
+    for _, _, release in gaps:
+        for track in sorted(int(t) for t in checks.get("acquire_at_us", {})):
+            before = [power for index, _, power in series[track] if index < release][-3:]
+            if not tally.check(len(before) == 3, f"track {track} has {len(before)} records before the clock gap "
+                               f"at index {release}, three are needed"):
+                continue
+            floor = float(np.median(before)) / 4
+            back = [index for index, state, power in series[track]
+                    if index > release and state == 3 and power >= floor]
+            took_us = (back[0] - release) / 100 if back else None
+            print(f"check_case: track {track} back "
+                  f"{'never' if took_us is None else f'{took_us / 1000:.1f} ms'} after the clock gap at index {release}",
+                  flush=True)
+            tally.check(took_us is not None and took_us <= limit_us,
+                        f"track {track} is not back within {limit_us} us of the clock gap at index {release}")
 
 
 # Loop updates and hand-off times
@@ -232,6 +299,16 @@ def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, f
     description["end_index"] = min(description["last_index"] + offset, round(end_us * 100) + offset)
     description["capture_index_offset"] = offset
 
+    # Give every clock gap the length that the image's index gives it
+    gaps = description.get("image_gaps", [])
+    if gaps:
+        words = np.fromfile(stimulus, dtype="<u4")
+        for word, missing, _ in gaps:
+            words[word] = composite.GAP_FLAG | missing
+        stimulus = folder / "stimulus_image_gaps.bin"
+        words.tofile(stimulus)
+        description["stimulus"] = stimulus.name
+
     # Drop stimulus words ahead of the image's index 0
     if offset < 0:
         words = np.fromfile(stimulus, dtype="<u4")
@@ -289,7 +366,8 @@ class HeaderTimes:
         self.offset = offset
         self.tick_rate = 0.1 * (1 + osc_ppm * 1e-6)
         self.sample_rate = 0.1 * (1 + adc_ppm * 1e-6)
-        self.anchors = tracker.Anchors(anchor_indices, True, description.get("first_second", 0))
+        self.anchors = tracker.Anchors(anchor_indices, True, description.get("first_second", 0),
+                                       [index for _, _, index in description.get("image_gaps", [])])
         self.edges = [int(parts[0]) for parts in events if parts[1] == "pps"]
         self.reference_switched = any(parts[1] == "ref" for parts in script)
 
@@ -509,6 +587,11 @@ def main(argv: list[str] | None = None) -> int:
     values, by_request = check_responses(decoded, checks, tally)
     check_reads(values, by_request, checks, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
+    gaps = []
+    if checks["model_check"] or checks.get("gap_recovery_us"):
+        gaps = image_gaps(folder / description["stimulus"], checks, tally)
+        check_gap_recovery(decoded, checks, gaps or [], tally)
+    description["image_gaps"] = gaps or []
 
     if checks.get("handoff_within_us"):
         check_handoff_times(decoded, checks, tally)
@@ -534,6 +617,8 @@ def main(argv: list[str] | None = None) -> int:
     if checks["model_check"]:
         if offset is None:
             tally.check(False, "no raw snapshot gives the image index of the stimulus, so the model is not run")
+        elif gaps is None:
+            tally.check(False, "the image's index after a clock gap is unknown, so the model is not run")
         elif description.get("gains") is None:
             tally.check(False, "the gains are unknown, so the model is not run")
         else:

@@ -17,6 +17,9 @@ HOST_IP = 0x0A000002
 HOST_PORT = 50001
 BROADCAST = (1 << 48) - 1
 RESPONSE_DEADLINE_US = 40.0
+# The channelizer's slot sample of frame f carries the signal of ADC sample
+# 64 f less this delay, measured through the model as 2.0 half-chips.
+CHANNELIZER_DELAY_SAMPLES = 196
 FRAME_GAP_US = 2.0
 THRESHOLD_WINDOW = 1223
 
@@ -32,6 +35,8 @@ REGISTERS = {
     "calibrate": 0x0400, "calibrate_status": 0x0401,
     "detect_threshold": 0x0800, "acq_status": 0x0801,
 }
+LOOP_REGISTERS = {"k_phase": 0x0810, "k_freq": 0x0811, "k_fll": 0x0812, "k_code": 0x0813, "aid": 0x0814,
+                  "lock_threshold": 0x0815, "cn0_threshold": 0x0816}
 RESET_BITS = {"pool": 1, "adc": 2, "ctl": 4, "receive": 8}
 
 
@@ -141,6 +146,24 @@ def predict(vehicle: composite.Vehicle, scene: composite.Scene, block_frame: int
     }
 
 
+def retask_frame(vehicle: composite.Vehicle, scene: composite.Scene, earliest: int, offset: int,
+                 code_error: float = 0.0) -> tuple[int, float]:
+    """First frame from earliest at which the prompt of a dwell from half-chip 0 meets the signal.
+
+    Returns the frame and the prompt's error in half-chips there, code_error included.
+    """
+    best = None
+    for frame in range(earliest, earliest + 2 * params.HALF_CHIPS):
+        index = frame * params.SLOTS - offset - CHANNELIZER_DELAY_SAMPLES
+        error = (params.PROMPT_LANE - params.HALF_CHIPS + 2.0 * code_phase_at(vehicle, scene, index) + code_error)
+        error = (error + params.HALF_CHIPS / 2) % params.HALF_CHIPS - params.HALF_CHIPS / 2
+        if abs(error) <= 0.66:
+            return frame, error
+        if best is None or abs(error) < abs(best[1]):
+            best = (frame, error)
+    return best
+
+
 # Case
 
 def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -> dict:
@@ -201,6 +224,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         elif kind == "setup":
             values = [(REGISTERS["board_id"], board), (REGISTERS["measurement_rate"], rate),
                       (REGISTERS["detect_threshold"], threshold), (REGISTERS["pps_tap"], step.get("pps_tap", 20))]
+            values += [(LOOP_REGISTERS[name], value) for name, value in case.get("loop_registers", {}).items()]
             host.writes(at, values, note="setup")
             if step.get("gains", True):
                 host.writes(at + FRAME_GAP_US, [(gain_address(slot), gains[slot]) for slot in range(params.SLOTS)],
@@ -261,6 +285,26 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
             print(f"make_case: track {track} slot {vehicle.slot} code {vehicle.code}, half-chip "
                   f"{window['half_chip']:.1f} in groups {groups[0]}..{groups[1]}, bins {bins[0]}..{bins[1]}",
                   flush=True)
+        elif kind == "retask":
+            # A new predict on the vehicle's truth, off by the step's errors, from a frame given to the image
+            vehicle = scene.vehicles[step["vehicle"]]
+            track = step["track"]
+            earliest = round((at + step.get("lead_us", 1000.0)) * 100 + offset) // params.SLOTS
+            frame, error = retask_frame(vehicle, scene, earliest, offset, step.get("code_error", 0.0))
+            window = predict(vehicle, scene, frame, offset, 0, 0, step.get("carrier_error_hz", 0.0))
+            host.writes(at, [(track_address(track, 0), vehicle.slot | vehicle.code << 8),
+                             (track_address(track, 1), window["carrier"]),
+                             (track_address(track, 2), window["rate"]),
+                             (track_address(track, 3), window["code_rate"]),
+                             (track_address(track, 4), frame & 0xFFFFFFFF),
+                             (track_address(track, 5), frame >> 32),
+                             (track_address(track, 15), 3)], note=f"retask track {track}")
+            entry = next(entry for entry in tracks if entry["track"] == track)
+            entry.setdefault("retasks", []).append({
+                "at_us": at, "index": None, "frame": frame, "slot": vehicle.slot, "code": vehicle.code,
+                "carrier": window["carrier"], "rate": window["rate"], "code_rate": window["code_rate"]})
+            print(f"make_case: track {track} retasked at {at} us from frame {frame}, prompt {error:+.2f} half-chips "
+                  f"and {step.get('carrier_error_hz', 0.0):+.1f} Hz off the signal", flush=True)
         elif kind == "cancel":
             host.writes(at, [(track_address(step["track"], 15), 2)], note=f"cancel track {step['track']}")
         elif kind == "snapshot":
@@ -375,7 +419,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         "pps_tap_set": any(step["do"] == "setup" for step in case["steps"]),
         "first_second": 0,
         "loop_registers": {"measurement_rate": rate, "measurements_enable": bool(control & 2),
-                           "telemetry_enable": bool(control & 4)},
+                           "telemetry_enable": bool(control & 4), **case.get("loop_registers", {})},
         "tracks": tracks,
     })
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
@@ -383,7 +427,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
               "raw_snapshots": sum(1 for step in case["steps"] if step.get("complete", True) and (
                   step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot")),
               "end_us": end_us, "acquire_at_us": acquire_at, "handoff_within_us": case.get("handoff_within_us", {}),
-              "update_check": case.get("update_check", False)}
+              "update_check": case.get("update_check", False), "gap_recovery_us": case.get("gap_recovery_us")}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")
     (out / "checks.json").write_text(json.dumps(checks, indent=1) + "\n")
     print(f"make_case: {len(host.lines)} script lines, {len(host.requests)} requests, {len(tracks)} tracks, "

@@ -5,7 +5,7 @@
   localparam int     MAX_EXPECTS  = 16;
   localparam longint CASE_WAIT    = 400_000;
   localparam longint START_FRAME  = 42'h000_0010_0000;
-  localparam int     HELPER_FIRST = 61;
+  localparam int     FILLER_FIRST = 61;
 
   string  case_name = "";
   bit     case_mode = 1'b0;
@@ -431,7 +431,7 @@
              pool_cycle() * 8.0e-6, next_frame[first]);
   endtask
 
-  // One job-table entry left free: helper tracks hold the other three
+  // One job-table entry left free: filler tracks hold the other three
   task automatic hold_entries(input int free_entries);
     int     count;
     longint waited;
@@ -439,24 +439,24 @@
     count = TRACK_SLOTS - free_entries;
     saved = block_chosen;
     block_chosen = 1'b0;
-    for (int t = HELPER_FIRST; t < HELPER_FIRST + count; t++)
+    for (int t = FILLER_FIRST; t < FILLER_FIRST + count; t++)
       hold_after_update[t] = 1'b1;
 
-    // Give every helper its own block, so that no two helper issues meet in the pipeline
-    for (int t = HELPER_FIRST; t < HELPER_FIRST + count; t++) begin
+    // Give every filler track its own block, so that no two filler issues meet in the pipeline
+    for (int t = FILLER_FIRST; t < FILLER_FIRST + count; t++) begin
       block_chosen = 1'b0;
       handoff_tracks(t, t, 1, 150);
     end
     waited = 0;
-    while (waited < CASE_WAIT && (jobs_of(HELPER_FIRST) + jobs_of(HELPER_FIRST + 1) + jobs_of(HELPER_FIRST + 2)) < count) begin
+    while (waited < CASE_WAIT && (jobs_of(FILLER_FIRST) + jobs_of(FILLER_FIRST + 1) + jobs_of(FILLER_FIRST + 2)) < count) begin
       wait_cycles(100);
       waited += 100;
     end
     if (waited >= CASE_WAIT)
-      fail_step("helper tracks never held their job-table entries");
+      fail_step("filler tracks never held their job-table entries");
     block_chosen = saved;
-    $display("sched case: %0d job-table entries held by tracks %0d to %0d", count, HELPER_FIRST,
-             HELPER_FIRST + count - 1);
+    $display("sched case: %0d job-table entries held by tracks %0d to %0d", count, FILLER_FIRST,
+             FILLER_FIRST + count - 1);
   endtask
 
   // Finish a job of a group or an engine and hold its result

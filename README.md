@@ -39,12 +39,13 @@ run side by side, one core each.
 | `make model-tests` | pytest unit tests of the model | yes |
 | `make unit-tests` | every `tb/unit/*/run.sh` against the model | yes |
 | `make top-short` | the short top-level cases through the pins | yes |
-| `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers), and nextpnr packing | yes |
-| `make netlist-proof` | equivalence proof of the netlist step on the whole design (hours) | no |
+| `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers) with its cone-by-cone proof, and nextpnr packing | yes |
+| `make netlist-proof` | the slower Yosys equivalence proof of the netlist step on the whole design (hours) | no |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |
-| `make -j4 pnr SEEDS="1 2 3 4"` | full place and route per seed (static placer, router1), timing, hold, global clock and crossing checks, placement pictures | no |
-| `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context | no |
+| `make -j4 pnr SEEDS="1 2 3 4"` | place and route in one run per seed with the floorplan of `scripts/floorplan.py` (static placer, router1, no allow-fail option), then the timing, hold, clock target, global clock, crossing and floorplan checks and placement pictures | no |
+| `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context; `CLOCKS="clk_pool=167 clk_ctl=83"` gives several clocks | no |
+| `make full-runs` | the full-length top-level cases (48 tracks with four cold searches) | no |
 | `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
 | `make release` | every full-size result from a clean checkout: netlist proof, four seeds, checks, bitstream | no |
 
@@ -54,25 +55,28 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit a7a1f3b unless a row names another.
+This page describes the tree of commit 4968eb8 unless a row names another.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
 | Item | State | Figure and record |
 |---|---|---|
 | Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database | `make check-pins`, `doc/pins.rst` |
-| Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple | *Model results of the channelizer* (`runs/model-channelizer.md`) |
-| Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model), R1 losses within 0.1 dB | `runs/model-acquisition.md` |
+| Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple; host and calibration gains cross whole into the idle bank of a two-bank gain RAM and take effect at a frame end | `runs/model-channelizer.md`, `runs/engine-05-multiplier-mode.md` |
+| ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `doc/io_budget.rst` |
+| Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model); a pass change now costs 9 cycles, a full search 0.699 s | `runs/model-acquisition.md`, `runs/pool-01-control-pipeline.md` |
 | Fine hand-off search | built in the scheduler on a microcoded 16-bit datapath, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* and *Hand-off controller* in the scheduler specification, `make unit-sched` |
-| Hand-off starvation (design review H1) | met: entries freed on the last beat, a waiting search set aside; the scheduler case `handoff_issue_starvation` failed before the fix and passes | `doc/design_review.rst`, `make unit-sched` |
-| Tracking | no telemetry bit error in 119,544 bits at 45 dB-Hz (model) | `runs/model-tracking.md` |
-| Context protocol | both Murphi models pass with the hand-off search and its entry release in the pipeline model, nineteen planted protocol faults caught | `runs/model-checking.md`, *Scheduler* specification |
-| Unit testbenches against the model | engine, loop processor, ring, network, sample time, scheduler (37 checks and eleven directed cases) pass; the lane readout multiplexer is proven equal to its indexed form; channelizer passes 6 of 7 cases | `make unit-tests` |
-| Top-level testbench through the pins | telemetry8 (eight vehicles to their first telemetry record: 8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record in CI; registers, snapshot and PLL loss pass; resets fails | `runs/tb-top-02-telemetry.md`, `make top-short` |
-| Whole-design synthesis | see the table below | `runs/pnr-05-global-buffers.md` |
-| Netlist step | the carry chain ends, global buffer sinks and local constant drivers are proven on the self-test cases, each with planted faults that the proof catches; the proof of the whole design is not finished (known issue 2) | `make flow-selftest`, `runs/netlist-01-local-constants.md` |
-| Whole-device place and route | routed once at commit 76df52e (81% of the slice logic cells, router1 in 5,993 s): clk_pool 70.91 MHz against 125 (missed), clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met, clk_pool and clk_ctl crossings 6.07 and 5.61 ns within 7.7 ns, ADC to pool crossing 8.91 ns against 8 ns (missed). This tree has placed but not routed (known issue 1) | `runs/pnr-05-global-buffers.md` |
-| Engine out of context | met: 175.5 and 175.7 MHz against 167 MHz with the whole-design synthesis (`-abc9 -nowidelut`) | `runs/engine-04-readout-mux.md` |
+| Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
+| Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
+| Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback, sample time (index wrap included), scheduler (48 checks; `issue_behind_issue` now reaches its fault window), pool control, capture and deskew, register slice, time base (673 checks, holdover and reload race included) pass; channelizer passes 7 of 8 cases (known issue 3) | `make unit-tests` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
+| Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
+| Four-state reset run | no unknown output after reset (564 before the block RAM power-up contents were stated) | `tb/top/icarus_reset_check.sh`, `runs/ring-01-result-path.md` |
+| Whole-design synthesis | see the table below | `build/synth/usage.md` |
+| Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test | `scripts/netlist_local_proof.py`, `make flow-selftest` |
+| Units out of context at a third above their clock | met: engine 172.6 and 176.1 MHz against 167; tracking sequencer 181.46, acquisition group 179.99, pool control with engine shells 168.32; scheduler 183.02 (clk_pool) and 96.99 (clk_ctl, against 83); network core 175.19, 182.32, 170.68 and 174.49 on four seeds; ring packing 218.2, ring arbiter 217.8, acquisition records 358.2 and 134.0 (clk_ctl); time base 97.52 against 83 | `runs/engine-05-multiplier-mode.md`, `runs/pool-01-control-pipeline.md`, `runs/sched-01-pipeline.md`, `runs/net-02-packetizer.md`, `runs/ring-01-result-path.md`, `runs/timebase-03-holdover.md` |
+| Whole-device place and route | not met: the pipelined design does not place. On commit 1fac751 (84% of the slice logic cells, 69,243 FF) the static placer stayed in strict legalisation for over 30 minutes on three runs, with and without the floorplan, and the heap placer found no legal placement; the flip-flops alone need at least 84% of the slices (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-07-pipelined.md`, `runs/pnr-06-floorplan.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
@@ -80,15 +84,15 @@ packing after the netlist step (`make pack`):
 
 | Tree | LUT4 | CCU2C | DPR16X4 | LUT4 positions | FF | EBR | MULT18X18D | Slice logic cells after packing |
 |---|---|---|---|---|---|---|---|---|
-| 52a965d | 39,715 | 14,462 | 518 | 71,747 (86%) | 64,779 | 207 | 113 | 76,898 (91%), before unhooking |
-| 7576a0a | 39,768 | 14,467 | 518 | 71,810 (86%) | 64,789 | 207 | 113 | 74,619 (89%) |
-| bef37d7 | 37,089 | 13,646 | 503 | 67,399 (81%) | 62,692 | 207 | 113 | 70,050 (83%) |
 | 76df52e | 36,841 | 13,627 | 503 | 67,113 (80%) | 62,353 | 207 | 113 | 68,101 (81%), carry inputs absorbed, three global buffers |
 | a7a1f3b | 36,743 | 13,710 | 503 | 67,181 (80%) | 62,087 | 207 | 113 | 68,547 (82%), with 360 local constant drivers |
+| df3e3b4 | 38,519 | 13,771 | 469 | 68,875 (82%) | 69,242 | 207 | 113 | 70,317 (84%), units pipelined, ADC deskew |
+| 4968eb8 | 38,711 | 13,794 | 469 | 69,113 (83%) | 69,286 | 207 | 113 | 70,565 (84%) |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
+The last two rows come from the CI runs on clean clones of those commits.
 
 ## Known issues
 
@@ -96,127 +100,112 @@ Each item is open at the commit of this README. Testbenches that fail today
 run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
-1. **Whole-device timing.** One placement of the whole design has routed:
-   commit 76df52e, seed 1, static placer and router1 in 5,993 s, at 81% of
-   the slice logic cells. clk_pool reaches 70.91 MHz against 125 MHz, limited
-   by block RAM read ports without their output register (4.26 ns
-   clock-to-output from the scheduler's job queue, then 7.19 ns of routing
-   to the tracking sequencer). clk_ctl (72.98 against 62.5 MHz), the ADC
-   clock (103.17 against 100) and rgmii_rxc (131.44 against 125) are met,
-   hold is met (worst slack 0.090 ns), and both clk_pool and clk_ctl
-   crossings are within 7.7 ns (5.61 and 6.07 ns), but the ADC to pool
-   crossing reaches 8.91 ns against 8 ns. That path runs from the filter
-   bank's history RAM to a channelizer multiplier whose registers are on the
-   ADC clock in the netlist, and nextpnr times its capture against clk_pool
-   for a reason not yet found. That
-   route was resumed from a written placement, and the LPF clock targets did
-   not reach the global clock nets, so it was not timing-driven against the
-   real targets (`runs/pnr-05-global-buffers.md`); the same netlist placed and
-   routed in one run with the targets was still routing when this page was
-   written. The tree of this page (commit a7a1f3b, 82%) has placed but not
-   routed; router2's overuse on it turns upward after its fifth iteration,
-   and router1 on two seeds still had about 160,000 arcs to route after
-   6,140 s. The four-seed release run and a bitstream from a
-   design that meets timing are not shown. Four attempts stand behind the
-   routing: heap at 98% and 91% (place and route 03), heap and static at 89%
-   (04), and static at 81 to 82% with global buffers for the widest control
-   nets, local constant drivers and absorbed carry inputs (05), of which
-   only the last routed. Router2's congestion map puts the overuse over the
-   scheduler, the loop processor, the acquisition records, the network and
-   the time base, which are dense in control nets with many distinct inputs
-   per LUT, and not over the engines.
-2. **Proof of the netlist step.** The rewrites of the netlist step are proven
-   equal to the synthesized netlist on the self-test cases, but the proof of
-   the whole design (`make netlist-proof`) proves about 400 of 142,283
-   matched nets a minute and has never been run to its end. Only the release
-   runs it (`runs/pnr-05-global-buffers.md`).
-3. **Sizes above the plan.** At commit a7a1f3b the 14 engines take
-   35,041 LUT4 positions (26,600 in the plan), about 2,500 each, and
-   their delay line, accumulators and readout are near their minimum for
-   this architecture. Trading the readout multiplexer for per-lane read
-   registers saves about 4,150 slice logic cells but needs 10,500 more
-   flip-flops, and because nextpnr takes one LSR net per tile the design
-   would run short of flip-flop tiles instead (`runs/engine-02-flip-flop-trade.md`,
-   `runs/engine-03-read-registers.md`). A readout built from wide-function
-   multiplexers saves 2,373 slice logic cells but left neither placer a
-   legal placement (`runs/engine-04-readout-mux.md`). The scheduler takes
-   5,816 positions (4,000 in the plan), the loop processor 4,241 (3,500),
-   the network 3,992 (4,000), the acquisition record unit 1,377 (not in the
-   plan) and the time base 1,825 (800), from `build/synth/usage.md`. The
-   block RAM is nearly all used (207 of 208 EBR). Function was not cut.
-4. **Reset top-level case fails** (`resets`). Each domain reset alone, the
-   ADC clock gap and the snapshot restart behave as specified, but the 17th
-   register response waits behind a restarted 8-part snapshot and leaves
-   334 us after its request, past the case's own 40 us deadline. The
-   specification gives no response deadline, and the case was left as
-   written.
-5. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
-   Frames in the pipeline take another frame's index when the input index
-   jumps by other than a multiple of 512 without a gap. The capture unit holds
-   the adc domain in reset across every gap, so the product does not drive
-   such a jump.
-6. **Narrow search after loss of lock.** A track that loses lock, and a
-   retasked track, runs 16-lane dwells through the loop processor. The model
-   stops a track at loss of lock, so this path is not compared with the model.
-7. **Network clk_pool margin.** With its I/O cells replaced by fabric
-   registers, the network unit reached 139.7 to 146.5 MHz on clk_pool out of
-   context on four seeds against 167 MHz (125 MHz plus a third), and met
-   167 MHz on clk_ctl and rgmii_rxc, at commit bef37d7. `make pnr-ooc` cannot
-   time this unit as it stands, because nextpnr requires its DELAYF cells to
-   sit on top-level pins.
-8. **Mixer multipliers with one input register.** The engine's mixer
-   multipliers register their A input and take the carrier table on B
-   without a register. nextpnr 0.11 warns that it does not support the mixed
-   mode and times both inputs as unregistered, which is pessimistic for A.
-   Its bitstream writer sets the two input registers separately. The mode
-   has not been checked in hardware (`runs/engine-04-readout-mux.md`).
-9. **Coverage and four-state checks.** Line coverage of the top-level cases
-   was about 72% against 90%, last measured before the hand-off search was built. The
-   four-state Icarus reset run (`tb/top/icarus_reset_check.sh`) still shows
-   SRAM DQ write data unknown after power-up. The gate-level smoke test did
-   not finish (Icarus was still compiling the netlist after 49 minutes). Its
-   parameter pruning had dropped every TRELLIS_FF CEMUX and LSRMODE, which is
-   fixed and tested in `make sim-prims`, but the smoke test was not run again.
-   None of these three runs is in CI.
-10. **Full-length runs not built.** No make target yet runs the 1 s
-   acquisition set with 48 tracks, gap recovery or long tracking in
-   Verilator, so the stated rates are shown by the model and by unit
-   testbenches, not at pin level. The PPS phase sweep of design review case R7
-   and the 52- and 64-track aligned runs of R9 are not built.
-11. **Time base tests.** The PPS tap rule (review case S3), holdover and the
-    ADC clock-gap reload are exercised only at pin level by the reset case;
-    the time base has no unit testbench in the repository.
-12. **Beacon mode and 52 tracks** (the second release) are not built.
-13. **Crossing details.** A gain written by the host can meet a read of the
-    same slot in the dual-clock gain RAM and give one mixed word. A ring
-    fetch queued before a clk_ctl reset can complete after it, and its tag
-    can match a new fetch. The `pool_phase` sample is now on the rising
-    clk_pool edge, and its hold margin (earliest arrival above 0.62 ns) is
-    checked only in a routed run, which has not finished.
-14. **Registers and status.** MDIO and PHY reset have no register yet. Any
-    register response, not only the one that asked for it, releases a
-    pending clk_ctl reset. Gain registers read back the host's value, not the
-    calibrated one. The status record does not count tracks in tracking.
-    The ADC input delay training sweep and the SRAM read training are not
-    built; the taps are register values.
-15. **CI time.** `.ci/run` took 1,792 s on a clean clone of commit a7a1f3b
-    (11 stages passed, resets the listed known miss), about one and a half
-    times the twenty-minute aim, because the telemetry case must simulate
-    140 ms (1,743 s); a telemetry record needs bit sync (16 bit transitions)
-    and eight more bits. The other stages run beside it, synthesis the
-    longest of them at 297 s.
-16. **Model gaps.** Detection probability and false-alarm rate of the full
-    search are analytic (chi-square) and were cross-checked on a few cells of
-    the bit-exact engine, not measured by full searches.
-17. **Header time checks.** The acquisition record, the raw snapshot and the
-    telemetry framer now share one `sample_time` function with the model's
-    previous-anchor fallback, tested against the model in
-    `tb/unit/sample_time`, but the top-level checker compares the header time
-    of measurement and telemetry packets only. The loop processor still
-    computes the measurement time with its own copy of the fallback.
-18. **Specification details.** The scheduler specification lists an
-    ENGINE_BUSY input that the RTL does not have (the job table plays its
-    part), and says the loop processor writes the context on port B, where
-    the RTL writes it at S3 of the write-back. The scheduler's directed case
-    `issue_behind_issue` cannot reach its own fault window, because the ready
-    scanner spaces two tracks' issues 65 cycles apart.
+1. **Whole-device timing.** The units now meet their clocks with a third to
+   spare out of context, but the pipelined design no longer places. On commit
+   1fac751 (69,243 FF, 70,337 slice logic cells, 84%) the static placer stayed
+   in strict legalisation for over 30 minutes on two floorplanned seeds and
+   one without the floorplan, and the heap placer stopped with "Unable to find
+   legal placement". Counted by control set, the flip-flops alone need at
+   least 35,074 of the 41,820 slices (83.9%, against 75.1% before the
+   pipelining), so the registers added for timing took the room the placer
+   needs (`runs/pnr-07-pipelined.md`). No routed timing of the pipelined
+   design exists. The last routed design, commit 76df52e, was not
+   timing-driven and reached clk_pool 70.91 MHz against 125
+   (`runs/pnr-05-global-buffers.md`); nextpnr-ecp5 times every multiplier of a
+   DSP block against the block's first clock, which made an ADC path look like
+   an 8.91 ns crossing there, and the floorplan now gives each unit whole DSP
+   blocks (`runs/pnr-06-floorplan.md`). The floorplan binds only block RAM and
+   multipliers, because the static placer did not converge with logic held in
+   regions. The four-seed release run and a bitstream from a design that meets
+   timing are not shown.
+2. **Sizes above the plan.** The 14 engines take 34,871 LUT4 positions
+   (26,600 in the plan), about 2,500 each, and their delay line,
+   accumulators and readout are near their minimum for this architecture
+   (`runs/engine-02-flip-flop-trade.md` to `runs/engine-04-readout-mux.md`).
+   The scheduler takes 5,662 positions (4,000 in the plan); about 1,020 of
+   them stage a whole 307-bit context for the write-back, which a context
+   table split by field would remove (`runs/sched-01-pipeline.md`). The loop
+   processor takes 4,208 (3,500), the network 4,078 (4,000), the time base
+   1,856 (800), most of it the 48-bit index and anchor arithmetic that the
+   time base specification requires (`runs/timebase-02-size.md`,
+   `runs/timebase-03-holdover.md`), and the capture unit 1,408 (1,200), of
+   which the deskew trainer is about 1,150. Figures are from the synthesis
+   of commit 4968eb8. The block RAM is nearly all used (207 of 208 EBR).
+   Function was not cut.
+3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
+   The channelizer specification refuses an input index jump of other than a
+   multiple of 512 unless 160 idle cycles or an adc reset come first, and a
+   simulation assertion stops the run at such a jump; the case makes one and
+   stays listed. The capture unit loads an index only while capture is not
+   running, so the product does not make such a jump.
+4. **Track return after an ADC clock gap.** In `gap_short` (two tracks, a
+   10 us gap 29 ms after the last PPS, oscillator at -250 ppm) the image
+   restarted its sample index 880 samples low against the case's allowance
+   of 64, because the index error builds up from the last reference point,
+   not over the gap alone. The records matched the model for the 15 ms the
+   case runs after the gap, and run on to 560 ms the model predicts that
+   neither track returns, so the requirement that every track returns within
+   500 ms after a gap is likely missed. The narrow search keeps only lanes
+   0, 7, 8, 9 and 15 of its 16-lane readout, so it does not search
+   (`runs/model-narrow-search.md`). `gap_short` and `narrow_retask` run by
+   name outside CI and were run on the tree before the ADC deskew; they
+   match the model record for record there.
+5. **Timing detail not modelled by nextpnr.** 52 multipliers (24 energy
+   squares in the engines, 28 in the channelizer) register their inputs and
+   output but not the product; nextpnr times them as fully registered, so the
+   path through the multiplier array is not checked by the timing report.
+   `ring_ctrl` cannot be timed out of context, because nextpnr places its DQ
+   input delays only at top-level pins. The hand-off search's own block RAMs,
+   the result assembler's sums and the acquisition records' track-code
+   lookup (7.46 ns against 12 ns on clk_ctl) still read block RAM without an
+   output register. The pool control meets 167 MHz out of context by about
+   1%.
+6. **Full-length runs.** `make full-runs` runs the 48-track case with four
+   cold searches, whose first 175 ms pass. The one run of the whole 1.2 s
+   case (estimated at 3.5 to 4 hours) was ended from outside before it
+   finished and left no result. The ADC clock gap runs (1 s and 10 us), the
+   reference-loss run and the 52- and 64-track aligned-epoch runs of design
+   review R9 are not built, because the model has no narrow search after a
+   refused dwell and no 10 MHz-loss flag in its record headers, and the loop
+   update time is not visible at the pins. The design has no counter of
+   missed loop updates; missed updates are found from the records.
+7. **Coverage and gate level.** Line coverage of the top-level cases was
+   about 72% against 90%, last measured before the hand-off search was built.
+   The gate-level smoke test has not run to its end (Icarus compiled the
+   netlist for over 49 minutes). Neither is in CI.
+8. **Beacon mode and 52 tracks** (the second release) are not built.
+9. **Time base corners.** If anchors are heard but refused and the PPS is
+   then lost, a run of synthetic anchors catches up several seconds, and the
+   last can start up to one second after its second began; `second_offset`
+   is 17 bits and wraps above 131,071 cycles, so `pps_out` would be
+   misplaced. No scenario reaches it. What the capture unit starts from after
+   a ctl reset during an ADC hold, which clears `index_load`, was not
+   examined (`runs/timebase-03-holdover.md`). The time base takes 1,687 LUT4
+   positions synthesized alone.
+10. **Register request rate.** The register document allows one request
+    outstanding at a time, because back-to-back requests keep a response
+    always waiting ahead of telemetry until loop updates are missed. The
+    bound of about 390 us on telemetry's wait was worked out from the frame
+    times and not run. A pool reset that meets the marked response of a
+    pending ctl reset before its first word is taken loses that response.
+11. **CI time.** `.ci/run` took 1,312 s on a clean clone of commit 4968eb8
+    (all 11 stages passed, no known miss in the top-level set), against the
+    twenty-minute aim. The top-level stage is the longest (1,309 s), with
+    telemetry8 simulating 140 ms through the pins on one core in 1,182 s;
+    the profile-guided build made it 1.74 times as fast
+    (`runs/tb-top-03-ci-time.md`), and the time base bench runs beside it in
+    the unit stage (723 s).
+12. **Model gaps.** The detection, false-alarm and bit error runs use white
+    Gaussian noise at the target level at slot level, without the channelizer
+    in the path, and bit errors were counted at 45 dB-Hz only
+    (`runs/model-detection.md`). The tracker's own bit error study
+    (`tracker.py --study ber`) dates its records without code Doppler, so at
+    large Doppler over long runs it compares the wrong bits. The PPS phase
+    sweep of design review R7 is not built.
+13. **Simulation models.** The shared DELAYF model in `sim/prims` drops an
+    edge that comes sooner than its delay under Verilator (Icarus keeps it);
+    the capture bench uses a queued model of its own. `adc_control` keeps one
+    host tap write at a time, so of two writes to different pairs on
+    consecutive clk_ctl cycles the first is lost. The crossing table of the
+    resets specification is kept by hand; no script compares it with the
+    RTL.

@@ -163,11 +163,11 @@ closing lines, so any new failure in them still fails CI.
 6. **Full-length runs.** `make full-runs` runs the 48-track case with four
    cold searches, whose first 175 ms pass. The one run of the whole 1.2 s
    case (estimated at 3.5 to 4 hours) was ended from outside before it
-   finished and left no result. The ADC clock gap runs (1 s and 10 us), the
-   reference-loss run and the 52- and 64-track aligned-epoch runs of design
-   review R9 are not built, because the model has no narrow search after a
-   refused dwell and no 10 MHz-loss flag in its record headers, and the loop
-   update time is not visible at the pins. The design has no counter of
+   finished and left no result. The ADC clock gap runs with 48 tracks (1 s
+   and 10 us; a 10 us gap with two tracks is `gap_short`, known issue 4),
+   the reference-loss run and the 52- and 64-track aligned-epoch runs of
+   design review R9 are not built: the model has no 10 MHz-loss flag in its
+   record headers, and the loop update time is not visible at the pins. The design has no counter of
    missed loop updates; missed updates are found from the records.
 7. **Coverage and gate level.** Line coverage of the top-level cases was
    about 72% against 90%, last measured before the hand-off search was built.

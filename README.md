@@ -76,7 +76,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test | `scripts/netlist_local_proof.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met: engine 172.6 and 176.1 MHz against 167; tracking sequencer 181.46, acquisition group 179.99, pool control with engine shells 168.32; scheduler 183.02 (clk_pool) and 96.99 (clk_ctl, against 83); network core 175.19, 182.32, 170.68 and 174.49 on four seeds; ring packing 218.2, ring arbiter 217.8, acquisition records 358.2 and 134.0 (clk_ctl); time base 97.52 against 83 | `runs/engine-05-multiplier-mode.md`, `runs/pool-01-control-pipeline.md`, `runs/sched-01-pipeline.md`, `runs/net-02-packetizer.md`, `runs/ring-01-result-path.md`, `runs/timebase-03-holdover.md` |
-| Whole-device place and route | not met: the pipelined design does not place. On commit 1fac751 (84% of the slice logic cells, 69,243 FF) the static placer stayed in strict legalisation for over 30 minutes on three runs, with and without the floorplan, and the heap placer found no legal placement; the flip-flops alone need at least 84% of the slices (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-07-pipelined.md`, `runs/pnr-06-floorplan.md` |
+| Whole-device place and route | not met: the pipelined design does not place. On commit 1fac751 (84% of the slice logic cells, 69,243 FF) the static placer stayed in strict legalisation for over an hour on three runs, with and without the floorplan, and the heap placer found no legal placement; the flip-flops alone need at least 84% of the slices (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-07-pipelined.md`, `runs/pnr-06-floorplan.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
@@ -103,7 +103,7 @@ closing lines, so any new failure in them still fails CI.
 1. **Whole-device timing.** The units now meet their clocks with a third to
    spare out of context, but the pipelined design no longer places. On commit
    1fac751 (69,243 FF, 70,337 slice logic cells, 84%) the static placer stayed
-   in strict legalisation for over 30 minutes on two floorplanned seeds and
+   in strict legalisation for over an hour on two floorplanned seeds and
    one without the floorplan, and the heap placer stopped with "Unable to find
    legal placement". Counted by control set, the flip-flops alone need at
    least 35,074 of the 41,820 slices (83.9%, against 75.1% before the

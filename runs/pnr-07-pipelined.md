@@ -36,11 +36,11 @@ after the netlist step):
 
 | Run | Netlist | Placer | Floorplan | Result |
 |---|---|---|---|---|
-| q1 | q | static, seed 1 | sites bound (`make pnr` default) | in strict legalisation from about 23:08 to the close of this record (over 40 minutes), not finished |
-| q2 | q | static, seed 2 | sites bound | in strict legalisation from about 23:08 to the close of this record (over 40 minutes), not finished |
-| q3 | q | static, seed 1 | none (`FLOORPLAN=`) | in strict legalisation from about 22:59 to the close of this record (over 50 minutes), not finished |
+| q1 | q | static, seed 1 | sites bound (`make pnr` default) | in strict legalisation from about 23:08 until 00:15, over an hour, not finished |
+| q2 | q | static, seed 2 | sites bound | in strict legalisation from about 23:08 until 00:15, over an hour, not finished |
+| q3 | q | static, seed 1 | none (`FLOORPLAN=`) | in strict legalisation from about 22:59 until 00:15, 76 minutes, not finished |
 | q4 | q | heap, seed 1, no attempt limit | none | stopped: `ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.` |
-| p1 | p | static, seed 1 | none | reached strict legalisation of 76,277 cells after about 13 minutes and was still in it at the close of this record (over 15 minutes) |
+| p1 | p | static, seed 1 | none | reached strict legalisation of 76,277 cells after about 13 minutes and was still in it at 00:15, about 30 minutes later |
 
 The static placer ended its spreading on netlist q at about the same
 overlap as on g (COMB 10%, FF 7% against COMB 10%, FF 5% on g), after about
@@ -64,7 +64,9 @@ control sets: at least 35074 of 41820 slices (83.9%)
 
 ## Cause and next step
 
-Placement, not routing, now limits the design. The flip-flops alone need
+Placement, not routing, now limits the design. Netlist p, without the
+deskew trainer, stalls in the same step, so the pipelining alone is enough
+to cause it. The flip-flops alone need
 84% of the slices even if every control set packs perfectly, the LUTs need
 84%, and both must share slices, so the placer has almost no slack. The
 pipelining of this round bought clock margin out of context with flip-flops

@@ -88,8 +88,8 @@ The mixer uses four ``MULT18X18D`` blocks with their A and B input, pipeline
 and output registers, which take the place of three fabric stages. Yosys does not
 pack registers into the multiplier, so ``engine.sv`` instantiates the
 primitive when ``SYNTHESIS`` is defined and uses a behavioural copy with the
-same latency in simulation. The energy squares use two more blocks with input
-and output registers.
+same latency in simulation. The energy squares use two more blocks in the
+same mode.
 
 The carrier table is read from ``carrier_index``, a six-bit copy of the top
 of ``theta`` that loads and advances with it, straight into the B input
@@ -102,18 +102,15 @@ before the first start sample loads it. The synthesis log must show
 "address FF has fully-defined init value" for ``carrier_table``.
 
 nextpnr 0.11 supports input registers on both inputs or on neither, and
-times a block with only one of them as if neither were registered. The
-mixer therefore registers both. The energy squares register both inputs and
-the output but not the product, and nextpnr times that mode exactly like
-the fully registered one, so the path from the input registers through the
-multiplier array to the output register is not checked. From nextpnr's own
-delays for the unregistered mode it is about 3.1 ns, against 8 ns at
-125 MHz.
+times a block with only one of them as if neither were registered. Every
+block therefore registers both inputs, the product and the output, and
+nextpnr times every path through the six blocks.
 
 Only the state machines, the dump chain from ``dump`` to ``capture``, the
-readout's valid flags and counter, and the status outputs are reset. The
-other stage flags (valid, start, gate, epoch, load and shift in stages 0 to
-4) and the lane restart shift register reach only the datapath. ``active``
+readout's valid flags and counter, the write address of the lane enable
+RAMs, and the status outputs are reset. The other stage flags (valid,
+start, gate, epoch, load and shift in stages 0 to 4), the lane enables and
+the lane restart shift register reach only the datapath. ``active``
 is reset and stays low until a job has primed (31 cycles at least), so
 these flags are zero within five cycles of a reset, before any job can
 start. A reset in mid-stream therefore needs no flush, and the accumulators
@@ -132,26 +129,49 @@ not travel down the pipeline. It reloads from the shadow four cycles after
 the start sample, and a simulation assertion checks that the shadow code has
 not changed by then.
 
-The lane accumulators are 26 bits wide, which the datapath section shows to
-be exact, and the sums leave the engine sign-extended to 32 bits. Each lane
-adds the mixer output only when its chip is 1 (``B[j]``), and one shared
-register adds every sample (``S``), so ``A[j] = S - 2 B[j]``. The first sample
-after an epoch or a start is held aside and added at readout, which lets the
-flip-flop reset clear the accumulators.
+The sums ``A[j]`` are 26 bits wide, which the datapath section shows to be
+exact, and they leave the engine sign-extended to 32 bits. Each lane adds
+the mixer output only when its chip is 1 (``B[j]``), and one shared 26-bit
+register adds every sample (``S``), so ``A[j] = S - 2 B[j]``. Because
+``A[j]`` is formed modulo 2^26, the lane accumulators keep only the low 25
+bits of ``B[j]``. The first sample after an epoch or a start is held aside
+and added at readout, which lets the flip-flop reset clear the accumulators.
 
 Lane ``j`` sees the mixer output and its enable ``j`` cycles after lane 0,
 through a 15-stage delay line. The lanes therefore finish one per cycle after
 a dump and restart one per cycle, and the readout takes each lane from its
 accumulator in its restart cycle. No copy of the 32 accumulators is needed.
-The readout then forms ``S - 2 B[j]`` and adds or subtracts the held first
-sample with the lane's chip, in one carry chain with the sign on its carry
-input.
+
+The enable of lane ``j`` is its gated chip delayed ``j + 1`` cycles. The
+lanes form four groups of four, and lane ``4g + r`` is first delayed ``r``
+cycles in flip-flops. Each group then takes one common delay of ``4g + 1``
+cycles, a flip-flop for group 0 and a 16 x 4 distributed RAM (``DPR16X4``)
+for groups 1 to 3. The RAMs are written every cycle at a free-running 4-bit
+address and read asynchronously ``4g + 1`` words behind it, so the enables
+take 18 flip-flops, three RAMs and the address counter instead of 136
+flip-flops.
+
+In its restart cycle each lane also stores its enable, which is the chip of
+the new period's first sample (zero when that sample is gated off, and then
+the held sample is zero as well). The readout reads that bit with the lane,
+before it is replaced, so no copy of the lane code is kept per period.
+
+The readout takes the lane and its first-sample chip into R1. R2 forms
+``S - 2 B[j]`` and adds or subtracts the held first sample by that chip, in
+two carry chains, the second with the sign on its carry input. R3 holds the
+sum for the tracking beat, and the input registers of the energy squares
+hold the saturated sum in the same cycle, so a tracking engine keeps only
+R3 and an acquisition engine only the multiplier registers. The dump flags
+(final, first dump, acquisition) go from their hold registers straight to
+R3, because a dump inside the ``overrun`` window below is an error, so the
+hold registers do not change before lane 15 has left R2. R3 and R6 count
+their lanes, since every readout is 16 lanes long.
 
 The 16-to-1 readout multiplexer is ``lane_mux.sv``, one per channel. It
 decodes the binary lane counter to a one-hot select, which is all zero
 between readouts, and picks with an AND-OR, about 11 LUT4 per bit. The picked
-value is therefore zero between readouts, so the beat outputs are the same in
-every cycle, not only in valid ones. A form built from the slice's
+value is therefore zero between readouts. The beat fields carry no meaning
+outside ``beat_valid`` and can change between readouts. A form built from the slice's
 wide-function multiplexers (``PFUMX``, ``L6MUX21``) takes fewer LUT4, but
 neither placer found a legal placement of the whole design with it (*Engine
 04*).
@@ -309,7 +329,7 @@ Out-of-context results
 The engine is synthesized alone as the whole-design flow synthesizes it
 (``-abc9 -nowidelut``) and placed and routed out of context at 167 MHz, a
 third above the pool clock, with the static placer and router1. The figures
-below come from *Engine 05*.
+below come from *Area 01 engine*.
 
 .. code-block:: sh
 
@@ -318,21 +338,23 @@ below come from *Engine 05*.
 =====  ==========  ==========================================================
 Seed   Fmax (MHz)  Critical path
 =====  ==========  ==========================================================
-1      172.6       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
-                   of routing
-2      176.1       Lane energy RAM read, energy adder, RAM write data, 3.4 ns
-                   of routing
+1      178.9       Energy beat register, peak compare into the clock enable
+                   of ``peak_energy``, 4.3 ns of routing
+2      172.4       Lane counter, select decode and AND-OR into R1, 4.5 ns of
+                   routing
 =====  ==========  ==========================================================
 
-The path from ``carrier_index`` through the carrier table into the B input
-registers arrives after at most 4.3 and 5.2 ns on the two seeds, most of it
-routing into the multiplier tiles, against the 5.99 ns period. With the
-mixer change alone and the stage flags still reset, the two seeds gave 171.4
-and 165.8 MHz, both limited by the lane readout (lane counter, select decode
-and AND-OR into the R1 register, 4.5 and 4.7 ns of routing), so that
-placement missed 167 MHz by 0.17 ns. *Engine 04* gave 175.5 and 175.7 MHz.
+*Engine 05* gave 172.6 and 176.1 MHz on the same seeds, both limited by the
+lane energy accumulation (energy RAM read, energy adder, RAM write data).
+With the G2 chip reduced by a compare and subtract behind its adder, seed 2
+of an intermediate version gave 167.3 MHz on that path, which is why the
+two sums are now formed side by side.
 
-Both paths are short in logic and long in routing. Before
+The path from ``carrier_index`` through the carrier table into the B input
+registers arrived after at most 4.3 and 5.2 ns on the seeds of *Engine 05*,
+most of it routing into the multiplier tiles, against the 5.99 ns period.
+
+All these paths are short in logic and long in routing. Before
 *Engine 04* the engine reached 136.1 and 141.7 MHz in this flow, limited by
 the phase adder, its load multiplexer and the carrier table in one cycle.
 With that path split, the code phase carry into the dump decode and then the
@@ -343,36 +365,36 @@ runs came from ``synth_ecp5`` without options.
 Resources
 ---------
 
-The engine figures come from the out-of-context synthesis above (*Engine
-05*). The pool figures come from synthesizing ``correlator_pool`` alone,
-with the engine of *Engine 04* and before it, and were not taken again for
-*Engine 05*. LUT4 positions count each
-``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six.
+The engine figures come from the out-of-context synthesis above and the
+engine figures in the whole design from ``make synth`` (*Area 01 engine*).
+The pool figures come from synthesizing ``correlator_pool`` alone, with the
+engine of *Engine 04* and before it, and were not taken again since. LUT4
+positions count each ``CCU2C`` as two and each ``TRELLIS_DPR16X4`` as six.
 
-==============================  ============  ======  ===  ==========
-Block                           LUT4 pos.     FFs     EBR  MULT18X18D
-==============================  ============  ======  ===  ==========
-Engine                          2,679         2,801   1    6
-Engine, before *Engine 05*      2,683         2,807   1    6
-Engine, before *Engine 04*      2,683         2,826   1    6
-Pool, 14 engines, controllers   39,483        38,145  32   80
-Pool, before                    44,799        39,975  14   80
-==============================  ============  ======  ===  ==========
+==================================  ============  ======  ===  ==========  =======
+Block                               LUT4 pos.     FFs     EBR  MULT18X18D  DPR16X4
+==================================  ============  ======  ===  ==========  =======
+Engine                              2,673         2,622   1    6           13
+Engine, before *Area 01 engine*     2,679         2,801   1    6           10
+Engine, before *Engine 05*          2,683         2,807   1    6
+Pool, 14 engines, controllers       39,483        38,145  32   80
+Pool, before                        44,799        39,975  14   80
+==================================  ============  ======  ===  ==========  =======
 
-In the whole design the 14 engines take 34,969 LUT4 positions and 34,786
-FFs, against 35,041 and 34,870 before *Engine 05* and 34,948 and 35,136
-before *Engine 04*.
+In the whole design the 14 engines take 34,899 LUT4 positions and 31,856
+FFs, against 34,871 and 34,926 before *Area 01 engine*. An acquisition
+engine takes 2,519 and 2,226 (before 2,516 and 2,451), and a tracking engine
+2,274 and 2,444 (before 2,248 and 2,621).
 
-In the pool, the acquisition engines lose their sum beats and carrier rate,
-because their jobs fix ``acquisition`` and a zero rate, and the tracking
-engines lose their energy squares. The pool has 80 multipliers for that
-reason.
+In the pool, the acquisition engines lose their sum beats, end state and
+carrier rate, because their jobs fix ``acquisition`` and a zero rate and
+nothing reads those outputs, and the tracking engines lose their energy
+squares, peak and energy total. The pool has 80 multipliers for that reason.
 
-In one engine, the 34 accumulators take 884 LUT4 positions and as many FFs,
-the delay line 448 FFs and the lane enables 136. The readout multiplexer
-takes about 530 LUT4. The end state adds 125 FFs and a 13-bit
-counter, which the acquisition engines of the pool lose because nothing reads
-them.
+In one engine, the 32 lane accumulators take 800 FFs and the two shared sums
+52, the delay line 448 FFs, and the lane enables 18 FFs, three ``DPR16X4``
+and a 4-bit address counter. The readout multiplexer takes about 530 LUT4.
+The end state adds 125 FFs and a 13-bit counter.
 
 Controllers
 ~~~~~~~~~~~

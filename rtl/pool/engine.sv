@@ -71,7 +71,7 @@ module engine
 
   prime_state_e prime_state;
   engine_job_t  shadow;
-  logic [4:0]   prime_count;
+  logic [3:0]   prime_count;
   logic [9:0]   g1_chip;
   logic [9:0]   g2_chip;
   logic [1:0]   table_read;
@@ -101,9 +101,14 @@ module engine
     return {state[9:1], state[2] ^ state[3] ^ state[6] ^ state[8] ^ state[9] ^ state[10]};
   endfunction
 
-  logic [10:0] g2_first;
+  // Reduce the G2 chip modulo 1,023 by choosing between two sums formed side
+  // by side, since a compare and subtract after the adder does not fit the
+  // cycle
+  logic [9:0]  g2_first;
+  logic [10:0] g2_after;
 
-  assign g2_first = {1'b0, g1_chip} + {1'b0, shadow.code, 4'b0001};
+  assign g2_first = g1_chip + {shadow.code, 4'b0001};
+  assign g2_after = {1'b0, g1_chip} + {1'b0, shadow.code, 4'b0010};
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -124,28 +129,30 @@ module engine
           end
 
         // Find the first chip of the sixteen lanes and its G2 chip
+        // The chip is (half_chip - 15) / 2 modulo 1,023, formed as half_chip / 2
+        // less 8 or 9 with the low bit as carry, in one adder
         PRIME_SETUP: begin
-          g1_chip     <= shadow.half_chip >= 11'd15 ? 10'((shadow.half_chip - 11'd15) >> 1)
-                                                    : 10'((shadow.half_chip + 11'd2031) >> 1);
+          g1_chip     <= 10'(({shadow.half_chip[10:1], shadow.half_chip[0]}
+                              + {shadow.half_chip < 11'd15 ? 10'h3F7 : 10'h3F8, shadow.half_chip[0]}) >> 1);
           fill_odd    <= !shadow.half_chip[0];
           prime_state <= PRIME_OFFSET;
         end
 
         PRIME_OFFSET: begin
-          g2_chip     <= g2_first >= 11'd1023 ? 10'(g2_first - 11'd1023) : g2_first[9:0];
+          g2_chip     <= g2_after[10] ? g2_after[9:0] : g2_first;
           prime_count <= '0;
           prime_state <= PRIME_READ;
         end
 
         // Read ten chips of each sequence into the register states
         PRIME_READ: begin
-          if (prime_count < 5'd10) begin
+          if (prime_count < 4'd10) begin
             table_read[0] <= 1'b1;
             g1_chip    <= next_chip(g1_chip);
             g2_chip    <= next_chip(g2_chip);
           end
-          prime_count <= prime_count + 5'd1;
-          if (prime_count == 5'd11) begin
+          prime_count <= prime_count + 4'd1;
+          if (prime_count == 4'd11) begin
             prime_count <= '0;
             prime_state <= PRIME_FILL;
           end
@@ -159,8 +166,8 @@ module engine
             shadow_g2 <= g2_step(shadow_g2);
           end
           fill_odd    <= !fill_odd;
-          prime_count <= prime_count + 5'd1;
-          if (prime_count == 5'd15)
+          prime_count <= prime_count + 4'd1;
+          if (prime_count == 4'd15)
             prime_state <= PRIME_ARMED;
         end
 
@@ -295,7 +302,6 @@ module engine
   // ---------------------------------------------------------------------------
   // Stage 1: carrier table
 
-  logic                s1_valid;
   logic                s1_start;
   logic                s1_gate;
   logic                s1_epoch;
@@ -339,7 +345,6 @@ module engine
       s1_dump <= dump;
 
   always_ff @(posedge clk_pool) begin
-    s1_valid       <= s0_valid;
     s1_gate        <= gate;
     s1_epoch       <= epoch;
     s1_load        <= take;
@@ -362,7 +367,6 @@ module engine
     return {part[4] - part[5], part[2] + part[3], part[0] + part[1]};
   endfunction
 
-  logic                m_valid;
   logic                m_start;
   logic                m_gate;
   logic                m_epoch;
@@ -374,7 +378,6 @@ module engine
   logic                m_shift;
   logic                m_chip;
 
-  logic                s2_valid;
   logic                s2_start;
   logic                s2_gate;
   logic                s2_epoch;
@@ -400,12 +403,10 @@ module engine
     end
 
   always_ff @(posedge clk_pool) begin
-    m_valid        <= s1_valid;
     m_gate         <= s1_gate;
     m_epoch        <= s1_epoch;
     m_load         <= s1_load;
     m_shift        <= s1_shift;
-    s2_valid       <= m_valid;
     s2_gate        <= m_gate;
     s2_epoch       <= m_epoch;
     s2_load        <= m_load;
@@ -422,8 +423,9 @@ module engine
     s2_chip        <= m_chip;
   end
 
-  // Products with the multiplier's own registers: four for the mixer, whose
-  // input registers stand in for stage 1, and two for the energy squares
+  // Products with the multiplier's own input, pipeline and output registers:
+  // four for the mixer, whose input registers stand in for stage 1, and two
+  // for the energy squares
   localparam int PRODUCTS = 6;
 
   logic signed [17:0] product_a [PRODUCTS];
@@ -431,12 +433,11 @@ module engine
   logic signed [35:0] product_p [PRODUCTS];
 
   for (genvar k = 0; k < PRODUCTS; k++) begin : g_product
-    localparam bit PIPELINED = k < 4;
 `ifdef SYNTHESIS
     MULT18X18D #(
         .REG_INPUTA_CLK   ("CLK0"),
         .REG_INPUTB_CLK   ("CLK0"),
-        .REG_PIPELINE_CLK (PIPELINED ? "CLK0" : "NONE"),
+        .REG_PIPELINE_CLK ("CLK0"),
         .REG_OUTPUT_CLK   ("CLK0"),
         .GSR              ("DISABLED")
     ) multiplier (
@@ -469,7 +470,7 @@ module engine
       input_a      <= product_a[k];
       input_b      <= product_b[k];
       pipeline     <= input_a * input_b;
-      product_p[k] <= PIPELINED ? pipeline : input_a * input_b;
+      product_p[k] <= pipeline;
     end
 `endif
   end
@@ -521,7 +522,6 @@ module engine
     end
   endgenerate
 
-  logic                s3_valid;
   logic                s3_start;
   logic                s3_gate;
   logic                s3_epoch;
@@ -542,7 +542,6 @@ module engine
       s3_dump <= s2_dump;
 
   always_ff @(posedge clk_pool) begin
-    s3_valid       <= s2_valid;
     s3_gate        <= s2_gate;
     s3_epoch       <= s2_epoch;
     s3_load        <= s2_load;
@@ -582,12 +581,12 @@ module engine
   logic                s4_first;
   logic                s4_acquisition;
   logic                capture;
-  logic [LANES-1:0]    first_code;
   logic signed [Y_BITS-1:0] first_i;
   logic signed [Y_BITS-1:0] first_q;
 
-  // The sample now in stage 3 is the first of a period
-  assign lane_start = (s3_valid && s3_start) || s4_epoch;
+  // The sample now in stage 3 is the first of a period. The start flag
+  // already includes the sample's valid flag.
+  assign lane_start = s3_start || s4_epoch;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -609,9 +608,8 @@ module engine
   // Hold the first sample aside, zero when it is gated off
   always_ff @(posedge clk_pool)
     if (lane_start) begin
-      first_code <= lane_code;
-      first_i    <= s3_gate ? s3_mixed_i : '0;
-      first_q    <= s3_gate ? s3_mixed_q : '0;
+      first_i <= s3_gate ? s3_mixed_i : '0;
+      first_q <= s3_gate ? s3_mixed_q : '0;
     end
 
   // ---------------------------------------------------------------------------
@@ -622,13 +620,21 @@ module engine
   // restart cycle. Each lane adds only the samples whose chip is 1, and the
   // shared sum takes every sample, so A[j] = S - 2 B[j]. The first sample of a
   // period is held aside, which lets the restart use the flip-flop reset.
+  // A[j] is formed modulo 2^26, so B[j] needs only its low 25 bits.
+  localparam int LANE_BITS = SUM_BITS - 1;
+  localparam int GROUPS    = LANES / 4;
+
   logic signed [Y_BITS-1:0] delay_i [LANES];
   logic signed [Y_BITS-1:0] delay_q [LANES];
   logic [LANES-1:0]         restart;
+  logic [LANES-1:0]         lane_chip;
+  logic [LANES-1:0]         enable;
+  logic [LANES-1:0]         first_chip;
+  logic [3:0]               enable_address;
   logic [SUM_BITS-1:0]      total_i;
   logic [SUM_BITS-1:0]      total_q;
-  logic [SUM_BITS-1:0]      chip_sum_i [LANES];
-  logic [SUM_BITS-1:0]      chip_sum_q [LANES];
+  logic [LANE_BITS-1:0]     chip_sum_i [LANES];
+  logic [LANE_BITS-1:0]     chip_sum_q [LANES];
 
   always_ff @(posedge clk_pool) begin
     delay_i[0] <= s3_mixed_i;
@@ -651,24 +657,68 @@ module engine
       total_q <= total_q + SUM_BITS'(delay_q[0]);
     end
 
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [j:0] enable;
+  // Lane enables
+  // Lane j needs its gated chip j + 1 cycles late. Within a group of four
+  // lanes, lane 4g + r is first delayed r cycles in flip-flops, and the group
+  // then shares one delay of 4g + 1 cycles, which is a flip-flop for group 0
+  // and a 16 x 4 distributed RAM for the others. The RAM is written every
+  // cycle and read 4g + 1 words behind the write address.
+  assign lane_chip = {LANES{s3_gate}} & lane_code;
 
-    // Delay the lane enable to match the lane's sample
-    always_ff @(posedge clk_pool) begin
-      enable[0] <= s3_gate && lane_code[j];
-      for (int k = 1; k <= j; k++)
-        enable[k] <= enable[k-1];
+  always_ff @(posedge clk_pool)
+    if (rst_pool)
+      enable_address <= '0;
+    else
+      enable_address <= enable_address + 4'd1;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_enable
+    logic [3:0] skewed;
+
+    for (genvar r = 0; r < 4; r++) begin : g_skew
+      if (r == 0) begin : g_direct
+        assign skewed[r] = lane_chip[4*g];
+      end else begin : g_chain
+        logic [r-1:0] late;
+
+        always_ff @(posedge clk_pool) begin
+          late[0] <= lane_chip[4*g + r];
+          for (int k = 1; k < r; k++)
+            late[k] <= late[k-1];
+        end
+
+        assign skewed[r] = late[r-1];
+      end
     end
 
+    if (g == 0) begin : g_register
+      always_ff @(posedge clk_pool)
+        enable[3:0] <= skewed;
+    end else begin : g_ram
+      logic [3:0] line [16];
+
+      always_ff @(posedge clk_pool)
+        line[enable_address] <= skewed;
+
+      assign enable[4*g +: 4] = line[enable_address - 4'(4*g + 1)];
+    end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
     always_ff @(posedge clk_pool)
       if (restart[j]) begin
         chip_sum_i[j] <= '0;
         chip_sum_q[j] <= '0;
       end else if (enable[j]) begin
-        chip_sum_i[j] <= chip_sum_i[j] + SUM_BITS'(delay_i[j]);
-        chip_sum_q[j] <= chip_sum_q[j] + SUM_BITS'(delay_q[j]);
+        chip_sum_i[j] <= chip_sum_i[j] + LANE_BITS'(delay_i[j]);
+        chip_sum_q[j] <= chip_sum_q[j] + LANE_BITS'(delay_q[j]);
       end
+
+    // Keep the chip of the first sample until the lane is read out. The
+    // enable in the restart cycle is that chip, or zero when the first
+    // sample is gated off and held as zero.
+    always_ff @(posedge clk_pool)
+      if (restart[j])
+        first_chip[j] <= enable[j];
   end
 
   // ---------------------------------------------------------------------------
@@ -676,7 +726,6 @@ module engine
 
   logic [SUM_BITS-1:0]      hold_total_i;
   logic [SUM_BITS-1:0]      hold_total_q;
-  logic [LANES-1:0]         hold_code;
   logic signed [Y_BITS-1:0] hold_first_i;
   logic signed [Y_BITS-1:0] hold_first_q;
   logic                     hold_final;
@@ -686,7 +735,6 @@ module engine
   // Take the first sample in the cycle before it is replaced
   always_ff @(posedge clk_pool)
     if (s4_dump) begin
-      hold_code        <= first_code;
       hold_first_i     <= first_i;
       hold_first_q     <= first_q;
       hold_final       <= s4_final;
@@ -706,8 +754,8 @@ module engine
 
   logic                read_busy;
   logic [3:0]          read_lane;
-  logic [SUM_BITS-2:0] picked_i;
-  logic [SUM_BITS-2:0] picked_q;
+  logic [LANE_BITS-1:0] picked_i;
+  logic [LANE_BITS-1:0] picked_q;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -724,17 +772,17 @@ module engine
       end
     end
 
-  // Pick the lane in a wide-function multiplexer per bit, zero while idle
-  logic [LANES-1:0][SUM_BITS-2:0] lanes_i;
-  logic [LANES-1:0][SUM_BITS-2:0] lanes_q;
+  // Pick the lane with a one-hot AND-OR per bit, zero while idle
+  logic [LANES-1:0][LANE_BITS-1:0] lanes_i;
+  logic [LANES-1:0][LANE_BITS-1:0] lanes_q;
 
   for (genvar j = 0; j < LANES; j++) begin : g_read
-    assign lanes_i[j] = chip_sum_i[j][SUM_BITS-2:0];
-    assign lanes_q[j] = chip_sum_q[j][SUM_BITS-2:0];
+    assign lanes_i[j] = chip_sum_i[j];
+    assign lanes_q[j] = chip_sum_q[j];
   end
 
   lane_mux #(
-      .WIDTH (SUM_BITS - 1)
+      .WIDTH (LANE_BITS)
   ) read_i (
       .lanes  (lanes_i),
       .select (read_lane),
@@ -743,7 +791,7 @@ module engine
   );
 
   lane_mux #(
-      .WIDTH (SUM_BITS - 1)
+      .WIDTH (LANE_BITS)
   ) read_q (
       .lanes  (lanes_q),
       .select (read_lane),
@@ -751,14 +799,11 @@ module engine
       .picked (picked_q)
   );
 
-  // R1: take the lane in its restart cycle
-  logic                r1_valid;
-  logic [3:0]          r1_lane;
-  logic                r1_acquisition;
-  logic                r1_final;
-  logic                r1_first;
-  logic [SUM_BITS-2:0] r1_chip_i;
-  logic [SUM_BITS-2:0] r1_chip_q;
+  // R1: take the lane and its first chip in its restart cycle
+  logic                 r1_valid;
+  logic                 r1_minus;
+  logic [LANE_BITS-1:0] r1_chip_i;
+  logic [LANE_BITS-1:0] r1_chip_q;
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
@@ -767,23 +812,25 @@ module engine
       r1_valid <= read_busy;
 
   always_ff @(posedge clk_pool) begin
-    r1_lane        <= read_lane;
-    r1_acquisition <= hold_acquisition;
-    r1_final       <= hold_final;
-    r1_first       <= hold_first_dump;
-    r1_chip_i      <= picked_i;
-    r1_chip_q      <= picked_q;
+    r1_minus  <= first_chip[read_lane];
+    r1_chip_i <= picked_i;
+    r1_chip_q <= picked_q;
   end
 
-  // R2: shared sum less twice the chip sum
+  // R2: shared sum less twice the chip sum, with the first sample added or
+  // subtracted by the lane's chip. The second adder takes the inverted
+  // operand and a carry into an extra low bit, so that one carry chain serves
+  // both signs.
+  function automatic logic [SUM_BITS-1:0] add_first(logic [SUM_BITS-1:0] part, logic signed [Y_BITS-1:0] first,
+                                                    logic minus);
+    logic [SUM_BITS:0] total;
+    total = {part, 1'b1} + {SUM_BITS'(first) ^ {SUM_BITS{minus}}, minus};
+    return SUM_BITS'(total >> 1);
+  endfunction
+
   logic                r2_valid;
-  logic [3:0]          r2_lane;
-  logic                r2_acquisition;
-  logic                r2_final;
-  logic                r2_first;
-  logic                r2_minus;
-  logic [SUM_BITS-1:0] r2_part_i;
-  logic [SUM_BITS-1:0] r2_part_q;
+  logic [SUM_BITS-1:0] r2_sum_i;
+  logic [SUM_BITS-1:0] r2_sum_q;
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
@@ -792,25 +839,11 @@ module engine
       r2_valid <= r1_valid;
 
   always_ff @(posedge clk_pool) begin
-    r2_lane        <= r1_lane;
-    r2_acquisition <= r1_acquisition;
-    r2_final       <= r1_final;
-    r2_first       <= r1_first;
-    r2_minus       <= hold_code[r1_lane];
-    r2_part_i      <= hold_total_i - {r1_chip_i, 1'b0};
-    r2_part_q      <= hold_total_q - {r1_chip_q, 1'b0};
+    r2_sum_i <= add_first(hold_total_i - {r1_chip_i, 1'b0}, hold_first_i, r1_minus);
+    r2_sum_q <= add_first(hold_total_q - {r1_chip_q, 1'b0}, hold_first_q, r1_minus);
   end
 
-  // R3: add the first sample with the lane's chip
-  // Subtract as the inverted operand plus a carry into an extra low bit, so
-  // that one carry chain serves both signs
-  function automatic logic [SUM_BITS-1:0] add_first(logic [SUM_BITS-1:0] part, logic signed [Y_BITS-1:0] first,
-                                                    logic minus);
-    logic [SUM_BITS:0] total;
-    total = {part, 1'b1} + {SUM_BITS'(first) ^ {SUM_BITS{minus}}, minus};
-    return SUM_BITS'(total >> 1);
-  endfunction
-
+  // R3: sum beat, and the saturated sums in the multiplier input registers
   logic                r3_valid;
   logic [3:0]          r3_lane;
   logic                r3_acquisition;
@@ -825,16 +858,19 @@ module engine
     else
       r3_valid <= r2_valid;
 
+  // Take the dump flags from the hold registers, which the next dump can
+  // replace no earlier than the cycle after lane 15 leaves R2. Count the
+  // lanes here, since every readout is 16 lanes long.
   always_ff @(posedge clk_pool) begin
-    r3_lane        <= r2_lane;
-    r3_acquisition <= r2_acquisition;
-    r3_final       <= r2_final;
-    r3_first       <= r2_first;
-    r3_sum_i       <= add_first(r2_part_i, hold_first_i, r2_minus);
-    r3_sum_q       <= add_first(r2_part_q, hold_first_q, r2_minus);
+    r3_lane        <= r3_valid ? r3_lane + 4'd1 : 4'd0;
+    r3_acquisition <= hold_acquisition;
+    r3_final       <= hold_final;
+    r3_first       <= hold_first_dump;
+    r3_sum_i       <= r2_sum_i;
+    r3_sum_q       <= r2_sum_q;
   end
 
-  // R4: saturate for the energy
+  // Saturate for the energy
   // Clamp to +-131071 from the top bits instead of with two comparators. The
   // zero test of the low 17 bits runs on a carry chain, which is shorter than
   // a LUT tree on this path into the multiplier.
@@ -855,7 +891,6 @@ module engine
   endfunction
 
   logic                r4_valid;
-  logic [3:0]          r4_lane;
   logic                r4_final;
   logic                r4_first;
 
@@ -866,20 +901,21 @@ module engine
       r4_valid <= r3_valid && r3_acquisition;
 
   always_ff @(posedge clk_pool) begin
-    r4_lane  <= r3_lane;
     r4_final <= r3_final;
     r4_first <= r3_first;
   end
 
-  // The multiplier input registers hold the saturated sums as stage 4
-  assign product_a[4] = saturate_18(r3_sum_i[SUM_BITS-1:6]);
-  assign product_b[4] = saturate_18(r3_sum_i[SUM_BITS-1:6]);
-  assign product_a[5] = saturate_18(r3_sum_q[SUM_BITS-1:6]);
-  assign product_b[5] = saturate_18(r3_sum_q[SUM_BITS-1:6]);
+  // The multiplier input registers hold the saturated sums as stage 3, and
+  // its pipeline and output registers are stages 4 and 5. Tracking engines
+  // read only r3_sum, and acquisition engines only these, so each keeps one
+  // register level after R2.
+  assign product_a[4] = saturate_18(r2_sum_i[SUM_BITS-1:6]);
+  assign product_b[4] = saturate_18(r2_sum_i[SUM_BITS-1:6]);
+  assign product_a[5] = saturate_18(r2_sum_q[SUM_BITS-1:6]);
+  assign product_b[5] = saturate_18(r2_sum_q[SUM_BITS-1:6]);
 
   // R5 and R6: squares and their sum
   logic                r5_valid;
-  logic [3:0]          r5_lane;
   logic                r5_final;
   logic                r5_first;
   logic                r6_valid;
@@ -900,10 +936,9 @@ module engine
     end
 
   always_ff @(posedge clk_pool) begin
-    r5_lane     <= r4_lane;
     r5_final    <= r4_final;
     r5_first    <= r4_first;
-    r6_lane     <= r5_lane;
+    r6_lane     <= r6_valid ? r6_lane + 4'd1 : 4'd0;
     r6_final    <= r5_final;
     r6_first    <= r5_first;
     r6_power    <= 35'(product_p[4]) + 35'(product_p[5]);
@@ -956,13 +991,19 @@ module engine
     end
 
   always_ff @(posedge clk_pool)
-    if (peak_valid) begin
-      if (beat.lane == 4'd0 || beat.energy > peak_energy) begin
-        peak_energy <= beat.energy;
-        peak_lane   <= beat.lane;
-      end
-      energy_total <= (beat.lane == 4'd0 ? 44'd0 : energy_total) + 44'(beat.energy);
+    if (peak_valid && (beat.lane == 4'd0 || beat.energy > peak_energy)) begin
+      peak_energy <= beat.energy;
+      peak_lane   <= beat.lane;
     end
+
+  // Clear the total with the lane 0 energy beat, one cycle ahead of its
+  // first addition, so that the clear uses the flip-flop reset. The previous
+  // result is still held past the final dump, as the acquisition group needs.
+  always_ff @(posedge clk_pool)
+    if (energy_beat && r6_lane == 4'd0)
+      energy_total <= '0;
+    else if (peak_valid)
+      energy_total <= energy_total + 44'(beat.energy);
 
   always_comb begin
     result_energy = peak_energy;

@@ -111,18 +111,20 @@ routing lies between the scheduler and the pool. The ports work as follows.
    * - ``track_job``, ``acq_command``
      - A four-entry queue in block RAM reads the head into the output
        register only while the register is empty. Valid and data are
-       flip-flops, and the pool's ready only clears valid. A job is offered
-       three pool cycles after the crossing presents it, and the next job
-       at the earliest three pool cycles after the last was taken.
+       flip-flops, and the pool's ready only clears valid. The queue writes
+       a job from the crossing's ctl launch register on the mid-cycle edge
+       and counts it on the next pool edge, so a job is offered four pool
+       cycles after the ctl edge that launched it, and the next job at the
+       earliest three pool cycles after the last was taken.
    * - ``track_beat_ready``, ``acq_result_ready``
-     - Flip-flops loaded on the mid-cycle edge, so they are high only in the
-       pool cycle after it, which ends on the shared edge, and only while the
-       room level is high and the ctl domain is out of reset. A word is taken
-       into a register on the shared edge and launched on the next mid-cycle
-       edge, so it reaches ctl one ctl cycle after it was taken, and the
+     - Flip-flops loaded on the shared edge, so they are high only in the
+       pool cycle after it, which ends on the mid-cycle edge, and only while
+       the room level is high and the ctl domain is out of reset. A word is
+       taken on the mid-cycle edge straight into the crossing's launch
+       register, so it reaches ctl one pool cycle after it was taken, and the
        ports still move one word per ctl cycle. A simulation assertion in
        ``scheduler.sv`` stops the run if either ready is high in the pool
-       cycle before the mid-cycle edge.
+       cycle before the shared edge.
    * - ``pool_job_abort``
      - The ctl reset as seen on the mid-cycle edge, a flip-flop.
 
@@ -771,10 +773,12 @@ gives the reason why that word is already written.
      - a result being sent is complete and takes no beat
    * - Acquisition results waiting for S0
      - 198 x 4
-     - every edge, at the queue head, then registered
+     - every edge, at the queue head
      - S0 reads the track and generation from registers, and the rest is used
-       first in S3, at least four cycles after the head moved or was written,
-       while the register holds the word from the third
+       first in S3, at least three cycles after the head moved or the entry
+       was counted. An entry is written from the crossing's launch register
+       one cycle before it is counted, and the read goes straight into the
+       hand-off's block RAM.
    * - Accepted results of the hand-off
      - 212 x 4
      - that picks the search
@@ -803,9 +807,11 @@ gives the reason why that word is already written.
      - the word is used two cycles after its read, and S3 writes a context
        only while port B does not read it
    * - Pool job queues (tracking, acquisition)
-     - one job x 4
+     - one job x 8, of which four are in use
      - only into an empty output register, which is the port
-     - a job is read at the earliest one pool cycle after it was written
+     - a job is read at the earliest one pool cycle after it was counted,
+       two after it was written, and the job written behind a full queue
+       lands in a free word, not on the head being read
 
 A read of track register 8 or 9 is answered from registers three ctl cycles
 after its request, one cycle for the block RAM, one for its register and one
@@ -890,7 +896,9 @@ The present scheduler, synthesized alone with ``-abc9 -nowidelut``, takes
 the positions below. The run record *Scheduler 01: registered block RAM
 reads and flip-flop pool ports* gives the figures before the block RAM
 reads were registered and the command order, the second divider and the S3
-job registers were removed.
+job registers were removed. The run record *Area 01: scheduler crossing
+registers* gives them before the crossings lost their third copy of each
+word.
 
 .. list-table::
    :header-rows: 1
@@ -900,24 +908,24 @@ job registers were removed.
      - FF
      - EBR
    * - Pipeline
-     - 3,592
+     - 3,576
      - 2,844
      - 17
    * - Hand-off search
-     - 1,420
+     - 1,439
      - 1,227
      - 13
    * - Result assembler
-     - 342
+     - 351
      - 151
      - 6
    * - Crossings, job queues, pool-side registers and the rest
-     - 469
-     - 2,889
+     - 453
+     - 1,667
      - 19
    * - Total
-     - 5,823
-     - 7,111
+     - 5,819
+     - 5,889
      - 55
 
 The scheduler is still well above the requirements' estimate of 4,000 LUTs

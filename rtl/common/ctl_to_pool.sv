@@ -1,7 +1,8 @@
 // Word crossing from clk_ctl to clk_pool
 
 module ctl_to_pool #(
-    parameter int WIDTH = 32
+    parameter int WIDTH        = 32,
+    parameter bit CAPTURE_WORD = 1'b1
 ) (
     input  logic             clk_ctl,
     input  logic             rst_ctl,
@@ -44,13 +45,25 @@ module ctl_to_pool #(
   always_ff @(posedge clk_pool)
     if (pool_phase) begin
       capture_valid   <= launch_valid && !rst_pool;
-      capture_data    <= launch_data;
       pool_rst_launch <= rst_pool;
     end
 
   // Present each word for one pool cycle
-  assign out_valid = capture_valid && !pool_phase && !rst_pool;
-  assign out_data  = capture_data;
+  // Without CAPTURE_WORD the word comes straight from the launch register in
+  // the cycle that ends on the mid-cycle edge, and the consumer must take it
+  // on that edge into a register or a RAM of its own.
+  if (CAPTURE_WORD) begin : capture
+    always_ff @(posedge clk_pool)
+      if (pool_phase)
+        capture_data <= launch_data;
+
+    assign out_valid = capture_valid && !pool_phase && !rst_pool;
+    assign out_data  = capture_data;
+  end else begin : direct
+    assign capture_data = launch_data;
+    assign out_valid    = launch_valid && pool_phase && !rst_pool;
+    assign out_data     = launch_data;
+  end
 
   // synthesis translate_off
   logic             phase_before;
@@ -62,7 +75,7 @@ module ctl_to_pool #(
   initial phase_before = 1'b1;
 
   always @(posedge clk_pool) begin
-    if (!phase_before && (capture_valid !== valid_before || capture_data !== data_before
+    if (!phase_before && (capture_valid !== valid_before || CAPTURE_WORD && capture_data !== data_before
                           || pool_rst_launch !== reset_before))
       $error("ctl_to_pool capture changed outside pool_phase at %0t", $realtime);
     phase_before <= pool_phase;

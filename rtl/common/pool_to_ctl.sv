@@ -1,7 +1,8 @@
 // Word crossing from clk_pool to clk_ctl
 
 module pool_to_ctl #(
-    parameter int WIDTH = 32
+    parameter int WIDTH        = 32,
+    parameter bit CAPTURE_WORD = 1'b1
 ) (
     input  logic             clk_pool,
     input  logic             rst_pool,
@@ -32,9 +33,20 @@ module pool_to_ctl #(
     end
 
   // Capture on clk_ctl
-  always_ff @(posedge clk_ctl) begin
-    out_valid <= launch_valid && !rst_ctl;
-    out_data  <= launch_data;
+  // Without CAPTURE_WORD the word comes straight from the launch register, a
+  // ctl cycle earlier, and the consumer must take it on the next clk_ctl edge
+  // into a register or a RAM of its own.
+  if (CAPTURE_WORD) begin : capture
+    always_ff @(posedge clk_ctl) begin
+      out_valid <= launch_valid && !rst_ctl;
+      out_data  <= launch_data;
+    end
+  end else begin : direct
+    logic unused;
+
+    assign out_valid = launch_valid && !rst_ctl;
+    assign out_data  = launch_data;
+    assign unused    = clk_ctl;
   end
 
   // synthesis translate_off

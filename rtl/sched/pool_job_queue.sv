@@ -19,16 +19,23 @@ module pool_job_queue #(
     output logic             overflow
 );
 
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [2 ** DEPTH_LOG2];
+  // Hold twice the depth in the memory
+  // A word is written on the edge where it arrives and counted one cycle
+  // later, so the word behind a full queue must not land on the head that is
+  // being fetched on that edge.
+  localparam int ADDRESS_BITS = DEPTH_LOG2 + 1;
 
-  logic [DEPTH_LOG2:0] write_pointer;
-  logic [DEPTH_LOG2:0] read_pointer;
-  logic                full;
-  logic                fetch;
-  logic                fetched;
-  logic [WIDTH-1:0]    read_word;
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [2 ** ADDRESS_BITS];
 
-  assign full = write_pointer == {!read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]};
+  logic [ADDRESS_BITS-1:0] write_pointer;
+  logic [ADDRESS_BITS-1:0] read_pointer;
+  logic                    full;
+  logic                    arrived;
+  logic                    fetch;
+  logic                    fetched;
+  logic [WIDTH-1:0]        read_word;
+
+  assign full = write_pointer - read_pointer == ADDRESS_BITS'(2 ** DEPTH_LOG2);
 
   // Read the next word only into an empty output register
   // The fetch decision uses registers alone, so the pool's ready reaches
@@ -38,10 +45,17 @@ module pool_job_queue #(
   // Write without looking at full, which only an overflow would set
   always_ff @(posedge clk_pool) begin
     if (in_valid)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= in_data;
+      memory[write_pointer] <= in_data;
     if (fetch)
-      read_word <= memory[read_pointer[DEPTH_LOG2-1:0]];
+      read_word <= memory[read_pointer];
   end
+
+  // Count a word one cycle after it is written
+  // The crossing offers the word from its launch register on the mid-cycle
+  // edge, and the delay keeps the queue's output on the cycle it had when the
+  // crossing held the word for another pool cycle.
+  always_ff @(posedge clk_pool)
+    arrived <= in_valid;
 
   // Register the memory output as the port
   always_ff @(posedge clk_pool)
@@ -55,12 +69,12 @@ module pool_job_queue #(
       overflow      <= 1'b0;
       fetched       <= 1'b0;
     end else begin
-      if (in_valid && !full)
+      if (arrived && !full)
         write_pointer <= write_pointer + 1'b1;
       if (fetch)
         read_pointer <= read_pointer + 1'b1;
       fetched <= fetch;
-      if (in_valid && full)
+      if (arrived && full)
         overflow <= 1'b1;
     end
 
@@ -81,7 +95,7 @@ module pool_job_queue #(
 
   // synthesis translate_off
   always @(posedge clk_pool)
-    if (!rst_queue && in_valid && full)
+    if (!rst_queue && arrived && full)
       $error("pool_job_queue: job lost on a full queue at %0t", $time);
   // synthesis translate_on
 

@@ -112,7 +112,8 @@ module scheduler
   assign job_queue_reset = rst_pool || ctl_reset_at_pool;
 
   ctl_to_pool #(
-      .WIDTH($bits(track_job_t))
+      .WIDTH       ($bits(track_job_t)),
+      .CAPTURE_WORD(1'b0)
   ) track_job_crossing (
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
@@ -127,6 +128,8 @@ module scheduler
   );
 
   // Queue jobs in the pool, because track_seq may refuse one for a few cycles
+  // The queue's block RAM takes each job straight from the ctl launch register
+  // on the mid-cycle edge, in place of a pool capture register.
   pool_job_queue #(
       .WIDTH     ($bits(track_job_t)),
       .DEPTH_LOG2(2)
@@ -145,7 +148,8 @@ module scheduler
 
   /* verilator lint_off PINCONNECTEMPTY */
   ctl_to_pool #(
-      .WIDTH($bits(acq_command_t))
+      .WIDTH       ($bits(acq_command_t)),
+      .CAPTURE_WORD(1'b0)
   ) acq_command_crossing (
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
@@ -200,48 +204,30 @@ module scheduler
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Results
-  // Take a result word on the shared edge, into a register that the
-  // crossing launches on the next mid-cycle edge. A word taken as a reset
-  // starts is dropped, as the pool drops its own.
-  logic        beat_taken;
-  track_beat_t beat_held;
-  logic        acq_taken;
-  acq_result_t acq_result_held;
-
+  // The readies are high in the pool cycle that ends on the mid-cycle edge,
+  // so the crossings take a word on that edge straight into their launch
+  // registers. A word taken as a reset starts is dropped, as the pool drops
+  // its own.
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk_pool or posedge rst_pool)
     if (rst_pool) begin
       track_beat_ready <= 1'b0;
       acq_result_ready <= 1'b0;
     end else begin
-      track_beat_ready <= pool_phase && !ctl_reset_at_pool && room_at_pool[1];
-      acq_result_ready <= pool_phase && !ctl_reset_at_pool && room_at_pool[0];
+      track_beat_ready <= !pool_phase && !ctl_reset_at_pool && room_at_pool[1];
+      acq_result_ready <= !pool_phase && !ctl_reset_at_pool && room_at_pool[0];
     end
   /* verilator lint_on SYNCASYNCNET */
 
   // synthesis translate_off
   // Check the phase of the readies
-  // They must rise on the mid-cycle edge and fall on the shared edge. A word
-  // taken on the mid-cycle edge would be lost, because the taken flag lasts
-  // one pool cycle and the crossing samples it only before that edge.
+  // They must rise on the shared edge and fall on the mid-cycle edge, because
+  // the crossings launch only on the mid-cycle edge and a word taken on the
+  // shared edge would be lost.
   always @(posedge clk_pool)
-    if (!rst_pool && pool_phase && (track_beat_ready || acq_result_ready))
-      $error("scheduler: a result ready is high in the pool cycle before the mid-cycle edge at %0t", $time);
+    if (!rst_pool && !pool_phase && (track_beat_ready || acq_result_ready))
+      $error("scheduler: a result ready is high in the pool cycle before the shared edge at %0t", $time);
   // synthesis translate_on
-
-  always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      beat_taken <= 1'b0;
-      acq_taken  <= 1'b0;
-    end else begin
-      beat_taken <= track_beat_valid && track_beat_ready;
-      acq_taken  <= acq_result_valid && acq_result_ready;
-    end
-
-  always_ff @(posedge clk_pool) begin
-    beat_held       <= track_beat;
-    acq_result_held <= acq_result;
-  end
 
   logic        ctl_beat_valid;
   track_beat_t ctl_beat;
@@ -253,9 +239,9 @@ module scheduler
       .clk_pool (clk_pool),
       .rst_pool (rst_pool),
       .pool_phase(pool_phase),
-      .in_valid (beat_taken),
+      .in_valid (track_beat_valid && track_beat_ready),
       .in_ready (),
-      .in_data  (beat_held),
+      .in_data  (track_beat),
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
       .out_valid(ctl_beat_valid),
@@ -263,22 +249,24 @@ module scheduler
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  logic        ctl_acq_arriving;
   logic        ctl_acq_valid;
   acq_result_t ctl_acq;
 
   /* verilator lint_off PINCONNECTEMPTY */
   pool_to_ctl #(
-      .WIDTH($bits(acq_result_t))
+      .WIDTH       ($bits(acq_result_t)),
+      .CAPTURE_WORD(1'b0)
   ) acq_result_crossing (
       .clk_pool (clk_pool),
       .rst_pool (rst_pool),
       .pool_phase(pool_phase),
-      .in_valid (acq_taken),
+      .in_valid (acq_result_valid && acq_result_ready),
       .in_ready (),
-      .in_data  (acq_result_held),
+      .in_data  (acq_result),
       .clk_ctl  (clk_ctl),
       .rst_ctl  (rst_ctl),
-      .out_valid(ctl_acq_valid),
+      .out_valid(ctl_acq_arriving),
       .out_data (ctl_acq)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -327,30 +315,35 @@ module scheduler
 
   // Four entries hold one result of every group
   // S0 looks only at the track and generation, so those stay in registers.
-  // The rest is read from block RAM at the head into a register and is
-  // needed first at S3, at least three cycles after the head moved or was
-  // written.
+  // The rest is read from block RAM at the head and is needed first at S3,
+  // at least three cycles after the head moved or was counted. The block RAM
+  // output feeds only the hand-off's own block RAM, so it is not registered
+  // again in fabric.
   (* ram_style = "block", no_rw_check *) acq_result_t acq_held [4];
 
   logic [5:0]  acq_tracks [4];
   logic [3:0]  acq_generations [4];
   acq_result_t acq_read_word;
-  acq_result_t acq_body;
   acq_result_t acq_head;
   logic [2:0]  acq_count;
   logic [1:0]  acq_read;
   logic [1:0]  acq_write;
   logic        acq_pop;
 
+  // Take each result straight from the crossing's launch register
+  // The entry is written and the write pointer moved a ctl cycle before the
+  // entry is counted, so S0 sees it at the same cycle as before.
   always_ff @(posedge clk_ctl) begin
-    if (ctl_acq_valid) begin
+    if (ctl_acq_arriving) begin
       acq_held[acq_write]        <= ctl_acq;
       acq_tracks[acq_write]      <= ctl_acq.track;
       acq_generations[acq_write] <= ctl_acq.generation;
     end
     acq_read_word <= acq_held[acq_read];
-    acq_body      <= acq_read_word;
   end
+
+  always_ff @(posedge clk_ctl)
+    ctl_acq_valid <= ctl_acq_arriving;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -359,7 +352,7 @@ module scheduler
       acq_write <= '0;
       acq_room  <= 1'b0;
     end else begin
-      if (ctl_acq_valid)
+      if (ctl_acq_arriving)
         acq_write <= acq_write + 2'd1;
       if (acq_pop)
         acq_read <= acq_read + 2'd1;
@@ -368,7 +361,7 @@ module scheduler
     end
 
   always_comb begin
-    acq_head            = acq_body;
+    acq_head            = acq_read_word;
     acq_head.track      = acq_tracks[acq_read];
     acq_head.generation = acq_generations[acq_read];
   end

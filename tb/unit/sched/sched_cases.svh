@@ -215,10 +215,10 @@
     end
 
   // Pool side: results held off, old results, acquisitions after a ctl reset
-  // The scheduler takes a beat only in the pool cycle before the mid-cycle edge.
+  // The scheduler takes a beat only on the mid-cycle edge.
   always @(posedge clk_pool)
     if (case_mode) begin
-      if (!pool_phase_value && track_beat_valid && !track_beat_ready && !rst_pool && !pool_job_abort && !rst_ctl)
+      if (pool_phase_value && track_beat_valid && !track_beat_ready && !rst_pool && !pool_job_abort && !rst_ctl)
         ready_low_cycles++;
       if (pool_reset_mark && track_beat_valid && track_beat_ready && track_beat.last
           && track_beat.generation == old_generation)

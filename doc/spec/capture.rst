@@ -44,6 +44,22 @@ The tap port takes no write while the sweep owns the delay lines, so a tap
 write made during a training is applied after the sweep and replaces the
 trained tap of its pair.
 
+Run tracking
+~~~~~~~~~~~~
+
+The error flags of all 13 pairs are collected together during the check of
+each tap, but the runs are updated one pair per cycle by a single set of
+comparators. The open run, its start, and the longest run so far of every
+pair are kept in a 16-word distributed RAM (``pair_runs``). At the record
+step of a tap the errors and the tap number are copied, and the pass over
+the 13 pairs then runs during the move, settle and check of the next tap,
+which take 40 cycles. The pass of tap 0 ignores what the RAM holds, so the
+RAM needs no clearing. Tap 128, which closes every open run, follows tap 127
+at once and therefore waits for that tap's pass, and the reports wait for
+the pass of tap 128, which adds 26 cycles to a training. The report word is
+read from the same RAM at the reported pair while the result crossing takes
+it.
+
 Test pattern
 ~~~~~~~~~~~~
 
@@ -104,7 +120,7 @@ Step                                            Cycles       Time
 Serial frames, on and off (24 bits at 3.9 MHz)  2 x 384 ctl  12.3 us
 Pattern wait before the sweep                   256 adc      2.6 us
 Sweep, 128 taps of 6 + 32 + 1 + 2 cycles        5,240 adc    52.4 us
-Reports and tap setting                         about 400    4 us
+Reports and tap setting                         about 430    4.3 us
 Pattern wait and alignment at the end           256 to 384   2.6 to 3.8 us
 ==============================================  ===========  =============
 

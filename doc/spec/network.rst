@@ -341,7 +341,7 @@ register datagram words           rgmii_rxc to clk_ctl         ``async_fifo``,
                                                                16 x 33 bits
 device MAC and IPv4 address       clk_ctl to rgmii_rxc         ``handshake_cdc``
 ARP reply request                 rgmii_rxc to clk_pool        ``handshake_cdc``
-network settings                  clk_ctl to clk_pool          ``ctl_to_pool``
+network settings                  clk_ctl to clk_pool          2:1 in place
 record words                      clk_ctl to clk_pool          ``ctl_to_pool``
 record link credits               clk_pool to clk_ctl          ``pool_to_ctl``
 response sent                     clk_pool to clk_ctl          ``pool_to_ctl``
@@ -349,7 +349,12 @@ MDIO input                        pin to clk_ctl               ``sync_bit``
 ================================  ===========================  ==============
 
 The settings crossings run continuously, so a register write reaches the
-filter and the packet headers within a few cycles.
+filter and the packet headers within a few cycles. The packet builder copies
+the settings straight from the register file's flops on the mid-cycle pool
+edge of every idle cycle pair (``config_take``), and holds its copy through
+each packet, so the settings have no launch or capture copy of their own.
+``net_enable`` is taken on the same edges into a flop of its own, because it
+is read at the end of the descriptor.
 
 Resets
 ------

@@ -481,29 +481,35 @@ methods are:
      - clk_ctl
      - Two flops, sticky at the source
      - not needed
-   * - jobs, commands, valid-from, second starts, room, settings, record
-       words (``track_job_crossing``, ``acq_command_crossing``,
-       ``room_crossing``, ``valid_from_crossing``, ``second_crossing``,
-       ``config_to_pool``, three ``word_crossing``)
+   * - jobs, commands, second starts, room, record words
+       (``track_job_crossing``, ``acq_command_crossing``, ``room_crossing``,
+       ``second_crossing``, three ``word_crossing``)
      - clk_ctl
      - clk_pool
      - 2:1 (``ctl_to_pool``)
      - yes
    * - beats, results, pool status, response sent, record credits
        (``beat_crossing``, ``acq_result_crossing``, ``status_crossing``,
-       ``acquisition_records.crossing``, ``response_sent_crossing``, three
-       ``credit_crossing``)
+       ``response_sent_crossing``, three ``credit_crossing``)
      - clk_pool
      - clk_ctl
      - 2:1 (``pool_to_ctl``)
      - yes
-   * - anchor copy (``anchor_crossing``: ``anchor_index_pool``,
-       ``anchor_second_pool``, ``previous_index_pool``,
-       ``previous_second_pool``, ``time_flags_pool``)
+   * - anchor copy (``anchor_index_pool``, ``anchor_second_pool``,
+       ``previous_index_pool``, ``previous_second_pool``,
+       ``time_flags_pool``), valid-from (``valid_from_captured``,
+       ``invalidate_frame``), network settings (``net.core.config_take``
+       into ``net.core.builder``)
      - clk_ctl
      - clk_pool
-     - 2:1 (``ctl_to_pool``), launched every ctl cycle
-     - yes
+     - 2:1 in place, captured from the source flops
+     - no
+   * - acquisition result (``acquisition_records.launch_data``,
+       ``acquisition_records.launch_valid``)
+     - clk_pool
+     - clk_ctl
+     - 2:1 in place, written straight into the queue RAM
+     - no
    * - refusal counters (``refusals_a_launch``, ``refusals_b_launch``)
      - clk_pool
      - clk_ctl
@@ -640,10 +646,12 @@ cycles that start on a ``clk_ctl`` edge. Under Verilator an assertion ends
 the top-level testbench with an error. The correctness of the 2:1 ports in
 hardware rests on these assertions and on the routed bound together.
 
-The three 2:1 transfers written in place (refusal counters,
-``ctl_reset_at_pool``, ``pool_request_seen``) have no assertion. Each is
-enabled by ``pool_phase`` directly, so it cannot change outside its phase,
-but no check would see a wrong phase there. No crossing in the design is a
+The 2:1 transfers written in place (refusal counters, anchor copy,
+valid-from, network settings, acquisition result, ``ctl_reset_at_pool``,
+``pool_request_seen``) have no assertion. Each is enabled by ``pool_phase``
+directly, so it cannot change outside its phase, but no check would see a
+wrong phase there. The anchor copy and the network settings are held while
+``rst_ctl`` is high, as a ``ctl_to_pool`` port holds its word. No crossing in the design is a
 multicycle path. Apart from the held word of a handshake, none depends on a
 signal being quasi-static.
 

@@ -26,8 +26,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - ADC capture, deskew, raw mode
      - 1,200 / 4 / 0
      - 4 / 0
-     - not measured
-     -
+     - 911 / 3 / 0 for the capture unit, in the whole design
+     - *Area 01*
    * - Channelizer, gains, requantizer
      - 5,000 / 10 / 20
      - about 15 / about 24
@@ -53,9 +53,9 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - Context store and scheduler
      - 4,000 / 12 / 0
      - 12 / 0
-     - 5,816 / 55 / 2 and 1,067 / 6 / 0 for the acquisition records, in
+     - 5,816 / 55 / 2 and 515 / 6 / 0 for the acquisition records, in
        the whole design
-     - *Place and route 05*, *Ring 01* for the acquisition records
+     - *Place and route 05*, *Area 01* for the acquisition records
    * - Loop processor, lock and bit sync
      - 3,500 / 4 / 8
      - 4 / 8
@@ -64,8 +64,8 @@ positions, which count each CCU2C carry cell as two LUT4.
    * - MAC, packetizer, register bridge
      - 4,000 / 8 / 0
      - 8 / 0
-     - 3,992 / 9 / 0 in the whole design
-     - *Place and route 05*
+     - 4,216 / 9 / 0 in the whole design
+     - *Area 01*
    * - Time base, holdover, health
      - 800 / 0 / 0
      - 0 / 0

@@ -821,13 +821,20 @@ The acquisition record unit keeps its queue of arrived results in block RAM
 in the same way. A result that arrives in an empty queue is taken one cycle
 later, and no hand-off outcome is taken while a result waits, even in that
 cycle. A search result and a hand-off record that become ready within a
-cycle of each other can therefore leave in either order.
+cycle of each other can therefore leave in either order. The result being
+recorded stays at the head of the queue, and its fields are read from the
+RAM's output register until its record has left. The queue has eight words,
+room for that result and four waiting ones, and a fifth waiting result is
+dropped as before.
 
 On the pool side the unit holds one result in registers. It copies every
 result that the scheduler's result crossing takes, and that crossing takes a
 result only in a ``pool_phase`` cycle outside both resets, which is exactly
 when the unit's own crossing can launch the held one. A simulation assertion
 in ``acq_record`` fails if a result is taken while the held one still waits.
+The launch register is written into the queue RAM on the next ctl edge
+without a capture copy (2:1 in place, see *Clocks, resets and crossings*,
+section *Clock crossings*).
 
 The figures below come from synthesizing each unit on its own
 (``read_slang``, ``synth_ecp5 -abc9``, flattened), before and after these

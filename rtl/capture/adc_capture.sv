@@ -308,12 +308,7 @@ module adc_capture #(
   logic [3:0]               report_pair;
   logic                     result_send;
   logic                     result_accept;
-  logic [25:0]              report_word;
   logic [DATA_PAIRS-1:0]    pattern_error;
-  logic [DATA_PAIRS-1:0]    in_run;
-  logic [6:0]               run_start [DATA_PAIRS];
-  logic [6:0]               best_low [DATA_PAIRS];
-  logic [7:0]               best_length [DATA_PAIRS];
   logic [6:0]               centre [DATA_PAIRS];
   logic [DATA_PAIRS-1:0]    eye_found;
   logic [DATA_PAIRS-1:0]    mismatch;
@@ -332,9 +327,76 @@ module adc_capture #(
   logic [7:0] report_sum;
   logic [6:0] report_centre;
   logic       report_found;
+  logic [25:0] report_word;
 
-  assign report_low    = best_low[report_pair];
-  assign report_length = best_length[report_pair];
+  // Track each pair's runs one pair per cycle
+  // The runs live in distributed RAM, so the record step of a tap walks the
+  // pairs during the move, settle and check of the next tap. The errors and
+  // the tap are copied at the record step, because the check clears them.
+  typedef struct packed {
+    logic       in_run;
+    logic [6:0] run_start;
+    logic [6:0] best_low;
+    logic [7:0] best_length;
+  } pair_run_t;
+
+  pair_run_t             pair_runs [16];
+  pair_run_t             run_read;
+  pair_run_t             run_next;
+  logic                  pass_busy;
+  logic                  pass_start;
+  logic [3:0]            pass_pair;
+  logic [7:0]            pass_tap;
+  logic [DATA_PAIRS-1:0] pass_error;
+  logic                  pass_pair_error;
+  logic [7:0]            pass_length;
+
+  assign pass_start = train_state == TRAIN_RECORD && !pass_busy;
+  assign run_read   = pair_runs[pass_busy ? pass_pair : report_pair];
+
+  // Start from no run at tap 0, in place of clearing the RAM
+  always_comb begin
+    pass_pair_error = pass_error[pass_pair];
+    run_next        = run_read;
+    if (pass_tap == '0) begin
+      run_next.in_run      = 1'b0;
+      run_next.best_low    = '0;
+      run_next.best_length = '0;
+    end
+    pass_length = pass_tap - {1'b0, run_next.run_start};
+
+    if (!pass_pair_error && !pass_tap[7] && !run_next.in_run) begin
+      run_next.in_run    = 1'b1;
+      run_next.run_start = pass_tap[6:0];
+    end else if ((pass_pair_error || pass_tap[7]) && run_next.in_run) begin
+      run_next.in_run = 1'b0;
+      if (pass_length > run_next.best_length) begin
+        run_next.best_low    = run_next.run_start;
+        run_next.best_length = pass_length;
+      end
+    end
+  end
+
+  always_ff @(posedge adc_clk)
+    if (pass_busy)
+      pair_runs[pass_pair] <= run_next;
+
+  always_ff @(posedge adc_clk)
+    if (rst_adc || deskew_pending) begin
+      pass_busy <= 1'b0;
+    end else if (pass_start) begin
+      pass_busy  <= 1'b1;
+      pass_pair  <= '0;
+      pass_tap   <= sweep_tap;
+      pass_error <= pattern_error;
+    end else if (pass_busy) begin
+      pass_pair <= pass_pair + 1'b1;
+      if (pass_pair == 4'(DATA_PAIRS - 1))
+        pass_busy <= 1'b0;
+    end
+
+  assign report_low    = run_read.best_low;
+  assign report_length = run_read.best_length;
   assign report_high   = 7'(report_low + report_length - 8'd1);
   assign report_sum    = {1'b0, report_low} + {1'b0, report_high};
   assign report_found  = report_length >= 8'(MIN_EYE);
@@ -346,6 +408,12 @@ module adc_capture #(
       report_centre = report_low < 7'(LAST_TAP - HALF_EYE) ? 7'(report_low + 7'(HALF_EYE)) : 7'(LAST_TAP);
     else
       report_centre = 7'(report_sum >> 1);
+
+  // Read the pair's run while the crossing takes the word
+  // The RAM is read at report_pair for as long as result_send is high, so the
+  // word is steady without a register of its own.
+  assign report_word = {report_found, report_centre, report_found ? report_high : 7'd0,
+                        report_found ? report_low : 7'd0, report_pair};
 
   // Keep the hold across an adc reset
   // The ADC may still send its pattern after a reset that cuts a training
@@ -371,12 +439,7 @@ module adc_capture #(
           train_load_wait <= 1'b0;
           if (!train_load_wait) begin
             sweep_tap   <= '0;
-            in_run      <= '0;
             train_state <= TRAIN_SETTLE;
-            for (int pair = 0; pair < DATA_PAIRS; pair++) begin
-              best_low[pair]    <= '0;
-              best_length[pair] <= '0;
-            end
           end
         end
 
@@ -397,30 +460,20 @@ module adc_capture #(
             train_state <= TRAIN_RECORD;
         end
 
-        // Open or close each pair's run of clean taps
-        // Tap 128 stands for the end of the range, where every run closes.
-        TRAIN_RECORD: begin
-          for (int pair = 0; pair < DATA_PAIRS; pair++) begin
-            if (!pattern_error[pair] && !sweep_tap[7] && !in_run[pair]) begin
-              in_run[pair]    <= 1'b1;
-              run_start[pair] <= sweep_tap[6:0];
-            end else if ((pattern_error[pair] || sweep_tap[7]) && in_run[pair]) begin
-              in_run[pair] <= 1'b0;
-              if (sweep_tap - {1'b0, run_start[pair]} > best_length[pair]) begin
-                best_low[pair]    <= run_start[pair];
-                best_length[pair] <= sweep_tap - {1'b0, run_start[pair]};
-              end
+        // Hand the tap's errors to the pair pass
+        // Tap 128 stands for the end of the range, where every run closes. It
+        // follows tap 127 at once, so it waits for that tap's pass.
+        TRAIN_RECORD:
+          if (pass_start) begin
+            if (sweep_tap[7]) begin
+              report_pair <= '0;
+              train_state <= TRAIN_REPORT;
+            end else if (sweep_tap == 8'(LAST_TAP)) begin
+              sweep_tap <= sweep_tap + 1'b1;
+            end else begin
+              train_state <= TRAIN_MOVE;
             end
           end
-          if (sweep_tap[7]) begin
-            report_pair <= '0;
-            train_state <= TRAIN_REPORT;
-          end else if (sweep_tap == 8'(LAST_TAP)) begin
-            sweep_tap <= sweep_tap + 1'b1;
-          end else begin
-            train_state <= TRAIN_MOVE;
-          end
-        end
 
         // Step every data pair up by one tap
         TRAIN_MOVE:
@@ -435,13 +488,11 @@ module adc_capture #(
 
         // Send each pair's run and centre to ctl
         TRAIN_REPORT:
-          if (!result_send) begin
-            result_send <= 1'b1;
-            report_word <= {report_found, report_centre, report_found ? report_high : 7'd0,
-                            report_found ? report_low : 7'd0, report_pair};
+          if (!result_send && !pass_busy) begin
+            result_send            <= 1'b1;
             centre[report_pair]    <= report_centre;
             eye_found[report_pair] <= report_found;
-          end else if (result_accept) begin
+          end else if (result_send && result_accept) begin
             result_send <= 1'b0;
             report_pair <= report_pair + 1'b1;
             if (report_pair == 4'(DATA_PAIRS - 1)) begin

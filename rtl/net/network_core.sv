@@ -80,34 +80,25 @@ module network_core
     output logic          raw_done
 );
 
-  // Settings into clk_pool
-  // Both crossings below hold their last word in the receiving register, so
-  // the settings are used straight from there.
-  net_config_t config_pool;
-  logic        config_pool_valid;
-  logic        config_arrived_valid;
+  // Settings into clk_pool, 2:1 in place
+  // config_ctl comes straight from register flops, so the packetizer copies
+  // it on the mid-cycle pool edge into the registers that it holds through a
+  // packet, and no launch or capture copy is kept here. The copies are left
+  // alone during a ctl reset, as a ctl_to_pool port would leave them.
+  logic config_take;
+  logic config_pool_valid;
+  logic net_enable_pool;
 
-  ctl_to_pool #(
-      .WIDTH($bits(net_config_t))
-  ) config_to_pool (
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .in_valid  (1'b1),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .in_ready  (),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .in_data   (config_ctl),
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .out_valid (config_arrived_valid),
-      .out_data  (config_pool)
-  );
+  assign config_take = pool_phase && !rst_ctl;
+
+  always_ff @(posedge clk_pool)
+    if (config_take)
+      net_enable_pool <= config_ctl.net_enable;
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
       config_pool_valid <= 1'b0;
-    else if (config_arrived_valid)
+    else if (config_take)
       config_pool_valid <= 1'b1;
 
   // Reset the receive side alone on request
@@ -410,8 +401,10 @@ module network_core
   packetizer builder (
       .clk_pool      (clk_pool),
       .rst_pool      (rst_pool),
-      .config_pool   (config_pool),
+      .config_ctl    (config_ctl),
+      .config_take   (config_take),
       .config_valid  (config_pool_valid),
+      .net_enable    (net_enable_pool),
       .source_reset  (link_reset),
       .packet_valid  (packet_valid),
       .packet_records(packet_records),

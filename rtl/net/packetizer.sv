@@ -6,8 +6,10 @@ module packetizer
     input  logic         clk_pool,
     input  logic         rst_pool,
 
-    input  net_config_t  config_pool,
+    input  net_config_t  config_ctl,
+    input  logic         config_take,
     input  logic         config_valid,
+    input  logic         net_enable,
 
     input  logic [2:0]   source_reset,
     input  logic [2:0]   packet_valid,
@@ -220,8 +222,10 @@ module packetizer
     end
 
   // Settings, held while a packet is built
-  // A register response overwrites the host address with the return address
-  // of its descriptor, words 4 to 6, which arrive at steps 7 to 9.
+  // They are taken from the clk_ctl registers only on config_take edges,
+  // half a ctl cycle after any change. A register response overwrites the
+  // host address with the return address of its descriptor, words 4 to 6,
+  // which arrive at steps 7 to 9.
   logic [47:0] device_mac;
   logic [31:0] device_ip;
   logic [47:0] destination_mac;
@@ -229,18 +233,23 @@ module packetizer
   logic [15:0] destination_port;
   logic [15:0] board_id;
 
+  // The enable comes through net_enable, taken on the same edges
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire unused_enable = config_ctl.net_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk_pool)
-    if (state == P_IDLE) begin
-      device_mac <= config_pool.device_mac;
-      device_ip  <= config_pool.device_ip;
-      board_id   <= config_pool.board_id;
+    if (state == P_IDLE && config_take) begin
+      device_mac <= config_ctl.device_mac;
+      device_ip  <= config_ctl.device_ip;
+      board_id   <= config_ctl.board_id;
     end
 
   always_ff @(posedge clk_pool)
-    if (state == P_IDLE) begin
-      destination_mac  <= config_pool.host_mac;
-      destination_ip   <= config_pool.host_ip;
-      destination_port <= config_pool.host_port;
+    if (state == P_IDLE && config_take) begin
+      destination_mac  <= config_ctl.host_mac;
+      destination_ip   <= config_ctl.host_ip;
+      destination_port <= config_ctl.host_port;
     end else if (state == P_DESCRIPTOR && response)
       case (step)
         4'd7:    destination_mac[47:16] <= fetched_word;
@@ -633,22 +642,30 @@ module packetizer
 
   // Packet sequencer
   // framing repeats state == P_FRAME in a flop of its own, because it selects
-  // the transmit byte ahead of the transmitter's FCS logic.
+  // the transmit byte ahead of the transmitter's FCS logic. arp_finishing
+  // repeats state == P_FINISH && is_arp, because it enables the 80-bit word
+  // register of the ARP crossing. An ARP frame is never aborted, and
+  // P_FINISH lasts one cycle.
+  logic arp_finishing;
+
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      state       <= P_IDLE;
-      framing     <= 1'b0;
-      kind        <= KIND_MEASUREMENT;
-      is_link     <= 1'b1;
-      is_raw      <= 1'b0;
-      is_arp      <= 1'b0;
-      word_select <= '0;
-      last_served <= KIND_ARP;
-      single_turn <= 1'b0;
-      raw_part    <= '0;
-      sending     <= 1'b0;
-      step        <= '0;
+      state         <= P_IDLE;
+      framing       <= 1'b0;
+      arp_finishing <= 1'b0;
+      kind          <= KIND_MEASUREMENT;
+      is_link       <= 1'b1;
+      is_raw        <= 1'b0;
+      is_arp        <= 1'b0;
+      word_select   <= '0;
+      last_served   <= KIND_ARP;
+      single_turn   <= 1'b0;
+      raw_part      <= '0;
+      sending       <= 1'b0;
+      step          <= '0;
     end else begin
+      arp_finishing <= state == P_FRAME && advance && at_end && is_arp;
+
       case (state)
         P_IDLE:
           if (chosen_found) begin
@@ -677,7 +694,7 @@ module packetizer
           if (descriptor_done) begin
             state   <= P_FRAME;
             framing <= 1'b1;
-            sending <= config_valid && (is_arp || response || config_pool.net_enable);
+            sending <= config_valid && (is_arp || response || net_enable);
           end
         end
 
@@ -717,7 +734,7 @@ module packetizer
       packet_pop[kind[1:0]] = 1'b1;
   end
 
-  assign arp_ready     = state == P_FINISH && is_arp;
+  assign arp_ready     = arp_finishing;
   assign raw_done      = state == P_FINISH && is_raw && raw_part == 3'(RAW_PARTS - 1);
   assign response_sent = state == P_FINISH && kind == KIND_SINGLE && releases_reset;
 
@@ -730,6 +747,8 @@ module packetizer
         $error("packetizer: transmitter stalled inside a frame at %0t", $time);
       if (framing != (state == P_FRAME))
         $error("packetizer: framing flag %b in state %s at %0t", framing, state.name(), $time);
+      if (arp_finishing != (state == P_FINISH && is_arp))
+        $error("packetizer: ARP finish flag %b in state %s at %0t", arp_finishing, state.name(), $time);
     end
   // synthesis translate_on
 

@@ -58,32 +58,39 @@ module acq_record
       $error("acq_record: result taken at %0t while the held result waits", $realtime);
   // synthesis translate_on
 
+  // Launch the held result on the mid-cycle pool edge, 2:1 in place
+  // clk_ctl writes the launch register straight into the queue RAM half a
+  // ctl cycle later, so no capture copy is kept. A launch is refused while
+  // either side is in reset, as in a pool_to_ctl port.
+  logic        launch_valid;
+  acq_result_t launch_data;
+  logic        ctl_rst_at_pool;
   logic        arrived;
-  acq_result_t result_ctl;
 
-  pool_to_ctl #(
-      .WIDTH($bits(acq_result_t))
-  ) crossing (
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .in_valid  (held_valid),
-      .in_ready  (launch_ready),
-      .in_data   (held),
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .out_valid (arrived),
-      .out_data  (result_ctl)
-  );
+  assign launch_ready = pool_phase && !rst_pool && !ctl_rst_at_pool;
+
+  always_ff @(posedge clk_pool)
+    if (pool_phase) begin
+      launch_valid    <= held_valid && launch_ready;
+      ctl_rst_at_pool <= rst_ctl;
+      if (held_valid && launch_ready)
+        launch_data <= held;
+    end
+
+  assign arrived = launch_valid && !rst_ctl;
 
   // Queue arrived results while a record is in progress
   // Hold the queue in block RAM, read one cycle ahead of its use
   // A word written on the last edge at the head address is not yet in the
   // read register, so it is taken a cycle later. The hand-off still waits
   // behind it, so the record order holds.
-  logic [1:0]  arrival_read;
-  logic [1:0]  arrival_read_next;
-  logic [1:0]  arrival_write;
+  // The result being recorded stays at the head of the queue and is read
+  // from the RAM's output register until its record has left, so it needs no
+  // copy of its own. The queue therefore has room for it beside the four
+  // waiting results, and arrival_count still counts only those.
+  logic [2:0]  arrival_read;
+  logic [2:0]  arrival_read_next;
+  logic [2:0]  arrival_write;
   logic [2:0]  arrival_count;
   logic        arrival_fresh;
   logic        arrival_push;
@@ -91,16 +98,17 @@ module acq_record
   acq_result_t arrived_result;
   logic        take_result;
   logic        take_handoff;
+  logic        result_done;
 
   assign arrival_push      = arrived && arrival_count != 3'd4;
   assign arrived_held      = arrival_count != '0;
-  assign arrival_read_next = arrival_read + 2'(take_result);
+  assign arrival_read_next = arrival_read + 3'(result_done);
 
-  (* ram_style = "block", no_rw_check *) acq_result_t arrivals [4];
+  (* ram_style = "block", no_rw_check *) acq_result_t arrivals [8];
 
   always_ff @(posedge clk_ctl) begin
     if (arrival_push)
-      arrivals[arrival_write] <= result_ctl;
+      arrivals[arrival_write] <= launch_data;
     arrived_result <= arrivals[arrival_read_next];
   end
 
@@ -112,7 +120,7 @@ module acq_record
       arrival_fresh <= 1'b0;
     end else begin
       if (arrival_push)
-        arrival_write <= arrival_write + 2'd1;
+        arrival_write <= arrival_write + 3'd1;
       arrival_read  <= arrival_read_next;
       arrival_count <= arrival_count + 3'(arrival_push) - 3'(take_result);
       arrival_fresh <= arrival_push && arrival_write == arrival_read_next;
@@ -152,7 +160,9 @@ module acq_record
   assign sum_partial  = {1'b0, sum_product[79:16]} + (sum_product[0] ? {1'b0, current.energy_sum} : 65'd0);
 
   // The hand-off holds its outcome until the record has been sent
+  assign current       = arrived_result;
   assign take_result   = state == IDLE && arrived_held && !arrival_fresh;
+  assign result_done   = !from_handoff && state == SEND && record_valid && record_ready && record_last;
   assign take_handoff  = state == IDLE && !arrived_held && handoff_valid;
   assign handoff_ready = from_handoff && state == SEND && record_valid && record_ready && record_last;
 
@@ -180,7 +190,6 @@ module acq_record
           if (take_result) begin
             state          <= MULTIPLY;
             from_handoff   <= 1'b0;
-            current        <= arrived_result;
             current_codes  <= track_codes[arrived_result.track];
             threshold      <= detect_threshold;
             step           <= '0;

@@ -341,20 +341,20 @@ module corridor_top
   logic                  invalidate_valid;
   logic [FRAME_BITS-1:0] invalidate_frame;
 
-  ctl_to_pool #(
-      .WIDTH(FRAME_BITS)
-  ) valid_from_crossing (
-      .clk_ctl  (clk_ctl),
-      .rst_ctl  (rst_ctl),
-      .in_valid (valid_from_ctl),
-      .in_ready (),
-      .in_data  (valid_from_frame_ctl),
-      .clk_pool (clk_pool),
-      .rst_pool (rst_pool),
-      .pool_phase(pool_phase),
-      .out_valid(invalidate_valid),
-      .out_data (invalidate_frame)
-  );
+  // Take the valid-from frame into clk_pool, 2:1 in place
+  // Both words leave time base flops, and the valid is one ctl cycle long, so
+  // the mid-cycle pool edge takes each one once and no launch copy is kept.
+  logic valid_from_captured;
+
+  always_ff @(posedge clk_pool)
+    if (pool_phase) begin
+      valid_from_captured <= valid_from_ctl && !rst_pool;
+      invalidate_frame    <= valid_from_frame_ctl;
+    end
+
+  initial valid_from_captured = 1'b0;
+
+  assign invalidate_valid = valid_from_captured && !pool_phase && !rst_pool;
 
   localparam int SOURCES      = ACQ_GROUPS + 1;
   localparam int DESTINATIONS = ACQ_GROUPS + 2 * TRACK_ENGINES;
@@ -480,38 +480,76 @@ module corridor_top
       .done             (done)
   );
 
-  // Count refused ring requests per bus
-  logic [31:0] refusals_a_pool;
-  logic [31:0] refusals_b_pool;
+  // Count refused ring requests per bus, 2:1 in place
+  // The counters step only on the mid-cycle pool edge, by the refusals of the
+  // two pool cycles since the last one, so clk_ctl reads them directly half a
+  // ctl cycle later. A pool reset is applied on that edge too, so that clk_ctl
+  // never reads a counter that changes on its own edge. A reset that only a
+  // shared edge saw, as at power-up or after a PLL loss when rst_pool can end
+  // before pool_phase runs, is kept in clear_pending for the next mid edge.
+  logic        refusal_a;
+  logic        refusal_b;
+  logic        refusal_a_held;
+  logic        refusal_b_held;
+  logic        refusal_clear;
   logic [31:0] refusals_a_launch;
   logic [31:0] refusals_b_launch;
 
+  assign refusal_a = ring_a_done_valid && ring_a_done.status != RING_OK;
+  assign refusal_b = ring_b_done_valid && ring_b_done.status != RING_OK;
+
+  initial begin
+    refusal_a_held    = 1'b0;
+    refusal_b_held    = 1'b0;
+    refusal_clear     = 1'b1;
+    refusals_a_launch = '0;
+    refusals_b_launch = '0;
+  end
+
   always_ff @(posedge clk_pool)
-    if (rst_pool) begin
-      refusals_a_pool <= '0;
-      refusals_b_pool <= '0;
+    if (!pool_phase) begin
+      refusal_a_held <= refusal_a && !rst_pool;
+      refusal_b_held <= refusal_b && !rst_pool;
+      if (rst_pool)
+        refusal_clear <= 1'b1;
     end else begin
-      if (ring_a_done_valid && ring_a_done.status != RING_OK)
-        refusals_a_pool <= refusals_a_pool + 1'b1;
-      if (ring_b_done_valid && ring_b_done.status != RING_OK)
-        refusals_b_pool <= refusals_b_pool + 1'b1;
+      refusal_clear <= 1'b0;
+      if (rst_pool) begin
+        refusals_a_launch <= '0;
+        refusals_b_launch <= '0;
+      end else begin
+        refusals_a_launch <= (refusal_clear ? 32'd0 : refusals_a_launch) + 32'(refusal_a_held)
+                             + 32'(refusal_a);
+        refusals_b_launch <= (refusal_clear ? 32'd0 : refusals_b_launch) + 32'(refusal_b_held)
+                             + 32'(refusal_b);
+      end
     end
 
-  // Copy the counters into clk_ctl on every ctl cycle
-  pool_to_ctl #(
-      .WIDTH(64)
-  ) refusal_crossing (
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .in_valid  (1'b1),
-      .in_ready  (),
-      .in_data   ({refusals_a_pool, refusals_b_pool}),
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .out_valid (),
-      .out_data  ({refusals_a_launch, refusals_b_launch})
-  );
+  // synthesis translate_off
+  // Check the counters against a count made on every pool edge
+  // Before each shared edge a counter must hold every refusal since the last
+  // pool edge that saw rst_pool, up to the last mid-cycle edge.
+  logic [31:0] refusals_a_seen;
+  logic [31:0] refusals_b_seen;
+  logic        refusal_check_armed;
+
+  initial refusal_check_armed = 1'b0;
+
+  always @(posedge clk_pool) begin
+    if (!pool_phase && refusal_check_armed
+        && (refusals_a_launch !== refusals_a_seen || refusals_b_launch !== refusals_b_seen))
+      $error("corridor_top: refusal counts %0d and %0d, expected %0d and %0d at %0t", refusals_a_launch,
+             refusals_b_launch, refusals_a_seen, refusals_b_seen, $time);
+    if (rst_pool) begin
+      refusals_a_seen     <= '0;
+      refusals_b_seen     <= '0;
+      refusal_check_armed <= 1'b1;
+    end else begin
+      refusals_a_seen <= refusals_a_seen + 32'(refusal_a);
+      refusals_b_seen <= refusals_b_seen + 32'(refusal_b);
+    end
+  end
+  // synthesis translate_on
 
   // Staging buffers
   logic [ACQ_GROUPS-1:0][13:0]    acq_address;
@@ -1200,25 +1238,17 @@ module corridor_top
   sample_time_t raw_time;
   logic        snapshot_busy_pool;
 
-  // Copy both anchors into clk_pool on every ctl cycle
+  // Copy both anchors into clk_pool on every ctl cycle, 2:1 in place
   // A snapshot that starts just ahead of a PPS edge can end after that edge is
-  // anchored, so its first index is timed from the previous anchor.
-  ctl_to_pool #(
-      .WIDTH(168)
-  ) anchor_crossing (
-      .clk_ctl   (clk_ctl),
-      .rst_ctl   (rst_ctl),
-      .in_valid  (1'b1),
-      .in_ready  (),
-      .in_data   ({time_anchor.index, time_anchor.second, time_anchor.previous_index,
-                   time_anchor.previous_second, time_flags}),
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .pool_phase(pool_phase),
-      .out_valid (),
-      .out_data  ({anchor_index_pool, anchor_second_pool, previous_index_pool,
-                   previous_second_pool, time_flags_pool})
-  );
+  // anchored, so its first index is timed from the previous anchor. The
+  // anchors leave time base flops and are taken on the mid-cycle pool edge
+  // without a launch copy. The copy is held through a ctl reset, as a
+  // ctl_to_pool port would hold it.
+  always_ff @(posedge clk_pool)
+    if (pool_phase && !rst_ctl)
+      {anchor_index_pool, anchor_second_pool, previous_index_pool, previous_second_pool, time_flags_pool}
+          <= {time_anchor.index, time_anchor.second, time_anchor.previous_index,
+              time_anchor.previous_second, time_flags};
 
   assign raw_time = sample_time(snap_first_index, anchor_index_pool, anchor_second_pool,
                                 previous_index_pool, previous_second_pool);

@@ -210,6 +210,15 @@ sample. A simulation assertion in ``channelizer.sv`` stops the run on a jump
 that breaks this rule. The capture unit loads a new index only after a reset
 of the adc domain, so it never drives such a jump.
 
+The filter bank's history RAM is read for branch ``label`` in the cycle in
+which branch ``label - 1`` is written. The two meet only when the label
+repeats, which takes a reset of the adc domain or a jump of the index, and
+the block RAM's answer is then left undefined. The frame of that cycle is
+never good, and the six words kept from the read leave the branch with its
+next six writes, which come before frame ``t0 + 7``. No valid frame therefore
+depends on an undefined read. Simulation returns the old word, so the unit
+testbench cannot show this case.
+
 Stimulus files
 --------------
 

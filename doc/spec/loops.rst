@@ -163,7 +163,10 @@ The loop processor runs on clk_ctl and updates one track at a time from its
 result queue. It reads the prompt lane first and the early lane between the
 two noise lanes, so one 18 x 18 multiplier squares I as each lane word leaves
 the queue RAM and Q on the next cycle. The same multiplier then forms the
-cross and dot products, the aiding term and the C/N0 product. A single
+cross and dot products, the aiding term and the C/N0 product. Its operand
+and product registers are those of the MULT18X18D, and the C/N0 step reads
+its product from the multiplier output, which repeats it while the tag and
+operand stay. A single
 38-bit accumulator collects the power, noise, cross, dot and aiding sums one
 after another. The cross sum negates ``Qp'`` before its product rather than
 subtracting the product, which is exact because the reduced values never
@@ -180,13 +183,23 @@ Every division has a numerator below its divisor (for example ``|Qp|``
 against ``|Ip| + |Qp| + 1``). The quotient bits above the scale factor are
 therefore zero, and the restoring divider starts with the numerator as its
 remainder and takes one quotient bit a cycle for 14 cycles, or 30 for the
-lock term. The sign is applied once, after the last step. The leading one of
+lock term. The operands of a pass are selected without a register, because
+their sources hold still through the pass, and the magnitudes, sum and
+difference settle a cycle before the divider starts. The sign is applied
+once, after the last step. The leading one of
 each ``log2q`` argument is found by shifting the argument up a bit a cycle,
 so each logarithm takes up to 36 cycles. The measurement and telemetry
 records are written a word a cycle into distributed RAM and drain from there
 while the next update runs. The write-back fields are driven straight from
 the registers of the update, which hold still until the write-back is taken,
 and only the C/N0 and bit sync fields are copied.
+
+The result queue and the loop state are block RAMs whose read of an
+address being written in the same cycle is left undefined. The queue writer
+fills only a free entry and the reader takes only whole entries, and the
+state is written only in the store step, whose shifted-in read words are
+never used. Neither RAM therefore needs the bypass that Yosys adds for a
+defined collision.
 
 An update must finish within 1,000 clk_ctl cycles, the limit that the unit
 testbench applies to every update and to ``largest_update``. In the
@@ -200,16 +213,17 @@ the four EBR hold the result queue and the loop state.
 ==================  ======
 Resource            Count
 ==================  ======
-LUT4 positions      4,624
-LUT4                3,336
-CCU2C               596
+LUT4 positions      4,463
+LUT4                3,177
+CCU2C               595
 TRELLIS_DPR16X4     16
-flip-flops          2,993
+flip-flops          2,503
 EBR (DP16KD)        4
 MULT18X18D          1
 ==================  ======
 
 In the whole-design synthesis (``make synth``, ``build/synth/usage.md``) the
-unit takes 4,239 LUT4 positions and 2,970 flip-flops. Out of context, at
-84 MHz with the static placer and router1, it reaches 100.9 MHz on clk_ctl
-with seed 1.
+unit takes 4,074 LUT4 positions and 2,480 flip-flops. Out of context, at
+83 MHz with the static placer and router1, it reaches 91.5 MHz on clk_ctl
+with seed 1. The worst path runs from the queue RAM through the lane
+reduction and the operand select into the multiplier's input register.

@@ -30,24 +30,23 @@ module pfb #(
   end
 
   // Branch history, one word of the seven older frames per branch
+  // A read meets the write of its own branch only when the label repeats,
+  // which takes an adc reset or an index jump. The frame of that cycle is
+  // never good, and the six words kept from the read leave the branch before
+  // the eighth good frame after it, the first to leave as valid. The
+  // collision is therefore left undefined, which saves Yosys's bypass of the
+  // whole word.
   logic [7*24-1:0] history_read;
   logic [7*24-1:0] history_write;
   logic [5:0]      write_label;
   logic [23:0]     sample_delayed;
 
-  simple_dual_port_ram #(
-      .WIDTH     (7 * 24),
-      .DEPTH_LOG2(6)
-  ) history (
-      .wr_clk (adc_clk),
-      .wr_en  (1'b1),
-      .wr_addr(write_label),
-      .wr_data(history_write),
-      .rd_clk (adc_clk),
-      .rd_en  (1'b1),
-      .rd_addr(label),
-      .rd_data(history_read)
-  );
+  (* ram_style = "block", no_rw_check *) logic [7*24-1:0] history [64];
+
+  always_ff @(posedge adc_clk) begin
+    history[write_label] <= history_write;
+    history_read         <= history[label];
+  end
 
   // Shift the new sample into the branch history
   always_ff @(posedge adc_clk) begin
@@ -62,11 +61,18 @@ module pfb #(
 
   initial $readmemh(TABLE_FILE, coefficients);
 
+  // Give each read port its own register
+  // A register in an unpacked array becomes a memory of its own in Yosys,
+  // which then finds no output register to take into the block RAM.
   logic signed [15:0] coefficient_read [TAPS];
 
   for (genvar k = 0; k < TAPS; k++) begin : coefficient_port
+    logic signed [15:0] value;
+
     always_ff @(posedge adc_clk)
-      coefficient_read[k] <= coefficients[{3'(k), label}];
+      value <= coefficients[{3'(k), label}];
+
+    assign coefficient_read[k] = value;
   end
 
   // Multiply, with the tap and coefficient registers in the multiplier inputs

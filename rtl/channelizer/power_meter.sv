@@ -35,19 +35,44 @@ module power_meter #(
   assign start_ready = !rst_adc && state == IDLE;
 
   // Square the scaled components
+  // The scaled component and square registers are the multipliers' own.
   logic signed [13:0] coarse_re;
   logic signed [13:0] coarse_im;
+  logic [35:0]        product_re;
+  logic [35:0]        product_im;
   logic [27:0]        square_re;
   logic [27:0]        square_im;
   logic [28:0]        energy;
 
-  always_ff @(posedge adc_clk) begin
-    coarse_re <= 14'(in_re >>> 6);
-    coarse_im <= 14'(in_im >>> 6);
-    square_re <= 28'(coarse_re * coarse_re);
-    square_im <= 28'(coarse_im * coarse_im);
-    energy    <= 29'(square_re) + 29'(square_im);
-  end
+  assign coarse_re = 14'(in_re >>> 6);
+  assign coarse_im = 14'(in_im >>> 6);
+
+  registered_multiplier square_re_multiplier (
+      .clk     (adc_clk),
+      .signed_a(1'b1),
+      .signed_b(1'b1),
+      .a       (18'(coarse_re)),
+      .b       (18'(coarse_re)),
+      .p       (product_re)
+  );
+
+  registered_multiplier square_im_multiplier (
+      .clk     (adc_clk),
+      .signed_a(1'b1),
+      .signed_b(1'b1),
+      .a       (18'(coarse_im)),
+      .b       (18'(coarse_im)),
+      .p       (product_im)
+  );
+
+  assign square_re = product_re[27:0];
+  assign square_im = product_im[27:0];
+
+  logic unused;
+  assign unused = ^{product_re[35:28], product_im[35:28]};
+
+  always_ff @(posedge adc_clk)
+    energy <= 29'(square_re) + 29'(square_im);
 
   // Pick the samples to sum
   always_comb begin
@@ -100,6 +125,12 @@ module power_meter #(
       .rd_data(stored)
   );
 
+  // Offer the sum straight from the read register
+  // In the readout no sum is written and the read address stays on the
+  // offered slot until it is taken, so the register holds the sum.
+  assign result_power = stored;
+  assign result_slot  = readout_slot;
+
   always_ff @(posedge adc_clk) begin
     update_write <= take_pipe[2];
     update_label <= label_pipe[2];
@@ -148,8 +179,6 @@ module power_meter #(
             readout_wait <= take_pipe != 3'd0 || update_write;
           end else if (!result_valid) begin
             result_valid <= 1'b1;
-            result_slot  <= readout_slot;
-            result_power <= stored;
           end else if (result_ready) begin
             result_valid <= 1'b0;
             readout_slot <= readout_slot + 1'b1;

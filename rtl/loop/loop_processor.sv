@@ -92,19 +92,18 @@ module loop_processor
   logic [1:0]             tail_words;
   track_beat_t            held_beat;
 
-  simple_dual_port_ram #(
-      .WIDTH     (WORD_BITS),
-      .DEPTH_LOG2(9)
-  ) queue_ram (
-      .wr_clk (clk_ctl),
-      .wr_en  (queue_write),
-      .wr_addr(queue_write_address),
-      .wr_data(queue_write_data),
-      .rd_clk (clk_ctl),
-      .rd_en  (1'b1),
-      .rd_addr(queue_read_address),
-      .rd_data(queue_read_data)
-  );
+  // Leave a read and a write of one address undefined
+  // The entry being written is never the one being read, because the
+  // writer fills a free entry and the reader takes only whole ones, so a
+  // colliding read is never used. Yosys would otherwise add a bypass of the
+  // whole word.
+  (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] queue_memory [512];
+
+  always_ff @(posedge clk_ctl) begin
+    if (queue_write)
+      queue_memory[queue_write_address] <= queue_write_data;
+    queue_read_data <= queue_memory[queue_read_address];
+  end
 
   // Accept beats while an entry is free
   // The last beat also carries the engine end state, which takes three more
@@ -173,19 +172,17 @@ module loop_processor
   logic [8:0]           state_read_address;
   logic [WORD_BITS-1:0] state_read_data;
 
-  simple_dual_port_ram #(
-      .WIDTH     (WORD_BITS),
-      .DEPTH_LOG2(9)
-  ) state_ram (
-      .wr_clk (clk_ctl),
-      .wr_en  (state_write),
-      .wr_addr(state_write_address),
-      .wr_data(state_write_data),
-      .rd_clk (clk_ctl),
-      .rd_en  (1'b1),
-      .rd_addr(state_read_address),
-      .rd_data(state_read_data)
-  );
+  // Leave a read and a write of one address undefined
+  // The state is written only in the store step, where the words shifted
+  // in from the read are never used, because the next update loads all six
+  // words again.
+  (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] state_memory [512];
+
+  always_ff @(posedge clk_ctl) begin
+    if (state_write)
+      state_memory[state_write_address] <= state_write_data;
+    state_read_data <= state_memory[state_read_address];
+  end
 
   // Update sequencer
 
@@ -222,7 +219,6 @@ module loop_processor
   logic [35:0]        power;
   logic signed [36:0] cross_sum, dot_sum;
   logic signed [31:0] aid_sum;
-  logic signed [35:0] cn0_product;
 
   // quotients
   logic [2:0]         division;
@@ -326,17 +322,24 @@ module loop_processor
       .value   (log_value)
   );
 
-  // Shared multiplier with registered operands
-  logic signed [17:0] factor_a, factor_b;
-  logic [3:0]         factor_tag;
-  logic               factor_valid;
+  // Shared multiplier
+  // The operand and product registers are the multiplier's own, so the tag
+  // and valid keep pace with them in two fabric stages.
+  logic [3:0] factor_tag;
+  logic       factor_valid;
+
+  registered_multiplier shared_multiplier (
+      .clk     (clk_ctl),
+      .signed_a(1'b1),
+      .signed_b(1'b1),
+      .a       (multiply_a),
+      .b       (multiply_b),
+      .p       (product)
+  );
 
   always_ff @(posedge clk_ctl) begin
-    factor_a      <= multiply_a;
-    factor_b      <= multiply_b;
     factor_tag    <= multiply_tag;
     factor_valid  <= multiply_issue && !rst_ctl;
-    product       <= factor_a * factor_b;
     product_tag   <= factor_tag;
     product_valid <= factor_valid && !rst_ctl;
   end
@@ -354,6 +357,7 @@ module loop_processor
 
   logic signed [37:0] operand_x, operand_y;
   logic [36:0]        magnitude_x, magnitude_y;
+  logic               negative_x, negative_y;
   logic [37:0]        operand_sum;
   logic signed [37:0] operand_difference;
   logic [37:0]        difference_magnitude;
@@ -363,15 +367,23 @@ module loop_processor
   assign envelope_pass        = division == PASS_EARLY || division == PASS_LATE;
   assign difference_magnitude = operand_difference[37] ? 38'(-operand_difference) : operand_difference;
 
-  always_ff @(posedge clk_ctl) begin
+  // Select the operands of the pass
+  // Every source holds still through the division steps, so the selection
+  // needs no register of its own and the magnitudes settle a cycle ahead of
+  // their first use.
+  always_comb
     case (division)
-      PASS_PHASE:     begin operand_x <= 38'(ip);        operand_y <= 38'(qp); end
-      PASS_FREQUENCY: begin operand_x <= 38'(dot_sum);   operand_y <= 38'(cross_sum); end
-      PASS_EARLY:     begin operand_x <= 38'(ie);        operand_y <= 38'(qe); end
-      PASS_LATE:      begin operand_x <= 38'(il);        operand_y <= 38'(ql); end
-      PASS_CODE:      begin operand_x <= {18'd0, early_envelope}; operand_y <= {18'd0, late_envelope}; end
-      default:        begin operand_x <= {2'd0, ip_square}; operand_y <= {2'd0, qp_square}; end
+      PASS_PHASE:     begin operand_x = 38'(ip);        operand_y = 38'(qp); end
+      PASS_FREQUENCY: begin operand_x = 38'(dot_sum);   operand_y = 38'(cross_sum); end
+      PASS_EARLY:     begin operand_x = 38'(ie);        operand_y = 38'(qe); end
+      PASS_LATE:      begin operand_x = 38'(il);        operand_y = 38'(ql); end
+      PASS_CODE:      begin operand_x = {18'd0, early_envelope}; operand_y = {18'd0, late_envelope}; end
+      default:        begin operand_x = {2'd0, ip_square}; operand_y = {2'd0, qp_square}; end
     endcase
+
+  always_ff @(posedge clk_ctl) begin
+    negative_x         <= operand_x[37];
+    negative_y         <= operand_y[37];
     magnitude_x        <= operand_x[37] ? 37'(-operand_x) : 37'(operand_x);
     magnitude_y        <= operand_y[37] ? 37'(-operand_y) : 37'(operand_y);
     operand_sum        <= 38'(({1'b0, magnitude_x, 1'b1} + {1'b0, magnitude_y, !envelope_pass}) >> 1);
@@ -384,7 +396,7 @@ module loop_processor
     case (division)
       PASS_PHASE, PASS_FREQUENCY: begin
         numerator       = 38'(magnitude_y);
-        divide_negative = operand_x[37] ^ operand_y[37];
+        divide_negative = negative_x ^ negative_y;
       end
       default: begin
         numerator       = difference_magnitude;
@@ -490,9 +502,7 @@ module loop_processor
       if (product_tag == 4'd1)
         qp_square <= product[35:0];
 
-      if (product_tag == 4'd14)
-        cn0_product <= product;
-      else
+      if (product_tag != 4'd14)
         accumulator <= (sum_start ? 38'sd0 : accumulator_base) + product_term;
 
       if (product_tag == 4'd2)
@@ -523,8 +533,9 @@ module loop_processor
 
   // Divide by 256 toward zero and add 6909 in one sum
   // A negative product takes 255 first, which rounds it up, and 6909 goes in
-  // below the shift as 6909 x 256.
-  assign cn0_sum = 27'((35'(cn0_product) + {27'd6909, {8{cn0_product[35]}}}) >> 8);
+  // below the shift as 6909 x 256. The C/N0 product is read straight from the
+  // multiplier, which repeats it for as long as its tag and operand stay.
+  assign cn0_sum = 27'((35'(product) + {27'd6909, {8{product[35]}}}) >> 8);
 
   logic signed [26:0] cn0_held;
 

@@ -202,8 +202,14 @@ module ring_ctrl
   logic [35:0]          read_word;
 
   // read return
+  localparam int RETURN_FIELDS = $bits(return_entry_t) - 2;
+
   return_entry_t        entry;
-  return_entry_t        returning [RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0]  return_read;
+  logic [RETURN_DEPTH-1:0]  return_last;
+  (* ram_style = "distributed", no_rw_check *) logic [RETURN_FIELDS-1:0] return_memory [8];
+  logic [2:0]               return_pointer;
+  logic [RETURN_FIELDS-1:0] return_fields;
   return_entry_t        arriving;
   logic                 word_tag_ok;
   logic                 tag_error;
@@ -612,19 +618,34 @@ module ring_ctrl
     entry.word_tag = read_pair[18:15];
   end
 
-  always_ff @(posedge clk_pool) begin
-    returning[0] <= entry;
-    for (int k = 1; k < RETURN_DEPTH; k++)
-      returning[k] <= returning[k-1];
-    read_word <= dq_in;
-    if (rst_pool || fetch_abort)
-      for (int k = 0; k < RETURN_DEPTH; k++) begin
-        returning[k].read <= 1'b0;
-        returning[k].last <= 1'b0;
-      end
+  if (RETURN_DEPTH < 2 || RETURN_DEPTH > 8) begin : return_depth_check
+    $error("ring_ctrl: the return RAM holds 2 to 8 entries, READ_LATENCY gives %0d", RETURN_DEPTH);
   end
 
-  assign arriving    = returning[RETURN_DEPTH-1];
+  // Delay the read and last flags in registers, which a reset or abort
+  // clears, and the other fields in distributed RAM. The RAM is read
+  // RETURN_DEPTH - 1 writes behind into a register, so every field arrives
+  // with its flags. The pointer needs no reset, because only the distance
+  // between the write and the read matters.
+  always_ff @(posedge clk_pool) begin
+    return_read <= {return_read[RETURN_DEPTH-2:0], entry.read};
+    return_last <= {return_last[RETURN_DEPTH-2:0], entry.last};
+    if (rst_pool || fetch_abort) begin
+      return_read <= '0;
+      return_last <= '0;
+    end
+  end
+
+  initial return_pointer = '0;
+
+  always_ff @(posedge clk_pool) begin
+    return_memory[return_pointer] <= RETURN_FIELDS'(entry);
+    return_pointer                <= return_pointer + 3'd1;
+    return_fields                 <= return_memory[return_pointer - 3'(RETURN_DEPTH - 1)];
+    read_word                     <= dq_in;
+  end
+
+  assign arriving = {return_read[RETURN_DEPTH-1], return_last[RETURN_DEPTH-1], return_fields};
   assign word_tag_ok = read_word[35:32] == arriving.word_tag;
 
   // Strip the tag, drop stale words and report the request one cycle after

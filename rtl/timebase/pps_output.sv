@@ -38,6 +38,11 @@ module pps_output #(
       .out_data  (message)
   );
 
+  // Read the period from the crossing's output register
+  // That register changes only with a new second, or while clk_pool is in
+  // reset, and the count runs unseen until the first second after a reset.
+  assign period = {message[31:0], 1'b0};
+
   // Count pool cycles of the second and realign on every anchor
   // A synthetic second is announced late, so the count restarts at the
   // lateness and the pulse keeps its place.
@@ -45,12 +50,10 @@ module pps_output #(
     if (rst_pool) begin
       running <= 1'b0;
       count   <= '0;
-      period  <= 33'd125_000_000;
       pps_out <= 1'b0;
     end else begin
       if (second_at_pool) begin
         running <= 1'b1;
-        period  <= {message[31:0], 1'b0};
         count   <= {15'd0, message[48:32], 1'b0};
       end else if (count >= period - 1'b1) begin
         count <= '0;

@@ -22,6 +22,7 @@ for tool in verilator python3; do
   command -v "$tool" >/dev/null || { echo "loop test: $tool not found"; exit 1; }
 done
 sources=("$rtl/common/corridor_pkg.sv" "$rtl/loop/loop_pkg.sv" "$rtl/common/simple_dual_port_ram.sv"
+         "$rtl/common/registered_multiplier.sv"
          "$rtl/loop/log2_table.sv" "$rtl/loop/loop_processor.sv")
 for file in "${sources[@]}" "$cases"; do
   [ -f "$file" ] || { echo "loop test: $file is missing"; exit 1; }

@@ -238,24 +238,26 @@ in ``acq_ctrl.sv``, which one group at a time:
 
 The top 29 bits of the dividend enter the divider as one step, whose
 quotient bit marks ``n`` above 2^14. Such a pass, and one whose first
-address lies past sample 16,381, is skipped. A plan takes at most 243
-cycles and overlaps the stream of the group's previous pass, so only the
-first pass of a search waits for it, for up to four plans (972 cycles) when
-four searches start together. The table below leaves that wait out.
+address lies past sample 16,381, is skipped. The planner then holds its
+outputs until the group has loaded them into its engines, two cycles in
+normal operation. A plan takes at most 245 cycles and overlaps the stream of
+the group's previous pass, so only the first pass of a search waits for it,
+for up to four plans (980 cycles) when four searches start together. The
+table below leaves that wait out.
 
 A pass streams from buffer sample ``n`` until every engine of the pass has
 raised ``job_final``, or until sample 16,381. Engines that finish send their
 pass results during the next pass, and the group compares them in lag group
 order with the strict rule of the datapath section. A pass takes its stream
-length plus 9 cycles.
+length plus 8 cycles.
 
 ====================================  =====================
 Quantity                              Value
 ====================================  =====================
-Pass overhead                         9 cycles
-Pass of groups 3p to 3p + 2           12,549 + 9 cycles
-Last pass of a bin (groups 126, 127)  15,601 + 9 cycles
-Full search                           87,429,762 cycles
+Pass overhead                         8 cycles
+Pass of groups 3p to 3p + 2           12,549 + 8 cycles
+Last pass of a bin (groups 126, 127)  15,601 + 8 cycles
+Full search                           87,422,839 cycles
 Full search at 125 MHz                0.699 s
 ====================================  =====================
 

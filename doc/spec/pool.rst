@@ -52,7 +52,7 @@ last pass of a bin has groups 126 and 127 only. Group 127 starts with
 ``h = 2047 mod 2046 = 1``, and its first epoch therefore comes almost one
 period after that of group 126, which makes this pass 15,601 samples long.
 The budget below takes the fixed overhead of every pass as 32 cycles. The
-RTL needs 9 (see *Control pipeline*).
+RTL needs 8 (see *Control pipeline*).
 
 =====================================  ==================
 Quantity                               Value
@@ -235,41 +235,92 @@ Control pipeline
 
 Every signal between the pool control and the engines, between the staging
 buffers and the engines, and at the pool's own ports leaves a flip-flop and
-arrives at one, with only routing between them. The engine end of each
-signal is a register in the ``g_engine`` block of ``correlator_pool.sv``, so
-it carries the engine's instance path and is placed with the engine. The
-other end is in ``acq_group.sv``, ``track_seq.sv`` or ``staging.sv``. Job
-words are the one exception on the engine side, because they go straight
-into the engine's shadow register, which loads them on the registered
-``job_valid`` while the sending register still holds them. Every block RAM
-read in these units is registered in the fabric before it feeds logic or
-leaves the unit.
+arrives at one. The engine end of each control signal is a register in the
+``g_engine`` block of ``correlator_pool.sv`` (``feed_job_valid``,
+``feed_valid``, ``feed_start``, ``ready_held``, ``armed_held``), so it carries
+the engine's instance path and is placed with the engine. Samples and job
+words have no register there, because the engine takes them into registers
+of its own with no logic before them (``s0_iq`` and the shadow job). The
+shadow loads on the registered ``job_valid`` while the sending register still
+holds the job. Every block RAM read in these units is registered in the
+fabric before it feeds logic or leaves the unit.
 
-========================================================  ======  ======
-Path                                                      Before  Now
-========================================================  ======  ======
-Staging address to staging output                         1       3
-Staging address to engine ``sample_valid``                3, 2    4
-Staging address to ``job_final`` at the control           5, 4    7
-Engine ``job_ready``, ``job_armed`` to the control        0       2
-Control ``job_valid`` to engine                           0       1
-Tracking job read chosen to engine shadow loaded          2       5
-Engine beat to ``track_beat``                             3       6
-Acquisition group result to ``acq_result``                0       2
-Ring done to tracking bank state                          1       3
-Ring done to acquisition group state                      1       3
-========================================================  ======  ======
+The engine's results are not copied at the control end. An acquisition
+engine holds its peak energy, lane and energy sum in registers from its
+``result_valid`` until the final dump of its next pass, and a tracking engine
+holds its end state from one final dump to the next. These are at least a
+code period (about 3,000 cycles) apart. The acquisition group picks one
+engine's result every two cycles into its compare register through a
+three-way multiplexer, registers the comparison with the best energy in the
+second cycle and updates the best in the third. The tracking sequencer
+writes the end state into the beat queue RAM from the engine's registers,
+about 25 cycles after the final dump.
+Two simulation checks hold this: ``acq_group.sv`` stops if a compared result
+differs from the one marked by ``result_valid``, and ``track_seq.sv`` stops
+if an engine ends a dwell before the last beat of the dwell before it has
+been written.
 
-Where the table gives two values, the first is for acquisition and the
-second for tracking. The two streams now take the same path.
+Logic sits at one end of a route only, as follows.
 
-The job, command and result ports are valid/ready ports. The job and command
-ports hold one word in a register whose ready output is a flip-flop of its
-own. It is low during reset and in the first cycle after it, and one word
-can pass every two cycles. The tracking sequencer takes at most one job every
-three cycles, because it registers the word count and the size check before
-it decides. The scheduler keeps at most four jobs outstanding, so the pool
-job queue never fills.
+=====================================  ==================  ==================
+Route                                  Sending end         Receiving end
+=====================================  ==================  ==================
+Staging sample to engine               register            register
+Control flags to engine                register            register
+Engine flags to control                register            register
+Acquisition result to compare          register            3-way multiplexer
+Tracking end state to beat queue       register            block RAM write
+Planner entry state to engine shadow   register            register
+``track_job``, ``acq_command`` to      register            decode, group or
+the pool                               (scheduler queue)   bank registers
+``track_beat`` to the scheduler        queue head and      register
+                                       2-way multiplexer   (scheduler)
+``acq_result`` to the scheduler        register            register
+=====================================  ==================  ==================
+
+The latencies in pool cycles are:
+
+========================================================  ======
+Path                                                      Cycles
+========================================================  ======
+Staging address to staging output                         3
+Staging address to engine ``sample_valid``, ``sample_iq``  3
+Staging address to ``job_final`` at the control           6
+Engine ``job_ready``, ``job_armed`` to the control        2
+Control ``job_valid`` to engine                           1
+Tracking job read chosen to engine shadow loaded          5
+Engine beat to ``track_beat``                             6
+Acquisition group result to ``acq_result``                2
+Ring done to tracking bank state                          3
+Ring done to acquisition group state                      3
+========================================================  ======
+
+The job, command and result ports are valid/ready ports. The pool keeps no
+copy of a job or command word. It registers the port's valid, decodes and
+places the word from the port, and answers with a ready flip-flop in the
+next cycle. The sender must therefore hold the word while valid is high and
+ready is low, which the scheduler's queue output register does, and a
+simulation check in ``acq_ctrl.sv`` and ``track_seq.sv`` stops if a waiting
+word changes. Ready is low during reset and in the first cycle after it. An
+acquisition command is loaded into the lowest idle group in the cycle after
+it is offered. The tracking sequencer registers the word count and the size
+check before it decides, so it takes a job at the earliest two cycles after
+it is offered, and at most one job every three cycles. The scheduler keeps
+at most four jobs outstanding, so the pool job queue never fills.
+
+The beat port shows the head of one engine's beat queue through a registered
+select, and registered flags zero the sums and the end state where the beat
+carries none. The head register holds the beat until it is taken, and the
+port is empty for one cycle after each beat taken. The scheduler's ready is
+high on every other cycle at most, so this costs no throughput.
+
+The shared pass planner holds its entry state (code phase, carrier phase and
+carrier step) from its done pulse until the group that asked for it has left
+``PLAN_LOAD``, and the group's job words carry those registers directly. The
+engines of a group are idle again a few cycles after their pass starts, long
+before the planner ends, so the hold lasts two cycles in normal operation. A
+simulation check in ``acq_group.sv`` stops if a job word changes between
+``job_valid`` and the engine's load.
 
 The tracking sequencer works out its intake bank, the bank to fetch next and
 each engine's head bank one cycle ahead, from registered state. To keep these
@@ -277,17 +328,16 @@ choices valid it follows three rules:
 
 * Intake pauses for one cycle after every job it takes.
 * After a job read or a stream start for an engine, that engine is not
-  considered again for 11 cycles, which covers the 7 cycles in which its
+  considered again for 11 cycles, which covers the cycles in which its
   registered ``job_ready`` and ``job_armed`` still show the state before.
 * Two job reads lie at least three cycles apart, because both tracking
   engines share the job register and each loads it a cycle after it arrives.
 
-The pool testbench (``tb/unit/pool``) measures the switching cost on the
-same stimulus before and after this pipeline. A change of pass costs 9 cycles
-from the sample of the group's last final dump to the next pass's first
-sample, against 7 before and 32 in the budget. Back-to-back tracking dwells
-follow each other with no idle cycle, as before. With 9 cycles a full search
-takes 87,429,762 cycles, or 0.699 s at 125 MHz.
+The pool testbench (``tb/unit/pool``) measures the switching cost. A change
+of pass costs 8 cycles from the sample of the group's last final dump to the
+next pass's first sample, against 32 in the budget. Back-to-back tracking
+dwells follow each other with no idle cycle. With 8 cycles a full search
+takes 87,422,839 cycles, or 0.699 s at 125 MHz.
 
 Only control state is reset: state machines, valid bits, counters, pointers
 and the registered ``job_ready``, ``job_armed`` and ``job_final``. Data,

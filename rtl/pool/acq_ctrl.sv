@@ -38,6 +38,18 @@ module acq_ctrl
     input  logic          [ACQ_ENGINES-1:0][43:0]     engine_result_sum
 );
 
+  // synthesis translate_off
+  // Arm the simulation checks at the first reset, because the registers
+  // they watch hold no defined state before it
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk_pool)
+    if (rst_pool)
+      checks_on <= 1'b1;
+  // synthesis translate_on
+
   localparam int EPG = ENGINES_PER_GROUP;
 
   localparam logic [13:0] LAST_ADDRESS = 14'd16381;
@@ -57,6 +69,7 @@ module acq_ctrl
   acq_result_t [ACQ_GROUPS-1:0] group_result;
 
   logic              [ACQ_GROUPS-1:0]       planner_request;
+  logic              [ACQ_GROUPS-1:0]       planner_hold;
   logic              [ACQ_GROUPS-1:0][10:0] planner_distance;
   logic signed       [7:0]                  planner_bin [ACQ_GROUPS];
   logic              [ACQ_GROUPS-1:0][31:0] planner_code_rate;
@@ -69,32 +82,45 @@ module acq_ctrl
   logic              [13:0]                 planner_address;
   logic                                     planner_skip;
 
-  // Register the command at the pool input
-  logic         command_held_valid;
-  acq_command_t command_held;
+  // Load the command from the port straight into the lowest idle group. The
+  // port's valid is registered first, and ready is a flip-flop that answers
+  // the cycle after the load, so the sender still holds the word when the
+  // group takes it. Ready stays low in reset and in the first cycle after it.
+  logic command_seen;
+  logic command_taken;
 
-  pool_slice #(
-      .WIDTH ($bits(acq_command_t))
-  ) command_slice (
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .in_valid  (command_valid),
-      .in_ready  (command_ready),
-      .in_data   (command),
-      .out_valid (command_held_valid),
-      .out_ready (|group_command_ready),
-      .out_data  (command_held)
-  );
+  assign command_taken = |group_command_valid;
 
-  // Give a command to the lowest idle group
+  always_ff @(posedge clk_pool)
+    if (rst_pool) begin
+      command_seen  <= 1'b0;
+      command_ready <= 1'b0;
+    end else begin
+      command_seen  <= command_valid && !command_ready && !command_taken;
+      command_ready <= command_taken;
+    end
+
   always_comb begin
     group_command_valid = '0;
     for (int g = ACQ_GROUPS - 1; g >= 0; g--)
       if (group_command_ready[g]) begin
         group_command_valid    = '0;
-        group_command_valid[g] = command_held_valid;
+        group_command_valid[g] = command_seen;
       end
   end
+
+  // synthesis translate_off
+  // Check that the sender holds its word until the pool takes it
+  logic         command_waiting;
+  acq_command_t command_offered;
+
+  always @(posedge clk_pool) begin
+    command_waiting <= checks_on && !rst_pool && command_valid && !command_ready;
+    command_offered <= command;
+    if (checks_on && !rst_pool && command_waiting && command_valid && command != command_offered)
+      $error("acq_ctrl: command changed while it waited at %0t", $time);
+  end
+  // synthesis translate_on
 
   // Return results lowest group first through an output register. The group
   // is picked a cycle ahead, and the pick pauses for a cycle after each
@@ -140,7 +166,7 @@ module acq_ctrl
         .rst_pool             (rst_pool),
         .command_valid        (group_command_valid[g]),
         .command_ready        (group_command_ready[g]),
-        .command              (command_held),
+        .command              (command),
         .result_valid         (group_result_valid[g]),
         .result_ready         (group_result_ready[g]),
         .result               (group_result[g]),
@@ -162,6 +188,7 @@ module acq_ctrl
         .engine_result_lane   (engine_result_lane[EPG*g +: EPG]),
         .engine_result_sum    (engine_result_sum[EPG*g +: EPG]),
         .planner_request      (planner_request[g]),
+        .planner_hold         (planner_hold[g]),
         .planner_distance     (planner_distance[g]),
         .planner_bin          (planner_bin[g]),
         .planner_code_rate    (planner_code_rate[g]),
@@ -185,12 +212,15 @@ module acq_ctrl
 
   // A group asks for the entry state of its next pass while the one before
   // streams, so one planner of about 240 cycles per pass serves all four.
+  // The planner then holds its outputs until the group has loaded them into
+  // its engines, so the groups keep no copy.
   typedef enum logic [2:0] {
     PLANNER_IDLE,
     PLANNER_START,
     PLANNER_BIN,
     PLANNER_DIVIDE,
-    PLANNER_MULTIPLY
+    PLANNER_MULTIPLY,
+    PLANNER_HOLD
   } planner_state_e;
 
   planner_state_e    planner_state;
@@ -233,9 +263,8 @@ module acq_ctrl
     end else begin
       planner_done <= '0;
       case (planner_state)
-        // Skip the cycle of a done pulse, whose group still shows its request
         PLANNER_IDLE:
-          if (|planner_request && planner_done == '0)
+          if (|planner_request)
             planner_state <= PLANNER_START;
 
         PLANNER_START:
@@ -249,11 +278,15 @@ module acq_ctrl
           if (count == 4'd14)
             planner_state <= PLANNER_MULTIPLY;
 
-        default:
+        PLANNER_MULTIPLY:
           if (count == 4'd14) begin
             planner_done[granted] <= 1'b1;
-            planner_state         <= PLANNER_IDLE;
+            planner_state         <= PLANNER_HOLD;
           end
+
+        default:
+          if (!planner_hold[granted])
+            planner_state <= PLANNER_IDLE;
       endcase
     end
 
@@ -299,7 +332,7 @@ module acq_ctrl
       end
 
       // Advance theta by (q + 1) F[47:16], one bit of q per cycle
-      default: begin
+      PLANNER_MULTIPLY: begin
         if (count == 4'd0) begin
           planner_code_phase    <= code_rate + ~remainder;
           planner_carrier_phase <= planner_step;
@@ -315,6 +348,8 @@ module acq_ctrl
         end
         count <= count + 4'd1;
       end
+
+      default: ;
     endcase
 
 endmodule

@@ -38,6 +38,7 @@ module acq_group
     input  logic [ENGINES_PER_GROUP-1:0][43:0]    engine_result_sum,
 
     output logic                                  planner_request,
+    output logic                                  planner_hold,
     output logic [10:0]                           planner_distance,
     output logic signed [7:0]                     planner_bin,
     output logic [31:0]                           planner_code_rate,
@@ -51,6 +52,18 @@ module acq_group
     input  logic                                  planner_skip
 );
 
+  // synthesis translate_off
+  // Arm the simulation checks at the first reset, because the registers
+  // they watch hold no defined state before it
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk_pool)
+    if (rst_pool)
+      checks_on <= 1'b1;
+  // synthesis translate_on
+
   localparam int          EPG          = ENGINES_PER_GROUP;
   // The words field holds at most 8,191 words, two samples short of a full
   // buffer. No pass reads beyond block sample 15,624 at nominal code rate.
@@ -61,14 +74,14 @@ module acq_group
   // ---------------------------------------------------------------------------
   // Engine and ring inputs
 
-  // Register every engine output and ring answer where it arrives
+  // Register every engine flag and ring answer where it arrives. The engine
+  // results are not copied, because the engine holds them in registers from
+  // its result_valid until the final dump of its next pass, and the compare
+  // register picks them up from there.
   logic [EPG-1:0]         ready_seen;
   logic [EPG-1:0]         armed_seen;
   logic [EPG-1:0]         final_seen;
   logic [EPG-1:0]         result_seen;
-  logic [EPG-1:0][39:0]   result_energy;
-  logic [EPG-1:0][3:0]    result_lane;
-  logic [EPG-1:0][43:0]   result_sum;
   logic                   done_valid;
   ring_done_t             done;
 
@@ -87,12 +100,8 @@ module acq_group
       done_valid  <= ring_done_valid;
     end
 
-  always_ff @(posedge clk_pool) begin
-    result_energy <= engine_result_energy;
-    result_lane   <= engine_result_lane;
-    result_sum    <= engine_result_sum;
-    done          <= ring_done;
-  end
+  always_ff @(posedge clk_pool)
+    done <= ring_done;
 
   // ---------------------------------------------------------------------------
   // Command and block load
@@ -107,7 +116,8 @@ module acq_group
 
   group_state_e state;
   acq_command_t held;
-  logic         window_valid;
+  logic         bins_valid;
+  logic         groups_valid;
   job_status_e  status;
   ring_status_e load_status;
   logic [5:0]   tag;
@@ -184,7 +194,8 @@ module acq_group
       load_status <= done_status;
       status      <= done_status == RING_OK ? JOB_DONE : JOB_REFUSED;
     end
-    window_valid <= held.bin_first <= held.bin_last && held.group_first <= held.group_last;
+    bins_valid   <= held.bin_first <= held.bin_last;
+    groups_valid <= held.group_first <= held.group_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -204,15 +215,13 @@ module acq_group
   logic [7:0]             plan_group;
   logic [EPG-1:0]         plan_mask;
   logic [1:0]             plan_owner;
-  logic [31:0]            plan_step;
-  logic [31:0]            psi;
-  logic [31:0]            theta;
   logic [13:0]            plan_address;
   logic                   plan_skip;
   logic                   pass_taken;
 
   // Lag groups of the pass, worked out over two cycles
-  logic [6:0]             span;
+  logic                   groups_more;
+  logic                   bins_more;
   logic [2:0]             span_reach;
   logic [2:0]             top_group;
   logic [2:0][6:0]        groups_left;
@@ -223,10 +232,11 @@ module acq_group
   // The planner takes K - 1 for the distance K to that epoch.
   always_ff @(posedge clk_pool)
     if (plan_state == PLAN_SETUP) begin
-      span       <= held.group_last - plan_group[6:0];
-      span_reach <= {held.group_last - plan_group[6:0] >= 7'd2, held.group_last != plan_group[6:0], 1'b1};
+      groups_more <= held.group_last - plan_group[6:0] >= 7'd3;
+      bins_more   <= plan_bin < held.bin_last;
+      span_reach  <= {held.group_last - plan_group[6:0] >= 7'd2, held.group_last != plan_group[6:0], 1'b1};
       for (int k = 0; k < EPG; k++) begin
-        top_group[k]   <= plan_group[6:0] + 7'(k) == 7'(LAG_GROUPS - 1);
+        top_group[k]   <= plan_group[6:0] == 7'(LAG_GROUPS - 1 - k);
         groups_left[k] <= 7'd126 - plan_group[6:0] - 7'(k);
       end
     end
@@ -244,6 +254,7 @@ module acq_group
     end
 
   assign planner_request   = plan_state == PLAN_WAIT;
+  assign planner_hold      = plan_state == PLAN_WAIT || plan_state == PLAN_LOAD;
   assign planner_bin       = plan_bin;
   assign planner_code_rate = held.code_rate;
   assign planner_offset    = held.carrier_offset[47:16];
@@ -257,7 +268,7 @@ module acq_group
       job_valid <= '0;
       case (plan_state)
         PLAN_IDLE:
-          if (search_start && window_valid)
+          if (search_start && bins_valid && groups_valid)
             plan_state <= PLAN_SETUP;
 
         PLAN_SETUP:
@@ -282,30 +293,28 @@ module acq_group
         // Hold the pass until the stream takes it, then step to the next
         default:
           if (pass_taken || plan_skip)
-            plan_state <= span >= 7'd3 || plan_bin < held.bin_last ? PLAN_SETUP : PLAN_IDLE;
+            plan_state <= groups_more || bins_more ? PLAN_SETUP : PLAN_IDLE;
       endcase
     end
 
   always_ff @(posedge clk_pool)
     case (plan_state)
-      PLAN_IDLE:
-        if (search_start) begin
-          plan_bin   <= held.bin_first;
-          plan_group <= {1'b0, held.group_first};
-        end
+      // Follow the held window while idle, so that the search start, which
+      // arrives late in its cycle, needs to reach only the state register
+      PLAN_IDLE: begin
+        plan_bin   <= held.bin_first;
+        plan_group <= {1'b0, held.group_first};
+      end
 
       PLAN_WAIT:
         if (planner_done) begin
-          plan_step    <= planner_step;
-          psi          <= planner_code_phase;
-          theta        <= planner_carrier_phase;
           plan_address <= planner_address;
           plan_skip    <= planner_skip;
         end
 
       PLAN_READY:
         if (pass_taken || plan_skip) begin
-          if (span >= 7'd3) begin
+          if (groups_more) begin
             plan_group <= plan_group + 8'd3;
           end else begin
             plan_group <= {1'b0, held.group_first};
@@ -319,7 +328,9 @@ module acq_group
   // Entry half-chips relative to the owner, which starts at 0. Engines before
   // it sit 16 or 32 half-chips behind, and group 127 after it sits 16 ahead.
   // Only these two fields are decoded per engine, and they are registered so
-  // that every job bit leaves the group from a flip-flop.
+  // that every job bit leaves the group from a flip-flop. The entry phases
+  // and the step come straight from the shared planner, which holds them
+  // until this group has left PLAN_LOAD.
   logic [EPG-1:0][10:0]   job_entry;
   logic [EPG-1:0]         job_wait;
 
@@ -340,14 +351,30 @@ module acq_group
       job[e].acquisition       = 1'b1;
       job[e].code              = held.code;
       job[e].half_chip         = job_entry[e];
-      job[e].code_phase        = psi;
+      job[e].code_phase        = planner_code_phase;
       job[e].code_rate         = held.code_rate;
-      job[e].carrier_phase     = theta;
-      job[e].carrier_frequency = {plan_step, held.carrier_offset[15:0]};
+      job[e].carrier_phase     = planner_carrier_phase;
+      job[e].carrier_frequency = {planner_step, held.carrier_offset[15:0]};
       job[e].carrier_rate      = '0;
       job[e].dumps             = 3'(ACQ_DUMPS);
       job[e].wait_epoch        = job_wait[e];
     end
+
+  // synthesis translate_off
+  // Check that the job words stay until the engines load them, a cycle
+  // after job_valid
+  logic        job_sent;
+  engine_job_t job_at_send [EPG];
+
+  always @(posedge clk_pool) begin
+    job_sent <= checks_on && !rst_pool && |job_valid;
+    for (int e = 0; e < EPG; e++) begin
+      job_at_send[e] <= job[e];
+      if (job_sent && job[e] != job_at_send[e])
+        $error("acq_group %0d: job of engine %0d changed before it was loaded at %0t", GROUP, e, $time);
+    end
+  end
+  // synthesis translate_on
 
   // ---------------------------------------------------------------------------
   // Stream
@@ -360,16 +387,16 @@ module acq_group
   } stream_state_e;
 
   // Cycles from an address to the registered job_final of its sample, with
-  // margin: the staging buffers, the engine port register, two engine stages
-  // and the input register here
+  // a cycle of margin: the staging buffers, two engine stages and the
+  // registers at both ends of job_final
   localparam int DRAIN_CYCLES = STAGING_LATENCY + 7;
 
   stream_state_e          stream_state;
   logic [13:0]            address;
   logic                   address_valid;
   logic                   address_start;
-  logic [STAGING_LATENCY-1:0] valid_pipe;
-  logic [STAGING_LATENCY-1:0] start_pipe;
+  logic [STAGING_LATENCY-2:0] valid_pipe;
+  logic [STAGING_LATENCY-2:0] start_pipe;
   logic [EPG-1:0]         stream_mask;
   logic [EPG-1:0]         finished;
   logic signed [7:0]      stream_bin;
@@ -443,18 +470,19 @@ module acq_group
 
   assign buffer_address = address;
 
-  // Delay the stream flags by the staging read so that they meet the sample
+  // Delay the stream flags by one level less than the staging read, because
+  // the register beside the engine adds the last
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       valid_pipe <= '0;
       start_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[STAGING_LATENCY-2:0], address_valid};
-      start_pipe <= {start_pipe[STAGING_LATENCY-2:0], address_start};
+      valid_pipe <= {valid_pipe[STAGING_LATENCY-3:0], address_valid};
+      start_pipe <= {start_pipe[STAGING_LATENCY-3:0], address_start};
     end
 
-  assign stream_valid = valid_pipe[STAGING_LATENCY-1];
-  assign stream_start = start_pipe[STAGING_LATENCY-1];
+  assign stream_valid = valid_pipe[STAGING_LATENCY-2];
+  assign stream_start = start_pipe[STAGING_LATENCY-2];
 
   // ---------------------------------------------------------------------------
   // Pass results, compared in lag group order
@@ -464,8 +492,10 @@ module acq_group
   logic signed [7:0]      collect_bin;
   logic [6:0]             collect_group;
   logic [1:0]             compare_index;
+  logic                   compare_step;
   logic                   comparing;
   logic                   compare_valid;
+  logic                   compare_greater;
   logic signed [7:0]      compare_bin;
   logic [39:0]            compare_energy;
   logic [3:0]             compare_lane;
@@ -475,7 +505,9 @@ module acq_group
   logic [39:0]            best_energy;
   logic signed [7:0]      best_bin;
   logic [10:0]            best_lag;
-  logic [63:0]            energy_sum;
+  // A search compares at most 256 bins x 128 lag groups, 2^15 results of
+  // 44 bits, so the sum never needs more than 59 bits
+  logic [58:0]            energy_sum;
   logic [14:0]            passes_compared;
 
   always_ff @(posedge clk_pool)
@@ -483,17 +515,19 @@ module acq_group
       collect_busy  <= 1'b0;
       collect_got   <= '0;
       comparing     <= 1'b0;
+      compare_step  <= 1'b0;
       compare_valid <= 1'b0;
       search_done   <= 1'b0;
     end else begin
       search_done   <= 1'b0;
-      compare_valid <= comparing && collect_mask[compare_index];
+      compare_step  <= comparing && !compare_step;
+      compare_valid <= comparing && compare_step && collect_mask[compare_index];
 
       if (hand_over) begin
         collect_busy <= 1'b1;
       end else if (collect_busy && !comparing && (collect_got & collect_mask) == collect_mask) begin
         comparing <= 1'b1;
-      end else if (comparing && compare_index == 2'(EPG - 1)) begin
+      end else if (comparing && compare_step && compare_index == 2'(EPG - 1)) begin
         comparing    <= 1'b0;
         collect_busy <= 1'b0;
         collect_got  <= collect_got & ~collect_mask;
@@ -510,21 +544,45 @@ module acq_group
         search_done <= 1'b1;
     end
 
-  // Select one engine's result per cycle into a register, then compare it
+  // Select one engine's result every two cycles into a register, compare it
+  // with the best in the second cycle and update the best in the third. The
+  // compare register sits at the end of the route from the engines, so the
+  // comparison gets a register of its own.
   always_ff @(posedge clk_pool) begin
     if (hand_over) begin
       collect_mask  <= finished & stream_mask;
       collect_bin   <= stream_bin;
       collect_group <= stream_group;
     end
-    compare_index <= comparing && compare_index != 2'(EPG - 1) ? compare_index + 2'd1 : 2'd0;
+    if (!comparing)
+      compare_index <= '0;
+    else if (compare_step)
+      compare_index <= compare_index + 2'd1;
 
     compare_bin    <= collect_bin;
     compare_group  <= collect_group + 7'(compare_index);
-    compare_energy <= result_energy[compare_index];
-    compare_lane   <= result_lane[compare_index];
-    compare_sum    <= result_sum[compare_index];
+    compare_energy <= engine_result_energy[compare_index];
+    compare_lane   <= engine_result_lane[compare_index];
+    compare_sum    <= engine_result_sum[compare_index];
+
+    compare_greater <= compare_energy > best_energy;
   end
+
+  // synthesis translate_off
+  // Check that every compared result is the one its result_valid marked
+  logic [EPG-1:0][87:0] result_marked;
+  logic [1:0]           compare_picked;
+
+  always @(posedge clk_pool) begin
+    for (int e = 0; e < EPG; e++)
+      if (engine_result_valid[e])
+        result_marked[e] <= {engine_result_energy[e], engine_result_lane[e], engine_result_sum[e]};
+    compare_picked <= compare_index;
+    if (checks_on && !rst_pool && compare_valid
+        && {compare_energy, compare_lane, compare_sum} != result_marked[compare_picked])
+      $error("acq_group %0d: engine %0d result changed before its compare at %0t", GROUP, compare_picked, $time);
+  end
+  // synthesis translate_on
 
   // Clear at the search start, which never meets a comparison. The clear has
   // priority so that it maps onto the flip-flop reset.
@@ -537,13 +595,13 @@ module acq_group
       energy_sum      <= '0;
       passes_compared <= '0;
     end else if (compare_valid) begin
-      if (!best_valid || compare_energy > best_energy) begin
+      if (!best_valid || compare_greater) begin
         best_valid  <= 1'b1;
         best_energy <= compare_energy;
         best_bin    <= compare_bin;
         best_lag    <= {compare_group, ~compare_lane};
       end
-      energy_sum      <= energy_sum + 64'(compare_sum);
+      energy_sum      <= energy_sum + 59'(compare_sum);
       passes_compared <= passes_compared + 15'd1;
     end
 
@@ -556,7 +614,7 @@ module acq_group
     result.best_energy = best_energy;
     result.best_bin    = best_bin;
     result.best_lag    = best_lag;
-    result.energy_sum  = energy_sum;
+    result.energy_sum  = 64'(energy_sum);
     result.cells       = {passes_compared, 4'd0};
   end
 

@@ -51,10 +51,11 @@ module correlator_pool
   localparam int EPG         = ENGINES_PER_GROUP;
   localparam int ACQ_ENGINES = ACQ_GROUPS * EPG;
 
-  // Register levels from a staging address to the engine port, three in the
-  // staging buffers and one beside the engine
+  // Register levels from a staging address to the engine port, all three in
+  // the staging buffers. The sample goes straight into the engine's input
+  // register, and the stream flags take their last level beside the engine.
   localparam int STAGING_LATENCY = 3;
-  localparam int FEED_LATENCY    = STAGING_LATENCY + 1;
+  localparam int FEED_LATENCY    = STAGING_LATENCY;
 
   // A final dump reaches the control two cycles after its sample enters the
   // engine and is registered once there
@@ -166,17 +167,17 @@ module correlator_pool
 
   // Every control signal and sample crosses the die between two flip-flops.
   // The registers below are the engine end, and their partners sit in the
-  // staging buffers, acq_ctrl and track_seq. Job words go straight to the
-  // engine's shadow register, which loads them on the registered job_valid
-  // while the sending register still holds them.
+  // staging buffers, acq_ctrl and track_seq. Samples and job words go
+  // straight into registers inside the engine, s0_iq and the shadow job, with
+  // no logic before them. The shadow loads on the registered job_valid while
+  // the sending register still holds the job.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic        source_valid;
     logic        source_start;
-    logic [15:0] source_sample;
     logic        feed_job_valid;
     logic        feed_valid;
     logic        feed_start;
-    logic [15:0] feed_sample;
+    logic [15:0] source_sample;
     logic        engine_job_ready;
     logic        engine_job_armed;
     logic        ready_held;
@@ -209,9 +210,6 @@ module correlator_pool
         armed_held     <= engine_job_armed;
       end
 
-    always_ff @(posedge clk_pool)
-      feed_sample <= source_sample;
-
     assign job_ready[e] = ready_held;
     assign job_armed[e] = armed_held;
 
@@ -229,7 +227,7 @@ module correlator_pool
         .job_armed     (engine_job_armed),
         .sample_valid  (feed_valid),
         .sample_start  (feed_start),
-        .sample_iq     (feed_sample),
+        .sample_iq     (source_sample),
         .job_final     (job_final[e]),
         .beat_valid    (beat_valid[e]),
         .beat          (beat[e]),

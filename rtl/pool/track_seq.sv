@@ -4,7 +4,7 @@ module track_seq
   import corridor_pkg::*;
 #(
     parameter int STAGING_LATENCY = 3,
-    parameter int FINAL_LATENCY   = 7,
+    parameter int FINAL_LATENCY   = 6,
     parameter int BEAT_DEPTH_LOG2 = 5
 ) (
     input  logic                                      clk_pool,
@@ -43,6 +43,18 @@ module track_seq
 
     output logic                                      beat_overflow
 );
+
+  // synthesis translate_off
+  // Arm the simulation checks at the first reset, because the registers
+  // they watch hold no defined state before it
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk_pool)
+    if (rst_pool)
+      checks_on <= 1'b1;
+  // synthesis translate_on
 
   localparam int BANKS       = 2 * TRACK_ENGINES;
   localparam int BANK_WORDS  = TRACK_BANK_SAMPLES / 2;
@@ -127,13 +139,14 @@ module track_seq
   // ---------------------------------------------------------------------------
   // Engine and ring inputs
 
-  // Register every engine output and ring answer where it arrives
+  // Register every engine output and ring answer where it arrives, except
+  // the end state, which the engine holds in registers from its final dump
+  // to the next and which goes straight into the beat queue RAM
   logic         [TRACK_ENGINES-1:0] ready_seen;
   logic         [TRACK_ENGINES-1:0] armed_seen;
   logic         [TRACK_ENGINES-1:0] final_in;
   logic         [TRACK_ENGINES-1:0] beat_in_valid;
   short_beat_t  [TRACK_ENGINES-1:0] beat_in;
-  end_state_t   [TRACK_ENGINES-1:0] end_in;
   logic         [BANKS-1:0]         done_valid;
   ring_done_t   [BANKS-1:0]         done;
 
@@ -158,10 +171,6 @@ module track_seq
       beat_in[e].last                <= engine_beat[e].last;
       beat_in[e].sum_i               <= engine_beat[e].sum_i[25:0];
       beat_in[e].sum_q               <= engine_beat[e].sum_q[25:0];
-      end_in[e].samples              <= engine_end_samples[e];
-      end_in[e].carrier_phase        <= engine_end_carrier_phase[e];
-      end_in[e].carrier_frequency    <= engine_end_carrier_frequency[e];
-      end_in[e].code_phase           <= engine_end_code_phase[e];
     end
     done <= ring_done;
   end
@@ -169,37 +178,41 @@ module track_seq
   // ---------------------------------------------------------------------------
   // Job intake
 
-  // Register the job at the pool input, then its word count and size check
-  logic                           held_valid;
-  track_job_t                     held;
+  // Register the port's valid with the word count and size check, and take
+  // the job from the port when it is placed. Ready is a flip-flop that
+  // answers the cycle after, so the sender still holds the word while it is
+  // decoded and placed. Ready stays low in reset and in the first cycle after it.
   logic                           decoded;
   logic [12:0]                    words_needed;
   logic                           fits;
   logic                           intake_take;
 
-  pool_slice #(
-      .WIDTH ($bits(track_job_t))
-  ) job_slice (
-      .clk_pool  (clk_pool),
-      .rst_pool  (rst_pool),
-      .in_valid  (job_valid),
-      .in_ready  (job_ready),
-      .in_data   (job),
-      .out_valid (held_valid),
-      .out_ready (intake_take),
-      .out_data  (held)
-  );
-
   always_ff @(posedge clk_pool)
-    if (rst_pool)
-      decoded <= 1'b0;
-    else
-      decoded <= held_valid && !intake_take;
+    if (rst_pool) begin
+      decoded   <= 1'b0;
+      job_ready <= 1'b0;
+    end else begin
+      decoded   <= job_valid && !job_ready && !intake_take;
+      job_ready <= intake_take;
+    end
 
   always_ff @(posedge clk_pool) begin
-    words_needed <= 13'((14'(held.frame[0]) + 14'(held.samples) + 14'd1) >> 1);
-    fits         <= held.samples != '0 && 14'(held.frame[0]) + 14'(held.samples) <= 14'(2 * BANK_WORDS);
+    words_needed <= 13'((14'(job.frame[0]) + 14'(job.samples) + 14'd1) >> 1);
+    fits         <= job.samples != '0 && 14'(job.frame[0]) + 14'(job.samples) <= 14'(2 * BANK_WORDS);
   end
+
+  // synthesis translate_off
+  // Check that the sender holds its word until the pool takes it
+  logic                           job_waiting;
+  track_job_t                     job_offered;
+
+  always @(posedge clk_pool) begin
+    job_waiting <= checks_on && !rst_pool && job_valid && !job_ready;
+    job_offered <= job;
+    if (checks_on && !rst_pool && job_waiting && job_valid && job != job_offered)
+      $error("track_seq: job changed while it waited at %0t", $time);
+  end
+  // synthesis translate_on
 
   // Refused and lost dwells report through one status register per engine
   logic [TRACK_ENGINES-1:0]       status_pending;
@@ -250,7 +263,9 @@ module track_seq
   // ---------------------------------------------------------------------------
   // Engine jobs, one block RAM row per bank
 
-  (* ram_style = "block" *) engine_job_t job_memory [BANKS];
+  // A job is written into a free bank and read from a ready one, so a read
+  // never meets a write of its row, and synthesis adds no bypass for it
+  (* ram_style = "block", no_rw_check *) engine_job_t job_memory [BANKS];
   (* ram_style = "distributed" *) fetch_t fetch_memory [BANKS];
 
   logic [TRACK_ENGINES-1:0]       load_want;
@@ -264,8 +279,8 @@ module track_seq
 
   always_ff @(posedge clk_pool)
     if (intake) begin
-      job_memory[{choice_engine, choice_bank}]   <= held.job;
-      fetch_memory[{choice_engine, choice_bank}] <= {held.slot, held.frame[FRAME_BITS-1:1], words_needed};
+      job_memory[{choice_engine, choice_bank}]   <= job.job;
+      fetch_memory[{choice_engine, choice_bank}] <= {job.slot, job.frame[FRAME_BITS-1:1], words_needed};
     end
 
   // Register the job behind the RAM before it crosses to the engines. The
@@ -360,17 +375,27 @@ module track_seq
   logic [TRACK_ENGINES-1:0][12:0] stream_left;
   logic [TRACK_ENGINES-1:0]       stream_final;
   logic [TRACK_ENGINES-1:0]       stream_bank;
-  logic [TRACK_ENGINES-1:0]       queue_full;
+
+  // The stream start fans out to about a hundred registers, so each of its
+  // terms is a flip-flop of its own
+  logic [TRACK_ENGINES-1:0]       head_loaded;
+  logic [TRACK_ENGINES-1:0]       stream_open;
+  logic [TRACK_ENGINES-1:0]       queue_room;
 
   // Find the head of each engine a cycle ahead, the older busy bank. The
   // hold after a load or a stream start covers the cycle in which it is old.
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
-      head_state <= '{default: BANK_FREE};
+      head_state  <= '{default: BANK_FREE};
+      head_loaded <= '0;
     end else begin
-      for (int e = 0; e < TRACK_ENGINES; e++)
-        head_state[e] <= bank_state[2*e + int'(older[e])] != BANK_FREE ? bank_state[2*e + int'(older[e])]
-                                                                      : bank_state[2*e + int'(!older[e])];
+      for (int e = 0; e < TRACK_ENGINES; e++) begin
+        bank_state_e head_next;
+        head_next      = bank_state[2*e + int'(older[e])] != BANK_FREE ? bank_state[2*e + int'(older[e])]
+                                                                       : bank_state[2*e + int'(!older[e])];
+        head_state[e]  <= head_next;
+        head_loaded[e] <= head_next == BANK_LOADED;
+      end
     end
 
   always_ff @(posedge clk_pool)
@@ -397,8 +422,7 @@ module track_seq
   always_comb begin
     for (int e = 0; e < TRACK_ENGINES; e++) begin
       load_want[e] = head_state[e] == BANK_READY && ready_seen[e] && hold_done[e];
-      stream_go[e] = head_state[e] == BANK_LOADED && armed_seen[e] && hold_done[e]
-                     && (!streaming[e] || stream_final[e]) && !queue_full[e];
+      stream_go[e] = head_loaded[e] && armed_seen[e] && hold_done[e] && stream_open[e] && queue_room[e];
     end
     load_choose = |load_want && load_gap == '0;
   end
@@ -431,11 +455,11 @@ module track_seq
 
   always_ff @(posedge clk_pool)
     if (intake) begin
-      bank_info[{choice_engine, choice_bank}].track      <= held.track;
-      bank_info[{choice_engine, choice_bank}].generation <= held.generation;
-      bank_info[{choice_engine, choice_bank}].odd        <= held.frame[0];
-      bank_info[{choice_engine, choice_bank}].samples    <= held.samples;
-      bank_info[{choice_engine, choice_bank}].all_lanes  <= held.all_lanes;
+      bank_info[{choice_engine, choice_bank}].track      <= job.track;
+      bank_info[{choice_engine, choice_bank}].generation <= job.generation;
+      bank_info[{choice_engine, choice_bank}].odd        <= job.frame[0];
+      bank_info[{choice_engine, choice_bank}].samples    <= job.samples;
+      bank_info[{choice_engine, choice_bank}].all_lanes  <= job.all_lanes;
       bank_tag[{choice_engine, choice_bank}]             <= next_tag;
     end
 
@@ -494,13 +518,14 @@ module track_seq
   logic [TRACK_ENGINES-1:0]        address_valid;
   logic [TRACK_ENGINES-1:0]        address_start;
   logic [TRACK_ENGINES-1:0]        address_last;
-  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-1:0] valid_pipe;
-  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-1:0] start_pipe;
+  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-2:0] valid_pipe;
+  logic [TRACK_ENGINES-1:0][STAGING_LATENCY-2:0] start_pipe;
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       streaming     <= '0;
       stream_final  <= '0;
+      stream_open   <= '1;
       address_valid <= '0;
       address_start <= '0;
       address_last  <= '0;
@@ -511,11 +536,13 @@ module track_seq
         if (stream_go[e]) begin
           streaming[e]     <= 1'b1;
           stream_final[e]  <= head_info[e].samples == 13'd1;
+          stream_open[e]   <= head_info[e].samples == 13'd1;
           address_valid[e] <= 1'b1;
           address_start[e] <= 1'b1;
           address_last[e]  <= head_info[e].samples == 13'd1;
         end else if (streaming[e]) begin
           stream_final[e] <= stream_left[e] == 13'd2;
+          stream_open[e]  <= stream_final[e] || stream_left[e] == 13'd2;
           address_last[e] <= stream_left[e] == 13'd2;
           if (stream_final[e]) begin
             streaming[e]     <= 1'b0;
@@ -539,22 +566,23 @@ module track_seq
   assign buffer_bank    = stream_bank;
   assign buffer_address = address;
 
-  // Delay the stream flags by the staging read so that they meet the sample
+  // Delay the stream flags by one level less than the staging read, because
+  // the register beside the engine adds the last
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       valid_pipe <= '0;
       start_pipe <= '0;
     end else begin
       for (int e = 0; e < TRACK_ENGINES; e++) begin
-        valid_pipe[e] <= {valid_pipe[e][STAGING_LATENCY-2:0], address_valid[e]};
-        start_pipe[e] <= {start_pipe[e][STAGING_LATENCY-2:0], address_start[e]};
+        valid_pipe[e] <= {valid_pipe[e][STAGING_LATENCY-3:0], address_valid[e]};
+        start_pipe[e] <= {start_pipe[e][STAGING_LATENCY-3:0], address_start[e]};
       end
     end
 
   always_comb
     for (int e = 0; e < TRACK_ENGINES; e++) begin
-      stream_valid[e] = valid_pipe[e][STAGING_LATENCY-1];
-      stream_start[e] = start_pipe[e][STAGING_LATENCY-1];
+      stream_valid[e] = valid_pipe[e][STAGING_LATENCY-2];
+      stream_start[e] = start_pipe[e][STAGING_LATENCY-2];
     end
 
   // ---------------------------------------------------------------------------
@@ -615,7 +643,6 @@ module track_seq
       head           = queue[e][queue_head[e]];
       tracked_lane   = beat_in[e].lane == 4'd0 || beat_in[e].lane == 4'd7 || beat_in[e].lane == 4'd8
                        || beat_in[e].lane == 4'd9 || beat_in[e].lane == 4'd15;
-      queue_full[e]  = queue_count[e] == 3'(QUEUE_DEPTH);
       head_lost[e]   = queue_count[e] != '0 && head.lost;
       forward[e]     = beat_in_valid[e] && (head.all_lanes || tracked_lane);
       send_status[e] = !beat_in_valid[e] && status_pending[e];
@@ -641,6 +668,7 @@ module track_seq
       queue_head     <= '0;
       queue_tail     <= '0;
       queue_count    <= '0;
+      queue_room     <= '1;
       status_pending <= '0;
     end else begin
       for (int e = 0; e < TRACK_ENGINES; e++) begin
@@ -649,6 +677,7 @@ module track_seq
         if (pop[e])
           queue_head[e] <= queue_head[e] + 2'd1;
         queue_count[e] <= queue_count[e] + 3'(stream_go[e]) - 3'(pop[e]);
+        queue_room[e]  <= queue_count[e] + 3'(stream_go[e]) - 3'(pop[e]) != 3'(QUEUE_DEPTH);
 
         // Report a refused fetch or an oversized dwell
         if (send_status[e])
@@ -677,8 +706,8 @@ module track_seq
         status_generation[e] <= bank_info[2*e + int'(freed_bank[e])].generation;
         status_ring[e]       <= bank_status[2*e + int'(freed_bank[e])];
       end else if (refuse && choice_engine == e[0]) begin
-        status_track[e]      <= held.track;
-        status_generation[e] <= held.generation;
+        status_track[e]      <= job.track;
+        status_generation[e] <= job.generation;
         status_ring[e]       <= RING_INVALID;
       end
     end
@@ -693,8 +722,8 @@ module track_seq
   queued_beat_t [TRACK_ENGINES-1:0] write_data;
 
   // Register each queue write once before the RAM. The end state is taken
-  // from the engine's registered outputs a cycle later, which is safe
-  // because the engine holds it until its next final dump.
+  // from the engine's outputs a cycle later, which is safe because the
+  // engine holds it until its next final dump.
   always_ff @(posedge clk_pool)
     if (rst_pool)
       queue_write <= '0;
@@ -707,15 +736,23 @@ module track_seq
   always_comb
     for (int e = 0; e < TRACK_ENGINES; e++) begin
       write_data[e]           = queue_data[e];
-      write_data[e].end_state = end_in[e];
+      write_data[e].end_state = {engine_end_samples[e], engine_end_carrier_phase[e],
+                                 engine_end_carrier_frequency[e], engine_end_code_phase[e]};
     end
   queued_beat_t [TRACK_ENGINES-1:0] head_beat;
   logic                           turn;
 
   for (genvar e = 0; e < TRACK_ENGINES; e++) begin : g_beat_fifo
-    (* ram_style = "block" *) queued_beat_t memory [2**BEAT_DEPTH_LOG2];
+    // A read needs a stored entry and a write a free one, so they never meet
+    // on one row, and synthesis adds no bypass for it
+    (* ram_style = "block", no_rw_check *) queued_beat_t memory [2**BEAT_DEPTH_LOG2];
     logic [BEAT_DEPTH_LOG2:0]     write_pointer;
     logic [BEAT_DEPTH_LOG2:0]     read_pointer;
+    logic                         full;
+    logic                         empty;
+    logic                         one_left;
+    logic                         one_room;
+    logic                         store;
     logic                         fill;
     logic                         advance;
     logic                         ram_valid;
@@ -728,13 +765,40 @@ module track_seq
 
     // Read ahead into the RAM register, and from there into a fabric
     // register, whenever the stage ahead is empty or leaving
-    assign fifo_full[e] = write_pointer == {!read_pointer[BEAT_DEPTH_LOG2], read_pointer[BEAT_DEPTH_LOG2-1:0]};
+    assign fifo_full[e] = full;
+    assign store        = queue_write[e] && !full;
     assign advance      = ram_valid && (!out_valid || head_take[e]);
-    assign fill         = write_pointer != read_pointer && (!ram_valid || advance);
+    assign fill         = !empty && (!ram_valid || advance);
+    assign one_left     = write_pointer == read_pointer + 1'b1;
+    assign one_room     = write_pointer + 1'b1 == {!read_pointer[BEAT_DEPTH_LOG2], read_pointer[BEAT_DEPTH_LOG2-1:0]};
+
+    // Keep full and empty in flip-flops, so that the write enable, which
+    // reaches every RAM of the queue, starts at one. The pointer compares
+    // come from registers alone, and the late read step only picks one.
+    always_ff @(posedge clk_pool)
+      if (rst_pool) begin
+        full  <= 1'b0;
+        empty <= 1'b1;
+      end else if (store != fill) begin
+        full  <= store && one_room;
+        empty <= fill && one_left;
+      end
 
     always_ff @(posedge clk_pool)
-      if (queue_write[e] && !fifo_full[e])
+      if (store)
         memory[write_pointer[BEAT_DEPTH_LOG2-1:0]] <= write_data[e];
+
+    // synthesis translate_off
+    always @(posedge clk_pool)
+      if (checks_on && !rst_pool && store && fill
+          && write_pointer[BEAT_DEPTH_LOG2-1:0] == read_pointer[BEAT_DEPTH_LOG2-1:0])
+        $error("track_seq: beat queue %0d read and write one row at %0t", e, $time);
+
+    always @(posedge clk_pool)
+      if (checks_on && !rst_pool && (full != (write_pointer == {!read_pointer[BEAT_DEPTH_LOG2], read_pointer[BEAT_DEPTH_LOG2-1:0]})
+                        || empty != (write_pointer == read_pointer)))
+        $error("track_seq: beat queue %0d flags disagree with its pointers at %0t", e, $time);
+    // synthesis translate_on
 
     always_ff @(posedge clk_pool) begin
       if (fill)
@@ -750,7 +814,7 @@ module track_seq
         ram_valid     <= 1'b0;
         out_valid     <= 1'b0;
       end else begin
-        if (queue_write[e] && !fifo_full[e])
+        if (store)
           write_pointer <= write_pointer + 1'b1;
         if (fill)
           read_pointer <= read_pointer + 1'b1;
@@ -765,32 +829,26 @@ module track_seq
       end
   end
 
-  // Alternate between the engines when both have beats
-  always_comb begin
-    head_take = '0;
-    if (!beat_valid || beat_ready) begin
-      if (head_valid[0] && (!head_valid[1] || !turn))
-        head_take[0] = 1'b1;
-      else if (head_valid[1])
-        head_take[1] = 1'b1;
-    end
-  end
+  // Show one queue head on the port, alternating between the engines when
+  // both have beats. The scheduler registers the port where it arrives, so
+  // the head register drives it through one LUT. After each beat taken the
+  // port is empty for a cycle, which costs nothing because the scheduler's
+  // ready is high on every other cycle at most.
+  logic                           select;
+  logic                           sums_shown;
+  logic                           end_shown;
+  logic                           choose;
 
-  // The flags are spent when the beat is registered
+  // The flags of the shown beat are read through sums_shown and end_shown
   /* verilator lint_off UNUSEDSIGNAL */
-  queued_beat_t                   beat_out;
+  queued_beat_t                   shown;
   /* verilator lint_on UNUSEDSIGNAL */
-  queued_beat_t                   beat_next;
 
-  always_comb begin
-    beat_next = head_take[1] ? head_beat[1] : head_beat[0];
-    if (!beat_next.has_sums) begin
-      beat_next.sum_i = '0;
-      beat_next.sum_q = '0;
-    end
-    if (!beat_next.has_end)
-      beat_next.end_state = '0;
-  end
+  assign choose = !(head_valid[0] && (!head_valid[1] || !turn));
+
+  always_comb
+    for (int e = 0; e < TRACK_ENGINES; e++)
+      head_take[e] = beat_valid && beat_ready && select == e[0];
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -798,39 +856,78 @@ module track_seq
       turn          <= 1'b0;
       beat_overflow <= 1'b0;
     end else begin
-      if (|head_take) begin
+      if (beat_valid) begin
+        if (beat_ready)
+          beat_valid <= 1'b0;
+      end else if (|head_valid) begin
         beat_valid <= 1'b1;
-        turn       <= head_take[0];
-      end else if (beat_ready) begin
-        beat_valid <= 1'b0;
+        turn       <= !choose;
       end
       if (|(queue_write & fifo_full))
         beat_overflow <= 1'b1;
     end
 
   always_ff @(posedge clk_pool)
-    if (|head_take)
-      beat_out <= beat_next;
+    if (!beat_valid) begin
+      select     <= choose;
+      sums_shown <= head_beat[choose].has_sums;
+      end_shown  <= head_beat[choose].has_end;
+    end
+
+  // Zero the sums and the end state where the beat does not carry them
+  always_comb begin
+    shown = head_beat[select];
+    if (!sums_shown) begin
+      shown.sum_i = '0;
+      shown.sum_q = '0;
+    end
+    if (!end_shown)
+      shown.end_state = '0;
+  end
 
   always_comb begin
-    beat.track                 = beat_out.track;
-    beat.generation            = beat_out.generation;
-    beat.status                = beat_out.status;
-    beat.ring_status           = beat_out.ring_status;
-    beat.lane                  = beat_out.lane;
-    beat.last                  = beat_out.last;
-    beat.sum_i                 = 32'($signed(beat_out.sum_i));
-    beat.sum_q                 = 32'($signed(beat_out.sum_q));
-    beat.samples               = beat_out.end_state.samples;
-    beat.end_carrier_phase     = beat_out.end_state.carrier_phase;
-    beat.end_carrier_frequency = beat_out.end_state.carrier_frequency;
-    beat.end_code_phase        = beat_out.end_state.code_phase;
+    beat.track                 = shown.track;
+    beat.generation            = shown.generation;
+    beat.status                = shown.status;
+    beat.ring_status           = shown.ring_status;
+    beat.lane                  = shown.lane;
+    beat.last                  = shown.last;
+    beat.sum_i                 = 32'($signed(shown.sum_i));
+    beat.sum_q                 = 32'($signed(shown.sum_q));
+    beat.samples               = shown.end_state.samples;
+    beat.end_carrier_phase     = shown.end_state.carrier_phase;
+    beat.end_carrier_frequency = shown.end_state.carrier_frequency;
+    beat.end_code_phase        = shown.end_state.code_phase;
   end
 
   // synthesis translate_off
   always @(posedge clk_pool)
     if (!rst_pool && |(queue_write & fifo_full))
       $error("track_seq: beat queue overflow at %0t", $time);
+
+  // Check that a job read never meets the write of its row
+  always @(posedge clk_pool)
+    if (checks_on && !rst_pool && intake && load_read && load_row == {choice_engine, choice_bank})
+      $error("track_seq: job read and write of row %0d at %0t", load_row, $time);
+
+  // Check the stream start terms against the state they stand for
+  always @(posedge clk_pool)
+    for (int e = 0; e < TRACK_ENGINES; e++)
+      if (checks_on && !rst_pool && (head_loaded[e] != (head_state[e] == BANK_LOADED)
+                        || stream_open[e] != (!streaming[e] || stream_final[e])
+                        || queue_room[e] != (queue_count[e] != 3'(QUEUE_DEPTH))))
+        $error("track_seq: stream start terms of engine %0d disagree with their state at %0t", e, $time);
+
+  // Check that a beat stays on the port until it is taken
+  logic        beat_waiting;
+  track_beat_t beat_offered;
+
+  always @(posedge clk_pool) begin
+    beat_waiting <= checks_on && !rst_pool && beat_valid && !beat_ready;
+    beat_offered <= beat;
+    if (checks_on && !rst_pool && beat_waiting && (!beat_valid || beat != beat_offered))
+      $error("track_seq: beat changed while it waited at %0t", $time);
+  end
 
   // The end state must still belong to the dwell whose last beat carries it
   for (genvar e = 0; e < TRACK_ENGINES; e++) begin : g_end_check
@@ -840,9 +937,9 @@ module track_seq
       if (rst_pool) begin
         end_open <= 1'b0;
       end else begin
-        if (final_in[e] && end_open)
+        if (engine_job_final[e] && end_open)
           $error("track_seq: engine %0d ended a dwell before the last beat of the one before at %0t", e, $time);
-        if (final_in[e])
+        if (engine_job_final[e])
           end_open <= 1'b1;
         else if (queue_write[e] && queue_data[e].has_end)
           end_open <= 1'b0;

@@ -19,7 +19,7 @@ sources=(
   "$rtl/pool/track_seq.sv"
   "$rtl/pool/correlator_pool.sv"
 )
-# Checkouts before the pool input register have no pool_slice.sv
+# Only checkouts that register the pool inputs in a slice have pool_slice.sv
 [ -f "$rtl/pool/pool_slice.sv" ] && sources+=("$rtl/pool/pool_slice.sv")
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then

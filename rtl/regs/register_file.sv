@@ -397,6 +397,14 @@ module register_file
   // Register writes
   logic local_write;
 
+  // Start the two requests at their reset value, because the network and
+  // ADC control registers that sample them take no reset and would
+  // otherwise keep an unknown from the first clock edge
+  initial begin
+    phy_reset_request = 1'b0;
+    deskew_request    = 1'b0;
+  end
+
   assign local_write = step == R_LOCAL && access.write;
 
   always_ff @(posedge clk_ctl)

@@ -33,7 +33,7 @@ rm -rf "$case_dir"
 mkdir -p "$case_dir"
 python3 tb/top/make_case.py "tests/cases/top/$name.json" --out "$case_dir" || { echo "icarus: FAILED, no case"; exit 1; }
 echo "icarus: compiling"
-if ! iverilog -g2012 -o "$work/tb_top.vvp" sim/prims/ecp5_prims.sv tb/top/netlist_cells.v "$work/behavioural.v" \
+if ! iverilog -g2012 -DBEHAVIOURAL_NETLIST -o "$work/tb_top.vvp" sim/prims/ecp5_prims.sv tb/top/netlist_cells.v "$work/behavioural.v" \
         tb/models/adc_lvds_model.sv tb/models/sram_model.sv tb/models/rgmii_phy_model.sv tb/top/tb_top.sv \
         > "$work/iverilog.log" 2>&1; then
     grep -v "sorry: constant selects" "$work/iverilog.log" | head -n 20
@@ -51,6 +51,28 @@ timeout "$limit" vvp -n "$work/tb_top.vvp" +script="$case_dir/script.txt" +captu
 status=$?
 grep -E "^tb_top: (end|cycles|ADC|ERROR)" "$case_dir/sim.log" | head -n 20
 echo "icarus: $(( $(date +%s) - started )) s of wall time"
+
+# Name the unknown pins of the first failing check, in the order of check_outputs in tb_top.sv
+first=$(grep -m 1 -o "output pins unknown or floating: [01xz]*" "$case_dir/sim.log" | awk '{ print $NF }')
+if [ -n "$first" ]; then
+    python3 - "$first" <<'PINS'
+import sys
+sram = [("clk", 1), ("addr", 20), ("adv_ld_n", 1), ("we_n", 1), ("cen_n", 1), ("ce_n", 1), ("oe_n", 1), ("bw_n", 4)]
+pins = [("adc_sclk", 1), ("adc_csn", 1), ("adc_mosi", 1), ("rgmii_txc", 1), ("rgmii_tx_ctl", 1), ("rgmii_txd", 4),
+        ("phy_mdc", 1), ("phy_reset_n", 1)]
+pins += [(f"sram_a_{name}", width) for name, width in sram] + [(f"sram_b_{name}", width) for name, width in sram]
+pins += [("pps_out", 1)]
+value = sys.argv[1]
+if len(value) != sum(width for _, width in pins):
+    sys.exit(f"icarus: {len(value)} output bits in the log do not match the pin list here, so no pin is named")
+unknown = []
+for name, width in pins:
+    bits, value = value[:width], value[width:]
+    if "x" in bits or "z" in bits:
+        unknown.append(f"{name}={bits}")
+print("icarus: first unknown outputs " + " ".join(unknown))
+PINS
+fi
 if [ $status -eq 124 ]; then
     echo "icarus: FAILED, timed out after $limit s"
     exit 1

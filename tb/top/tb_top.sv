@@ -398,8 +398,15 @@ module tb_top;
   task automatic frame_at_release(input string name, input string text);
     case (name)
       "receive": begin
+        // The behavioural netlist flattens network_core into net, which
+        // leaves the core's wires there with escaped dotted names.
+`ifdef BEHAVIOURAL_NETLIST
+        @(posedge dut.net.\core.rx_link_rst );
+        @(negedge dut.net.\core.rx_link_rst );
+`else
         @(posedge dut.net.core.rx_link_rst);
         @(negedge dut.net.core.rx_link_rst);
+`endif
       end
       "ctl": begin
         @(posedge dut.rst_ctl);

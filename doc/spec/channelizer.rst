@@ -216,8 +216,8 @@ repeats, which takes a reset of the adc domain or a jump of the index, and
 the block RAM's answer is then left undefined. The frame of that cycle is
 never good, and the six words kept from the read leave the branch with its
 next six writes, which come before frame ``t0 + 7``. No valid frame therefore
-depends on an undefined read. Simulation returns the old word, so the unit
-testbench cannot show this case.
+depends on an undefined read. Simulation returns the old word with every bit
+inverted, so a valid frame built from it would differ from the model.
 
 Stimulus files
 --------------

@@ -199,7 +199,8 @@ address being written in the same cycle is left undefined. The queue writer
 fills only a free entry and the reader takes only whole entries, and the
 state is written only in the store step, whose shifted-in read words are
 never used. Neither RAM therefore needs the bypass that Yosys adds for a
-defined collision.
+defined collision. In simulation such a read returns the old word with every
+bit inverted, so a use of it would show up as a mismatch with the model.
 
 An update must finish within 1,000 clk_ctl cycles, the limit that the unit
 testbench applies to every update and to ``largest_update``. In the

@@ -122,6 +122,12 @@ once for every access (writes too), and a write must have taken effect by
 then, because the next operation can read the same address. The register file
 must keep ``reg_ready`` low and send no ``reg_done`` during its own reset.
 
+The track registers at offsets 0 to 7 are staged in a block RAM, which is
+read at the address of the access in every cycle. A staged write therefore
+reads the address that it writes, and that read is left undefined, because a
+write answers zero. A staged read or a command gather never shares its cycle
+with a write.
+
 A write of bit 2 of ``reset_request`` sets ``ctl_reset_pending`` in the
 register file. The rest of that request executes, and its response carries
 bit 6 in its descriptor. While ``ctl_reset_pending`` is high the bridge takes

@@ -492,7 +492,10 @@ which give the same integers.
 When the last beat of the last dwell has been added, the controller reads
 the search's grid one cell at a time, in bin-then-lane order, through the
 grid's read port, which gives way to beats of other searches. A cell takes
-about 34 cycles.
+about 34 cycles. Because the search is part of the cell address and only one
+dwell of a search is in the pool, such a read never meets the write of its
+own cell, and successive beats of one search are different lanes, so a beat's
+read never meets the write of the beat before it either.
 
 The hand-off takes about 1,480 LUT4 positions (LUT4 plus two per CCU2C),
 1,230 flip-flops and 13 block RAMs (the grid 5, the accepted results 6, the
@@ -800,18 +803,25 @@ gives the reason why that word is already written.
      - 43 x 64
      - every edge, for the ready scanner, then registered
      - a read of a track that S3 writes while the read is in flight is
-       dropped
+       dropped, and every ready write is also an S3 write
    * - Context table
      - 307 x 64
      - of S1 or of a port B request, then registered
-     - the word is used two cycles after its read, and S3 writes a context
-       only while port B does not read it
+     - the word is used two cycles after its read, the interlock keeps S1
+       off the track in S3, and S3 writes a context only while port B does
+       not read it
    * - Pool job queues (tracking, acquisition)
      - one job x 8, of which four are in use
      - only into an empty output register, which is the port
      - a job is read at the earliest one pool cycle after it was counted,
        two after it was written, and the job written behind a full queue
        lands in a free word, not on the head being read
+
+The context table, the ready frames and the search grids leave a read of
+the address being written in the same cycle undefined, so Yosys adds no
+bypass to them, and the last column gives the reason why such a read is never
+used. In simulation the read returns the old word with every bit inverted, so
+a use of it shows up as a mismatch with the model.
 
 A read of track register 8 or 9 is answered from registers three ctl cycles
 after its request, one cycle for the block RAM, one for its register and one

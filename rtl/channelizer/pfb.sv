@@ -41,12 +41,21 @@ module pfb #(
   logic [5:0]      write_label;
   logic [23:0]     sample_delayed;
 
-  (* ram_style = "block", no_rw_check *) logic [7*24-1:0] history [64];
-
-  always_ff @(posedge adc_clk) begin
-    history[write_label] <= history_write;
-    history_read         <= history[label];
-  end
+  simple_dual_port_ram #(
+      .WIDTH      (7 * 24),
+      .DEPTH_LOG2 (6),
+      .NO_RW_CHECK(1'b1),
+      .RAM_STYLE  ("block")
+  ) history (
+      .wr_clk (adc_clk),
+      .wr_en  (1'b1),
+      .wr_addr(write_label),
+      .wr_data(history_write),
+      .rd_clk (adc_clk),
+      .rd_en  (1'b1),
+      .rd_addr(label),
+      .rd_data(history_read)
+  );
 
   // Shift the new sample into the branch history
   always_ff @(posedge adc_clk) begin

@@ -97,13 +97,21 @@ module loop_processor
   // writer fills a free entry and the reader takes only whole ones, so a
   // colliding read is never used. Yosys would otherwise add a bypass of the
   // whole word.
-  (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] queue_memory [512];
-
-  always_ff @(posedge clk_ctl) begin
-    if (queue_write)
-      queue_memory[queue_write_address] <= queue_write_data;
-    queue_read_data <= queue_memory[queue_read_address];
-  end
+  simple_dual_port_ram #(
+      .WIDTH      (WORD_BITS),
+      .DEPTH_LOG2 (9),
+      .NO_RW_CHECK(1'b1),
+      .RAM_STYLE  ("block")
+  ) queue_ram (
+      .wr_clk (clk_ctl),
+      .wr_en  (queue_write),
+      .wr_addr(queue_write_address),
+      .wr_data(queue_write_data),
+      .rd_clk (clk_ctl),
+      .rd_en  (1'b1),
+      .rd_addr(queue_read_address),
+      .rd_data(queue_read_data)
+  );
 
   // Accept beats while an entry is free
   // The last beat also carries the engine end state, which takes three more
@@ -176,13 +184,21 @@ module loop_processor
   // The state is written only in the store step, where the words shifted
   // in from the read are never used, because the next update loads all six
   // words again.
-  (* ram_style = "block", no_rw_check *) logic [WORD_BITS-1:0] state_memory [512];
-
-  always_ff @(posedge clk_ctl) begin
-    if (state_write)
-      state_memory[state_write_address] <= state_write_data;
-    state_read_data <= state_memory[state_read_address];
-  end
+  simple_dual_port_ram #(
+      .WIDTH      (WORD_BITS),
+      .DEPTH_LOG2 (9),
+      .NO_RW_CHECK(1'b1),
+      .RAM_STYLE  ("block")
+  ) state_ram (
+      .wr_clk (clk_ctl),
+      .wr_en  (state_write),
+      .wr_addr(state_write_address),
+      .wr_data(state_write_data),
+      .rd_clk (clk_ctl),
+      .rd_en  (1'b1),
+      .rd_addr(state_read_address),
+      .rd_data(state_read_data)
+  );
 
   // Update sequencer
 

@@ -141,9 +141,13 @@ module register_file
   logic [8:0]  staged_read_address;
   logic [31:0] staged_read_data;
 
+  // Leave a read of the register being written undefined
+  // The read and write of one address meet only in a staged write, which
+  // answers zero and never uses the word read.
   simple_dual_port_ram #(
-      .WIDTH     (32),
-      .DEPTH_LOG2(9)
+      .WIDTH      (32),
+      .DEPTH_LOG2 (9),
+      .NO_RW_CHECK(1'b1)
   ) staged_ram (
       .wr_clk (clk_ctl),
       .wr_en  (staged_write),

@@ -37,10 +37,14 @@ module context_store
   assign read_enable     = a_read || b_request_valid;
   assign read_track      = a_read ? a_read_track : b_request_track;
 
+  // Leave a read of the track being written undefined
+  // The interlock keeps S1 off the track in S3, and S3 writes a context only
+  // while port B does not read it. The check below reports any collision.
   simple_dual_port_ram #(
-      .WIDTH     (WIDTH),
-      .DEPTH_LOG2(6),
-      .RAM_STYLE ("block")
+      .WIDTH      (WIDTH),
+      .DEPTH_LOG2 (6),
+      .NO_RW_CHECK(1'b1),
+      .RAM_STYLE  ("block")
   ) table_ram (
       .wr_clk (clk_ctl),
       .wr_en  (a_write),

@@ -109,9 +109,14 @@ module handoff_grid
   assign write_enable = square_valid;
   assign write_data   = square_first ? energy : stored + energy;
 
+  // Leave a read of the cell being written undefined
+  // Successive beats of one search are different lanes, and the controller
+  // reads a search's grid only after its last dwell has ended, with the
+  // search in the cell address, so no read meets the write of its own cell.
   simple_dual_port_ram #(
-      .WIDTH     (37),
-      .DEPTH_LOG2(11)
+      .WIDTH      (37),
+      .DEPTH_LOG2 (11),
+      .NO_RW_CHECK(1'b1)
   ) grid_ram (
       .wr_clk (clk_ctl),
       .wr_en  (write_enable),

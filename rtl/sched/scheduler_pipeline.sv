@@ -217,10 +217,14 @@ module scheduler_pipeline
   logic [5:0]            scan_track;
   logic [FRAME_BITS:0]   scan_word;
 
+  // Leave a read of the track being written undefined
+  // Every ready write is also an S3 write of that track, and the scan drops
+  // a word whose track S3 writes on the edge that reads it.
   simple_dual_port_ram #(
-      .WIDTH     (FRAME_BITS + 1),
-      .DEPTH_LOG2(6),
-      .RAM_STYLE ("block")
+      .WIDTH      (FRAME_BITS + 1),
+      .DEPTH_LOG2 (6),
+      .NO_RW_CHECK(1'b1),
+      .RAM_STYLE  ("block")
   ) ready_ram (
       .wr_clk (clk_ctl),
       .wr_en  (ready_write),

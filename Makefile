@@ -17,7 +17,7 @@ YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
-        unit-tests top-short full-runs check-pins faults-run flow-selftest clean-flow FORCE
+        unit-tests top-short four-state full-runs check-pins faults-run flow-selftest clean-flow FORCE
 
 all: synth
 
@@ -249,7 +249,7 @@ $(BIT_DIR)/$(TOP).bit: $(PNR_DIR)/seed$(SEED)/checks.done
 # CI test stages
 
 # Longest stages first, since up to STAGE_JOBS of them run side by side
-TEST_STAGES ?= top-short synth faults-run unit-tests lint docs sim-prims flow-selftest model-tests check-pins pack:synth
+TEST_STAGES ?= top-short synth faults-run unit-tests four-state lint docs sim-prims flow-selftest model-tests check-pins pack:synth
 STAGE_JOBS  ?= 5
 export STAGE_JOBS
 
@@ -282,6 +282,10 @@ model-tests:
 unit-%:
 	@test -f tb/unit/$*/run.sh || { echo "unit-$*: tb/unit/$*/run.sh does not exist"; exit 1; }
 	@bash tb/unit/$*/run.sh
+
+# Four-state reset run of the behavioural netlist in Icarus
+four-state:
+	@bash flow/run_tests.sh tb/top/icarus_reset_check.sh
 
 top-short:
 	@test -f tb/top/run_all.sh || { echo "top-short: tb/top/run_all.sh does not exist"; exit 1; }

@@ -280,20 +280,20 @@ the pool                               (scheduler queue)   bank registers
 
 The latencies in pool cycles are:
 
-========================================================  ======
-Path                                                      Cycles
-========================================================  ======
-Staging address to staging output                         3
+=========================================================  ======
+Path                                                       Cycles
+=========================================================  ======
+Staging address to staging output                          3
 Staging address to engine ``sample_valid``, ``sample_iq``  3
-Staging address to ``job_final`` at the control           6
-Engine ``job_ready``, ``job_armed`` to the control        2
-Control ``job_valid`` to engine                           1
-Tracking job read chosen to engine shadow loaded          5
-Engine beat to ``track_beat``                             6
-Acquisition group result to ``acq_result``                2
-Ring done to tracking bank state                          3
-Ring done to acquisition group state                      3
-========================================================  ======
+Staging address to ``job_final`` at the control            6
+Engine ``job_ready``, ``job_armed`` to the control         2
+Control ``job_valid`` to engine                            1
+Tracking job read chosen to engine shadow loaded           5
+Engine beat to ``track_beat``                              6
+Acquisition group result to ``acq_result``                 2
+Ring done to tracking bank state                           3
+Ring done to acquisition group state                       3
+=========================================================  ======
 
 The job, command and result ports are valid/ready ports. The pool keeps no
 copy of a job or command word. It registers the port's valid, decodes and

@@ -358,3 +358,148 @@ listed below.
      - None. The figures are derived and were not run, and no case sends
        requests back to back for longer than a short burst.
      - specified
+
+Review of the flip-flop reductions
+----------------------------------
+
+The changes that removed capture and input copies from the scheduler, the
+pool control, the engines, the top-level crossings and the block RAMs were
+reviewed against the requirements, the specification and the RTL. The
+following cases were worked through cycle by cycle:
+
+* The job and command queues, written from the ctl launch register on the
+  mid-cycle edge: a job launched on the edge on which ``rst_ctl`` rises, a
+  pool reset asserted between edges and released on a shared edge, a word
+  behind a full queue, and the first job after each release. A word behind
+  a full queue lands in a free word of the eight, never on the head being
+  read, and no job is counted after a reset that started before it was
+  written.
+* Intake without copies in ``track_seq`` and ``acq_ctrl``. The queue changes
+  its output register only on a fetch, and a fetch needs an empty output, so
+  the word is held while valid is high. When a ctl reset clears valid while
+  a job is decoded, the pool can still place the held word on the next edge,
+  and ``rst_engines`` clears it one edge later.
+* Engine results read through the shared multiplexer, now two cycles per
+  engine. The engine holds its peak and total from ``result_valid`` until
+  the lane 0 energy beat of its next pass, a whole pass later, and the
+  compare register and ``compare_greater`` always belong to the same engine
+  when ``compare_valid`` is high. The shared planner changes no output before
+  the fourth edge after a group raises ``job_valid``, and the engines load
+  the job words on the second.
+* The crossings written in place: the valid-from pulse (one ctl cycle long,
+  from a time base flip-flop), the anchor copy and the network settings held
+  while ``rst_ctl`` is high, the refusal counters with a pool reset seen only
+  on a shared edge, and the acquisition record launch into its queue RAM.
+* Every RAM whose collision bypass was removed. In each one the read that
+  meets a write is either not used, re-read before its first use, or blocked
+  by a flag (``arrival_fresh``, the scan drop of the ready frames).
+
+No fault was found in these. The faults below concern a ctl reset that
+starts just after a shared edge, which is where ``clock_reset.sv`` asserts
+it, and a row of the earlier review.
+
+The simulation checks added with these changes can fire on a fault in the
+logic that they watch: the phase check of the readies in ``scheduler.sv``,
+the word-holding, RAM collision and flag checks of ``track_seq``,
+``acq_ctrl`` and ``acq_group``, and the refusal counter check of
+``corridor_top``. Two gaps remain. In a ``ctl_to_pool`` port built without
+``CAPTURE_WORD`` the phase
+assertion watches ``capture_valid``, which drives nothing in that mode, while
+the word that the consumer takes is ``launch_data`` on ``pool_phase``. The
+inverted word that ``simple_dual_port_ram`` returns on a collision exists only
+in that module, so the inline ``no_rw_check`` RAMs (the job queues, the
+scheduler's acquisition entries, the acquisition record queue, the result
+assembler and the epoch frames) return the old word in simulation, and a used
+collision there can only be seen by a check of its own, as ``track_seq`` and
+``context_store`` have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - A ctl reset asserts just after a shared edge S, because
+       ``ctl_stretch`` in ``clock_reset.sv`` is loaded on S and sets the ctl
+       reset synchronizer at once. ``track_beat_ready`` was loaded on S from
+       ``ctl_reset_at_pool``, which still holds the value sampled half a ctl
+       cycle earlier, so it is high in the pool cycle after S. A beat offered
+       there is taken on the next mid-cycle edge while ``rst_ctl`` is high,
+       and the ctl side drops it. The same holds for ``acq_result_ready``.
+       This breaks the port rule of *Clocks, resets and crossings* and the
+       text of *Context store and scheduler*, section *Messages*, which says
+       that the readies are high only while the ctl domain is out of reset.
+       No data is lost that the reset would not drop anyway.
+     - low
+     - Open. The pool side knows of the reset half a ctl cycle before it
+       asserts, because ``pool_request_seen`` is a clk_pool flip-flop loaded
+       on the mid-cycle edge before S, and ``ctl_hold`` follows it for 16
+       pool cycles. Export both from ``clock_reset`` and clear the inputs of
+       the two ready flip-flops with them, so that the readies stay
+       flip-flops and are low from S on. Until then the *Messages* text must
+       say that a word can be taken in the pool cycle in which the ctl reset
+       starts.
+     - Scheduler testbench (``tb/unit/sched/run.sh``), step ``ctl reset
+       starting on the edge that raised a beat ready``: a beat is offered,
+       ``rst_ctl`` rises 0.1 ns after the pool edge that raised the ready,
+       and every transfer taken while ``rst_ctl`` is high is counted.
+       It ends with ``48 passed, 1 failed`` (1 taken). A scratch copy whose
+       readies were also cleared by ``rst_ctl`` ended with ``49 passed, 0
+       failed`` (0 taken).
+     - open, listed as a known failure
+   * - P2
+     - ``rst_ctl`` asserts through the asynchronous set of the ctl reset
+       synchronizer, driven from ``ctl_stretch`` on clk_pool, and is sampled
+       on the next mid-cycle edge by ``sched.ctl_reset_at_pool``, the
+       ``ctl_rst_at_pool`` flip-flops of every ``pool_to_ctl`` and of
+       ``acq_record``, the ``rst_next`` input of both job queues, and the
+       enables of the anchor copy (168 flip-flops) and of the network
+       settings (``config_take``). nextpnr-ecp5 has no arc from a
+       flip-flop's LSR to its Q, so the routed check bounds the path from
+       ``ctl_stretch`` to the synchronizer's LSR and the path from the
+       synchronizer's Q through the DCCA as two separate paths, each within
+       7.7 ns. Their sum with the LSR-to-Q delay can exceed the 8 ns to the
+       mid-cycle edge, and nothing bounds it. *Place and route 05* reported
+       up to 5.61 ns and 6.07 ns for such paths in the two directions, so
+       two segments of that size would pass the check and arrive late. The
+       flip-flops can then see the reset in different ctl cycles. An anchor
+       accepted on S is then
+       copied into some bits of the anchor copy and not others, and a
+       snapshot started in that ctl cycle is timed from a torn anchor. The
+       crossing table lists ``sched.ctl_reset_at_pool`` as 2:1, which
+       assumes a launch on a clk_ctl edge.
+     - low
+     - Open. Step ``ctl_stretch`` on mid-cycle edges only and take
+       ``ctl_hold`` into the ctl reset synchronizer as a synchronous set on
+       clk_ctl, keeping the asynchronous set for loss of PLL lock. A
+       requested ctl reset then crosses as a 2:1 word, and ``rst_ctl`` is a
+       clk_ctl register output that the routed check bounds at every
+       pool-side sampler. Otherwise feed the pool-side samplers from the
+       pool's own copy of the request (``pool_request_seen`` or
+       ``ctl_hold``) rather than from ``rst_ctl``.
+     - None. The structure was read from ``clock_reset.sv``,
+       ``reset_sync.sv`` and ``scripts/check_crossings.py``. No routed
+       figure of this path was taken, because the check has no way to
+       report it.
+     - open
+   * - P3
+     - Row L1 above says that the readies are loaded on the mid-cycle edge,
+       that a taken word reaches ctl one ctl cycle later than before, and
+       that the assertion in ``scheduler.sv`` stops the run when a ready is
+       high in the pool cycle before the mid-cycle edge. The RTL now loads
+       the readies on the shared edge, they are high in exactly that cycle,
+       and the assertion checks the other cycle. The row describes a design
+       that no longer exists, and its bad case, a ready loaded from the
+       inverted phase, is the present RTL.
+     - low
+     - Open. Reword L1's fix and covered-by columns to the present phase
+       and latency, as *Context store and scheduler*, section *Messages*,
+       already gives them, and repeat the bad case against the present
+       assertion.
+     - Reading ``scheduler.sv`` against row L1.
+     - open

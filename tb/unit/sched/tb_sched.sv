@@ -1173,6 +1173,16 @@ module tb_sched;
     end
   end
 
+  // Count results taken on a pool edge while the ctl domain is in reset
+  integer ctl_reset_takes = 0;
+  integer reset_offers = 0;
+  integer reset_updates = 0;
+  bit     offer_found = 1'b0;
+
+  always @(posedge clk_pool)
+    if (rst_ctl && ((track_beat_valid && track_beat_ready) || (acq_result_valid && acq_result_ready)))
+      ctl_reset_takes = ctl_reset_takes + 1;
+
   always @(posedge clk_ctl) begin
     if (!rst_ctl && protocol_error === 1'b1)
       protocol_errors = protocol_errors + 1;
@@ -1474,6 +1484,32 @@ module tb_sched;
     result("no protocol error", protocol_errors == 0, $sformatf("(%0d cycles)", protocol_errors));
     result("no queue overflow", overflows == 0, $sformatf("(%0d cycles)", overflows));
     result("no other testbench error", errors == 0, $sformatf("(%0d)", errors));
+
+    // Start a ctl reset just after the pool edge on which the beat ready rose
+    // under an offered beat. In the device the reset asserts there, because
+    // the pool-side stretch register that raises it is loaded on that edge.
+    $display("sched tb: ctl reset starting on the edge that raised a beat ready");
+    next_frame_known[50] = 1'b0;
+    host(COMMAND_ACQUIRE, 50, 50, number);
+    reset_updates = update_count[50];
+    for (int k = 0; k < 16 && update_count[50] == reset_updates; k++)
+      wait_cycles(PERIOD_CYCLES);
+    ctl_reset_takes = 0;
+    reset_offers = 0;
+    do begin
+      @(posedge clk_pool);
+      #100;
+      reset_offers = reset_offers + 1;
+    end while (!(track_beat_valid && track_beat_ready) && reset_offers < 400_000);
+    offer_found = track_beat_valid && track_beat_ready;
+    $display("sched tb: beat offer found after %0d pool cycles", reset_offers);
+    rst_ctl = 1'b1;
+    repeat (8) @(posedge clk_ctl);
+    #100;
+    rst_ctl = 1'b0;
+    wait_cycles(100);
+    result("no result taken while the ctl domain is in reset", offer_found && ctl_reset_takes == 0,
+           $sformatf("(offer found %b, %0d taken)", offer_found, ctl_reset_takes));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

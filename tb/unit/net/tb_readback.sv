@@ -239,7 +239,7 @@ module tb_readback;
     mismatches = 0;
     for (int slot = 0; slot < 64; slot++) begin
       read_register(16'h0440 + 16'(slot), value, answered);
-      if (!answered || value != {16'd0, chan.scale.gains.memory[{chan.scale.read_bank, 6'(slot)}]})
+      if (!answered || value != {16'd0, chan.scale.gains.checked.memory[{chan.scale.read_bank, 6'(slot)}]})
         mismatches++;
     end
     result("calibrated gains in use 8 us after the last write", mismatches == 0,

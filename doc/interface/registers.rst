@@ -139,9 +139,10 @@ A request that writes bit 2 of ``reset_request`` is answered before the
 clk_ctl reset takes effect. Every request that arrives after it, up to the
 reset, is neither executed nor answered. You must send such a request again
 after the reset, in a new session, and because it was never executed, it
-cannot take effect twice. A clk_pool reset that meets the response to the
-reset request can lose that response, and the clk_ctl reset then still
-follows.
+cannot take effect twice. A clk_pool reset that comes before the response to
+the reset request has started into the packet queue only delays it. One that
+comes after the response has started loses it, and the clk_ctl reset then
+still follows.
 
 The status flags are: bit 0 PLL locked, bit 1 ADC clock present, bit 2
 10 MHz present, bit 3 PPS present, bit 4 holdover, bit 5 unanchored, bit 6

@@ -138,14 +138,17 @@ response has left the packetizer, and the register file then asks for the
 clk_ctl reset. A response of an earlier request that is still queued carries
 no mark and releases nothing.
 
-A clk_pool reset resets the single-record link, which drops the marked
-response if it is in the link or being offered to it, and can drop the
-``response_sent`` pulse in its crossing. No later response could release the
-reset, because the bridge takes no request while it waits. The bridge
-therefore also drives ``response_sent`` while the clk_ctl side of that link
-is in reset after the bridge has begun to offer a marked response, and the
-clk_ctl reset follows at once. The marked response is then lost unless it had
-already left.
+A clk_pool reset resets the single-record link. The link takes no word
+while its clk_ctl side is in reset, so a marked response whose first word has
+not been taken when the reset comes waits in the bridge and is sent whole
+after it, and it releases the clk_ctl reset as usual. Once its first word has
+been taken, the reset drops the rest of the response with every packet in the
+link, and it can also drop the ``response_sent`` pulse in its crossing. No
+later response could release the reset, because the bridge takes no request
+while it waits. The bridge therefore also drives ``response_sent`` while the
+clk_ctl side of the link is in reset after the first word of a marked
+response has been taken, and the clk_ctl reset follows at once. The marked
+response is then lost unless it had already left.
 
 Record streams
 --------------

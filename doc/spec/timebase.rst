@@ -114,6 +114,15 @@ anchor is made when the PPS is declared lost. Its second still starts one
 ``pps_out`` are placed from that start. With the oscillator 120 ppm slow the
 anchor is made about 70,000 cycles (1.1 ms) after its second started.
 
+Anchors that are heard but refused (tap not set or a different tap) keep the
+PPS present, so no synthetic anchor is made while they arrive, however many
+seconds pass. When the PPS is then lost, the time base makes the missing
+synthetic anchors one per cycle, each one second after the one before, until
+the cycles since the start of the latest one are no more than one second plus
+the margin. The last of them can therefore be made up to one second plus the
+margin after its own second started, and so within the next second. Its
+index, second and current time are exact as for any synthetic anchor.
+
 ===========================  ================================================
 Quantity                     Source
 ===========================  ================================================
@@ -169,10 +178,17 @@ PPS output
 ``pps_output`` counts ``clk_pool`` cycles of the current second and drives
 ``pps_out`` high for the first 12,500,000 cycles (100 ms). Its period is twice
 the ``clk_ctl`` cycles per second. Every accepted anchor restarts the count at
-zero. A synthetic anchor is announced a little over one margin after the
-second it marks, so it restarts the count at twice that delay in ``clk_ctl``
-cycles (about 125,000), and the pulse keeps its place. The message crosses
-with ``ctl_to_pool``.
+zero.
+
+A synthetic anchor is announced one cycle after it is made, and restarts the
+count at twice ``second_offset``. This offset is the number of ``clk_ctl`` cycles from the
+start of the anchor's second to that cycle, taken modulo the ``clk_ctl``
+cycles per second, so the pulse keeps its place. Usually it is a little over
+one margin (about 62,500). Of a run of synthetic anchors made in consecutive
+cycles, only the last restarts the count, and its offset before the modulo
+can reach one second plus the margin. ``second_offset`` has 26 bits, enough
+for the count before the modulo. The message crosses with ``ctl_to_pool``.
+The same announcement triggers the status packet, so a run sends one.
 
 While anchored, the rising edge of ``pps_out`` follows the rising edge of the
 PPS input by the anchor path: capture, the handshake into ``clk_ctl``, one

@@ -436,16 +436,18 @@ module reg_bridge
 
   // Release a waiting ctl reset whose marked response is lost
   // A clk_pool reset drops the response with every packet in the link, and
-  // no later request is taken that could send another marked response.
-  logic marked_offered;
+  // no later request is taken that could send another marked response. The
+  // response is lost only once its first word has been taken, because until
+  // then the link takes nothing and the whole response is sent after it.
+  logic marked_taken;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl)
-      marked_offered <= 1'b0;
-    else if (state == B_SEND_DESCRIPTOR && descriptor_index == '0 && descriptor_out[6])
-      marked_offered <= 1'b1;
+      marked_taken <= 1'b0;
+    else if (state == B_SEND_DESCRIPTOR && descriptor_index == '0 && descriptor_out[6] && response_ready)
+      marked_taken <= 1'b1;
 
-  assign response_lost = marked_offered && response_link_rst && !rst_ctl;
+  assign response_lost = marked_taken && response_link_rst && !rst_ctl;
 
   // synthesis translate_off
   always @(posedge clk_ctl)

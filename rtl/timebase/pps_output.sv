@@ -6,7 +6,7 @@ module pps_output #(
     input  logic        clk_ctl,
     input  logic        rst_ctl,
     input  logic        second_valid,
-    input  logic [16:0] second_offset,
+    input  logic [25:0] second_offset,
     input  logic [31:0] second_cycles,
 
     input  logic        clk_pool,
@@ -17,14 +17,15 @@ module pps_output #(
 
   logic        second_ready;
   logic        second_at_pool;
-  logic [48:0] message;
+  logic [57:0] message;
   logic [32:0] period;
+  logic [32:0] last_count;
   logic [32:0] count;
   logic        running;
 
   // Carry each second start into clk_pool
   ctl_to_pool #(
-      .WIDTH(49)
+      .WIDTH(58)
   ) second_crossing (
       .clk_ctl   (clk_ctl),
       .rst_ctl   (rst_ctl),
@@ -43,9 +44,15 @@ module pps_output #(
   // reset, and the count runs unseen until the first second after a reset.
   assign period = {message[31:0], 1'b0};
 
+  // Register the last count of the second
+  // The register is one cycle behind the message, in the cycle in which
+  // the count is loaded and the compare is not used.
+  always_ff @(posedge clk_pool)
+    last_count <= period - 1'b1;
+
   // Count pool cycles of the second and realign on every anchor
   // A synthetic second is announced late, so the count restarts at the
-  // lateness and the pulse keeps its place.
+  // lateness, already taken modulo the second, and the pulse keeps its place.
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
       running <= 1'b0;
@@ -54,8 +61,8 @@ module pps_output #(
     end else begin
       if (second_at_pool) begin
         running <= 1'b1;
-        count   <= {15'd0, message[48:32], 1'b0};
-      end else if (count >= period - 1'b1) begin
+        count   <= {6'd0, message[57:32], 1'b0};
+      end else if (count >= last_count) begin
         count <= '0;
       end else begin
         count <= count + 1'b1;

@@ -45,7 +45,7 @@ module timebase
 
     // PPS out timing for clk_pool
     output logic          second_valid,
-    output logic [16:0]   second_offset,
+    output logic [25:0]   second_offset,
     output logic [31:0]   second_cycles,
 
     // time and flags
@@ -93,6 +93,7 @@ module timebase
   localparam int EXCESS_BITS      = $clog2(PPS_MARGIN_CYCLES + 2);
   localparam int SILENCE_BITS     = $clog2(SILENCE_CYCLES + 1);
   localparam int HEARD_BITS       = $clog2(PPS_WINDOW_CYCLES + 2);
+  localparam int OFFSET_BITS      = $clog2(48'(NOMINAL_CYCLES) + 48'(CYCLE_TOLERANCE) + 48'(PPS_MARGIN_CYCLES) + 48'd1);
   localparam logic [HEARD_BITS-1:0] HEARD_LIMIT = HEARD_BITS'(PPS_WINDOW_CYCLES + 1);
 
   logic        trim_valid;
@@ -201,6 +202,9 @@ module timebase
   logic [2:0]  second_phase;
   logic [28:0] groups_addend;
   logic        groups_carry;
+  logic        overdue;
+  logic        unannounced;
+  logic [OFFSET_BITS:0] offset_less_second;
 
   assign anchor_ready    = !rst_ctl;
   assign accept          = anchor_valid && !tap_not_set && anchor_tap == pps_tap;
@@ -239,7 +243,8 @@ module timebase
   assign excess_next        = {1'b0, stamp_next} - 50'(second_cycles);
   assign excess_over_margin = excess_next[48:EXCESS_BITS] != '0
                            || excess_next[EXCESS_BITS-1:0] >= EXCESS_BITS'(PPS_MARGIN_CYCLES + 1);
-  assign synthesize = have_anchor && pps_lost && !accept && !excess_next[49] && excess_over_margin;
+  assign overdue    = !excess_next[49] && excess_over_margin;
+  assign synthesize = have_anchor && pps_lost && !accept && overdue;
 
   // Test the measured second against its window
   assign sample_offset    = index_step - SAMPLE_LOW;
@@ -286,6 +291,7 @@ module timebase
       anchor_groups      <= GROUP_BITS'((NOMINAL_CYCLES - 1) / 5);
       anchor_phase       <= 3'((NOMINAL_CYCLES - 1) % 5);
       second_valid       <= 1'b0;
+      unannounced        <= 1'b0;
       pps_phase          <= '0;
       tick_groups        <= '0;
       tick_phase         <= '0;
@@ -335,6 +341,7 @@ module timebase
         latest_real  <= 1'b1;
         have_anchor  <= 1'b1;
         pending_set  <= 1'b0;
+        unannounced  <= 1'b0;
         if (!adc_in_reset && !adc_hold)
           unanchored <= 1'b0;
         second_valid <= 1'b1;
@@ -347,11 +354,26 @@ module timebase
         latest_index    <= synthetic_index;
         latest_second   <= latest_second + 1'b1;
         latest_real     <= 1'b0;
-        second_valid    <= 1'b1;
+        unannounced     <= 1'b1;
         tick_phase      <= tick_phase >= second_phase ? tick_phase - second_phase
                                                       : tick_phase + 3'd5 - second_phase;
+      end else if (unannounced && !overdue) begin
+        second_valid <= 1'b1;
+        unannounced  <= 1'b0;
       end
     end
+
+  // Announce a synthetic second once the anchors have caught up
+  // A run of synthetic anchors, one a cycle, follows a PPS loss after refused
+  // edges. Only the last is announced, in the cycle after it, when the count
+  // since its start is below one second plus the margin. The offset is that
+  // count modulo the second, so pps_out keeps its place even when the anchor
+  // comes after the next second has started.
+  assign offset_less_second = {1'b0, stamp_step[OFFSET_BITS-1:0]} - {1'b0, second_cycles[OFFSET_BITS-1:0]};
+
+  if (OFFSET_BITS > 26) begin : offset_width_check
+    $error("second_offset needs %0d bits", OFFSET_BITS);
+  end
 
   // Load the second number and the announcement offset
   // Each is read only behind its own flag or valid, so neither is reset.
@@ -361,8 +383,9 @@ module timebase
 
     if (accept)
       second_offset <= '0;
-    else if (synthesize)
-      second_offset <= stamp_step[16:0] - second_cycles[16:0];
+    else if (unannounced)
+      second_offset <= !offset_less_second[OFFSET_BITS] ? 26'(offset_less_second[OFFSET_BITS-1:0])
+                                                         : 26'(stamp_step[OFFSET_BITS-1:0]);
   end
 
   // Take the second from the 10 MHz once it has been measured

@@ -818,7 +818,7 @@ module corridor_top
   logic        second_set_write;
   logic [47:0] index_load;
   logic        second_valid;
-  logic [16:0] second_offset;
+  logic [25:0] second_offset;
   logic [31:0] second_cycles;
   logic [31:0] time_seconds;
   logic [31:0] time_ticks;

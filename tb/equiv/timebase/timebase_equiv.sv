@@ -34,7 +34,7 @@ module timebase_equiv
     output logic        reference_hold,
     output logic        reference_release,
     output logic        reference_second,
-    output logic [16:0] reference_offset,
+    output logic [25:0] reference_offset,
     output logic        reference_trim,
   output logic        late_start,
   output logic        load_shifted
@@ -48,7 +48,7 @@ module timebase_equiv
     logic         valid_from_valid;
     logic [41:0]  valid_from_frame;
     logic         second_valid;
-    logic [16:0]  second_offset;
+    logic [25:0]  second_offset;
     logic [31:0]  second_cycles;
     time_anchor_t time_anchor;
     logic [31:0]  time_seconds;
@@ -63,6 +63,9 @@ module timebase_equiv
 
   ports_t fresh;
   ports_t reference;
+  logic [16:0] copy_offset;
+
+  assign reference.second_offset = 26'(copy_offset);
 
   timebase #(
       .PPS_WINDOW_CYCLES(PPS_WINDOW_CYCLES),
@@ -143,7 +146,7 @@ module timebase_equiv
       .valid_from_valid (reference.valid_from_valid),
       .valid_from_frame (reference.valid_from_frame),
       .second_valid     (reference.second_valid),
-      .second_offset    (reference.second_offset),
+      .second_offset    (copy_offset),
       .second_cycles    (reference.second_cycles),
       .time_anchor      (reference.time_anchor),
       .time_seconds     (reference.time_seconds),
@@ -208,17 +211,51 @@ module timebase_equiv
   assign expected_frame = expected_load[47:6] + (expected_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
                                                                           : 42'(SETTLING_FRAMES));
 
+  // Announce only the last synthetic second of a run, one cycle late
+  // The new design waits until the count from the second's start is below
+  // one second plus the margin, and sends that count modulo the second,
+  // where the copy announces every synthetic anchor with its raw lateness.
+  logic        copy_overdue;
+  logic        copy_unannounced;
+  logic        expected_second;
+  logic [63:0] copy_count;
+  logic [25:0] expected_offset;
+
+  assign copy_overdue = !reference_design.stamp_excess[48] && reference_design.excess_over_margin;
+  assign copy_count   = 64'(reference_design.stamp_step);
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      copy_unannounced <= 1'b0;
+      expected_second  <= 1'b0;
+    end else begin
+      expected_second <= reference_design.accept || copy_unannounced && !reference_design.synthesize && !copy_overdue;
+      if (reference_design.accept)
+        copy_unannounced <= 1'b0;
+      else if (reference_design.synthesize)
+        copy_unannounced <= 1'b1;
+      else if (!copy_overdue)
+        copy_unannounced <= 1'b0;
+    end
+
+  always_ff @(posedge clk_ctl)
+    if (reference_design.accept)
+      expected_offset <= '0;
+    else
+      expected_offset <= 26'(copy_count >= 64'(reference_design.second_cycles)
+                             ? copy_count - 64'(reference_design.second_cycles) : copy_count);
+
   // Compare every port in every cycle
   // The frame and the offset are compared only with their valid, because
   // they are not reset and are undefined until first written.
   assign mismatch[0] = fresh.anchor_ready != reference.anchor_ready
                     || fresh.adc_hold != reference.adc_hold
                     || fresh.valid_from_valid != reference.valid_from_valid
-                    || fresh.second_valid != reference.second_valid;
+                    || fresh.second_valid != expected_second;
   assign mismatch[1] = fresh.index_load != expected_load;
   assign mismatch[2] = reference.valid_from_valid
                     && fresh.valid_from_frame != (index_shift == '0 ? reference.valid_from_frame : expected_frame);
-  assign mismatch[3] = reference.second_valid && fresh.second_offset != reference.second_offset;
+  assign mismatch[3] = expected_second && fresh.second_offset != expected_offset;
   assign mismatch[4] = fresh.second_cycles != reference.second_cycles
                     || fresh.oscillator_trim != reference.oscillator_trim;
   assign mismatch[5] = fresh.time_anchor != reference.time_anchor

@@ -749,6 +749,8 @@ module tb_net;
   int responses_seen;
   int parts_seen;
   int last_response_frame;
+  bit held_back;
+  int releases_in_reset;
 
   initial begin : cases
     $display("net tb: start");
@@ -1127,6 +1129,46 @@ module tb_net;
     repeat (400) @(posedge clk_ctl);
     next_frame(6000, got);
     result("response cut on its way into the link is not sent", !got, $sformatf("(sent %b)", got));
+    identification_known  = 1'b0;
+    packet_sequence_known = 1'b0;
+
+    // A marked response that a clk_pool reset meets before its first word is
+    // taken waits for the link, is sent whole and then releases the reset
+    releases = 0;
+    release_frames.delete();
+    operations.delete();
+    operation(1'b1, 16'h0004, 32'h4);
+    for (int k = 0; k < 24; k++)
+      operation(1'b0, 16'h0140 + 16'(k), 0);
+    build_request(72, 25, 0);
+    writes_mark = executed_writes;
+    send_frame(1'b0);
+    wait (executed_writes == writes_mark + 1);
+    @(negedge clk_pool);
+    rst_pool = 1'b1;
+    wait (dut.core.bridge.state == dut.core.bridge.B_SEND_DESCRIPTOR);
+    repeat (10) @(posedge clk_ctl);
+    held_back = dut.core.bridge.state == dut.core.bridge.B_SEND_DESCRIPTOR && dut.core.bridge.descriptor_index == '0;
+    releases_in_reset = releases;
+    @(negedge clk_pool);
+    rst_pool = 1'b0;
+    next_frame(40000, got);
+    ok = got;
+    if (got)
+      check_response("marked response held back by a pool reset", 72, 25, 0, ok);
+    result("marked response held back by a pool reset is sent after it", held_back && ok,
+           $sformatf("(held at its first word %b, sent %b)", held_back, got));
+    repeat (100) @(posedge clk_ctl);
+    result("marked response held back by a pool reset releases the reset once it is sent",
+           releases_in_reset == 0 && releases == 1 && reset_pending,
+           $sformatf("(%0d releases during the pool reset, %0d in all)", releases_in_reset, releases));
+    @(negedge clk_ctl);
+    rst_ctl = 1'b1;
+    reset_pending = 1'b0;
+    repeat (6) @(posedge clk_ctl);
+    @(negedge clk_ctl);
+    rst_ctl = 1'b0;
+    repeat (400) @(posedge clk_ctl);
     identification_known  = 1'b0;
     packet_sequence_known = 1'b0;
 

@@ -39,6 +39,8 @@ PULSE_LAG = 8
 TICK_TOLERANCE = 3
 LOAD_TOLERANCE = 4
 LOAD_STABLE = 74
+ANNOUNCE_LATE = 16
+ANNOUNCE_TOLERANCE = 3
 
 FLAG_NAMES = ("holdover", "reference_lost", "pps_lost", "unanchored", "tap_not_set")
 
@@ -147,6 +149,7 @@ class Expected:
     converts: list = field(default_factory=list)
     releases: list = field(default_factory=list)
     edges: list = field(default_factory=list)
+    announces: list = field(default_factory=list)
     ctl_resets: list = field(default_factory=list)
 
 
@@ -255,6 +258,7 @@ class Reference:
         self.second_clean = False
         self.pps_present = False
         self.tick_origin = None
+        self.last_synthetic = None
         self.gate_origin = None
         self.second_origin = None
         self.boundaries = 0
@@ -294,8 +298,10 @@ class Reference:
         if self.heard_any and self.pps_present:
             due.append((self.last_heard + PPS_WINDOW + 1, "pps_lost"))
         if self.have_anchor and self.heard_any:
-            due.append((max(self.latest.start + self.second_cycles + PPS_MARGIN, self.last_heard + PPS_WINDOW + 1),
-                        "synthesize"))
+            # a run of synthetic anchors that catches up makes one per cycle
+            run_next = -1 if self.last_synthetic is None else self.last_synthetic + 1
+            due.append((max(self.latest.start + self.second_cycles + PPS_MARGIN, self.last_heard + PPS_WINDOW + 1,
+                            run_next), "synthesize"))
         if not self.adc_clock_on and (self.adc_present or self.gap == "run"):
             due.append((self.adc_changed + SILENCE_CYCLES + 3, "adc_absent"))
         if self.adc_clock_on and not self.adc_present:
@@ -336,6 +342,7 @@ class Reference:
             self.latest = Anchor((self.latest.index + self.samples_per_second) & MASK48,
                                  (self.latest.second + 1) & MASK32, start, False)
             self.move_reference_point(cycle, start, self.latest.index)
+            self.last_synthetic = cycle
             self.tick_origin = start
             self.anchors_out(cycle, EXACT)
             self.restart_pulse(cycle, start)
@@ -399,6 +406,7 @@ class Reference:
     # PPS output
 
     def restart_pulse(self, cycle: int, phase: int) -> None:
+        self.expected.announces.append({"cycle": cycle, "phase": phase, "period": self.second_cycles})
         if not self.pool_in_reset:
             self.pool.append(("restart", cycle, phase, self.second_cycles))
 

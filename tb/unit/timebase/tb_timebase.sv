@@ -39,7 +39,7 @@ module tb_timebase
   logic         valid_from_valid;
   logic [41:0]  valid_from_frame;
   logic         second_valid;
-  logic [16:0]  second_offset;
+  logic [25:0]  second_offset;
   logic [31:0]  second_cycles;
   time_anchor_t time_anchor;
   logic [31:0]  time_seconds;
@@ -253,6 +253,8 @@ module tb_timebase
       $display("%0d pps_phase %0d", cycle, pps_phase);
     if (valid_from_valid)
       $display("%0d valid_from %0d", cycle, valid_from_frame);
+    if (second_valid)
+      $display("%0d second_start %0d %0d", cycle, second_offset, second_cycles);
     started        <= 1'b1;
     anchor_before  <= time_anchor;
     seconds_before <= time_seconds;

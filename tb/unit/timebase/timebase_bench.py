@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import reference  # noqa: E402
-from reference import FLAG_NAMES, LOAD_STABLE, LOAD_TOLERANCE, MASK42, SETTLING_FRAMES, TICK_TOLERANCE  # noqa: E402
+from reference import (ANNOUNCE_LATE, ANNOUNCE_TOLERANCE, FLAG_NAMES, LOAD_STABLE, LOAD_TOLERANCE, MASK42,  # noqa: E402
+                       SETTLING_FRAMES, TICK_TOLERANCE)
 
 
 class Tally:
@@ -44,7 +45,8 @@ def write_events(case: pathlib.Path, out: pathlib.Path) -> int:
     (out / "events.txt").write_text("\n".join(lines) + "\n")
     (out / "expected.json").write_text(json.dumps({
         "events": len(events), "levels": expected.levels, "edges": expected.edges, "probes": expected.probes,
-        "converts": expected.converts, "releases": expected.releases, "ctl_resets": expected.ctl_resets,
+        "converts": expected.converts, "releases": expected.releases, "announces": expected.announces,
+        "ctl_resets": expected.ctl_resets,
         "end": events[-1][0]}, indent=0) + "\n")
     (out / "reference.log").write_text("\n".join(model.log) + "\n")
     intervals = sum(len(items) for items in expected.levels.values())
@@ -54,9 +56,9 @@ def write_events(case: pathlib.Path, out: pathlib.Path) -> int:
     return 0
 
 
-def read_trace(path: pathlib.Path) -> tuple[dict, list, list, list, list, int | None]:
+def read_trace(path: pathlib.Path) -> tuple[dict, list, list, list, list, list, int | None]:
     series: dict[str, list[tuple[int, int]]] = {}
-    valid_from, pulses, probes, converts = [], [], [], []
+    valid_from, pulses, probes, converts, announces = [], [], [], [], []
     ended = None
 
     def add(name: str, cycle: int, value: int) -> None:
@@ -80,6 +82,8 @@ def read_trace(path: pathlib.Path) -> tuple[dict, list, list, list, list, int | 
             add(kind, cycle, values[0])
         elif kind == "valid_from":
             valid_from.append((cycle, values[0]))
+        elif kind == "second_start":
+            announces.append((cycle, values[0], values[1]))
         elif kind == "pps_out":
             pulses.append((cycle, values[0]))
         elif kind == "probe":
@@ -88,7 +92,7 @@ def read_trace(path: pathlib.Path) -> tuple[dict, list, list, list, list, int | 
             converts.append((cycle, values[0], values[1], values[2]))
         elif kind == "end":
             ended = values[0]
-    return series, valid_from, pulses, probes, converts, ended
+    return series, valid_from, pulses, probes, converts, announces, ended
 
 
 def value_at(changes: list[tuple[int, int]], cycle: int) -> int | None:
@@ -173,15 +177,43 @@ def check_pulses(expected: dict, pulses: list, tally: Tally) -> None:
     tally.check("pps_out", not stray, f"pps_out edges that the reference does not make: {stray[:6]}")
 
 
+def check_announces(expected: dict, announces: list, tally: Tally) -> None:
+    # a run of synthetic anchors, one a cycle, is announced once, for its last anchor
+    wanted: dict[int, dict] = {}
+    last = None
+    for item in sorted(expected["announces"], key=lambda entry: entry["cycle"]):
+        if last is not None and item["cycle"] - last <= 1:
+            del wanted[last]
+        wanted[item["cycle"]] = item
+        last = item["cycle"]
+    taken = [False] * len(announces)
+    for cycle, item in sorted(wanted.items()):
+        found = [number for number, (when, _, _) in enumerate(announces)
+                 if not taken[number] and cycle <= when <= cycle + ANNOUNCE_LATE]
+        if not tally.check("second_start", len(found) == 1, f"{len(found)} second starts announced in cycles "
+                           f"{cycle} to {cycle + ANNOUNCE_LATE}, expected one"):
+            continue
+        taken[found[0]] = True
+        when, offset, period = announces[found[0]]
+        want = (when - item["phase"]) % item["period"]
+        tally.check("second_start", abs(offset - want) <= ANNOUNCE_TOLERANCE and offset < period,
+                    f"second_offset {offset} at cycle {when} (period {period}), expected {want} "
+                    f"+-{ANNOUNCE_TOLERANCE} for the second that started at cycle {item['phase']}")
+    stray = [announces[number][0] for number, used in enumerate(taken) if not used]
+    tally.check("second_start", not stray, f"second starts announced at cycles {stray[:6]} that the reference "
+                f"does not make")
+
+
 def check_trace(case: pathlib.Path, folder: pathlib.Path) -> int:
     expected = json.loads((folder / "expected.json").read_text())
     tally = Tally(case.stem)
-    series, valid_from, pulses, probes, converts, ended = read_trace(folder / "trace.txt")
+    series, valid_from, pulses, probes, converts, announces, ended = read_trace(folder / "trace.txt")
     tally.check("run", ended == expected["events"], f"the run played {ended} of {expected['events']} events")
 
     check_levels(expected, series, tally)
     check_reloads(expected, series, valid_from, tally)
     check_pulses(expected, pulses, tally)
+    check_announces(expected, announces, tally)
 
     seen = {cycle: (seconds, ticks) for cycle, seconds, ticks in probes}
     for probe in expected["probes"]:

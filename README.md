@@ -174,20 +174,15 @@ closing lines, so any new failure in them still fails CI.
    The gate-level smoke test has not run to its end (Icarus compiled the
    netlist for over 49 minutes). Neither is in CI.
 8. **Beacon mode and 52 tracks** (the second release) are not built.
-9. **Time base corners.** If anchors are heard but refused and the PPS is
-   then lost, a run of synthetic anchors catches up several seconds, and the
-   last can start up to one second after its second began; `second_offset`
-   is 17 bits and wraps above 131,071 cycles, so `pps_out` would be
-   misplaced. No scenario reaches it. What the capture unit starts from after
-   a ctl reset during an ADC hold, which clears `index_load`, was not
-   examined (`runs/timebase-03-holdover.md`). The time base takes 1,687 LUT4
+9. **Time base corners.** What the capture unit starts from after a ctl
+   reset during an ADC hold, which clears `index_load`, was not examined
+   (`runs/timebase-03-holdover.md`). The time base takes 1,687 LUT4
    positions synthesized alone.
 10. **Register request rate.** The register document allows one request
     outstanding at a time, because back-to-back requests keep a response
     always waiting ahead of telemetry until loop updates are missed. The
     bound of about 390 us on telemetry's wait was worked out from the frame
-    times and not run. A pool reset that meets the marked response of a
-    pending ctl reset before its first word is taken loses that response.
+    times and not run.
 11. **CI time.** `.ci/run` took 1,312 s on a clean clone of commit 4968eb8
     (all 11 stages passed, no known miss in the top-level set), against the
     twenty-minute aim. The top-level stage is the longest (1,309 s), with

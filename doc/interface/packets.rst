@@ -172,7 +172,9 @@ Offset  Size  Field
 ======  ====  ==========================================================
 
 A status packet is sent after every PPS edge (or every 100,000,000 samples in
-holdover) and on a write to ``status_request``.
+holdover) and on a write to ``status_request``. When the time base makes up
+several missed seconds at once after a PPS loss, only the last of them is
+announced, so one status packet covers the whole catch-up.
 
 Acquisition result record
 -------------------------

@@ -39,6 +39,7 @@ run side by side, one core each.
 | `make model-tests` | pytest unit tests of the model | yes |
 | `make unit-tests` | every `tb/unit/*/run.sh` against the model | yes |
 | `make top-short` | the short top-level cases through the pins | yes |
+| `make four-state` | the four-state reset run of the behavioural netlist in Icarus (case `reset_idle`), failing on any unknown or floating output after reset | yes |
 | `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers) with its cone-by-cone proof, and nextpnr packing | yes |
 | `make netlist-proof` | the slower Yosys equivalence proof of the netlist step on the whole design (hours) | no |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
@@ -55,7 +56,7 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit 4968eb8 unless a row names another.
+This page describes the tree of commit cdd0b61 unless a row names another.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -64,19 +65,19 @@ section) that holds it, and every run record names the commit it was made on.
 | Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database | `make check-pins`, `doc/pins.rst` |
 | Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple; host and calibration gains cross whole into the idle bank of a two-bank gain RAM and take effect at a frame end | `runs/model-channelizer.md`, `runs/engine-05-multiplier-mode.md` |
 | ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `doc/io_budget.rst` |
-| Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model); a pass change now costs 9 cycles, a full search 0.699 s | `runs/model-acquisition.md`, `runs/pool-01-control-pipeline.md` |
+| Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model); a pass change now costs 8 cycles, a full search 0.699 s | `runs/model-acquisition.md`, `runs/area-01-pool-control.md` |
 | Fine hand-off search | built in the scheduler on a microcoded 16-bit datapath, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* and *Hand-off controller* in the scheduler specification, `make unit-sched` |
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback, sample time (index wrap included), scheduler (48 checks; `issue_behind_issue` now reaches its fault window), pool control, capture and deskew, register slice, time base (673 checks, holdover and reload race included) pass; channelizer passes 7 of 8 cases (known issue 3) | `make unit-tests` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (57 checks, the marked response that a pool reset meets included), sample time (index wrap included), pool control, capture and deskew, register slice, time base (881 checks, holdover, reload race and catch-up run included) pass; scheduler passes 48 of 49 checks (known issue 14) and channelizer 7 of 8 cases (known issue 3) | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/net-03-marked-response.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
-| Four-state reset run | no unknown output after reset (564 before the block RAM power-up contents were stated) | `tb/top/icarus_reset_check.sh`, `runs/ring-01-result-path.md` |
+| Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test | `scripts/netlist_local_proof.py`, `make flow-selftest` |
-| Units out of context at a third above their clock | met: engine 172.6 and 176.1 MHz against 167; tracking sequencer 181.46, acquisition group 179.99, pool control with engine shells 168.32; scheduler 183.02 (clk_pool) and 96.99 (clk_ctl, against 83); network core 175.19, 182.32, 170.68 and 174.49 on four seeds; ring packing 218.2, ring arbiter 217.8, acquisition records 358.2 and 134.0 (clk_ctl); time base 97.52 against 83 | `runs/engine-05-multiplier-mode.md`, `runs/pool-01-control-pipeline.md`, `runs/sched-01-pipeline.md`, `runs/net-02-packetizer.md`, `runs/ring-01-result-path.md`, `runs/timebase-03-holdover.md` |
-| Whole-device place and route | not met: the pipelined design does not place. On commit 1fac751 (84% of the slice logic cells, 69,243 FF) the static placer stayed in strict legalisation for over an hour on three runs, with and without the floorplan, and the heap placer found no legal placement; the flip-flops alone need at least 84% of the slices (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-07-pipelined.md`, `runs/pnr-06-floorplan.md` |
+| Units out of context at a third above their clock | met except one seed: engine 178.89 and 172.41 MHz against 167; tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 178.83 (clk_pool) and 88.21 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md`, `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
+| Whole-device place and route | not met: the design places but does not route. With 10,857 fewer flip-flops (71% of the slices by control set) commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds, but router1 still had about 170,000 arcs to route after 80 minutes on every seed and router2's overuse rose again after its fifth iteration (49,299 wires); two thirds of the overuse lies over the control units of the lower band (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-08-flip-flops-cut.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
@@ -100,38 +101,40 @@ Each item is open at the commit of this README. Testbenches that fail today
 run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
-1. **Whole-device timing.** The units now meet their clocks with a third to
-   spare out of context, but the pipelined design no longer places. On commit
-   1fac751 (69,243 FF, 70,337 slice logic cells, 84%) the static placer stayed
-   in strict legalisation for over an hour on two floorplanned seeds and
-   one without the floorplan, and the heap placer stopped with "Unable to find
-   legal placement". Counted by control set, the flip-flops alone need at
-   least 35,074 of the 41,820 slices (83.9%, against 75.1% before the
-   pipelining), so the registers added for timing took the room the placer
-   needs (`runs/pnr-07-pipelined.md`). No routed timing of the pipelined
-   design exists. The last routed design, commit 76df52e, was not
-   timing-driven and reached clk_pool 70.91 MHz against 125
-   (`runs/pnr-05-global-buffers.md`); nextpnr-ecp5 times every multiplier of a
-   DSP block against the block's first clock, which made an ADC path look like
-   an 8.91 ns crossing there, and the floorplan now gives each unit whole DSP
-   blocks (`runs/pnr-06-floorplan.md`). The floorplan binds only block RAM and
-   multipliers, because the static placer did not converge with logic held in
-   regions. The four-seed release run and a bitstream from a design that meets
-   timing are not shown.
-2. **Sizes above the plan.** The 14 engines take 34,871 LUT4 positions
-   (26,600 in the plan), about 2,500 each, and their delay line,
-   accumulators and readout are near their minimum for this architecture
-   (`runs/engine-02-flip-flop-trade.md` to `runs/engine-04-readout-mux.md`).
-   The scheduler takes 5,662 positions (4,000 in the plan); about 1,020 of
-   them stage a whole 307-bit context for the write-back, which a context
-   table split by field would remove (`runs/sched-01-pipeline.md`). The loop
-   processor takes 4,208 (3,500), the network 4,078 (4,000), the time base
-   1,856 (800), most of it the 48-bit index and anchor arithmetic that the
-   time base specification requires (`runs/timebase-02-size.md`,
-   `runs/timebase-03-holdover.md`), and the capture unit 1,408 (1,200), of
-   which the deskew trainer is about 1,150. Figures are from the synthesis
-   of commit 4968eb8. The block RAM is nearly all used (207 of 208 EBR).
-   Function was not cut.
+1. **Whole-device timing.** No routed timing of the pipelined design
+   exists. The flip-flop cuts of this round (69,286 to 58,429 FF, records
+   `runs/area-01-*.md` and `runs/area-02-ram-bypass.md`) let the design
+   place: commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds,
+   where commit 1fac751 had stayed in strict legalisation for over an hour.
+   It does not route. Router1 still had about 170,000 arcs to route after
+   80 minutes on every seed and was gaining about 5,000 per 1,000 s, and
+   router2's overused wires fell to 49,299 at its fifth iteration and then
+   rose. Two thirds of the overuse lies over the lower band of the
+   floorplan, where the scheduler, loop processor, pool control,
+   acquisition records and time base sit, and the engines above route with
+   little overuse (`runs/pnr-08-flip-flops-cut.md`). At 82% of the LUT4
+   positions these dense control units have no room to spread, so the next
+   step is to take LUT4 positions out, there and in the engines (known
+   issue 2), and give the lower band more rows. The placement estimates,
+   about 15% below routed figures on earlier netlists, were clk_pool 55.67
+   to 62.50 MHz and clk_ctl 50.09 to 52.77 MHz on four seeds of 138c6c1.
+   The last routed design, commit 76df52e, was not timing-driven and reached
+   clk_pool 70.91 MHz against 125 (`runs/pnr-05-global-buffers.md`).
+   nextpnr-ecp5 times every multiplier of a DSP block against the block's
+   first clock, and the floorplan gives each unit whole DSP blocks
+   (`runs/pnr-06-floorplan.md`). The four-seed release run and a bitstream
+   from a design that meets timing are not shown.
+2. **Sizes above the plan.** The 14 engines take 34,915 LUT4 positions
+   (26,600 in the plan), about 2,490 each; their lane accumulators, lane
+   readout multiplexers (about 550 LUT4 each) and readout arithmetic make up
+   most of it (`runs/area-01-engine.md`). The scheduler takes 5,165
+   positions (4,000 in the plan), the loop processor 4,079 (3,500), the
+   network 4,107 (4,000) and the time base 1,811 (800), most of it the 48-bit
+   index and anchor arithmetic that the time base specification requires
+   (`runs/timebase-02-size.md`). The whole design takes 67,878 LUT4
+   positions against about 50,700 LUTs in the plan. Figures are from the
+   synthesis of commit c8ce1a0 (`runs/pnr-08-flip-flops-cut.md`). The block
+   RAM is nearly all used (207 of 208 EBR). Function was not cut.
 3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    The channelizer specification refuses an input index jump of other than a
    multiple of 512 unless 160 idle cycles or an adc reset come first, and a
@@ -148,18 +151,25 @@ closing lines, so any new failure in them still fails CI.
    500 ms after a gap is likely missed. The narrow search keeps only lanes
    0, 7, 8, 9 and 15 of its 16-lane readout, so it does not search
    (`runs/model-narrow-search.md`). `gap_short` and `narrow_retask` run by
-   name outside CI and were run on the tree before the ADC deskew; they
-   match the model record for record there.
-5. **Timing detail not modelled by nextpnr.** 52 multipliers (24 energy
-   squares in the engines, 28 in the channelizer) register their inputs and
-   output but not the product; nextpnr times them as fully registered, so the
-   path through the multiplier array is not checked by the timing report.
+   name outside CI. `gap_short` matched the model (367 checks) on the engine
+   changes of this round alone; neither was run on the merged tree.
+5. **Timing detail not modelled by nextpnr.** The 28 multipliers of the
+   channelizer register their inputs and output but not the product;
+   nextpnr times them as fully registered, so the path through the
+   multiplier array is not checked by the timing report (the engines' energy
+   squares now use their pipeline register and are timed).
    `ring_ctrl` cannot be timed out of context, because nextpnr places its DQ
    input delays only at top-level pins. The hand-off search's own block RAMs,
    the result assembler's sums and the acquisition records' track-code
    lookup (7.46 ns against 12 ns on clk_ctl) still read block RAM without an
-   output register. The pool control meets 167 MHz out of context by about
-   1%.
+   output register. Out of context the pool control with engine shells
+   missed 167 MHz on seed 1 (162.36) and met it on seed 2 (178.19), on the
+   shared pass planner's paths; the loop processor keeps 10% over 83 MHz
+   (queue RAM into the multiplier), and the scheduler's clk_ctl 6% (88.21,
+   the search grid's read-modify-write through its block RAM output), after
+   this round's cuts. The ring controllers' new distributed RAM read path is
+   untimed like the rest of `ring_ctrl`, and `adc_capture` (the deskew
+   trainer) cannot be placed out of context either.
 6. **Full-length runs.** `make full-runs` runs the 48-track case with four
    cold searches, whose first 175 ms pass. The one run of the whole 1.2 s
    case (estimated at 3.5 to 4 hours) was ended from outside before it
@@ -172,12 +182,15 @@ closing lines, so any new failure in them still fails CI.
 7. **Coverage and gate level.** Line coverage of the top-level cases was
    about 72% against 90%, last measured before the hand-off search was built.
    The gate-level smoke test has not run to its end (Icarus compiled the
-   netlist for over 49 minutes). Neither is in CI.
+   netlist for over 49 minutes), and it likely no longer compiles, because
+   the testbench reaches `dut.net.core.rx_link_rst`, which the flattened
+   netlist does not keep; only the four-state run got the fix
+   (`runs/fourstate-01.md`). Neither is in CI.
 8. **Beacon mode and 52 tracks** (the second release) are not built.
 9. **Time base corners.** What the capture unit starts from after a ctl
    reset during an ADC hold, which clears `index_load`, was not examined
-   (`runs/timebase-03-holdover.md`). The time base takes 1,687 LUT4
-   positions synthesized alone.
+   (`runs/timebase-03-holdover.md`). A ctl reset or a refused edge in the
+   middle of a catch-up run was not simulated (`runs/timebase-04-catch-up.md`).
 10. **Register request rate.** The register document allows one request
     outstanding at a time, because back-to-back requests keep a response
     always waiting ahead of telemetry until loop updates are missed. The
@@ -204,3 +217,24 @@ closing lines, so any new failure in them still fails CI.
     consecutive clk_ctl cycles the first is lost. The crossing table of the
     resets specification is kept by hand; no script compares it with the
     RTL.
+14. **Review of the flip-flop cuts** (*Review of the flip-flop reductions*
+    in the design review). A ctl reset starts just after a shared edge, so
+    the scheduler's `track_beat_ready` and `acq_result_ready` stay high for
+    one more pool cycle and the pool can hand over a beat or result while
+    `rst_ctl` is high (row P1; the scheduler bench's new step fails, listed
+    in `tests/known_failures.txt`). The start of a ctl reset reaches
+    registers sampled on the mid-cycle pool edge through a reset pin that
+    nextpnr does not time, so the anchor and network-settings copies are not
+    bounded by the crossing check (row P2). Row L1 describes the ready timing
+    of before this round (row P3). All three are open.
+15. **Block RAM collisions left undefined.** Six scheduler, loop, filter
+    bank and register file RAMs and the tracking sequencer's RAMs no longer
+    carry a read-during-write bypass, on written arguments that no used read
+    meets a write. Simulation returns an inverted word on such a collision
+    in `simple_dual_port_ram` (not in the tracking sequencer's own RAMs), so
+    a used collision shows only where a testbench compares its effect; two
+    planted collisions (the ready scan, a staged register write) went
+    undetected. With `NO_RW_CHECK` set the RAM ignores `rd_clk`, and nothing
+    checks that a user has one clock. The scheduler specification says a
+    colliding read of an epoch-frame register returns either frame, which a
+    DP16KD does not promise (`runs/area-02-ram-bypass.md`).

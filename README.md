@@ -89,11 +89,13 @@ packing after the netlist step (`make pack`):
 | a7a1f3b | 36,743 | 13,710 | 503 | 67,181 (80%) | 62,087 | 207 | 113 | 68,547 (82%), with 360 local constant drivers |
 | df3e3b4 | 38,519 | 13,771 | 469 | 68,875 (82%) | 69,242 | 207 | 113 | 70,317 (84%), units pipelined, ADC deskew |
 | 4968eb8 | 38,711 | 13,794 | 469 | 69,113 (83%) | 69,286 | 207 | 113 | 70,565 (84%) |
+| 138c6c1 | 37,721 | 13,665 | 531 | 68,237 (82%) | 59,364 | 207 | 113 | 69,655 (83%), flip-flop copies removed |
+| cdd0b61 | 37,325 | 13,658 | 531 | 67,827 (81%) | 58,489 | 207 | 113 | 69,244 (82%), block RAM bypasses removed |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The last two rows come from the CI runs on clean clones of those commits.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, and the last two from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`).
 
 ## Known issues
 

@@ -19,9 +19,12 @@ one thread per seed, on 2026-12-23.
 | ce7b8c4 | 38,711 | 13,794 | 469 | 69,113 | 69,286 | 83.9% (netlist of 1fac751) | 70,565 (84%) |
 | 138c6c1 | 37,721 | 13,665 | 531 | 68,237 | 59,364 | 72.3% | 69,382 (82%) |
 | c8ce1a0 | 37,356 | 13,668 | 531 | 67,878 | 58,429 | 71.1% | 69,024 (82%) |
+| cdd0b61 | 37,325 | 13,658 | 531 | 67,827 | 58,489 | not counted | 68,973 (82%) |
 
 Commit 138c6c1 holds the cuts of *Area 01*; c8ce1a0 adds the block RAMs
-without a read-during-write bypass of *Area 02* and the four-state fixes.
+without a read-during-write bypass of *Area 02* and the four-state fixes,
+and cdd0b61 the time base catch-up fix of *Time base 04*, which was
+synthesized and packed but not placed.
 The flip-flops fell by 10,857 and the LUT4 positions by 1,235.
 
 | Unit | FF before | FF after (c8ce1a0) | LUT4 positions after | Record |

@@ -30,14 +30,14 @@ The flip-flops fell by 10,857 and the LUT4 positions by 1,235.
 | Unit | FF before | FF after (c8ce1a0) | LUT4 positions after | Record |
 |---|---|---|---|---|
 | engines (14) | 34,926 | 31,760 | 34,915 | *Area 01 engine* |
-| scheduler | 7,010 | 4,939 | 5,165 | *Area 01 sched*, *Area 02* |
-| pool.acquisition | 4,603 | 2,967 | 3,751 | *Area 01 pool control* |
-| pool.tracking | 2,636 | 1,521 | 938 | *Area 01 pool control* |
-| net | 3,627 | 3,242 | 4,107 | *Area 01 network and capture* |
-| capture | 1,287 | 984 | 925 | *Area 01 network and capture* |
-| loops | 2,970 | 2,480 | 4,079 | *Area 01 DSP units* |
-| chan | 2,571 | 1,969 | 4,005 | *Area 01 DSP units* |
-| ring_a, ring_b | 1,370, 1,326 | 1,233, 1,189 | 1,534, 1,496 | *Area 01 DSP units* |
+| scheduler | 7,010 | 4,939 | 5,165 | *Area 01: scheduler crossing registers*, *Area 02* |
+| pool.acquisition | 4,603 | 2,967 | 3,751 | *Area 01: pool control registers* |
+| pool.tracking | 2,636 | 1,521 | 938 | *Area 01: pool control registers* |
+| net | 3,627 | 3,242 | 4,107 | *Area 01: network, capture and record units* |
+| capture | 1,287 | 984 | 925 | *Area 01: network, capture and record units* |
+| loops | 2,970 | 2,480 | 4,079 | *Area 01: flip-flops of the loop processor, channelizer, ring controllers and time base* |
+| chan | 2,571 | 1,969 | 4,005 | *Area 01: flip-flops of the loop processor, channelizer, ring controllers and time base* |
+| ring_a, ring_b | 1,370, 1,326 | 1,233, 1,189 | 1,534, 1,496 | *Area 01: flip-flops of the loop processor, channelizer, ring controllers and time base* |
 
 ## Placement
 

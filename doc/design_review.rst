@@ -265,19 +265,19 @@ listed below.
        testbench written from the specification fails on every transfer. The
        rate of one word per ctl cycle is kept.
      - low
-     - *Context store and scheduler*, section *Messages*, now gives the
-       pool cycle of the readies and the latency as built. The RTL was kept,
-       because registering the taken word before its launch keeps the
-       pool-side handshake on flip-flops, and the added ctl cycle keeps the
-       rate of one word per ctl cycle and is within the room level traced
-       above. A simulation assertion in ``scheduler.sv`` stops the run when
-       either ready is high in the pool cycle before the mid-cycle edge,
-       where a taken word would be lost.
-     - Scheduler testbench (``tb/unit/sched/run.sh``), 48 passed, 0 failed,
-       and the top-level cases ``registers``, ``resets``,
-       ``reset_release``, ``reset_then_request`` and ``phy_management``, all
-       with the assertion. A copy whose beat ready is loaded from the
-       inverted phase stops at the assertion after 124 ns.
+     - The readies are now loaded on the shared edge, so they are high in
+       the pool cycle that ends on the mid-cycle edge. A word taken there goes
+       straight into the crossing's launch register and reaches ctl one pool
+       cycle after it was taken, and the ports move one word per ctl cycle.
+       *Context store and scheduler*, section
+       *Messages*, gives this timing. A simulation assertion in
+       ``scheduler.sv`` stops the run when either ready is high in the pool
+       cycle before the shared edge, where a taken word would meet no launch.
+     - Scheduler testbench (``tb/unit/sched/run.sh``), 49 passed, 0 failed,
+       and the top-level cases ``resets``, ``pll_loss``, ``reset_release``,
+       ``reset_then_request`` and ``registers``, all with the assertion. A
+       copy whose beat ready is loaded from the inverted phase stops at the
+       assertion after 132 ns.
      - met
    * - L2
      - The crossing table in *Clocks, resets and crossings* still lists the
@@ -436,22 +436,29 @@ collision there can only be seen by a check of its own, as ``track_seq`` and
        that the readies are high only while the ctl domain is out of reset.
        No data is lost that the reset would not drop anyway.
      - low
-     - Open. The pool side knows of the reset half a ctl cycle before it
-       asserts, because ``pool_request_seen`` is a clk_pool flip-flop loaded
-       on the mid-cycle edge before S, and ``ctl_hold`` follows it for 16
-       pool cycles. Export both from ``clock_reset`` and clear the inputs of
-       the two ready flip-flops with them, so that the readies stay
-       flip-flops and are low from S on. Until then the *Messages* text must
-       say that a word can be taken in the pool cycle in which the ctl reset
-       starts.
+     - ``clock_reset`` exports ``ctl_reset_early``, the OR of
+       ``pool_request_seen`` and ``ctl_hold``, which is high from the
+       mid-cycle edge before S until 16 pool cycles after it. It clears the
+       inputs of both ready flip-flops beside ``ctl_reset_at_pool``, so the
+       readies stay flip-flops, keep their phase and are low from S on.
+       ``ctl_reset_at_pool`` covers the rest of the reset, up to the release.
+       The readies no longer depend on ``rst_ctl`` reaching the first
+       mid-cycle edge after S in time, but the other samplers of row P2 still
+       do.
      - Scheduler testbench (``tb/unit/sched/run.sh``), step ``ctl reset
-       starting on the edge that raised a beat ready``: a beat is offered,
-       ``rst_ctl`` rises 0.1 ns after the pool edge that raised the ready,
-       and every transfer taken while ``rst_ctl`` is high is counted.
-       It ends with ``48 passed, 1 failed`` (1 taken). A scratch copy whose
-       readies were also cleared by ``rst_ctl`` ended with ``49 passed, 0
-       failed`` (0 taken).
-     - open, listed as a known failure
+       starting on the edge that would raise a beat ready``: the early copy
+       rises 0.1 ns after a mid-cycle edge under a beat that the old inputs
+       would make ready on the next shared edge S, ``rst_ctl`` rises 0.1 ns
+       after S, the copy is held for 16 pool cycles and ``rst_ctl`` is
+       released on the second ctl edge after that, as ``clock_reset`` does.
+       Every transfer taken while ``rst_ctl`` is high is counted. The bench
+       ends with ``49 passed, 0 failed`` (0 taken). A scratch copy without the
+       early copy in the ready inputs ended with ``48 passed, 1 failed`` (1
+       taken). The top-level cases ``resets``, ``pll_loss``,
+       ``reset_release``, ``reset_then_request`` and ``registers`` pass, and
+       the scheduler out of context reaches 186.43 MHz on clk_pool (against
+       167) and 94.38 MHz on clk_ctl (against 83).
+     - met
    * - P2
      - ``rst_ctl`` asserts through the asynchronous set of the ctl reset
        synchronizer, driven from ``ctl_stretch`` on clk_pool, and is sampled
@@ -497,9 +504,7 @@ collision there can only be seen by a check of its own, as ``track_seq`` and
        that no longer exists, and its bad case, a ready loaded from the
        inverted phase, is the present RTL.
      - low
-     - Open. Reword L1's fix and covered-by columns to the present phase
-       and latency, as *Context store and scheduler*, section *Messages*,
-       already gives them, and repeat the bad case against the present
-       assertion.
-     - Reading ``scheduler.sv`` against row L1.
-     - open
+     - Row L1 now gives the present phase and latency, and its bad case
+       was repeated against the present assertion.
+     - Row L1, covered-by column.
+     - met

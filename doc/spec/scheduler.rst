@@ -119,10 +119,13 @@ routing lies between the scheduler and the pool. The ports work as follows.
    * - ``track_beat_ready``, ``acq_result_ready``
      - Flip-flops loaded on the shared edge, so they are high only in the
        pool cycle after it, which ends on the mid-cycle edge, and only while
-       the room level is high and the ctl domain is out of reset. A word is
-       taken on the mid-cycle edge straight into the crossing's launch
-       register, so it reaches ctl one pool cycle after it was taken, and the
-       ports still move one word per ctl cycle. A simulation assertion in
+       the room level is high and the ctl domain is out of reset. A requested
+       ctl reset asserts just after a shared edge, so the readies are also
+       cleared by ``ctl_reset_early`` from ``clock_reset``, which rises on
+       the mid-cycle edge before it. A word is taken on the mid-cycle edge
+       straight into the crossing's launch register, so it reaches ctl one
+       pool cycle after it was taken, and the ports still move one word per
+       ctl cycle. A simulation assertion in
        ``scheduler.sv`` stops the run if either ready is high in the pool
        cycle before the shared edge.
    * - ``pool_job_abort``

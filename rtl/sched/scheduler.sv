@@ -13,6 +13,7 @@ module scheduler
     input  logic                  clk_pool,
     input  logic                  rst_pool,
     input  logic                  pool_phase,
+    input  logic                  ctl_reset_early,
 
     // correlator pool, clk_pool
     output logic                  track_job_valid,
@@ -206,16 +207,22 @@ module scheduler
   // Results
   // The readies are high in the pool cycle that ends on the mid-cycle edge,
   // so the crossings take a word on that edge straight into their launch
-  // registers. A word taken as a reset starts is dropped, as the pool drops
-  // its own.
+  // registers. A requested ctl reset asserts just after a shared edge, when
+  // ctl_reset_at_pool still holds the old value, so the readies are also
+  // cleared by the pool's own copy of the request, which is high from the
+  // mid-cycle edge before.
+  logic results_open;
+
+  assign results_open = !pool_phase && !ctl_reset_at_pool && !ctl_reset_early;
+
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk_pool or posedge rst_pool)
     if (rst_pool) begin
       track_beat_ready <= 1'b0;
       acq_result_ready <= 1'b0;
     end else begin
-      track_beat_ready <= !pool_phase && !ctl_reset_at_pool && room_at_pool[1];
-      acq_result_ready <= !pool_phase && !ctl_reset_at_pool && room_at_pool[0];
+      track_beat_ready <= results_open && room_at_pool[1];
+      acq_result_ready <= results_open && room_at_pool[0];
     end
   /* verilator lint_on SYNCASYNCNET */
 

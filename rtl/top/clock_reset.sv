@@ -19,7 +19,10 @@ module clock_reset (
     output logic rst_ctl,
     output logic rst_adc,
     output logic rst_rx,
-    output logic pool_phase
+    output logic pool_phase,
+
+    // requested ctl reset on clk_pool, ahead of rst_ctl
+    output logic ctl_reset_early
 );
 
   logic pll_clkop;
@@ -98,6 +101,7 @@ module clock_reset (
 
   assign ctl_stretch_start = pool_request_seen && ctl_stretch == 0;
   assign ctl_hold          = ctl_stretch != 0;
+  assign ctl_reset_early   = pool_request_seen || ctl_hold;
 
   // Synchronize each domain's release
   reset_sync pool_reset (

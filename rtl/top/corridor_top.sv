@@ -77,6 +77,7 @@ module corridor_top
   logic rst_adc;
   logic rst_rx;
   logic pool_phase;
+  logic ctl_reset_early;
   logic adc_clk;
   logic pool_reset_request;
   logic ctl_reset_request;
@@ -105,7 +106,8 @@ module corridor_top
       .rst_ctl           (rst_ctl),
       .rst_adc           (rst_adc),
       .rst_rx            (rst_rx),
-      .pool_phase        (pool_phase)
+      .pool_phase        (pool_phase),
+      .ctl_reset_early   (ctl_reset_early)
   );
 
   // ADC capture
@@ -676,6 +678,7 @@ module corridor_top
       .clk_pool             (clk_pool),
       .rst_pool             (rst_pool),
       .pool_phase           (pool_phase),
+      .ctl_reset_early      (ctl_reset_early),
       .track_job_valid      (track_job_valid),
       .track_job_ready      (track_job_ready),
       .track_job            (track_job),

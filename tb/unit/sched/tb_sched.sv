@@ -21,6 +21,7 @@ module tb_sched;
 
   logic rst_pool = 1'b1;
   logic rst_ctl = 1'b1;
+  logic ctl_reset_early = 1'b0;
   logic pool_phase_value;
 
   pool_phase phase_generator (
@@ -89,6 +90,7 @@ module tb_sched;
       .clk_pool              (clk_pool),
       .rst_pool              (rst_pool),
       .pool_phase            (pool_phase_value),
+      .ctl_reset_early       (ctl_reset_early),
       .track_job_valid       (track_job_valid),
       .track_job_ready       (track_job_ready),
       .track_job             (track_job),
@@ -1485,10 +1487,12 @@ module tb_sched;
     result("no queue overflow", overflows == 0, $sformatf("(%0d cycles)", overflows));
     result("no other testbench error", errors == 0, $sformatf("(%0d)", errors));
 
-    // Start a ctl reset just after the pool edge on which the beat ready rose
-    // under an offered beat. In the device the reset asserts there, because
-    // the pool-side stretch register that raises it is loaded on that edge.
-    $display("sched tb: ctl reset starting on the edge that raised a beat ready");
+    // Request a ctl reset on a mid-cycle edge under a beat that the next
+    // shared edge would make ready. This follows clock_reset: the pool's copy
+    // of the request is loaded on the mid-cycle edge, rst_ctl asserts just
+    // after the shared edge, the copy is held for 16 pool cycles, and rst_ctl
+    // releases on the second ctl edge after that.
+    $display("sched tb: ctl reset starting on the edge that would raise a beat ready");
     next_frame_known[50] = 1'b0;
     host(COMMAND_ACQUIRE, 50, 50, number);
     reset_updates = update_count[50];
@@ -1500,11 +1504,18 @@ module tb_sched;
       @(posedge clk_pool);
       #100;
       reset_offers = reset_offers + 1;
-    end while (!(track_beat_valid && track_beat_ready) && reset_offers < 400_000);
-    offer_found = track_beat_valid && track_beat_ready;
+    end while (!(!pool_phase_value && track_beat_valid && !track_beat_ready && dut.room_at_pool[1]
+                 && !dut.ctl_reset_at_pool) && reset_offers < 400_000);
     $display("sched tb: beat offer found after %0d pool cycles", reset_offers);
+    ctl_reset_early = 1'b1;
+    @(posedge clk_pool);
+    #100;
+    offer_found = track_beat_valid && pool_phase_value && reset_offers < 400_000;
     rst_ctl = 1'b1;
-    repeat (8) @(posedge clk_ctl);
+    repeat (16) @(posedge clk_pool);
+    #100;
+    ctl_reset_early = 1'b0;
+    repeat (2) @(posedge clk_ctl);
     #100;
     rst_ctl = 1'b0;
     wait_cycles(100);

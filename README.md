@@ -70,13 +70,13 @@ section) that holds it, and every run record names the commit it was made on.
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (57 checks, the marked response that a pool reset meets included), sample time (index wrap included), pool control, capture and deskew, register slice, time base (881 checks, holdover, reload race and catch-up run included) pass; scheduler passes 48 of 49 checks (known issue 14) and channelizer 7 of 8 cases (known issue 3) | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/net-03-marked-response.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (57 checks, the marked response that a pool reset meets included), sample time (index wrap included), pool control, capture and deskew, register slice, time base (881 checks, holdover, reload race and catch-up run included) pass; scheduler (49 checks, no result taken while the ctl side is in reset included) passes; channelizer passes 7 of 8 cases (known issue 3) | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/net-03-marked-response.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test | `scripts/netlist_local_proof.py`, `make flow-selftest` |
-| Units out of context at a third above their clock | met except one seed: engine 178.89 and 172.41 MHz against 167; tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 178.83 (clk_pool) and 88.21 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md`, `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
+| Units out of context at a third above their clock | met except one seed: engine 178.89 and 172.41 MHz against 167; tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
 | Whole-device place and route | not met: the design places but does not route. With 10,857 fewer flip-flops (71% of the slices by control set) commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds, but router1 still had about 170,000 arcs to route after 80 minutes on every seed and router2's overuse rose again after its fifth iteration (49,299 wires); two thirds of the overuse lies over the control units of the lower band (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-08-flip-flops-cut.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
@@ -167,9 +167,8 @@ closing lines, so any new failure in them still fails CI.
    output register. Out of context the pool control with engine shells
    missed 167 MHz on seed 1 (162.36) and met it on seed 2 (178.19), on the
    shared pass planner's paths; the loop processor keeps 10% over 83 MHz
-   (queue RAM into the multiplier), and the scheduler's clk_ctl 6% (88.21,
-   the search grid's read-modify-write through its block RAM output), after
-   this round's cuts. The ring controllers' new distributed RAM read path is
+   (queue RAM into the multiplier), and the scheduler's clk_ctl 14%
+   (94.38), after this round's cuts. The ring controllers' new distributed RAM read path is
    untimed like the rest of `ring_ctrl`, and `adc_capture` (the deskew
    trainer) cannot be placed out of context either.
 6. **Full-length runs.** `make full-runs` runs the 48-track case with four
@@ -219,16 +218,13 @@ closing lines, so any new failure in them still fails CI.
     consecutive clk_ctl cycles the first is lost. The crossing table of the
     resets specification is kept by hand; no script compares it with the
     RTL.
-14. **Review of the flip-flop cuts** (*Review of the flip-flop reductions*
-    in the design review). A ctl reset starts just after a shared edge, so
-    the scheduler's `track_beat_ready` and `acq_result_ready` stay high for
-    one more pool cycle and the pool can hand over a beat or result while
-    `rst_ctl` is high (row P1; the scheduler bench's new step fails, listed
-    in `tests/known_failures.txt`). The start of a ctl reset reaches
+14. **Ctl reset start not timed** (*Review of the flip-flop reductions*
+    in the design review, row P2). The start of a ctl reset reaches
     registers sampled on the mid-cycle pool edge through a reset pin that
     nextpnr does not time, so the anchor and network-settings copies are not
-    bounded by the crossing check (row P2). Row L1 describes the ready timing
-    of before this round (row P3). All three are open.
+    bounded by the crossing check. Rows P1 (a result taken while the ctl
+    side is in reset) and P3 are fixed; the scheduler bench checks P1 with a
+    procedural model of the reset sequence, not with `clock_reset` itself.
 15. **Block RAM collisions left undefined.** Six scheduler, loop, filter
     bank and register file RAMs and the tracking sequencer's RAMs no longer
     carry a read-during-write bypass, on written arguments that no used read

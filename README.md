@@ -56,7 +56,7 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit cdd0b61 unless a row names another.
+This page describes the tree of commit df30743 unless a row names another. Its synthesis figures are those of cdd0b61, whose RTL differs only in the scheduler readies of design review row P1.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 

@@ -70,10 +70,12 @@ Info:     161000 |    29488     131499 |  346   654 |    238039|       8.74     
 Info:     321000 |    85041     235720 |  411   589 |    199412|       7.77    1651.09|
 Info:     481000 |   152160     328021 |  305   693 |    175087|       7.95    3850.96|
 Info:     532000 |   174530     356398 |  467   533 |    168082|      27.11    4901.29|
+Info:     573000 |   193426     378404 |  471   529 |    163928|       8.12    5924.28|
 ```
 
-(seed 1 of 138c6c1; seeds 2 to 4 and both seeds of c8ce1a0 ran the same
-course and were stopped between 3,400 and 4,900 s). Netlist d, which did
+(seed 1 of 138c6c1, stopped at 5,924 s; seeds 2 to 4 were stopped at about
+3,500 s with 186,000 to 193,000 arcs left, and seeds 1 and 2 of c8ce1a0 at
+4,393 and 4,570 s with 162,530 and 168,940 left). Netlist d, which did
 route, had 59,541 arcs left at 2,169 s.
 
 Router2 (four threads) on the written placement of seed 1, with its settings

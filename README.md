@@ -137,6 +137,13 @@ closing lines, so any new failure in them still fails CI.
    positions against about 50,700 LUTs in the plan. Figures are from the
    synthesis of commit c8ce1a0 (`runs/pnr-08-flip-flops-cut.md`). The block
    RAM is nearly all used (207 of 208 EBR). Function was not cut.
+   `build/synth/usage.md` charges cells to units by Yosys's generated cell
+   names, which moves hundreds of positions between units (the register
+   file shows 793 positions and its constructs cost 1,410);
+   `scripts/lut_constructs.py` charges them by construct instead. Its study
+   of the control units ranks cuts worth about 1,000 to 1,500 positions in
+   all, less than half of what routing needs, so the engines must give the
+   rest (`runs/area-03-control-luts.md`).
 3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    The channelizer specification refuses an input index jump of other than a
    multiple of 512 unless 160 idle cycles or an adc reset come first, and a

@@ -204,13 +204,13 @@ closing lines, so any new failure in them still fails CI.
     always waiting ahead of telemetry until loop updates are missed. The
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
-11. **CI time.** `.ci/run` took 1,312 s on a clean clone of commit 4968eb8
-    (all 11 stages passed, no known miss in the top-level set), against the
-    twenty-minute aim. The top-level stage is the longest (1,309 s), with
-    telemetry8 simulating 140 ms through the pins on one core in 1,182 s;
-    the profile-guided build made it 1.74 times as fast
-    (`runs/tb-top-03-ci-time.md`), and the time base bench runs beside it in
-    the unit stage (723 s).
+11. **CI time.** `.ci/run` took 1,689 s on a clean clone of commit a97b967
+    (all 12 stages passed, the four-state run now among them), against the
+    twenty-minute aim, on a machine shared with other runs. The top-level
+    stage is the longest (1,689 s there, 1,331 s on 138c6c1), with
+    telemetry8 simulating 140 ms through the pins on one core; the
+    profile-guided build made it 1.74 times as fast
+    (`runs/tb-top-03-ci-time.md`).
 12. **Model gaps.** The detection, false-alarm and bit error runs use white
     Gaussian noise at the target level at slot level, without the channelizer
     in the path, and bit errors were counted at 45 dB-Hz only

@@ -71,7 +71,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (57 checks, the marked response that a pool reset meets included), sample time (index wrap included), pool control, capture and deskew, register slice, time base (881 checks, holdover, reload race and catch-up run included) pass; scheduler (49 checks, no result taken while the ctl side is in reset included) passes; channelizer passes 7 of 8 cases (known issue 3) | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/net-03-marked-response.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI on commit 086a2b4 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
@@ -160,8 +160,9 @@ closing lines, so any new failure in them still fails CI.
    500 ms after a gap is likely missed. The narrow search keeps only lanes
    0, 7, 8, 9 and 15 of its 16-lane readout, so it does not search
    (`runs/model-narrow-search.md`). `gap_short` and `narrow_retask` run by
-   name outside CI. `gap_short` matched the model (367 checks) on the engine
-   changes of this round alone; neither was run on the merged tree.
+   name outside CI. Both match the model record for record on commit
+   086a2b4 (`gap_short` 367 checks, both tracks back 3.5 and 2.6 ms after
+   the gap; `narrow_retask` 1,609 checks, 209 measurement records).
 5. **Timing detail not modelled by nextpnr.** The 28 multipliers of the
    channelizer register their inputs and output but not the product;
    nextpnr times them as fully registered, so the path through the

@@ -143,7 +143,12 @@ closing lines, so any new failure in them still fails CI.
    `scripts/lut_constructs.py` charges them by construct instead. Its study
    of the control units ranks cuts worth about 1,000 to 1,500 positions in
    all, less than half of what routing needs, so the engines must give the
-   rest (`runs/area-03-control-luts.md`).
+   rest (`runs/area-03-control-luts.md`). Carry-chain forms of the engines'
+   lane readout, operand selects and peak compare took the 14 engines from
+   34,914 to 31,898 positions in a trial synthesis, each block proven equal
+   to the expression it replaces, with 182.1 and 179.5 MHz out of context;
+   they were not simulated or routed and are not in the RTL
+   (`runs/area-03-engine-luts.md`).
 3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    The channelizer specification refuses an input index jump of other than a
    multiple of 512 unless 160 idle cycles or an adc reset come first, and a

@@ -210,10 +210,10 @@ closing lines, so any new failure in them still fails CI.
     always waiting ahead of telemetry until loop updates are missed. The
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
-11. **CI time.** `.ci/run` took 1,689 s on a clean clone of commit a97b967
+11. **CI time.** `.ci/run` took 1,574 s on a clean clone of commit bffbde4
     (all 12 stages passed, the four-state run now among them), against the
     twenty-minute aim, on a machine shared with other runs. The top-level
-    stage is the longest (1,689 s there, 1,331 s on 138c6c1), with
+    stage is the longest (1,574 s there, 1,331 s on 138c6c1), with
     telemetry8 simulating 140 ms through the pins on one core; the
     profile-guided build made it 1.74 times as fast
     (`runs/tb-top-03-ci-time.md`).

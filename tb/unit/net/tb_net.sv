@@ -233,6 +233,17 @@ module tb_net;
 
   byte unsigned frame[$];
 
+  // Reset the ctl side as the register file does, clearing its pending flag
+  task automatic reset_ctl_and_clear_pending();
+    @(negedge clk_ctl);
+    rst_ctl = 1'b1;
+    reset_pending = 1'b0;
+    repeat (6) @(posedge clk_ctl);
+    @(negedge clk_ctl);
+    rst_ctl = 1'b0;
+    repeat (400) @(posedge clk_ctl);
+  endtask
+
   task automatic put(input logic [63:0] value, input int count);
     for (int k = count - 1; k >= 0; k--)
       frame.push_back(value[8*k +: 8]);
@@ -1087,13 +1098,7 @@ module tb_net;
                      releases != 0 ? release_frames[0] : -1, last_response_frame));
 
     // Take the clk_ctl reset that the release asks for
-    @(negedge clk_ctl);
-    rst_ctl = 1'b1;
-    reset_pending = 1'b0;
-    repeat (6) @(posedge clk_ctl);
-    @(negedge clk_ctl);
-    rst_ctl = 1'b0;
-    repeat (400) @(posedge clk_ctl);
+    reset_ctl_and_clear_pending();
     next_frame(6000, got);
     result("request behind a reset request neither executed nor answered",
            !got && executed_reads == reads_mark + 3 && executed_writes == writes_mark + 1,
@@ -1120,13 +1125,7 @@ module tb_net;
     repeat (100) @(posedge clk_ctl);
     result("marked response lost to a pool reset releases the reset", releases != 0 && reset_pending,
            $sformatf("(%0d releases, pending %b)", releases, reset_pending));
-    @(negedge clk_ctl);
-    rst_ctl = 1'b1;
-    reset_pending = 1'b0;
-    repeat (6) @(posedge clk_ctl);
-    @(negedge clk_ctl);
-    rst_ctl = 1'b0;
-    repeat (400) @(posedge clk_ctl);
+    reset_ctl_and_clear_pending();
     next_frame(6000, got);
     result("response cut on its way into the link is not sent", !got, $sformatf("(sent %b)", got));
     identification_known  = 1'b0;
@@ -1162,13 +1161,7 @@ module tb_net;
     result("marked response held back by a pool reset releases the reset once it is sent",
            releases_in_reset == 0 && releases == 1 && reset_pending,
            $sformatf("(%0d releases during the pool reset, %0d in all)", releases_in_reset, releases));
-    @(negedge clk_ctl);
-    rst_ctl = 1'b1;
-    reset_pending = 1'b0;
-    repeat (6) @(posedge clk_ctl);
-    @(negedge clk_ctl);
-    rst_ctl = 1'b0;
-    repeat (400) @(posedge clk_ctl);
+    reset_ctl_and_clear_pending();
     identification_known  = 1'b0;
     packet_sequence_known = 1'b0;
 

@@ -87,7 +87,9 @@ Offset  Size  Field
 8       8     ADC sample index of the epoch (48 bits, upper 16 zero)
 16      4     epoch time, seconds
 20      4     epoch time, ticks
-24      4     dwell number of the track
+24      4     dwell number of the track's context, 0 at the first dwell
+              after a predict, retask or hand-off. A lost dwell counts,
+              a dwell reclaimed after a pool reset does not.
 28      2     prompt half-chip index at the epoch sample (2038)
 30      2     reserved, zero
 32      4     prompt code phase fraction ``psi`` at the epoch sample
@@ -171,8 +173,8 @@ Offset  Size  Field
 56      8     reserved, zero
 ======  ====  ==========================================================
 
-A status packet is sent after every PPS edge (or every 100,000,000 samples in
-holdover) and on a write to ``status_request``. When the time base makes up
+A status packet is sent after every accepted or synthetic anchor and on a
+write to ``status_request``. When the time base makes up
 several missed seconds at once after a PPS loss, only the last of them is
 announced, so one status packet covers the whole catch-up.
 
@@ -199,6 +201,8 @@ Offset  Size  Field
 40      4     detection threshold used, Q8.8
 44      4     reserved, zero
 ======  ====  ==========================================================
+
+For code 2, offsets 12 to 35 hold no result and are undefined.
 
 Every detected vehicle gets a second record with code 4 or 5 when its
 hand-off search ends. It has the layout above, and its header carries the

@@ -34,8 +34,8 @@ The register bridge keeps the response to the last executed request.
    the request executes), and clears the stored response. Every host session
    must begin with one.
 2. A request whose sequence number is not 0 and equals that of the stored
-   response is a retry. It is not executed, and the stored response is sent
-   again unchanged.
+   response is a retry, even if it is malformed. It is not executed, and the
+   stored response is sent again unchanged.
 3. Any other request is executed, and its response is stored.
 
 The first request of a new session therefore always executes, even when it
@@ -74,21 +74,26 @@ Offset  Size  Field
               field of every read
 ======  ====  ==========================================================
 
+A session start that holds a write is answered with status 2 and all ``n``
+operations as received, and none of its reads is executed.
+
 Note that a retry answer carries status 3, so the stored response is sent
 with only this field changed and the CRC recomputed.
 
 Register map
 ------------
 
-Every register except the gain, power and deskew result registers returns to
-its default after a clk_ctl reset, and the device MAC and IPv4 addresses
-default to zero. The gains, power sums and deskew results are kept through a
-clk_ctl reset. While the device IPv4 address is zero the image answers only
-register requests sent to the broadcast MAC address and IPv4 address 0.0.0.0,
-so a host always begins by writing the addresses. Unlisted addresses read as
-zero and ignore writes. ``rw`` registers read back
-what was written, ``ro`` are read-only and ``wo`` trigger an action and read
-as zero.
+The gain, power, deskew result and track staging registers keep their words
+through a clk_ctl reset. Every other register returns to its default, and the
+device MAC and IPv4 addresses default to zero. While the device IPv4 address
+is zero the image answers only register and ARP requests to IPv4 address
+0.0.0.0, sent to the broadcast or the device MAC address, so a host always
+begins by writing the addresses. Unlisted addresses read as zero and ignore
+writes. Bits outside a register's field read as zero and ignore writes, except
+in the track staging registers, which keep all 32 bits. ``rw`` registers read
+back what was written, ``ro`` are read-only, ``wo`` trigger an action and
+read as zero, and the ``spi`` register sends a serial frame on a write and
+reads the port's status.
 
 Global
 ~~~~~~
@@ -186,7 +191,7 @@ Address  Name                 Type  Content
                                     next PPS
 0x0211   snapshot_status      ro    bit 0 busy, bits 31:16 triggers refused
                                     while busy
-0x0212   adc_spi              rw    serial access to the ADC's registers
+0x0212   adc_spi              spi   serial access to the ADC's registers
 0x0213   deskew_start         wo    any write starts a deskew training
 0x0214   deskew_status        ro    deskew outcome (below)
 0x0220   deskew_pair_0 .. 12  ro    eye and tap of data pair 0 to 11 and
@@ -217,8 +222,9 @@ Bits   ``deskew_status``
 =====  ======================================================================
 Bits   ``deskew_pair_N``
 =====  ======================================================================
-6:0    first tap of the longest clean run in the last training
-14:8   last tap of that run
+6:0    first tap of the longest clean run in the last training, zero for a
+       pair without an eye
+14:8   last tap of that run, zero for a pair without an eye
 22:16  tap in use
 24     the run starts above tap 0 (low edge seen)
 25     the run ends below tap 127 (high edge seen)
@@ -229,6 +235,14 @@ The deskew registers and the taps in use keep their values across a clk_ctl
 reset, because the delay lines keep their taps. A training cut short by a
 reset starts again, and bit 0 of ``deskew_status`` stays set until one ends.
 After configuration and before the first training every pair shows bit 26.
+
+A write to ``adc_spi`` sends bits 23:0 as one 24-bit frame, MSB first, in SPI
+mode 0 (SCLK idle low, MOSI changing on the falling edge) at 3.9 MHz. A read
+gives bit 31 busy and in bits 7:0 the last eight bits sampled on ``adc_miso``.
+A write while bit 31 is set is dropped. MISO passes a two-flop synchronizer,
+so it is sampled two clk_ctl cycles (32 ns) before each rising edge of SCLK,
+and the ADC must drive it within 96 ns of the falling edge, less the pin and
+board delays.
 
 Channelizer
 ~~~~~~~~~~~
@@ -252,8 +266,9 @@ calibration, from the cycle after the write. The requantizer takes the new
 gain at a frame boundary, about 4.5 µs after the write and at the latest from
 the first frame that reaches it more than 8 µs after the write. Until then
 frames use the gain that the slot had before, so for up to 8 µs the register
-reads a gain that no frame has used yet. Writes less than 8 µs apart take effect together, within
-8 µs of the last of them. After a calibration the registers read the
+reads a gain that no frame has used yet. Writes that follow each other more
+closely than one copy takes (4.5 to 6.7 µs) take effect together, within 8 µs
+of the last of them. After a calibration the registers read the
 calibrated gains. A gain written while a calibration runs takes effect in the
 same way and is then replaced by the calibrated value when the calibration
 ends. A second write to ``calibrate`` while one is running is ignored.
@@ -282,8 +297,11 @@ processor section of the specification.
 Tracks
 ~~~~~~
 
-Track ``k`` (0 to 63) has 16 registers at ``0x1000 + 16k``. Offsets 0 to 9
-stage a command and offset 15 issues it.
+Track ``k`` (0 to 63) has 16 registers at ``0x1000 + 16k``. Offsets 0 to 7
+stage a command, offsets 8 and 9 report the track and offset 15 issues it.
+The staging registers read zero after configuration and are not cleared by a
+clk_ctl reset, so you write every staging word that a command uses before you
+issue it.
 
 ======  ===================  ====  =========================================
 Offset  Name                 Type  Content

@@ -51,8 +51,10 @@ MAC address or the broadcast address and which is one of the following:
   checksum and the device address, carrying UDP to port 50000 with a UDP
   length that fits inside the IPv4 total length.
 
-The UDP checksum is not checked. Every other frame is dropped. The receiver
-and the filter leave reset together, on the joint reset of the request path
+The UDP checksum is not checked. Every other frame is dropped. While the
+device IPv4 address is zero the image answers only register and ARP requests
+to IPv4 address 0.0.0.0, sent to the broadcast or the device MAC address.
+The receiver and the filter leave reset together, on the joint reset of the request path
 (see *Resets*). A frame that is already under way when they leave reset is
 dropped whole, and a frame whose preamble starts in the first ``rgmii_rxc``
 cycle after the release is received. An ARP request

@@ -169,8 +169,9 @@ what each reset alone does everywhere else.
      - The write head stays. At the release the time base sends
        ``valid_from_frame``, and every dwell before it is refused.
    * - Time base
-     - Records are unanchored until the next accepted anchor, and the gap is
-       counted (see *Time base*, section *Resets*).
+     - Records are unanchored until the next accepted anchor. An ADC clock gap
+       is counted, a requested adc reset is not (see *Time base*, section
+       *Resets*).
    * - Pool, scheduler, network
      - No change. Tracks whose dwells are refused continue as *Context store
        and scheduler* describes.
@@ -230,10 +231,11 @@ what each reset alone does everywhere else.
    * - Register file
      - Every register returns to its default, among them ``device_mac``,
        ``device_ip``, ``control`` and ``pps_tap``. Until you write them
-       again the image answers only broadcast frames to 0.0.0.0 and sends no
-       data packets. The ``adc_tap`` registers read 0, while the DELAYF taps
-       keep their settings. The gain and power registers keep their words,
-       which are held in block RAM without reset. ``reg_ready`` is high in
+       again the image answers only requests to 0.0.0.0 (see *Registers*,
+       section *Register map*) and sends no data packets. The ``adc_tap``
+       registers read 0, while the DELAYF taps keep their settings. The gain,
+       power and track staging registers keep their words, which are held in
+       RAM without reset. ``reg_ready`` is high in
        the first cycle after release.
    * - Register request path
      - Reset as one unit with its ``rgmii_rxc`` side (see *Network unit*,
@@ -317,8 +319,9 @@ Requests across a reset
        adc domain and sets the gains of the later slots, but it is not
        counted in ``calibrate_status``.
    * - Calibration running, adc reset
-     - Abandoned. ``calibrate_status`` bit 0 stays set and ``calibrate``
-       writes are ignored until a ctl reset (see *Known gaps*).
+     - Abandoned, and ``calibrate_status`` bit 0 is cleared. The next
+       ``calibrate`` write after the adc domain has left its reset starts a
+       new calibration.
    * - Snapshot armed or being written, adc reset
      - Lost, and no raw packets are sent for it.
    * - Snapshot held by the pool, adc reset
@@ -661,8 +664,6 @@ Known gaps
 The following outcomes of the present RTL break the port rule or a figure
 given elsewhere, and are not yet fixed:
 
-* An adc reset during a calibration leaves ``cal_running`` set in
-  ``corridor_top`` until a ctl reset.
 * An adc reset during a tap write can leave a DELAYF partway to its tap while
   ``pps_tap_applied`` reports the full value, and the time base then accepts
   anchors taken at the wrong tap.

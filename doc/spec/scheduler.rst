@@ -587,7 +587,12 @@ Generations and resets
 ----------------------
 
 A 4-bit generation register is zero after configuration, and no domain reset
-clears it. A pool reset and a ctl reset each advance it by one. Every job
+clears it. A pool reset and a ctl reset each advance it by one. The reset
+after configuration advances it once for the ctl reset, and once more when
+the scheduler still sees the pool in reset in the first cycle after the ctl
+reset ends, which depends on the phase of the PLL lock against the clocks. The
+first status record therefore shows generation 1 or 2 (2 in the testbench).
+Every job
 carries the generation that was current when it was issued, and the pool
 returns it in the result. S2 drops any result whose generation differs from
 the current one.

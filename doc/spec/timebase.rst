@@ -39,9 +39,7 @@ anchor when ``i`` minus its index, modulo 2\ :sup:`48`, is below 2\ :sup:`47`.
 Because the previous anchor is kept, a
 record whose epoch lies before a PPS edge that has already been anchored still
 gets the right second.
-The sample index of an epoch is 64 times its frame index plus the fixed
-capture and filter delay (parameter ``EPOCH_INDEX_OFFSET`` of the loop
-processor).
+The sample index of an epoch is 64 times its frame index.
 
 Status packets and register responses carry the current time instead. Its
 seconds are those of the latest anchor, and its ticks count 8 for every
@@ -89,8 +87,10 @@ cleared as follows.
 Bit  Flag                 Set                                     Cleared
 ===  ===================  ======================================  ======================================
 0    holdover             PPS or 10 MHz lost after an anchor      both present again
-1    10 MHz lost          a 1 ms gate outside 10,000 edges +-1%   a gate within the band
-2    PPS lost             no anchor heard for 1.001 s             an anchor heard
+1    10 MHz lost          configuration, ``clk_ctl`` reset, a     the next gate within the band
+                          1 ms gate outside 10,000 edges +-1%
+2    PPS lost             configuration, ``clk_ctl`` reset, no    the next anchor heard
+                          anchor heard for 1.001 s
 3    unanchored           ``clk_ctl`` reset, any ``adc_clk``      first accepted anchor taken while the
                           reset, ADC clock gap                    adc domain runs
 4    PPS tap not set      ``clk_ctl`` reset or reload             a write to ``pps_tap``
@@ -164,10 +164,20 @@ request, 200 cycles before the release. From that cycle until ``index_load``
 is written, anchors heard or made do not move the reference point, because
 the arithmetic adds the point to a count that runs from it. The release then
 becomes the reference point, so such an anchor is needed by no later reload.
-Note that the anchor's arrival in ``clk_ctl`` lags its PPS edge by the anchor
-path, so the reloaded index is low by about that delay, 7 samples in the
-testbench, plus the oscillator error over the gap (100 samples for 1 ppm over
-1 s). Every record stays flagged unanchored until the next accepted anchor,
+A reload from an anchor gives an index that is low by a fixed part plus the
+oscillator error since the anchor (100 samples for 1 ppm over 1 s). The fixed
+part is the anchor path, because the count starts when the anchor arrives in
+``clk_ctl`` and not at its PPS edge, plus the delay from the release to the
+first numbered sample through the ``adc_clk`` reset synchronizer and the index
+handshake. With an exact oscillator it is 23 to 26 samples in the testbench.
+A reload from a release has no fixed error, because that delay falls on both
+ends. Until an anchor is heard after configuration, the reference point is
+index 0 at the end of the PLL lock reset in ``clk_ctl``, while sample 0 is
+numbered only when the capture unit receives its first ``index_load``. Such a
+reload is off by the difference of the two delays, which depends on the
+power-up timing. It is 4 to 7 samples low in the testbench, and it is higher
+by the time that the ADC clock starts after the PLL has locked.
+Every record stays flagged unanchored until the next accepted anchor,
 and carries its sample index, so you can re-time flagged records from that
 anchor. A write of bit 1 of ``reset_request`` goes through the same hold and
 reload.
@@ -193,8 +203,10 @@ The same announcement triggers the status packet, so a run sends one.
 While anchored, the rising edge of ``pps_out`` follows the rising edge of the
 PPS input by the anchor path: capture, the handshake into ``clk_ctl``, one
 ``clk_ctl`` cycle and the crossing into ``clk_pool``. In the testbench this is
-108 ns, with up to one ``clk_ctl`` cycle (16 ns) of jitter from the handshake
-synchronizer. In holdover the output keeps its period from the pool clock.
+140 to 156 ns from pin to pin. The anchor reaches ``clk_pool`` on the
+``clk_ctl`` grid, so the delay varies over one ``clk_ctl`` cycle (16 ns) with
+the phase of the PPS edge. In holdover the output keeps its period from the
+pool clock.
 
 Resets
 ------

@@ -86,7 +86,7 @@ Register map
 The gain, power, deskew result and track staging registers keep their words
 through a clk_ctl reset. Every other register returns to its default, and the
 device MAC and IPv4 addresses default to zero. While the device IPv4 address
-is zero the image answers only register and ARP requests to IPv4 address
+is zero the image answers only register requests to IPv4 address
 0.0.0.0, sent to the broadcast or the device MAC address, so a host always
 begins by writing the addresses. Unlisted addresses read as zero and ignore
 writes. Bits outside a register's field read as zero and ignore writes, except

@@ -52,7 +52,7 @@ MAC address or the broadcast address and which is one of the following:
   length that fits inside the IPv4 total length.
 
 The UDP checksum is not checked. Every other frame is dropped. While the
-device IPv4 address is zero the image answers only register and ARP requests
+device IPv4 address is zero the image answers only register requests
 to IPv4 address 0.0.0.0, sent to the broadcast or the device MAC address.
 The receiver and the filter leave reset together, on the joint reset of the request path
 (see *Resets*). A frame that is already under way when they leave reset is

@@ -64,14 +64,33 @@ Until the first trim has been measured, the nominal 62,500,000 is used.
 
 The ADC clock is watched through ``adc_clock_divider``, a toggle at
 ``adc_clk`` / 16 (6.25 MHz) that has no reset, so it restarts by itself when
-the clock returns. After synchronization into ``clk_ctl``:
+the clock returns. The length of a stop of the ADC clock is the time between
+the ``adc_clk`` edges on either side of it less one period, which is how far
+it delays every later edge. After synchronization into ``clk_ctl``:
 
-=====================================  ==================================
+=====================================  ==========================================
 Condition                              Result
-=====================================  ==================================
-No toggle for 256 cycles (4.1 us)      ADC clock absent, gap starts
+=====================================  ==========================================
+No toggle for 7 cycles (112 ns)        ADC clock absent, gap starts
+Stop of 65 ns or longer                always seen, gap starts
+Stop shorter than 65 ns                can go unseen, and never seen at 15 ns or
+                                       less
 Toggles for 4,096 cycles (65.5 us)     ADC clock present again
-=====================================  ==================================
+=====================================  ==========================================
+
+A stop is seen only when it stretches one interval of the toggle past the
+silence limit, and the synchronizer can place either end of an interval one
+cycle early or late. The bounds hold for ``adc_clk`` and ``clk_ctl`` within
+0.1% of nominal, with 0.1 ns of peak jitter on every edge of each (see *I/O
+timing budgets*). A toggle interval then lies between 79.5 and 80.5 ns and a
+``clk_ctl`` cycle between 15.98 and 16.02 ns, and an interval of length
+``t`` is seen as at least floor(``t`` / 16.02 ns) - 1 and at most
+ceil(``t`` / 15.98 ns) + 1 cycles. While the clock runs, that is at most
+7 cycles, one short of a gap. A stop adds its length to one interval, which
+is seen as 8 cycles or more once the stop reaches 9 x 16.02 - 79.5 = 65 ns,
+and as 7 or fewer while the stop is no longer than 6 x 15.98 - 80.5 = 15 ns.
+A stop that is not seen leaves the sample index behind by the samples that
+the ADC did not take, at most 6, with no flag.
 
 The PPS is present while an anchor has been heard within the last
 62,562,500 cycles (1.001 s). Anchors count here even while they are not

@@ -60,6 +60,19 @@ def valid_from_frame(index_load: int) -> int:
     return ((index_load + 63) >> 6) + SETTLING_FRAMES
 
 
+# Samples from the return of the ADC clock after a gap to the first one that
+# the capture numbers, index_load: the 4,096 clk_ctl cycles of the return, the
+# 217 of the reload, and the divider, synchronizers, reset release and index
+# handshake on either side. The span covers every phase of those and both
+# clocks within 0.1% of nominal.
+RESTART_SAMPLES = (6_900, 6_945)
+
+
+def restart_indices(return_index: int) -> tuple[int, int]:
+    """Earliest and latest index_load after a gap whose first sample after the stop has return_index."""
+    return return_index + RESTART_SAMPLES[0], return_index + RESTART_SAMPLES[1]
+
+
 class TimeBase:
     """Anchor bookkeeping at the level of PPS events, in clk_ctl cycles."""
 
@@ -200,6 +213,11 @@ def self_check() -> int:
     anchor = base.anchor(125_001_000 + 2 * NOMINAL_CYCLES + 20)
     expect((anchor.second, anchor.index, anchor.previous_second) == (43, 305_000_090, 42),
            "late edge replaces its own synthetic anchor")
+
+    print("timebase: restart after a gap")
+    low, high = restart_indices(3_600_000)
+    expect(valid_from_frame(low) <= valid_from_frame(high) <= valid_from_frame(low) + 1,
+           f"valid-from frames {valid_from_frame(low)} and {valid_from_frame(high)} more than one frame apart")
 
     print("timebase: gap extrapolation")
     index = extrapolate_index(205_000_100, 31_250_000, 100_000_000, 62_500_000)

@@ -21,10 +21,6 @@ UPDATE_LATENCY_FRAMES = 2 * 3125
 # A dwell is issued once the ring head is this many frames past its end.
 READY_MARGIN_FRAMES = 4
 
-# After an ADC clock gap the ring serves frames from ceil(index / 64) plus
-# this many, where index is the sample index that the capture restarts from.
-VALID_FROM_FRAMES = 8
-
 # A retask that reaches the image this close to a dwell's issue may be applied
 # before or after that dwell, so the model refuses to decide it.
 RETASK_MARGIN_SAMPLES = 20_000
@@ -71,6 +67,8 @@ class SlotStream:
 
     def __init__(self, frames: np.ndarray, y_i: np.ndarray, y_q: np.ndarray):
         self.releases = []
+        self.unsure = []
+        self.undecided = []
         self.first = int(frames[0]) if len(frames) else 0
         self.count = int(frames[-1]) - self.first + 1 if len(frames) else 0
         self.present = np.zeros(self.count, dtype=bool)
@@ -85,17 +83,28 @@ class SlotStream:
 
     def get(self, slot: int, frame: int, count: int) -> np.ndarray | None:
         """Samples of frames frame .. frame + count - 1, or None when any is missing."""
+        for low, high in self.unsure:
+            if low <= frame < high:
+                self.undecided.append(f"a dwell from frame {frame} starts in frames {low} to {high - 1}, where the "
+                                      f"ring's valid-from after an ADC clock gap may fall")
         start = frame - self.first
         if start < 0 or start + count > self.count or not self.present[start:start + count].all():
             return None
         return self.data[start:start + count, slot, :].astype(np.int64)
 
     def restart(self, last: int, index: int) -> None:
-        """Refuse the frames up to the ring's valid-from when the samples after index last restart at index."""
+        """Refuse the frames up to the ring's valid-from after a gap between sample indices last and index.
+
+        The capture is held from the stop until the time base releases it, about 69 us after
+        the clock returns, so valid-from follows from index_load. A dwell that starts where
+        valid-from may fall cannot be decided.
+        """
         self.releases.append(index)
-        valid_from = -(-index // params.SLOTS) + VALID_FROM_FRAMES
+        earliest, latest = (timebase.valid_from_frame(load) for load in timebase.restart_indices(index))
+        if latest > earliest:
+            self.unsure.append((earliest, latest))
         start = max(0, last // params.SLOTS + 1 - self.first)
-        self.present[start:max(start, min(self.count, valid_from - self.first))] = False
+        self.present[start:max(start, min(self.count, latest - self.first))] = False
 
 
 def stream_from_stimulus(stimulus: pathlib.Path, first_index: int, gains: np.ndarray) -> SlotStream:
@@ -472,6 +481,8 @@ def run_scene(description: dict, stream: SlotStream, *, log=print) -> list[Track
         log(f"tracker: track {plan.track} slot {plan.slot} code {plan.code}, block at frame {plan.block_frame}")
         outcome = run_track(stream, plan, processor, anchors, description.get("pass_overhead",
                                                                               acquisition.PASS_OVERHEAD))
+        outcome.undecided += stream.undecided
+        stream.undecided = []
         log(f"tracker: track {plan.track}: {outcome.dwells} dwells, {outcome.lost} lost, {outcome.retasked} "
             f"retasks, {len(outcome.records)} records, stopped: {outcome.stopped}")
         outcomes.append(outcome)

@@ -179,12 +179,29 @@ def test_gap_refuses_dwells_before_valid_from():
     restart = last + 1 + 1_000
     stream.present[last // params.SLOTS + 1:restart // params.SLOTS + 1] = False
     stream.restart(last, restart)
-    valid_from = -(-restart // params.SLOTS) + 8
-    assert stream.present[valid_from - stream.first] and not stream.present[valid_from - 1 - stream.first]
+    earliest, latest = (timebase.valid_from_frame(load) for load in timebase.restart_indices(restart))
+    assert earliest >= -(-(restart + 6_900) // params.SLOTS) + 8 and latest - earliest <= 1
+    assert stream.present[latest - stream.first] and not stream.present[latest - 1 - stream.first]
     assert stream.present[last // params.SLOTS - stream.first]
     outcome, _ = run(stream)
     dwells = [record.dwell for record in measurements(outcome)]
     assert outcome.lost == 1 and 8 not in dwells and 9 in dwells
+
+
+def test_dwell_from_an_unsure_valid_from_is_not_decided():
+    stream = slot_stream(frame_of_dwell(20), None)
+    low, high = timebase.RESTART_SAMPLES
+
+    # Put the end of the refused dwell 8 between the earliest and latest valid-from
+    last = frame_of_dwell(8) * params.SLOTS + 100
+    target = frame_of_dwell(9)
+    restart = (target - 8) * params.SLOTS - (low + high) // 2
+    stream.present[last // params.SLOTS + 1:restart // params.SLOTS + 1] = False
+    stream.restart(last, restart)
+    earliest, latest = (timebase.valid_from_frame(load) for load in timebase.restart_indices(restart))
+    assert earliest <= target < latest
+    run(stream)
+    assert stream.undecided and f"from frame {target} " in stream.undecided[0]
 
 
 def test_gap_leaves_records_unanchored_until_the_next_pps():

@@ -5,7 +5,7 @@ module timebase
 #(
     parameter int          PPS_WINDOW_CYCLES = 62_562_500,
     parameter int          PPS_MARGIN_CYCLES = 62_500,
-    parameter int          SILENCE_CYCLES    = 256,
+    parameter int          SILENCE_CYCLES    = 7,
     parameter int          RETURN_CYCLES     = 4096,
     parameter int          SETTLING_FRAMES   = 8,
     parameter int          GATE_CYCLES       = 62_500,
@@ -141,7 +141,11 @@ module timebase
   );
 
   // Time the gaps between toggles of the divided clock
-  // The silence count stops at its limit, which is all it is compared with.
+  // While the clock runs, the synchronized toggle changes at least every
+  // 7 cycles, with a cycle of synchronizer resolution at either end, and a
+  // longer silence is a stop. The gap starts on the silence itself, because
+  // a stop too short to time still loses samples. The silence count stops at
+  // its limit, which is all it is compared with.
   assign silent = silence == SILENCE_BITS'(SILENCE_CYCLES);
 
   always_ff @(posedge clk_ctl)
@@ -529,7 +533,7 @@ module timebase
       valid_from_valid <= 1'b0;
       case (gap_step)
         G_RUN:
-          if (!adc_clock_present && silent) begin
+          if (silent) begin
             adc_hold  <= 1'b1;
             gap_count <= gap_count + 1'b1;
             gap_step  <= G_HOLD;

@@ -587,10 +587,9 @@ def main(argv: list[str] | None = None) -> int:
     values, by_request = check_responses(decoded, checks, tally)
     check_reads(values, by_request, checks, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
-    gaps = []
-    if checks["model_check"] or checks.get("gap_recovery_us"):
-        gaps = image_gaps(folder / description["stimulus"], checks, tally)
-        check_gap_recovery(decoded, checks, gaps or [], tally)
+    # Every gap unanchors the header times after it, so its place in the image is needed with or without tracks
+    gaps = image_gaps(folder / description["stimulus"], checks, tally)
+    check_gap_recovery(decoded, checks, gaps or [], tally)
     description["image_gaps"] = gaps or []
 
     if checks.get("handoff_within_us"):

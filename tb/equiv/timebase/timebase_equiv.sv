@@ -5,7 +5,7 @@ module timebase_equiv
 #(
     parameter int          PPS_WINDOW_CYCLES = 62_562_500,
     parameter int          PPS_MARGIN_CYCLES = 62_500,
-    parameter int          SILENCE_CYCLES    = 256,
+    parameter int          SILENCE_CYCLES    = 7,
     parameter int          RETURN_CYCLES     = 4096,
     parameter int          SETTLING_FRAMES   = 8,
     parameter int          GATE_CYCLES       = 62_500,

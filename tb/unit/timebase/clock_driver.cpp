@@ -33,6 +33,7 @@ int main(int argc, char** argv) {
     Clock ctl{0, 8000000};
     Clock reference;
     Clock divided;
+    int stops = 0;
     top->clk_pool = 0;
     top->clk_ctl = 0;
     top->ref_10m = 0;
@@ -67,6 +68,12 @@ int main(int argc, char** argv) {
         }
         if (top->divided_run != divided.run) {
             divided = Clock{now, top->divided_half_fs, 0, top->divided_run};
+        }
+
+        // Stop the ADC clock from this edge, which delays every later toggle
+        if (top->divided_stops != stops) {
+            divided.start += top->divided_stop_ps;
+            stops = top->divided_stops;
         }
     }
     top->final();

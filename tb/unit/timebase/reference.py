@@ -16,8 +16,10 @@ PPS_MARGIN = 62_500
 GATE_CYCLES = 62_500
 GATE_EDGES = 10_000
 SECOND_EDGES = 10_000_000
-SILENCE_CYCLES = 256
+SILENCE_CYCLES = 7
 RETURN_CYCLES = 4_096
+STOP_SEEN_NS = 65
+STOP_UNSEEN_NS = 15
 RELEASE_AHEAD = 200
 LATCH_AHEAD = 202
 SETTLING_FRAMES = 8
@@ -534,6 +536,8 @@ class Reference:
             self.adc_changed = cycle
             if not on:
                 self.index_truth = None
+        elif action == "adc_stop":
+            self.stop_clock(cycle, step["ns"])
         elif action == "request":
             self.event(cycle, "request")
             if self.gap == "run":
@@ -561,6 +565,28 @@ class Reference:
             self.event(cycle, "end")
         else:
             raise ValueError(f"unknown step {action}")
+
+    def stop_clock(self, cycle: int, stop_ns: float) -> None:
+        """Stop the ADC clock from this cycle, which delays every later toggle of the divided clock."""
+        stop_ps = round(stop_ns * 1000 * self.osc)
+        self.event(cycle, "adc_stop", stop_ps)
+        if STOP_UNSEEN_NS < stop_ns < STOP_SEEN_NS:
+            raise ValueError(f"a stop of {stop_ns} ns at cycle {cycle} may or may not be seen")
+        if stop_ns <= STOP_UNSEEN_NS:
+            # the capture misses the samples of the stop, and nothing else changes
+            base_cycle, base_index = self.index_truth
+            lost = round(stop_ns * NOMINAL_SAMPLES * self.adc * 1e-9)
+            self.index_truth = (base_cycle, (base_index - lost) & MASK48)
+            self.log.append(f"stop of {stop_ns} ns at cycle {cycle} not seen, {lost} samples lost")
+            return
+        if not self.adc_present or self.gap != "run":
+            raise ValueError(f"the stop at cycle {cycle} falls in a gap or before the clock is present")
+        absent = cycle + SILENCE_CYCLES + 3
+        self.advance(absent)
+        self.index_truth = None
+        self.run_timer(absent, "adc_absent")
+        self.adc_changed = cycle + round(stop_ps / CTL_PS)
+        self.log.append(f"stop of {stop_ns} ns at cycle {cycle} seen at about cycle {absent}")
 
     def convert(self, cycle: int, index: int) -> None:
         latest, previous = self.latest, self.previous

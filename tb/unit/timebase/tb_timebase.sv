@@ -13,7 +13,9 @@ module tb_timebase
     output int          reference_half_fs,
     output int          reference_run,
     output int          divided_half_fs,
-    output int          divided_run
+    output int          divided_run,
+    output int          divided_stop_ps,
+    output int          divided_stops
 );
 
   logic         rst_ctl = 1'b1;
@@ -112,12 +114,16 @@ module tb_timebase
   int      reference_runs = 0;
   int      divided_half = 0;
   int      divided_runs = 0;
+  int      divided_stop = 0;
+  int      divided_stop_count = 0;
 
   always_comb begin
     reference_half_fs = reference_half;
     reference_run     = reference_runs;
     divided_half_fs   = divided_half;
     divided_run       = divided_runs;
+    divided_stop_ps   = divided_stop;
+    divided_stops     = divided_stop_count;
   end
 
   // Play the event file, one clk_ctl cycle at a time
@@ -200,6 +206,10 @@ module tb_timebase
         "adc": begin
           divided_half <= int'(argument[0]);
           divided_runs <= divided_runs + 1;
+        end
+        "adc_stop": begin
+          divided_stop       <= int'(argument[0]);
+          divided_stop_count <= divided_stop_count + 1;
         end
         "probe": begin
           $display("%0d probe %0d %0d", cycle, time_seconds, time_ticks);

@@ -5,7 +5,7 @@ module timebase_reference
 #(
     parameter int          PPS_WINDOW_CYCLES = 62_562_500,
     parameter int          PPS_MARGIN_CYCLES = 62_500,
-    parameter int          SILENCE_CYCLES    = 256,
+    parameter int          SILENCE_CYCLES    = 7,
     parameter int          RETURN_CYCLES     = 4096,
     parameter int          SETTLING_FRAMES   = 8,
     parameter int          GATE_CYCLES       = 62_500,
@@ -392,7 +392,7 @@ module timebase_reference
       release_wait     <= release_wait - 1'b1;
       case (gap_step)
         G_RUN:
-          if (!adc_clock_present && silence >= 13'(SILENCE_CYCLES)) begin
+          if (silence >= 13'(SILENCE_CYCLES)) begin
             adc_hold  <= 1'b1;
             gap_count <= gap_count + 1'b1;
             gap_step  <= G_HOLD;

@@ -6,7 +6,8 @@ Every packet is an Ethernet II frame carrying IPv4 and UDP, sent by the MAC at
 don't-fragment bit set and an identification field that counts up by one per
 packet. The UDP checksum is sent as zero, which IPv4 allows, because the
 payload carries its own CRC. The image answers ARP requests for its own IPv4
-address and ignores every other frame type, and every IPv4 packet that is not
+address once that address is set (never for 0.0.0.0) and ignores every other
+frame type, and every IPv4 packet that is not
 UDP to its register port.
 
 Data packets (measurement, telemetry, raw snapshot, status and acquisition

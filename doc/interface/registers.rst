@@ -135,7 +135,9 @@ Address  Name                 Type  Content
 =======  ===================  ====  ========================================
 
 A ``mdio_command`` written while ``mdio_status`` shows busy is refused and
-sets bit 29, which the next accepted command clears. A frame takes 64 MDC
+sets bit 29, which the next accepted command clears. Busy also shows for up
+to 16 clk_ctl cycles after a clk_ctl reset that cut a frame, while MDC ends
+its high phase. A frame takes 64 MDC
 periods (32.8 µs), so you poll ``mdio_status`` until bit 31 is clear before
 you read bits 15:0. The PHY is also held in reset for 16.8 ms after
 configuration, and a clk_ctl reset leaves it alone.
@@ -290,8 +292,8 @@ Address  Name                 Type  Content
 0x0816   cn0_threshold        rw    bits 15:0, 1/256 dB-Hz, default 7,680
 =======  ===================  ====  ========================================
 
-An acquisition is detected when ``best_energy * cells * 256 >= T *
-energy_sum``. The loop registers are the shifts and thresholds of the loop
+An acquisition is detected when ``energy_sum`` is not zero and
+``best_energy * cells * 256 >= T * energy_sum``. The loop registers are the shifts and thresholds of the loop
 processor section of the specification.
 
 Tracks

@@ -53,8 +53,8 @@ MAC address or the broadcast address and which is one of the following:
 
 The UDP checksum is not checked. Every other frame is dropped. While the
 device IPv4 address is zero the image answers only register requests
-to IPv4 address 0.0.0.0, sent to the broadcast or the device MAC address.
-The receiver and the filter leave reset together, on the joint reset of the request path
+to IPv4 address 0.0.0.0, sent to the broadcast or the device MAC address,
+and no ARP request. The receiver and the filter leave reset together, on the joint reset of the request path
 (see *Resets*). A frame that is already under way when they leave reset is
 dropped whole, and a frame whose preamble starts in the first ``rgmii_rxc``
 cycle after the release is received. An ARP request
@@ -336,6 +336,12 @@ read value for ``mdio_status`` (see *Registers*). MDC is
 clk_ctl divided by 32 (1.95 MHz). MDIO changes at the falling MDC edge and is
 sampled just before the rising edge. ``mdio_read_valid`` pulses with the read
 value at the end of a read.
+
+A clk_ctl reset ends a frame at once and releases MDIO, but a high MDC phase
+that it meets runs on for another half period (16 cycles) before MDC falls,
+and the master takes no command until then. Every MDC phase therefore lasts
+at least 256 ns, against the 160 ns minimum of clause 22, and a cut frame
+ends without a runt clock edge.
 
 ``phy_reset_n`` is held low for ``PHY_RESET_CYCLES`` ctl cycles (2^20 cycles,
 16.8 ms) after configuration and after every ``phy_reset_request`` pulse,

@@ -107,11 +107,15 @@ Detection threshold
 
 After the last pass, the acquisition reports the best cell, the sum of every
 cell energy and the number of cells. A vehicle is detected when
+``energy_sum`` is not zero and
 
 ``best_energy * cells * 256 >= T * energy_sum``
 
 where ``T`` is an unsigned Q8.8 register. ``energy_sum / cells`` estimates the
-mean noise cell energy, which the signal raises by less than 0.2%.
+mean noise cell energy, which the signal raises by less than 0.2%. Both
+sides are zero when every cell is, as in a slot whose gain is 0 or behind a
+dead ADC input, and the first condition keeps such a search from being
+detected.
 
 In noise only, a cell energy is the sum of four squared complex sums, so it
 follows a chi-square distribution with 8 degrees of freedom, and its mean is

@@ -260,7 +260,8 @@ what each reset alone does everywhere else.
        the dropped results restart at 0. The generation advances.
    * - PHY
      - ``phy_reset_n`` stays high, so the link stays up. An MDIO frame in
-       progress is cut.
+       progress is cut, and a high MDC phase that the reset meets lasts
+       another 16 cycles before MDC falls.
 
 ``rgmii_rxc``
 ~~~~~~~~~~~~~

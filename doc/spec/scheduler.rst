@@ -354,8 +354,9 @@ runs the following steps:
 #. It adds the lane energy of every beat to its grid of 32 bins by 16 lanes
    in block RAM, the first period writing and the others adding.
 #. It scans the grid in bin-then-lane order, keeps the first largest cell
-   and the sum of all cells, and confirms with
-   ``best * cells * 256 >= T * sum`` where ``T`` comes from the threshold table.
+   and the sum of all cells, and confirms when ``sum`` is not zero and
+   ``best * cells * 256 >= T * sum``, where ``T`` comes from the threshold
+   table.
 #. When confirmed, it forms the lag ``(q + 8 - lane) mod 2046`` and the
    carrier word and code rate of bin ``b`` plus the best fine bin, and steps
    the new code from block sample 0 to its first epoch at or after the ring
@@ -458,7 +459,7 @@ search, a bank of scratch words and a bank of constants. Each word of an
 operation takes two cycles, one in which both operands are read and one in
 which they are added and the sum is written, and a carry runs from word to
 word, so a 42-bit frame takes three words and six cycles. Its program of
-336 words sits in a second block RAM of 512 words of 36 bits. The RTL
+338 words sits in a second block RAM of 512 words of 36 bits. The RTL
 assembles it at elaboration from the routine listed in
 ``rtl/sched/handoff.sv``, so the program needs no generated file. A control
 word (a jump, call, return, loop step, action or the choice of the next

@@ -265,8 +265,8 @@ def search_vector(block: np.ndarray, command: Command, overhead: int = PASS_OVER
 # Detection rule
 
 def passes_threshold(best_energy: int, cells: int, energy_sum: int, threshold: int) -> bool:
-    """best_energy * cells >= T * energy_sum, T in Q8.8."""
-    return best_energy * cells << THRESHOLD_FRACTION_BITS >= threshold * energy_sum
+    """best_energy * cells >= T * energy_sum with a non-zero sum, T in Q8.8."""
+    return energy_sum != 0 and best_energy * cells << THRESHOLD_FRACTION_BITS >= threshold * energy_sum
 
 
 def detected(result: SearchResult, threshold: int) -> bool:

@@ -68,6 +68,8 @@ module mac_rx
   // comparison is registered first and applied in the cycle after its byte,
   // which keeps the wide compares off the flag logic. The device address is
   // compared once for the IPv4 destination and once for the ARP target.
+  // While the device IPv4 address is zero no ARP request is answered, so an
+  // image without an address never claims 0.0.0.0.
   logic        mac_device_high;
   logic        mac_broadcast_high;
   logic        destination_ok;
@@ -79,6 +81,7 @@ module mac_rx
   logic        checked;
   logic        header_done;
   logic        address_match;
+  logic        address_unset;
   logic        version_match;
   logic        protocol_match;
   logic        fragment_clear;
@@ -94,6 +97,7 @@ module mac_rx
     checked        <= byte_valid;
     header_done    <= byte_valid && at_offset[HEAD_BYTES-1];
     address_match  <= current == device_ip;
+    address_unset  <= device_ip == '0;
     version_match  <= byte_data == 8'h45;
     protocol_match <= byte_data == 8'd17;
     fragment_clear <= current[13:0] == '0;
@@ -134,9 +138,9 @@ module mac_rx
           || (at_offset[38] && !port_match) || (at_offset[41] && !length_fits))
         ip_good <= 1'b0;
 
-      // ARP request for the device address
+      // ARP request for the device address, once it has one
       if ((at_offset[16] && !word_0001) || (at_offset[18] && !word_0800) || (at_offset[20] && !word_0604)
-          || (at_offset[22] && !word_0001) || (header_done && !address_match))
+          || (at_offset[22] && !word_0001) || (header_done && (!address_match || address_unset)))
         arp_good <= 1'b0;
     end
 

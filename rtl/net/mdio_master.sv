@@ -24,6 +24,10 @@ module mdio_master
 
   logic                  busy;
   logic                  reading;
+  logic                  clock_high;
+  logic                  clock_next;
+  logic [HALF_PERIOD-1:0] tail;
+  logic [HALF_PERIOD-1:0] tail_next;
   logic [PHASE_BITS-1:0] phase;
   logic [5:0]            bit_index;
   logic [31:0]           frame;
@@ -35,7 +39,7 @@ module mdio_master
       .q  (mdio_sampled)
   );
 
-  assign command_ready = !busy && !rst_ctl;
+  assign command_ready = !busy && !rst_ctl && tail == '0;
 
   // Shift one frame out, MDC low for the first half of every bit
   // Output bits change at the falling MDC edge and read bits are taken just
@@ -48,7 +52,6 @@ module mdio_master
       reading    <= 1'b0;
       phase      <= '0;
       bit_index  <= '0;
-      mdc        <= 1'b0;
       mdio_out   <= 1'b1;
       mdio_drive <= 1'b0;
       read_valid <= 1'b0;
@@ -56,7 +59,6 @@ module mdio_master
       read_valid <= 1'b0;
 
       if (!busy) begin
-        mdc <= 1'b0;
         if (command_valid) begin
           busy      <= 1'b1;
           reading   <= !command.write;
@@ -70,7 +72,6 @@ module mdio_master
 
         // Drive the next bit at the falling edge
         if (phase == '0) begin
-          mdc        <= 1'b0;
           mdio_out   <= !bit_index[5] || frame[31];
           mdio_drive <= !reading || bit_index < 6'd46;
         end
@@ -78,9 +79,6 @@ module mdio_master
         // Sample just before the rising edge
         if (phase == PHASE_BITS'(HALF_PERIOD - 1) && reading && bit_index >= 6'd48)
           read_data <= {read_data[14:0], mdio_sampled};
-
-        if (phase == PHASE_BITS'(HALF_PERIOD))
-          mdc <= 1'b1;
 
         // Step to the next bit
         if (phase == PHASE_BITS'(2 * HALF_PERIOD - 1)) begin
@@ -95,5 +93,28 @@ module mdio_master
         end
       end
     end
+
+  // Rise at mid-bit and fall at the bit start while a frame runs
+  always_comb
+    if (rst_ctl || !busy || phase == '0)
+      clock_next = 1'b0;
+    else if (phase == PHASE_BITS'(HALF_PERIOD))
+      clock_next = 1'b1;
+    else
+      clock_next = clock_high;
+
+  // Let a high MDC phase that a ctl reset cuts run on for a half period
+  // A runt MDC pulse could clock the PHY with whatever MDIO then holds. The
+  // tail fills in the reset cycle that finds MDC high and empties one bit a
+  // cycle, which also clears an unknown power-up state, and no command is
+  // taken until it is empty.
+  assign tail_next = rst_ctl && clock_high ? '1 : tail >> 1;
+
+  // Register MDC from the next states, so the hand-over to the tail cannot glitch
+  always_ff @(posedge clk_ctl) begin
+    clock_high <= clock_next;
+    tail       <= tail_next;
+    mdc        <= clock_next || tail_next[0];
+  end
 
 endmodule

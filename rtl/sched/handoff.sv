@@ -621,7 +621,9 @@ module handoff
     `HANDOFF_PUT(move(own(SLOT_CODE), source(FROM_CONTEXT, 2), 1))
     `HANDOFF_PUT(move(own(BLOCK), source(FROM_RESULT, 0), 3, WRITE_ALWAYS, 1'b1))
 
-    // Apply best_energy * cells * 256 >= T * energy_sum to the result
+    // Apply best_energy * cells * 256 >= T * energy_sum with a non-zero sum to the result
+    // The compare takes its carry in only from a non-zero sum, so with a
+    // zero sum it asks for a best cell above zero, which no such result has.
     `HANDOFF_PUT(move(scratch(MULTIPLICAND), source(FROM_RESULT, 3), 3))
     `HANDOFF_PUT(move(scratch(MULTIPLICAND + 3), constant(C_ZERO), 2))
     `HANDOFF_PUT(move(scratch(MULTIPLIER), source(FROM_SUMS, 0), 3))
@@ -634,7 +636,8 @@ module handoff
     `HANDOFF_PUT(move(scratch(MULTIPLIER + 2), source(FROM_THRESHOLD, 0), 1))
     `HANDOFF_PUT(loop(16))
     `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_MULTIPLY)))
-    `HANDOFF_PUT(subtract(constant(0), scratch(LEFT), scratch(PRODUCT), 5, CARRY_ONE, WRITE_NEVER, FLAG_CARRY))
+    `HANDOFF_PUT(subtract(constant(0), constant(C_ZERO), source(FROM_SUMS, 3), 4, CARRY_ONE, WRITE_NEVER, FLAG_CARRY))
+    `HANDOFF_PUT(subtract(constant(0), scratch(LEFT), scratch(PRODUCT), 5, CARRY_NOT, WRITE_NEVER, FLAG_CARRY))
     `HANDOFF_PUT(control(KIND_JUMP_NOT, IF_FLAG, `HANDOFF_AT(L_SEND)))
     `HANDOFF_PUT(control(KIND_JUMP_NOT, IF_RESULT_OK, `HANDOFF_AT(L_SEND)))
     `HANDOFF_PUT(act(does(DO_FOUND)))
@@ -779,7 +782,7 @@ module handoff
     `HANDOFF_PUT(add(scratch(CELL), scratch(CELL), constant(C_ZERO), 1, CARRY_ONE))
     `HANDOFF_PUT(control(KIND_REPEAT, IF_NEVER, `HANDOFF_AT(L_CELL)))
 
-    // Apply best_energy * cells * 256 >= T * energy_sum, cells * 256 from the top
+    // Apply best_energy * cells * 256 >= T * energy_sum with a non-zero sum, cells * 256 from the top
     `HANDOFF_PUT(move(scratch(MULTIPLICAND), own(BEST), 3))
     `HANDOFF_PUT(move(scratch(MULTIPLICAND + 3), constant(C_ZERO), 2))
     `HANDOFF_PUT(move(scratch(MULTIPLIER), constant(C_ZERO), 2))
@@ -798,7 +801,8 @@ module handoff
     `HANDOFF_PUT(move(scratch(MULTIPLIER + 2), source(FROM_THRESHOLD, 1), 1))
     `HANDOFF_PUT(loop(16))
     `HANDOFF_PUT(control(KIND_CALL, IF_NEVER, `HANDOFF_AT(L_MULTIPLY)))
-    `HANDOFF_PUT(subtract(constant(0), scratch(LEFT), scratch(PRODUCT), 5, CARRY_ONE, WRITE_NEVER, FLAG_CARRY))
+    `HANDOFF_PUT(subtract(constant(0), constant(C_ZERO), own(SUM), 3, CARRY_ONE, WRITE_NEVER, FLAG_CARRY))
+    `HANDOFF_PUT(subtract(constant(0), scratch(LEFT), scratch(PRODUCT), 5, CARRY_NOT, WRITE_NEVER, FLAG_CARRY))
     `HANDOFF_PUT(act(does(DO_CONFIRM)))
 
     // Split the best cell into bin and lane

@@ -222,7 +222,7 @@ module acq_record
               outcome <= handoff.confirmed ? 8'd4 : 8'd5;
             else
               case (current.status)
-                JOB_DONE: outcome <= {13'd0, peak_product, 8'd0} >= sum_product ? 8'd0 : 8'd1;
+                JOB_DONE: outcome <= current.energy_sum != '0 && {13'd0, peak_product, 8'd0} >= sum_product ? 8'd0 : 8'd1;
                 JOB_REFUSED: outcome <= 8'd2;
                 default: outcome <= 8'd3;
               endcase

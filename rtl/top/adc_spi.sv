@@ -29,17 +29,31 @@ module adc_spi #(
   end
 
   // Shift 24 bits, instruction first, sampling on the rising edge
-  always_ff @(posedge clk_ctl)
+  always_ff @(posedge clk_ctl) begin
     if (rst_ctl) begin
       busy      <= 1'b0;
-      sclk      <= 1'b0;
-      csn       <= 1'b1;
       mosi      <= 1'b0;
       shift     <= '0;
       bit_count <= '0;
-      divider   <= '0;
       read_byte <= '0;
+    end
+
+    // Finish a high SCLK phase that a ctl reset cut, then raise CSN
+    // A runt SCLK pulse, or CSN rising under a high SCLK, could end a
+    // partial frame in the ADC.
+    if (sclk && (rst_ctl || !busy)) begin
+      if (divider != $clog2(HALF_PERIOD)'(HALF_PERIOD - 1)) begin
+        divider <= divider + 1'b1;
+      end else begin
+        divider <= '0;
+        sclk    <= 1'b0;
+      end
+    end else if (rst_ctl) begin
+      sclk    <= 1'b0;
+      csn     <= 1'b1;
+      divider <= '0;
     end else if (!busy) begin
+      csn <= 1'b1;
       if (write) begin
         busy      <= 1'b1;
         csn       <= 1'b0;
@@ -66,7 +80,8 @@ module adc_spi #(
         end
       end
     end
+  end
 
-  assign status = {busy, 23'd0, read_byte};
+  assign status = {busy || sclk, 23'd0, read_byte};
 
 endmodule

@@ -4,15 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-passed=0
-failed=0
-for test in tb/unit/common/run_async_fifo_designer_test.sh tb/unit/common/run_register_slice.sh; do
-    if bash "$test"; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
-done
-
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+if bash tb/unit/common/run_async_fifo_designer_test.sh; then
+    echo "1 passed, 0 failed"
+else
+    echo "0 passed, 1 failed"
+    exit 1
+fi

@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
 from corridor import acquisition, engine, handoff, loops, params  # noqa: E402
 
-EPOCHS = 64
+EPOCHS = 80
 H_MAX = 3
 BULK_TRACKS = 60
 SIGNAL_TRACK = 60

@@ -175,7 +175,7 @@ module tb_sched;
   // ------------------------------------------------------------------
   // Hand-off vectors from the model (make_handoff.py)
 
-  localparam int EPOCHS = 64;
+  localparam int EPOCHS = 80;
   localparam int H_MAX  = 3;
   localparam int ROWS   = 2 * H_MAX + 1;
   localparam int BOUNDS = 9;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Network unit test: RGMII, ARP, register bridge and resets, then register readback
+# Network unit test: RGMII, ARP, register bridge, MDIO and resets, then register readback
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)

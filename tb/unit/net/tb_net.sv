@@ -58,7 +58,9 @@ module tb_net;
   logic         reg_done = 1'b0;
   logic [31:0]  reg_read_data = '0;
   logic         response_sent;
+  logic         mdio_command_valid = 1'b0;
   logic         mdio_command_ready;
+  mdio_command_t mdio_command = '0;
   logic         mdio_read_valid;
   logic [15:0]  mdio_read_data;
   logic         measurement_ready;
@@ -70,12 +72,13 @@ module tb_net;
   logic         raw_done;
 
   logic net_enable = 1'b1;
+  logic [31:0] device_ip = 32'h0;
   logic reset_pending = 1'b0;
   logic phy_reset_pulse = 1'b0;
   logic raw_ready = 1'b0;
   logic [31:0] raw_data = '0;
 
-  assign config_ctl = '{device_mac: DEVICE_MAC, device_ip: DEVICE_IP, host_mac: HOST_MAC, host_ip: HOST_IP,
+  assign config_ctl = '{device_mac: DEVICE_MAC, device_ip: device_ip, host_mac: HOST_MAC, host_ip: HOST_IP,
                         host_port: HOST_PORT, board_id: BOARD_ID, net_enable: net_enable};
 
   // Record streams in clk_ctl
@@ -110,9 +113,9 @@ module tb_net;
       .time_flags         (8'h00),
       .phy_reset_request  (phy_reset_pulse),
       .rx_reset_request   (1'b0),
-      .mdio_command_valid (1'b0),
+      .mdio_command_valid (mdio_command_valid),
       .mdio_command_ready (mdio_command_ready),
-      .mdio_command       ('0),
+      .mdio_command       (mdio_command),
       .mdio_read_valid    (mdio_read_valid),
       .mdio_read_data     (mdio_read_data),
       .reg_valid          (reg_valid),
@@ -744,6 +747,49 @@ module tb_net;
   endtask
 
   // ------------------------------------------------------------------
+  // MDC phases, each from one edge to the next
+
+  localparam realtime MDC_PHASE_MIN = 160000;
+
+  realtime mdc_edge_at = 0;
+  bit      mdc_edge_seen = 1'b0;
+  integer  mdc_rises = 0;
+  integer  mdc_short_phases = 0;
+  realtime mdc_shortest_high = 1.0e12;
+  realtime mdc_shortest_low = 1.0e12;
+
+  always @(phy_mdc)
+    if (phy_mdc === 1'b0 || phy_mdc === 1'b1) begin
+      if (mdc_edge_seen) begin
+        if (phy_mdc === 1'b0 && $realtime - mdc_edge_at < mdc_shortest_high)
+          mdc_shortest_high = $realtime - mdc_edge_at;
+        if (phy_mdc === 1'b1 && $realtime - mdc_edge_at < mdc_shortest_low)
+          mdc_shortest_low = $realtime - mdc_edge_at;
+        if ($realtime - mdc_edge_at < MDC_PHASE_MIN) begin
+          mdc_short_phases = mdc_short_phases + 1;
+          if (mdc_short_phases <= 5)
+            $display("net tb: MDC %s for %0.0f ns, ending at %0t ps", phy_mdc === 1'b0 ? "high" : "low",
+                     ($realtime - mdc_edge_at) / 1000.0, $time);
+        end
+      end
+      if (phy_mdc === 1'b1)
+        mdc_rises = mdc_rises + 1;
+      mdc_edge_seen = 1'b1;
+      mdc_edge_at   = $realtime;
+    end
+
+  // Offer one MDIO write and return once the master has taken it
+  task automatic mdio_write(input logic [4:0] address, input logic [15:0] data);
+    @(negedge clk_ctl);
+    mdio_command       = '{write: 1'b1, phy: 5'd1, address: address, data: data};
+    mdio_command_valid = 1'b1;
+    while (!mdio_command_ready)
+      @(negedge clk_ctl);
+    @(negedge clk_ctl);
+    mdio_command_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Cases
 
   bit ok;
@@ -762,6 +808,9 @@ module tb_net;
   int last_response_frame;
   bit held_back;
   int releases_in_reset;
+  int cut_mdio_frames;
+  int mdio_offsets;
+  int rises_before;
 
   initial begin : cases
     $display("net tb: start");
@@ -783,7 +832,13 @@ module tb_net;
     rst_rx = 1'b0;
     repeat (200) @(posedge clk_ctl);
 
-    // ARP
+    // ARP for 0.0.0.0 before the device has an address
+    build_arp(32'h0);
+    expect_silence("ARP for 0.0.0.0 ignored while the device address is zero", 1'b0);
+
+    // ARP once the address is set
+    device_ip = DEVICE_IP;
+    repeat (200) @(posedge clk_ctl);
     build_arp(DEVICE_IP);
     send_frame(1'b0);
     next_frame(20000, got);
@@ -1204,6 +1259,49 @@ module tb_net;
     result("counters restart after a pool reset", ok && field(18, 2) == 16'h0000 && field(42 + 8, 4) == 0,
            $sformatf("(identification %0d, packet number %0d)", field(18, 2), field(42 + 8, 4)));
 
+    // MDIO write frame without a reset: 64 MDC periods
+    $display("net tb: MDIO frames cut by ctl resets");
+    mdc_rises = 0;
+    mdc_short_phases = 0;
+    mdc_shortest_high = 1.0e12;
+    mdc_shortest_low = 1.0e12;
+    mdio_write(5'd0, 16'h1140);
+    wait (mdio_command_ready);
+    repeat (40) @(posedge clk_ctl);
+    result("MDIO frame of 64 MDC periods", mdc_rises == 64 && mdc_short_phases == 0,
+           $sformatf("(%0d rising edges, shortest high %0.0f ns, low %0.0f ns)", mdc_rises, mdc_shortest_high / 1000.0,
+                     mdc_shortest_low / 1000.0));
+
+    // ctl reset 0 to 30 us after the command, in steps of 15 ctl cycles so
+    // that every phase of the 32-cycle MDC period is met
+    mdc_short_phases = 0;
+    mdc_shortest_high = 1.0e12;
+    mdc_shortest_low = 1.0e12;
+    cut_mdio_frames = 0;
+    mdio_offsets = 0;
+    for (int offset = 0; offset <= 1875; offset += 15) begin
+      mdio_write(5'(offset % 32), 16'(offset));
+      rises_before = mdc_rises;
+      repeat (offset) @(negedge clk_ctl);
+      if (!mdio_command_ready && mdc_rises > rises_before)
+        cut_mdio_frames++;
+      mdio_offsets++;
+      rst_ctl = 1'b1;
+      reset_pending = 1'b0;
+      repeat (6) @(posedge clk_ctl);
+      @(negedge clk_ctl);
+      rst_ctl = 1'b0;
+      repeat (40) @(posedge clk_ctl);
+    end
+    result("MDC high and low phases of at least 160 ns through a ctl reset",
+           mdc_short_phases == 0 && cut_mdio_frames >= 100,
+           {$sformatf("(%0d resets 0 to 30 us after the command, %0d in a frame after its first MDC edge, ",
+                      mdio_offsets, cut_mdio_frames),
+            $sformatf("%0d phases under 160 ns, shortest high %0.0f ns, low %0.0f ns)", mdc_short_phases,
+                      mdc_shortest_high / 1000.0, mdc_shortest_low / 1000.0)});
+    identification_known  = 1'b0;
+    packet_sequence_known = 1'b0;
+
     result("every other TX frame has a good FCS", tx_bad_fcs == cut_frames, $sformatf("(%0d frames)", tx_frame_count));
     result("no other testbench error", errors == cut_frames, $sformatf("(%0d)", errors));
     if (frame_log != 0)
@@ -1213,7 +1311,7 @@ module tb_net;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd5_000_000_000);
     $display("net tb: FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

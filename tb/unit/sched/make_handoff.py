@@ -18,6 +18,7 @@ BULK_TRACKS = 60
 SIGNAL_TRACK = 60
 NOISE_TRACK = 61
 REFUSED_TRACK = 62
+ZERO_TRACK = 63
 REFUSED_DWELL = 2
 BLOCK = params.ACQ_BLOCK_SAMPLES
 
@@ -25,6 +26,7 @@ KIND_BULK = 0
 KIND_SIGNAL = 1
 KIND_NOISE = 2
 KIND_REFUSED = 3
+KIND_ZERO = 4
 
 
 @dataclass
@@ -154,7 +156,7 @@ def main() -> int:
     print(f"make_handoff: fine bins grow at block ages {bounds[:3]} frames", flush=True)
 
     with args.output.open("w") as out:
-        out.write(f"{BULK_TRACKS + 3} {EPOCHS} {H_MAX}\n")
+        out.write(f"{BULK_TRACKS + 4} {EPOCHS} {H_MAX}\n")
 
         # bulk tracks: one strong cell, any hand-off frame
         for track in range(BULK_TRACKS):
@@ -169,9 +171,12 @@ def main() -> int:
         print(f"make_handoff: {BULK_TRACKS} tracks with one strong cell", flush=True)
 
         # directed tracks: the result is presented 300 frames after an epoch, so the hand-off frame is the next one
+        # The zero track's grid has no energy in any cell. The testbench checks its outcome against the
+        # rule itself, so the model's outcome is written but not required here.
         for track, kind, level in ((SIGNAL_TRACK, KIND_SIGNAL, {"cn0_dbhz": 45.0}),
                                    (NOISE_TRACK, KIND_NOISE, {"cn0_dbhz": None, "amplitude": 0.0}),
-                                   (REFUSED_TRACK, KIND_REFUSED, {"cn0_dbhz": 45.0})):
+                                   (REFUSED_TRACK, KIND_REFUSED, {"cn0_dbhz": 45.0}),
+                                   (ZERO_TRACK, KIND_ZERO, None)):
             vehicle = Vehicle(track, kind, track - 40, track - 20, int(rng.integers(-(1 << 31), 1 << 31)) & 0xFFFF_FFFF,
                               int(rng.integers(-(1 << 20), 1 << 20)) & 0xFFFF_FFFF, int(rng.integers(-2, 3)),
                               int(rng.integers(0, params.HALF_CHIPS)),
@@ -184,12 +189,15 @@ def main() -> int:
             h = len(handoff.plan(age / params.SLOT_RATE).offsets_hz) // 2
             truth = {"doppler": doppler_of(vehicle) + 130.0, "phase": (vehicle.lag - 2.0 + 0.1) % params.HALF_CHIPS,
                      "level": level}
-            grid = model_grid(vehicle, target, truth, args.seed + track)
+            if level is None:
+                grid = np.zeros((4, 2 * H_MAX + 1, params.LANES, 2), dtype=np.int64)
+            else:
+                grid = model_grid(vehicle, target, truth, args.seed + track)
             found = write_vehicle(out, vehicle, grid, [h], target, bounds)[h]
             print(f"make_handoff: track {track}, hand-off frame block + {target}, {2 * h + 1} bins, model "
                   f"{'confirmed' if found.confirmed else 'not confirmed'} at {found.offset_hz:+.0f} Hz lane "
                   f"{found.lane}", flush=True)
-            if found.confirmed != (kind != KIND_NOISE):
+            if kind != KIND_ZERO and found.confirmed != (kind != KIND_NOISE):
                 raise SystemExit(f"make_handoff: track {track} outcome is not the one the case needs")
     return 0
 

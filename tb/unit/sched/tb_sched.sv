@@ -184,6 +184,12 @@ module tb_sched;
   localparam int KIND_SIGNAL  = 1;
   localparam int KIND_NOISE   = 2;
   localparam int KIND_REFUSED = 3;
+  localparam int KIND_ZERO    = 4;
+
+  // Tracks whose search meets no energy: a fine grid of zeros from the
+  // vectors, and an acquisition result of zeros from the pool model
+  localparam int ZERO_GRID_TRACK        = 63;
+  localparam int ZERO_ACQUISITION_TRACK = 59;
 
   // Every search may end its last dwell 11 ms after its hand-off frame, the
   // bound for four searches at once
@@ -308,6 +314,7 @@ module tb_sched;
   longint record_head [0:TRACKS-1];
   bit     record_seen [0:TRACKS-1];
   bit     record_confirmed [0:TRACKS-1];
+  bit     record_result [0:TRACKS-1];
   int     record_errors_of [0:TRACKS-1];
   bit     block_seen [0:TRACKS-1];
   bit     tracking_seen [0:TRACKS-1];
@@ -493,6 +500,7 @@ module tb_sched;
       record_head[t]  = longint'(ring_frame);
     end
     record_errors_of[t] = record_errors - errors_before;
+    record_result[t] = record.confirmed;
     record_seen[t]  = 1'b1;
     search_open[t]  = 1'b0;
     records_checked = records_checked + 1;
@@ -546,6 +554,7 @@ module tb_sched;
   bit          job_acq     [0:JOBS-1];
   bit          job_handoff [0:JOBS-1];
   bit          job_refuse  [0:JOBS-1];
+  bit          job_zero    [0:JOBS-1];
   int          job_period  [0:JOBS-1];
   int          job_row     [0:JOBS-1];
   acq_command_t acq_word   [0:JOBS-1];
@@ -563,6 +572,10 @@ module tb_sched;
   bit          drop_pending = 1'b0;
   bit          drop_now;
   bit          hold_acquisitions = 1'b0;
+  integer      zero_acquisition_track = -1;
+  integer      zero_acquisition_results = 0;
+  integer      zero_search_dwells = 0;
+  integer      zero_acquisition_records = 0;
 
   // Engine banks, where a case asks for them
   // A dwell is fetched into a bank and streams once its engine's other bank
@@ -713,6 +726,7 @@ module tb_sched;
         job_word[slot]    = track_job;
         job_handoff[slot] = 1'b0;
         job_refuse[slot]  = 1'b0;
+        job_zero[slot]    = 1'b0;
 
         // a search dwell gets its lane sums from the model's grid
         if (search_open[track_job.track] && track_job.all_lanes) begin
@@ -723,6 +737,10 @@ module tb_sched;
           job_handoff[slot] = 1'b1;
           job_period[slot]  = period;
           job_row[slot]     = row;
+        end else if (int'(track_job.track) == zero_acquisition_track && track_job.all_lanes) begin
+          // a hand-off dwell after an acquisition of zero energy, served with zero lane sums
+          zero_search_dwells++;
+          job_zero[slot] = 1'b1;
         end else if (expect_tracking[track_job.track])
           check_first_tracking(track_job);
         job_done_at[slot] = start + 32 + track_job.samples;
@@ -790,6 +808,13 @@ module tb_sched;
         if (acq_job == late_job)
           late_job = -1;
 
+        // an acquisition of zero energy is not detected, so its track searches a new block
+        if (int'(acq_result.track) == zero_acquisition_track) begin
+          zero_acquisition_results++;
+          expect_block[acq_result.track] = 1'b1;
+          record_head[acq_result.track]  = longint'(ring_frame);
+        end
+
         // a detected vehicle opens its hand-off search
         if (acq_result.best_energy > 40'd1000) begin
           search_open[acq_result.track]       = 1'b1;
@@ -839,6 +864,10 @@ module tb_sched;
         track_beat.sum_i <= 32'(grid[job.track][job_period[beat_job]][job_row[beat_job]][beat_index][0]);
         track_beat.sum_q <= 32'(grid[job.track][job_period[beat_job]][job_row[beat_job]][beat_index][1]);
       end
+      if (job_zero[beat_job]) begin
+        track_beat.sum_i <= '0;
+        track_beat.sum_q <= '0;
+      end
       if (job_refuse[beat_job]) begin
         track_beat.status      <= JOB_REFUSED;
         track_beat.ring_status <= RING_OVERWRITTEN;
@@ -857,6 +886,13 @@ module tb_sched;
       // a directed track is detected once, and not again after its hand-off
       if (vector_kind[word.track] != KIND_BULK && search_held_once[word.track])
         acq_result.best_energy <= 40'd100;
+
+      // every cell of one bin and group at zero energy
+      if (int'(word.track) == zero_acquisition_track) begin
+        acq_result.best_energy <= '0;
+        acq_result.energy_sum  <= '0;
+        acq_result.cells       <= 19'd16;
+      end
     end
   end
 
@@ -920,8 +956,12 @@ module tb_sched;
         expect_block[t]    = 1'b0;
       end
     else if (handoff_record_valid && handoff_record_ready) begin
-      check_record(handoff_record);
-      search_held_once[handoff_record.track] = 1'b1;
+      if (int'(handoff_record.track) == zero_acquisition_track)
+        zero_acquisition_records++;
+      else begin
+        check_record(handoff_record);
+        search_held_once[handoff_record.track] = 1'b1;
+      end
     end
 
   // ------------------------------------------------------------------
@@ -1214,7 +1254,8 @@ module tb_sched;
   bit     held_done;
   bit     first_command_taken;
   int     dropped_before;
-  int     directed_tag [0:4];
+  int     directed_tag [0:8];
+  string  model_outcome;
   int     waited;
 
   task automatic wait_cycles(input int cycles);
@@ -1265,9 +1306,9 @@ module tb_sched;
         ok = 1'b0;
     result("every predict applied", ok, "");
 
-    // Directed hand-offs beside 48 tracks: the model's signal, noise alone and a refused dwell
+    // Directed hand-offs beside 48 tracks: the model's signal, noise alone, a refused dwell and no energy
     $display("sched tb: directed hand-offs");
-    for (int t = 60; t < 63; t++) begin
+    for (int t = 60; t < 64; t++) begin
       command_block = (longint'(ring_frame) + 200) & ~64'd1;
       host(COMMAND_ACQUIRE, t, t, directed_tag[t - 60]);
     end
@@ -1276,14 +1317,16 @@ module tb_sched;
     // Allow the block, the held result, one period to the hand-off frame and 11 ms
     waited = 0;
     while (waited < (16384 + 200 + 30000 + 3125 + HANDOFF_END_FRAMES) * FRAME_CYCLES
-           && !(record_seen[60] && record_seen[61] && record_seen[62])) begin
+           && !(record_seen[60] && record_seen[61] && record_seen[62] && record_seen[ZERO_GRID_TRACK])) begin
       wait_cycles(1000);
       waited += 1000;
     end
 
     // Then one period to the first tracking dwell and its update, and a new block for the others
     waited = 0;
-    while (waited < (3125 + 16384 + 3125) * FRAME_CYCLES && !(update_count[60] > 0 && block_seen[61] && block_seen[62])) begin
+    while (waited < (3125 + 16384 + 3125) * FRAME_CYCLES
+           && !(update_count[60] > 0 && block_seen[61] && block_seen[62]
+                && (block_seen[ZERO_GRID_TRACK] || tracking_seen[ZERO_GRID_TRACK]))) begin
       wait_cycles(1000);
       waited += 1000;
     end
@@ -1301,11 +1344,54 @@ module tb_sched;
            && search_dwells[62] == vector_refuse[62] + 1,
            $sformatf("(record %b, %0d dwells, %0d field errors, new block %b)", record_seen[62], search_dwells[62],
                      record_errors_of[62], block_seen[62]));
-    host(COMMAND_CANCEL, 61, 61, directed_tag[3]);
-    host(COMMAND_CANCEL, 62, 62, directed_tag[4]);
+
+    // Fine grids against the rule itself: no energy is no confirmation
+    model_outcome = "not confirmed";
+    if (outcome[ZERO_GRID_TRACK][search_half[ZERO_GRID_TRACK]][O_CONFIRMED] != 0)
+      model_outcome = "confirmed";
+    result("hand-off of a fine grid with no energy not confirmed, then a new block",
+           record_seen[ZERO_GRID_TRACK] && !record_result[ZERO_GRID_TRACK] && block_seen[ZERO_GRID_TRACK],
+           $sformatf("(record %b, confirmed %b, new block %b, model %s)", record_seen[ZERO_GRID_TRACK],
+                     record_result[ZERO_GRID_TRACK], block_seen[ZERO_GRID_TRACK], model_outcome));
+    result("hand-off of a fine grid with energy confirmed", record_seen[60] && record_result[60],
+           $sformatf("(record %b, confirmed %b)", record_seen[60], record_result[60]));
+
+    // Acquisition of zero energy in every cell: not detected, so no hand-off search
+    $display("sched tb: acquisition with no energy");
+    zero_acquisition_track = ZERO_ACQUISITION_TRACK;
+    host(COMMAND_ACQUIRE, ZERO_ACQUISITION_TRACK, ZERO_ACQUISITION_TRACK, directed_tag[4]);
+
+    // Wait for a free group and the result, then for a new block or the end of a search
+    waited = 0;
+    while (waited < 8 * PERIOD_CYCLES && zero_acquisition_results == 0) begin
+      wait_cycles(1000);
+      waited += 1000;
+    end
+    waited = 0;
+    while (waited < (3125 + HANDOFF_END_FRAMES + 3125) * FRAME_CYCLES && !block_seen[ZERO_ACQUISITION_TRACK]
+           && zero_acquisition_records == 0) begin
+      wait_cycles(1000);
+      waited += 1000;
+    end
+    result("acquisition with no energy not detected: no hand-off search, then a new block",
+           zero_acquisition_results > 0 && zero_search_dwells == 0 && zero_acquisition_records == 0
+           && block_seen[ZERO_ACQUISITION_TRACK],
+           $sformatf("(%0d results of zero energy, %0d hand-off dwells, %0d hand-off records, new block %b)",
+                     zero_acquisition_results, zero_search_dwells, zero_acquisition_records,
+                     block_seen[ZERO_ACQUISITION_TRACK]));
+    result("acquisition with energy detected: hand-off search runs", search_dwells[60] > 0 && record_seen[60],
+           $sformatf("(%0d hand-off dwells)", search_dwells[60]));
+
+    host(COMMAND_CANCEL, 61, 61, directed_tag[5]);
+    host(COMMAND_CANCEL, 62, 62, directed_tag[6]);
+    host(COMMAND_CANCEL, ZERO_GRID_TRACK, ZERO_GRID_TRACK, directed_tag[7]);
+    host(COMMAND_CANCEL, ZERO_ACQUISITION_TRACK, ZERO_ACQUISITION_TRACK, directed_tag[8]);
     wait_cycles(PERIOD_CYCLES);
-    result("searching tracks cancelled", done_seen[directed_tag[3]] && done_status[directed_tag[3]] == DONE_APPLIED
-           && done_seen[directed_tag[4]] && done_status[directed_tag[4]] == DONE_APPLIED, "");
+    ok = 1'b1;
+    for (int k = 5; k < 9; k++)
+      if (!done_seen[directed_tag[k]] || done_status[directed_tag[k]] != DONE_APPLIED)
+        ok = 1'b0;
+    result("searching tracks cancelled", ok, "");
 
     // Pool reset alone with tracks in flight and a cancel queued
     $display("sched tb: pool reset with tracks in flight and a cancel queued");

@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import struct
 import sys
 from collections import defaultdict
 
@@ -15,6 +16,16 @@ from corridor import composite, expect, packets, timebase, tracker  # noqa: E402
 
 ANCHOR_TOLERANCE = 2
 INDEX_TOLERANCE = 64
+# An ADC clock stop restarts the clock at a random phase within one period
+TRUE_TICK_TOLERANCE = ANCHOR_TOLERANCE + 1
+STATUS_WINDOW_NS = 40_000
+ANCHOR_STATUS_NS = 100_000
+BUSY_MARGIN_NS = 2_000
+PREAMBLE_BYTES = 8
+SNAPSHOT_CONTROL = 0x0210
+SNAPSHOT_STATUS = 0x0211
+STATUS = 0x0005
+DESKEW_PAIR = 0x0220
 
 # Header times
 # A register response or status packet carries the current time of the
@@ -77,6 +88,7 @@ def check_responses(decoded, checks: dict, tally: Tally) -> dict:
     # Match each request with the first response after it and before the next request with its number
     values = {}
     by_request = {}
+    answered_ns = {}
     for number, request in enumerate(checks["requests"]):
         sequence = request["sequence"]
         start = request["at_us"] * 1000
@@ -100,7 +112,8 @@ def check_responses(decoded, checks: dict, tally: Tally) -> dict:
             tally.check(same, f"request {sequence}: response operations do not echo the request")
             values[sequence] = {op.address: op.data for op in operations if not op.write}
             by_request[number] = values[sequence]
-    return values, by_request
+            answered_ns[number] = frame.time_ns
+    return values, by_request, answered_ns
 
 
 def check_reads(values: dict, by_request: dict, checks: dict, tally: Tally) -> None:
@@ -114,6 +127,12 @@ def check_reads(values: dict, by_request: dict, checks: dict, tally: Tally) -> N
             address = int(address)
             tally.check(got.get(address) == want, f"register {address:#06x} reads {got.get(address)}, "
                         f"expected {want}")
+        for address, high, low, want in entry.get("fields", []):
+            if not tally.check(address in got, f"request {entry['sequence']} does not read register {address:#06x}"):
+                continue
+            field = (got[address] >> low) & ((1 << (high - low + 1)) - 1)
+            tally.check(field == want, f"request {entry['sequence']}: register {address:#06x} bits {high}:{low} "
+                        f"read {field}, expected {want} (register {got[address]:#010x})")
 
 
 # Raw snapshots
@@ -144,6 +163,7 @@ def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally)
         here = index - int(positions[start])
         print(f"check_case: raw snapshot at index {index} matches stimulus word {start}, offset {here}", flush=True)
         checks.setdefault("snapshot_offsets", []).append([int(positions[start]), here])
+        checks.setdefault("snapshot_positions", {})[index] = int(positions[start])
 
         # The index must carry on across resets and gaps, within the extrapolation error
         if offset is not None:
@@ -286,6 +306,206 @@ def check_updates(decoded, checks: dict, offset: int | None, rate: int, tally: T
                     f"{(end_index - last_index) / 1e5:.1f} ms before the end of the run")
     print(f"check_case: loop updates of {len(tracked)} tracks checked, "
           f"{sum(len(updates.get(int(t), [])) for t in tracked)} measurement records", flush=True)
+
+
+# Status records
+
+def status_fields(record: bytes) -> dict:
+    fields = dict(packets.StatusRecord.unpack(record).__dict__)
+    fields["dropped"], fields["faults"] = struct.unpack_from(">II", record, 48)
+    return fields
+
+
+def status_packets(decoded) -> list[tuple[int, dict]]:
+    return sorted((frame.time_ns, status_fields(packet.records[0])) for frame, packet in decoded
+                  if packet.header.packet_type == packets.STATUS)
+
+
+def check_status_records(decoded, checks: dict, tally: Tally) -> None:
+    """Fields of the status record that answers each status request of the case."""
+    found = status_packets(decoded)
+    for entry in checks.get("status_checks", []):
+        start = entry["at_us"] * 1000
+        answers = [fields for time_ns, fields in found if start < time_ns <= start + STATUS_WINDOW_NS]
+        if not tally.check(bool(answers), f"no status packet within {STATUS_WINDOW_NS // 1000} us of the status "
+                           f"request at {entry['at_us']} us"):
+            continue
+        fields = answers[0]
+        print(f"check_case: status at {entry['at_us']} us: fifo_overflows {fields['fifo_overflows']}, gaps "
+              f"{fields['gaps']}, faults {fields['faults']:#x}", flush=True)
+        for name, high, low, want in entry["fields"]:
+            value = (fields[name] >> low) & ((1 << (high - low + 1)) - 1)
+            tally.check(value == want, f"status record after the request at {entry['at_us']} us: {name} bits "
+                        f"{high}:{low} are {value}, expected {want} ({name} {fields[name]:#x})")
+
+
+# Delay lines
+
+def check_delay_taps(events: list, checks: dict, by_request: dict, tally: Tally) -> None:
+    """Taps of the DELAYF models against the case and against the deskew_pair registers read before."""
+    logged = {int(parts[0]): [int(value) for value in parts[2:]] for parts in events if parts[1] == "delay_taps"}
+    for entry in checks.get("tap_checks", []):
+        at_ns = round(entry["at_us"] * 1000)
+        taps = logged.get(at_ns)
+        if not tally.check(taps is not None and len(taps) == 14,
+                           f"no delay taps of 14 pairs logged at {entry['at_us']} us"):
+            continue
+        print(f"check_case: delay taps at {entry['at_us']} us: {' '.join(str(tap) for tap in taps)}", flush=True)
+        for pair, want in entry["expect"].items():
+            tally.check(taps[int(pair)] == want, f"delay line of pair {pair} at tap {taps[int(pair)]} at "
+                        f"{entry['at_us']} us, expected {want}")
+        if not entry["match_deskew_pairs"]:
+            continue
+
+        # The latest deskew_pair read of each pair before the taps were logged
+        shown = {}
+        for number, request in enumerate(checks["requests"]):
+            if request["at_us"] < entry["at_us"] and number in by_request:
+                for pair in range(13):
+                    if DESKEW_PAIR + pair in by_request[number]:
+                        shown[pair] = (by_request[number][DESKEW_PAIR + pair] >> 16) & 0x7F
+        for pair in range(13):
+            if not tally.check(pair in shown, f"pair {pair} has no deskew_pair read before {entry['at_us']} us"):
+                continue
+            tally.check(taps[pair] == shown[pair], f"delay line of pair {pair} at tap {taps[pair]} at "
+                        f"{entry['at_us']} us, while deskew_pair_{pair} shows tap {shown[pair]} in use")
+
+
+# Snapshot busy
+
+def check_snapshot_busy(decoded, checks: dict, by_request: dict, answered_ns: dict, tally: Tally) -> None:
+    """Busy from the accepted trigger until the last part has been sent, and every part sent once.
+
+    A read whose response left before the last part started was executed while the
+    snapshot was pending, and a read sent after the last part had ended must see it idle.
+    """
+    sent = defaultdict(list)
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.RAW_SNAPSHOT:
+            index, part, _ = packets.unpack_raw(packet.records[0])
+            sent[index].append((frame.time_ns, frame.time_ns + (len(frame.data) + PREAMBLE_BYTES) * 8, part))
+    for index, parts in sorted(sent.items()):
+        numbers = sorted(part for _, _, part in parts)
+        tally.check(numbers == list(range(packets.RAW_PARTS)),
+                    f"raw snapshot at index {index} sent parts {numbers}, each of 0 to {packets.RAW_PARTS - 1} "
+                    f"once is expected")
+    print(f"check_case: {sum(len(parts) for parts in sent.values())} raw parts of {len(sent)} snapshots", flush=True)
+
+    # Triggers in request order, with the place of the write in its request
+    triggers = []
+    for number, request in enumerate(checks["requests"]):
+        for place, (write, address, data) in enumerate(request["operations"]):
+            if write and address == SNAPSHOT_CONTROL and data & 3:
+                triggers.append((request["at_us"] * 1000, number, place))
+    snapshots = []
+    ended = -1
+    for index, parts in sorted(sent.items(), key=lambda item: min(start for start, _, _ in item[1])):
+        first = min(start for start, _, _ in parts)
+        last_start, last_end = max((start, end) for start, end, _ in parts)
+        accepted = [trigger for trigger in triggers if ended < trigger[0] < first]
+        if tally.check(bool(accepted), f"raw snapshot at index {index} has no trigger of its own after the "
+                       f"snapshot before it ended at {ended} ns"):
+            snapshots.append((accepted[0], index, last_start, last_end))
+        ended = last_end
+
+    # Busy bits of every read against the snapshots' times
+    checked = 0
+    for number, request in enumerate(checks["requests"]):
+        if number not in by_request:
+            continue
+        start = request["at_us"] * 1000
+        answer = answered_ns[number]
+        for place, (write, address, _) in enumerate(request["operations"]):
+            if write or address not in (SNAPSHOT_STATUS, STATUS):
+                continue
+            busy = (by_request[number][address] >> (0 if address == SNAPSHOT_STATUS else 8)) & 1
+            name = "snapshot_status bit 0" if address == SNAPSHOT_STATUS else "status bit 8"
+            for (trigger_ns, trigger_request, trigger_place), index, last_start, last_end in snapshots:
+                after_trigger = (number, place) > (trigger_request, trigger_place) and start >= trigger_ns
+                later_triggers = [t for t in triggers if last_end < t[0] <= answer]
+                want = None
+                if after_trigger and answer < last_start:
+                    want = 1
+                elif start > last_end + BUSY_MARGIN_NS and not later_triggers:
+                    want = 0
+                if want is None:
+                    continue
+                checked += 1
+                tally.check(busy == want, f"request {request['sequence']} at {request['at_us']} us (answered at "
+                            f"{answer} ns) reads {name} = {busy}, expected {want}: the snapshot at index {index} was "
+                            f"triggered at {trigger_ns / 1000} us and its last part was sent from {last_start} to "
+                            f"{last_end} ns")
+    tally.check(checked > 0, "no read of the snapshot busy bits falls in a decided window")
+    print(f"check_case: {checked} busy reads checked against {len(snapshots)} snapshots", flush=True)
+
+
+# Header times against the true time
+
+def check_true_times(decoded, checks: dict, events: list, stimulus: pathlib.Path, tally: Tally) -> None:
+    """Header time of every raw snapshot against the time of its first sample since the PPS edge.
+
+    The stimulus positions count the samples that an ADC clock stop leaves out, so the
+    true ticks are the position of the first sample less the position at the PPS edge.
+    A snapshot flagged unanchored must follow a clock stop, and its ticks may then be
+    off by a reload's error.
+    """
+    if not tally.check(not any(parts[1] == "adc_gap" for parts in events),
+                       "the true-time check needs the clock stops in the stimulus, not in the host script"):
+        return
+    words = np.fromfile(stimulus, dtype="<u4")
+    positions, _ = composite.read_stimulus(stimulus, 0)
+    stops = [int(positions[word - number]) for number, word in enumerate(np.flatnonzero(words & composite.GAP_FLAG))]
+    found = status_packets(decoded)
+    edges = []
+    for parts in events:
+        if parts[1] != "pps":
+            continue
+        edge_ns, position = int(parts[0]), int(parts[2])
+        after = [fields for time_ns, fields in found if edge_ns < time_ns <= edge_ns + ANCHOR_STATUS_NS]
+        if tally.check(bool(after), f"no status packet within {ANCHOR_STATUS_NS // 1000} us of the PPS edge at "
+                       f"{edge_ns} ns"):
+            edges.append((position, edge_ns, after[0]["anchor_second"]))
+
+    headers = defaultdict(set)
+    for frame, packet in decoded:
+        if packet.header.packet_type == packets.RAW_SNAPSHOT:
+            header = packet.header
+            headers[packets.unpack_raw(packet.records[0])[0]].add((header.seconds, header.ticks, header.flags))
+    positions_of = {int(index): position for index, position in checks.get("snapshot_positions", {}).items()}
+    checked = 0
+    for index, seen in sorted(headers.items()):
+        if not tally.check(len(seen) == 1, f"the parts of the raw snapshot at index {index} carry different header "
+                           f"times {sorted(seen)}"):
+            continue
+        seconds, ticks, flags = next(iter(seen))
+        position = positions_of.get(index)
+        if not tally.check(position is not None, f"raw snapshot at index {index} is not found in the stimulus"):
+            continue
+        earlier = [edge for edge in edges if edge[0] <= position]
+        if not earlier:
+            continue
+        edge_position, edge_ns, second = earlier[-1]
+        true_ticks = position - edge_position
+        stopped = any(edge_position < stop <= position for stop in stops)
+        checked += 1
+        print(f"check_case: raw snapshot at index {index}: header {seconds}.{ticks} flags {flags:#x}, true time "
+              f"{second}.{true_ticks} since the PPS edge at {edge_ns} ns{', after a clock stop' if stopped else ''}",
+              flush=True)
+        if flags & timebase.FLAG_UNANCHORED:
+            tally.check(stopped and abs(ticks - true_ticks) <= INDEX_TOLERANCE,
+                        f"raw snapshot at index {index} is flagged unanchored after the accepted anchor of the PPS "
+                        f"edge at {edge_ns} ns with {'a' if stopped else 'no'} clock stop since, and its ticks "
+                        f"{ticks} lie {ticks - true_ticks} from the true {true_ticks}")
+        else:
+            tally.check(seconds == second and abs(ticks - true_ticks) <= TRUE_TICK_TOLERANCE,
+                        f"raw snapshot at index {index}: header time {seconds}.{ticks} with flags {flags:#x}, the "
+                        f"first sample lies {true_ticks} ticks after the PPS edge of second {second} (off by "
+                        f"{ticks - true_ticks} ticks){' after a clock stop' if stopped else ''}, and the "
+                        f"unanchored flag is clear")
+    tally.check(checked > 0, "no raw snapshot after a PPS edge, so no header time is checked against the true time")
+    after_stops = sum(1 for index in headers if any(
+        any(edge[0] < stop <= positions_of.get(index, -1) for stop in stops) for edge in edges))
+    tally.check(not stops or after_stops > 0, "no raw snapshot follows a clock stop")
 
 
 # Model comparison
@@ -438,13 +658,15 @@ class HeaderTimes:
         values = {}
         for name in ("tap_not_set", "reference_lost", "pps_lost", "unanchored"):
             values[name] = states(name, low_ns) | states(name, high_ns)
-        anchored = not anchor.flags & timebase.FLAG_UNANCHORED
+        # Keep holdover across an ADC clock gap, which flags the time unanchored but keeps the anchor.
+        # The model's anchor before the first PPS has index 0.
+        has_anchor = not anchor.flags & timebase.FLAG_UNANCHORED or anchor.index != 0
         allowed = set()
         for tap in values["tap_not_set"]:
             for reference in values["reference_lost"]:
                 for lost in values["pps_lost"]:
                     for unanchored in values["unanchored"] | ({1} if tap else set()):
-                        holdover = anchored and not tap and (lost or reference)
+                        holdover = has_anchor and not tap and (lost or reference)
                         allowed.add(int(holdover) * timebase.FLAG_HOLDOVER + reference * timebase.FLAG_REFERENCE_LOST
                                     + lost * timebase.FLAG_PPS_LOST + unanchored * timebase.FLAG_UNANCHORED
                                     + tap * timebase.FLAG_TAP_NOT_SET)
@@ -584,9 +806,15 @@ def main(argv: list[str] | None = None) -> int:
     print(f"check_case: {checks['case']}: {len(frames)} frames captured", flush=True)
     decoded = decode(frames, tally)
 
-    values, by_request = check_responses(decoded, checks, tally)
+    values, by_request, answered_ns = check_responses(decoded, checks, tally)
     check_reads(values, by_request, checks, tally)
+    check_status_records(decoded, checks, tally)
+    check_delay_taps(events, checks, by_request, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
+    if checks.get("busy_check"):
+        check_snapshot_busy(decoded, checks, by_request, answered_ns, tally)
+    if checks.get("time_check"):
+        check_true_times(decoded, checks, events, folder / description["stimulus"], tally)
     # Every gap unanchors the header times after it, so its place in the image is needed with or without tracks
     gaps = image_gaps(folder / description["stimulus"], checks, tally)
     check_gap_recovery(decoded, checks, gaps or [], tally)

@@ -3,6 +3,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -37,7 +38,39 @@ REGISTERS = {
 }
 LOOP_REGISTERS = {"k_phase": 0x0810, "k_freq": 0x0811, "k_fll": 0x0812, "k_code": 0x0813, "aid": 0x0814,
                   "lock_threshold": 0x0815, "cn0_threshold": 0x0816}
+REGISTERS.update({f"adc_tap_{pair}": 0x0200 + pair for pair in range(13)})
+REGISTERS.update({f"deskew_pair_{pair}": 0x0220 + pair for pair in range(13)})
 RESET_BITS = {"pool": 1, "adc": 2, "ctl": 4, "receive": 8}
+STATUS_FIELDS = list(packets.StatusRecord.__dataclass_fields__) + ["dropped", "faults"]
+FIELD = re.compile(r"^([^\[\]]+)(?:\[(\d+)(?::(\d+))?\])?$")
+
+
+def register_address(name: str) -> int:
+    return REGISTERS[name] if name in REGISTERS else int(name, 0)
+
+
+def field_key(key: str) -> tuple[str, int, int]:
+    """Name and bit range of a key such as ``status[8]`` or ``snapshot_status[31:16]``."""
+    match = FIELD.match(key)
+    if not match:
+        raise ValueError(f"cannot read the field '{key}'")
+    name, high, low = match.group(1), match.group(2), match.group(3)
+    if high is None:
+        return name, 31, 0
+    return name, int(high), int(low if low is not None else high)
+
+
+def read_expectation(sequence: int, request: int, expected: dict) -> dict:
+    """Whole registers and bit fields that a read must return."""
+    values = {}
+    fields = []
+    for key, want in expected.items():
+        register, high, low = field_key(key)
+        if (high, low) == (31, 0):
+            values[register_address(register)] = want
+        else:
+            fields.append([register_address(register), high, low, want])
+    return {"sequence": sequence, "request": request, "values": values, "fields": fields}
 
 
 def gain_address(slot: int) -> int:
@@ -200,6 +233,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     tracks = []
     acquire_at = {}
     expected_reads = []
+    status_checks = []
+    tap_checks = []
     allowed_bad = 0
     end_us = case["end_us"]
 
@@ -244,14 +279,38 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                 expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1,
                                        "values": {gain_address(s): gains[s] for s in range(params.SLOTS)}})
         elif kind == "write":
-            host.writes(at, [(REGISTERS[key] if key in REGISTERS else int(key, 0), value)
-                             for key, value in step["values"]], note="write", dropped=step.get("dropped", False))
+            host.writes(at, [(register_address(key), value) for key, value in step["values"]], note="write",
+                        dropped=step.get("dropped", False))
         elif kind == "read":
-            addresses = [REGISTERS[key] if key in REGISTERS else int(key, 0) for key in step["names"]]
+            addresses = [register_address(key) for key in step["names"]]
             sequence = host.reads(at, addresses, note="read", dropped=step.get("dropped", False))
             if "expect" in step and not step.get("dropped"):
-                expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1, "values": {
-                    REGISTERS[key] if key in REGISTERS else int(key, 0): value for key, value in step["expect"].items()}})
+                expected_reads.append(read_expectation(sequence, len(host.requests) - 1, step["expect"]))
+        elif kind == "request":
+            # Writes and reads in one request, executed in their order
+            operations = []
+            for entry in step["operations"]:
+                if entry[0] not in ("read", "write"):
+                    raise ValueError(f"{case_path}: operation '{entry[0]}' is neither read nor write")
+                write = entry[0] == "write"
+                operations.append(packets.Operation(write, register_address(entry[1]),
+                                                    wrap32(entry[2]) if write else 0))
+            sequence = host.request(at, operations, note=step.get("note", "request"))
+            if "expect" in step:
+                expected_reads.append(read_expectation(sequence, len(host.requests) - 1, step["expect"]))
+        elif kind == "status_request":
+            host.writes(at, [(REGISTERS["status_request"], 1)], note="status request")
+            fields = []
+            for key, want in step.get("expect", {}).items():
+                field, high, low = field_key(key)
+                if field not in STATUS_FIELDS:
+                    raise ValueError(f"{case_path}: '{field}' is not a field of the status record")
+                fields.append([field, high, low, want])
+            status_checks.append({"at_us": at, "fields": fields})
+        elif kind == "delay_taps":
+            host.line(at, "delay_taps")
+            tap_checks.append({"at_us": at, "expect": step.get("expect", {}),
+                               "match_deskew_pairs": step.get("match_deskew_pairs", False)})
         elif kind == "acquire":
             vehicle = scene.vehicles[step["vehicle"]]
             track = step["track"]
@@ -422,10 +481,13 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                            "telemetry_enable": bool(control & 4), **case.get("loop_registers", {})},
         "tracks": tracks,
     })
+    snapshots = sum(1 for step in case["steps"] if step.get("complete", True) and (
+        step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot"))
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
               "model_check": case.get("model_check", bool(tracks)), "require_tracks": case.get("require_tracks", {}),
-              "raw_snapshots": sum(1 for step in case["steps"] if step.get("complete", True) and (
-                  step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot")),
+              "raw_snapshots": case.get("raw_snapshots", snapshots), "status_checks": status_checks,
+              "tap_checks": tap_checks, "busy_check": case.get("busy_check", False),
+              "time_check": case.get("time_check", False),
               "end_us": end_us, "acquire_at_us": acquire_at, "handoff_within_us": case.get("handoff_within_us", {}),
               "update_check": case.get("update_check", False), "gap_recovery_us": case.get("gap_recovery_us")}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")

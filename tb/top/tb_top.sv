@@ -284,6 +284,31 @@ module tb_top;
   end
 
   //--------------------------------------------------------------------------
+  // Delay lines of the capture unit
+
+  // The taps are read from the DELAYF models, which only the RTL build has
+`ifdef VERILATOR
+  wire [31:0] delay_tap [14];
+
+  for (genvar pair = 0; pair < 14; pair++) begin : tap_probe
+    assign delay_tap[pair] = dut.capture.lane[pair].delay.taps;
+  end
+`endif
+
+  // Log the tap of every pair, PPS pair last
+  task automatic log_delay_taps(input longint at_ns);
+`ifdef VERILATOR
+    string text;
+    text = "";
+    for (int pair = 0; pair < 14; pair++)
+      text = {text, $sformatf(" %0d", delay_tap[pair])};
+    $fdisplay(event_file, "%0d delay_taps%s", at_ns, text);
+`else
+    fail($sformatf("delay taps at %0d ns cannot be read in this build", at_ns));
+`endif
+  endtask
+
+  //--------------------------------------------------------------------------
   // Unknown outputs
 
   // Check every output pin, and every inout wherever the far end is not driving
@@ -543,6 +568,8 @@ module tb_top;
       end else if (verb == "adc_gap") begin
         adc.clock_gap(real'(text.atoi()) * 1000.0);
         $fdisplay(event_file, "%0d adc_gap %s %0d", at_ns, text, adc.word_position);
+      end else if (verb == "delay_taps") begin
+        log_delay_taps(at_ns);
       end else if (verb == "output_check") begin
         output_check_on = text == "on";
         phy.unknown_checks = output_check_on;

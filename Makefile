@@ -142,7 +142,7 @@ PLACER_OPTS = $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout
 PNR_DIR     = $(BUILD)/pnr
 SYNC_PAIR  ?= clk_pool:clk_ctl
 # The ADC clock keeps the name of its pin, adc_dco_p, in nextpnr.
-PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 rgmii_rxc=125 clk_sram=125
+PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 clk_rx=125 clk_sram=125
 
 # Floorplan of scripts/floorplan.py, applied before placement. In sites mode
 # every EBR and multiplier is bound to a site of its unit's region and the

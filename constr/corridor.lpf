@@ -32,7 +32,7 @@ LOCATE COMP "adc_mosi" SITE "W5";  IOBUF PORT "adc_mosi" IO_TYPE=LVCMOS25 SLEWRA
 LOCATE COMP "adc_miso" SITE "W6";  IOBUF PORT "adc_miso" IO_TYPE=LVCMOS25 PULLMODE=UP;
 
 # RGMII receive, bank 7
-LOCATE COMP "rgmii_rxc" SITE "N6";     IOBUF PORT "rgmii_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
+LOCATE COMP "rgmii_rxc" SITE "C2";     IOBUF PORT "rgmii_rxc" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii_rx_ctl" SITE "N5";  IOBUF PORT "rgmii_rx_ctl" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii_rxd[0]" SITE "K4";  IOBUF PORT "rgmii_rxd[0]" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 LOCATE COMP "rgmii_rxd[1]" SITE "L4";  IOBUF PORT "rgmii_rxd[1]" IO_TYPE=LVCMOS25 PULLMODE=NONE;

@@ -32,14 +32,16 @@ DELAYF insertion delay at tap 0                 0              assumed
 Clock insertion, PCLK pin to I/O cell           2.0-3.0 ns     assumed
 =============================================== ============== =====
 
-The clock insertion delay is not reported by nextpnr 0.11 and must be read
-from the routed design before the taps below are frozen.
+The timing database that nextpnr 0.11 uses has no delay for a clock input,
+a PLL or the global clock network, and its routed timing report leaves the
+global nets out, so the clock insertion delay stays assumed even for a
+routed design.
 
 PLL
 ---
 
 One EHXPLLL on the upper-right PLL input makes all three internal clocks from
-the 25 MHz oscillator. The VCO runs at 750 MHz (25 MHz × 5 × 6), which is
+the 25 MHz oscillator. Its VCO runs at 750 MHz (25 MHz × 5 × 6), which is
 inside the 400 to 800 MHz range and gives the finest phase step of the three
 legal choices (500, 625 and 750 MHz). A coarse phase step is one VCO period
 (1.333 ns, 60° at 125 MHz) and a fine step is an eighth of it (167 ps, 7.5°).
@@ -72,6 +74,9 @@ outputs. nextpnr does not check the phase, and the pool/ctl crossings keep
 nextpnr 0.11 accepted these parameters and derived the VCO from them. With an
 illegal VCO (250 MHz) it only prints ``Derived VCO frequency ... is out of
 legal range`` and carries on, so a flow must treat that line as an error.
+
+A second EHXPLLL, on the upper-left PLL input, follows the PHY receive clock
+(see *RGMII*). The device has four, so two are spare.
 
 ADC capture
 -----------
@@ -298,30 +303,128 @@ The PHY runs with its internal delays enabled on both directions. It delays
 RXC inside, so the FPGA sees a clock centred in the receive data, and it
 delays TXC inside, so the FPGA sends clock and data edge aligned.
 
-Receive data is captured by IDDRX1F on rgmii_rxc (PCLKT7_0). The clock
-reaches the I/O cells after the clock insertion delay, so each RX data and
-control pin must pass a DELAYF set to the insertion delay less the LVCMOS25
-buffer delay (1.15 to 2.15 ns, 46 to 86 taps).
+Receive capture
+~~~~~~~~~~~~~~~
 
-=================================== =============== ===========
-Figure                              Value           Basis
-=================================== =============== ===========
-Half period                         4.0 ns
-PHY RX setup / hold at FPGA pins    1.0 / 1.0 ns    assumed
-Residual DELAYF mismatch            ±0.3 ns         assumed
-=================================== =============== ===========
+RXC enters on ULC_GPLL0T_IN (C2), the dedicated input of the upper-left PLL.
+That EHXPLLL feeds CLKOP back through the global clock network
+(FEEDBK_PATH "CLKOP"), and the same network carries CLKOP as ``clk_rx`` to
+the IDDRX1F of RXD and RX_CTL. The loop holds the feedback edge on the input
+edge, so ``clk_rx`` reaches the I/O cells one input buffer delay after the
+RXC pin edge, as the data does after its own pin, whatever the insertion
+delay of the clock network and however it moves with process, voltage and
+temperature. Each data pin goes from its input buffer straight into its
+IDDRX1F, with no DELAYF.
+
+============= ========== =====================================
+Parameter     Value      Note
+============= ========== =====================================
+CLKI_DIV      1
+CLKFB_DIV     1
+FEEDBK_PATH   "CLKOP"    CLKFB tied to CLKOP
+CLKOP_DIV     6          VCO 750 MHz, ``clk_rx`` 125 MHz
+CLKOP_CPHASE  5          no shift
+CLKOP_FPHASE  0
+CLKOS_ENABLE  "DISABLED" CLKOS2 and CLKOS3 disabled as well
+============= ========== =====================================
+
+When packing, nextpnr 0.11 places this PLL on the upper-left PLL site
+(``EHXPLL_UL``) next to C2, derives a 125 MHz target for ``clk_rx`` from the
+FREQUENCY of ``rgmii_rxc`` and puts ``clk_rx`` on a global network, so the
+design still uses eight of them.
+
+Let x be how much later the capture edge reaches an IDDRX1F than the data
+edge, both taken from the pins. With the PHY figures below and the IDDRX1F
+setup and hold of the device table:
+
+* Setup margin = 1.0 + x - 0.305 = 0.695 + x ns
+* Hold margin = 1.0 - x - 0.197 = 0.803 - x ns
+
+Both are positive for x from -0.695 to +0.803 ns, a window of 1.50 ns
+centred on x = +0.054 ns.
+
+=================================================== ========== ========
+Figure                                              Value      Basis
+=================================================== ========== ========
+Half period                                         4.0 ns
+PHY RX setup / hold at FPGA pins                    1.0 / 1.0  assumed
+Input buffer, RXC pin against a data pin            ±0.05 ns   model
+PLL static phase error, input to feedback           ±0.1 ns    assumed
+Global clock skew, PLL feedback to an I/O cell      ±0.2 ns    assumed
+PLL output jitter, with the RXC jitter it filters   0.1 ns     assumed
+x with the receive PLL                              ±0.45 ns
+=================================================== ========== ========
+
+The input buffer row is the spread of the LVCMOS25 buffer (0.826 to
+0.876 ns), through which both the clock and the data pass. The skew row is
+the device table's skew between I/O cells of one side, applied here between
+the PLL's feedback input and the RX I/O cells. The jitter row also stands for
+the RXC jitter that the loop does not follow while the data does.
 
 =============================== ============ ============
 Path                            Setup margin Hold margin
 =============================== ============ ============
-RX with DELAYF                  0.40 ns      0.50 ns
-RX without DELAYF               1.85 ns      \-1.35 ns
+RX, receive PLL, no DELAYF      0.24 ns      0.35 ns
 TX skew, TXC to data            0.15 ns      0.15 ns
 =============================== ============ ============
 
 Transmit data, TX_CTL and TXC all come from ODDRX1F on clk_pool (TXC with
 D0 = 1, D1 = 0). Their skew is the buffer mismatch, clock skew and trace
 mismatch (±0.35 ns), against the ±0.5 ns that an RGMII transmitter may have.
+
+The window centre is 0.054 ns from x = 0. The finest phase step of the PLL is
+an eighth of the VCO period (167 ps), which would leave 0.41 ns of setup and
+0.19 ns of hold, so CLKOP keeps its base phase. Neither margin depends on the
+clock insertion delay or on the DELAYF tap tolerance.
+
+The three assumed rows describe the clock network and the PLL, which the
+timing database that nextpnr uses does not cover, so no routed design of
+this flow can replace them. They stay assumed until part data or a
+measurement on the board does. At 100 or 10 Mb/s RXC runs at 25 or 2.5 MHz,
+the VCO would have to run at 150 or 15 MHz, and the PLL does not lock, so the
+receive side works at 1000 Mb/s only.
+
+Other captures considered
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below works the same margins for the captures that keep RXC on a
+primary clock pin. A fixed tap of N taps gives x = I - b - N t, where I is
+the clock insertion (2.0 to 3.0 ns), b the LVCMOS25 buffer and t the tap
+(17.5 to 32.5 ps). A known insertion is set with the tap that centres the
+window at the nominal buffer and tap.
+
+=============================================== ============== ============ ============
+Capture                                         x              Setup margin Hold margin
+=============================================== ============== ============ ============
+66 taps, insertion 2.0 to 3.0 ns                -1.02 to +1.02 \-0.33 ns    \-0.22 ns
+66 taps, 25 ps tap only                         -0.53 to +0.52 0.17 ns      0.28 ns
+Known insertion 2.0 ns, 44 taps                 -0.31 to +0.40 0.39 ns      0.40 ns
+Known insertion 2.5 ns, 64 taps                 -0.46 to +0.55 0.24 ns      0.25 ns
+Known insertion 3.0 ns, 84 taps                 -0.61 to +0.70 0.09 ns      0.10 ns
+Known insertion 3.0 ns, 84 taps, cell skew      -0.81 to +0.90 \-0.11 ns    \-0.10 ns
+DEL_MODE SCLK_CENTERED (39 taps)                -0.14 to +1.49 0.55 ns      \-0.69 ns
+DEL_MODE SCLK_ALIGNED (50 taps)                 -0.50 to +1.30 0.19 ns      \-0.50 ns
+DEL_MODE SCLK_ZEROHOLD (59 taps)                -0.79 to +1.14 \-0.10 ns    \-0.34 ns
+Taps trained to the eye centre                  +0.02 to +0.09 0.72 ns      0.72 ns
+Receive PLL                                     ±0.45          0.24 ns      0.35 ns
+=============================================== ============== ============ ============
+
+A fixed tap carries the ±30% tap tolerance over its whole length, ±0.33 to
+±0.63 ns for 44 to 84 taps, out of a half window of 0.75 ns. Even a known
+insertion leaves only 0.09 ns at 3.0 ns, and nothing once the ±0.2 ns skew
+between I/O cells is added (the row marked cell skew). The insertion is not
+known in any case, because the clock network has no delay in the timing
+database. A tap register does not help, because every register access comes
+in on this port, so the host can reach the register only once its default
+tap works. nextpnr packs the predefined modes SCLK_CENTERED, SCLK_ALIGNED and
+SCLK_ZEROHOLD as fixed DEL_VALUE words of 39, 50 and 59 taps, which the
+Trellis database sets like any other tap, and no document gives a timing for
+them. Note that Yosys's DELAYF cell defaults DEL_VALUE to 0, which nextpnr
+then takes over the mode. Training (one tap of residual, before any drift
+after training) gives the widest margin, but it needs a sequencer that loops
+the PHY back over MDIO, sends frames and sweeps the five delays before the
+host can reach the image. The receive PLL meets the budget with a spare PLL
+(the device has four and the oscillator uses one) and no delay line.
 
 PPS and 10 MHz
 --------------

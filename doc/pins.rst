@@ -34,14 +34,16 @@ Clock and special pins
 Port             Pin  Function       Reason
 ================ ==== ============== ==================================================
 adc_dco_p        H2   PCLKT6_0       ADC clock into the primary clock network
-rgmii_rxc        N6   PCLKT7_0       PHY receive clock into the primary clock network
+rgmii_rxc        C2   ULC_GPLL0T_IN  dedicated input of the upper-left PLL
 osc_25m          C25  URC_GPLL0T_IN  dedicated input of the upper-right PLL
 ref_10m          N21  PCLKT2_0       lets the 10 MHz clock logic directly if needed
 sram_a_clk_fb    A12  PCLKT0_0       returned SRAM A clock, clock-capable
 sram_b_clk_fb    K23  PCLKT2_1       returned SRAM B clock, clock-capable
 ================ ==== ============== ==================================================
 
-C26, the complement of the PLL input pin, is left free.
+C26 and C1, the complements of the two PLL input pins, are left free. The
+upper-left PLL follows the PHY receive clock (see *I/O timing budgets*,
+section *RGMII*), and the two other PLLs of the device are spare.
 
 SRAM byte lanes
 ---------------
@@ -118,8 +120,8 @@ port list of ``corridor_top``. It fails unless all of the following hold:
 * every pin is a user I/O of CABGA554 and none is in bank 8,
 * every LVDS port is an input on PIO A or C, in bank 2, 3, 6 or 7, and its
   ``_n`` port carries no constraint,
-* ``adc_dco_p`` and ``rgmii_rxc`` are on PCLKT pins, and ``osc_25m`` is on
-  URC_GPLL0T_IN,
+* ``adc_dco_p`` is on a PCLKT pin, ``rgmii_rxc`` on ULC_GPLL0T_IN and
+  ``osc_25m`` on URC_GPLL0T_IN,
 * the three input clocks have FREQUENCY constraints of 100, 125 and 25 MHz,
 * SRAM A is in banks 0 and 1, SRAM B in banks 2 and 3, the ADC in bank 6,
   RGMII and PHY management in bank 7, and the oscillator, 10 MHz and PPS pins
@@ -156,7 +158,9 @@ with its planned primitive: DELAYF and IDDRX1F on the ADC pairs and PPS,
 IDDRX1F on RGMII receive, ODDRX1F on RGMII transmit and both SRAM clocks,
 and I/O registers with DELAYF on the SRAM pins. Every LOCATE and IOBUF was
 accepted, all 157 I/O registers were packed into I/O cells, and the
-bitstream packed.
+bitstream packed. That design had ``rgmii_rxc`` on N6. With it on C2, ``make
+pack`` places the receive PLL on the upper-left PLL site and the
+oscillator's PLL on the upper-right one.
 
 Every pin register carries ``(* syn_useioff = 1 *)``, so that nextpnr packs
 it into the I/O cell or stops with an error. Note that Yosys merges two I/O registers with the same input, after which

@@ -50,7 +50,7 @@ INTERFACE_BANKS = [
 # Clock pins and frequencies
 CLOCK_FUNCTION = {
     "adc_dco_p": (re.compile(r"PCLKT\d_\d$"), "a PCLKT pin"),
-    "rgmii_rxc": (re.compile(r"PCLKT\d_\d$"), "a PCLKT pin"),
+    "rgmii_rxc": (re.compile(r"ULC_GPLL0T_IN$"), "ULC_GPLL0T_IN"),
     "osc_25m": (re.compile(r"URC_GPLL0T_IN$"), "URC_GPLL0T_IN"),
 }
 CLOCK_MHZ = {"adc_dco_p": 100.0, "rgmii_rxc": 125.0, "osc_25m": 25.0}

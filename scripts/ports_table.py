@@ -12,7 +12,7 @@ import check_pins  # noqa: E402
 # Clock of each port group, by name prefix
 CLOCKS = [
     ("adc_d_", "adc_clk, DDR"), ("adc_or_", "adc_clk, DDR"), ("adc_dco_", "clock input"),
-    ("adc_", "clk_ctl"), ("rgmii_rxc", "clock input"), ("rgmii_rx", "rgmii_rxc, DDR"),
+    ("adc_", "clk_ctl"), ("rgmii_rxc", "receive PLL input"), ("rgmii_rx", "clk_rx, DDR"),
     ("rgmii_txc", "clk_pool, forwarded clock"), ("rgmii_tx", "clk_pool, DDR"),
     ("phy_", "clk_ctl"), ("sram_a_clk_fb", "clk_pool"), ("sram_b_clk_fb", "clk_pool"),
     ("sram_a_clk", "clk_sram, forwarded clock"), ("sram_b_clk", "clk_sram, forwarded clock"),

@@ -2,7 +2,8 @@ Network unit
 ============
 
 The network unit (``rtl/net``) connects the image to the host through the
-RGMII PHY. It receives frames on ``rgmii_rxc``, answers ARP, passes register
+RGMII PHY. It receives frames on its ``rgmii_rxc`` clock, which is
+``clk_rx`` of the receive PLL at the top level, answers ARP, passes register
 requests to the register bus in clk_ctl, and builds every packet of the
 packet format on clk_pool, one byte per cycle, at the 1000 Mb/s line rate.
 The PHY runs 1000BASE-T with its internal receive and transmit clock delays
@@ -11,8 +12,8 @@ enabled.
 =================  ==============  ==============================================
 Module             Clock           Function
 =================  ==============  ==============================================
-``rgmii_rx``       rgmii_rxc       DELAYF and IDDRX1F on RXD and RX_CTL, preamble
-                                   and SFD removal, FCS check
+``rgmii_rx``       rgmii_rxc       byte assembly, preamble and SFD removal, FCS
+                                   check
 ``mac_rx``         rgmii_rxc       address filter, ARP decode, IPv4 and UDP
                                    checks, datagram ring
 ``reg_bridge``     clk_ctl         sequence-number rules, register accesses,
@@ -26,19 +27,25 @@ Module             Clock           Function
 ``mdio_master``    clk_ctl         clause 22 reads and writes of PHY registers
 ``network_core``   all             everything behind the I/O cells, crossings,
                                    PHY reset
-``network``        all             unit top level, DELAYF, IDDRX1F and ODDRX1F
-                                   cells, MDIO buffer
+``network``        all             unit top level, IDDRX1F and ODDRX1F cells,
+                                   MDIO buffer
 =================  ==============  ==============================================
 
 Receive path
 ------------
 
-Every RX data pin and RX_CTL passes a DELAYF ahead of its IDDRX1F, because
-RXC reaches the I/O cells through the clock tree and would otherwise break
-hold. The tap is the ``RX_DELAY_TAPS`` parameter of ``network``, 66 taps
-(1.65 ns) by default, which is the middle of the 46 to 86 taps that the I/O
-budget allows. The low nibble is taken on the rising edge, RX_DV is RX_CTL on
+Every RX data pin and RX_CTL goes straight into its IDDRX1F. The receive PLL
+follows RXC with its feedback through the global clock network, so
+``clk_rx`` reaches the I/O cells in phase with the RXC pin and the PHY's own
+centring of RXC in the data eye is kept (*I/O timing budgets*, section
+*RGMII*). The low nibble is taken on the rising edge, RX_DV is RX_CTL on
 the rising edge and RX_ER is the exclusive OR of both samples.
+
+The receive side works at 1000 Mb/s only. At 100 or 10 Mb/s RXC runs at 25
+or 2.5 MHz, the receive PLL cannot lock, and ``rst_rx`` holds the receive
+side in reset, so the host can reach the image only over a 1000 Mb/s link.
+The same holds while RXC is stopped (see *Clocks, resets and crossings*,
+section *Reset of one domain*).
 
 A frame starts after any number of 0x55 bytes and the SFD. It is good when its
 FCS is correct, RX_ER was never asserted and it holds 64 to 1,522 bytes
@@ -444,7 +451,7 @@ The unit's logic behind the I/O cells, ``network_core``, is synthesized alone
 with ``synth_ecp5 -abc9 -nowidelut`` and the module as top. LUT4 positions
 count each CCU2C as two LUT4 and each TRELLIS_DPR16X4 as six, which is the
 ``Total LUT4s`` figure that nextpnr prints before packing. The I/O cells of
-``network`` add 5 DELAYF, 5 IDDRX1F and 6 ODDRX1F.
+``network`` add 5 IDDRX1F and 6 ODDRX1F.
 
 =================================  ======
 Resource                           Count
@@ -468,8 +475,8 @@ moves whatever arrives as a word stream through RAM or a shift window
 instead of a multiplexer.
 
 The unit is timed out of context as ``network_core``, because nextpnr places
-a DELAYF only at a top-level pin, and ``network`` is left with nothing but
-the I/O cells and the MDIO buffer. ``make pnr-ooc UNIT=network_core
+an IDDRX1F or ODDRX1F only at a top-level pin, and ``network`` is left with
+nothing but the I/O cells and the MDIO buffer. ``make pnr-ooc UNIT=network_core
 CLOCKS="clk_pool=167 rgmii_rxc=167 clk_ctl=83"`` gives the clock targets
 167 MHz for clk_pool and rgmii_rxc and 83 MHz for clk_ctl, a third above
 each clock, because the routes of the full device take that margin back. The

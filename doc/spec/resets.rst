@@ -40,13 +40,15 @@ Clocks
      - EHXPLLL CLKOS2
      - 125 MHz, 4.0 ns after ``clk_pool``
      - the ODDRX1F of ``sram_a_clk`` and ``sram_b_clk`` only
-   * - ``rgmii_rxc``
-     - PHY receive clock (PCLKT7_0)
-     - 125 MHz
-     - RGMII receive, receive filter, write side of the register request FIFO
+   * - ``clk_rx``
+     - CLKOP of the receive EHXPLLL, which follows the PHY receive clock on
+       ``rgmii_rxc`` (ULC_GPLL0T_IN)
+     - 125 MHz, in phase with the ``rgmii_rxc`` pin, only at 1000 Mb/s
+     - RGMII receive, receive filter, write side of the register request
+       FIFO (the network unit's ``rgmii_rxc`` clock)
 
 The PLL settings and the phase of ``clk_sram`` are derived in *I/O timing
-budgets*, section *PLL*.
+budgets*, section *PLL*, and the receive PLL in section *RGMII*.
 
 The pool and ctl domains exchange words at 2:1 without synchronizers.
 ``pool_phase`` is high in the ``clk_pool`` cycle that starts on an edge shared
@@ -102,10 +104,10 @@ Reset sources
      - the request is stretched to 16 ``clk_pool`` cycles, so about ten
        ``clk_ctl`` cycles
    * - ``rst_rx``
-     - loss of PLL lock, and for the network's receive side alone
+     - loss of lock of either PLL, and for the network's receive side alone
        (``rst_receive``) bit 3 of ``reset_request``
-     - while the PLL is unlocked, plus two ``rgmii_rxc`` edges, or one
-       ``clk_ctl`` cycle of request plus two ``rgmii_rxc`` edges
+     - while either PLL is unlocked, plus two ``clk_rx`` edges, or one
+       ``clk_ctl`` cycle of request plus two ``clk_rx`` edges
 
 A ctl reset is held back until ``response_sent`` pulses, so the host receives
 the response to the write that asked for it. The register bridge takes no
@@ -115,8 +117,9 @@ executed (see *Network unit*, section *Register bus*). If a clk_pool reset
 meets the marked response after the bridge has begun to offer it, the reset
 follows at once and the response can be lost.
 
-A loss of PLL lock resets ``clk_pool``, ``clk_ctl`` and ``rgmii_rxc``
-together. The adc domain is not reset by it, and the sample index runs on.
+A loss of lock of the oscillator's PLL resets ``clk_pool``, ``clk_ctl`` and
+``clk_rx`` together. A loss of lock of the receive PLL resets ``clk_rx``
+alone. The adc domain is reset by neither, and the sample index runs on.
 
 Port rule
 ---------
@@ -238,9 +241,9 @@ what each reset alone does everywhere else.
        RAM without reset. ``reg_ready`` is high in
        the first cycle after release.
    * - Register request path
-     - Reset as one unit with its ``rgmii_rxc`` side (see *Network unit*,
-       section *Resets*). While ``rgmii_rxc`` is stopped the path stays in
-       reset.
+     - Reset as one unit with its ``clk_rx`` side (see *Network unit*,
+       section *Resets*). While ``clk_rx`` is stopped or the receive PLL is
+       unlocked the path stays in reset.
    * - Scheduler, context store, loop processor
      - See *Context store and scheduler*, section *Generations and resets*.
    * - Correlator pool
@@ -263,14 +266,23 @@ what each reset alone does everywhere else.
        progress is cut, and a high MDC phase that the reset meets lasts
        another 16 cycles before MDC falls.
 
-``rgmii_rxc``
-~~~~~~~~~~~~~
+``clk_rx``
+~~~~~~~~~~
 
-``rst_rx`` is asserted with the PLL domains, and the network's receive side
-alone can be reset by bit 3 of ``reset_request``. *Network unit*, section
-*Resets*, gives the effect on the receive side. A stop of ``rgmii_rxc`` resets nothing. Receiving stops, and a ctl
-reset during the stop holds the register request path in reset until the
-clock runs again.
+``rst_rx`` is asserted with the domains of the oscillator's PLL and while the
+receive PLL is unlocked, and the network's receive side alone can be reset by
+bit 3 of ``reset_request``. *Network unit*, section *Resets*, gives the
+effect on the receive side. A stop of RXC, which a PHY reset or a link loss
+can cause, or a link at 100 or 10 Mb/s unlocks the receive PLL, so the
+receive side is reset and receives
+nothing until the PLL locks again at 125 MHz and two ``clk_rx`` edges have
+passed. A frame cut by the stop is dropped, and a request whose frame starts
+in the first ``clk_rx`` cycle after the release is received. Nothing outside
+the receive side is reset, and a ctl reset during the stop holds the
+register request path in reset until the receive side is released. The PLL
+model of the testbenches runs its outputs on through a stopped input and
+drops LOCK at the first input edge after it. The top-level case
+``rxc_loss`` stops RXC in the middle of a request frame.
 
 Requests across a reset
 -----------------------
@@ -550,17 +562,17 @@ methods are:
      - Two flops
      - not needed
    * - register requests (``net.request_fifo``)
-     - rgmii_rxc
+     - clk_rx
      - clk_ctl
      - Gray FIFO
      - not needed
    * - device addresses (``net.config_to_rx``)
      - clk_ctl
-     - rgmii_rxc
+     - clk_rx
      - Handshake, repeated
      - not needed
    * - ARP requests (``net.arp_to_pool``)
-     - rgmii_rxc
+     - clk_rx
      - clk_pool
      - Handshake
      - not needed
@@ -624,7 +636,7 @@ seed, checks it against the log, and fails as follows.
        one that appears fails here rather than at 7.7 ns.
    * - every other pair
      - 8.0 ns
-     - one ``clk_pool`` or ``rgmii_rxc`` period, and less than one period of
+     - one ``clk_pool`` or ``clk_rx`` period, and less than one period of
        ``adc_clk`` or ``clk_ctl``
 
 Because each pair is checked by its largest delay, every synchronizer input

@@ -248,7 +248,7 @@ Reset          Effect
 ``adc_clk``    Records are unanchored until the next accepted anchor. An anchor
                in flight in the handshake is lost, because the handshake is
                reset as one unit.
-``rgmii_rxc``  None.
+``clk_rx``     None.
 =============  ==================================================================
 
 A ``clk_ctl`` reset clears only the state that the tables above define after

@@ -4,7 +4,6 @@ module network
   import corridor_pkg::*;
   import net_pkg::*;
 #(
-    parameter int RX_DELAY_TAPS    = 66,
     parameter int PHY_RESET_CYCLES = 1 << 20
 ) (
     input  logic          clk_pool,
@@ -80,33 +79,17 @@ module network
 );
 
   // Receive pins
-  // The PHY centres RXC in the data eye, but RXC then reaches the I/O cells
-  // through the clock tree, so each data and control pin is delayed by about
-  // the same amount to keep hold.
+  // rgmii_rxc is the receive PLL's output, which reaches the I/O cells in
+  // phase with the RXC pin, so the data pins go straight into their IDDRX1F.
   logic [4:0] rx_pin;
-  logic [4:0] rx_delayed;
   logic [4:0] rx_rise;
   logic [4:0] rx_fall;
 
   assign rx_pin = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar lane = 0; lane < 5; lane++) begin : gen_rx_pin
-    DELAYF #(
-        .DEL_MODE ("USER_DEFINED"),
-        .DEL_VALUE(RX_DELAY_TAPS)
-    ) delay (
-        .A        (rx_pin[lane]),
-        .LOADN    (1'b1),
-        .MOVE     (1'b0),
-        .DIRECTION(1'b0),
-        .Z        (rx_delayed[lane]),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .CFLAG    ()
-        /* verilator lint_on PINCONNECTEMPTY */
-    );
-
     IDDRX1F capture (
-        .D   (rx_delayed[lane]),
+        .D   (rx_pin[lane]),
         .SCLK(rgmii_rxc),
         .RST (1'b0),
         .Q0  (rx_rise[lane]),

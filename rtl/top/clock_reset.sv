@@ -8,6 +8,7 @@ module clock_reset (
     output logic clk_pool,
     output logic clk_ctl,
     output logic clk_sram,
+    output logic clk_rx,
     output logic pll_locked,
 
     // reset requests, each a register output in its own domain
@@ -28,6 +29,7 @@ module clock_reset (
   logic pll_clkop;
   logic pll_lock;
   logic unlocked;
+  logic rx_pll_lock;
   logic ctl_stretch_start;
   logic [4:0] ctl_stretch;
   logic ctl_hold;
@@ -78,6 +80,47 @@ module clock_reset (
       .REFCLK      (),
       .CLKINTFB    ()
   );
+
+  // Follow the PHY receive clock
+  // The feedback runs through the global network, so clk_rx reaches the RGMII
+  // I/O cells in phase with the rgmii_rxc pin and the data pins need no delay.
+  // At 100 or 10 Mb/s the VCO would have to run at 150 or 15 MHz, so the PLL
+  // does not lock and the receive side stays in reset.
+  EHXPLLL #(
+      .CLKI_DIV     (1),
+      .CLKFB_DIV    (1),
+      .FEEDBK_PATH  ("CLKOP"),
+      .CLKOP_ENABLE ("ENABLED"),
+      .CLKOP_DIV    (6),
+      .CLKOP_CPHASE (5),
+      .CLKOP_FPHASE (0),
+      .CLKOS_ENABLE ("DISABLED"),
+      .CLKOS2_ENABLE("DISABLED"),
+      .CLKOS3_ENABLE("DISABLED")
+  ) rx_pll (
+      .CLKI        (rgmii_rxc),
+      .CLKFB       (clk_rx),
+      .PHASESEL1   (1'b0),
+      .PHASESEL0   (1'b0),
+      .PHASEDIR    (1'b0),
+      .PHASESTEP   (1'b0),
+      .PHASELOADREG(1'b0),
+      .STDBY       (1'b0),
+      .PLLWAKESYNC (1'b0),
+      .RST         (1'b0),
+      .ENCLKOP     (1'b1),
+      .ENCLKOS     (1'b0),
+      .ENCLKOS2    (1'b0),
+      .ENCLKOS3    (1'b0),
+      .CLKOP       (clk_rx),
+      .CLKOS       (),
+      .CLKOS2      (),
+      .CLKOS3      (),
+      .LOCK        (rx_pll_lock),
+      .INTLOCK     (),
+      .REFCLK      (),
+      .CLKINTFB    ()
+  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign clk_pool   = pll_clkop;
@@ -123,8 +166,8 @@ module clock_reset (
   );
 
   reset_sync rx_reset (
-      .clk    (rgmii_rxc),
-      .rst_in (unlocked),
+      .clk    (clk_rx),
+      .rst_in (unlocked | !rx_pll_lock),
       .rst_out(rst_rx)
   );
 

@@ -71,6 +71,7 @@ module corridor_top
   logic clk_pool;
   logic clk_ctl;
   logic clk_sram;
+  logic clk_rx;
   logic pll_locked;
   logic rst_pool;
   logic rst_ctl;
@@ -98,6 +99,7 @@ module corridor_top
       .clk_pool          (clk_pool),
       .clk_ctl           (clk_ctl),
       .clk_sram          (clk_sram),
+      .clk_rx            (clk_rx),
       .pll_locked        (pll_locked),
       .pool_reset_request(pool_reset_request),
       .ctl_reset_request (ctl_reset_request),
@@ -1299,7 +1301,7 @@ module corridor_top
       .pool_phase        (pool_phase),
       .clk_ctl           (clk_ctl),
       .rst_ctl           (rst_ctl),
-      .rgmii_rxc         (rgmii_rxc),
+      .rgmii_rxc         (clk_rx),
       .rst_rx            (rst_rx),
       .rgmii_rx_ctl      (rgmii_rx_ctl),
       .rgmii_rxd         (rgmii_rxd),

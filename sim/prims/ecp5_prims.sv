@@ -157,8 +157,11 @@ module DELAYF #(
     always @(A) Z <= #(taps * TAP_PS) A;
 endmodule
 
-// PLL: measures the CLKI period, then drives each output at the configured
-// divide ratio and phase after LOCK_CYCLES input cycles.
+// PLL: measures the CLKI period, locks after LOCK_CYCLES steady input cycles
+// when the VCO falls inside its 400 to 800 MHz range, and then drives each
+// output at its divide ratio and phase. The outputs are realigned to the
+// input once per alignment span, so they follow its phase and frequency, and
+// they run on at the last period while the input is stopped.
 module EHXPLLL #(
     parameter integer CLKI_DIV     = 1,
     parameter integer CLKFB_DIV    = 1,
@@ -217,24 +220,62 @@ module EHXPLLL #(
     output wire REFCLK,
     output wire CLKINTFB
 );
+    localparam real VCO_MIN_PS = 1250.0;
+    localparam real VCO_MAX_PS = 2500.0;
+
     realtime last_edge = 0;
     realtime input_period = 0;
     realtime vco_period = 0;
     integer stable_edges = 0;
     integer feedback_div = CLKOP_DIV;
 
+    // Alignment: every align_edges input edges, the shortest span in which
+    // every enabled output completes whole cycles
+    integer  align_edges = 1;
+    integer  edges_since_align = 0;
+    integer  align_serial = 0;
+    realtime align_time = 0;
+    realtime align_span = 0;
+
     // Pick the divide ratio of the output that closes the loop. Icarus 13
     // aborts when it folds a comparison of string parameters of different
     // lengths, so the strings are compared through variables.
     string feedback_path = FEEDBK_PATH;
+    string enables [4] = '{CLKOP_ENABLE, CLKOS_ENABLE, CLKOS2_ENABLE, CLKOS3_ENABLE};
+    integer dividers [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
+
+    function automatic integer gcd(input integer a, input integer b);
+        integer rest;
+        while (b != 0) begin
+            rest = a % b;
+            a = b;
+            b = rest;
+        end
+        return a;
+    endfunction
+
+    // VCO cycles in one cycle of the phase detector
+    function automatic integer vco_per_compare();
+        return CLKFB_DIV * feedback_div;
+    endfunction
 
     initial begin
+        integer compares;
+        integer needed;
         if (feedback_path == "CLKOS")
             feedback_div = CLKOS_DIV;
         else if (feedback_path == "CLKOS2")
             feedback_div = CLKOS2_DIV;
         else if (feedback_path == "CLKOS3")
             feedback_div = CLKOS3_DIV;
+
+        compares = 1;
+        for (int output_index = 0; output_index < 4; output_index++)
+            if (enables[output_index] == "ENABLED") begin
+                needed = dividers[output_index] / gcd(dividers[output_index], vco_per_compare());
+                compares = compares * needed / gcd(compares, needed);
+            end
+        align_edges = compares * CLKI_DIV;
     end
 
     assign INTLOCK = LOCK;
@@ -249,8 +290,18 @@ module EHXPLLL #(
         LOCK = 1'b0;
     end
 
-    // Measure the input period and lock once it is steady
+    // Start an alignment span on this input edge
+    task automatic align(input realtime vco);
+        vco_period = vco;
+        align_span = vco * vco_per_compare() * align_edges / CLKI_DIV;
+        align_time = $realtime;
+        align_serial = align_serial + 1;
+        edges_since_align = 0;
+    endtask
+
+    // Measure the input period, lock once it is steady, and align the outputs
     always @(posedge CLKI or posedge RST) begin
+        realtime vco;
         if (RST) begin
             stable_edges <= 0;
             LOCK <= 1'b0;
@@ -262,8 +313,15 @@ module EHXPLLL #(
             end else if (stable_edges < LOCK_CYCLES) begin
                 stable_edges <= stable_edges + 1;
             end else if (!LOCK) begin
-                vco_period = input_period * CLKI_DIV / (CLKFB_DIV * feedback_div);
-                LOCK <= 1'b1;
+                vco = input_period * CLKI_DIV / vco_per_compare();
+                if (vco >= VCO_MIN_PS && vco <= VCO_MAX_PS) begin
+                    align(vco);
+                    LOCK <= 1'b1;
+                end
+            end else begin
+                edges_since_align = edges_since_align + 1;
+                if (edges_since_align == align_edges)
+                    align(($realtime - align_time) * CLKI_DIV / (vco_per_compare() * align_edges));
             end
             if (last_edge > 0)
                 input_period = $realtime - last_edge;
@@ -271,21 +329,44 @@ module EHXPLLL #(
         end
     end
 
+    task automatic wait_until(input realtime target);
+        if (target > $realtime)
+            #(target - $realtime);
+    endtask
+
     // Run one output: the phase offset counts VCO cycles beyond DIV-1, plus eighths
     task automatic drive_output(input integer divider, input integer coarse, input integer fine,
                                 input integer select);
         realtime offset;
+        realtime cycle;
+        realtime base;
+        realtime rise;
+        integer  seen;
+        integer  cycles;
         forever begin
             wait (LOCK === 1'b1);
-            offset = ((coarse - (divider - 1)) + fine / 8.0) * vco_period;
-            if (offset < 0)
-                offset = offset + divider * vco_period;
-            #(offset);
+            seen = align_serial;
+            base = align_time;
             while (LOCK === 1'b1) begin
-                set_output(select, 1'b1);
-                #(divider * vco_period / 2.0);
-                set_output(select, 1'b0);
-                #(divider * vco_period - divider * vco_period / 2.0);
+                cycle = divider * vco_period;
+                offset = ((coarse - (divider - 1)) + fine / 8.0) * vco_period;
+                if (offset < 0)
+                    offset = offset + cycle;
+                cycles = align_edges / CLKI_DIV * vco_per_compare() / divider;
+                for (int k = 0; k < cycles && LOCK === 1'b1; k++) begin
+                    rise = base + offset + k * cycle;
+                    wait_until(rise);
+                    set_output(select, 1'b1);
+                    wait_until(rise + cycle / 2.0);
+                    set_output(select, 1'b0);
+                end
+
+                // Move to the input edge that starts the next span, or run on by one span
+                base = base + align_span;
+                if (align_serial != seen) begin
+                    seen = align_serial;
+                    base = align_time + align_span * $floor((base - align_time) / align_span + 0.5);
+                end
             end
         end
     endtask
@@ -298,8 +379,6 @@ module EHXPLLL #(
             default: CLKOS3 = level;
         endcase
     endtask
-
-    string enables [4] = '{CLKOP_ENABLE, CLKOS_ENABLE, CLKOS2_ENABLE, CLKOS3_ENABLE};
 
     initial if (enables[0] == "ENABLED") drive_output(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, 0);
     initial if (enables[1] == "ENABLED") drive_output(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, 1);

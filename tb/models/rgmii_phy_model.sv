@@ -10,9 +10,7 @@ module rgmii_phy_model #(
     parameter integer TX_SETUP_PS   = 1000,
     parameter integer TX_HOLD_PS    = 800,
     parameter integer PHY_ADDRESS   = 1,
-    parameter integer MDIO_DELAY_PS = 100000,
-    // receiver clock tree insertion, added to the RXC edges only
-    parameter integer RXC_INSERTION_PS = 0
+    parameter integer MDIO_DELAY_PS = 100000
 ) (
     // toward the image's receive pins
     output logic       rxc,
@@ -34,6 +32,7 @@ module rgmii_phy_model #(
   real    offset_ppm = 0.0;
   string  capture_path = "";
   bit     honour_reset = 1'b1;
+  bit     rxc_running = 1'b1;
   bit     unknown_checks = 1'b1;
 
   // Counters for the testbench
@@ -73,18 +72,6 @@ module rgmii_phy_model #(
   // Each queued entry is {rx_er, rx_dv, byte}.
   logic [9:0] rx_queue [$];
   bit         rx_busy = 1'b0;
-  realtime    queued_at = 0.0;
-
-  // Keep the PHY reset level of the last few nanoseconds
-  logic    reset_before = 1'b0;
-  logic    reset_level = 1'b0;
-  realtime reset_change = 0.0;
-
-  always @(phy_reset_n) begin
-    reset_before = reset_level;
-    reset_level = phy_reset_n;
-    reset_change = $realtime;
-  end
 
   // Collect a frame one byte at a time, FCS included, good or bad
   byte unsigned pending [$];
@@ -96,8 +83,6 @@ module rgmii_phy_model #(
   // Queue the collected frame with preamble, SFD and the idle gap behind it
   // error_at >= 0 asserts RX_ER on that byte of the frame.
   task automatic send_frame(input int error_at);
-    if (rx_queue.size() == 0)
-      queued_at = $realtime;
     for (int k = 0; k < 7; k++)
       rx_queue.push_back({2'b01, 8'h55});
     rx_queue.push_back({2'b01, 8'hD5});
@@ -121,17 +106,11 @@ module rgmii_phy_model #(
       #(target - now);
   endtask
 
-  initial
-    if (RXC_INSERTION_PS >= PERIOD_PS / 4.0)
-      report($sformatf("RXC insertion of %0d ps reaches the next data change", RXC_INSERTION_PS));
-
   // Run RXC with the data centred between its edges
   initial begin
     real        edge_time;
     real        period;
     logic [9:0] entry;
-    real        decision;
-    logic       reset_then;
     rxc = 1'b0;
     rx_ctl = 1'b0;
     rxd = '0;
@@ -140,11 +119,18 @@ module rgmii_phy_model #(
       period = PERIOD_PS * (1.0 - offset_ppm * 1.0e-6);
       entry = '0;
 
-      // Take the next entry as things stood at the RXC edge before insertion,
-      // so that the insertion moves no frame by a cycle
-      decision = $realtime - RXC_INSERTION_PS;
-      reset_then = reset_change <= decision ? phy_reset_n : reset_before;
-      if (rx_queue.size() != 0 && queued_at <= decision && (!honour_reset || reset_then === 1'b1))
+      // Hold RXC low while it is stopped, as on a link loss, and drop every frame held
+      if (!rxc_running) begin
+        rx_queue.delete();
+        rx_busy = 1'b0;
+        rxd = '0;
+        rx_ctl = 1'b0;
+        wait (rxc_running);
+        edge_time = $realtime + period;
+      end
+
+      // Take the next entry half a cycle ahead of its edge
+      if (rx_queue.size() != 0 && (!honour_reset || phy_reset_n === 1'b1))
         entry = rx_queue.pop_front();
       rx_busy = entry[8];
 
@@ -154,7 +140,7 @@ module rgmii_phy_model #(
         rxd = entry[3:0];
         rx_ctl = entry[8];
       end
-      wait_until(edge_time + RXC_INSERTION_PS);
+      wait_until(edge_time);
       rxc = 1'b1;
 
       if (rxd !== entry[7:4] || rx_ctl !== (entry[8] ^ entry[9])) begin
@@ -162,7 +148,7 @@ module rgmii_phy_model #(
         rxd = entry[7:4];
         rx_ctl = entry[8] ^ entry[9];
       end
-      wait_until(edge_time + period / 2.0 + RXC_INSERTION_PS);
+      wait_until(edge_time + period / 2.0);
       rxc = 1'b0;
 
       edge_time = edge_time + period;

@@ -442,7 +442,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         elif kind == "write_in_session":
             host.sequence = 0
             host.request(at, [packets.Operation(True, REGISTERS["board_id"], 7)], sequence=0, status=2)
-        elif kind in ("osc", "ref"):
+        elif kind in ("osc", "ref", "rxc"):
             host.line(at, f"{kind} {step['state']}")
         elif kind == "pps":
             host.line(at, f"pps {step.get('width_ns', 10000)}")

@@ -5,10 +5,10 @@
 module tb_top;
 
   // Clock tree insertion less the input buffer, which the RTL models leave out.
-  // It is added to adc_dco and rgmii_rxc so that the DELAYF taps of the data
-  // pins take the values they need on the board. The ADC and PHY models add it
-  // to their clock edges themselves, which spares the simulator a time step
-  // per edge.
+  // It is added to adc_dco so that the DELAYF taps of the ADC pairs take the
+  // values they need on the board. The ADC model adds it to its clock edges
+  // itself, which spares the simulator a time step per edge. rgmii_rxc gets
+  // none, because the receive PLL cancels its insertion.
   localparam integer CLOCK_INSERTION_PS = 1650;
 
   // Pins
@@ -107,8 +107,7 @@ module tb_top;
   assign adc_miso = 1'b1;
 
   rgmii_phy_model #(
-      .NAME            ("phy"),
-      .RXC_INSERTION_PS(CLOCK_INSERTION_PS)
+      .NAME("phy")
   ) phy (
       .rxc        (rgmii_rxc),
       .rx_ctl     (rgmii_rx_ctl),
@@ -558,6 +557,9 @@ module tb_top;
         osc_running = text == "on";
         $fdisplay(event_file, "%0d osc %s", at_ns, text);
         $display("tb_top: %0.3f us: oscillator %s", $realtime / 1.0e6, text);
+      end else if (verb == "rxc") begin
+        phy.rxc_running = text == "on";
+        $display("tb_top: %0.3f us: PHY receive clock %s", $realtime / 1.0e6, text);
       end else if (verb == "ref") begin
         ref_running = text == "on";
         $display("tb_top: %0.3f us: 10 MHz %s", $realtime / 1.0e6, text);

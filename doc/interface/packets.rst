@@ -161,13 +161,16 @@ Offset  Size  Field
 24      4     ring refusals since reset, bus A
 28      4     ring refusals since reset, bus B
 32      4     lost dwells since reset
-36      4     slot FIFO overflow count (never expected to be nonzero)
+36      4     slot FIFO overflows since reset, each a run of slot words
+              that the FIFO refused up to the next word taken (never
+              expected to be nonzero)
 40      4     largest loop update in ctl cycles since reset
 44      4     ADC clock gaps since reset
 48      4     results dropped for a stale reset generation
-52      4     sticky faults: bit 0 ADC over-range, bit 1 pool fault (ring
-              write overflow, dropped half word, staging collision,
-              engine overrun, beat overflow), bit 2 scheduler protocol
+52      4     sticky faults: bit 0 ADC over-range on a valid sample,
+              bit 1 pool fault (ring write overflow, dropped half word,
+              staging collision, engine overrun, beat overflow, kept until
+              a pool or clk_ctl reset), bit 2 scheduler protocol
               error, bit 3 scheduler queue overflow, bit 4 slot FIFO
               overflow, bit 5 PPS anchor overrun, bits 11:8 reset
               generation

@@ -201,15 +201,21 @@ Address  Name                 Type  Content
 =======  ===================  ====  ========================================
 
 A trigger that arrives while a snapshot is being captured or sent is
-refused and counted. The running snapshot is not disturbed.
+refused and counted. The running snapshot is not disturbed. Busy
+(``snapshot_status`` bit 0 and ``status`` bit 8) is set from the accepted
+trigger, so a read after the write in the same request already shows it,
+and stays set while a trigger with bit 1 waits for its PPS. It clears once
+the last of the 8 raw parts has been sent and the buffer is released, or
+once an adc reset has lost the snapshot.
 
 The image trains the taps of the 13 data pairs once after configuration,
 and again on every write of ``deskew_start``. *ADC capture and deskew*
 gives the sequence, the choice of tap and the failure rule. The samples are
 held for about 75 us while it runs, and a write to ``adc_spi`` in that time
 is dropped. An ``adc_tap`` write sets the tap of its pair until the next
-training, and the register reads back what you wrote, while
-``deskew_pair`` shows the tap in use.
+training. A write made while a training runs is applied after its sweep and
+replaces the tap that this training found. The register reads back what you
+wrote, while ``deskew_pair`` shows the tap in use.
 
 =====  ======================================================================
 Bits   ``deskew_status``

@@ -29,7 +29,8 @@ and no tap write is queued, and then takes these steps:
    error, reports the run and the chosen tap to ``adc_control`` pair by pair,
    and then reloads every pair that has an eye and steps it to its tap.
 5. ``adc_control`` sends ``PATTERN_OFF_COMMAND``. Pairs without an eye are
-   written back to their earlier taps through the tap port.
+   written back to their earlier taps, and pairs that you wrote since step 1
+   get the written tap, through the tap port.
 6. ``adc_control`` sends *resume*. The capture unit waits ``PATTERN_WAIT``
    cycles and for the tap port to be idle, and restarts ``sample_valid`` at
    the next sample whose index is 64 mod 128.
@@ -40,9 +41,23 @@ The hold starts after an odd frame and ends at the start of one, so the
 channelizer's first output frame after it (``t0 + 7``) is even and
 ``ring_pack`` is never left with half a pair. The gap in ``in_valid`` is far
 longer than the 160 cycles that the channelizer needs before an index jump.
-The tap port takes no write while the sweep owns the delay lines, so a tap
-write made during a training is applied after the sweep and replaces the
-trained tap of its pair.
+The over-range flags (``over_range``) are low in every cycle in which
+``sample_valid`` is low, because the held pattern carries a flag bit that
+must not reach the over-range fault.
+
+Tap writes during a training
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap write made during a training is applied after the sweep and replaces
+the trained tap of its pair, in the delay line and in ``deskew_pair``. A data
+tap written from step 1 until the last pair result has arrived is not sent to
+the capture unit then, because the sweep would undo it. ``adc_control`` shows
+it at once as the tap in use, keeps it over the pair's result and sends it in
+step 5. A tap written later waits at the tap port, which takes no write while
+the capture unit sets the trained taps, and reaches its delay line before the
+samples flow again. A training that a reset cuts short keeps such a tap for
+the training that follows, and every adc reset writes it again like any tap
+in use.
 
 Run tracking
 ~~~~~~~~~~~~
@@ -160,8 +175,8 @@ Unit testbench
 --------------
 
 ``tb/unit/capture/run.sh`` builds the capture unit, ``adc_control`` and
-``adc_spi`` with the ADC model of ``tb/models`` and runs eight scenarios.
-The model delays each pair by its own skew, moves every data edge of a
+``adc_spi`` with the ADC model of ``tb/models`` and runs the scenarios
+below. The model delays each pair by its own skew, moves every data edge of a
 word either early or 1.1 ns late at random (which closes the eye to
 3.9 ns), and adds 20 ps of DCO jitter. The bench computes each pair's eye
 from the model's figures and requires the reported run within one tap of
@@ -169,7 +184,9 @@ it at each end and the tap within one tap of the rule above. It also
 requires that the delay lines sit at the reported taps, that the count
 data of the model arrives whole after the training, that no valid sample
 carries the pattern, and that every hold starts and ends on the boundaries
-above.
+above. The model sets both over-range bits on the count words whose top three
+I bits are set, and the bench requires those flags on every valid sample
+after the training and no flag in any cycle without a valid sample.
 
 ================  ==========================================================
 Scenario          Content
@@ -185,6 +202,10 @@ Scenario          Content
 ``request``       tap writes, then a second training on request
 ``interrupted``   an adc reset at tap 40 of the start-up training and a ctl
                   reset at tap 60 of the next one
+``written``       a training on request with tap writes in the hold before
+                  the sweep, at sweep tap 50 and while the trained taps are
+                  set, each of which must stay in use, also after an adc
+                  reset
 ================  ==========================================================
 
 The bench uses its own DELAYF model, which queues every edge. The shared

@@ -194,7 +194,7 @@ what each reset alone does everywhere else.
      - Reset as one unit. The adc side refuses slot words for the reset and
        about three ``adc_clk`` and two ``clk_pool`` cycles after it. Those
        words are lost and counted once in ``fifo_overflows`` (status packet,
-       fault bit 4).
+       fault bit 4), or not at all if no slot word was offered in that time.
    * - Ring packing and controllers
      - Queues, write head and valid-from are cleared. A write already on the
        SRAM bus still drives its data cycle. Words written before the reset
@@ -260,7 +260,10 @@ what each reset alone does everywhere else.
        and sent again from slot 0 after the release.
    * - Status counters
      - ``fifo_overflows``, the fault bits, the gap count, the lost dwells and
-       the dropped results restart at 0. The generation advances.
+       the dropped results restart at 0. The generation advances. The pool
+       fault flag is cleared at its source in ``clk_pool`` by
+       ``rst_engines``, which starts within two ``clk_ctl`` cycles of the
+       reset (see *Counts and faults across clocks*).
    * - PHY
      - ``phy_reset_n`` stays high, so the link stays up. An MDIO frame in
        progress is cut, and a high MDC phase that the reset meets lasts
@@ -335,8 +338,16 @@ Requests across a reset
      - Abandoned, and ``calibrate_status`` bit 0 is cleared. The next
        ``calibrate`` write after the adc domain has left its reset starts a
        new calibration.
-   * - Snapshot armed or being written, adc reset
-     - Lost, and no raw packets are sent for it.
+   * - Snapshot trigger waiting for the arm crossing, adc reset
+     - Waits, and arms the capture unit once the crossing has left its
+       reset. ``snapshot_status`` shows busy throughout.
+   * - Arm in the crossing, snapshot armed or being written, adc reset
+     - Lost, and no raw packets are sent for it. Busy falls once
+       ``clk_ctl`` sees the adc reset.
+   * - Snapshot trigger accepted, ctl reset
+     - An arm still in the crossing is lost and busy restarts low. A
+       snapshot that the capture unit has already taken is captured and
+       sent, and busy stays high until then.
    * - Snapshot held by the pool, adc reset
      - Sent in full. The capture unit has forgotten it, and the next arm is
        refused while the pool still holds the buffer.
@@ -386,6 +397,8 @@ methods are:
 * *Handshake*: ``handshake_cdc``, a request toggle through two flops. The
   word is held at the source and sampled only after the toggle has arrived.
 * *Two flops*: ``sync_bit`` or two plain flops, for a level.
+* *Gray count*: ``gray_count_cdc``, a count of runs of an event in Gray code
+  through two flops.
 * *2:1*: ``ctl_to_pool`` or ``pool_to_ctl``, or the same launch and capture
   written in place.
 * *Dual-clock RAM*: written on one clock, read on the other, with the order
@@ -487,15 +500,15 @@ methods are:
      - clk_ctl
      - Two flops
      - not needed
-   * - slot FIFO overflow (``overflow_sync``)
+   * - slot FIFO overflow (``overflow_count``)
      - adc_clk
      - clk_ctl
-     - Two flops
+     - Gray count
      - not needed
-   * - over-range fault (``adc_fault_sync``)
+   * - over-range fault (``over_range_count``)
      - adc_clk
      - clk_ctl
-     - Two flops, sticky at the source
+     - Gray count
      - not needed
    * - jobs, commands, second starts, room, record words
        (``track_job_crossing``, ``acq_command_crossing``, ``room_crossing``,
@@ -554,9 +567,14 @@ methods are:
    * - pool faults (``pool_fault_sync``)
      - clk_pool
      - clk_ctl
-     - Two flops, sticky at the source
+     - Two flops, sticky at the source until a pool or ctl reset
      - not needed
-   * - snapshot busy (``snapshot_busy_sync``)
+   * - snapshot capture busy (``snapshot_capture_sync``)
+     - adc_clk
+     - clk_ctl
+     - Two flops
+     - not needed
+   * - snapshot hand-over busy (``snapshot_busy_sync``)
      - clk_pool
      - clk_ctl
      - Two flops
@@ -602,9 +620,8 @@ methods are:
      - Reset
      - not needed
 
-Every two-flop synchronizer is fed by a register of its source domain,
-except ``snapshot_busy_sync``, whose input is decoded from the hand-over
-state. The handshakes carry words without a synchronizer on the data, so
+Every two-flop synchronizer is fed by a register of its source domain. The
+handshakes carry words without a synchronizer on the data, so
 their data routes must stay within the bound below.
 
 The slot gain row was written by hand after the gain crossing was changed to
@@ -612,6 +629,35 @@ a handshake, and no scan or script has compared it with the RTL since. The
 gain table itself stays on ``clk_ctl``, and the gain RAM is written and read
 on ``adc_clk`` only, so no read can meet a write from another clock. See
 *Channelizer*, section *Gain writes*, for the copy and the bank swap.
+
+Counts and faults across clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A loss of slot words and an over-range are counted in ``adc_clk`` by
+``gray_count_cdc``, once per run. A run starts with a refused slot word, or a
+valid sample with either over-range bit set, and ends at the next word taken
+or clean valid sample, so a run of any length counts once and two runs never
+cancel. The count steps at most once in two ``adc_clk`` cycles (20 ns), less
+often than ``clk_ctl`` samples it, and in Gray code only one bit changes per
+step, so every sample that ``clk_ctl`` takes is a count that was held and no
+step is lost. The count has no reset, because a count that returned to zero
+would look like steps to ``clk_ctl``. An adc reset therefore counts nothing,
+and a run cut by it ends there. ``clk_ctl`` adds the steps since its last
+sample to ``fifo_overflows`` and sets fault bit 0 on any over-range step. Both
+are held at zero while ``rst_ctl`` is high, so a run from before or during a
+ctl reset is not counted after the release, except one that starts in about
+the last three cycles of the reset, whose step is still in the synchronizer. The Gray
+bits must reach ``clk_ctl`` with less skew than one step, which the routed
+bound below gives with margin. The unit testbench ``tb/unit/gray_count``
+counts 5,000 runs, from one hit and one clear each up to 20 hits with idle
+cycles, through source resets inside runs and destination resets, and each
+of its checks is shown to catch a planted fault.
+
+The pool fault flag collects pulses from several pool units and is kept in
+``clk_pool``. It is cleared by ``rst_engines``, which is high through a pool
+reset and follows a ctl reset (``pool_job_abort``), and ``clk_ctl`` shows its
+synchronized level as fault bit 1. The other sticky bits are set from
+``clk_ctl`` signals and cleared by ``rst_ctl``.
 
 Routed bound
 ~~~~~~~~~~~~
@@ -680,13 +726,11 @@ given elsewhere, and are not yet fixed:
 * An adc reset during a tap write can leave a DELAYF partway to its tap while
   ``pps_tap_applied`` reports the full value, and the time base then accepts
   anchors taken at the wrong tap.
-* ``slot_overflow_adc`` is a one-cycle pulse in ``adc_clk``, and its two-flop
-  synchronizer in ``clk_ctl`` can miss a single lost slot word.
+* ``fifo_overflows`` counts runs of refused slot words, not the words, so the
+  status packet shows that slot words were lost but not how many.
 * A pool reset is counted as a slot FIFO overflow, and an adc or pool reset
   can set the pool fault bit, so the status packet cannot tell a reset from
   a fault.
 * ``pool_phase`` has no error bit in hardware. A wrong phase is seen only by
   the simulation assertion and, for the routed design, by the earliest-arrival
   bound.
-* ``snapshot_busy_pool`` is decoded from a two-bit state and can glitch low
-  between two busy states, which its synchronizer can capture.

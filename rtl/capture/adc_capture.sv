@@ -49,6 +49,7 @@ module adc_capture #(
     input  logic        arm_valid,
     output logic        arm_ready,
     input  logic        arm_on_pps,
+    output logic        snap_busy,
     output logic        anchor_valid,
     input  logic        anchor_ready,
     output logic [47:0] anchor_index,
@@ -228,6 +229,8 @@ module adc_capture #(
   assign capture_running = running;
   logic [47:0] next_index;
 
+  // Keep the over-range flags low between valid samples, because the test
+  // pattern held during a training carries a flag bit.
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
       running      <= 1'b0;
@@ -237,12 +240,11 @@ module adc_capture #(
       if (index_pending)
         running <= 1'b1;
       sample_valid <= running && !index_pending && !hold;
-      over_range   <= raw_or;
+      over_range   <= running && !index_pending && !hold ? raw_or : 2'b00;
     end
 
   // Load the index and the samples without a reset, because sample_valid
   // qualifies them and running stays low until an index has been loaded.
-  // The over-range flags feed the fault register directly, so they keep it.
   always_ff @(posedge adc_clk) begin
     if (index_pending)
       next_index <= index_load;
@@ -791,6 +793,12 @@ module adc_capture #(
           snap_state <= SNAP_IDLE;
       endcase
     end
+
+  // Register the busy state for its synchronizer in clk_ctl
+  always_ff @(posedge adc_clk)
+    snap_busy <= snap_state != SNAP_IDLE && !rst_adc;
+
+  initial snap_busy = 1'b0;
 
   logic [25:0] snap_read_word;
 

@@ -67,6 +67,9 @@ module adc_control #(
   logic       load_sent;
   logic [DATA_PAIRS-1:0] restore;
   logic [3:0] restore_pair;
+  logic [DATA_PAIRS-1:0] written;
+  logic       sweep_open;
+  logic       sweep_end;
 
   // Taps in use and the last deskew result
   // These describe the delay lines, which keep their taps across every
@@ -87,6 +90,7 @@ module adc_control #(
       eye_high[pair]   = '0;
     end
     eye_missing   = '1;
+    written       = '0;
     trainings     = '0;
     passed        = 1'b0;
     failed        = 1'b0;
@@ -105,7 +109,11 @@ module adc_control #(
   // Every adc-domain reset returns the delay lines to their defaults, so all
   // 14 taps are written again once the reset ends, and a write cut by the
   // reset is made again then. Pairs without an eye after a deskew sweep are
-  // returned to their earlier taps before the samples flow again.
+  // returned to their earlier taps before the samples flow again. A data tap
+  // written between the hold and the last pair result is kept in written and
+  // sent with those, after the sweep, because the sweep would undo it and its
+  // pair result must not replace it. written survives a reset that cuts the
+  // training, so the training that follows keeps the tap too.
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       adc_pending     <= 1'b0;
@@ -122,7 +130,7 @@ module adc_control #(
       restore         <= '0;
       pps_tap_applied <= '0;
     end else begin
-      if (adc_tap_write) begin
+      if (adc_tap_write && !sweep_open) begin
         adc_pending      <= 1'b1;
         adc_pending_pair <= adc_tap_index;
       end
@@ -135,7 +143,7 @@ module adc_control #(
         tap_valid <= 1'b0;
         if (tap_pair == PPS_PAIR)
           pps_tap_applied <= tap_value;
-        else
+        else if (!written[tap_pair])
           tap_in_use[tap_pair] <= tap_value;
       end else if (!tap_valid) begin
         if (replay) begin
@@ -155,7 +163,7 @@ module adc_control #(
           tap_pair    <= PPS_PAIR;
           tap_value   <= pps_pending_value;
           pps_pending <= 1'b0;
-        end else if (adc_pending && !adc_tap_write) begin
+        end else if (adc_pending && !adc_tap_write && !sweep_open) begin
           tap_valid   <= 1'b1;
           tap_pair    <= adc_pending_pair;
           tap_value   <= adc_tap[adc_pending_pair];
@@ -163,10 +171,28 @@ module adc_control #(
         end
       end
 
-      if (result_valid && !result_found)
+      if (result_valid && !result_found && !written[result_pair])
         restore[result_pair] <= 1'b1;
-      if (result_valid && result_found)
+      if (result_valid && result_found && !written[result_pair])
         tap_in_use[result_pair] <= result_tap;
+
+      // Keep a host tap for after the sweep, over its pair result
+      if (sweep_open && adc_tap_write) begin
+        tap_in_use[adc_tap_index] <= adc_tap[adc_tap_index];
+        written[adc_tap_index]    <= 1'b1;
+      end else if (sweep_open && adc_pending) begin
+        tap_in_use[adc_pending_pair] <= adc_tap[adc_pending_pair];
+        written[adc_pending_pair]    <= 1'b1;
+        adc_pending                  <= 1'b0;
+      end
+
+      // Send the written taps once every pair result is in
+      if (sweep_end) begin
+        for (int pair = 0; pair < DATA_PAIRS; pair++)
+          if (written[pair])
+            restore[pair] <= 1'b1;
+        written <= '0;
+      end
     end
 
   // Deskew sequence
@@ -194,6 +220,10 @@ module adc_control #(
   logic [DATA_PAIRS-1:0] missing_now;
 
   assign result_ready = 1'b1;
+
+  assign sweep_end  = deskew_step == DESKEW_SWEEP && results_seen == 4'(DATA_PAIRS);
+  assign sweep_open = deskew_step == DESKEW_HOLD || deskew_step == DESKEW_PATTERN_ON
+                   || (deskew_step == DESKEW_SWEEP && !sweep_end);
 
   logic training_end;
   logic holding_seen;

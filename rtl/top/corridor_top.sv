@@ -140,6 +140,7 @@ module corridor_top
   logic        arm_valid;
   logic        arm_ready;
   logic        arm_on_pps;
+  logic        snapshot_capture_adc;
   logic        anchor_valid;
   logic        anchor_ready;
   logic [47:0] anchor_index;
@@ -190,6 +191,7 @@ module corridor_top
       .arm_valid         (arm_valid),
       .arm_ready         (arm_ready),
       .arm_on_pps        (arm_on_pps),
+      .snap_busy         (snapshot_capture_adc),
       .anchor_valid      (anchor_valid),
       .anchor_ready      (anchor_ready),
       .anchor_index      (anchor_index),
@@ -283,7 +285,6 @@ module corridor_top
   logic         slot_valid;
   logic         slot_ready;
   slot_sample_t slot_sample;
-  logic         slot_overflow_adc;
 
   async_fifo #(
       .WIDTH     ($bits(slot_sample_t)),
@@ -300,15 +301,6 @@ module corridor_top
       .rd_ready(slot_ready),
       .rd_data (slot_sample)
   );
-
-  // Toggle for every slot word the FIFO could not take
-  // A toggle survives the synchronizer into the slower clk_ctl, where a
-  // one-cycle pulse could be missed.
-  always_ff @(posedge adc_clk)
-    if (rst_adc)
-      slot_overflow_adc <= 1'b0;
-    else if (slot_valid_adc && !slot_fifo_ready)
-      slot_overflow_adc <= !slot_overflow_adc;
 
   // Ring packing and controllers
   logic                  write_a_valid;
@@ -991,19 +983,37 @@ module corridor_top
   );
 
   // Snapshot arming
-  logic snapshot_busy;
+  // A snapshot is busy from its trigger until the pool releases its buffer.
+  // arm_sent covers the arm in its crossing until the capture unit shows it
+  // busy, and the capture unit's own state is ignored while the adc domain
+  // is in reset, because that reset loses an armed or unfinished snapshot.
+  logic        snapshot_busy;
+  logic        snapshot_capturing;
+  logic        snapshot_capture_seen;
+  logic        snapshot_sending;
+  logic        arm_sent;
   logic [15:0] snapshot_refused;
+
+  sync_bit snapshot_capture_sync (.clk(clk_ctl), .d(snapshot_capture_adc), .q(snapshot_capture_seen));
+
+  assign snapshot_capturing = snapshot_capture_seen && !adc_reset_at_ctl;
+  assign snapshot_busy      = arm_valid || arm_sent || snapshot_capturing || snapshot_sending;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       arm_valid        <= 1'b0;
+      arm_sent         <= 1'b0;
       arm_on_pps       <= 1'b0;
       snapshot_refused <= '0;
     end else begin
-      if (arm_valid && arm_ready)
+      if (arm_valid && arm_ready) begin
         arm_valid <= 1'b0;
+        arm_sent  <= 1'b1;
+      end else if (snapshot_capturing || adc_reset_at_ctl) begin
+        arm_sent <= 1'b0;
+      end
       if (snapshot_trigger != 2'b00) begin
-        if (arm_valid || snapshot_busy)
+        if (snapshot_busy)
           snapshot_refused <= snapshot_refused + 1'b1;
         else begin
           arm_valid  <= 1'b1;
@@ -1108,54 +1118,70 @@ module corridor_top
                          adc_clock_present, pll_locked_ctl};
   assign snapshot_status = {snapshot_refused, 15'd0, snapshot_busy};
 
-  // Count slot words the FIFO could not take
-  logic        overflow_seen;
-  logic        overflow_before;
+  // Count the runs of slot words that the FIFO could not take
+  // A run ends at the next word taken, so the words refused through a pool
+  // reset count once.
+  logic [3:0]  overflow_step;
   logic [31:0] fifo_overflows;
 
-  sync_bit overflow_sync (.clk(clk_ctl), .d(slot_overflow_adc), .q(overflow_seen));
+  gray_count_cdc #(
+      .BITS(4)
+  ) overflow_count (
+      .src_clk  (adc_clk),
+      .src_rst  (rst_adc),
+      .src_hit  (slot_valid_adc && !slot_fifo_ready),
+      .src_clear(slot_valid_adc && slot_fifo_ready),
+      .dst_clk  (clk_ctl),
+      .dst_step (overflow_step)
+  );
 
   always_ff @(posedge clk_ctl)
-    if (rst_ctl) begin
-      overflow_before <= 1'b0;
-      fifo_overflows  <= '0;
-    end else begin
-      overflow_before <= overflow_seen;
-      if (overflow_seen != overflow_before)
-        fifo_overflows <= fifo_overflows + 1'b1;
-    end
+    if (rst_ctl)
+      fifo_overflows <= '0;
+    else
+      fifo_overflows <= fifo_overflows + 32'(overflow_step);
 
-  // Collect sticky faults in clk_ctl
-  // Each source is a level or pulse from its own domain, so it is made sticky
-  // there and synchronized here as a level.
-  logic       pool_fault;
-  logic       adc_fault;
-  logic       pool_fault_ctl;
-  logic       adc_fault_ctl;
-  logic [7:0] faults;
+  // Count the runs of over-range samples
+  // over_range is low while sample_valid is low, so a held training pattern
+  // never counts.
+  logic [1:0] over_range_step;
+
+  gray_count_cdc #(
+      .BITS(2)
+  ) over_range_count (
+      .src_clk  (adc_clk),
+      .src_rst  (rst_adc),
+      .src_hit  (over_range != 2'b00),
+      .src_clear(sample_valid && over_range == 2'b00),
+      .dst_clk  (clk_ctl),
+      .dst_step (over_range_step)
+  );
+
+  // Keep the pool faults in clk_pool until a pool or ctl reset
+  // rst_engines follows a ctl reset within two ctl cycles and lasts as long,
+  // so the flag is clear again before clk_ctl leaves its reset.
+  logic pool_fault;
+  logic pool_fault_ctl;
 
   always_ff @(posedge clk_pool)
-    if (rst_pool)
+    if (rst_engines)
       pool_fault <= 1'b0;
     else if (overflow_a || overflow_b || half_dropped || write_collision
              || engine_overrun != '0 || beat_overflow)
       pool_fault <= 1'b1;
 
-  always_ff @(posedge adc_clk)
-    if (rst_adc)
-      adc_fault <= 1'b0;
-    else if (over_range != 2'b00)
-      adc_fault <= 1'b1;
-
   sync_bit pool_fault_sync (.clk(clk_ctl), .d(pool_fault), .q(pool_fault_ctl));
-  sync_bit adc_fault_sync (.clk(clk_ctl), .d(adc_fault), .q(adc_fault_ctl));
+
+  // Collect sticky faults in clk_ctl
+  logic [7:0] faults;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl)
       faults <= '0;
     else
-      faults <= faults | {2'd0, anchor_valid && anchor_overrun, fifo_overflows != 0,
-                          queue_overflow, protocol_error, pool_fault_ctl, adc_fault_ctl};
+      faults <= {2'd0, faults[5:2] | {anchor_valid && anchor_overrun, fifo_overflows != 0, queue_overflow,
+                                      protocol_error},
+                 pool_fault_ctl, faults[0] || over_range_step != '0};
 
   // Status records
   logic        status_valid;
@@ -1292,7 +1318,7 @@ module corridor_top
   always_ff @(posedge clk_pool)
     snapshot_busy_pool <= raw_state != RAW_IDLE;
 
-  sync_bit snapshot_busy_sync (.clk(clk_ctl), .d(snapshot_busy_pool), .q(snapshot_busy));
+  sync_bit snapshot_busy_sync (.clk(clk_ctl), .d(snapshot_busy_pool), .q(snapshot_sending));
 
   // Network
   network net (

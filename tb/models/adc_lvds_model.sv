@@ -34,6 +34,7 @@ module adc_lvds_model #(
   real    settle_ps = real'(SETTLE_PS);
   real    insertion_ps = real'(DCO_INSERTION_PS);
   bit     spi_ignored = 1'b0;
+  bit     count_over_range = 1'b0;
   real    offset_ppm = 0.0;
   real    wander_ppm = 0.0;
   real    wander_period_us = 1000.0;
@@ -157,10 +158,12 @@ module adc_lvds_model #(
   function automatic logic [31:0] next_word();
     logic [7:0] bytes [4];
     integer     got;
-    // Step I by 0x9E5 (0.618 of full scale) so that every bit toggles often
+    // Step I by 0x9E5 (0.618 of full scale) so that every bit toggles often,
+    // and flag both channels over range where the top three bits of I are set
     if (file == 0) begin
       pattern_count = pattern_count + 32'h9E5;
-      return {6'b0, 2'b00, pattern_count[11:0], ~pattern_count[11:0]};
+      return {6'b0, {2{count_over_range && pattern_count[11:9] == 3'b111}}, pattern_count[11:0],
+              ~pattern_count[11:0]};
     end
     for (int k = 0; k < 4; k++) begin
       got = $fgetc(file);

@@ -46,8 +46,9 @@ fi
 
 # Skew sets: spread over the range, a narrow eye with both edges in range,
 # random sets, a stuck pair, an ADC that ignores its serial port, a second
-# training on request after tap writes, and a training cut by resets
-scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted")
+# training on request after tap writes, a training cut by resets, and tap
+# writes during a training
+scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written")
 
 run_scenario() {
   local name=$1 seed=${2:-1} folder

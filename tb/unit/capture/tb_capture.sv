@@ -136,6 +136,7 @@ module tb_capture;
       .arm_valid         (1'b0),
       .arm_ready         (arm_ready),
       .arm_on_pps        (1'b0),
+      .snap_busy         (),
       .anchor_valid      (anchor_valid),
       .anchor_ready      (1'b1),
       .anchor_index      (anchor_index),
@@ -232,7 +233,9 @@ module tb_capture;
   // Outside a hold the count pattern must arrive whole (Q is the complement
   // of I, and I steps by 0x9E5 a sample), no valid sample may carry the
   // test pattern, and every hold must start after a sample index of 127 mod
-  // 128 and end before one of 64 mod 128.
+  // 128 and end before one of 64 mod 128. The over-range flags must be low
+  // in every cycle without a valid sample, and on a valid sample follow the
+  // model, which sets both where the top three bits of I are set.
   logic        watching = 1'b0;
   logic        have_last = 1'b0;
   logic        was_held = 1'b0;
@@ -244,13 +247,22 @@ module tb_capture;
   integer      pattern_samples = 0;
   integer      holds_seen = 0;
   integer      alignment_errors = 0;
+  integer      over_range_idle = 0;
+  integer      over_range_wrong = 0;
+  integer      over_range_samples = 0;
 
   always @(posedge adc_dco_p)
     if (rst_adc) begin
       have_last = 1'b0;
       last_valid = 1'b0;
     end else if (watching) begin
+      if (!sample_valid && over_range != 2'b00)
+        over_range_idle = over_range_idle + 1;
       if (sample_valid) begin
+        if (over_range != {2{sample_i[11:9] == 3'b111}})
+          over_range_wrong = over_range_wrong + 1;
+        if (over_range != 2'b00)
+          over_range_samples = over_range_samples + 1;
         samples_seen = samples_seen + 1;
         if ({over_range[1], sample_i} == 13'h0A5A && {over_range[0], sample_q} == 13'h15A5)
           pattern_samples = pattern_samples + 1;
@@ -318,7 +330,8 @@ module tb_capture;
 
   // Compare every pair with the model's eye
   task automatic check_pairs(input string name, input real insertion, input real settle,
-                             input logic [PAIRS-1:0] missing, input int restored_tap);
+                             input logic [PAIRS-1:0] missing, input int restored_tap,
+                             input logic [PAIRS-1:0] skip = '0);
     int low;
     int high;
     int centre;
@@ -327,6 +340,8 @@ module tb_capture;
     int got_tap;
     real true_centre;
     for (int pair = 0; pair < PAIRS; pair++) begin
+      if (skip[pair])
+        continue;
       low = expected_low(insertion, adc.skew[pair]);
       high = expected_high(insertion, adc.skew[pair], settle);
       centre = expected_centre(low, high);
@@ -357,6 +372,16 @@ module tb_capture;
     end
   endtask
 
+  // Write one tap as the register file does
+  task automatic write_tap(input int pair, input int value);
+    adc_tap[pair] = 7'(value);
+    @(posedge clk_ctl);
+    adc_tap_write <= 1'b1;
+    adc_tap_index <= 4'(pair);
+    @(posedge clk_ctl);
+    adc_tap_write <= 1'b0;
+  endtask
+
   // Scenario from the plusargs
   string scenario = "spread";
   real   insertion = 2000.0;
@@ -364,6 +389,9 @@ module tb_capture;
   integer seed = 1;
   integer draw;
   logic [PAIRS-1:0] missing;
+  int written_pair [3] = '{7, 2, 9};
+  int written_value [3];
+  logic [PAIRS-1:0] written_mask;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -372,7 +400,7 @@ module tb_capture;
 
     // Set the skews of the scenario
     case (scenario)
-      "spread", "stuck", "no_pattern", "request", "interrupted": begin
+      "spread", "stuck", "no_pattern", "request", "interrupted", "written": begin
         insertion = 2000.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -399,6 +427,7 @@ module tb_capture;
     endcase
     adc.insertion_ps = insertion;
     adc.settle_ps = settle;
+    adc.count_over_range = 1'b1;
     if (scenario == "stuck") begin
       adc.stick_pair(5);
       missing[5] = 1'b1;
@@ -449,13 +478,19 @@ module tb_capture;
     // Count samples in normal mode with the trained taps
     samples_seen = 0;
     sample_errors = 0;
+    over_range_wrong = 0;
+    over_range_samples = 0;
     repeat (2000) @(posedge clk_ctl);
-    if (missing == '0)
+    if (missing == '0) begin
       check(sample_errors == 0 && samples_seen > 3000,
             $sformatf("%0d samples after training, %0d wrong", samples_seen, sample_errors));
-    else
+      check(over_range_wrong == 0 && over_range_samples > 300,
+            $sformatf("%0d over-range samples after training, %0d flags wrong", over_range_samples,
+                      over_range_wrong));
+    end else begin
       $display("capture test: %0d samples after training, %0d wrong with a pair missing", samples_seen,
                sample_errors);
+    end
 
     // Train again on request after a tap write, which the training replaces
     if (scenario == "request" || scenario == "stuck") begin
@@ -482,7 +517,58 @@ module tb_capture;
       check_pairs({scenario, " again"}, insertion, settle, missing, 20);
     end
 
+    // Write taps during a requested training, which must keep them
+    // Pair 7 is written in the hold before the sweep, pair 2 during the
+    // sweep and pair 9 while the trained taps are being set. Each value lies
+    // 40 taps from the trained one.
+    if (scenario == "written") begin
+      written_mask = '0;
+      for (int k = 0; k < 3; k++) begin
+        written_value[k] = (int'(deskew_pair[written_pair[k]][22:16]) + 40) % 128;
+        written_mask[written_pair[k]] = 1'b1;
+      end
+      deskew_request <= 1'b1;
+      @(posedge clk_ctl);
+      deskew_request <= 1'b0;
+      wait (control.deskew_step == control.DESKEW_PATTERN_ON && capture.train_state == capture.TRAIN_HOLD);
+      $display("capture test: pair %0d tap %0d written in the hold, %0.1f us", written_pair[0], written_value[0],
+               $realtime / 1.0e6);
+      write_tap(written_pair[0], written_value[0]);
+      wait (capture.train_state == capture.TRAIN_CHECK && capture.sweep_tap == 8'd50);
+      $display("capture test: pair %0d tap %0d written at sweep tap 50, %0.1f us", written_pair[1],
+               written_value[1], $realtime / 1.0e6);
+      write_tap(written_pair[1], written_value[1]);
+      wait (capture.train_state == capture.TRAIN_SET_STEP);
+      $display("capture test: pair %0d tap %0d written while the taps are set, %0.1f us", written_pair[2],
+               written_value[2], $realtime / 1.0e6);
+      write_tap(written_pair[2], written_value[2]);
+      wait_training(2, 400.0);
+      for (int k = 0; k < 3; k++)
+        check(delay_taps[written_pair[k]] == written_value[k]
+              && int'(deskew_pair[written_pair[k]][22:16]) == written_value[k],
+              $sformatf("written pair %0d at tap %0d after the training (delay line %0d, register %0d)",
+                        written_pair[k], written_value[k], delay_taps[written_pair[k]],
+                        deskew_pair[written_pair[k]][22:16]));
+      check_pairs({scenario, " again"}, insertion, settle, missing, 0, written_mask);
+
+      // Reset the adc domain, after which every tap in use is written again
+      $display("capture test: adc reset after the training, %0.1f us", $realtime / 1.0e6);
+      rst_adc = 1'b1;
+      repeat (20) @(posedge clk_ctl);
+      rst_adc = 1'b0;
+      repeat (3000) @(posedge clk_ctl);
+      for (int pair = 0; pair < PAIRS; pair++)
+        check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
+              $sformatf("pair %0d delay line at %0d after the adc reset, register %0d", pair, delay_taps[pair],
+                        deskew_pair[pair][22:16]));
+      for (int k = 0; k < 3; k++)
+        check(delay_taps[written_pair[k]] == written_value[k],
+              $sformatf("written pair %0d keeps tap %0d through the adc reset", written_pair[k], written_value[k]));
+    end
+
     check(pattern_samples == 0, $sformatf("%0d valid samples carried the test pattern", pattern_samples));
+    check(over_range_idle == 0, $sformatf("%0d cycles without a valid sample showed an over-range flag",
+                                          over_range_idle));
     check(holds_seen >= 1 && alignment_errors == 0,
           $sformatf("%0d holds, %0d off the frame pair boundaries", holds_seen, alignment_errors));
     check(adc.errors == 0, $sformatf("%0d ADC model errors", adc.errors));

@@ -247,10 +247,13 @@ After configuration and before the first training every pair shows bit 26.
 A write to ``adc_spi`` sends bits 23:0 as one 24-bit frame, MSB first, in SPI
 mode 0 (SCLK idle low, MOSI changing on the falling edge) at 3.9 MHz. A read
 gives bit 31 busy and in bits 7:0 the last eight bits sampled on ``adc_miso``.
-A write while bit 31 is set is dropped. MISO passes a two-flop synchronizer,
-so it is sampled two clk_ctl cycles (32 ns) before each rising edge of SCLK,
-and the ADC must drive it within 96 ns of the falling edge, less the pin and
-board delays.
+A write while bit 31 is set is dropped, and so is a write during a clk_ctl
+reset. A reset ends a frame, but a high SCLK phase that it meets runs on to
+its normal 8 clk_ctl cycles before SCLK falls, and CSN rises only with SCLK
+low. Bit 31 shows busy until SCLK is low and CSN high. MISO passes
+a two-flop synchronizer, so it is sampled two clk_ctl cycles (32 ns) before
+each rising edge of SCLK, and the ADC must drive it within 96 ns of the
+falling edge, less the pin and board delays.
 
 Channelizer
 ~~~~~~~~~~~

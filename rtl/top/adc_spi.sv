@@ -54,7 +54,7 @@ module adc_spi #(
       divider <= '0;
     end else if (!busy) begin
       csn <= 1'b1;
-      if (write) begin
+      if (write && csn) begin
         busy      <= 1'b1;
         csn       <= 1'b0;
         shift     <= data[22:0];
@@ -82,6 +82,6 @@ module adc_spi #(
     end
   end
 
-  assign status = {busy || sclk, 23'd0, read_byte};
+  assign status = {busy || sclk || !csn, 23'd0, read_byte};
 
 endmodule

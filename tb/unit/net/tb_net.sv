@@ -554,7 +554,7 @@ module tb_net;
       ok = 1'b0;
     end
     if (field(ip_start, 2) != 16'h4500 || field(ip_start + 6, 2) != 16'h4000 || reply[ip_start + 8] != 8'd64
-        || reply[ip_start + 9] != 8'd17 || field(ip_start + 12, 4) != DEVICE_IP || field(ip_start + 16, 4) != HOST_IP) begin
+        || reply[ip_start + 9] != 8'd17 || field(ip_start + 12, 4) != device_ip || field(ip_start + 16, 4) != HOST_IP) begin
       note_error($sformatf("%s: IPv4 header fields wrong", name));
       ok = 1'b0;
     end
@@ -831,6 +831,33 @@ module tb_net;
     repeat (5) @(posedge rgmii_rxc);
     rst_rx = 1'b0;
     repeat (200) @(posedge clk_ctl);
+
+    // Send register requests to 0.0.0.0 before the device has an address
+    $display("net tb: requests while the device address is zero");
+    operations.delete();
+    operation(1'b0, 16'h0000, 0);
+    build_request(0, 1, 0, 48'hFFFF_FFFF_FFFF, 32'h0);
+    reads_mark = executed_reads;
+    send_frame(1'b0);
+    next_frame(40000, got);
+    if (got)
+      check_response("request to 0.0.0.0 at the broadcast MAC address", 0, 1, 0, ok);
+    result("request to 0.0.0.0 at the broadcast MAC address answered",
+           got && ok && response_data(0) == registers[16'h0000] && executed_reads == reads_mark + 1,
+           $sformatf("(answered %b, %0d reads)", got, executed_reads - reads_mark));
+
+    build_request(0, 1, 0, DEVICE_MAC, 32'h0);
+    reads_mark = executed_reads;
+    send_frame(1'b0);
+    next_frame(40000, got);
+    if (got)
+      check_response("request to 0.0.0.0 at the device MAC address", 0, 1, 0, ok);
+    result("request to 0.0.0.0 at the device MAC address answered",
+           got && ok && response_data(0) == registers[16'h0000] && executed_reads == reads_mark + 1,
+           $sformatf("(answered %b, %0d reads)", got, executed_reads - reads_mark));
+
+    build_request(0, 1, 0, DEVICE_MAC ^ 48'h1, 32'h0);
+    expect_silence("request to 0.0.0.0 at another unicast MAC address ignored", 1'b0);
 
     // ARP for 0.0.0.0 before the device has an address
     build_arp(32'h0);

@@ -70,7 +70,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (57 checks, the marked response that a pool reset meets included), sample time (index wrap included), pool control, capture and deskew, time base (983 checks, holdover, reload race, catch-up run and ADC clock stops of 15 ns, 65 ns and 1 us included) pass; scheduler (49 checks, no result taken while the ctl side is in reset included) passes; channelizer passes 7 of 8 cases (known issue 3) | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets and register requests to 0.0.0.0 while unaddressed included), sample time (index wrap included), pool control, capture and deskew, time base (983 checks, holdover, reload race, catch-up run and ADC clock stops of 15 ns, 65 ns and 1 us included) pass; scheduler (49 checks, no result taken while the ctl side is in reset included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI on commit 086a2b4 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |

@@ -92,7 +92,8 @@ netlist-proof: $(NETLIST_DIR)/equiv.done
 
 $(NETLIST_DIR)/inputs.sha: $(SYNTH_JSON) FORCE
 	$(call update_hash,$(SYNTH_JSON) scripts/carry_chain_ends.py scripts/global_fabric_sinks.py \
-	    scripts/local_constants.py scripts/netlist_local_proof.py,echo "$(TOP) $(CONSTANT_GROUP)")
+	    scripts/local_constants.py scripts/netlist_local_proof.py scripts/check_rx_feedback.py \
+	    scripts/test_check_rx_feedback.py,echo "$(TOP) $(CONSTANT_GROUP)")
 
 $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/carry_chain_ends.py $(SYNTH_JSON) --top $(TOP) --out $(NETLIST_DIR)/trimmed.json
@@ -103,6 +104,12 @@ $(NETLIST_JSON): $(NETLIST_DIR)/inputs.sha
 	python3 scripts/netlist_local_proof.py $(SYNTH_JSON) $(NETLIST_DIR)/rewritten.json --top $(TOP) \
 	    > $(NETLIST_DIR)/local_proof.log || { cat $(NETLIST_DIR)/local_proof.log; rm $(NETLIST_DIR)/rewritten.json; exit 1; }
 	cat $(NETLIST_DIR)/local_proof.log
+ifeq ($(TOP),corridor_top)
+	python3 scripts/check_rx_feedback.py $(NETLIST_DIR)/rewritten.json --top $(TOP) \
+	    || { rm $(NETLIST_DIR)/rewritten.json; exit 1; }
+	python3 scripts/test_check_rx_feedback.py $(NETLIST_DIR)/rewritten.json --top $(TOP) \
+	    || { rm $(NETLIST_DIR)/rewritten.json; exit 1; }
+endif
 	mv $(NETLIST_DIR)/rewritten.json $@
 
 $(NETLIST_DIR)/equiv.done: $(NETLIST_JSON) scripts/netlist_equiv.py

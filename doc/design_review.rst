@@ -508,3 +508,143 @@ collision there can only be seen by a check of its own, as ``track_seq`` and
        was repeated against the present assertion.
      - Row L1, covered-by column.
      - met
+
+Review of the receive clock
+---------------------------
+
+The receive capture on a PLL that follows RXC was reviewed against the
+requirements, *I/O timing budgets* (sections *Device figures*, *PLL* and
+*RGMII*), *Pin and bank plan*, *Network unit*, *Clocks, resets and
+crossings*, the RTL, the LPF and the Trellis database. The pin, the PLL
+settings, the budget, lock and reset behaviour, link loss and speed changes,
+the crossings of ``clk_rx`` and the PLL model of the testbenches were worked
+through. nextpnr-ecp5 0.11 was run on the whole design (``--pack-only``,
+with the packed netlist written out) and on a small routed design that holds
+the receive PLL as ``clock_reset`` sets it, five IDDRX1F and the RGMII
+receive pins of the LPF.
+
+The following held. C2 is PIO A of row 11 on the left edge, in bank 7, with
+the function ULC_GPLL0T_IN. Its complement C1 carries no port, bank 7 keeps
+15 of 32 pins and the pin check passes. With CLKI_DIV 1, CLKFB_DIV 1 and
+CLKOP_DIV 6 the phase detector runs at 125 MHz and the VCO at 750 MHz. nextpnr
+places the PLL on ``EHXPLL_UL``, brings RXC to CLKI on the dedicated route,
+derives 125 MHz for ``clk_rx`` and promotes eight globals (``rst_engines``,
+``pool_phase``, ``rst_ctl``, ``clk_pool``, ``clk_ctl``, ``adc_dco_p``,
+``clk_rx`` and ``clk_sram``). The sums of the budget come out as stated
+(x = ±0.45 ns, margins of 0.245 and 0.353 ns, and the rows of 66 and 84
+taps). At 100 or 10 Mb/s the VCO would have to run at 150 or 15 MHz, which
+the model refuses to lock on. The request FIFO and both handshakes of
+``clk_rx`` are reset as one unit from either end, so a long loss of lock holds
+the clk_ctl end of the request path in reset and no word crosses. The case
+``rxc_loss`` ends with ``18 passed, 0 failed`` and the primitive benches with
+``10 passed, 0 failed``. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - X1
+     - The feedback of the receive PLL does not pass the global network, so
+       ``clk_rx`` does not reach the I/O cells in phase with the RXC pin.
+       When nextpnr-ecp5 promotes ``clk_rx`` it inserts a DCCA and moves
+       every sink to the buffer output except CLKFB, which stays on the CLKOP
+       net. In the packed design the CLKFB of ``clocks.rx_pll`` shares the
+       net ``clk_rx`` with CLKOP and the DCCA input only, and the five
+       IOLOGIC clocks are on ``$glbnet$clk_rx`` behind the DCCA at
+       ``X67/Y0/TDCC2``. In the routed test design CLKFB runs from
+       ``JCLKOP_PLL`` through ``JF0``, ``V02S0201``, ``V00B0000`` and
+       ``JCLK0`` to ``JCLKFB3``, 0.70 ns in the timing model of nextpnr, on
+       no global wire. The loop then holds CLKOP 0.70 ns ahead of RXC at
+       CLKI, and the I/O cells see ``clk_rx`` one global insertion G after
+       CLKOP, so x = G - 0.70 ns. With G taken as the global part of the
+       clock insertion of *Device figures* (1.15 to 2.15 ns after the
+       LVCMOS25 buffer), the hold margin 0.803 - x runs from 0.35 to
+       -0.65 ns before the other rows of the budget, and from -0.10 to
+       -1.10 ns with their ±0.45 ns. x spreads over 1.9 ns against a
+       1.50 ns window, so no phase setting can centre it.
+     - high
+     - Fixed. A DCCA in ``clock_reset`` sits between CLKOP and ``clk_rx``,
+       and CLKFB is taken from its output. The netlist step must then keep
+       CLKFB and the IDDRX1F SCLK pins on the buffer output, because
+       ``scripts/global_fabric_sinks.py`` keeps only flip-flop control pins
+       there, and on the test design it moved exactly these six sinks back
+       to the buffer input, so the step now also keeps I/O register clocks,
+       RAM clocks and CLKFB on a buffer output. Routed without that step,
+       the test design takes
+       CLKFB from the spine that also feeds the I/O cells (``G_VPTX0000``,
+       ``L_HPBX0000``, ``G_HPBX0000``, ``JCLK0``, ``JCLKFB3``), and the
+       ±0.2 ns skew row of the budget then covers the difference. A check
+       on the routed design that the CLKFB route of the receive PLL
+       contains an HPBX wire would fail on the tree before the fix. No
+       routed check of the whole design exists (it does not route).
+     - ``scripts/check_rx_feedback.py`` in ``make netlist``: CLKFB and the
+       five RX IDDRX1F clocks on the buffer output, CLKOP driving the buffer
+       alone, FEEDBK_PATH "CLKOP". Its four rewired bad cases
+       (``scripts/test_check_rx_feedback.py``) are refused in the same step.
+       No simulation can show the fault (row X3).
+     - fixed
+   * - X2
+     - The budget row for the input buffer, RXC pin against a data pin
+       (±0.05 ns), leaves out the route from the RXC pad to the PLL. In the
+       timing model of nextpnr the RXC pad reaches CLKI in 0.25 ns
+       (``JPADDIA_PIO``, ``REFCLK1``, the PLLREFCS mux, ``CLKI_PLL``), while
+       a data pad reaches its IOLOGIC in 0.05 ns. With the feedback on the
+       global network (row X1 fixed), the capture edge is 0.20 ns later than
+       the budget assumes, so x = +0.20 ± 0.45 ns and the margins are
+       0.44 ns of setup and 0.15 ns of hold instead of 0.24 and 0.35 ns. The
+       nominal x is then 0.15 ns from the window centre rather than 0.05 ns.
+     - low
+     - Fixed in the budget. The route is a model row of +0.20 ns in
+       *RGMII*, with margins of 0.44 and 0.15 ns there and in the README's
+       known issue on the receive budget. A phase shift cannot centre it,
+       because CLKOP is the feedback.
+     - The routed test design of row X1 with a post-route script that prints
+       the route delay of each pin (``getNetinfoRouteDelay``).
+     - fixed
+   * - X3
+     - The EHXPLLL model never reads CLKFB. It places every output edge on
+       the input edge whatever drives CLKFB, and ``tb_top`` gives
+       ``clk_rx`` no clock-network delay, because its comment assumes that
+       the PLL cancels it. A copy of ``tb_pll_track`` with CLKFB tied low
+       ends with ``84000 output edges compared`` and ``PASS``, as the
+       original does. No case can therefore fail on row X1 or on any
+       feedback taken from the wrong net.
+     - low
+     - Open. Let the model measure the CLKFB edge against the CLKI edge in
+       each span and move its outputs by the difference, so that a late
+       feedback makes CLKOP early, and give the path from the PLL output to
+       the IDDRX1F the clock-network delay of the testbench (the DCCA model
+       can carry it). ``tb_pll_track`` then needs a case with CLKFB tied low,
+       which must not lock, and one with the feedback delayed by 1 ns, which
+       must put CLKOP 1 ns ahead of the input.
+     - The copy of ``tb_pll_track`` with CLKFB tied low, run in Icarus in the
+       build folder.
+     - open
+   * - X4
+     - The ``clk_rx`` part of *Clocks, resets and crossings*, section *Reset
+       of one domain*, says that the receive side receives nothing until
+       the PLL locks again and two ``clk_rx`` edges have passed. Only
+       ``rst_rx`` is released on the second edge. ``rst_receive`` follows two
+       edges later, and the joint reset of the request path then waits for
+       its clk_ctl end, so the receiver (``rx_link_rst``) is released on the
+       11th or 12th ``clk_rx`` edge after LOCK rises. A request whose
+       preamble starts on the third edge has its SFD on the tenth and is
+       lost, where a testbench written from that text expects an answer.
+       The case ``rxc_loss`` does not see this, because it sends its request
+       after ``rx_link_rst`` falls.
+     - low
+     - Fixed in the text. It states that receiving resumes 11 to 12 ``clk_rx`` edges after
+       LOCK rises (two for ``rst_rx``, two for ``rst_receive`` and the rest
+       for the joint reset with clk_ctl), and that the release after which a
+       request is received is the fall of the receiver's reset.
+     - An Icarus bench of the two reset synchronizers and ``paired_reset``,
+       connected as in ``clock_reset`` and ``network_core`` (``clk_rx``
+       125 MHz, clk_ctl 62.5 MHz, four LOCK phases). ``rst_rx`` is released
+       on edge 2 and the receiver on edge 11 or 12.
+     - fixed

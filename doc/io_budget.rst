@@ -307,11 +307,14 @@ Receive capture
 ~~~~~~~~~~~~~~~
 
 RXC enters on ULC_GPLL0T_IN (C2), the dedicated input of the upper-left PLL.
-That EHXPLLL feeds CLKOP back through the global clock network
-(FEEDBK_PATH "CLKOP"), and the same network carries CLKOP as ``clk_rx`` to
-the IDDRX1F of RXD and RX_CTL. The loop holds the feedback edge on the input
-edge, so ``clk_rx`` reaches the I/O cells one input buffer delay after the
-RXC pin edge, as the data does after its own pin, whatever the insertion
+CLKOP passes a DCCA placed in the RTL, and the DCCA output is both ``clk_rx``,
+which the global clock network carries to the IDDRX1F of RXD and RX_CTL, and
+the PLL's CLKFB (FEEDBK_PATH "CLKOP"). The buffer is placed by hand because
+nextpnr, when it promotes a PLL output itself, leaves CLKFB on the
+unbuffered net, which reaches the PLL over general routing. The loop holds
+the feedback edge on the input edge, so ``clk_rx`` reaches the I/O cells one
+input buffer delay and the pad-to-PLL route after the RXC pin edge, close to
+what the data sees after its own pin, whatever the insertion
 delay of the clock network and however it moves with process, voltage and
 temperature. Each data pin goes from its input buffer straight into its
 IDDRX1F, with no DELAYF.
@@ -323,7 +326,7 @@ CLKI_DIV      1
 CLKFB_DIV     1
 FEEDBK_PATH   "CLKOP"    CLKFB tied to CLKOP
 CLKOP_DIV     6          VCO 750 MHz, ``clk_rx`` 125 MHz
-CLKOP_CPHASE  5          no shift
+CLKOP_CPHASE  5          base phase, which the loop cancels anyway
 CLKOP_FPHASE  0
 CLKOS_ENABLE  "DISABLED" CLKOS2 and CLKOS3 disabled as well
 ============= ========== =====================================
@@ -343,20 +346,24 @@ setup and hold of the device table:
 Both are positive for x from -0.695 to +0.803 ns, a window of 1.50 ns
 centred on x = +0.054 ns.
 
-=================================================== ========== ========
-Figure                                              Value      Basis
-=================================================== ========== ========
+=================================================== ================ ========
+Figure                                              Value            Basis
+=================================================== ================ ========
 Half period                                         4.0 ns
-PHY RX setup / hold at FPGA pins                    1.0 / 1.0  assumed
-Input buffer, RXC pin against a data pin            ±0.05 ns   model
-PLL static phase error, input to feedback           ±0.1 ns    assumed
-Global clock skew, PLL feedback to an I/O cell      ±0.2 ns    assumed
-PLL output jitter, with the RXC jitter it filters   0.1 ns     assumed
-x with the receive PLL                              ±0.45 ns
-=================================================== ========== ========
+PHY RX setup / hold at FPGA pins                    1.0 / 1.0        assumed
+Input buffer, RXC pin against a data pin            ±0.05 ns         model
+RXC pad to PLL input, less data pad to I/O cell     +0.20 ns         model
+PLL static phase error, input to feedback           ±0.1 ns          assumed
+Global clock skew, PLL feedback to an I/O cell      ±0.2 ns          assumed
+PLL output jitter, with the RXC jitter it filters   0.1 ns           assumed
+x with the receive PLL                              +0.20 ±0.45 ns
+=================================================== ================ ========
 
 The input buffer row is the spread of the LVCMOS25 buffer (0.826 to
-0.876 ns), through which both the clock and the data pass. The skew row is
+0.876 ns), through which both the clock and the data pass. The pad rows are
+nextpnr's routed delays on a small design with this pin and PLL (0.25 ns
+from the RXC pad to CLKI, 0.05 ns from a data pad to its I/O cell). The skew
+row is
 the device table's skew between I/O cells of one side, applied here between
 the PLL's feedback input and the RX I/O cells. The jitter row also stands for
 the RXC jitter that the loop does not follow while the data does.
@@ -364,7 +371,7 @@ the RXC jitter that the loop does not follow while the data does.
 =============================== ============ ============
 Path                            Setup margin Hold margin
 =============================== ============ ============
-RX, receive PLL, no DELAYF      0.24 ns      0.35 ns
+RX, receive PLL, no DELAYF      0.44 ns      0.15 ns
 TX skew, TXC to data            0.15 ns      0.15 ns
 =============================== ============ ============
 
@@ -372,10 +379,11 @@ Transmit data, TX_CTL and TXC all come from ODDRX1F on clk_pool (TXC with
 D0 = 1, D1 = 0). Their skew is the buffer mismatch, clock skew and trace
 mismatch (±0.35 ns), against the ±0.5 ns that an RGMII transmitter may have.
 
-The window centre is 0.054 ns from x = 0. The finest phase step of the PLL is
-an eighth of the VCO period (167 ps), which would leave 0.41 ns of setup and
-0.19 ns of hold, so CLKOP keeps its base phase. Neither margin depends on the
-clock insertion delay or on the DELAYF tap tolerance.
+The window centre is 0.054 ns from x = 0, so the nominal x of +0.20 ns lies
+0.15 ns late. A phase shift of CLKOP cannot move it, because CLKOP is the
+feedback and the loop cancels its shift, and moving the capture to CLKOS
+would take a ninth global network. Neither margin depends on the clock
+insertion delay or on the DELAYF tap tolerance.
 
 The three assumed rows describe the clock network and the PLL, which the
 timing database that nextpnr uses does not cover, so no routed design of
@@ -406,7 +414,7 @@ DEL_MODE SCLK_CENTERED (39 taps)                -0.14 to +1.49 0.55 ns      \-0.
 DEL_MODE SCLK_ALIGNED (50 taps)                 -0.50 to +1.30 0.19 ns      \-0.50 ns
 DEL_MODE SCLK_ZEROHOLD (59 taps)                -0.79 to +1.14 \-0.10 ns    \-0.34 ns
 Taps trained to the eye centre                  +0.02 to +0.09 0.72 ns      0.72 ns
-Receive PLL                                     ±0.45          0.24 ns      0.35 ns
+Receive PLL                                     -0.25 to +0.65 0.44 ns      0.15 ns
 =============================================== ============== ============ ============
 
 A fixed tap carries the ±30% tap tolerance over its whole length, ±0.33 to

@@ -5,13 +5,17 @@
 # and for a LUT or RAM input it locks a path of general wires down from the
 # tile's global wire. Those locked wires left other nets' arcs with no route
 # at all. A DCCA with CE tied high is a buffer, so each sink of its output
-# other than a flip-flop's clock, LSR or CE pin is moved to its input net.
+# other than a flip-flop's clock, LSR or CE pin or another clock pin is moved
+# to its input net. A clock buffered by hand keeps its I/O register clocks
+# and the PLL feedback that it closes on the global network.
 
 import argparse
 import json
 import sys
 
-CONTROL_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_FF", "LSR"), ("TRELLIS_FF", "CE")}
+CONTROL_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_FF", "LSR"), ("TRELLIS_FF", "CE"),
+                ("IDDRX1F", "SCLK"), ("ODDRX1F", "SCLK"), ("EHXPLLL", "CLKFB"),
+                ("TRELLIS_DPR16X4", "WCK"), ("DP16KD", "CLKA"), ("DP16KD", "CLKB")}
 
 
 def move_sinks(module):

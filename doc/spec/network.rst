@@ -35,8 +35,8 @@ Receive path
 ------------
 
 Every RX data pin and RX_CTL goes straight into its IDDRX1F. The receive PLL
-follows RXC with its feedback through the global clock network, so
-``clk_rx`` reaches the I/O cells in phase with the RXC pin and the PHY's own
+follows RXC with its feedback taken from the global buffer of ``clk_rx``, so
+``clk_rx`` reaches the I/O cells close to the phase of the RXC pin and the PHY's own
 centring of RXC in the data eye is kept (*I/O timing budgets*, section
 *RGMII*). The low nibble is taken on the rising edge, RX_DV is RX_CTL on
 the rising edge and RX_ER is the exclusive OR of both samples.

@@ -278,9 +278,12 @@ bit 3 of ``reset_request``. *Network unit*, section *Resets*, gives the
 effect on the receive side. A stop of RXC, which a PHY reset or a link loss
 can cause, or a link at 100 or 10 Mb/s unlocks the receive PLL, so the
 receive side is reset and receives
-nothing until the PLL locks again at 125 MHz and two ``clk_rx`` edges have
-passed. A frame cut by the stop is dropped, and a request whose frame starts
-in the first ``clk_rx`` cycle after the release is received. Nothing outside
+nothing until the PLL locks again at 125 MHz. ``rst_rx`` is released on the
+second ``clk_rx`` edge after LOCK rises, ``rst_receive`` two edges later, and
+the joint reset of the request path then waits for its clk_ctl end, so the
+receiver leaves reset on the 11th or 12th ``clk_rx`` edge after LOCK rises.
+A frame cut by the stop is dropped, and a request whose frame starts in the
+first ``clk_rx`` cycle after the receiver's release is received. Nothing outside
 the receive side is reset, and a ctl reset during the stop holds the
 register request path in reset until the receive side is released. The PLL
 model of the testbenches runs its outputs on through a stopped input and

@@ -30,6 +30,7 @@ module clock_reset (
   logic pll_lock;
   logic unlocked;
   logic rx_pll_lock;
+  logic rx_pll_clkop;
   logic ctl_stretch_start;
   logic [4:0] ctl_stretch;
   logic ctl_hold;
@@ -112,7 +113,7 @@ module clock_reset (
       .ENCLKOS     (1'b0),
       .ENCLKOS2    (1'b0),
       .ENCLKOS3    (1'b0),
-      .CLKOP       (clk_rx),
+      .CLKOP       (rx_pll_clkop),
       .CLKOS       (),
       .CLKOS2      (),
       .CLKOS3      (),
@@ -120,6 +121,16 @@ module clock_reset (
       .INTLOCK     (),
       .REFCLK      (),
       .CLKINTFB    ()
+  );
+
+  // Buffer the receive clock by hand and feed the PLL back from the buffer
+  // Left to itself, nextpnr promotes clk_rx behind its own buffer and leaves
+  // CLKFB on the unbuffered net, which reaches the PLL over general routing
+  // and would lock the I/O cells' clock to the wrong point.
+  DCCA rx_clock_buffer (
+      .CLKI(rx_pll_clkop),
+      .CE  (1'b1),
+      .CLKO(clk_rx)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

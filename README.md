@@ -250,9 +250,10 @@ closing lines, so any new failure in them still fails CI.
     colliding read of an epoch-frame register returns either frame, which a
     DP16KD does not promise (`runs/area-02-ram-bypass.md`).
 16. **RGMII receive budget.** The receive capture uses a PLL on `rgmii_rxc`
-    (C2, ULC_GPLL0T_IN) whose feedback runs through the global clock
-    network, with no DELAYF. *I/O timing budgets*, section *RGMII*, gives it
-    0.24 ns of setup and 0.35 ns of hold margin (x = ±0.45 ns). That rests
+    (C2, ULC_GPLL0T_IN) whose feedback is taken from the global buffer of
+    `clk_rx`, with no DELAYF. *I/O timing budgets*, section *RGMII*, gives
+    it 0.44 ns of setup and 0.15 ns of hold margin (x = +0.20 ±0.45 ns,
+    design review row X2). That rests
     on three assumed figures that neither nextpnr nor its timing database
     covers: the PLL static phase error from input to feedback (±0.1 ns), the
     skew from the PLL feedback to the RX I/O cells (±0.2 ns) and jitter
@@ -263,4 +264,7 @@ closing lines, so any new failure in them still fails CI.
     timing. The receive side works at 1000 Mb/s only, and at 100 or 10 Mb/s
     the PLL does not lock and the image cannot be reached. In the PLL model
     a stopped RXC drops LOCK at the first edge after the stop, where a real
-    lock detector drops it during the stop.
+    lock detector drops it during the stop, and the model does not read
+    CLKFB, so no simulation can show a feedback taken from the wrong net
+    (design review row X3). Only the packed netlist shows where CLKFB is
+    connected.

@@ -22,6 +22,14 @@ module adc_spi #(
   (* async_reg = "true" *) logic miso_meta;
   (* async_reg = "true" *) logic miso_sync;
 
+  // Start with SCLK low and the divider clear, as configuration leaves them
+  // The reset finishes a high SCLK phase from these two registers, so they
+  // need a known value before the first reset cycle.
+  initial begin
+    sclk    = 1'b0;
+    divider = '0;
+  end
+
   // Synchronize the returned data
   always_ff @(posedge clk_ctl) begin
     miso_meta <= miso;

@@ -56,26 +56,26 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit df30743 unless a row names another. Its synthesis figures are those of cdd0b61, whose RTL differs only in the scheduler readies of design review row P1.
+This page describes the tree of commit d41da31 unless a row names another. Its synthesis figures are those of d41da31 (`make synth pack`).
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
 | Item | State | Figure and record |
 |---|---|---|
-| Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database | `make check-pins`, `doc/pins.rst` |
+| Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database; `rgmii_rxc` on the upper-left PLL input (C2) | `make check-pins`, `doc/pins.rst` |
 | Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple; host and calibration gains cross whole into the idle bank of a two-bank gain RAM and take effect at a frame end | `runs/model-channelizer.md`, `runs/engine-05-multiplier-mode.md` |
-| ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `doc/io_budget.rst` |
+| ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; a tap written during a training wins over the trained tap; a training no longer sets the over-range fault; SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `runs/capture-02-status-and-taps.md`, `doc/io_budget.rst` |
 | Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model); a pass change now costs 8 cycles, a full search 0.699 s | `runs/model-acquisition.md`, `runs/area-01-pool-control.md` |
 | Fine hand-off search | built in the scheduler on a microcoded 16-bit datapath, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* and *Hand-off controller* in the scheduler specification, `make unit-sched` |
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets and register requests to 0.0.0.0 while unaddressed included), sample time (index wrap included), pool control, capture and deskew, time base (983 checks, holdover, reload race, catch-up run and ADC clock stops of 15 ns, 65 ns and 1 us included) pass; scheduler (49 checks, no result taken while the ctl side is in reset included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 447 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, reset_release, reset_then_request and phy_management pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI on commit 086a2b4 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (983 checks, holdover, reload race, catch-up run and ADC clock stops of 15 ns, 65 ns and 1 us included) pass; scheduler (53 checks, no result taken while the ctl side is in reset and zero-energy acquisition and fine grid included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI on commit 086a2b4 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
-| Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test | `scripts/netlist_local_proof.py`, `make flow-selftest` |
+| Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met except one seed: engine 178.89 and 172.41 MHz against 167; tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
 | Whole-device place and route | not met: the design places but does not route. With 10,857 fewer flip-flops (71% of the slices by control set) commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds, but router1 still had about 170,000 arcs to route after 80 minutes on every seed and router2's overuse rose again after its fifth iteration (49,299 wires); two thirds of the overuse lies over the control units of the lower band (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-08-flip-flops-cut.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
@@ -91,11 +91,12 @@ packing after the netlist step (`make pack`):
 | 4968eb8 | 38,711 | 13,794 | 469 | 69,113 (83%) | 69,286 | 207 | 113 | 70,565 (84%) |
 | 138c6c1 | 37,721 | 13,665 | 531 | 68,237 (82%) | 59,364 | 207 | 113 | 69,655 (83%), flip-flop copies removed |
 | cdd0b61 | 37,325 | 13,658 | 531 | 67,827 (81%) | 58,489 | 207 | 113 | 69,244 (82%), block RAM bypasses removed |
+| d41da31 | 37,865 | 13,671 | 531 | 68,393 (82%) | 58,545 | 207 | 113 | 69,533 (83%), Gray-coded counts, snapshot busy, second PLL |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, and the last two from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`).
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 from `make synth pack` in the working tree of that commit. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -205,6 +206,12 @@ closing lines, so any new failure in them still fails CI.
    reset during an ADC hold, which clears `index_load`, was not examined
    (`runs/timebase-03-holdover.md`). A ctl reset or a refused edge in the
    middle of a catch-up run was not simulated (`runs/timebase-04-catch-up.md`).
+   An ADC clock stop that ends before the release of a reload is not
+   counted (the index stays right because the capture is held), and stops
+   between 15 and 65 ns, whose outcome depends on the phase, were not run
+   (`runs/timebase-05-short-stop.md`). The anchor overrun flag travels in the
+   anchor handshake word, so an overrun from before a ctl reset can show with
+   the first anchor after it.
 10. **Register request rate.** The register document allows one request
     outstanding at a time, because back-to-back requests keep a response
     always waiting ahead of telemetry until loop updates are missed. The
@@ -228,7 +235,10 @@ closing lines, so any new failure in them still fails CI.
     edge that comes sooner than its delay under Verilator (Icarus keeps it);
     the capture bench uses a queued model of its own. `adc_control` keeps one
     host tap write at a time, so of two writes to different pairs on
-    consecutive clk_ctl cycles the first is lost. The crossing table of the
+    consecutive clk_ctl cycles the first is lost. The EHXPLLL model does not
+    read CLKFB (design review row X3). The track staging registers read zero
+    after configuration only because the device clears its RAM then; the
+    simulation starts them undefined. The crossing table of the
     resets specification is kept by hand; no script compares it with the
     RTL.
 14. **Ctl reset start not timed** (*Review of the flip-flop reductions*
@@ -268,3 +278,8 @@ closing lines, so any new failure in them still fails CI.
     CLKFB, so no simulation can show a feedback taken from the wrong net
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
+17. **Deskew register of a pair without an eye.** Bit 25 of `deskew_pair_N`
+    (high edge seen) reads 1 for a pair without an eye and before the first
+    training, because the stored last tap is 0 rather than 127, where
+    *Registers* gives bits 6:0 and 14:8 as zero for such a pair and bit 26
+    as the only sign before a training.

@@ -14,6 +14,16 @@ export TMPDIR := /tmp
 
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
+# read_slang sees no parameters of the cell library's CCU2C, so it reads a
+# declaration of its own, which stays a black box and names the library cell.
+CCU2C_DECLARATION = flow/ccu2c_bb.v
+
+# The RTL's own CCU2C cells carry keep, because abc9 optimizes through the
+# library model and was seen to drop a compare from a clock enable. Once
+# the LUTs are mapped the attribute is removed, so that cells whose outputs
+# nothing reads (the energy path of a tracking engine) still go.
+CCU2C_RELEASE = setattr -unset keep t:CCU2C; opt_clean
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
@@ -51,16 +61,18 @@ DELETE_PORTS = delete -port $(TOP)/adc_d_n $(TOP)/adc_or_n $(TOP)/adc_dco_n
 synth: $(SYNTH_JSON) $(SYNTH_DIR)/usage.md
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call update_hash,$(RTL_LIST) $(RTL_FILES),yosys -V; echo "$(TOP) $(SYNTH_FLAGS)")
+	$(call update_hash,$(RTL_LIST) $(RTL_FILES) $(CCU2C_DECLARATION),yosys -V; echo "$(TOP) $(SYNTH_FLAGS) $(CCU2C_RELEASE)")
 
 $(SYNTH_JSON): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: yosys synth_ecp5 $(SYNTH_FLAGS) on $(TOP)"
 	yosys -q -l $(SYNTH_DIR)/synth.log \
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(TOP) $(RTL_FILES)" \
+	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v -v $(CCU2C_DECLARATION) --top $(TOP) $(RTL_FILES)" \
 	    -p "hierarchy -top $(TOP)" \
 	    -p "$(DELETE_PORTS)" \
-	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@" \
+	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP)" \
+	    -p "$(CCU2C_RELEASE)" \
+	    -p "write_json $@" \
 	    -p "tee -q -o $(SYNTH_DIR)/stat.txt stat"
 	@echo "synth: wrote $@"
 
@@ -226,8 +238,10 @@ pnr-ooc:
 	@echo "pnr-ooc: $(UNIT) at $(if $(CLOCKS),$(CLOCKS))$(if $(FREQ), $(FREQ) MHz for other clocks)"
 	yosys -q -l $(OOC_DIR)/synth.log \
 	    -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top $(UNIT) $(RTL_FILES)" \
-	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/synth.json"
+	    -p "read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v -v $(CCU2C_DECLARATION) --top $(UNIT) $(RTL_FILES)" \
+	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT)" \
+	    -p "$(CCU2C_RELEASE)" \
+	    -p "write_json $(OOC_DIR)/synth.json"
 	python3 scripts/carry_chain_ends.py $(OOC_DIR)/synth.json --top $(UNIT) --out $(OOC_DIR)/carry.json
 	python3 scripts/local_constants.py $(OOC_DIR)/carry.json --top $(UNIT) --group-size $(CONSTANT_GROUP) \
 	    --out $(OOC_DIR)/netlist.json

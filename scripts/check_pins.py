@@ -131,7 +131,7 @@ def read_ports(ports_json, repository):
             if not datdir:
                 fail_to_run("yosys-config --datdir gave no path")
             script = (f"read_verilog -lib {datdir}/ecp5/cells_sim.v; "
-                      f"read_slang -v {datdir}/ecp5/cells_bb.v --top {TOP} {sources}; "
+                      f"read_slang -v {datdir}/ecp5/cells_bb.v -v {repository}/flow/ccu2c_bb.v --top {TOP} {sources}; "
                       f"hierarchy -top {TOP}; select -module {TOP}; write_json -selected {ports_json}")
             result = subprocess.run([yosys, "-q", "-p", script], capture_output=True, text=True)
             if result.returncode != 0:

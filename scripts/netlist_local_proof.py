@@ -208,10 +208,18 @@ def prove(source_module, rewritten_module, limit):
     source_cells = source_module["cells"]
     rewritten_cells = rewritten_module["cells"]
 
-    # Boundary cells are those both netlists hold unchanged in type and parameters
+    # Boundary cells are those both netlists hold unchanged in type and
+    # parameters. A logic cell whose inputs were rewired is evaluated instead,
+    # because a rewrite can cut an input that its table ignores (the carry in
+    # of a chain head that already generates its own carry).
+    def inputs(cell):
+        return {port: bits for port, bits in cell["connections"].items()
+                if cell["port_directions"].get(port) == "input"}
+
     boundary = {name for name, cell in rewritten_cells.items()
                 if name in source_cells and source_cells[name]["type"] == cell["type"]
-                and source_cells[name].get("parameters", {}) == cell.get("parameters", {})}
+                and source_cells[name].get("parameters", {}) == cell.get("parameters", {})
+                and (cell["type"] not in EVALUATED or inputs(source_cells[name]) == inputs(cell))}
     only_source = Counter(cell["type"] for name, cell in source_cells.items() if name not in rewritten_cells)
     only_rewritten = Counter(cell["type"] for name, cell in rewritten_cells.items() if name not in source_cells)
     changed = Counter(cell["type"] for name, cell in rewritten_cells.items()

@@ -15,7 +15,7 @@ mkdir -p "$work"
 echo "extracting ports of corridor_top"
 datdir=$(yosys-config --datdir)
 sources=$(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$repository/flow/rtl_files.txt" | sed "s|^|$repository/|" | tr '\n' ' ')
-yosys -q -p "read_verilog -lib $datdir/ecp5/cells_sim.v; read_slang -v $datdir/ecp5/cells_bb.v --top corridor_top $sources; hierarchy -top corridor_top; select -module corridor_top; write_json -selected $work/ports.json"
+yosys -q -p "read_verilog -lib $datdir/ecp5/cells_sim.v; read_slang -v $datdir/ecp5/cells_bb.v -v $repository/flow/ccu2c_bb.v --top corridor_top $sources; hierarchy -top corridor_top; select -module corridor_top; write_json -selected $work/ports.json"
 
 # Accept the real LPF
 echo "case corridor.lpf: expect PASS"

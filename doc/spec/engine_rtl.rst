@@ -169,9 +169,15 @@ their lanes, since every readout is 16 lanes long.
 
 The 16-to-1 readout multiplexer is ``lane_mux.sv``, one per channel. It
 decodes the binary lane counter to a one-hot select, which is all zero
-between readouts, and picks with an AND-OR, about 11 LUT4 per bit. The picked
-value is therefore zero between readouts. The beat fields carry no meaning
-outside ``beat_valid`` and can change between readouts. A form built from the slice's
+between readouts, and ORs the selected lanes along a carry chain of nine
+CCU2C halves per two bits (``carry_chain.sv``). The last half gives lane 15
+XOR the carry, which is the OR because at most one lane is selected. The
+picked value is therefore zero between readouts. The beat fields carry no
+meaning outside ``beat_valid`` and can change between readouts. The ``psi``
+load, the energy clear and R2's first sample are folded into the CCU2C
+halves of their adders (``carry_fold.sv``), and the peak compare is the carry
+out of one chain (``carry_compare.sv``). Each of these blocks is proven equal
+to the expression it replaces (*Area 04*). A form built from the slice's
 wide-function multiplexers (``PFUMX``, ``L6MUX21``) takes fewer LUT4, but
 neither placer found a legal placement of the whole design with it (*Engine
 04*).
@@ -331,7 +337,7 @@ Out-of-context results
 The engine is synthesized alone as the whole-design flow synthesizes it
 (``-abc9 -nowidelut``) and placed and routed out of context at 167 MHz, a
 third above the pool clock, with the static placer and router1. The figures
-below come from *Area 01 engine*.
+below come from *Area 04*.
 
 .. code-block:: sh
 
@@ -340,10 +346,10 @@ below come from *Area 01 engine*.
 =====  ==========  ==========================================================
 Seed   Fmax (MHz)  Critical path
 =====  ==========  ==========================================================
-1      178.9       Energy beat register, peak compare into the clock enable
-                   of ``peak_energy``, 4.3 ns of routing
-2      172.4       Lane counter, select decode and AND-OR into R1, 4.5 ns of
-                   routing
+1      187.0       Saturation into the square multiplier (``B13`` of
+                   ``g_product[5]``)
+2      192.8       Lane energy accumulation into the distributed RAM write
+                   data
 =====  ==========  ==========================================================
 
 *Engine 05* gave 172.6 and 176.1 MHz on the same seeds, both limited by the
@@ -395,7 +401,7 @@ squares, peak and energy total. The pool has 80 multipliers for that reason.
 
 In one engine, the 32 lane accumulators take 800 FFs and the two shared sums
 52, the delay line 448 FFs, and the lane enables 18 FFs, three ``DPR16X4``
-and a 4-bit address counter. The readout multiplexer takes about 530 LUT4.
+and a 4-bit address counter. The readout takes 113 CCU2C per 25-bit word.
 The end state adds 125 FFs and a 13-bit counter.
 
 Controllers

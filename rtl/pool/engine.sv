@@ -214,6 +214,7 @@ module engine
   logic                carry;
   logic [31:0]         psi_next;
   logic [32:0]         psi_first;
+  logic [32:0]         psi_step;
   logic [31:0]         theta_next;
   logic [47:0]         frequency_next;
   logic                accept;
@@ -262,7 +263,6 @@ module engine
       theta          <= shadow.carrier_phase;
       frequency      <= shadow.carrier_frequency;
       rate           <= shadow.carrier_rate;
-      {carry, psi_next} <= psi_first;
       code_rate      <= shadow.code_rate;
       half_chip      <= shadow.half_chip;
       half_chip_last <= shadow.half_chip == LAST_HALF_CHIP;
@@ -272,7 +272,6 @@ module engine
       processed <= processed + 13'd1;
       theta     <= theta_next;
       frequency <= frequency_next;
-      {carry, psi_next} <= {1'b0, psi_next} + {1'b0, code_rate};
       if (epoch)
         waiting <= 1'b0;
       if (dump) begin
@@ -288,6 +287,22 @@ module engine
         end
       end
     end
+
+  // Load psi on a take, otherwise advance it by the code rate
+  carry_fold #(
+      .WIDTH (33),
+      .FORM  ("load")
+  ) psi_adder (
+      .control (take),
+      .augend  ({1'b0, psi_next}),
+      .addend  ({1'b0, code_rate}),
+      .load    (psi_first),
+      .sum     (psi_step)
+  );
+
+  always_ff @(posedge clk_pool)
+    if (take || accept)
+      {carry, psi_next} <= psi_step;
 
   // Keep the state after the final sample, since a take in the next cycle
   // can overwrite the NCO before its advance lands
@@ -818,19 +833,40 @@ module engine
   end
 
   // R2: shared sum less twice the chip sum, with the first sample added or
-  // subtracted by the lane's chip. The second adder takes the inverted
-  // operand and a carry into an extra low bit, so that one carry chain serves
-  // both signs.
-  function automatic logic [SUM_BITS-1:0] add_first(logic [SUM_BITS-1:0] part, logic signed [Y_BITS-1:0] first,
-                                                    logic minus);
-    logic [SUM_BITS:0] total;
-    total = {part, 1'b1} + {SUM_BITS'(first) ^ {SUM_BITS{minus}}, minus};
-    return SUM_BITS'(total >> 1);
-  endfunction
-
+  // subtracted by the lane's chip. The second adder inverts the first sample
+  // and takes the carry in its own chain.
   logic                r2_valid;
   logic [SUM_BITS-1:0] r2_sum_i;
   logic [SUM_BITS-1:0] r2_sum_q;
+  logic [SUM_BITS-1:0] r2_part_i;
+  logic [SUM_BITS-1:0] r2_part_q;
+  logic [SUM_BITS-1:0] r2_next_i;
+  logic [SUM_BITS-1:0] r2_next_q;
+
+  assign r2_part_i = hold_total_i - {r1_chip_i, 1'b0};
+  assign r2_part_q = hold_total_q - {r1_chip_q, 1'b0};
+
+  carry_fold #(
+      .WIDTH (SUM_BITS),
+      .FORM  ("negate")
+  ) first_i_adder (
+      .control (r1_minus),
+      .augend  (r2_part_i),
+      .addend  (SUM_BITS'(hold_first_i)),
+      .load    ('0),
+      .sum     (r2_next_i)
+  );
+
+  carry_fold #(
+      .WIDTH (SUM_BITS),
+      .FORM  ("negate")
+  ) first_q_adder (
+      .control (r1_minus),
+      .augend  (r2_part_q),
+      .addend  (SUM_BITS'(hold_first_q)),
+      .load    ('0),
+      .sum     (r2_next_q)
+  );
 
   always_ff @(posedge clk_pool)
     if (rst_pool)
@@ -839,8 +875,8 @@ module engine
       r2_valid <= r1_valid;
 
   always_ff @(posedge clk_pool) begin
-    r2_sum_i <= add_first(hold_total_i - {r1_chip_i, 1'b0}, hold_first_i, r1_minus);
-    r2_sum_q <= add_first(hold_total_q - {r1_chip_q, 1'b0}, hold_first_q, r1_minus);
+    r2_sum_i <= r2_next_i;
+    r2_sum_q <= r2_next_q;
   end
 
   // R3: sum beat, and the saturated sums in the multiplier input registers
@@ -944,8 +980,18 @@ module engine
     r6_power    <= 35'(product_p[4]) + 35'(product_p[5]);
   end
 
-  // Add the power to the lane energy in the distributed RAM
-  assign energy_next = (r6_first ? 40'd0 : energy_table[r6_lane]) + 40'(r6_power);
+  // Add the power to the lane energy in the distributed RAM, from zero on
+  // the first dump
+  carry_fold #(
+      .WIDTH (40),
+      .FORM  ("clear")
+  ) energy_adder (
+      .control (r6_first),
+      .augend  (energy_table[r6_lane]),
+      .addend  (40'(r6_power)),
+      .load    ('0),
+      .sum     (energy_next)
+  );
 
   always_ff @(posedge clk_pool)
     if (r6_valid)
@@ -980,6 +1026,15 @@ module engine
   logic [39:0]         peak_energy;
   logic [3:0]          peak_lane;
   logic [43:0]         energy_total;
+  logic                peak_greater;
+
+  carry_compare #(
+      .WIDTH (40)
+  ) peak_compare (
+      .left    (beat.energy),
+      .right   (peak_energy),
+      .greater (peak_greater)
+  );
 
   always_ff @(posedge clk_pool)
     if (rst_pool) begin
@@ -991,7 +1046,7 @@ module engine
     end
 
   always_ff @(posedge clk_pool)
-    if (peak_valid && (beat.lane == 4'd0 || beat.energy > peak_energy)) begin
+    if (peak_valid && (beat.lane == 4'd0 || peak_greater)) begin
       peak_energy <= beat.energy;
       peak_lane   <= beat.lane;
     end

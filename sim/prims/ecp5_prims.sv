@@ -44,9 +44,9 @@ module DCCA (
     assign CLKO = CLKI & CE;
 endmodule
 
-// Slice wide-function multiplexers. The Yosys cell library defines them as
-// well, so the gate-level run, which reads that library, sets
-// YOSYS_CELL_MODELS to leave these out.
+// Slice wide-function multiplexers and the carry chain cell. The Yosys cell
+// library defines them as well, so the gate-level run, which reads that
+// library, sets YOSYS_CELL_MODELS to leave these out.
 `ifndef YOSYS_CELL_MODELS
 // PFUMX passes ALUT when C0 is high
 module PFUMX (
@@ -65,6 +65,66 @@ module L6MUX21 (
     output wire Z
 );
     assign Z = SD ? D1 : D0;
+endmodule
+
+// Carry chain cell of two LUT4 halves. Each half's carry generate is its
+// LUT4 read with C and D low. INJECT1 "YES" cuts the carry in from the sum
+// and the generate from the carry out, as in the Yosys cell library.
+module CCU2C (
+    input  wire CIN,
+    input  wire A0, B0, C0, D0, A1, B1, C1, D1,
+    output wire S0, S1,
+    output wire COUT
+);
+    parameter [15:0] INIT0 = 16'h0000;
+    parameter [15:0] INIT1 = 16'h0000;
+    parameter INJECT1_0 = "YES";
+    parameter INJECT1_1 = "YES";
+
+    // Read a table as a multiplexer tree and carry with an AND-OR, so that
+    // unknown inputs resolve as in the library's gate-level model
+    function lut4;
+        input [15:0] table_bits;
+        input index_a, index_b, index_c, index_d;
+        reg [7:0] by_d;
+        reg [3:0] by_c;
+        reg [1:0] by_b;
+        begin
+            by_d = index_d ? table_bits[15:8] : table_bits[7:0];
+            by_c = index_c ? by_d[7:4] : by_d[3:0];
+            by_b = index_b ? by_c[3:2] : by_c[1:0];
+            lut4 = index_a ? by_b[1] : by_b[0];
+        end
+    endfunction
+
+    // Widen the settings to compare them, since "NO" is two bytes and "YES" three
+    localparam [23:0] SETTING_0 = 24'(INJECT1_0);
+    localparam [23:0] SETTING_1 = 24'(INJECT1_1);
+
+    wire inject_0 = SETTING_0 == "YES";
+    wire inject_1 = SETTING_1 == "YES";
+
+    // Index the tables directly in two-state Verilator, which simulates the
+    // engines at about twice the speed of the multiplexer tree
+`ifdef VERILATOR
+    wire propagate_0 = INIT0[{D0, C0, B0, A0}];
+    wire generate_0  = INIT0[{2'b00, B0, A0}] & !inject_0;
+    wire propagate_1 = INIT1[{D1, C1, B1, A1}];
+    wire generate_1  = INIT1[{2'b00, B1, A1}] & !inject_1;
+`else
+    wire propagate_0 = lut4(INIT0, A0, B0, C0, D0);
+    wire generate_0  = lut4(INIT0, A0, B0, 1'b0, 1'b0) & !inject_0;
+    wire propagate_1 = lut4(INIT1, A1, B1, C1, D1);
+    wire generate_1  = lut4(INIT1, A1, B1, 1'b0, 1'b0) & !inject_1;
+`endif
+
+    // First half
+    wire carry_0     = (!propagate_0 & generate_0) | (propagate_0 & CIN);
+    assign S0 = propagate_0 ^ (CIN & !inject_0);
+
+    // Second half
+    assign COUT = (!propagate_1 & generate_1) | (propagate_1 & carry_0);
+    assign S1 = propagate_1 ^ (carry_0 & !inject_1);
 endmodule
 `endif
 

@@ -45,6 +45,13 @@ for bench in tb/prims/tb_*.sv; do
     record "$name" $work/$name.verilator.log verilator
 done
 
+# Hold the CCU2C testbench's expected outputs against the Yosys cell library's own model
+cells=$(yosys-config --datdir)/ecp5
+iverilog -g2012 -DYOSYS_CELL_MODELS -DNO_INCLUDES -o $work/tb_ccu2c_library.vvp "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
+    $models tb/prims/tb_ccu2c.sv > $work/tb_ccu2c.library.log 2>&1 \
+    && timeout 60 vvp -n $work/tb_ccu2c_library.vvp >> $work/tb_ccu2c.library.log 2>&1
+record tb_ccu2c $work/tb_ccu2c.library.log "icarus, cell library model,"
+
 # Check that netlist parameter pruning keeps every declared parameter
 if python3 tb/top/test_prune_parameters.py > $work/prune_parameters.log 2>&1; then
     echo "prims: prune_parameters case passed"

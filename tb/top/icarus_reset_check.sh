@@ -18,7 +18,7 @@ mapfile -t rtl < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$rtl_list")
 # Write a behavioural netlist, because Icarus does not read all of the RTL's SystemVerilog
 echo "icarus: behavioural netlist of corridor_top through yosys read_slang"
 if ! yosys -q -l "$work/yosys.log" \
-        -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v tb/top/io_blackboxes.v --top corridor_top ${rtl[*]}" \
+        -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v flow/ccu2c_bb.v -v tb/top/io_blackboxes.v --top corridor_top ${rtl[*]}" \
         -p "hierarchy -top corridor_top" -p "proc" -p "tribuf" -p "bwmuxmap" -p "opt_clean" \
         -p "write_verilog -noattr $work/behavioural_raw.v" > /dev/null 2>&1; then
     tail -n 20 "$work/yosys.log"

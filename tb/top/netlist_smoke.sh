@@ -13,7 +13,7 @@ mkdir -p "$work"
 mapfile -t rtl < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$rtl_list")
 
 # Synthesize as the flow does, then write the gate-level netlist
-stamp=$(cat "$rtl_list" "${rtl[@]}" tb/top/io_blackboxes.v | sha256sum | cut -c1-16)
+stamp=$(cat "$rtl_list" "${rtl[@]}" flow/ccu2c_bb.v tb/top/io_blackboxes.v | sha256sum | cut -c1-16)
 if [ -f "$work/netlist_raw.v" ] && [ "$(cat "$work/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "netlist: synthesized netlist is up to date"
 else
@@ -21,9 +21,10 @@ else
     started=$(date +%s)
     rm -f "$work/stamp"
     if ! yosys -q -l "$work/synth.log" \
-            -p "read_slang -v $cells/cells_bb.v -v tb/top/io_blackboxes.v --top corridor_top ${rtl[*]}" \
+            -p "read_slang -v $cells/cells_bb.v -v flow/ccu2c_bb.v -v tb/top/io_blackboxes.v --top corridor_top ${rtl[*]}" \
             -p "hierarchy -top corridor_top" \
             -p "synth_ecp5 -abc9 -top corridor_top" \
+            -p "setattr -unset keep t:CCU2C" -p "opt_clean" \
             -p "write_verilog -noattr $work/netlist_raw.v" > /dev/null 2>&1; then
         tail -n 20 "$work/synth.log"
         echo "netlist: FAILED, synthesis"

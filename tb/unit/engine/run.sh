@@ -38,7 +38,9 @@ echo "engine test: Verilator build"
 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
   --top-module tb_engine --Mdir "$work/obj_dir" -o vtb \
   "-GTABLES=\"$tables\"" \
-  "$root/rtl/common/corridor_pkg.sv" "$root/rtl/pool/lane_mux.sv" "$root/rtl/pool/engine.sv" "$root/tb/unit/engine/tb_engine.sv" \
+  "$root/sim/prims/ecp5_prims.sv" "$root/rtl/common/corridor_pkg.sv" "$root/rtl/pool/carry_chain.sv" \
+  "$root/rtl/pool/carry_fold.sv" "$root/rtl/pool/carry_compare.sv" "$root/rtl/pool/lane_mux.sv" \
+  "$root/rtl/pool/engine.sv" "$root/tb/unit/engine/tb_engine.sv" \
   > "$work/verilator_build.log" 2>&1 || { tail -n 30 "$work/verilator_build.log"; echo "engine test: build FAILED"; exit 1; }
 
 echo "engine test: simulation"

@@ -10,7 +10,8 @@ cd "$root"
 # Synthesize one form of the multiplexer
 synthesize() {
     local source=$1 out=$2
-    yosys -q -l "$work/$out.log" -p "read_slang $source --top lane_mux" \
+    yosys -q -l "$work/$out.log" -p "read_verilog -lib +/ecp5/cells_sim.v" \
+        -p "read_slang -v flow/ccu2c_bb.v $source rtl/pool/carry_chain.sv --top lane_mux" \
         -p "synth_ecp5 -abc9 -nowidelut -top lane_mux -json $work/$out.json"
 }
 
@@ -31,7 +32,8 @@ else
 fi
 
 # Leave lane 15 out of the OR in a copy, which the proof must refuse
-sed 's/k < 16; k++/k < 15; k++/' rtl/pool/lane_mux.sv > "$work/short.sv"
+sed 's/assign in_a\[BASE+HALVES-1\] = chosen\[15\];/assign in_a[BASE+HALVES-1] = 1'"'"'b0;/' rtl/pool/lane_mux.sv \
+    > "$work/short.sv"
 if cmp -s rtl/pool/lane_mux.sv "$work/short.sv"; then
     echo "lane_mux test: FAIL the planted change found nothing to change"
     failed=$((failed + 1))

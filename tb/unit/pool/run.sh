@@ -12,6 +12,9 @@ mkdir -p "$work"
 sources=(
   "$rtl/common/corridor_pkg.sv"
   "$rtl/staging/staging.sv"
+  "$rtl/pool/carry_chain.sv"
+  "$rtl/pool/carry_fold.sv"
+  "$rtl/pool/carry_compare.sv"
   "$rtl/pool/lane_mux.sv"
   "$rtl/pool/engine.sv"
   "$rtl/pool/acq_group.sv"
@@ -32,7 +35,7 @@ done
 echo "pool test: Verilator build in $work"
 if ! verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_pool --Mdir "$work/obj" -o tb_pool \
-    "${sources[@]}" "$root/tb/unit/pool/tb_pool.sv" > "$work/build.log" 2>&1; then
+    "$root/sim/prims/ecp5_prims.sv" "${sources[@]}" "$root/tb/unit/pool/tb_pool.sv" > "$work/build.log" 2>&1; then
   grep -E '%Error' "$work/build.log" | head -n 20
   echo "pool test: build FAILED"
   echo "0 passed, 1 failed"

@@ -56,7 +56,7 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit d41da31 unless a row names another. Its synthesis figures are those of d41da31 (`make synth pack`).
+This page describes the tree of commit bc3aaf7 unless a row names another. Its synthesis figures are those of bc3aaf7 (`make synth pack`).
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -76,7 +76,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
-| Units out of context at a third above their clock | met except one seed: engine 178.89 and 172.41 MHz against 167; tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
+| Units out of context at a third above their clock | met except one seed: engine 187.02 and 192.75 MHz against 167 (carry-chain forms, `runs/area-04-engine-carry.md`); tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
 | Whole-device place and route | not met: the design places but does not route. With 10,857 fewer flip-flops (71% of the slices by control set) commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds, but router1 still had about 170,000 arcs to route after 80 minutes on every seed and router2's overuse rose again after its fifth iteration (49,299 wires); two thirds of the overuse lies over the control units of the lower band (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-08-flip-flops-cut.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
@@ -92,11 +92,12 @@ packing after the netlist step (`make pack`):
 | 138c6c1 | 37,721 | 13,665 | 531 | 68,237 (82%) | 59,364 | 207 | 113 | 69,655 (83%), flip-flop copies removed |
 | cdd0b61 | 37,325 | 13,658 | 531 | 67,827 (81%) | 58,489 | 207 | 113 | 69,244 (82%), block RAM bypasses removed |
 | d41da31 | 37,865 | 13,671 | 531 | 68,393 (82%) | 58,545 | 207 | 113 | 69,533 (83%), Gray-coded counts, snapshot busy, second PLL |
+| bc3aaf7 | 28,449 | 16,848 | 531 | 65,331 (78%) | 58,545 | 207 | 113 | 66,433 (79%), engine readout, operand selects and peak compare on CCU2C chains |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 from `make synth pack` in the working tree of that commit. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -126,30 +127,30 @@ closing lines, so any new failure in them still fails CI.
    nextpnr-ecp5 times every multiplier of a DSP block against the block's
    first clock, and the floorplan gives each unit whole DSP blocks
    (`runs/pnr-06-floorplan.md`). The four-seed release run and a bitstream
-   from a design that meets timing are not shown.
-2. **Sizes above the plan.** The 14 engines take 34,915 LUT4 positions
-   (26,600 in the plan), about 2,490 each; their lane accumulators, lane
-   readout multiplexers (about 550 LUT4 each) and readout arithmetic make up
-   most of it (`runs/area-01-engine.md`). The scheduler takes 5,165
-   positions (4,000 in the plan), the loop processor 4,079 (3,500), the
-   network 4,107 (4,000) and the time base 1,811 (800), most of it the 48-bit
-   index and anchor arithmetic that the time base specification requires
-   (`runs/timebase-02-size.md`). The whole design takes 67,878 LUT4
-   positions against about 50,700 LUTs in the plan. Figures are from the
-   synthesis of commit c8ce1a0 (`runs/pnr-08-flip-flops-cut.md`). The block
-   RAM is nearly all used (207 of 208 EBR). Function was not cut.
-   `build/synth/usage.md` charges cells to units by Yosys's generated cell
-   names, which moves hundreds of positions between units (the register
-   file shows 793 positions and its constructs cost 1,410);
-   `scripts/lut_constructs.py` charges them by construct instead. Its study
-   of the control units ranks cuts worth about 1,000 to 1,500 positions in
-   all, less than half of what routing needs, so the engines must give the
-   rest (`runs/area-03-control-luts.md`). Carry-chain forms of the engines'
-   lane readout, operand selects and peak compare took the 14 engines from
-   34,914 to 31,898 positions in a trial synthesis, each block proven equal
-   to the expression it replaces, with 182.1 and 179.5 MHz out of context;
-   they were not simulated or routed and are not in the RTL
-   (`runs/area-03-engine-luts.md`).
+   from a design that meets timing are not shown. Commit bc3aaf7 takes 78%
+   of the LUT4 positions (65,331, 2,496 fewer than cdd0b61) and has not
+   yet been routed.
+2. **Sizes above the plan.** The 14 engines take 31,885 LUT4 positions
+   (26,600 in the plan), about 2,280 each, after their lane readout,
+   operand selects and peak compare moved onto CCU2C chains (34,915 before,
+   `runs/area-04-engine-carry.md`); the lane accumulators and readout
+   arithmetic make up most of the rest (`runs/area-01-engine.md`). The
+   scheduler takes 5,264 positions (4,000 in the plan), the loop processor
+   4,113 (3,500), the network 4,113 (4,000) and the time base 1,834 (800),
+   most of it the 48-bit index and anchor arithmetic that the time base
+   specification requires (`runs/timebase-02-size.md`). The whole design
+   takes 65,331 LUT4 positions against about 50,700 LUTs in the plan
+   (synthesis of bc3aaf7). The block RAM is nearly all used (207 of 208
+   EBR). Function was not cut. `build/synth/usage.md` charges cells to
+   units by Yosys's generated cell names, which moves hundreds of positions
+   between units; `scripts/lut_constructs.py` charges them by construct
+   instead. Its study of the control units ranks cuts worth about 1,000 to
+   1,500 positions in all (`runs/area-03-control-luts.md`), not yet made.
+   The engine's CCU2C cells carry `keep` through abc9, which without it
+   dropped the peak compare from a clock enable, and whether abc9 treats the
+   adders that Yosys itself maps to CCU2C the same way was not checked: the
+   netlist proof starts from the synthesized netlist, and no gate-level
+   simulation of the whole design has run (known issue 7).
 3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    The channelizer specification refuses an input index jump of other than a
    multiple of 512 unless 160 idle cycles or an adc reset come first, and a
@@ -217,13 +218,13 @@ closing lines, so any new failure in them still fails CI.
     always waiting ahead of telemetry until loop updates are missed. The
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
-11. **CI time.** `.ci/run` took 1,574 s on a clean clone of commit bffbde4
-    (all 12 stages passed, the four-state run now among them), against the
-    twenty-minute aim, on a machine shared with other runs. The top-level
-    stage is the longest (1,574 s there, 1,331 s on 138c6c1), with
-    telemetry8 simulating 140 ms through the pins on one core; the
-    profile-guided build made it 1.74 times as fast
-    (`runs/tb-top-03-ci-time.md`).
+11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
+    (all 12 stages passed), against the twenty-minute aim. The top-level
+    stage is the longest, now 15 cases side by side, with telemetry8
+    simulating 140 ms through the pins on one core; the profile-guided
+    build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The
+    CCU2C model makes the engine bench about 18% slower in Verilator
+    (`runs/area-04-engine-carry.md`).
 12. **Model gaps.** The detection, false-alarm and bit error runs use white
     Gaussian noise at the target level at slot level, without the channelizer
     in the path, and bit errors were counted at 45 dB-Hz only

@@ -128,8 +128,12 @@ closing lines, so any new failure in them still fails CI.
    first clock, and the floorplan gives each unit whole DSP blocks
    (`runs/pnr-06-floorplan.md`). The four-seed release run and a bitstream
    from a design that meets timing are not shown. Commit bc3aaf7 takes 78%
-   of the LUT4 positions (65,331, 2,496 fewer than cdd0b61) and has not
-   yet been routed.
+   of the LUT4 positions (65,331, 2,496 fewer than cdd0b61). It placed on
+   two seeds in 486 and 540 s with clk_pool estimates of 69.64 and
+   68.43 MHz (55.67 to 62.50 before), but router1 followed the course of
+   138c6c1, about 200,000 arcs left after 1,800 s, and no routed result
+   exists (`runs/pnr-09-engine-carry.md`). The engines were not where the
+   overuse lay.
 2. **Sizes above the plan.** The 14 engines take 31,885 LUT4 positions
    (26,600 in the plan), about 2,280 each, after their lane readout,
    operand selects and peak compare moved onto CCU2C chains (34,915 before,
@@ -219,7 +223,9 @@ closing lines, so any new failure in them still fails CI.
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
 11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
-    (all 12 stages passed), against the twenty-minute aim. The top-level
+    (all 12 stages passed) and 2,167 s on 29f991e (12 passed, with two
+    place-and-route runs on the same machine), against the twenty-minute
+    aim. The top-level
     stage is the longest, now 15 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The

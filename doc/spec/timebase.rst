@@ -222,10 +222,10 @@ The same announcement triggers the status packet, so a run sends one.
 While anchored, the rising edge of ``pps_out`` follows the rising edge of the
 PPS input by the anchor path: capture, the handshake into ``clk_ctl``, one
 ``clk_ctl`` cycle and the crossing into ``clk_pool``. In the testbench this is
-140 to 156 ns from pin to pin. The anchor reaches ``clk_pool`` on the
-``clk_ctl`` grid, so the delay varies over one ``clk_ctl`` cycle (16 ns) with
-the phase of the PPS edge. In holdover the output keeps its period from the
-pool clock.
+136 to 157 ns from pin to pin. It varies by about 17 ns with the phase of the
+PPS edge, because the anchor reaches ``clk_pool`` on the ``clk_ctl`` grid, and
+by the PPS input delay (``pps_tap``, up to 3.2 ns). In holdover the output
+keeps its period from the pool clock.
 
 Resets
 ------

@@ -616,16 +616,19 @@ the clk_ctl end of the request path in reset and no word crosses. The case
        original does. No case can therefore fail on row X1 or on any
        feedback taken from the wrong net.
      - low
-     - Open. Let the model measure the CLKFB edge against the CLKI edge in
-       each span and move its outputs by the difference, so that a late
-       feedback makes CLKOP early, and give the path from the PLL output to
-       the IDDRX1F the clock-network delay of the testbench (the DCCA model
-       can carry it). ``tb_pll_track`` then needs a case with CLKFB tied low,
-       which must not lock, and one with the feedback delayed by 1 ns, which
-       must put CLKOP 1 ns ahead of the input.
-     - The copy of ``tb_pll_track`` with CLKFB tied low, run in Icarus in the
-       build folder.
-     - open
+     - Partly fixed. The model compares every rise of CLKFB with the last
+       rise of the output named by FEEDBK_PATH and raises LOCK only after
+       three rises in a row that CLKFB followed within a quarter of the
+       output period. A missed rise or any other CLKFB rise drops it. Open:
+       the model does not move its outputs by a feedback delay, so a late
+       feedback does not make CLKOP early, and ``tb_top`` still gives
+       ``clk_rx`` no clock-network delay.
+     - ``tb_pll_feedback`` in ``make sim-prims``: CLKFB open, on CLKOS, on
+       CLKOS2 2.67 ns after CLKOP and on an unrelated 100 MHz clock never
+       raise LOCK, and opening a 1 ns feedback after lock drops LOCK within
+       1.5 output periods. On the model before the change it ends with six
+       wrong results.
+     - open for the feedback delay
    * - X4
      - The ``clk_rx`` part of *Clocks, resets and crossings*, section *Reset
        of one domain*, says that the receive side receives nothing until

@@ -45,6 +45,17 @@ The over-range flags (``over_range``) are low in every cycle in which
 ``sample_valid`` is low, because the held pattern carries a flag bit that
 must not reach the over-range fault.
 
+Tap writes
+~~~~~~~~~~
+
+``adc_control`` keeps one waiting bit per data pair for the ``adc_tap``
+writes and sends the waiting pairs through the tap port, lowest pair first,
+after the PPS tap. Each carries the value that its register holds when it is
+sent, so writes to several pairs on consecutive cycles (one request with
+several writes) all reach their delay lines, and a second write to a pair
+that is still waiting replaces the first. A write made during an adc reset
+waits in the same way and is sent after every tap has been written again.
+
 Tap writes during a training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

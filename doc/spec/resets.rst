@@ -627,6 +627,16 @@ Every two-flop synchronizer is fed by a register of its source domain. The
 handshakes carry words without a synchronizer on the data, so
 their data routes must stay within the bound below.
 
+Snapshot busy is the OR of two such flags, the capture unit's state
+(``snapshot_capture_sync``) and the pool's hand-over state
+(``snapshot_busy_sync``), and it has no gap at the hand-over between them.
+The capture unit keeps its state until the release of its buffer arrives,
+and the pool side sends that release only after its own state has left
+``RAW_IDLE``, so the capture flag is high for the whole hand-over and reaches
+``clk_ctl`` low after the hand-over flag. Only an adc reset removes the
+capture flag early, and the hand-over flag then covers a held snapshot
+alone.
+
 The slot gain row was written by hand after the gain crossing was changed to
 a handshake, and no scan or script has compared it with the RTL since. The
 gain table itself stays on ``clk_ctl``, and the gain RAM is written and read

@@ -57,8 +57,8 @@ module adc_control #(
   localparam logic [1:0] COMMAND_SWEEP  = 2'd2;
   localparam logic [1:0] COMMAND_RESUME = 2'd3;
 
-  logic       adc_pending;
-  logic [3:0] adc_pending_pair;
+  logic [DATA_PAIRS-1:0] host_pending;
+  logic [3:0] host_pair;
   logic       replay;
   logic [3:0] replay_pair;
   logic       pps_pending;
@@ -78,6 +78,7 @@ module adc_control #(
   logic [6:0]            eye_low [DATA_PAIRS];
   logic [6:0]            eye_high [DATA_PAIRS];
   logic [DATA_PAIRS-1:0] eye_missing;
+  logic [DATA_PAIRS-1:0] high_edge;
   logic [7:0]            trainings;
   logic                  passed;
   logic                  failed;
@@ -90,6 +91,7 @@ module adc_control #(
       eye_high[pair]   = '0;
     end
     eye_missing   = '1;
+    high_edge     = '0;
     written       = '0;
     trainings     = '0;
     passed        = 1'b0;
@@ -97,26 +99,33 @@ module adc_control #(
     deskew_wanted = 1'b1;
   end
 
-  // Pick the lowest pair still to be restored
+  // Pick the lowest pair still to be restored or written
   always_comb begin
     restore_pair = '0;
-    for (int pair = DATA_PAIRS - 1; pair >= 0; pair--)
+    host_pair    = '0;
+    for (int pair = DATA_PAIRS - 1; pair >= 0; pair--) begin
       if (restore[pair])
         restore_pair = 4'(pair);
+      if (host_pending[pair])
+        host_pair = 4'(pair);
+    end
   end
 
-  // Queue one tap write of each kind, PPS first
+  // Queue the tap writes, PPS first
   // Every adc-domain reset returns the delay lines to their defaults, so all
   // 14 taps are written again once the reset ends, and a write cut by the
   // reset is made again then. Pairs without an eye after a deskew sweep are
-  // returned to their earlier taps before the samples flow again. A data tap
-  // written between the hold and the last pair result is kept in written and
-  // sent with those, after the sweep, because the sweep would undo it and its
-  // pair result must not replace it. written survives a reset that cuts the
-  // training, so the training that follows keeps the tap too.
+  // returned to their earlier taps before the samples flow again. Host data
+  // tap writes wait one bit per pair and are sent lowest pair first with the
+  // register's value at that time, so writes on consecutive cycles are all
+  // kept. A data tap written between the hold and the last pair result is
+  // kept in written and sent with those, after the sweep, because the sweep
+  // would undo it and its pair result must not replace it. written survives a
+  // reset that cuts the training, so the training that follows keeps the tap
+  // too.
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
-      adc_pending     <= 1'b0;
+      host_pending    <= '0;
       pps_pending     <= 1'b0;
       tap_valid       <= 1'b0;
       replay          <= 1'b0;
@@ -129,11 +138,9 @@ module adc_control #(
       replay_pair     <= '0;
       restore         <= '0;
       pps_tap_applied <= '0;
+      if (adc_tap_write)
+        host_pending[adc_tap_index] <= 1'b1;
     end else begin
-      if (adc_tap_write && !sweep_open) begin
-        adc_pending      <= 1'b1;
-        adc_pending_pair <= adc_tap_index;
-      end
       if (pps_tap_write) begin
         pps_pending       <= 1'b1;
         pps_pending_value <= pps_tap_value;
@@ -163,11 +170,11 @@ module adc_control #(
           tap_pair    <= PPS_PAIR;
           tap_value   <= pps_pending_value;
           pps_pending <= 1'b0;
-        end else if (adc_pending && !adc_tap_write && !sweep_open) begin
-          tap_valid   <= 1'b1;
-          tap_pair    <= adc_pending_pair;
-          tap_value   <= adc_tap[adc_pending_pair];
-          adc_pending <= 1'b0;
+        end else if (host_pending != '0 && !adc_tap_write && !sweep_open) begin
+          tap_valid               <= 1'b1;
+          tap_pair                <= host_pair;
+          tap_value               <= adc_tap[host_pair];
+          host_pending[host_pair] <= 1'b0;
         end
       end
 
@@ -180,11 +187,13 @@ module adc_control #(
       if (sweep_open && adc_tap_write) begin
         tap_in_use[adc_tap_index] <= adc_tap[adc_tap_index];
         written[adc_tap_index]    <= 1'b1;
-      end else if (sweep_open && adc_pending) begin
-        tap_in_use[adc_pending_pair] <= adc_tap[adc_pending_pair];
-        written[adc_pending_pair]    <= 1'b1;
-        adc_pending                  <= 1'b0;
+      end else if (sweep_open && host_pending != '0) begin
+        tap_in_use[host_pair]   <= adc_tap[host_pair];
+        written[host_pair]      <= 1'b1;
+        host_pending[host_pair] <= 1'b0;
       end
+      if (adc_tap_write && !sweep_open)
+        host_pending[adc_tap_index] <= 1'b1;
 
       // Send the written taps once every pair result is in
       if (sweep_end) begin
@@ -312,8 +321,9 @@ module adc_control #(
   always_ff @(posedge clk_ctl)
     if (!rst_ctl && !adc_in_reset) begin
       if (deskew_step == DESKEW_SWEEP && result_valid) begin
-        eye_low[result_pair]  <= result_low;
-        eye_high[result_pair] <= result_high;
+        eye_low[result_pair]   <= result_low;
+        eye_high[result_pair]  <= result_high;
+        high_edge[result_pair] <= result_found && result_high != 7'd127;
       end
       if (training_end) begin
         eye_missing <= missing_now;
@@ -327,7 +337,7 @@ module adc_control #(
                           deskew_wanted};
 
   for (genvar pair = 0; pair < DATA_PAIRS; pair++) begin : pair_word
-    assign deskew_pair[pair] = {5'd0, eye_missing[pair], eye_high[pair] != 7'd127, eye_low[pair] != 7'd0,
+    assign deskew_pair[pair] = {5'd0, eye_missing[pair], high_edge[pair], eye_low[pair] != 7'd0,
                                 1'b0, tap_in_use[pair], 1'b0, eye_high[pair], 1'b0, eye_low[pair]};
   end
 

@@ -217,11 +217,17 @@ module DELAYF #(
     always @(A) Z <= #(taps * TAP_PS) A;
 endmodule
 
-// PLL: measures the CLKI period, locks after LOCK_CYCLES steady input cycles
-// when the VCO falls inside its 400 to 800 MHz range, and then drives each
-// output at its divide ratio and phase. The outputs are realigned to the
-// input once per alignment span, so they follow its phase and frequency, and
-// they run on at the last period while the input is stopped.
+// PLL: measures the CLKI period, starts the outputs after LOCK_CYCLES steady
+// input cycles when the VCO falls inside its 400 to 800 MHz range, and then
+// drives each output at its divide ratio and phase. The outputs are realigned
+// to the input once per alignment span, so they follow its phase and
+// frequency, and they run on at the last period while the input is stopped.
+// LOCK rises once CLKFB has followed FEEDBACK_EDGES rises of the output named
+// by FEEDBK_PATH in a row, each within a quarter of that output's period. It
+// falls half an output period after a rise that CLKFB misses, and at any
+// other CLKFB rise. The outputs are not moved to cancel a feedback delay, so a
+// feedback path longer than a quarter period keeps LOCK low where the device
+// would lock.
 module EHXPLLL #(
     parameter integer CLKI_DIV     = 1,
     parameter integer CLKFB_DIV    = 1,
@@ -275,19 +281,34 @@ module EHXPLLL #(
     output reg  CLKOS,
     output reg  CLKOS2,
     output reg  CLKOS3,
-    output reg  LOCK,
+    output wire LOCK,
     output wire INTLOCK,
     output wire REFCLK,
     output wire CLKINTFB
 );
     localparam real VCO_MIN_PS = 1250.0;
     localparam real VCO_MAX_PS = 2500.0;
+    localparam integer FEEDBACK_EDGES = 3;
 
     realtime last_edge = 0;
     realtime input_period = 0;
     realtime vco_period = 0;
     integer stable_edges = 0;
     integer feedback_div = CLKOP_DIV;
+
+    reg running = 1'b0;
+
+    // Feedback: rises of the feedback output, the last of them that CLKFB
+    // followed, rises missed, and the run of followed rises since the last miss
+    integer  feedback_select = 0;
+    realtime feedback_rise = 0;
+    integer  feedback_serial = 0;
+    integer  matched_serial = 0;
+    integer  feedback_misses = 0;
+    integer  run_misses = 0;
+    integer  feedback_run = 0;
+
+    assign LOCK = running && feedback_run >= FEEDBACK_EDGES && run_misses == feedback_misses;
 
     // Alignment: every align_edges input edges, the shortest span in which
     // every enabled output completes whole cycles
@@ -322,12 +343,16 @@ module EHXPLLL #(
     initial begin
         integer compares;
         integer needed;
-        if (feedback_path == "CLKOS")
+        if (feedback_path == "CLKOS") begin
             feedback_div = CLKOS_DIV;
-        else if (feedback_path == "CLKOS2")
+            feedback_select = 1;
+        end else if (feedback_path == "CLKOS2") begin
             feedback_div = CLKOS2_DIV;
-        else if (feedback_path == "CLKOS3")
+            feedback_select = 2;
+        end else if (feedback_path == "CLKOS3") begin
             feedback_div = CLKOS3_DIV;
+            feedback_select = 3;
+        end
 
         compares = 1;
         for (int output_index = 0; output_index < 4; output_index++)
@@ -347,7 +372,6 @@ module EHXPLLL #(
         CLKOS = 1'b0;
         CLKOS2 = 1'b0;
         CLKOS3 = 1'b0;
-        LOCK = 1'b0;
     end
 
     // Start an alignment span on this input edge
@@ -359,24 +383,24 @@ module EHXPLLL #(
         edges_since_align = 0;
     endtask
 
-    // Measure the input period, lock once it is steady, and align the outputs
+    // Measure the input period, start the outputs once it is steady, and align them
     always @(posedge CLKI or posedge RST) begin
         realtime vco;
         if (RST) begin
             stable_edges <= 0;
-            LOCK <= 1'b0;
+            running <= 1'b0;
         end else begin
             if (last_edge > 0 && input_period > 0 &&
                 ($realtime - last_edge > 1.01 * input_period || $realtime - last_edge < 0.99 * input_period)) begin
                 stable_edges <= 0;
-                LOCK <= 1'b0;
+                running <= 1'b0;
             end else if (stable_edges < LOCK_CYCLES) begin
                 stable_edges <= stable_edges + 1;
-            end else if (!LOCK) begin
+            end else if (!running) begin
                 vco = input_period * CLKI_DIV / vco_per_compare();
                 if (vco >= VCO_MIN_PS && vco <= VCO_MAX_PS) begin
                     align(vco);
-                    LOCK <= 1'b1;
+                    running <= 1'b1;
                 end
             end else begin
                 edges_since_align = edges_since_align + 1;
@@ -404,21 +428,29 @@ module EHXPLLL #(
         integer  seen;
         integer  cycles;
         forever begin
-            wait (LOCK === 1'b1);
+            wait (running === 1'b1);
             seen = align_serial;
             base = align_time;
-            while (LOCK === 1'b1) begin
+            while (running === 1'b1) begin
                 cycle = divider * vco_period;
                 offset = ((coarse - (divider - 1)) + fine / 8.0) * vco_period;
                 if (offset < 0)
                     offset = offset + cycle;
                 cycles = align_edges / CLKI_DIV * vco_per_compare() / divider;
-                for (int k = 0; k < cycles && LOCK === 1'b1; k++) begin
+                for (int k = 0; k < cycles && running === 1'b1; k++) begin
                     rise = base + offset + k * cycle;
                     wait_until(rise);
+                    if (select == feedback_select) begin
+                        feedback_rise = $realtime;
+                        feedback_serial = feedback_serial + 1;
+                    end
                     set_output(select, 1'b1);
                     wait_until(rise + cycle / 2.0);
                     set_output(select, 1'b0);
+
+                    // Count a feedback rise that CLKFB did not follow
+                    if (select == feedback_select && matched_serial != feedback_serial)
+                        feedback_misses = feedback_misses + 1;
                 end
 
                 // Move to the input edge that starts the next span, or run on by one span
@@ -428,8 +460,28 @@ module EHXPLLL #(
                     base = align_time + align_span * $floor((base - align_time) / align_span + 0.5);
                 end
             end
+
+            // Start a new run of followed rises after every stop
+            if (select == feedback_select)
+                feedback_misses = feedback_misses + 1;
         end
     endtask
+
+    // Compare each CLKFB rise with the last rise of the feedback output
+    // A rise of CLKFB with no output rise to follow, or one too late, ends the run.
+    always @(posedge CLKFB) begin
+        if (running === 1'b1 && matched_serial != feedback_serial
+            && $realtime - feedback_rise <= feedback_div * vco_period / 4.0) begin
+            if (run_misses != feedback_misses) begin
+                run_misses = feedback_misses;
+                feedback_run = 0;
+            end
+            matched_serial = feedback_serial;
+            feedback_run = feedback_run + 1;
+        end else begin
+            feedback_run = 0;
+        end
+    end
 
     task automatic set_output(input integer select, input logic level);
         case (select)

@@ -240,12 +240,10 @@ closing lines, so any new failure in them still fails CI.
     sweep of design review R7 is not built.
 13. **Simulation models.** The shared DELAYF model in `sim/prims` drops an
     edge that comes sooner than its delay under Verilator (Icarus keeps it);
-    the capture bench uses a queued model of its own. `adc_control` keeps one
-    host tap write at a time, so of two writes to different pairs on
-    consecutive clk_ctl cycles the first is lost. The EHXPLLL model does not
-    read CLKFB (design review row X3). The track staging registers read zero
-    after configuration only because the device clears its RAM then; the
-    simulation starts them undefined. The crossing table of the
+    the capture bench uses a queued model of its own. The EHXPLLL model does
+    not move its outputs to cancel a feedback delay (known issue 16). The
+    track staging registers read zero after configuration only because the
+    device clears its RAM then; the simulation starts them undefined. The crossing table of the
     resets specification is kept by hand; no script compares it with the
     RTL.
 14. **Ctl reset start not timed** (*Review of the flip-flop reductions*
@@ -281,12 +279,11 @@ closing lines, so any new failure in them still fails CI.
     timing. The receive side works at 1000 Mb/s only, and at 100 or 10 Mb/s
     the PLL does not lock and the image cannot be reached. In the PLL model
     a stopped RXC drops LOCK at the first edge after the stop, where a real
-    lock detector drops it during the stop, and the model does not read
-    CLKFB, so no simulation can show a feedback taken from the wrong net
+    lock detector drops it during the stop. The model keeps LOCK low while
+    CLKFB does not follow CLKOP within a quarter period, so an open feedback
+    or one taken from another clock fails in simulation. It does not move
+    CLKOP to cancel a feedback delay, and the top-level testbench gives
+    `clk_rx` no clock-network delay, so no simulation shows the capture phase
+    that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
-17. **Deskew register of a pair without an eye.** Bit 25 of `deskew_pair_N`
-    (high edge seen) reads 1 for a pair without an eye and before the first
-    training, because the stored last tap is 0 rather than 127, where
-    *Registers* gives bits 6:0 and 14:8 as zero for such a pair and bit 26
-    as the only sign before a training.

@@ -627,7 +627,10 @@ the clk_ctl end of the request path in reset and no word crosses. The case
        CLKOS2 2.67 ns after CLKOP and on an unrelated 100 MHz clock never
        raise LOCK, and opening a 1 ns feedback after lock drops LOCK within
        1.5 output periods. On the model before the change it ends with six
-       wrong results.
+       wrong results. ``tb_pll_no_feedback``, written apart from the model,
+       keeps copies with CLKFB unconnected, tied low, from CLKOS and from
+       the input, none of which may lock, and one from CLKOP, which must.
+       It failed on the model before the change with four errors.
      - open for the feedback delay
    * - X4
      - The ``clk_rx`` part of *Clocks, resets and crossings*, section *Reset

@@ -217,7 +217,19 @@ Scenario          Content
                   the sweep, at sweep tap 50 and while the trained taps are
                   set, each of which must stay in use, also after an adc
                   reset
+``no_eye``        pair 5 held low as in ``stuck``, with every ``deskew_pair``
+                  read in each ctl cycle up to the first pair result, which
+                  must show bit 26 and no other bit besides the tap in use,
+                  and pair 5 reading zero in bits 6:0, 14:8, 24 and 25 after
+                  the training
+``tap_pairs``     two tap writes to different pairs on consecutive ctl
+                  cycles, outside a training, in the hold before the sweep
+                  and at sweep tap 50, of which both must reach their delay
+                  lines and ``deskew_pair``
 ================  ==========================================================
+
+``run.sh`` runs every scenario, or only those named on its command line
+(``tb/unit/capture/run.sh no_eye``).
 
 The bench uses its own DELAYF model, which queues every edge. The shared
 model in ``sim/prims`` delays with an intra-assignment delay, which

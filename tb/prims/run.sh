@@ -32,8 +32,23 @@ else
     failed=$((failed + 1))
 fi
 
-for bench in tb/prims/tb_*.sv; do
+# Run the benches named on the command line, or every bench
+benches=()
+if [ $# -gt 0 ]; then
+    for name in "$@"; do
+        benches+=("tb/prims/$name.sv")
+    done
+else
+    benches=(tb/prims/tb_*.sv)
+fi
+
+for bench in "${benches[@]}"; do
     name=$(basename "$bench" .sv)
+    if [ ! -f "$bench" ]; then
+        echo "prims: $bench does not exist"
+        failed=$((failed + 1))
+        continue
+    fi
 
     iverilog -g2012 -Wall -o $work/$name.vvp $models "$bench" > $work/$name.icarus.log 2>&1 \
         && timeout 60 vvp -n $work/$name.vvp >> $work/$name.icarus.log 2>&1

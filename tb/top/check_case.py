@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import struct
 import sys
@@ -26,6 +27,7 @@ SNAPSHOT_CONTROL = 0x0210
 SNAPSHOT_STATUS = 0x0211
 STATUS = 0x0005
 DESKEW_PAIR = 0x0220
+CTL_PERIOD_PS = 16_000
 
 # Header times
 # A register response or status packet carries the current time of the
@@ -439,6 +441,35 @@ def check_snapshot_busy(decoded, checks: dict, by_request: dict, answered_ns: di
     print(f"check_case: {checked} busy reads checked against {len(snapshots)} snapshots", flush=True)
 
 
+# Triggers around the hand-over
+
+def check_snapshot_sweeps(events: list, checks: dict, tally: Tally) -> None:
+    """Ctl cycles around each hand-over of a snapshot to the pool that a sweep's triggers met.
+
+    A cycle is counted from the pool edge on which the capture unit hands the
+    snapshot over, and each ctl cycle from window_cycles before to window_cycles
+    after it must carry a trigger in one of the pairs.
+    """
+    sweeps = checks.get("snapshot_sweeps", [])
+    if not sweeps:
+        return
+    triggers = [int(parts[2]) for parts in events if parts[1] == "snapshot_trigger"]
+    handovers = [int(parts[2]) for parts in events if parts[1] == "snapshot_handover"]
+    tally.check(len(handovers) == checks["raw_snapshots"],
+                f"{len(handovers)} hand-overs logged, the case makes {checks['raw_snapshots']} snapshots")
+    window = max(sweep["window_cycles"] for sweep in sweeps)
+    offsets = defaultdict(int)
+    for handover in handovers:
+        for trigger in triggers:
+            if abs(trigger - handover) <= 2 * window * CTL_PERIOD_PS:
+                offsets[math.floor((trigger - handover) / CTL_PERIOD_PS + 0.6)] += 1
+    cycles = range(-window, window + 1)
+    missing = [cycle for cycle in cycles if offsets[cycle] == 0]
+    tally.check(not missing, f"no trigger met ctl cycles {missing} around a hand-over")
+    print(f"check_case: triggers met {len(cycles) - len(missing)} of the {len(cycles)} ctl cycles from {window} before "
+          f"to {window} after a hand-over, {sum(offsets[cycle] for cycle in cycles)} in all", flush=True)
+
+
 # Header times against the true time
 
 def check_true_times(decoded, checks: dict, events: list, stimulus: pathlib.Path, tally: Tally) -> None:
@@ -813,6 +844,7 @@ def main(argv: list[str] | None = None) -> int:
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
     if checks.get("busy_check"):
         check_snapshot_busy(decoded, checks, by_request, answered_ns, tally)
+    check_snapshot_sweeps(events, checks, tally)
     if checks.get("time_check"):
         check_true_times(decoded, checks, events, folder / description["stimulus"], tally)
     # Every gap unanchors the header times after it, so its place in the image is needed with or without tracks

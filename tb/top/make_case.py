@@ -235,6 +235,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     expected_reads = []
     status_checks = []
     tap_checks = []
+    sweeps = []
     allowed_bad = 0
     end_us = case["end_us"]
 
@@ -368,6 +369,22 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
             host.writes(at, [(track_address(step["track"], 15), 2)], note=f"cancel track {step['track']}")
         elif kind == "snapshot":
             host.writes(at, [(REGISTERS["snapshot_control"], 2 if step.get("on_pps") else 1)], note="snapshot")
+        elif kind == "snapshot_sweep":
+            # Pairs of triggers, the second of each pair moved on by step_ns from one pair to the next
+            trigger = [packets.Operation(True, REGISTERS["snapshot_control"], 1),
+                       packets.Operation(False, REGISTERS["snapshot_status"]),
+                       packets.Operation(False, REGISTERS["status"])]
+            refused = step.get("refused_before", 0)
+            for pair in range(step["count"]):
+                first = at + pair * step["period_us"]
+                second = first + step["second_after_us"] + pair * step["step_ns"] / 1000
+                sequence = host.request(first, trigger, note="snapshot trigger")
+                expected_reads.append(read_expectation(sequence, len(host.requests) - 1, {
+                    "snapshot_status[0]": 1, "snapshot_status[31:16]": refused + pair, "status[8]": 1}))
+                sequence = host.request(second, trigger, note="snapshot trigger at the hand-over")
+                expected_reads.append(read_expectation(sequence, len(host.requests) - 1, {
+                    "snapshot_status[0]": 1, "snapshot_status[31:16]": refused + pair + 1, "status[8]": 1}))
+            sweeps.append({"count": step["count"], "window_cycles": step["window_cycles"]})
         elif kind == "calibrate":
             host.writes(at, [(REGISTERS["calibrate"], 1)], note="calibrate")
         elif kind == "read_gains":
@@ -483,10 +500,11 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     })
     snapshots = sum(1 for step in case["steps"] if step.get("complete", True) and (
         step["do"] == "snapshot" or step["do"] == "at_release" and step.get("action") == "snapshot"))
+    snapshots += sum(sweep["count"] for sweep in sweeps)
     checks = {"case": name, "requests": host.requests, "expected_reads": expected_reads,
               "model_check": case.get("model_check", bool(tracks)), "require_tracks": case.get("require_tracks", {}),
               "raw_snapshots": case.get("raw_snapshots", snapshots), "status_checks": status_checks,
-              "tap_checks": tap_checks, "busy_check": case.get("busy_check", False),
+              "tap_checks": tap_checks, "busy_check": case.get("busy_check", False), "snapshot_sweeps": sweeps,
               "time_check": case.get("time_check", False),
               "end_us": end_us, "acquire_at_us": acquire_at, "handoff_within_us": case.get("handoff_within_us", {}),
               "update_check": case.get("update_check", False), "gap_recovery_us": case.get("gap_recovery_us")}

@@ -308,6 +308,23 @@ module tb_top;
   endtask
 
   //--------------------------------------------------------------------------
+  // Snapshot triggers and hand-overs
+
+  // Log each ctl cycle that carries a snapshot trigger to the arming logic,
+  // and each pool edge on which the capture unit hands a snapshot to the
+  // pool, both in ps, so that the checks can place the triggers in ctl
+  // cycles around the hand-over. The probes need the RTL build.
+`ifdef VERILATOR
+  always @(posedge dut.clk_ctl)
+    if (dut.registers.snapshot_trigger != 2'b00)
+      $fdisplay(event_file, "%0d snapshot_trigger %0d", longint'($realtime / 1000.0), longint'($realtime));
+
+  always @(posedge dut.clk_pool)
+    if (dut.capture.snap_done_valid && dut.capture.snap_done_ready)
+      $fdisplay(event_file, "%0d snapshot_handover %0d", longint'($realtime / 1000.0), longint'($realtime));
+`endif
+
+  //--------------------------------------------------------------------------
   // Unknown outputs
 
   // Check every output pin, and every inout wherever the far end is not driving

@@ -7,11 +7,13 @@ bench="$root/tb/unit/capture"
 work="$root/build/tb-units/capture"
 rtl="$root/rtl"
 jobs=${CAPTURE_JOBS:-2}
+named=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --work) work="$2"; shift 2 ;;
     --rtl) rtl="$2"; shift 2 ;;
-    *) echo "capture test: unknown option $1"; echo "0 passed, 1 failed"; exit 2 ;;
+    -*) echo "capture test: unknown option $1"; echo "0 passed, 1 failed"; exit 2 ;;
+    *) named+=("$1"); shift ;;
   esac
 done
 mkdir -p "$work"
@@ -47,8 +49,12 @@ fi
 # Skew sets: spread over the range, a narrow eye with both edges in range,
 # random sets, a stuck pair, an ADC that ignores its serial port, a second
 # training on request after tap writes, a training cut by resets, and tap
-# writes during a training
-scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written")
+# writes during a training, a pair without an eye, and tap writes to two
+# pairs on consecutive cycles
+scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written" "no_eye" "tap_pairs")
+
+# Run only the scenarios named on the command line (tap_pairs, "random 4")
+[ ${#named[@]} -eq 0 ] || scenarios=("${named[@]}")
 
 run_scenario() {
   local name=$1 seed=${2:-1} folder

@@ -382,6 +382,72 @@ module tb_capture;
     adc_tap_write <= 1'b0;
   endtask
 
+  // Write two taps on consecutive ctl cycles as the register file does
+  task automatic write_tap_pair(input int first_pair, input int first_value, input int second_pair,
+                                input int second_value);
+    @(posedge clk_ctl);
+    adc_tap[first_pair] <= 7'(first_value);
+    adc_tap_write <= 1'b1;
+    adc_tap_index <= 4'(first_pair);
+    @(posedge clk_ctl);
+    adc_tap[second_pair] <= 7'(second_value);
+    adc_tap_index <= 4'(second_pair);
+    @(posedge clk_ctl);
+    adc_tap_write <= 1'b0;
+  endtask
+
+  // Require both taps of a pair write in the delay lines and in deskew_pair
+  task automatic check_tap_pair(input string when, input int first_pair, input int first_value,
+                                input int second_pair, input int second_value);
+    check(delay_taps[first_pair] == first_value && int'(deskew_pair[first_pair][22:16]) == first_value,
+          $sformatf("%s: first pair %0d at tap %0d (delay line %0d, register %0d)", when, first_pair, first_value,
+                    delay_taps[first_pair], deskew_pair[first_pair][22:16]));
+    check(delay_taps[second_pair] == second_value && int'(deskew_pair[second_pair][22:16]) == second_value,
+          $sformatf("%s: second pair %0d at tap %0d (delay line %0d, register %0d)", when, second_pair,
+                    second_value, delay_taps[second_pair], deskew_pair[second_pair][22:16]));
+    $display("capture test: %s: pair %0d at %0d (wrote %0d), pair %0d at %0d (wrote %0d)", when, first_pair,
+             delay_taps[first_pair], first_value, second_pair, delay_taps[second_pair], second_value);
+  endtask
+
+  // Watch the deskew registers up to the first pair result
+  // Every pair must read bit 26 and nothing else apart from the tap in use.
+  integer      early_reads = 0;
+  integer      early_wrong = 0;
+
+  task automatic watch_before_training();
+    logic [31:0] word;
+    while (!(result_valid && result_ready)) begin
+      @(posedge clk_ctl);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        word = deskew_pair[pair];
+        if ((word & ~32'h007F_0000) != 32'h0400_0000) begin
+          early_wrong = early_wrong + 1;
+          if (early_wrong <= 3)
+            $display("capture test: pair %0d reads %08x before the first training (bit 25 %0d, bit 24 %0d)", pair,
+                     word, word[25], word[24]);
+        end
+      end
+      early_reads = early_reads + 1;
+    end
+    $display("capture test: deskew_pair read on %0d ctl cycles before the first pair result, %0d words wrong",
+             early_reads, early_wrong);
+  endtask
+
+  // Require the empty fields of every pair without an eye
+  task automatic check_empty_fields(input string name, input logic [PAIRS-1:0] missing);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (!missing[pair])
+        continue;
+      check(deskew_pair[pair][6:0] == 7'd0 && deskew_pair[pair][14:8] == 7'd0,
+            $sformatf("%s pair %0d without an eye reads run %0d..%0d, expected 0..0", name, pair,
+                      deskew_pair[pair][6:0], deskew_pair[pair][14:8]));
+      check(deskew_pair[pair][25:24] == 2'b00,
+            $sformatf("%s pair %0d without an eye reads edge flags %b (bits 25:24), expected 00", name, pair,
+                      deskew_pair[pair][25:24]));
+      $display("capture test: %s pair %0d without an eye reads deskew_pair %08x", name, pair, deskew_pair[pair]);
+    end
+  endtask
+
   // Scenario from the plusargs
   string scenario = "spread";
   real   insertion = 2000.0;
@@ -392,6 +458,12 @@ module tb_capture;
   int written_pair [3] = '{7, 2, 9};
   int written_value [3];
   logic [PAIRS-1:0] written_mask;
+  int first_value;
+  int second_value;
+  int hold_first;
+  int hold_second;
+  int sweep_first;
+  int sweep_second;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -400,7 +472,7 @@ module tb_capture;
 
     // Set the skews of the scenario
     case (scenario)
-      "spread", "stuck", "no_pattern", "request", "interrupted", "written": begin
+      "spread", "stuck", "no_pattern", "request", "interrupted", "written", "no_eye", "tap_pairs": begin
         insertion = 2000.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -428,7 +500,7 @@ module tb_capture;
     adc.insertion_ps = insertion;
     adc.settle_ps = settle;
     adc.count_over_range = 1'b1;
-    if (scenario == "stuck") begin
+    if (scenario == "stuck" || scenario == "no_eye") begin
       adc.stick_pair(5);
       missing[5] = 1'b1;
     end
@@ -447,6 +519,14 @@ module tb_capture;
     repeat (20) @(posedge clk_ctl);
     rst_adc = 1'b0;
     watching = 1'b1;
+
+    // Read the registers of every pair until the first result arrives
+    if (scenario == "no_eye") begin
+      watch_before_training();
+      check(early_reads > 100 && early_wrong == 0,
+            $sformatf("every pair shows bit 26 alone before the first training (%0d words wrong in %0d cycles)",
+                      early_wrong, early_reads));
+    end
 
     // Cut the training with an adc reset and then with a ctl reset
     if (scenario == "interrupted") begin
@@ -474,6 +554,8 @@ module tb_capture;
     check(deskew_status[28:16] == missing, $sformatf("status pair mask %04x, expected %04x", deskew_status[28:16],
                                                      missing));
     check_pairs(scenario, insertion, settle, missing, 0);
+    if (scenario == "no_eye")
+      check_empty_fields(scenario, missing);
 
     // Count samples in normal mode with the trained taps
     samples_seen = 0;
@@ -564,6 +646,43 @@ module tb_capture;
       for (int k = 0; k < 3; k++)
         check(delay_taps[written_pair[k]] == written_value[k],
               $sformatf("written pair %0d keeps tap %0d through the adc reset", written_pair[k], written_value[k]));
+    end
+
+    // Write two pairs on consecutive ctl cycles, outside a training, in the
+    // hold before the sweep and during the sweep. Each value lies 40 taps
+    // from the trained one.
+    if (scenario == "tap_pairs") begin
+      first_value = (int'(deskew_pair[3][22:16]) + 40) % 128;
+      second_value = (int'(deskew_pair[4][22:16]) + 40) % 128;
+      $display("capture test: pairs 3 and 4 written on consecutive cycles, %0.1f us", $realtime / 1.0e6);
+      write_tap_pair(3, first_value, 4, second_value);
+      repeat (400) @(posedge clk_ctl);
+      check_tap_pair("outside a training", 3, first_value, 4, second_value);
+
+      written_mask = '0;
+      written_mask[0] = 1'b1;
+      written_mask[12] = 1'b1;
+      written_mask[6] = 1'b1;
+      written_mask[10] = 1'b1;
+      hold_first = (int'(deskew_pair[0][22:16]) + 40) % 128;
+      hold_second = (int'(deskew_pair[12][22:16]) + 40) % 128;
+      sweep_first = (int'(deskew_pair[6][22:16]) + 40) % 128;
+      sweep_second = (int'(deskew_pair[10][22:16]) + 40) % 128;
+      deskew_request <= 1'b1;
+      @(posedge clk_ctl);
+      deskew_request <= 1'b0;
+      wait (control.deskew_step == control.DESKEW_PATTERN_ON && capture.train_state == capture.TRAIN_HOLD);
+      $display("capture test: pairs 0 and 12 written on consecutive cycles in the hold, %0.1f us",
+               $realtime / 1.0e6);
+      write_tap_pair(0, hold_first, 12, hold_second);
+      wait (capture.train_state == capture.TRAIN_CHECK && capture.sweep_tap == 8'd50);
+      $display("capture test: pairs 6 and 10 written on consecutive cycles at sweep tap 50, %0.1f us",
+               $realtime / 1.0e6);
+      write_tap_pair(6, sweep_first, 10, sweep_second);
+      wait_training(2, 400.0);
+      check_tap_pair("in the hold", 0, hold_first, 12, hold_second);
+      check_tap_pair("during the sweep", 6, sweep_first, 10, sweep_second);
+      check_pairs({scenario, " again"}, insertion, settle, missing, 0, written_mask);
     end
 
     check(pattern_samples == 0, $sformatf("%0d valid samples carried the test pattern", pattern_samples));

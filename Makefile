@@ -27,7 +27,8 @@ CCU2C_RELEASE = setattr -unset keep t:CCU2C; opt_clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
-        unit-tests top-short four-state full-runs check-pins faults-run flow-selftest clean-flow FORCE
+        unit-tests top-short four-state full-runs check-pins faults-run flow-selftest clean-flow \
+        lockstep lockstep-faults FORCE
 
 all: synth
 
@@ -330,6 +331,20 @@ faults-run:
 # Run the whole flow on a small two-clock design, including one bad case per checker.
 flow-selftest:
 	@bash flow/selftest/run.sh
+
+# Lockstep comparison of a unit with its RTL at a reference commit, outside CI
+# UNIT is sched or loop. CHANGED names another working tree to compare in
+# place of this one, and CYCLES the length of each random run.
+LOCKSTEP_SEEDS ?= 1 2 3
+
+lockstep:
+	@test -n "$(UNIT)" && test -n "$(REF)" || { echo "lockstep: give UNIT=sched|loop and REF=<commit>"; exit 1; }
+	bash tb/lockstep/run.sh $(UNIT) $(REF) --seeds "$(LOCKSTEP_SEEDS)" $(if $(CHANGED),--root $(CHANGED)) \
+	    $(if $(CYCLES),--cycles $(CYCLES))
+
+# Planted faults that the lockstep bench must report
+lockstep-faults:
+	bash tb/lockstep/faults.sh $(or $(REF),HEAD) $(UNIT)
 
 # Murphi models, outside CI
 

@@ -8,7 +8,7 @@ import docutils.core
 import docutils.utils
 
 TOP_DOCUMENTS = ["doc/specification.rst", "doc/interface.rst", "doc/pins.rst",
-                 "doc/io_budget.rst", "doc/design_review.rst"]
+                 "doc/io_budget.rst", "doc/design_review.rst", "doc/lockstep.rst"]
 
 
 def main():

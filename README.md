@@ -21,6 +21,7 @@ with numpy.
 | `doc/pins.rst` | pin and bank plan and the rules the pin check enforces |
 | `doc/io_budget.rst` | timing budgets of the ADC, SRAM, RGMII and PPS interfaces, PLL settings |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/lockstep.rst` | the lockstep benches that compare a unit with its RTL at another commit, cycle by cycle |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
 ## Running it
@@ -47,6 +48,8 @@ run side by side, one core each.
 | `make -j4 pnr SEEDS="1 2 3 4"` | place and route in one run per seed with the floorplan of `scripts/floorplan.py` (static placer, router1, no allow-fail option), then the timing, hold, clock target, global clock, crossing and floorplan checks and placement pictures | no |
 | `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context; `CLOCKS="clk_pool=167 clk_ctl=83"` gives several clocks | no |
 | `make full-runs` | the full-length top-level cases (48 tracks with four cold searches) | no |
+| `make lockstep UNIT=sched REF=<commit>` | the scheduler or the loop processor (`UNIT=loop`) beside its RTL at a reference commit, every output compared in every cycle under the unit bench and random traffic; `CHANGED=<tree>` compares another working tree | no |
+| `make lockstep-faults` | plants seven faults in copies of the scheduler and the loop processor and checks that the lockstep bench reports each | no |
 | `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
 | `make release` | every full-size result from a clean checkout: netlist proof, four seeds, checks, bitstream | no |
 
@@ -71,6 +74,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (983 checks, holdover, reload race, catch-up run and ADC clock stops of 15 ns, 65 ns and 1 us included) pass; scheduler (53 checks, no result taken while the ctl side is in reset and zero-energy acquisition and fine grid included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md` |
+| Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) and gap_short match the model outside CI on commit 086a2b4 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
@@ -287,3 +291,20 @@ closing lines, so any new failure in them still fails CI.
     that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
+17. **Command to a track in its hand-off search.** A command to a track whose
+    hand-off search is under way waits, as *Host commands* of the scheduler
+    specification allows, but S0 selects it again as soon as S3 releases it.
+    The track is then in S1 or S2 whenever the search's hand-off dwell could
+    be selected, so the interlock holds the dwell off, the search stays at
+    `L_OFFER` and the command never applies until a reset. With
+    `+commands_in_search`, seed 1 of `random_sched` stops moving at 7.0
+    million pool cycles on an acquire command and stays stopped until its
+    next ctl reset, more than 2 million cycles later. By default the bench
+    sends no command to a track between its acquisition result and its
+    record. The pipeline's owner check
+    (`owned by a job that no slot holds`) also fires for one cycle on a
+    track near the end of the reclaim sweep after a pool reset (track 61,
+    seed 3, three times in 20 million pool cycles). The check is skipped
+    only while the sweep is active, and the sweep ends when it selects track
+    63, while the reclaims of the last tracks are still in S1 to S3. The
+    track shows owner `STORE` in the next cycle.

@@ -663,9 +663,10 @@ The pipeline takes one operation per ctl cycle through four stages.
        Reads the job table, ``POOL_IDLE``, the command queue and the ready
        scanner.
    * - S1 read
-     - Reads the track-table entry, and starts the block RAM reads of the
-       context-table word (port A) and of the command fields. Both words
-       reach their output registers in time for S3.
+     - Reads the track-table entry, starts the block RAM read of the
+       command fields and registers the context-table request (port A),
+       whose block RAM read follows in S2. Both words reach their output
+       registers in time for S3.
    * - S2 decide
      - Compares the generation and checks the owner. Writes nothing.
    * - S3 write
@@ -709,8 +710,8 @@ The pipeline has no bypass. It has the following stalls and squashes, each
 of which a model showed to be needed:
 
 * S0 does not select an operation whose track is in S1 or S2, because the
-  track table and the context table are read in S1 and written in S3. An
-  operation three stages behind reads the new value.
+  track table is read in S1, the context table in S2, and both are written
+  in S3. An operation three stages behind reads the new value.
 * S0 selects no issue (tracking, hand-off or acquisition) while another
   issue is in S1, S2 or S3, because the job table is read in S0 and written
   in S3. This limits issues to one in
@@ -721,11 +722,11 @@ of which a model showed to be needed:
 
 Port B only reads. The loop processor and the hand-off search send the new
 context with ``WRITEBACK``, S3 of the write-back writes it on port A, and the
-next issue for that track reads it in S1 at least three cycles later. Port B
-reads a context only while its owner is ``LOOP``, when no S3 writes it, so
-the EBR read-during-write behaviour does not matter. A port B word reaches
-its reader two cycles after the request is taken, one for the read and one
-for the output register.
+next issue for that track requests it in S1 at least three cycles later and
+reads it in S2. Port B reads a context only while its owner is ``LOOP``,
+when no S3 writes it, so the EBR read-during-write behaviour does not
+matter. A port B word reaches its reader two cycles after the request is
+taken, one for the registered request and one for the read.
 
 Ready scanner
 ~~~~~~~~~~~~~
@@ -814,17 +815,25 @@ gives the reason why that word is already written.
      - a read of a track that S3 writes while the read is in flight is
        dropped, and every ready write is also an S3 write
    * - Context table
-     - 307 x 64
-     - of S1 or of a port B request, then registered
-     - the word is used two cycles after its read, the interlock keeps S1
-       off the track in S3, and S3 writes a context only while port B does
-       not read it
+     - 340 x 64
+     - after S1 or a port B request, from the registered request, and used
+       from the EBR output
+     - the interlock keeps S2 off the track in S3, and S3 writes a context
+       only while port B does not read it
    * - Pool job queues (tracking, acquisition)
      - one job x 8, of which four are in use
      - only into an empty output register, which is the port
      - a job is read at the earliest one pool cycle after it was counted,
        two after it was written, and the job written behind a full queue
        lands in a free word, not on the head being read
+
+The context table is the one table whose word is used straight from the
+EBR. Its read enable depends in the same cycle on the loop processor's
+request, so the request and the enable are registered a cycle ahead of the
+read instead, with one copy of the enable for each pair of the table's ten
+EBRs, which are spread over the block RAM rows. The paths from the EBR
+output to the loop processor, the hand-off search and the job crossings
+start with the 4.3 ns clock-to-output time, within the 16 ns of a ctl cycle.
 
 The context table, the ready frames and the search grids leave a read of
 the address being written in the same cycle undefined, so Yosys adds no

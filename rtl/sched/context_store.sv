@@ -25,8 +25,14 @@ module context_store
 
   localparam int WIDTH = $bits(track_context_t);
 
+  // Table split by pairs of block RAMs, 72 bits each and the rest in the last
+  localparam int PAIR_BITS = 72;
+  localparam int PAIRS     = (WIDTH + PAIR_BITS - 1) / PAIR_BITS;
+
   logic             read_enable;
   logic [5:0]       read_track;
+  logic [PAIRS-1:0] pair_read;
+  logic [5:0]       pair_track;
   logic [WIDTH-1:0] read_word;
   logic             b_read;
 
@@ -37,28 +43,43 @@ module context_store
   assign read_enable     = a_read || b_request_valid;
   assign read_track      = a_read ? a_read_track : b_request_track;
 
-  // Leave a read of the track being written undefined
-  // The interlock keeps S1 off the track in S3, and S3 writes a context only
-  // while port B does not read it. The check below reports any collision.
-  simple_dual_port_ram #(
-      .WIDTH      (WIDTH),
-      .DEPTH_LOG2 (6),
-      .NO_RW_CHECK(1'b1),
-      .RAM_STYLE  ("block")
-  ) table_ram (
-      .wr_clk (clk_ctl),
-      .wr_en  (a_write),
-      .wr_addr(a_write_track),
-      .wr_data(a_write_data),
-      .rd_clk (clk_ctl),
-      .rd_en  (read_enable),
-      .rd_addr(read_track),
-      .rd_data(read_word)
-  );
+  // Register each read a cycle ahead of the block RAM, one enable for each pair
+  // The block RAM output then takes the place of an output register in
+  // fabric, so a word is still ready two cycles after its read. Each pair's
+  // enable is kept, or synthesis merges the copies again.
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    localparam int LOW  = k * PAIR_BITS;
+    localparam int BITS = WIDTH - LOW < PAIR_BITS ? WIDTH - LOW : PAIR_BITS;
 
-  // Register the block RAM output, so a word is ready two cycles after its read
+    (* keep *)
+    always_ff @(posedge clk_ctl)
+      pair_read[k] <= read_enable;
+
+    // Leave a read of the track being written undefined
+    // The interlock keeps S2 off the track in S3, and S3 writes a context
+    // only while port B does not read it. The check below reports any
+    // collision.
+    simple_dual_port_ram #(
+        .WIDTH      (BITS),
+        .DEPTH_LOG2 (6),
+        .NO_RW_CHECK(1'b1),
+        .RAM_STYLE  ("block")
+    ) table_ram (
+        .wr_clk (clk_ctl),
+        .wr_en  (a_write),
+        .wr_addr(a_write_track),
+        .wr_data(a_write_data[LOW +: BITS]),
+        .rd_clk (clk_ctl),
+        .rd_en  (pair_read[k]),
+        .rd_addr(pair_track),
+        .rd_data(read_word[LOW +: BITS])
+    );
+  end
+
   always_ff @(posedge clk_ctl)
-    read_data <= track_context_t'(read_word);
+    pair_track <= read_track;
+
+  assign read_data = track_context_t'(read_word);
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -71,8 +92,8 @@ module context_store
 
   // synthesis translate_off
   always @(posedge clk_ctl)
-    if (!rst_ctl && a_write && read_enable && a_write_track == read_track)
-      $error("context_store: read and write of track %0d in one cycle at %0t", read_track, $time);
+    if (!rst_ctl && a_write && pair_read[0] && a_write_track == pair_track)
+      $error("context_store: read and write of track %0d in one cycle at %0t", pair_track, $time);
   // synthesis translate_on
 
 endmodule

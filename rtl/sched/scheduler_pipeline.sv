@@ -549,6 +549,45 @@ module scheduler_pipeline
   assign loop_writeback_ready    = !rst_ctl && writeback_step == P_IDLE && !divider_for_command;
   assign handoff_writeback_ready = !rst_ctl && writeback_step == P_IDLE && !loop_writeback_valid;
 
+  // Keep a copy of the idle step for each field group of loop_entry
+  // Each group then has a load select of its own, in place of one select that
+  // reaches every bit of the entry and the divider operands. The copies are
+  // set a cycle ahead from the next step and divider owner, and they are
+  // kept, or synthesis merges them again.
+  localparam int ENTRY_GROUPS = 5;
+
+  logic                    step_idle_next;
+  logic                    divider_free_next;
+  logic [ENTRY_GROUPS-1:0] step_idle;
+  logic [ENTRY_GROUPS-1:0] divider_free;
+  logic [ENTRY_GROUPS-1:0] take_loop;
+  logic [ENTRY_GROUPS-1:0] take_handoff;
+
+  always_comb begin
+    case (writeback_step)
+      P_IDLE:   step_idle_next = !(loop_writeback_valid && loop_writeback_ready)
+                                 && !(handoff_writeback_valid && handoff_writeback_ready);
+      P_LOST,
+      P_LENGTH: step_idle_next = 1'b0;
+      P_READY:  step_idle_next = s3.valid && s3.kind == OP_WRITEBACK;
+      default:  step_idle_next = 1'b1;
+    endcase
+    if (rst_ctl)
+      step_idle_next = 1'b1;
+    divider_free_next = rst_ctl || !prepare_start && (divider_done || !divider_for_command);
+  end
+
+  for (genvar k = 0; k < ENTRY_GROUPS; k++) begin : g_entry_group
+    (* keep *)
+    always_ff @(posedge clk_ctl) begin
+      step_idle[k]    <= step_idle_next;
+      divider_free[k] <= divider_free_next;
+    end
+
+    assign take_loop[k]    = loop_writeback_valid && !rst_ctl && step_idle[k] && divider_free[k];
+    assign take_handoff[k] = handoff_writeback_valid && !rst_ctl && step_idle[k] && !loop_writeback_valid;
+  end
+
   // Every dwell starts where the store's copy of the last one ended
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
@@ -559,50 +598,22 @@ module scheduler_pipeline
       case (writeback_step)
         P_IDLE:
           if (loop_writeback_valid && loop_writeback_ready) begin
-            loop_entry.track         <= loop_writeback.track;
-            loop_entry.dwell         <= lent_dwell;
-            loop_entry.lost          <= !loop_writeback.updated;
-            if (loop_writeback.updated && loop_writeback.state == STATE_TRACKING)
-              loop_entry.mode <= MODE_TRACK;
-            else
-              loop_entry.mode <= MODE_NARROW;
-            loop_entry.fields       <= lent_context;
-            loop_entry.fields.frame <= lent_context.frame + FRAME_BITS'(lent_context.samples);
-            loop_entry.fields.dwell <= loop_writeback.dwell;
-            loop_entry.fields.start <= 1'b0;
-            if (loop_writeback.updated) begin
-              loop_entry.fields.carrier_phase     <= loop_writeback.carrier_phase;
-              loop_entry.fields.carrier_frequency <= loop_writeback.carrier_frequency;
-              loop_entry.fields.code_phase        <= loop_writeback.code_phase;
-              loop_entry.fields.code_rate         <= loop_writeback.code_rate;
-              length_phase   <= loop_writeback.code_phase;
-              length_rate    <= loop_writeback.code_rate;
-              writeback_step <= P_LENGTH;
-            end else begin
-              length_phase   <= lent_context.code_phase;
-              length_rate    <= lent_context.code_rate;
-              writeback_step <= P_LOST;
-            end
-            length_start <= 1'b1;
+            writeback_step <= loop_writeback.updated ? P_LENGTH : P_LOST;
+            length_start   <= 1'b1;
           end else if (handoff_writeback_valid && handoff_writeback_ready) begin
-            loop_entry     <= handoff_writeback;
             writeback_step <= P_READY;
           end
 
         // Carry the code over the lost dwell
         P_LOST:
           if (length_done) begin
-            loop_entry.fields.code_phase <= length_phase_after;
-            length_phase   <= length_phase_after;
             length_start   <= 1'b1;
             writeback_step <= P_LENGTH;
           end
 
         P_LENGTH:
-          if (length_done) begin
-            loop_entry.fields.samples <= length_samples;
-            writeback_step             <= P_READY;
-          end
+          if (length_done)
+            writeback_step <= P_READY;
 
         P_READY:
           if (s3.valid && s3.kind == OP_WRITEBACK)
@@ -611,6 +622,80 @@ module scheduler_pipeline
         default: writeback_step <= P_IDLE;
       endcase
     end
+
+  // Load the entry group by group, from the loop processor or the hand-off
+  // A lost dwell keeps the lent code and carrier, and the divider then
+  // carries the code phase over it and gives the next dwell's length.
+  always_ff @(posedge clk_ctl) begin
+    // Track, slot, code, frame and length
+    if (take_loop[0]) begin
+      loop_entry.track          <= loop_writeback.track;
+      loop_entry.dwell          <= lent_dwell;
+      loop_entry.lost           <= !loop_writeback.updated;
+      loop_entry.mode           <= loop_writeback.updated && loop_writeback.state == STATE_TRACKING ? MODE_TRACK
+                                                                                                    : MODE_NARROW;
+      loop_entry.fields.slot    <= lent_context.slot;
+      loop_entry.fields.code    <= lent_context.code;
+      loop_entry.fields.frame   <= lent_context.frame + FRAME_BITS'(lent_context.samples);
+      loop_entry.fields.samples <= lent_context.samples;
+    end else if (take_handoff[0]) begin
+      loop_entry.track          <= handoff_writeback.track;
+      loop_entry.dwell          <= handoff_writeback.dwell;
+      loop_entry.lost           <= handoff_writeback.lost;
+      loop_entry.mode           <= handoff_writeback.mode;
+      loop_entry.fields.slot    <= handoff_writeback.fields.slot;
+      loop_entry.fields.code    <= handoff_writeback.fields.code;
+      loop_entry.fields.frame   <= handoff_writeback.fields.frame;
+      loop_entry.fields.samples <= handoff_writeback.fields.samples;
+    end else if (!rst_ctl && writeback_step == P_LENGTH && length_done) begin
+      loop_entry.fields.samples <= length_samples;
+    end
+
+    // Code
+    if (take_loop[1]) begin
+      loop_entry.fields.code_phase <= loop_writeback.updated ? loop_writeback.code_phase : lent_context.code_phase;
+      loop_entry.fields.code_rate  <= loop_writeback.updated ? loop_writeback.code_rate : lent_context.code_rate;
+    end else if (take_handoff[1]) begin
+      loop_entry.fields.code_phase <= handoff_writeback.fields.code_phase;
+      loop_entry.fields.code_rate  <= handoff_writeback.fields.code_rate;
+    end else if (!rst_ctl && writeback_step == P_LOST && length_done) begin
+      loop_entry.fields.code_phase <= length_phase_after;
+    end
+
+    // Carrier
+    if (take_loop[2]) begin
+      loop_entry.fields.carrier_phase     <= loop_writeback.updated ? loop_writeback.carrier_phase
+                                                                    : lent_context.carrier_phase;
+      loop_entry.fields.carrier_frequency <= loop_writeback.updated ? loop_writeback.carrier_frequency
+                                                                    : lent_context.carrier_frequency;
+    end else if (take_handoff[2]) begin
+      loop_entry.fields.carrier_phase     <= handoff_writeback.fields.carrier_phase;
+      loop_entry.fields.carrier_frequency <= handoff_writeback.fields.carrier_frequency;
+    end
+
+    // Rates, predicts, dwell count and start
+    if (take_loop[3]) begin
+      loop_entry.fields.carrier_rate      <= lent_context.carrier_rate;
+      loop_entry.fields.predict_frequency <= lent_context.predict_frequency;
+      loop_entry.fields.predict_code_rate <= lent_context.predict_code_rate;
+      loop_entry.fields.dwell             <= loop_writeback.dwell;
+      loop_entry.fields.start             <= 1'b0;
+    end else if (take_handoff[3]) begin
+      loop_entry.fields.carrier_rate      <= handoff_writeback.fields.carrier_rate;
+      loop_entry.fields.predict_frequency <= handoff_writeback.fields.predict_frequency;
+      loop_entry.fields.predict_code_rate <= handoff_writeback.fields.predict_code_rate;
+      loop_entry.fields.dwell             <= handoff_writeback.fields.dwell;
+      loop_entry.fields.start             <= handoff_writeback.fields.start;
+    end
+
+    // Divider operands
+    if (take_loop[4]) begin
+      length_phase <= loop_writeback.updated ? loop_writeback.code_phase : lent_context.code_phase;
+      length_rate  <= loop_writeback.updated ? loop_writeback.code_rate : lent_context.code_rate;
+    end else if (!rst_ctl && writeback_step == P_LOST && length_done) begin
+      length_phase <= length_phase_after;
+    end
+  end
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl)
@@ -1107,7 +1192,22 @@ module scheduler_pipeline
   // Context and ready frame writes
   track_context_t written_context;
 
-  assign written_context = s3.kind == OP_WRITEBACK ? s3_writeback.fields : predict_context;
+  // Decode the write-back select in S2, one copy for each block RAM of the table
+  // Each copy steers the 36 bits of one block RAM, so that no single net
+  // reaches all ten. The copies are kept, or synthesis merges them again.
+  localparam int TABLE_BLOCKS = ($bits(track_context_t) + 35) / 36;
+
+  logic [TABLE_BLOCKS-1:0] s3_writeback_block;
+
+  for (genvar k = 0; k < TABLE_BLOCKS; k++) begin : g_table_block
+    (* keep *)
+    always_ff @(posedge clk_ctl)
+      s3_writeback_block[k] <= decided.kind == OP_WRITEBACK;
+  end
+
+  always_comb
+    for (int k = 0; k < $bits(track_context_t); k++)
+      written_context[k] = s3_writeback_block[k / 36] ? s3_writeback.fields[k] : predict_context[k];
   assign context_write      = s3.valid && s3.apply && (s3.kind == OP_WRITEBACK || s3.start || s3.retask);
   assign context_write_data = written_context;
   assign ready_write        = context_write;
@@ -1361,6 +1461,12 @@ module scheduler_pipeline
                lent_context.frame + FRAME_BITS'(lent_context.samples), $time);
       if (s3_issue && pool_in_reset)
         $error("scheduler: job sent while the pool is in reset at %0t", $time);
+      if (step_idle != {ENTRY_GROUPS{writeback_step == P_IDLE}} || divider_free != {ENTRY_GROUPS{!divider_for_command}})
+        $error("scheduler: write-back load copies %b %b disagree with step %0d at %0t", step_idle, divider_free,
+               writeback_step, $time);
+      if (s3_writeback_block != {TABLE_BLOCKS{s3.kind == OP_WRITEBACK}})
+        $error("scheduler: table write select %b disagrees with S3 kind %0d at %0t", s3_writeback_block, s3.kind,
+               $time);
     end
 
   // One owner per track
@@ -1394,6 +1500,6 @@ module scheduler_pipeline
   assign unused = ^{order_count, loop_writeback.generation,
                     loop_writeback.carrier_lock, loop_writeback.code_lock, loop_writeback.bit_sync,
                     loop_writeback.cn0, s3.generation, scan_entry.state.dwell, window.spare, s2_command, s2_writeback,
-                    s3_command, s3_writeback, register_state.dwell};
+                    s3_command, s3_writeback, register_state.dwell, take_handoff[4]};
 
 endmodule

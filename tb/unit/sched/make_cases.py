@@ -11,7 +11,7 @@ OWNERS = {"STORE": 0, "JOB": 1, "LOOP": 2, "idle": 3}
 MODES = {"ACQUIRE": 0, "NARROW": 1, "TRACK": 2}
 
 # Timing qualifiers of a step
-WHEN_NONE, WHEN_FIRST_CYCLE, WHEN_OWNER_JOB, WHEN_OWNER_LOOP, WHEN_OFFSETS, WHEN_ALL_ISSUED = range(6)
+WHEN_NONE, WHEN_FIRST_CYCLE, WHEN_OWNER_JOB, WHEN_OWNER_LOOP, WHEN_OFFSETS, WHEN_ALL_ISSUED, WHEN_SEARCH = range(7)
 
 
 class CaseError(Exception):
@@ -46,15 +46,20 @@ def step_line(step, tracks):
     offsets = step.get("offsets_from_issue_select", [])
     when = WHEN_OFFSETS if offsets else WHEN_NONE
     if "host" in step:
-        only(step, ["host", "track", "tag", "at_first_cycle_after_reset", "while", "offsets_from_issue_select"])
+        only(step, ["host", "track", "tag", "at_first_cycle_after_reset", "while", "during_search_of",
+                    "offsets_from_issue_select"])
         need(step["host"] in COMMANDS, f"host command {step['host']}")
         first, _ = track_range(step["track"], tracks)
+        searched = 0
         if step.get("at_first_cycle_after_reset"):
             when = WHEN_FIRST_CYCLE
         if "while" in step:
             need(step["while"] in ("owner JOB", "owner LOOP"), f"host while {step['while']}")
             when = WHEN_OWNER_JOB if step["while"] == "owner JOB" else WHEN_OWNER_LOOP
-        return ("host", COMMANDS[step["host"]], first, step["tag"], when, 0, 0), offsets
+        if "during_search_of" in step:
+            searched, _ = track_range(step["during_search_of"], tracks)
+            when = WHEN_SEARCH
+        return ("host", COMMANDS[step["host"]], first, step["tag"], when, searched, 0), offsets
     if "handoff" in step:
         only(step, ["handoff"])
         body = step["handoff"]
@@ -63,6 +68,11 @@ def step_line(step, tracks):
         need(body.get("epochs", "aligned") == "aligned", f"handoff epochs {body.get('epochs')}")
         first, last = track_range(body["track"], tracks)
         return ("handoff", first, last, MODES[body["mode"]], 0, 0, 0), offsets
+    if "search" in step:
+        only(step, ["search"])
+        only(step["search"], ["track"])
+        first, _ = track_range(step["search"]["track"], tracks)
+        return ("search", first, 0, 0, 0, 0, 0), offsets
     if "ready" in step:
         only(step, ["ready", "same_cycle"])
         ready = step["ready"] if isinstance(step["ready"], list) else [step["ready"]]
@@ -131,11 +141,21 @@ def step_line(step, tracks):
 def expect_line(item, tracks):
     """Return the expectation as (kind, four integers)"""
     if "cmd_done" in item:
-        only(item, ["cmd_done", "after"])
+        only(item, ["cmd_done", "after", "before", "within_us_of_command"])
         body = item["cmd_done"]
         need(body["status"] in STATUS, f"status {body['status']}")
+        if "before" in item:
+            need("after" not in item and "within_us_of_command" not in item, "cmd_done before takes no other bound")
+            need(item["before"].startswith("hand-off record of track "), f"cmd_done before {item['before']}")
+            searched, _ = track_range(int(item["before"].split()[-1]), tracks)
+            return ("cmd_done_before_record", body["tag"], STATUS[body["status"]], searched, 0)
         after = item.get("after", "")
-        need(after in ("", "write-back", "write-back of the dwell"), f"cmd_done after {after}")
+        need(after in ("", "write-back", "write-back of the dwell", "hand-off write-back"), f"cmd_done after {after}")
+        if after == "hand-off write-back":
+            within = item.get("within_us_of_command")
+            need(isinstance(within, int) and within > 0, f"cmd_done within_us_of_command {within}")
+            return ("cmd_done_after_handoff", body["tag"], STATUS[body["status"]], 0, within)
+        need("within_us_of_command" not in item, "within_us_of_command needs the hand-off write-back")
         return ("cmd_done", body["tag"], STATUS[body["status"]], int(bool(after)), 0)
     if "no_request_while" in item:
         only(item, ["no_request_while"])
@@ -249,6 +269,11 @@ def expect_line(item, tracks):
         need(isinstance(dwell, int) and isinstance(record, int) and 0 < dwell <= record,
              f"handoff_searches bounds {dwell} and {record}")
         return ("handoff_searches", first, last, dwell, record)
+    if "tracking_after_handoff" in item:
+        only(item, ["tracking_after_handoff"])
+        only(item["tracking_after_handoff"], ["track"])
+        first, _ = track_range(item["tracking_after_handoff"]["track"], tracks)
+        return ("tracking_after_handoff", first, 0, 0, 0)
     if "tracking_updates" in item:
         only(item, ["tracking_updates", "within_us_of_dwell_end"])
         only(item["tracking_updates"], ["tracks"])
@@ -279,8 +304,13 @@ def main():
             need(1 <= tracks <= 64, f"{name}: tracks {tracks}")
             steps = []
             offsets = []
+            searched = set()
             for step in case["steps"]:
                 line, step_offsets = step_line(step, tracks)
+                if line[0] == "search":
+                    searched.add(line[1])
+                if line[0] == "host" and line[4] == WHEN_SEARCH:
+                    need(line[5] in searched, f"{name}: no search step for track {line[5]} before its command")
                 need(not (offsets and step_offsets), f"{name}: offsets on two steps")
                 if step_offsets:
                     offsets = step_offsets

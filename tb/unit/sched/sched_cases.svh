@@ -151,7 +151,7 @@
                                dut.ctl_track_job_valid ? dut.ctl_track_job.generation
                                                        : dut.ctl_acq_command.generation));
         end
-        if (dut.ctl_track_job_valid && capture_job[t] && !captured[t]) begin
+        if (dut.ctl_track_job_valid && dut.pipeline.s3.kind == OP_ISSUE && capture_job[t] && !captured[t]) begin
           captured[t]      = 1'b1;
           captured_job[t]  = dut.ctl_track_job;
           captured_mode[t] = mode_of(t);
@@ -182,6 +182,12 @@
         command_select_time = $time;
       if (dut.pipeline.command_retask)
         next_frame_known[dut.pipeline.s3.track] = 1'b0;
+
+      // A retask or cancel replaces the outcome of a hand-off, so its first tracking dwell is not checked
+      if (dut.pipeline.command_retask || dut.pipeline.command_cancel) begin
+        expect_tracking[dut.pipeline.s3.track] = 1'b0;
+        expect_context[dut.pipeline.s3.track]  = 1'b0;
+      end
 
       // Owner while a job of the track is in the pool
       for (int t = 0; t < TRACKS; t++)
@@ -249,11 +255,6 @@
   longint update_lag_worst = 0;
   integer late_updates = 0;
 
-  // A confirmed search has written its track back for tracking
-  function automatic bit handed_over(input int t);
-    return owner_of(t) != 3 && owner_of(t) != 2 && mode_of(t) == 2;
-  endfunction
-
   function automatic longint frames_of_us(input longint us);
     return (us * 25 + 15) / 16;
   endfunction
@@ -265,6 +266,62 @@
   always @(posedge clk_ctl)
     if (case_mode && !rst_ctl && handoff_record_valid && handoff_record_ready && record_at[handoff_record.track] < 0)
       record_at[handoff_record.track] = longint'(ring_frame);
+
+  // Hand-off write-backs, the first request after them, and every CMD_DONE
+  bit     handback_pending [0:TRACKS-1];
+  longint handback_time [0:TRACKS-1];
+  int     handback_mode [0:TRACKS-1];
+  longint request_after_handback [0:TRACKS-1];
+  longint record_time [0:TRACKS-1];
+  bit     search_given_up [0:TRACKS-1];
+  longint done_time [0:255];
+  int     done_total [0:255];
+  longint sent_time [0:255];
+  int     searched_of_tag [0:255];
+
+  task automatic clear_command_marks();
+    for (int t = 0; t < TRACKS; t++) begin
+      handback_pending[t]       = 1'b0;
+      handback_time[t]          = -1;
+      handback_mode[t]          = -1;
+      request_after_handback[t] = -1;
+      record_time[t]            = -1;
+      search_given_up[t]        = 1'b0;
+    end
+    for (int k = 0; k < 256; k++) begin
+      done_time[k]       = -1;
+      done_total[k]      = 0;
+      sent_time[k]       = -1;
+      searched_of_tag[k] = -1;
+    end
+  endtask
+
+  initial
+    clear_command_marks();
+
+  always @(posedge clk_ctl)
+    if (case_mode && !rst_ctl) begin
+      if (dut.pipeline.handoff_writeback_valid && dut.pipeline.handoff_writeback_ready)
+        handback_pending[dut.pipeline.handoff_writeback.track] = 1'b1;
+      if (dut.pipeline.s3_write && dut.pipeline.s3.kind == OP_WRITEBACK && handback_pending[dut.pipeline.s3.track]) begin
+        handback_pending[dut.pipeline.s3.track] = 1'b0;
+        handback_time[dut.pipeline.s3.track]    = $time;
+        handback_mode[dut.pipeline.s3.track]    = int'(dut.pipeline.state_written.mode);
+      end
+      if ((dut.ctl_track_job_valid || dut.ctl_acq_command_valid)) begin
+        int t;
+        t = dut.ctl_track_job_valid ? int'(dut.ctl_track_job.track) : int'(dut.ctl_acq_command.track);
+        if (handback_time[t] >= 0 && request_after_handback[t] < 0)
+          request_after_handback[t] = $time;
+      end
+      if (handoff_record_valid && handoff_record_ready && record_time[handoff_record.track] < 0)
+        record_time[handoff_record.track] = $time;
+      if (command_done_valid) begin
+        if (done_time[command_done_tag] < 0)
+          done_time[command_done_tag] = $time;
+        done_total[command_done_tag]++;
+      end
+    end
 
   // Count every watched dwell not written back within watch_frames of its end
   // One code period is the bound, because a later write-back misses the 2 ms
@@ -370,8 +427,11 @@
       tag_number[tag]     = tags_since_reset;
       updates_at_tag[tag] = update_count[track];
     end
-    tag_track[tags_since_reset % 256] = track;
-    done_seen[tags_since_reset % 256] = 1'b0;
+    tag_track[tags_since_reset % 256]  = track;
+    done_seen[tags_since_reset % 256]  = 1'b0;
+    done_time[tags_since_reset % 256]  = -1;
+    done_total[tags_since_reset % 256] = 0;
+    sent_time[tags_since_reset % 256]  = $time;
     tags_since_reset = tags_since_reset + 1;
     commands_sent = commands_sent + 1;
     updates_at_host[track] = update_count[track];
@@ -638,6 +698,54 @@
              waited, release_frame);
   endtask
 
+  // Acquire a track with its bulk vector and wait until its hand-off search has issued a dwell
+  // The block is already in the ring, so the acquisition is issued at once.
+  // The first dwell can wait for the next engine epoch and for its period
+  // to be written, up to two code periods after the result.
+  task automatic search_track(input int t);
+    longint block;
+    longint waited;
+    if (!vector_loaded[t] || vector_kind[t] != KIND_BULK || vector_slot[t] != t || vector_code[t] != t) begin
+      fail_step($sformatf("track %0d has no bulk hand-off vector", t));
+      return;
+    end
+    if (watch_high >= watch_low && !watch_armed)
+      arm_watch();
+    block = (longint'(ring_frame) - 16384 - 200) & ~64'd1;
+    record_seen[t] = 1'b0;
+    accepted_at[t] = -1;
+    record_at[t]   = -1;
+    case_command(0, t, -1, block, 32'(vector_carrier[t]), 32'(vector_rate[t]));
+    $display("sched case: PREDICT for track %0d with block %0d at %0.3f ms", t, block, pool_cycle() * 8.0e-6);
+
+    waited = 0;
+    while (accepted_at[t] < 0 && waited < CASE_WAIT) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    if (accepted_at[t] < 0) begin
+      fail_step($sformatf("acquisition result of track %0d never accepted", t));
+      return;
+    end
+    waited = 0;
+    while (!(search_open[t] && search_dwells[t] > 0) && waited < 3 * PERIOD_CYCLES) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (!(search_open[t] && search_dwells[t] > 0)) begin
+      fail_step($sformatf("hand-off search of track %0d issued no dwell within 6 ms of its result", t));
+      return;
+    end
+    $display("sched case: track %0d in its hand-off search at %0.3f ms, result accepted at frame %0d, hand-off frame %0d, %0d of %0d dwells issued",
+             t, pool_cycle() * 8.0e-6, accepted_at[t], search_frame[t], search_dwells[t], 4 * (2 * search_half[t] + 1));
+  endtask
+
+  // Check that a search is still under way, with the track held by it
+  function automatic bit searching(input int t);
+    return search_open[t] && !search_cut[t] && !record_seen[t] && search_dwells[t] > 0
+           && search_dwells[t] <= 4 * (2 * search_half[t] + 1) && owner_of(t) == 2;
+  endfunction
+
   // Run the steps once, for the reference run (offset index -1) or one offset
   task automatic run_steps(input int offset_index, inout longint select_offset);
     int     t;
@@ -662,6 +770,10 @@
               if (!ok)
                 fail_step($sformatf("track %0d never owned by the loop processor", t));
             end
+            6:
+              if (!searching(step_arg[i][4]))
+                fail_step($sformatf("track %0d is not in its hand-off search when the command is queued",
+                                    step_arg[i][4]));
             4: begin
               if (offset_index < 0) begin
                 wait_for_select(watch_first, select_offset);
@@ -686,15 +798,42 @@
             for (int j = i + 1; j < step_count; j++)
               if (step_kind[j] == "handoff" && step_arg[j][0] <= t && t <= step_arg[j][1])
                 block = 0;
-            case_command(step_arg[i][0], t, step_arg[i][2], block, carrier_of(t), 32'd0);
+            // a track acquired during a search gets its bulk vector, so that its own search matches the model
+            if (step_arg[i][3] == 6 && step_arg[i][0] == 0 && vector_loaded[t])
+              case_command(0, t, step_arg[i][2], block, 32'(vector_carrier[t]), 32'(vector_rate[t]));
+            else
+              case_command(step_arg[i][0], t, step_arg[i][2], block, carrier_of(t), 32'd0);
           end
           $display("sched case: %s for track %0d, tag %0d, at %0.3f ms", command_name(step_arg[i][0]), t,
                    step_arg[i][2], pool_cycle() * 8.0e-6);
+
+          // The scheduler must take the command while the search still holds its track
+          if (step_arg[i][3] == 6) begin
+            int     searched;
+            longint waited;
+            searched = step_arg[i][4];
+            searched_of_tag[step_arg[i][2]] = searched;
+            waited = 0;
+            while (command_queue.size() != 0 && waited < 1000) begin
+              @(posedge clk_ctl);
+              #1000;
+              waited++;
+            end
+            if (command_queue.size() != 0 || !searching(searched))
+              fail_step($sformatf("command for track %0d not taken during the hand-off search of track %0d", t,
+                                  searched));
+            else
+              $display("sched case: taken by the scheduler after %0d ctl cycles, search of track %0d at dwell %0d of %0d, owner LOOP",
+                       waited, searched, search_dwells[searched], 4 * (2 * search_half[searched] + 1));
+          end
         end
 
         "handoff":
           handoff_tracks(step_arg[i][0], step_arg[i][1], step_arg[i][2],
                          step_arg[i][1] - step_arg[i][0] >= 8 ? 1900 : 400);
+
+        "search":
+          search_track(step_arg[i][0]);
 
         "ready": begin
           watch_first  = step_arg[i][0];
@@ -834,6 +973,69 @@
           ok = ok && done_updates[number] == updates_at_tag[a] + 1;
         detail = $sformatf("(tag %0d: done %b, status %0d, %0d updates of its track before the done)", a,
                            done_seen[number], done_status[number], done_updates[number] - updates_at_tag[a]);
+      end
+
+      // A command that waited for a hand-off search
+      // It must be applied once, after the search's write-back and before any
+      // other job of its track, and within d us of the command. The wait ends
+      // early once the search has missed its own bounds, because the command
+      // cannot be applied before the search's write-back.
+      "cmd_done_after_handoff": begin
+        int     t;
+        longint limit;
+        longint after_handback;
+        longint before_next;
+        number = tag_number[a] % 256;
+        t      = tag_track[number];
+        limit  = sent_time[number] + longint'(d) * 1_000_000;
+        while (done_time[number] < 0 && $time < limit && !search_given_up[t])
+          wait_cycles(100);
+        wait_cycles(100);
+        after_handback = done_time[number] >= 0 && handback_time[t] >= 0 ? (done_time[number] - handback_time[t]) / CTL_PERIOD : -1;
+        before_next    = request_after_handback[t] < 0 || done_time[number] < 0 ? -1
+                         : (request_after_handback[t] - done_time[number]) / CTL_PERIOD;
+        ok = done_time[number] >= 0 && done_total[number] == 1 && int'(done_status[number]) == b
+             && handback_time[t] >= 0 && done_time[number] > handback_time[t]
+             && (request_after_handback[t] < 0 || request_after_handback[t] > done_time[number])
+             && done_time[number] <= limit;
+        if (done_time[number] < 0)
+          detail = $sformatf("(tag %0d: no CMD_DONE %0.3f ms after the command, hand-off write-back %s)", a,
+                             ($time - sent_time[number]) / 1.0e9, handback_time[t] >= 0 ? "seen" : "not seen");
+        else
+          detail = $sformatf("(tag %0d: %0d CMD_DONE, status %0d, %0.3f ms after the command, %0d ctl cycles after the hand-off write-back, next job of track %0d %0d ctl cycles after the done)",
+                             a, done_total[number], done_status[number], (done_time[number] - sent_time[number]) / 1.0e9,
+                             after_handback, t, before_next);
+      end
+
+      // A command to another track, applied while a search still runs
+      "cmd_done_before_record": begin
+        number = tag_number[a] % 256;
+        waited = 0;
+        while (done_time[number] < 0 && record_time[c] < 0 && waited < 8 * PERIOD_CYCLES) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        ok = done_time[number] >= 0 && done_total[number] == 1 && int'(done_status[number]) == b
+             && (record_time[c] < 0 || done_time[number] < record_time[c]) && searched_of_tag[a] == c;
+        detail = $sformatf("(tag %0d: %0d CMD_DONE, status %0d, %0d ctl cycles after the command, record of track %0d %s)",
+                           a, done_total[number], done_status[number],
+                           done_time[number] < 0 ? -1 : (done_time[number] - sent_time[number]) / CTL_PERIOD, c,
+                           record_time[c] < 0 ? "not yet sent" : done_time[number] >= 0 && done_time[number] < record_time[c]
+                                                                 ? "sent after the done" : "sent before the done");
+      end
+
+      // The track that a command did not change goes on from its hand-off
+      "tracking_after_handoff": begin
+        waited = 0;
+        while (!(tracking_seen[a] && update_count[a] > updates_at_host[a]) && waited < 3 * PERIOD_CYCLES) begin
+          wait_cycles(100);
+          waited += 100;
+        end
+        ok = handback_mode[a] == 2 && tracking_seen[a] && update_count[a] > updates_at_host[a] && mode_of(a) == 2
+             && tracking_errors == 0 && context_errors == 0;
+        detail = $sformatf("(written back in mode %0d, first tracking dwell checked %b, %0d updates, mode now %0d, %0d dwell and %0d context errors)",
+                           handback_mode[a], tracking_seen[a], update_count[a] - updates_at_host[a], mode_of(a),
+                           tracking_errors, context_errors);
       end
 
       "no_request_idle_low": begin
@@ -1048,14 +1250,16 @@
         detail = $sformatf("(%0d tracks reclaimed, %0d in another mode)", reclaimed, wrong);
       end
 
-      // Hand-off searches beside 48 aligned tracks
-      // The last dwell must end by H + 11 ms, the bound for four searches at
-      // once (scheduler specification, Hand-off timing). The record must
-      // leave within 15.36 ms of the accepted result, which is the hand-off
-      // share of the 1 s acquisition budget (pool specification, Hand-off):
-      // 2 ms to the next engine epoch, 8 ms until the four periods are written
-      // and 5.36 ms of hand-off dwells. Both figures are for nine to eleven
-      // bins, and these young blocks give three.
+      // Hand-off searches
+      // The last dwell must end by H + 10 ms for one search and H + 11 ms for
+      // four at once (scheduler specification, Hand-off timing). The record
+      // must leave within 15.36 ms of the accepted result, which is the
+      // hand-off share of the 1 s acquisition budget (pool specification,
+      // Hand-off): 2 ms to the next engine epoch, 8 ms until the four periods
+      // are written and 5.36 ms of hand-off dwells. Both figures are for nine
+      // to eleven bins, and these young blocks give three. The write-back is
+      // the one that the monitor saw pass S3, because a command can change
+      // the track straight after it.
       "handoff_searches": begin
         longint dwell_frames;
         longint record_frames;
@@ -1099,7 +1303,7 @@
         while (last_record >= 0 && !all && longint'(ring_frame) <= last_record + 100) begin
           all = 1'b1;
           for (int t = a; t <= b; t++)
-            if (record_seen[t] && record_confirmed[t] && !handed_over(t))
+            if (record_seen[t] && record_confirmed[t] && handback_mode[t] != 2)
               all = 1'b0;
           if (!all)
             wait_cycles(10);
@@ -1114,14 +1318,14 @@
           if (search_dwells[t] == 0)
             part = $sformatf("track %0d: no dwell issued", t);
           else
-            part = $sformatf("track %0d: H at %0d for %0d, %0d of %0d dwells, last ends H + %0.2f ms", t,
-                             search_frame[t], placed_frame[t], search_dwells[t], want,
-                             (search_last_head[t] - search_frame[t]) / 1562.5);
+            part = $sformatf("track %0d: H at %0d%s, %0d of %0d dwells, last ends H + %0.2f ms", t,
+                             search_frame[t], placed_frame[t] < 0 ? "" : $sformatf(" for %0d", placed_frame[t]),
+                             search_dwells[t], want, (search_last_head[t] - search_frame[t]) / 1562.5);
           if (!record_seen[t])
             outcome = ", no record";
           else if (!record_confirmed[t])
             outcome = ", not confirmed";
-          else if (!handed_over(t))
+          else if (handback_mode[t] != 2)
             outcome = ", confirmed, not written back in mode TRACK";
           else
             outcome = ", confirmed and written back in mode TRACK";
@@ -1130,9 +1334,13 @@
           detail = {detail, t == a ? "" : "; ", part, outcome};
           ok = ok && search_dwells[t] == want && search_last_head[t] - search_frame[t] <= dwell_frames
                && record_seen[t] && record_confirmed[t] && record_errors_of[t] == 0
-               && record_at[t] - accepted_at[t] <= record_frames && handed_over(t);
+               && record_at[t] - accepted_at[t] <= record_frames && handback_mode[t] == 2;
         end
         detail = {detail, ")"};
+
+        // Commands that wait for these searches need not wait past a search that missed its bounds
+        for (int t = a; t <= b; t++)
+          search_given_up[t] = !record_seen[t] || (record_confirmed[t] && handback_mode[t] != 2);
       end
 
       "tracking_updates": begin
@@ -1266,9 +1474,11 @@
     watch_armed = 1'b0;
     watch_end = -1;
     for (int t = 0; t < TRACKS; t++) begin
-      accepted_at[t] = -1;
-      record_at[t]   = -1;
+      accepted_at[t]  = -1;
+      record_at[t]    = -1;
+      placed_frame[t] = -1;
     end
+    clear_command_marks();
   endtask
 
   // Steps and expectations of one run, with its verdict

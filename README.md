@@ -301,7 +301,11 @@ closing lines, so any new failure in them still fails CI.
     million pool cycles on an acquire command and stays stopped until its
     next ctl reset, more than 2 million cycles later. By default the bench
     sends no command to a track between its acquisition result and its
-    record. The pipeline's owner check
+    record. The directed cases `*_in_handoff_search` of the scheduler bench
+    (one command, or a retask and a cancel, to a searching track beside four
+    tracks) pass, because the waiting command leaves the track free in one
+    cycle of every four and the hand-off dwell is selected then, so the
+    lock-up needs more than one command or other traffic in that cycle. The pipeline's owner check
     (`owned by a job that no slot holds`) also fires for one cycle on a
     track near the end of the reclaim sweep after a pool reset (track 61,
     seed 3, three times in 20 million pool cycles). The check is skipped

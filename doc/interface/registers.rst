@@ -172,7 +172,7 @@ Address  Name                 Type  Content
 0x0104   anchor_second        ro    PPS count of the last anchor
 0x0105   second_set           rw    PPS count to give the next anchor
 0x0106   oscillator_trim      ro    measured clk_ctl cycles per 10 MHz
-                                    second, used to extrapolate the index
+                                    second, used by holdover and pps_out
 =======  ===================  ====  ========================================
 
 After a reload or any reset that clears ``pps_tap``, every PPS anchor is

@@ -257,9 +257,12 @@ epoch is the length times the code rate less ``2,046 * 2^32 - code_phase``.
    * - Code phase
      - from the loop processor (the engine's end state)
      - the code phase after the epoch that ends the lost dwell
-   * - Code rate, carrier phase and frequency
+   * - Code rate and carrier phase
      - from the loop processor
      - unchanged
+   * - Carrier frequency
+     - from the loop processor
+     - plus the carrier rate times the lent length
    * - Length
      - from the new code phase and code rate
      - from the carried code phase
@@ -273,9 +276,15 @@ epoch is the length times the code rate less ``2,046 * 2^32 - code_phase``.
      - ``TRACK`` for state ``TRACKING``, otherwise ``NARROW``
      - ``NARROW``
 
-Note that the carrier of a lost dwell is neither advanced over the dwell nor
-moved by the carrier rate, so the next dwell starts with the carrier phase
-and frequency that the lost dwell started with. A track in mode ``NARROW`` is
+The frequency after a lost dwell is the one that the engine would have
+reached at its end, ``F + N r`` (48-bit wrap) for the lent frequency ``F``,
+length ``N`` and sign-extended carrier rate ``r``. Over the 500 lost dwells of
+a 1 s ADC clock gap this keeps the carrier of a vehicle at 500 Hz/s within the
+loops' pull-in, where a frequency held at its value before the gap would be
+500 Hz off. The product is formed by a shift-and-add over the 13 bits of the
+length while the write-back computes the dwell lengths. Note that the carrier
+phase is not advanced, so the next dwell starts with the phase that the lost
+dwell started with and the carrier loop pulls it in. A track in mode ``NARROW`` is
 issued like a tracking dwell, with ``all_lanes`` set, and its result reaches
 the loop processor.
 

@@ -165,41 +165,85 @@ top level adds to the ``adc_clk`` reset, and counts the gap. The index is
 reloaded as follows once the clock is present again:
 
 1. The release is set 200 ``clk_ctl`` cycles ahead.
-2. ``index_load`` is the index of the latest reference point plus the cycles
-   from it to the release, scaled by samples per second over cycles per
-   second. The product is formed by a 48-step shift-and-add, in which the
-   200-cycle lead is added serially to the multiplier bits, and divided by a
-   75-step restoring division. Both run through one 34-bit adder.
+2. ``index_load`` is the index of the latest reference point, plus 8 samples
+   for every change of the divided ADC clock counted from the point to the end
+   of normal running, plus the cycles from the last counted change to the
+   release scaled by the ratio of the ADC clock to ``clk_ctl``. The product is
+   formed by a 48-step shift-and-add, in which the 200-cycle lead is added
+   serially to the multiplier bits, and divided by a 75-step restoring
+   division. Both run through one 34-bit adder.
 3. ``adc_hold`` is dropped in the release cycle, and ``index_load`` is held
    until the next gap. The capture unit starts from it.
 4. ``valid_from_frame`` = ceil(``index_load`` / 64) + 8 is sent to the ring
    controllers with ``valid_from_valid``, so that no dwell reads frames that
    the filter bank has not yet settled on.
 
-The reference point is the latest anchor heard (with or without a set tap),
-the latest synthetic anchor, or the latest release, whichever came last.
-The elapsed count is latched 15 cycles after the clock returns or the
-request, 200 cycles before the release. From that cycle until ``index_load``
-is written, anchors heard or made do not move the reference point, because
-the arithmetic adds the point to a count that runs from it. The release then
-becomes the reference point, so such an anchor is needed by no later reload.
-A reload from an anchor gives an index that is low by a fixed part plus the
-oscillator error since the anchor (100 samples for 1 ppm over 1 s). The fixed
-part is the anchor path, because the count starts when the anchor arrives in
-``clk_ctl`` and not at its PPS edge, plus the delay from the release to the
-first numbered sample through the ``adc_clk`` reset synchronizer and the index
-handshake. With an exact oscillator it is 23 to 26 samples in the testbench.
-A reload from a release has no fixed error, because that delay falls on both
-ends. Until an anchor is heard after configuration, the reference point is
-index 0 at the end of the PLL lock reset in ``clk_ctl``, while sample 0 is
-numbered only when the capture unit receives its first ``index_load``. Such a
-reload is off by the difference of the two delays, which depends on the
-power-up timing. It is 4 to 7 samples low in the testbench, and it is higher
-by the time that the ADC clock starts after the PLL has locked.
-Every record stays flagged unanchored until the next accepted anchor,
-and carries its sample index, so you can re-time flagged records from that
-anchor. A write of bit 1 of ``reset_request`` goes through the same hold and
-reload.
+Normal running ends when the gap is seen or a reload is requested. Up to then
+the divided clock has counted every sample that the capture unit numbered, so
+only the gap itself and the 69 us from the return of the clock to the release
+(4,096 + 215 cycles) are extrapolated. The first change counted after the
+point closes 8 samples that began at the change before the point, so the
+cycles from that change to the point (at most 7) come off the extrapolated
+span. The ratio is taken from the first source below that is present.
+
+=====================================  =========================================
+Ratio                                  Source
+=====================================  =========================================
+Samples per window over 2\ :sup:`26`   8 samples per change of the divided clock
+cycles                                 over the last clean window of
+                                       2\ :sup:`26` ``clk_ctl`` cycles (1.07 s)
+Samples since the lock over the        8 samples per change counted from the end
+cycles to the last change              of the PLL lock reset to the last change
+                                       before the stop, if those cycles reach
+                                       2\ :sup:`22` (67 ms), for the first
+                                       reload within the first window
+Samples per second over ``clk_ctl``    the quantities of `Holdover`_, nominal
+cycles per second                      until measured
+=====================================  =========================================
+
+The windows run back to back from the end of the PLL lock reset. A window is
+clean when the ADC clock ran through all of it, with no silence, hold or
+``clk_ctl`` reset, and the last clean window is kept until the PLL loses lock,
+so the window before a gap serves its reload. The count since the lock serves
+the first gap before the first window ends, and it is closed by that window or
+by the first release. The third source is therefore used only for a gap within
+67 ms of the lock, or for a second reload before a clean window.
+
+The reference point is the latest anchor heard (with or without a set tap) or
+the latest release, whichever came last. A synthetic anchor does not move it,
+because its index is itself an extrapolation. The counted samples are added to
+the point 15 cycles after the clock returns or the request, 200 cycles before
+the release, when the span is latched. From that cycle until ``index_load`` is
+written, anchors heard do not move the reference point, because the arithmetic
+adds the point to a count that runs from it. The release then becomes the
+reference point, so such an anchor is needed by no later reload.
+
+A reload from an anchor gives an index that is low by a fixed part, plus up to
+2 samples for the cycles in which the first and last counted changes are seen,
+plus the ratio error over the extrapolated span. The fixed part is the anchor
+path, because the count starts when the anchor arrives in ``clk_ctl`` and not
+at its PPS edge, plus the delay from the release to the first numbered sample
+through the ``adc_clk`` reset synchronizer and the index handshake. It is 23 to
+26 samples in the testbench. A reload from a release has no fixed error,
+because that delay falls on both ends. A window's count is exact to one change,
+8 samples in 107.4 million (0.075 ppm), so a 1 s gap adds at most 8 samples.
+The count since the lock is exact to one change too, 1.2 ppm at 67 ms and
+0.11 ppm at 0.75 s.
+With the nominal ratio the error is the difference of the two clocks' offsets
+over the span, 29,500 samples for a 1 s gap with the oscillator 250 ppm slow
+and the ADC 45 ppm fast. A track returns within 0.1 s of a gap when its
+reloaded index is within about 100 samples (one half-chip) of the true one
+(*Track return after an ADC clock gap* in the run records).
+
+Until an anchor is heard after configuration, the reference point is index 0
+at the end of the PLL lock reset in ``clk_ctl``, while sample 0 is numbered
+only when the capture unit receives its first ``index_load``. Such a reload is
+off by the difference of the two delays, which depends on the power-up timing.
+It is 4 to 7 samples low in the testbench, and it is higher by the time that
+the ADC clock starts after the PLL has locked. Every record stays flagged
+unanchored until the next accepted anchor, and carries its sample index, so
+you can re-time flagged records from that anchor. A write of bit 1 of
+``reset_request`` goes through the same hold and reload.
 
 PPS output
 ----------
@@ -240,9 +284,10 @@ Reset          Effect
                set" and unanchored until you write ``pps_tap`` again. The
                ``adc_clk`` domain and the sample index run on, and ``pps_out``
                keeps its period and phase. The reference point of a gap
-               reload is kept and its cycle count runs on, so the index
+               reload is kept, its counts of cycles and divided clock changes
+               run on and the last clean ratio window is kept, so the index
                carries on across a later gap. Only a loss of PLL lock
-               restarts it from index 0.
+               restarts them from index 0.
 ``clk_pool``   ``pps_out`` stays low until the next accepted or synthetic anchor
                realigns it. Nothing else changes.
 ``adc_clk``    Records are unanchored until the next accepted anchor. An anchor
@@ -257,11 +302,13 @@ time (records show them before the first anchor), ``index_load`` (the capture
 unit reads it before the first gap), the samples per second and cycles per
 second (nominal until measured), ``pps_phase``, ``gap_count`` and
 ``oscillator_trim``. The counts since the latest anchor and since the last
-edge heard, the pending second number, the reload arithmetic and the
-reference monitor's cycle count take no reset, because each is loaded before
-it is read. ``second_offset`` and ``valid_from_frame`` are undefined until
-their first ``second_valid`` and ``valid_from_valid``, and are read only with
-them.
+edge heard, the pending second number, the reload arithmetic, the samples
+of the last clean window and the reference monitor's cycle count take no
+reset, because each is loaded before it is read. The copy of the divided ADC
+clock and the cycles since its last change take no reset either, and start
+from their configuration values. ``second_offset`` and ``valid_from_frame``
+are undefined until their first ``second_valid`` and ``valid_from_valid``, and
+are read only with them.
 
 Ports
 -----

@@ -344,7 +344,7 @@ def slot_signal(count: int, *, code: int, cn0_dbhz: float | None, doppler_hz: fl
     code periods, and its edges fall on the periods whose index has parity bit_parity.
     """
     rng = rng if rng is not None else np.random.default_rng()
-    n = np.arange(start, start + count, dtype=np.float64)
+    n = start + np.arange(count, dtype=np.float64)
     t = n / params.SLOT_RATE
 
     # code with code Doppler from the carrier

@@ -12,6 +12,7 @@ CYCLE_TOLERANCE = NOMINAL_CYCLES >> 13
 PPS_WINDOW_CYCLES = 62_562_500
 PPS_MARGIN_CYCLES = 62_500
 SETTLING_FRAMES = 8
+WINDOW_CYCLES = 1 << 26
 RELEASE_DELAY_CYCLES = 200
 
 # The sample index names the pin sample itself (capture numbers each word three
@@ -50,10 +51,31 @@ def epoch_time(index: int, anchor: Anchor) -> tuple[int, int]:
     return anchor.previous_second, (index - anchor.previous_index) & MASK32
 
 
-def extrapolate_index(reference_index: int, elapsed_cycles: int, samples_per_second: int,
-                      second_cycles: int) -> int:
-    """Index loaded after an ADC clock gap, from the last known point and the oscillator."""
-    return (reference_index + (elapsed_cycles * samples_per_second) // second_cycles) & MASK48
+def reload_index(reference_index: int, toggles: int, span_cycles: int, samples_per_second: int,
+                 second_cycles: int) -> int:
+    """Index loaded after an ADC clock gap.
+
+    The divided ADC clock changes every 8 samples, and its changes are counted from the
+    reference point to the stop, so only span_cycles, the clk_ctl cycles from the last
+    counted change to the release, are extrapolated from the clocks' measured ratio.
+    """
+    return (reference_index + 8 * toggles + (span_cycles * samples_per_second) // second_cycles) & MASK48
+
+
+def restart_error(before_s: float, gap_s: float, osc_ppm: float, adc_ppm: float, samples_per_second: int,
+                  second_cycles: int, counted: bool = True) -> float:
+    """Samples by which the reloaded index misses the true one, the fixed anchor path left out.
+
+    before_s is the time from the reference point to the stop. With counted set the
+    changes of the divided clock cover it, as in the time base. Otherwise it is
+    extrapolated with the gap, as before the time base counted them.
+    """
+    sample_rate = NOMINAL_SAMPLES * (1 + adc_ppm * 1e-6)
+    cycle_rate = NOMINAL_CYCLES * (1 + osc_ppm * 1e-6)
+    span_s = gap_s + RETURN_SECONDS + (0.0 if counted else before_s)
+    counted_samples = before_s * sample_rate if counted else 0.0
+    loaded = counted_samples + span_s * cycle_rate * samples_per_second / second_cycles
+    return loaded - (before_s + gap_s + RETURN_SECONDS) * sample_rate
 
 
 def valid_from_frame(index_load: int) -> int:
@@ -66,6 +88,9 @@ def valid_from_frame(index_load: int) -> int:
 # handshake on either side. The span covers every phase of those and both
 # clocks within 0.1% of nominal.
 RESTART_SAMPLES = (6_900, 6_945)
+
+# Time from the return of the ADC clock to the release, which the reload extrapolates
+RETURN_SECONDS = (4_096 + 15 + RELEASE_DELAY_CYCLES) / NOMINAL_CYCLES
 
 
 def restart_indices(return_index: int) -> tuple[int, int]:
@@ -219,10 +244,10 @@ def self_check() -> int:
     expect(valid_from_frame(low) <= valid_from_frame(high) <= valid_from_frame(low) + 1,
            f"valid-from frames {valid_from_frame(low)} and {valid_from_frame(high)} more than one frame apart")
 
-    print("timebase: gap extrapolation")
-    index = extrapolate_index(205_000_100, 31_250_000, 100_000_000, 62_500_000)
-    expect(index == 255_000_100, f"extrapolated index {index}")
-    expect(valid_from_frame(index) == (255_000_100 + 63) // 64 + SETTLING_FRAMES, "valid-from frame")
+    print("timebase: gap reload")
+    index = reload_index(205_000_100, 2_000_000, 31_250_000, 100_000_000, 62_500_000)
+    expect(index == 271_000_100, f"reloaded index {index}")
+    expect(valid_from_frame(index) == (271_000_100 + 63) // 64 + SETTLING_FRAMES, "valid-from frame")
     base.adc_reset()
     expect(base.flags(0) & FLAG_UNANCHORED, "unanchored after an adc reset")
 

@@ -12,6 +12,7 @@ import numpy as np
 from corridor import acquisition, engine, handoff, loops, packets, params, timebase
 
 MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
 DWELL_WINDOW = params.TRACK_BANK_SAMPLES
 
 # Anchor changes that land between an epoch and its loop update make the
@@ -58,6 +59,12 @@ def dwell_length(code_phase: int, code_rate: int) -> tuple[int, int]:
     distance = (params.HALF_CHIPS << 32) - code_phase
     samples = -(-distance // code_rate)
     return samples, samples * code_rate - distance
+
+
+def lost_dwell(job: engine.EngineJob, count: int, phase_after: int) -> engine.EngineJob:
+    """Context after a lost dwell of count samples, with the code carried and the frequency moved by the rate."""
+    frequency = engine.wrap_signed((job.carrier_frequency + count * loops.wrap(job.carrier_rate, 32)) & MASK48, 48)
+    return replace(job, code_phase=phase_after, carrier_frequency=frequency)
 
 
 # Slot samples
@@ -346,7 +353,8 @@ def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, fram
 
     Every dwell, tracking or narrow, reaches the loop processor. A dwell over frames that
     never arrived is refused and comes back lost, and the context store then carries the
-    code over it and leaves the carrier where it was, as the write-back of a lost dwell does.
+    code over it and moves the carrier frequency by the carrier rate over its length, as the
+    write-back of a lost dwell does. The carrier phase stays where it was.
     """
     plan = outcome.plan
     slot, code = plan.slot, plan.code
@@ -389,7 +397,7 @@ def track(stream: SlotStream, outcome: TrackOutcome, job: engine.EngineJob, fram
             # a dwell over missing frames is refused by the ring
             result = loops.Result(plan.track, plan.generation, {}, 0, 0, 0, 0, ring_status=1)
             processor.run(context, result, anchors.at(frame << 6))
-            job = replace(job, code_phase=phase_after)
+            job = lost_dwell(job, count, phase_after)
             frame += count
             dwell += 1
             outcome.lost += 1
@@ -688,12 +696,151 @@ def study_rate(dwells: int, seed: int) -> int:
     return 0
 
 
+def gap_return(vehicle: Vehicle, gap_s: float, index_error: float, *, before_dwells: int = 100,
+               limit_s: float = 0.5, seed: int = 1, config: loops.Config | None = None,
+               rate_over_lost: bool = True) -> float | None:
+    """Seconds from the release after an ADC clock gap to the track's return, None if not within limit_s.
+
+    The track follows the vehicle with its carrier rate set, loses every dwell from the stop
+    to valid-from, and then sees the signal index_error samples away from where its image
+    index puts it. It is back at its first tracking dwell whose prompt power reaches a
+    quarter of the median of its last three before the gap, the rule of the top-level check.
+    With rate_over_lost clear, a lost dwell keeps the carrier frequency, as the write-back
+    did before it applied the carrier rate.
+    """
+    rng = np.random.default_rng(seed)
+    bits = 1 - 2 * rng.integers(0, 2, size=2048)
+    processor = loops.LoopProcessor(config or loops.Config())
+    anchor = timebase.Anchor(flags=0)
+    code_rate = handoff.code_rate_for(vehicle.doppler)
+    base = int(round((vehicle.code_phase + params.PROMPT_LANE) * 2 ** 32))
+    start = -(-((params.HALF_CHIPS << 32) - base) // code_rate)
+    total = base + start * code_rate
+    job = engine.EngineJob(False, vehicle.code, (total >> 32) % params.HALF_CHIPS, total & MASK32, code_rate, 0,
+                           engine.frequency_word(vehicle.doppler), rate_word(vehicle.doppler_rate), 1, False)
+    predict_frequency = loops.wrap(job.carrier_frequency >> 16, 32)
+    frame = start
+    shift = 0.0
+    release = valid_from = None
+    powers = []
+    dwell = 0
+    while True:
+        count, phase_after = dwell_length(job.code_phase, job.code_rate)
+        context = loops.Context(dwell, 0, vehicle.code, frame, dwell == 0, job.carrier_rate, predict_frequency,
+                                code_rate)
+
+        # place the gap at the end of the last dwell before it, in frames of the image's index
+        if dwell == before_dwells:
+            shift = index_error / params.SLOTS
+            release = frame + gap_s * params.SLOT_RATE + shift + timebase.RETURN_SECONDS * params.SLOT_RATE
+            valid_from = release + timebase.SETTLING_FRAMES + 1
+        if valid_from is not None and frame < valid_from:
+            processor.run(context, loops.Result(0, 0, {}, 0, 0, 0, 0, ring_status=1), anchor)
+            job = lost_dwell(job, count, phase_after) if rate_over_lost else replace(job, code_phase=phase_after)
+            frame += count
+            dwell += 1
+            continue
+
+        samples = acquisition.slot_signal(
+            DWELL_WINDOW, code=vehicle.code, cn0_dbhz=vehicle.cn0, doppler_hz=vehicle.doppler,
+            doppler_rate=vehicle.doppler_rate, code_phase=vehicle.code_phase, bits=bits,
+            bit_parity=vehicle.bit_parity, carrier_phase=vehicle.carrier_phase, start=frame - shift, rng=rng)
+        lanes, taken = track_lanes(job, samples)
+        phase, frequency, code_phase, _ = end_state(job, taken)
+        out = processor.run(context, loops.Result(0, 0, lanes, taken, phase, frequency, code_phase), anchor)
+        w = out.writeback
+        power = lanes[params.PROMPT_LANE][0] ** 2 + lanes[params.PROMPT_LANE][1] ** 2
+        if release is None:
+            powers.append(power)
+        else:
+            elapsed = (frame + taken - release) / params.SLOT_RATE
+            if w.state == loops.STATE_TRACKING and power >= float(np.median(powers[-3:])) / 4:
+                return elapsed
+            if elapsed > limit_s:
+                return None
+        job = replace(job, half_chip=0, code_phase=w.code_phase, code_rate=w.code_rate,
+                      carrier_phase=w.carrier_phase, carrier_frequency=w.carrier_frequency)
+        frame = w.frame
+        dwell += 1
+
+
+# Clocks of the drifting top-level cases, and the fixed anchor path of a reload from an anchor
+GAP_OSC_PPM = -250.0
+GAP_ADC_PPM = 45.0
+ANCHOR_PATH_SAMPLES = -26
+
+
+def study_gap(seed: int) -> int:
+    """Return after gaps of 10 us, 100 ms and 1 s at three points of the second, before and after the fix."""
+    print(f"tracker: track return after ADC clock gaps, oscillator {GAP_OSC_PPM:+.0f} ppm, ADC {GAP_ADC_PPM:+.0f} ppm, "
+          f"45 dB-Hz, every dwell from the stop to valid-from lost", flush=True)
+    nominal = (timebase.NOMINAL_SAMPLES, timebase.NOMINAL_CYCLES)
+    cycle_rate = timebase.NOMINAL_CYCLES * (1 + GAP_OSC_PPM * 1e-6)
+    sample_rate = timebase.NOMINAL_SAMPLES * (1 + GAP_ADC_PPM * 1e-6)
+    window = timebase.WINDOW_CYCLES * sample_rate / cycle_rate
+
+    # take the window one change low and high, and keep the worse
+    windows = [(math.floor(window) - 8, timebase.WINDOW_CYCLES), (math.ceil(window) + 8, timebase.WINDOW_CYCLES)]
+    worst = 0.0
+    late = []
+    print("tracker: gap, stop after the anchor, rate, restart error before and after in samples, return after", flush=True)
+
+    # run each gap at three points of the second and four rates
+    for gap_s in (10e-6, 0.1, 1.0):
+        for before_s in (0.035, 0.5, 0.99):
+            for rate in (0.0, 250.0, -500.0, 500.0):
+                vehicle = Vehicle(cn0=45.0, doppler=-1500.0 if rate >= 0 else 1500.0, doppler_rate=rate)
+                old = timebase.restart_error(before_s, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *nominal, counted=False)
+                errors = [timebase.restart_error(before_s, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *scale)
+                          for scale in windows]
+                new = max(errors, key=abs) + ANCHOR_PATH_SAMPLES
+                back_old = gap_return(vehicle, gap_s, old + ANCHOR_PATH_SAMPLES, seed=seed)
+                back_new = gap_return(vehicle, gap_s, new, seed=seed)
+                worst = max(worst, abs(new))
+                if back_new is None:
+                    late.append((gap_s, before_s, rate))
+                print(f"tracker: gap {gap_s * 1e3:8.3f} ms, stop {before_s * 1e3:5.0f} ms after the anchor, "
+                      f"{rate:+5.0f} Hz/s: before {old + ANCHOR_PATH_SAMPLES:+9.0f} samples, back "
+                      f"{'never' if back_old is None else f'{back_old * 1e3:5.1f} ms'}; after {new:+5.0f} samples, "
+                      f"back {'never' if back_new is None else f'{back_new * 1e3:5.1f} ms'}", flush=True)
+    half_chip = timebase.NOMINAL_SAMPLES / (2 * params.CHIP_RATE)
+    print(f"tracker: largest restart error after the fix {worst:.0f} samples ({worst / half_chip:.2f} half-chips), "
+          f"{len(late)} runs not back within 500 ms", flush=True)
+
+    # the carrier rate over lost dwells alone, with the index right
+    print("tracker: 1 s gap with the reloaded index right, a lost dwell keeping its carrier frequency", flush=True)
+    for rate in (250.0, -500.0, 500.0):
+        vehicle = Vehicle(cn0=45.0, doppler=-1500.0 if rate >= 0 else 1500.0, doppler_rate=rate)
+        back = gap_return(vehicle, 1.0, ANCHOR_PATH_SAMPLES, seed=seed, rate_over_lost=False)
+        print(f"tracker: {rate:+5.0f} Hz/s: back {'never' if back is None else f'{back * 1e3:5.1f} ms'}", flush=True)
+
+    # a gap before the first window ends, 0.75 s after the lock, when a track can first exist
+    print("tracker: gap 0.75 s after PLL lock, ratio from the count since the lock against the nominal one",
+          flush=True)
+    count = round(0.75 * cycle_rate)
+    early = [(math.floor(count * sample_rate / cycle_rate) - 8, count),
+             (math.ceil(count * sample_rate / cycle_rate) + 8, count)]
+    for gap_s in (10e-6, 0.02, 0.1, 1.0):
+        vehicle = Vehicle(cn0=45.0, doppler=-1500.0, doppler_rate=500.0)
+        old = timebase.restart_error(0.5, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *nominal) + ANCHOR_PATH_SAMPLES
+        new = max((timebase.restart_error(0.5, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *scale) for scale in early),
+                  key=abs) + ANCHOR_PATH_SAMPLES
+        back_old = gap_return(vehicle, gap_s, old, seed=seed)
+        back_new = gap_return(vehicle, gap_s, new, seed=seed)
+        if back_new is None:
+            late.append((gap_s, "early"))
+        print(f"tracker: gap {gap_s * 1e3:8.3f} ms: nominal {old:+7.0f} samples, back "
+              f"{'never' if back_old is None else f'{back_old * 1e3:5.1f} ms'}; since the lock {new:+5.0f} samples, "
+              f"back {'never' if back_new is None else f'{back_new * 1e3:5.1f} ms'}", flush=True)
+    return 1 if late else 0
+
+
 def main(argv: list[str] | None = None) -> int:
     parser = argparse.ArgumentParser(prog="python3 -m corridor.tracker")
     parser.add_argument("--self-check", action="store_true")
     parser.add_argument("--scene", type=pathlib.Path, help="resolved scene JSON with its tracks section")
     parser.add_argument("--stimulus", type=pathlib.Path)
-    parser.add_argument("--study", choices=["ber", "cn0", "pull-in", "rate"])
+    parser.add_argument("--study", choices=["ber", "cn0", "pull-in", "rate", "gap"])
     parser.add_argument("--cn0", type=float, default=45.0)
     parser.add_argument("--dwells", type=int, default=1000)
     parser.add_argument("--jobs", type=int, default=3)
@@ -708,6 +855,8 @@ def main(argv: list[str] | None = None) -> int:
         return study_pull_in(args.dwells, args.seed)
     if args.study == "rate":
         return study_rate(args.dwells, args.seed)
+    if args.study == "gap":
+        return study_gap(args.seed)
     if args.self_check or not args.scene:
         return self_check()
     description = json.loads(args.scene.read_text())

@@ -45,11 +45,12 @@ def frame_of_dwell(number: int) -> int:
     return start_job()[1] + number * 3125
 
 
-def run(stream: tracker.SlotStream, retasks=(), monkeypatch=None) -> tuple[tracker.TrackOutcome, list]:
+def run(stream: tracker.SlotStream, retasks=(), monkeypatch=None, rate: int = 0) -> tuple[tracker.TrackOutcome, list]:
     """Track the stream from the first epoch, and list the frame and job of every dwell that ran."""
     plan = tracker.TrackPlan(track=2, slot=SLOT, code=CODE, retasks=tuple(retasks))
     outcome = tracker.TrackOutcome(plan)
     job, frame = start_job()
+    job = replace(job, carrier_rate=rate)
     jobs = []
     if monkeypatch is not None:
         def recorded(job, samples):
@@ -114,22 +115,27 @@ def test_every_dwell_starts_at_the_last_epoch(dropout_run):
         assert after.index - before.index == samples << 6
 
 
-def test_lost_dwell_carries_the_code_and_keeps_the_carrier(monkeypatch):
+def test_lost_dwell_carries_the_code_and_moves_the_frequency_by_the_rate(monkeypatch):
+    # a falling rate of -40 Hz/s, against which the slot's carrier does not move
+    rate = -tracker.rate_word(40.0)
     stream = slot_stream(frame_of_dwell(30), None)
-    _, intact = run(stream, monkeypatch=monkeypatch)
+    _, intact = run(stream, monkeypatch=monkeypatch, rate=rate)
     lost_frame = frame_of_dwell(12) + 700
     stream.present[lost_frame - stream.first] = False
-    outcome, jobs = run(stream, monkeypatch=monkeypatch)
+    outcome, jobs = run(stream, monkeypatch=monkeypatch, rate=rate)
     records = measurements(outcome)
     dwells = [record.dwell for record in records]
     assert outcome.lost == 1 and 12 not in dwells
     assert dwells == [d for d in range(len(dwells) + 1) if d != 12]
 
-    # the dwell after the lost one runs from its end, with the carrier where the lost one began
+    # the dwell after the lost one runs from its end, with the carrier phase where the lost one
+    # began and the frequency where the engine would have left it
     assert jobs[:12] == intact[:12]
     lost_job, next_job = intact[12], jobs[12]
     samples, phase_after = tracker.dwell_length(lost_job.code_phase, lost_job.code_rate)
-    assert next_job == replace(lost_job, code_phase=phase_after)
+    frequency = engine.advance(lost_job, samples).carrier_frequency
+    assert frequency != lost_job.carrier_frequency
+    assert next_job == replace(lost_job, code_phase=phase_after, carrier_frequency=frequency)
     following, _ = tracker.dwell_length(phase_after, lost_job.code_rate)
     assert records[12].index - records[11].index == (samples + following) << 6
 

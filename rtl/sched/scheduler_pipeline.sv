@@ -513,6 +513,8 @@ module scheduler_pipeline
   logic [31:0]      length_phase_after;
   logic             divider_done;
   logic             divider_for_command;
+  logic [12:0]      lost_samples;
+  logic [47:0]      lost_rate;
 
   // Share one divider between write-backs and retasks
   // A retask takes it only while no write-back is in hand, and a write-back
@@ -593,6 +595,7 @@ module scheduler_pipeline
     if (rst_ctl) begin
       writeback_step <= P_IDLE;
       length_start   <= 1'b0;
+      lost_samples   <= '0;
     end else begin
       length_start <= 1'b0;
       case (writeback_step)
@@ -600,6 +603,10 @@ module scheduler_pipeline
           if (loop_writeback_valid && loop_writeback_ready) begin
             writeback_step <= loop_writeback.updated ? P_LENGTH : P_LOST;
             length_start   <= 1'b1;
+            if (!loop_writeback.updated) begin
+              lost_samples <= lent_context.samples;
+              lost_rate    <= 48'(signed'(lent_context.carrier_rate));
+            end
           end else if (handoff_writeback_valid && handoff_writeback_ready) begin
             writeback_step <= P_READY;
           end
@@ -621,11 +628,18 @@ module scheduler_pipeline
 
         default: writeback_step <= P_IDLE;
       endcase
+
+      // Step the lost dwell's rate times length, one bit of the length a cycle
+      if (lost_samples != '0) begin
+        lost_samples <= lost_samples >> 1;
+        lost_rate    <= lost_rate << 1;
+      end
     end
 
   // Load the entry group by group, from the loop processor or the hand-off
-  // A lost dwell keeps the lent code and carrier, and the divider then
-  // carries the code phase over it and gives the next dwell's length.
+  // A lost dwell keeps the lent code and carrier phase, the divider then
+  // carries the code phase over it and gives the next dwell's length, and
+  // the carrier frequency moves by the dwell's rate times its length.
   always_ff @(posedge clk_ctl) begin
     // Track, slot, code, frame and length
     if (take_loop[0]) begin
@@ -671,6 +685,11 @@ module scheduler_pipeline
     end else if (take_handoff[2]) begin
       loop_entry.fields.carrier_phase     <= handoff_writeback.fields.carrier_phase;
       loop_entry.fields.carrier_frequency <= handoff_writeback.fields.carrier_frequency;
+    end else if (!rst_ctl && lost_samples[0]) begin
+      // Move the carrier frequency over a lost dwell by its rate times its length
+      // The shift-and-add takes 13 cycles at most and ends well inside the
+      // two divider runs of P_LOST and P_LENGTH.
+      loop_entry.fields.carrier_frequency <= loop_entry.fields.carrier_frequency + lost_rate;
     end
 
     // Rates, predicts, dwell count and start

@@ -8,6 +8,7 @@ module timebase
     parameter int          SILENCE_CYCLES    = 7,
     parameter int          RETURN_CYCLES     = 4096,
     parameter int          SETTLING_FRAMES   = 8,
+    parameter int          WINDOW_BITS       = 26,
     parameter int          GATE_CYCLES       = 62_500,
     parameter int          SECOND_EDGES      = 10_000_000,
     parameter logic [47:0] NOMINAL_SAMPLES   = 48'd100_000_000,
@@ -449,6 +450,25 @@ module timebase
   logic [ADDER_BITS-1:0] adder_b;
   logic [ADDER_BITS-1:0] adder_sum;
   logic        negative;
+  logic        divided_last;
+  logic        toggled;
+  logic        counting;
+  logic [44:0] toggles;
+  logic        toggles_counted;
+  logic [2:0]  since_toggle;
+  logic [2:0]  toggle_lead;
+  logic [47:0] elapsed;
+  logic [WINDOW_BITS-1:0] window_cycle;
+  logic [WINDOW_BITS-3:0] window_toggles;
+  logic [WINDOW_BITS:0]   window_samples;
+  logic        window_clean;
+  logic        window_valid;
+  logic        use_window;
+  logic [WINDOW_BITS-3:0] early_toggles;
+  logic [WINDOW_BITS-1:0] early_cycles;
+  logic        early_open;
+  logic        early_usable;
+  logic        use_early;
 
   assign latching    = gap_step == G_RETURN && phase == 8'(LATCH_PHASE);
   assign computing   = latching || gap_step == G_MULTIPLY || gap_step == G_DIVIDE || gap_step == G_FINISH;
@@ -456,38 +476,132 @@ module timebase
   assign dividing    = gap_step == G_DIVIDE && phase != 8'(DIVISOR_PHASE);
   assign releasing   = gap_step == G_RELEASE;
 
+  // Watch the divided clock for the index count
+  // Each change of the divided clock is eight samples. The watch takes no
+  // reset, so the end of a PLL lock reset finds the last change like any
+  // other reference point does.
+  assign toggled  = divided != divided_last;
+  assign counting = gap_step == G_RUN;
+
+  initial begin
+    divided_last = 1'b0;
+    since_toggle = 3'd7;
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    divided_last <= divided;
+    if (toggled)
+      since_toggle <= 3'd1;
+    else if (since_toggle != 3'd7)
+      since_toggle <= since_toggle + 1'b1;
+  end
+
   // Keep the latest point where the index is known
   // Every anchor heard counts, with or without a set tap, because its index is
   // real even if its sampling phase may be one sample off. The point survives
   // a requested ctl reset, during which clk_ctl runs and the index runs on,
   // and restarts only when the PLL loses lock and the cycle count is lost.
-  // From the latch of the elapsed count to index_load the point is held,
-  // because the arithmetic adds it to a count taken from the old point. The
-  // release replaces it right after, so an anchor in between is not needed.
+  // From the point on, the changes of the divided clock count the samples
+  // until the run ends, and since_reference counts the cycles after the last
+  // change, so the reload extrapolates only over the gap itself. A synthetic
+  // anchor is itself an extrapolation, so it does not move the point. The
+  // counted samples join the point at the latch, and from there to index_load
+  // the point is held, because the arithmetic adds it to a count taken from
+  // it. The release replaces it right after, so an anchor in between is not
+  // needed.
   always_ff @(posedge clk_ctl)
     if (rst_unlocked) begin
       reference_index <= '0;
       since_reference <= '0;
+      toggles         <= '0;
+      toggles_counted <= 1'b0;
+      toggle_lead     <= toggled ? 3'd0 : since_toggle;
     end else if (releasing && !rst_ctl) begin
       reference_index <= index_load;
       since_reference <= 48'd1;
+      toggles         <= '0;
+      toggles_counted <= 1'b0;
+      toggle_lead     <= toggled ? 3'd0 : since_toggle;
     end else if (computing) begin
       since_reference <= since_reference + 1'b1;
+      if (latching) begin
+        reference_index <= reference_index + {toggles, 3'd0};
+        toggles         <= '0;
+      end
     end else if (anchor_valid && !rst_ctl) begin
       reference_index <= anchor_index;
       since_reference <= 48'd1;
-    end else if (synthesize && !rst_ctl) begin
-      reference_index <= synthetic_index;
-      since_reference <= excess_next[47:0];
+      toggles         <= '0;
+      toggles_counted <= 1'b0;
+      toggle_lead     <= toggled ? 3'd0 : since_toggle;
+    end else if (counting && toggled) begin
+      since_reference <= 48'd1;
+      toggles         <= toggles + 1'b1;
+      toggles_counted <= 1'b1;
     end else begin
       since_reference <= since_reference + 1'b1;
     end
 
+  // Measure the ADC clock against clk_ctl over windows of 2^WINDOW_BITS cycles
+  // Only a window in which the clock ran throughout, with no hold and no ctl
+  // reset, is kept, and the last one kept stays until the PLL loses lock, so
+  // a gap does not cost the measurement that its reload needs.
+  always_ff @(posedge clk_ctl)
+    if (rst_unlocked) begin
+      window_cycle   <= '0;
+      window_toggles <= '0;
+      window_clean   <= 1'b1;
+      window_valid   <= 1'b0;
+    end else begin
+      window_cycle <= window_cycle + 1'b1;
+      if (window_cycle == '1) begin
+        window_toggles <= '0;
+        window_clean   <= 1'b1;
+        if (window_clean && counting && !silent && !rst_ctl) begin
+          window_samples <= {window_toggles + (WINDOW_BITS-2)'(toggled), 3'd0};
+          window_valid   <= 1'b1;
+        end
+      end else begin
+        window_toggles <= window_toggles + (WINDOW_BITS-2)'(toggled);
+        if (!counting || silent || rst_ctl)
+          window_clean <= 1'b0;
+      end
+    end
+
+  // Count the first window up to the last change before a stop
+  // Until a clean window has been measured, a reload takes its ratio from the
+  // changes counted since the PLL locked, if they span at least a sixteenth
+  // of a window, where one change is within 1.2 ppm. The count closes with the
+  // first window or the first release.
+  always_ff @(posedge clk_ctl)
+    if (rst_unlocked) begin
+      early_toggles <= '0;
+      early_cycles  <= '0;
+      early_open    <= 1'b1;
+    end else if (window_cycle == '1 || (releasing && !rst_ctl)) begin
+      early_open <= 1'b0;
+    end else if (early_open && counting && toggled) begin
+      early_toggles <= early_toggles + 1'b1;
+      early_cycles  <= window_cycle;
+    end
+
+  assign early_usable = early_open && early_cycles[WINDOW_BITS-1:WINDOW_BITS-4] != '0;
+
+  if (WINDOW_BITS + 1 > SAMPLE_BITS) begin : window_width_check
+    $error("the window's samples need %0d bits, the multiply takes %0d", WINDOW_BITS + 1, SAMPLE_BITS);
+  end
+
+  // Start the span at the change before the point once a change is counted
+  // The first counted change closes eight samples that began at the change
+  // before the point, so the cycles from that change to the point come off.
+  assign elapsed = since_reference - (toggles_counted ? 48'(toggle_lead) : 48'd0);
+
   // Share one adder between the multiply and the divide
-  // The multiply adds the samples per second under the elapsed cycles plus
-  // the release lead, whose bits are summed serially as they are shifted
-  // out. The divide then shifts the product into the remainder above it and
-  // keeps the low 48 quotient bits at the bottom.
+  // The multiply adds the samples of the ratio (per window, since the lock or
+  // per second) under the extrapolated cycles plus the release lead, whose bits
+  // are summed serially as they are shifted out. The divide then shifts the
+  // product into the remainder above it, by the ratio's cycles, and keeps the
+  // low 48 quotient bits at the bottom.
   assign lead_bit       = RELEASE_LEAD[6'(phase - 8'(MULTIPLY_FIRST))];
   assign multiplier_bit = work[0] ^ lead_bit ^ lead_carry;
   assign adder_a        = dividing ? work[WORK_BITS-1:PRODUCT_BITS-1] : ADDER_BITS'(work[PRODUCT_BITS-1:48]);
@@ -502,11 +616,14 @@ module timebase
     phase <= gap_step == G_RUN || gap_step == G_HOLD ? 8'd0 : phase + 1'b1;
 
     if (latching) begin
-      operand    <= 32'(samples_per_second);
-      work       <= WORK_BITS'(since_reference);
+      operand    <= window_valid ? 32'(window_samples)
+                  : early_usable ? 32'({early_toggles, 3'd0}) : 32'(samples_per_second);
+      use_window <= window_valid;
+      use_early  <= early_usable;
+      work       <= WORK_BITS'(elapsed);
       lead_carry <= 1'b0;
     end else if (gap_step == G_DIVIDE && phase == 8'(DIVISOR_PHASE)) begin
-      operand <= second_cycles;
+      operand <= use_window ? 32'(1) << WINDOW_BITS : use_early ? 32'(early_cycles) : second_cycles;
     end
 
     if (multiplying) begin

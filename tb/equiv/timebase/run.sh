@@ -38,7 +38,7 @@ done
 # Small seconds reach holdover, trims and reloads often, the full size checks the real widths
 declare -A parameters=(
   [small]="-GNOMINAL_CYCLES=50000 -GNOMINAL_SAMPLES=80000 -GPPS_WINDOW_CYCLES=50050 -GPPS_MARGIN_CYCLES=50 \
-           -GSILENCE_CYCLES=16 -GRETURN_CYCLES=64 -GGATE_CYCLES=2500 -GSECOND_EDGES=8000"
+           -GSILENCE_CYCLES=16 -GRETURN_CYCLES=64 -GGATE_CYCLES=2500 -GSECOND_EDGES=8000 -GWINDOW_BITS=15"
   [full]=""
 )
 declare -A defines=(

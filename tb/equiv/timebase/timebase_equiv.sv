@@ -8,6 +8,7 @@ module timebase_equiv
     parameter int          SILENCE_CYCLES    = 7,
     parameter int          RETURN_CYCLES     = 4096,
     parameter int          SETTLING_FRAMES   = 8,
+    parameter int          WINDOW_BITS       = 26,
     parameter int          GATE_CYCLES       = 62_500,
     parameter int          SECOND_EDGES      = 10_000_000,
     parameter longint      NOMINAL_SAMPLES   = 64'd100_000_000,
@@ -73,6 +74,7 @@ module timebase_equiv
       .SILENCE_CYCLES   (SILENCE_CYCLES),
       .RETURN_CYCLES    (RETURN_CYCLES),
       .SETTLING_FRAMES  (SETTLING_FRAMES),
+      .WINDOW_BITS      (WINDOW_BITS),
       .GATE_CYCLES      (GATE_CYCLES),
       .SECOND_EDGES     (SECOND_EDGES),
       .NOMINAL_SAMPLES  (48'(NOMINAL_SAMPLES)),
@@ -163,13 +165,15 @@ module timebase_equiv
   // After a synthetic anchor the new design counts its ticks from the start
   // of the second it marks, where the copy starts at one margin. And an
   // anchor during the reload arithmetic moves the copy's reference point but
-  // not the new design's, so their index_load differs by the two points.
+  // not the new design's. The new design also counts the samples up to a stop
+  // and takes its ratio from a window, so the value of index_load is checked
+  // by the unit testbench against the ADC clock, and here only its cycles.
   logic        late_second;
   logic [63:0] late_cycles;
   logic [31:0] expected_ticks;
   logic [47:0] index_shift;
-  logic [47:0] expected_load;
-  logic [41:0] expected_frame;
+  logic [47:0] fresh_load_before;
+  logic [47:0] copy_load_before;
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl || reference_design.accept) begin
@@ -207,9 +211,10 @@ module timebase_equiv
     else if (reference_design.gap_step == 3'd4 && reference_design.step_count > 7'd76)
       index_shift <= point_shift;
 
-  assign expected_load  = reference.index_load + index_shift;
-  assign expected_frame = expected_load[47:6] + (expected_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1)
-                                                                          : 42'(SETTLING_FRAMES));
+  always_ff @(posedge clk_ctl) begin
+    fresh_load_before <= fresh.index_load;
+    copy_load_before  <= reference.index_load;
+  end
 
   // Announce only the last synthetic second of a run, one cycle late
   // The new design waits until the count from the second's start is below
@@ -247,14 +252,17 @@ module timebase_equiv
 
   // Compare every port in every cycle
   // The frame and the offset are compared only with their valid, because
-  // they are not reset and are undefined until first written.
+  // they are not reset and are undefined until first written. index_load
+  // must change in the cycles in which the copy's changes, and the frame must
+  // follow from it.
   assign mismatch[0] = fresh.anchor_ready != reference.anchor_ready
                     || fresh.adc_hold != reference.adc_hold
                     || fresh.valid_from_valid != reference.valid_from_valid
                     || fresh.second_valid != expected_second;
-  assign mismatch[1] = fresh.index_load != expected_load;
+  assign mismatch[1] = (fresh.index_load != fresh_load_before) != (reference.index_load != copy_load_before);
   assign mismatch[2] = reference.valid_from_valid
-                    && fresh.valid_from_frame != (index_shift == '0 ? reference.valid_from_frame : expected_frame);
+                    && fresh.valid_from_frame != fresh.index_load[47:6]
+                       + (fresh.index_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1) : 42'(SETTLING_FRAMES));
   assign mismatch[3] = expected_second && fresh.second_offset != expected_offset;
   assign mismatch[4] = fresh.second_cycles != reference.second_cycles
                     || fresh.oscillator_trim != reference.oscillator_trim;

@@ -556,6 +556,39 @@ module tb_sched;
   bit          job_refuse  [0:JOBS-1];
   bit          job_zero    [0:JOBS-1];
   int          job_period  [0:JOBS-1];
+
+  // Tracking dwells refused on purpose, and the check of the dwell after each
+  bit          refuse_next  [0:TRACKS-1];
+  bit          refused_open [0:TRACKS-1];
+  track_job_t  refused_job  [0:TRACKS-1];
+  int          lost_checked = 0;
+  int          lost_errors = 0;
+
+  // Check the dwell after a refused one against the write-back of a lost dwell
+  task automatic check_after_lost(input track_job_t lost, input track_job_t next);
+    longint     distance;
+    logic [47:0] frequency;
+    logic [31:0] phase_after;
+    distance    = (longint'(2046) << 32) - longint'(lost.job.code_phase);
+    phase_after = 32'(longint'(lost.samples) * longint'(lost.job.code_rate) - distance);
+    frequency   = lost.job.carrier_frequency + 48'(lost.samples) * 48'(signed'(lost.job.carrier_rate));
+    lost_checked++;
+    if (next.frame != lost.frame + 42'(lost.samples) || next.job.code_phase != phase_after
+        || next.job.code_rate != lost.job.code_rate || next.job.carrier_phase != lost.job.carrier_phase
+        || next.job.carrier_frequency != frequency || next.job.half_chip != 11'd0) begin
+      lost_errors++;
+      note_error($sformatf("track %0d after a lost dwell: frame %0h code phase %0h rate %0h carrier phase %0h frequency %0h, expected %0h %0h %0h %0h %0h",
+                           next.track, next.frame, next.job.code_phase, next.job.code_rate, next.job.carrier_phase,
+                           next.job.carrier_frequency, lost.frame + 42'(lost.samples), phase_after,
+                           lost.job.code_rate, lost.job.carrier_phase, frequency));
+    end
+  endtask
+
+  initial
+    for (int t = 0; t < TRACKS; t++) begin
+      refuse_next[t]  = 1'b0;
+      refused_open[t] = 1'b0;
+    end
   int          job_row     [0:JOBS-1];
   acq_command_t acq_word   [0:JOBS-1];
   integer      engine_free_at [0:1];
@@ -743,6 +776,18 @@ module tb_sched;
           job_zero[slot] = 1'b1;
         end else if (expect_tracking[track_job.track])
           check_first_tracking(track_job);
+
+        // refuse a tracking dwell on request, and check the one after it
+        if (refused_open[track_job.track]) begin
+          check_after_lost(refused_job[track_job.track], track_job);
+          refused_open[track_job.track] = 1'b0;
+        end
+        if (refuse_next[track_job.track] && !track_job.all_lanes) begin
+          job_refuse[slot]                = 1'b1;
+          refuse_next[track_job.track]    = 1'b0;
+          refused_open[track_job.track]   = 1'b1;
+          refused_job[track_job.track]    = track_job;
+        end
         job_done_at[slot] = start + 32 + track_job.samples;
         engine_free_at[engine] = int'(job_done_at[slot]);
         if (bank_timing)
@@ -1392,6 +1437,28 @@ module tb_sched;
       if (!done_seen[directed_tag[k]] || done_status[directed_tag[k]] != DONE_APPLIED)
         ok = 1'b0;
     result("searching tracks cancelled", ok, "");
+
+    // Refused tracking dwells on tracks with rising and falling carrier rates
+    $display("sched tb: refused tracking dwells");
+    number = 0;
+    for (int t = 0; t < 48; t++)
+      if (number < 4 && vector_rate[t] != 0 && (number < 2) == (int'(32'(vector_rate[t])) > 0)) begin
+        refuse_next[t] = 1'b1;
+        number++;
+      end
+    for (int t = 0; t < 48; t++)
+      if (number < 4 && vector_rate[t] != 0 && !refuse_next[t]) begin
+        refuse_next[t] = 1'b1;
+        number++;
+      end
+    wait_cycles(4 * PERIOD_CYCLES);
+    ok = number == 4 && lost_checked == 4 && lost_errors == 0;
+    for (int t = 0; t < 48; t++)
+      if (refuse_next[t] || refused_open[t])
+        ok = 1'b0;
+    result("lost dwell carries the code and moves the carrier frequency by the rate", ok,
+           $sformatf("(%0d tracks with a rate, %0d dwells after a lost one checked, %0d wrong)", number,
+                     lost_checked, lost_errors));
 
     // Pool reset alone with tracks in flight and a cancel queued
     $display("sched tb: pool reset with tracks in flight and a cancel queued");

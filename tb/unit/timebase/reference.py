@@ -23,6 +23,8 @@ STOP_UNSEEN_NS = 15
 RELEASE_AHEAD = 200
 LATCH_AHEAD = 202
 SETTLING_FRAMES = 8
+WINDOW_CYCLES = 1 << 26
+EARLY_CYCLES = WINDOW_CYCLES >> 4
 PULSE_CYCLES = 6_250_000
 
 # Testbench figures
@@ -40,6 +42,7 @@ RELEASE_LATE = 40
 PULSE_LAG = 8
 TICK_TOLERANCE = 3
 LOAD_TOLERANCE = 4
+WINDOW_GUARD = 16
 LOAD_STABLE = 74
 ANNOUNCE_LATE = 16
 ANNOUNCE_TOLERANCE = 3
@@ -184,7 +187,11 @@ class Reference:
         self.release_reason = None
         self.gap_count = 0
         self.index_load = 0
-        self.reference_point = (RESET_END, 0)
+        self.reference_point = (RESET_END, 0, self.truth(RESET_END))
+        self.stop_point = None
+        self.window_origin = RESET_END
+        self.released_since_origin = False
+        self.dirty: list[list] = []
         self.pool_in_reset = False
         self.reset_ctl_state(0)
 
@@ -343,7 +350,6 @@ class Reference:
             self.previous = self.latest
             self.latest = Anchor((self.latest.index + self.samples_per_second) & MASK48,
                                  (self.latest.second + 1) & MASK32, start, False)
-            self.move_reference_point(cycle, start, self.latest.index)
             self.last_synthetic = cycle
             self.tick_origin = start
             self.anchors_out(cycle, EXACT)
@@ -370,7 +376,11 @@ class Reference:
     # Gap reload
 
     def move_reference_point(self, cycle: int, point_cycle: int, index: int) -> None:
-        """Take a new reference point, unless the reload arithmetic has already latched the old one."""
+        """Take a new reference point, unless the reload arithmetic has already latched the old one.
+
+        The point keeps the true index at its cycle, because the time base counts the samples
+        from there to the stop on the divided ADC clock.
+        """
         if self.release_due is not None:
             latch = self.release_due - LATCH_AHEAD
             spread = RETURN_TOLERANCE if self.release_reason[0] == "gap" else EXACT
@@ -379,28 +389,95 @@ class Reference:
             if cycle > latch:
                 self.log.append(f"reference point {index} at cycle {cycle} comes after the reload latch, kept out")
                 return
-        self.reference_point = (point_cycle, index)
+        self.reference_point = (point_cycle, index, self.truth(point_cycle))
 
     def begin_reload(self, cycle: int, reason: str) -> None:
         self.gap = "return"
         self.release_due = cycle + 17 + RELEASE_AHEAD
         self.release_reason = (reason, cycle)
 
+    def mark_stop(self, cycle: int) -> None:
+        """Note where the ADC index stops, which ends the samples counted from the reference point."""
+        self.stop_point = (cycle, self.truth(cycle))
+        self.dirty.append([cycle, None])
+
+    def window_at(self, latch: int) -> bool:
+        """Whether a clean ratio window has ended before the reload latch.
+
+        A window spans WINDOW_CYCLES cycles from the end of the PLL lock reset and is clean
+        when no stop, hold or ctl reset falls in it. Each end is placed within a cycle, so
+        an end or an edge of a dirty stretch within WINDOW_GUARD cycles is not decided.
+        """
+        ends = range(self.window_origin + WINDOW_CYCLES, latch + WINDOW_GUARD, WINDOW_CYCLES)
+        clean = False
+        for end in ends:
+            if abs(end - latch) <= WINDOW_GUARD:
+                raise ValueError(f"a ratio window ends at cycle {end}, too close to the reload latch at {latch}")
+            start = end - WINDOW_CYCLES
+            for low, high in self.dirty:
+                high = latch if high is None else high
+                edges = (low, high)
+                if any(abs(edge - bound) <= WINDOW_GUARD for edge in edges for bound in (start, end)):
+                    raise ValueError(f"a stop, hold or reset from cycle {low} to {high} meets the edge of the "
+                                     f"ratio window from {start} to {end}")
+            overlaps = any(low < end and (high is None or high > start) for low, high in self.dirty)
+            if end < latch and not overlaps:
+                clean = True
+        return clean
+
+    def early_at(self, stop: int, latch: int) -> int | None:
+        """Cycles from the PLL lock to the stop when the first reload takes its ratio from them.
+
+        The count runs from the end of the lock reset to the last change before the stop, and
+        serves while the first window is open and no release has closed it.
+        """
+        if self.released_since_origin:
+            return None
+        span = stop - self.window_origin
+        end = self.window_origin + WINDOW_CYCLES
+        if abs(span - EARLY_CYCLES) <= WINDOW_GUARD or abs(end - latch) <= WINDOW_GUARD:
+            raise ValueError(f"a stop at cycle {stop} or a latch at {latch} too close to the edges of the count "
+                             f"since the lock at {self.window_origin}")
+        return span if EARLY_CYCLES < span and latch < end else None
+
     def release(self, cycle: int) -> None:
-        reference_cycle, reference_index = self.reference_point
-        scale = (self.samples_per_second, self.second_cycles)
-        load = (reference_index + (cycle - reference_cycle) * scale[0] // scale[1]) & MASK48
+        reference_cycle, reference_index, reference_truth = self.reference_point
+        stop_cycle, stop_truth = self.stop_point
+        if reference_cycle < stop_cycle:
+            counted, span_from = (stop_truth - reference_truth) & MASK48, stop_cycle
+        else:
+            counted, span_from = 0, reference_cycle
+        latch = cycle - LATCH_AHEAD
+        early = self.early_at(stop_cycle, latch)
+        if self.window_at(latch):
+            # a window counts its changes of the divided clock, eight samples each, to within one
+            scale = (round(WINDOW_CYCLES * self.samples_per_cycle), WINDOW_CYCLES)
+            tolerance = LOAD_TOLERANCE + math.ceil((cycle - span_from) * 8 / WINDOW_CYCLES)
+        elif early is not None:
+            scale = (round(early * self.samples_per_cycle), early)
+            tolerance = LOAD_TOLERANCE + math.ceil((cycle - span_from) * 8 / early)
+        else:
+            scale = (self.samples_per_second, self.second_cycles)
+            tolerance = LOAD_TOLERANCE
+        load = (reference_index + counted + (cycle - span_from) * scale[0] // scale[1]) & MASK48
         reason, since = self.release_reason
         spread = RETURN_TOLERANCE if reason == "gap" else 0
         self.expected.releases.append({
             "reason": reason, "after": since, "low": since + RELEASE_AHEAD - spread,
             "high": since + RELEASE_AHEAD + RELEASE_LATE + spread, "reference_cycle": reference_cycle,
-            "reference_index": reference_index, "samples": scale[0], "cycles": scale[1]})
+            "reference_index": reference_index, "counted": counted, "span_from": span_from,
+            "samples": scale[0], "cycles": scale[1], "tolerance": tolerance})
         self.log.append(f"release after {reason} at about cycle {cycle}: reference {reference_index} at cycle "
-                        f"{reference_cycle}, {scale[0]} samples in {scale[1]} cycles, index {load}")
+                        f"{reference_cycle}, {counted} samples counted to cycle {span_from}, {scale[0]} samples in "
+                        f"{scale[1]} cycles after it, index {load}")
         self.index_load = load
         self.index_truth = (cycle, load)
-        self.reference_point = (cycle, load)
+        self.reference_point = (cycle, load, load)
+        self.stop_point = None
+        self.released_since_origin = True
+        for stretch in self.dirty:
+            if stretch[1] is None:
+                stretch[1] = cycle
         self.gap = "run"
         self.release_due = None
         self.level("adc_hold", cycle, RELEASE_LATE, 0)
@@ -535,6 +612,7 @@ class Reference:
             self.adc_clock_on = on
             self.adc_changed = cycle
             if not on:
+                self.mark_stop(cycle)
                 self.index_truth = None
         elif action == "adc_stop":
             self.stop_clock(cycle, step["ns"])
@@ -543,6 +621,7 @@ class Reference:
             if self.gap == "run":
                 self.gap = "return"
                 self.unanchored = True
+                self.mark_stop(cycle)
                 self.index_truth = None
                 self.level("adc_hold", cycle + 1, EXACT, 1)
                 self.flags(cycle + 1, SYNCHRONIZED)
@@ -583,6 +662,7 @@ class Reference:
             raise ValueError(f"the stop at cycle {cycle} falls in a gap or before the clock is present")
         absent = cycle + SILENCE_CYCLES + 3
         self.advance(absent)
+        self.mark_stop(cycle)
         self.index_truth = None
         self.run_timer(absent, "adc_absent")
         self.adc_changed = cycle + round(stop_ps / CTL_PS)
@@ -604,7 +684,11 @@ class Reference:
             if domain == "unlocked":
                 self.event(cycle, "rst_unlocked", 1)
                 self.event(cycle + length, "rst_unlocked", 0)
-                self.reference_point = (cycle + length, 0)
+                self.reference_point = (cycle + length, 0, self.truth(cycle + length))
+                self.window_origin = cycle + length
+                self.released_since_origin = False
+                self.dirty = []
+            self.dirty.append([cycle, cycle + length])
             self.event(cycle, "rst_ctl", 1)
             self.event(cycle + length, "rst_ctl", 0)
             self.reset_ctl_state(cycle)

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import reference  # noqa: E402
-from reference import (ANNOUNCE_LATE, ANNOUNCE_TOLERANCE, FLAG_NAMES, LOAD_STABLE, LOAD_TOLERANCE, MASK42,  # noqa: E402
+from reference import (ANNOUNCE_LATE, ANNOUNCE_TOLERANCE, FLAG_NAMES, LOAD_STABLE, MASK42,  # noqa: E402
                        SETTLING_FRAMES, TICK_TOLERANCE)
 
 
@@ -137,14 +137,17 @@ def check_reloads(expected: dict, series: dict, valid_from: list, tally: Tally) 
             continue
         release = found[0]
         used.add(release)
-        # the index of the first sample after the hold, from the reference point and the measured second
-        want = (item["reference_index"] + (release - item["reference_cycle"]) * item["samples"] // item["cycles"]) \
-            & reference.MASK48
+        # the index of the first sample after the hold: the reference point, the samples counted
+        # from it to the stop, and the cycles after the stop at the measured second
+        want = (item["reference_index"] + item["counted"]
+                + (release - item["span_from"]) * item["samples"] // item["cycles"]) & reference.MASK48
         got = value_at(loads, release)
-        tally.check("index_load", got is not None and abs(got - want) <= LOAD_TOLERANCE,
-                    f"index_load {got} at the release in cycle {release}, expected {want} +-{LOAD_TOLERANCE} "
-                    f"({item['reference_index']} at cycle {item['reference_cycle']}, {item['samples']} samples "
-                    f"in {item['cycles']} cycles)")
+        tolerance = item["tolerance"]
+        tally.check("index_load", got is not None and abs(got - want) <= tolerance,
+                    f"index_load {got} at the release in cycle {release}, expected {want} +-{tolerance} "
+                    f"({item['reference_index']} at cycle {item['reference_cycle']}, {item['counted']} samples "
+                    f"counted to cycle {item['span_from']}, {item['samples']} samples in {item['cycles']} cycles "
+                    f"after it)")
         changed = [cycle for cycle, _ in loads if release - LOAD_STABLE < cycle <= release]
         tally.check("index_load", not changed, f"index_load changed at cycle {changed} within {LOAD_STABLE} "
                     f"cycles before the release in cycle {release}")

@@ -165,9 +165,10 @@ SYNC_PAIR  ?= clk_pool:clk_ctl
 PNR_CLOCKS ?= adc_dco_p=100 clk_pool=125 clk_ctl=62.5 clk_rx=125 clk_sram=125
 
 # Floorplan of scripts/floorplan.py, applied before placement. In sites mode
-# every EBR and multiplier is bound to a site of its unit's region and the
-# logic is left to the placer, because the static placer of nextpnr-ecp5
-# 0.11 does not converge with the logic constrained to regions. Regions mode
+# every EBR and multiplier and four pool reset copies are bound to sites of
+# their units' regions and the logic is left to the placer, because the
+# static placer of nextpnr-ecp5 0.11 does not converge with the logic
+# constrained to regions. Regions mode
 # constrains every cell (for the heap placer). FLOORPLAN= places without it.
 FLOORPLAN  ?= scripts/floorplan.py
 FLOORPLAN_MODE ?= sites

@@ -4,9 +4,10 @@
 # stops after the check). FLOORPLAN_REPORT names the summary to write,
 # FLOORPLAN_MAX_FILL the highest fill a region may reach,
 # FLOORPLAN_CHECK_ONLY=1 checks the plan without constraining any cell,
-# FLOORPLAN_MODE=sites binds only the EBR and multipliers to their regions'
-# sites (regions, the default, constrains every cell), FLOORPLAN_HALO widens
-# the logic rectangles by that many tiles for the placer, and
+# FLOORPLAN_MODE=sites binds only the EBR, the multipliers and the pool
+# reset copies to sites of their regions (regions, the default, constrains
+# every cell), FLOORPLAN_HALO widens the logic rectangles by that many tiles
+# for the placer, and
 # FLOORPLAN_TABLE names a file with another REGIONS table and
 # FLOORPLAN_ASSIGNMENT a JSON file that receives every region's rectangles
 # and sites and every constrained cell's region. Run by python3 with
@@ -47,6 +48,12 @@ def engine_regions():
     return regions
 
 
+# Copies of the pool reset's last stage go with the units they reset (ring
+# controllers, network, and the scheduler with the staging buffers and
+# acquisition records). The copy of the PPS output has no region.
+POOL_RESET_COPIES = "clocks.pool_reset.g_copy["
+POOL_RESET_COPY = POOL_RESET_COPIES + "{}]."
+
 # The loop processor's and the scheduler's multipliers have no register, so
 # they can take any DSP block that is left.
 ANY_DSP_ROW = [(2, 58, 121, 58), (2, 34, 121, 34), (2, 10, 121, 10)]
@@ -55,16 +62,17 @@ REGIONS = [
     # name, instance prefixes, logic rectangles, EBR rectangles, multiplier rectangles
     ("chan", ["chan."], [(2, 31, 23, 63)], [(2, 46, 29, 46)],
      [(2, 34, 23, 34), (2, 58, 23, 58), (2, 10, 23, 10)]),
-    ("net", ["net."], [(2, 2, 23, 30)], [(2, 22, 23, 22)], []),
+    ("net", ["net.", POOL_RESET_COPY.format(3)], [(2, 2, 23, 30)], [(2, 22, 23, 22)], []),
     *engine_regions(),
-    ("ring_a", ["ring_a."], [(24, 2, 121, 4)], [], []),
-    ("ring_b", ["ring_b."], [(122, 2, 124, 93)], [], []),
+    ("ring_a", ["ring_a.", POOL_RESET_COPY.format(1)], [(24, 2, 121, 4)], [], []),
+    ("ring_b", ["ring_b.", POOL_RESET_COPY.format(2)], [(122, 2, 124, 93)], [], []),
     ("capture", ["capture."], [(2, 64, 9, 93)], [(2, 70, 12, 70)], []),
     ("loops", ["loops."], [(10, 64, 33, 93)], [(10, 70, 33, 70), (10, 82, 33, 82)], ANY_DSP_ROW),
     ("time_base", ["time_base."], [(34, 64, 43, 93)], [], []),
     ("acquisition_records", ["acquisition_records."], [(44, 64, 47, 93)],
      [(40, 70, 60, 70), (40, 82, 60, 82)], []),
-    ("sched", ["sched."], [(48, 64, 82, 93)], [(2, 82, 124, 82), (2, 70, 124, 70)], ANY_DSP_ROW),
+    ("sched", ["sched.", POOL_RESET_COPY.format(5)], [(48, 64, 82, 93)], [(2, 82, 124, 82), (2, 70, 124, 70)],
+     ANY_DSP_ROW),
     ("tracking", ["pool.tracking."], [(109, 64, 121, 93)], [(2, 70, 124, 70), (2, 82, 124, 82)], []),
     ("buffers", ["buffers."], [(83, 64, 85, 93)],
      [(2, 46, 124, 46), (2, 22, 124, 22), (2, 70, 124, 70)], []),
@@ -423,6 +431,41 @@ def fix_sites(context, bels, region_of):
     return fixed
 
 
+def bind_reset_copies(context, region_of):
+    """Bind each pool reset copy to the free flip-flop site nearest its region's centre.
+
+    Left free, the static placer puts every copy next to the first stage they
+    share, because a driver anywhere inside its net's box costs no wire. A
+    region constraint on them stalls its strict legalisation, as on all
+    logic, so they are bound to sites like the EBR.
+    """
+    copies = sorted(cell_name for cell_name in region_of
+                    if cell_name.startswith(POOL_RESET_COPIES) and context.cells[cell_name].type == FF)
+    if not copies:
+        return 0
+    logic = {name: rectangles for name, _, rectangles, *_ in REGIONS}
+    sites = []
+    for bel in context.getBels():
+        if context.getBelType(bel) == FF:
+            location = context.getBelLocation(bel)
+            sites.append((location.x, location.y, location.z, bel))
+    for cell_name in copies:
+        name = region_of[cell_name]
+        x_centre, y_centre = centre(logic[name])
+        candidates = sorted((abs(x - x_centre) + abs(y - y_centre), x, y, z, bel)
+                            for x, y, z, bel in sites if inside(logic[name], x, y))
+        for *_, bel in candidates:
+            if not context.checkBelAvail(bel):
+                continue
+            context.bindBel(bel, context.cells[cell_name], STRENGTH_STRONG)  # noqa: F821
+            if context.isBelLocationValid(bel, False):
+                break
+            context.unbindBel(bel)
+        else:
+            raise FloorplanError(f"no flip-flop site of region {name} takes {cell_name}")
+    return len(copies)
+
+
 def main(context):
     if os.environ.get("FLOORPLAN_TABLE"):
         load_table(os.environ["FLOORPLAN_TABLE"])
@@ -447,14 +490,17 @@ def main(context):
     mode = os.environ.get("FLOORPLAN_MODE", "regions")
     if mode not in ("regions", "sites"):
         raise FloorplanError(f"FLOORPLAN_MODE is {mode}, not regions or sites")
+    copies = {}
     if mode == "sites":
+        copies = {cell_name: name for cell_name, name in region_of.items() if cell_name.startswith(POOL_RESET_COPIES)}
         region_of = {cell_name: name for cell_name, name in region_of.items()
                      if context.cells[cell_name].type in (EBR, MULT)}
     if os.environ.get("FLOORPLAN_ASSIGNMENT"):
-        write_assignment(context, os.environ["FLOORPLAN_ASSIGNMENT"], bels, region_of, halo)
+        write_assignment(context, os.environ["FLOORPLAN_ASSIGNMENT"], bels, {**region_of, **copies}, halo)
     if not check_only:
         apply(context, bels, region_of)
         print(f"floorplan: {fix_sites(context, bels, region_of)} EBR and multipliers bound to their sites")
+        print(f"floorplan: {bind_reset_copies(context, copies)} pool reset copies bound to flip-flop sites")
         print(f"floorplan: {len(region_of)} cells constrained to {len(REGIONS)} regions")
 
 

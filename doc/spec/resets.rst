@@ -75,9 +75,50 @@ networks that can feed fabric pins, so that it uses no general routing. The
 five clocks take the other five of those eight networks, because each of them
 also reaches a block RAM or multiplier clock pin, which nextpnr counts as a
 fabric pin. A ninth global buffer would leave one clock on general routing
-without a warning, so ``rst_pool`` (about 700 pins) stays on general routing.
+without a warning, so ``rst_pool`` stays on general routing.
 The global network adds its insertion delay to each of these paths, which
 nextpnr times like any other path in the domain.
+
+So that no ``rst_pool`` net spans the die, the pool reset synchronizer
+repeats its last stage, and each copy drives the units of one part of the
+array. The floorplan places the copies of the two ring controllers, the
+network and the scheduler group in the regions of their units, in sites mode
+on the flip-flop site nearest each region's centre, because the placer would
+otherwise put every copy next to the first stage. The pin counts below are
+those of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Units
+     - Pins
+   * - ``rst_pool``
+     - ring packing and arbiter, ring frame, refusal counters, valid-from,
+       slot FIFO read side, capture crossings, raw snapshot hand-over
+     - 128
+   * - ``rst_pool_ring_a``, ``rst_pool_ring_b``
+     - ring controllers A and B
+     - 144 each
+   * - ``rst_pool_net``
+     - network
+     - 67
+   * - ``rst_pool_pps``
+     - PPS output
+     - 32
+   * - ``rst_pool_control``
+     - scheduler, staging buffers, acquisition records, engine reset
+     - 30
+
+Every copy samples the synchronizer's first stage on the same edge as the
+last stage, so every unit leaves a pool reset on the same ``clk_pool`` cycle
+as it did from one net. After a release that is asynchronous to ``clk_pool``
+(PLL lock) two copies can differ by one cycle only if the first stage is
+still unresolved when they sample it, the same event that would make a
+single last stage metastable. Note that a copy placed across the die leaves
+the first stage less of its cycle to resolve than a neighbouring last stage,
+and that the path from the first stage to each copy is a ``clk_pool`` path
+as long as the die is wide.
 
 Reset sources
 -------------

@@ -636,11 +636,20 @@ module loop_processor
   (* ram_style = "distributed", no_rw_check *) logic [31:0] measurement_memory [16];
   (* ram_style = "distributed", no_rw_check *) logic [31:0] telemetry_memory [8];
 
+  // Count the record words next to the buffers
+  // The write takes its own copy of the sequencer's count, which is zero on
+  // entry to the write step and steps with it, so the 512-bit word select
+  // does not load the sequencer's count.
+  logic [3:0] record_word;
+
+  always_ff @(posedge clk_ctl)
+    record_word <= step == L_WRITE ? record_word + 1'b1 : 4'd0;
+
   always_ff @(posedge clk_ctl) begin
     if (step == L_WRITE) begin
-      measurement_memory[count] <= measurement_bits[4'd15 - count];
-      if (count < 4'd6)
-        telemetry_memory[count[2:0]] <= telemetry_bits[3'd5 - count[2:0]];
+      measurement_memory[record_word] <= measurement_bits[4'd15 - record_word];
+      if (record_word < 4'd6)
+        telemetry_memory[record_word[2:0]] <= telemetry_bits[3'd5 - record_word[2:0]];
     end
     measurement_data <= measurement_memory[measurement_next];
     telemetry_data   <= telemetry_memory[telemetry_next];
@@ -670,7 +679,28 @@ module loop_processor
 
   assign entry_taken = step == L_LOAD && count == 4'd7;
 
-  always_ff @(posedge clk_ctl)
+  logic state_clear;
+
+  assign state_clear = step == L_CONTEXT && context_held && track_context.start;
+
+  // Register a copy of the shift enable for every state word
+  // The state shifts in load steps 1 to 6 and in the six store steps. One
+  // enable for all 430 flip-flops was among the most congested nets, so
+  // each word takes its own copy, and keep stops Yosys from merging them.
+  // A copy can still shift in the first cycle of a ctl reset, which is as
+  // harmless as the clear below.
+  logic                   shift_next;
+  logic [STATE_WORDS-1:0] state_shift;
+
+  assign shift_next = !rst_ctl && ((step == L_LOAD && count <= 4'(STATE_WORDS - 1)) || record_close
+                                   || (step == L_STORE && count < 4'(STATE_WORDS - 1)));
+
+  for (genvar word = 0; word < STATE_WORDS; word++) begin : g_shift
+    (* keep *) always_ff @(posedge clk_ctl)
+      state_shift[word] <= shift_next;
+  end
+
+  always_ff @(posedge clk_ctl) begin
     if (rst_ctl) begin
       step                  <= L_IDLE;
       count                 <= '0;
@@ -752,8 +782,6 @@ module loop_processor
             end
             default: ;
           endcase
-          if (count >= 4'd1 && count <= 4'd6)
-            state <= loop_state_t'(state_shifted);
           if (count == 4'd7) begin
             read_entry <= read_entry + 1'b1;
             step       <= L_CONTEXT;
@@ -764,8 +792,6 @@ module loop_processor
         L_CONTEXT:
           if (context_held) begin
             next_frame <= track_context.frame + 42'(samples);
-            if (track_context.start)
-              state <= '0;
             if (lost) begin
               step <= L_RECORD;
             end else begin
@@ -970,7 +996,6 @@ module loop_processor
 
         L_STORE: begin
           count <= count + 1'b1;
-          state <= loop_state_t'(state_shifted);
           if (count == 4'(STATE_WORDS - 1))
             step <= L_FINISH;
         end
@@ -1017,6 +1042,21 @@ module loop_processor
       if (writeback_valid && writeback_ready)
         writeback_valid <= 1'b0;
     end
+
+    // Shift the state a word at a time, each word on its own enable
+    for (int word = 0; word < STATE_WORDS - 1; word++)
+      if (state_shift[word])
+        state[word*WORD_BITS +: WORD_BITS] <= state_shifted[word*WORD_BITS +: WORD_BITS];
+    if (state_shift[STATE_WORDS-1])
+      state[$bits(state)-1:(STATE_WORDS-1)*WORD_BITS] <= state_shifted[$bits(state)-1:(STATE_WORDS-1)*WORD_BITS];
+
+    // Clear a started track's state ahead of the reset hold
+    // The clear then maps onto the flip-flops' LSR. It can act during a ctl
+    // reset, which is harmless because every update loads all six state
+    // words before it reads the state.
+    if (state_clear)
+      state <= '0;
+  end
 
   // Write-back from the update registers
   // Every source below holds still from the record step until the write-back

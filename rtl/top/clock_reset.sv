@@ -1,6 +1,8 @@
 // Clocks and domain resets
 
-module clock_reset (
+module clock_reset #(
+    parameter int POOL_RESET_COPIES = 6
+) (
     input  logic osc_25m,
     input  logic adc_clk,
     input  logic rgmii_rxc,
@@ -17,6 +19,8 @@ module clock_reset (
     input  logic adc_reset_request,
 
     output logic rst_pool,
+    // further copies of rst_pool, each placed with its own group of units
+    output logic [POOL_RESET_COPIES-2:0] rst_pool_local,
     output logic rst_ctl,
     output logic rst_adc,
     output logic rst_rx,
@@ -158,10 +162,15 @@ module clock_reset (
   assign ctl_reset_early   = pool_request_seen || ctl_hold;
 
   // Synchronize each domain's release
-  reset_sync pool_reset (
+  // rst_pool has no global network left, so its last stage is repeated once
+  // for each group of units placed together, and every copy drives a short
+  // local net in place of one net across the die.
+  reset_sync #(
+      .COPIES(POOL_RESET_COPIES)
+  ) pool_reset (
       .clk    (clk_pool),
       .rst_in (unlocked | pool_reset_request),
-      .rst_out(rst_pool)
+      .rst_out({rst_pool_local, rst_pool})
   );
 
   reset_sync ctl_reset (
@@ -192,7 +201,8 @@ module clock_reset (
   // Each reaches one to two thousand flip-flops across the array, and on the
   // general routing these nets were among the most congested of the design.
   // Only eight global networks reach fabric pins and the five clocks take
-  // five of them, so rst_pool, the smallest, stays on general routing.
+  // five of them, so rst_pool, the smallest, stays on general routing in
+  // copies (see above).
   DCCA ctl_reset_buffer (
       .CLKI(ctl_reset_local),
       .CE  (1'b1),

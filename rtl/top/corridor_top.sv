@@ -74,6 +74,11 @@ module corridor_top
   logic clk_rx;
   logic pll_locked;
   logic rst_pool;
+  logic rst_pool_ring_a;
+  logic rst_pool_ring_b;
+  logic rst_pool_net;
+  logic rst_pool_pps;
+  logic rst_pool_control;
   logic rst_ctl;
   logic rst_adc;
   logic rst_rx;
@@ -105,6 +110,7 @@ module corridor_top
       .ctl_reset_request (ctl_reset_request),
       .adc_reset_request (adc_reset_request),
       .rst_pool          (rst_pool),
+      .rst_pool_local    ({rst_pool_control, rst_pool_pps, rst_pool_net, rst_pool_ring_b, rst_pool_ring_a}),
       .rst_ctl           (rst_ctl),
       .rst_adc           (rst_adc),
       .rst_rx            (rst_rx),
@@ -379,7 +385,7 @@ module corridor_top
 
   ring_ctrl ring_a (
       .clk_pool              (clk_pool),
-      .rst_pool              (rst_pool),
+      .rst_pool              (rst_pool_ring_a),
       .clk_sram              (clk_sram),
       .fetch_abort           (rst_engines),
       .write_valid           (write_a_valid),
@@ -414,7 +420,7 @@ module corridor_top
 
   ring_ctrl ring_b (
       .clk_pool              (clk_pool),
-      .rst_pool              (rst_pool),
+      .rst_pool              (rst_pool_ring_b),
       .clk_sram              (clk_sram),
       .fetch_abort           (rst_engines),
       .write_valid           (write_b_valid),
@@ -557,7 +563,7 @@ module corridor_top
 
   staging buffers (
       .clk_pool       (clk_pool),
-      .rst_pool       (rst_pool),
+      .rst_pool       (rst_pool_control),
       .stage_a_valid  (stage_a_valid),
       .stage_a        (stage_a),
       .stage_b_valid  (stage_b_valid),
@@ -591,7 +597,7 @@ module corridor_top
 
   // Drop every pool job after a ctl reset alone
   always_ff @(posedge clk_pool)
-    engine_reset_local <= rst_pool || pool_job_abort;
+    engine_reset_local <= rst_pool_control || pool_job_abort;
 
   DCCA engine_reset_buffer (
       .CLKI(engine_reset_local),
@@ -670,7 +676,7 @@ module corridor_top
       .clk_ctl              (clk_ctl),
       .rst_ctl              (rst_ctl),
       .clk_pool             (clk_pool),
-      .rst_pool             (rst_pool),
+      .rst_pool             (rst_pool_control),
       .pool_phase           (pool_phase),
       .ctl_reset_early      (ctl_reset_early),
       .track_job_valid      (track_job_valid),
@@ -883,7 +889,7 @@ module corridor_top
       .second_offset(second_offset),
       .second_cycles(second_cycles),
       .clk_pool     (clk_pool),
-      .rst_pool     (rst_pool),
+      .rst_pool     (rst_pool_pps),
       .pool_phase   (pool_phase),
       .pps_out      (pps_out)
   );
@@ -1228,7 +1234,7 @@ module corridor_top
 
   acq_record acquisition_records (
       .clk_pool        (clk_pool),
-      .rst_pool        (rst_pool),
+      .rst_pool        (rst_pool_control),
       .pool_phase      (pool_phase),
       .result_taken    (acq_result_valid && acq_result_ready),
       .result          (acq_result),
@@ -1323,7 +1329,7 @@ module corridor_top
   // Network
   network net (
       .clk_pool          (clk_pool),
-      .rst_pool          (rst_pool),
+      .rst_pool          (rst_pool_net),
       .pool_phase        (pool_phase),
       .clk_ctl           (clk_ctl),
       .rst_ctl           (rst_ctl),

@@ -97,11 +97,12 @@ packing after the netlist step (`make pack`):
 | cdd0b61 | 37,325 | 13,658 | 531 | 67,827 (81%) | 58,489 | 207 | 113 | 69,244 (82%), block RAM bypasses removed |
 | d41da31 | 37,865 | 13,671 | 531 | 68,393 (82%) | 58,545 | 207 | 113 | 69,533 (83%), Gray-coded counts, snapshot busy, second PLL |
 | bc3aaf7 | 28,449 | 16,848 | 531 | 65,331 (78%) | 58,545 | 207 | 113 | 66,433 (79%), engine readout, operand selects and peak compare on CCU2C chains |
+| 8c45ca0 | 28,433 | 16,848 | 531 | 65,315 (78%) | 58,564 | 207 | 113 | 66,416 (79%), loop processor selects, pool reset copies |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31, bc3aaf7 and 8c45ca0 from `make synth pack` in the working trees of those commits. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -153,7 +154,13 @@ closing lines, so any new failure in them still fails CI.
    units by Yosys's generated cell names, which moves hundreds of positions
    between units; `scripts/lut_constructs.py` charges them by construct
    instead. Its study of the control units ranks cuts worth about 1,000 to
-   1,500 positions in all (`runs/area-03-control-luts.md`), not yet made.
+   1,500 positions in all (`runs/area-03-control-luts.md`). Commit 8c45ca0
+   makes the loop processor's state clear, shift enable and record word
+   count cuts and splits `rst_pool` into six nets (loop processor 4,035
+   positions, whole design 65,315, `runs/area-06-loop-fanout.md`), and the
+   sites floorplan binds four of the reset copies to sites in their units'
+   regions. It was placed and not routed, and the other cuts are not yet
+   made.
    The engine's CCU2C cells carry `keep` through abc9, which without it
    dropped the peak compare from a clock enable, and whether abc9 treats the
    adders that Yosys itself maps to CCU2C the same way was not checked: the

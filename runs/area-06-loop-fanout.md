@@ -1,5 +1,8 @@
 # Area 06: loop processor selects and the pool reset net
 
+The commits named in this record were made on a working branch. Their
+changes reach main together as commit 18fde2a.
+
 *Area 03* traced the most congested nets of *Place and route 08* to a few
 wide selects in the lower band. This round takes out the loop processor's
 three (the state clear, the state shift select and the record word select)
@@ -200,3 +203,11 @@ die is an ordinary `clk_pool` path that nextpnr will time, and it has no
 routed figure yet. No formal equivalence of the old and new loop processor
 was run. The lockstep bench drives only ctl resets and the unit testbench's
 traffic.
+
+## Lockstep
+
+`make lockstep UNIT=loop REF=d920b8f CHANGED=<this tree>` (seeds 1 to 3)
+compared every output of this loop processor with that of d920b8f: 0
+mismatches in the ten unit-bench cases of each seed and in three random runs
+of 20,000,001 cycles each, with ctl resets in mid-traffic (33 passed, 0
+failed).

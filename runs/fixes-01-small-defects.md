@@ -1,5 +1,8 @@
 # Fixes 01: deskew edge flag, tap write queue, snapshot busy hand-over and PLL feedback
 
+The commits named in this record were made on a working branch. Their
+changes reach main together as commit 20eb35a.
+
 Four small defects were examined on the tree of commit d920b8f. Three were
 fixed (commits 0ec7a59, bf36998 and 9f1e5b3), and the fourth turned out not
 to exist, which the resets specification now explains (d8e2712).

@@ -1,5 +1,8 @@
 # Track return after an ADC clock gap
 
+The commits named in this record were made on a working branch. Their
+changes reach main together as commit 9d50444.
+
 The requirement is that every track returns within 500 ms after an ADC clock
 gap of up to 1 s. Before this work the first drifting-clock gap run restarted
 the index 880 samples low, and the model predicted that neither track came

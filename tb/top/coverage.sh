@@ -9,13 +9,23 @@ target=90
 mkdir -p "$work"
 rm -f "$work"/*.dat
 
-# Run every case with the coverage build, keeping each case's data file
+# Run the cases side by side with the coverage build, keeping each case's
+# data file
 export TB_TOP_VARIANT=coverage
-cases=(${COVERAGE_CASES:-registers snapshot resets pll_loss vehicles8})
+default_cases=$(sed -n '/^cases=(/,/)/p' tb/top/run_all.sh | tr -d '()' | sed 's/^cases=//')
+cases=(${COVERAGE_CASES:-$default_cases})
+jobs_max=${COVERAGE_JOBS:-8}
+for name in "${cases[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+        sleep 2
+    done
+    echo "coverage: case $name started"
+    TB_TOP_EXTRA="+verilator+coverage+file+$work/$name.dat" bash tb/top/run.sh "$name" > "$work/$name.log" 2>&1 &
+done
+wait
 missing=()
 for name in "${cases[@]}"; do
-    echo "coverage: case $name"
-    TB_TOP_EXTRA="+verilator+coverage+file+$work/$name.dat" bash tb/top/run.sh "$name" > "$work/$name.log" 2>&1 \
+    grep -q "^run: $name passed" "$work/$name.log" \
         || echo "coverage: case $name failed, its lines still count (see $work/$name.log)"
     [ -f "$work/$name.dat" ] || { echo "coverage: case $name wrote no coverage data"; missing+=("$name"); }
 done

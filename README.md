@@ -97,12 +97,12 @@ packing after the netlist step (`make pack`):
 | cdd0b61 | 37,325 | 13,658 | 531 | 67,827 (81%) | 58,489 | 207 | 113 | 69,244 (82%), block RAM bypasses removed |
 | d41da31 | 37,865 | 13,671 | 531 | 68,393 (82%) | 58,545 | 207 | 113 | 69,533 (83%), Gray-coded counts, snapshot busy, second PLL |
 | bc3aaf7 | 28,449 | 16,848 | 531 | 65,331 (78%) | 58,545 | 207 | 113 | 66,433 (79%), engine readout, operand selects and peak compare on CCU2C chains |
-| 8c45ca0 | 28,433 | 16,848 | 531 | 65,315 (78%) | 58,564 | 207 | 113 | 66,416 (79%), loop processor selects, pool reset copies |
+| 505a2af | 28,663 | 16,979 | 531 | 65,807 (79%) | 58,519 | 207 | 113 | 66,915 (80%), scheduler and loop processor select copies, pool reset copies, gap restart from the counted samples |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31, bc3aaf7 and 8c45ca0 from `make synth pack` in the working trees of those commits. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, and 505a2af from `make netlist pack` on a clean clone. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -139,28 +139,29 @@ closing lines, so any new failure in them still fails CI.
    138c6c1, about 200,000 arcs left after 1,800 s, and no routed result
    exists (`runs/pnr-09-engine-carry.md`). The engines were not where the
    overuse lay.
-2. **Sizes above the plan.** The 14 engines take 31,885 LUT4 positions
+2. **Sizes above the plan.** The 14 engines take 31,899 LUT4 positions
    (26,600 in the plan), about 2,280 each, after their lane readout,
    operand selects and peak compare moved onto CCU2C chains (34,915 before,
    `runs/area-04-engine-carry.md`); the lane accumulators and readout
    arithmetic make up most of the rest (`runs/area-01-engine.md`). The
-   scheduler takes 5,264 positions (4,000 in the plan), the loop processor
-   4,113 (3,500), the network 4,113 (4,000) and the time base 1,834 (800),
+   scheduler takes 5,285 positions (4,000 in the plan), the loop processor
+   4,199 (3,500), the network 4,238 (4,000) and the time base 2,134 (800),
    most of it the 48-bit index and anchor arithmetic that the time base
-   specification requires (`runs/timebase-02-size.md`). The whole design
-   takes 65,331 LUT4 positions against about 50,700 LUTs in the plan
-   (synthesis of bc3aaf7). The block RAM is nearly all used (207 of 208
-   EBR). Function was not cut. `build/synth/usage.md` charges cells to
-   units by Yosys's generated cell names, which moves hundreds of positions
-   between units; `scripts/lut_constructs.py` charges them by construct
-   instead. Its study of the control units ranks cuts worth about 1,000 to
-   1,500 positions in all (`runs/area-03-control-luts.md`). Commit 8c45ca0
-   makes the loop processor's state clear, shift enable and record word
-   count cuts and splits `rst_pool` into six nets (loop processor 4,035
-   positions, whole design 65,315, `runs/area-06-loop-fanout.md`), and the
-   sites floorplan binds four of the reset copies to sites in their units'
-   regions. It was placed and not routed, and the other cuts are not yet
-   made.
+   specification requires (`runs/timebase-02-size.md`) and, since the gap
+   restart counts samples, about 320 more (`runs/gap-01-track-return.md`).
+   The whole design takes 65,807 LUT4 positions against about 50,700 LUTs
+   in the plan (synthesis of 505a2af). The block RAM is nearly all used
+   (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
+   cells to units by Yosys's generated cell names, which moves hundreds of
+   positions between units; `scripts/lut_constructs.py` charges them by
+   construct instead. Its study of the control units ranks cuts worth about
+   1,000 to 1,500 positions in all (`runs/area-03-control-luts.md`). The
+   fan-out cuts of the scheduler and the loop processor are made
+   (`runs/area-05-scheduler-fanout.md`, `runs/area-06-loop-fanout.md`);
+   they split the congested selects and `rst_pool` into local copies and
+   save almost no positions. The cuts of ranks 3 to 7 are not made, and
+   rank 4 was found not to apply (the hand-off already reads the result
+   from its block RAM).
    The engine's CCU2C cells carry `keep` through abc9, which without it
    dropped the peak compare from a clock enable, and whether abc9 treats the
    adders that Yosys itself maps to CCU2C the same way was not checked: the
@@ -219,8 +220,11 @@ closing lines, so any new failure in them still fails CI.
    design review R9 are not built: the model has no 10 MHz-loss flag in its
    record headers, and the loop update time is not visible at the pins. The design has no counter of
    missed loop updates; missed updates are found from the records.
-7. **Coverage and gate level.** Line coverage of the top-level cases was
-   about 72% against 90%, last measured before the hand-off search was built.
+7. **Coverage and gate level.** Line coverage of the RTL by the 16 CI
+   cases of the top-level testbench is 85.5% (5,435 of 6,354 lines) against
+   90%, measured on commit 5c6e1ae with `tb/top/coverage.sh`. The hand-off
+   search holds 461 of the 919 missed lines, the gain calculator and power
+   meter 87 and the register file 42.
    The gate-level smoke test has not run to its end (Icarus compiled the
    netlist for over 49 minutes), and it likely no longer compiles, because
    the testbench reaches `dut.net.core.rx_link_rst`, which the flattened

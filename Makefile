@@ -137,12 +137,21 @@ pack: $(PACK_DIR)/pack.done
 
 $(PACK_DIR)/inputs.sha: $(NETLIST_JSON) FORCE
 	@test -f $(LPF) || { echo "pack: constraint file $(LPF) does not exist"; exit 1; }
-	$(call update_hash,$(NETLIST_JSON) $(LPF),nextpnr-ecp5 --version 2>&1)
+	$(call update_hash,$(NETLIST_JSON) $(LPF) $(FLOORPLAN) $(FLOORPLAN_TABLE),nextpnr-ecp5 --version 2>&1; \
+	    echo "$(FLOORPLAN_MAX_FILL)")
 
 $(PACK_DIR)/pack.done: $(PACK_DIR)/inputs.sha
 	@echo "pack: nextpnr-ecp5 --pack-only"
 	nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) --pack-only \
 	    --log $(PACK_DIR)/pack.log -q
+ifeq ($(TOP),corridor_top)
+	@echo "pack: floorplan check of $(FLOORPLAN)"
+	FLOORPLAN_CHECK_ONLY=1 FLOORPLAN_REPORT=$(PACK_DIR)/floorplan.md FLOORPLAN_MAX_FILL=$(FLOORPLAN_MAX_FILL) \
+	    FLOORPLAN_TABLE=$(FLOORPLAN_TABLE) nextpnr-ecp5 $(DEVICE) --json $(NETLIST_JSON) --lpf $(LPF) \
+	    --run $(FLOORPLAN) --log $(PACK_DIR)/floorplan.log -q \
+	    || { cat $(PACK_DIR)/floorplan.md 2>/dev/null | grep -e '^- ' -e '^Result'; echo "pack: floorplan check FAILED"; exit 1; }
+	@grep -q "^Result: floorplan checks met" $(PACK_DIR)/floorplan.md || { echo "pack: floorplan report has no passing result"; exit 1; }
+endif
 	touch $@
 	@echo "pack: done"
 

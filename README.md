@@ -41,7 +41,7 @@ run side by side, one core each.
 | `make unit-tests` | every `tb/unit/*/run.sh` against the model | yes |
 | `make top-short` | the short top-level cases through the pins | yes |
 | `make four-state` | the four-state reset run of the behavioural netlist in Icarus (case `reset_idle`), failing on any unknown or floating output after reset | yes |
-| `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers) with its cone-by-cone proof, and nextpnr packing | yes |
+| `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers) with its cone-by-cone proof, nextpnr packing, and the floorplan check of the packed design (every region within its fill limit and its EBR and multiplier sites) | yes |
 | `make netlist-proof` | the slower Yosys equivalence proof of the netlist step on the whole design (hours) | no |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |

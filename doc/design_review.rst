@@ -654,3 +654,143 @@ the clk_ctl end of the request path in reset and no word crosses. The case
        125 MHz, clk_ctl 62.5 MHz, four LOCK phases). ``rst_rx`` is released
        on edge 2 and the receiver on edge 11 or 12.
      - fixed
+
+Review of the gap restart
+-------------------------
+
+The change that restarts the sample index from the samples counted up to an
+ADC clock stop, and that moves the carrier frequency over a lost dwell, was
+reviewed against the requirements, *Time base* and *Context store and
+scheduler*. The following cases were worked through:
+
+* gaps just after a ratio window starts and just before it ends, a gap inside
+  a window, two gaps in one window, a gap right after the PLL lock, and a gap
+  that outlasts the first window
+* a ctl reset during a gap, during the return of the clock and during a
+  requested reload, and a ctl reset just after the release
+* loss of the PPS and of the 10 MHz before a gap, and a clock that returns at
+  another frequency within 0.1%
+* the crossing of the divided ADC clock into clk_ctl
+* the widths of the ratio, the product and the quotient for a 1 s gap
+* the shift-and-add of a lost dwell against every write-back path, at the
+  longest dwell and the largest carrier rate
+
+The divided clock crosses as one bit through the two-flop synchronizer that
+the crossing table lists, and every count built from it is kept in clk_ctl.
+Each level of the toggle lasts about 5 cycles, so each change is counted
+exactly once, and no multi-bit value crosses. At 0.1% on both clocks a window
+holds at most 13.45 million changes (24 bits hold 16.8 million) and 107.6
+million samples (27 bits hold 134.2 million). A 1 s gap extrapolates about
+62.5 million cycles, so the product stays below 2\ :sup:`53` of its 75 bits
+and the quotient, about 10\ :sup:`8`, fits the 48-bit index. The loss of a
+reference changes only the third source of the ratio. A clock that returns
+at another frequency within 0.1% of nominal moves a reload by at most 14
+samples, 0.2% of the 6,900 samples that it extrapolates after the return.
+
+A lost dwell's shift-and-add ends 13 cycles after its write-back is taken. The
+entry is read in S3 only after ``P_READY``, which takes two divider runs of
+14 cycles, and no other write-back is taken before then. A ctl reset stops
+the add together with the write-back, and a pool reset does not reach either.
+The product of the longest length (8,191) and
+the largest rate (2\ :sup:`31`) is below 2\ :sup:`44`, so the sign-extended
+rate does not overflow the 48-bit frequency, which wraps as the engine's
+does. No fault was found in these.
+
+Each fault below was shown with the time base testbench on a scenario of its
+own, whose releases were compared with the true index of the first sample
+after each hold, or with a top-level case. Track return was taken from
+``gap_return`` of the model at 45 dB-Hz with the 0.5 s limit. The reference
+of the time base testbench applies the same ratio rules as the RTL, so in rows
+G1 and G2 its ``index_load`` checks pass and the fault shows only against the
+true index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The first gap starts more than 67 ms after the PLL lock and ends after
+       the first window (2\ :sup:`26` cycles, 1.07 s). The end of the window
+       closes the count since the lock while the hold is still on, and the
+       window is not clean, so the reload takes the measured second, which
+       stays nominal until a trim or two anchors a second apart have been
+       measured. With the clocks of ``gap_drift`` (oscillator -250 ppm, ADC
+       +45 ppm, no 10 MHz, one PPS) a 1 s gap from 0.75 s restarts 29,511
+       samples low. With the 10 MHz and
+       the PPS present and the clocks at +20 and -20 ppm, the second PPS
+       falls in the gap and no trim has been measured yet, so the same gap
+       restarts 3,992 samples high. In the model no track returns from either
+       error. The study in *Track return after an ADC clock gap* gives -37
+       samples for this gap, because it applies the count since the lock.
+     - high
+     - Close the count since the lock at the end of the first window only
+       while the run goes on (``G_RUN``). A hold in progress then keeps the
+       count, which already holds the cycle of its last change, and its
+       release closes it. The bench reference (``early_at``) and *ADC clock
+       gaps* follow the same rule.
+     - None committed. A time base testbench scenario with the 1 s gap from
+       0.75 s gives ``index_load`` 177,985,278 against a true 178,014,789,
+       and 177,985,279 in the reference. The model gives no return within
+       0.5 s at -29,511 and at +3,992 samples, and 3.9 ms at -37.
+     - open
+   * - G2
+     - A reload finds no clean window and no usable count since the lock. This
+       happens for a gap within 67 ms of the lock, and for any reload after
+       the first release until a window ends clean, which is 2.15 s after the
+       lock once the first window holds a stop. The reload then takes the
+       measured second. Its clk_ctl cycles stay nominal for good with the
+       oscillator of ``gap_drift`` and no 10 MHz, because that oscillator lies
+       outside the window in which two anchors measure them. With those
+       clocks a 1 s gap from 40 ms restarts 28,332 samples low, and a 10 us
+       stop at 0.3 s followed by a 0.9 s gap from 1.2 s restarts 26,551
+       samples low. No track returns from either in the model. The run record holds that no
+       track can be in lock within 67 ms of the lock, but ``gap_short`` has
+       two tracks in lock at 35 ms.
+     - medium
+     - Restart the count at every release as well as at the lock, in a cycle
+       count of its own, and use it for any reload once it spans
+       2\ :sup:`22` cycles. Only a gap within 67 ms of the lock or of a
+       release then falls back to the second. That remainder has no fix from
+       the two clocks, because a count of 67 ms is already 1.2 ppm, 120
+       samples over 1 s, and it belongs in the known issues with its figure.
+     - None committed. Two time base testbench scenarios give
+       ``index_load`` 102,983,083 against a true 103,011,415 and
+       212,989,805 against a true 213,016,356. The first reload of the
+       second scenario, from the count since the lock, is 15 samples low.
+     - open
+   * - G3
+     - A ctl reset while the clock returns from a gap (the 4,096 steady
+       cycles and the reload after them) or during a requested reload clears
+       ``gap_step``, ``adc_hold`` and ``index_load``. The adc domain is
+       released with no reload, and ``adc_control`` sends the capture unit,
+       which reports that it is not running, ``index_load`` = 0 as after
+       configuration. The time base counts on from its old point, since it
+       sees no silence. The sample index therefore steps back by the whole
+       count since configuration, every track's next frame lies that far
+       ahead of the ring, and timestamps are wrong until the next anchor. The *Resets* table of *Time base* says that the index carries
+       on across a gap after a ctl reset, which holds only while the clock
+       stays stopped through the reset.
+     - high
+     - Reset ``gap_step``, ``adc_hold`` and ``index_load`` on loss of PLL
+       lock only, so that a ctl reset in a hold ends in the reload that the
+       hold was waiting for. The reference point and the reload arithmetic
+       already take no ctl reset, and the steady count restarts with the
+       reset, which only delays the release.
+     - None committed. ``clock_stop_3us`` with a ctl reset requested at
+       430 us, about 28 us after the clock returns, gives a snapshot at
+       stimulus word 69,796 with index 26,856, and the check reports ``the image's
+       index steps by -42862 samples over the clock gap``. With the reset at
+       520 us, after the release, the index restarts at 40,197 and the two
+       snapshots differ by 25 samples. Both runs also fail header time checks
+       that the case's host steps after a ctl reset do not model. In the time
+       base testbench a ctl reset 30 us after the clock returns from a 0.1 s
+       gap drops the hold with no ``valid_from`` and leaves ``index_load`` at
+       0. With the clock stopped through the reset the hold comes back 17
+       cycles later and the reload is 7 samples low, as without it.
+     - open

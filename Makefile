@@ -350,7 +350,7 @@ LOCKSTEP_SEEDS ?= 1 2 3
 lockstep:
 	@test -n "$(UNIT)" && test -n "$(REF)" || { echo "lockstep: give UNIT=sched|loop and REF=<commit>"; exit 1; }
 	bash tb/lockstep/run.sh $(UNIT) $(REF) --seeds "$(LOCKSTEP_SEEDS)" $(if $(CHANGED),--root $(CHANGED)) \
-	    $(if $(CYCLES),--cycles $(CYCLES))
+	    $(if $(CYCLES),--cycles $(CYCLES)) $(if $(COMMANDS_IN_SEARCH),--commands-in-search)
 
 # Planted faults that the lockstep bench must report
 lockstep-faults:

@@ -18,10 +18,12 @@ Give the unit and the reference commit::
 
 ``CHANGED`` compares the RTL of another working tree in place of this one.
 The stimulus then still comes from this tree. ``LOCKSTEP_SEEDS`` (``1 2 3``
-by default) and ``CYCLES`` set the random runs. The target is not part of
-``make test``. You can call ``tb/lockstep/run.sh`` directly with the same
-arguments (``--root``, ``--seeds``, ``--cycles``, ``--no-unit-bench``,
-``--no-random``). Results go to ``build/lockstep/<unit>/``.
+by default) and ``CYCLES`` set the random runs, and ``COMMANDS_IN_SEARCH=1``
+lets ``random_sched`` send commands to tracks under hand-off search (see
+Stimulus). The target is not part of ``make test``. You can call
+``tb/lockstep/run.sh`` directly with the same arguments (``--root``,
+``--seeds``, ``--cycles``, ``--no-unit-bench``, ``--no-random``,
+``--commands-in-search``). Results go to ``build/lockstep/<unit>/``.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,8 @@ changed unit is seen only through a reset in mid-traffic.
 A run passes when its summary line is present, at least one sample was
 compared, no sample differed, the simulation ended normally and, for the
 random runs, the traffic counts show results, write-backs and records (and
-telemetry for the loop processor). ``run.sh`` ends with ``<n> passed, <m>
+telemetry for the loop processor) and the bench saw no stall. A stall fails
+the run even where both units stopped alike. ``run.sh`` ends with ``<n> passed, <m>
 failed`` and a non-zero exit status on any failure.
 
 The units' own simulation checks (``$error`` in the RTL) do not stop a run.
@@ -131,10 +134,20 @@ seen on a mid-cycle edge, ``rst_ctl`` rises after the next shared edge,
 first shared edge at least four pool cycles after that.
 
 ``random_sched`` sends no command to a track between its acquisition result
-and its hand-off record, unless you give ``+commands_in_search``. Such a
-command waits for the search, and S0 selects the waiting command ahead of
-the search's own hand-off dwell, which the interlock then holds off in every
-cycle, so both wait until a reset. The README lists this as a known issue.
+and its hand-off record, unless you give ``--commands-in-search`` (the plusarg
+``+commands_in_search``). Such a command waits for the search. Every command
+must end, or be discarded by a ctl reset, within 3.03 million pool cycles of
+its offer, which is one hand-off search of the bench (3 million cycles) and
+its longest acquisition. A command still waiting then, or a command port that
+refuses a command for as long, ends the run with a ``random sched: STALLED``
+line, and so does a ``CMD_DONE`` whose tag no command waits for. The progress
+lines and the closing line give the longest wait seen.
+
+Commands to searching tracks make the scheduler of commit ``1014b10`` and
+earlier stop, because a waiting command was selected again every four
+cycles and held off the search's own dwell. Compare such runs with a
+reference that parks waiting commands, or the two units part at the first
+stall of the reference.
 
 Planted faults
 --------------

@@ -94,6 +94,10 @@ FAULTS = [
      "  elsif search.release & !done_in_pipe() & !interlocked(search.track) then\n",
      "  elsif (search.release | search.state = FLIGHT) & !done_in_pipe() & !interlocked(search.track) then\n",
      "hand-off dwells belong to their search"),
+    ("scheduler_pipeline", "parked command not taken up by a write-back",
+     "  case WRITEBACK:\n    return true;\n",
+     "  case WRITEBACK:\n    return false;\n",
+     "the scheduler can drain"),
 ]
 
 

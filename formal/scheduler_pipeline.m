@@ -103,6 +103,7 @@ type
   command_t: record
     valid: boolean;
     taken: boolean;
+    parked: boolean;
     kind: kind_t;
     track: track_t;
   end;
@@ -196,6 +197,7 @@ procedure clear_command();
 begin
   command.valid := false;
   command.taken := false;
+  command.parked := false;
   undefine command.kind;
   undefine command.track;
 end;
@@ -340,6 +342,25 @@ begin
   if op_holds_handoff(s2, t) then count := count + 1; end;
   if op_holds_handoff(s3, t) then count := count + 1; end;
   return count;
+end;
+
+-- Every change of a track's owner or activity is an S3 write of its entry
+function writes_track(op: op_t; t: track_t): boolean;
+begin
+  if !op.valid then
+    return false;
+  end;
+  if op.track != t then
+    return false;
+  end;
+  switch op.kind
+  case WRITEBACK:
+    return true;
+  case HANDOFF_ISSUE, HANDOFF_DONE:
+    return false;
+  else
+    return op.apply;
+  end;
 end;
 
 function dwell_of_search(job: job_t): boolean;
@@ -500,7 +521,8 @@ begin
     selected.mode := search.confirmed ? TRACK : ACQUIRE;
     selected.from_handoff := true;
     clear_search();
-  elsif command.valid & !command.taken & !interlocked(command.track) then
+  elsif command.valid & !command.taken & (!command.parked | writes_track(s3, command.track))
+        & !interlocked(command.track) then
     selected.valid := true;
     selected.kind := COMMAND;
     selected.track := command.track;
@@ -687,6 +709,7 @@ begin
         clear_command();
       else
         command.taken := false;
+        command.parked := true;
       end;
     case ISSUE:
       if s3.apply then
@@ -735,6 +758,11 @@ begin
     end;
   end;
 
+  -- Take up a parked command once S3 has written its track
+  if command.valid & command.parked & writes_track(s3, command.track) then
+    command.parked := false;
+  end;
+
   -- Advance the pipeline
   s3 := decided;
   s2 := read;
@@ -760,6 +788,7 @@ ruleset k: kind_t; t: track_t do
   begin
     command.valid := true;
     command.taken := false;
+    command.parked := false;
     command.kind := k;
     command.track := t;
     if k != PREDICT then

@@ -590,8 +590,18 @@ free. A full queue makes the register bridge return a busy status.
      - waits
 
 A command can wait for up to one acquisition and its hand-off (about
-0.72 s) if its track is being searched. A cancel is applied exactly once, because it leaves the
-queue in the cycle that applies it.
+0.72 s) if its track is being searched. A cancel is applied exactly once,
+because it leaves the queue in the cycle that applies it.
+
+A command that finds its track in flight passes the pipeline without effect
+and is parked. S0 selects it again only in a cycle in which S3 writes that
+track's entry. Every change of owner is such a write, so the command's S1
+reads the new owner, and the command is applied in its first pass after the
+track returns to the store. Parking keeps a waiting command out of the
+pipeline. Selected again after every pass, it would hold its track in S1 or
+S2 in two of every four cycles, and two such commands to tracks under
+hand-off search would keep both searches' dwells out of S0 until a reset,
+because commands come before hand-off issues.
 
 Generations and resets
 ----------------------
@@ -668,7 +678,7 @@ The pipeline takes one operation per ctl cycle through four stages.
      - Picks one operation in the priority order reclaim, result,
        hand-off done, acquisition result, write-back, command, tracking
        issue, hand-off issue, acquisition issue, and skips any whose track is
-       in S1 or S2.
+       in S1 or S2 and any parked command (see Host commands).
        Reads the job table, ``POOL_IDLE``, the command queue and the ready
        scanner.
    * - S1 read
@@ -1022,13 +1032,13 @@ belongs to the search that waits for it.
    * - Scheduler pipeline
      - 2 tracks, 1 tracking engine bank, 1 acquisition group, 1 hand-off
        search, 1 command slot, 1 reset of either domain, 1 cancel or retask
-     - 2,251,330
-     - 163 s
+     - 2,951,112
+     - 140 s
 
 Both models pass. Each of them fails when a protocol fault is planted in a
 copy, such as dropping the generation check, the same-track interlock or
 the hand-off done, or releasing a hand-off entry while its dwell runs
-(``python3 formal/run_models.py --faults`` plants nineteen and must catch
+(``python3 formal/run_models.py --faults`` plants twenty and must catch
 every one).
 
 The pipeline model compares a claimed beat with the current generation. The
@@ -1045,9 +1055,12 @@ The models leave the following out, to keep each run under five minutes:
   entries the model reached 16.8 million states and did not finish its
   progress check in 15 minutes.
 * The command queue has one slot, so reordering between tracks is not
-  checked. One ``CANCEL`` is allowed per run in the message model, and one
-  ``CANCEL`` or ``RETASK`` in the pipeline model, because unlimited retasks
-  triple the pipeline model's states.
+  checked, and the model cannot show two waiting commands holding a
+  hand-off dwell out of S0. It parks a command as the RTL does, and its
+  progress check shows that a parked command is always taken up again. One
+  ``CANCEL`` is allowed per run in the message model, and one ``CANCEL`` or
+  ``RETASK`` in the pipeline model, because unlimited retasks triple the
+  pipeline model's states.
 * The pipeline model allows one reset, and ``NARROW`` issues as ``TRACK``.
 * The hand-off search has no arithmetic, ring wait or shared controller. A
   search can ask for any number of dwells, withdraw an offered dwell, end at

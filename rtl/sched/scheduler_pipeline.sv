@@ -335,6 +335,7 @@ module scheduler_pipeline
 
   logic [3:0]     command_held;
   logic [3:0]     command_taken;
+  logic [3:0]     command_parked;
   logic [3:0]     command_prepared;
   logic [7:0]     command_tags [4];
   logic [5:0]     command_tracks [4];
@@ -422,6 +423,13 @@ module scheduler_pipeline
           command_first[k] <= 1'b0;
     end
 
+  // Park a command that found its track in flight until S3 writes that track
+  // A command retried every four cycles would hold its track in S1 or S2 half
+  // the time, and two of them can then keep a waiting hand-off dwell out of
+  // S0 for good. Every change of owner is an S3 write, so the command is taken
+  // up again in the cycle of that write, and its S1 reads the new entry.
+  logic [3:0] command_unparked;
+
   // Pick any command whose track is free, since tracks may overtake each other
   logic       command_eligible;
   logic [1:0] command_pick;
@@ -430,7 +438,7 @@ module scheduler_pipeline
     command_eligible = 1'b0;
     command_pick     = '0;
     for (int k = 3; k >= 0; k--)
-      if (command_held[k] && command_first[k] && !command_taken[k] && command_prepared[k]
+      if (command_held[k] && command_first[k] && !command_taken[k] && command_prepared[k] && command_unparked[k]
           && !interlocked(command_tracks[k])) begin
         command_eligible = 1'b1;
         command_pick     = 2'(k);
@@ -439,9 +447,10 @@ module scheduler_pipeline
 
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
-      command_held  <= '0;
-      command_taken <= '0;
-      next_tag      <= '0;
+      command_held   <= '0;
+      command_taken  <= '0;
+      command_parked <= '0;
+      next_tag       <= '0;
       prepare_busy    <= 1'b0;
       prepare_waiting <= 1'b0;
     end else begin
@@ -450,8 +459,11 @@ module scheduler_pipeline
 
       if (selected.valid && selected.kind == OP_COMMAND)
         command_taken[selected.command_index] <= 1'b1;
-      if (command_release)
-        command_taken[s3.command_index] <= 1'b0;
+      command_parked <= command_parked & ~command_unparked;
+      if (command_release) begin
+        command_taken[s3.command_index]  <= 1'b0;
+        command_parked[s3.command_index] <= 1'b1;
+      end
       if (command_pop)
         command_held[command_pop_index] <= 1'b0;
       if (prepare_done) begin
@@ -463,6 +475,7 @@ module scheduler_pipeline
       if (command_push && free_command_found) begin
         command_held[free_command]     <= 1'b1;
         command_taken[free_command]    <= 1'b0;
+        command_parked[free_command]   <= 1'b0;
         command_prepared[free_command] <= command.command != COMMAND_RETASK;
         command_tags[free_command]     <= next_tag;
         command_bodies[free_command]   <= command;
@@ -1307,6 +1320,15 @@ module scheduler_pipeline
     if (state_write)
       track_states[s3.track] <= state_written;
 
+  // Take up parked commands of the track that S3 writes
+  logic track_written;
+
+  assign track_written = state_write || command_cancel;
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      command_unparked[k] = !command_parked[k] || (track_written && s3.track == command_tracks[k]);
+
   always_ff @(posedge clk_ctl)
     if (s3_write && s3.kind == OP_WRITEBACK)
       epoch_frames[s3.track] <= s3_writeback.fields.frame[31:0];
@@ -1489,30 +1511,36 @@ module scheduler_pipeline
     end
 
   // One owner per track
+  // Skip a track that the sweep has not reached or whose reclaim is still in
+  // S1 to S3, because the sweep start has already freed its job.
   always @(posedge clk_ctl)
-    if (!rst_ctl && !sweep_active)
-      for (int t = 0; t < TRACKS; t++) begin
-        int holders;
-        holders = 0;
-        for (int k = 0; k < TRACK_SLOTS; k++)
-          if (track_slot_busy[k] && track_slot_track[k] == 6'(t)) begin
-            if (!track_slot_handoff[k])
+    if (!rst_ctl)
+      for (int t = 0; t < TRACKS; t++)
+        if (!(sweep_active && t >= int'(sweep_track))
+            && !(s1.valid && s1.kind == OP_RECLAIM && s1.track == 6'(t))
+            && !(s2.valid && s2.kind == OP_RECLAIM && s2.track == 6'(t))
+            && !(s3.valid && s3.kind == OP_RECLAIM && s3.track == 6'(t))) begin
+          int holders;
+          holders = 0;
+          for (int k = 0; k < TRACK_SLOTS; k++)
+            if (track_slot_busy[k] && track_slot_track[k] == 6'(t)) begin
+              if (!track_slot_handoff[k])
+                holders++;
+              else if (!(track_active[t] && track_states[t].owner == OWNER_LOOP))
+                $error("scheduler: track %0d has a hand-off dwell but the table says owner %0d at %0t", t,
+                       track_states[t].owner, $time);
+            end
+          for (int k = 0; k < GROUP_SLOTS; k++)
+            if (group_busy[k] && group_track[k] == 6'(t))
               holders++;
-            else if (!(track_active[t] && track_states[t].owner == OWNER_LOOP))
-              $error("scheduler: track %0d has a hand-off dwell but the table says owner %0d at %0t", t,
-                     track_states[t].owner, $time);
-          end
-        for (int k = 0; k < GROUP_SLOTS; k++)
-          if (group_busy[k] && group_track[k] == 6'(t))
-            holders++;
-        if (holders > 1)
-          $error("scheduler: track %0d held by %0d jobs at %0t", t, holders, $time);
-        if (holders == 1 && !(track_active[t] && track_states[t].owner == OWNER_JOB))
-          $error("scheduler: track %0d has a job but the table says owner %0d at %0t", t, track_states[t].owner,
-                 $time);
-        if (holders == 0 && track_active[t] && track_states[t].owner == OWNER_JOB && !sweep_start)
-          $error("scheduler: track %0d owned by a job that no slot holds at %0t", t, $time);
-      end
+          if (holders > 1)
+            $error("scheduler: track %0d held by %0d jobs at %0t", t, holders, $time);
+          if (holders == 1 && !(track_active[t] && track_states[t].owner == OWNER_JOB))
+            $error("scheduler: track %0d has a job but the table says owner %0d at %0t", t, track_states[t].owner,
+                   $time);
+          if (holders == 0 && track_active[t] && track_states[t].owner == OWNER_JOB && !sweep_start)
+            $error("scheduler: track %0d owned by a job that no slot holds at %0t", t, $time);
+        end
   // synthesis translate_on
 
   logic unused;

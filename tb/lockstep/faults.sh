@@ -14,7 +14,7 @@ mkdir -p "$work"
 # name | unit | file | text as committed | planted text
 faults=(
   "abort_late|sched|rtl/sched/scheduler.sv|  assign pool_job_abort  = ctl_reset_at_pool;|  always_ff @(posedge clk_pool) pool_job_abort <= ctl_reset_at_pool;"
-  "context_select|sched|rtl/sched/scheduler_pipeline.sv|  assign written_context = s3.kind == OP_WRITEBACK ? s3_writeback.fields : predict_context;|  assign written_context = s3.kind != OP_WRITEBACK ? s3_writeback.fields : predict_context;"
+  "context_select|sched|rtl/sched/scheduler_pipeline.sv|      written_context[k] = s3_writeback_block[k / 36] ? s3_writeback.fields[k] : predict_context[k];|      written_context[k] = !s3_writeback_block[k / 36] ? s3_writeback.fields[k] : predict_context[k];"
   "epoch_select|sched|rtl/sched/scheduler_pipeline.sv|      external_data <= epoch_selected ? epoch_held : state_read;|      external_data <= !epoch_selected ? epoch_held : state_read;"
   "new_port|sched|rtl/sched/scheduler.sv|    output logic                  queue_overflow|    output logic                  queue_overflow,\n    output logic                  spare_status"
   "last_late|loop|rtl/loop/loop_processor.sv|  assign measurement_last = measurement_count == 4'd15;|  always_ff @(posedge clk_ctl) measurement_last <= measurement_count == 4'd15;"

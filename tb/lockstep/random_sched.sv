@@ -478,10 +478,8 @@ module random_sched;
   int     read_wait = 0;
 
   // Tracks that may be in a hand-off search, from their acquisition result to their record
-  // A command to such a track waits for the search, and the scheduler then
-  // selects the waiting command ahead of the search's own dwells, so neither
-  // moves until a reset. Commands go only to other tracks unless
-  // +commands_in_search is given.
+  // A command to such a track waits for the search. Commands go only to other
+  // tracks unless +commands_in_search is given.
   localparam longint SEARCH_CYCLES = 3_000_000;
 
   bit     searching [TRACKS];
@@ -565,7 +563,80 @@ module random_sched;
   end
 
   // ------------------------------------------------------------------
+  // Progress: every command must finish, or be discarded by a ctl reset,
+  // within one acquisition of this bench and one hand-off search of its offer
+
+  localparam longint COMMAND_WAIT_LIMIT = SEARCH_CYCLES + 30_000;
+
+  bit         command_waiting [256];
+  longint     command_since [256];
+  logic [5:0] command_track [256];
+  logic [7:0] accepted_tag = '0;
+  longint     offered_since = 0;
+  longint     longest_wait = 0;
+  bit         bench_failed = 1'b0;
+
+  initial
+    for (int k = 0; k < 256; k++)
+      command_waiting[k] = 1'b0;
+
+  always @(posedge clk_ctl) begin
+    if (rst_ctl) begin
+      for (int k = 0; k < 256; k++)
+        command_waiting[k] = 1'b0;
+      accepted_tag = '0;
+    end else begin
+      if (command_done_valid) begin
+        if (!command_waiting[command_done_tag]) begin
+          $display("random sched: ERROR, done for tag %0d, which no command waits for, at %0d pool cycles",
+                   command_done_tag, cycle);
+          bench_failed = 1'b1;
+        end
+        if (cycle - command_since[command_done_tag] > longest_wait)
+          longest_wait = cycle - command_since[command_done_tag];
+        command_waiting[command_done_tag] = 1'b0;
+      end
+      if (command_valid && command_ready) begin
+        command_waiting[accepted_tag] = 1'b1;
+        command_since[accepted_tag]   = offered_since;
+        command_track[accepted_tag]   = command.track;
+        accepted_tag++;
+      end
+    end
+    if (!command_valid || command_ready)
+      offered_since = cycle;
+  end
+
+  // Look for a command that has waited too long, now and then
+  always @(posedge clk_ctl)
+    if (cycle % 4096 == 0) begin
+      for (int k = 0; k < 256; k++)
+        if (!bench_failed && command_waiting[k] && cycle - command_since[k] > COMMAND_WAIT_LIMIT) begin
+          $display("random sched: STALLED, command tag %0d to track %0d has waited %0d pool cycles at %0d", k,
+                   command_track[k], cycle - command_since[k], cycle);
+          bench_failed = 1'b1;
+        end
+      if (!bench_failed && command_valid && !command_ready && cycle - offered_since > COMMAND_WAIT_LIMIT) begin
+        $display("random sched: STALLED, the command port has refused a command for %0d pool cycles at %0d",
+                 cycle - offered_since, cycle);
+        bench_failed = 1'b1;
+      end
+
+      // End the run at the first failure
+      if (bench_failed) begin
+        report_counts();
+        $finish;
+      end
+    end
+
+  // ------------------------------------------------------------------
   // Run
+
+  function automatic void report_counts();
+    $display("random sched: %0d pool cycles, %0d commands, %0d acquisitions, %0d dwells, %0d beats, %0d write-backs, %0d records, %0d pool and %0d ctl resets, generation %0d, longest command wait %0d",
+             cycle, commands, acquisitions, track_jobs, beats, writebacks, records, pool_resets, ctl_resets,
+             generation, longest_wait);
+  endfunction
 
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
@@ -583,13 +654,11 @@ module random_sched;
     rst_pool <= 1'b0;
     while (cycle < cycles) begin
       repeat (cycles - cycle < 1_000_000 ? int'(cycles - cycle) : 1_000_000) @(posedge clk_pool);
-      $display("random sched: %0d pool cycles, %0d commands, %0d acquisitions, %0d dwells, %0d beats, %0d write-backs, %0d records, %0d pool and %0d ctl resets, generation %0d",
-               cycle, commands, acquisitions, track_jobs, beats, writebacks, records, pool_resets, ctl_resets,
-               generation);
+      report_counts();
     end
-    $display("random sched: done, seed %0d, %0d pool cycles, %0d commands, %0d acquisitions, %0d dwells, %0d beats, %0d write-backs, %0d records, %0d reads, %0d pool resets, %0d ctl resets, %0d commands held back",
+    $display("random sched: done, seed %0d, %0d pool cycles, %0d commands, %0d acquisitions, %0d dwells, %0d beats, %0d write-backs, %0d records, %0d reads, %0d pool resets, %0d ctl resets, %0d commands held back, longest command wait %0d pool cycles",
              seed, cycle, commands, acquisitions, track_jobs, beats, writebacks, records, reads, pool_resets,
-             ctl_resets, skipped_commands);
+             ctl_resets, skipped_commands, longest_wait);
     $finish;
   end
 

@@ -5,7 +5,7 @@ set -uo pipefail
 
 usage() {
   echo "usage: tb/lockstep/run.sh sched|loop <reference-commit> [--root <tree>] [--seeds \"1 2 3\"] [--cycles <n>]"
-  echo "       [--no-unit-bench] [--no-random] [--jobs <n>] [--work-name <folder>]"
+  echo "       [--no-unit-bench] [--no-random] [--commands-in-search] [--jobs <n>] [--work-name <folder>]"
   exit 2
 }
 
@@ -21,6 +21,7 @@ seeds="1 2 3"
 cycles=""
 unit_bench=1
 random_bench=1
+random_options=""
 jobs=3
 work_name=""
 while [ $# -gt 0 ]; do
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
     --cycles) cycles=$2; shift 2 ;;
     --no-unit-bench) unit_bench=0; shift ;;
     --no-random) random_bench=0; shift ;;
+    --commands-in-search) random_options="+commands_in_search"; shift ;;
     --jobs) jobs=$2; shift 2 ;;
     --work-name) work_name=$2; shift 2 ;;
     *) usage ;;
@@ -62,6 +64,7 @@ case "$unit" in
     ;;
   *) usage ;;
 esac
+[ -z "$random_options" ] || [ "$unit" = sched ] || usage
 
 work="$bench_root/build/lockstep/${work_name:-$unit}"
 rm -rf "$work"
@@ -115,6 +118,16 @@ judge() {
   if [ -z "$summary" ]; then
     tail -n 5 "$log"
     echo "lockstep: FAIL $name, no lockstep summary (exit $status, log $log)"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # A bench that saw its traffic stop fails whatever the comparison says
+  local stalled
+  stalled=$(grep -E '^random [a-z]+: (STALLED|ERROR)' "$log" | head -n 1)
+  if [ -n "$stalled" ]; then
+    echo "$stalled"
+    echo "lockstep: FAIL $name, the unit stopped moving (log $log)"
     failed=$((failed + 1))
     return
   fi
@@ -221,8 +234,8 @@ fi
 if [ "$random_bench" -eq 1 ]; then
   if build "$random_top" "$here/$random_top.sv"; then
     for seed in $seeds; do
-      echo "lockstep: random traffic, seed $seed, $cycles cycles"
-      side_by_side bash -c "start=\$(date +%s); timeout 900 '$work/$random_top/$random_top' +seed=$seed +cycles=$cycles +verilator+error+limit+1000000 > '$work/random_$seed.log' 2>&1; echo \$? > '$work/random_$seed.status'; echo \"lockstep: seed $seed took \$((\$(date +%s) - start)) s\""
+      echo "lockstep: random traffic, seed $seed, $cycles cycles${random_options:+, $random_options}"
+      side_by_side bash -c "start=\$(date +%s); timeout 900 '$work/$random_top/$random_top' +seed=$seed +cycles=$cycles $random_options +verilator+error+limit+1000000 > '$work/random_$seed.log' 2>&1; echo \$? > '$work/random_$seed.status'; echo \"lockstep: seed $seed took \$((\$(date +%s) - start)) s\""
     done
     wait
     running=0

@@ -48,7 +48,7 @@ run side by side, one core each.
 | `make -j4 pnr SEEDS="1 2 3 4"` | place and route in one run per seed with the floorplan of `scripts/floorplan.py` (static placer, router1, no allow-fail option), then the timing, hold, clock target, global clock, crossing and floorplan checks and placement pictures | no |
 | `make pnr-ooc UNIT=engine FREQ=167` | one unit out of context; `CLOCKS="clk_pool=167 clk_ctl=83"` gives several clocks | no |
 | `make full-runs` | the full-length top-level cases (48 tracks with four cold searches) | no |
-| `make lockstep UNIT=sched REF=<commit>` | the scheduler or the loop processor (`UNIT=loop`) beside its RTL at a reference commit, every output compared in every cycle under the unit bench and random traffic; `CHANGED=<tree>` compares another working tree | no |
+| `make lockstep UNIT=sched REF=<commit>` | the scheduler or the loop processor (`UNIT=loop`) beside its RTL at a reference commit, every output compared in every cycle under the unit bench and random traffic; `CHANGED=<tree>` compares another working tree, and `COMMANDS_IN_SEARCH=1` also sends commands to tracks under hand-off search; a random run fails when a command has not ended within 3.03 million pool cycles | no |
 | `make lockstep-faults` | plants seven faults in copies of the scheduler and the loop processor and checks that the lockstep bench reports each | no |
 | `make model` | Murphi models of the context protocol and scheduler pipeline, hand-off search included (needs rumur) | no |
 | `make release` | every full-size result from a clean checkout: netlist proof, four seeds, checks, bitstream | no |
@@ -311,24 +311,3 @@ closing lines, so any new failure in them still fails CI.
     that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
-17. **Command to a track in its hand-off search.** A command to a track whose
-    hand-off search is under way waits, as *Host commands* of the scheduler
-    specification allows, but S0 selects it again as soon as S3 releases it.
-    The track is then in S1 or S2 whenever the search's hand-off dwell could
-    be selected, so the interlock holds the dwell off, the search stays at
-    `L_OFFER` and the command never applies until a reset. With
-    `+commands_in_search`, seed 1 of `random_sched` stops moving at 7.0
-    million pool cycles on an acquire command and stays stopped until its
-    next ctl reset, more than 2 million cycles later. By default the bench
-    sends no command to a track between its acquisition result and its
-    record. The directed cases `*_in_handoff_search` of the scheduler bench
-    (one command, or a retask and a cancel, to a searching track beside four
-    tracks) pass, because the waiting command leaves the track free in one
-    cycle of every four and the hand-off dwell is selected then, so the
-    lock-up needs more than one command or other traffic in that cycle. The pipeline's owner check
-    (`owned by a job that no slot holds`) also fires for one cycle on a
-    track near the end of the reclaim sweep after a pool reset (track 61,
-    seed 3, three times in 20 million pool cycles). The check is skipped
-    only while the sweep is active, and the sweep ends when it selects track
-    63, while the reclaims of the last tracks are still in S1 to S3. The
-    track shows owner `STORE` in the next cycle.

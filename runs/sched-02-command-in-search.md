@@ -1,5 +1,9 @@
 # Scheduler 02: commands to a track under hand-off search
 
+The commits named in this record were made on a working branch. Commit
+1014b10 holds the scheduler of commit eb9365f, and the fix reaches main as
+commit bc5df3d.
+
 With `+commands_in_search`, `random_sched` sends host commands to tracks
 whose hand-off search is under way. On commit 1014b10 the scheduler then
 stopped moving until the next reset, and the pipeline's owner check fired

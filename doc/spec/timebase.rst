@@ -334,3 +334,89 @@ Port                       Dir   Clock      Use
 ``time_seconds``,          out   clk_ctl    current time for status packets and register
 ``time_ticks``                              responses
 =========================  ====  =========  ===================================================
+
+Unit testbench
+--------------
+
+``tb/unit/timebase/run.sh`` drives ``timebase`` and ``pps_output`` through
+their ports at full size and plays each scenario of
+``tests/cases/timebase``. A clock driver places every edge of the 10 MHz and
+of the divided ADC clock from the scenario's offsets, and stops or restarts
+the ADC clock where the scenario says. ``reference.py`` follows the rules of
+this section step by step and gives every output the value that it must hold
+between transitions. ``run.sh`` runs every scenario, or those named with
+``--case`` (``tb/unit/timebase/run.sh --case gap --case gap_drift``).
+
+Each reload is checked twice. The first check applies the reload rule of
+`ADC clock gaps`_ with the ratio that the rule selects, so it passes a reload
+whose ratio source is wrong. The second check holds ``index_load`` to the true
+index, which the testbench takes from the simulated clocks. The true index
+starts at the reload's reference point and runs on at the simulated rate of
+the ADC clock up to the release cycle, as if the clock had not stopped. The
+point is one of the following:
+
+* an anchor, with its index at the PPS edge, so the anchor path counts as
+  error
+* the end of the PLL lock reset, with index 0
+* the previous release in the trace, with the ``index_load`` of that release,
+  so an error is counted only by the reload that makes it
+
+The reload must lie within 36 samples of the true index. This is the error
+of a correct reload over a 1 s gap through the pins: up to 26 samples of
+fixed part, 2 at the ends of the count and 8 from the window. It is 0.37 of a
+half-chip (97.75 samples), and the model returns every track within 3.9 ms of
+gaps restarted up to 37 samples off (*Track return after an ADC clock gap*). In this
+testbench the fixed part is the anchor path alone, 5 cycles or 8 samples.
+The largest ratio error among the scenarios comes from the count since the
+lock over 0.75 s, extrapolated over 1 s, which is 11 samples, so a correct
+reload lands within 21 samples of the true index. A ratio taken from the
+nominal second with the drifting clocks is off by tens of thousands of
+samples.
+
+A ``clk_ctl`` reset during a hold or a requested reload must leave
+``adc_hold`` asserted, and the hold must end in one release with its
+``valid_from_frame``. The release may come at the cycle that the reload had
+already fixed, or 4,096 + 215 cycles after the reset, when the steady count
+has started again.
+
+==============================  ======  ==================================================
+Scenario                        Time    Content
+==============================  ======  ==================================================
+``anchors``                     4.4 s   tap rule, second numbering, ``second_set``, current
+                                        time, conversions, ``pps_out``
+``catch_up``                    8.5 s   refused PPS edges off the second, then a PPS loss
+                                        with synthetic anchors that catch up one and two
+                                        seconds
+``holdover``                    6.7 s   synthetic anchors, the samples-per-second window
+                                        at both ends, a PPS 0.3 s late that replaces its
+                                        synthetic anchor under ``second_set``
+``reference``                   6.4 s   10 MHz loss and return, trim, holdover on the
+                                        10 MHz alone and on both references
+``resets``                      6.5 s   ctl reset without a tap write, a tap write in the
+                                        first cycle after a ctl reset, pool reset, reloads
+                                        by request, loss of PLL lock
+``reload_race``                 3.9 s   reload request while a synthetic anchor is made
+``short_stop``                  4.4 s   ADC clock stops of 15 ns (not seen), 65 ns and
+                                        1 us
+``wrap``                        4.4 s   reload just below the 48-bit wrap, anchors across
+                                        it
+``gap``                         5.4 s   0.9 s gap with holdover, reload at the window
+                                        ratio, reload by request
+``gap_drift``                   3.5 s   oscillator -250 ppm, ADC +45 ppm, no 10 MHz, one
+                                        PPS: a 10 us stop 35 ms after the anchor, a 0.95 s
+                                        gap after a clean window, a request
+``gap_early``                   1.5 s   clocks of ``gap_drift``, a 0.2 s gap 0.8 s after
+                                        the lock at the ratio since the lock, a request
+``gap_window_end``              1.85 s  clocks of ``gap_drift``, a 1 s gap from 0.75 s
+                                        that outlasts the first window
+``gap_window_end_referenced``   1.85 s  oscillator +20 ppm, ADC -20 ppm, 10 MHz present,
+                                        the same gap with the second PPS in it, before a
+                                        trim is measured
+``gap_second_reload``           2.2 s   clocks of ``gap_drift``, a 10 us stop at 0.3 s,
+                                        then a 0.9 s gap from 1.2 s, before any clean
+                                        window
+``gap_reset_return``            0.25 s  clocks of ``gap_drift``, a ctl reset 30 us after
+                                        the clock returns from a 0.1 s gap
+``gap_reset_request``           0.2 s   clocks of ``gap_drift``, a ctl reset 100 cycles
+                                        after a reload request
+==============================  ======  ==================================================

@@ -47,6 +47,9 @@ LOAD_STABLE = 74
 ANNOUNCE_LATE = 16
 ANNOUNCE_TOLERANCE = 3
 
+# Largest distance of a reload from the true index, in samples
+TRUE_INDEX_TOLERANCE = 36
+
 FLAG_NAMES = ("holdover", "reference_lost", "pps_lost", "unanchored", "tap_not_set")
 
 
@@ -188,6 +191,8 @@ class Reference:
         self.gap_count = 0
         self.index_load = 0
         self.reference_point = (RESET_END, 0, self.truth(RESET_END))
+        self.point_origin = ("lock", RESET_END, 0)
+        self.held_through_reset = None
         self.stop_point = None
         self.window_origin = RESET_END
         self.released_since_origin = False
@@ -250,7 +255,7 @@ class Reference:
 
     # Resets
 
-    def reset_ctl_state(self, cycle: int) -> None:
+    def reset_ctl_state(self, cycle: int, keep_hold: bool = False) -> None:
         self.tap_not_set = True
         self.have_anchor = False
         self.heard_any = False
@@ -273,7 +278,13 @@ class Reference:
         self.boundaries = 0
         self.last_boundary = None
         self.adc_present = False
-        self.gap = "run"
+        # a hold runs on through a ctl reset and ends in a reload once the clock is steady again
+        if keep_hold and self.gap != "run":
+            self.held_through_reset = (cycle, self.release_due)
+            self.gap = "hold"
+        else:
+            self.gap = "run"
+            self.level("adc_hold", cycle, EXACT, 0)
         self.release_due = None
         self.gap_count = 0
         self.pps_tap = 0
@@ -283,7 +294,6 @@ class Reference:
         self.level("trim", cycle, EXACT, NOMINAL_CYCLES)
         self.level("pps_phase", cycle, EXACT, 0)
         self.level("gaps", cycle, EXACT, 0)
-        self.level("adc_hold", cycle, EXACT, 0)
         self.level("adc_clock_present", cycle, EXACT, 0)
         self.level("anchor_ready", cycle, EXACT, 0)
 
@@ -390,6 +400,7 @@ class Reference:
                 self.log.append(f"reference point {index} at cycle {cycle} comes after the reload latch, kept out")
                 return
         self.reference_point = (point_cycle, index, self.truth(point_cycle))
+        self.point_origin = ("anchor", point_cycle - ANCHOR_PATH, index)
 
     def begin_reload(self, cycle: int, reason: str) -> None:
         self.gap = "return"
@@ -462,17 +473,27 @@ class Reference:
         load = (reference_index + counted + (cycle - span_from) * scale[0] // scale[1]) & MASK48
         reason, since = self.release_reason
         spread = RETURN_TOLERANCE if reason == "gap" else 0
+        low, high = since + RELEASE_AHEAD - spread, since + RELEASE_AHEAD + RELEASE_LATE + spread
+        hold_end = (cycle, RELEASE_LATE)
+        if self.held_through_reset is not None:
+            # a reload already under way when the ctl reset came may keep its own release cycle
+            reset_cycle, due = self.held_through_reset
+            reason = f"{reason} after the ctl reset at cycle {reset_cycle}"
+            if due is not None:
+                low = min(low, due - RETURN_TOLERANCE)
+            hold_end = ((low + high) // 2, (high - low + 1) // 2)
+            self.held_through_reset = None
         self.expected.releases.append({
-            "reason": reason, "after": since, "low": since + RELEASE_AHEAD - spread,
-            "high": since + RELEASE_AHEAD + RELEASE_LATE + spread, "reference_cycle": reference_cycle,
+            "reason": reason, "after": since, "low": low, "high": high, "reference_cycle": reference_cycle,
             "reference_index": reference_index, "counted": counted, "span_from": span_from,
-            "samples": scale[0], "cycles": scale[1], "tolerance": tolerance})
+            "samples": scale[0], "cycles": scale[1], "tolerance": tolerance, "point": self.point_origin})
         self.log.append(f"release after {reason} at about cycle {cycle}: reference {reference_index} at cycle "
                         f"{reference_cycle}, {counted} samples counted to cycle {span_from}, {scale[0]} samples in "
                         f"{scale[1]} cycles after it, index {load}")
         self.index_load = load
         self.index_truth = (cycle, load)
         self.reference_point = (cycle, load, load)
+        self.point_origin = ("release", cycle, load)
         self.stop_point = None
         self.released_since_origin = True
         for stretch in self.dirty:
@@ -480,7 +501,7 @@ class Reference:
                 stretch[1] = cycle
         self.gap = "run"
         self.release_due = None
-        self.level("adc_hold", cycle, RELEASE_LATE, 0)
+        self.level("adc_hold", *hold_end, 0)
 
     # PPS output
 
@@ -685,13 +706,14 @@ class Reference:
                 self.event(cycle, "rst_unlocked", 1)
                 self.event(cycle + length, "rst_unlocked", 0)
                 self.reference_point = (cycle + length, 0, self.truth(cycle + length))
+                self.point_origin = ("lock", cycle + length, 0)
                 self.window_origin = cycle + length
                 self.released_since_origin = False
                 self.dirty = []
             self.dirty.append([cycle, cycle + length])
             self.event(cycle, "rst_ctl", 1)
             self.event(cycle + length, "rst_ctl", 0)
-            self.reset_ctl_state(cycle)
+            self.reset_ctl_state(cycle, keep_hold=domain == "ctl")
             self.expected.ctl_resets.append(cycle)
             self.advance(cycle + length)
             self.end_ctl_reset(cycle + length)

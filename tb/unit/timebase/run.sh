@@ -8,12 +8,12 @@ work="$root/build/tb-units/timebase"
 rtl="$root/rtl"
 cases="$root/tests/cases/timebase"
 jobs=${TIMEBASE_JOBS:-2}
-only=""
+only=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --work) work="$2"; shift 2 ;;
     --rtl) rtl="$2"; shift 2 ;;
-    --case) only="$2"; shift 2 ;;
+    --case) only+=("$2"); shift 2 ;;
     *) echo "timebase test: unknown option $1"; echo "0 passed, 1 failed"; exit 2 ;;
   esac
 done
@@ -35,8 +35,11 @@ sources=("$rtl/common/corridor_pkg.sv" "$rtl/loop/loop_pkg.sv" "$rtl/common/sync
 for file in "${sources[@]}" "$bench/clock_driver.cpp" "$bench/reference.py" "$bench/timebase_bench.py"; do
   [ -f "$file" ] || fail "$file is missing"
 done
-if [ -n "$only" ]; then
-  scenarios=("$cases/$only.json")
+if [ ${#only[@]} -gt 0 ]; then
+  scenarios=()
+  for name in "${only[@]}"; do
+    scenarios+=("$cases/$name.json")
+  done
 else
   scenarios=("$cases"/*.json)
 fi

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import json
+from fractions import Fraction
 import pathlib
 import sys
 
@@ -11,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import reference  # noqa: E402
 from reference import (ANNOUNCE_LATE, ANNOUNCE_TOLERANCE, FLAG_NAMES, LOAD_STABLE, MASK42,  # noqa: E402
-                       SETTLING_FRAMES, TICK_TOLERANCE)
+                       SETTLING_FRAMES, TICK_TOLERANCE, TRUE_INDEX_TOLERANCE)
 
 
 class Tally:
@@ -46,7 +47,7 @@ def write_events(case: pathlib.Path, out: pathlib.Path) -> int:
     (out / "expected.json").write_text(json.dumps({
         "events": len(events), "levels": expected.levels, "edges": expected.edges, "probes": expected.probes,
         "converts": expected.converts, "releases": expected.releases, "announces": expected.announces,
-        "ctl_resets": expected.ctl_resets,
+        "ctl_resets": expected.ctl_resets, "adc_half_fs": model.half_fs(80, model.adc),
         "end": events[-1][0]}, indent=0) + "\n")
     (out / "reference.log").write_text("\n".join(model.log) + "\n")
     intervals = sum(len(items) for items in expected.levels.values())
@@ -123,7 +124,40 @@ def check_levels(expected: dict, series: dict, tally: Tally) -> None:
             tally.check(name, ok, f"{name} must be {want} over cycles {start} to {stop}, the trace has {detail}")
 
 
-def check_reloads(expected: dict, series: dict, valid_from: list, tally: Tally) -> None:
+def check_true_index(case: str, item: dict, release: int, got: int | None, releases: list, loads: list,
+                     rate: Fraction, tally: Tally) -> None:
+    """Hold a reload to the index that the simulated ADC clock reaches at the release.
+
+    The true index runs on from the reload's reference point as if the clock had not stopped. An
+    anchor gives its index at the PPS edge, so the anchor path counts as error, and a release
+    gives the index_load of the previous release in the trace, so each reload answers for its own.
+    """
+    kind, point_cycle, point_index = item["point"]
+    if kind == "release":
+        earlier = [cycle for cycle in releases if cycle < release]
+        if not earlier:
+            tally.check("true_index", False, f"the reload at cycle {release} starts from a release, and the trace "
+                        f"has none before it")
+            return
+        point_cycle = earlier[-1]
+        point_index = value_at(loads, point_cycle)
+        if point_index is None:
+            tally.check("true_index", False, f"the reload at cycle {release} starts from the release at cycle "
+                        f"{point_cycle}, which has no index_load")
+            return
+    true = (point_index + int((release - point_cycle) * rate)) & reference.MASK48
+    error = None if got is None else (got - true + (1 << 47)) % (1 << 48) - (1 << 47)
+    print(f"timebase check: {case}: release at cycle {release} from the {kind} at cycle {point_cycle}: index_load "
+          f"{got}, true index {true}, error {error} samples", flush=True)
+    tally.check("true_index", error is not None and abs(error) <= TRUE_INDEX_TOLERANCE,
+                f"index_load {got} at the release in cycle {release} is {error} samples off the true index {true} "
+                f"(+-{TRUE_INDEX_TOLERANCE}), which runs on from index {point_index} at the {kind} in cycle "
+                f"{point_cycle}")
+
+
+def check_reloads(case: str, expected: dict, series: dict, valid_from: list, tally: Tally) -> None:
+    # Samples per clk_ctl cycle, eight for every half period of the divided clock in femtoseconds
+    rate = Fraction(8 * 16_000_000, expected["adc_half_fs"])
     hold = series.get("adc_hold", [])
     releases = [cycle for (cycle, value), (_, before) in zip(hold[1:], hold) if value == 0 and before == 1]
     holds = [cycle for (cycle, value), (_, before) in zip(hold[1:], hold) if value == 1 and before == 0]
@@ -155,6 +189,7 @@ def check_reloads(expected: dict, series: dict, valid_from: list, tally: Tally) 
                                                                  if cycle > release] + [expected["end"]]
         later = [cycle for cycle, _ in loads if release < cycle < min(ends)]
         tally.check("index_load", not later, f"index_load changed at cycle {later} before the next hold")
+        check_true_index(case, item, release, got, releases, loads, rate, tally)
         frame = None if got is None else (-(-got // 64) + SETTLING_FRAMES) & MASK42
         sent = [(cycle, value) for cycle, value in valid_from if release - 1 <= cycle <= release + 2]
         tally.check("valid_from", len(sent) == 1 and sent[0][1] == frame,
@@ -214,7 +249,7 @@ def check_trace(case: pathlib.Path, folder: pathlib.Path) -> int:
     tally.check("run", ended == expected["events"], f"the run played {ended} of {expected['events']} events")
 
     check_levels(expected, series, tally)
-    check_reloads(expected, series, valid_from, tally)
+    check_reloads(case.stem, expected, series, valid_from, tally)
     check_pulses(expected, pulses, tally)
     check_announces(expected, announces, tally)
 

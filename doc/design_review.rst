@@ -729,16 +729,20 @@ true index.
        error. The study in *Track return after an ADC clock gap* gives -37
        samples for this gap, because it applies the count since the lock.
      - high
-     - Close the count since the lock at the end of the first window only
-       while the run goes on (``G_RUN``). A hold in progress then keeps the
-       count, which already holds the cycle of its last change, and its
-       release closes it. The bench reference (``early_at``) and *ADC clock
-       gaps* follow the same rule.
-     - None committed. A time base testbench scenario with the 1 s gap from
-       0.75 s gives ``index_load`` 177,985,278 against a true 178,014,789,
-       and 177,985,279 in the reference. The model gives no return within
-       0.5 s at -29,511 and at +3,992 samples, and 3.9 ms at -37.
-     - open
+     - Fixed with G2. The count since the lock no longer closes at the end
+       of the first window. It counts only in ``G_RUN``, so a hold in
+       progress keeps it with the cycle of its last change, and it stops once
+       it spans 2\ :sup:`26` cycles of its own count. The bench reference
+       (``count_at``), the model (``ratio_source``) and *ADC clock gaps*
+       follow the same rule.
+     - The time base testbench run of the 1 s gap from 0.75 s (clocks of
+       ``gap_drift``) gives ``index_load`` 178,014,791 against a true
+       178,014,791. The model study gives -37 samples and a return after
+       3.9 ms. The committed scenarios ``gap_window_end`` and
+       ``gap_window_end_referenced`` compare each release with the true
+       index and restart 0 samples off (-29,513 and +3,989 before the fix),
+       and the equivalence check passes.
+     - fixed
    * - G2
      - A reload finds no clean window and no usable count since the lock. This
        happens for a gap within 67 ms of the lock, and for any reload after
@@ -753,17 +757,22 @@ true index.
        track can be in lock within 67 ms of the lock, but ``gap_short`` has
        two tracks in lock at 35 ms.
      - medium
-     - Restart the count at every release as well as at the lock, in a cycle
-       count of its own, and use it for any reload once it spans
-       2\ :sup:`22` cycles. Only a gap within 67 ms of the lock or of a
-       release then falls back to the second. That remainder has no fix from
+     - The count restarts at every release as well as at the lock, in a
+       cycle count of its own (``run_cycle``), and serves any reload without
+       a clean window once its last change is 2\ :sup:`22` cycles from its
+       start. Only a gap within 67 ms of the lock or of a release, with no
+       clean window, falls back to the second. That remainder has no fix from
        the two clocks, because a count of 67 ms is already 1.2 ppm, 120
-       samples over 1 s, and it belongs in the known issues with its figure.
-     - None committed. Two time base testbench scenarios give
-       ``index_load`` 102,983,083 against a true 103,011,415 and
-       212,989,805 against a true 213,016,356. The first reload of the
-       second scenario, from the count since the lock, is 15 samples low.
-     - open
+       samples over 1 s. It is listed in the known issues with its figure.
+     - Time base testbench runs with the clocks of ``gap_drift``: the 10 us
+       stop at 0.3 s and 0.9 s gap from 1.2 s restart 11 samples low and
+       2 samples high against the true index. The 1 s gap from 40 ms still
+       restarts 29,514 low, the known remainder. In the model the second
+       case returns after 3.9 ms. ``gap_early`` now expects its request
+       reload from the count since the release and passes. The committed
+       scenario ``gap_second_reload`` restarts 10 samples low and 4 high
+       against the true index (-26,551 before the fix).
+     - fixed
    * - G3
      - A ctl reset while the clock returns from a gap (the 4,096 steady
        cycles and the reload after them) or during a requested reload clears
@@ -777,12 +786,24 @@ true index.
        on across a gap after a ctl reset, which holds only while the clock
        stays stopped through the reset.
      - high
-     - Reset ``gap_step``, ``adc_hold`` and ``index_load`` on loss of PLL
-       lock only, so that a ctl reset in a hold ends in the reload that the
-       hold was waiting for. The reference point and the reload arithmetic
-       already take no ctl reset, and the steady count restarts with the
-       reset, which only delays the release.
-     - None committed. ``clock_stop_3us`` with a ctl reset requested at
+     - ``gap_step``, ``adc_hold``, ``index_load`` and ``valid_from_valid``
+       are reset on loss of PLL lock only, so that a ctl reset in a hold ends
+       in the reload that the hold was waiting for. A release inside the
+       reset moves the reference point and restarts the count of G2 as any
+       release does. The steady count restarts with the reset, which only
+       delays the release. ``gap_count`` keeps its ctl reset.
+     - Time base testbench runs with a 0.1 s gap: a ctl reset 30 us after
+       the clock returns delays the release by the restarted steady count and restarts
+       8 samples low against the true index, and a ctl reset in the
+       arithmetic keeps the release cycle of the run without it and restarts
+       7 samples low. ``clock_stop_1us``, ``clock_stop_3us`` and ``resets``
+       pass, and the equivalence check compares every other port through
+       such resets. A copy of ``clock_stop_3us`` with the ctl reset at
+       430 us restarts at index 40,195, 2 samples below the case without
+       it. The committed scenarios ``gap_reset_return`` and
+       ``gap_reset_request`` restart 5 and 11 samples low against the true
+       index, where the hold dropped and ``index_load`` stayed 0 before.
+       Before the fix: ``clock_stop_3us`` with a ctl reset requested at
        430 us, about 28 us after the clock returns, gives a snapshot at
        stimulus word 69,796 with index 26,856, and the check reports ``the image's
        index steps by -42862 samples over the clock gap``. With the reset at
@@ -793,4 +814,4 @@ true index.
        gap drops the hold with no ``valid_from`` and leaves ``index_load`` at
        0. With the clock stopped through the reset the hold comes back 17
        cycles later and the reload is 7 samples low, as without it.
-     - open
+     - fixed

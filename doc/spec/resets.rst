@@ -295,7 +295,9 @@ what each reset alone does everywhere else.
    * - Time base and PPS output
      - See *Time base*, section *Resets*.
    * - Capture unit and channelizer
-     - They run on, and the index is not reloaded. Their ctl-side crossings
+     - They run on, and the index is not reloaded. A hold or reload that the
+       reset meets runs on, and the capture unit gets the ``index_load`` of
+       its release. Their ctl-side crossings
        are reset as one unit. The gain table keeps its words and the
        requantizer keeps the bank in use. A gain copy in progress is dropped
        and sent again from slot 0 after the release.

@@ -192,11 +192,11 @@ Ratio                                  Source
 Samples per window over 2\ :sup:`26`   8 samples per change of the divided clock
 cycles                                 over the last clean window of
                                        2\ :sup:`26` ``clk_ctl`` cycles (1.07 s)
-Samples since the lock over the        8 samples per change counted from the end
-cycles to the last change              of the PLL lock reset to the last change
-                                       before the stop, if those cycles reach
-                                       2\ :sup:`22` (67 ms), for the first
-                                       reload within the first window
+Samples since the lock or the          8 samples per change counted from the end
+latest release over the cycles to      of the PLL lock reset or from the latest
+the last change                        release to the last change before the
+                                       stop, if those cycles reach
+                                       2\ :sup:`22` (67 ms)
 Samples per second over ``clk_ctl``    the quantities of `Holdover`_, nominal
 cycles per second                      until measured
 =====================================  =========================================
@@ -204,10 +204,14 @@ cycles per second                      until measured
 The windows run back to back from the end of the PLL lock reset. A window is
 clean when the ADC clock ran through all of it, with no silence, hold or
 ``clk_ctl`` reset, and the last clean window is kept until the PLL loses lock,
-so the window before a gap serves its reload. The count since the lock serves
-the first gap before the first window ends, and it is closed by that window or
-by the first release. The third source is therefore used only for a gap within
-67 ms of the lock, or for a second reload before a clean window.
+so the window before a gap serves its reload. The count of the second source
+has a cycle count of its own, which starts at the end of the PLL lock reset
+and again at every release. It counts only while the index runs, so a hold
+keeps it, whether or not a window ends during the hold. It stops once it spans
+2\ :sup:`26` cycles and still serves after that. A gap before the first clean
+window therefore takes its ratio from the changes since the lock or since the
+release of the gap before it. The third source is used only when no clean
+window has ended and the gap comes within 67 ms of the lock or of a release.
 
 The reference point is the latest anchor heard (with or without a set tap) or
 the latest release, whichever came last. A synthetic anchor does not move it,
@@ -227,8 +231,8 @@ through the ``adc_clk`` reset synchronizer and the index handshake. It is 23 to
 26 samples in the testbench. A reload from a release has no fixed error,
 because that delay falls on both ends. A window's count is exact to one change,
 8 samples in 107.4 million (0.075 ppm), so a 1 s gap adds at most 8 samples.
-The count since the lock is exact to one change too, 1.2 ppm at 67 ms and
-0.11 ppm at 0.75 s.
+The count since the lock or release is exact to one change too, 1.2 ppm at
+67 ms and 0.11 ppm at 0.75 s.
 With the nominal ratio the error is the difference of the two clocks' offsets
 over the span, 29,500 samples for a 1 s gap with the oscillator 250 ppm slow
 and the ADC 45 ppm fast. A track returns within 0.1 s of a gap when its
@@ -286,8 +290,12 @@ Reset          Effect
                keeps its period and phase. The reference point of a gap
                reload is kept, its counts of cycles and divided clock changes
                run on and the last clean ratio window is kept, so the index
-               carries on across a later gap. Only a loss of PLL lock
-               restarts them from index 0.
+               carries on across a later gap. A hold or reload in progress
+               runs on and ends in its release, with ``index_load`` and
+               ``valid_from_frame`` as without the reset. The 4,096 steady
+               cycles restart with the reset, so a reset before they end
+               delays the release. Only a loss of PLL lock drops the hold and
+               restarts the reload state from index 0.
 ``clk_pool``   ``pps_out`` stays low until the next accepted or synthetic anchor
                realigns it. Nothing else changes.
 ``adc_clk``    Records are unanchored until the next accepted anchor. An anchor
@@ -298,10 +306,11 @@ Reset          Effect
 
 A ``clk_ctl`` reset clears only the state that the tables above define after
 it: the state machines, flags, valid bits, counters, the anchors and current
-time (records show them before the first anchor), ``index_load`` (the capture
-unit reads it before the first gap), the samples per second and cycles per
-second (nominal until measured), ``pps_phase``, ``gap_count`` and
-``oscillator_trim``. The counts since the latest anchor and since the last
+time (records show them before the first anchor), the samples per second and
+cycles per second (nominal until measured), ``pps_phase``, ``gap_count`` and
+``oscillator_trim``. The hold, the reload step, ``index_load`` (the capture
+unit reads it before the first gap) and ``valid_from_valid`` are reset by the
+loss of PLL lock alone. The counts since the latest anchor and since the last
 edge heard, the pending second number, the reload arithmetic, the samples
 of the last clean window and the reference monitor's cycle count take no
 reset, because each is loaded before it is read. The copy of the divided ADC

@@ -78,6 +78,28 @@ def restart_error(before_s: float, gap_s: float, osc_ppm: float, adc_ppm: float,
     return loaded - (before_s + gap_s + RETURN_SECONDS) * sample_rate
 
 
+# A count since the PLL lock or a release serves a reload once it spans a sixteenth of a window
+COUNT_CYCLES = WINDOW_CYCLES >> 4
+
+
+def count_cycles(stop: int, origin: int) -> int:
+    """clk_ctl cycles of the count since the PLL lock or the latest release, origin, at a stop.
+
+    The count keeps running through nothing but normal running, so a hold keeps it, and
+    it stops once it spans a whole window.
+    """
+    return min(stop - origin, WINDOW_CYCLES - 1)
+
+
+def ratio_source(clean_window: bool, stop: int, origin: int) -> str:
+    """Ratio of a reload: the last clean window, the count since the lock or release, or the second."""
+    if clean_window:
+        return "window"
+    if count_cycles(stop, origin) >= COUNT_CYCLES:
+        return "count"
+    return "second"
+
+
 def valid_from_frame(index_load: int) -> int:
     return ((index_load + 63) >> 6) + SETTLING_FRAMES
 
@@ -243,6 +265,12 @@ def self_check() -> int:
     low, high = restart_indices(3_600_000)
     expect(valid_from_frame(low) <= valid_from_frame(high) <= valid_from_frame(low) + 1,
            f"valid-from frames {valid_from_frame(low)} and {valid_from_frame(high)} more than one frame apart")
+
+    print("timebase: ratio of a gap reload")
+    expect(ratio_source(True, 100, 0) == "window", "clean window not taken first")
+    expect(ratio_source(False, 30_000_000, 0) == "count", "count since the lock refused")
+    expect(ratio_source(False, 90_000_000, 0) == "count", "count past its window refused")
+    expect(ratio_source(False, 70_000_000, 66_000_000) == "second", "count of 4 million cycles taken")
 
     print("timebase: gap reload")
     index = reload_index(205_000_100, 2_000_000, 31_250_000, 100_000_000, 62_500_000)

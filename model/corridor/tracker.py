@@ -832,6 +832,37 @@ def study_gap(seed: int) -> int:
         print(f"tracker: gap {gap_s * 1e3:8.3f} ms: nominal {old:+7.0f} samples, back "
               f"{'never' if back_old is None else f'{back_old * 1e3:5.1f} ms'}; since the lock {new:+5.0f} samples, "
               f"back {'never' if back_new is None else f'{back_new * 1e3:5.1f} ms'}", flush=True)
+
+    # gaps with no clean window, each taking the ratio that the reload rules give it
+    print("tracker: gaps with no clean window, ratio from the count since the lock or release or from the second",
+          flush=True)
+    nominal_only = []
+    for stop_s, gap_s, origin_s, origin in ((0.75, 1.0, 0.0, "lock"), (0.04, 1.0, 0.0, "lock"),
+                                            (1.2, 0.9, 0.3, "release")):
+        vehicle = Vehicle(cn0=45.0, doppler=-1500.0, doppler_rate=500.0)
+        stop, start = round(stop_s * cycle_rate), round(origin_s * cycle_rate)
+        source = timebase.ratio_source(False, stop, start)
+        if source == "count":
+            cycles = timebase.count_cycles(stop, start)
+            scales = [(math.floor(cycles * sample_rate / cycle_rate) - 8, cycles),
+                      (math.ceil(cycles * sample_rate / cycle_rate) + 8, cycles)]
+        else:
+            scales = [nominal]
+            nominal_only.append((stop_s, gap_s))
+        fixed = ANCHOR_PATH_SAMPLES if origin == "lock" else 0
+        old = timebase.restart_error(stop_s - origin_s, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *nominal) + fixed
+        new = max((timebase.restart_error(stop_s - origin_s, gap_s, GAP_OSC_PPM, GAP_ADC_PPM, *scale)
+                   for scale in scales), key=abs) + fixed
+        back_old = gap_return(vehicle, gap_s, old, seed=seed)
+        back_new = gap_return(vehicle, gap_s, new, seed=seed)
+        print(f"tracker: gap {gap_s * 1e3:6.0f} ms from {stop_s * 1e3:5.0f} ms, {stop_s - origin_s:5.2f} s after the "
+              f"{origin}: second {old:+7.0f} samples, back {'never' if back_old is None else f'{back_old * 1e3:5.1f} ms'}; "
+              f"{source} {new:+7.0f} samples, back {'never' if back_new is None else f'{back_new * 1e3:5.1f} ms'}",
+              flush=True)
+        if back_new is None and source == "count":
+            late.append((gap_s, stop_s, "count"))
+    print(f"tracker: {len(nominal_only)} gaps within {timebase.COUNT_CYCLES} cycles of the lock or a release "
+          f"still take the second", flush=True)
     return 1 if late else 0
 
 

@@ -464,11 +464,11 @@ module timebase
   logic        window_clean;
   logic        window_valid;
   logic        use_window;
-  logic [WINDOW_BITS-3:0] early_toggles;
-  logic [WINDOW_BITS-1:0] early_cycles;
-  logic        early_open;
-  logic        early_usable;
-  logic        use_early;
+  logic [WINDOW_BITS-1:0] run_cycle;
+  logic [WINDOW_BITS-3:0] run_toggles;
+  logic [WINDOW_BITS-1:0] run_cycles;
+  logic        run_usable;
+  logic        use_run;
 
   assign latching    = gap_step == G_RETURN && phase == 8'(LATCH_PHASE);
   assign computing   = latching || gap_step == G_MULTIPLY || gap_step == G_DIVIDE || gap_step == G_FINISH;
@@ -508,7 +508,8 @@ module timebase
   // counted samples join the point at the latch, and from there to index_load
   // the point is held, because the arithmetic adds it to a count taken from
   // it. The release replaces it right after, so an anchor in between is not
-  // needed.
+  // needed. A release inside a ctl reset still moves the point, because the
+  // reload runs on through that reset.
   always_ff @(posedge clk_ctl)
     if (rst_unlocked) begin
       reference_index <= '0;
@@ -516,7 +517,7 @@ module timebase
       toggles         <= '0;
       toggles_counted <= 1'b0;
       toggle_lead     <= toggled ? 3'd0 : since_toggle;
-    end else if (releasing && !rst_ctl) begin
+    end else if (releasing) begin
       reference_index <= index_load;
       since_reference <= 48'd1;
       toggles         <= '0;
@@ -568,24 +569,27 @@ module timebase
       end
     end
 
-  // Count the first window up to the last change before a stop
-  // Until a clean window has been measured, a reload takes its ratio from the
-  // changes counted since the PLL locked, if they span at least a sixteenth
-  // of a window, where one change is within 1.2 ppm. The count closes with the
-  // first window or the first release.
+  // Count the changes since the lock or the latest release
+  // Without a clean window a reload takes its ratio from the changes counted
+  // since the PLL locked or the hold before was released, up to the last
+  // change before the stop, if they span at least a sixteenth of a window,
+  // where one change is within 1.2 ppm. A hold keeps the count and its
+  // release restarts it. The count stops once it spans a whole window, so it
+  // never wraps, and is still used after that.
   always_ff @(posedge clk_ctl)
-    if (rst_unlocked) begin
-      early_toggles <= '0;
-      early_cycles  <= '0;
-      early_open    <= 1'b1;
-    end else if (window_cycle == '1 || (releasing && !rst_ctl)) begin
-      early_open <= 1'b0;
-    end else if (early_open && counting && toggled) begin
-      early_toggles <= early_toggles + 1'b1;
-      early_cycles  <= window_cycle;
+    if (rst_unlocked || releasing) begin
+      run_cycle   <= '0;
+      run_toggles <= '0;
+      run_cycles  <= '0;
+    end else if (run_cycle != '1) begin
+      run_cycle <= run_cycle + 1'b1;
+      if (counting && toggled) begin
+        run_toggles <= run_toggles + 1'b1;
+        run_cycles  <= run_cycle;
+      end
     end
 
-  assign early_usable = early_open && early_cycles[WINDOW_BITS-1:WINDOW_BITS-4] != '0;
+  assign run_usable = run_cycles[WINDOW_BITS-1:WINDOW_BITS-4] != '0;
 
   if (WINDOW_BITS + 1 > SAMPLE_BITS) begin : window_width_check
     $error("the window's samples need %0d bits, the multiply takes %0d", WINDOW_BITS + 1, SAMPLE_BITS);
@@ -598,10 +602,10 @@ module timebase
 
   // Share one adder between the multiply and the divide
   // The multiply adds the samples of the ratio (per window, since the lock or
-  // per second) under the extrapolated cycles plus the release lead, whose bits
-  // are summed serially as they are shifted out. The divide then shifts the
-  // product into the remainder above it, by the ratio's cycles, and keeps the
-  // low 48 quotient bits at the bottom.
+  // release, or per second) under the extrapolated cycles plus the release
+  // lead, whose bits are summed serially as they are shifted out. The divide
+  // then shifts the product into the remainder above it, by the ratio's
+  // cycles, and keeps the low 48 quotient bits at the bottom.
   assign lead_bit       = RELEASE_LEAD[6'(phase - 8'(MULTIPLY_FIRST))];
   assign multiplier_bit = work[0] ^ lead_bit ^ lead_carry;
   assign adder_a        = dividing ? work[WORK_BITS-1:PRODUCT_BITS-1] : ADDER_BITS'(work[PRODUCT_BITS-1:48]);
@@ -617,13 +621,13 @@ module timebase
 
     if (latching) begin
       operand    <= window_valid ? 32'(window_samples)
-                  : early_usable ? 32'({early_toggles, 3'd0}) : 32'(samples_per_second);
+                  : run_usable ? 32'({run_toggles, 3'd0}) : 32'(samples_per_second);
       use_window <= window_valid;
-      use_early  <= early_usable;
+      use_run    <= run_usable;
       work       <= WORK_BITS'(elapsed);
       lead_carry <= 1'b0;
     end else if (gap_step == G_DIVIDE && phase == 8'(DIVISOR_PHASE)) begin
-      operand <= use_window ? 32'(1) << WINDOW_BITS : use_early ? 32'(early_cycles) : second_cycles;
+      operand <= use_window ? 32'(1) << WINDOW_BITS : use_run ? 32'(run_cycles) : second_cycles;
     end
 
     if (multiplying) begin
@@ -638,22 +642,23 @@ module timebase
 
   // Hold the adc domain, wait for a steady clock, then load the index
   // The release time is fixed before the arithmetic starts, so the loaded
-  // index belongs to the cycle in which the hold is dropped.
+  // index belongs to the cycle in which the hold is dropped. Only a loss of
+  // PLL lock resets the hold and the reload. A ctl reset in a hold must still
+  // end in its reload, because the capture unit reports that it is waiting
+  // and would otherwise be sent the index of the last configuration.
   always_ff @(posedge clk_ctl)
-    if (rst_ctl) begin
+    if (rst_unlocked) begin
       gap_step         <= G_RUN;
       adc_hold         <= 1'b0;
       index_load       <= '0;
       valid_from_valid <= 1'b0;
-      gap_count        <= '0;
     end else begin
       valid_from_valid <= 1'b0;
       case (gap_step)
         G_RUN:
           if (silent) begin
-            adc_hold  <= 1'b1;
-            gap_count <= gap_count + 1'b1;
-            gap_step  <= G_HOLD;
+            adc_hold <= 1'b1;
+            gap_step <= G_HOLD;
           end else if (adc_reset_request) begin
             adc_hold <= 1'b1;
             gap_step <= G_RETURN;
@@ -691,6 +696,13 @@ module timebase
         default: gap_step <= G_RUN;
       endcase
     end
+
+  // Count the gaps seen since the ctl reset
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl)
+      gap_count <= '0;
+    else if (gap_step == G_RUN && silent)
+      gap_count <= gap_count + 1'b1;
 
   // Give the ring its first valid frame at the release
   always_ff @(posedge clk_ctl)

@@ -55,8 +55,8 @@ int main(int argc, char **argv) {
     uint64_t mismatches = 0, compared = 0;
     uint64_t group_count[8] = {0};
     uint64_t holds = 0, releases = 0, seconds = 0, late_seconds = 0, deposits = 0, trims_present = 0;
-    uint64_t late_starts = 0, shifted_loads = 0;
-    bool hold_before = false;
+    uint64_t late_starts = 0, shifted_loads = 0, resets_in_reload = 0, releases_after_reset = 0;
+    bool hold_before = false, diverged_before = false;
 
     printf("timebase equiv: config %s, seed %u, %llu cycles\n", config, seed, (unsigned long long)cycles);
     top->clk_ctl = 0;
@@ -175,6 +175,9 @@ int main(int argc, char **argv) {
         releases += top->reference_release;
         late_starts += top->late_start;
         shifted_loads += top->reference_release && top->load_shifted;
+        resets_in_reload += top->reset_in_reload && !diverged_before;
+        releases_after_reset += top->reset_in_reload && top->fresh_release;
+        diverged_before = top->reset_in_reload;
         if (top->reference_second) {
             seconds++;
             late_seconds += top->reference_offset != 0;
@@ -192,6 +195,9 @@ int main(int argc, char **argv) {
            (unsigned long long)late_seconds, (unsigned long long)deposits, 100.0 * trims_present / cycles);
     printf("timebase equiv: %llu synthetic seconds made later than one margin, %llu index reloads moved by an "
            "anchor during the arithmetic\n", (unsigned long long)late_starts, (unsigned long long)shifted_loads);
+    printf("timebase equiv: %llu ctl resets met a hold or reload, %llu releases of the new design compared "
+           "without the copy after them\n", (unsigned long long)resets_in_reload,
+           (unsigned long long)releases_after_reset);
     bool covered = releases > 0 && late_seconds > 0 && seconds > late_seconds;
     if (!covered) printf("timebase equiv: the run did not reach a reload, a synthetic and a real second\n");
     printf("%llu passed, %llu failed\n", (unsigned long long)(compared - mismatches),

@@ -38,7 +38,9 @@ module timebase_equiv
     output logic [25:0] reference_offset,
     output logic        reference_trim,
   output logic        late_start,
-  output logic        load_shifted
+  output logic        load_shifted,
+  output logic        reset_in_reload,
+  output logic        fresh_release
 );
 
   // Ports of one design, in a fixed order
@@ -216,6 +218,27 @@ module timebase_equiv
     copy_load_before  <= reference.index_load;
   end
 
+  // Leave the reload out of the comparison after a ctl reset meets one
+  // The copy drops a hold or reload at a ctl reset, where the new design
+  // finishes it. From such a reset, the hold, the release, index_load, the
+  // gap count and the unanchored flag are not compared until both designs
+  // run with no hold and agree on the last two again, or a ctl reset finds
+  // them both running.
+  logic diverged;
+  logic both_running;
+
+  assign both_running = fresh_design.gap_step == 3'd0 && reference_design.gap_step == 3'd0
+                     && !fresh.adc_hold && !reference.adc_hold;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl && !diverged)
+      diverged <= fresh_design.gap_step != 3'd0 || reference_design.gap_step != 3'd0;
+    else if (both_running && (rst_ctl || fresh.gap_count == reference.gap_count
+                              && fresh.time_anchor.flags.unanchored == reference.time_anchor.flags.unanchored))
+      diverged <= 1'b0;
+
+  initial diverged = 1'b0;
+
   // Announce only the last synthetic second of a run, one cycle late
   // The new design waits until the count from the second's start is below
   // one second plus the margin, and sends that count modulo the second,
@@ -255,25 +278,44 @@ module timebase_equiv
   // they are not reset and are undefined until first written. index_load
   // must change in the cycles in which the copy's changes, and the frame must
   // follow from it.
+  time_anchor_t fresh_anchor;
+  time_anchor_t copy_anchor;
+
+  always_comb begin
+    fresh_anchor = fresh.time_anchor;
+    copy_anchor  = reference.time_anchor;
+    if (diverged) begin
+      fresh_anchor.flags.unanchored = 1'b0;
+      copy_anchor.flags.unanchored  = 1'b0;
+    end
+  end
+
   assign mismatch[0] = fresh.anchor_ready != reference.anchor_ready
-                    || fresh.adc_hold != reference.adc_hold
-                    || fresh.valid_from_valid != reference.valid_from_valid
+                    || !diverged && fresh.adc_hold != reference.adc_hold
+                    || !diverged && fresh.valid_from_valid != reference.valid_from_valid
                     || fresh.second_valid != expected_second;
-  assign mismatch[1] = (fresh.index_load != fresh_load_before) != (reference.index_load != copy_load_before);
-  assign mismatch[2] = reference.valid_from_valid
+  // The copy clears index_load at a ctl reset, the new design only when the
+  // PLL loses lock.
+  logic copy_load_changed;
+
+  assign copy_load_changed = reference.index_load != copy_load_before
+                          && !(rst_ctl && !rst_unlocked && reference.index_load == '0);
+
+  assign mismatch[1] = !diverged && (fresh.index_load != fresh_load_before) != copy_load_changed;
+  assign mismatch[2] = (diverged ? fresh.valid_from_valid : reference.valid_from_valid)
                     && fresh.valid_from_frame != fresh.index_load[47:6]
                        + (fresh.index_load[5:0] != '0 ? 42'(SETTLING_FRAMES + 1) : 42'(SETTLING_FRAMES));
   assign mismatch[3] = expected_second && fresh.second_offset != expected_offset;
   assign mismatch[4] = fresh.second_cycles != reference.second_cycles
                     || fresh.oscillator_trim != reference.oscillator_trim;
-  assign mismatch[5] = fresh.time_anchor != reference.time_anchor
+  assign mismatch[5] = fresh_anchor != copy_anchor
                     || fresh.time_seconds != reference.time_seconds
                     || fresh.time_ticks != expected_ticks;
   assign mismatch[6] = fresh.adc_clock_present != reference.adc_clock_present
                     || fresh.reference_present != reference.reference_present
                     || fresh.pps_present != reference.pps_present
                     || fresh.pps_phase != reference.pps_phase;
-  assign mismatch[7] = fresh.gap_count != reference.gap_count;
+  assign mismatch[7] = !diverged && fresh.gap_count != reference.gap_count;
 
   // Events that the driver counts for coverage
   assign reference_hold    = reference.adc_hold;
@@ -284,5 +326,7 @@ module timebase_equiv
   assign late_start        = reference_design.synthesize && 64'(reference_design.stamp_step) - 64'(reference_design.second_cycles)
                                                          != 64'(PPS_MARGIN_CYCLES);
   assign load_shifted      = index_shift != '0;
+  assign reset_in_reload   = diverged;
+  assign fresh_release     = fresh.valid_from_valid;
 
 endmodule

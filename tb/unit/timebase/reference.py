@@ -24,7 +24,7 @@ RELEASE_AHEAD = 200
 LATCH_AHEAD = 202
 SETTLING_FRAMES = 8
 WINDOW_CYCLES = 1 << 26
-EARLY_CYCLES = WINDOW_CYCLES >> 4
+COUNT_CYCLES = WINDOW_CYCLES >> 4
 PULSE_CYCLES = 6_250_000
 
 # Testbench figures
@@ -195,10 +195,11 @@ class Reference:
         self.held_through_reset = None
         self.stop_point = None
         self.window_origin = RESET_END
-        self.released_since_origin = False
+        self.count_origin = (RESET_END, "lock")
         self.dirty: list[list] = []
         self.pool_in_reset = False
         self.reset_ctl_state(0)
+        self.level("adc_hold", 0, EXACT, 0)
 
     # Output bookkeeping
 
@@ -278,14 +279,6 @@ class Reference:
         self.boundaries = 0
         self.last_boundary = None
         self.adc_present = False
-        # a hold runs on through a ctl reset and ends in a reload once the clock is steady again
-        if keep_hold and self.gap != "run":
-            self.held_through_reset = (cycle, self.release_due)
-            self.gap = "hold"
-        else:
-            self.gap = "run"
-            self.level("adc_hold", cycle, EXACT, 0)
-        self.release_due = None
         self.gap_count = 0
         self.pps_tap = 0
         self.in_ctl_reset = True
@@ -306,7 +299,10 @@ class Reference:
     # Timers
 
     def timers(self) -> list[tuple[int, str]]:
+        # the reload runs on through a ctl reset
         due = []
+        if self.release_due is not None:
+            due.append((self.release_due, "release"))
         if self.in_ctl_reset:
             return due
         k = (self.now - self.gate_origin) // GATE_CYCLES + 1
@@ -325,8 +321,6 @@ class Reference:
             due.append((self.adc_changed + SILENCE_CYCLES + 3, "adc_absent"))
         if self.adc_clock_on and not self.adc_present:
             due.append((max(self.adc_changed, self.gate_origin) + RETURN_CYCLES + 8, "adc_present"))
-        if self.release_due is not None:
-            due.append((self.release_due, "release"))
         return due
 
     def next_boundary(self) -> int | None:
@@ -436,20 +430,21 @@ class Reference:
                 clean = True
         return clean
 
-    def early_at(self, stop: int, latch: int) -> int | None:
-        """Cycles from the PLL lock to the stop when the first reload takes its ratio from them.
+    def count_at(self, stop: int) -> int | None:
+        """Cycles of the count since the PLL lock or the latest release when a reload takes its ratio from it.
 
-        The count runs from the end of the lock reset to the last change before the stop, and
-        serves while the first window is open and no release has closed it.
+        The count runs from the end of the lock reset or from the release to the last change before
+        the stop, and stops once it spans a whole window. It serves when it spans COUNT_CYCLES.
+        A release is placed only within its tolerance, so its guard is wider.
         """
-        if self.released_since_origin:
-            return None
-        span = stop - self.window_origin
-        end = self.window_origin + WINDOW_CYCLES
-        if abs(span - EARLY_CYCLES) <= WINDOW_GUARD or abs(end - latch) <= WINDOW_GUARD:
-            raise ValueError(f"a stop at cycle {stop} or a latch at {latch} too close to the edges of the count "
-                             f"since the lock at {self.window_origin}")
-        return span if EARLY_CYCLES < span and latch < end else None
+        origin, kind = self.count_origin
+        guard = WINDOW_GUARD if kind == "lock" else WINDOW_GUARD + 2 * RETURN_TOLERANCE + RELEASE_LATE
+        span = stop - origin
+        if abs(span - COUNT_CYCLES) <= guard or abs(span - WINDOW_CYCLES) <= guard:
+            raise ValueError(f"a stop at cycle {stop} too close to the edges of the count since the {kind} "
+                             f"at cycle {origin}")
+        span = min(span, WINDOW_CYCLES)
+        return span if COUNT_CYCLES < span else None
 
     def release(self, cycle: int) -> None:
         reference_cycle, reference_index, reference_truth = self.reference_point
@@ -459,14 +454,14 @@ class Reference:
         else:
             counted, span_from = 0, reference_cycle
         latch = cycle - LATCH_AHEAD
-        early = self.early_at(stop_cycle, latch)
+        count = self.count_at(stop_cycle)
         if self.window_at(latch):
             # a window counts its changes of the divided clock, eight samples each, to within one
             scale = (round(WINDOW_CYCLES * self.samples_per_cycle), WINDOW_CYCLES)
             tolerance = LOAD_TOLERANCE + math.ceil((cycle - span_from) * 8 / WINDOW_CYCLES)
-        elif early is not None:
-            scale = (round(early * self.samples_per_cycle), early)
-            tolerance = LOAD_TOLERANCE + math.ceil((cycle - span_from) * 8 / early)
+        elif count is not None:
+            scale = (round(count * self.samples_per_cycle), count)
+            tolerance = LOAD_TOLERANCE + math.ceil((cycle - span_from) * 8 / count)
         else:
             scale = (self.samples_per_second, self.second_cycles)
             tolerance = LOAD_TOLERANCE
@@ -495,7 +490,7 @@ class Reference:
         self.reference_point = (cycle, load, load)
         self.point_origin = ("release", cycle, load)
         self.stop_point = None
-        self.released_since_origin = True
+        self.count_origin = (cycle, "release")
         for stretch in self.dirty:
             if stretch[1] is None:
                 stretch[1] = cycle
@@ -708,7 +703,10 @@ class Reference:
                 self.reference_point = (cycle + length, 0, self.truth(cycle + length))
                 self.point_origin = ("lock", cycle + length, 0)
                 self.window_origin = cycle + length
-                self.released_since_origin = False
+                self.count_origin = (cycle + length, "lock")
+                self.gap = "run"
+                self.release_due = None
+                self.level("adc_hold", cycle, EXACT, 0)
                 self.dirty = []
             self.dirty.append([cycle, cycle + length])
             self.event(cycle, "rst_ctl", 1)

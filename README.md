@@ -73,7 +73,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base in 11 of its 16 scenarios (1,166 checks, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, and every reload within 36 samples of the true index included) pass; the time base fails its five scenarios of the gap restart review (known issue 4); scheduler (54 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, and the dwell after a lost one included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (16 scenarios, 1,493 checks, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
@@ -148,7 +148,8 @@ closing lines, so any new failure in them still fails CI.
    4,199 (3,500), the network 4,238 (4,000) and the time base 2,134 (800),
    most of it the 48-bit index and anchor arithmetic that the time base
    specification requires (`runs/timebase-02-size.md`) and, since the gap
-   restart counts samples, about 320 more (`runs/gap-01-track-return.md`).
+   restart counts samples, about 350 more out of context
+   (`runs/gap-01-track-return.md`, `runs/gap-02-restart-faults.md`).
    The whole design takes 65,807 LUT4 positions against about 50,700 LUTs
    in the plan (synthesis of 505a2af). The block RAM is nearly all used
    (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
@@ -184,22 +185,30 @@ closing lines, so any new failure in them still fails CI.
    the gap, every record matching the model. The model returns every track
    3.9 ms after gaps of 10 us, 100 ms and 1 s at three points of the second
    with rates up to 500 Hz/s, also 0.75 s after the PLL locks
-   (`runs/gap-01-track-return.md`). A second gap before the first clean
-   window ends, or a gap within 67 ms of the lock, is still extrapolated at
-   the measured second, nominal until measured, so with the drifting clocks a
-   20 ms gap there restarts 618 samples low and its tracks do not return.
-   Gaps longer than 10 us run in the model and the time base bench only. The
+   (`runs/gap-01-track-return.md`). Without a clean window the ratio comes
+   from the changes counted since the lock or the latest release, and a ctl
+   reset during a hold no longer ends it without its reload
+   (`runs/gap-02-restart-faults.md`). A gap within 67 ms (2^22 cycles) of the
+   lock or of a release, before any clean window, is still extrapolated at the
+   measured second, nominal until measured, because a shorter count gives no
+   better ratio than 1.2 ppm. With the drifting clocks a 1 s gap 40 ms after
+   the lock restarts 29,514 samples low in the time base bench, and a 20 ms
+   gap 618 low in the model, and their tracks do not return. No top-level
+   case runs a ctl reset in a hold. Gaps longer than 10 us run in the model
+   and the time base bench only. The
    narrow search keeps only lanes 0, 7, 8, 9 and 15 of its 16-lane readout,
    so it does not search (`runs/model-narrow-search.md`). Out of context the
-   fix costs 322 LUT4 positions in the time base and 245 in the scheduler.
+   fix costs 354 LUT4 positions in the time base (32 of them for the count
+   since a release) and 245 in the scheduler.
    `gap_short` and `narrow_retask` run by name outside CI. `narrow_retask`
    matched the model on commit 086a2b4 (1,609 checks, 209 measurement
    records) and was not run on this tree. The time base testbench holds
    every reload to the true index within 36 samples, and its scenarios for
-   rows G1 to G3 of the review of the gap restart fail on this tree:
-   `gap_window_end` restarts 29,513 samples low, `gap_window_end_referenced`
-   3,989 high and `gap_second_reload` 26,551 low, and in `gap_reset_return`
-   and `gap_reset_request` a ctl reset drops the hold with no reload
+   rows G1 to G3 of the review of the gap restart pass (0, 0, -10 and +4,
+   -5 and -11 samples), where before the fix `gap_window_end` restarted
+   29,513 samples low, `gap_window_end_referenced` 3,989 high,
+   `gap_second_reload` 26,551 low, and in `gap_reset_return` and
+   `gap_reset_request` a ctl reset dropped the hold with no reload
    (`runs/timebase-07-true-index.md`).
 5. **Timing detail not modelled by nextpnr.** The 28 multipliers of the
    channelizer register their inputs and output but not the product;

@@ -81,7 +81,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met except one seed: engine 187.02 and 192.75 MHz against 167 (carry-chain forms, `runs/area-04-engine-carry.md`); tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
-| Whole-device place and route | not met: the design places but does not route. With 10,857 fewer flip-flops (71% of the slices by control set) commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds, but router1 still had about 170,000 arcs to route after 80 minutes on every seed and router2's overuse rose again after its fifth iteration (49,299 wires); two thirds of the overuse lies over the control units of the lower band (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-08-flip-flops-cut.md`, `runs/pnr-05-global-buffers.md` |
+| Whole-device place and route | not met: the design places but does not route. On 505a2af router1 had 199,992 arcs left after 1,793 s and router2's overuse stayed at about 50,500 wires from its fifth iteration; the fan-out cuts of the scheduler and loop processor moved the overuse by 2%, and router2's alternate weights, engine regions and band blockages did not help (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-11-fanout-cuts.md`, `runs/pnr-10-congestion-trials.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
@@ -111,34 +111,29 @@ run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
 1. **Whole-device timing.** No routed timing of the pipelined design
-   exists. The flip-flop cuts of this round (69,286 to 58,429 FF, records
-   `runs/area-01-*.md` and `runs/area-02-ram-bypass.md`) let the design
-   place: commits 138c6c1 and c8ce1a0 placed in 406 to 629 s on six seeds,
-   where commit 1fac751 had stayed in strict legalisation for over an hour.
-   It does not route. Router1 still had about 170,000 arcs to route after
-   80 minutes on every seed and was gaining about 5,000 per 1,000 s, and
-   router2's overused wires fell to 49,299 at its fifth iteration and then
-   rose. Two thirds of the overuse lies over the lower band of the
-   floorplan, where the scheduler, loop processor, pool control,
-   acquisition records and time base sit, and the engines above route with
-   little overuse (`runs/pnr-08-flip-flops-cut.md`). At 82% of the LUT4
-   positions these dense control units have no room to spread, so the next
-   step is to take LUT4 positions out, there and in the engines (known
-   issue 2), and give the lower band more rows. The placement estimates,
-   about 15% below routed figures on earlier netlists, were clk_pool 55.67
-   to 62.50 MHz and clk_ctl 50.09 to 52.77 MHz on four seeds of 138c6c1.
-   The last routed design, commit 76df52e, was not timing-driven and reached
-   clk_pool 70.91 MHz against 125 (`runs/pnr-05-global-buffers.md`).
-   nextpnr-ecp5 times every multiplier of a DSP block against the block's
-   first clock, and the floorplan gives each unit whole DSP blocks
+   exists. The design places in 5 to 10 minutes and does not route. On the
+   netlist of 505a2af (65,807 LUT4 positions, 79%) router1 still had
+   199,992 arcs to route after 1,793 s, the course of every netlist since
+   138c6c1, which in *Place and route 08* gained about 5,000 arcs per
+   1,000 s after its first 80 minutes (about nine more hours), and router2's
+   overused wires fell to 50,523 at its fifth iteration and then stayed
+   (`runs/pnr-11-fanout-cuts.md`). The overuse lies over the control units
+   (the scheduler holds 17% of it with 8% of the positions) and is spread
+   over many nets: the 25 largest hold under 3%, and splitting the largest
+   selects and `rst_pool` into local copies moved the total by 2%. Router2's
+   alternate weights, engine logic held to its floorplan rectangles (the
+   static placer did not converge) and placement blockages in the lower band
+   did not help (`runs/pnr-10-congestion-trials.md`). A routed result needs a
+   much larger cut of the control units' wiring than any of these. The
+   placement estimates, about 15% below routed figures on earlier netlists,
+   are clk_pool 71.37 MHz, clk_ctl 55.68 MHz and ADC clock 67.23 MHz on
+   505a2af, so routing alone would not meet the clocks either. The last
+   routed design, commit 76df52e, was not timing-driven and reached clk_pool
+   70.91 MHz against 125 (`runs/pnr-05-global-buffers.md`). nextpnr-ecp5
+   times every multiplier of a DSP block against the block's first clock,
+   and the floorplan gives each unit whole DSP blocks
    (`runs/pnr-06-floorplan.md`). The four-seed release run and a bitstream
-   from a design that meets timing are not shown. Commit bc3aaf7 takes 78%
-   of the LUT4 positions (65,331, 2,496 fewer than cdd0b61). It placed on
-   two seeds in 486 and 540 s with clk_pool estimates of 69.64 and
-   68.43 MHz (55.67 to 62.50 before), but router1 followed the course of
-   138c6c1, about 200,000 arcs left after 1,800 s, and no routed result
-   exists (`runs/pnr-09-engine-carry.md`). The engines were not where the
-   overuse lay.
+   from a design that meets timing are not shown.
 2. **Sizes above the plan.** The 14 engines take 31,899 LUT4 positions
    (26,600 in the plan), about 2,280 each, after their lane readout,
    operand selects and peak compare moved onto CCU2C chains (34,915 before,

@@ -59,7 +59,11 @@ its inputs changes.
 
 ## Status
 
-This page describes the tree of commit bc3aaf7 unless a row names another. Its synthesis figures are those of bc3aaf7 (`make synth pack`).
+Each row names the commit its figures come from. The whole-design synthesis
+and place-and-route figures are those of 505a2af (`make netlist pack` on a
+clean clone). The scheduler's command parking (bc5df3d) and the gap restart
+count (eaf2c7e) came after it and were synthesized unit by unit only
+(`runs/sched-02-command-in-search.md`, `runs/gap-02-restart-faults.md`).
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 

@@ -13,7 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from corridor import composite, expect, packets, timebase, tracker  # noqa: E402
+from corridor import channelizer, composite, expect, packets, params, timebase, tracker  # noqa: E402
 
 ANCHOR_TOLERANCE = 2
 INDEX_TOLERANCE = 64
@@ -27,6 +27,9 @@ SNAPSHOT_CONTROL = 0x0210
 SNAPSHOT_STATUS = 0x0211
 STATUS = 0x0005
 DESKEW_PAIR = 0x0220
+CALIBRATE = 0x0400
+GAIN = 0x0440
+POWER = 0x0480
 CTL_PERIOD_PS = 16_000
 
 # Header times
@@ -470,6 +473,111 @@ def check_snapshot_sweeps(events: list, checks: dict, tally: Tally) -> None:
           f"to {window} after a hand-over, {sum(offsets[cycle] for cycle in cycles)} in all", flush=True)
 
 
+# ARP
+
+def check_arp(frames: list[expect.Frame], checks: dict, tally: Tally) -> None:
+    """One ARP reply to the host within the response deadline of every request that the image must answer."""
+    replies = []
+    for frame in frames:
+        if packets.frame_kind(frame.data) != "arp":
+            continue
+        try:
+            replies.append((frame.time_ns, packets.parse_arp_frame(frame.data)))
+        except packets.PacketError as error:
+            tally.check(False, f"capture line {frame.line}: {error}")
+    for request in checks.get("arp_checks", []):
+        start = request["at_us"] * 1000
+        seen = [reply for time_ns, reply in replies if start < time_ns <= start + STATUS_WINDOW_NS]
+        if not request["answered"]:
+            tally.check(not seen, f"ARP request at {request['at_us']} us is answered, expected no reply")
+            continue
+        want = {"destination_mac": checks["host_mac"], "operation": 2, "sender_mac": request["device_mac"],
+                "sender_ip": request["device_ip"], "target_mac": checks["host_mac"], "target_ip": checks["host_ip"]}
+        if tally.check(len(seen) == 1, f"ARP request at {request['at_us']} us has {len(seen)} replies, expected 1"):
+            tally.check(seen[0] == want, f"ARP reply to the request at {request['at_us']} us is {seen[0]}, "
+                        f"expected {want}")
+    if checks.get("arp_checks"):
+        print(f"check_case: {len(replies)} ARP replies for {len(checks['arp_checks'])} ARP requests", flush=True)
+
+
+# Noise-only calibration
+
+def check_calibration(by_request: dict, answered_ns: dict, checks: dict, events: list, stimulus: pathlib.Path,
+                      offset: int | None, tally: Tally) -> None:
+    """Power sums and gains of the first calibration against the model's power meter on the stimulus.
+
+    The power meter starts at the first aligned frame after the calibrate write
+    reaches it, which lies between the request and its response. The model's
+    sums are formed for every aligned start around that window, and the image
+    must match the one inside it, slot for slot.
+    """
+    requests = checks["requests"]
+    command = next((number for number, request in enumerate(requests)
+                    if any(write and address == CALIBRATE for write, address, _ in request["operations"])), None)
+    if not tally.check(command is not None, "the case asks for a calibration check but writes no calibrate"):
+        return
+    if not tally.check(command in answered_ns, "the calibrate request has no executed response"):
+        return
+    if not tally.check(offset is not None, "no raw snapshot gives the image index, so the calibration is unchecked"):
+        return
+    edges = [(int(parts[0]), int(parts[2])) for parts in events if parts[1] == "pps"]
+    if not tally.check(bool(edges), "no PPS edge ties the host time to the stimulus, so the calibration is unchecked"):
+        return
+
+    # Read the sums and gains, the last read of each after the command
+    read = {}
+    for number in sorted(by_request):
+        if number > command:
+            read.update(by_request[number])
+    missing = [address for address in range(GAIN, POWER + 2 * params.SLOTS) if address not in read]
+    if not tally.check(not missing, f"{len(missing)} gain and power registers are not read after the calibration "
+                       f"(first {missing[:1]})"):
+        return
+    high_bits = [slot for slot in range(params.SLOTS) if read[POWER + 2 * slot + 1] >> (params.POWER_BITS - 32)]
+    tally.check(not high_bits, f"power high words of slots {high_bits} have bits above {params.POWER_BITS - 1}")
+    power = [read[POWER + 2 * slot] | read[POWER + 2 * slot + 1] << 32 for slot in range(params.SLOTS)]
+    gains = [read[GAIN + slot] for slot in range(params.SLOTS)]
+
+    # Frames at the power meter from the request to its response
+    edge_ns, edge_position = edges[0]
+    rate = 0.1 * (1 + checks.get("adc_ppm", 0.0) * 1e-6)
+
+    def frame_at(time_ns: float) -> int:
+        index = offset + edge_position + (time_ns - edge_ns) * rate
+        return math.floor((index - params.SLOTS + 1) / params.SLOTS)
+
+    align = params.POWER_START_ALIGN
+    earliest = -(-(frame_at(requests[command]["at_us"] * 1000) - 2) // align) * align
+    latest = -(-(frame_at(answered_ns[command]) + 2) // align) * align
+
+    # Model sums for every aligned start near the window
+    positions, words = composite.read_stimulus(stimulus, 0)
+    sample_i, sample_q, _, _ = channelizer.unpack_adc_words(words)
+    frames, x_re, x_im = channelizer.Channelizer().spectrum(offset + positions, sample_i, sample_q)
+    frames_log2 = checks.get("power_frames_log2", params.POWER_FRAMES_LOG2)
+    matched = []
+    for start in range(earliest - 4 * align, latest + 5 * align, align):
+        measured = channelizer.power_meter(frames, x_re, x_im, start, frames_log2)
+        if measured is not None and measured[0] == start and [int(p) for p in measured[1]] == power:
+            matched.append(start)
+    print(f"check_case: calibration command between frames {earliest} and {latest}, image sums match the model "
+          f"from frame {matched or 'none'}", flush=True)
+    if not tally.check(len(matched) == 1 and earliest <= matched[0] <= latest,
+                       f"power sums match the model from frames {matched}, expected one start from {earliest} "
+                       f"to {latest}"):
+        measured = channelizer.power_meter(frames, x_re, x_im, earliest, frames_log2)
+        if measured is not None:
+            wrong = [slot for slot in range(params.SLOTS) if int(measured[1][slot]) != power[slot]]
+            print(f"check_case: from frame {measured[0]} the sums of slots {wrong} differ", flush=True)
+        return
+    expected = [channelizer.gain_from_power(p, frames_log2) for p in power]
+    wrong = [slot for slot in range(params.SLOTS) if gains[slot] != expected[slot]]
+    tally.check(not wrong, f"gains of slots {wrong} read {[gains[s] for s in wrong]}, the sums give "
+                f"{[expected[s] for s in wrong]}")
+    print(f"check_case: calibrated gains {min(gains)} to {max(gains)}, {gains.count(params.GAIN_MAX)} at the limit",
+          flush=True)
+
+
 # Header times against the true time
 
 def check_true_times(decoded, checks: dict, events: list, stimulus: pathlib.Path, tally: Tally) -> None:
@@ -839,6 +947,7 @@ def main(argv: list[str] | None = None) -> int:
 
     values, by_request, answered_ns = check_responses(decoded, checks, tally)
     check_reads(values, by_request, checks, tally)
+    check_arp(frames, checks, tally)
     check_status_records(decoded, checks, tally)
     check_delay_taps(events, checks, by_request, tally)
     offset = check_snapshots(decoded, checks, folder / description["stimulus"], tally)
@@ -847,6 +956,8 @@ def main(argv: list[str] | None = None) -> int:
     check_snapshot_sweeps(events, checks, tally)
     if checks.get("time_check"):
         check_true_times(decoded, checks, events, folder / description["stimulus"], tally)
+    if checks.get("calibration_check"):
+        check_calibration(by_request, answered_ns, checks, events, folder / description["stimulus"], offset, tally)
     # Every gap unanchors the header times after it, so its place in the image is needed with or without tracks
     gaps = image_gaps(folder / description["stimulus"], checks, tally)
     check_gap_recovery(decoded, checks, gaps or [], tally)

@@ -32,12 +32,14 @@ REGISTERS = {
     "pps_tap": 0x0100, "pps_phase": 0x0101, "anchor_index_low": 0x0102, "anchor_index_high": 0x0103,
     "anchor_second": 0x0104, "second_set": 0x0105, "oscillator_trim": 0x0106,
     "mdio_command": 0x0010, "mdio_status": 0x0011, "phy_reset": 0x0012,
-    "snapshot_control": 0x0210, "snapshot_status": 0x0211, "deskew_start": 0x0213, "deskew_status": 0x0214,
+    "snapshot_control": 0x0210, "snapshot_status": 0x0211, "adc_spi": 0x0212, "deskew_start": 0x0213,
+    "deskew_status": 0x0214,
     "calibrate": 0x0400, "calibrate_status": 0x0401,
     "detect_threshold": 0x0800, "acq_status": 0x0801,
 }
 LOOP_REGISTERS = {"k_phase": 0x0810, "k_freq": 0x0811, "k_fll": 0x0812, "k_code": 0x0813, "aid": 0x0814,
                   "lock_threshold": 0x0815, "cn0_threshold": 0x0816}
+REGISTERS.update(LOOP_REGISTERS)
 REGISTERS.update({f"adc_tap_{pair}": 0x0200 + pair for pair in range(13)})
 REGISTERS.update({f"deskew_pair_{pair}": 0x0220 + pair for pair in range(13)})
 RESET_BITS = {"pool": 1, "adc": 2, "ctl": 4, "receive": 8}
@@ -236,7 +238,9 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     status_checks = []
     tap_checks = []
     sweeps = []
+    arp_checks = []
     allowed_bad = 0
+    first_second = 0
     end_us = case["end_us"]
 
     for step in case["steps"]:
@@ -280,6 +284,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                 expected_reads.append({"sequence": sequence, "request": len(host.requests) - 1,
                                        "values": {gain_address(s): gains[s] for s in range(params.SLOTS)}})
         elif kind == "write":
+            first_second = next((value for key, value in step["values"]
+                                 if register_address(key) == REGISTERS["second_set"]), first_second)
             host.writes(at, [(register_address(key), value) for key, value in step["values"]], note="write",
                         dropped=step.get("dropped", False))
         elif kind == "read":
@@ -296,6 +302,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                 write = entry[0] == "write"
                 operations.append(packets.Operation(write, register_address(entry[1]),
                                                     wrap32(entry[2]) if write else 0))
+                if write and register_address(entry[1]) == REGISTERS["second_set"]:
+                    first_second = entry[2]
             sequence = host.request(at, operations, note=step.get("note", "request"))
             if "expect" in step:
                 expected_reads.append(read_expectation(sequence, len(host.requests) - 1, step["expect"]))
@@ -389,6 +397,10 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
             host.writes(at, [(REGISTERS["calibrate"], 1)], note="calibrate")
         elif kind == "read_gains":
             host.reads(at, [gain_address(slot) for slot in range(params.SLOTS)], note="gains after calibration")
+        elif kind == "read_powers":
+            # Two requests, because a request holds at most 64 operations
+            for half in range(2):
+                host.reads(at + half * FRAME_GAP_US, [0x0480 + 64 * half + k for k in range(64)], note="power sums")
         elif kind == "reset":
             # A pool reset can cut its own response off the wire, so that response is not required
             host.writes(at, [(REGISTERS["reset_request"], RESET_BITS[step["domain"]])],
@@ -459,6 +471,12 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
         elif kind == "write_in_session":
             host.sequence = 0
             host.request(at, [packets.Operation(True, REGISTERS["board_id"], 7)], sequence=0, status=2)
+        elif kind == "arp":
+            # An ARP request from the host, broadcast, for the device address or another
+            target = step.get("target_ip", host.device_ip)
+            host.line(at, f"frame {packets.arp_frame(1, HOST_MAC, HOST_IP, 0, target).hex()}")
+            arp_checks.append({"at_us": at, "answered": target == host.device_ip and host.addressed,
+                               "device_mac": host.device_mac, "device_ip": host.device_ip})
         elif kind in ("osc", "ref", "rxc"):
             host.line(at, f"{kind} {step['state']}")
         elif kind == "pps":
@@ -493,7 +511,7 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                     "host_ip": HOST_IP, "host_port": host.host_port},
         "gains": None if case.get("calibrated") else gains,
         "pps_tap_set": any(step["do"] == "setup" for step in case["steps"]),
-        "first_second": 0,
+        "first_second": first_second,
         "loop_registers": {"measurement_rate": rate, "measurements_enable": bool(control & 2),
                            "telemetry_enable": bool(control & 4), **case.get("loop_registers", {})},
         "tracks": tracks,
@@ -506,6 +524,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
               "raw_snapshots": case.get("raw_snapshots", snapshots), "status_checks": status_checks,
               "tap_checks": tap_checks, "busy_check": case.get("busy_check", False), "snapshot_sweeps": sweeps,
               "time_check": case.get("time_check", False),
+              "calibration_check": case.get("calibration_check", False), "adc_ppm": clocks.get("adc_ppm", 0.0),
+              "arp_checks": arp_checks, "host_mac": HOST_MAC, "host_ip": HOST_IP,
               "end_us": end_us, "acquire_at_us": acquire_at, "handoff_within_us": case.get("handoff_within_us", {}),
               "update_check": case.get("update_check", False), "gap_recovery_us": case.get("gap_recovery_us")}
     (out / "scene.json").write_text(json.dumps(resolved, indent=1) + "\n")

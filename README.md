@@ -79,7 +79,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (16 scenarios, 1,493 checks, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `make top-short` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `make top-short` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
@@ -234,20 +234,22 @@ closing lines, so any new failure in them still fails CI.
    design review R9 are not built: the model has no 10 MHz-loss flag in its
    record headers, and the loop update time is not visible at the pins. The design has no counter of
    missed loop updates; missed updates are found from the records.
-7. **Coverage and gate level.** Line coverage of the RTL by the 16 CI
-   cases of the top-level testbench is 85.5% (5,435 of 6,354 lines) against
-   90%, measured on commit 5c6e1ae with `tb/top/coverage.sh`. The hand-off
-   search holds 461 of the 919 missed lines, the gain calculator and power
-   meter 87 and the register file 42.
+7. **Coverage and gate level.** Line coverage of the top-level CI set is
+   87.0% against 90%, and 88.5% with `calibration` and `retask_short`, which
+   run by name, on the tree of e023aae with the new cases
+   (`runs/coverage-01-top-level.md`). Of the 746 lines still
+   missed, 469 lie in functions that run only at elaboration (the hand-off
+   assembler and two LUT tables), which Verilator counts but no simulation
+   reaches. Without them the figure is 95.4%.
    The gate-level smoke test has not run to its end (Icarus compiled the
    netlist for over 49 minutes), and it likely no longer compiles, because
    the testbench reaches `dut.net.core.rx_link_rst`, which the flattened
    netlist does not keep; only the four-state run got the fix
    (`runs/fourstate-01.md`). Neither is in CI.
 8. **Beacon mode and 52 tracks** (the second release) are not built.
-9. **Time base corners.** What the capture unit starts from after a ctl
-   reset during an ADC hold, which clears `index_load`, was not examined
-   (`runs/timebase-03-holdover.md`). A ctl reset or a refused edge in the
+9. **Time base corners.** A ctl reset during an ADC hold now keeps the
+   hold and ends in its reload (time base scenarios `gap_reset_return` and
+   `gap_reset_request`), and no top-level case runs one. A ctl reset or a refused edge in the
    middle of a catch-up run was not simulated (`runs/timebase-04-catch-up.md`).
    An ADC clock stop that ends before the release of a reload is not
    counted (the index stays right because the capture is held), and stops
@@ -283,7 +285,12 @@ closing lines, so any new failure in them still fails CI.
     track staging registers read zero after configuration only because the
     device clears its RAM then; the simulation starts them undefined. The crossing table of the
     resets specification is kept by hand; no script compares it with the
-    RTL.
+    RTL. The top-level testbench's ADC model stops the run on the 6- or
+    7-bit serial frame that a ctl reset leaves, which the specification
+    allows, so `register_map` leaves that out. After a ctl reset that follows
+    a PPS anchor the image's header times restart at second 0 while the
+    case checker keeps the old anchor; which of the two the specification
+    asks for was not worked out (`runs/coverage-01-top-level.md`).
 14. **Ctl reset start not timed** (*Review of the flip-flop reductions*
     in the design review, row P2). The start of a ctl reset reaches
     registers sampled on the mid-cycle pool edge through a reset pin that

@@ -79,7 +79,8 @@ section) that holds it, and every run record names the commit it was made on.
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (16 scenarios, 1,493 checks, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `make top-short` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification) and retask_short pass outside CI; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `make top-short` |
+| Line coverage | not met: 87.0% of the RTL lines by the 17 CI cases of the top-level testbench, 88.5% with calibration and retask_short, against 90% (tree of e023aae); 469 of the 746 missed lines run only at elaboration (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-01-top-level.md` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
@@ -266,7 +267,7 @@ closing lines, so any new failure in them still fails CI.
     (all 12 stages passed) and 2,167 s on 29f991e (12 passed, with two
     place-and-route runs on the same machine), against the twenty-minute
     aim. The top-level
-    stage is the longest, now 15 cases side by side, with telemetry8
+    stage is the longest, now 17 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The
     CCU2C model makes the engine bench about 18% slower in Verilator

@@ -60,10 +60,10 @@ its inputs changes.
 ## Status
 
 Each row names the commit its figures come from. The whole-design synthesis
-and place-and-route figures are those of 505a2af (`make netlist pack` on a
-clean clone). The scheduler's command parking (bc5df3d) and the gap restart
-count (eaf2c7e) came after it and were synthesized unit by unit only
-(`runs/sched-02-command-in-search.md`, `runs/gap-02-restart-faults.md`).
+figures are those of e277f42 (the CI run on a clean clone), whose RTL is that
+of this page. The place-and-route figures are those of 505a2af, which lacks
+the scheduler's command parking (bc5df3d) and the gap restart count
+(eaf2c7e), 74 LUT4 positions in all.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -103,11 +103,12 @@ packing after the netlist step (`make pack`):
 | d41da31 | 37,865 | 13,671 | 531 | 68,393 (82%) | 58,545 | 207 | 113 | 69,533 (83%), Gray-coded counts, snapshot busy, second PLL |
 | bc3aaf7 | 28,449 | 16,848 | 531 | 65,331 (78%) | 58,545 | 207 | 113 | 66,433 (79%), engine readout, operand selects and peak compare on CCU2C chains |
 | 505a2af | 28,663 | 16,979 | 531 | 65,807 (79%) | 58,519 | 207 | 113 | 66,915 (80%), scheduler and loop processor select copies, pool reset copies, gap restart from the counted samples |
+| e277f42 | 28,717 | 16,989 | 531 | 65,881 (79%) | 58,548 | 207 | 113 | 66,989 (80%), command parking, gap restart count since a release; floorplan check met |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, and 505a2af from `make netlist pack` on a clean clone. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42 from the CI run on a clean clone. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -139,19 +140,19 @@ closing lines, so any new failure in them still fails CI.
    and the floorplan gives each unit whole DSP blocks
    (`runs/pnr-06-floorplan.md`). The four-seed release run and a bitstream
    from a design that meets timing are not shown.
-2. **Sizes above the plan.** The 14 engines take 31,899 LUT4 positions
+2. **Sizes above the plan.** The 14 engines take 31,905 LUT4 positions
    (26,600 in the plan), about 2,280 each, after their lane readout,
    operand selects and peak compare moved onto CCU2C chains (34,915 before,
    `runs/area-04-engine-carry.md`); the lane accumulators and readout
    arithmetic make up most of the rest (`runs/area-01-engine.md`). The
-   scheduler takes 5,285 positions (4,000 in the plan), the loop processor
-   4,199 (3,500), the network 4,238 (4,000) and the time base 2,134 (800),
+   scheduler takes 5,311 positions (4,000 in the plan), the loop processor
+   4,372 (3,500), the network 4,070 (4,000) and the time base 2,061 (800),
    most of it the 48-bit index and anchor arithmetic that the time base
    specification requires (`runs/timebase-02-size.md`) and, since the gap
    restart counts samples, about 350 more out of context
    (`runs/gap-01-track-return.md`, `runs/gap-02-restart-faults.md`).
-   The whole design takes 65,807 LUT4 positions against about 50,700 LUTs
-   in the plan (synthesis of 505a2af). The block RAM is nearly all used
+   The whole design takes 65,881 LUT4 positions against about 50,700 LUTs
+   in the plan (synthesis of e277f42). The block RAM is nearly all used
    (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
    cells to units by Yosys's generated cell names, which moves hundreds of
    positions between units; `scripts/lut_constructs.py` charges them by

@@ -265,7 +265,8 @@ closing lines, so any new failure in them still fails CI.
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
 11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
-    (all 12 stages passed) and 2,167 s on 29f991e (12 passed, with two
+    (all 12 stages passed), 2,640 s on 486961a, 2,671 s on eaf2c7e and
+    2,713 s on e277f42 (12 passed each time, with other simulations and
     place-and-route runs on the same machine), against the twenty-minute
     aim. The top-level
     stage is the longest, now 17 cases side by side, with telemetry8

@@ -45,7 +45,8 @@ Status packets and register responses carry the current time instead. Its
 seconds are those of the latest anchor, and its ticks count 8 for every
 5 ``clk_ctl`` cycles from the start of that anchor's second. The second of an
 accepted anchor starts at its arrival, so the current time lags the true time
-by the anchor path, about 100 ns. The second of a synthetic anchor starts one
+by the anchor path into ``clk_ctl``, 77 to 106 ns from the PPS pin in the
+testbench (see `PPS output`_). The second of a synthetic anchor starts one
 ``clk_ctl`` second (see `Holdover`_) after the start of the second before it,
 not when the anchor is made, so the current time keeps the same lag in
 holdover however late the anchor is made. In the ``n``-th cycle after the
@@ -222,14 +223,18 @@ written, anchors heard do not move the reference point, because the arithmetic
 adds the point to a count that runs from it. The release then becomes the
 reference point, so such an anchor is needed by no later reload.
 
-A reload from an anchor gives an index that is low by a fixed part, plus up to
-2 samples for the cycles in which the first and last counted changes are seen,
-plus the ratio error over the extrapolated span. The fixed part is the anchor
-path, because the count starts when the anchor arrives in ``clk_ctl`` and not
-at its PPS edge, plus the delay from the release to the first numbered sample
-through the ``adc_clk`` reset synchronizer and the index handshake. It is 23 to
-26 samples in the testbench. A reload from a release has no fixed error,
-because that delay falls on both ends. A window's count is exact to one change,
+A reload from an anchor gives an index that is low by 20 to 28 samples in the
+testbench, plus the ratio error over the extrapolated span. It is low because
+the count starts when the anchor arrives in ``clk_ctl`` and not at its PPS
+edge, and because the first sample after the release is numbered only after
+the ``adc_clk`` reset synchronizer and the index handshake. The anchor path
+varies by up to 2.6 samples with the phase of the PPS edge and by up to 0.3
+with ``pps_tap`` (see `PPS output`_), and the release by up to 1 sample with
+the phase of the ADC clock. The cycles in which the change before the point
+and the last change before the stop are seen move the index by up to 1.6
+samples either way, one ``clk_ctl`` cycle each, the first upwards and the
+second downwards. A reload from a release has no fixed error, because the
+release delay falls on both ends. A window's count is exact to one change,
 8 samples in 107.4 million (0.075 ppm), so a 1 s gap adds at most 8 samples.
 The count since the lock or release is exact to one change too, 1.2 ppm at
 67 ms and 0.11 ppm at 0.75 s.
@@ -270,10 +275,16 @@ The same announcement triggers the status packet, so a run sends one.
 While anchored, the rising edge of ``pps_out`` follows the rising edge of the
 PPS input by the anchor path: capture, the handshake into ``clk_ctl``, one
 ``clk_ctl`` cycle and the crossing into ``clk_pool``. In the testbench this is
-136 to 157 ns from pin to pin. It varies by about 17 ns with the phase of the
-PPS edge, because the anchor reaches ``clk_pool`` on the ``clk_ctl`` grid, and
-by the PPS input delay (``pps_tap``, up to 3.2 ns). In holdover the output
-keeps its period from the pool clock.
+133 to 162 ns from pin to pin. The capture unit judges the rising-edge and
+falling-edge samples of one ADC clock cycle together at its rising edge, 25 to
+35 ns after the edge leaves the delay line, so the edge first lands on the
+10 ns grid of the ADC clock. The handshake request follows 20 ns later and
+waits up to 16 ns for the ``clk_ctl`` edge that samples it; the anchor is
+presented 32 ns after that edge, and ``pps_out`` rises 56 ns (3.5 ``clk_ctl``
+cycles) after the anchor is presented. The delay is therefore 133 ns plus up
+to 26 ns with the phase of the PPS edge, plus the PPS input delay
+(``pps_tap``, up to 3.2 ns). In holdover the output keeps its period from the
+pool clock.
 
 Resets
 ------
@@ -371,10 +382,12 @@ point is one of the following:
   so an error is counted only by the reload that makes it
 
 The reload must lie within 36 samples of the true index. This is the error
-of a correct reload over a 1 s gap through the pins: up to 26 samples of
-fixed part, 2 at the ends of the count and 8 from the window. It is 0.37 of a
+of a correct reload over a 1 s gap through the pins: up to 28 samples from
+the anchor path, the release and the ends of the count, and 8 from the
+window. It is 0.37 of a
 half-chip (97.75 samples), and the model returns every track within 3.9 ms of
-gaps restarted up to 37 samples off (*Track return after an ADC clock gap*). In this
+gaps restarted up to 39 samples off (*Track return after an ADC clock gap*
+and *Time base 08* in the run records). In this
 testbench the fixed part is the anchor path alone, 5 cycles or 8 samples.
 The largest ratio error among the scenarios comes from the count since the
 lock over 0.75 s, extrapolated over 1 s, which is 11 samples, so a correct

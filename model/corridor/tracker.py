@@ -764,10 +764,11 @@ def gap_return(vehicle: Vehicle, gap_s: float, index_error: float, *, before_dwe
         dwell += 1
 
 
-# Clocks of the drifting top-level cases, and the fixed anchor path of a reload from an anchor
+# Clocks of the drifting top-level cases, and the most that a reload from an anchor is low by
+# (*Time base*, *ADC clock gaps*)
 GAP_OSC_PPM = -250.0
 GAP_ADC_PPM = 45.0
-ANCHOR_PATH_SAMPLES = -26
+ANCHOR_PATH_SAMPLES = -28
 
 
 def study_gap(seed: int) -> int:

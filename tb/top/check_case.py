@@ -35,7 +35,7 @@ CTL_PERIOD_PS = 16_000
 # Header times
 # A register response or status packet carries the current time of the
 # moment it was built, which lies between its trigger and its first bit on
-# the wire. The anchor path from the PPS pin to clk_ctl takes about 108 ns,
+# the wire. The anchor path from the PPS pin to clk_ctl takes 77 to 106 ns,
 # so up to ANCHOR_PATH_NS is allowed on top of the tick rounding.
 ANCHOR_PATH_NS = 300
 TICK_SLACK = 2

@@ -335,3 +335,10 @@ closing lines, so any new failure in them still fails CI.
     that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
+17. **PPS tap reported before the delay line reaches it.** After a write of
+    `pps_tap`, `adc_control` reports the new tap as applied when the tap port
+    accepts it, and the time base accepts anchors against it, while the
+    capture unit reloads the PPS delay line to tap 0 and steps it up for up
+    to 2.6 us. An anchor taken in that time carries a PPS delay up to 3.2 ns
+    short. A probe showed the line at 46 of 115 taps 1 us after the value was
+    reported (`runs/timebase-08-anchor-path.md`).

@@ -166,7 +166,9 @@ Address  Name                 Type  Content
                                     also clears "PPS tap not set"
 0x0101   pps_phase            ro    bit 0 rising-edge sample, bit 1
                                     falling-edge sample of the last PPS
-                                    anchor, bits 15:8 the tap in use
+                                    anchor, bits 14:8 the tap in use,
+                                    bit 15 set when the delay line was
+                                    still stepping to that tap
 0x0102   anchor_index_low     ro    sample index of the last anchor, 31:0
 0x0103   anchor_index_high    ro    sample index of the last anchor, 47:32
 0x0104   anchor_second        ro    PPS count of the last anchor

@@ -56,6 +56,22 @@ several writes) all reach their delay lines, and a second write to a pair
 that is still waiting replaces the first. A write made during an adc reset
 waits in the same way and is sent after every tap has been written again.
 
+PPS tap in use
+~~~~~~~~~~~~~~
+
+The capture unit sends the tap of the PPS delay line with every PPS anchor,
+together with a steady bit. A tap write to the PPS pair reloads the line at
+tap 0 and steps it up one tap every two ADC cycles, so the line reaches tap
+127 about 2.6 us after the write leaves the tap port. The steady bit is clear
+for an anchor whose edge is seen from the start of that load until 7 ADC
+cycles after the last step, which covers every sample that judges the edge.
+The time base accepts only steady anchors (*Time base*, section *Anchors and
+timestamps*). An adc reset leaves the line at its taps, and the tap and
+steady bit take no reset, so a load that a reset cuts short leaves anchors
+unsteady until the PPS tap that every adc reset writes again has been
+stepped in. Each adc reset therefore refuses anchors for up to 2.6 us after
+its release.
+
 Tap writes during a training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

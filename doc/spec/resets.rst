@@ -368,8 +368,9 @@ Requests across a reset
    * - PPS anchor in the handshake, adc or ctl reset
      - Lost. The time base waits for the next one.
    * - Tap write in the handshake, adc reset
-     - Lost, or stopped partway if the delay line was being stepped, while
-       ``adc_control`` already counts it as applied (see *Known gaps*).
+     - Lost, or stopped partway if the delay line was being stepped. The
+       write is made again after the reset. A PPS line stopped partway
+       marks its anchors unsteady until then.
    * - Gain copy in the handshake (``chan.scale.gain_crossing``), adc or
        ctl reset
      - The word in flight and the rest of the copy are lost. The adc side
@@ -779,9 +780,6 @@ Known gaps
 The following outcomes of the present RTL break the port rule or a figure
 given elsewhere, and are not yet fixed:
 
-* An adc reset during a tap write can leave a DELAYF partway to its tap while
-  ``pps_tap_applied`` reports the full value, and the time base then accepts
-  anchors taken at the wrong tap.
 * ``fifo_overflows`` counts runs of refused slot words, not the words, so the
   status packet shows that slot words were lost but not how many.
 * A pool reset is counted as a slot FIFO overflow, and an adc or pool reset

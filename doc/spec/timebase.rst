@@ -16,8 +16,9 @@ drives the PPS output from ``clk_pool``. The RTL is in ``rtl/timebase``.
 Anchors and timestamps
 ----------------------
 
-An anchor is accepted when the ``PPS tap not set`` flag is clear and the tap
-reported with the anchor equals ``pps_tap``. The first anchor after a reset
+An anchor is accepted when the ``PPS tap not set`` flag is clear, the delay
+line was steady at the tap reported with the anchor (*ADC capture and
+deskew*, section *PPS tap in use*), and that tap equals ``pps_tap``. The first anchor after a reset
 gets second 0, and every later one gets the previous second plus one. If you
 write ``second_set``, the next accepted anchor takes that value instead, and
 the count goes on from there.
@@ -117,7 +118,8 @@ Bit  Flag                 Set                                     Cleared
 ===  ===================  ======================================  ======================================
 
 The register ``status`` shows the same conditions in bits 1 to 6, and
-``pps_phase`` gives the edge samples and tap of the last anchor heard.
+``pps_phase`` gives the edge samples, tap and steady bit of the last anchor
+heard.
 
 Holdover
 --------
@@ -134,7 +136,7 @@ anchor is made when the PPS is declared lost. Its second still starts one
 ``pps_out`` are placed from that start. With the oscillator 120 ppm slow the
 anchor is made about 70,000 cycles (1.1 ms) after its second started.
 
-Anchors that are heard but refused (tap not set or a different tap) keep the
+Anchors that are heard but refused (tap not set, not steady or a different tap) keep the
 PPS present, so no synthetic anchor is made while they arrive, however many
 seconds pass. When the PPS is then lost, the time base makes the missing
 synthetic anchors one per cycle, each one second after the one before, until

@@ -55,6 +55,8 @@ module adc_capture #(
     output logic [47:0] anchor_index,
     output logic        anchor_falling,
     output logic [3:0]  anchor_samples,
+    output logic [6:0]  anchor_tap,
+    output logic        anchor_tap_steady,
     output logic        anchor_overrun,
 
     // snapshot readout on clk_pool
@@ -181,6 +183,37 @@ module adc_capture #(
           tap_state <= TAP_IDLE;
       endcase
     end
+
+  // Track the tap of the PPS delay line
+  // A load of the PPS pair reloads the line at tap 0 and steps it up, so the
+  // line is steady again only after the last step, and only once every
+  // sample that judges an edge has passed it. These registers take no reset,
+  // because the line keeps its taps through an adc reset, and a load cut by
+  // one leaves the line unsteady until the tap that every release replays.
+  logic [6:0] pps_tap_in_use;
+  logic       pps_tap_loading;
+  logic [2:0] pps_tap_settled;
+
+  initial begin
+    pps_tap_in_use  = '0;
+    pps_tap_loading = 1'b0;
+    pps_tap_settled = 3'd7;
+  end
+
+  always_ff @(posedge adc_clk) begin
+    if (!rst_adc && tap_pending && tap_accept && tap_pair_adc == 4'(PPS_PAIR)) begin
+      pps_tap_in_use  <= tap_value_adc;
+      pps_tap_loading <= 1'b1;
+    end else if (!rst_adc && tap_state == TAP_STEP && !tap_move_high && tap_steps == 0
+                 && tap_target == 4'(PPS_PAIR)) begin
+      pps_tap_loading <= 1'b0;
+    end
+
+    if (pps_tap_loading)
+      pps_tap_settled <= '0;
+    else if (pps_tap_settled != 3'd7)
+      pps_tap_settled <= pps_tap_settled + 1'b1;
+  end
 
   // Receive the index of the next sample from ctl
   logic        index_pending;
@@ -619,7 +652,11 @@ module adc_capture #(
   logic [47:0] anchor_index_held;
   logic        anchor_falling_held;
   logic [3:0]  anchor_samples_held;
+  logic [6:0]  anchor_tap_held;
+  logic        anchor_steady_held;
   logic        anchor_missed_held;
+  logic [6:0]  edge_tap;
+  logic        edge_steady;
 
   always_ff @(posedge adc_clk)
     if (rst_adc) begin
@@ -632,6 +669,8 @@ module adc_capture #(
         edge_index   <= next_index;
         edge_falling <= pps_edge_falling;
         edge_samples <= {pps_before, pps_now};
+        edge_tap     <= pps_tap_in_use;
+        edge_steady  <= !pps_tap_loading && pps_tap_settled == 3'd7;
       end
 
       if (anchor_send && anchor_accept)
@@ -646,6 +685,8 @@ module adc_capture #(
           anchor_index_held   <= edge_index;
           anchor_falling_held <= edge_falling;
           anchor_samples_held <= edge_samples;
+          anchor_tap_held     <= edge_tap;
+          anchor_steady_held  <= edge_steady;
           anchor_missed_held  <= anchor_missed;
           anchor_missed       <= 1'b0;
         end
@@ -653,18 +694,19 @@ module adc_capture #(
     end
 
   handshake_cdc #(
-      .WIDTH(54)
+      .WIDTH(62)
   ) anchor_crossing (
       .src_clk  (adc_clk),
       .src_rst  (rst_adc),
       .src_valid(anchor_send),
       .src_ready(anchor_accept),
-      .src_data ({anchor_missed_held, anchor_samples_held, anchor_falling_held, anchor_index_held}),
+      .src_data ({anchor_missed_held, anchor_steady_held, anchor_tap_held, anchor_samples_held, anchor_falling_held,
+                  anchor_index_held}),
       .dst_clk  (clk_ctl),
       .dst_rst  (rst_ctl),
       .dst_valid(anchor_valid),
       .dst_ready(anchor_ready),
-      .dst_data ({anchor_overrun, anchor_samples, anchor_falling, anchor_index})
+      .dst_data ({anchor_overrun, anchor_tap_steady, anchor_tap, anchor_samples, anchor_falling, anchor_index})
   );
 
   // Snapshot commands

@@ -30,6 +30,7 @@ module timebase
     input  logic          anchor_rising,
     input  logic          anchor_falling,
     input  logic [6:0]    anchor_tap,
+    input  logic          anchor_tap_steady,
 
     // registers
     input  logic [6:0]    pps_tap,
@@ -212,7 +213,7 @@ module timebase
   logic [OFFSET_BITS:0] offset_less_second;
 
   assign anchor_ready    = !rst_ctl;
-  assign accept          = anchor_valid && !tap_not_set && anchor_tap == pps_tap;
+  assign accept          = anchor_valid && !tap_not_set && anchor_tap_steady && anchor_tap == pps_tap;
   assign index_step      = anchor_index - latest_index;
   assign same_second     = have_anchor && index_step[47:SAMPLE_BITS-1] == '0
                         && index_step[SAMPLE_BITS-2:0] < samples_per_second[SAMPLE_BITS-1:1];
@@ -318,7 +319,7 @@ module timebase
 
       if (anchor_valid) begin
         heard_any <= 1'b1;
-        pps_phase <= {1'b0, anchor_tap, 6'd0, anchor_falling, anchor_rising};
+        pps_phase <= {!anchor_tap_steady, anchor_tap, 6'd0, anchor_falling, anchor_rising};
       end
 
       if (accept) begin

@@ -13,7 +13,6 @@ module adc_control #(
     input  logic [6:0]  adc_tap [13],
     input  logic        pps_tap_write,
     input  logic [6:0]  pps_tap_value,
-    output logic [6:0]  pps_tap_applied,
     // capture unit tap port
     output logic        tap_valid,
     input  logic        tap_ready,
@@ -131,13 +130,11 @@ module adc_control #(
       replay          <= 1'b0;
       replay_pair     <= '0;
       restore         <= '0;
-      pps_tap_applied <= '0;
     end else if (adc_in_reset) begin
       tap_valid       <= 1'b0;
       replay          <= 1'b1;
       replay_pair     <= '0;
       restore         <= '0;
-      pps_tap_applied <= '0;
       if (adc_tap_write)
         host_pending[adc_tap_index] <= 1'b1;
     end else begin
@@ -148,9 +145,7 @@ module adc_control #(
 
       if (tap_valid && tap_ready) begin
         tap_valid <= 1'b0;
-        if (tap_pair == PPS_PAIR)
-          pps_tap_applied <= tap_value;
-        else if (!written[tap_pair])
+        if (tap_pair != PPS_PAIR && !written[tap_pair])
           tap_in_use[tap_pair] <= tap_value;
       end else if (!tap_valid) begin
         if (replay) begin

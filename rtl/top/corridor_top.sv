@@ -152,6 +152,8 @@ module corridor_top
   logic [47:0] anchor_index;
   logic        anchor_falling;
   logic [3:0]  anchor_samples;
+  logic [6:0]  anchor_tap;
+  logic        anchor_tap_steady;
   logic        anchor_overrun;
   logic        snap_done_valid;
   logic        snap_done_ready;
@@ -203,6 +205,8 @@ module corridor_top
       .anchor_index      (anchor_index),
       .anchor_falling    (anchor_falling),
       .anchor_samples    (anchor_samples),
+      .anchor_tap        (anchor_tap),
+      .anchor_tap_steady (anchor_tap_steady),
       .anchor_overrun    (anchor_overrun),
       .clk_pool          (clk_pool),
       .rst_pool          (rst_pool),
@@ -816,7 +820,6 @@ module corridor_top
   logic        adc_divided;
   logic [6:0]  pps_tap;
   logic        pps_tap_write;
-  logic [6:0]  pps_tap_applied;
   logic [31:0] second_set;
   logic        second_set_write;
   logic [47:0] index_load;
@@ -858,7 +861,8 @@ module corridor_top
       .anchor_index     (anchor_index),
       .anchor_rising    (anchor_samples[1]),
       .anchor_falling   (anchor_samples[0]),
-      .anchor_tap       (pps_tap_applied),
+      .anchor_tap       (anchor_tap),
+      .anchor_tap_steady(anchor_tap_steady),
       .pps_tap          (pps_tap),
       .pps_tap_write    (pps_tap_write),
       .second_set       (second_set),
@@ -922,7 +926,6 @@ module corridor_top
       .adc_tap        (adc_tap),
       .pps_tap_write  (pps_tap_write),
       .pps_tap_value  (pps_tap),
-      .pps_tap_applied(pps_tap_applied),
       .tap_valid      (tap_valid),
       .tap_ready      (tap_ready),
       .tap_pair       (tap_pair),

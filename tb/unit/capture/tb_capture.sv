@@ -88,7 +88,6 @@ module tb_capture;
   logic        adc_tap_write = 1'b0;
   logic [3:0]  adc_tap_index = '0;
   logic [6:0]  adc_tap [13];
-  logic [6:0]  pps_tap_applied;
   logic        deskew_request = 1'b0;
   logic [31:0] deskew_status;
   logic [31:0] deskew_pair [13];
@@ -163,7 +162,6 @@ module tb_capture;
       .adc_tap        (adc_tap),
       .pps_tap_write  (1'b0),
       .pps_tap_value  (7'd0),
-      .pps_tap_applied(pps_tap_applied),
       .tap_valid      (tap_valid),
       .tap_ready      (tap_ready),
       .tap_pair       (tap_pair),

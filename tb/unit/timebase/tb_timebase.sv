@@ -30,6 +30,7 @@ module tb_timebase
   logic         anchor_rising = 1'b0;
   logic         anchor_falling = 1'b0;
   logic [6:0]   anchor_tap = '0;
+  logic         anchor_tap_steady = 1'b1;
   logic [6:0]   pps_tap = '0;
   logic         pps_tap_write = 1'b0;
   logic [31:0]  second_set = '0;
@@ -68,6 +69,7 @@ module tb_timebase
       .anchor_rising    (anchor_rising),
       .anchor_falling   (anchor_falling),
       .anchor_tap       (anchor_tap),
+      .anchor_tap_steady(anchor_tap_steady),
       .pps_tap          (pps_tap),
       .pps_tap_write    (pps_tap_write),
       .second_set       (second_set),
@@ -198,6 +200,7 @@ module tb_timebase
           anchor_rising  <= argument[1][0];
           anchor_falling <= argument[2][0];
           anchor_tap     <= 7'(argument[3]);
+          anchor_tap_steady <= !argument[3][7];
         end
         "ref": begin
           reference_half <= int'(argument[0]);

@@ -68,8 +68,8 @@ cycles after the last step, which covers every sample that judges the edge.
 The time base accepts only steady anchors (*Time base*, section *Anchors and
 timestamps*). An adc reset leaves the line at its taps, and the tap and
 steady bit take no reset, so a load that a reset cuts short leaves anchors
-unsteady until the PPS tap that every adc reset writes again has been
-stepped in. Each adc reset therefore refuses anchors for up to 2.6 us after
+unsteady until the PPS tap, which every adc reset writes again before the
+data taps, has been stepped in. Each adc reset therefore refuses anchors for up to 2.6 us after
 its release.
 
 Tap writes during a training

@@ -111,10 +111,11 @@ module adc_control #(
   end
 
   // Queue the tap writes, PPS first
-  // Every adc-domain reset returns the delay lines to their defaults, so all
-  // 14 taps are written again once the reset ends, and a write cut by the
-  // reset is made again then. Pairs without an eye after a deskew sweep are
-  // returned to their earlier taps before the samples flow again. Host data
+  // All 14 taps are written again once an adc-domain reset ends, the PPS tap
+  // first, so that a write cut by the reset is made again and the time base
+  // refuses anchors for as short a time as possible. Pairs without an eye
+  // after a deskew sweep are returned to their earlier taps before the
+  // samples flow again. Host data
   // tap writes wait one bit per pair and are sent lowest pair first with the
   // register's value at that time, so writes on consecutive cycles are all
   // kept. A data tap written between the hold and the last pair result is
@@ -133,7 +134,7 @@ module adc_control #(
     end else if (adc_in_reset) begin
       tap_valid       <= 1'b0;
       replay          <= 1'b1;
-      replay_pair     <= '0;
+      replay_pair     <= 4'(PPS_PAIR);
       restore         <= '0;
       if (adc_tap_write)
         host_pending[adc_tap_index] <= 1'b1;
@@ -152,8 +153,8 @@ module adc_control #(
           tap_valid   <= 1'b1;
           tap_pair    <= replay_pair;
           tap_value   <= replay_pair == PPS_PAIR ? pps_tap_value : tap_in_use[replay_pair];
-          replay_pair <= replay_pair + 1'b1;
-          if (replay_pair == PPS_PAIR)
+          replay_pair <= replay_pair == PPS_PAIR ? 4'd0 : replay_pair + 1'b1;
+          if (replay_pair == 4'(DATA_PAIRS - 1))
             replay <= 1'b0;
         end else if (restore != '0) begin
           tap_valid              <= 1'b1;

@@ -18,8 +18,9 @@ Anchors and timestamps
 
 An anchor is accepted when the ``PPS tap not set`` flag is clear, the delay
 line was steady at the tap reported with the anchor (*ADC capture and
-deskew*, section *PPS tap in use*), and that tap equals ``pps_tap``. The first anchor after a reset
-gets second 0, and every later one gets the previous second plus one. If you
+deskew*, section *PPS tap in use*), and that tap equals ``pps_tap``. The
+first anchor after a reset gets second 0, and every later one gets the
+previous second plus one. If you
 write ``second_set``, the next accepted anchor takes that value instead, and
 the count goes on from there.
 
@@ -386,11 +387,11 @@ point is one of the following:
 The reload must lie within 36 samples of the true index. This is the error
 of a correct reload over a 1 s gap through the pins: up to 28 samples from
 the anchor path, the release and the ends of the count, and 8 from the
-window. It is 0.37 of a
-half-chip (97.75 samples), and the model returns every track within 3.9 ms of
-gaps restarted up to 39 samples off (*Track return after an ADC clock gap*
-and *Time base 08* in the run records). In this
-testbench the fixed part is the anchor path alone, 5 cycles or 8 samples.
+window. It is 0.37 of a half-chip (97.75 samples), and the model returns
+every track within 3.9 ms of gaps restarted up to 39 samples off (*Track
+return after an ADC clock gap* and *Time base 08* in the run records). In
+this testbench the fixed part is the anchor path alone, 5 cycles or 8
+samples.
 The largest ratio error among the scenarios comes from the count since the
 lock over 0.75 s, extrapolated over 1 s, which is 11 samples, so a correct
 reload lands within 21 samples of the true index. A ratio taken from the

@@ -60,10 +60,10 @@ its inputs changes.
 ## Status
 
 Each row names the commit its figures come from. The whole-design synthesis
-figures are those of e277f42 (the CI run on a clean clone), whose RTL is that
+figures are those of 049a0cd (the CI run on a clean clone), whose RTL is that
 of this page. The place-and-route figures are those of 505a2af, which lacks
-the scheduler's command parking (bc5df3d) and the gap restart count
-(eaf2c7e), 74 LUT4 positions in all.
+the scheduler's command parking (bc5df3d), the gap restart count (eaf2c7e)
+and the PPS steady bit (067820e), and takes 22 LUT4 positions more.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -104,11 +104,12 @@ packing after the netlist step (`make pack`):
 | bc3aaf7 | 28,449 | 16,848 | 531 | 65,331 (78%) | 58,545 | 207 | 113 | 66,433 (79%), engine readout, operand selects and peak compare on CCU2C chains |
 | 505a2af | 28,663 | 16,979 | 531 | 65,807 (79%) | 58,519 | 207 | 113 | 66,915 (80%), scheduler and loop processor select copies, pool reset copies, gap restart from the counted samples |
 | e277f42 | 28,717 | 16,989 | 531 | 65,881 (79%) | 58,548 | 207 | 113 | 66,989 (80%), command parking, gap restart count since a release; floorplan check met |
+| 049a0cd | 28,615 | 16,992 | 531 | 65,785 (79%) | 58,587 | 207 | 113 | 66,892 (80%), PPS tap in use and steady bit in the anchor word; floorplan check met |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42 from the CI run on a clean clone. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42 and 049a0cd from the CI runs on clean clones. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -151,8 +152,8 @@ closing lines, so any new failure in them still fails CI.
    specification requires (`runs/timebase-02-size.md`) and, since the gap
    restart counts samples, about 350 more out of context
    (`runs/gap-01-track-return.md`, `runs/gap-02-restart-faults.md`).
-   The whole design takes 65,881 LUT4 positions against about 50,700 LUTs
-   in the plan (synthesis of e277f42). The block RAM is nearly all used
+   The whole design takes 65,785 LUT4 positions against about 50,700 LUTs
+   in the plan (synthesis of 049a0cd). The block RAM is nearly all used
    (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
    cells to units by Yosys's generated cell names, which moves hundreds of
    positions between units; `scripts/lut_constructs.py` charges them by
@@ -265,10 +266,10 @@ closing lines, so any new failure in them still fails CI.
     bound of about 390 us on telemetry's wait was worked out from the frame
     times and not run.
 11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
-    (all 12 stages passed), 2,640 s on 486961a, 2,671 s on eaf2c7e and
-    2,713 s on e277f42 (12 passed each time, with other simulations and
-    place-and-route runs on the same machine), against the twenty-minute
-    aim. The top-level
+    (all 12 stages passed), 2,640 s on 486961a, 2,671 s on eaf2c7e,
+    2,713 s on e277f42 and 2,447 s on 049a0cd (12 passed each time, with
+    other simulations and place-and-route runs on the same machine),
+    against the twenty-minute aim. The top-level
     stage is the longest, now 17 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The

@@ -436,21 +436,21 @@ collision there can only be seen by a check of its own, as ``track_seq`` and
        that the readies are high only while the ctl domain is out of reset.
        No data is lost that the reset would not drop anyway.
      - low
-     - ``clock_reset`` exports ``ctl_reset_early``, the OR of
-       ``pool_request_seen`` and ``ctl_hold``, which is high from the
-       mid-cycle edge before S until 16 pool cycles after it. It clears the
+     - ``clock_reset`` exports ``ctl_reset_early`` (``ctl_hold`` since the
+       fix of row P2), which is high from the mid-cycle edge before S until
+       17 pool cycles after it. It clears the
        inputs of both ready flip-flops beside ``ctl_reset_at_pool``, so the
        readies stay flip-flops, keep their phase and are low from S on.
        ``ctl_reset_at_pool`` covers the rest of the reset, up to the release.
        The readies no longer depend on ``rst_ctl`` reaching the first
-       mid-cycle edge after S in time, but the other samplers of row P2 still
-       do.
+       mid-cycle edge after S in time.
      - Scheduler testbench (``tb/unit/sched/run.sh``), step ``ctl reset
        starting on the edge that would raise a beat ready``: the early copy
        rises 0.1 ns after a mid-cycle edge under a beat that the old inputs
        would make ready on the next shared edge S, ``rst_ctl`` rises 0.1 ns
-       after S, the copy is held for 16 pool cycles and ``rst_ctl`` is
-       released on the second ctl edge after that, as ``clock_reset`` does.
+       after S, the copy is held for 16 pool cycles (17 since row P2) and
+       ``rst_ctl`` is released on the second ctl edge after that, as
+       ``clock_reset`` does.
        Every transfer taken while ``rst_ctl`` is high is counted. The bench
        ends with ``49 passed, 0 failed`` (0 taken). A scratch copy without the
        early copy in the ready inputs ended with ``48 passed, 1 failed`` (1
@@ -481,19 +481,25 @@ collision there can only be seen by a check of its own, as ``track_seq`` and
        crossing table lists ``sched.ctl_reset_at_pool`` as 2:1, which
        assumes a launch on a clk_ctl edge.
      - low
-     - Open. Step ``ctl_stretch`` on mid-cycle edges only and take
-       ``ctl_hold`` into the ctl reset synchronizer as a synchronous set on
-       clk_ctl, keeping the asynchronous set for loss of PLL lock. A
-       requested ctl reset then crosses as a 2:1 word, and ``rst_ctl`` is a
-       clk_ctl register output that the routed check bounds at every
-       pool-side sampler. Otherwise feed the pool-side samplers from the
-       pool's own copy of the request (``pool_request_seen`` or
-       ``ctl_hold``) rather than from ``rst_ctl``.
-     - None. The structure was read from ``clock_reset.sv``,
-       ``reset_sync.sv`` and ``scripts/check_crossings.py``. No routed
-       figure of this path was taken, because the check has no way to
-       report it.
-     - open
+     - ``ctl_stretch`` takes the request on a mid-cycle edge and steps on
+       mid-cycle edges only, nine of them, and ``ctl_hold`` sets the ctl
+       reset synchronizer synchronously on clk_ctl. The asynchronous set is
+       kept for loss of PLL lock alone. A requested ctl reset crosses to
+       clk_ctl as a 2:1 word, and ``rst_ctl`` rises as a clk_ctl register
+       output on the shared edge after the request is taken, as before, so
+       the routed check bounds it at every pool-side sampler.
+       ``ctl_reset_early`` is ``ctl_hold`` alone, which rises on the same
+       mid-cycle edge as before and now holds one pool cycle longer, and
+       ``rst_ctl`` still lasts ten ctl cycles.
+     - The structure was read from ``clock_reset.sv`` after the change: the
+       only asynchronous input of the ctl chain is the PLL lock. The
+       top-level cases ``resets``, ``pll_loss``, ``reset_release``,
+       ``reset_then_request``, ``fault_counts``, ``registers`` and
+       ``register_map`` and the scheduler testbench (59 passed, with its
+       reset sequence moved to the new hold) pass. No routed figure exists,
+       because the whole design does not route, and a zero-delay simulation
+       cannot tell the two structures apart.
+     - fixed
    * - P3
      - Row L1 above says that the readies are loaded on the mid-cycle edge,
        that a taken word reaches ctl one ctl cycle later than before, and

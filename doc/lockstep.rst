@@ -130,8 +130,8 @@ Stimulus
 
 The ctl reset of ``random_sched`` follows ``clock_reset``: the request is
 seen on a mid-cycle edge, ``rst_ctl`` rises after the next shared edge,
-``ctl_reset_early`` holds for 16 pool cycles, and ``rst_ctl`` falls on the
-first shared edge at least four pool cycles after that.
+``ctl_reset_early`` holds for 17 more pool cycles, and ``rst_ctl`` falls on
+the second shared edge after that.
 
 ``random_sched`` sends no command to a track between its acquisition result
 and its hand-off record, unless you give ``--commands-in-search`` (the plusarg

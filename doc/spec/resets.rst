@@ -3,7 +3,9 @@ Clocks, resets and crossings
 
 The image runs on five clocks. Each clock domain has its own active-high
 synchronous reset, which is asserted at once, even with its clock stopped,
-and released on two edges of its own clock by ``reset_sync``. Every
+and released on two edges of its own clock by ``reset_sync``. A requested
+ctl reset is asserted on a ``clk_ctl`` edge instead (see `Reset sources`_),
+and only the loss of PLL lock asserts ``rst_ctl`` at once. Every
 structure that spans two domains (dual-clock FIFO, handshake, record link)
 is reset as one unit by ``paired_reset``. A reset of either side is asserted
 in both sides together, and each side is released only after the other side
@@ -142,13 +144,25 @@ Reset sources
    * - ``rst_ctl``
      - bit 2 of ``reset_request`` once a register response has left the
        packetizer, loss of PLL lock
-     - the request is stretched to 16 ``clk_pool`` cycles, so about ten
-       ``clk_ctl`` cycles
+     - ten ``clk_ctl`` cycles for a request, which the pool side holds for
+       nine mid-cycle edges and which sets the synchronizer on the
+       ``clk_ctl`` edges between them
    * - ``rst_rx``
      - loss of lock of either PLL, and for the network's receive side alone
        (``rst_receive``) bit 3 of ``reset_request``
      - while either PLL is unlocked, plus two ``clk_rx`` edges, or one
        ``clk_ctl`` cycle of request plus two ``clk_rx`` edges
+
+A requested ctl reset starts in the pool domain. ``ctl_stretch`` takes the
+request on a mid-cycle edge and counts nine mid-cycle edges, and while it
+runs it sets the ctl reset synchronizer synchronously on each ``clk_ctl``
+edge. ``rst_ctl`` therefore rises as a ``clk_ctl`` register output on the
+shared edge after the request is taken, and reaches every pool-side sampler
+(``sched.ctl_reset_at_pool``, the ``ctl_rst_at_pool`` flip-flops of every
+``pool_to_ctl`` and of ``acq_record``, the job queues, the anchor copy and the
+network settings) as a 2:1 word within the routed bound. The scheduler's
+``ctl_reset_early`` is the pool-side hold itself, high from the mid-cycle
+edge that takes the request.
 
 A ctl reset is held back until ``response_sent`` pulses, so the host receives
 the response to the write that asked for it. The register bridge takes no
@@ -596,10 +610,15 @@ methods are:
      - clk_pool
      - 2:1 in place
      - no
-   * - ctl reset request (``clocks.pool_request_seen``)
+   * - ctl reset request (``clocks.ctl_stretch``)
      - clk_ctl
      - clk_pool
      - 2:1 in place
+     - no
+   * - ctl reset hold (``clocks.ctl_chain``)
+     - clk_pool
+     - clk_ctl
+     - 2:1 in place, a synchronous set of the ctl reset synchronizer
      - no
    * - ctl toggle (``clocks.phase_tracker.toggle_at_pool``)
      - clk_ctl
@@ -767,7 +786,7 @@ hardware rests on these assertions and on the routed bound together.
 
 The 2:1 transfers written in place (refusal counters, anchor copy,
 valid-from, network settings, acquisition result, ``ctl_reset_at_pool``,
-``pool_request_seen``) have no assertion. Each is enabled by ``pool_phase``
+``ctl_stretch``) have no assertion. Each is enabled by ``pool_phase``
 directly, so it cannot change outside its phase, but no check would see a
 wrong phase there. The anchor copy and the network settings are held while
 ``rst_ctl`` is high, as a ``ctl_to_pool`` port holds its word. No crossing in the design is a

@@ -35,10 +35,8 @@ module clock_reset #(
   logic unlocked;
   logic rx_pll_lock;
   logic rx_pll_clkop;
-  logic ctl_stretch_start;
-  logic [4:0] ctl_stretch;
+  logic [3:0] ctl_stretch;
   logic ctl_hold;
-  logic pool_request_seen;
   logic ctl_reset_local;
   logic phase_local;
 
@@ -144,22 +142,24 @@ module clock_reset #(
 
   // Stretch a ctl reset request in the pool domain
   // The request register is itself cleared by the reset it asks for, so the
-  // pool side holds the reset for 16 pool cycles (8 ctl cycles) on its own.
+  // pool side holds the reset on its own. The stretch steps on mid-cycle edges
+  // only, so ctl_hold crosses to clk_ctl as a 2:1 word and sets the ctl
+  // reset synchronizer synchronously. rst_ctl then starts as a clk_ctl
+  // register output, which the routed crossing check bounds at every
+  // pool-side sampler. Nine mid-cycle edges hold rst_ctl for ten clk_ctl
+  // cycles.
   always_ff @(posedge clk_pool or posedge unlocked)
-    if (unlocked) begin
-      pool_request_seen <= 1'b0;
-      ctl_stretch       <= '0;
-    end else begin
-      pool_request_seen <= ctl_reset_request && pool_phase;
-      if (ctl_stretch_start)
-        ctl_stretch <= 5'd16;
+    if (unlocked)
+      ctl_stretch <= '0;
+    else if (pool_phase) begin
+      if (ctl_reset_request && ctl_stretch == 0)
+        ctl_stretch <= 4'd9;
       else if (ctl_stretch != 0)
-        ctl_stretch <= ctl_stretch - 5'd1;
+        ctl_stretch <= ctl_stretch - 4'd1;
     end
 
-  assign ctl_stretch_start = pool_request_seen && ctl_stretch == 0;
-  assign ctl_hold          = ctl_stretch != 0;
-  assign ctl_reset_early   = pool_request_seen || ctl_hold;
+  assign ctl_hold        = ctl_stretch != 0;
+  assign ctl_reset_early = ctl_hold;
 
   // Synchronize each domain's release
   // rst_pool has no global network left, so its last stage is repeated once
@@ -173,11 +173,20 @@ module clock_reset #(
       .rst_out({rst_pool_local, rst_pool})
   );
 
-  reset_sync ctl_reset (
-      .clk    (clk_ctl),
-      .rst_in (unlocked | ctl_hold),
-      .rst_out(ctl_reset_local)
-  );
+  // Only the loss of PLL lock sets the ctl chain at once
+  (* async_reg = "true" *) logic [1:0] ctl_chain;
+
+  initial ctl_chain = '1;
+
+  always_ff @(posedge clk_ctl or posedge unlocked)
+    if (unlocked)
+      ctl_chain <= '1;
+    else if (ctl_hold)
+      ctl_chain <= '1;
+    else
+      ctl_chain <= {ctl_chain[0], 1'b0};
+
+  assign ctl_reset_local = ctl_chain[1];
 
   reset_sync adc_reset (
       .clk    (adc_clk),

@@ -188,8 +188,8 @@ module random_sched;
 
   // Sequence a ctl reset as clock_reset does
   // The request is seen on a mid-cycle edge, rst_ctl asserts after the next
-  // shared edge, ctl_reset_early holds for 16 more pool cycles, and rst_ctl
-  // releases on the first shared edge at least four pool cycles after that.
+  // shared edge, ctl_reset_early holds for 17 more pool cycles, and rst_ctl
+  // releases on the second shared edge after that.
   always @(posedge clk_pool) begin
     case (reset_step)
       0:
@@ -218,7 +218,7 @@ module random_sched;
         end
       3: begin
         rst_ctl     <= 1'b1;
-        reset_count <= 16;
+        reset_count <= 17;
         reset_step  <= 4;
       end
       4:
@@ -226,7 +226,7 @@ module random_sched;
           reset_count <= reset_count - 1;
         else begin
           ctl_reset_early <= 1'b0;
-          reset_count     <= 4;
+          reset_count     <= 2;
           reset_step      <= 5;
         end
       default:

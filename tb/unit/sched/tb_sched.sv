@@ -1643,8 +1643,8 @@ module tb_sched;
     // Request a ctl reset on a mid-cycle edge under a beat that the next
     // shared edge would make ready. This follows clock_reset: the pool's copy
     // of the request is loaded on the mid-cycle edge, rst_ctl asserts just
-    // after the shared edge, the copy is held for 16 pool cycles, and rst_ctl
-    // releases on the second ctl edge after that.
+    // after the shared edge, the copy is held for 17 more pool cycles, and
+    // rst_ctl releases on the second ctl edge after that.
     $display("sched tb: ctl reset starting on the edge that would raise a beat ready");
     next_frame_known[50] = 1'b0;
     host(COMMAND_ACQUIRE, 50, 50, number);
@@ -1665,7 +1665,7 @@ module tb_sched;
     #100;
     offer_found = track_beat_valid && pool_phase_value && reset_offers < 400_000;
     rst_ctl = 1'b1;
-    repeat (16) @(posedge clk_pool);
+    repeat (17) @(posedge clk_pool);
     #100;
     ctl_reset_early = 1'b0;
     repeat (2) @(posedge clk_ctl);

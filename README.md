@@ -295,13 +295,15 @@ closing lines, so any new failure in them still fails CI.
     a PPS anchor the image's header times restart at second 0 while the
     case checker keeps the old anchor; which of the two the specification
     asks for was not worked out (`runs/coverage-01-top-level.md`).
-14. **Ctl reset start not timed** (*Review of the flip-flop reductions*
-    in the design review, row P2). The start of a ctl reset reaches
-    registers sampled on the mid-cycle pool edge through a reset pin that
-    nextpnr does not time, so the anchor and network-settings copies are not
-    bounded by the crossing check. Rows P1 (a result taken while the ctl
-    side is in reset) and P3 are fixed; the scheduler bench checks P1 with a
-    procedural model of the reset sequence, not with `clock_reset` itself.
+14. **Ctl reset sequence in the unit benches.** Rows P1, P2 and P3 of
+    *Review of the flip-flop reductions* in the design review are fixed. A
+    requested ctl reset now starts as a clk_ctl register output, which the
+    routed crossing check would bound at every pool-side sampler, but no
+    routed design exists to show it (known issue 1), and a zero-delay
+    simulation does not tell the new structure from the old. The scheduler
+    bench checks P1 with a procedural model of the reset sequence, not with
+    `clock_reset` itself, and the lockstep benches, which model it the same
+    way, were not run after the change.
 15. **Block RAM collisions left undefined.** Six scheduler, loop, filter
     bank and register file RAMs and the tracking sequencer's RAMs no longer
     carry a read-during-write bypass, on written arguments that no used read

@@ -49,9 +49,11 @@ fi
 # Skew sets: spread over the range, a narrow eye with both edges in range,
 # random sets, a stuck pair, an ADC that ignores its serial port, a second
 # training on request after tap writes, a training cut by resets, and tap
-# writes during a training, a pair without an eye, and tap writes to two
-# pairs on consecutive cycles
-scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written" "no_eye" "tap_pairs")
+# writes during a training, a pair without an eye, tap writes to two pairs
+# on consecutive cycles, and PPS anchors at settled taps, across PPS tap
+# writes and across adc resets
+scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written" "no_eye" "tap_pairs"
+           "pps_path" "pps_steady" "pps_reset")
 
 # Run only the scenarios named on the command line (tap_pairs, "random 4")
 [ ${#named[@]} -eq 0 ] || scenarios=("${named[@]}")

@@ -79,6 +79,8 @@ module tb_capture;
   logic        anchor_falling;
   logic [3:0]  anchor_samples;
   logic        anchor_overrun;
+  logic [6:0]  anchor_tap;
+  logic        anchor_tap_steady;
   logic        snap_done_valid;
   logic [47:0] snap_first_index;
   logic [31:0] snap_read_data;
@@ -95,6 +97,9 @@ module tb_capture;
   logic [23:0] spi_data;
   logic [31:0] spi_status;
   logic        adc_in_reset;
+  logic        pps_in = 1'b0;
+  logic        pps_tap_write = 1'b0;
+  logic [6:0]  pps_tap = '0;
 
   initial
     for (int pair = 0; pair < PAIRS; pair++)
@@ -105,7 +110,7 @@ module tb_capture;
       .rst_adc           (rst_adc),
       .adc_d             (adc_d_p),
       .adc_or            (adc_or_p),
-      .pps_in            (1'b0),
+      .pps_in            (pps_in),
       .sample_valid      (sample_valid),
       .sample_i          (sample_i),
       .sample_q          (sample_q),
@@ -141,6 +146,8 @@ module tb_capture;
       .anchor_index      (anchor_index),
       .anchor_falling    (anchor_falling),
       .anchor_samples    (anchor_samples),
+      .anchor_tap        (anchor_tap),
+      .anchor_tap_steady (anchor_tap_steady),
       .anchor_overrun    (anchor_overrun),
       .clk_pool          (clk_pool),
       .rst_pool          (rst_pool),
@@ -160,8 +167,8 @@ module tb_capture;
       .adc_tap_write  (adc_tap_write),
       .adc_tap_index  (adc_tap_index),
       .adc_tap        (adc_tap),
-      .pps_tap_write  (1'b0),
-      .pps_tap_value  (7'd0),
+      .pps_tap_write  (pps_tap_write),
+      .pps_tap_value  (pps_tap),
       .tap_valid      (tap_valid),
       .tap_ready      (tap_ready),
       .tap_pair       (tap_pair),
@@ -446,6 +453,585 @@ module tb_capture;
     end
   endtask
 
+  // PPS figures
+  // The anchor path from the pin to anchor_valid is 77 to 103 ns plus the
+  // delay line, and the 50 ps slack covers the 20 ps jitter of the DCO.
+  localparam real PATH_LOW_PS = 77000.0;
+  localparam real PATH_HIGH_PS = 103000.0;
+  localparam real PATH_SLACK_PS = 50.0;
+  localparam int  SETTLE_AFTER_STEP = 7;
+  localparam real RESET_REFUSAL_PS = 2.6e6;
+  localparam real PPS_SPACING_PS = 150000.0;
+  localparam int  PPS_LANE = 13;
+
+  // Number the ADC cycles
+  // The judging edge of a word is the edge at which sample_index takes its
+  // index, three edges after the word was on the pins.
+  longint      adc_cycle = 0;
+  real         rise_at [longint];
+  real         fall_at [longint];
+  longint      judged_at [longint];
+  logic [47:0] last_judged_index = '1;
+
+  always @(negedge adc_dco_p)
+    fall_at[adc_cycle] = $realtime;
+
+  // Loads of the PPS delay line
+  // A load starts when LOADN falls and ends with the last MOVE pulse, or
+  // with LOADN rising for tap 0. An adc reset during a load cuts it.
+  longint load_start [$];
+  longint load_end [$];
+  int     load_target [$];
+  int     load_steps [$];
+  int     load_final_tap [$];
+  bit     load_cut [$];
+  int     port_targets [$];
+  logic   last_loadn = 1'b1;
+  logic   last_move = 1'b0;
+  bit     load_open = 1'b0;
+  int     stray_steps = 0;
+  int     loads_without_transfer = 0;
+  bit     pps_checks = 1'b0;
+  bit     aim_edges = 1'b0;
+
+  // Targeted PPS edges
+  bit     pps_running = 1'b0;
+  real    pps_targets [$];
+  real    pps_rises [$];
+  real    last_pps_rise = -1.0e12;
+  integer pps_draw = 11;
+  int     targets_met = 0;
+  int     targets_dropped = 0;
+
+  function automatic real pps_uniform(input real low, input real high);
+    return low + (high - low) * real'($unsigned($random(pps_draw)) % 1000001) / 1000000.0;
+  endfunction
+
+  // Aim an edge at a judging edge, halfway between the falling sample and the
+  // rising sample that catches it
+  task automatic aim_pps(input longint judge, input int tap);
+    real when;
+    when = rise_at[adc_cycle] + real'(judge - 4 - adc_cycle) * 10000.0 * (1.0 - adc.offset_ppm * 1.0e-6)
+           + 7500.0 - real'(tap * TAP_PS);
+    pps_targets.push_back(when);
+    pps_targets.sort();
+  endtask
+
+  task automatic watch_pps_line();
+    logic loadn;
+    logic move;
+    int   last;
+    loadn = capture.lane[PPS_LANE].delay.LOADN;
+    move = capture.lane[PPS_LANE].delay.MOVE;
+
+    if (sample_index != last_judged_index) begin
+      judged_at[longint'(sample_index)] = adc_cycle;
+      last_judged_index = sample_index;
+    end
+
+    if (last_loadn && !loadn) begin
+      load_start.push_back(adc_cycle);
+      load_end.push_back(-1);
+      load_steps.push_back(0);
+      load_final_tap.push_back(-1);
+      load_cut.push_back(1'b0);
+      if (port_targets.size() > 0) begin
+        load_target.push_back(port_targets.pop_front());
+      end else begin
+        load_target.push_back(-1);
+        loads_without_transfer = loads_without_transfer + 1;
+      end
+      load_open = 1'b1;
+      last = load_start.size() - 1;
+
+      // Aim an edge at the end of the unsteady window, 6 to 9 cycles after
+      // the predicted last step
+      if (aim_edges && load_target[last] >= 0)
+        aim_pps(adc_cycle + longint'(load_target[last] == 0 ? 2 : 2 + 2 * load_target[last]) + longint'(6 + last % 4),
+                load_target[last]);
+    end
+
+    last = load_start.size() - 1;
+    if (move && !last_move) begin
+      if (load_open)
+        load_steps[last] = load_steps[last] + 1;
+      else
+        stray_steps = stray_steps + 1;
+    end
+    if (load_open && ((loadn && !last_loadn && load_target[last] == 0)
+                      || (!move && last_move && load_steps[last] == load_target[last]))) begin
+      load_end[last] = adc_cycle;
+      load_final_tap[last] = capture.lane[PPS_LANE].delay.taps;
+      load_open = 1'b0;
+    end
+
+    // Drop a load cut by an adc reset and any tap still in the crossing
+    if (rst_adc) begin
+      if (load_open) begin
+        load_cut[last] = 1'b1;
+        load_final_tap[last] = capture.lane[PPS_LANE].delay.taps;
+        load_open = 1'b0;
+      end
+      port_targets.delete();
+    end
+
+    last_loadn = loadn;
+    last_move = move;
+  endtask
+
+  always @(posedge adc_dco_p) begin
+    adc_cycle = adc_cycle + 1;
+    rise_at[adc_cycle] = $realtime;
+    #1;
+    watch_pps_line();
+  end
+
+  // Drive the PPS input
+  // Edges come 150 to 400 ns apart, at random phases, and an aimed edge takes
+  // the place of the next random one when it falls before it.
+  task automatic pps_pulse();
+    pps_in = 1'b1;
+    pps_rises.push_back($realtime);
+    last_pps_rise = $realtime;
+    #(pps_uniform(20000.0, 60000.0));
+    pps_in = 1'b0;
+  endtask
+
+  initial begin
+    real next;
+    bit  chosen;
+    bit  aimed;
+    chosen = 1'b0;
+    aimed = 1'b0;
+    next = 0.0;
+    forever begin
+      if (!pps_running) begin
+        if (aimed)
+          targets_dropped = targets_dropped + 1;
+        chosen = 1'b0;
+        aimed = 1'b0;
+        @(posedge clk_ctl);
+        continue;
+      end
+      if (!chosen) begin
+        next = last_pps_rise + pps_uniform(PPS_SPACING_PS, 400000.0);
+        if (next < $realtime)
+          next = $realtime + pps_uniform(0.0, 250000.0);
+        chosen = 1'b1;
+      end
+
+      // Take the earliest aimed edge that keeps the spacing
+      while (pps_targets.size() > 0
+             && (pps_targets[0] < last_pps_rise + PPS_SPACING_PS || pps_targets[0] < $realtime + 100.0)) begin
+        void'(pps_targets.pop_front());
+        targets_dropped = targets_dropped + 1;
+      end
+      if (pps_targets.size() > 0 && pps_targets[0] < next + PPS_SPACING_PS) begin
+        if (aimed)
+          targets_dropped = targets_dropped + 1;
+        next = pps_targets.pop_front();
+        aimed = 1'b1;
+      end
+
+      if (next - $realtime <= 10000.0) begin
+        #(next - $realtime);
+        if (aimed)
+          targets_met = targets_met + 1;
+        pps_pulse();
+        chosen = 1'b0;
+        aimed = 1'b0;
+      end else begin
+        @(posedge adc_dco_p);
+      end
+    end
+  end
+
+  // Collect the anchors as they arrive
+  real    anchor_arrived [$];
+  longint anchor_index_seen [$];
+  longint anchor_judged [$];
+  int     anchor_tap_seen [$];
+  bit     anchor_steady_seen [$];
+  bit     anchor_falling_seen [$];
+  int     anchor_rise [$];
+  int     anchor_overruns = 0;
+  real    ctl_edge_before = 0.0;
+
+  always @(posedge clk_ctl) begin
+    if (anchor_valid) begin
+      int rise;
+      rise = -1;
+      for (int k = pps_rises.size() - 1; k >= 0; k--)
+        if (pps_rises[k] <= ctl_edge_before - PATH_LOW_PS + 7000.0) begin
+          rise = k;
+          break;
+        end
+      anchor_arrived.push_back(ctl_edge_before);
+      anchor_index_seen.push_back(longint'(anchor_index));
+      anchor_judged.push_back(judged_at.exists(longint'(anchor_index)) ? judged_at[longint'(anchor_index)] : -1);
+      anchor_tap_seen.push_back(int'(anchor_tap));
+      anchor_steady_seen.push_back(anchor_tap_steady);
+      anchor_falling_seen.push_back(anchor_falling);
+      anchor_rise.push_back(rise);
+      if (anchor_overrun)
+        anchor_overruns = anchor_overruns + 1;
+    end
+    ctl_edge_before = $realtime;
+  end
+
+  // Watch the tap port
+  // After every adc reset the first tap sent must be the PPS tap, with the
+  // value of the register.
+  bit     expect_pps_first = 1'b0;
+  int     replays_seen = 0;
+  int     replay_errors = 0;
+  real    release_at [$];
+  longint release_cycle [$];
+  real    replay_sent_at [$];
+
+  always @(posedge clk_ctl)
+    if (adc_in_reset) begin
+      expect_pps_first = 1'b1;
+    end else if (tap_valid && tap_ready) begin
+      if (tap_pair == 4'(PPS_LANE))
+        port_targets.push_back(int'(tap_value));
+      if (expect_pps_first) begin
+        replays_seen = replays_seen + 1;
+        replay_sent_at.push_back($realtime);
+        if (tap_pair != 4'(PPS_LANE) || tap_value != pps_tap) begin
+          replay_errors = replay_errors + 1;
+          if (replay_errors <= 5)
+            $display("capture test: first tap after an adc reset is pair %0d value %0d, register pps_tap %0d at %0.3f us",
+                     tap_pair, tap_value, pps_tap, $realtime / 1.0e6);
+        end
+        expect_pps_first = 1'b0;
+      end
+    end
+
+  // Write pps_tap as the register file does
+  task automatic write_pps_tap(input int value);
+    @(posedge clk_ctl);
+    pps_tap <= 7'(value);
+    pps_tap_write <= 1'b1;
+    @(posedge clk_ctl);
+    pps_tap_write <= 1'b0;
+  endtask
+
+  // Wait for a PPS load after the given count to end
+  task automatic wait_pps_load(input int loads_before, input real limit_us);
+    real started;
+    started = $realtime;
+    while ((load_start.size() <= loads_before || load_open || port_targets.size() > 0 || control.pps_pending
+            || tap_valid) && $realtime - started < limit_us * 1.0e6)
+      @(posedge clk_ctl);
+    check(load_start.size() > loads_before && !load_open,
+          $sformatf("a PPS load ended within %0.1f us of %0.3f us", limit_us, started / 1.0e6));
+  endtask
+
+  // Wait until the replay of every tap after an adc reset has ended
+  task automatic wait_replay(input real limit_us);
+    real started;
+    int  quiet;
+    started = $realtime;
+    repeat (4) @(posedge clk_ctl);
+    quiet = 0;
+    while (quiet < 20 && $realtime - started < limit_us * 1.0e6) begin
+      @(posedge clk_ctl);
+      if (adc_in_reset || control.replay || tap_valid || capture.tap_pending || capture.tap_state != capture.TAP_IDLE
+          || load_open)
+        quiet = 0;
+      else
+        quiet = quiet + 1;
+    end
+    check(!control.replay && !load_open, $sformatf("the tap replay ended within %0.0f us", limit_us));
+  endtask
+
+  // Reset the adc domain, releasing it 100 ps after a DCO edge as the
+  // reset synchronizer does
+  task automatic adc_reset_pulse(input int ctl_cycles, input int write_value, input bit at_edge);
+    if (at_edge)
+      @(posedge adc_dco_p);
+    #100;
+    rst_adc = 1'b1;
+    if (load_open)
+      $display("capture test: adc reset at %0.3f us, %0d ctl cycles, PPS line at tap %0d in a load", $realtime / 1.0e6,
+               ctl_cycles, capture.lane[PPS_LANE].delay.taps);
+    else
+      $display("capture test: adc reset at %0.3f us, %0d ctl cycles, PPS line steady at tap %0d", $realtime / 1.0e6,
+               ctl_cycles, capture.lane[PPS_LANE].delay.taps);
+    repeat (ctl_cycles) @(posedge clk_ctl);
+    if (write_value >= 0) begin
+      pps_tap <= 7'(write_value);
+      pps_tap_write <= 1'b1;
+      @(posedge clk_ctl);
+      pps_tap_write <= 1'b0;
+      repeat (3) @(posedge clk_ctl);
+    end
+    @(posedge adc_dco_p);
+    #100;
+    rst_adc = 1'b0;
+    release_at.push_back($realtime);
+    release_cycle.push_back(adc_cycle);
+  endtask
+
+  // Judge every anchor against the loads
+  // An anchor judged from the start of a load until 7 cycles after the end
+  // of the first load at or after it that was not cut must be unsteady, and
+  // every other anchor steady. Its tap is the target of the latest load
+  // started at or before its judging edge.
+  int     wrong_steady = 0;
+  int     wrong_tap = 0;
+  int     wrong_path = 0;
+  int     wrong_sample = 0;
+  int     unjudged = 0;
+  int     unmatched = 0;
+  int     steady_count = 0;
+  int     unsteady_count = 0;
+  real    path_min [128];
+  real    path_max [128];
+  int     path_count [128];
+  longint last_unsteady_after_end [$];
+  longint first_steady_after_end [$];
+
+  function automatic longint clean_from(input int load);
+    for (int k = load; k < load_start.size(); k++)
+      if (!load_cut[k] && load_end[k] >= 0)
+        return load_end[k] + longint'(SETTLE_AFTER_STEP) + 1;
+    return 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic int load_at(input longint judge);
+    int found;
+    found = -1;
+    for (int k = 0; k < load_start.size(); k++)
+      if (load_start[k] <= judge)
+        found = k;
+    return found;
+  endfunction
+
+  task automatic judge_anchors(input string name, input bit sample_check);
+    longint judge;
+    longint clean;
+    int     load;
+    int     expected_tap;
+    bit     expected_steady;
+    real    path;
+    real    delay_low;
+    real    delay_high;
+    real    delayed;
+    longint word;
+    int     used_rise;
+    for (int tap = 0; tap < 128; tap++) begin
+      path_min[tap] = 1.0e12;
+      path_max[tap] = 0.0;
+      path_count[tap] = 0;
+    end
+    used_rise = -1;
+    for (int k = 0; k < anchor_arrived.size(); k++) begin
+      judge = anchor_judged[k];
+      if (judge < 0) begin
+        unjudged = unjudged + 1;
+        check(1'b0, $sformatf("%s anchor %0d names index %0d, which no judging edge showed", name, k,
+                              anchor_index_seen[k]));
+        continue;
+      end
+      load = load_at(judge);
+      expected_tap = load < 0 ? 0 : load_target[load];
+      clean = load < 0 ? 0 : clean_from(load);
+      expected_steady = judge >= clean;
+      if (anchor_steady_seen[k])
+        steady_count = steady_count + 1;
+      else
+        unsteady_count = unsteady_count + 1;
+      if (anchor_steady_seen[k] != expected_steady) begin
+        wrong_steady = wrong_steady + 1;
+        check(1'b0, $sformatf("%s anchor at %0.3f us judged at cycle %0d: steady %0d, expected %0d (load %0d from cycle %0d, steady from cycle %0d)",
+                              name, anchor_arrived[k] / 1.0e6, judge, anchor_steady_seen[k], expected_steady, load,
+                              load < 0 ? 0 : load_start[load], clean));
+      end
+      if (anchor_tap_seen[k] != expected_tap) begin
+        wrong_tap = wrong_tap + 1;
+        check(1'b0, $sformatf("%s anchor at %0.3f us judged at cycle %0d: tap %0d, expected %0d", name,
+                              anchor_arrived[k] / 1.0e6, judge, anchor_tap_seen[k], expected_tap));
+      end
+
+      // Measure the path from the pin, with the delay line at the anchor's
+      // tap when steady and anywhere in its range otherwise
+      if (anchor_rise[k] < 0 || anchor_rise[k] == used_rise) begin
+        unmatched = unmatched + 1;
+        check(1'b0, $sformatf("%s anchor at %0.3f us has no PPS edge of its own", name, anchor_arrived[k] / 1.0e6));
+        continue;
+      end
+      used_rise = anchor_rise[k];
+      path = anchor_arrived[k] - pps_rises[anchor_rise[k]];
+      delay_low = anchor_steady_seen[k] ? real'(anchor_tap_seen[k] * TAP_PS) : 0.0;
+      delay_high = anchor_steady_seen[k] ? delay_low : real'(LAST_TAP * TAP_PS);
+      if (path < PATH_LOW_PS + delay_low - PATH_SLACK_PS || path > PATH_HIGH_PS + delay_high + PATH_SLACK_PS) begin
+        wrong_path = wrong_path + 1;
+        check(1'b0, $sformatf("%s anchor at %0.3f us: %0.3f ns from the pin, allowed %0.3f to %0.3f ns", name,
+                              anchor_arrived[k] / 1.0e6, path / 1000.0, (PATH_LOW_PS + delay_low) / 1000.0,
+                              (PATH_HIGH_PS + delay_high) / 1000.0));
+      end
+      if (anchor_steady_seen[k]) begin
+        path_count[anchor_tap_seen[k]] = path_count[anchor_tap_seen[k]] + 1;
+        if (path < path_min[anchor_tap_seen[k]])
+          path_min[anchor_tap_seen[k]] = path;
+        if (path > path_max[anchor_tap_seen[k]])
+          path_max[anchor_tap_seen[k]] = path;
+      end
+
+      // Require the named sample to be the first that saw the delayed edge
+      if (sample_check && anchor_steady_seen[k]) begin
+        word = judge - 3;
+        delayed = pps_rises[anchor_rise[k]] + real'(anchor_tap_seen[k] * TAP_PS);
+        if (anchor_falling_seen[k] ? !(delayed > rise_at[word] - 1.0 && delayed <= fall_at[word] + 1.0)
+                                   : !(delayed > fall_at[word - 1] - 1.0 && delayed <= rise_at[word] + 1.0)) begin
+          wrong_sample = wrong_sample + 1;
+          check(1'b0, $sformatf("%s anchor at %0.3f us names the %s sample of cycle %0d at %0.3f ns, edge at %0.3f ns",
+                                name, anchor_arrived[k] / 1.0e6, anchor_falling_seen[k] ? "falling" : "rising", word,
+                                (anchor_falling_seen[k] ? fall_at[word] : rise_at[word]) / 1000.0, delayed / 1000.0));
+        end
+      end
+    end
+
+    check(anchor_arrived.size() > 0 && unjudged == 0 && unmatched == 0,
+          $sformatf("%s: %0d anchors, %0d without a judging edge, %0d without a PPS edge", name, anchor_arrived.size(),
+                    unjudged, unmatched));
+    check(wrong_steady == 0, $sformatf("%s: %0d of %0d anchors with the wrong steady bit (%0d steady, %0d unsteady)",
+                                       name, wrong_steady, anchor_arrived.size(), steady_count, unsteady_count));
+    check(wrong_tap == 0, $sformatf("%s: %0d anchors with the wrong tap", name, wrong_tap));
+    check(wrong_path == 0, $sformatf("%s: %0d anchors outside the path from the pin", name, wrong_path));
+    if (sample_check)
+      check(wrong_sample == 0, $sformatf("%s: %0d steady anchors name the wrong sample", name, wrong_sample));
+    check(loads_without_transfer == 0 && stray_steps == 0,
+          $sformatf("%s: %0d PPS loads without a tap sent, %0d steps outside a load", name, loads_without_transfer,
+                    stray_steps));
+    $display("capture test: %s: %0d anchors, %0d steady, %0d unsteady, %0d aimed edges placed, %0d dropped", name,
+             anchor_arrived.size(), steady_count, unsteady_count, targets_met, targets_dropped);
+    for (int tap = 0; tap < 128; tap++)
+      if (path_count[tap] > 0)
+        $display("capture test: %s tap %3d: %3d steady anchors, pin to anchor_valid %0.3f to %0.3f ns (allowed %0.3f to %0.3f)",
+                 name, tap, path_count[tap], path_min[tap] / 1000.0, path_max[tap] / 1000.0,
+                 (PATH_LOW_PS + real'(tap * TAP_PS)) / 1000.0, (PATH_HIGH_PS + real'(tap * TAP_PS)) / 1000.0);
+  endtask
+
+  function automatic string offset_text(input longint judge, input longint origin);
+    if (judge < 0)
+      return "(none)";
+    return judge >= origin ? $sformatf("+ %0d", judge - origin) : $sformatf("- %0d", origin - judge);
+  endfunction
+
+  // Report the unsteady window of every load
+  // Each line gives the judging edges of the anchors around the window: the
+  // last steady one before the load, the first and last unsteady ones, and
+  // the first steady one after, counted from the start of the load and from
+  // the end of the load that made the line steady again. Anchors must have
+  // been judged on both sides of the end of some window, and where edges
+  // were aimed at the starts, on both sides of some start.
+  task automatic report_windows(input string name, input bit starts_aimed);
+    longint steady_before;
+    longint first_unsteady;
+    longint last_unsteady;
+    longint steady_after;
+    longint clean;
+    longint window_end;
+    longint late_unsteady;
+    longint early_steady;
+    int     start_edges [2];
+    int     end_edges [2];
+    late_unsteady = -1000;
+    early_steady = 1000;
+    start_edges = '{0, 0};
+    end_edges = '{0, 0};
+    for (int load = 0; load < load_start.size(); load++) begin
+      if (load > 0 && clean_from(load - 1) > load_start[load])
+        continue;
+      clean = clean_from(load);
+      window_end = clean - 1 - longint'(SETTLE_AFTER_STEP);
+      steady_before = -1;
+      first_unsteady = -1;
+      last_unsteady = -1;
+      steady_after = -1;
+      for (int k = 0; k < anchor_arrived.size(); k++) begin
+        if (anchor_judged[k] < load_start[load] && anchor_steady_seen[k])
+          steady_before = anchor_judged[k];
+        if (anchor_judged[k] >= load_start[load] && anchor_judged[k] < clean && !anchor_steady_seen[k]) begin
+          if (first_unsteady < 0)
+            first_unsteady = anchor_judged[k];
+          last_unsteady = anchor_judged[k];
+        end
+        if (anchor_judged[k] >= window_end && anchor_steady_seen[k] && steady_after < 0)
+          steady_after = anchor_judged[k];
+      end
+      if (last_unsteady >= 0 && last_unsteady - window_end > late_unsteady)
+        late_unsteady = last_unsteady - window_end;
+      for (int k = 0; k < anchor_arrived.size(); k++) begin
+        if (anchor_judged[k] == load_start[load] - 1)
+          start_edges[0] = start_edges[0] + 1;
+        if (anchor_judged[k] == load_start[load])
+          start_edges[1] = start_edges[1] + 1;
+        if (anchor_judged[k] == clean - 1)
+          end_edges[0] = end_edges[0] + 1;
+        if (anchor_judged[k] == clean)
+          end_edges[1] = end_edges[1] + 1;
+      end
+      if (steady_after >= 0 && steady_after - window_end < early_steady)
+        early_steady = steady_after - window_end;
+      $display("capture test: %s load %0d to tap %0d, %s, cycles %0d to %0d: last steady anchor at start %s, unsteady from start %s to end %s, steady from end %s",
+               name, load, load_target[load], load_cut[load] ? "cut" : "whole", load_start[load], window_end,
+               offset_text(steady_before, load_start[load]), offset_text(first_unsteady, load_start[load]),
+               offset_text(last_unsteady, window_end), offset_text(steady_after, window_end));
+    end
+    $display("capture test: %s: latest unsteady anchor judged %0d cycles after the end of its window, earliest steady %0d cycles after",
+             name, late_unsteady, early_steady);
+    check((!starts_aimed || (start_edges[0] > 0 && start_edges[1] > 0)) && end_edges[0] > 0 && end_edges[1] > 0,
+          $sformatf("%s: anchors judged at both sides of each window edge (%0d and %0d at the start, %0d and %0d at the end)",
+                    name, start_edges[0], start_edges[1], end_edges[0], end_edges[1]));
+  endtask
+
+  // Time each release to the first anchor that can be steady
+  // The refusal runs from the release to the first delayed PPS edge that a
+  // sample judged steady can catch, which is the falling sample before the
+  // first steady word.
+  task automatic report_releases(input string name);
+    int     load;
+    longint clean;
+    real    refusal;
+    real    longest;
+    int     first;
+    longest = 0.0;
+    for (int r = 0; r < release_at.size(); r++) begin
+      load = -1;
+      for (int k = 0; k < load_start.size(); k++)
+        if (load_start[k] > release_cycle[r]) begin
+          load = k;
+          break;
+        end
+      if (load < 0) begin
+        check(1'b0, $sformatf("%s: no PPS load after the release at %0.3f us", name, release_at[r] / 1.0e6));
+        continue;
+      end
+      clean = clean_from(load);
+      refusal = fall_at[clean - 4] - real'(load_target[load] * TAP_PS) - release_at[r];
+      first = -1;
+      for (int k = 0; k < anchor_arrived.size(); k++)
+        if (anchor_arrived[k] > release_at[r] && anchor_steady_seen[k] && anchor_rise[k] >= 0) begin
+          first = k;
+          break;
+        end
+      if (load_target[load] == 127 && refusal > longest)
+        longest = refusal;
+      $display("capture test: %s release at %0.3f us: PPS tap %0d sent %0.3f us after it, line steady to the anchors %0.3f us after it, first steady anchor at the pin %0.3f us and at anchor_valid %0.3f us after it",
+               name, release_at[r] / 1.0e6, load_target[load],
+               r < replay_sent_at.size() - 1 ? (replay_sent_at[r + 1] - release_at[r]) / 1.0e6 : -1.0,
+               refusal / 1.0e6, first < 0 ? -1.0 : (pps_rises[anchor_rise[first]] - release_at[r]) / 1.0e6,
+               first < 0 ? -1.0 : (anchor_arrived[first] - release_at[r]) / 1.0e6);
+    end
+    check(longest > 0.0 && longest <= RESET_REFUSAL_PS,
+          $sformatf("%s: anchors refused for up to %0.3f us after a release with PPS tap 127, specified up to %0.3f us",
+                    name, longest / 1.0e6, RESET_REFUSAL_PS / 1.0e6));
+  endtask
+
   // Scenario from the plusargs
   string scenario = "spread";
   real   insertion = 2000.0;
@@ -462,6 +1048,11 @@ module tb_capture;
   int hold_second;
   int sweep_first;
   int sweep_second;
+  int path_taps [9] = '{0, 127, 1, 64, 126, 100, 32, 127, 0};
+  int steady_taps [12] = '{127, 0, 127, 127, 60, 20, 100, 100, 1, 126, 0, 0};
+  int loads_before;
+  int rises_before;
+  int value;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -470,7 +1061,8 @@ module tb_capture;
 
     // Set the skews of the scenario
     case (scenario)
-      "spread", "stuck", "no_pattern", "request", "interrupted", "written", "no_eye", "tap_pairs": begin
+      "spread", "stuck", "no_pattern", "request", "interrupted", "written", "no_eye", "tap_pairs", "pps_path",
+      "pps_steady", "pps_reset": begin
         insertion = 2000.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -498,6 +1090,10 @@ module tb_capture;
     adc.insertion_ps = insertion;
     adc.settle_ps = settle;
     adc.count_over_range = 1'b1;
+    // Let the ADC clock drift against clk_ctl, so that PPS edges meet every
+    // phase of the anchor handshake
+    if (scenario.substr(0, 3) == "pps_")
+      adc.offset_ppm = 150.0;
     if (scenario == "stuck" || scenario == "no_eye") begin
       adc.stick_pair(5);
       missing[5] = 1'b1;
@@ -683,11 +1279,153 @@ module tb_capture;
       check_pairs({scenario, " again"}, insertion, settle, missing, 0, written_mask);
     end
 
+    // Anchors with the PPS line settled at each tap
+    if (scenario == "pps_path") begin
+      pps_checks = 1'b1;
+      foreach (path_taps[step]) begin
+        loads_before = load_start.size();
+        write_pps_tap(path_taps[step]);
+        wait_pps_load(loads_before, 10.0);
+        check(load_final_tap[load_start.size() - 1] == path_taps[step],
+              $sformatf("PPS line at tap %0d after its load, written %0d", load_final_tap[load_start.size() - 1],
+                        path_taps[step]));
+        repeat (20) @(posedge clk_ctl);
+        rises_before = pps_rises.size();
+        pps_running = 1'b1;
+        while (pps_rises.size() < rises_before + 60)
+          @(posedge clk_ctl);
+        pps_running = 1'b0;
+        repeat (80) @(posedge clk_ctl);
+        $display("capture test: pps_path tap %0d: %0d PPS edges, %0d anchors so far, %0.1f us", path_taps[step],
+                 pps_rises.size() - rises_before, anchor_arrived.size(), $realtime / 1.0e6);
+      end
+      check(anchor_arrived.size() == pps_rises.size() && anchor_overruns == 0,
+            $sformatf("%0d anchors for %0d PPS edges, %0d overruns", anchor_arrived.size(), pps_rises.size(),
+                      anchor_overruns));
+      judge_anchors(scenario, 1'b1);
+    end
+
+    // Anchors across tap writes
+    // Every third write waits for its load, every third comes while the load
+    // before steps, and every third follows within 40 ctl cycles. An edge is
+    // aimed near the start of each load that can start at once.
+    if (scenario == "pps_steady") begin
+      pps_checks = 1'b1;
+      aim_edges = 1'b1;
+      pps_running = 1'b1;
+      repeat (50) @(posedge clk_ctl);
+      for (int step = 0; step < 42; step++) begin
+        value = step < 12 ? steady_taps[step] : int'($unsigned($random(pps_draw)) % 128);
+        loads_before = load_start.size();
+        while ($realtime - last_pps_rise < 140000.0)
+          @(posedge clk_ctl);
+        @(posedge clk_ctl);
+        if (!load_open && !tap_valid && !control.pps_pending && capture.tap_state == capture.TAP_IDLE) begin
+          pps_targets.push_back($realtime + 10000.0 + 4000.0 * real'(step % 25));
+          pps_targets.sort();
+        end
+        write_pps_tap(value);
+        case (step % 3)
+          0: begin
+            wait_pps_load(loads_before, 10.0);
+            #(pps_uniform(0.0, 1.5e6));
+          end
+          1: #(pps_uniform(0.3e6, 2.0e6));
+          default: repeat (3 + int'($unsigned($random(pps_draw)) % 38)) @(posedge clk_ctl);
+        endcase
+      end
+      wait_pps_load(0, 10.0);
+      repeat (200) @(posedge clk_ctl);
+      pps_running = 1'b0;
+      repeat (100) @(posedge clk_ctl);
+      check(int'(capture.lane[PPS_LANE].delay.taps) == int'(pps_tap) && load_target[load_start.size() - 1] == int'(pps_tap),
+            $sformatf("PPS line at tap %0d after the last write of %0d", capture.lane[PPS_LANE].delay.taps, pps_tap));
+      check(anchor_arrived.size() == pps_rises.size() && anchor_overruns == 0,
+            $sformatf("%0d anchors for %0d PPS edges, %0d overruns", anchor_arrived.size(), pps_rises.size(),
+                      anchor_overruns));
+      judge_anchors(scenario, 1'b0);
+      report_windows(scenario, 1'b1);
+    end
+
+    // Anchors across adc resets
+    if (scenario == "pps_reset") begin
+      pps_checks = 1'b1;
+      aim_edges = 1'b1;
+      pps_running = 1'b1;
+      loads_before = load_start.size();
+      write_pps_tap(127);
+      wait_pps_load(loads_before, 10.0);
+      repeat (100) @(posedge clk_ctl);
+
+      // Reset with the line steady
+      adc_reset_pulse(20, -1, 1'b1);
+      wait_replay(60.0);
+
+      // Rewrite tap 127 and cut its load partway
+      write_pps_tap(127);
+      #(pps_uniform(0.3e6, 2.3e6));
+      adc_reset_pulse(20, -1, 1'b1);
+      wait_replay(60.0);
+
+      // Write tap 40 and cut its load, which the replay must finish
+      write_pps_tap(40);
+      #(0.5e6);
+      adc_reset_pulse(12, -1, 1'b1);
+      wait_replay(60.0);
+
+      // Cut a load of tap 127 while LOADN is low
+      write_pps_tap(127);
+      wait (capture.lane[PPS_LANE].delay.LOADN == 1'b0);
+      adc_reset_pulse(20, -1, 1'b0);
+      wait_replay(60.0);
+
+      // Write tap 90 during a reset
+      adc_reset_pulse(20, 90, 1'b1);
+      wait_replay(60.0);
+
+      // Write tap 127 in the first ctl cycle after a release
+      adc_reset_pulse(20, -1, 1'b1);
+      write_pps_tap(127);
+      wait_replay(60.0);
+      wait_pps_load(0, 10.0);
+
+      // Cut a write of tap 127 in the tap port
+      loads_before = load_start.size();
+      write_pps_tap(60);
+      wait_pps_load(loads_before, 10.0);
+      write_pps_tap(127);
+      repeat (2) @(posedge clk_ctl);
+      adc_reset_pulse(20, -1, 1'b1);
+      wait_replay(60.0);
+
+      // Reset at random points of a load of tap 127
+      for (int step = 0; step < 5; step++) begin
+        write_pps_tap(step % 2 == 0 ? 127 : 5);
+        #(pps_uniform(0.0, 3.0e6));
+        if (step % 2 != 0)
+          write_pps_tap(127);
+        adc_reset_pulse(3 + int'($unsigned($random(pps_draw)) % 38), -1, 1'b1);
+        wait_replay(60.0);
+      end
+      wait_pps_load(0, 10.0);
+      repeat (200) @(posedge clk_ctl);
+      pps_running = 1'b0;
+      repeat (100) @(posedge clk_ctl);
+      check(int'(capture.lane[PPS_LANE].delay.taps) == 127, $sformatf("PPS line at tap %0d at the end, written 127",
+                                                                      capture.lane[PPS_LANE].delay.taps));
+      judge_anchors(scenario, 1'b0);
+      report_windows(scenario, 1'b0);
+      report_releases(scenario);
+    end
+
     check(pattern_samples == 0, $sformatf("%0d valid samples carried the test pattern", pattern_samples));
     check(over_range_idle == 0, $sformatf("%0d cycles without a valid sample showed an over-range flag",
                                           over_range_idle));
     check(holds_seen >= 1 && alignment_errors == 0,
           $sformatf("%0d holds, %0d off the frame pair boundaries", holds_seen, alignment_errors));
+    check(replays_seen >= 1 && replay_errors == 0,
+          $sformatf("%0d adc resets, %0d with another tap than the PPS register sent first", replays_seen,
+                    replay_errors));
     check(adc.errors == 0, $sformatf("%0d ADC model errors", adc.errors));
     check(!adc.test_mode, "the ADC is back in normal mode");
     $display("capture test: %0d samples, %0d holds, %0d test pattern words sent, %0d serial frames", samples_seen,

@@ -546,15 +546,15 @@ class Reference:
 
     # Inputs
 
-    def accept(self, cycle: int, index: int, rising: int, falling: int, tap: int) -> None:
+    def accept(self, cycle: int, index: int, rising: int, falling: int, tap: int, steady: bool) -> None:
         self.heard_any = True
         self.last_heard = cycle
         self.pps_present = True
         self.move_reference_point(cycle, cycle, index)
-        self.level("pps_phase", cycle, EXACT, (tap << 8) | (falling << 1) | rising)
-        if self.tap_not_set or tap != self.pps_tap:
-            self.log.append(f"anchor {index} at cycle {cycle} ignored (tap {tap}, register {self.pps_tap}, "
-                            f"{'not set' if self.tap_not_set else 'set'})")
+        self.level("pps_phase", cycle, EXACT, (int(not steady) << 15) | (tap << 8) | (falling << 1) | rising)
+        if self.tap_not_set or not steady or tap != self.pps_tap:
+            self.log.append(f"anchor {index} at cycle {cycle} ignored (tap {tap}, {'steady' if steady else 'unsteady'}, "
+                            f"register {self.pps_tap}, {'not set' if self.tap_not_set else 'set'})")
             self.flags(cycle, EXACT)
             return
 
@@ -602,10 +602,12 @@ class Reference:
             index = (index + step.get("index_offset", 0)) & MASK48
             self.last_pps_index = index
             tap = step.get("tap", self.pps_tap)
+            steady = step.get("steady", True)
             rising, falling = step.get("rising", 1), step.get("falling", 0)
             self.advance(arrival)
-            self.event(arrival, "pps", index, rising, falling, tap)
-            self.accept(arrival, index, rising, falling, tap)
+            # bit 7 of the tap argument clears the steady bit in the testbench
+            self.event(arrival, "pps", index, rising, falling, tap | (0 if steady else 0x80))
+            self.accept(arrival, index, rising, falling, tap, steady)
         elif action == "tap":
             self.event(cycle, "tap", step["value"])
             self.pps_tap = step["value"]

@@ -634,7 +634,8 @@ module tb_capture;
       end
 
       if (next - $realtime <= 10000.0) begin
-        #(next - $realtime);
+        if (next > $realtime)
+          #(next - $realtime);
         if (aimed)
           targets_met = targets_met + 1;
         pps_pulse();
@@ -1408,6 +1409,38 @@ module tb_capture;
         wait_replay(60.0);
       end
       wait_pps_load(0, 10.0);
+      repeat (100) @(posedge clk_ctl);
+
+      // Release an adc reset during a ctl reset, with a data tap load cut
+      // Every tap must be written again, so the cut pair reaches its tap.
+      value = int'(deskew_pair[3][22:16]) == LAST_TAP ? 100 : LAST_TAP;
+      write_tap(3, value);
+      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'd3);
+      #(300000);
+      $display("capture test: adc reset with pair 3 at tap %0d on its way to %0d, released during a ctl reset",
+               delay_taps[3], value);
+      @(posedge adc_dco_p);
+      #100;
+      rst_adc = 1'b1;
+      repeat (20) @(posedge clk_ctl);
+      rst_ctl = 1'b1;
+      repeat (3) @(posedge clk_ctl);
+      @(posedge adc_dco_p);
+      #100;
+      rst_adc = 1'b0;
+      release_at.push_back($realtime);
+      release_cycle.push_back(adc_cycle);
+      repeat (8) @(posedge clk_ctl);
+      rst_ctl = 1'b0;
+      wait_replay(60.0);
+      repeat (400) @(posedge clk_ctl);
+      for (int pair = 0; pair < PAIRS; pair++)
+        check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
+              $sformatf("pair %0d delay line at %0d after an adc reset released during a ctl reset, register %0d",
+                        pair, delay_taps[pair], deskew_pair[pair][22:16]));
+      check(replays_seen == release_at.size() + 1,
+            $sformatf("%0d tap replays for %0d adc resets", replays_seen, release_at.size() + 1));
+
       repeat (200) @(posedge clk_ctl);
       pps_running = 1'b0;
       repeat (100) @(posedge clk_ctl);

@@ -242,6 +242,17 @@ Scenario          Content
                   cycles, outside a training, in the hold before the sweep
                   and at sweep tap 50, of which both must reach their delay
                   lines and ``deskew_pair``
+``pps_path``      PPS edges at random phases with the PPS line settled at
+                  taps 0 to 127, each anchor steady at its tap, naming the
+                  sample that caught the edge, 77 to 103 ns plus the tap
+                  from the pin to ``anchor_valid``
+``pps_steady``    PPS edges across 42 ``pps_tap`` writes up, down and
+                  repeated, and edges aimed at both ends of each load, with
+                  the steady bit and tap of every anchor
+``pps_reset``     PPS edges across 12 adc resets with and without a PPS
+                  load, anchors unsteady until the replayed PPS tap has been
+                  stepped in, the PPS tap sent first, and the refusal time
+                  after each release
 ================  ==========================================================
 
 ``run.sh`` runs every scenario, or only those named on its command line

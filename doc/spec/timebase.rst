@@ -443,4 +443,7 @@ Scenario                        Time    Content
                                         the clock returns from a 0.1 s gap
 ``gap_reset_request``           0.2 s   clocks of ``gap_drift``, a ctl reset 100 cycles
                                         after a reload request
+``unsteady``                    5.6 s   unsteady anchors at the written tap and others,
+                                        refused with ``pps_phase`` bit 15, with
+                                        ``second_set`` pending and a PPS loss
 ==============================  ======  ==================================================

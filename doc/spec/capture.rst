@@ -249,10 +249,10 @@ Scenario          Content
 ``pps_steady``    PPS edges across 42 ``pps_tap`` writes up, down and
                   repeated, and edges aimed at both ends of each load, with
                   the steady bit and tap of every anchor
-``pps_reset``     PPS edges across 12 adc resets with and without a PPS
-                  load, anchors unsteady until the replayed PPS tap has been
-                  stepped in, the PPS tap sent first, and the refusal time
-                  after each release
+``pps_reset``     PPS edges across 13 adc resets with and without a PPS
+                  load, one released during a ctl reset, anchors unsteady
+                  until the replayed PPS tap has been stepped in, the PPS
+                  tap sent first, and the refusal time after each release
 ================  ==========================================================
 
 ``run.sh`` runs every scenario, or only those named on its command line

@@ -922,11 +922,12 @@ module tb_capture;
     return judge >= origin ? $sformatf("+ %0d", judge - origin) : $sformatf("- %0d", origin - judge);
   endfunction
 
-  // Report the unsteady window of every load
-  // Each line gives the judging edges of the anchors around the window: the
-  // last steady one before the load, the first and last unsteady ones, and
-  // the first steady one after, counted from the start of the load and from
-  // the end of the load that made the line steady again. Anchors must have
+  // Report the unsteady window of every run of loads
+  // Loads whose windows touch form one window. Each line gives the judging
+  // edges of the anchors around it: the last steady one before the first
+  // load, the first and last unsteady ones, and the first steady one after,
+  // counted from the start of the first load and from the end of the load
+  // that made the line steady again. Anchors must have
   // been judged on both sides of the end of some window, and where edges
   // were aimed at the starts, on both sides of some start.
   task automatic report_windows(input string name, input bit starts_aimed);
@@ -940,14 +941,20 @@ module tb_capture;
     longint early_steady;
     int     start_edges [2];
     int     end_edges [2];
+    int     last;
+    string  cut_text;
     late_unsteady = -1000;
     early_steady = 1000;
     start_edges = '{0, 0};
     end_edges = '{0, 0};
-    for (int load = 0; load < load_start.size(); load++) begin
-      if (load > 0 && clean_from(load - 1) > load_start[load])
-        continue;
-      clean = clean_from(load);
+    for (int load = 0; load < load_start.size(); load = last + 1) begin
+      last = load;
+      while (last + 1 < load_start.size() && load_start[last + 1] <= clean_from(last))
+        last = last + 1;
+      clean = clean_from(last);
+      cut_text = "";
+      if (load_cut[load])
+        cut_text = " and cut";
       window_end = clean - 1 - longint'(SETTLE_AFTER_STEP);
       steady_before = -1;
       first_unsteady = -1;
@@ -978,8 +985,8 @@ module tb_capture;
       end
       if (steady_after >= 0 && steady_after - window_end < early_steady)
         early_steady = steady_after - window_end;
-      $display("capture test: %s load %0d to tap %0d, %s, cycles %0d to %0d: last steady anchor at start %s, unsteady from start %s to end %s, steady from end %s",
-               name, load, load_target[load], load_cut[load] ? "cut" : "whole", load_start[load], window_end,
+      $display("capture test: %s loads %0d to %0d, the first to tap %0d%s, cycles %0d to %0d: last steady anchor at start %s, unsteady from start %s to end %s, steady from end %s",
+               name, load, last, load_target[load], cut_text, load_start[load], window_end,
                offset_text(steady_before, load_start[load]), offset_text(first_unsteady, load_start[load]),
                offset_text(last_unsteady, window_end), offset_text(steady_after, window_end));
     end
@@ -1058,6 +1065,7 @@ module tb_capture;
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("seed=%d", seed));
+    pps_draw = 11 + 7919 * (seed - 1);
     missing = '0;
 
     // Set the skews of the scenario

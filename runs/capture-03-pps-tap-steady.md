@@ -9,9 +9,9 @@ RTL is that of 049a0cd and was not changed.
 
 ## Reading of the rule
 
-*ADC capture and deskew*, section *PPS tap in use*, places the unsteady window from the start of a
-load "until 7 ADC cycles after the last step" without saying at which cycle
-an edge is seen. The bench counts an edge at its judging edge, the `adc_clk`
+*ADC capture and deskew*, section *PPS tap in use*, places the unsteady
+window from the start of a load "until 7 ADC cycles after the last step"
+without saying at which cycle an edge is seen. The bench counts an edge at its judging edge, the `adc_clk`
 edge at which `sample_index` takes the index that the anchor names, three
 edges after the word was on the pins. The load starts at the edge where
 LOADN of the PPS DELAYF falls and ends at the edge where its last MOVE pulse
@@ -25,14 +25,15 @@ the end one or two cycles later than the RTL does.
 
 Capture unit bench (`bash tb/unit/capture/run.sh`, three jobs) and time base
 bench (`bash tb/unit/timebase/run.sh`, three jobs) on 049a0cd before the new
-tests and on bf7d505 after them. The new scenarios are `pps_path`,
-`pps_steady` and `pps_reset` in the capture bench and `unsteady` in the time
-base bench. The ADC model runs 150 ppm fast in the PPS scenarios, so that
-PPS edges meet every phase of the anchor handshake.
+tests and on abd4565 after them (the time base bench on bf7d505, whose time base
+files are the same). The new scenarios are `pps_path`, `pps_steady` and
+`pps_reset` in the capture bench and `unsteady` in the time base bench. The
+ADC model runs 150 ppm fast in the PPS scenarios, so that PPS edges meet
+every phase of the anchor handshake.
 
-| Bench | 049a0cd | bf7d505 |
+| Bench | 049a0cd | abd4565 |
 |---|---|---|
-| capture | 1132 passed, 0 failed, 40 s | 1462 passed, 4 failed, 36 s |
+| capture | 1132 passed, 0 failed, 40 s | 1462 passed, 4 failed, 40 s |
 | time base | 1493 passed, 0 failed, 431 s | 1582 passed, 0 failed, 432 s |
 
 `pps_path` writes taps 0, 127, 1, 64, 126, 100, 32, 127 and 0 and sends 60
@@ -41,13 +42,13 @@ steady at the written tap and name the sample that caught the delayed edge.
 
 | Tap | Anchors | Pin to `anchor_valid` (ns) | Allowed (ns) |
 |---|---|---|---|
-| 0 | 120 | 78.527 to 100.959 | 77.000 to 103.000 |
-| 1 | 60 | 78.992 to 100.030 | 77.025 to 103.025 |
-| 32 | 60 | 81.288 to 101.526 | 77.800 to 103.800 |
-| 64 | 60 | 79.663 to 102.880 | 78.600 to 104.600 |
-| 100 | 60 | 82.135 to 102.870 | 79.500 to 105.500 |
-| 126 | 60 | 83.819 to 103.784 | 80.150 to 106.150 |
-| 127 | 120 | 80.857 to 105.868 | 80.175 to 106.175 |
+| 0 | 120 | 80.171 to 101.336 | 77.000 to 103.000 |
+| 1 | 60 | 78.548 to 100.595 | 77.025 to 103.025 |
+| 32 | 60 | 79.453 to 101.347 | 77.800 to 103.800 |
+| 64 | 60 | 80.775 to 101.431 | 78.600 to 104.600 |
+| 100 | 60 | 80.812 to 102.777 | 79.500 to 105.500 |
+| 126 | 60 | 82.694 to 104.470 | 80.150 to 106.150 |
+| 127 | 120 | 80.602 to 103.497 | 80.175 to 106.175 |
 
 The allowed range is the 77 to 103 ns of *Time base*, section *PPS output*,
 plus 25 ps a tap, with 50 ps for the DCO jitter.
@@ -55,14 +56,14 @@ plus 25 ps a tap, with 50 ps for the DCO jitter.
 `pps_steady` makes 42 writes up, down and repeated. A third of them wait
 for the load before, a third follow it by 0.3 to 2 us and a third by 3 to
 40 ctl cycles, and edges are aimed at both ends of the windows.
-Of 305 anchors 222 are unsteady and every steady bit and tap is as the rule
+Of 280 anchors 192 are unsteady and every steady bit and tap is as the rule
 gives. The latest unsteady anchor was judged 7 cycles after the end of its
 load and the earliest steady one 8 cycles after, and at the start the last
 steady anchor was judged one cycle before the load and the first unsteady
 one at its first cycle:
 
 ```
-capture test: pps_steady load 13 to tap 61, whole, cycles 13914 to 14038: last steady anchor at start - 31, unsteady from start + 0 to end + 7, steady from end + 28
+capture test: pps_steady loads 13 to 13, the first to tap 70, cycles 13769 to 13911: last steady anchor at start - 1, unsteady from start + 23 to end + 7, steady from end + 23
 capture test: pps_steady: latest unsteady anchor judged 7 cycles after the end of its window, earliest steady 8 cycles after
 ```
 
@@ -70,7 +71,7 @@ capture test: pps_steady: latest unsteady anchor judged 7 cycles after the end o
 steady, cutting loads of taps 127 and 40 partway and while LOADN is low, a
 `pps_tap` write during the reset and in the first ctl cycle after it, a write
 cut in the tap port and five resets at random points. After every release the
-PPS tap is the first tap sent, with the register's value, 0.079 to 0.093 us
+PPS tap is the first tap sent, with the register's value, 0.079 to 0.094 us
 after the release. Anchors stay unsteady until the replayed tap has been
 stepped in and 7 cycles more, and are steady after that.
 
@@ -79,19 +80,20 @@ stepped in and 7 cycles more, and are steady after that.
 The same section says that each adc reset refuses anchors for up to 2.6 us
 after its release. With `pps_tap` at 127 the bench measures 2.721 to
 2.741 us from the release to the first delayed edge that a steady anchor can
-catch (10 resets), and the first steady anchor at the pin came 2.724 to
-3.118 us after the release with random edges.
+catch (10 resets), and the first steady anchor at the pin came 2.734 to
+3.117 us after the release with random edges.
 
 ```
-capture test: pps_reset release at 174.796 us: PPS tap 127 sent 0.092 us after it, line steady to the anchors 2.741 us after it, first steady anchor at the pin 3.074 us and at anchor_valid 3.164 us after it
+capture test: pps_reset release at 174.876 us: PPS tap 127 sent 0.092 us after it, line steady to the anchors 2.741 us after it, first steady anchor at the pin 2.919 us and at anchor_valid 3.004 us after it
 capture test: FAIL pps_reset: anchors refused for up to 2.741 us after a release with PPS tap 127, specified up to 2.600 us
 ```
 
 The 254 steps of tap 127 alone take 2.54 us and the 7 settling cycles
 0.07 us, so the rules of the same section already exceed 2.6 us before the
-release synchronizer and the tap port are counted. The estimate of about
-2.7 us is right and the sentence of the specification is low. The check
-keeps the specification's figure and is listed as a known miss.
+release synchronizer and the tap port are counted. Their sum is about
+2.7 us, which the measurement confirms, so the sentence of the specification
+is low and not the RTL slow. The check keeps the specification's figure and
+is listed as a known miss.
 
 ## Tap replay lost when an adc reset ends during a ctl reset
 
@@ -102,13 +104,13 @@ reset of about 11 cycles. No tap is written again and the pair stays partway:
 ```
 capture test: FAIL pair 3 delay line at 16 after an adc reset released during a ctl reset, register 127
 capture test: FAIL 13 tap replays for 14 adc resets
-capture test: FAIL pps_reset: no PPS load after the release at 350.170 us
+capture test: FAIL pps_reset: no PPS load after the release at 353.279 us
 ```
 
 In `adc_control` the ctl reset clears `replay`, and only `adc_in_reset` sets
 it again. When the adc reset ends first, `adc_in_reset` has fallen before the
-ctl reset ends, so the replay that *ADC capture and deskew*, section *Registers*, promises
-after every adc reset never comes. A data pair cut partway then samples at
+ctl reset ends, so the replay that *ADC capture and deskew*, section
+*Registers*, gives after every adc reset never comes. A data pair cut partway then samples at
 the wrong tap while `deskew_pair` shows the written one, and a PPS load cut
 the same way leaves every anchor unsteady until the next `pps_tap` write. In
 the top level this needs an adc release within a ctl reset, for example a
@@ -131,17 +133,20 @@ end. It passes with 89 checks. `pps_phase` reads 0x8001, 0xA502, 0xA401,
 ## Planted faults
 
 Each fault was planted in a scratch copy of `rtl` (or of the bench) and run
-on the three PPS scenarios or on `unsteady`. Without a fault the three PPS
-scenarios give 305 passed, 1 failed before the last case of `pps_reset` was
-added (the first seven capture rows) and 318 passed, 4 failed after it, and
-`unsteady` gives 89 passed, 0 failed. In two runs of the first group
-(`pps_tap_write` ignored, PPS line loaded with pair 0) `pps_reset` also
-stopped on a negative wait of the PPS driver, which was then fixed.
+on the three PPS scenarios or on `unsteady`. Without a fault `unsteady`
+gives 89 passed, 0 failed, and the three PPS scenarios give 305 passed,
+1 failed before the last case of `pps_reset` was added and 318 passed,
+4 failed after it. The rows for the settling count and the aimed edges ran
+on abd4565, those for the steady bit, the replay order, the port tap and the
+loading flag on c1b13bb, and the other capture rows before it. In two runs of
+that first group (`pps_tap_write` ignored, PPS line loaded with pair 0)
+`pps_reset` also stopped on a negative wait of the PPS driver, which was then
+fixed.
 
 | Fault | Result | First failing line |
 |---|---|---|
 | steady always set | 314 passed, 368 failed | `FAIL pps_steady anchor at 115.704 us judged at cycle 11566: steady 1, expected 0` |
-| settling count 1 in place of 7 | 316 passed, 22 failed | `FAIL pps_steady anchor at 118.232 us judged at cycle 11819: steady 1, expected 0 (load 1 from cycle 11556, steady from cycle 11820)` |
+| settling count 1 in place of 7 | 316 passed, 25 failed | `FAIL pps_steady anchor at 118.152 us judged at cycle 11811: steady 1, expected 0 (load 1 from cycle 11548, steady from cycle 11812)` |
 | PPS tap replayed last (`adc_control` of 067820e) | 315 passed, 7 failed | `FAIL 1 adc resets, 1 with another tap than the PPS register sent first`, and a refusal of 18.039 us |
 | anchor tap taken from the tap port during a load | 316 passed, 170 failed | `FAIL pps_steady anchor at 131.752 us judged at cycle 13171: tap 1, expected 100` |
 | one more cycle in the anchor path | 302 passed, 501 failed | `FAIL pps_path anchor at 115.272 us: 105.811 ns from the pin, allowed 77.000 to 103.000 ns` |
@@ -150,7 +155,7 @@ stopped on a negative wait of the PPS driver, which was then fixed.
 | falling-only edges ignored | 302 passed, 4 failed | `FAIL 291 anchors for 540 PPS edges, 0 overruns` |
 | `pps_tap_write` ignored | 172 passed, 33 failed | `FAIL a PPS load ended within 10.0 us of 114.584 us` |
 | PPS line also loaded with pair 0 | 200 passed, 11 failed | `FAIL pps_path: 1 PPS loads without a tap sent, 0 steps outside a load` |
-| no aimed PPS edges (bench) | 303 passed, 3 failed | `FAIL pps_steady: anchors judged at both sides of each window edge (5 and 6 at the start, 0 and 1 at the end)` |
+| no aimed PPS edges (bench) | 317 passed, 5 failed | `FAIL pps_reset: anchors judged at both sides of each window edge (1 and 0 at the start, 0 and 0 at the end)` |
 | loading flag cleared by the adc reset | 318 passed, 4 failed | not caught, the four known misses only |
 | time base ignores the steady bit | 63 passed, 26 failed | `FAIL index: index must be 33000120 over cycles 18749892 to 206248574, the trace has 133000519` |
 | `pps_phase` bit 15 held low | 84 passed, 5 failed | `FAIL pps_phase: pps_phase must be 32769 over cycles 6249979 to 18749887, the trace has 1` |
@@ -170,5 +175,7 @@ the time base hold is not covered. The capture bench drives its adc reset
 directly and releases it 100 ps after a DCO edge, as the release synchronizer
 does. The DELAYF model of the bench changes its delay at the rising edge of
 MOVE with no settling of its own, so the 7 cycles are checked against the
-pipeline only and not against the silicon. Each scenario ran with seed 1 only,
-and no coverage was measured.
+pipeline only and not against the silicon. The CI run uses seed 1, and
+seeds 2 to 4 of the three PPS scenarios gave the same results (the same four
+misses, the window ends at 7 and 8 cycles, a refusal of 2.741 us). No
+coverage was measured.

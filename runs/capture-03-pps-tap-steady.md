@@ -73,7 +73,9 @@ steady, cutting loads of taps 127 and 40 partway and while LOADN is low, a
 cut in the tap port and five resets at random points. After every release the
 PPS tap is the first tap sent, with the register's value, 0.079 to 0.094 us
 after the release. Anchors stay unsteady until the replayed tap has been
-stepped in and 7 cycles more, and are steady after that.
+stepped in and 7 cycles more, and are steady after that. `adc_control` is
+part of the capture bench, so the replay is tested through its own tap port,
+with `pps_tap` and its write strobe driven as the register file drives them.
 
 ## Refusal after an adc reset
 

@@ -579,11 +579,126 @@ module tb_capture;
     last_move = move;
   endtask
 
+  // Compare every valid sample with the model's word
+  // The model's word at a DCO rising edge is the one whose I half that edge
+  // samples, and it leaves the capture unit three edges later. Words count
+  // up from position 0, whose I is 0x9E5.
+  longint      position_at [8];
+  bit          word_checks = 1'b0;
+  real         window_release = 0.0;
+  longint      window_valid = 0;
+  longint      window_wrong = 0;
+  real         window_first_valid = -1.0;
+  real         window_first_wrong = -1.0;
+  real         window_last_wrong = -1.0;
+  longint      pair_wrong [PAIRS];
+  real         pair_load_at [PAIRS];
+  real         pair_set_at [PAIRS];
+  real         pair_first_wrong [PAIRS];
+  real         pair_last_wrong [PAIRS];
+  logic [PAIRS-1:0] last_data_loadn = '1;
+  logic [PAIRS-1:0] last_data_move = '0;
+
+  function automatic logic [12:0] model_rise(input longint position);
+    logic [11:0] count;
+    count = 12'((position + 1) * 64'h9E5);
+    return {count[11:9] == 3'b111, count};
+  endfunction
+
+  task automatic open_window(input real release_time);
+    window_release = release_time;
+    window_valid = 0;
+    window_wrong = 0;
+    window_first_valid = -1.0;
+    window_first_wrong = -1.0;
+    window_last_wrong = -1.0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_wrong[pair] = 0;
+      pair_load_at[pair] = -1.0;
+      pair_set_at[pair] = -1.0;
+      pair_first_wrong[pair] = -1.0;
+      pair_last_wrong[pair] = -1.0;
+    end
+  endtask
+
+  task automatic watch_words();
+    logic [12:0] expected;
+    logic [12:0] wrong;
+    if (!word_checks)
+      return;
+
+    // Note the reload and the last step of every data line
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (last_data_loadn[pair] && !capture.delay_loadn[pair] && pair_load_at[pair] < 0.0)
+        pair_load_at[pair] = $realtime;
+      if (last_data_move[pair] && !capture.delay_move[pair])
+        pair_set_at[pair] = $realtime;
+      if (!last_data_loadn[pair] && capture.delay_loadn[pair] && pair_set_at[pair] < pair_load_at[pair])
+        pair_set_at[pair] = $realtime;
+    end
+    last_data_loadn = capture.delay_loadn[PAIRS-1:0];
+    last_data_move = capture.delay_move[PAIRS-1:0];
+
+    // Compare both halves of the sample, over-range bit on top
+    if (rst_adc || !sample_valid)
+      return;
+    expected = model_rise(position_at[(adc_cycle - 3) % 8]);
+    wrong = ({over_range[1], sample_i} ^ expected) | ({over_range[0], sample_q} ^ {expected[12], ~expected[11:0]});
+    window_valid = window_valid + 1;
+    if (window_first_valid < 0.0)
+      window_first_valid = $realtime;
+    if (wrong != '0) begin
+      window_wrong = window_wrong + 1;
+      if (window_first_wrong < 0.0)
+        window_first_wrong = $realtime;
+      window_last_wrong = $realtime;
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (wrong[pair]) begin
+          pair_wrong[pair] = pair_wrong[pair] + 1;
+          if (pair_first_wrong[pair] < 0.0)
+            pair_first_wrong[pair] = $realtime;
+          pair_last_wrong[pair] = $realtime;
+        end
+    end
+  endtask
+
+  // Report a window and require every valid sample in it to be right
+  task automatic close_window(input string name, input string what, input real insertion_ps, input real settle_ps);
+    string pairs_text;
+    real   after;
+    pairs_text = "";
+    after = window_release;
+    for (int pair = 0; pair < PAIRS; pair++)
+      if (pair_wrong[pair] > 0)
+        pairs_text = {pairs_text, $sformatf(" %0d (%0d)", pair, pair_wrong[pair])};
+    if (pairs_text == "")
+      pairs_text = " none";
+    $display("capture test: %s %s: %0d valid samples from %0.3f us after the start, %0d wrong, from %0.3f to %0.3f us, pairs (wrong samples):%s",
+             name, what, window_valid, window_first_valid < 0.0 ? -1.0 : (window_first_valid - after) / 1.0e6,
+             window_wrong, window_first_wrong < 0.0 ? -1.0 : (window_first_wrong - after) / 1.0e6,
+             window_last_wrong < 0.0 ? -1.0 : (window_last_wrong - after) / 1.0e6, pairs_text);
+    for (int pair = 0; pair < PAIRS; pair++)
+      if (pair_load_at[pair] >= 0.0 || pair_wrong[pair] > 0)
+        $display("capture test: %s %s: pair %2d eye from tap %3d, tap %3d, reloaded %0.3f us and at its tap %0.3f us after the start, %0d wrong samples from %0.3f to %0.3f us",
+                 name, what, pair, expected_low(insertion_ps, adc.skew[pair]), int'(deskew_pair[pair][22:16]),
+                 pair_load_at[pair] < 0.0 ? -1.0 : (pair_load_at[pair] - after) / 1.0e6,
+                 pair_set_at[pair] < 0.0 ? -1.0 : (pair_set_at[pair] - after) / 1.0e6, pair_wrong[pair],
+                 pair_first_wrong[pair] < 0.0 ? -1.0 : (pair_first_wrong[pair] - after) / 1.0e6,
+                 pair_last_wrong[pair] < 0.0 ? -1.0 : (pair_last_wrong[pair] - after) / 1.0e6);
+    check(window_wrong == 0 && window_valid > 0,
+          $sformatf("%s %s: %0d of %0d valid samples differ from the model's words, from %0.3f to %0.3f us after the start, pairs (wrong samples):%s",
+                    name, what, window_wrong, window_valid,
+                    window_first_wrong < 0.0 ? -1.0 : (window_first_wrong - after) / 1.0e6,
+                    window_last_wrong < 0.0 ? -1.0 : (window_last_wrong - after) / 1.0e6, pairs_text));
+  endtask
+
   always @(posedge adc_dco_p) begin
     adc_cycle = adc_cycle + 1;
     rise_at[adc_cycle] = $realtime;
+    position_at[adc_cycle % 8] = adc.word_position;
     #1;
     watch_pps_line();
+    watch_words();
   end
 
   // Drive the PPS input
@@ -1061,6 +1176,8 @@ module tb_capture;
   int loads_before;
   int rises_before;
   int value;
+  int cut_pair;
+  int cut_value;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -1071,7 +1188,7 @@ module tb_capture;
     // Set the skews of the scenario
     case (scenario)
       "spread", "stuck", "no_pattern", "request", "interrupted", "written", "no_eye", "tap_pairs", "pps_path",
-      "pps_steady", "pps_reset": begin
+      "pps_steady", "pps_reset", "replay": begin
         insertion = 2000.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -1082,6 +1199,15 @@ module tb_capture;
         settle = 2100.0;
         for (int pair = 0; pair < PAIRS; pair++)
           adc.set_skew(pair, -100.0 + 200.0 * real'((pair * 7) % PAIRS) / real'(PAIRS - 1));
+      end
+      // Place the DCO 2.6 ns late, the upper end of the clock insertion in
+      // the I/O budget, with the budget's 0.3 ns of skew and 0.05 ns of trace
+      // mismatch
+      "replay_budget": begin
+        insertion = 2600.0;
+        settle = 1100.0;
+        for (int pair = 0; pair < PAIRS; pair++)
+          adc.set_skew(pair, -350.0 + 700.0 * real'((pair * 5) % PAIRS) / real'(PAIRS - 1));
       end
       "random": begin
         insertion = 1650.0;
@@ -1457,6 +1583,69 @@ module tb_capture;
       judge_anchors(scenario, 1'b0);
       report_windows(scenario, 1'b0);
       report_releases(scenario);
+    end
+
+    // Compare the samples with the model's words across adc resets
+    // The trained taps come first, then a reset with every line steady, then
+    // one that cuts a tap write of the pair whose eye closes highest.
+    if (scenario == "replay" || scenario == "replay_budget") begin
+      word_checks = 1'b1;
+      open_window($realtime);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "at the trained taps", insertion, settle);
+      check(window_valid > 3000, $sformatf("%s: %0d valid samples at the trained taps", scenario, window_valid));
+
+      // Set the PPS tap, which every release replays first
+      loads_before = load_start.size();
+      write_pps_tap(127);
+      wait_pps_load(loads_before, 10.0);
+      repeat (200) @(posedge clk_ctl);
+
+      // Reset with no tap write in flight
+      $display("capture test: %s adc reset with every line steady, %0.1f us", scenario, $realtime / 1.0e6);
+      adc_reset_pulse(20, -1, 1'b1);
+      open_window(release_at[release_at.size() - 1]);
+      wait_replay(60.0);
+      repeat (100) @(posedge clk_ctl);
+      close_window(scenario, "after a release with every line steady", insertion, settle);
+
+      // Require the taps in use and right samples once the replay has ended
+      for (int pair = 0; pair < PAIRS; pair++)
+        check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
+              $sformatf("%s pair %0d delay line at %0d after the replay, register %0d", scenario, pair,
+                        delay_taps[pair], deskew_pair[pair][22:16]));
+      open_window($realtime);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after the replay", insertion, settle);
+      check(window_valid > 3000, $sformatf("%s: %0d valid samples after the replay", scenario, window_valid));
+
+      // Rewrite the tap in use of the pair whose eye closes highest and cut
+      // its load with a reset after about 15 steps
+      cut_pair = 0;
+      for (int pair = 1; pair < PAIRS; pair++)
+        if (expected_low(insertion, adc.skew[pair]) > expected_low(insertion, adc.skew[cut_pair]))
+          cut_pair = pair;
+      cut_value = int'(deskew_pair[cut_pair][22:16]);
+      open_window($realtime);
+      write_tap(cut_pair, cut_value);
+      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      #(300000);
+      $display("capture test: %s adc reset with pair %0d at tap %0d on its way to %0d, %0.1f us", scenario, cut_pair,
+               delay_taps[cut_pair], cut_value, $realtime / 1.0e6);
+      $display("capture test: %s before the reset, the write of pair %0d gave %0d wrong of %0d valid samples (not checked)",
+               scenario, cut_pair, window_wrong, window_valid);
+      adc_reset_pulse(20, -1, 1'b1);
+      open_window(release_at[release_at.size() - 1]);
+      wait_replay(60.0);
+      repeat (100) @(posedge clk_ctl);
+      close_window(scenario, "after a release that cut a tap write", insertion, settle);
+      check(delay_taps[cut_pair] == cut_value,
+            $sformatf("%s pair %0d delay line at %0d after the replay, written %0d", scenario, cut_pair,
+                      delay_taps[cut_pair], cut_value));
+      open_window($realtime);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after the second replay", insertion, settle);
+      word_checks = 1'b0;
     end
 
     check(pattern_samples == 0, $sformatf("%0d valid samples carried the test pattern", pattern_samples));

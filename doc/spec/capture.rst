@@ -180,6 +180,13 @@ their values across a ctl reset, because the delay lines keep their taps.
 After every adc reset ``adc_control`` writes every tap again from the taps
 in use, so a trained tap survives an ADC clock gap without a new training.
 
+Note that each of these writes reloads its line at tap 0 and steps it up,
+while the capture unit sends valid samples from the index load on and does
+not wait for the replay. This is a known gap. A pair whose eye does not reach
+tap 0 gives wrong bits while its line passes the taps below the eye, also
+when no tap write was cut by the reset. The ``replay`` scenarios below fail
+on it.
+
 Crossings
 ---------
 
@@ -213,7 +220,10 @@ data of the model arrives whole after the training, that no valid sample
 carries the pattern, and that every hold starts and ends on the boundaries
 above. The model sets both over-range bits on the count words whose top three
 I bits are set, and the bench requires those flags on every valid sample
-after the training and no flag in any cycle without a valid sample.
+after the training and no flag in any cycle without a valid sample. In the
+replay scenarios the bench compares every valid sample with the word that
+the model sent for the DCO edge three ``adc_clk`` edges earlier, and reports
+the wrong samples of each pair together with the times of its replayed load.
 
 ================  ==========================================================
 Scenario          Content
@@ -253,6 +263,14 @@ Scenario          Content
                   load, one released during a ctl reset, anchors unsteady
                   until the replayed PPS tap has been stepped in, the PPS
                   tap sent first, and the refusal time after each release
+``replay``        the skews of ``spread`` and ``pps_tap`` 127, with every
+                  valid sample compared with the model's word at the trained
+                  taps, after an adc reset with every line steady, after an
+                  adc reset that cuts a rewrite of the tap of the pair whose
+                  eye starts highest, and after each replay
+``replay_late``   as ``replay``, with the DCO 2.6 ns late and skews within
+                  +-0.35 ns, the largest clock insertion and the skew and
+                  trace mismatch of the I/O budget
 ================  ==========================================================
 
 ``run.sh`` runs every scenario, or only those named on its command line

@@ -54,7 +54,7 @@ fi
 # writes and across adc resets, and the samples across the tap replay after
 # an adc reset with the spread eyes and with those of the I/O budget
 scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written" "no_eye" "tap_pairs"
-           "pps_path" "pps_steady" "pps_reset" "replay" "replay_budget")
+           "pps_path" "pps_steady" "pps_reset" "replay" "replay_late")
 
 # Run only the scenarios named on the command line (tap_pairs, "random 4")
 [ ${#named[@]} -eq 0 ] || scenarios=("${named[@]}")

@@ -1203,7 +1203,7 @@ module tb_capture;
       // Place the DCO 2.6 ns late, the upper end of the clock insertion in
       // the I/O budget, with the budget's 0.3 ns of skew and 0.05 ns of trace
       // mismatch
-      "replay_budget": begin
+      "replay_late": begin
         insertion = 2600.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -1588,7 +1588,7 @@ module tb_capture;
     // Compare the samples with the model's words across adc resets
     // The trained taps come first, then a reset with every line steady, then
     // one that cuts a tap write of the pair whose eye closes highest.
-    if (scenario == "replay" || scenario == "replay_budget") begin
+    if (scenario == "replay" || scenario == "replay_late") begin
       word_checks = 1'b1;
       open_window($realtime);
       repeat (2000) @(posedge clk_ctl);

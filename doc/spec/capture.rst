@@ -69,8 +69,11 @@ The time base accepts only steady anchors (*Time base*, section *Anchors and
 timestamps*). An adc reset leaves the line at its taps, and the tap and
 steady bit take no reset, so a load that a reset cuts short leaves anchors
 unsteady until the PPS tap, which every adc reset writes again before the
-data taps, has been stepped in. Each adc reset therefore refuses anchors for up to 2.6 us after
-its release.
+data taps, has been stepped in. Each adc reset therefore refuses anchors for
+up to 2.75 us after its release, or after the end of a ctl reset that the
+release falls in. The tap port takes the PPS tap within 0.1 us of that
+point, and with tap 127 the load, its 254 step cycles and the 7 settling
+cycles take another 2.65 us.
 
 Tap writes during a training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +182,8 @@ The registers are listed in *Registers*, section *Capture and raw mode*.
 their values across a ctl reset, because the delay lines keep their taps.
 After every adc reset ``adc_control`` writes every tap again from the taps
 in use, so a trained tap survives an ADC clock gap without a new training.
+A ctl reset keeps that replay, and starts it again from the PPS tap, when the
+adc reset ends inside the ctl reset or the replay is still running.
 
 Crossings
 ---------

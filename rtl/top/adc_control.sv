@@ -96,6 +96,8 @@ module adc_control #(
     passed        = 1'b0;
     failed        = 1'b0;
     deskew_wanted = 1'b1;
+    replay        = 1'b0;
+    replay_pair   = 4'(PPS_PAIR);
   end
 
   // Pick the lowest pair still to be restored or written
@@ -128,9 +130,16 @@ module adc_control #(
       host_pending    <= '0;
       pps_pending     <= 1'b0;
       tap_valid       <= 1'b0;
-      replay          <= 1'b0;
-      replay_pair     <= '0;
       restore         <= '0;
+
+      // Keep a replay across a ctl reset
+      // An adc reset can end inside the ctl reset, after which adc_in_reset
+      // no longer asks for the replay, and a replay cut short may have lost
+      // its word in the tap port, so the replay starts again afterwards.
+      if (adc_in_reset || replay) begin
+        replay      <= 1'b1;
+        replay_pair <= 4'(PPS_PAIR);
+      end
     end else if (adc_in_reset) begin
       tap_valid       <= 1'b0;
       replay          <= 1'b1;

@@ -77,7 +77,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (928 checks, tap writes in a training and over-range while held included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (16 scenarios, 1,493 checks, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (1,465 checks, tap writes in a training, over-range while held, the PPS tap and steady bit of every anchor, the unsteady window of each PPS load and the tap replay after adc resets, one of them released inside a ctl reset, included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (17 scenarios, 1,582 checks, unsteady anchors refused, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md`, `runs/capture-03-pps-tap-steady.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification) and retask_short pass outside CI; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `make top-short` |
 | Line coverage | not met: 87.0% of the RTL lines by the 17 CI cases of the top-level testbench, 88.5% with calibration and retask_short, against 90% (tree of e023aae); 469 of the 746 missed lines run only at elaboration (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-01-top-level.md` |
@@ -302,8 +302,11 @@ closing lines, so any new failure in them still fails CI.
     routed design exists to show it (known issue 1), and a zero-delay
     simulation does not tell the new structure from the old. The scheduler
     bench checks P1 with a procedural model of the reset sequence, not with
-    `clock_reset` itself, and the lockstep benches, which model it the same
-    way, were not run after the change.
+    `clock_reset` itself. The scheduler's lockstep bench, whose random runs
+    model the new sequence the same way, found 0 mismatches against 049a0cd
+    over its 17 unit-bench runs and three seeds of 20 million pool cycles
+    with eight ctl resets (`make lockstep UNIT=sched REF=049a0cd`, 20 passed
+    on 01c9591); the loop processor's lockstep bench was not run.
 15. **Block RAM collisions left undefined.** Six scheduler, loop, filter
     bank and register file RAMs and the tracking sequencer's RAMs no longer
     carry a read-during-write bypass, on written arguments that no used read
@@ -338,10 +341,3 @@ closing lines, so any new failure in them still fails CI.
     that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
-17. **PPS tap reported before the delay line reaches it.** After a write of
-    `pps_tap`, `adc_control` reports the new tap as applied when the tap port
-    accepts it, and the time base accepts anchors against it, while the
-    capture unit reloads the PPS delay line to tap 0 and steps it up for up
-    to 2.6 us. An anchor taken in that time carries a PPS delay up to 3.2 ns
-    short. A probe showed the line at 46 of 115 taps 1 us after the value was
-    reported (`runs/timebase-08-anchor-path.md`).

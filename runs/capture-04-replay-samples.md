@@ -6,7 +6,9 @@ first and then data pairs 0 to 12 (*ADC capture and deskew*, section
 every two ADC cycles. The capture unit restarts `sample_valid` at the index
 load, which does not wait for the replay. This run asks whether the valid
 samples in that time still carry the ADC's words when an eye does not reach
-tap 0. They do not. The RTL is that of a23b310 and was not changed.
+tap 0. They do not. The RTL was not changed. The figures are those of
+a23b310 and, after the merge of bb15710 (the replay kept across a ctl reset),
+of the merge commit f7f2ffe, which gave the same wrong samples.
 
 ## Scenarios
 
@@ -86,8 +88,9 @@ valid frames. That last point follows from the figures and was not run in
 the top-level testbench.
 
 The RTL is left as it is. The two checks of each scenario are listed in
-`tests/known_failures.txt`, and the capture bench closes with 1662 passed,
-8 failed. A scratch copy in which the capture unit keeps `sample_valid` low
+`tests/known_failures.txt`, and the capture bench closes with 1665 passed,
+4 failed after the merge of bb15710, which removed the four misses of
+`pps_reset`. A scratch copy in which the capture unit keeps `sample_valid` low
 while any tap write is in flight and for 100 cycles after it passes both
 scenarios (see the table below). It drops about 1,900 to 2,500 samples per
 reset, against the 512 of the refused frames, so it shows the cause but is
@@ -102,16 +105,18 @@ tb/unit/capture/run.sh`, which reports the bench as a known miss with the
 listed closing line (26 s with two jobs). Each new scenario simulates about
 260 us in 2.3 s.
 
-| Bench | a23b310 | 5faf0e2 |
-|---|---|---|
-| capture | 1462 passed, 4 failed, 46 s | 1662 passed, 8 failed, 45 s |
+| Bench | a23b310 | 5faf0e2 | f7f2ffe |
+|---|---|---|---|
+| capture | 1462 passed, 4 failed, 46 s | 1662 passed, 8 failed, 45 s | 1665 passed, 4 failed, 41 s |
 
-The four earlier misses are those of `pps_reset` and are unchanged.
+The four misses of a23b310 are those of `pps_reset`, which bb15710 fixed,
+so f7f2ffe has only the four replay misses.
 
 ## Planted faults
 
 Each fault was planted in a scratch copy of 5faf0e2 and run on `replay` and
-`replay_late`. Without a fault they give 200 passed, 4 failed.
+`replay_late`. They were not repeated after the merge, whose `adc_control`
+change touches only the ctl reset. Without a fault they give 200 passed, 4 failed.
 
 | Fault | Result | First failing line of interest |
 |---|---|---|

@@ -2,6 +2,15 @@
 
 `timescale 1ps / 1ps
 
+// Probes into the image exist only in the RTL build under Verilator. A
+// gate-level run (GATE_NETLIST) drives and watches the pins alone, because
+// the synthesized netlist keeps no hierarchy to probe.
+`ifdef VERILATOR
+`ifndef GATE_NETLIST
+`define TB_TOP_PROBES
+`endif
+`endif
+
 module tb_top;
 
   // Clock tree insertion less the input buffer, which the RTL models leave out.
@@ -274,8 +283,11 @@ module tb_top;
   always @(posedge rgmii_rxc) rx_cycles++;
   always @(posedge phy_mdc) mdc_cycles++;
 
-  // The ctl clock has no pin of its own, so it is counted inside the image
+  // The ctl clock has no pin of its own, so it is counted inside the image,
+  // and a gate-level run reports no count
+`ifndef GATE_NETLIST
   always @(posedge dut.clk_ctl) ctl_cycles++;
+`endif
 
   always @(posedge pps_out) begin
     pps_out_edges++;
@@ -286,7 +298,7 @@ module tb_top;
   // Delay lines of the capture unit
 
   // The taps are read from the DELAYF models, which only the RTL build has
-`ifdef VERILATOR
+`ifdef TB_TOP_PROBES
   wire [31:0] delay_tap [14];
 
   for (genvar pair = 0; pair < 14; pair++) begin : tap_probe
@@ -296,7 +308,7 @@ module tb_top;
 
   // Log the tap of every pair, PPS pair last
   task automatic log_delay_taps(input longint at_ns);
-`ifdef VERILATOR
+`ifdef TB_TOP_PROBES
     string text;
     text = "";
     for (int pair = 0; pair < 14; pair++)
@@ -314,7 +326,7 @@ module tb_top;
   // and each pool edge on which the capture unit hands a snapshot to the
   // pool, both in ps, so that the checks can place the triggers in ctl
   // cycles around the hand-over. The probes need the RTL build.
-`ifdef VERILATOR
+`ifdef TB_TOP_PROBES
   always @(posedge dut.clk_ctl)
     if (dut.registers.snapshot_trigger != 2'b00)
       $fdisplay(event_file, "%0d snapshot_trigger %0d", longint'($realtime / 1000.0), longint'($realtime));
@@ -437,6 +449,10 @@ module tb_top;
   // after the named reset next ends. The receive side (receive) is released
   // by the joint reset of the request path, after its own or a ctl reset.
   task automatic frame_at_release(input string name, input string text);
+`ifdef GATE_NETLIST
+    fail($sformatf("frame_at_release waits on the %s reset inside the image, which a gate-level run cannot see", name));
+    return;
+`else
     case (name)
       "receive": begin
         // The behavioural netlist flattens network_core into net, which
@@ -466,6 +482,7 @@ module tb_top;
         return;
       end
     endcase
+`endif
     $display("tb_top: %0.3f us: %s reset ended, frame queued", $realtime / 1.0e6, name);
     queue_frame(text, -1);
   endtask

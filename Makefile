@@ -27,7 +27,7 @@ CCU2C_RELEASE = setattr -unset keep t:CCU2C; opt_clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all lint synth netlist netlist-proof pack pnr pnr-ooc bit test model release sim-prims \
-        unit-tests top-short four-state full-runs check-pins faults-run flow-selftest clean-flow \
+        unit-tests top-short four-state netlist-smoke full-runs check-pins faults-run flow-selftest clean-flow \
         lockstep lockstep-faults FORCE
 
 all: synth
@@ -318,6 +318,10 @@ unit-%:
 # Four-state reset run of the behavioural netlist in Icarus
 four-state:
 	@bash flow/run_tests.sh tb/top/icarus_reset_check.sh
+
+# Gate-level smoke test of the netlist step's output in Verilator, outside CI
+netlist-smoke:
+	@bash tb/top/netlist_smoke.sh
 
 top-short:
 	@test -f tb/top/run_all.sh || { echo "top-short: tb/top/run_all.sh does not exist"; exit 1; }

@@ -11,7 +11,7 @@ cells=$(yosys-config --datdir)/ecp5
 source_json=build/netlist/corridor_top.json
 mkdir -p "$work"
 
-for tool in yosys verilator python3 make; do
+for tool in yosys verilator python3 make /usr/bin/time; do
     command -v $tool > /dev/null || { echo "gate: FAILED, $tool is missing"; exit 1; }
 done
 [ -f "$cells/common_sim.vh" ] && [ -f "$cells/ccu2c_sim.vh" ] ||

@@ -138,6 +138,15 @@ of both reads. The script exits with status 1 in both cases. The same
 `make netlist-smoke` on the unchanged netlist then passed again in 40 s,
 reusing the build.
 
+`netlist_for_simulation.py` was also given a one-cell netlist with an
+output-only TRELLIS_IO, and a top name that the file does not hold. It
+stopped with status 1 on both:
+
+```
+netlist_for_simulation: pad pad is not a bidirectional TRELLIS_IO with B, I, O and T
+netlist_for_simulation: module other_top not found in build/conv/bad_pad.json
+```
+
 ## Not covered
 
 - Timing is not simulated. The models have no delays (Verilator ignores the

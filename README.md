@@ -42,6 +42,7 @@ run side by side, one core each.
 | `make top-short` | the short top-level cases through the pins | yes |
 | `make four-state` | the four-state reset run of the behavioural netlist in Icarus (case `reset_idle`), failing on any unknown or floating output after reset | yes |
 | `make synth`, `make pack` | whole-design synthesis with resources per unit, the netlist step (carry chain ends, global buffer sinks, local constant drivers) with its cone-by-cone proof, nextpnr packing, and the floorplan check of the packed design (every region within its fill limit and its EBR and multiplier sites) | yes |
+| `make netlist-smoke` | the gate-level smoke test: case `netlist_register` through the pins on the netlist of `make netlist`, in Verilator (about 20 minutes) | no |
 | `make netlist-proof` | the slower Yosys equivalence proof of the netlist step on the whole design (hours) | no |
 | `make check-pins` | LPF against the Trellis database and the top-level ports, plus its bad-input cases | yes |
 | `make faults-run` | plants every fault of `faults/table.csv` in a copy and checks it is caught | yes |
@@ -83,6 +84,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Line coverage | not met: 87.0% of the RTL lines by the 17 CI cases of the top-level testbench, 88.5% with calibration and retask_short, against 90% (tree of e023aae); 469 of the 746 missed lines run only at elaboration (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-01-top-level.md` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
+| Gate-level smoke test | met for one case: `netlist_register` passes on the netlist of `make netlist` in Verilator (12 passed, 0 failed) and fails on two planted netlist faults; outside CI, about 20 minutes (known issue 7) | `make netlist-smoke`, `runs/netlist-02-gate-smoke.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met except one seed: engine 187.02 and 192.75 MHz against 167 (carry-chain forms, `runs/area-04-engine-carry.md`); tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
@@ -168,8 +170,8 @@ closing lines, so any new failure in them still fails CI.
    The engine's CCU2C cells carry `keep` through abc9, which without it
    dropped the peak compare from a clock enable, and whether abc9 treats the
    adders that Yosys itself maps to CCU2C the same way was not checked: the
-   netlist proof starts from the synthesized netlist, and no gate-level
-   simulation of the whole design has run (known issue 7).
+   netlist proof starts from the synthesized netlist, and the gate-level
+   smoke test runs only register access (known issue 7).
 3. **Channelizer index jump** (`tb/unit/channelizer`, case `index_jump`).
    The channelizer specification refuses an input index jump of other than a
    multiple of 512 unless 160 idle cycles or an adc reset come first, and a
@@ -244,11 +246,14 @@ closing lines, so any new failure in them still fails CI.
    missed, 469 lie in functions that run only at elaboration (the hand-off
    assembler and two LUT tables), which Verilator counts but no simulation
    reaches. Without them the figure is 95.4%.
-   The gate-level smoke test has not run to its end (Icarus compiled the
-   netlist for over 49 minutes), and it likely no longer compiles, because
-   the testbench reaches `dut.net.core.rx_link_rst`, which the flattened
-   netlist does not keep; only the four-state run got the fix
-   (`runs/fourstate-01.md`). Neither is in CI.
+   The gate-level smoke test (`make netlist-smoke`) passes on the netlist of
+   `make netlist` in Verilator, but runs only the register case
+   `netlist_register` (12 checks), with no timing, and takes about 20
+   minutes beyond synthesis, mostly the Verilator build, so it is not in CI
+   (`runs/netlist-02-gate-smoke.md`). The netlist step's output needs a
+   conversion before Yosys reads it back (its 372 local constant drivers
+   share their nets' names, and the carry rewrite leaves 3,066 outputs
+   unconnected), and the pads are simulated with the project's `BB` model.
 8. **Beacon mode and 52 tracks** (the second release) are not built.
 9. **Time base corners.** A ctl reset during an ADC hold now keeps the
    hold and ends in its reload (time base scenarios `gap_reset_return` and

@@ -231,9 +231,12 @@ closing lines, so any new failure in them still fails CI.
    untimed like the rest of `ring_ctrl`, and `adc_capture` (the deskew
    trainer) cannot be placed out of context either.
 6. **Full-length runs.** `make full-runs` runs the 48-track case with four
-   cold searches, whose first 175 ms pass. The one run of the whole 1.2 s
-   case (estimated at 3.5 to 4 hours) was ended from outside before it
-   finished and left no result. The ADC clock gap runs with 48 tracks (1 s
+   cold searches, whose first 175 ms pass. No run of the whole 1.2 s case
+   has finished. The first was ended from outside and left no result. A
+   second, on 69613a1 on a machine shared with four other simulations,
+   simulated 166 ms in 56 minutes (0 testbench errors up to then), which
+   puts the whole case at about 6.8 hours, past its 5-hour limit, and was
+   stopped; the case checks its records only at the end. The ADC clock gap runs with 48 tracks (1 s
    and 10 us; a 10 us gap with two tracks is `gap_short`, known issue 4),
    the reference-loss run and the 52- and 64-track aligned-epoch runs of
    design review R9 are not built: the model has no 10 MHz-loss flag in its

@@ -53,8 +53,23 @@ writes and sends the waiting pairs through the tap port, lowest pair first,
 after the PPS tap. Each carries the value that its register holds when it is
 sent, so writes to several pairs on consecutive cycles (one request with
 several writes) all reach their delay lines, and a second write to a pair
-that is still waiting replaces the first. A write made during an adc reset
-waits in the same way and is sent after every tap has been written again.
+that is still waiting replaces the first.
+
+The tap port and the stepper of the delay lines take no adc reset, only a
+ctl reset. A write made during an adc reset is sent and stepped in as at any
+other time, and a load that an adc reset interrupts runs on to its tap
+(during an ADC clock gap it waits for the clock). No tap is written again
+after an adc reset, so a line that is at its tap stays there. After an adc
+reset the capture unit keeps ``sample_valid`` low until every data load that
+the reset left running or waiting in the port has ended, and then restarts
+it at the next sample whose index is 64 mod 128. That hold lasts at most two
+loads, 5.3 us.
+
+Each data tap write reloads its line at tap 0 and steps it up, while the
+samples stay valid. A pair whose eye does not reach the taps below its new
+tap therefore gives wrong bits for up to 2.6 us after a write outside a
+training, also when the written value equals the tap in use. Write data taps
+in a training (*Tap writes during a training*) where that matters.
 
 PPS tap in use
 ~~~~~~~~~~~~~~
@@ -66,14 +81,10 @@ tap 0 and steps it up one tap every two ADC cycles, so the line reaches tap
 for an anchor whose edge is seen from the start of that load until 7 ADC
 cycles after the last step, which covers every sample that judges the edge.
 The time base accepts only steady anchors (*Time base*, section *Anchors and
-timestamps*). An adc reset leaves the line at its taps, and the tap and
-steady bit take no reset, so a load that a reset cuts short leaves anchors
-unsteady until the PPS tap, which every adc reset writes again before the
-data taps, has been stepped in. Each adc reset therefore refuses anchors for
-up to 2.75 us after its release, or after the end of a ctl reset that the
-release falls in. The tap port takes the PPS tap within 0.1 us of that
-point, and with tap 127 the load, its 254 step cycles and the 7 settling
-cycles take another 2.65 us.
+timestamps*). The line, its stepper, the tap and the steady bit take no
+adc reset, so a PPS load that an adc reset interrupts runs on after it and
+its anchors stay unsteady until 7 cycles after its last step, while an adc
+reset during which no PPS load runs refuses no anchor for its tap.
 
 Tap writes during a training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,8 +97,7 @@ it at once as the tap in use, keeps it over the pair's result and sends it in
 step 5. A tap written later waits at the tap port, which takes no write while
 the capture unit sets the trained taps, and reaches its delay line before the
 samples flow again. A training that a reset cuts short keeps such a tap for
-the training that follows, and every adc reset writes it again like any tap
-in use.
+the training that follows.
 
 Run tracking
 ~~~~~~~~~~~~
@@ -180,17 +190,9 @@ Registers
 The registers are listed in *Registers*, section *Capture and raw mode*.
 ``deskew_status``, the ``deskew_pair`` registers and the taps in use keep
 their values across a ctl reset, because the delay lines keep their taps.
-After every adc reset ``adc_control`` writes every tap again from the taps
-in use, so a trained tap survives an ADC clock gap without a new training.
-A ctl reset keeps that replay, and starts it again from the PPS tap, when the
-adc reset ends inside the ctl reset or the replay is still running.
-
-Note that each of these writes reloads its line at tap 0 and steps it up,
-while the capture unit sends valid samples from the index load on and does
-not wait for the replay. This is a known gap. A pair whose eye does not reach
-tap 0 gives wrong bits while its line passes the taps below the eye, also
-when no tap write was cut by the reset. The ``replay`` scenarios below fail
-on it.
+A trained tap survives an adc reset and an ADC clock gap without a new
+training or a new write, because the lines and their stepper take no adc
+reset.
 
 Crossings
 ---------
@@ -204,7 +206,8 @@ hold state (``holding_sync``)          adc_clk   clk_ctl   Two flops
 delay tap (``tap_crossing``)           clk_ctl   adc_clk   Handshake
 =====================================  ========  ========  =========
 
-Both new crossings are reset as one unit like every ``handshake_cdc``. The
+Each crossing is reset as one unit like every ``handshake_cdc``, the tap
+port by a ctl reset alone and the others by a ctl or an adc reset. The
 hold in step 1 reaches the capture unit before the pattern, because the
 serial frame that follows it takes 6.1 us and the handshake at most a few
 cycles of each clock. That is an ordering argument and not a timed path,

@@ -207,8 +207,9 @@ what each reset alone does everywhere else.
    * - Unit or port
      - Effect
    * - Capture unit
-     - The sample stream stops and the sample index is lost. The DELAYF taps
-       keep their settings. After release the unit waits for
+     - The sample stream stops and the sample index is lost. The DELAYF taps,
+       their stepper and the tap port are not reset, so a load runs on to
+       its tap. After release the unit waits for
        ``index_load`` from ``adc_control``, which sends it once the
        synchronized reset is low, and numbers samples from it. See *Time
        base*, section *ADC clock gaps*.
@@ -382,9 +383,13 @@ Requests across a reset
    * - PPS anchor in the handshake, adc or ctl reset
      - Lost. The time base waits for the next one.
    * - Tap write in the handshake, adc reset
-     - Lost, or stopped partway if the delay line was being stepped. The
-       write is made again after the reset. A PPS line stopped partway
-       marks its anchors unsteady until then.
+     - Kept. The tap port takes no adc reset, and a load being stepped runs
+       on, during an ADC clock gap once the clock returns. The samples stay
+       invalid after the release until every data load has ended, and PPS
+       anchors stay unsteady until the PPS load has ended.
+   * - Tap write in the handshake, ctl reset
+     - Lost if the capture unit has not taken it. ``adc_control`` already
+       counts it as the tap in use.
    * - Gain copy in the handshake (``chan.scale.gain_crossing``), adc or
        ctl reset
      - The word in flight and the rest of the copy are lost. The adc side

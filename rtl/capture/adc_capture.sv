@@ -127,7 +127,7 @@ module adc_capture #(
       .src_ready(tap_ready),
       .src_data ({tap_pair, tap_value}),
       .dst_clk  (adc_clk),
-      .dst_rst  (rst_adc),
+      .dst_rst  (1'b0),
       .dst_valid(tap_pending),
       .dst_ready(tap_accept),
       .dst_data ({tap_pair_adc, tap_value_adc})
@@ -135,8 +135,10 @@ module adc_capture #(
 
   // Step the selected delay line to its tap
   // LOADN is held low for two cycles, then each MOVE pulse is one cycle high
-  // and one cycle low. The taps are left alone in reset, so they survive an
-  // ADC clock gap. A tap write waits while the deskew sweep owns the lines.
+  // and one cycle low. The stepper and its port take no adc reset, so the
+  // taps survive an ADC clock gap and a load that a reset interrupts runs on
+  // to its tap, with no write needed again. A tap write waits while the
+  // deskew sweep owns the lines.
   typedef enum logic [1:0] {
     TAP_IDLE,
     TAP_LOAD,
@@ -149,11 +151,16 @@ module adc_capture #(
   logic       tap_load_wait;
   logic       tap_move_high;
 
+  initial begin
+    tap_state     = TAP_IDLE;
+    tap_target    = '0;
+    tap_steps     = '0;
+    tap_load_wait = 1'b0;
+    tap_move_high = 1'b0;
+  end
+
   always_ff @(posedge adc_clk)
-    if (rst_adc) begin
-      tap_state     <= TAP_IDLE;
-      tap_move_high <= 1'b0;
-    end else begin
+    begin
       case (tap_state)
         TAP_IDLE:
           if (tap_pending && tap_accept) begin
@@ -187,9 +194,8 @@ module adc_capture #(
   // Track the tap of the PPS delay line
   // A load of the PPS pair reloads the line at tap 0 and steps it up, so the
   // line is steady again only after the last step, and only once every
-  // sample that judges an edge has passed it. These registers take no reset,
-  // because the line keeps its taps through an adc reset, and a load cut by
-  // one leaves the line unsteady until the tap that every release replays.
+  // sample that judges an edge has passed it. Like the stepper, these
+  // registers take no reset.
   logic [6:0] pps_tap_in_use;
   logic       pps_tap_loading;
   logic [2:0] pps_tap_settled;
@@ -201,11 +207,10 @@ module adc_capture #(
   end
 
   always_ff @(posedge adc_clk) begin
-    if (!rst_adc && tap_pending && tap_accept && tap_pair_adc == 4'(PPS_PAIR)) begin
+    if (tap_pending && tap_accept && tap_pair_adc == 4'(PPS_PAIR)) begin
       pps_tap_in_use  <= tap_value_adc;
       pps_tap_loading <= 1'b1;
-    end else if (!rst_adc && tap_state == TAP_STEP && !tap_move_high && tap_steps == 0
-                 && tap_target == 4'(PPS_PAIR)) begin
+    end else if (tap_state == TAP_STEP && !tap_move_high && tap_steps == 0 && tap_target == 4'(PPS_PAIR)) begin
       pps_tap_loading <= 1'b0;
     end
 
@@ -262,6 +267,20 @@ module adc_capture #(
   assign capture_running = running;
   logic [47:0] next_index;
 
+  // Hold the samples after a reset until the data loads it left have ended
+  // A data line that is still being stepped samples off its eye. The hold
+  // ends at an index of 64 mod 128, as the training hold does.
+  logic resume_hold;
+
+  initial resume_hold = 1'b0;
+
+  always_ff @(posedge adc_clk)
+    if (rst_adc)
+      resume_hold <= (tap_state != TAP_IDLE && tap_target != 4'(PPS_PAIR))
+                  || (tap_pending && tap_pair_adc != 4'(PPS_PAIR));
+    else if (resume_hold && tap_state == TAP_IDLE && !tap_pending && (!running || next_index[6:0] == 7'h3F))
+      resume_hold <= 1'b0;
+
   // Keep the over-range flags low between valid samples, because the test
   // pattern held during a training carries a flag bit.
   always_ff @(posedge adc_clk)
@@ -272,8 +291,8 @@ module adc_capture #(
     end else begin
       if (index_pending)
         running <= 1'b1;
-      sample_valid <= running && !index_pending && !hold;
-      over_range   <= running && !index_pending && !hold ? raw_or : 2'b00;
+      sample_valid <= running && !index_pending && !hold && !resume_hold;
+      over_range   <= running && !index_pending && !hold && !resume_hold ? raw_or : 2'b00;
     end
 
   // Load the index and the samples without a reset, because sample_valid

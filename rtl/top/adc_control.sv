@@ -58,8 +58,6 @@ module adc_control #(
 
   logic [DATA_PAIRS-1:0] host_pending;
   logic [3:0] host_pair;
-  logic       replay;
-  logic [3:0] replay_pair;
   logic       pps_pending;
   logic [6:0] pps_pending_value;
   logic       running_seen;
@@ -96,8 +94,6 @@ module adc_control #(
     passed        = 1'b0;
     failed        = 1'b0;
     deskew_wanted = 1'b1;
-    replay        = 1'b0;
-    replay_pair   = 4'(PPS_PAIR);
   end
 
   // Pick the lowest pair still to be restored or written
@@ -113,11 +109,9 @@ module adc_control #(
   end
 
   // Queue the tap writes, PPS first
-  // All 14 taps are written again once an adc-domain reset ends, the PPS tap
-  // first, so that a write cut by the reset is made again and the time base
-  // refuses anchors for as short a time as possible. Pairs without an eye
-  // after a deskew sweep are returned to their earlier taps before the
-  // samples flow again. Host data
+  // The tap port and the delay lines take no adc reset, so no tap is written
+  // again after one. Pairs without an eye after a deskew sweep are returned
+  // to their earlier taps before the samples flow again. Host data
   // tap writes wait one bit per pair and are sent lowest pair first with the
   // register's value at that time, so writes on consecutive cycles are all
   // kept. A data tap written between the hold and the last pair result is
@@ -131,22 +125,6 @@ module adc_control #(
       pps_pending     <= 1'b0;
       tap_valid       <= 1'b0;
       restore         <= '0;
-
-      // Keep a replay across a ctl reset
-      // An adc reset can end inside the ctl reset, after which adc_in_reset
-      // no longer asks for the replay, and a replay cut short may have lost
-      // its word in the tap port, so the replay starts again afterwards.
-      if (adc_in_reset || replay) begin
-        replay      <= 1'b1;
-        replay_pair <= 4'(PPS_PAIR);
-      end
-    end else if (adc_in_reset) begin
-      tap_valid       <= 1'b0;
-      replay          <= 1'b1;
-      replay_pair     <= 4'(PPS_PAIR);
-      restore         <= '0;
-      if (adc_tap_write)
-        host_pending[adc_tap_index] <= 1'b1;
     end else begin
       if (pps_tap_write) begin
         pps_pending       <= 1'b1;
@@ -158,14 +136,7 @@ module adc_control #(
         if (tap_pair != PPS_PAIR && !written[tap_pair])
           tap_in_use[tap_pair] <= tap_value;
       end else if (!tap_valid) begin
-        if (replay) begin
-          tap_valid   <= 1'b1;
-          tap_pair    <= replay_pair;
-          tap_value   <= replay_pair == PPS_PAIR ? pps_tap_value : tap_in_use[replay_pair];
-          replay_pair <= replay_pair == PPS_PAIR ? 4'd0 : replay_pair + 1'b1;
-          if (replay_pair == 4'(DATA_PAIRS - 1))
-            replay <= 1'b0;
-        end else if (restore != '0) begin
+        if (restore != '0) begin
           tap_valid              <= 1'b1;
           tap_pair               <= restore_pair;
           tap_value              <= tap_in_use[restore_pair];
@@ -207,6 +178,10 @@ module adc_control #(
             restore[pair] <= 1'b1;
         written <= '0;
       end
+
+      // Drop the restores of a training that an adc reset cuts short
+      if (adc_in_reset)
+        restore <= '0;
     end
 
   // Deskew sequence
@@ -266,7 +241,7 @@ module adc_control #(
 
       case (deskew_step)
         DESKEW_IDLE:
-          if (deskew_wanted && running_seen && !replay && !tap_valid) begin
+          if (deskew_wanted && running_seen && !tap_valid) begin
             deskew_valid   <= 1'b1;
             deskew_command <= COMMAND_HOLD;
             deskew_step    <= DESKEW_HOLD;

@@ -215,7 +215,9 @@ and again on every write of ``deskew_start``. *ADC capture and deskew*
 gives the sequence, the choice of tap and the failure rule. The samples are
 held for about 75 us while it runs, and a write to ``adc_spi`` in that time
 is dropped. An ``adc_tap`` write sets the tap of its pair until the next
-training. A write made while a training runs is applied after its sweep and
+training. Outside a training the samples of that pair can carry wrong bits
+for up to 2.6 us after the write, while its delay line is stepped up from
+tap 0 (*ADC capture and deskew*, section *Tap writes*). A write made while a training runs is applied after its sweep and
 replaces the tap that this training found. The register reads back what you
 wrote, while ``deskew_pair`` shows the tap in use.
 

@@ -460,7 +460,6 @@ module tb_capture;
   localparam real PATH_HIGH_PS = 103000.0;
   localparam real PATH_SLACK_PS = 50.0;
   localparam int  SETTLE_AFTER_STEP = 7;
-  localparam real RESET_REFUSAL_PS = 2.75e6;
   localparam real PPS_SPACING_PS = 150000.0;
   localparam int  PPS_LANE = 13;
 
@@ -478,13 +477,14 @@ module tb_capture;
 
   // Loads of the PPS delay line
   // A load starts when LOADN falls and ends with the last MOVE pulse, or
-  // with LOADN rising for tap 0. An adc reset during a load cuts it.
+  // with LOADN rising for tap 0. An adc reset does not cut a load, which
+  // runs on to its tap, so a load met by a reset is only marked.
   longint load_start [$];
   longint load_end [$];
   int     load_target [$];
   int     load_steps [$];
   int     load_final_tap [$];
-  bit     load_cut [$];
+  bit     load_interrupted [$];
   int     port_targets [$];
   logic   last_loadn = 1'b1;
   logic   last_move = 1'b0;
@@ -534,7 +534,7 @@ module tb_capture;
       load_end.push_back(-1);
       load_steps.push_back(0);
       load_final_tap.push_back(-1);
-      load_cut.push_back(1'b0);
+      load_interrupted.push_back(1'b0);
       if (port_targets.size() > 0) begin
         load_target.push_back(port_targets.pop_front());
       end else begin
@@ -565,15 +565,9 @@ module tb_capture;
       load_open = 1'b0;
     end
 
-    // Drop a load cut by an adc reset and any tap still in the crossing
-    if (rst_adc) begin
-      if (load_open) begin
-        load_cut[last] = 1'b1;
-        load_final_tap[last] = capture.lane[PPS_LANE].delay.taps;
-        load_open = 1'b0;
-      end
-      port_targets.delete();
-    end
+    // Mark a load that an adc reset meets
+    if (rst_adc && load_open)
+      load_interrupted[last] = 1'b1;
 
     last_loadn = loadn;
     last_move = move;
@@ -589,6 +583,7 @@ module tb_capture;
   longint      window_valid = 0;
   longint      window_wrong = 0;
   real         window_first_valid = -1.0;
+  logic [47:0] window_first_index;
   real         window_first_wrong = -1.0;
   real         window_last_wrong = -1.0;
   longint      pair_wrong [PAIRS];
@@ -645,8 +640,10 @@ module tb_capture;
     expected = model_rise(position_at[(adc_cycle - 3) % 8]);
     wrong = ({over_range[1], sample_i} ^ expected) | ({over_range[0], sample_q} ^ {expected[12], ~expected[11:0]});
     window_valid = window_valid + 1;
-    if (window_first_valid < 0.0)
+    if (window_first_valid < 0.0) begin
       window_first_valid = $realtime;
+      window_first_index = sample_index;
+    end
     if (wrong != '0) begin
       window_wrong = window_wrong + 1;
       if (window_first_wrong < 0.0)
@@ -690,6 +687,60 @@ module tb_capture;
                     name, what, window_wrong, window_valid,
                     window_first_wrong < 0.0 ? -1.0 : (window_first_wrong - after) / 1.0e6,
                     window_last_wrong < 0.0 ? -1.0 : (window_last_wrong - after) / 1.0e6, pairs_text));
+  endtask
+
+  // Require the samples to restart as a reset window demands
+  // With a data load left by the reset, no valid sample may come before the
+  // last step of the loads in the window, the first must have an index of
+  // 64 mod 128, and the hold from the release must stay within 5.3 us. With
+  // none, the first valid sample is the one with the loaded index (0).
+  localparam real RESUME_HOLD_PS = 5.3e6;
+  localparam real WRITE_WRONG_PS = 2.6e6;
+
+  task automatic check_resume(input string name, input string what, input bit held);
+    real loads_end;
+    real hold_time;
+    loads_end = -1.0;
+    for (int pair = 0; pair < PAIRS; pair++)
+      if (pair_set_at[pair] > loads_end)
+        loads_end = pair_set_at[pair];
+    hold_time = window_first_valid < 0.0 ? -1.0 : window_first_valid - window_release;
+    $display("capture test: %s %s: first valid sample %0.3f us after the release with index %0d (%0d mod 128), last data step %0.3f us after it",
+             name, what, hold_time / 1.0e6, window_first_index, window_first_index[6:0],
+             loads_end < 0.0 ? -1.0 : (loads_end - window_release) / 1.0e6);
+    if (held) begin
+      check(loads_end > window_release && window_first_valid > loads_end,
+            $sformatf("%s %s: no valid sample until the data load ends (first valid %0.3f us, last step %0.3f us after the release)",
+                      name, what, hold_time / 1.0e6, (loads_end - window_release) / 1.0e6));
+      check(window_first_valid >= 0.0 && window_first_index[6:0] == 7'd64,
+            $sformatf("%s %s: samples restart at index %0d, %0d mod 128, expected 64 mod 128", name, what,
+                      window_first_index, window_first_index[6:0]));
+      check(window_first_valid >= 0.0 && hold_time <= RESUME_HOLD_PS,
+            $sformatf("%s %s: samples held for %0.3f us after the release, specified up to %0.3f us", name, what,
+                      hold_time / 1.0e6, RESUME_HOLD_PS / 1.0e6));
+    end else begin
+      check(window_first_valid >= 0.0 && window_first_index == 48'd0,
+            $sformatf("%s %s: samples restart at index %0d, expected the loaded index 0 with no hold", name, what,
+                      window_first_index));
+    end
+  endtask
+
+  // Require the wrong samples of a tap write outside a training on its own
+  // pair, and within 2.6 us of the write
+  task automatic check_write(input string name, input string what, input int pair);
+    longint others;
+    others = 0;
+    for (int other = 0; other < PAIRS; other++)
+      if (other != pair)
+        others = others + pair_wrong[other];
+    $display("capture test: %s %s: %0d of %0d valid samples wrong on pair %0d, the last %0.3f us after the write, %0d on other pairs",
+             name, what, pair_wrong[pair], window_valid, pair, pair_last_wrong[pair] < 0.0 ? -1.0
+             : (pair_last_wrong[pair] - window_release) / 1.0e6, others);
+    check(others == 0 && window_valid > 0,
+          $sformatf("%s %s: %0d wrong samples on pairs other than %0d", name, what, others, pair));
+    check(pair_last_wrong[pair] < 0.0 || pair_last_wrong[pair] - window_release <= WRITE_WRONG_PS,
+          $sformatf("%s %s: pair %0d wrong until %0.3f us after the write, specified up to %0.3f us", name, what,
+                    pair, (pair_last_wrong[pair] - window_release) / 1.0e6, WRITE_WRONG_PS / 1.0e6));
   endtask
 
   always @(posedge adc_dco_p) begin
@@ -796,36 +847,43 @@ module tb_capture;
   end
 
   // Watch the tap port
-  // After every adc reset the first tap sent must be the PPS tap, with the
-  // value of the register.
-  bit     expect_pps_first = 1'b0;
-  int     replays_seen = 0;
-  int     replay_errors = 0;
+  // Outside a training a tap may leave adc_control only for a write of its
+  // pair that has not been sent yet, so no tap is sent again after an adc
+  // reset. A ctl reset loses the words that the capture unit has not taken.
+  bit     asked [14];
+  int     taps_sent = 0;
+  int     unasked_taps = 0;
   real    release_at [$];
   longint release_cycle [$];
+  longint reset_cycle [$];
   // adc release that falls inside a ctl reset, and the end of that ctl reset
   int     release_in_ctl_reset = -1;
   real    ctl_release_at;
-  real    replay_sent_at [$];
 
-  always @(posedge clk_ctl)
-    if (adc_in_reset) begin
-      expect_pps_first = 1'b1;
-    end else if (tap_valid && tap_ready) begin
+  initial
+    foreach (asked[pair])
+      asked[pair] = 1'b0;
+
+  always @(posedge clk_ctl) begin
+    if (rst_ctl)
+      port_targets.delete();
+    if (tap_valid && tap_ready) begin
+      taps_sent = taps_sent + 1;
       if (tap_pair == 4'(PPS_LANE))
         port_targets.push_back(int'(tap_value));
-      if (expect_pps_first) begin
-        replays_seen = replays_seen + 1;
-        replay_sent_at.push_back($realtime);
-        if (tap_pair != 4'(PPS_LANE) || tap_value != pps_tap) begin
-          replay_errors = replay_errors + 1;
-          if (replay_errors <= 5)
-            $display("capture test: first tap after an adc reset is pair %0d value %0d, register pps_tap %0d at %0.3f us",
-                     tap_pair, tap_value, pps_tap, $realtime / 1.0e6);
-        end
-        expect_pps_first = 1'b0;
+      if (!asked[tap_pair] && control.deskew_step == control.DESKEW_IDLE) begin
+        unasked_taps = unasked_taps + 1;
+        if (unasked_taps <= 5)
+          $display("capture test: tap of pair %0d value %0d sent at %0.3f us with no write waiting", tap_pair,
+                   tap_value, $realtime / 1.0e6);
       end
+      asked[tap_pair] = 1'b0;
     end
+    if (pps_tap_write)
+      asked[PPS_LANE] = 1'b1;
+    if (adc_tap_write)
+      asked[adc_tap_index] = 1'b1;
+  end
 
   // Write pps_tap as the register file does
   task automatic write_pps_tap(input int value);
@@ -847,8 +905,8 @@ module tb_capture;
           $sformatf("a PPS load ended within %0.1f us of %0.3f us", limit_us, started / 1.0e6));
   endtask
 
-  // Wait until the replay of every tap after an adc reset has ended
-  task automatic wait_replay(input real limit_us);
+  // Wait until every tap write has reached its delay line
+  task automatic wait_taps_idle(input real limit_us);
     real started;
     int  quiet;
     started = $realtime;
@@ -856,22 +914,25 @@ module tb_capture;
     quiet = 0;
     while (quiet < 20 && $realtime - started < limit_us * 1.0e6) begin
       @(posedge clk_ctl);
-      if (adc_in_reset || control.replay || tap_valid || capture.tap_pending || capture.tap_state != capture.TAP_IDLE
-          || load_open)
+      if (adc_in_reset || tap_valid || control.pps_pending || control.host_pending != '0 || capture.tap_pending
+          || capture.tap_state != capture.TAP_IDLE || load_open)
         quiet = 0;
       else
         quiet = quiet + 1;
     end
-    check(!control.replay && !load_open, $sformatf("the tap replay ended within %0.0f us", limit_us));
+    check(quiet >= 20, $sformatf("the tap writes ended within %0.0f us of %0.3f us", limit_us, started / 1.0e6));
   endtask
 
   // Reset the adc domain, releasing it 100 ps after a DCO edge as the
   // reset synchronizer does
+  // Where PPS edges are aimed, one is aimed 0.4 to 0.6 us after the release,
+  // so that each release is followed by an anchor.
   task automatic adc_reset_pulse(input int ctl_cycles, input int write_value, input bit at_edge);
     if (at_edge)
       @(posedge adc_dco_p);
     #100;
     rst_adc = 1'b1;
+    reset_cycle.push_back(adc_cycle);
     if (load_open)
       $display("capture test: adc reset at %0.3f us, %0d ctl cycles, PPS line at tap %0d in a load", $realtime / 1.0e6,
                ctl_cycles, capture.lane[PPS_LANE].delay.taps);
@@ -891,11 +952,13 @@ module tb_capture;
     rst_adc = 1'b0;
     release_at.push_back($realtime);
     release_cycle.push_back(adc_cycle);
+    if (aim_edges)
+      aim_pps(adc_cycle + 40 + longint'(release_at.size() % 20), int'(capture.pps_tap_in_use));
   endtask
 
   // Judge every anchor against the loads
   // An anchor judged from the start of a load until 7 cycles after the end
-  // of the first load at or after it that was not cut must be unsteady, and
+  // of the first load at or after it that ended must be unsteady, and
   // every other anchor steady. Its tap is the target of the latest load
   // started at or before its judging edge.
   int     wrong_steady = 0;
@@ -914,7 +977,7 @@ module tb_capture;
 
   function automatic longint clean_from(input int load);
     for (int k = load; k < load_start.size(); k++)
-      if (!load_cut[k] && load_end[k] >= 0)
+      if (load_end[k] >= 0)
         return load_end[k] + longint'(SETTLE_AFTER_STEP) + 1;
     return 64'h7FFF_FFFF_FFFF_FFFF;
   endfunction
@@ -1071,8 +1134,8 @@ module tb_capture;
         last = last + 1;
       clean = clean_from(last);
       cut_text = "";
-      if (load_cut[load])
-        cut_text = " and cut";
+      if (load_interrupted[load])
+        cut_text = " and met by an adc reset";
       window_end = clean - 1 - longint'(SETTLE_AFTER_STEP);
       steady_before = -1;
       first_unsteady = -1;
@@ -1115,50 +1178,81 @@ module tb_capture;
                     name, start_edges[0], start_edges[1], end_edges[0], end_edges[1]));
   endtask
 
-  // Time each release to the first anchor that can be steady
-  // The refusal runs from the release to the first delayed PPS edge that a
-  // sample judged steady can catch, which is the falling sample before the
-  // first steady word.
+  // Report the PPS line at each adc reset
+  // A PPS load that the reset met must run on to its tap, with its anchors
+  // unsteady until 7 cycles after its last step. After a reset that met no
+  // PPS load, the first anchor must be steady and come within 2 us of the
+  // release, unless a new load started before it.
   task automatic report_releases(input string name);
-    int     load;
-    longint clean;
-    real    refusal;
-    real    longest;
+    int     met;
     int     first;
+    int     met_count;
+    int     met_unsteady_after;
+    int     quiet_count;
+    int     quiet_steady;
+    int     unsteady_after;
+    bit     new_load;
+    longint clean;
     real    from;
-    longest = 0.0;
+    met_count = 0;
+    met_unsteady_after = 0;
+    quiet_count = 0;
+    quiet_steady = 0;
     for (int r = 0; r < release_at.size(); r++) begin
-      // Count from the end of a ctl reset that the release falls in
       from = r == release_in_ctl_reset ? ctl_release_at : release_at[r];
-      load = -1;
+      met = -1;
       for (int k = 0; k < load_start.size(); k++)
-        if (load_start[k] > release_cycle[r]) begin
-          load = k;
-          break;
-        end
-      if (load < 0) begin
-        check(1'b0, $sformatf("%s: no PPS load after the release at %0.3f us", name, release_at[r] / 1.0e6));
-        continue;
-      end
-      clean = clean_from(load);
-      refusal = fall_at[clean - 4] - real'(load_target[load] * TAP_PS) - from;
+        if (load_start[k] <= release_cycle[r] && (load_end[k] < 0 || load_end[k] >= reset_cycle[r]))
+          met = k;
       first = -1;
       for (int k = 0; k < anchor_arrived.size(); k++)
-        if (anchor_arrived[k] > release_at[r] && anchor_steady_seen[k] && anchor_rise[k] >= 0) begin
+        if (anchor_judged[k] > release_cycle[r]) begin
           first = k;
           break;
         end
-      if (load_target[load] == 127 && refusal > longest)
-        longest = refusal;
-      $display("capture test: %s release at %0.3f us, counted from %0.3f us: PPS tap %0d sent %0.3f us after it, line steady to the anchors %0.3f us after it, first steady anchor at the pin %0.3f us and at anchor_valid %0.3f us after it",
-               name, release_at[r] / 1.0e6, from / 1.0e6, load_target[load],
-               r < replay_sent_at.size() - 1 ? (replay_sent_at[r + 1] - from) / 1.0e6 : -1.0,
-               refusal / 1.0e6, first < 0 ? -1.0 : (pps_rises[anchor_rise[first]] - from) / 1.0e6,
-               first < 0 ? -1.0 : (anchor_arrived[first] - from) / 1.0e6);
+
+      if (met >= 0) begin
+        met_count = met_count + 1;
+        clean = clean_from(met);
+        unsteady_after = 0;
+        for (int k = 0; k < anchor_arrived.size(); k++)
+          if (anchor_judged[k] > release_cycle[r] && anchor_judged[k] < clean && !anchor_steady_seen[k])
+            unsteady_after = unsteady_after + 1;
+        if (unsteady_after > 0)
+          met_unsteady_after = met_unsteady_after + 1;
+        check(load_end[met] >= 0 && load_final_tap[met] == load_target[met],
+              $sformatf("%s: the PPS load to tap %0d met by the reset released at %0.3f us ended at tap %0d",
+                        name, load_target[met], release_at[r] / 1.0e6, load_final_tap[met]));
+        $display("capture test: %s release at %0.3f us: PPS load to tap %0d met by the reset, last step %0.3f us after the release (counted from %0.3f us), %0d unsteady anchors judged after the release",
+                 name, release_at[r] / 1.0e6, load_target[met],
+                 load_end[met] < 0 ? -1.0 : (rise_at[load_end[met]] - from) / 1.0e6, from / 1.0e6, unsteady_after);
+      end else begin
+        quiet_count = quiet_count + 1;
+        new_load = 1'b0;
+        for (int k = 0; k < load_start.size(); k++)
+          if (load_start[k] > release_cycle[r] && first >= 0 && load_start[k] <= anchor_judged[first])
+            new_load = 1'b1;
+        if (first >= 0 && !new_load && anchor_steady_seen[first]
+            && rise_at[anchor_judged[first]] - release_at[r] <= 2.0e6)
+          quiet_steady = quiet_steady + 1;
+        check(new_load || (first >= 0 && anchor_steady_seen[first]
+                           && rise_at[anchor_judged[first]] - release_at[r] <= 2.0e6),
+              $sformatf("%s: first anchor after the release at %0.3f us with no PPS load steady within 2 us (%s)",
+                        name, release_at[r] / 1.0e6,
+                        first < 0 ? "no anchor" : $sformatf("steady %0d, judged %0.3f us after the release",
+                                                            anchor_steady_seen[first],
+                                                            (rise_at[anchor_judged[first]] - release_at[r]) / 1.0e6)));
+        $display("capture test: %s release at %0.3f us: no PPS load met, first anchor judged %0.3f us after the release, steady %0d%s",
+                 name, release_at[r] / 1.0e6,
+                 first < 0 ? -1.0 : (rise_at[anchor_judged[first]] - release_at[r]) / 1.0e6,
+                 first < 0 ? 0 : anchor_steady_seen[first], new_load ? ", after a new load" : "");
+      end
     end
-    check(longest > 0.0 && longest <= RESET_REFUSAL_PS,
-          $sformatf("%s: anchors refused for up to %0.3f us after a release, or the end of a ctl reset around it, with PPS tap 127, specified up to %0.3f us",
-                    name, longest / 1.0e6, RESET_REFUSAL_PS / 1.0e6));
+    check(met_count > 0 && met_unsteady_after > 0 && quiet_count > 0,
+          $sformatf("%s: %0d resets met a PPS load, %0d of them with unsteady anchors after the release, %0d met none, %0d of them with a steady anchor within 2 us",
+                    name, met_count, met_unsteady_after, quiet_count, quiet_steady));
+    $display("capture test: %s: %0d resets met a PPS load, %0d of them with unsteady anchors after the release, %0d met none, %0d of them with a steady anchor within 2 us",
+             name, met_count, met_unsteady_after, quiet_count, quiet_steady);
   endtask
 
   // Scenario from the plusargs
@@ -1184,6 +1278,10 @@ module tb_capture;
   int value;
   int cut_pair;
   int cut_value;
+  int first_pair;
+  int second_pair;
+  int gap_tap;
+  real clock_back;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -1194,7 +1292,7 @@ module tb_capture;
     // Set the skews of the scenario
     case (scenario)
       "spread", "stuck", "no_pattern", "request", "interrupted", "written", "no_eye", "tap_pairs", "pps_path",
-      "pps_steady", "pps_reset", "replay": begin
+      "pps_steady", "pps_reset", "resume": begin
         insertion = 2000.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -1209,7 +1307,7 @@ module tb_capture;
       // Place the DCO 2.6 ns late, the upper end of the clock insertion in
       // the I/O budget, with the budget's 0.3 ns of skew and 0.05 ns of trace
       // mismatch
-      "replay_late": begin
+      "resume_late": begin
         insertion = 2600.0;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
@@ -1368,7 +1466,7 @@ module tb_capture;
                         deskew_pair[written_pair[k]][22:16]));
       check_pairs({scenario, " again"}, insertion, settle, missing, 0, written_mask);
 
-      // Reset the adc domain, after which every tap in use is written again
+      // Reset the adc domain, which every tap in use must survive unwritten
       $display("capture test: adc reset after the training, %0.1f us", $realtime / 1.0e6);
       rst_adc = 1'b1;
       repeat (20) @(posedge clk_ctl);
@@ -1489,6 +1587,8 @@ module tb_capture;
     end
 
     // Anchors across adc resets
+    // No tap is written again after a reset, so a PPS load that a reset
+    // meets runs on to its tap and the line ends at the last written tap.
     if (scenario == "pps_reset") begin
       pps_checks = 1'b1;
       aim_edges = 1'b1;
@@ -1500,44 +1600,45 @@ module tb_capture;
 
       // Reset with the line steady
       adc_reset_pulse(20, -1, 1'b1);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
+      repeat (100) @(posedge clk_ctl);
 
-      // Rewrite tap 127 and cut its load partway
+      // Rewrite tap 127 and reset partway through its load
       write_pps_tap(127);
       #(pps_uniform(0.3e6, 2.3e6));
       adc_reset_pulse(20, -1, 1'b1);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
 
-      // Write tap 40 and cut its load, which the replay must finish
+      // Write tap 40 and reset during its load
       write_pps_tap(40);
       #(0.5e6);
       adc_reset_pulse(12, -1, 1'b1);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
 
-      // Cut a load of tap 127 while LOADN is low
+      // Reset a load of tap 127 while LOADN is low
       write_pps_tap(127);
       wait (capture.lane[PPS_LANE].delay.LOADN == 1'b0);
       adc_reset_pulse(20, -1, 1'b0);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
 
       // Write tap 90 during a reset
       adc_reset_pulse(20, 90, 1'b1);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
 
       // Write tap 127 in the first ctl cycle after a release
       adc_reset_pulse(20, -1, 1'b1);
       write_pps_tap(127);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
       wait_pps_load(0, 10.0);
 
-      // Cut a write of tap 127 in the tap port
+      // Reset with a write of tap 127 in the tap port
       loads_before = load_start.size();
       write_pps_tap(60);
       wait_pps_load(loads_before, 10.0);
       write_pps_tap(127);
       repeat (2) @(posedge clk_ctl);
       adc_reset_pulse(20, -1, 1'b1);
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
 
       // Reset at random points of a load of tap 127
       for (int step = 0; step < 5; step++) begin
@@ -1546,13 +1647,13 @@ module tb_capture;
         if (step % 2 != 0)
           write_pps_tap(127);
         adc_reset_pulse(3 + int'($unsigned($random(pps_draw)) % 38), -1, 1'b1);
-        wait_replay(60.0);
+        wait_taps_idle(20.0);
       end
       wait_pps_load(0, 10.0);
       repeat (100) @(posedge clk_ctl);
 
       // Release an adc reset during a ctl reset, with a data tap load cut
-      // Every tap must be written again, so the cut pair reaches its tap.
+      // The load runs on, so the cut pair reaches its tap.
       value = int'(deskew_pair[3][22:16]) == LAST_TAP ? 100 : LAST_TAP;
       write_tap(3, value);
       wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'd3);
@@ -1562,6 +1663,7 @@ module tb_capture;
       @(posedge adc_dco_p);
       #100;
       rst_adc = 1'b1;
+      reset_cycle.push_back(adc_cycle);
       repeat (20) @(posedge clk_ctl);
       rst_ctl = 1'b1;
       repeat (3) @(posedge clk_ctl);
@@ -1570,18 +1672,45 @@ module tb_capture;
       rst_adc = 1'b0;
       release_at.push_back($realtime);
       release_cycle.push_back(adc_cycle);
+      aim_pps(adc_cycle + 45, int'(capture.pps_tap_in_use));
       repeat (8) @(posedge clk_ctl);
       rst_ctl = 1'b0;
       release_in_ctl_reset = release_at.size() - 1;
       ctl_release_at       = $realtime;
-      wait_replay(60.0);
+      wait_taps_idle(20.0);
       repeat (400) @(posedge clk_ctl);
       for (int pair = 0; pair < PAIRS; pair++)
         check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
               $sformatf("pair %0d delay line at %0d after an adc reset released during a ctl reset, register %0d",
                         pair, delay_taps[pair], deskew_pair[pair][22:16]));
-      check(replays_seen == release_at.size() + 1,
-            $sformatf("%0d tap replays for %0d adc resets", replays_seen, release_at.size() + 1));
+
+      // Release an adc reset during a ctl reset, with a PPS load of tap 127
+      // running
+      loads_before = load_start.size();
+      write_pps_tap(127);
+      wait (load_start.size() > loads_before);
+      #(pps_uniform(0.3e6, 1.5e6));
+      $display("capture test: adc reset with the PPS line at tap %0d on its way to 127, released during a ctl reset",
+               capture.lane[PPS_LANE].delay.taps);
+      @(posedge adc_dco_p);
+      #100;
+      rst_adc = 1'b1;
+      reset_cycle.push_back(adc_cycle);
+      repeat (10) @(posedge clk_ctl);
+      rst_ctl = 1'b1;
+      repeat (3) @(posedge clk_ctl);
+      @(posedge adc_dco_p);
+      #100;
+      rst_adc = 1'b0;
+      release_at.push_back($realtime);
+      release_cycle.push_back(adc_cycle);
+      aim_pps(adc_cycle + 45, int'(capture.pps_tap_in_use));
+      repeat (8) @(posedge clk_ctl);
+      rst_ctl = 1'b0;
+      wait_taps_idle(20.0);
+      check(taps_sent > 0 && unasked_taps == 0,
+            $sformatf("%0d taps sent across %0d adc resets, %0d with no write waiting", taps_sent, release_at.size(),
+                      unasked_taps));
 
       repeat (200) @(posedge clk_ctl);
       pps_running = 1'b0;
@@ -1594,65 +1723,153 @@ module tb_capture;
     end
 
     // Compare the samples with the model's words across adc resets
-    // The trained taps come first, then a reset with every line steady, then
-    // one that cuts a tap write of the pair whose eye closes highest.
-    if (scenario == "replay" || scenario == "replay_late") begin
+    // The trained taps come first, then resets with every line steady and
+    // during a PPS load, which hold no sample, a data tap write outside a
+    // training, resets that meet one and two data loads, and a reset in a
+    // stop of the DCO that meets a data load.
+    if (scenario == "resume" || scenario == "resume_late") begin
       word_checks = 1'b1;
       open_window($realtime);
       repeat (2000) @(posedge clk_ctl);
       close_window(scenario, "at the trained taps", insertion, settle);
       check(window_valid > 3000, $sformatf("%s: %0d valid samples at the trained taps", scenario, window_valid));
 
-      // Set the PPS tap, which every release replays first
-      loads_before = load_start.size();
-      write_pps_tap(127);
-      wait_pps_load(loads_before, 10.0);
-      repeat (200) @(posedge clk_ctl);
-
-      // Reset with no tap write in flight
+      // Reset with every line steady
       $display("capture test: %s adc reset with every line steady, %0.1f us", scenario, $realtime / 1.0e6);
       adc_reset_pulse(20, -1, 1'b1);
       open_window(release_at[release_at.size() - 1]);
-      wait_replay(60.0);
-      repeat (100) @(posedge clk_ctl);
-      close_window(scenario, "after a release with every line steady", insertion, settle);
-
-      // Require the taps in use and right samples once the replay has ended
-      for (int pair = 0; pair < PAIRS; pair++)
-        check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
-              $sformatf("%s pair %0d delay line at %0d after the replay, register %0d", scenario, pair,
-                        delay_taps[pair], deskew_pair[pair][22:16]));
-      open_window($realtime);
+      wait_taps_idle(20.0);
       repeat (2000) @(posedge clk_ctl);
-      close_window(scenario, "after the replay", insertion, settle);
-      check(window_valid > 3000, $sformatf("%s: %0d valid samples after the replay", scenario, window_valid));
+      close_window(scenario, "after a release with every line steady", insertion, settle);
+      check_resume(scenario, "after a release with every line steady", 1'b0);
+      check(window_valid > 3000, $sformatf("%s: %0d valid samples after a release with every line steady", scenario,
+                                           window_valid));
 
-      // Rewrite the tap in use of the pair whose eye closes highest and cut
-      // its load with a reset after about 15 steps
+      // Reset during a load of PPS tap 127
+      loads_before = load_start.size();
+      write_pps_tap(127);
+      wait (load_start.size() > loads_before);
+      #(500000);
+      $display("capture test: %s adc reset with the PPS line at tap %0d on its way to 127, %0.1f us", scenario,
+               capture.lane[PPS_LANE].delay.taps, $realtime / 1.0e6);
+      adc_reset_pulse(20, -1, 1'b1);
+      open_window(release_at[release_at.size() - 1]);
+      wait_taps_idle(20.0);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after a release during a PPS load", insertion, settle);
+      check_resume(scenario, "after a release during a PPS load", 1'b0);
+      check(int'(capture.lane[PPS_LANE].delay.taps) == 127,
+            $sformatf("%s PPS line at tap %0d after the release, written 127", scenario,
+                      capture.lane[PPS_LANE].delay.taps));
+
+      // Rewrite the tap in use of the pair whose eye starts highest
       cut_pair = 0;
       for (int pair = 1; pair < PAIRS; pair++)
         if (expected_low(insertion, adc.skew[pair]) > expected_low(insertion, adc.skew[cut_pair]))
           cut_pair = pair;
       cut_value = int'(deskew_pair[cut_pair][22:16]);
+      $display("capture test: %s tap %0d of pair %0d written again outside a training, %0.1f us", scenario,
+               cut_value, cut_pair, $realtime / 1.0e6);
       open_window($realtime);
+      write_tap(cut_pair, cut_value);
+      wait_taps_idle(20.0);
+      repeat (400) @(posedge clk_ctl);
+      check_write(scenario, "after a write outside a training", cut_pair);
+
+      // Write it again and reset the adc domain after about 15 steps
       write_tap(cut_pair, cut_value);
       wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
       #(300000);
       $display("capture test: %s adc reset with pair %0d at tap %0d on its way to %0d, %0.1f us", scenario, cut_pair,
                delay_taps[cut_pair], cut_value, $realtime / 1.0e6);
-      $display("capture test: %s before the reset, the write of pair %0d gave %0d wrong of %0d valid samples (not checked)",
-               scenario, cut_pair, window_wrong, window_valid);
       adc_reset_pulse(20, -1, 1'b1);
       open_window(release_at[release_at.size() - 1]);
-      wait_replay(60.0);
-      repeat (100) @(posedge clk_ctl);
-      close_window(scenario, "after a release that cut a tap write", insertion, settle);
+      wait_taps_idle(20.0);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after a release that met a data load", insertion, settle);
+      check_resume(scenario, "after a release that met a data load", 1'b1);
       check(delay_taps[cut_pair] == cut_value,
-            $sformatf("%s pair %0d delay line at %0d after the replay, written %0d", scenario, cut_pair,
+            $sformatf("%s pair %0d delay line at %0d after the release, written %0d", scenario, cut_pair,
                       delay_taps[cut_pair], cut_value));
+
+      // Write tap 127 to two pairs whose eyes reach past it, and reset the
+      // adc domain for 3 ctl cycles as the first load starts, so that the
+      // second write waits in the port
+      first_pair = -1;
+      second_pair = -1;
+      for (int pair = 0; pair < PAIRS - 1; pair++)
+        if ((BIT_PS / 2.0 + insertion - adc.skew[pair] - settle) / TAP_PS >= 130.0) begin
+          if (first_pair < 0 || expected_low(insertion, adc.skew[pair]) > expected_low(insertion, adc.skew[first_pair])) begin
+            second_pair = first_pair;
+            first_pair = pair;
+          end else if (second_pair < 0
+                       || expected_low(insertion, adc.skew[pair]) > expected_low(insertion, adc.skew[second_pair])) begin
+            second_pair = pair;
+          end
+        end
+      check(first_pair >= 0 && second_pair >= 0,
+            $sformatf("%s: two data pairs with eyes past tap 127 (%0d and %0d)", scenario, first_pair, second_pair));
+      if (first_pair >= 0 && second_pair >= 0) begin
+        first_value = int'(deskew_pair[first_pair][22:16]);
+        second_value = int'(deskew_pair[second_pair][22:16]);
+        write_tap_pair(first_pair, LAST_TAP, second_pair, LAST_TAP);
+        wait (capture.tap_state == capture.TAP_LOAD && capture.tap_target == 4'(first_pair));
+        $display("capture test: %s adc reset as pair %0d starts its load to 127, pair %0d waiting, %0.1f us", scenario,
+                 first_pair, second_pair, $realtime / 1.0e6);
+        adc_reset_pulse(3, -1, 1'b1);
+        open_window(release_at[release_at.size() - 1]);
+        wait_taps_idle(20.0);
+        repeat (2000) @(posedge clk_ctl);
+        close_window(scenario, "after a release that met two data loads", insertion, settle);
+        check_resume(scenario, "after a release that met two data loads", 1'b1);
+        check(delay_taps[first_pair] == LAST_TAP && delay_taps[second_pair] == LAST_TAP,
+              $sformatf("%s pairs %0d and %0d delay lines at %0d and %0d after the release, written 127", scenario,
+                        first_pair, second_pair, delay_taps[first_pair], delay_taps[second_pair]));
+
+        // Return both pairs to their trained taps, outside the word windows
+        write_tap_pair(first_pair, first_value, second_pair, second_value);
+        wait_taps_idle(20.0);
+      end
+
+      // Stop the DCO for 3 us during a data load and reset the adc domain
+      // in the stop, releasing it 3 cycles after the clock returns
+      write_tap(cut_pair, cut_value);
+      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      #(300000);
+      adc.clock_gap(3.0e6);
+      while ($realtime - rise_at[adc_cycle] < 30000.0)
+        @(posedge clk_ctl);
+      rst_adc = 1'b1;
+      reset_cycle.push_back(adc_cycle);
+      gap_tap = delay_taps[cut_pair];
+      $display("capture test: %s DCO stopped with pair %0d at tap %0d on its way to %0d, adc reset at %0.3f us",
+               scenario, cut_pair, gap_tap, cut_value, $realtime / 1.0e6);
+      @(posedge adc_dco_p);
+      clock_back = $realtime;
+      repeat (3) @(posedge adc_dco_p);
+      #100;
+      rst_adc = 1'b0;
+      release_at.push_back($realtime);
+      release_cycle.push_back(adc_cycle);
+      open_window(release_at[release_at.size() - 1]);
+      wait_taps_idle(20.0);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after a release in a DCO stop that met a data load", insertion, settle);
+      check_resume(scenario, "after a release in a DCO stop that met a data load", 1'b1);
+      check(gap_tap < cut_value && delay_taps[cut_pair] == cut_value && pair_set_at[cut_pair] > clock_back,
+            $sformatf("%s pair %0d at tap %0d in the DCO stop, at %0d after it (written %0d), last step %0.3f us after the clock returned",
+                      scenario, cut_pair, gap_tap, delay_taps[cut_pair], cut_value,
+                      (pair_set_at[cut_pair] - clock_back) / 1.0e6));
+
+      // Require the taps in use and right samples at the end
+      for (int pair = 0; pair < PAIRS; pair++)
+        check(delay_taps[pair] == int'(deskew_pair[pair][22:16]),
+              $sformatf("%s pair %0d delay line at %0d at the end, register %0d", scenario, pair, delay_taps[pair],
+                        deskew_pair[pair][22:16]));
       open_window($realtime);
       repeat (2000) @(posedge clk_ctl);
-      close_window(scenario, "after the second replay", insertion, settle);
+      close_window(scenario, "at the taps in use at the end", insertion, settle);
+      check(window_valid > 3000, $sformatf("%s: %0d valid samples at the end", scenario, window_valid));
       word_checks = 1'b0;
     end
 
@@ -1661,9 +1878,8 @@ module tb_capture;
                                           over_range_idle));
     check(holds_seen >= 1 && alignment_errors == 0,
           $sformatf("%0d holds, %0d off the frame pair boundaries", holds_seen, alignment_errors));
-    check(replays_seen >= 1 && replay_errors == 0,
-          $sformatf("%0d adc resets, %0d with another tap than the PPS register sent first", replays_seen,
-                    replay_errors));
+    check(unasked_taps == 0, $sformatf("%0d of %0d taps sent outside a training with no write waiting", unasked_taps,
+                                       taps_sent));
     check(adc.errors == 0, $sformatf("%0d ADC model errors", adc.errors));
     check(!adc.test_mode, "the ADC is back in normal mode");
     $display("capture test: %0d samples, %0d holds, %0d test pattern words sent, %0d serial frames", samples_seen,

@@ -228,10 +228,15 @@ data of the model arrives whole after the training, that no valid sample
 carries the pattern, and that every hold starts and ends on the boundaries
 above. The model sets both over-range bits on the count words whose top three
 I bits are set, and the bench requires those flags on every valid sample
-after the training and no flag in any cycle without a valid sample. In the
-replay scenarios the bench compares every valid sample with the word that
-the model sent for the DCO edge three ``adc_clk`` edges earlier, and reports
-the wrong samples of each pair together with the times of its replayed load.
+after the training and no flag in any cycle without a valid sample. Outside
+a training no tap may leave ``adc_control`` unless a write of its pair is
+waiting, so no tap is sent again after a reset. In the resume scenarios the
+bench compares every valid sample with the word that the model sent for the
+DCO edge three ``adc_clk`` edges earlier, reports the wrong samples of each
+pair together with the times of its loads, and measures the hold from each
+release to the first valid sample. Both resume scenarios fail the 5.3 us
+bound on the hold after two loads of tap 127, because the wait for the next
+index of 64 mod 128 after the loads is not counted in that figure.
 
 ================  ==========================================================
 Scenario          Content
@@ -267,16 +272,23 @@ Scenario          Content
 ``pps_steady``    PPS edges across 42 ``pps_tap`` writes up, down and
                   repeated, and edges aimed at both ends of each load, with
                   the steady bit and tap of every anchor
-``pps_reset``     PPS edges across 13 adc resets with and without a PPS
-                  load, one released during a ctl reset, anchors unsteady
-                  until the replayed PPS tap has been stepped in, the PPS
-                  tap sent first, and the refusal time after each release
-``replay``        the skews of ``spread`` and ``pps_tap`` 127, with every
-                  valid sample compared with the model's word at the trained
-                  taps, after an adc reset with every line steady, after an
-                  adc reset that cuts a rewrite of the tap of the pair whose
-                  eye starts highest, and after each replay
-``replay_late``   as ``replay``, with the DCO 2.6 ns late and skews within
+``pps_reset``     PPS edges across 14 adc resets with and without a PPS
+                  load, two released during a ctl reset (one with a data
+                  load, one with a PPS load), every load met by a reset
+                  running on to its tap with its anchors unsteady until 7
+                  cycles after its last step, a steady anchor within 2 us of
+                  each release that met no load, and the PPS line at the
+                  last written tap at the end
+``resume``        the skews of ``spread``, with every valid sample compared
+                  with the model's word at the trained taps, after adc
+                  resets with every line steady and during a PPS load (no
+                  hold, restart at the loaded index), and after resets that
+                  meet a data load, two data loads of tap 127 and a data
+                  load in a 3 us stop of the DCO (no valid sample until the
+                  loads end, restart at 64 mod 128, hold up to 5.3 us), and
+                  a data tap write outside a training, whose wrong samples
+                  must lie on its own pair within 2.6 us of the write
+``resume_late``   as ``resume``, with the DCO 2.6 ns late and skews within
                   +-0.35 ns, the largest clock insertion and the skew and
                   trace mismatch of the I/O budget
 ================  ==========================================================

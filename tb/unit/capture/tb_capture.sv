@@ -705,13 +705,15 @@ module tb_capture;
       if (pair_set_at[pair] > loads_end)
         loads_end = pair_set_at[pair];
     hold_time = window_first_valid < 0.0 ? -1.0 : window_first_valid - window_release;
-    $display("capture test: %s %s: first valid sample %0.3f us after the release with index %0d (%0d mod 128), last data step %0.3f us after it",
+    $display("capture test: %s %s: first valid sample %0.3f us after the release with index %0d (%0d mod 128), %s",
              name, what, hold_time / 1.0e6, window_first_index, window_first_index[6:0],
-             loads_end < 0.0 ? -1.0 : (loads_end - window_release) / 1.0e6);
+             loads_end < 0.0 ? "no data step after it"
+             : $sformatf("last data step %0.3f us after it", (loads_end - window_release) / 1.0e6));
     if (held) begin
       check(loads_end > window_release && window_first_valid > loads_end,
-            $sformatf("%s %s: no valid sample until the data load ends (first valid %0.3f us, last step %0.3f us after the release)",
-                      name, what, hold_time / 1.0e6, (loads_end - window_release) / 1.0e6));
+            $sformatf("%s %s: no valid sample until the data load ends (first valid %0.3f us after the release, %s)",
+                      name, what, hold_time / 1.0e6, loads_end < 0.0 ? "no data step after it"
+                      : $sformatf("last step %0.3f us after it", (loads_end - window_release) / 1.0e6)));
       check(window_first_valid >= 0.0 && window_first_index[6:0] == 7'd64,
             $sformatf("%s %s: samples restart at index %0d, %0d mod 128, expected 64 mod 128", name, what,
                       window_first_index, window_first_index[6:0]));
@@ -1857,9 +1859,9 @@ module tb_capture;
       close_window(scenario, "after a release in a DCO stop that met a data load", insertion, settle);
       check_resume(scenario, "after a release in a DCO stop that met a data load", 1'b1);
       check(gap_tap < cut_value && delay_taps[cut_pair] == cut_value && pair_set_at[cut_pair] > clock_back,
-            $sformatf("%s pair %0d at tap %0d in the DCO stop, at %0d after it (written %0d), last step %0.3f us after the clock returned",
-                      scenario, cut_pair, gap_tap, delay_taps[cut_pair], cut_value,
-                      (pair_set_at[cut_pair] - clock_back) / 1.0e6));
+            $sformatf("%s pair %0d at tap %0d in the DCO stop and at %0d after it (written %0d), %s", scenario, cut_pair,
+                      gap_tap, delay_taps[cut_pair], cut_value, pair_set_at[cut_pair] < 0.0 ? "no step after the release"
+                      : $sformatf("last step %0.3f us after the clock returned", (pair_set_at[cut_pair] - clock_back) / 1.0e6)));
 
       // Require the taps in use and right samples at the end
       for (int pair = 0; pair < PAIRS; pair++)

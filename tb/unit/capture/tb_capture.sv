@@ -691,10 +691,15 @@ module tb_capture;
 
   // Require the samples to restart as a reset window demands
   // With a data load left by the reset, no valid sample may come before the
-  // last step of the loads in the window, the first must have an index of
-  // 64 mod 128, and the hold from the release must stay within 5.3 us. With
-  // none, the first valid sample is the one with the loaded index (0).
+  // last step of the data loads in the window, the first must be the next
+  // with an index of 64 mod 128, and the hold from the release must stay
+  // within 5.3 us. With none, the first valid sample is the one with the
+  // loaded index (0).
+  // The next index of 64 mod 128 comes at most 128 samples after the last
+  // step, and the stepper's return to idle and the output register add 4
+  // cycles.
   localparam real RESUME_HOLD_PS = 5.3e6;
+  localparam real RESTART_WAIT_PS = 1.32e6;
   localparam real WRITE_WRONG_PS = 2.6e6;
 
   task automatic check_resume(input string name, input string what, input bit held);
@@ -717,6 +722,9 @@ module tb_capture;
       check(window_first_valid >= 0.0 && window_first_index[6:0] == 7'd64,
             $sformatf("%s %s: samples restart at index %0d, %0d mod 128, expected 64 mod 128", name, what,
                       window_first_index, window_first_index[6:0]));
+      check(window_first_valid >= 0.0 && loads_end >= 0.0 && window_first_valid - loads_end <= RESTART_WAIT_PS,
+            $sformatf("%s %s: first valid sample %0.3f us after the last data step, allowed up to %0.3f us", name, what,
+                      (window_first_valid - loads_end) / 1.0e6, RESTART_WAIT_PS / 1.0e6));
       check(window_first_valid >= 0.0 && hold_time <= RESUME_HOLD_PS,
             $sformatf("%s %s: samples held for %0.3f us after the release, specified up to %0.3f us", name, what,
                       hold_time / 1.0e6, RESUME_HOLD_PS / 1.0e6));
@@ -1793,6 +1801,21 @@ module tb_capture;
       check(delay_taps[cut_pair] == cut_value,
             $sformatf("%s pair %0d delay line at %0d after the release, written %0d", scenario, cut_pair,
                       delay_taps[cut_pair], cut_value));
+
+      // Reset again during a data load and write the PPS tap in the first ctl
+      // cycle after the release, whose load must not hold the samples
+      write_tap(cut_pair, cut_value);
+      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      #(300000);
+      $display("capture test: %s adc reset with pair %0d at tap %0d on its way to %0d, PPS tap written after the release, %0.1f us",
+               scenario, cut_pair, delay_taps[cut_pair], cut_value, $realtime / 1.0e6);
+      adc_reset_pulse(20, -1, 1'b1);
+      write_pps_tap(127);
+      open_window(release_at[release_at.size() - 1]);
+      wait_taps_idle(20.0);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "after a release that met a data load, PPS tap written after it", insertion, settle);
+      check_resume(scenario, "after a release that met a data load, PPS tap written after it", 1'b1);
 
       // Write tap 127 to two pairs whose eyes reach past it, and reset the
       // adc domain for 3 ctl cycles as the first load starts, so that the

@@ -234,9 +234,13 @@ waiting, so no tap is sent again after a reset. In the resume scenarios the
 bench compares every valid sample with the word that the model sent for the
 DCO edge three ``adc_clk`` edges earlier, reports the wrong samples of each
 pair together with the times of its loads, and measures the hold from each
-release to the first valid sample. Both resume scenarios fail the 5.3 us
-bound on the hold after two loads of tap 127, because the wait for the next
-index of 64 mod 128 after the loads is not counted in that figure.
+release to the first valid sample. After a release that met a data load the
+first valid sample must come within 1.32 us of the last data step (128
+samples to the next index of 64 mod 128, and 4 cycles for the stepper and the
+output register). Both resume scenarios fail twice. The hold after two loads
+of tap 127 exceeds 5.3 us, because the wait for the next index of 64 mod 128
+is not counted in that figure, and a ``pps_tap`` write just after a release
+holds the samples until its PPS load has ended as well.
 
 ================  ==========================================================
 Scenario          Content
@@ -282,12 +286,14 @@ Scenario          Content
 ``resume``        the skews of ``spread``, with every valid sample compared
                   with the model's word at the trained taps, after adc
                   resets with every line steady and during a PPS load (no
-                  hold, restart at the loaded index), and after resets that
-                  meet a data load, two data loads of tap 127 and a data
-                  load in a 3 us stop of the DCO (no valid sample until the
-                  loads end, restart at 64 mod 128, hold up to 5.3 us), and
-                  a data tap write outside a training, whose wrong samples
-                  must lie on its own pair within 2.6 us of the write
+                  hold, restart at the loaded index), after resets that meet
+                  a data load, the same with a ``pps_tap`` write after the
+                  release, two data loads of tap 127, and a data load in a 3
+                  us stop of the DCO (no valid sample until the data loads
+                  end, restart at the next 64 mod 128, hold up to 5.3 us),
+                  and after a data tap write outside a training, whose wrong
+                  samples must lie on its own pair within 2.6 us of the
+                  write
 ``resume_late``   as ``resume``, with the DCO 2.6 ns late and skews within
                   +-0.35 ns, the largest clock insertion and the skew and
                   trace mismatch of the I/O budget

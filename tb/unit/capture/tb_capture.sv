@@ -723,7 +723,7 @@ module tb_capture;
             $sformatf("%s %s: samples restart at index %0d, %0d mod 128, expected 64 mod 128", name, what,
                       window_first_index, window_first_index[6:0]));
       check(window_first_valid >= 0.0 && loads_end >= 0.0 && window_first_valid - loads_end <= RESTART_WAIT_PS,
-            $sformatf("%s %s: first valid sample %s, allowed up to %0.3f us after the last data step", name, what,
+            $sformatf("%s %s: first valid sample %s, allowed up to %0.3f us", name, what,
                       loads_end < 0.0 || window_first_valid < 0.0 ? "or data step missing"
                       : $sformatf("%0.3f us after the last data step", (window_first_valid - loads_end) / 1.0e6),
                       RESTART_WAIT_PS / 1.0e6));

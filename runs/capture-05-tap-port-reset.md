@@ -61,10 +61,11 @@ listed closing line.
 | e5d0665 | 1730 passed, 2 failed | 18 s |
 | 1bc2fc4 | 1746 passed, 4 failed | 17 s |
 | 9da9f09 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 47 s |
+| cabec61 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 52 s |
 
 Before cd6778b the bench closed with 1665 passed, 4 failed (f7f2ffe,
 *Capture 04*). The wall times include the Verilator build and depend on the
-load of the shared machine. On 9da9f09 every scenario other than `resume`
+load of the shared machine. On cabec61 every scenario other than `resume`
 and `resume_late` passes, `pps_reset` with 132 checks, and both resume
 scenarios give 133 passed, 2 failed.
 
@@ -169,16 +170,19 @@ found equivalent under the replay, is now caught, because a met load runs on
 after the release and anchors are judged during it. The restart check of
 1.32 us fails on the RTL itself in the window with the `pps_tap` write, and
 the 5.3 us check on the two loads. Both pass in the other windows. The
-fault runs were made before 9da9f09, which changes only the text of the
-restart check when the data step is missing.
+fault runs were made before 9da9f09 and cabec61, which change only the text of
+the restart check.
 
 ## Not checked
 
 * The top-level testbench was not run. No top-level case resets the adc
   domain during a tap load, so the path through the channelizer, the rings
   and `valid_from_frame` after a hold was not exercised.
-* Only seed 1 ran. The resume scenarios use fixed skews, and the model's
-  random edges use its own fixed seed.
+* The CI run uses seed 1. Seeds 2 to 4 of `pps_reset` gave 132 passed each,
+  with the window ends at 7 and 8 cycles and 8 or 10 resets that met a PPS
+  load, and seed 2 of `resume` gave the same two misses with the same
+  figures. The resume scenarios use fixed skews, and the model's random
+  edges use its own fixed seed.
 * The worst phase of the two-load hold (about 6.4 us) is derived, not
   measured. The bench placed one phase, 0.8 us before the next index of 64
   mod 128.

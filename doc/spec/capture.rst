@@ -60,10 +60,12 @@ ctl reset. A write made during an adc reset is sent and stepped in as at any
 other time, and a load that an adc reset interrupts runs on to its tap
 (during an ADC clock gap it waits for the clock). No tap is written again
 after an adc reset, so a line that is at its tap stays there. After an adc
-reset the capture unit keeps ``sample_valid`` low until every data load that
-the reset left running or waiting in the port has ended, and then restarts
-it at the next sample whose index is 64 mod 128. That hold lasts at most two
-loads, 5.3 us.
+reset that leaves a data load running or waiting in the port, the capture
+unit keeps ``sample_valid`` low until no data load runs or waits, and then
+restarts it at the next sample whose index is 64 mod 128. A PPS load does
+not keep the hold. The hold lasts at most two loads of tap 127 (5.1 us) and
+the wait for that index (1.3 us), 6.4 us from the release, and each data tap
+write that arrives during it extends it by its load.
 
 Each data tap write reloads its line at tap 0 and steps it up, while the
 samples stay valid. A pair whose eye does not reach the taps below its new
@@ -237,10 +239,7 @@ pair together with the times of its loads, and measures the hold from each
 release to the first valid sample. After a release that met a data load the
 first valid sample must come within 1.32 us of the last data step (128
 samples to the next index of 64 mod 128, and 4 cycles for the stepper and the
-output register). Both resume scenarios fail twice. The hold after two loads
-of tap 127 exceeds 5.3 us, because the wait for the next index of 64 mod 128
-is not counted in that figure, and a ``pps_tap`` write just after a release
-holds the samples until its PPS load has ended as well.
+output register).
 
 ================  ==========================================================
 Scenario          Content
@@ -290,7 +289,7 @@ Scenario          Content
                   a data load, the same with a ``pps_tap`` write after the
                   release, two data loads of tap 127, and a data load in a 3
                   us stop of the DCO (no valid sample until the data loads
-                  end, restart at the next 64 mod 128, hold up to 5.3 us),
+                  end, restart at the next 64 mod 128, hold up to 6.4 us),
                   and after a data tap write outside a training, whose wrong
                   samples must lie on its own pair within 2.6 us of the
                   write

@@ -267,18 +267,22 @@ module adc_capture #(
   assign capture_running = running;
   logic [47:0] next_index;
 
-  // Hold the samples after a reset until the data loads it left have ended
-  // A data line that is still being stepped samples off its eye. The hold
-  // ends at an index of 64 mod 128, as the training hold does.
+  // Hold the samples after a reset until no data load runs or waits
+  // A data line that is still being stepped samples off its eye. A PPS load
+  // does not keep the hold, and the hold ends at an index of 64 mod 128, as
+  // the training hold does.
   logic resume_hold;
+  logic data_load_open;
 
   initial resume_hold = 1'b0;
 
+  assign data_load_open = (tap_state != TAP_IDLE && tap_target != 4'(PPS_PAIR))
+                       || (tap_pending && tap_pair_adc != 4'(PPS_PAIR));
+
   always_ff @(posedge adc_clk)
     if (rst_adc)
-      resume_hold <= (tap_state != TAP_IDLE && tap_target != 4'(PPS_PAIR))
-                  || (tap_pending && tap_pair_adc != 4'(PPS_PAIR));
-    else if (resume_hold && tap_state == TAP_IDLE && !tap_pending && (!running || next_index[6:0] == 7'h3F))
+      resume_hold <= data_load_open;
+    else if (resume_hold && !data_load_open && (!running || next_index[6:0] == 7'h3F))
       resume_hold <= 1'b0;
 
   // Keep the over-range flags low between valid samples, because the test

@@ -693,12 +693,12 @@ module tb_capture;
   // With a data load left by the reset, no valid sample may come before the
   // last step of the data loads in the window, the first must be the next
   // with an index of 64 mod 128, and the hold from the release must stay
-  // within 5.3 us. With none, the first valid sample is the one with the
+  // within 6.4 us. With none, the first valid sample is the one with the
   // loaded index (0).
   // The next index of 64 mod 128 comes at most 128 samples after the last
   // step, and the stepper's return to idle and the output register add 4
   // cycles.
-  localparam real RESUME_HOLD_PS = 5.3e6;
+  localparam real RESUME_HOLD_PS = 6.4e6;
   localparam real RESTART_WAIT_PS = 1.32e6;
   localparam real WRITE_WRONG_PS = 2.6e6;
 

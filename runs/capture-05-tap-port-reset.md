@@ -193,3 +193,22 @@ the restart check.
 * The DCO stop lasted 3 us with the release 3 cycles after the clock
   returned, and no stop during LOADN or with a write waiting in the port ran.
 * No coverage was measured.
+
+## Fix of the two misses
+
+After these runs the RTL and the specification were changed, and the bench
+was run again with `bash tb/unit/capture/run.sh`:
+
+- `resume_hold` now ends when no data load runs or waits in the tap port
+  (`data_load_open`), so a PPS load no longer keeps the samples held.
+- *Tap writes* now gives the hold as at most two loads of tap 127 (5.1 us)
+  and the wait for the next index of 64 mod 128 (1.3 us), 6.4 us from the
+  release, and says that each data tap write that arrives during the hold
+  extends it by its load. The bench's limit follows the new figure.
+
+| Tree | Capture bench |
+|---|---|
+| e200797 (above) | 1746 passed, 4 failed |
+| with the fix | 1750 passed, 0 failed |
+
+The capture line was removed from `tests/known_failures.txt`.

@@ -1,6 +1,6 @@
 # Capture 05: the capture bench under the tap port rule
 
-In cd6778b the tap port (`tap_crossing`) and the stepper of the delay lines
+In deab1f9 the tap port (`tap_crossing`) and the stepper of the delay lines
 take a ctl reset only. `adc_control` no longer writes the 14 taps again after
 an adc reset, and the capture unit keeps `sample_valid` low after an adc reset
 (`resume_hold`) until every data load that the reset left running or waiting
@@ -9,7 +9,7 @@ is given in *ADC capture and deskew*, sections *Tap writes*, *PPS tap in use*,
 *Tap writes during a training*, *Registers* and *Crossings*, and in *Resets*
 (the capture unit row and the tap write rows). The capture bench still read
 `control.replay` and no longer built. This run brings the bench to the rule.
-The RTL is that of cd6778b and was not changed.
+The RTL is that of deab1f9 and was not changed.
 
 ## Changes to the bench
 
@@ -57,15 +57,15 @@ listed closing line.
 
 | Tree | Capture bench | Wall time |
 |---|---|---|
-| cd6778b, bench of 46f917e | `build FAILED` (`Can't find definition of 'replay' in dotted variable/method: 'control.replay'`), 0 passed, 1 failed | 0.2 s |
-| e5d0665 | 1730 passed, 2 failed | 18 s |
-| 1bc2fc4 | 1746 passed, 4 failed | 17 s |
-| 9da9f09 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 47 s |
-| cabec61 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 52 s |
+| deab1f9, bench of 46f917e | `build FAILED` (`Can't find definition of 'replay' in dotted variable/method: 'control.replay'`), 0 passed, 1 failed | 0.2 s |
+| 49bcbb6 | 1730 passed, 2 failed | 18 s |
+| 1041245 | 1746 passed, 4 failed | 17 s |
+| 7aae620 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 47 s |
+| 02e5583 | 1746 passed, 4 failed, accepted by `flow/run_tests.sh` as the listed miss | 52 s |
 
-Before cd6778b the bench closed with 1665 passed, 4 failed (f7f2ffe,
+Before deab1f9 the bench closed with 1665 passed, 4 failed (f7f2ffe,
 *Capture 04*). The wall times include the Verilator build and depend on the
-load of the shared machine. On cabec61 every scenario other than `resume`
+load of the shared machine. On 02e5583 every scenario other than `resume`
 and `resume_late` passes, `pps_reset` with 132 checks, and both resume
 scenarios give 133 passed, 2 failed.
 
@@ -144,7 +144,7 @@ with every write that comes in during it and has no fixed bound.
 
 Each fault was planted in a scratch copy of `rtl` (one in the bench) and run
 on `pps_reset`, `resume`, `resume_late`, `written` and `interrupted` with the
-bench of 1bc2fc4. Without a fault these give 625 passed, 4 failed (the four
+bench of 1041245. Without a fault these give 625 passed, 4 failed (the four
 misses above). The lines below are the first new failures.
 
 | Fault | Result | First new failing line |
@@ -170,7 +170,7 @@ found equivalent under the replay, is now caught, because a met load runs on
 after the release and anchors are judged during it. The restart check of
 1.32 us fails on the RTL itself in the window with the `pps_tap` write, and
 the 5.3 us check on the two loads. Both pass in the other windows. The
-fault runs were made before 9da9f09 and cabec61, which change only the text of
+fault runs were made before 7aae620 and 02e5583, which change only the text of
 the restart check.
 
 ## Not checked
@@ -208,7 +208,7 @@ was run again with `bash tb/unit/capture/run.sh`:
 
 | Tree | Capture bench |
 |---|---|
-| e200797 (above) | 1746 passed, 4 failed |
+| 89bd9f2 (above) | 1746 passed, 4 failed |
 | with the fix | 1750 passed, 0 failed |
 
 The capture line was removed from `tests/known_failures.txt`.

@@ -203,11 +203,13 @@ class Anchors:
     margin late, as the RTL does in clk_ctl cycles.
     """
 
-    def __init__(self, pps: list[int], tap_set: bool = True, first_second: int = 0, releases=()):
+    def __init__(self, pps: list[int], tap_set: bool = True, first_second: int = 0, releases=(), seconds=None):
         self.pps = sorted(pps)
         self.releases = sorted(releases)
         self.tap_set = tap_set
         self.first_second = first_second
+        # seconds, when given, name the second of each anchor in index order
+        self.seconds = list(seconds) if seconds is not None else [first_second + k for k in range(len(self.pps))]
         step = self.pps[-1] - self.pps[-2] if len(self.pps) >= 2 else timebase.NOMINAL_SAMPLES
         tolerance = timebase.SAMPLE_TOLERANCE
         self.second = step if abs(step - timebase.NOMINAL_SAMPLES) < tolerance else timebase.NOMINAL_SAMPLES
@@ -223,7 +225,7 @@ class Anchors:
             return timebase.Anchor(flags=timebase.FLAG_UNANCHORED | timebase.FLAG_TAP_NOT_SET | lost_flag)
         if not heard:
             return timebase.Anchor(flags=timebase.FLAG_UNANCHORED | lost_flag)
-        anchors = [(p, self.first_second + k) for k, p in enumerate(heard)]
+        anchors = [(p, self.seconds[k]) for k, p in enumerate(heard)]
         while index >= anchors[-1][0] + self.second + self.margin and index - heard[-1] > self.window:
             anchors.append((anchors[-1][0] + self.second, anchors[-1][1] + 1))
         latest = anchors[-1]

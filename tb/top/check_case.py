@@ -46,6 +46,10 @@ GATE_NS = 1_000_000
 GATE_SPREAD_NS = 2_000
 STATUS_REQUEST = 0x0006
 PPS_TAP = 0x0100
+SECOND_SET = 0x0105
+# The PPS delay line can still be stepping 2.6 us after a pps_tap write
+TAP_SETTLE_NS = 10_000
+HALF_SECOND_NS = 500_000_000
 SEND_MARGIN_SAMPLES = 2_000
 FLAG_BITS = {"holdover": timebase.FLAG_HOLDOVER, "reference_lost": timebase.FLAG_REFERENCE_LOST,
              "pps_lost": timebase.FLAG_PPS_LOST, "unanchored": timebase.FLAG_UNANCHORED,
@@ -711,13 +715,39 @@ def model_check(folder: pathlib.Path, description: dict, offset: int, decoded, f
 
 # Header time of every packet
 
+class Era:
+    """Time base state between one ctl reset and the next.
+
+    A ctl reset clears the anchors, the current time and pps_tap, so every era
+    starts before its first anchor and counts its own seconds from 0, or from
+    a second_set written in it.
+    """
+
+    def __init__(self, reset: tuple[float, float], until: float):
+        self.reset = reset
+        self.until = until
+        self.accepted: list[int] = []
+        self.heard: list[int] = []
+        self.anchors = None
+
+    def at(self, index: int) -> timebase.Anchor:
+        anchor = self.anchors.at(index)
+        if not any(p <= index for p in self.accepted):
+            # Edges heard before the tap is written clear PPS lost but are not anchors
+            lost = not any(0 <= index - p <= self.anchors.window for p in self.heard)
+            flags = timebase.FLAG_UNANCHORED | (timebase.FLAG_PPS_LOST if lost else 0)
+            anchor = timebase.Anchor(flags=flags)
+        return anchor
+
+
 class HeaderTimes:
     """Header seconds, ticks and flags that the time base allows, from the model's anchors.
 
     Data packets are timed by the sample index of their first record with the
     anchors in effect between that sample and the packet's departure. Register
     responses and status packets carry the current time, which the ticks since
-    the anchor's PPS edge bound from both sides.
+    the anchor's PPS edge bound from both sides. Every ctl reset starts a new
+    era of the time base.
     """
 
     def __init__(self, checks: dict, description: dict, script: list, events: list, offset: int | None,
@@ -725,10 +755,9 @@ class HeaderTimes:
         self.offset = offset
         self.tick_rate = 0.1 * (1 + osc_ppm * 1e-6)
         self.sample_rate = 0.1 * (1 + adc_ppm * 1e-6)
-        self.anchors = tracker.Anchors(anchor_indices, True, description.get("first_second", 0),
-                                       [index for _, _, index in description.get("image_gaps", [])])
         self.edges = [int(parts[0]) for parts in events if parts[1] == "pps"]
         self.reference_switched = any(parts[1] == "ref" for parts in script)
+        self.problems = []
 
         # ctl resets as the earliest start and latest end: power-up, every loss of the oscillator
         # until the PLL locks again, and every register reset of the ctl domain, which waits for
@@ -740,6 +769,8 @@ class HeaderTimes:
                 self.resets.append((int(parts[0]), back[0] + PLL_LOCK_NS if back else float("inf")))
         self.tap_writes = []
         self.status_requests = []
+        second_writes = []
+        adc_resets = []
         for request in checks["requests"]:
             start = request["at_us"] * 1000
             answered = responses.get(id(request))
@@ -747,10 +778,55 @@ class HeaderTimes:
             writes = {address for write, address, _ in request.get("operations", []) if write}
             if request["note"] == "reset ctl":
                 self.resets.append((start if answered is None else answered - RESPONSE_AHEAD_NS, end))
+            if request["note"] == "reset adc":
+                adc_resets.append(self.index_at(start))
             if PPS_TAP in writes:
                 self.tap_writes.append((start, end))
             if STATUS_REQUEST in writes:
                 self.status_requests.append(start)
+            second_writes += [(start, answered if answered is not None else float("inf"), data)
+                              for write, address, data in request.get("operations", [])
+                              if write and address == SECOND_SET]
+        self.resets.sort()
+
+        # Split the anchors and the edges heard into eras
+        self.eras = [Era(reset, later[1] if later else float("inf"))
+                     for reset, later in zip(self.resets, self.resets[1:] + [None])]
+        # An adc reset by register unanchors the time as a gap does
+        releases = [index for _, _, index in description.get("image_gaps", [])] + adc_resets
+        edge_indices = [int(parts[2]) + (offset or 0) for parts in events if parts[1] == "pps"]
+        for index in edge_indices:
+            self.era_of(self.time_of(index), f"PPS edge at index {index}").heard.append(index)
+        for index in anchor_indices:
+            self.era_of(self.time_of(index), f"anchor at index {index}").accepted.append(index)
+
+        # Number each era's anchors from 0, or from a second_set written since the anchor before
+        for era in self.eras:
+            era.accepted.sort()
+            times = [self.time_of(index) for index in era.accepted]
+            seconds = []
+            for number, at in enumerate(times):
+                since = times[number - 1] if number else era.reset[1]
+                if number and at - since < HALF_SECOND_NS:
+                    self.problems.append(f"anchors at {since:.0f} and {at:.0f} ns lie within half a second, "
+                                         f"which the header check does not model")
+                second = seconds[-1] + 1 if seconds else 0
+                for start, answered, value in second_writes:
+                    if since <= start and answered < at:
+                        second = value
+                    elif start <= at <= answered:
+                        self.problems.append(f"second_set written at {start:.0f} ns may or may not reach the "
+                                             f"anchor at {at:.0f} ns")
+                seconds.append(second)
+            era.anchors = tracker.Anchors(era.accepted, True, 0, releases, seconds)
+
+    def era_of(self, time_ns: float, what: str) -> Era:
+        """Era that holds an instant, which must lie outside every reset window."""
+        for era in self.eras:
+            if era.reset[0] <= time_ns <= era.reset[1]:
+                self.problems.append(f"{what} falls at {time_ns:.0f} ns, inside the ctl reset window "
+                                     f"{era.reset[0]:.0f} to {era.reset[1]:.0f} ns")
+        return [era for era in self.eras if era.reset[0] <= time_ns][-1]
 
     def index_at(self, time_ns: float) -> int:
         return round(time_ns * self.sample_rate) + (self.offset or 0)
@@ -758,21 +834,25 @@ class HeaderTimes:
     def time_of(self, index: int) -> float:
         return (index - (self.offset or 0)) / self.sample_rate
 
-    def candidates(self, first_index: int, last_index: int) -> list[timebase.Anchor]:
-        """Anchors in effect at some point between two sample indices."""
-        points = [first_index] + [p for p in self.anchors.pps if first_index < p <= last_index] + [last_index]
+    def candidates(self, first_index: int, last_index: int) -> list[tuple[Era, timebase.Anchor]]:
+        """Eras and their anchors in effect at some point between two sample indices."""
         found = []
-        for point in points:
-            anchor = self.anchors.at(point)
-            if anchor not in found:
-                found.append(anchor)
+        for era in self.eras:
+            low = max(first_index, self.index_at(era.reset[0]))
+            high = min(last_index, self.index_at(era.until)) if era.until != float("inf") else last_index
+            if low > high:
+                continue
+            points = [low] + [p for p in era.accepted if low < p <= high] + [high]
+            for point in points:
+                anchor = era.at(point)
+                if (era, anchor) not in found:
+                    found.append((era, anchor))
         return found
 
-    def flag_values(self, anchor: timebase.Anchor, low_ns: float, high_ns: float) -> set[int]:
-        """Flags that a packet built between two instants may carry with this anchor."""
-        def settled(name: str, at: float, reset: tuple[float, float]) -> set[int]:
-            # the flag at an instant if this ctl reset was the last one before it
-            start, end = reset
+    def flag_values(self, era: Era, anchor: timebase.Anchor, low_ns: float, high_ns: float) -> set[int]:
+        """Flags that a packet built between two instants may carry with this anchor of an era."""
+        def settled(name: str, at: float) -> set[int]:
+            start, end = era.reset
             if name == "tap_not_set":
                 written = [w for w in self.tap_writes if w[0] >= start]
                 if any(done <= at for _, done in written):
@@ -786,19 +866,13 @@ class HeaderTimes:
                 return {0} if at > end + GATE_NS + GATE_SPREAD_NS else {0, 1}
             return {int(bool(anchor.flags & FLAG_BITS[name]))}
 
-        def states(name: str, at: float) -> set[int]:
-            # A reset that may or may not have begun leaves either state possible
-            begun = sorted(reset for reset in self.resets if reset[0] <= at)
-            values = settled(name, at, begun[-1])
-            if at < begun[-1][1] and len(begun) > 1:
-                values |= settled(name, at, begun[-2])
-            return values
-
+        low_ns = max(low_ns, era.reset[0])
+        high_ns = min(high_ns, era.until)
         values = {}
         for name in ("tap_not_set", "reference_lost", "pps_lost", "unanchored"):
-            values[name] = states(name, low_ns) | states(name, high_ns)
+            values[name] = settled(name, low_ns) | settled(name, high_ns)
         # Keep holdover across an ADC clock gap, which flags the time unanchored but keeps the anchor.
-        # The model's anchor before the first PPS has index 0.
+        # The model's anchor before the first PPS of an era has index 0.
         has_anchor = not anchor.flags & timebase.FLAG_UNANCHORED or anchor.index != 0
         allowed = set()
         for tap in values["tap_not_set"]:
@@ -815,18 +889,18 @@ class HeaderTimes:
         """Times and flags of a packet timed by a sample index and sent at an instant."""
         last = self.index_at(sent_ns) + SEND_MARGIN_SAMPLES
         allowed = []
-        for anchor in self.candidates(index, max(index, last)):
+        for era, anchor in self.candidates(index, max(index, last)):
             seconds, ticks = timebase.epoch_time(index, anchor)
-            allowed.append((seconds, ticks, self.flag_values(anchor, self.time_of(index), sent_ns)))
+            allowed.append((seconds, ticks, self.flag_values(era, anchor, self.time_of(index), sent_ns)))
         return allowed
 
     def current(self, low_ns: float, sent_ns: int) -> list[tuple[int, tuple[int, int] | None, set[int]]]:
         """Seconds, tick range and flags of the current time between a trigger and the departure."""
         allowed = []
-        for anchor in self.candidates(self.index_at(low_ns), self.index_at(sent_ns)):
+        for era, anchor in self.candidates(self.index_at(low_ns), self.index_at(sent_ns)):
             if anchor.flags & timebase.FLAG_UNANCHORED:
                 # the ticks before the first anchor are not specified
-                allowed.append((anchor.second, None, self.flag_values(anchor, low_ns, sent_ns)))
+                allowed.append((anchor.second, None, self.flag_values(era, anchor, low_ns, sent_ns)))
                 continue
             edge = self.time_of(anchor.index)
             near = [time for time in self.edges if abs(time - edge) < 1_000]
@@ -834,8 +908,21 @@ class HeaderTimes:
             first = max(low_ns, edge)
             ticks = (int((first - edge - ANCHOR_PATH_NS) * self.tick_rate) - TICK_SLACK,
                      int((sent_ns - edge) * self.tick_rate) + TICK_SLACK)
-            allowed.append((anchor.second, ticks, self.flag_values(anchor, first, sent_ns)))
+            allowed.append((anchor.second, ticks, self.flag_values(era, anchor, first, sent_ns)))
         return allowed
+
+    def missed_anchors(self) -> list[str]:
+        """PPS edges that the time base must accept but that no status anchor shows."""
+        missed = []
+        for era in self.eras:
+            for index in era.heard:
+                at = self.time_of(index)
+                written = [done for begun, done in self.tap_writes if begun >= era.reset[0] and done < at]
+                if written and at - max(written) >= TAP_SETTLE_NS and at < era.until \
+                        and not any(abs(index - p) <= ANCHOR_TOLERANCE for p in era.accepted):
+                    missed.append(f"PPS edge at index {index} ({at:.0f} ns) follows the pps_tap write of its era "
+                                  f"by {(at - max(written)) / 1000:.1f} us, and no status packet shows its anchor")
+        return missed
 
 
 def header_index(packet: packets.Packet) -> int | None:
@@ -890,6 +977,10 @@ def check_header_times(folder: pathlib.Path, decoded, checks: dict, description:
                     f"status anchor at index {anchor} is not within {ANCHOR_TOLERANCE} of a PPS edge")
     model = HeaderTimes(checks, description, script, events, offset, anchor_indices, responses,
                         clocks.get("osc_ppm", 0.0), clocks.get("adc_ppm", 0.0))
+    for problem in model.problems:
+        tally.check(False, f"header times not decided: {problem}")
+    for missed in model.missed_anchors():
+        tally.check(False, missed)
     triggers = sorted([int(parts[0]) for parts in edges] + model.status_requests)
     counts = defaultdict(int)
     for frame, packet in decoded:

@@ -23,6 +23,8 @@ STATUS_WINDOW_NS = 40_000
 ANCHOR_STATUS_NS = 100_000
 BUSY_MARGIN_NS = 2_000
 PREAMBLE_BYTES = 8
+# A pool reset request can cut the part that is on the wire when it arrives
+RESET_CUT_NS = 20_000
 SNAPSHOT_CONTROL = 0x0210
 SNAPSHOT_STATUS = 0x0211
 STATUS = 0x0005
@@ -149,10 +151,22 @@ def check_reads(values: dict, by_request: dict, checks: dict, tally: Tally) -> N
 def check_snapshots(decoded, checks: dict, stimulus: pathlib.Path, tally: Tally) -> int | None:
     """Every snapshot word against the stimulus; returns the image index of stimulus word 0."""
     parts = defaultdict(dict)
+    sent = defaultdict(list)
     for frame, packet in decoded:
         if packet.header.packet_type == packets.RAW_SNAPSHOT:
             index, part, words = packets.unpack_raw(packet.records[0])
             parts[index][part] = words
+            sent[index].append((frame.time_ns, part))
+
+    # Parts leave in order, and a snapshot starts again from part 0 only after a pool reset
+    pool_resets = [request["at_us"] * 1000 for request in checks["requests"] if request["note"] == "reset pool"]
+    for index, order in sent.items():
+        for (before_ns, before), (time_ns, part) in zip(order, order[1:]):
+            if part == before + 1:
+                continue
+            restarted = part == 0 and any(before_ns - RESET_CUT_NS <= reset < time_ns for reset in pool_resets)
+            tally.check(restarted, f"raw snapshot at index {index}: part {part} at {time_ns} ns follows part "
+                        f"{before}" + ("" if part else " with no pool reset between"))
     complete = {index: got for index, got in parts.items() if sorted(got) == list(range(packets.RAW_PARTS))}
     tally.check(len(complete) == checks["raw_snapshots"],
                 f"{len(complete)} complete raw snapshots, the case asks for {checks['raw_snapshots']}")

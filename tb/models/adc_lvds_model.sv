@@ -34,6 +34,7 @@ module adc_lvds_model #(
   real    settle_ps = real'(SETTLE_PS);
   real    insertion_ps = real'(DCO_INSERTION_PS);
   bit     spi_ignored = 1'b0;
+  integer spi_cuts_allowed = 0;
   bit     count_over_range = 1'b0;
   real    offset_ppm = 0.0;
   real    wander_ppm = 0.0;
@@ -52,6 +53,7 @@ module adc_lvds_model #(
   bit     exhausted = 1'b0;
   bit     test_mode = 1'b0;
   integer spi_frames = 0;
+  integer spi_cuts = 0;
   integer errors = 0;
 
   integer file = 0;
@@ -136,6 +138,10 @@ module adc_lvds_model #(
         test_mode = spi_shift[7:0] != 8'd0;
         $display("%s: test pattern %s at %0t ps", NAME, test_mode ? "on" : "off", $time);
       end
+    end else if (spi_bits != 0 && spi_cuts < spi_cuts_allowed) begin
+      // Count a frame that a ctl reset ended, up to the number the case expects
+      spi_cuts = spi_cuts + 1;
+      $display("%s: serial frame cut after %0d bits at %0t ps, ignored", NAME, spi_bits, $time);
     end else if (spi_bits != 0) begin
       $display("%s: ERROR serial frame of %0d bits at %0t ps", NAME, spi_bits, $time);
       errors = errors + 1;

@@ -499,6 +499,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
     clocks = case.get("clocks", {})
     plusargs = [f"+{key}={value}" for key, value in clocks.items()]
     plusargs.append(f"+allowed_bad_frames={case.get('allowed_bad_frames', allowed_bad)}")
+    if case.get("adc_spi_cuts"):
+        plusargs.append(f"+adc_spi_cuts={case['adc_spi_cuts']}")
     if case.get("ignore_phy_reset", True):
         plusargs.append("+ignore_phy_reset")
     (out / "plusargs.txt").write_text("\n".join(plusargs) + "\n")

@@ -637,6 +637,7 @@ module tb_top;
     adc.wander_ppm = adc_wander_ppm;
     adc.wander_period_us = adc_wander_us;
     adc.stimulus = stimulus_path;
+    void'($value$plusargs("adc_spi_cuts=%d", adc.spi_cuts_allowed));
     adc.start();
 
     if (script_path != "")
@@ -669,6 +670,8 @@ module tb_top;
              adc.sent, adc.gaps, phy.errors, phy.mdio_reads + phy.mdio_writes, unknown_outputs);
     if (phy.bad_frames > allowed_bad_frames)
       fail($sformatf("%0d bad frames from the image", phy.bad_frames));
+    if (adc.spi_cuts != adc.spi_cuts_allowed)
+      fail($sformatf("%0d serial frames cut by a reset, the case expects %0d", adc.spi_cuts, adc.spi_cuts_allowed));
     total = errors + sram_a.errors + sram_b.errors + phy.errors + adc.errors;
     $fclose(event_file);
     if (total == 0) begin

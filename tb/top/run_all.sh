@@ -7,7 +7,8 @@ cd "$(dirname "$0")/../.."
 # The CI set, longest first, unless cases are named
 cases=(telemetry8 vehicles8 snapshot_handover fault_counts snapshot_refusal deskew_request clock_stop_1us clock_stop_3us
        register_map ctl_reset_anchor calibration_reset snapshot_pool_reset registers snapshot resets pll_loss rxc_loss
-       reset_release reset_then_request phy_management adc_spi_reset)
+       reset_release reset_then_request phy_management adc_spi_reset
+       adc_tap_reset)
 [ $# -eq 0 ] || cases=("$@")
 jobs_max=${TB_TOP_CASE_JOBS:-${#cases[@]}}
 logs=build/tb-top/run_all

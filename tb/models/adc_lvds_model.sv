@@ -17,7 +17,9 @@ module adc_lvds_model #(
     // bit on top
     parameter logic [12:0] TEST_MODE_ADDRESS = 13'h00D,
     parameter logic [12:0] PATTERN_I         = 13'h0A5A,
-    parameter logic [12:0] PATTERN_Q         = 13'h15A5
+    parameter logic [12:0] PATTERN_Q         = 13'h15A5,
+    // shortest SCLK high time, 8 clk_ctl cycles less margin
+    parameter real    SPI_HIGH_MIN_PS = 120000.0
 ) (
     output logic [11:0] adc_d_p,
     output logic [11:0] adc_d_n,
@@ -122,6 +124,18 @@ module adc_lvds_model #(
 
   always @(negedge spi_csn)
     spi_bits = 0;
+
+  // Fail a runt SCLK pulse, which a reset must not leave
+  realtime spi_rise = 0;
+
+  always @(negedge spi_sclk)
+    if (spi_rise > 0 && $realtime - spi_rise < SPI_HIGH_MIN_PS) begin
+      $display("%s: ERROR SCLK high for %0.0f ps at %0t ps", NAME, $realtime - spi_rise, $time);
+      errors = errors + 1;
+    end
+
+  always @(posedge spi_sclk)
+    spi_rise = $realtime;
 
   always @(posedge spi_sclk)
     if (!spi_csn) begin

@@ -7,7 +7,15 @@ cd "$(dirname "$0")/../.."
 work=build/tb-top/coverage
 target=90
 mkdir -p "$work"
-rm -f "$work"/*.dat
+rm -f "$work/merged.dat"
+
+# Start from no data, or with COVERAGE_KEEP=1 add the named cases to the data
+# files that an earlier run left
+if [ "${COVERAGE_KEEP:-0}" = 1 ]; then
+    echo "coverage: keeping $(ls "$work"/*.dat 2>/dev/null | wc -l) data files of an earlier run"
+else
+    rm -f "$work"/*.dat
+fi
 
 # Run the cases side by side with the coverage build, keeping each case's
 # data file
@@ -32,8 +40,12 @@ done
 [ ${#missing[@]} -lt ${#cases[@]} ] || { echo "coverage: no case wrote coverage data"; exit 1; }
 
 # Merge, then count the RTL's lines only
+# Annotate every file, because verilator_coverage leaves out a file with no
+# missed line, and its lines would drop out of the count.
+echo "coverage: merging $(ls "$work"/*.dat | wc -l) data files"
 verilator_coverage --write "$work/merged.dat" "$work"/*.dat > /dev/null || { echo "coverage: merge failed"; exit 1; }
-verilator_coverage --annotate "$work/annotated" --annotate-min 1 "$work/merged.dat" > "$work/annotate.log" 2>&1 \
+rm -rf "$work/annotated"
+verilator_coverage --annotate "$work/annotated" --annotate-all --annotate-min 1 "$work/merged.dat" > "$work/annotate.log" 2>&1 \
     || { echo "coverage: annotation failed"; exit 1; }
 python3 - "$work" "$target" "${RTL_LIST:-flow/rtl_files.txt}" "${missing[*]}" <<'PYTHON'
 import pathlib

@@ -37,7 +37,10 @@ if [ "$profile" = 1 ]; then
 fi
 
 # Rebuild only when a source or the options change
-stamp=$(cat "${sources[@]}" flow/lint.vlt tb/top/tb.vlt "$rtl_list" "${training_inputs[@]}" | sha256sum | cut -c1-16)-$(echo "${flags[*]}" | sha256sum | cut -c1-8)
+# The job counts are left out of the stamp, because they do not change the
+# binary, and a build with another TB_TOP_JOBS would be made again.
+options=$(echo "${flags[*]}" | sed -E 's/-j [0-9]+//; s/-flto=[0-9]+/-flto/g')
+stamp=$(cat "${sources[@]}" flow/lint.vlt tb/top/tb.vlt "$rtl_list" "${training_inputs[@]}" | sha256sum | cut -c1-16)-$(echo "$options" | sha256sum | cut -c1-8)
 if [ -x "$work/tb_top" ] && [ "$(cat "$work/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "build: $variant testbench is up to date"
     exit 0

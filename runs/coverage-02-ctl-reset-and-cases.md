@@ -192,7 +192,8 @@ Each scratch copy was built with `TB_TOP_VARIANT=plain`, `TB_TOP_PROFILE=0`.
 * `tb/top/build.sh` puts the `-j` job count into the build stamp, so a
   testbench built with another `TB_TOP_JOBS` is built again by the next run.
   The first cases of both coverage runs waited 220 to 245 s for such a
-  rebuild (for example `fault_counts` 255 s against 33 s simulated).
+  rebuild (for example `fault_counts` 255 s against 33 s simulated). Commit
+  df7aeb4 leaves the job counts out of the stamp.
 
 ## Not run or unchecked
 

@@ -465,6 +465,8 @@ def build(case_path: pathlib.Path, out: pathlib.Path, regenerate: bool = True) -
                 body = body[:4] + b"\x00\x00" + body[6:]
             elif step["how"] == "opcode":
                 body = body[:8] + b"\x07" + body[9:]
+            elif step["how"] == "odd":
+                body = body + b"\x00\x00"
             host.line(at, f"forget {sequence}")
             host.line(at, f"frame {host.frame(body).hex()}")
             host.line(at + RESPONSE_DEADLINE_US, f"expect {sequence} 1")

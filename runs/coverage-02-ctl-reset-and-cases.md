@@ -12,8 +12,9 @@ The work starts from commit 049a0cd. The commits are e98f065 (checker and
 `ctl_reset_anchor`), e07a915 (`calibration_reset`, `snapshot_pool_reset` and
 the raw part order check), 9d2df89 (the CI list), 58b729e (`adc_spi_reset` and
 cut serial frames in the ADC model), 5128a42 (`adc_tap_reset`), 615fa99 (the
-coverage count and the SCLK check) and ba1f0ad (case README). The RTL is that
-of 049a0cd throughout.
+coverage count and the SCLK check), ba1f0ad (case README), df7aeb4 (build
+stamp) and 760c439 (an odd-length request in `registers`). The RTL is that of
+049a0cd throughout.
 
 ## Header times after a ctl reset
 
@@ -69,6 +70,10 @@ With the profile-guided build of `run_all.sh`, two cases side by side, the
 five cases simulated in 21.3, 14.3, 10.1, 5.3 and 5.4 s in the order of the
 table, and all passed.
 
+`registers` gained one step, a request 2 bytes beyond its last operation,
+which must be answered as malformed (status 1). It leaves the last receive
+word part filled and reaches the flush of `mac_rx`.
+
 Raw snapshot parts are now checked for order in every case: a part must
 follow the one before it, and a restart from part 0 needs a pool reset request
 in the 20 us before it. The ADC model failed every run on a serial frame that
@@ -100,7 +105,8 @@ coverage: RTL line coverage 87.1% (5672 of 6515 lines), target 90%
 
 The figure after the change comes from `COVERAGE_KEEP=1`, which keeps the
 data files of that run for `telemetry8` and `vehicles8` and runs the other 20
-cases of the CI set again with the final testbench:
+cases of the CI set again with the final testbench (`registers` once more
+after 760c439, which gave 6,372 of 7,189):
 
 ```
 coverage: keeping 22 data files of an earlier run
@@ -113,13 +119,14 @@ coverage: RTL line coverage 88.6% (6369 of 7187 lines), target 90%
 | CI set of 17, 049a0cd | 87.1% (5,672 of 6,515) | 88.3% (6,340 of 7,183) |
 | CI set of 22, `adc_spi_reset` before its SCLK phase (5128a42) | 87.4% (5,695 of 6,519) | not counted |
 | CI set of 22, ba1f0ad | not counted | 88.6% (6,369 of 7,187) |
+| CI set of 22, 760c439 | not counted | 88.6% (6,372 of 7,189) |
 
 The "before" figure with every file was counted from the baseline data with
 the same `verilator_coverage` commands and the counting of `coverage.sh`, not
 by a run of the script. The total moves between rows because the count
 leaves out every line that Verilator marks as partly covered. The target is
 not met. If the 469 elaboration lines of *Coverage 01* are left out, the
-figure is 94.8% (6,369 of 6,718).
+figure is 94.8% (6,372 of 6,720).
 
 | File | Missed before | Missed after |
 |---|---|---|
@@ -128,8 +135,9 @@ figure is 94.8% (6,369 of 6,718).
 | `corridor_top.sv` | 5 | 2 |
 | `adc_control.sv` | 7 | 6 |
 | `register_file.sv` | 2 | 1 |
-| every other file | 790 | 790 |
-| All | 843 of 7,183 | 818 of 7,187 |
+| `mac_rx.sv` | 1 | 0 |
+| every other file | 789 | 789 |
+| All | 843 of 7,183 | 817 of 7,189 |
 
 The new cases reach few lines, because the resets, the register paths and
 the time base branches that they test were already counted by other cases.
@@ -145,7 +153,7 @@ What they add is the checks.
 | Time base over whole seconds: synthetic anchors, the measured second, the clean window, the 10 MHz trim (`timebase`, `reference_monitor`, `pps_output`) | 40 | need runs of 1 s or more |
 | Capture and control rare paths: missed anchor, snapshot restarted by an index load, a pair with no eye, SRAM delay moves and feedback loss (`adc_capture`, `adc_control`, `sram_io`) | 21 | not attempted |
 | Saturation returns that Verilator never counts (`pfb`, `requantizer`, `engine`, `handoff_grid`, `log2_table`) | 23 | counting limit (*Coverage 01*) |
-| Network: the packetizer's abort of a link packet under a ctl reset, a measurement turn, a record of a new slot, TX_ER, a bad preamble, a short final word, a `default` arm | 13 | need tracks, or a status packet on the wire at a ctl reset, which the header check cannot decide |
+| Network: the packetizer's abort of a link packet under a ctl reset, a measurement turn, a record of a new slot, TX_ER, a bad preamble, a `default` arm | 12 | need tracks, or a status packet on the wire at a ctl reset, which the header check cannot decide |
 | Memory initialization in `simple_dual_port_ram` | 6 | parameters that the top level does not use |
 
 Two lines of `timebase` (a pending `second_set` on an edge within half a
@@ -168,6 +176,7 @@ weakness below.
 | an `adc_tap` write dropped during an adc reset | scratch `adc_control.sv` | 64 passed, 2 failed (pair 4 at tap 63) |
 | no cut frame allowed, or two expected | `+adc_spi_cuts=0` and `=2` | both runs fail |
 | a high SCLK phase cut by the reset | scratch `adc_spi.sv` | run fails, SCLK high for 112,028 ps |
+| the odd-length request expected as executed | `expect 11 0` in a copy of the host script of `registers` | run fails (status 1, expected 0) |
 
 Each scratch copy was built with `TB_TOP_VARIANT=plain`, `TB_TOP_PROFILE=0`.
 

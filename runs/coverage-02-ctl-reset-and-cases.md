@@ -96,7 +96,7 @@ the same data. Both counts are given below. The earlier figures of
 *Coverage 01* and of the README use the old count.
 
 The baseline is one `coverage.sh` run of the 17 CI cases on the coverage
-build of 049a0cd, all passed (`telemetry8` 3,876 s, `vehicles8` 1,325 s,
+build of 049a0cd, all passed with the new checker, which reads no RTL (`telemetry8` 3,876 s, `vehicles8` 1,325 s,
 `snapshot_handover` 393 s):
 
 ```
@@ -212,9 +212,11 @@ The figure after the change merges the baseline data of `telemetry8` and
 `coverage.sh` run, and `run_all.sh` with the profile-guided build was run only
 for the five new cases. `calibration`, `retask_short`, `gap_short` and the
 full-length cases were not run on this tree, so the by-name figures of
-*Coverage 01* were not measured again. The four-state run and the netlist
-smoke test, which compile `tb_top.sv` and the ADC model, were not run; a small
-Icarus test of the plusarg and the count check compiled and ran. The changes
+*Coverage 01* were not measured again. The four-state run
+(`tb/top/icarus_reset_check.sh`, case `reset_idle`) compiled the changed
+`tb_top.sv` and ADC model in Icarus and passed ("no output pin unknown or
+floating after reset", 271 s of simulation). The netlist smoke test was not
+run. The changes
 to `tb_top.sv` are three lines: the `adc_spi_cuts` plusarg and the check of
 the cut count at the end of the run.
 

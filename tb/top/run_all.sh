@@ -28,17 +28,20 @@ for name in "${cases[@]}"; do
     done
     echo "run_all: case $name started"
     started[$name]=$(date +%s)
-    bash tb/top/run.sh "$name" > "$logs/$name.log" 2>&1 &
+    rm -f "$logs/$name.status"
+    # Keep each exit status in a file, because bash can forget a job that
+    # ended while the loop above waited for a free slot, and wait then fails
+    (bash tb/top/run.sh "$name" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status") &
     pid_of[$name]=$!
 done
 
 # Print each case's log whole, in the order of the list
 for name in "${cases[@]}"; do
-    wait "${pid_of[$name]}"
-    status=$?
+    wait "${pid_of[$name]}" 2> /dev/null
+    status=$(cat "$logs/$name.status" 2> /dev/null || echo "no status")
     echo "run_all: case $name"
     cat "$logs/$name.log"
-    if [ $status -eq 0 ]; then
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

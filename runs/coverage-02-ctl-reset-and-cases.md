@@ -13,8 +13,8 @@ The work starts from commit 049a0cd. The commits are e98f065 (checker and
 the raw part order check), 9d2df89 (the CI list), 58b729e (`adc_spi_reset` and
 cut serial frames in the ADC model), 5128a42 (`adc_tap_reset`), 615fa99 (the
 coverage count and the SCLK check), ba1f0ad (case README), df7aeb4 (build
-stamp) and 760c439 (an odd-length request in `registers`). The RTL is that of
-049a0cd throughout.
+stamp), 760c439 (an odd-length request in `registers`) and a776d8c (exit
+status in `run_all.sh`). The RTL is that of 049a0cd throughout.
 
 ## Header times after a ctl reset
 
@@ -160,6 +160,19 @@ Two lines of `timebase` (a pending `second_set` on an edge within half a
 second of the latest anchor) are in the time base group. See the second
 weakness below.
 
+## CI set with the profile-guided build
+
+`tb/top/run_all.sh` ran the 22 cases of the CI set on ab1ce42, three side
+by side, in 2,388 s. Every case's own log ends in a pass (`telemetry8` 3,422
+passed, 0 failed, with 2,116 s of simulation, `vehicles8` 620 s, the new cases
+6 to 18 s each). The script itself reported 21 passed and 1 failed, because
+`snapshot_pool_reset` ended while the start loop waited for a free slot, and
+bash then answered `wait: pid 28106 is not a child of this shell`. Commit
+a776d8c takes the status from a file that each case writes, and five cases in
+two slots then counted 5 passed. The whole set was not run again after that
+fix. CI starts every case at once (`TB_TOP_CASE_JOBS` unset), so its loop
+never waits and is not affected.
+
 ## Checks seen to fail
 
 | Fault | Where | Result |
@@ -176,6 +189,7 @@ weakness below.
 | an `adc_tap` write dropped during an adc reset | scratch `adc_control.sv` | 64 passed, 2 failed (pair 4 at tap 63) |
 | no cut frame allowed, or two expected | `+adc_spi_cuts=0` and `=2` | both runs fail |
 | a high SCLK phase cut by the reset | scratch `adc_spi.sv` | run fails, SCLK high for 112,028 ps |
+| a case that does not exist, after the `run_all.sh` fix | `run_all.sh rxc_loss no_such_case` | 1 passed, 1 failed |
 | the odd-length request expected as executed | `expect 11 0` in a copy of the host script of `registers` | run fails (status 1, expected 0) |
 
 Each scratch copy was built with `TB_TOP_VARIANT=plain`, `TB_TOP_PROFILE=0`.
@@ -209,8 +223,7 @@ Each scratch copy was built with `TB_TOP_VARIANT=plain`, `TB_TOP_PROFILE=0`.
 The figure after the change merges the baseline data of `telemetry8` and
 `vehicles8` with a run of the other 20 cases, because one coverage run of
 `telemetry8` takes over an hour here. The whole CI set was not run in one
-`coverage.sh` run, and `run_all.sh` with the profile-guided build was run only
-for the five new cases. `calibration`, `retask_short`, `gap_short` and the
+`coverage.sh` run. `calibration`, `retask_short`, `gap_short` and the
 full-length cases were not run on this tree, so the by-name figures of
 *Coverage 01* were not measured again. The four-state run
 (`tb/top/icarus_reset_check.sh`, case `reset_idle`) compiled the changed

@@ -17,7 +17,9 @@ module adc_lvds_model #(
     // bit on top
     parameter logic [12:0] TEST_MODE_ADDRESS = 13'h00D,
     parameter logic [12:0] PATTERN_I         = 13'h0A5A,
-    parameter logic [12:0] PATTERN_Q         = 13'h15A5
+    parameter logic [12:0] PATTERN_Q         = 13'h15A5,
+    // shortest SCLK high time, 8 clk_ctl cycles less margin
+    parameter real    SPI_HIGH_MIN_PS = 120000.0
 ) (
     output logic [11:0] adc_d_p,
     output logic [11:0] adc_d_n,
@@ -34,6 +36,7 @@ module adc_lvds_model #(
   real    settle_ps = real'(SETTLE_PS);
   real    insertion_ps = real'(DCO_INSERTION_PS);
   bit     spi_ignored = 1'b0;
+  integer spi_cuts_allowed = 0;
   bit     count_over_range = 1'b0;
   real    offset_ppm = 0.0;
   real    wander_ppm = 0.0;
@@ -52,6 +55,7 @@ module adc_lvds_model #(
   bit     exhausted = 1'b0;
   bit     test_mode = 1'b0;
   integer spi_frames = 0;
+  integer spi_cuts = 0;
   integer errors = 0;
 
   integer file = 0;
@@ -121,6 +125,18 @@ module adc_lvds_model #(
   always @(negedge spi_csn)
     spi_bits = 0;
 
+  // Fail a runt SCLK pulse, which a reset must not leave
+  realtime spi_rise = 0;
+
+  always @(negedge spi_sclk)
+    if (spi_rise > 0 && $realtime - spi_rise < SPI_HIGH_MIN_PS) begin
+      $display("%s: ERROR SCLK high for %0.0f ps at %0t ps", NAME, $realtime - spi_rise, $time);
+      errors = errors + 1;
+    end
+
+  always @(posedge spi_sclk)
+    spi_rise = $realtime;
+
   always @(posedge spi_sclk)
     if (!spi_csn) begin
       spi_shift = {spi_shift[22:0], spi_mosi};
@@ -136,6 +152,10 @@ module adc_lvds_model #(
         test_mode = spi_shift[7:0] != 8'd0;
         $display("%s: test pattern %s at %0t ps", NAME, test_mode ? "on" : "off", $time);
       end
+    end else if (spi_bits != 0 && spi_cuts < spi_cuts_allowed) begin
+      // Count a frame that a ctl reset ended, up to the number the case expects
+      spi_cuts = spi_cuts + 1;
+      $display("%s: serial frame cut after %0d bits at %0t ps, ignored", NAME, spi_bits, $time);
     end else if (spi_bits != 0) begin
       $display("%s: ERROR serial frame of %0d bits at %0t ps", NAME, spi_bits, $time);
       errors = errors + 1;

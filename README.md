@@ -80,8 +80,8 @@ section) that holds it, and every run record names the commit it was made on.
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (1,750 checks, tap writes in a training, over-range while held, the PPS tap and steady bit of every anchor, the unsteady window of each PPS load, PPS and data loads that run on through adc resets, one of them released inside a ctl reset and one in a DCO stop, and every valid sample against the model across adc resets, included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (17 scenarios, 1,582 checks, unsteady anchors refused, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md`, `runs/capture-03-pps-tap-steady.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification) and retask_short pass outside CI; the header time and flags of every packet type are compared with the model's time base; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `make top-short` |
-| Line coverage | not met: 87.0% of the RTL lines by the 17 CI cases of the top-level testbench, 88.5% with calibration and retask_short, against 90% (tree of e023aae); 469 of the 746 missed lines run only at elaboration (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-01-top-level.md` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification) and retask_short pass outside CI; the header time and flags of every packet type are compared with the model's time base, also after a ctl reset that follows an anchor (ctl_reset_anchor); calibration_reset, snapshot_pool_reset, adc_spi_reset and adc_tap_reset (a calibration abandoned by an adc reset, a snapshot resent from part 0 after a pool reset, a serial frame cut by a ctl reset, a tap write during the adc reset of its own request) pass in CI; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `runs/coverage-02-ctl-reset-and-cases.md`, `make top-short` |
+| Line coverage | not met: 88.6% of the RTL lines (6,372 of 7,189, every file counted) by the 22 CI cases of the top-level testbench, against 90% (tree of the merged coverage cases on 049a0cd); 469 of the 817 missed lines run only at elaboration, and without them the figure is 94.8% (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-02-ctl-reset-and-cases.md` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
 | Gate-level smoke test | met for one case: `netlist_register` passes on the netlist of `make netlist` in Verilator (12 passed, 0 failed) and fails on two planted netlist faults; outside CI, about 20 minutes (known issue 7) | `make netlist-smoke`, `runs/netlist-02-gate-smoke.md` |
@@ -242,13 +242,19 @@ closing lines, so any new failure in them still fails CI.
    design review R9 are not built: the model has no 10 MHz-loss flag in its
    record headers, and the loop update time is not visible at the pins. The design has no counter of
    missed loop updates; missed updates are found from the records.
-7. **Coverage and gate level.** Line coverage of the top-level CI set is
-   87.0% against 90%, and 88.5% with `calibration` and `retask_short`, which
-   run by name, on the tree of e023aae with the new cases
-   (`runs/coverage-01-top-level.md`). Of the 746 lines still
+7. **Coverage and gate level.** Line coverage of the 22 CI cases of the
+   top-level testbench is 88.6% against 90% (6,372 of 7,189 lines), counted
+   over every RTL file. The earlier figures (87.0%, 88.5% with
+   `calibration` and `retask_short`) left out the files with no missed
+   line and were about 1.2 points low; the same count gives 88.3% for the
+   17 cases before the five new ones. The two longest cases kept their
+   coverage data from the earlier run rather than a run on this tree
+   (`runs/coverage-02-ctl-reset-and-cases.md`). Of the 817 lines still
    missed, 469 lie in functions that run only at elaboration (the hand-off
    assembler and two LUT tables), which Verilator counts but no simulation
-   reaches. Without them the figure is 95.4%.
+   reaches, and without them the figure is 94.8%. Most of the rest are loss
+   of lock, narrow search, refusals and wide searches, which need longer
+   runs than CI holds, and the end of a calibration (42.8 ms).
    The gate-level smoke test (`make netlist-smoke`) passes on the netlist of
    `make netlist` in Verilator, but runs only the register case
    `netlist_register` (12 checks), with no timing, and takes about 20
@@ -267,7 +273,11 @@ closing lines, so any new failure in them still fails CI.
    between 15 and 65 ns, whose outcome depends on the phase, were not run
    (`runs/timebase-05-short-stop.md`). The anchor overrun flag travels in the
    anchor handshake word, so an overrun from before a ctl reset can show with
-   the first anchor after it.
+   the first anchor after it. Read from the RTL and not simulated:
+   `timebase.sv` gives an accepted edge within half a second of the latest
+   anchor that anchor's second whether the anchor was heard or synthetic,
+   where the specification keeps the second only after a synthetic anchor,
+   so an accepted PPS glitch would not step the second as specified.
 10. **Register request rate.** The register document allows one request
     outstanding at a time, because back-to-back requests keep a response
     always waiting ahead of telemetry until loop updates are missed. The
@@ -278,7 +288,7 @@ closing lines, so any new failure in them still fails CI.
     2,713 s on e277f42 and 2,447 s on 049a0cd (12 passed each time, with
     other simulations and place-and-route runs on the same machine),
     against the twenty-minute aim. The top-level
-    stage is the longest, now 17 cases side by side, with telemetry8
+    stage is the longest, now 22 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The
     CCU2C model makes the engine bench about 18% slower in Verilator
@@ -299,10 +309,11 @@ closing lines, so any new failure in them still fails CI.
     resets specification is kept by hand; no script compares it with the
     RTL. The top-level testbench's ADC model stops the run on the 6- or
     7-bit serial frame that a ctl reset leaves, which the specification
-    allows, so `register_map` leaves that out. After a ctl reset that follows
-    a PPS anchor the image's header times restart at second 0 while the
-    case checker keeps the old anchor; which of the two the specification
-    asks for was not worked out (`runs/coverage-01-top-level.md`).
+    allows, so `register_map` leaves that out; `adc_spi_reset` names the
+    cut frames that it expects instead. The case checker follows *Time
+    base*, section *Resets*, after a ctl reset that follows an anchor, but
+    the comparison of track records with the model does not, and no case
+    with tracks has such a reset (`runs/coverage-02-ctl-reset-and-cases.md`).
 14. **Ctl reset sequence in the unit benches.** Rows P1, P2 and P3 of
     *Review of the flip-flop reductions* in the design review are fixed. A
     requested ctl reset now starts as a clk_ctl register output, which the

@@ -71,7 +71,7 @@ Each data tap write reloads its line at tap 0 and steps it up, while the
 samples stay valid. A pair whose eye does not reach the taps below its new
 tap therefore gives wrong bits for up to 2.6 us after a write outside a
 training, also when the written value equals the tap in use. Write data taps
-in a training (*Tap writes during a training*) where that matters.
+in a training (see `Tap writes during a training`_) where that matters.
 
 PPS tap in use
 ~~~~~~~~~~~~~~

@@ -61,10 +61,11 @@ its inputs changes.
 ## Status
 
 Each row names the commit its figures come from. The whole-design synthesis
-figures are those of 049a0cd (the CI run on a clean clone), whose RTL is that
+figures are those of faed69f (the CI run on a clean clone), whose RTL is that
 of this page. The place-and-route figures are those of 505a2af, which lacks
-the scheduler's command parking (bc5df3d), the gap restart count (eaf2c7e)
-and the PPS steady bit (067820e), and takes 22 LUT4 positions more.
+the scheduler's command parking (bc5df3d), the gap restart count (eaf2c7e),
+the PPS steady bit (067820e) and the tap port outside the adc reset
+(ef2241c), and takes 25 LUT4 positions fewer.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -80,7 +81,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
 | Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (1,750 checks, tap writes in a training, over-range while held, the PPS tap and steady bit of every anchor, the unsteady window of each PPS load, PPS and data loads that run on through adc resets, one of them released inside a ctl reset and one in a DCO stop, and every valid sample against the model across adc resets, included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (17 scenarios, 1,582 checks, unsteady anchors refused, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md`, `runs/capture-03-pps-tap-steady.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
-| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes, and calibration (power sums and gains against the model) and retask_short pass outside CI; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification) and retask_short pass outside CI; the header time and flags of every packet type are compared with the model's time base, also after a ctl reset that follows an anchor (ctl_reset_anchor); calibration_reset, snapshot_pool_reset, adc_spi_reset and adc_tap_reset (a calibration abandoned by an adc reset, a snapshot resent from part 0 after a pool reset, a serial frame cut by a ctl reset, a tap write during the adc reset of its own request) pass in CI; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on commit 086a2b4, and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it) outside CI on this tree (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `runs/coverage-02-ctl-reset-and-cases.md`, `make top-short` |
+| Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification, 95 checks) and retask_short (194 checks) pass outside CI on 19d4d48, whose RTL is that of this page; the header time and flags of every packet type are compared with the model's time base, also after a ctl reset that follows an anchor (ctl_reset_anchor); calibration_reset, snapshot_pool_reset, adc_spi_reset and adc_tap_reset (a calibration abandoned by an adc reset, a snapshot resent from part 0 after a pool reset, a serial frame cut by a ctl reset, a tap write during the adc reset of its own request) pass in CI; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on 19d4d48 (1,602 checks, 209 measurement records), and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it, 367 checks) outside CI on 19d4d48 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `runs/coverage-02-ctl-reset-and-cases.md`, `make top-short` |
 | Line coverage | not met: 88.6% of the RTL lines (6,372 of 7,189, every file counted) by the 22 CI cases of the top-level testbench, against 90% (tree of the merged coverage cases on 049a0cd); 469 of the 817 missed lines run only at elaboration, and without them the figure is 94.8% (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-02-ctl-reset-and-cases.md` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
@@ -107,11 +108,12 @@ packing after the netlist step (`make pack`):
 | 505a2af | 28,663 | 16,979 | 531 | 65,807 (79%) | 58,519 | 207 | 113 | 66,915 (80%), scheduler and loop processor select copies, pool reset copies, gap restart from the counted samples |
 | e277f42 | 28,717 | 16,989 | 531 | 65,881 (79%) | 58,548 | 207 | 113 | 66,989 (80%), command parking, gap restart count since a release; floorplan check met |
 | 049a0cd | 28,615 | 16,992 | 531 | 65,785 (79%) | 58,587 | 207 | 113 | 66,892 (80%), PPS tap in use and steady bit in the anchor word; floorplan check met |
+| faed69f | 28,662 | 16,992 | 531 | 65,832 (79%) | 58,576 | 207 | 113 | 66,942 (80%), ctl reset started on a clk_ctl edge, tap port outside the adc reset with the sample hold; floorplan check met |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42 and 049a0cd from the CI runs on clean clones. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42, 049a0cd and faed69f from the CI runs on clean clones. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -154,8 +156,8 @@ closing lines, so any new failure in them still fails CI.
    specification requires (`runs/timebase-02-size.md`) and, since the gap
    restart counts samples, about 350 more out of context
    (`runs/gap-01-track-return.md`, `runs/gap-02-restart-faults.md`).
-   The whole design takes 65,785 LUT4 positions against about 50,700 LUTs
-   in the plan (synthesis of 049a0cd). The block RAM is nearly all used
+   The whole design takes 65,832 LUT4 positions against about 50,700 LUTs
+   in the plan (synthesis of faed69f). The block RAM is nearly all used
    (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
    cells to units by Yosys's generated cell names, which moves hundreds of
    positions between units; `scripts/lut_constructs.py` charges them by
@@ -204,9 +206,10 @@ closing lines, so any new failure in them still fails CI.
    so it does not search (`runs/model-narrow-search.md`). Out of context the
    fix costs 354 LUT4 positions in the time base (32 of them for the count
    since a release) and 245 in the scheduler.
-   `gap_short` and `narrow_retask` run by name outside CI. `narrow_retask`
-   matched the model on commit 086a2b4 (1,609 checks, 209 measurement
-   records) and was not run on this tree. The time base testbench holds
+   `gap_short` and `narrow_retask` run by name outside CI. On 19d4d48,
+   whose RTL is that of this page, `narrow_retask` matched the model (1,602
+   checks, 209 measurement records, 3,909 s on a shared machine) and
+   `gap_short` passed (367 checks). The time base testbench holds
    every reload to the true index within 36 samples, and its scenarios for
    rows G1 to G3 of the review of the gap restart pass (0, 0, -10 and +4,
    -5 and -11 samples), where before the fix `gap_window_end` restarted
@@ -285,9 +288,10 @@ closing lines, so any new failure in them still fails CI.
     times and not run.
 11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
     (all 12 stages passed), 2,640 s on 486961a, 2,671 s on eaf2c7e,
-    2,713 s on e277f42 and 2,447 s on 049a0cd (12 passed each time, with
-    other simulations and place-and-route runs on the same machine),
-    against the twenty-minute aim. The top-level
+    2,713 s on e277f42, 2,447 s on 049a0cd, 2,454 s on df90ba0 and
+    2,590 s on faed69f (12 passed each time, with other simulations and
+    place-and-route runs on the same machine), against the twenty-minute
+    aim. The top-level
     stage is the longest, now 22 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The

@@ -207,3 +207,9 @@ unchanged), both misses were fixed and the capture bench was run again with
   0.080 us after the ctl reset ended).
 
 The known-misses line of the capture bench was removed.
+
+## Later
+
+The tap replay after an adc reset that these runs test was removed in
+ef2241c: the tap port and the delay-line stepper take no adc reset, and the
+bench was brought to that rule (*Capture 05*, `runs/capture-05-tap-port-reset.md`).

@@ -154,3 +154,9 @@ through the tap port, and the word checks catch it instead.
   The sample check of the bench runs only in the 2,000 ctl cycles after the
   start-up training, and `written` checks only the delay lines after its adc
   reset, so the gap was not visible before.
+
+## Later
+
+The tap replay after an adc reset that these runs test was removed in
+ef2241c: the tap port and the delay-line stepper take no adc reset, and the
+bench was brought to that rule (*Capture 05*, `runs/capture-05-tap-port-reset.md`).

@@ -26,19 +26,15 @@ RENAMED = {"CCU2C", "LUT4"}
 SIMULATED = {"CCU2C", "LUT4", "TRELLIS_FF", "PFUMX", "L6MUX21", "$scopeinfo"}
 
 
-def extract(path, top, new_name, ports_only=False):
-    with open(path) as handle:
-        design = json.load(handle)
-    module = design.get("modules", {}).get(top)
-    if module is None:
-        sys.exit(f"equiv: module {top} not found in {path}")
+def connect_dangling_outputs(module):
+    """Give every unconnected cell output a net of its own, and count them"""
     next_bit = 1 + max((bit for cell in module["cells"].values() for bits in cell["connections"].values()
                         for bit in bits if isinstance(bit, int)), default=1)
     dangling = 0
-    for cell in module["cells"].values():
+    for name, cell in module["cells"].items():
         directions = cell.get("port_directions")
         if directions is None:
-            sys.exit(f"equiv: a cell of type {cell['type']} in {path} has no port directions")
+            raise ValueError(f"cell {name} of type {cell['type']} has no port directions")
         for port, bits in cell["connections"].items():
             if directions.get(port) != "output":
                 continue
@@ -48,6 +44,19 @@ def extract(path, top, new_name, ports_only=False):
                     module["netnames"][f"$dangling{next_bit}"] = {"hide_name": 1, "bits": [next_bit]}
                     next_bit += 1
                     dangling += 1
+    return dangling
+
+
+def extract(path, top, new_name, ports_only=False):
+    with open(path) as handle:
+        design = json.load(handle)
+    module = design.get("modules", {}).get(top)
+    if module is None:
+        sys.exit(f"equiv: module {top} not found in {path}")
+    try:
+        dangling = connect_dangling_outputs(module)
+    except ValueError as error:
+        sys.exit(f"equiv: {error} in {path}")
 
     # Model a global buffer that is always enabled as the buffer it is
     for cell in module["cells"].values():

@@ -2,6 +2,10 @@
 
 import json
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from netlist_equiv import connect_dangling_outputs  # noqa: E402
 
 # The local constant drivers of the netlist step share their names with the
 # nets that they drive. nextpnr accepts that, but read_json stops on it, so
@@ -50,22 +54,11 @@ def main() -> int:
         pads += 1
 
     # Give every unconnected output a dangling net
-    next_bit = 1 + max((bit for cell in cells.values() for bits in cell["connections"].values()
-                        for bit in bits if isinstance(bit, int)), default=1)
-    dangling = 0
-    for name, cell in cells.items():
-        directions = cell.get("port_directions")
-        if directions is None:
-            print(f"netlist_for_simulation: cell {name} has no port directions")
-            return 1
-        for port, bits in cell["connections"].items():
-            if directions.get(port) != "output":
-                continue
-            for index, bit in enumerate(bits):
-                if isinstance(bit, str):
-                    bits[index] = next_bit
-                    next_bit += 1
-                    dangling += 1
+    try:
+        dangling = connect_dangling_outputs(module)
+    except ValueError as error:
+        print(f"netlist_for_simulation: {error}")
+        return 1
 
     with open(sys.argv[3], "w") as handle:
         json.dump(design, handle)

@@ -868,9 +868,8 @@ module tb_capture;
   real    release_at [$];
   longint release_cycle [$];
   longint reset_cycle [$];
-  // adc release that falls inside a ctl reset, and the end of that ctl reset
-  int     release_in_ctl_reset = -1;
-  real    ctl_release_at;
+  // end of the ctl reset that each release inside one falls in
+  real    ctl_release_of [int];
 
   initial
     foreach (asked[pair])
@@ -966,6 +965,28 @@ module tb_capture;
     release_cycle.push_back(adc_cycle);
     if (aim_edges)
       aim_pps(adc_cycle + 40 + longint'(release_at.size() % 20), int'(capture.pps_tap_in_use));
+  endtask
+
+  // Release an adc reset inside a ctl reset
+  // The ctl reset starts ctl_before cycles into the adc reset and ends 8
+  // cycles after the release, and the release is counted from that end.
+  task automatic adc_reset_in_ctl_reset(input int ctl_before);
+    @(posedge adc_dco_p);
+    #100;
+    rst_adc = 1'b1;
+    reset_cycle.push_back(adc_cycle);
+    repeat (ctl_before) @(posedge clk_ctl);
+    rst_ctl = 1'b1;
+    repeat (3) @(posedge clk_ctl);
+    @(posedge adc_dco_p);
+    #100;
+    rst_adc = 1'b0;
+    release_at.push_back($realtime);
+    release_cycle.push_back(adc_cycle);
+    aim_pps(adc_cycle + 45, int'(capture.pps_tap_in_use));
+    repeat (8) @(posedge clk_ctl);
+    rst_ctl = 1'b0;
+    ctl_release_of[release_at.size() - 1] = $realtime;
   endtask
 
   // Judge every anchor against the loads
@@ -1211,7 +1232,7 @@ module tb_capture;
     quiet_count = 0;
     quiet_steady = 0;
     for (int r = 0; r < release_at.size(); r++) begin
-      from = r == release_in_ctl_reset ? ctl_release_at : release_at[r];
+      from = ctl_release_of.exists(r) ? ctl_release_of[r] : release_at[r];
       met = -1;
       for (int k = 0; k < load_start.size(); k++)
         if (load_start[k] <= release_cycle[r] && (load_end[k] < 0 || load_end[k] >= reset_cycle[r]))
@@ -1672,23 +1693,7 @@ module tb_capture;
       #(300000);
       $display("capture test: adc reset with pair 3 at tap %0d on its way to %0d, released during a ctl reset",
                delay_taps[3], value);
-      @(posedge adc_dco_p);
-      #100;
-      rst_adc = 1'b1;
-      reset_cycle.push_back(adc_cycle);
-      repeat (20) @(posedge clk_ctl);
-      rst_ctl = 1'b1;
-      repeat (3) @(posedge clk_ctl);
-      @(posedge adc_dco_p);
-      #100;
-      rst_adc = 1'b0;
-      release_at.push_back($realtime);
-      release_cycle.push_back(adc_cycle);
-      aim_pps(adc_cycle + 45, int'(capture.pps_tap_in_use));
-      repeat (8) @(posedge clk_ctl);
-      rst_ctl = 1'b0;
-      release_in_ctl_reset = release_at.size() - 1;
-      ctl_release_at       = $realtime;
+      adc_reset_in_ctl_reset(20);
       wait_taps_idle(20.0);
       repeat (400) @(posedge clk_ctl);
       for (int pair = 0; pair < PAIRS; pair++)
@@ -1704,21 +1709,7 @@ module tb_capture;
       #(pps_uniform(0.3e6, 1.5e6));
       $display("capture test: adc reset with the PPS line at tap %0d on its way to 127, released during a ctl reset",
                capture.lane[PPS_LANE].delay.taps);
-      @(posedge adc_dco_p);
-      #100;
-      rst_adc = 1'b1;
-      reset_cycle.push_back(adc_cycle);
-      repeat (10) @(posedge clk_ctl);
-      rst_ctl = 1'b1;
-      repeat (3) @(posedge clk_ctl);
-      @(posedge adc_dco_p);
-      #100;
-      rst_adc = 1'b0;
-      release_at.push_back($realtime);
-      release_cycle.push_back(adc_cycle);
-      aim_pps(adc_cycle + 45, int'(capture.pps_tap_in_use));
-      repeat (8) @(posedge clk_ctl);
-      rst_ctl = 1'b0;
+      adc_reset_in_ctl_reset(10);
       wait_taps_idle(20.0);
       check(taps_sent > 0 && unasked_taps == 0,
             $sformatf("%0d taps sent across %0d adc resets, %0d with no write waiting", taps_sent, release_at.size(),

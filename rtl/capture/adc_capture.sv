@@ -160,36 +160,34 @@ module adc_capture #(
   end
 
   always_ff @(posedge adc_clk)
-    begin
-      case (tap_state)
-        TAP_IDLE:
-          if (tap_pending && tap_accept) begin
-            tap_state     <= TAP_LOAD;
-            tap_target    <= tap_pair_adc;
-            tap_steps     <= {1'b0, tap_value_adc};
-            tap_load_wait <= 1'b1;
-          end
+    case (tap_state)
+      TAP_IDLE:
+        if (tap_pending && tap_accept) begin
+          tap_state     <= TAP_LOAD;
+          tap_target    <= tap_pair_adc;
+          tap_steps     <= {1'b0, tap_value_adc};
+          tap_load_wait <= 1'b1;
+        end
 
-        TAP_LOAD:
-          if (tap_load_wait)
-            tap_load_wait <= 1'b0;
-          else
-            tap_state <= TAP_STEP;
+      TAP_LOAD:
+        if (tap_load_wait)
+          tap_load_wait <= 1'b0;
+        else
+          tap_state <= TAP_STEP;
 
-        TAP_STEP:
-          if (tap_move_high) begin
-            tap_move_high <= 1'b0;
-            tap_steps     <= tap_steps - 1'b1;
-          end else if (tap_steps == 0) begin
-            tap_state <= TAP_IDLE;
-          end else begin
-            tap_move_high <= 1'b1;
-          end
-
-        default:
+      TAP_STEP:
+        if (tap_move_high) begin
+          tap_move_high <= 1'b0;
+          tap_steps     <= tap_steps - 1'b1;
+        end else if (tap_steps == 0) begin
           tap_state <= TAP_IDLE;
-      endcase
-    end
+        end else begin
+          tap_move_high <= 1'b1;
+        end
+
+      default:
+        tap_state <= TAP_IDLE;
+    endcase
 
   // Track the tap of the PPS delay line
   // A load of the PPS pair reloads the line at tap 0 and steps it up, so the

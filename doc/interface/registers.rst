@@ -215,9 +215,10 @@ and again on every write of ``deskew_start``. *ADC capture and deskew*
 gives the sequence, the choice of tap and the failure rule. The samples are
 held for about 75 us while it runs, and a write to ``adc_spi`` in that time
 is dropped. An ``adc_tap`` write sets the tap of its pair until the next
-training. Outside a training the samples of that pair can carry wrong bits
-for up to 2.6 us after the write, while its delay line is stepped up from
-tap 0 (*ADC capture and deskew*, section *Tap writes*). A write made while a training runs is applied after its sweep and
+training. Outside a training the delay line is stepped from its tap to the
+written one while the samples flow, so a write whose old and new taps both
+lie in the pair's eye gives no wrong sample (*ADC capture and deskew*,
+section *Tap writes*). A write made while a training runs is applied after its sweep and
 replaces the tap that this training found. The register reads back what you
 wrote, while ``deskew_pair`` shows the tap in use.
 
@@ -244,7 +245,9 @@ Bits   ``deskew_pair_N``
 =====  ======================================================================
 
 The deskew registers and the taps in use keep their values across a clk_ctl
-reset, because the delay lines keep their taps. A training cut short by a
+reset, because the delay lines keep their taps. A tap write that the reset
+meets before it has left for its delay line is dropped, and ``deskew_pair``
+keeps the tap of that line. A training cut short by a
 reset starts again, and bit 0 of ``deskew_status`` stays set until one ends.
 After configuration and before the first training every pair shows bit 26.
 

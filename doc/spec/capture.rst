@@ -55,8 +55,8 @@ sent, so writes to several pairs on consecutive cycles (one request with
 several writes) all reach their delay lines, and a second write to a pair
 that is still waiting replaces the first.
 
-The tap port and the stepper of the delay lines take no adc reset, only a
-ctl reset. A write made during an adc reset is sent and stepped in as at any
+The tap port and the stepper of the delay lines take no reset after
+configuration. A write made during an adc reset is sent and stepped in as at any
 other time, and a load that an adc reset interrupts runs on to its tap
 (during an ADC clock gap it waits for the clock). No tap is written again
 after an adc reset, so a line that is at its tap stays there. After an adc
@@ -67,11 +67,14 @@ not keep the hold. The hold lasts at most two loads of tap 127 (5.1 us) and
 the wait for that index (1.3 us), 6.4 us from the release, and each data tap
 write that arrives during it extends it by its load.
 
-Each data tap write reloads its line at tap 0 and steps it up, while the
-samples stay valid. A pair whose eye does not reach the taps below its new
-tap therefore gives wrong bits for up to 2.6 us after a write outside a
-training, also when the written value equals the tap in use. Write data taps
-in a training (see `Tap writes during a training`_) where that matters.
+The stepper keeps the tap of each data line, counted from every reload and
+step that the line receives (tap writes, the sweep and the reloads of step
+4). A data tap write steps its line from that tap to the written one, down
+or up, one tap every two ADC cycles and without a reload, while the samples
+stay valid. The line passes only the taps between the two, so a write whose
+old and new taps both lie in the pair's eye gives no wrong sample, and a
+write of the tap in use does not move the line. A step takes 20 ns, so a
+write from one end of the range to the other takes 2.54 us.
 
 PPS tap in use
 ~~~~~~~~~~~~~~
@@ -208,8 +211,10 @@ hold state (``holding_sync``)          adc_clk   clk_ctl   Two flops
 delay tap (``tap_crossing``)           clk_ctl   adc_clk   Handshake
 =====================================  ========  ========  =========
 
-Each crossing is reset as one unit like every ``handshake_cdc``, the tap
-port by a ctl reset alone and the others by a ctl or an adc reset. The
+Each crossing is reset as one unit like every ``handshake_cdc``. The tap
+port is reset only at configuration, so a tap that ``adc_control`` has sent
+reaches its line across any reset, and the others are reset by a ctl or an
+adc reset. The
 hold in step 1 reaches the capture unit before the pattern, because the
 serial frame that follows it takes 6.1 us and the handshake at most a few
 cycles of each clock. That is an ordering argument and not a timed path,

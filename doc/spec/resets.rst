@@ -313,7 +313,7 @@ what each reset alone does everywhere else.
      - They run on, and the index is not reloaded. A hold or reload that the
        reset meets runs on, and the capture unit gets the ``index_load`` of
        its release. Their ctl-side crossings
-       are reset as one unit. The gain table keeps its words and the
+       are reset as one unit, except the tap port, which is not reset. The gain table keeps its words and the
        requantizer keeps the bank in use. A gain copy in progress is dropped
        and sent again from slot 0 after the release.
    * - Status counters
@@ -388,8 +388,11 @@ Requests across a reset
        invalid after the release until every data load has ended, and PPS
        anchors stay unsteady until the PPS load has ended.
    * - Tap write in the handshake, ctl reset
-     - Lost if the capture unit has not taken it. ``adc_control`` already
-       counts it as the tap in use.
+     - Kept. The tap port is reset only at configuration, so every word
+       that it has taken reaches its line, and ``adc_control`` counts a word
+       as the tap in use when the port takes it, in the reset too. Writes
+       that still wait in ``adc_control`` are dropped, and their pairs keep
+       the taps of their lines in ``deskew_pair``.
    * - Gain copy in the handshake (``chan.scale.gain_crossing``), adc or
        ctl reset
      - The word in flight and the rest of the copy are lost. The adc side

@@ -51,10 +51,11 @@ fi
 # training on request after tap writes, a training cut by resets, and tap
 # writes during a training, a pair without an eye, tap writes to two pairs
 # on consecutive cycles, PPS anchors at settled taps, across PPS tap
-# writes and across adc resets, and the samples across adc resets and tap
-# writes with the spread eyes and with those of the I/O budget
+# writes and across adc resets, the samples across adc resets and tap
+# writes with the spread eyes and with those of the I/O budget, tap writes
+# inside the eye, and tap writes to every pair cut by ctl resets
 scenarios=("spread" "narrow" "random 1" "random 2" "random 3" "stuck" "no_pattern" "request" "interrupted" "written" "no_eye" "tap_pairs"
-           "pps_path" "pps_steady" "pps_reset" "resume" "resume_late")
+           "pps_path" "pps_steady" "pps_reset" "resume" "resume_late" "tap_in_eye" "tap_ctl_reset")
 
 # Run only the scenarios named on the command line (tap_pairs, "random 4")
 [ ${#named[@]} -eq 0 ] || scenarios=("${named[@]}")

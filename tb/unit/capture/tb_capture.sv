@@ -220,6 +220,73 @@ module tb_capture;
     assign delay_taps[pair] = capture.lane[pair].delay.taps;
   end
 
+  // Count the reloads and steps of every data line
+  logic [PAIRS-1:0] line_loadn;
+  logic [PAIRS-1:0] line_move;
+  int               line_reloads [PAIRS];
+  int               line_steps [PAIRS];
+  int               line_lowest [PAIRS];
+  int               line_highest [PAIRS];
+  longint           invalid_cycles = 0;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : line_probe
+    assign line_loadn[pair] = capture.lane[pair].delay.LOADN;
+    assign line_move[pair] = capture.lane[pair].delay.MOVE;
+
+    initial begin
+      line_reloads[pair] = 0;
+      line_steps[pair] = 0;
+    end
+
+    always @(negedge line_loadn[pair])
+      line_reloads[pair] = line_reloads[pair] + 1;
+
+    always @(posedge line_move[pair])
+      line_steps[pair] = line_steps[pair] + 1;
+  end
+
+  // Start the counts and ranges from the present taps
+  task automatic mark_lines();
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      line_reloads[pair] = 0;
+      line_steps[pair] = 0;
+      line_lowest[pair] = delay_taps[pair];
+      line_highest[pair] = delay_taps[pair];
+    end
+    invalid_cycles = 0;
+  endtask
+
+  // List the tap of every line
+  function automatic string line_list();
+    string text;
+    text = "";
+    for (int pair = 0; pair < PAIRS; pair++)
+      text = {text, $sformatf(" %0d", delay_taps[pair])};
+    return text;
+  endfunction
+
+  // Note the tap range of every line and the cycles without a valid sample
+  task automatic watch_lines();
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (delay_taps[pair] < line_lowest[pair])
+        line_lowest[pair] = delay_taps[pair];
+      if (delay_taps[pair] > line_highest[pair])
+        line_highest[pair] = delay_taps[pair];
+    end
+    if (!rst_adc && !sample_valid)
+      invalid_cycles = invalid_cycles + 1;
+  endtask
+
+  // Wait for the first reload or step of a data line
+  task automatic wait_line_moving(input string name, input int pair, input real limit_us);
+    real started;
+    started = $realtime;
+    while (line_loadn[pair] && !line_move[pair] && $realtime - started < limit_us * 1.0e6)
+      @(posedge adc_dco_p);
+    check(!line_loadn[pair] || line_move[pair],
+          $sformatf("%s: pair %0d line moved within %0.1f us of %0.3f us", name, pair, limit_us, started / 1.0e6));
+  endtask
+
   // Checks
   integer passed = 0;
   integer failed = 0;
@@ -675,7 +742,7 @@ module tb_capture;
              window_wrong, window_first_wrong < 0.0 ? -1.0 : (window_first_wrong - after) / 1.0e6,
              window_last_wrong < 0.0 ? -1.0 : (window_last_wrong - after) / 1.0e6, pairs_text);
     for (int pair = 0; pair < PAIRS; pair++)
-      if (pair_load_at[pair] >= 0.0 || pair_wrong[pair] > 0)
+      if (pair_load_at[pair] >= 0.0 || pair_set_at[pair] >= 0.0 || pair_wrong[pair] > 0)
         $display("capture test: %s %s: pair %2d eye from tap %3d, tap %3d, reloaded %0.3f us and at its tap %0.3f us after the start, %0d wrong samples from %0.3f to %0.3f us",
                  name, what, pair, expected_low(insertion_ps, adc.skew[pair]), int'(deskew_pair[pair][22:16]),
                  pair_load_at[pair] < 0.0 ? -1.0 : (pair_load_at[pair] - after) / 1.0e6,
@@ -700,7 +767,6 @@ module tb_capture;
   // cycles.
   localparam real RESUME_HOLD_PS = 6.4e6;
   localparam real RESTART_WAIT_PS = 1.32e6;
-  localparam real WRITE_WRONG_PS = 2.6e6;
 
   task automatic check_resume(input string name, input string what, input bit held);
     real loads_end;
@@ -737,22 +803,36 @@ module tb_capture;
     end
   endtask
 
-  // Require the wrong samples of a tap write outside a training on its own
-  // pair, and within 2.6 us of the write
-  task automatic check_write(input string name, input string what, input int pair);
-    longint others;
+  // Require a data tap write outside a training whose old and new taps lie
+  // in the eye to leave every valid sample right and every sample valid, and
+  // to step its line straight between the two taps with no reload
+  task automatic check_write_in_eye(input string name, input string what, input real insertion_ps,
+                                    input real settle_ps, input int pair, input int old_tap, input int new_tap);
+    int lowest;
+    int highest;
+    int others;
+    lowest = old_tap < new_tap ? old_tap : new_tap;
+    highest = old_tap < new_tap ? new_tap : old_tap;
     others = 0;
     for (int other = 0; other < PAIRS; other++)
       if (other != pair)
-        others = others + pair_wrong[other];
-    $display("capture test: %s %s: %0d of %0d valid samples wrong on pair %0d, the last %0.3f us after the write, %0d on other pairs",
-             name, what, pair_wrong[pair], window_valid, pair, pair_last_wrong[pair] < 0.0 ? -1.0
-             : (pair_last_wrong[pair] - window_release) / 1.0e6, others);
-    check(others == 0 && window_valid > 0,
-          $sformatf("%s %s: %0d wrong samples on pairs other than %0d", name, what, others, pair));
-    check(pair_last_wrong[pair] < 0.0 || pair_last_wrong[pair] - window_release <= WRITE_WRONG_PS,
-          $sformatf("%s %s: pair %0d wrong until %0.3f us after the write, specified up to %0.3f us", name, what,
-                    pair, (pair_last_wrong[pair] - window_release) / 1.0e6, WRITE_WRONG_PS / 1.0e6));
+        others = others + line_reloads[other] + line_steps[other];
+    close_window(name, what, insertion_ps, settle_ps);
+    $display("capture test: %s %s: pair %0d line %0d reloads, %0d steps, taps %0d to %0d, now at %0d, register %0d, %0d cycles without a valid sample",
+             name, what, pair, line_reloads[pair], line_steps[pair], line_lowest[pair], line_highest[pair],
+             delay_taps[pair], deskew_pair[pair][22:16], invalid_cycles);
+    check(invalid_cycles == 0,
+          $sformatf("%s %s: %0d cycles without a valid sample", name, what, invalid_cycles));
+    check(line_reloads[pair] == 0 && line_steps[pair] == distance(old_tap, new_tap),
+          $sformatf("%s %s: pair %0d line had %0d reloads and %0d steps, expected none and %0d", name, what, pair,
+                    line_reloads[pair], line_steps[pair], distance(old_tap, new_tap)));
+    check(line_lowest[pair] >= lowest && line_highest[pair] <= highest,
+          $sformatf("%s %s: pair %0d line passed taps %0d to %0d, allowed %0d to %0d", name, what, pair,
+                    line_lowest[pair], line_highest[pair], lowest, highest));
+    check(delay_taps[pair] == new_tap && int'(deskew_pair[pair][22:16]) == new_tap,
+          $sformatf("%s %s: pair %0d delay line at %0d, register %0d, written %0d", name, what, pair,
+                    delay_taps[pair], deskew_pair[pair][22:16], new_tap));
+    check(others == 0, $sformatf("%s %s: %0d reloads and steps on other lines", name, what, others));
   endtask
 
   always @(posedge adc_dco_p) begin
@@ -762,6 +842,7 @@ module tb_capture;
     #1;
     watch_pps_line();
     watch_words();
+    watch_lines();
   end
 
   // Drive the PPS input
@@ -864,6 +945,8 @@ module tb_capture;
   // reset. A ctl reset loses the words that the capture unit has not taken.
   bit     asked [14];
   int     taps_sent = 0;
+  int     data_words = 0;
+  logic [PAIRS-1:0] word_taken = '0;
   int     unasked_taps = 0;
   real    release_at [$];
   longint release_cycle [$];
@@ -882,6 +965,10 @@ module tb_capture;
       taps_sent = taps_sent + 1;
       if (tap_pair == 4'(PPS_LANE))
         port_targets.push_back(int'(tap_value));
+      else if (tap_pair < 4'(PAIRS)) begin
+        data_words = data_words + 1;
+        word_taken[tap_pair] = 1'b1;
+      end
       if (!asked[tap_pair] && control.deskew_step == control.DESKEW_IDLE) begin
         unasked_taps = unasked_taps + 1;
         if (unasked_taps <= 5)
@@ -987,6 +1074,16 @@ module tb_capture;
     repeat (8) @(posedge clk_ctl);
     rst_ctl = 1'b0;
     ctl_release_of[release_at.size() - 1] = $realtime;
+  endtask
+
+  // Reset the ctl domain for ten cycles from just after a clk_ctl edge, as
+  // a reset request does
+  task automatic ctl_reset_pulse();
+    #100;
+    rst_ctl = 1'b1;
+    repeat (10) @(posedge clk_ctl);
+    #100;
+    rst_ctl = 1'b0;
   endtask
 
   // Judge every anchor against the loads
@@ -1315,6 +1412,24 @@ module tb_capture;
   int second_pair;
   int gap_tap;
   real clock_back;
+  int eye_value;
+  int eye_pairs [3] = '{8, 2, 11};
+  int eye_steps [5];
+  int old_tap;
+  int cut_counts [4] = '{1, 2, 3, 5};
+  int cut_delays [6] = '{0, 1, 2, 3, 5, 40};
+  int trained_taps [PAIRS];
+  int old_taps [PAIRS];
+  int cut_values [PAIRS];
+  int words_at_reset;
+  int flying_at_reset;
+  int flying_trials;
+  int crowded_trials;
+  real cut_started;
+  string wrong_register;
+  string wrong_line;
+  string wrong_range;
+  string word_state;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
@@ -1345,6 +1460,23 @@ module tb_capture;
         settle = 1100.0;
         for (int pair = 0; pair < PAIRS; pair++)
           adc.set_skew(pair, -350.0 + 700.0 * real'((pair * 5) % PAIRS) / real'(PAIRS - 1));
+      end
+      // Start the eyes of pairs 8, 2 and 11 at tap 41 and end them past tap
+      // 127, so that each is trained to tap 119
+      "tap_in_eye": begin
+        insertion = 2110.0;
+        settle = 1100.0;
+        for (int pair = 0; pair < PAIRS; pair++)
+          adc.set_skew(pair, -1400.0 + 2800.0 * real'((pair * 5) % PAIRS) / real'(PAIRS - 1));
+        foreach (eye_pairs[k])
+          adc.set_skew(eye_pairs[k], -1400.0);
+      end
+      // End every eye at tap 99, so that every pair is trained to tap 21
+      "tap_ctl_reset": begin
+        insertion = 1650.0;
+        settle = 1100.0;
+        for (int pair = 0; pair < PAIRS; pair++)
+          adc.set_skew(pair, 562.0);
       end
       "random": begin
         insertion = 1650.0;
@@ -1725,11 +1857,151 @@ module tb_capture;
       report_releases(scenario);
     end
 
+    // Write taps inside the eye outside a training, the tap in use first
+    // Every write must leave each valid sample right, and every write but
+    // the first steps its line straight to the written tap, down or up.
+    if (scenario == "tap_in_eye") begin
+      word_checks = 1'b1;
+      open_window($realtime);
+      repeat (2000) @(posedge clk_ctl);
+      close_window(scenario, "at the trained taps", insertion, settle);
+      check(window_valid > 3000, $sformatf("%s: %0d valid samples at the trained taps", scenario, window_valid));
+
+      foreach (eye_pairs[k]) begin
+        cut_pair = eye_pairs[k];
+        eye_value = expected_low(insertion, adc.skew[cut_pair]);
+        check(eye_value == 41 && expected_high(insertion, adc.skew[cut_pair], settle) == LAST_TAP,
+              $sformatf("%s: pair %0d eye from tap %0d to %0d, expected 41 to 127", scenario, cut_pair, eye_value,
+                        expected_high(insertion, adc.skew[cut_pair], settle)));
+        eye_steps[0] = int'(deskew_pair[cut_pair][22:16]);
+        eye_steps[1] = 71;
+        eye_steps[2] = LAST_TAP;
+        eye_steps[3] = eye_value + 4;
+        eye_steps[4] = eye_steps[0];
+        foreach (eye_steps[step]) begin
+          old_tap = delay_taps[cut_pair];
+          $display("capture test: %s pair %0d tap %0d written with the line at %0d, %0.1f us", scenario, cut_pair,
+                   eye_steps[step], old_tap, $realtime / 1.0e6);
+          open_window($realtime);
+          mark_lines();
+          write_tap(cut_pair, eye_steps[step]);
+          wait_taps_idle(20.0);
+          repeat (400) @(posedge clk_ctl);
+          check_write_in_eye(scenario, $sformatf("pair %0d from tap %0d to %0d", cut_pair, old_tap, eye_steps[step]),
+                             insertion, settle, cut_pair, old_tap, eye_steps[step]);
+        end
+      end
+      word_checks = 1'b0;
+    end
+
+    // Cut tap writes to every data pair with a ctl reset
+    // The twelve taps are written on consecutive ctl cycles, as one register
+    // request does, and the reset starts 0 to 40 cycles after the first,
+    // second, third or fifth word has left adc_control. Each word that the tap port took must
+    // reach its line, the others must be dropped, and every deskew_pair must
+    // show the tap of its line.
+    if (scenario == "tap_ctl_reset") begin
+      for (int pair = 0; pair < PAIRS; pair++)
+        trained_taps[pair] = int'(deskew_pair[pair][22:16]);
+      flying_trials = 0;
+      crowded_trials = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        // Return every pair to its trained tap
+        for (int pair = 0; pair < PAIRS; pair++)
+          if (delay_taps[pair] != trained_taps[pair] || int'(deskew_pair[pair][22:16]) != trained_taps[pair])
+            write_tap(pair, trained_taps[pair]);
+        wait_taps_idle(60.0);
+        repeat (20) @(posedge clk_ctl);
+        wrong_line = "";
+        for (int pair = 0; pair < PAIRS; pair++)
+          if (delay_taps[pair] != trained_taps[pair] || int'(deskew_pair[pair][22:16]) != trained_taps[pair])
+            wrong_line = {wrong_line, $sformatf(" %0d", pair)};
+        check(wrong_line == "", $sformatf("%s trial %0d: pairs at their trained taps before the writes, except%s",
+                                          scenario, trial, wrong_line));
+
+        // Write every data tap on consecutive cycles
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          old_taps[pair] = delay_taps[pair];
+          cut_values[pair] = pair < PAIRS - 1 ? 110 + (pair * 7 + trial) % 18 : old_taps[pair];
+        end
+        mark_lines();
+        data_words = 0;
+        word_taken = '0;
+        @(posedge clk_ctl);
+        for (int pair = 0; pair < PAIRS - 1; pair++) begin
+          adc_tap[pair] <= 7'(cut_values[pair]);
+          adc_tap_write <= 1'b1;
+          adc_tap_index <= 4'(pair);
+          @(posedge clk_ctl);
+        end
+        adc_tap_write <= 1'b0;
+
+        // Reset once the chosen word has left
+        cut_started = $realtime;
+        while (data_words < cut_counts[trial % 4] && $realtime - cut_started < 40.0e6) begin
+          @(posedge clk_ctl);
+          #1;
+        end
+        check(data_words >= cut_counts[trial % 4],
+              $sformatf("%s trial %0d: %0d words left adc_control, waited for %0d", scenario, trial, data_words,
+                        cut_counts[trial % 4]));
+        repeat (cut_delays[trial / 4]) @(posedge clk_ctl);
+        words_at_reset = data_words;
+        flying_at_reset = 0;
+        for (int pair = 0; pair < PAIRS; pair++)
+          if (word_taken[pair] && delay_taps[pair] != cut_values[pair])
+            flying_at_reset = flying_at_reset + 1;
+        if (flying_at_reset > 0)
+          flying_trials = flying_trials + 1;
+        if (flying_at_reset > 1)
+          crowded_trials = crowded_trials + 1;
+        ctl_reset_pulse();
+        repeat (1250) @(posedge clk_ctl);
+        wait_taps_idle(20.0);
+
+        // Compare each register with its line
+        wrong_register = "";
+        wrong_line = "";
+        wrong_range = "";
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          if (int'(deskew_pair[pair][22:16]) != delay_taps[pair])
+            wrong_register = {wrong_register, $sformatf(" %0d (register %0d, line %0d)", pair,
+                                                        deskew_pair[pair][22:16], delay_taps[pair])};
+          if (word_taken[pair])
+            word_state = "taken";
+          else
+            word_state = "dropped";
+          if (delay_taps[pair] != (word_taken[pair] ? cut_values[pair] : old_taps[pair]))
+            wrong_line = {wrong_line, $sformatf(" %0d (line %0d, old %0d, written %0d, word %s)", pair,
+                                                delay_taps[pair], old_taps[pair], cut_values[pair], word_state)};
+          if ((delay_taps[pair] != old_taps[pair] && delay_taps[pair] != cut_values[pair])
+              || line_lowest[pair] < (old_taps[pair] < cut_values[pair] ? old_taps[pair] : cut_values[pair])
+              || line_highest[pair] > (old_taps[pair] < cut_values[pair] ? cut_values[pair] : old_taps[pair]))
+            wrong_range = {wrong_range, $sformatf(" %0d (line %0d, taps %0d to %0d, old %0d, written %0d)", pair,
+                                                  delay_taps[pair], line_lowest[pair], line_highest[pair],
+                                                  old_taps[pair], cut_values[pair])};
+        end
+        $display("capture test: %s trial %0d: reset %0d ctl cycles after word %0d left, %0d words out and %0d of them short of their taps at the reset, %0d taken in all, lines at%s",
+                 scenario, trial, cut_delays[trial / 4], cut_counts[trial % 4], words_at_reset, flying_at_reset,
+                 data_words, line_list());
+        check(wrong_register == "", $sformatf("%s trial %0d: deskew_pair differs from the line on pairs%s", scenario,
+                                              trial, wrong_register));
+        check(wrong_line == "", $sformatf("%s trial %0d: line not at the tap of its taken word or its old tap on pairs%s",
+                                          scenario, trial, wrong_line));
+        check(wrong_range == "", $sformatf("%s trial %0d: line outside its old and written taps on pairs%s", scenario,
+                                           trial, wrong_range));
+      end
+      check(flying_trials == 24 && crowded_trials > 0,
+            $sformatf("%s: %0d of 24 resets met a word on its way to its line, %0d met two or more", scenario,
+                      flying_trials, crowded_trials));
+    end
+
     // Compare the samples with the model's words across adc resets
     // The trained taps come first, then resets with every line steady and
-    // during a PPS load, which hold no sample, a data tap write outside a
-    // training, resets that meet one and two data loads, and a reset in a
-    // stop of the DCO that meets a data load.
+    // during a PPS load, which hold no sample, a write of a tap in use
+    // outside a training, resets that meet one and two data loads, and a
+    // reset in a stop of the DCO that meets a data load. The data loads step
+    // a line between two taps of its eye.
     if (scenario == "resume" || scenario == "resume_late") begin
       word_checks = 1'b1;
       open_window($realtime);
@@ -1771,34 +2043,44 @@ module tb_capture;
         if (expected_low(insertion, adc.skew[pair]) > expected_low(insertion, adc.skew[cut_pair]))
           cut_pair = pair;
       cut_value = int'(deskew_pair[cut_pair][22:16]);
+
+      // Pick a second tap in the eye about halfway to tap 0, so that a load to
+      // either tap takes about 50 steps and a reset 15 steps into it meets it
+      eye_value = cut_value / 2;
+      if (eye_value < expected_low(insertion, adc.skew[cut_pair]) + 4)
+        eye_value = expected_low(insertion, adc.skew[cut_pair]) + 4;
+
       $display("capture test: %s tap %0d of pair %0d written again outside a training, %0.1f us", scenario,
                cut_value, cut_pair, $realtime / 1.0e6);
       open_window($realtime);
+      mark_lines();
       write_tap(cut_pair, cut_value);
       wait_taps_idle(20.0);
       repeat (400) @(posedge clk_ctl);
-      check_write(scenario, "after a write outside a training", cut_pair);
+      check_write_in_eye(scenario, "after a write of the tap in use outside a training", insertion, settle, cut_pair,
+                         cut_value, cut_value);
 
-      // Write it again and reset the adc domain after about 15 steps
-      write_tap(cut_pair, cut_value);
-      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      // Write the second tap and reset the adc domain after about 15 steps
+      write_tap(cut_pair, eye_value);
+      wait_line_moving(scenario, cut_pair, 5.0);
       #(300000);
       $display("capture test: %s adc reset with pair %0d at tap %0d on its way to %0d, %0.1f us", scenario, cut_pair,
-               delay_taps[cut_pair], cut_value, $realtime / 1.0e6);
+               delay_taps[cut_pair], eye_value, $realtime / 1.0e6);
       adc_reset_pulse(20, -1, 1'b1);
       open_window(release_at[release_at.size() - 1]);
       wait_taps_idle(20.0);
       repeat (2000) @(posedge clk_ctl);
       close_window(scenario, "after a release that met a data load", insertion, settle);
       check_resume(scenario, "after a release that met a data load", 1'b1);
-      check(delay_taps[cut_pair] == cut_value,
+      check(delay_taps[cut_pair] == eye_value,
             $sformatf("%s pair %0d delay line at %0d after the release, written %0d", scenario, cut_pair,
-                      delay_taps[cut_pair], cut_value));
+                      delay_taps[cut_pair], eye_value));
 
-      // Reset again during a data load and write the PPS tap in the first ctl
-      // cycle after the release, whose load must not hold the samples
+      // Write the trained tap back, reset during its load and write the PPS
+      // tap in the first ctl cycle after the release, whose load must not
+      // hold the samples
       write_tap(cut_pair, cut_value);
-      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      wait_line_moving(scenario, cut_pair, 5.0);
       #(300000);
       $display("capture test: %s adc reset with pair %0d at tap %0d on its way to %0d, PPS tap written after the release, %0.1f us",
                scenario, cut_pair, delay_taps[cut_pair], cut_value, $realtime / 1.0e6);
@@ -1831,7 +2113,7 @@ module tb_capture;
         first_value = int'(deskew_pair[first_pair][22:16]);
         second_value = int'(deskew_pair[second_pair][22:16]);
         write_tap_pair(first_pair, LAST_TAP, second_pair, LAST_TAP);
-        wait (capture.tap_state == capture.TAP_LOAD && capture.tap_target == 4'(first_pair));
+        wait_line_moving(scenario, first_pair, 5.0);
         $display("capture test: %s adc reset as pair %0d starts its load to 127, pair %0d waiting, %0.1f us", scenario,
                  first_pair, second_pair, $realtime / 1.0e6);
         adc_reset_pulse(3, -1, 1'b1);
@@ -1851,8 +2133,8 @@ module tb_capture;
 
       // Stop the DCO for 3 us during a data load and reset the adc domain
       // in the stop, releasing it 3 cycles after the clock returns
-      write_tap(cut_pair, cut_value);
-      wait (capture.tap_state == capture.TAP_STEP && capture.tap_target == 4'(cut_pair));
+      write_tap(cut_pair, eye_value);
+      wait_line_moving(scenario, cut_pair, 5.0);
       #(300000);
       adc.clock_gap(3.0e6);
       while ($realtime - rise_at[adc_cycle] < 30000.0)
@@ -1861,7 +2143,7 @@ module tb_capture;
       reset_cycle.push_back(adc_cycle);
       gap_tap = delay_taps[cut_pair];
       $display("capture test: %s DCO stopped with pair %0d at tap %0d on its way to %0d, adc reset at %0.3f us",
-               scenario, cut_pair, gap_tap, cut_value, $realtime / 1.0e6);
+               scenario, cut_pair, gap_tap, eye_value, $realtime / 1.0e6);
       @(posedge adc_dco_p);
       clock_back = $realtime;
       repeat (3) @(posedge adc_dco_p);
@@ -1874,9 +2156,9 @@ module tb_capture;
       repeat (2000) @(posedge clk_ctl);
       close_window(scenario, "after a release in a DCO stop that met a data load", insertion, settle);
       check_resume(scenario, "after a release in a DCO stop that met a data load", 1'b1);
-      check(gap_tap < cut_value && delay_taps[cut_pair] == cut_value && pair_set_at[cut_pair] > clock_back,
+      check(gap_tap != eye_value && delay_taps[cut_pair] == eye_value && pair_set_at[cut_pair] > clock_back,
             $sformatf("%s pair %0d at tap %0d in the DCO stop and at %0d after it (written %0d), %s", scenario, cut_pair,
-                      gap_tap, delay_taps[cut_pair], cut_value, pair_set_at[cut_pair] < 0.0 ? "no step after the release"
+                      gap_tap, delay_taps[cut_pair], eye_value, pair_set_at[cut_pair] < 0.0 ? "no step after the release"
                       : $sformatf("last step %0.3f us after the clock returned", (pair_set_at[cut_pair] - clock_back) / 1.0e6)));
 
       // Require the taps in use and right samples at the end

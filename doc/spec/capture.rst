@@ -237,71 +237,87 @@ above. The model sets both over-range bits on the count words whose top three
 I bits are set, and the bench requires those flags on every valid sample
 after the training and no flag in any cycle without a valid sample. Outside
 a training no tap may leave ``adc_control`` unless a write of its pair is
-waiting, so no tap is sent again after a reset. In the resume scenarios the
-bench compares every valid sample with the word that the model sent for the
-DCO edge three ``adc_clk`` edges earlier, reports the wrong samples of each
-pair together with the times of its loads, and measures the hold from each
-release to the first valid sample. After a release that met a data load the
-first valid sample must come within 1.32 us of the last data step (128
-samples to the next index of 64 mod 128, and 4 cycles for the stepper and the
-output register).
+waiting, so no tap is sent again after a reset. In the resume scenarios and
+``tap_in_eye`` the bench compares every valid sample with the word that the
+model sent for the DCO edge three ``adc_clk`` edges earlier, reports the wrong
+samples of each pair together with the times of its loads, and measures the
+hold from each release to the first valid sample. After a release that met a
+data load the first valid sample must come within 1.32 us of the last data
+step (128 samples to the next index of 64 mod 128, and 4 cycles for the
+stepper and the output register). A data tap write outside a training
+between two taps of the eye must leave every valid sample right and every
+sample valid, and its line must take exactly the steps between the two taps
+with no reload, so a write of the tap in use does not move it. After a ctl
+reset that cuts tap writes, every ``deskew_pair`` must show the tap of its
+line, every word that the tap port took must be on its line, and every other
+line must keep its tap.
 
-================  ==========================================================
-Scenario          Content
-================  ==========================================================
-``spread``        skews from -1.4 to 1.4 ns, insertion 2.0 ns, so that the
-                  runs reach either end of the range or cover it
-``narrow``        a 2.9 ns eye (2.1 ns late edges) with both ends in range
-``random``        three seeds of random skews within +-1.4 ns, insertion
-                  1.65 ns as in the top-level testbench
-``stuck``         pair 5 held low, which must report no eye and keep its
-                  tap, then a tap write and a second training on request
-``no_pattern``    an ADC that ignores its serial port, so every pair fails
-``request``       tap writes, then a second training on request
-``interrupted``   an adc reset at tap 40 of the start-up training and a ctl
-                  reset at tap 60 of the next one
-``written``       a training on request with tap writes in the hold before
-                  the sweep, at sweep tap 50 and while the trained taps are
-                  set, each of which must stay in use, also after an adc
-                  reset
-``no_eye``        pair 5 held low as in ``stuck``, with every ``deskew_pair``
-                  read in each ctl cycle up to the first pair result, which
-                  must show bit 26 and no other bit besides the tap in use,
-                  and pair 5 reading zero in bits 6:0, 14:8, 24 and 25 after
-                  the training
-``tap_pairs``     two tap writes to different pairs on consecutive ctl
-                  cycles, outside a training, in the hold before the sweep
-                  and at sweep tap 50, of which both must reach their delay
-                  lines and ``deskew_pair``
-``pps_path``      PPS edges at random phases with the PPS line settled at
-                  taps 0 to 127, each anchor steady at its tap, naming the
-                  sample that caught the edge, 77 to 103 ns plus the tap
-                  from the pin to ``anchor_valid``
-``pps_steady``    PPS edges across 42 ``pps_tap`` writes up, down and
-                  repeated, and edges aimed at both ends of each load, with
-                  the steady bit and tap of every anchor
-``pps_reset``     PPS edges across 14 adc resets with and without a PPS
-                  load, two released during a ctl reset (one with a data
-                  load, one with a PPS load), every load met by a reset
-                  running on to its tap with its anchors unsteady until 7
-                  cycles after its last step, a steady anchor within 2 us of
-                  each release that met no load, and the PPS line at the
-                  last written tap at the end
-``resume``        the skews of ``spread``, with every valid sample compared
-                  with the model's word at the trained taps, after adc
-                  resets with every line steady and during a PPS load (no
-                  hold, restart at the loaded index), after resets that meet
-                  a data load, the same with a ``pps_tap`` write after the
-                  release, two data loads of tap 127, and a data load in a 3
-                  us stop of the DCO (no valid sample until the data loads
-                  end, restart at the next 64 mod 128, hold up to 6.4 us),
-                  and after a data tap write outside a training, whose wrong
-                  samples must lie on its own pair within 2.6 us of the
-                  write
-``resume_late``   as ``resume``, with the DCO 2.6 ns late and skews within
-                  +-0.35 ns, the largest clock insertion and the skew and
-                  trace mismatch of the I/O budget
-================  ==========================================================
+==================  ==========================================================
+Scenario            Content
+==================  ==========================================================
+``spread``          skews from -1.4 to 1.4 ns, insertion 2.0 ns, so that the
+                    runs reach either end of the range or cover it
+``narrow``          a 2.9 ns eye (2.1 ns late edges) with both ends in range
+``random``          three seeds of random skews within +-1.4 ns, insertion
+                    1.65 ns as in the top-level testbench
+``stuck``           pair 5 held low, which must report no eye and keep its
+                    tap, then a tap write and a second training on request
+``no_pattern``      an ADC that ignores its serial port, so every pair fails
+``request``         tap writes, then a second training on request
+``interrupted``     an adc reset at tap 40 of the start-up training and a ctl
+                    reset at tap 60 of the next one
+``written``         a training on request with tap writes in the hold before
+                    the sweep, at sweep tap 50 and while the trained taps are
+                    set, each of which must stay in use, also after an adc
+                    reset
+``no_eye``          pair 5 held low as in ``stuck``, with every ``deskew_pair``
+                    read in each ctl cycle up to the first pair result, which
+                    must show bit 26 and no other bit besides the tap in use,
+                    and pair 5 reading zero in bits 6:0, 14:8, 24 and 25 after
+                    the training
+``tap_pairs``       two tap writes to different pairs on consecutive ctl
+                    cycles, outside a training, in the hold before the sweep
+                    and at sweep tap 50, of which both must reach their delay
+                    lines and ``deskew_pair``
+``pps_path``        PPS edges at random phases with the PPS line settled at
+                    taps 0 to 127, each anchor steady at its tap, naming the
+                    sample that caught the edge, 77 to 103 ns plus the tap
+                    from the pin to ``anchor_valid``
+``pps_steady``      PPS edges across 42 ``pps_tap`` writes up, down and
+                    repeated, and edges aimed at both ends of each load, with
+                    the steady bit and tap of every anchor
+``pps_reset``       PPS edges across 14 adc resets with and without a PPS
+                    load, two released during a ctl reset (one with a data
+                    load, one with a PPS load), every load met by a reset
+                    running on to its tap with its anchors unsteady until 7
+                    cycles after its last step, a steady anchor within 2 us of
+                    each release that met no load, and the PPS line at the
+                    last written tap at the end
+``resume``          the skews of ``spread``, with every valid sample compared
+                    with the model's word at the trained taps, after adc
+                    resets with every line steady and during a PPS load (no
+                    hold, restart at the loaded index), after a write of the
+                    tap in use of one pair outside a training (no wrong
+                    sample, the line not moved), after resets that meet a data
+                    load between two taps of the eye, the same with a
+                    ``pps_tap`` write after the release, two data loads of tap
+                    127, and a data load in a 3 us stop of the DCO (no valid
+                    sample until the data loads end, restart at the next 64
+                    mod 128, hold up to 6.4 us)
+``resume_late``     as ``resume``, with the DCO 2.6 ns late and skews within
+                    +-0.35 ns, the largest clock insertion and the skew and
+                    trace mismatch of the I/O budget
+``tap_in_eye``      pairs 8, 2 and 11 with eyes from tap 41 to 127 (trained to
+                    119), each written outside a training with the tap in use,
+                    71, 127, 45 and the tap in use again, with every valid
+                    sample compared with the model's word
+``tap_ctl_reset``   every pair with its eye from tap 0 to 99 (trained to 21),
+                    and 24 trials that write ``adc_tap_0`` to ``adc_tap_11``
+                    with taps 110 to 127 on consecutive ctl cycles and cut
+                    them with a ctl reset of ten cycles, 0 to 40 cycles after
+                    the first, second, third or fifth word has left
+                    ``adc_control``
+==================  ==========================================================
 
 ``run.sh`` runs every scenario, or only those named on its command line
 (``tb/unit/capture/run.sh no_eye``).

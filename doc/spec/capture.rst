@@ -316,7 +316,8 @@ Scenario            Content
                     with taps 110 to 127 on consecutive ctl cycles and cut
                     them with a ctl reset of ten cycles, 0 to 40 cycles after
                     the first, second, third or fifth word has left
-                    ``adc_control``
+                    ``adc_control``, with a write of ``adc_tap_12`` in the
+                    first ctl cycle after each reset
 ==================  ==========================================================
 
 ``run.sh`` runs every scenario, or only those named on its command line

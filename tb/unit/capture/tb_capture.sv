@@ -1897,9 +1897,10 @@ module tb_capture;
     // Cut tap writes to every data pair with a ctl reset
     // The twelve taps are written on consecutive ctl cycles, as one register
     // request does, and the reset starts 0 to 40 cycles after the first,
-    // second, third or fifth word has left adc_control. Each word that the tap port took must
-    // reach its line, the others must be dropped, and every deskew_pair must
-    // show the tap of its line.
+    // second, third or fifth word has left adc_control. Each word that the
+    // tap port took must reach its line, the others must be dropped, and
+    // every deskew_pair must show the tap of its line. The over-range pair is
+    // written in the first ctl cycle after each reset.
     if (scenario == "tap_ctl_reset") begin
       for (int pair = 0; pair < PAIRS; pair++)
         trained_taps[pair] = int'(deskew_pair[pair][22:16]);
@@ -1920,21 +1921,25 @@ module tb_capture;
                                           scenario, trial, wrong_line));
 
         // Write every data tap on consecutive cycles
+        // The inputs change 100 ps after each clk_ctl edge, so that every
+        // write is taken at the edge that follows it.
         for (int pair = 0; pair < PAIRS; pair++) begin
           old_taps[pair] = delay_taps[pair];
-          cut_values[pair] = pair < PAIRS - 1 ? 110 + (pair * 7 + trial) % 18 : old_taps[pair];
+          cut_values[pair] = pair < PAIRS - 1 ? 110 + (pair * 7 + trial) % 18 : 40 + 20 * (trial % 2);
         end
         mark_lines();
         data_words = 0;
         word_taken = '0;
         @(posedge clk_ctl);
         for (int pair = 0; pair < PAIRS - 1; pair++) begin
-          adc_tap[pair] <= 7'(cut_values[pair]);
-          adc_tap_write <= 1'b1;
-          adc_tap_index <= 4'(pair);
+          #100;
+          adc_tap[pair] = 7'(cut_values[pair]);
+          adc_tap_write = 1'b1;
+          adc_tap_index = 4'(pair);
           @(posedge clk_ctl);
         end
-        adc_tap_write <= 1'b0;
+        #100;
+        adc_tap_write = 1'b0;
 
         // Reset once the chosen word has left
         cut_started = $realtime;
@@ -1956,6 +1961,14 @@ module tb_capture;
         if (flying_at_reset > 1)
           crowded_trials = crowded_trials + 1;
         ctl_reset_pulse();
+
+        // Write the over-range pair in the first cycle after the reset
+        adc_tap[PAIRS - 1] = 7'(cut_values[PAIRS - 1]);
+        adc_tap_write = 1'b1;
+        adc_tap_index = 4'(PAIRS - 1);
+        @(posedge clk_ctl);
+        #100;
+        adc_tap_write = 1'b0;
         repeat (1250) @(posedge clk_ctl);
         wait_taps_idle(20.0);
 
@@ -1990,6 +2003,11 @@ module tb_capture;
                                           scenario, trial, wrong_line));
         check(wrong_range == "", $sformatf("%s trial %0d: line outside its old and written taps on pairs%s", scenario,
                                            trial, wrong_range));
+        check(word_taken[PAIRS - 1] && delay_taps[PAIRS - 1] == cut_values[PAIRS - 1]
+              && int'(deskew_pair[PAIRS - 1][22:16]) == cut_values[PAIRS - 1],
+              $sformatf("%s trial %0d: tap %0d written in the first cycle after the reset, pair %0d line at %0d, register %0d",
+                        scenario, trial, cut_values[PAIRS - 1], PAIRS - 1, delay_taps[PAIRS - 1],
+                        deskew_pair[PAIRS - 1][22:16]));
       end
       check(flying_trials == 24 && crowded_trials > 0,
             $sformatf("%s: %0d of 24 resets met a word on its way to its line, %0d met two or more", scenario,

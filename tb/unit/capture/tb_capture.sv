@@ -2009,6 +2009,8 @@ module tb_capture;
                         scenario, trial, cut_values[PAIRS - 1], PAIRS - 1, delay_taps[PAIRS - 1],
                         deskew_pair[PAIRS - 1][22:16]));
       end
+      $display("capture test: %s: %0d of 24 resets met a word on its way to its line, %0d met two or more", scenario,
+               flying_trials, crowded_trials);
       check(flying_trials == 24 && crowded_trials > 0,
             $sformatf("%s: %0d of 24 resets met a word on its way to its line, %0d met two or more", scenario,
                       flying_trials, crowded_trials));

@@ -73,18 +73,21 @@ module adc_capture #(
 );
 
   localparam int PAIRS = 14;
+  localparam int DATA_PAIRS = 13;
   localparam int OR_PAIR = 12;
   localparam int PPS_PAIR = 13;
+  localparam int LAST_TAP = 127;
 
   // Input delays and DDR registers
   // Pairs 0 to 11 carry data bits, pair 12 the over-range bit and pair 13 the
-  // PPS input. Each DELAYF is reloaded to zero and then stepped up to its tap.
+  // PPS input.
   logic [PAIRS-1:0] pins;
   logic [PAIRS-1:0] delayed;
   logic [PAIRS-1:0] rise_sample;
   logic [PAIRS-1:0] fall_sample;
   logic [PAIRS-1:0] delay_loadn;
   logic [PAIRS-1:0] delay_move;
+  logic [PAIRS-1:0] delay_direction;
 
   assign pins = {pps_in, adc_or, adc_d};
 
@@ -96,7 +99,7 @@ module adc_capture #(
         .A        (pins[pair]),
         .LOADN    (delay_loadn[pair]),
         .MOVE     (delay_move[pair]),
-        .DIRECTION(1'b0),
+        .DIRECTION(delay_direction[pair]),
         .Z        (delayed[pair]),
         /* verilator lint_off PINCONNECTEMPTY */
         .CFLAG    ()
@@ -113,6 +116,8 @@ module adc_capture #(
   end
 
   // Receive tap settings from ctl
+  // The port is reset only at configuration, so a word that adc_control has
+  // sent and counted as the tap in use reaches its line across a ctl reset.
   logic       tap_pending;
   logic       tap_accept;
   logic [3:0] tap_pair_adc;
@@ -122,7 +127,7 @@ module adc_capture #(
       .WIDTH(11)
   ) tap_crossing (
       .src_clk  (clk_ctl),
-      .src_rst  (rst_ctl),
+      .src_rst  (1'b0),
       .src_valid(tap_valid),
       .src_ready(tap_ready),
       .src_data ({tap_pair, tap_value}),
@@ -134,38 +139,54 @@ module adc_capture #(
   );
 
   // Step the selected delay line to its tap
-  // LOADN is held low for two cycles, then each MOVE pulse is one cycle high
-  // and one cycle low. The stepper and its port take no adc reset, so the
-  // taps survive an ADC clock gap and a load that a reset interrupts runs on
-  // to its tap, with no write needed again. A tap write waits while the
-  // deskew sweep owns the lines.
-  typedef enum logic [1:0] {
+  // A data line is stepped from the tap that it has to the written one, down
+  // or up, without a reload, because its samples stay valid and a write
+  // inside the eye must pass only taps inside it. The PPS line is reloaded
+  // with LOADN low for two cycles and stepped up, and its anchors are marked
+  // unsteady meanwhile. Each MOVE pulse is one cycle high and one cycle low.
+  // The stepper and its port take no reset, so the taps survive an ADC clock
+  // gap and a load that a reset interrupts runs on to its tap, with no write
+  // needed again. A tap write waits while the deskew sweep owns the lines.
+  typedef enum logic [2:0] {
     TAP_IDLE,
     TAP_LOAD,
+    TAP_AIM,
+    TAP_PLAN,
     TAP_STEP
   } tap_state_e;
 
   tap_state_e tap_state;
   logic [3:0] tap_target;
+  logic [6:0] tap_goal;
+  logic [6:0] tap_from;
   logic [7:0] tap_steps;
+  logic       tap_down;
   logic       tap_load_wait;
   logic       tap_move_high;
+  logic [6:0] line_tap [DATA_PAIRS];
+  logic [DATA_PAIRS-1:0] move_before;
 
   initial begin
     tap_state     = TAP_IDLE;
     tap_target    = '0;
     tap_steps     = '0;
+    tap_down      = 1'b0;
     tap_load_wait = 1'b0;
     tap_move_high = 1'b0;
+    for (int pair = 0; pair < DATA_PAIRS; pair++)
+      line_tap[pair] = '0;
+    move_before = '0;
   end
 
   always_ff @(posedge adc_clk)
     case (tap_state)
       TAP_IDLE:
         if (tap_pending && tap_accept) begin
-          tap_state     <= TAP_LOAD;
+          tap_state     <= tap_pair_adc == 4'(PPS_PAIR) ? TAP_LOAD : TAP_AIM;
           tap_target    <= tap_pair_adc;
+          tap_goal      <= tap_value_adc;
           tap_steps     <= {1'b0, tap_value_adc};
+          tap_down      <= 1'b0;
           tap_load_wait <= 1'b1;
         end
 
@@ -174,6 +195,18 @@ module adc_capture #(
           tap_load_wait <= 1'b0;
         else
           tap_state <= TAP_STEP;
+
+      // Read the line's tap, then count the steps to the goal
+      TAP_AIM: begin
+        tap_from  <= tap_target < 4'(DATA_PAIRS) ? line_tap[tap_target] : tap_goal;
+        tap_state <= TAP_PLAN;
+      end
+
+      TAP_PLAN: begin
+        tap_down  <= tap_goal < tap_from;
+        tap_steps <= tap_goal < tap_from ? {1'b0, tap_from - tap_goal} : {1'b0, tap_goal - tap_from};
+        tap_state <= TAP_STEP;
+      end
 
       TAP_STEP:
         if (tap_move_high) begin
@@ -188,6 +221,23 @@ module adc_capture #(
       default:
         tap_state <= TAP_IDLE;
     endcase
+
+  // Count the tap of each data line
+  // The count follows the LOADN, MOVE and DIRECTION that the line receives,
+  // from the stepper and the sweep alike. It moves on each rising edge of
+  // MOVE and stops at the ends of the range, as the line does.
+  always_ff @(posedge adc_clk) begin
+    move_before <= delay_move[DATA_PAIRS-1:0];
+    for (int pair = 0; pair < DATA_PAIRS; pair++)
+      if (!delay_loadn[pair])
+        line_tap[pair] <= '0;
+      else if (delay_move[pair] && !move_before[pair]) begin
+        if (delay_direction[pair] && line_tap[pair] != '0)
+          line_tap[pair] <= line_tap[pair] - 1'b1;
+        else if (!delay_direction[pair] && line_tap[pair] != 7'(LAST_TAP))
+          line_tap[pair] <= line_tap[pair] + 1'b1;
+      end
+  end
 
   // Track the tap of the PPS delay line
   // A load of the PPS pair reloads the line at tap 0 and steps it up, so the
@@ -313,8 +363,6 @@ module adc_capture #(
   localparam logic [1:0] COMMAND_HOLD   = 2'd1;
   localparam logic [1:0] COMMAND_SWEEP  = 2'd2;
   localparam logic [1:0] COMMAND_RESUME = 2'd3;
-  localparam int DATA_PAIRS = 13;
-  localparam int LAST_TAP = 127;
 
   logic       deskew_pending;
   logic [1:0] deskew_command_adc;
@@ -639,10 +687,17 @@ module adc_capture #(
   );
 
   // Drive the delay lines from the tap writes and the sweep
+  initial begin
+    delay_loadn     = '1;
+    delay_move      = '0;
+    delay_direction = '0;
+  end
+
   always_ff @(posedge adc_clk)
     for (int pair = 0; pair < PAIRS; pair++) begin
-      delay_loadn[pair] <= !(tap_state == TAP_LOAD && tap_target == 4'(pair));
-      delay_move[pair]  <= tap_move_high && tap_target == 4'(pair);
+      delay_loadn[pair]     <= !(tap_state == TAP_LOAD && tap_target == 4'(pair));
+      delay_move[pair]      <= tap_move_high && tap_target == 4'(pair);
+      delay_direction[pair] <= tap_down && tap_state == TAP_STEP && tap_target == 4'(pair);
       if (pair < DATA_PAIRS) begin
         if (train_state == TRAIN_LOAD || (train_state == TRAIN_SET_LOAD && eye_found[pair]))
           delay_loadn[pair] <= 1'b0;

@@ -118,8 +118,12 @@ module adc_control #(
   // kept in written and sent with those, after the sweep, because the sweep
   // would undo it and its pair result must not replace it. written survives a
   // reset that cuts the training, so the training that follows keeps the tap
-  // too.
-  always_ff @(posedge clk_ctl)
+  // too. The tap port takes no ctl reset, so a word that it takes in the
+  // first cycle of a reset still reaches its line and is counted here.
+  always_ff @(posedge clk_ctl) begin
+    if (tap_valid && tap_ready && tap_pair != PPS_PAIR && !written[tap_pair])
+      tap_in_use[tap_pair] <= tap_value;
+
     if (rst_ctl) begin
       host_pending    <= '0;
       pps_pending     <= 1'b0;
@@ -133,8 +137,6 @@ module adc_control #(
 
       if (tap_valid && tap_ready) begin
         tap_valid <= 1'b0;
-        if (tap_pair != PPS_PAIR && !written[tap_pair])
-          tap_in_use[tap_pair] <= tap_value;
       end else if (!tap_valid) begin
         if (restore != '0) begin
           tap_valid              <= 1'b1;
@@ -183,6 +185,7 @@ module adc_control #(
       if (adc_in_reset)
         restore <= '0;
     end
+  end
 
   // Deskew sequence
   // The capture unit holds its samples, the ADC is put into its test

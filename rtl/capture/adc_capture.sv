@@ -226,17 +226,20 @@ module adc_capture #(
   // The count follows the LOADN, MOVE and DIRECTION that the line receives,
   // from the stepper and the sweep alike. It moves on each rising edge of
   // MOVE and stops at the ends of the range, as the line does.
+  logic [DATA_PAIRS-1:0] line_step;
+
+  always_comb
+    for (int pair = 0; pair < DATA_PAIRS; pair++)
+      line_step[pair] = delay_move[pair] && !move_before[pair]
+                     && line_tap[pair] != (delay_direction[pair] ? 7'd0 : 7'(LAST_TAP));
+
   always_ff @(posedge adc_clk) begin
     move_before <= delay_move[DATA_PAIRS-1:0];
     for (int pair = 0; pair < DATA_PAIRS; pair++)
       if (!delay_loadn[pair])
         line_tap[pair] <= '0;
-      else if (delay_move[pair] && !move_before[pair]) begin
-        if (delay_direction[pair] && line_tap[pair] != '0)
-          line_tap[pair] <= line_tap[pair] - 1'b1;
-        else if (!delay_direction[pair] && line_tap[pair] != 7'(LAST_TAP))
-          line_tap[pair] <= line_tap[pair] + 1'b1;
-      end
+      else if (line_step[pair])
+        line_tap[pair] <= line_tap[pair] + {{6{delay_direction[pair]}}, 1'b1};
   end
 
   // Track the tap of the PPS delay line

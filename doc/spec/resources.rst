@@ -375,7 +375,7 @@ so the floorplan follows the RTL as long as the instance names stay.
      - next to the ADC pins of bank 6 on the left edge, with the nine DSP
        blocks of columns 4 to 23
    * - ``capture``
-     - columns 2 to 11, rows 64 to 93
+     - columns 2 to 10, rows 64 to 93
      - below the channelizer, beside the ADC pins
    * - 14 engines
      - seven columns of 13 or 14 tiles between columns 24 and 121, rows 5
@@ -389,7 +389,7 @@ so the floorplan follows the RTL as long as the instance names stay.
      - beside the SRAM B pins on the right edge
    * - ``loops``, ``time_base``, ``acquisition_records``, ``sched``,
        ``buffers``, ``acquisition``, ``tracking``
-     - side by side in rows 64 to 93, from column 12 to 121
+     - side by side in rows 64 to 93, from column 11 to 121
      - under the engines, where EBR rows 70 and 82 hold the scheduler's and
        tracking sequencer's memories
 

@@ -73,13 +73,13 @@ section) that holds it, and every run record names the commit it was made on.
 |---|---|---|
 | Pin and bank plan | met: 185 pins, banks 32/48, 15/32, 67/72, 71/80, checked against the Trellis database; `rgmii_rxc` on the upper-left PLL input (C2) | `make check-pins`, `doc/pins.rst` |
 | Channelizer | bit-exact with the model; 45.2 dB total alias rejection, 0.18 dB ripple; host and calibration gains cross whole into the idle bank of a two-bank gain RAM and take effect at a frame end | `runs/model-channelizer.md`, `runs/engine-05-multiplier-mode.md` |
-| ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; a tap written during a training wins over the trained tap; a training no longer sets the over-range fault; the delay lines, their stepper and the tap port take no adc reset, so no tap is written again after one, and every valid sample matches the ADC model across adc resets, with the samples held after a reset that meets a data load (up to 6.4 us); SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `runs/capture-02-status-and-taps.md`, `runs/capture-04-replay-samples.md`, `runs/capture-05-tap-port-reset.md`, `doc/io_budget.rst` |
+| ADC deskew | each of the 13 data pairs trained from the ADC test pattern at start-up and on request; the unit bench finds every eye within one tap over nine scenarios; a tap written during a training wins over the trained tap; a training no longer sets the over-range fault; the delay lines, their stepper and the tap port take no adc reset, so no tap is written again after one, and every valid sample matches the ADC model across adc resets, with the samples held after a reset that meets a data load (up to 6.4 us); a data tap write steps its line from the tap that it has, so a write within the eye gives no wrong sample (`tap_in_eye`, where the reload at tap 0 gave 42 to 65 wrong valid samples per write); the tap port is reset only at configuration, so every `deskew_pair` shows the tap of its line after a ctl reset that cuts tap writes (`tap_ctl_reset`, 24 trials); SRAM read capture meets its budget with a fixed setting | `runs/capture-01-deskew.md`, `runs/capture-02-status-and-taps.md`, `runs/capture-04-replay-samples.md`, `runs/capture-05-tap-port-reset.md`, `runs/capture-06-tap-step.md`, `doc/io_budget.rst` |
 | Acquisition search | 161 x 2,048 cells in 0.70 s with hand-off in 0.72 s (model); a pass change now costs 8 cycles, a full search 0.699 s | `runs/model-acquisition.md`, `runs/area-01-pool-control.md` |
 | Fine hand-off search | built in the scheduler on a microcoded 16-bit datapath, bit-exact with the model: 125 Hz bins over 16 lanes and four periods, hand-off record (codes 4 and 5) | *Hand-off search* and *Hand-off controller* in the scheduler specification, `make unit-sched` |
 | Tracking | no telemetry bit error in 3,095,528 bits at 45 dB-Hz with rates up to 500 Hz/s (bit error rate below 9.7e-7 at 95%, model) | `runs/model-detection.md`, `runs/model-tracking.md` |
 | Detection and false alarm | measured over full bit-exact searches at the reset threshold: 10,000 of 10,000 vehicles found at 45 dB-Hz (miss rate below 3.0e-4 at 95%), 26 alarms in 30,000 noise-only searches (8.7e-4 per search, 95% interval 5.7e-4 to 1.27e-3, analytic 9.97e-4) | `runs/model-detection.md` |
 | Context protocol | both Murphi models pass (2,769,825 and 2,251,330 states); the pipeline's stages, stalls and bypasses did not change with the registered pool ports | `runs/model-checking.md`, `runs/sched-01-pipeline.md` |
-| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (1,750 checks, tap writes in a training, over-range while held, the PPS tap and steady bit of every anchor, the unsteady window of each PPS load, PPS and data loads that run on through adc resets, one of them released inside a ctl reset and one in a DCO stop, and every valid sample against the model across adc resets, included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (17 scenarios, 1,582 checks, unsteady anchors refused, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md`, `runs/capture-03-pps-tap-steady.md` |
+| Unit testbenches against the model | engine, loop processor, ring (with fetch aborts), network and register readback (63 checks, the marked response that a pool reset meets, register requests to 0.0.0.0 while unaddressed, no ARP reply for 0.0.0.0 and MDC phases through ctl resets included), sample time (index wrap included), pool control, capture and deskew (19 scenarios, 2,225 checks, tap writes in a training, tap writes within the eye with every valid sample against the model, tap writes cut by ctl resets, over-range while held, the PPS tap and steady bit of every anchor, the unsteady window of each PPS load, PPS and data loads that run on through adc resets, one of them released inside a ctl reset and one in a DCO stop, and every valid sample against the model across adc resets, included), Gray-coded count crossing, acquisition record (zero-energy search included), time base (17 scenarios, 1,582 checks, unsteady anchors refused, holdover, reload race, catch-up run, ADC clock stops of 15 ns, 65 ns and 1 us, gap reloads with drifting clocks and no measured second, the five scenarios of the gap restart review, and every reload within 36 samples of the true index included) pass; scheduler (59 checks, no result taken while the ctl side is in reset, zero-energy acquisition and fine grid, the dwell after a lost one, and host commands to a track in its hand-off search included) passes; channelizer passes 7 of 8 cases (known issue 3); ADC serial port (21 checks, ctl resets of 1 to 16 cycles at every phase of a frame) passes | `make unit-tests`, `runs/timebase-04-catch-up.md`, `runs/timebase-05-short-stop.md`, `runs/net-03-marked-response.md`, `runs/net-04-small-defects.md`, `runs/capture-02-status-and-taps.md`, `runs/gap-01-track-return.md`, `runs/timebase-07-true-index.md`, `runs/capture-03-pps-tap-steady.md`, `runs/capture-06-tap-step.md` |
 | Lockstep benches | the scheduler and the loop processor of d920b8f against their own RTL: 0 mismatches in 144 million scheduler and 61 million loop processor samples (unit benches and three random seeds each, resets in mid-traffic); seven planted faults reported, two of them by the random runs alone | `make lockstep`, `make lockstep-faults`, `runs/lockstep-01-main-against-itself.md` |
 | Top-level testbench through the pins | telemetry8 (8 acquisition, 8 hand-off, 448 measurement and 8 telemetry records) and vehicles8 match the model record for record; registers, snapshot, resets (every domain reset alone with an access at the first edge after it), PLL loss, RXC loss (receive PLL unlocked in mid-frame), reset_release, reset_then_request and phy_management pass; register_map (registers that no other case reads, ARP) passes; ADC clock stops of 1 and 3 us after an anchor (timestamps against the true sample time and the model, gap counted), a second snapshot trigger during a capture (refused and counted, busy from the trigger), fifo_overflows and fault bits across pool, adc and ctl resets, and deskew trainings with tap writes pass; a second snapshot trigger in every ctl cycle around the hand-over is refused (snapshot_handover), and register_map (register defaults and widths, staging words, ARP) passes; calibration (64 power sums against the model, gains against the specification, 95 checks) and retask_short (194 checks) pass outside CI on 19d4d48, whose RTL is that of this page; the header time and flags of every packet type are compared with the model's time base, also after a ctl reset that follows an anchor (ctl_reset_anchor); calibration_reset, snapshot_pool_reset, adc_spi_reset and adc_tap_reset (a calibration abandoned by an adc reset, a snapshot resent from part 0 after a pool reset, a serial frame cut by a ctl reset, a tap write during the adc reset of its own request) pass in CI; narrow_retask (loss of lock, narrow search and retask) matches the model outside CI on 19d4d48 (1,602 checks, 209 measurement records), and gap_short (a 10 us gap with drifting clocks, both tracks back 3.5 and 2.6 ms after it, 367 checks) outside CI on 19d4d48 (known issue 4) | `runs/tb-top-02-telemetry.md`, `runs/coverage-01-top-level.md`, `runs/net-01-registers.md`, `runs/timebase-01-unit-bench.md`, `runs/model-narrow-search.md`, `runs/gap-01-track-return.md`, `runs/coverage-01-top-level.md`, `runs/coverage-02-ctl-reset-and-cases.md`, `make top-short` |
 | Line coverage | not met: 88.6% of the RTL lines (6,372 of 7,189, every file counted) by the 22 CI cases of the top-level testbench, against 90% (tree of the merged coverage cases on 049a0cd); 469 of the 817 missed lines run only at elaboration, and without them the figure is 94.8% (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-02-ctl-reset-and-cases.md` |
@@ -109,11 +109,12 @@ packing after the netlist step (`make pack`):
 | e277f42 | 28,717 | 16,989 | 531 | 65,881 (79%) | 58,548 | 207 | 113 | 66,989 (80%), command parking, gap restart count since a release; floorplan check met |
 | 049a0cd | 28,615 | 16,992 | 531 | 65,785 (79%) | 58,587 | 207 | 113 | 66,892 (80%), PPS tap in use and steady bit in the anchor word; floorplan check met |
 | faed69f | 28,662 | 16,992 | 531 | 65,832 (79%) | 58,576 | 207 | 113 | 66,942 (80%), ctl reset started on a clk_ctl edge, tap port outside the adc reset with the sample hold; floorplan check met |
+| 175389b | 28,857 | 17,049 | 531 | 66,141 (79%) | 58,710 | 207 | 113 | 67,238 (80%), tap count of the data lines; floorplan check met with the capture region one column wider (80b68b3) |
 
 LUT4 positions count each CCU2C as two and each DPR16X4 as six (four RAM and
 two write-port LUTs), as nextpnr's "Total LUT4s" does; the device has 83,640.
 `make synth` also writes the resources of each unit to `build/synth/usage.md`.
-The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, and e277f42, 049a0cd and faed69f from the CI runs on clean clones. The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
+The rows of df3e3b4 and 4968eb8 come from the CI runs on clean clones of those commits, 138c6c1 and cdd0b61 from `make synth pack` on clean clones (`runs/pnr-08-flip-flops-cut.md`), and d41da31 and bc3aaf7 from `make synth pack` in the working trees of those commits, 505a2af from `make netlist pack` on a clean clone, e277f42, 049a0cd and faed69f from the CI runs on clean clones, and 175389b from `make synth netlist pack` on a clean clone (`runs/capture-06-tap-step.md`). The 566 positions over cdd0b61 are the mends of this round: the Gray-coded counts, snapshot busy and tap-write logic (about 240, `runs/capture-02-status-and-taps.md`), the zero-energy compares, the MDC tail and the SCLK finish.
 
 ## Known issues
 
@@ -156,8 +157,8 @@ closing lines, so any new failure in them still fails CI.
    specification requires (`runs/timebase-02-size.md`) and, since the gap
    restart counts samples, about 350 more out of context
    (`runs/gap-01-track-return.md`, `runs/gap-02-restart-faults.md`).
-   The whole design takes 65,832 LUT4 positions against about 50,700 LUTs
-   in the plan (synthesis of faed69f). The block RAM is nearly all used
+   The whole design takes 66,141 LUT4 positions against about 50,700 LUTs
+   in the plan (synthesis of 175389b). The block RAM is nearly all used
    (207 of 208 EBR). Function was not cut. `build/synth/usage.md` charges
    cells to units by Yosys's generated cell names, which moves hundreds of
    positions between units; `scripts/lut_constructs.py` charges them by
@@ -364,16 +365,8 @@ closing lines, so any new failure in them still fails CI.
     that a feedback from the wrong point of the clock network would give
     (design review row X3). Only the packed netlist shows where CLKFB is
     connected.
-17. **Data tap writes outside a training.** A data tap write reloads its
-    delay line at tap 0 and steps it up while the samples stay valid, so a
-    pair whose eye does not reach the low taps gives wrong bits for up to
-    2.6 us after the write, also when the written value equals the tap in
-    use (37 wrong of 912 valid samples in the capture bench, all on the
-    written pair, within 0.87 us). *ADC capture and deskew*, section *Tap
-    writes*, and the register document say so. Stepping a line from its
-    present tap would avoid it for a write within the eye and is not built. A ctl reset drops a tap
-    word that the capture unit has not yet taken, while `adc_control`
-    already shows it as the tap in use, so `deskew_pair` can show a tap that
-    the line does not have until the next write or training; this was not
-    simulated. The sample hold after an adc reset grows by one load for each
-    data tap write that arrives during it (`runs/capture-05-tap-port-reset.md`).
+17. **Sample hold after an adc reset.** After an adc reset that meets a
+    data load, the samples stay invalid until no data load runs or waits,
+    so each data tap write that arrives during the hold extends it by its
+    load (up to 2.54 us each). A host that keeps writing data taps keeps the
+    samples held (*ADC capture and deskew*, section *Tap writes*).

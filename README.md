@@ -61,11 +61,10 @@ its inputs changes.
 ## Status
 
 Each row names the commit its figures come from. The whole-design synthesis
-figures are those of faed69f (the CI run on a clean clone), whose RTL is that
-of this page. The place-and-route figures are those of 505a2af, which lacks
-the scheduler's command parking (bc5df3d), the gap restart count (eaf2c7e),
-the PPS steady bit (067820e) and the tap port outside the adc reset
-(ef2241c), and takes 25 LUT4 positions fewer.
+figures are those of 175389b (`make synth netlist pack` on a clean clone),
+whose RTL is that of this page, and the placement figures those of the same
+netlist with the floorplan of 80b68b3 (`runs/pnr-12-tap-count.md`). No
+netlist since 76df52e has routed.
 Every figure below names the run record in `runs/` (or the specification
 section) that holds it, and every run record names the commit it was made on.
 
@@ -89,7 +88,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met except one seed: engine 187.02 and 192.75 MHz against 167 (carry-chain forms, `runs/area-04-engine-carry.md`); tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |
-| Whole-device place and route | not met: the design places but does not route. On 505a2af router1 had 199,992 arcs left after 1,793 s and router2's overuse stayed at about 50,500 wires from its fifth iteration; the fan-out cuts of the scheduler and loop processor moved the overuse by 2%, and router2's alternate weights, engine regions and band blockages did not help (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-11-fanout-cuts.md`, `runs/pnr-10-congestion-trials.md`, `runs/pnr-05-global-buffers.md` |
+| Whole-device place and route | not met: the design places but does not route. On 175389b (floorplan of 80b68b3) router1 had 201,292 and 210,547 arcs left after 1,797 s and 1,914 s on seeds 1 and 2, with placement estimates of clk_pool 78.03 and 71.14 MHz, clk_ctl 54.20 and 54.00, ADC clock 76.11 and 76.83 (`runs/pnr-12-tap-count.md`). On 505a2af router1 had 199,992 arcs left after 1,793 s and router2's overuse stayed at about 50,500 wires from its fifth iteration; the fan-out cuts of the scheduler and loop processor moved the overuse by 2%, and router2's alternate weights, engine regions and band blockages did not help (known issue 1). The last routed design is commit 76df52e: clk_pool 70.91 MHz against 125, clk_ctl 72.98 against 62.5, ADC clock 103.17 against 100, rgmii_rxc 131.44 against 125, hold met | `runs/pnr-12-tap-count.md`, `runs/pnr-11-fanout-cuts.md`, `runs/pnr-10-congestion-trials.md`, `runs/pnr-05-global-buffers.md` |
 | Planted faults | 5 of 5 caught (CI) | `faults/table.csv`, `make faults-run` |
 
 Whole-design synthesis (`make synth`, `synth_ecp5 -abc9 -nowidelut`) and
@@ -123,9 +122,11 @@ run in CI as known misses: `tests/known_failures.txt` holds their exact
 closing lines, so any new failure in them still fails CI.
 
 1. **Whole-device timing.** No routed timing of the pipelined design
-   exists. The design places in 5 to 10 minutes and does not route. On the
-   netlist of 505a2af (65,807 LUT4 positions, 79%) router1 still had
-   199,992 arcs to route after 1,793 s, the course of every netlist since
+   exists. The design places in 5 to 17 minutes and does not route. On the
+   netlist of 175389b (66,141 LUT4 positions, 79%, floorplan of 80b68b3)
+   router1 still had 201,292 arcs to route after 1,797 s on seed 1 and
+   210,547 after 1,914 s on seed 2 (`runs/pnr-12-tap-count.md`), and on
+   505a2af 199,992 after 1,793 s, the course of every netlist since
    138c6c1, which in *Place and route 08* gained about 5,000 arcs per
    1,000 s after its first 80 minutes (about nine more hours), and router2's
    overused wires fell to 50,523 at its fifth iteration and then stayed
@@ -138,8 +139,9 @@ closing lines, so any new failure in them still fails CI.
    did not help (`runs/pnr-10-congestion-trials.md`). A routed result needs a
    much larger cut of the control units' wiring than any of these. The
    placement estimates, about 15% below routed figures on earlier netlists,
-   are clk_pool 71.37 MHz, clk_ctl 55.68 MHz and ADC clock 67.23 MHz on
-   505a2af, so routing alone would not meet the clocks either. The last
+   are clk_pool 78.03 and 71.14 MHz, clk_ctl 54.20 and 54.00 MHz and ADC
+   clock 76.11 and 76.83 MHz on 175389b (seeds 1 and 2), so routing alone
+   would not meet the clocks either. The last
    routed design, commit 76df52e, was not timing-driven and reached clk_pool
    70.91 MHz against 125 (`runs/pnr-05-global-buffers.md`). nextpnr-ecp5
    times every multiplier of a DSP block against the block's first clock,

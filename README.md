@@ -84,7 +84,7 @@ section) that holds it, and every run record names the commit it was made on.
 | Line coverage | not met: 88.6% of the RTL lines (6,372 of 7,189, every file counted) by the 22 CI cases of the top-level testbench, against 90% (tree of the merged coverage cases on 049a0cd); 469 of the 817 missed lines run only at elaboration, and without them the figure is 94.8% (known issue 7) | `tb/top/coverage.sh`, `runs/coverage-02-ctl-reset-and-cases.md` |
 | Full-length runs | `make full-runs` with the 48-track case: its first 175 ms (48 tracks, 1,943 measurement records, no missed update) and a 12-vehicle cold-search case pass; the whole 1.2 s case and the gap, reference-loss and aligned-epoch runs are open (known issue 6) | `runs/tb-top-04-full-length.md` |
 | Four-state reset run | met: case `reset_idle` in Icarus on the behavioural netlist, 0 unknown output checks, now a CI stage (about 5 to 10 minutes); it had stopped compiling, and two register-file requests now start at zero | `make four-state`, `runs/fourstate-01.md` |
-| Gate-level smoke test | met for one case: `netlist_register` passes on the netlist of `make netlist` in Verilator (12 passed, 0 failed) and fails on two planted netlist faults; outside CI, about 20 minutes (known issue 7) | `make netlist-smoke`, `runs/netlist-02-gate-smoke.md` |
+| Gate-level smoke test | met for one case: `netlist_register` passes on the netlist of `make netlist` in Verilator (12 passed, 0 failed, also on 175389b) and fails on two planted netlist faults; outside CI, about 20 minutes (known issue 7) | `make netlist-smoke`, `runs/netlist-02-gate-smoke.md`, `runs/capture-06-tap-step.md` |
 | Whole-design synthesis | see the table below | `build/synth/usage.md` |
 | Netlist step | met: every rewritten netlist is proven equal to the synthesized one cone by cone in `make netlist` (549,368 pins, about 6 s); the proof fails on the ten planted wrong rewrites of the flow self-test; the receive PLL's feedback and the RX capture clocks are checked on the hand-placed clock buffer, with four rewired bad cases | `scripts/netlist_local_proof.py`, `scripts/check_rx_feedback.py`, `make flow-selftest` |
 | Units out of context at a third above their clock | met except one seed: engine 187.02 and 192.75 MHz against 167 (carry-chain forms, `runs/area-04-engine-carry.md`); tracking sequencer 189.93, acquisition group 219.49, pool control with engine shells 162.36 on seed 1 (missed) and 178.19 on seed 2; scheduler 186.43 (clk_pool) and 94.38 (clk_ctl, against 83); network core 177.94, 176.62, 171.29 and 170.39 on four seeds; loop processor 91.48 against 83; channelizer 158.00 against 133; acquisition records 401 and 111 (clk_ctl); time base 91.73 against 83; PPS output 190.33 | `runs/area-01-engine.md`, `runs/area-01-pool-control.md`, `runs/area-02-ram-bypass.md` (scheduler figures from the review fix of row P1), `runs/area-01-network-capture.md`, `runs/area-01-dsp-units.md`, `runs/timebase-04-catch-up.md` |

@@ -112,3 +112,24 @@ local proof: PASS
 rx feedback: PASS, CLKFB and the five RX capture clocks on the receive clock buffer
 Result: floorplan checks met
 ```
+
+`make netlist-smoke` on the same clone ran `netlist_register` through the
+pins on this netlist: 12 passed, 0 failed (Verilator build 1,140 s on four
+jobs, 28 s of simulation).
+
+```
+gate: netlist build/tb-top/gate/netlist.v from build/netlist/corridor_top.json (106757 cells)
+gate: built in 1140 s, peak memory 6.6 GB
+12 passed, 0 failed
+gate: netlist_register passed on the netlist
+```
+
+## Top level and four-state run
+
+The 22 CI cases of the top-level testbench passed on 61e9894, whose tap
+count differs from 175389b only in its adders (`TB_TOP_CASE_JOBS=7 bash
+tb/top/run_all.sh`, 22 passed, 0 failed, telemetry8 in 2,455 s). `make
+four-state` passed on 61e9894 (case `reset_idle` in Icarus, 549 s), with the
+tap port now started only by the joint reset of `paired_reset` at
+configuration. No top-level case writes a data tap into a narrow eye or cuts
+tap words with a ctl reset; the capture bench holds those checks.

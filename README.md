@@ -291,10 +291,10 @@ closing lines, so any new failure in them still fails CI.
     times and not run.
 11. **CI time.** `.ci/run` took 1,618 s on a clean clone of commit cae55c0
     (all 12 stages passed), 2,640 s on 486961a, 2,671 s on eaf2c7e,
-    2,713 s on e277f42, 2,447 s on 049a0cd, 2,454 s on df90ba0 and
-    2,590 s on faed69f (12 passed each time, with other simulations and
-    place-and-route runs on the same machine), against the twenty-minute
-    aim. The top-level
+    2,713 s on e277f42, 2,447 s on 049a0cd, 2,454 s on df90ba0,
+    2,590 s on faed69f and 2,276 s on 5672ad8 (12 passed each time, with
+    other simulations and place-and-route runs on the same machine),
+    against the twenty-minute aim. The top-level
     stage is the longest, now 22 cases side by side, with telemetry8
     simulating 140 ms through the pins on one core; the profile-guided
     build made it 1.74 times as fast (`runs/tb-top-03-ci-time.md`). The

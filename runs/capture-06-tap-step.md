@@ -32,7 +32,10 @@ crossing): the index load (`load_sent` is cleared with the crossing and the
 load is sent again), the deskew commands (the sequence restarts after either
 reset), the snapshot arm (`arm_sent` is cleared with the crossing) and the
 calibration command (`cal_running` is cleared with it). None counts a word
-that the crossing can drop.
+that the crossing can drop. A PPS tap word that still waits in `adc_control`
+is dropped by a ctl reset together with the `pps_tap` register, which the
+reset clears, so the time base refuses every anchor until `pps_tap` is
+written again (*Registers*, section *Time base*).
 
 ## Capture bench
 

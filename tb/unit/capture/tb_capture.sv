@@ -942,7 +942,8 @@ module tb_capture;
   // Watch the tap port
   // Outside a training a tap may leave adc_control only for a write of its
   // pair that has not been sent yet, so no tap is sent again after an adc
-  // reset. A ctl reset loses the words that the capture unit has not taken.
+  // reset. A ctl reset drops the writes still waiting in adc_control, and
+  // the tap port keeps the words that it has taken.
   bit     asked [14];
   int     taps_sent = 0;
   int     data_words = 0;
